@@ -14,8 +14,20 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTERS
+# Sign-off pairs every flop with one RTL register, so flops of equal function
+# are not merged, register arrays become flops before their words can be
+# widened, and state machines keep their RTL encoding. The keep attribute
+# holds each flop until it is mapped. A read past the end of an array stays
+# undefined, as it is in the RTL.
+yosys proc
+memory_collect
+memory_map
+setundef -undriven -undef
+setattr -set keep 1 {t:$*dff*}
+
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc -run :fine
+synth -top $design -flatten -noabc -nofsm -run :fine
 synth -top $design -flatten -noabc -run fine:check
 opt -purge
 
@@ -35,6 +47,8 @@ splitnets
 yosys rename -wire t:*DFF*
 set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
+# Flops that nothing reads are removed from here on.
+setattr -unset keep {t:DFF*}
 opt
 
 # LOGIC MAPPING
