@@ -24,8 +24,9 @@ proc size_um {master} {
 }
 
 # OUTLINE
-# The core is sized from the synthesized cells before scan, as the plan
-# sizes it, so that the outline follows the logic and not the flow.
+# The core was sized from the synthesized cells before scan, as the plan
+# sizes it, and is fixed since RTL freeze. The size that the present netlist
+# would give is printed beside it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,8 +46,11 @@ foreach lib [$db getLibs] {
   }
 }
 set grid [expr {2 * $row_height}]
-set core_width [snap_up [expr {sqrt($core_area * $core_aspect)}] $grid]
-set core_height [snap_up [expr {$core_area / $core_width}] $grid]
+set sized_width [snap_up [expr {sqrt($core_area * $core_aspect)}] $grid]
+set sized_height [snap_up [expr {$core_area / $sized_width}] $grid]
+lassign $core_size_um core_width core_height
+puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um (%.1f%% of the fixed core)" \
+  $sized_width $sized_height [expr {100.0 * $sized_width * $sized_height / ($core_width * $core_height)}]]
 set margin [snap_up $core_margin_um $grid]
 set cx0 $margin
 set cy0 $margin
@@ -106,7 +110,7 @@ lassign [size_um [$db findMaster $ram_master]] ram_width ram_height
 lassign [size_um [$db findMaster $rf_master]] rf_width rf_height
 set halo $macro_halo_um
 
-set ram_block_width [expr {4 * $ram_width + 2 * $ram_channel_um}]
+set ram_block_width [expr {4 * $ram_width + $ram_centre_channel_um + $ram_channel_um}]
 set ram_x0 [snap_down [expr {$cx1 - $ram_block_width - 4 * $site_width}] $site_width]
 set x_centre [expr {($cx0 + $cx1) / 2.0}]
 set centre_half [expr {$centre_column_fraction * $core_width / 2.0}]
@@ -154,7 +158,7 @@ foreach row {0 1} {
   set x $ram_x0
   foreach name [lrange $rams [expr {4 * $row}] [expr {4 * $row + 3}]] orient {R0 MY R0 MY} gap {0 0 1 0} {
     if {$gap} {
-      set x [expr {$x + $ram_channel_um}]
+      set x [expr {$x + $ram_centre_channel_um}]
     }
     place_macro -macro_name $name -location [list [snap_up $x $site_width] $y] -orientation $orient
     set x [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu) + $site_width}]
@@ -209,21 +213,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width_um -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width_um -followpins
-foreach layer {M5 M6 M8 M9} {
+foreach layer {M5 M6 M7 M8 M9} {
   lassign [set strap_[string tolower $layer]] width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west and M7 carries signals, so M8 meets the grid
-# through stacks from M5. At the default pitch their V6 and V8 cuts break the
-# spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+# Each strap layer meets the next one up, because a stack from M5 to M8 leaves
+# M6 and M7 pads as tall as the M8 strap, wider than M6 allows. Default via
+# arrays above M6 break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $ram_master $rf_master] \
-  -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+
+# MACRO GRIDS
+# The macros take their supply on M4 rails across their full width, and a
+# register file draws more current than the core straps over it can carry.
+# Both get dense M5 straps, and each register file gets two M7 pairs of its own.
+set grid_halo [lrepeat 4 $macro_grid_halo_um]
+lassign $macro_strap_m5 width spacing pitch offset
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master -halo $grid_halo
+add_pdn_stripe -grid rams -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $rf_master -halo $grid_halo
+add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $rf_strap_m7 width spacing pitch offset
+add_pdn_stripe -grid register_files -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 pdngen
 
 # CHECKS

@@ -56,12 +56,17 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 
 # FLOORPLAN
 set core_utilization 0.53
+# Fixed at RTL freeze (commit 6b56e18).
+set core_size_um {218.16 136.62}
 set core_aspect 1.6
 set core_margin_um 1.08
 set ram_master fakeram_256x64
 set rf_master fakeregfile_32x46
 set macro_halo_um 2.16
 set ram_channel_um 10.8
+# The channel between the pairs takes the pins of four RAMs, and at 10.8 um it
+# held most of the first routed pass's global-route overflow.
+set ram_centre_channel_um 21.6
 # The register files sit flush with the south edge, with the PIPE port
 # registers in the gaps beside them, which leaves the RAM rows and the north
 # port strip more height above.
@@ -77,11 +82,17 @@ set tap_distance_um 25
 set rail_width_um 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}      ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
-# The M8 pair is split by one M6 pitch, so that the stacks from M5 up to
-# each M8 strap pass M6 between the M6 straps of the other net.
-set strap_m8 {1.6 3.8 21.6 2.0}
-set strap_m9 {1.6 1.6 21.6 2.0}
-set cut_pitch_m5_m8 {0.078 0.078}
+set strap_m7 {0.544 4.856 10.8 2.448}
+set strap_m8 {1.6 3.8 10.8 2.0}
+set strap_m9 {1.6 3.8 10.8 2.0}
+set macro_strap_m5 {0.12 0.42 1.08 0.3}
+set rf_strap_m7 {0.544 0.806 2.7 0.3}
+# The macro grids take no halo. With the placement halo, the core straps
+# stopped short of the rows next to each RAM, which were then fed along their
+# rails alone.
+set macro_grid_halo_um 0.0
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 # The platform gives M8 and M9 no resistance, which stops the grid checks.
 set m8_m9_resistance {8.4e-3 8.9e-3}
