@@ -21,7 +21,9 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 join_strips
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # READ DESIGN
 read_libraries SS
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_main
 set_thread_count $route_threads
@@ -22,6 +22,9 @@ write_verilog $build_dir/6_final.v
 # REPORTS
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/6_final.spef
+# Extraction alone leaves the timer on its own estimates, so the report
+# reads the SPEF back.
+read_spef $build_dir/6_final.spef
 source $flow_dir/report.tcl
 report_stage final
 report_clock_skew

@@ -15,7 +15,11 @@ report_tns
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 estimate_parasitics -placement
+# scan_en is held at 0 by case analysis, which leaves its net with no slew,
+# so it is freed while repair_design builds a buffer tree for its loads.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 
