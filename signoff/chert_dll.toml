@@ -81,6 +81,12 @@ gated_by = ["g4_enabled", "g5_enabled"]
 reason = "the PHY's rate select, an outside pin that changes only in Recovery while both PHY clocks run"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.flush_req", "tx_fifo_rd_flush"]
+to = ["u_tx_fifo.u_flush_sync.stage", "u_tx_fifo.u_flush_ack_sync.stage"]
+reason = "TX FIFO flush request into pclk and its acknowledge back into clk_core, levels of a four-phase handshake, each held until the other side's synchronized copy is seen"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "pipe_rst_n"]
 to = ["u_rst_core.stage", "u_rst_pclk.stage"]
@@ -91,6 +97,17 @@ scheme = "reset"
 from = ["s_axi_aresetn"]
 to = ["u_rst_cfg.stage"]
 reason = "register reset, asynchronous at the pin, synchronized into clk_cfg"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["pipe_tx_sync_header[0]"]
+reason = "the block sends only data blocks (sync header 10b) and 00b in the ordered-set slots that the PHY fills, so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers OKAY (00b) or SLVERR (10b) and never EXOKAY or DECERR, so bit 0 of each response is always 0"
 
 # SCAN
 [[inserted]]
