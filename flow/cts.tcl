@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/strips.tcl
 
 # READ DESIGN
 read_libraries SS
@@ -51,7 +52,8 @@ puts "cts: $swapped clock path cells swapped to LVT"
 # Global placement pulls the scan muxes and the pclk mux toward the scan pins
 # in the south-west corner, far from the clock pins. They are moved next to
 # their clock pins, just inside the port strips, so that the trees start at
-# the pins.
+# the pins. The mux's own flops go with its gates, because the PHY clock pins
+# drive the mux without a tree.
 proc move_beside {names bterm_name depth_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,31 +72,42 @@ proc move_beside {names bterm_name depth_um} {
   }
 }
 move_beside {u_clk_core_scan.u_ao} clk_core $clock_root_depth_um
-move_beside {u_clk_pclk_mux.u_gate_g5.u_icg u_clk_pclk_mux.u_gate_g4.u_icg u_clk_pclk_mux.u_or
-  u_clk_pclk_scan.u_ao} pclk_g5 $clock_root_depth_um
+set mux_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $scan_exclude [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend mux_flops [$inst getName]
+  }
+}
+move_beside [concat {u_clk_pclk_mux.u_gate_g5.u_icg u_clk_pclk_mux.u_gate_g4.u_icg u_clk_pclk_mux.u_or
+  u_clk_pclk_scan.u_ao} $mux_flops] pclk_g5 $clock_root_depth_um
 
 # CLOCK GATE CLONES
 # Synthesis gives each enable one clock gate, with up to 580 registers behind
-# it, and the tree below such a gate makes its registers the latest of the
-# domain. Each large gate is split by halving its registers along the wider
-# side of their spread until no part has more than the limit, and each part
-# gets its own copy of the gate at its centre. The gates that make clocks
-# (the pclk mux branches and the clk_cfg divider) stay single.
-proc halves {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
+# it. Every gate drives its registers without a tree (see TREE), so each one
+# is split by halving its registers along the wider side of their spread
+# until no part has more than the limit or spans more than the limit, and
+# each part gets its own copy of the gate at its centre. The gates that make
+# clocks (the pclk mux branches and the clk_cfg divider) stay single.
+proc halves {points limit span} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= 1 || ([llength $points] <= $limit && $wide + $tall <= $span)} {
+    return [list $points]
+  }
   set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [halves [lrange $sorted $half end] $limit]]
+  return [concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [halves [lrange $sorted $half end] $limit $span]]
+}
+
+proc gate_master {sinks} {
+  expr {$sinks <= $::clock_gate_small_sinks ? $::clock_gate_small_master : $::clock_gate_master}
 }
 
 set clones 0
+set span [expr {round($clock_gate_span_um * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match ICG* [$master getName]] || [regexp $clock_gate_keep [$inst getName]]} {
@@ -109,11 +122,8 @@ foreach inst [$block getInsts] {
       lappend points [list $x $y $iterm]
     }
   }
-  set parts [halves $points $clock_gate_sinks]
-  set clone_master [$db findMaster $clock_gate_master]
-  if {[llength $parts] > 1} {
-    $inst swapMaster $clone_master
-  }
+  set parts [halves $points $clock_gate_sinks $span]
+  $inst swapMaster [$db findMaster [gate_master [llength [lindex $parts 0]]]]
   set index 0
   foreach part $parts {
     set xs [lmap point $part {lindex $point 0}]
@@ -123,7 +133,8 @@ foreach inst [$block getInsts] {
     if {$index == 0} {
       $inst setLocation $x $y
     } else {
-      set clone [odb::dbInst_create $block $clone_master "[$inst getName]_clone$index"]
+      set clone [odb::dbInst_create $block [$db findMaster [gate_master [llength $part]]] \
+        "[$inst getName]_clone$index"]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -145,6 +156,10 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+
+# A copy whose registers lie in a port strip joins the strip's group.
+# Otherwise the legalizer pushes it out of the strip, up to 20 um from them.
+join_strips
 detailed_placement
 puts "cts: $clones clock gate copies added"
 
@@ -167,10 +182,38 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # TREE
+# The builder puts gate pins on a tree of their own, gives every gated net
+# a subtree of two BUFx16f levels and pads the register tree with delay
+# buffers to match, which put the port registers 250 ps off the mean after
+# routing. Without insertion delay it builds one tree over gate pins and
+# registers and adds no delay buffers. The gated nets and the PHY clock pins
+# are skipped, so each gate copy drives its registers directly.
+set gated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp $clock_gate_keep [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    cts::set_skip_clock_nets $net
+    incr gated
+  }
+}
+foreach port $clock_direct_ports {
+  cts::set_skip_clock_nets [[$block findBTerm $port] getNet]
+}
+puts "cts: $gated gated nets left without a tree"
+
+# Clock nets are repaired inside the builder only. Buffers added by a
+# separate repair_clock_nets here crashed the timer at the next arrival query.
+# Obstruction-aware placement moved the branch points over the replay RAMs
+# to the RAMs' south side, and the leaves north of them were fed by one
+# 70 um net about 60 ps late. Without it the legalizer moves those buffers
+# out of the RAMs by at most 18 um.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter_um -balance_levels \
-  -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cts_cluster_diameter_um \
+  -repair_clock_nets -apply_ndr none -no_insertion_delay -no_obstruction_aware
 
 # CLK_CFG BRANCH
 # The tree builder takes the clk_cfg gate for a sink without a tree behind it
@@ -214,9 +257,27 @@ proc tree_nets {root} {
 }
 
 # The tree net whose driver, with the given wire delay per micron to a point,
-# comes closest to a target arrival.
+# comes closest to a target arrival. Only nets driven by a tree buffer count,
+# and of those the ones within reach of the point if there are any. With the
+# root net allowed, a macro buffer 110 um away loaded the pclk root to a
+# 270 ps slew.
 proc net_for_arrival {nets x y target ps_per_um} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$::clock_tap_reach_um * $dbu}]
+  set buffered {}
+  set near {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffered $net
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+          lappend near $net
+        }
+      }
+    }
+  }
+  set nets [expr {[llength $near] ? $near : $buffered}]
   set best ""
   set best_cost 0
   foreach net $nets {
@@ -329,9 +390,53 @@ foreach entry $macro_clocks {
   incr index
 }
 global_connect
+estimate_parasitics -placement
+
+# EARLY REGISTERS
+# Registers on a tree leaf arrive about one gate delay ahead of the gated
+# registers. Those more than the margin ahead of their domain's mean get a
+# buffer of their own on that leaf. Macros keep the offset set above.
+set buffer_master [$db findMaster $clock_early_buffer]
+set index 0
+foreach clock $clock_early_domains {
+  set mean [mean_arrival $clock]
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] isBlock] || [get_property $pin arrival_max_rise] >= $mean - $clock_early_ps} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+  }
+  dict for {name iterms} $groups {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_early_$index"]
+    set net [odb::dbNet_create $block "clknet_early_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "cts: %s mean %.1f ps, early registers on %d leaves buffered" $clock $mean [dict size $groups]]
+}
+global_connect
 
 estimate_parasitics -placement
 repair_clock_nets
+join_strips
 detailed_placement
 
 write_db $build_dir/4_1_tree.odb

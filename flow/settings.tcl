@@ -125,15 +125,22 @@ set clock_vt_from _ASAP7_75t_R
 set clock_vt_to _ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter_um 40
+# Gate pins are sinks of the tree too, and leaves of 20 within 40 um had
+# slews up to 110 ps.
+set cts_cluster_size 16
+set cts_cluster_diameter_um 30
 # The platform's clock wire is 51 ohm/um, the average of the stack. The trunk
 # runs on M5 at 19 ohm/um.
 set cts_wire_layer M5
 set macro_clock_pins {clk wclk rclk}
 set clock_root_depth_um 17.28
-set clock_gate_sinks 16
-set clock_gate_master ICGx2_ASAP7_75t_L
+set clock_direct_ports {pclk_g5 pclk_g4}
+set clock_gate_sinks 12
+set clock_gate_span_um 20               ;# width plus height of a part
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_gate_small_master ICGx2_ASAP7_75t_L
+set clock_gate_small_sinks 6
+set clock_tap_reach_um 30
 set clock_cfg_gate u_clk_cfg_gate.u_gate.u_icg
 set clock_wire_ps_per_um 0.3
 set macro_clock_buffer BUFx4_ASAP7_75t_L
@@ -142,6 +149,9 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # hold and gives their read paths the same time.
 set macro_clock_offset_ps 130
 set clock_gate_keep {^u_clk_(pclk_mux|cfg_gate)\.}
+set clock_early_domains {clk_core pclk}
+set clock_early_ps 15
+set clock_early_buffer BUFx4_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_hold_margin 10
 set repair_cts_setup_margin 5
