@@ -79,9 +79,13 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_3_hold_ff.odb flow/cts_hold.tcl flow/stri
 global_route: $(BUILD_DIR)/5_1_grt.odb
 detail_route: $(BUILD_DIR)/5_2_route.odb
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/strips.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
-	$(call openroad_run,flow/global_route.tcl,$(BUILD_DIR)/5_1_grt.log)
-	cat $(BUILD_DIR)/reports/grt_gen5.summary
+$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/strips.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+	$(call openroad_run,flow/global_route.tcl,$(BUILD_DIR)/5_1_route.log)
+	cat $(BUILD_DIR)/reports/grt_setup_gen5.summary
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_route.odb flow/grt_hold.tcl flow/strips.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) -exit -no_init flow/grt_hold.tcl,$(BUILD_DIR)/5_1_grt.log)
+	cat $(BUILD_DIR)/reports/grt_hold_FF_gen5.summary
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS)
 	$(call openroad_run,flow/detail_route.tcl,$(BUILD_DIR)/5_2_route.log)

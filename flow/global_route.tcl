@@ -28,15 +28,22 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON ROUTED ESTIMATES
-# None in this stage. On the full design repair_design with global-route
-# parasitics made no progress in 30 minutes, so setup and hold stand as the
-# tree stage left them and the routed misses go to an ECO on the routed
-# database.
+# Setup is repaired on the global-route parasitics, which see the layers and
+# detours that placement estimates miss, and the nets that the repair and
+# legalization touched are routed again. repair_design is left out: after the
+# tree it stayed at its first iteration for over six minutes. The repair is
+# capped so that the stage ends in bounded time.
+repair_timing -setup -setup_margin $repair_cts_setup_margin -repair_tns 100 \
+  -max_iterations $route_repair_iterations -verbose
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
 source $flow_dir/report.tcl
-report_stage grt
+report_stage grt_setup
 report_clock_skew
 
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_route.odb

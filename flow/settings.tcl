@@ -163,6 +163,22 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
 set route_threads 8
+set route_repair_iterations 1000
+# The detailed router's search passes are capped so that the stage ends in
+# bounded time; the markers left stand in its report and in sign-off.
+set route_end_iteration 24
 set fill_cells {DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Each flavour's cells sit in their own implant, so every filler comes in all
+# three flavours.
+proc fill_masters {} {
+  set masters {}
+  foreach cell $::fill_cells {
+    foreach flavour {R L SL} {
+      lappend masters [string map [list _75t_R _75t_$flavour] $cell]
+    }
+  }
+  return $masters
+}
 set extraction_rules $platform/rcx_patterns.rules
