@@ -1038,10 +1038,10 @@ domain (see Clock tree), and the runs table takes its figures.
 Clock tree
 ~~~~~~~~~~
 
-The clock-tree stage builds the trees on the placed database with the stock
-builder (``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, sinks
-clustered by 20 within 40 um) and reshapes what the builder would balance
-wrongly. Every step finds its objects by query.
+The clock-tree stage builds one tree per clock with the stock builder
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, sinks clustered by 16
+within 30 um) and shapes what the builder would balance wrongly. Every step
+finds its objects by query.
 
 - Every cell on a clock path is LVT. A walk from the clock ports follows each
   cell that passes a clock on, stops at registers and macros, and swaps every
@@ -1051,30 +1051,31 @@ wrongly. Every step finds its objects by query.
   south-west corner, about 110 um from their clock pins, so they are placed
   beside those pins, just inside the port strip, before the tree is built.
 - Large clock gates are split. Synthesis gives each enable one gate, and 26
-  gates drove more than 100 registers each (up to 580), which made their
-  registers the latest of the domain. The registers of such a gate are halved
-  along the wider side of their spread until no part has more than 16, and
-  each part gets an ``ICGx2`` copy at its centre (672 copies). The pclk mux
-  branches and the ``clk_cfg`` gate stay single, because they make clocks.
-- The ``clk_cfg`` gate is hung on the tree by arrival. The builder takes it
-  for a sink and pads its input with a chain of delay buffers, which put
-  ``clk_cfg`` at about 960 ps. The chain is removed, and the gate is fed from
-  the ``clk_core`` tree net whose arrival, plus the gate and the ``clk_cfg``
-  tree below it, lands on the mean arrival of the ``clk_core`` registers.
-- The ``s_axi_aclk`` port buffer is fed from the ``clk_cfg`` tree net that
-  comes closest to the mean arrival of the ``regs`` flops. Balanced as a
-  sink, the pin led those flops by about 100 ps and every AXI input missed
-  hold.
+  gates drove more than 100 registers each (up to 580). The registers of such
+  a gate are halved along the wider side of their spread until no part has
+  more than 12 registers or spans more than 20 um (width plus height), and
+  each part gets a copy at its centre, ``ICGx4`` above six registers and
+  ``ICGx2`` below (about 1,060 copies). Copies whose registers stand in a port
+  strip join the strip. The pclk mux branches and the ``clk_cfg`` gate stay
+  single, because they make clocks.
+- One tree covers the gate copies and the ungated registers of a domain. The
+  gate outputs are skipped nets, so each copy drives its registers directly,
+  and the tree is built without insertion-delay balancing. Treated as sinks
+  with their own subtrees, the gates made the builder add 89 delay buffers
+  ahead of the ungated registers and put the fabric port registers 250 ps
+  from the domain's mean.
+- Registers on a leaf that arrives more than 15 ps ahead of its domain's mean
+  get a ``BUFx4`` of their own.
+- The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 30 um
+  whose arrival, plus the gate and the ``clk_cfg`` tree below it, lands on the
+  mean arrival of the ``clk_core`` registers. The ``s_axi_aclk`` port buffer
+  is fed from the ``clk_cfg`` tree net that comes closest to the mean arrival
+  of the ``regs`` flops. Balanced as a sink, the pin led those flops by about
+  100 ps and every AXI input missed hold.
 - Every macro clock pin gets a ``BUFx4`` of its own beside the pin. The pins
   are taken off before the tree, and each buffer is fed from the tree net
-  that clocks its macro about 70 ps ahead of the mean arrival of the domain's
-  registers. That covers the macros' 50 ps input hold and gives their read
-  paths the same time. Joined to the nearest leaf instead, the pins overloaded
-  a few leaves (arrivals up to 586 ps, slew up to 224 ps).
-
-The gate copies put each enable on a net with up to 32 gate pins. Before
-repair the worst of them (``u_tx_gen.u_run_gate``) had a 935 ps slew and
--653 ps of slack, and design repair buffers it.
+  within 30 um that clocks its macro about 70 ps ahead of the mean arrival of
+  the domain's registers, which covers the macros' 50 ps input hold.
 
 After the tree the SDC is read again, so that the port budgets count from the
 registers' mean arrival on the built tree. Setup and design rules are repaired
@@ -1084,23 +1085,23 @@ buffers. With both corners in one session the divided and forwarded clocks
 took the slow corner's latency at the fast corner too, and the repair chased
 misses of up to 380 ps that no one-corner analysis shows.
 
-The arrivals below are from the run record Clock tree structure, built on
-the placement of commit 4b397ce. They are taken at SS before any repair, with
-placement parasitics, at every register and macro clock pin (ps).
+The arrivals below are taken at SS before any repair, with placement
+parasitics, on the first full pass's placement (ps). The run record Second
+pass gives the sources.
 
-=================================  =================  =================  ===========
-structure                          ``clk_core``       pclk               ``clk_cfg``
-                                   min / mean / max   min / mean / max   mean
-=================================  =================  =================  ===========
-stock builder, macros on the tree  366 / 474 / 985    499 / 535 / 586    982
-as built                           353 / 422 / 496    371 / 390 / 454    438
-=================================  =================  =================  ===========
+=========================================  ======================  =====================
+structure                                  ``clk_core`` mean/max   pclk mean/max
+=========================================  ======================  =====================
+gates as sinks, subtrees and delay chains  407 / 488               385 / 427
+one tree, gates skipped, no balancing      323 / 377               328 / 358
+=========================================  ======================  =====================
 
-As built, the skew at the registers alone is about 100 ps for ``clk_core``
-and 60 ps for pclk, and the insertion is over the specification's 350 ps in
-both domains and over its 420 ps for ``clk_cfg``. These are pre-repair
-figures on placement estimates. Repair, routing and extraction will move
-them, and the routed figures will come from the insertion and skew script.
+With one tree the ``clk_core`` registers spread over 71 ps and the fabric port
+registers stand within 30 ps of the mean (the limit is 44.4 ps). The latest
+sink is a replay RAM, clocked 54 ps after the mean, because no tree net within
+reach was early enough for its buffer. These are pre-repair figures on
+placement estimates; the routed figures come from the insertion and skew
+script.
 
 Modes
 ~~~~~
@@ -1340,15 +1341,19 @@ layer      direction   width      pitch of a pair   use
 =========  ==========  =========  ================  ===========================================
 M1, M2     horizontal  0.018 um   0.54 um           cell rails, following the rows
 M4         horizontal                               macro power pins
-M5         vertical    0.12 um    5.4 um            straps over cells and macros
+M5         vertical    0.12 um    5.4 um            straps over cells (1.08 um over macros)
 M6         horizontal  0.288 um   5.4 um            straps
-M8         horizontal  0.64 um    10.8 um           straps
-M9         vertical    0.64 um    10.8 um           straps and block power pins
+M7         vertical    0.544 um   10.8 um           straps (2.7 um over register files)
+M8         horizontal  1.6 um     10.8 um           straps
+M9         vertical    1.6 um     10.8 um           straps and block power pins
 =========  ==========  =========  ================  ===========================================
 
-The rails connect to M5, M5 to M6 and to the macros' M4 pins, and M8 to M5
-and M9 at every crossing. Every macro gets the M5 straps over its M4 power
-pins.
+Each strap layer meets the next one up, and the macros' M4 pins meet M5. A
+stack from M5 straight to M8 leaves M6 and M7 pads as tall as the M8 strap,
+and both the M6 width rule and the V7 enclosure rule failed on it. The vias
+from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
+since the default via arrays break the cut spacing rules. The M7 straps take
+about 13% of the M7 tracks. Every M9 strap carries a block pin (41 pins).
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -1385,25 +1390,17 @@ shared between the levels. We take 1.25% (8.75 mV) inside the block, with its
 M9 pins as the sources, and leave 1.25% for the chip's grid down to those
 pins.
 
-The estimate uses the kit's wire and via resistances for M1 to M6 and assumes
-M8 and M9 no better than M7 per square. The worst spot is the register-file
-row, where each macro draws 1.0 mW over 102 um2 (14 uA/um2 against 2.7 in the
-logic).
-
-==========================  ==================  ==================
-segment                     logic               register-file row
-==========================  ==================  ==================
-rails or macro pins (V4)    0.4 mV              0.5 mV
-M5 straps                   0.4 mV              2.1 mV
-M5 to M8 vias               0.4 mV              2.2 mV
-M8 straps                   0.3 mV              1.4 mV
-M8 to M9 vias               0.2 mV              1.1 mV
-total                       1.6 mV (0.23%)      7.3 mV (1.04%)
-==========================  ==================  ==================
-
-Both are estimates inside the block's share. If the analysis finds the row
-over 1.25%, the M8 pitch is halved over it. The sign-off figure replaces
-this table.
+The hand estimate of the planning stage, at 58 mW, put the block at 0.23% in
+the logic and 1.04% in the register-file row. Signoff's static analysis on the
+first routed pass, at the workload's 189 mW and with the earlier grid (M8 and
+M9 at 21.6 um, stacks from M5 to M8), read 6.83% on VDD and 6.08% on VSS, worst
+at the register file in the south-east corner. The present grid was sized with
+an own ``analyze_power_grid`` run on that pass's placement and power,
+calibrated to signoff's figure on the old grid (factor 1.04 on VDD, 1.02 on
+VSS). It gives 1.54% on VDD and 2.24% on VSS, worst at a row end beside the
+centre RAM channel, so the block meets the 2.5% rail limit but not the 1.25%
+share planned above. The sign-off figure of the routed run replaces this
+estimate.
 
 Timing budgets
 --------------

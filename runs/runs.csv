@@ -22,3 +22,11 @@ full_pass_hold_ss,799c965,hold repair at SS and setup repair (gen5 SS; placement
 full_pass_grt_50,ed75526,global route (50 extra passes; repair_design stopped after 30 min),-1059.1,-338709.1,-190.8,180,,
 full_pass_grt,7fcec21,global route (20 extra passes; no repair; gen5 SS on global-route parasitics),-867.6,-307462.7,-185.9,890,,19039
 full_pass_final,3c6b962,final (extracted; gen5 SS; 4 DRT markers; signoff FAIL),61.4,0,-54.8,,4,19039
+channel_base_grt,uncommitted,global route without tree (first pass placement; 10 passes),-292.1,-65959,,140,,
+channel_wide_grt,uncommitted,global route without tree (21.6 um channel; 10 passes),-275.2,-72713,,86,,
+channel_wide_routability_grt,uncommitted,global route without tree (21.6 um channel; routability-driven placement),-283.9,-58088,,110,,
+grt_repair_no_tree,uncommitted,global-route repair before the tree (repair_design then repair_timing),-0.4,-0.9,,,,
+grt_after_tree_wide,uncommitted,global route after the tree (21.6 um channel; old tree; 20 passes; repair stopped),-747.4,-261276,-280.8,1215,,
+eco_first_pass,uncommitted,ECO on the first pass routed database (RSZ-0074; then signal 11 in addDirtyNet),-922.8,-333431,-167.8,,,
+tree_one_tree,uncommitted,clock tree and hold repair (one tree; 21.6 um channel placement; gen5 SS),0.6,0,-9.6,,,
+full_pass_final_spef,3c6b962,final (extracted SPEF read back; gen5 SS; flow/timing.tcl),-922.8,-333430.5,-167.8,,4,19039
