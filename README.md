@@ -24,9 +24,11 @@ record), and one `signoff run` on it gave SIGNOFF FAIL. It passed placement,
 macros, grid, LVS, equivalence, gate-level simulation on both netlists,
 bench, coverage, mutants, power, parasitics, corners, constrained and
 exceptions, and failed slack, clocks, electrical, IR, DRC, routing, rtl,
-structure and crossings. Setup at SS on the extracted layout (flow's own
-report, gen5) is +61.4 ps with TNS 0 and hold -54.8 ps; detailed routing
-left 4 markers. Own scripts on the routed database: scan shift (16 chains),
+structure and crossings. Setup at SS on the extracted layout (gen5) is
+-922.8 ps with TNS -333,430 ps and hold -167.8 ps, as signoff's slack check
+also reads; detailed routing left 4 markers. The flow's own final report had
+shown +61.4 ps because it timed without the extracted parasitics (Second
+pass record). Own scripts on the routed database: scan shift (16 chains),
 four-state and shares pass; clocks fail (clk_core insertion 673.9 ps, skew
 346.6 ps; pclk 452.5 ps and 138.2 ps). Only `SIGNOFF PASS` signs the block off.
 
@@ -57,7 +59,7 @@ Targets and results
 | four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh`, 6b56e18 |
 | scan shift through every chain | every chain shifts | 16 chains (946, 14 x 707, 700 flops) on the placed and tree netlists | `scripts/scan_shift.sh`, 2bd3718 |
 | protocol models | pass, each under five minutes | all pass; the replay pipeline takes 861 s | `make -C model`, d3bd7d4 |
-| setup / hold at SS, gen5, extracted routed layout (flow report) | WNS >= 0, hold >= 0 | +61.4 ps, TNS 0 / -54.8 ps | `full_pass_final`, 3c6b962 |
+| setup / hold at SS, gen5, extracted routed layout | WNS >= 0, hold >= 0 | -922.8 ps, TNS -333,430 ps / -167.8 ps | `full_pass_final_spef` (flow/timing.tcl on the database of 3c6b962) |
 | detailed-route markers, antennas | none | 4 markers; no antenna violation (the kit has no antenna rules) | `full_pass_final`, 654087c |
 | insertion and skew at SS, routed (SPEF) | 350/350/420 ps; 80 ps | clk_core 673.9 / 346.6 ps, pclk 452.5 / 138.2 ps, clk_cfg 401.6 / 3.8 ps | `scripts/check_clocks.tcl` on `full_pass_final`, 3c6b962 |
 | scan shift, routed netlist | every chain shifts | 16 chains pass | `scripts/scan_shift.sh` on `full_pass_final`, bc6f87f script |
