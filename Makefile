@@ -148,7 +148,7 @@ OWN_DIR := build/own_checks
 signoff: handoff timing-final
 	mkdir -p $(OWN_DIR)
 	rm -f $(OWN_DIR)/failed
-	signoff run signoff/$(DESIGN).toml -j 8 > $(OWN_DIR)/signoff.log 2>&1 || echo signoff >> $(OWN_DIR)/failed
+	signoff run signoff/$(DESIGN).toml --record -j 8 > $(OWN_DIR)/signoff.log 2>&1 || echo signoff >> $(OWN_DIR)/failed
 	tail -n 3 $(OWN_DIR)/signoff.log
 	for mode in gen5 gen4; do for corner in $(CORNERS); do \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \

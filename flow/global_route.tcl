@@ -32,13 +32,16 @@ report_tns
 # detours that placement estimates miss, and the nets that the repair and
 # legalization touched are routed again. repair_design is left out: after the
 # tree it stayed at its first iteration for over six minutes. The repair is
-# capped so that the stage ends in bounded time.
-repair_timing -setup -setup_margin $repair_cts_setup_margin -repair_tns 100 \
-  -max_iterations $route_repair_iterations -verbose
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-check_placement -verbose
+# capped so that the stage ends in bounded time, and it is off while the
+# incremental route after it takes over 20 minutes on the congested design.
+if {$route_repair_iterations > 0} {
+  repair_timing -setup -setup_margin $repair_cts_setup_margin -repair_tns 100 \
+    -max_iterations $route_repair_iterations -verbose
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  check_placement -verbose
+}
 
 # REPORTS
 estimate_parasitics -global_routing

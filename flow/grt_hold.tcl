@@ -17,12 +17,14 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
 
 # HOLD REPAIR
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $repair_hold_margin -verbose
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
-check_placement -verbose
+if {$route_hold_repair} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $repair_hold_margin -verbose
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
+  check_placement -verbose
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -163,7 +163,10 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
 set route_threads 8
-set route_repair_iterations 1000
+# Repair on global-route parasitics is off (0 iterations) until the
+# incremental route after it is bounded.
+set route_repair_iterations 0
+set route_hold_repair 0
 # The detailed router's search passes are capped so that the stage ends in
 # bounded time; the markers left stand in its report and in sign-off.
 set route_end_iteration 24
