@@ -230,22 +230,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # MACRO GRIDS
 # The macros take their supply on M4 rails across their full width, and a
 # register file draws more current than the core straps over it can carry.
-# Both get dense M5 straps, and each register file gets two M7 pairs of its own.
+# With macro_grid_straps set, both get dense M5 straps, and each register
+# file gets two M7 pairs of its own.
 set grid_halo [lrepeat 4 $macro_grid_halo_um]
 lassign $macro_strap_m5 width spacing pitch offset
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master -halo $grid_halo
-add_pdn_stripe -grid rams -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+if {$macro_grid_straps} {
+  add_pdn_stripe -grid rams -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $rf_master -halo $grid_halo
-add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $rf_strap_m7 width spacing pitch offset
-add_pdn_stripe -grid register_files -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+if {$macro_grid_straps} {
+  add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  lassign $rf_strap_m7 width spacing pitch offset
+  add_pdn_stripe -grid register_files -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+}
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
-add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 pdngen
 
 # CHECKS

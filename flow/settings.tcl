@@ -85,6 +85,10 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 4.856 10.8 2.448}
 set strap_m8 {1.6 3.8 10.8 2.0}
 set strap_m9 {1.6 3.8 10.8 2.0}
+# The dense macro straps are off: with them the first clean run of the new
+# grid had 3,170 global-route overflows, over the RAM columns and between
+# the register files, against 544 on the earlier grid.
+set macro_grid_straps 0
 set macro_strap_m5 {0.12 0.42 1.08 0.3}
 set rf_strap_m7 {0.544 0.806 2.7 0.3}
 # The macro grids take no halo. With the placement halo, the core straps
