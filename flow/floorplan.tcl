@@ -152,7 +152,11 @@ if {$ram_high - $ram_low < 2 * $ram_height} {
   error [format "floorplan: %.2f um between the register files and the north edge holds no two RAM rows" \
     [expr {$ram_high - $ram_low}]]
 }
-set ram_y0 [snap_down [expr {$ram_high - 2 * $ram_height}] $row_height]
+# The rows stand on the register-file row, which leaves the fabric-in logic
+# of tx_gen room between them and the north port strip. Against the north
+# strip, the global route after the tree kept 544 to 3,170 overflows west of
+# and over the first RAM columns; here it has none.
+set ram_y0 [snap_up $ram_low $row_height]
 foreach row {0 1} {
   set y [expr {$ram_y0 + $row * $ram_height}]
   set x $ram_x0

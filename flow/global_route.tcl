@@ -32,8 +32,9 @@ report_tns
 # detours that placement estimates miss, and the nets that the repair and
 # legalization touched are routed again. repair_design is left out: after the
 # tree it stayed at its first iteration for over six minutes. The repair is
-# capped so that the stage ends in bounded time, and it is off while the
-# incremental route after it takes over 20 minutes on the congested design.
+# capped so that the stage ends in bounded time. On a congested design the
+# incremental route after it ran for over 20 minutes; with no overflow it
+# takes about a minute.
 if {$route_repair_iterations > 0} {
   repair_timing -setup -setup_margin $repair_cts_setup_margin -repair_tns 100 \
     -max_iterations $route_repair_iterations -verbose

@@ -85,10 +85,7 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 4.856 10.8 2.448}
 set strap_m8 {1.6 3.8 10.8 2.0}
 set strap_m9 {1.6 3.8 10.8 2.0}
-# The dense macro straps are off: with them the first clean run of the new
-# grid had 3,170 global-route overflows, over the RAM columns and between
-# the register files, against 544 on the earlier grid.
-set macro_grid_straps 0
+set macro_grid_straps 1
 set macro_strap_m5 {0.12 0.42 1.08 0.3}
 set rf_strap_m7 {0.544 0.806 2.7 0.3}
 # The macro grids take no halo. With the placement halo, the core straps
@@ -167,10 +164,8 @@ set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
 set route_threads 8
-# Repair on global-route parasitics is off (0 iterations) until the
-# incremental route after it is bounded.
-set route_repair_iterations 0
-set route_hold_repair 0
+set route_repair_iterations 1000
+set route_hold_repair 1
 # The detailed router's search passes are capped so that the stage ends in
 # bounded time; the markers left stand in its report and in sign-off.
 set route_end_iteration 24
