@@ -1255,9 +1255,13 @@ Placement
 The data flow runs south to north, ingress in the west and egress in the east,
 and the replay RAMs stand at the east end. The coordinates below are for the
 planned outline. On the built outline the register files stand flush with the
-south edge, which the rule below allows, and the RAM pairs have 10.8 um
-channels. The flow finds macros by master and pins by prefix, and
-derives every coordinate from the outline and the macro sizes.
+south edge, which the rule below allows, and the replay stack stands on their
+row with its halo. The channel between the RAM pairs is 21.6 um, because it
+takes the pins of four RAMs, and the channel at the east edge 10.8 um. With
+the stack against the north strip instead, every global route after the
+clock tree overflowed west of the first RAM columns (run record Second
+pass). The flow finds macros by master and pins by prefix, and derives every
+coordinate from the outline and the macro sizes.
 
 ==========================  ============================  ===========================================
 region                      planned extent (um)           holds
