@@ -30,3 +30,6 @@ grt_after_tree_wide,uncommitted,global route after the tree (21.6 um channel; ol
 eco_first_pass,uncommitted,ECO on the first pass routed database (RSZ-0074; then signal 11 in addDirtyNet),-922.8,-333431,-167.8,,,
 tree_one_tree,uncommitted,clock tree and hold repair (one tree; 21.6 um channel placement; gen5 SS),0.6,0,-9.6,,,
 full_pass_final_spef,3c6b962,final (extracted SPEF read back; gen5 SS; flow/timing.tcl),-922.8,-333430.5,-167.8,,4,19039
+grt_one_tree_wide,uncommitted,global route after the one-tree clock (21.6 um channel; earlier grid; repair then incremental route stopped after 23 min),-830.4,-454018,-293.2,544,,
+clean_968561a,968561a,global route (RAMs north; present grid; stopped in the incremental route),-780.7,-205608,-162.2,3170,,
+rams_south_grt,42375dc,global route and repair (RAMs on the register-file row; trial build),-141.7,-28480,-191.7,0,,

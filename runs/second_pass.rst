@@ -105,6 +105,37 @@ repair_timing alone reached -525.5 ps after 600 iterations in about four
 minutes and then stayed there for three more, and was stopped. Global route
 therefore runs repair_timing alone, capped at 1,000 iterations.
 
+
+
+With the one-tree clock structure, global route on the 21.6 um channel
+placement (earlier grid, earlier netlist) left 544 overflows (M6 261, M4 175)
+and -830.4 ps; repair_timing capped at 1,000 iterations took it to -479.7 ps
+in six minutes, but the incremental global route after it was still
+maze-routing after 23 minutes and was stopped. The first clean run of the
+present grid and netlist (commit 968561a) left 3,170 overflows (M6 1,536,
+M4 1,044), over the first two RAM columns and between the TX register files,
+and -780.7 ps; it was stopped in the same incremental route.
+
+The overflow in every one of these runs lay along the west face of the first
+RAM column and over it, where the fabric-in registers of the north strip,
+``tx_gen`` west of the centre column and the RAM pins meet. The plan's
+placement table puts the replay stack on the register-file row; the flow had
+placed it against the north strip. Moved south, with the same grid, netlist
+and flow:
+
+===========================================  ===========  ==============
+figure (gen5, SS)                            RAMs north   RAMs south
+===========================================  ===========  ==============
+global-route overflow after 20 passes        3,170        0
+global-route runtime                         10 min 36 s  4 min 46 s
+setup on global-route parasitics, no repair  -780.7 ps    -677.5 ps
+after repair_timing and incremental route    stopped      -141.7 ps
+hold on global-route parasitics              -162.2 ps    -191.7 ps
+===========================================  ===========  ==============
+
+The RAMs-north column is commit 968561a's clean run; the RAMs-south column a
+trial with the same flow files and the RAM rows moved (commit 42375dc).
+
 An ECO stage on the first pass's routed database (repair on extracted
 parasitics, incremental global route, wires of changed nets removed, detailed
 route, fill) was tried twice and did not run: with the incremental global
