@@ -40,7 +40,7 @@ if {$route_repair_iterations > 0} {
     -max_iterations $route_repair_iterations -verbose
   global_route -start_incremental
   legalize
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
   check_placement -verbose
 }
 

@@ -22,7 +22,7 @@ if {$route_hold_repair} {
   repair_timing -hold -hold_margin $repair_hold_margin -verbose
   global_route -start_incremental
   legalize
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_hold.rpt
   check_placement -verbose
 }
 
