@@ -33,3 +33,4 @@ full_pass_final_spef,3c6b962,final (extracted SPEF read back; gen5 SS; flow/timi
 grt_one_tree_wide,uncommitted,global route after the one-tree clock (21.6 um channel; earlier grid; repair then incremental route stopped after 23 min),-830.4,-454018,-293.2,544,,
 clean_968561a,968561a,global route (RAMs north; present grid; stopped in the incremental route),-780.7,-205608,-162.2,3170,,
 rams_south_grt,42375dc,global route and repair (RAMs on the register-file row; trial build),-141.7,-28480,-191.7,0,,
+rams_south_final,42375dc,final (trial build of 42375dc with hold repair at FF on global-route parasitics; extracted; gen5 SS; 4 DRT markers),-792.5,-188436.2,-16.4,0,4,18872

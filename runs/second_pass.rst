@@ -136,6 +136,15 @@ hold on global-route parasitics              -162.2 ps    -191.7 ps
 The RAMs-north column is commit 968561a's clean run; the RAMs-south column a
 trial with the same flow files and the RAM rows moved (commit 42375dc).
 
+The same trial build went on through hold repair at FF on global-route
+parasitics, detailed route and the final stage. The hold repair found 2,358
+misses of up to 190 ps and inserted 5,675 buffers; detailed routing (24
+passes, 54 minutes) left 4 markers. On the extracted layout at SS setup read
+-792.5 ps (TNS -188,436 ps) and hold -16.4 ps. The worst paths end on the
+enables of the TX FIFO write gate, with up to 25 hold buffers in series on a
+48-level path, so the hold repair had chased misses that extraction does not
+show and cost 650 ps of setup. Hold is now only reported at that stage.
+
 An ECO stage on the first pass's routed database (repair on extracted
 parasitics, incremental global route, wires of changed nets removed, detailed
 route, fill) was tried twice and did not run: with the incremental global
@@ -169,3 +178,32 @@ FF (the old tree: -5.3, -3.6 and +3.5 ps).
 Not run in the trials: routing of the new grid's M7 straps, sign-off drc and
 ir on a routed layout with the new grid, the new clock tree through routing,
 and gen4 and shift.
+
+Clean run
+---------
+
+``make signoff`` ran from a clean checkout in a worktree with an empty build
+folder. Two earlier starts were stopped by hand once a trial had shown a
+better floorplan: commit 968561a (RAM rows against the north strip, 3,170
+overflows and an incremental route that did not end) and commit d00d6f8
+(stopped in placement). The run of record started at commit 42375dc. Its
+incremental global route after setup repair stopped the flow with GRT-0116,
+fixed in commit 2236903, and ``make signoff`` was started again in the same
+worktree, which rebuilt from global route on. It was stopped once more in
+detailed routing when the trial above showed the damage of the hold repair
+on global-route parasitics, and started again at commit ab0438c, which
+rebuilt from that stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - commit
+   * - synthesis, floorplan, global placement, placement, clock tree and its
+       repairs
+     - 42375dc
+   * - global route with setup repair
+     - 2236903
+   * - hold report on global-route parasitics, detailed route, final, GDS,
+       hand-off views, sign-off run and own scripts
+     - ab0438c
