@@ -165,7 +165,6 @@ set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
 set route_threads 8
 set route_repair_iterations 1000
-set route_hold_repair 1
 # The detailed router's search passes are capped so that the stage ends in
 # bounded time; the markers left stand in its report and in sign-off.
 set route_end_iteration 24

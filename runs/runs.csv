@@ -34,3 +34,7 @@ grt_one_tree_wide,uncommitted,global route after the one-tree clock (21.6 um cha
 clean_968561a,968561a,global route (RAMs north; present grid; stopped in the incremental route),-780.7,-205608,-162.2,3170,,
 rams_south_grt,42375dc,global route and repair (RAMs on the register-file row; trial build),-141.7,-28480,-191.7,0,,
 rams_south_final,42375dc,final (trial build of 42375dc with hold repair at FF on global-route parasitics; extracted; gen5 SS; 4 DRT markers),-792.5,-188436.2,-16.4,0,4,18872
+clean_ab0438c_place,42375dc,placement (clean run; gen5 SS; ideal clocks),1.0,0,20.7,,,
+clean_ab0438c_tree,42375dc,clock tree and hold repair at FF then SS (clean run; gen5 SS; placement parasitics),3.8,0,-11.0,,,
+clean_ab0438c_grt,2236903,global route and setup repair (clean run; gen5 SS; global-route parasitics),-293.8,-37338.1,-103.4,17,,
+clean_ab0438c_final,ab0438c,final (clean run; extracted; gen5 SS; 4 DRT markers; signoff FAIL 22 passed),-302.8,-41818.9,-122.0,,4,18451

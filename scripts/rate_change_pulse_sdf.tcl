@@ -28,7 +28,16 @@ if {$::env(PULSE_SPEF) ne ""} {
 }
 
 # NETLIST AND DELAYS
-write_verilog $::env(PULSE_NETLIST)
+# Fill, decap and taps have no simulation models and carry no logic.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(PULSE_NETLIST)
 write_sdf $::env(PULSE_SDF)
 
 # CELLS BEHIND THE MUX OUTPUT

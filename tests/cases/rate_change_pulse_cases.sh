@@ -20,7 +20,18 @@ mkdir -p "$work"
 
 if [ -n "$database" ]; then
   netlist="$work/netlist.v"
-  echo "read_db {$database}; write_verilog {$netlist}" > "$work/write_netlist.tcl"
+  cat > "$work/write_netlist.tcl" <<TEXT
+read_db {$database}
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [\$master getName]]} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$physical {$netlist}
+TEXT
   openroad -threads 1 -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
 fi
 if [ ! -s "$netlist" ]; then
