@@ -207,3 +207,46 @@ rebuilt from that stage on.
    * - hold report on global-route parasitics, detailed route, final, GDS,
        hand-off views, sign-off run and own scripts
      - ab0438c
+
+Results of the clean run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ===========  ==========  =========
+stage (gen5, SS)                              setup (ps)   TNS (ps)    hold (ps)
+============================================  ===========  ==========  =========
+placement, ideal clocks                       +1.0         0           +20.7
+tree, hold at FF then SS, placement RC        +3.8         0           -11.0
+global route (17 overflows) and setup repair  -293.8       -37,338     -103.4
+extracted routed layout (4 DRT markers)       -302.8       -41,819     -122.0
+============================================  ===========  ==========  =========
+
+Cell area 18,451 um2 with the macros (62% of the core), 79,338 standard
+cells, SLVT 5.3%. ``signoff run`` on it (``--record``)::
+
+    SIGNOFF FAIL chert_dll (not signed off): 22 passed; failed: routing,
+    slack, clocks, electrical; open: sdc
+
+rtl, drc, ir, structure and crossings, which failed on the first pass, now
+pass. What fails:
+
+- slack: setup -302.8 ps at SS (758 endpoints, worst ``u_replay.m_row`` to
+  ``u_replay.r_next``, then ``u_pipe_tx.read_wait`` from the TX FIFO), -68.0
+  ps at TT, met at FF; hold -121.1, -133.3 and -147.1 ps at SS, TT and FF,
+  mostly register-file write data.
+- clocks: port skew of ``clk_core`` 106.4 ps against 44.4 ps (30.1 ps at the
+  tree stage), pclk 61.4 ps against 50; clock slew 132.3 ps at the pclk mux's
+  own flops at TT; the mux's request flops sit on the PHY clocks with no
+  tree between, by design.
+- electrical: 1,690 pins over the slew limit, the worst on ``SE`` pins of
+  clock-gate copies that the tree stage adds after the ``scan_en`` tree is
+  built; one pin 2.4 fF over its load limit; 19 ports (the 16 ``scan_out``
+  among them) with no port buffer.
+- routing: the detailed router's 4 M4 spacing markers at replay RAM pins.
+
+Own scripts: scan shift through 16 chains, four-state, shares and the pulse
+on RTL pass; ``check_clocks.tcl`` fails at SS (``clk_core`` insertion
+552.3 ps and skew 265.4 ps, pclk 519.1 and 285.2 ps, macro pins included);
+the pulse with SDF fails (0.490 ns). The pulse without delays and the
+scan-shift and pulse bad cases did not build on this run's netlist, because
+the fill of all three flavours has no models; fixed in commit 52b8f3d and
+run again on the same database, they pass and catch their bad inputs.
