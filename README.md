@@ -12,59 +12,52 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![routed layout](runs/routed.png)
 
-The picture is the placed design of commit 4b397ce (run `place_4b397ce`): the
-eight replay RAMs at the east end, the twelve FIFO register files above the
-south port strip, PIPE pins on the south edge, fabric pins on the north edge
-and AXI pins on the west edge.
+The picture is the routed layout of the clean run of record (commit
+ab0438c): the eight replay RAMs at the east end on the register-file row, the
+twelve FIFO register files along the south edge, PIPE pins on the south edge,
+fabric pins on the north edge and AXI pins on the west edge.
 
-**Status: not signed off.** The RTL is frozen at commit 6b56e18. The first
-full `make signoff` pass reached a routed, filled database and GDS (commit
-3c6b962 for the final stage; stages and commits in the First full pass
-record), and one `signoff run` on it gave SIGNOFF FAIL. It passed placement,
-macros, grid, LVS, equivalence, gate-level simulation on both netlists,
-bench, coverage, mutants, power, parasitics, corners, constrained and
-exceptions, and failed slack, clocks, electrical, IR, DRC, routing, rtl,
-structure and crossings. Setup at SS on the extracted layout (gen5) is
--922.8 ps with TNS -333,430 ps and hold -167.8 ps, as signoff's slack check
-also reads; detailed routing left 4 markers. The flow's own final report had
-shown +61.4 ps because it timed without the extracted parasitics (Second
-pass record). Own scripts on the routed database: scan shift (16 chains),
-four-state and shares pass; clocks fail (clk_core insertion 673.9 ps, skew
-346.6 ps; pclk 452.5 ps and 138.2 ps). Only `SIGNOFF PASS` signs the block off.
+**Status: not signed off.** The RTL is frozen at commit 6b56e18. `make
+signoff` ran from a clean checkout to GDS, the hand-off views, `signoff run`
+in gen5, gen4 and shift at SS, TT and FF, and the project's own scripts
+(stages and commits in the Second pass record; it was started again twice in
+the same worktree after a fix, and make rebuilt from the changed stage on).
+`signoff run` gave SIGNOFF FAIL with 22 checks passed, among them rtl, drc,
+ir, lvs, equiv, gatesim on both netlists, structure and crossings; failed:
+slack, clocks, electrical and routing; open: sdc. Every failing item stands
+in `signoff/pending` with its figure. Only `SIGNOFF PASS` signs the block
+off.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, gen5, global-route parasitics | WNS >= 0 | -867.6 ps, TNS -307,463 ps (all 30 worst paths in `tx_gen`, through the congested north-east quarter) | `full_pass_grt`, 7fcec21 |
-| global-route overflow | none | 890 after 20 extra passes (180 after 50) | `full_pass_grt`, 7fcec21 |
-| setup at SS, gen5, after the clock tree and hold repair (placement parasitics) | WNS >= 0 | -69.1 ps, TNS -2,050 ps (worst: clock-gate enables in `tx_gen`) | `full_pass_hold_ss`, 799c965 |
-| setup at SS, gen5/gen4/shift (placed, ideal clocks) | WNS >= 0 | +0.2 / +0.2 / +296.8 ps | `place_4b397ce`, 4b397ce |
-| hold at FF, after the tree | >= 0 | +3.6 ps (5,763 hold buffers) | `full_pass_hold_ff`, 799c965 |
-| hold at SS, after the tree | >= 0 | -7.8 ps after the last setup pass | `full_pass_hold_ss`, 799c965 |
-| insertion delay at SS (placement parasitics) | clk_core 350, pclk 350, clk_cfg 420 ps | 503, 440, 436 ps | `scripts/check_clocks.tcl` on the setup-repaired tree of commit 5256cc9 |
-| skew at SS (placement parasitics) | 80 ps in each domain | clk_core 151, pclk 109, clk_cfg 4.5 ps | as above |
-| placed instances | about 48,000 planned | 76,626 at placement (65,622 synthesized cells); the plan's size is corrected | `place_4b397ce`, 4b397ce |
-| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `place_4b397ce`, 4b397ce |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 52.9% at the start, 58% placed | `scripts/check_shares.tcl`, `place_4b397ce` |
-| SLVT share | at most 35% of cells | 1.2% (873 of 71,456 cells, placed) | `scripts/check_shares.tcl` on `place_4b397ce` |
+| setup at SS, extracted routed layout, gen5 | WNS >= 0 | -302.8 ps, TNS -41,819 ps (signoff: 758 endpoints, gen4 the same); TT -68.0 ps; FF met | `clean_ab0438c_final`, ab0438c |
+| hold, extracted routed layout | >= 0 | -121.1 ps at SS, -133.3 ps at TT, -147.1 ps at FF | signoff on `clean_ab0438c_final` |
+| output setup at SS | >= 0 | -173.4 ps (`pipe_tx_data`, 40 of 638) | as above |
+| global-route overflow | none | 17 after 20 passes (3,170 with the RAMs against the north strip) | `clean_ab0438c_grt`, 2236903 |
+| detailed-route markers | none | 4 (M4 spacing at replay RAM pins) | `clean_ab0438c_final` |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_ab0438c_final` |
+| rtl against the netlist, equivalence, gate-level simulation | pass | pass (rtl by full proof) | as above |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 552.3, 519.1, 411.1 ps (latest sinks are macro clock pins) | `scripts/check_clocks.tcl` on `clean_ab0438c_final` |
+| skew at SS, routed | 80 ps | clk_core 265.4, pclk 285.2, clk_cfg 4.6 ps (macro pins included) | as above |
+| port-register skew at SS | 5% of the period or 30 ps | clk_core 106.4 ps against 44.4, pclk 61.4 ps against 50 | signoff on `clean_ab0438c_final` |
+| placed instances | about 48,000 planned | 79,338 standard cells routed, 65,831 synthesized; the plan's size is corrected | `clean_ab0438c_final`, ab0438c |
+| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 61.9% routed | `scripts/check_shares.tcl` on `clean_ab0438c_final` |
+| SLVT share | at most 35% of cells | 5.3% (4,228 of 79,338) | as above |
+| power, workload | estimate | 174.6 mW | signoff on `clean_ab0438c_final` |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload`, 310af8c |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload`, ab0438c |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
 | egress latency | 5 clk_core + 8 pclk per beat | held in every bench run at seeds 1 to 12; a wider same-rate sweep outside the bench leaves a few beats over (see open items) | bench, 69225f2 |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL | bench, 310af8c |
-| pclk phase at the mux output | none under 500 ps | RTL and zero-delay netlist: shortest 0.500 ns; with SDF at SS: every Gen5 low phase 0.490 ns | `scripts/rate_change_pulse.sh`, 2bd3718, tree netlist |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.57%, branches 98.80%; 26 of 30 and 19 of 20 | `signoff --only design,bench,coverage,mutants`, 310af8c |
-| four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh`, 6b56e18 |
-| scan shift through every chain | every chain shifts | 16 chains (946, 14 x 707, 700 flops) on the placed and tree netlists | `scripts/scan_shift.sh`, 2bd3718 |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_ab0438c_final` |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: shortest 0.500 ns; routed netlist with SDF at SS: 0.490 ns | `scripts/rate_change_pulse.sh`, 52b8f3d on the database of ab0438c |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_ab0438c_final` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh` in the clean run |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in the clean run |
 | protocol models | pass, each under five minutes | all pass; the replay pipeline takes 861 s | `make -C model`, d3bd7d4 |
-| setup / hold at SS, gen5, extracted routed layout | WNS >= 0, hold >= 0 | -922.8 ps, TNS -333,430 ps / -167.8 ps | `full_pass_final_spef` (flow/timing.tcl on the database of 3c6b962) |
-| detailed-route markers, antennas | none | 4 markers; no antenna violation (the kit has no antenna rules) | `full_pass_final`, 654087c |
-| insertion and skew at SS, routed (SPEF) | 350/350/420 ps; 80 ps | clk_core 673.9 / 346.6 ps, pclk 452.5 / 138.2 ps, clk_cfg 401.6 / 3.8 ps | `scripts/check_clocks.tcl` on `full_pass_final`, 3c6b962 |
-| scan shift, routed netlist | every chain shifts | 16 chains pass | `scripts/scan_shift.sh` on `full_pass_final`, bc6f87f script |
-| LVS, equivalence, gate-level simulation (synthesized and routed), grid, power | pass | pass | `signoff run` on `full_pass_final`, 3c6b962 |
-| sign-off slack, clocks, electrical, IR, DRC, routing, rtl, structure, crossings | pass | fail (verdict SIGNOFF FAIL; details in the First full pass record) | `signoff run` on `full_pass_final`, 3c6b962 |
 
 The macros have typical views only, with a 10% derate at every corner, so
 every timing figure is an estimate. The flat level is the only hardened
@@ -96,7 +89,7 @@ Flow stages, each with its own checkpoint under `build/chert_dll/`:
     make place        # timing-driven placement, scan stitch, repair, legalization
     make timing       # placed timing in gen5, gen4 and shift
     make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold at FF then SS (4_cts)
-    make global_route # global route and setup repair on its parasitics
+    make global_route # global route, setup repair on its parasitics, hold report at FF
     make detail_route # fill, detailed route, antenna check
     make final gds    # 6_final.odb, DEF, netlist, SPEF, and the GDS through KLayout
     make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order
@@ -127,11 +120,12 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 2c7191c with an empty HOME in
-1,125 s (19 minutes) on 8 threads (lock, design, bench, mutants and coverage
-203 s; flow to global placement 549 s; early sign-off in three modes 97 s;
-floorplan check 28 s; its bad cases 248 s). Later commits change only the
-README and `runs/`.
+`.ci/run` passed from a fresh clone of commit e31a60c with an empty HOME in
+1,393 s (23 minutes) on 8 threads (lock, design, bench, mutants and coverage
+254 s; flow to global placement 627 s; early sign-off in three modes 135 s;
+floorplan check 43 s; its bad cases 334 s). Later commits change the README,
+`runs/`, `signoff/pending`, the own scripts' netlist writing and one unused
+setting.
 
 Contents
 --------
@@ -175,35 +169,29 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `signoff run` on the routed database of the first full pass (3c6b962):
-  SIGNOFF FAIL. Failed: slack, clocks, electrical, IR, DRC, routing and rtl
-  (not yet read in detail); structure (three constant outputs,
-  `pipe_tx_sync_header[0]`, `s_axi_bresp[0]`, `s_axi_rresp[0]`, not under
-  [[allow]]); crossings (the TX FIFO flush request and acknowledge have no
-  [[crossing]] entry); record (no `runs/signoff.csv` yet). These are not yet
-  rows in `signoff/pending`.
-- The first pass was not one uninterrupted `make signoff`: six flow faults
-  were fixed on the way, and the stages were built by the commits that the
-  First full pass record lists. The hand-off views and the pulse script on
-  the routed netlist have not been run.
-- Congestion: global route leaves 890 overflows after 20 passes, nearly all
-  in the north-east quarter (fabric-in registers, `tx_gen`, the channels
-  west of the replay RAMs); the west half has none. On global-route
-  parasitics setup reads -867.6 ps there. The placement of that quarter must
-  be spread before the next pass.
-- No repair runs on global-route parasitics in this pass (it made no
-  progress in 30 minutes), and no ECO stage on the routed database exists
-  yet.
-- Setup after the tree misses by 69.1 ps at SS (TNS 2,050 ps). The worst
-  paths end on the enables of the split clock gates in `tx_gen`, which see
-  their clock about 70 ps before the registers behind them; then the
-  LCRC sums and the TX FIFO write data.
-- Insertion delay and skew miss the specification's targets in every
-  domain (clk_core 503 ps and 151 ps, pclk 440 ps and 109 ps, clk_cfg
-  436 ps). The tree builder's latency balancing adds chains of delay
-  buffers in front of the ungated registers.
-- `rate_change_pulse_sdf`: with SDF delays at SS every Gen5 low phase at the
-  mux output is 0.490 ns, because the output OR2 rises in 30.6 ps and falls
+- `chert_dll:slack:*`: setup -302.8 ps at SS in the clean run, worst in the
+  replay pointer logic and the TX FIFO read path; hold -147.1 ps at FF,
+  mostly register-file write data. Hold is repaired on placement
+  parasitics only. There is no ECO stage yet (`eco_stage`): a trial on the
+  first pass's routed database stopped with RSZ-0074 and then crashed
+  OpenROAD in `GlobalRouter::addDirtyNet`.
+- `chert_dll:clocks:*`: the fabric port registers stand 106.4 ps from the
+  clk_core mean after routing (30.1 ps at the tree stage); the pclk mux's own
+  flops see 132.3 ps of clock slew at TT; the mux's request flops hang on the
+  PHY clocks with no tree, by design.
+- `chert_dll:electrical:*`: 1,690 pins over the slew limit at SS, the worst
+  on `SE` pins of clock-gate copies made after the `scan_en` tree; one load
+  2.4 fF over; 19 ports without a port buffer (the `scan_out` ports among
+  them).
+- `chert_dll:routing:*`: 4 M4 spacing markers at replay RAM pins.
+- `clock_insertion_skew`: clk_core 552.3 ps and pclk 519.1 ps at SS against
+  350 ps; skew 265.4 and 285.2 ps against 80 ps, with macro pins counted.
+- The run of record was restarted twice in its worktree after fix commits
+  (GRT-0116 in the incremental route; hold repair on global-route
+  parasitics), so it is not one uninterrupted `make signoff`.
+- `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
+  shortest phase at the mux output is 0.490 ns (1,378 phases under 500 ps),
+  because the output OR2 rises in 30.6 ps and falls
   in 38.0 ps. The requirement's 500 ps equals the Gen5 half period, so any
   rise and fall mismatch breaks it; it holds on RTL and on the netlist
   without delays.
