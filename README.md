@@ -161,6 +161,12 @@ Closed items
 - Scan chains stitched (16 chains) and flushed in simulation; four-state
   simulation passes.
 - CI from a fresh clone with an empty HOME, coverage included.
+- Sign-off checks that failed on the first pass and pass in the clean run of
+  record (ab0438c, `signoff run --record`): rtl (every flop keeps an RTL
+  partner, commit 0f6c334; full proof), drc and ir (grid of commit b34e5b7;
+  IR within 2.5% on both rails), structure and crossings (entries of commit
+  2f021af). Global-route overflow from 890 to 17 with the replay RAM rows on
+  the register-file row (commit 42375dc).
 
 Open items
 ----------
@@ -189,6 +195,8 @@ own.
 - The run of record was restarted twice in its worktree after fix commits
   (GRT-0116 in the incremental route; hold repair on global-route
   parasitics), so it is not one uninterrupted `make signoff`.
+- CI takes 1,393 s on 8 threads against the 20-minute aim (flow to global
+  placement 627 s, floorplan bad cases 334 s).
 - `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
   shortest phase at the mux output is 0.490 ns (1,378 phases under 500 ps),
   because the output OR2 rises in 30.6 ps and falls
