@@ -120,12 +120,11 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit e31a60c with an empty HOME in
-1,393 s (23 minutes) on 8 threads (lock, design, bench, mutants and coverage
-254 s; flow to global placement 627 s; early sign-off in three modes 135 s;
-floorplan check 43 s; its bad cases 334 s). Later commits change the README,
-`runs/`, `signoff/pending`, the own scripts' netlist writing and one unused
-setting.
+`.ci/run` passed from a fresh clone of commit 72b34d7 with an empty HOME in
+1,375 s (23 minutes) on 8 threads (lock, design, bench, mutants and coverage
+252 s; flow to global placement 653 s; early sign-off in three modes 115 s;
+floorplan check 33 s; its bad cases 322 s), over the 20-minute aim. Later
+commits change only the README and `runs/`.
 
 Contents
 --------
@@ -195,8 +194,8 @@ own.
 - The run of record was restarted twice in its worktree after fix commits
   (GRT-0116 in the incremental route; hold repair on global-route
   parasitics), so it is not one uninterrupted `make signoff`.
-- CI takes 1,393 s on 8 threads against the 20-minute aim (flow to global
-  placement 627 s, floorplan bad cases 334 s).
+- CI takes 1,375 s on 8 threads against the 20-minute aim (flow to global
+  placement 653 s, floorplan bad cases 322 s).
 - `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
   shortest phase at the mux output is 0.490 ns (1,378 phases under 500 ps),
   because the output OR2 rises in 30.6 ps and falls
