@@ -72,10 +72,15 @@ proc move_beside {names bterm_name depth_um} {
   }
 }
 move_beside {u_clk_core_scan.u_ao} clk_core $clock_root_depth_um
+# Every flop on a PHY clock pin goes too, since those pins drive it without
+# a tree (g5_enabled and g4_enabled beside the scan pins saw 132 ps of slew).
 set mux_flops {}
-foreach inst [$block getInsts] {
-  if {[string match $scan_exclude [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-    lappend mux_flops [$inst getName]
+foreach port $clock_direct_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend mux_flops [$inst getName]
+    }
   }
 }
 move_beside [concat {u_clk_pclk_mux.u_gate_g5.u_icg u_clk_pclk_mux.u_gate_g4.u_icg u_clk_pclk_mux.u_or

@@ -14,6 +14,40 @@ set dbu [$block getDbUnitsPerMicron]
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# buffer_ports leaves the outputs on a tie net alone, so each of them gets a
+# buffer of its own between the tie and the pin. The scan outputs are left to
+# the scan stitch, which drives them from the chain ends.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set tied 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![regexp {^TIE} $driver]} {
+    continue
+  }
+  $bterm disconnect
+  set port_net [odb::dbNet_create $block "tied_output_$tied"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "tied_output_buffer_$tied"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
+  incr tied
+}
+puts "place: $tied tied outputs buffered"
+
 # PORT STRIPS
 # The port registers of each edge, and the cells between them and their pins,
 # are fenced into a strip along their pins. A strip stops at the macros and

@@ -14,6 +14,9 @@ source $flow_dir/strips.tcl
 # GLOBAL ROUTE
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $build_dir/reports
 # Overflow that the router's extra passes leave is handed to detailed routing,
 # which reports what it can't mend, rather than stopping the flow here. Each

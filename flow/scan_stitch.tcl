@@ -156,12 +156,16 @@ foreach item $chains {
   set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
   $out_port connect $out_net
   set gate [odb::dbInst_create $block [$db findMaster $gate_master] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm $gate_a] connect $previous
   [$gate findITerm $gate_b] connect $scan_mode_net
-  [$gate findITerm $gate_y] connect $out_net
+  [$gate findITerm $gate_y] connect $gated
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$out_buffer findITerm A] connect $gated
+  [$out_buffer findITerm Y] connect $out_net
 
   # New cells start at their pins and are legalized with the rest.
-  foreach cell [list $buffer $gate] port [list $in_port $out_port] {
+  foreach cell [list $buffer $gate $out_buffer] port [list $in_port $out_port $out_port] {
     set box [$port getBBox]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]

@@ -163,6 +163,10 @@ set repair_cts_setup_margin 5
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
+# The macros block M1 to M4, so over the replay RAMs M6 is the only horizontal
+# layer. Reduced there too, it sent clock trunks and long nets around the RAM
+# blocks, and global-route slack fell from +4 ps to -644 ps.
+set route_layer_adjustments {M6 0.0}
 set route_threads 8
 set route_repair_iterations 1000
 # The detailed router's search passes are capped so that the stage ends in

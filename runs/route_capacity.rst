@@ -1,0 +1,75 @@
+Routing capacity over the replay RAMs
+=====================================
+
+Setup at SS went from +3.8 ps on the tree stage to -644.0 ps straight after
+global route in the clean run of record (``5_1_route.log``, before its setup
+repair), and the repair only brought it back to -293.8 ps. We traced the
+worst path, ``u_replay.m_row[8]`` to ``u_replay.r_next[16]``, through the
+three stages of that run (SS, gen5):
+
+==========================================  ==========  ==========  =========
+figure                                      tree stage  global      extracted
+                                                        route
+==========================================  ==========  ==========  =========
+load of ``clknet_0_clk_core_tree`` (fF)     18.6        36.8        37.2
+delay of ``clkbuf_1_1_0`` (ps)              32.8        82.8        87.5
+delay of ``clkbuf_2_2_0`` (ps)              39.6        94.7        93.8
+launch clock at ``m_row[8]`` (ps)           315.6       422.8       429.3
+slack (ps)                                  +7.0        -293.8      -302.8
+==========================================  ==========  ==========  =========
+
+The guides of ``clknet_0_clk_core_tree`` run from its driver near x = 110 um,
+y = 71 um north to y = 118 um, over the top of the RAM block, and back down
+the channel to the sink at x = 155 um, y = 73 um. Routed alone on the same
+database, the net and its child take direct paths (159 um in all), so the
+detour comes from congestion in the full route. The routed slew misses show
+the same thing on data nets: ``net13564`` (three loads along y = 30 um from
+x = 117 to 212 um) carried 87.3 fF of wire where its span is 95 um.
+
+The RAM LEF blocks M1 to M4, so over the two RAM blocks (x 119.7 to 153.2 um
+and 174.9 to 208.4 um, y 20.3 to 104.3 um) the only horizontal layer is M6.
+The flow reduced every layer's capacity by 25%, M6 included, and east-west
+nets around y = 20 to 104 um were pushed round the blocks.
+
+Trials
+------
+
+Global route alone on the clean run's ``4_cts.odb``, one thread, then the
+timing on global-route parasitics (gen5, SS), before any repair:
+
+=====================================  =========  ===========  ========  ==========  ========
+layers and adjustment                  WNS (ps)   TNS (ps)     overflow  wire (um)   runtime
+=====================================  =========  ===========  ========  ==========  ========
+M2-M7, 0.25 on all (clean run)         -644.0     -178,345.8   17        922,542     4:35
+M2-M9, 0.25 on all                     -97.6      -16,561.6    0         790,292     0:55
+M2-M7, 0.25, M6 0.0                    -75.0      -17,057.9    0         791,997     0:48
+M2-M7, 0.1, M6 and M7 0.0              -82.0      -17,321.1    0         787,401     0:47
+=====================================  =========  ===========  ========  ==========  ========
+
+With M6 at full capacity the two trunk nets carry 17.4 and 15.0 fF of wire,
+``net13564`` 17.3 fF, and 73 pins miss the slew limit on global-route
+parasitics (the extracted clean run had 1,690; the baseline's count at this
+stage was not taken). Signal routing on M8 and M9 gives the same, but the specification
+keeps M8 and M9 for power, so that trial only confirms the cause.
+
+Fix
+---
+
+``route_layer_adjustments`` in the settings sets M6 to 0.0 after the common
+0.25, in ``flow/global_route.tcl``. The flow was then run from the floorplan
+of the clean run of 4519fb7 (same synthesis and floorplan) with the fix, the
+port buffers on the scan and tied outputs, and the PHY-clocked flops moved
+beside the pclk mux. Global route straight after the tree, gen5 at SS:
+
+=====================================  ==============  ==============
+figure                                 4519fb7         with the fix
+=====================================  ==============  ==============
+setup WNS / TNS (ps)                   -673.2 /        -51.8 /
+                                       -201,680.2      -9,035.4
+hold WNS at SS (ps)                    -183.7          -7.6
+overflow                               0               0
+wire (um)                              915,935         793,825
+global-route runtime                   4:41            0:48
+=====================================  ==============  ==============
+
+Later stages of that run are in the runs table as ``m6_trial_*``.
