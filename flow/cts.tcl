@@ -8,7 +8,7 @@ read_sdc $sdc_main
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_thread_count $place_threads
-set_dont_use $dont_use
+set_dont_use $flow_dont_use
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -6,7 +6,7 @@ read_db $build_dir/4_1_tree.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_thread_count $place_threads
-set_dont_use $dont_use
+set_dont_use $flow_dont_use
 source $flow_dir/strips.tcl
 
 # CONSTRAINTS AFTER THE TREE

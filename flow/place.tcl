@@ -6,7 +6,7 @@ read_libraries SS
 read_sdc $sdc_main
 source $platform/setRC.tcl
 set_thread_count $place_threads
-set_dont_use $dont_use
+set_dont_use $flow_dont_use
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -53,6 +53,10 @@ set synth_clock_gate {ICGx1_ASAP7_75t_R ENA:CLK:GCLK}
 set synth_clock_gate_min_bits 8
 # DFFHQx4 is the only flop with Q, and it has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# Placement and routing may size and swap the scan flops, which synthesis
+# must not map to. Barred there too, the PIPE TX port flops stayed SDFHx1 RVT
+# and missed their output budget by 50 ps after global route.
+set flow_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
 
 # FLOORPLAN
 set core_utilization 0.53

@@ -73,3 +73,17 @@ global-route runtime                   4:41            0:48
 =====================================  ==============  ==============
 
 Later stages of that run are in the runs table as ``m6_trial_*``.
+
+Scan flop sizing
+----------------
+
+After global route and its repair that run still missed setup at SS by
+50.4 ps (TNS -104.9 ps), on PIPE TX outputs such as ``pipe_tx_data[83]``,
+whose SDFHx1 port flop drives 13.7 fF with a 182 ps clock-to-output. The
+flow had the synthesis list of cells not to use, which bars ``SDF*``, so the
+repair could neither size the scan flops nor swap their threshold voltage.
+On that run's ``5_1_grt.odb`` a repair with the scan flops allowed (same
+margin and parasitics, one thread) resized 12 cells (1 up, 11 to another
+threshold voltage) and reached +5.0 ps with no negative slack left, hold at
+SS -7.6 ps as before. The flow now keeps ``SDF*`` off its own list
+(``flow_dont_use``); synthesis still bars them.
