@@ -1295,6 +1295,10 @@ north strip                 y 110 to 119.7                fabric port registers
 - The replay RAMs stand in two rows of four, bank 0 below and bank 1 above,
   each row as two back-to-back pairs. Every pin edge faces a channel that
   holds the bank mux, the read registers and room for hold buffers.
+- Over the replay stack M6 is the only horizontal routing layer, so global
+  route keeps M6 at full capacity while the other layers give up 25%. With
+  M6 reduced as well, clock trunks and long east-west nets went round the
+  stack (run record Routing capacity).
 
 ========================  ======  ===========  ==========  =========================================
 macros                    orient  x (um)       y (um)      channels

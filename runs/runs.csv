@@ -38,3 +38,11 @@ clean_ab0438c_place,42375dc,placement (clean run; gen5 SS; ideal clocks),1.0,0,2
 clean_ab0438c_tree,42375dc,clock tree and hold repair at FF then SS (clean run; gen5 SS; placement parasitics),3.8,0,-11.0,,,
 clean_ab0438c_grt,2236903,global route and setup repair (clean run; gen5 SS; global-route parasitics),-293.8,-37338.1,-103.4,17,,
 clean_ab0438c_final,ab0438c,final (clean run; extracted; gen5 SS; 4 DRT markers; signoff FAIL 22 passed),-302.8,-41818.9,-122.0,,4,18451
+clean_4519fb7_place,4519fb7,placement (uninterrupted clean run; gen5 SS; ideal clocks),1.0,0,20.4,,,
+clean_4519fb7_tree,4519fb7,clock tree and hold repair at FF then SS (gen5 SS; placement parasitics),3.8,0,0.9,,,
+clean_4519fb7_grt,4519fb7,global route and setup repair (gen5 SS; global-route parasitics; hold at FF -204.0),-159.2,-22157.5,-183.7,0,,
+clean_4519fb7_final,4519fb7,final (extracted; gen5 SS; signoff OPEN with 22 passed),-176.1,-27250.3,-219.3,,4,18443
+m6_trial_place,5ef3b20,placement (trial from the floorplan of clean_4519fb7; gen5 SS),1.1,0,20.8,,,
+m6_trial_tree,5ef3b20,clock tree and hold repair at FF then SS (gen5 SS; placement parasitics),5.1,0,11.6,,,
+m6_trial_grt,5ef3b20,global route and setup repair (gen5 SS; hold at FF 15.6 ps short; detailed route stopped for the next clean run),-50.4,-104.9,-7.6,0,,18494
+scan_flop_sizing_grt,ac17751,setup repair with the scan flops allowed on the database of m6_trial_grt (one pass; gen5 SS),5.0,0,-7.6,0,,

@@ -1,0 +1,58 @@
+Uninterrupted clean run
+=======================
+
+The run of record of the Second pass record was started again twice in its
+worktree after fix commits. We ran ``make signoff`` once more, without a
+stop, from a fresh worktree of commit 4519fb7 with an empty build folder, on
+8 threads (cores 0 to 7). It started at 21:13 and ended at 23:17, after 2 hours and 4 minutes; the
+stages took:
+
+=========================================  ========
+stage                                      minutes
+=========================================  ========
+synthesis to the tree stage                21
+global route and its repair                12
+detailed route (4 markers)                 32
+final, GDS, hand-off views, timing         18
+``signoff run --record -j 8``              23
+own scripts                                18
+=========================================  ========
+
+Results (runs table, ``clean_4519fb7_*``; gen5 at SS unless named):
+
+============================================  ===========  ==========  =========
+stage                                         setup (ps)   TNS (ps)    hold (ps)
+============================================  ===========  ==========  =========
+placement, ideal clocks                       +1.0         0           +20.4
+tree, hold at FF then SS, placement RC        +3.8         0           +0.9
+global route before its repair                -673.2       -201,680    -183.7
+global route after its repair                 -159.2       -22,158     -183.7
+extracted routed layout (4 DRT markers)       -176.1       -27,250     -219.3
+============================================  ===========  ==========  =========
+
+``signoff run`` gave::
+
+    SIGNOFF OPEN chert_dll (not signed off): 22 passed; open: routing, slack,
+    clocks, electrical, sdc
+
+Every failing item matched a row of ``signoff/pending``, which is why the
+verdict is OPEN rather than FAIL; the rows were then brought to this run's
+figures. Setup misses by 176.1 ps at SS (606 endpoints in gen5), output
+setup by 100.1 ps, hold by 219.3, 223.2 and 225.0 ps at SS, TT and FF. The
+clk_core port registers stand 96.3 ps from their mean (limit 44.4 ps), the
+flops on the PHY clock pins see 111.3 ps of clock slew, 1,666 pins miss the
+slew limit and 19 ports have no buffer. The own clock check reads an
+insertion of 661.7 ps for clk_core and 595.2 ps for pclk.
+
+Of the project's own scripts, the scan shift through all 16 chains, the
+four-state simulation, the shares, the pulse on RTL and on the routed netlist
+without delays, and every bad case pass. ``check_clocks.tcl`` fails at SS in
+gen5 and gen4, and the pulse with SDF at SS fails (1,379 phases under 500 ps,
+shortest 0.490 ns), as listed in ``signoff/pending``. ``make signoff`` then
+ended with the list of failed own checks and exit status 2.
+
+The same flow placed the design like the earlier run, but its figures after
+routing differ (-176.1 against -302.8 ps of setup, -225.0 against -147.1 ps
+of hold at FF). Both runs lost most of their slack at global route, where
+clock trunks and long nets were routed round the replay RAMs. That cause and
+its fix are in the Routing capacity record; the fix came after this run.

@@ -17,16 +17,16 @@ ab0438c): the eight replay RAMs at the east end on the register-file row, the
 twelve FIFO register files along the south edge, PIPE pins on the south edge,
 fabric pins on the north edge and AXI pins on the west edge.
 
-**Status: not signed off.** The RTL is frozen at commit 6b56e18. `make
-signoff` ran from a clean checkout to GDS, the hand-off views, `signoff run`
-in gen5, gen4 and shift at SS, TT and FF, and the project's own scripts
-(stages and commits in the Second pass record; it was started again twice in
-the same worktree after a fix, and make rebuilt from the changed stage on).
-`signoff run` gave SIGNOFF FAIL with 22 checks passed, among them rtl, drc,
-ir, lvs, equiv, gatesim on both netlists, structure and crossings; failed:
-slack, clocks, electrical and routing; open: sdc. Every failing item stands
-in `signoff/pending` with its figure. Only `SIGNOFF PASS` signs the block
-off.
+**Status: not signed off.** The RTL is frozen at commit 6b56e18. One
+uninterrupted `make signoff` from a clean checkout of commit 4519fb7 (run
+`clean_4519fb7`, record Uninterrupted clean run) built the level to GDS and
+the hand-off views, ran `signoff run` in gen5, gen4 and shift at SS, TT and
+FF, and the project's own scripts. `signoff run` gave SIGNOFF OPEN with 22
+checks passed, among them rtl, drc, ir, lvs, equiv, gatesim on both
+netlists, structure and crossings; slack, clocks, electrical, routing and
+sdc are open, and every failing item stands in `signoff/pending` with its
+figure. Only `SIGNOFF PASS` signs the block off. Commits after 4519fb7 change
+the flow (record Routing capacity) and are not yet in a clean run.
 
 Targets and results
 -------------------
@@ -191,9 +191,6 @@ own.
 - `chert_dll:routing:*`: 4 M4 spacing markers at replay RAM pins.
 - `clock_insertion_skew`: clk_core 552.3 ps and pclk 519.1 ps at SS against
   350 ps; skew 265.4 and 285.2 ps against 80 ps, with macro pins counted.
-- The run of record was restarted twice in its worktree after fix commits
-  (GRT-0116 in the incremental route; hold repair on global-route
-  parasitics), so it is not one uninterrupted `make signoff`.
 - CI takes 1,375 s on 8 threads against the 20-minute aim (flow to global
   placement 653 s, floorplan bad cases 322 s).
 - `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
