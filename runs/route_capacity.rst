@@ -87,3 +87,27 @@ margin and parasitics, one thread) resized 12 cells (1 up, 11 to another
 threshold voltage) and reached +5.0 ps with no negative slack left, hold at
 SS -7.6 ps as before. The flow now keeps ``SDF*`` off its own list
 (``flow_dont_use``); synthesis still bars them.
+
+Clock nets first
+----------------
+
+We also tried routing the clock nets alone first and holding their tracks
+(thin obstructions on each clock segment) while the signal nets routed,
+on copies of the clean run's ``4_cts.odb`` (gen5, SS; hold at FF in its own
+session; register skew without macros):
+
+==============================  ========  ==========  ===========  ========  =======
+trial, before repair            WNS (ps)  TNS (ps)    clk_core     hold SS   hold FF
+                                                      max (ps)     (ps)      (ps)
+==============================  ========  ==========  ===========  ========  =======
+common 0.25 (clean run)         -644.0    -178,346    534.8        -103.3    -127.3
+clocks first                    -629.8    -158,634    409.9        -2.5      -3.2
+M6 at full capacity             -75.0     -17,058     437.1        -10.4     -16.2
+both                            -92.5     -17,809     416.6        -3.4      -4.1
+==============================  ========  ==========  ===========  ========  =======
+
+Through the setup repair on the flow of ac17751 the clock-first route gave
+-13.5 ps against +4.7 ps without it (hold at FF -7.4 against -16.2 ps), and
+its incremental route after the repair stopped with GRT-0183, so the trial
+re-routed the whole design instead. The clocks-first route is not in the
+flow. Neither trial went through detailed routing.
