@@ -46,3 +46,7 @@ m6_trial_place,5ef3b20,placement (trial from the floorplan of clean_4519fb7; gen
 m6_trial_tree,5ef3b20,clock tree and hold repair at FF then SS (gen5 SS; placement parasitics),5.1,0,11.6,,,
 m6_trial_grt,5ef3b20,global route and setup repair (gen5 SS; hold at FF 15.6 ps short; detailed route stopped for the next clean run),-50.4,-104.9,-7.6,0,,18494
 scan_flop_sizing_grt,ac17751,setup repair with the scan flops allowed on the database of m6_trial_grt (one pass; gen5 SS),5.0,0,-7.6,0,,
+clean_ac17751_place,ac17751,placement (uninterrupted clean run; gen5 SS; ideal clocks),0.8,0,20.8,,,
+clean_ac17751_tree,ac17751,clock tree and hold repair at FF then SS (gen5 SS; placement parasitics),5.2,0,-9.1,,,
+clean_ac17751_grt,ac17751,global route and setup repair (gen5 SS; global-route parasitics; hold at FF -5.7),-28.6,-28.6,-21.7,0,,18470
+clean_ac17751_final,ac17751,final (extracted; gen5 SS; signoff 22 passed; FAIL only on three pending rows whose items now pass),-46.3,-310.1,-21.4,,4,18470

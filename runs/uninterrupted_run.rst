@@ -56,3 +56,57 @@ routing differ (-176.1 against -302.8 ps of setup, -225.0 against -147.1 ps
 of hold at FF). Both runs lost most of their slack at global route, where
 clock trunks and long nets were routed round the replay RAMs. That cause and
 its fix are in the Routing capacity record; the fix came after this run.
+
+Clean run of ac17751
+--------------------
+
+With the routing capacity fix, the port buffers, the PHY-clocked flops
+beside the mux and the scan flop sizing (commits 5ef3b20 and ac17751), we
+ran ``make signoff`` once more, without a stop, from a fresh worktree of
+ac17751 on cores 0 to 7. It started at 23:15 and its sign-off run ended at
+00:54; the tree stage took 26 minutes, global route 4, detailed route 29
+(4 markers), the final stage and the hand-off views 17, and ``signoff run``
+24.
+
+============================================  ===========  ==========  =========
+stage (gen5, SS)                              setup (ps)   TNS (ps)    hold (ps)
+============================================  ===========  ==========  =========
+placement, ideal clocks                       +0.8         0           +20.8
+tree, hold at FF then SS, placement RC        +5.2         0           -9.1
+global route before its repair                -91.8        -13,898     --
+global route after its repair                 -28.6        -28.6       -21.7
+extracted routed layout (4 DRT markers)       -46.3        -310.1      -21.4
+============================================  ===========  ==========  =========
+
+``signoff run`` passed the same 22 checks and gave SIGNOFF FAIL on clocks
+and electrical only because three rows of the ``signoff/pending`` of that
+commit named items that now pass (port skew, clock slew and the load
+limit), and sign-off fails a row with nothing under it. Those rows are gone
+from the pending file. What still fails:
+
+=================================  ==========================================
+item                               clean_ac17751 (clean_4519fb7)
+=================================  ==========================================
+setup at SS, gen5                  -46.3 ps, 22 endpoints (-176.1 ps, 606)
+output setup at SS                 -22.9 ps, 10 outputs (-100.1 ps, 13)
+hold at FF, gen5                   -5.9 ps, 12 endpoints (-225.0 ps, 1,924)
+hold at SS, shift                  -48.6 ps, 21 endpoints (-219.3 ps)
+clk_core port-register skew, SS    28.6 ps, passes (96.3 ps)
+clock slew at TT                   60.0 ps, passes (111.3 ps)
+slew misses at SS                  102 pins (1,666)
+ports without a buffer             pclk_g4, pclk_g5, scan_clk (19)
+M4 spacing markers                 4 (4)
+insertion clk_core / pclk, SS      365.0 / 355.8 ps (661.7 / 595.2)
+skew clk_core / pclk, SS           133.4 / 153.7 ps (376.0 / 346.9)
+SLVT share                         2.8% (5.7%)
+power, workload                    173.0 mW (174.5)
+=================================  ==========================================
+
+The shift-mode hold misses are the D paths into synchronizer first stages
+from the pclk domain, which shift times because scan_clk then clocks both
+sides; the flow repairs hold on the gen5 constraints only. The three clock
+ports had no buffer in the earlier runs too; the earlier pending row
+wrongly named the tied outputs as the other three of 19. The own scripts
+gave the same verdicts as before: scan shift, four-state, shares and the
+pulse without delays pass, ``check_clocks.tcl`` fails at SS (365.0 ps of
+clk_core insertion against 350) and the pulse with SDF fails at 0.490 ns.

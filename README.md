@@ -12,51 +12,55 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the clean run of record (commit
-ab0438c): the eight replay RAMs at the east end on the register-file row, the
-twelve FIFO register files along the south edge, PIPE pins on the south edge,
-fabric pins on the north edge and AXI pins on the west edge.
+The picture is the routed layout of the clean run of ac17751: the eight
+replay RAMs at the east end on the register-file row, the twelve FIFO
+register files along the south edge, PIPE pins on the south edge, fabric
+pins on the north edge and AXI pins on the west edge.
 
-**Status: not signed off.** The RTL is frozen at commit 6b56e18. One
-uninterrupted `make signoff` from a clean checkout of commit 4519fb7 (run
-`clean_4519fb7`, record Uninterrupted clean run) built the level to GDS and
-the hand-off views, ran `signoff run` in gen5, gen4 and shift at SS, TT and
-FF, and the project's own scripts. `signoff run` gave SIGNOFF OPEN with 22
-checks passed, among them rtl, drc, ir, lvs, equiv, gatesim on both
-netlists, structure and crossings; slack, clocks, electrical, routing and
-sdc are open, and every failing item stands in `signoff/pending` with its
-figure. Only `SIGNOFF PASS` signs the block off. Commits after 4519fb7 change
-the flow (record Routing capacity) and are not yet in a clean run.
+**Status: not signed off.** The RTL is frozen at commit 6b56e18. `make
+signoff` ran without a stop from a clean checkout of commit ac17751 (run
+`clean_ac17751`, record Uninterrupted clean run): the level to GDS, the
+hand-off views, `signoff run` in gen5, gen4 and shift at SS, TT and FF, and
+the project's own scripts. `signoff run` passed 22 checks, among them rtl,
+drc, ir, lvs, equiv, gatesim on both netlists, structure and crossings.
+Setup misses by 46.3 ps at SS, hold by 5.9 ps at FF in gen5 and by 48.6 ps in
+shift; slew, three clock ports without a buffer, four routing markers and
+the shift period of clk_cfg are open, and every failing item stands in
+`signoff/pending` with its figure. Only `SIGNOFF PASS` signs the block off.
+An earlier uninterrupted run of 4519fb7 (`clean_4519fb7`) gave SIGNOFF OPEN
+with the same 22 checks passed and much larger misses, which the Routing
+capacity record traces to global routes round the replay RAMs.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout, gen5 | WNS >= 0 | -302.8 ps, TNS -41,819 ps (signoff: 758 endpoints, gen4 the same); TT -68.0 ps; FF met | `clean_ab0438c_final`, ab0438c |
-| hold, extracted routed layout | >= 0 | -121.1 ps at SS, -133.3 ps at TT, -147.1 ps at FF | signoff on `clean_ab0438c_final` |
-| output setup at SS | >= 0 | -173.4 ps (`pipe_tx_data`, 40 of 638) | as above |
-| global-route overflow | none | 17 after 20 passes (3,170 with the RAMs against the north strip) | `clean_ab0438c_grt`, 2236903 |
-| detailed-route markers | none | 4 (M4 spacing at replay RAM pins) | `clean_ab0438c_final` |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_ab0438c_final` |
+| setup at SS, extracted routed layout | WNS >= 0 | gen5 -46.3 ps (22 endpoints, TNS -310.1 ps), gen4 -17.3 ps; TT and FF met | signoff on `clean_ac17751_final`, ac17751 |
+| hold, extracted routed layout | >= 0 | gen5 and gen4 -1.2, -3.9 and -5.9 ps at SS, TT and FF; shift -48.6, -45.3 and -46.3 ps | as above |
+| output setup at SS | >= 0 | -22.9 ps (`pipe_tx_data`, 10 of 638) | as above |
+| port-register skew | 5% of the period or 30 ps | clk_core 28.6 ps against 44.4, pclk 20.8 ps against 50 (SS); passes at every corner | as above |
+| clock slew at TT | 60 ps | 60.0 ps, passes | as above |
+| global-route overflow | none | 0 | `clean_ac17751_grt` |
+| detailed-route markers | none | 4 (M4 spacing at replay RAM pins) | `clean_ac17751_final` |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_ac17751_final` |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass (rtl by full proof) | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 552.3, 519.1, 411.1 ps (latest sinks are macro clock pins) | `scripts/check_clocks.tcl` on `clean_ab0438c_final` |
-| skew at SS, routed | 80 ps | clk_core 265.4, pclk 285.2, clk_cfg 4.6 ps (macro pins included) | as above |
-| port-register skew at SS | 5% of the period or 30 ps | clk_core 106.4 ps against 44.4, pclk 61.4 ps against 50 | signoff on `clean_ab0438c_final` |
-| placed instances | about 48,000 planned | 79,338 standard cells routed, 65,831 synthesized; the plan's size is corrected | `clean_ab0438c_final`, ab0438c |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 365.0, 355.8, 393.5 ps (latest sinks are register-file clock pins) | `scripts/check_clocks.tcl` in `clean_ac17751` |
+| skew at SS, routed | 80 ps | clk_core 133.4, pclk 153.7, clk_cfg 10.7 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 79,551 standard cells routed, 65,831 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_ac17751` |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 61.9% routed | `scripts/check_shares.tcl` on `clean_ab0438c_final` |
-| SLVT share | at most 35% of cells | 5.3% (4,228 of 79,338) | as above |
-| power, workload | estimate | 174.6 mW | signoff on `clean_ab0438c_final` |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.0% routed | as above |
+| SLVT share | at most 35% of cells | 2.8% (2,235 of 79,551) | as above |
+| power, workload | estimate | 173.0 mW | signoff on `clean_ac17751_final` |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload`, ab0438c |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_ac17751` |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
 | egress latency | 5 clk_core + 8 pclk per beat | held in every bench run at seeds 1 to 12; a wider same-rate sweep outside the bench leaves a few beats over (see open items) | bench, 69225f2 |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_ab0438c_final` |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: shortest 0.500 ns; routed netlist with SDF at SS: 0.490 ns | `scripts/rate_change_pulse.sh`, 52b8f3d on the database of ab0438c |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_ab0438c_final` |
-| four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh` in the clean run |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in the clean run |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_ac17751_final` |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: shortest 0.500 ns; routed netlist with SDF at SS: 0.490 ns | `scripts/rate_change_pulse.sh` in `clean_ac17751` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_ac17751_final` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh` in `clean_ac17751` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_ac17751` |
 | protocol models | pass, each under five minutes | all pass; the replay pipeline takes 861 s | `make -C model`, d3bd7d4 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -160,12 +164,19 @@ Closed items
 - Scan chains stitched (16 chains) and flushed in simulation; four-state
   simulation passes.
 - CI from a fresh clone with an empty HOME, coverage included.
-- Sign-off checks that failed on the first pass and pass in the clean run of
-  record (ab0438c, `signoff run --record`): rtl (every flop keeps an RTL
-  partner, commit 0f6c334; full proof), drc and ir (grid of commit b34e5b7;
-  IR within 2.5% on both rails), structure and crossings (entries of commit
-  2f021af). Global-route overflow from 890 to 17 with the replay RAM rows on
-  the register-file row (commit 42375dc).
+- Sign-off checks that failed on the first pass and now pass: rtl (every
+  flop keeps an RTL partner, commit 0f6c334; full proof), drc and ir (grid
+  of commit b34e5b7; IR within 2.5% on both rails), structure and crossings
+  (entries of commit 2f021af); in `clean_ac17751` also port-register skew,
+  clock slew and the load limit.
+- Global route: the replay RAM rows on the register-file row (commit
+  42375dc), and M6 kept at full capacity over them (commit 5ef3b20), which
+  took setup after global route from -644 to -75 ps before repair and the
+  routed hold at FF from -225.0 to -5.9 ps (record Routing capacity).
+- Scan flops may be sized by the repairs (commit ac17751); the PHY-clocked
+  flops stand beside the pclk mux; the scan outputs have port buffers.
+- One uninterrupted `make signoff` from a clean checkout (`clean_4519fb7`,
+  then `clean_ac17751`).
 
 Open items
 ----------
@@ -174,27 +185,30 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `chert_dll:slack:*`: setup -302.8 ps at SS in the clean run, worst in the
-  replay pointer logic and the TX FIFO read path; hold -147.1 ps at FF,
-  mostly register-file write data. Hold is repaired on placement
-  parasitics only. There is no ECO stage yet (`eco_stage`): a trial on the
-  first pass's routed database stopped with RSZ-0074 and then crashed
-  OpenROAD in `GlobalRouter::addDirtyNet`.
-- `chert_dll:clocks:*`: the fabric port registers stand 106.4 ps from the
-  clk_core mean after routing (30.1 ps at the tree stage); the pclk mux's own
-  flops see 132.3 ps of clock slew at TT; the mux's request flops hang on the
-  PHY clocks with no tree, by design.
-- `chert_dll:electrical:*`: 1,690 pins over the slew limit at SS, the worst
-  on `SE` pins of clock-gate copies made after the `scan_en` tree; one load
-  2.4 fF over; 19 ports without a port buffer (the `scan_out` ports among
-  them).
+- `chert_dll:slack:*`: setup -46.3 ps at SS in gen5 (22 endpoints, the TX
+  FIFO pointer synchronizer to `pipe_tx_data[90]` and PIPE TX outputs),
+  -17.3 ps in gen4; output setup -22.9 ps; hold -5.9 ps at FF in gen5 and
+  gen4, and -48.6 ps in shift on the synchronizer first stages, whose D
+  paths from the pclk domain shift times on scan_clk while the flow repairs
+  hold in gen5 only. Global route read setup about 18 ps better than
+  extraction. A trial with a 30 ps setup margin at global route is in the
+  runs table (`margin_trial_*`).
+- `eco_stage`: there is no ECO stage on the routed database. A trial stage
+  (hold at FF, then slew, sizing and hold at SS) ran on the routed database
+  of ab0438c, but routing the changed nets around the kept wires started at
+  over a million markers and a full re-route stalled near 2,300.
+- `chert_dll:clocks:tree/*`: the mux's request flops hang on the PHY clocks
+  with no tree, by design.
+- `chert_dll:electrical:*`: 102 pins over the slew limit at SS, the worst on
+  `SE` pins of clock-gate copies; the clock ports pclk_g4, pclk_g5 and
+  scan_clk have no port buffer.
 - `chert_dll:routing:*`: 4 M4 spacing markers at replay RAM pins.
-- `clock_insertion_skew`: clk_core 552.3 ps and pclk 519.1 ps at SS against
-  350 ps; skew 265.4 and 285.2 ps against 80 ps, with macro pins counted.
-- CI takes 1,375 s on 8 threads against the 20-minute aim (flow to global
-  placement 653 s, floorplan bad cases 322 s).
+- `clock_insertion_skew`: clk_core 365.0 ps and pclk 355.8 ps at SS against
+  350 ps; skew 133.4 and 153.7 ps against 80 ps, with the macro pins, which
+  the plan clocks early, counted.
+- CI_LINE
 - `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
-  shortest phase at the mux output is 0.490 ns (1,378 phases under 500 ps),
+  shortest phase at the mux output is 0.490 ns (1,379 phases under 500 ps),
   because the output OR2 rises in 30.6 ps and falls
   in 38.0 ps. The requirement's 500 ps equals the Gen5 half period, so any
   rise and fall mismatch breaks it; it holds on RTL and on the netlist
