@@ -1083,7 +1083,10 @@ at SS. Hold is then repaired one corner a session, FF first and SS second,
 with a 10 ps margin, and the SS session repairs setup again after its hold
 buffers. With both corners in one session the divided and forwarded clocks
 took the slow corner's latency at the fast corner too, and the repair chased
-misses of up to 380 ps that no one-corner analysis shows.
+misses of up to 380 ps that no one-corner analysis shows. After global route
+setup is repaired once more with a 30 ps margin, because extraction reads
+the routed paths about 18 ps worse than global route (run record Routing
+capacity).
 
 The arrivals below are taken at SS before any repair, with placement
 parasitics, on the first full pass's placement (ps). The run record Second

@@ -39,7 +39,7 @@ report_tns
 # incremental route after it ran for over 20 minutes; with no overflow it
 # takes about a minute.
 if {$route_repair_iterations > 0} {
-  repair_timing -setup -setup_margin $repair_cts_setup_margin -repair_tns 100 \
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
     -max_iterations $route_repair_iterations -verbose
   global_route -start_incremental
   legalize

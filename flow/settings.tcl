@@ -173,6 +173,9 @@ set route_layer_adjustment 0.25
 set route_layer_adjustments {M6 0.0}
 set route_threads 8
 set route_repair_iterations 1000
+# Extraction read setup about 18 ps worse than global route in two clean
+# runs, and the PIPE TX outputs up to 35 ps worse.
+set route_setup_margin 30
 # The detailed router's search passes are capped so that the stage ends in
 # bounded time; the markers left stand in its report and in sign-off.
 set route_end_iteration 24

@@ -111,3 +111,41 @@ Through the setup repair on the flow of ac17751 the clock-first route gave
 its incremental route after the repair stopped with GRT-0183, so the trial
 re-routed the whole design instead. The clocks-first route is not in the
 flow. Neither trial went through detailed routing.
+
+Setup margin at global route
+----------------------------
+
+In the clean run of ac17751 extraction read setup 17.7 ps worse than global
+route (-28.6 to -46.3 ps), and the PIPE TX outputs up to 36 ps worse: their
+port flop, inverter and output buffer looked safe at global route and were
+never sized. We ran the flow again from that run's ``4_2_setup.odb`` with a
+30 ps setup margin in the repair after global route (5 ps before), 8
+threads on 7 cores. The same trial freed ``scan_en`` during the tree-stage
+hold repair, to reach the shift-mode misses; the repair inserted exactly
+the same buffers as without it (5,020 at FF, one at SS), so that change was
+dropped. Gen5 at SS:
+
+===================================  ===============  ===============
+figure                               clean_ac17751    30 ps margin
+===================================  ===============  ===============
+global route, after repair (ps)      -28.6            +9.8
+cells resized by that repair         995 (927 Vt)     2,847 (2,724 Vt)
+hold at FF on global route (ps)      -5.7             -2.2
+extracted setup WNS / TNS (ps)       -46.3 / -310.1   -31.5 / -92.0
+extracted hold at SS (ps)            -21.4            +2.2
+detailed-route markers               4                4
+===================================  ===============  ===============
+
+The worst endpoint is now ``pipe_tx_data[204]`` (-31.5 ps), a PIPE TX output
+whose inverter sits 10 fF of wire away from its output buffer and which
+global route still rated above the margin. The margin is in the flow
+(``route_setup_margin``); the outputs need the port logic kept beside its
+buffer, or a larger margin for them alone.
+
+``signoff run --only slack,clocks,electrical`` on the trial's database gave:
+setup -5.6 ps at SS in gen5 and gen4 (2 endpoints, ``u_replay.m_row[8]`` to
+``u_replay.r_acked[0]``), output setup -22.8 ps (4 of 638), hold -3.9 ps at
+FF (9 endpoints) and -49.2 ps in shift, and 152 slew pins at SS (102 in the
+clean run). Port-register skew passes; the clock slew at TT reads 60.2 ps
+at two ``u_pipe_tx.pad_rem`` flops, 0.2 ps over the 60 ps limit (60.0 ps and
+a pass in the clean run). The other checks were not run on the trial.

@@ -50,3 +50,5 @@ clean_ac17751_place,ac17751,placement (uninterrupted clean run; gen5 SS; ideal c
 clean_ac17751_tree,ac17751,clock tree and hold repair at FF then SS (gen5 SS; placement parasitics),5.2,0,-9.1,,,
 clean_ac17751_grt,ac17751,global route and setup repair (gen5 SS; global-route parasitics; hold at FF -5.7),-28.6,-28.6,-21.7,0,,18470
 clean_ac17751_final,ac17751,final (extracted; gen5 SS; signoff 22 passed; FAIL only on three pending rows whose items now pass),-46.3,-310.1,-21.4,,4,18470
+margin_trial_grt,uncommitted,global route with a 30 ps setup margin in its repair (trial from the 4_2_setup.odb of clean_ac17751; gen5 SS; hold at FF -2.2),9.8,0,-12.5,0,,18474
+margin_trial_final,uncommitted,final of that trial (extracted; gen5 SS; 4 DRT markers),-31.5,-92.0,2.2,,4,18474

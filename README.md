@@ -124,11 +124,11 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 72b34d7 with an empty HOME in
-1,375 s (23 minutes) on 8 threads (lock, design, bench, mutants and coverage
-252 s; flow to global placement 653 s; early sign-off in three modes 115 s;
-floorplan check 33 s; its bad cases 322 s), over the 20-minute aim. Later
-commits change only the README and `runs/`.
+`.ci/run` passed from a fresh clone of commit 65fb17e with an empty HOME in
+1,190 s on 8 threads (lock, design, bench, mutants and coverage 248 s; flow
+to global placement 703 s; early sign-off in three modes 113 s; floorplan
+check 33 s; its bad cases, four at a time, 93 s). Later commits change the
+global-route margin, which CI does not reach, and documents.
 
 Contents
 --------
@@ -177,6 +177,7 @@ Closed items
   flops stand beside the pclk mux; the scan outputs have port buffers.
 - One uninterrupted `make signoff` from a clean checkout (`clean_4519fb7`,
   then `clean_ac17751`).
+- CI in 1,190 s on 8 threads, under the 20-minute aim.
 
 Open items
 ----------
@@ -191,8 +192,11 @@ own.
   gen4, and -48.6 ps in shift on the synchronizer first stages, whose D
   paths from the pclk domain shift times on scan_clk while the flow repairs
   hold in gen5 only. Global route read setup about 18 ps better than
-  extraction. A trial with a 30 ps setup margin at global route is in the
-  runs table (`margin_trial_*`).
+  extraction; the flow now repairs there with a 30 ps margin, which in a
+  trial from the same tree stage (`margin_trial_*`, record Routing
+  capacity) gave setup -5.6 ps (2 endpoints) and output setup -22.8 ps at
+  SS, hold -3.9 ps at FF, 152 slew pins and a clock slew of 60.2 ps at TT
+  (0.2 ps over the limit at two flops); no clean run has that commit yet.
 - `eco_stage`: there is no ECO stage on the routed database. A trial stage
   (hold at FF, then slew, sizing and hold at SS) ran on the routed database
   of ab0438c, but routing the changed nets around the kept wires started at
@@ -206,7 +210,6 @@ own.
 - `clock_insertion_skew`: clk_core 365.0 ps and pclk 355.8 ps at SS against
   350 ps; skew 133.4 and 153.7 ps against 80 ps, with the macro pins, which
   the plan clocks early, counted.
-- CI_LINE
 - `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
   shortest phase at the mux output is 0.490 ns (1,379 phases under 500 ps),
   because the output OR2 rises in 30.6 ps and falls
