@@ -82,7 +82,9 @@ extracted routed layout (4 DRT markers)       -46.3        -310.1      -21.4
 and electrical only because three rows of the ``signoff/pending`` of that
 commit named items that now pass (port skew, clock slew and the load
 limit), and sign-off fails a row with nothing under it. Those rows are gone
-from the pending file. What still fails:
+from the pending file, and ``signoff run --only slack,clocks,electrical,routing,sdc``
+on the same database with the new file gave OPEN on all five. What still
+fails:
 
 =================================  ==========================================
 item                               clean_ac17751 (clean_4519fb7)

@@ -26,8 +26,9 @@ drc, ir, lvs, equiv, gatesim on both netlists, structure and crossings.
 Setup misses by 46.3 ps at SS, hold by 5.9 ps at FF in gen5 and by 48.6 ps in
 shift; slew, three clock ports without a buffer, four routing markers and
 the shift period of clk_cfg are open, and every failing item stands in
-`signoff/pending` with its figure. Only `SIGNOFF PASS` signs the block off.
-An earlier uninterrupted run of 4519fb7 (`clean_4519fb7`) gave SIGNOFF OPEN
+`signoff/pending` with its figure (checked against that run's database:
+slack, clocks, electrical, routing and sdc all come out open). Only `SIGNOFF
+PASS` signs the block off. An earlier uninterrupted run of 4519fb7 (`clean_4519fb7`) gave SIGNOFF OPEN
 with the same 22 checks passed and much larger misses, which the Routing
 capacity record traces to global routes round the replay RAMs.
 
