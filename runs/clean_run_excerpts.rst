@@ -258,6 +258,9 @@ Worst endpoints, gen4 at SS (flow report on the extracted layout)
 Worst endpoints, shift at SS (flow report on the extracted layout)
 ------------------------------------------------------------------
 
+The flow's shift report reads hold -237.9 ps where sign-off reads -48.6 ps
+on the same layout; the cause of that difference was not traced.
+
 ::
 
     wns 41.3 ps
