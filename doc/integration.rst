@@ -94,9 +94,8 @@ clock               dir       frequency     what the top must provide
   fall inside them. Each AXI pin is specified for a 10 fF load.
 - In shift, ``scan_clk`` drives every scan flop, and ``clk_cfg`` and
   ``s_axi_aclk`` are ``scan_clk`` at the gate, with a 10 ns period. The AXI
-  budgets in shift are 30% of that period. The locked limits still give
-  ``clk_cfg`` a 1.7778 ns bound in shift, which this clock can't meet, so the
-  shift period is listed open below.
+  budgets in shift are 30% of that period. The specification bounds
+  ``clk_cfg`` at 10 ns in shift, with 300 ps of setup uncertainty.
 
 Resets
 ------

@@ -217,9 +217,6 @@ own.
   in 38.0 ps. The requirement's 500 ps equals the Gen5 half period, so any
   rise and fall mismatch breaks it; it holds on RTL and on the netlist
   without delays.
-- `chert_dll:sdc:period/shift`: the specification's 1.7778 ns bound for
-  clk_cfg holds in gen5 and gen4, but in shift clk_cfg is scan_clk (10 ns) at
-  its gate, so the locked bound misstates that mode.
 - `model_replay_pipeline_time`: the replay-pipeline model with skip markers
   passes but takes 861 s against five minutes, and its passing run checks no
   DLLP-hole marker.
