@@ -136,6 +136,7 @@ handoff: $(BUILD_DIR)/6_final.gds
 	  done; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp runs/runs.csv $(HANDOFF_DIR)/$(DESIGN)_runs.csv
 	ls $(HANDOFF_DIR)
 
 # SIGN-OFF
@@ -165,6 +166,20 @@ signoff: handoff timing-final
 	scripts/rate_change_pulse.sh --db $(BUILD_DIR)/6_final.odb --zero-delay --work $(OWN_DIR)/pulse_zero \
 	  > $(OWN_DIR)/pulse_zero.log 2>&1 || echo rate_change_pulse_zero >> $(OWN_DIR)/failed
 	tests/cases/check_cases.sh > $(OWN_DIR)/check_cases.log 2>&1 || echo check_cases >> $(OWN_DIR)/failed
+	status=0; \
+	CHECK_PART=layout CHECK_WORK=$(OWN_DIR)/views $(OPENROAD) -exit -no_init scripts/check_views.tcl \
+	  > $(OWN_DIR)/views_layout.log 2>&1 || status=1; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  CHECK_PART=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(OWN_DIR)/views \
+	    $(OPENROAD) -exit -no_init scripts/check_views.tcl > $(OWN_DIR)/views_flat_$${mode}_$$corner.log 2>&1 & \
+	done; wait; done; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  CHECK_PART=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(OWN_DIR)/views \
+	    sta -no_init -exit scripts/check_views.tcl > $(OWN_DIR)/views_model_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; \
+	[ $$status -eq 0 ] || echo check_views >> $(OWN_DIR)/failed
+	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_FIGURES=$(OWN_DIR)/views CHECK_WORK=$(OWN_DIR)/views_cases \
+	  tests/cases/views_cases.sh > $(OWN_DIR)/views_cases.log 2>&1 || echo views_cases >> $(OWN_DIR)/failed
 	tests/cases/scan_shift_cases.sh --db $(BUILD_DIR)/6_final.odb --chains $(BUILD_DIR)/scan_chains.txt \
 	  --work $(OWN_DIR)/scan_shift_cases > $(OWN_DIR)/scan_shift_cases.log 2>&1 || echo scan_shift_cases >> $(OWN_DIR)/failed
 	tests/cases/four_state_cases.sh --work $(OWN_DIR)/four_state_cases > $(OWN_DIR)/four_state_cases.log 2>&1 \

@@ -1,182 +1,291 @@
 Chert-DLL integration
 =====================
 
-Chert-DLL is hardened as one flat block, ``chert_dll``, with the PHY abutting
-its south edge and the crossbar its north edge. The AXI4-Lite register port is
-on the west edge, and the management CPU is across the die. The east edge
-has no pins. The first synthesis gives a die of 219.24 x 138.24 um (core
-217.08 x 136.08 um), about 76,500 placed instances and 20 macros. The outline
-moves with the RTL until RTL freeze, and is fixed then. The ports and
-registers are specified in the Chert-DLL interface, and the floorplan, clocks
-and budgets in the Chert-DLL plan.
+Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
+(core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
+north edge, the AXI4-Lite register port is on the west edge, and the
+management CPU is across the die. The east edge has no pins. The routed
+block holds 79,551 standard cells and 20 macros. The ports and registers are
+specified in the Chert-DLL interface, and the floorplan, clocks and budgets
+in the Chert-DLL plan.
+
+The figures below come from the routed database of the clean run of commit
+ac17751 (run ``clean_ac17751`` in the runs table) unless another run is
+named. The block is not signed off, and the open items at the end apply to
+every view.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the block's
-repository, from the final database, and writes them to
-``build/chert_dll/handoff/``. The views are generated and not kept in the
-repository. The runs table in ``runs/`` goes to the top with them and
-records the run that made them.
+``make handoff`` builds every view from the final database and writes it to
+``build/chert_dll/handoff/``. The views are generated and are not kept in the
+repository. ``make signoff`` then reads each one back with
+``scripts/check_views.tcl``.
 
-===============================  ==================================================================
-file                             content
-===============================  ==================================================================
-``chert_dll.gds``                the routed layout, M1 to M9
-``chert_dll.lef``                abstract with the outline, the signal pins, the supply pins on M9,
-                                 and every layer that the block uses blocked over the outline
-                                 except at the pins
-``chert_dll_MODE_CORNER.lib``    timing model for each mode (``gen5``, ``gen4``, ``shift``) at
-                                 each corner (SS, TT, FF)
-``chert_dll.v``                  the routed netlist, flat, scan chains included, without supply
-                                 pins
-``chert_dll_power.v``            the same netlist with VDD and VSS on every cell, taps, fill
-                                 and decap included
-``chert_dll_CORNER.spef``        parasitics of the routed block, one file a corner
-``chert_dll_MODE.sdc``           the constraints of each mode as one file
-``chert_dll_pins.txt``           every pin with its direction, edge, layer and position
-===============================  ==================================================================
+==============================  ===============================  ===============================================
+file                            built by                         read back by
+==============================  ===============================  ===============================================
+``chert_dll.gds``               KLayout from the final DEF       KLayout (one top cell over the die), and
+                                                                 sign-off's DRC and LVS
+``chert_dll.lef``               ``write_abstract_lef``           against the database: size, pins, directions,
+                                                                 shapes, sides, layers, supply pins,
+                                                                 obstructions
+``chert_dll_MODE_CORNER.lib``   ``write_timing_model``, one      OpenSTA, against flat timing of the same mode
+                                session a mode and corner        and corner (see below)
+``chert_dll.v``                 ``write_verilog``, without       ports against the LEF
+                                taps, fill and decap
+``chert_dll_power.v``           ``write_verilog`` with supply    ports and supply pins against the LEF
+                                pins and every cell
+``chert_dll_CORNER.spef``       ``extract_parasitics``, one      header, and read whole by the flat timing
+                                session a corner
+``chert_dll_MODE.sdc``          the mode's constraints as one    read whole by the flat timing
+                                file
+``chert_dll_pins.txt``          the database's pins              against the LEF: every pin once, position,
+                                                                 direction, layer, order along each edge
+``chert_dll_runs.csv``          ``runs/runs.csv``                its header and at least one run
+==============================  ===============================  ===============================================
 
-- Each timing model is written in an OpenROAD session of its own, with only
-  its corner's Liberty loaded. With several corners in one session a
-  generated clock's latency mixes them, and the FF model then takes the slow
-  clock-to-output times, which hides hold misses at the top.
-- The models are written without the SDC's driving cell on the inputs,
-  because the timing model counts the clock port's driver into every arc
-  and the top adds its own. Port delays and loads are not part of a model.
-  The clock ports carry clock tree path arcs, which give the block's
-  insertion delay at that corner.
+The modes are ``gen5``, ``gen4`` and ``shift``, and the corners SS, TT and FF.
+
+- The abstract blocks every metal layer (M1 to M9) over the whole outline,
+  except at the pins, so the top routes nothing across the block. The
+  writer blocks a layer only as far as the block's shapes reach (to
+  x = 219.88 um), so the flow widens every obstruction to the die.
+- Each timing model is written with only its corner's Liberty loaded. With
+  several corners in one session a generated clock's latency mixes them, and
+  the FF model would take the slow clock-to-output times.
+- The models are written without the SDC's driving cell, which the timer
+  would count into every arc. Port delays and loads are not part of a model.
+- A model can relate an arc only to one of its own pins. The flow therefore
+  deletes the clocks that the block makes inside (pclk at the mux output,
+  ``clk_cfg`` at its gate) and the forwarded ``s_axi_aclk`` before it writes
+  a model, so that PIPE arcs relate to ``pclk_g5`` or ``pclk_g4``, fabric and
+  AXI arcs to ``clk_core``, and ``s_axi_aclk`` has arcs from ``clk_core``.
+  Every arc includes the block's insertion delay from the clock pin, so the
+  top must time the block with propagated clocks. With ideal clocks OpenSTA
+  takes the model's clock tree path off every output arc.
+- The three resets and ``pipe_rate`` land only on synchronizer first
+  stages, and their setup arcs in the models are those of the synchronizers.
+  The top bounds these inputs as the block's SDC does (a maximum delay of
+  500 ps and no hold check) rather than timing them to a clock.
+- In shift the models are written with ``scan_en`` free. Held at 1 it stops
+  the edges of every clock gate in OpenSTA, and the chains behind the gates
+  would have no arcs. The shift models include the functional paths as well,
+  which is pessimistic. The ``clk_cfg`` gate is held open by ``scan_mode``
+  and passes no rising edge in OpenSTA, so in shift the AXI ports and the
+  rising edge of ``s_axi_aclk`` have no arcs. The AXI port is idle in shift,
+  and all 16 ``scan_in`` and ``scan_out`` pins have arcs.
+- The timer moves the derates aside while it builds a model, so the models
+  carry no OCV. The top applies its own derates to the arcs.
+- A model holds one delay per output pin and edge, that of the longest path,
+  and the top's hold checks at the block's outputs use it too. The earliest
+  flat arrival comes before the later of the model's two edges by the times
+  below (gen5), so the top must keep that much hold margin at the receiving
+  registers, or time hold on the flat netlist.
+
+  ====================  ========  ========
+  output                SS        FF
+  ====================  ========  ========
+  ``pipe_tx_data[90]``  35.0 ps   13.2 ps
+  ``fab_rx_data[0]``    33.3 ps   13.3 ps
+  ``s_axi_rdata[0]``    52.8 ps   18.8 ps
+  ====================  ========  ========
+
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics and only the cells' Liberty differs between corners.
-- The netlist without supply pins leaves out taps, fill and decap, which
-  have no function. The one with supply pins keeps every cell, as a
-  layout-versus-schematic run needs.
-- Each SDC holds the mode's file with the common constraints that it
-  sources put in place. The port budgets are set by ``at_mean_arrival`` of
-  the sign-off command's SDC helper, which is still sourced, so that they
-  count from the mean clock arrival at the port registers.
-- The pin file lists the pins along each edge, west to east on the north and
-  south edges and south to north on the west edge, with positions in um from
-  the lower left corner of the die. The supply pins follow as area pins.
+- Each SDC holds the mode's file with the common constraints put in place.
+  It still sources the sign-off command's SDC helper for
+  ``at_mean_arrival``, which the top does not have. The top uses the SDC as a
+  reference for the budgets and writes its own constraints.
 
-The macros have typical views only, derated by 10% at every corner, so every
-timing abstract that contains a macro path is an estimate on that account.
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.tcl`` has three parts, and ``make signoff`` runs the
+layout part once and the other two in every mode and corner.
+
+- The layout part reads the database and holds the LEF to it (size, every
+  pin with its direction and shapes, the sides and pin layers of the
+  floorplan, supply pins on M9 alone, obstructions over the outline on M1 to
+  M9). It then holds the pin file to the LEF, checks that both netlists
+  declare exactly the LEF's ports, reads the GDS with KLayout, and checks
+  that every SPEF, SDC, model and the runs table is there.
+- The flat part times the database with the hand-off SPEF and SDC of one
+  mode and corner, with that corner's Liberty alone, as the models were
+  written (no driving cell, no derates, in shift ``scan_en`` free). It writes
+  a setup and a hold value against the clock port for each checked input,
+  and the delay from the clock port's edge for each checked output.
+- The model part reads the mode and corner's model alone in OpenSTA, puts it
+  in a wrapper with propagated clocks and the SDC's loads (4 fF, 10 fF on the
+  AXI pins), and must give the same figures within 5 ps. Its nominal voltage
+  and temperature must be those of the corner's cells.
+
+The checked ports are ``pipe_rx_data[0]``, ``pipe_tx_data[90]`` (the PIPE
+output with the worst output setup), ``fab_tx_data[0]`` and
+``fab_rx_data[0]``, and in gen5 and gen4 ``s_axi_wdata[0]``,
+``s_axi_rdata[0]`` and ``s_axi_aclk``, in shift ``scan_in[0]``,
+``scan_out[0]``, ``scan_in[1]`` and ``scan_out[1]``.
+
+The model and the flat timing come from the same timer, database and SPEF,
+so setup and hold values agree exactly. Only the output arcs can differ,
+because the model takes the port buffer's delay at the port net's own load
+out of each arc, puts it back at the top's load, and interpolates a load
+table. That moved the checked outputs by 0.3 to 0.6 ps in every mode and
+corner. The tolerance is 5 ps, which covers that and stays well under what
+a stale view gives: between SS and TT the setup values of these ports move
+by about 20 ps and the output arcs by about 120 ps. A model of the wrong
+corner is caught by its nominal voltage and temperature too.
+
+``tests/cases/views_cases.sh`` runs the check on four bad copies of the
+views (a LEF pin moved by 1.44 um, a setup arc 20 ps short, two pins swapped
+in the pin file, a missing model) and fails unless each is caught.
+
+We ran each part of the check on the routed database of run
+``clean_ac17751``, on that run's own views and on views written from the
+same database by the present ``flow/views.tcl`` and
+``flow/views_liberty.tcl``. The models of every mode and corner were
+checked, and the bad cases were run on the run's own views.
+
+================  ==================  =============================================================
+views             part                result
+================  ==================  =============================================================
+run's own         layout              fails: obstructions on M1 to M9 end at x = 219.88 um
+                                      (outline 220.32 um), no runs table. Size, the 1,349 pins,
+                                      shapes, sides, layers, pin file, netlists, GDS and SPEF pass.
+run's own         model, gen5, gen4   fails at every corner: no arc at ``pipe_rx_data[0]``,
+                                      ``pipe_tx_data[90]``, ``s_axi_wdata[0]``, ``s_axi_rdata[0]``
+                                      or ``s_axi_aclk``. The fabric arcs agree within 0.3 ps.
+run's own         model, shift        fails at every corner: of the checked ports only
+                                      ``scan_in[0]`` has arcs (4 of 16 ``scan_in`` and 1 of 16
+                                      ``scan_out`` have arcs in the model)
+present scripts   layout              passes
+present scripts   model, gen5, gen4   passes at every corner, 10 figures each, largest difference
+                                      0.6 ps
+present scripts   model, shift        passes at every corner, 12 figures each, largest difference
+                                      0.6 ps
+bad cases         all four            each fails on its target
+================  ==================  =============================================================
+
 
 Clocks
 ------
 
-==================  ========  ============  ====================================================
-clock               dir       frequency     what the top must provide
-==================  ========  ============  ====================================================
-``clk_core``        in        1.125 GHz     the switch core clock, at the north centre, shared
-                                            with the crossbar
-``pclk_g5``         in        1.0 GHz       from the PHY PLL, at the south centre
-``pclk_g4``         in        500 MHz       from the same PLL, beside ``pclk_g5``
-``scan_clk``        in        100 MHz       test clock, used in shift only
-``s_axi_aclk``      out       562.5 MHz     the block's ``clk_cfg``, forwarded
-==================  ========  ============  ====================================================
+==================  ====  ===========  =========================================================
+clock               dir   frequency    source and use
+==================  ====  ===========  =========================================================
+``clk_core``        in    1.125 GHz    switch core PLL, north centre, shared with the crossbar
+``pclk_g5``         in    1.0 GHz      PHY PLL, south centre
+``pclk_g4``         in    500 MHz      same PHY PLL, beside ``pclk_g5``
+``scan_clk``        in    100 MHz      tester, shift only, held low otherwise
+``s_axi_aclk``      out   562.5 MHz    ``clk_cfg`` forwarded to the AXI master
+==================  ====  ===========  =========================================================
 
-- ``pclk_g5`` and ``pclk_g4`` are asynchronous to ``clk_core`` and to each
-  other, and the block makes no assumption about their phase. Both must run
-  while ``pipe_rst_n`` is low, during a rate change, and whenever the link is
-  in use.
-- The fabric budgets (400 ps in and out) hold at the block's pins against
-  ``clk_core`` at its port plus the block's mean insertion delay at the port
-  registers, which the timing abstracts carry. The top balances the
-  crossbar's port registers to the same arrival.
-- ``s_axi_aclk`` is a divide-by-two of ``clk_core`` made by a clock gate. It
-  runs through every reset and stops only if ``clk_core`` stops. In the first
-  cycle of a core reset one of its periods can stretch to three ``clk_core``
-  cycles, and a period is never shorter than two.
-- The AXI master must clock its side of the interface from ``s_axi_aclk`` as
-  it arrives. The 980 ps input and output budgets count from the
-  ``s_axi_aclk`` pin, so the wire across the die and the master's own tree
-  fall inside them. Each AXI pin is specified for a 10 fF load.
+``pclk_g5`` and ``pclk_g4`` are asynchronous to ``clk_core`` and to each
+other, and both must run while ``pipe_rst_n`` is low, during a rate change and
+whenever the link is in use. A glitch-free mux inside the block puts one of
+them on pclk, the clock of every PIPE port register.
+
+- PHY. The PHY's launch and capture trees take 65% of the pclk period (650 ps
+  at Gen5, 1.3 ns at Gen4), counted from the mean arrival of pclk at the
+  block's PIPE port registers. The block keeps the other 35% less the setup
+  uncertainty (320 ps at Gen5) for its port flops, buffers and wires. In the
+  models the PIPE arcs relate to ``pclk_g5`` (gen5) or ``pclk_g4`` (gen4) and
+  include the path through the mux and the tree.
+- Crossbar. The fabric ports are timed against ``clk_core`` at 400 ps in and
+  out. The top balances the crossbar's port registers to the block's port
+  registers, whose insertion the models give as the clock tree path of
+  ``clk_core``.
+- Management CPU. ``clk_cfg`` is a divide-by-two of ``clk_core`` made by a
+  clock gate, and leaves the block as ``s_axi_aclk``. The AXI master must
+  clock its side from ``s_axi_aclk`` as it arrives, and the 980 ps input and
+  output budgets count from that pin, so the wire across the die and the
+  master's tree fall inside them. In the models the AXI arcs relate to
+  ``clk_core``, because ``clk_cfg`` has no pin of its own. The top defines
+  ``s_axi_aclk`` at the block's pin as a clock generated from ``clk_core``
+  (edges 1, 2 and 5) and gives the AXI paths between it and ``clk_core`` a
+  setup multicycle of 2 (hold 1), because ``clk_cfg`` captures only on every
+  other ``clk_core`` edge.
+- ``s_axi_aclk`` runs through every reset and stops only if ``clk_core``
+  stops. In the first cycle of a core reset one of its periods can stretch
+  to three ``clk_core`` cycles, and a period is never shorter than two.
 - In shift, ``scan_clk`` drives every scan flop, and ``clk_cfg`` and
-  ``s_axi_aclk`` are ``scan_clk`` at the gate, with a 10 ns period. The AXI
-  budgets in shift are 30% of that period. The specification bounds
-  ``clk_cfg`` at 10 ns in shift, with 300 ps of setup uncertainty.
-
-Resets
-------
-
-Every reset is active low and asynchronous at the port, in both assertion and
-release, so the top needs no timing relation to any clock. The block
-synchronizes each one into every domain that it clears.
-
-===================  ===================================  ===========================================
-reset                minimum length                       clocks that must run while it is low
-===================  ===================================  ===========================================
-``rst_core_n``       32 ``clk_core`` cycles (28.4 ns)     ``clk_core``, and pclk, because it also
-                                                          clears the pclk sides of the FIFOs
-``pipe_rst_n``       16 ``pclk_g4`` cycles (32 ns)        ``clk_core``, ``pclk_g5`` and ``pclk_g4``
-``s_axi_aresetn``    16 ``s_axi_aclk`` cycles (28.4 ns)   ``clk_core``, from which ``s_axi_aclk`` is
-                                                          made
-===================  ===================================  ===========================================
-
-Each reset acts two to three cycles of its clock after the port falls,
-because the synchronizers assert on their own clock, and the ports stop
-taking transfers from then on. ``rst_core_n`` and ``pipe_rst_n`` have the
-same effect, because the block combines them. Either takes the DLL to Inactive and raises ``pipe_dl_down``,
-so the link goes down and both ends restart at sequence number 0. The
-counters and registers keep their values, and only ``s_axi_aresetn`` clears
-them. The Chert-DLL plan derives the lengths, which cover a rate switch
-falling inside a reset.
-
-PHY handshakes
---------------
-
-The PIPE inputs and outputs are timed against the selected pclk at 65% of its
-period (650 ps at Gen5, 1.3 ns at Gen4), with 4 fF loads.
-
-- On entry to Inactive the block flushes its transmit path. A TLP half sent
-  on the PIPE is cut off with ``pipe_tx_data_valid`` low, and the stream
-  restarts with a new data block, as after a reset.
-- ``pipe_dl_down`` rises when the DLL enters Inactive. While it is high the
-  link training logic must take the link down (``pipe_link_up`` low). It falls
-  once the block has seen ``pipe_link_up`` low, and the link may train again
-  from then on.
-- ``pipe_link_up`` is high once the LTSSM has reached L0 since the link last
-  went down, and ``pipe_l0`` is high only while the LTSSM is in L0. While
-  ``pipe_l0`` is low the replay and Ack timers hold and no replay starts.
-- ``pipe_retrain`` asks for Recovery after a receive framing error, a
-  REPLAY_NUM rollover or a write of CONTROL.RETRAIN. It stays high until the
-  block has seen ``pipe_l0`` low.
-- For ordered-set slots the PHY raises ``pipe_tx_os_req``. The block ends the
-  data stream at the next packet boundary with IDL padding and EDS, and raises
-  ``pipe_tx_os_gnt`` on the beat after the EDS beat. A 4 KB TLP in flight
-  delays the grant by up to about 140 pclk cycles (129 beats of TLP, the rest
-  of its block and two gearbox gaps), which the PHY must allow for when it
-  schedules SKP ordered sets. The PHY holds ``pipe_tx_os_req`` high through
-  Recovery.
-- The block drops ``pipe_tx_data_valid`` for one beat after every 16 transmit
-  blocks for the PHY's gearbox, and accepts any pattern of receive gaps.
+  ``s_axi_aclk`` are ``scan_clk`` at the gate (10 ns). Every port is then
+  timed against ``scan_clk`` at 30% of its period.
 
 Rate change
 ~~~~~~~~~~~
 
-A rate change happens in Recovery:
+``pipe_rate`` selects the branch (1 for Gen5). Its request is synchronized
+in both PHY clocks, and the mux hands pclk from one branch to the other in
+up to 10.5 ns, with no pclk edge in that time. A rate change happens in
+Recovery:
 
-#. The PHY sets ``pipe_l0`` low.
-#. With both PHY clocks running, it changes ``pipe_rate`` (1 for Gen5) and
-   holds it steady for at least 20 ns. The glitch-free mux takes up to
-   10.5 ns to switch, and pclk has no edges in that time.
+#. The PHY sets ``pipe_l0`` low. The replay and Ack timers hold and no replay
+   starts.
+#. With both PHY clocks running it changes ``pipe_rate`` and holds it steady
+   for at least 20 ns, since a second change inside the hand-over could open
+   both branches.
 #. It sets ``pipe_l0`` high once the new rate is in use and the 20 ns have
    passed. ``STATUS`` bits 4 and 5 show the enabled branch.
 
-TLPs in the TX FIFO wait through Recovery, and none is lost, duplicated or
-misnumbered.
+TLPs in the TX FIFO wait through Recovery, because the PHY holds
+``pipe_tx_os_req`` high, and none is lost, duplicated or misnumbered.
+
+Link control
+~~~~~~~~~~~~
+
+- ``pipe_link_up`` is high once the LTSSM has reached L0 since the link last
+  went down, and ``pipe_l0`` is high only while the LTSSM is in L0.
+- ``pipe_dl_down`` rises when the DLL enters Inactive. While it is high the
+  link training logic must take the link down (``pipe_link_up`` low). It
+  falls once the block has seen ``pipe_link_up`` low, and the link may train
+  again from then on. The partner's DLL then restarts at sequence number 0.
+- ``pipe_retrain`` asks for Recovery after a receive framing error, a
+  REPLAY_NUM rollover or a write of ``CONTROL.RETRAIN``. It stays high until
+  the block has seen ``pipe_l0`` low.
+- For ordered-set slots the PHY raises ``pipe_tx_os_req``. The block ends the
+  data stream at the next packet boundary and raises ``pipe_tx_os_gnt`` on
+  the beat after the EDS beat. A 4 KB TLP in flight delays the grant by up to
+  about 140 pclk cycles, which the PHY must allow for when it schedules SKP
+  ordered sets.
+- The block drops ``pipe_tx_data_valid`` for one beat after every 16 transmit
+  blocks for the PHY's gearbox, and accepts any pattern of receive gaps.
+
+Resets
+------
+
+Every reset is active low and asynchronous at the port in both assertion and
+release, so the top needs no timing relation to any clock, and they may come
+in any order. The block synchronizes each one into every domain that it
+clears, and each acts two to three cycles of its clock after the port falls.
+
+===================  ===================================  ============================================
+reset                minimum length                       clocks that must run while it is low
+===================  ===================================  ============================================
+``rst_core_n``       32 ``clk_core`` cycles (28.4 ns)     ``clk_core`` and pclk, because it also
+                                                          clears the pclk sides of the FIFOs
+``pipe_rst_n``       16 ``pclk_g4`` cycles (32 ns)        ``clk_core``, ``pclk_g5`` and ``pclk_g4``
+``s_axi_aresetn``    16 ``s_axi_aclk`` cycles (28.4 ns)   ``clk_core``, from which ``s_axi_aclk`` is
+                                                          made
+===================  ===================================  ============================================
+
+``rst_core_n`` and ``pipe_rst_n`` are combined, so either alone has the
+effect of both. Either takes the DLL to Inactive and raises ``pipe_dl_down``,
+and no fabric or PIPE port takes a transfer while it acts. The registers
+and counters keep their values, and only ``s_axi_aresetn`` clears them. After
+any reset ends, each port may be used from the first cycle after the
+release. The Chert-DLL plan derives the lengths, which cover a rate switch
+that falls inside a reset.
 
 Crossbar duties
 ---------------
 
-The fabric ports are timed against ``clk_core`` at 400 ps in and out, with
-4 fF loads. The block is built with ``SLOTS`` = 2, so up to two TLPs start in
-a fabric beat both ways.
+The block is built with ``SLOTS`` = 2, so up to two TLPs start in a fabric
+beat both ways.
 
-- Ingress can't stall. The crossbar takes every valid beat and drops every TLP
-  that ends with ``fab_rx_end_bad``, the forced end included (an end in DW 7
-  with ``bad`` and no start).
+- Ingress can't stall. The crossbar takes every valid beat and drops every
+  TLP that ends with ``fab_rx_end_bad``, the forced end included (an end in
+  DW 7 with ``bad`` and no start).
 - The block advertises to the link partner the cumulative credits that the
   crossbar allocates on ``fab_rx_fc_*``. They are read as static while the
   DLL is Inactive, and each change in Active is sent within 64 cycles.
@@ -185,130 +294,107 @@ a fabric beat both ways.
   count the credits that it spends and offer no TLP beyond them. A limit of 0
   from an InitFC means infinite credits.
 - The crossbar cuts through to this port only from a port at the same rate,
-  and a TLP from any other port is stored whole before it is offered.
-  Valid gaps inside a TLP up to the pattern of a same-rate source (0.875
-  beats per cycle at Gen5) are ridden out. A TLP that runs the TX FIFO dry is
-  nullified, counted in ``TX_UNDERRUN`` and replayed, which costs a round
-  trip to the partner. In the unit benches 0.5 to 2% of long TLPs from a
-  same-rate source still run dry at Gen5, and none at Gen4.
+  and stores a TLP from any other port whole before it offers it. A TLP that
+  runs the TX FIFO dry is nullified, counted in ``TX_UNDERRUN`` and replayed.
 - The crossbar holds a beat and its fields while ``fab_tx_ready`` is low,
-  which can happen in any cycle. It sets ``fab_tx_end_bad`` on the tail of a
-  TLP that must be nullified, such as one that was cut through from a port
-  whose ingress ended it with ``bad``.
+  and sets ``fab_tx_end_bad`` on the tail of a TLP that must be nullified.
 - Only the length is read from the STP DW of an egress TLP. Its sequence
   number, FCRC, FP and LCRC DW are replaced.
-
-If the block is ever built with ``SLOTS`` = 1, the crossbar must also keep
-the header credits that it has allocated but not yet received (P, NP and Cpl
-together) under 150, or a burst of minimum-size TLPs overflows the RX FIFO.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, at 0.70 V nominal and 0.63 V at SS.
-Its power pins are the vertical M9 straps (0.64 um wide, a VDD and VSS pair
-every 10.8 um, planned), and the top connects to every one of them. M8 and M9
-carry power only, and signals route on M1 to M7.
+Its supply pins are the vertical M9 straps, 1.6 um wide at a pitch of
+10.8 um for each net (20 VDD and 21 VSS shapes), and the top connects to
+every one of them. M8 and M9 carry power only, and signals route on M1 to
+M7.
 
-The static drop of the block and that of the chip above it add, so the 2.5%
-per rail is shared between the levels. The block takes 1.25% (8.75 mV at
-0.70 V), measured with its M9 pins as ideal sources, and the top must bring
-the supply to those pins within the other 1.25%. Our estimate of the block's
-power is about 64 mW (92 mA) at full load with the cell counts of the first
-synthesis, 28 mW of it in the macros at their estimated 2.0 and 1.0 mW each.
+The macros have no characterized power. The specification's estimates are
+2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_32x46``,
+28 mW for the 20 macros. Sign-off's power run on the workload gives
+173.0 mW for the whole block at TT.
+
+The static drops of the block and of the chip above it add, so the 2.5% per
+rail is shared between the levels. Sign-off's static analysis, with the M9
+pins as ideal sources and the workload's power, gives the block's share:
+
+======  ===============  =================================  ==================
+rail    block's drop     worst point                        left for the top
+======  ===============  =================================  ==================
+VDD     1.47% (10.3 mV)  a TX FIFO register file            1.03% (7.2 mV)
+VSS     1.23% (8.6 mV)   a macro clock buffer               1.27% (8.9 mV)
+======  ===============  =================================  ==================
+
+The plan gave each level 1.25%, so on VDD the block takes 0.22 points more
+and the top must bring VDD to the M9 pins within 1.03%. These figures rest
+on the macros' estimated power and are estimates.
 
 Scan
 ----
 
 Sixteen chains run between ``scan_in[15:0]`` and ``scan_out[15:0]`` at the
-south-west corner. They shift at 100 MHz on ``scan_clk`` with ``scan_mode`` and
-``scan_en`` at 1. ``scan_mode`` must be static, 0 in functional use, and
-``scan_out`` is low while it is 0 (an AND with ``scan_mode`` at each output).
-The macros are not in the chains.
+south-west corner. They shift at 100 MHz on ``scan_clk`` with ``scan_mode``
+and ``scan_en`` at 1. ``scan_mode`` must be static, and 0 in functional use,
+and ``scan_out`` is low while it is 0. Each chain stays inside one clock tree.
+The macros and the four flops of the pclk mux are not in the chains.
 
-==========  ======================  ======  ==================
-chains      clock tree              count   flops a chain
-==========  ======================  ======  ==================
-0 to 14     ``clk_core``, with      15      697 to 703
+==========  ===========================  ======  ==================
+chain       clock tree                   count   flops a chain
+==========  ===========================  ======  ==================
+0           pclk                         1       950
+1 to 15     ``clk_core`` with            15      716 (702 in 15)
             ``clk_cfg``
-15          pclk                    1       946
-==========  ======================  ======  ==================
+==========  ===========================  ======  ==================
 
-The figures are from the placement run, 11,485 flops in all. The four flops
-of the pclk mux stay out of the chains, because they are clocked by
-``pclk_g5`` and ``pclk_g4`` directly.
+Estimates
+---------
 
-Not signed off yet
-------------------
+The macros have typical views only, derated by 10% at every corner, so every
+timing figure with a macro path, and every timing model, is an estimate.
+The power and IR-drop figures rest on the macros' estimated power.
 
-The block has not been through a sign-off run. The design has been placed
-once at SS with ideal clocks, and nothing after placement has run. Every
-figure above that is marked planned or estimated stands until the sign-off
-run replaces it.
+Open items
+----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
+Each item gives its figure from run ``clean_ac17751`` unless another run is
+named.
 
-   * - check
-     - status
-     - figure or cause
-   * - testbench on the RTL, twelve runs
-     - passes
-     - 12 of 12 at the default seeds, line rate 99.28%
-   * - ``idle_latency`` at other seeds
-     - fails, open
-     - fails at 7 of seeds 1 to 12 (2, 3, 5, 6, 7, 8 and 11), each on a TLP
-       from a same-rate source that runs dry at Gen5
-   * - Murphi models
-     - pass
-     - ``make -C model``, skip markers not yet covered
-   * - rate-change pulse check
-     - passes on RTL
-     - shortest pclk phase 500 ps, routed netlist not run
-   * - setup, ``gen5`` and ``gen4``
-     - placement only
-     - WNS +0.2 and +0.4 ps, TNS 0, ideal clocks, macros estimated
-   * - setup, ``shift``
-     - open
-     - ``clk_cfg`` is ``scan_clk`` (10 ns) at its gate, and the locked bound
-       of 1.7778 ns can't hold, also in the early run
-   * - hold, every mode
-     - not run
-     - ideal clocks only so far
-   * - clock tree: insertion, skew, slew
-     - not run
-     -
-   * - port budgets and port-register arrival
-     - not run
-     -
-   * - routing and antennas
-     - not run
-     -
-   * - DRC and LVS
-     - not run
-     - the grid's via pitch has not been checked either
-   * - static IR drop, VDD and VSS
-     - not run
-     - estimate 1.04% at the register-file row
-   * - power
-     - not run
-     - estimate about 64 mW
-   * - gate-level simulation of the testbench
-     - not run
-     - no routed netlist
-   * - equivalence
-     - not run
-     -
-   * - coverage
-     - not run
-     -
-   * - mutants
-     - no result
-     - the run without mutants fails ``replay`` on the RTL as Yosys reads it
-   * - scan shift simulation through every chain
-     - not run
-     -
-   * - four-state simulation after reset
-     - not run
-     -
+- Setup misses by 46.3 ps at SS in gen5 (22 endpoints, the TX FIFO pointer
+  synchronizer to ``pipe_tx_data[90]``) and by 17.3 ps in gen4. Output setup
+  misses by 22.9 ps on 10 PIPE TX outputs, and the models' arcs at those
+  pins carry the miss.
+- Hold misses by 5.9 ps at FF in gen5 and gen4, and by 48.6 ps at SS in shift
+  on the synchronizer first stages.
+- Insertion is 365.0 ps for ``clk_core`` and 355.8 ps for pclk at SS against
+  350 ps, and skew 133.4 and 153.7 ps against 80 ps, both with the macro
+  clock pins counted.
+- 102 pins are over the slew limit at SS. The clock inputs ``pclk_g5``,
+  ``pclk_g4`` and ``scan_clk`` meet the pclk mux and the scan muxes with no
+  buffer at the pin.
+- The two request flops of the pclk mux hang on ``pclk_g5`` and ``pclk_g4``
+  with no tree between, by design of the glitch-free mux, and sign-off's
+  tree check lists them.
+- Four M4 spacing markers remain at replay RAM pins.
+- The flow has no ECO stage on the routed database. A trial (hold at FF,
+  then slew, sizing and hold at SS on the database of commit ab0438c) left
+  the detailed route of the changed nets at over a million markers, and a
+  full re-route stalled near 2,300.
+- A same-rate sweep outside the testbench still finds up to 2 beats over the
+  egress latency bound at Gen5 and 10 at Gen4, and 12 long TLPs at Gen5 that
+  run the TX FIFO dry and are replayed.
+- The replay-pipeline protocol model passes but takes 861 s against five
+  minutes (``make -C model`` at commit d3bd7d4). Five mutants survive (``pipe_tx.sv:245``, ``rx_fifo.sv:64``,
+  ``rx_check.sv:200``, ``rx_check.sv:246``, ``tx_gen.sv:785``).
+- With SDF at SS on the routed netlist the shortest pclk phase at the mux
+  output is 0.490 ns against 500 ps.
+- The hand-off views of that run were written before the flow's present
+  view scripts. Its models have no arc on any PIPE or AXI data port, and
+  relate ``s_axi_aclk`` to itself, which OpenSTA drops. Its abstract blocks
+  each layer only to x = 219.88 um, and it has no runs table. The views check
+  fails on them. The present scripts, run on the same database, give the
+  views that pass (see Checking the views), so ``make handoff`` must be run
+  again before the views go to the top.
+- The models keep only the longest path to each output, up to 52.8 ps at SS
+  and 18.8 ps at FF later than the shortest, and in shift have no AXI arcs.
+- The hand-off SDC sources the sign-off command's SDC helper.

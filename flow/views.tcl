@@ -13,6 +13,31 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # at the pins, so the top routes nothing across the block.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 
+# The writer blocks each layer only as far as the block's shapes reach, which
+# leaves a strip along the east edge open, so every obstruction is widened to
+# the die.
+set die [$block getDieArea]
+set outline [format "RECT  0 0 %g %g ;" [expr {([$die xMax] - [$die xMin]) / $dbu}] \
+  [expr {([$die yMax] - [$die yMin]) / $dbu}]]
+set file [open $handoff_dir/$design.lef]
+set lines [split [read $file] "\n"]
+close $file
+set in_obs 0
+set widened {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^(\s*)RECT } $line -> indent]} {
+    set line $indent$outline
+  }
+  lappend widened $line
+}
+set file [open $handoff_dir/$design.lef w]
+puts -nonewline $file [join $widened "\n"]
+close $file
+
 # NETLISTS
 # Taps, fill and decap have no function and are left out of the netlist for
 # simulation and timing. The one with supply pins keeps every cell, as a
@@ -33,7 +58,6 @@ write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
 # south edges, south to north on the west and east edges. Positions are the
 # pin centres in um from the die's lower left corner. The supply pins are
 # straps over the block, listed as area pins from west to east.
-set die [$block getDieArea]
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -15,9 +15,30 @@ read_db $database
 # The SDC's set_driving_cell is skipped. The timing model would count the
 # clock port's driver into every arc, and the top adds its own driver.
 proc set_driving_cell {args} {}
+
+# In shift, scan_en is left free. Held at 1 it stops every clock gate's edges
+# in the timer, and the ports of the chains behind them would get no arcs.
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[get_full_name $objects] ne "scan_en"} {
+      sdc_set_case_analysis $value $objects
+    }
+  }
+}
 set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The model relates its arcs to its own clock pins only, so the clocks made
+# inside the block (pclk at the mux, clk_cfg at its gate) and the forwarded
+# s_axi_aclk, whose master is clk_cfg, are deleted. Their registers are then
+# timed from the clock ports, and s_axi_aclk gets arcs from clk_core.
+foreach name {s_axi_aclk pclk clk_cfg} {
+  if {[get_clocks -quiet $name] ne ""} {
+    delete_generated_clock [get_clocks $name]
+  }
+}
 
 # PARASITICS
 # A placed database has no wires to extract, so its parasitics are estimated.
