@@ -142,7 +142,8 @@ foreach group [list $rx_rfs $tx_rfs] low [list $cx0 [expr {$x_centre + $centre_h
 # REPLAY RAMS
 # Two rows of four at the east end, in back-to-back pairs (R0, MY). Each pin
 # edge faces either the egress logic or a channel for the bank mux, the read
-# registers and hold buffers. The rows abut, because no pin is on a long edge.
+# registers and hold buffers. No pin is on a long edge, so the rows stand
+# almost together.
 set ram_low [expr {$rf_y + $rf_height + $halo}]
 set ram_high [expr {$cy1 - $port_strip_um - $halo}]
 if {$ram_high - $ram_low < 2 * $ram_height} {
@@ -152,13 +153,20 @@ if {$ram_high - $ram_low < 2 * $ram_height} {
   error [format "floorplan: %.2f um between the register files and the north edge holds no two RAM rows" \
     [expr {$ram_high - $ram_low}]]
 }
+# The lowest pin of each RAM (rd_out[0]) lies 48 nm above its edge, but the
+# full-width M4 obstruction of the RAM below needs 72 nm, which left one
+# spacing marker at each upper RAM when the rows abutted. The rows are two M4
+# tracks apart, which keeps the pins on their tracks and leaves no room for
+# a wire between the two obstructions.
+set ram_row_gap_um 0.096
+
 # The rows stand on the register-file row, which leaves the fabric-in logic
 # of tx_gen room between them and the north port strip. Against the north
 # strip, the global route after the tree kept 544 to 3,170 overflows west of
 # and over the first RAM columns; here it has none.
 set ram_y0 [snap_up $ram_low $row_height]
 foreach row {0 1} {
-  set y [expr {$ram_y0 + $row * $ram_height}]
+  set y [expr {$ram_y0 + $row * ($ram_height + $ram_row_gap_um)}]
   set x $ram_x0
   foreach name [lrange $rams [expr {4 * $row}] [expr {4 * $row + 3}]] orient {R0 MY R0 MY} gap {0 0 1 0} {
     if {$gap} {

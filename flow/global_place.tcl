@@ -81,49 +81,70 @@ proc port_cells {bterm} {
   return $found
 }
 
-proc strip_boxes {x0 y0 x1 y1} {
+# A macro whose halo reaches only part way into a strip shortens the strip
+# above or below it, and cuts it only where the halo spans its full depth.
+# Cut whole, the replay RAMs' halos, which reach 2 um into the south strip,
+# left the PIPE TX strip three boxes between the RAM columns, and its port
+# cells stood up to 40 um from their pins.
+proc strip_boxes {x0 y0 x1 y1 edge} {
   set halo [expr {round($::macro_halo_um * $::dbu)}]
+  set row [[[lindex [$::block getRows] 0] getSite] getHeight]
+  set base [[$::block getCoreArea] yMin]
   set cuts {}
+  set edges [list $x0 $x1]
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMax] + $halo <= $y0 || [$box yMin] - $halo >= $y1} {
+    set low [expr {[$box xMin] - $halo}]
+    set high [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$top <= $y0 || $bottom >= $y1 || $high <= $x0 || $low >= $x1} {
       continue
     }
-    lappend cuts [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    lappend cuts [list $low $high $bottom $top]
+    lappend edges [expr {max($low, $x0)}] [expr {min($high, $x1)}]
   }
+
   set boxes {}
-  set x $x0
-  foreach cut [lsort -integer -index 0 $cuts] {
-    lassign $cut low high
-    if {$x >= $x1} {
-      break
+  set edges [lsort -integer -unique $edges]
+  foreach a [lrange $edges 0 end-1] b [lrange $edges 1 end] {
+    set free_y0 $y0
+    set free_y1 $y1
+    foreach cut $cuts {
+      lassign $cut low high bottom top
+      if {$low >= $b || $high <= $a} {
+        continue
+      }
+      if {$edge eq "south"} {
+        set free_y1 [expr {min($free_y1, $bottom)}]
+      } else {
+        set free_y0 [expr {max($free_y0, $top)}]
+      }
     }
-    if {$low > $x} {
-      lappend boxes [list $x $y0 [expr {min($low, $x1)}] $y1]
+    set free_y1 [expr {$base + (($free_y1 - $base) / $row) * $row}]
+    set free_y0 [expr {$base + (($free_y0 - $base + $row - 1) / $row) * $row}]
+    if {$free_y1 - $free_y0 < $row} {
+      continue
     }
-    set x [expr {max($x, $high)}]
-  }
-  if {$x < $x1} {
-    lappend boxes [list $x $y0 $x1 $y1]
+    lassign [lindex $boxes end] last_x0 last_y0 last_x1 last_y1
+    if {[llength $boxes] && $last_x1 == $a && $last_y0 == $free_y0 && $last_y1 == $free_y1} {
+      lset boxes end 2 $b
+    } else {
+      lappend boxes [list $a $free_y0 $b $free_y1]
+    }
   }
   return $boxes
 }
 
-# With the register files flush with the south edge, the south strips take
-# the gaps between the files, up to the top of their row.
+# The south strips take the lower rows of the gaps between the register
+# files, which sit flush with the south edge. The rows above are left to the
+# FIFO read logic beside the file pins.
 set core [$block getCoreArea]
 set depth [expr {round($port_strip_um * $dbu)}]
-set south_depth $depth
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $rf_master && [[$inst getBBox] yMin] - [$core yMin] < $depth} {
-    set top [expr {[[$inst getBBox] yMax] + round($macro_halo_um * $dbu) - [$core yMin]}]
-    set south_depth [expr {max($south_depth, $top)}]
-  }
-}
 set x_centre [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach {name edge side pattern} {
   pipe_rx_strip south west pipe_rx_*
@@ -151,7 +172,7 @@ foreach {name edge side pattern} {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set strip_depth [expr {$edge eq "south" ? $south_depth : $depth}]
+  set strip_depth $depth
   set margin $depth
   set free 0.0
   set deeper 1
@@ -167,7 +188,7 @@ foreach {name edge side pattern} {
       set y1 [$core yMax]
       set y0 [expr {$y1 - $strip_depth}]
     }
-    set boxes [strip_boxes $x0 $y0 $x1 $y1]
+    set boxes [strip_boxes $x0 $y0 $x1 $y1 $edge]
     set area 0.0
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
@@ -200,7 +221,8 @@ foreach {name edge side pattern} {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "place: %s holds %d cells, %.1f um deep" $name [llength $members] [expr {($y1 - $y0) / double($dbu)}]]
+  puts [format "place: %s holds %d cells in %d boxes, %.1f um deep, %.0f%% full" $name [llength $members] \
+    [llength $boxes] [expr {($y1 - $y0) / double($dbu)}] [expr {100.0 * $cell_area / $free}]]
 }
 
 # GLOBAL PLACEMENT

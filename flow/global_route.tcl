@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_main
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
+set_route_layer_rc
 set_thread_count $route_threads
 set_dont_use $flow_dont_use
 source $flow_dir/strips.tcl

@@ -174,8 +174,34 @@ set route_layer_adjustments {M6 0.0}
 set route_threads 8
 set route_repair_iterations 1000
 # Extraction read setup about 18 ps worse than global route in two clean
-# runs, and the PIPE TX outputs up to 35 ps worse.
+# runs, and the PIPE TX outputs up to 35 ps worse. With the layer values
+# below, the worst register paths of clean_ac17751 still read 14 to 22 ps
+# worse, because coupling on the crowded M6 over the RAMs and on M5 to M7
+# over the register files varies from net to net.
 set route_setup_margin 30
+
+# The global-route estimate takes these per-layer values (kohm/um, fF/um)
+# in place of the platform's. They are fitted to the extracted wires of
+# clean_ac17751. The platform's capacitance is about 20% low on M6 and M7,
+# where the long nets run, and its M2 resistance about 50% high.
+set route_layer_rc {
+  M2 0.0297 0.187
+  M3 0.0313 0.160
+  M4 0.0180 0.190
+  M5 0.0190 0.158
+  M6 0.0119 0.210
+  M7 0.0125 0.180
+}
+set route_via_resistance {V1 0.0176 V2 0.0177 V3 0.0178 V4 0.0122 V5 0.0122 V6 0.0086}
+proc set_route_layer_rc {} {
+  foreach {layer resistance capacitance} $::route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $::route_via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+}
+
 # The detailed router's search passes are capped so that the stage ends in
 # bounded time; the markers left stand in its report and in sign-off.
 set route_end_iteration 24

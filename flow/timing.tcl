@@ -12,6 +12,7 @@ if {$stage ne "place"} {
 read_sdc $sdc_dir/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
+set_route_layer_rc
 set_thread_count $place_threads
 
 # PARASITICS
