@@ -362,7 +362,7 @@ ran nothing. Their findings follow, with what was done about each.
        before or after the change, worst 97.8% at Gen5 and 95.6% at Gen4
        after it.
      - planned: a pair of TLPs in ``idle_latency``
-     - not seen in the sweep, no testbench run: open
+     - no testbench run, and the same-rate sweep offers no pair: open
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four
@@ -385,8 +385,10 @@ ran nothing. Their findings follow, with what was done about each.
        meets the bound in every case needs the arrival time of each of the
        next three words and the distance to the data-valid gap, which is a
        table and not a shallow hold.
-     - sweep below; ``idle_latency`` at seeds 1 to 12
-     - improved, not met at every phase: open
+     - ``scripts/same_rate_sweep.sh`` in ``make signoff`` (sweep below);
+       ``idle_latency`` at seeds 1 to 12
+     - the sweep fails with 2 beats over the bound at Gen5 and up to
+       11 at Gen4, listed in ``signoff/pending``: open
    * - B3
      - With HOLD = 3 a same-rate source that is one gearbox gap late empties
        the TX FIFO, so a TLP offered at the link rate underruns and waits
@@ -403,9 +405,11 @@ ran nothing. Their findings follow, with what was done about each.
        of the remaining underruns. In the sweep the TLPs that ran dry fell
        from 639 to 12 at Gen5 (10 of them of 200 DWs or more) and from 34 to
        0 at Gen4.
-     - ``idle_latency`` at seeds 1 to 12, every run at seeds 1 to 12, sweep
-       below
-     - fixed for ``idle_latency``, long TLPs at Gen5 still underrun: open
+     - ``idle_latency`` at seeds 1 to 12, every run at seeds 1 to 12,
+       ``scripts/same_rate_sweep.sh`` (sweep below)
+     - fixed for ``idle_latency``, but in the sweep up to 24 TLPs of 200
+       DWs or more run dry at Gen5 and up to 17 of 520 and 1,029 DWs at
+       Gen4, listed in ``signoff/pending``: open
    * - B4
      - Room counted from the write pointer by STP length would let a TLP
        placed at its fabric offset overwrite the oldest unacknowledged STP
@@ -461,10 +465,11 @@ The sweep offers isolated TLPs from a same-rate source with the testbench's
 gap pattern (7 beats in 8 ``clk_core`` cycles at Gen5, 7 in 16 at Gen4). It
 takes 35 lengths from 5 to 1,029 DWs, each at the 8 fabric DW offsets and at
 72 (Gen5) or 144 (Gen4) phases of the source pattern against pclk, which is
-20,160 TLPs at Gen5 and 40,320 at Gen4. Beats over the bound are counted for
-TLPs of up to 300 DWs, split by the interface's contention rule (at most 6.5
-DWs of the TLP ahead of the beat) and the testbench's stricter one. The sweep
-is a testbench variant that is not committed.
+20,160 TLPs at Gen5 and 40,320 at Gen4. The fixes of B2 and B3 were chosen
+with an earlier, uncommitted variant, which counted beats over the bound
+only for TLPs of up to 300 DWs and split them by the DW index of the beat
+(at most 6 DWs ahead for the interface's rule, the rest for the testbench's
+stricter one).
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +543,57 @@ is a testbench variant that is not committed.
      - 0
 
 The worst latency is given where a beat is over the bound (12.44 ns at Gen5,
-20.44 ns at Gen4). At Gen5, 10 of the 12 TLPs that still run dry at seed 1
-and all 12 at seed 2 are 200 DWs or longer. The 1,029-DW TLPs also show many
-beats deep in the TLP over the bound under the testbench's rule, in every
-version. Those beats have more than 6.5 DWs ahead of them by the interface's
-count.
+20.44 ns at Gen4).
+
+The sweep is now the testbench's ``same_rate_sweep`` test, and
+``scripts/same_rate_sweep.sh`` runs it in ``make signoff`` at seeds 1 and 2
+and fails on any miss. It judges every beat of every length by the
+interface's rule (at most 6.5 DWs ahead, drained from the TLP's first DW on
+the link), and it leaves out the TLP behind one that ran dry, whose rest is
+still being discarded when it arrives. Its isolation wait at Gen4 is twice
+the earlier one, so 520 and 1,029-DW TLPs no longer overlap the TLP before
+them. On the current RTL (tail row and bounded hold) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 16 18 18 16
+
+   * - rate
+     - seed
+     - TLPs
+     - beats judged
+     - beats over the bound (worst)
+     - beats over the bound, testbench only
+     - TLPs that ran dry
+   * - Gen5
+     - 1
+     - 20,160
+     - 34,886
+     - 0 (12.330 ns)
+     - 3
+     - 24
+   * - Gen5
+     - 2
+     - 20,160
+     - 34,939
+     - 2 (12.489 ns)
+     - 2
+     - 21
+   * - Gen4
+     - 1
+     - 40,320
+     - 70,063
+     - 11 (20.662 ns)
+     - 3
+     - 11
+   * - Gen4
+     - 2
+     - 40,320
+     - 70,006
+     - 8 (20.612 ns)
+     - 3
+     - 17
+
+Every TLP that runs dry is 200 DWs or longer at Gen5 and 520 DWs or longer
+at Gen4. The Hold rule section of the plan traces one such TLP and gives the
+cause. B1 to B3 close only when this sweep passes.

@@ -641,11 +641,13 @@ A sweep of isolated TLPs from a same-rate source gives the rest. The source
 follows the testbench's gap pattern (7 beats in 8 ``clk_core`` cycles at
 Gen5, 7 in 16 at Gen4). The sweep takes 35 lengths from 5 to 1,029 DWs, each
 at the 8 fabric DW offsets and at 72 (Gen5) or 144 (Gen4) phases of the
-pattern against pclk, which is 20,160 TLPs at Gen5 and 40,320 at Gen4. Beats
-over the bound are counted for TLPs of up to 300 DWs. A beat with more than
-6.5 DWs of its TLP ahead of it is contention, as the Chert-DLL interface
-counts it, and the testbench's own rule is stricter. The sweep is a variant
-of the testbench and is not committed.
+pattern against pclk, which is 20,160 TLPs at Gen5 and 40,320 at Gen4. A beat
+with more than 6.5 DWs of its TLP ahead of it is contention, as the Chert-DLL
+interface counts it, and the testbench's own rule is stricter.
+
+The hold and the tail row were chosen with an earlier variant of the sweep,
+which counted beats over the bound only for TLPs of up to 300 DWs and took a
+beat with at most 6 DWs ahead of it as uncontended.
 
 =====  ====  ===================  ====================  ===============  ===========
 rate   seed  RTL                  over the bound,       over the bound,  TLPs that
@@ -664,17 +666,62 @@ Gen4   2     tail row, new hold   7 (20.61 ns)          3                0
 The tail row is the change that stops most underruns. With the new hold
 alone, 553 TLPs still ran dry at Gen5 seed 2.
 
+The sweep is now the bench's ``same_rate_sweep`` test, run by
+``scripts/same_rate_sweep.sh`` in ``make signoff`` (see the testbench note).
+It judges every beat of every length by the interface's rule, and it does not
+judge the TLP that follows one that ran dry. On the current RTL it gives the
+figures below. The four simulations take about 220 s of CPU time and the
+build about 150 s, so a run on 2 free cores takes about 5 minutes.
+
+=====  ====  =======  ==============  ===================  ===============  ===========
+rate   seed  TLPs     beats judged    over the bound       over the bound,  TLPs that
+                                      (worst)              testbench only   ran dry
+=====  ====  =======  ==============  ===================  ===============  ===========
+Gen5   1     20,160   34,886          0 (12.330 ns)        3                24
+Gen5   2     20,160   34,939          2 (12.489 ns)        2                21
+Gen4   1     40,320   70,063          11 (20.662 ns)       3                11
+Gen4   2     40,320   70,006          8 (20.612 ns)        3                17
+=====  ====  =======  ==============  ===================  ===============  ===========
+
 What is left is this. At Gen5 up to 2 beats are over the bound, by up to
-45 ps, and 12 TLPs run dry, most of them of 200 DWs or more. At Gen4 up to 10
-beats are over, every one a second fabric beat, by up to 0.22 ns, and no TLP
-runs dry. The egress bound therefore does not hold in every uncontended case
-at either rate, and a same-rate TLP can still run dry at Gen5 and cost a Nak
-round trip. Rows B2 and B3 of the design review stay open. No hold that looks
-only at the words seen, the cycles waited and the class of the gap meets the
-bound in every case. A rule that does needs the arrival time of each of the
-next three words and the distance to the data-valid gap, a table of some 600
-to 1,500 states, and we have not built it. No project script runs the sweep,
-so these misses have no row in ``signoff/pending``.
+45 ps, and up to 24 TLPs run dry, every one of 200 DWs or more. At Gen4 up to
+11 beats are over, by up to 0.22 ns, and up to 17 TLPs of 520 and 1,029 DWs
+run dry. The egress bound therefore does not hold in every uncontended case
+at either rate, and a long same-rate TLP can still run dry and cost a Nak
+round trip. Rows B2 and B3 of the design review stay open, and
+``same_rate_sweep`` stands in ``signoff/pending``.
+
+A trace of a 1,029-DW TLP that ran dry at Gen5 shows the mechanism of the long
+underruns. The TLP started 10 slots after the link's data-valid gap, so the
+hold used its far-gap column and let the first word go after one cycle in the
+read register, with its first DW 10.5 ns after the take. Its pointer had been
+sampled only 70 ps after the write, so the first word was as early as the
+crossing allows, and the words behind it had arrived bunched, ahead of the
+source's next gap. Until the next data-valid gap, 55 words later, the link
+sends a word every pclk while the source delivers one every 1.016 ns, so the
+link gains 0.87 ns on the source. A model of the pipeline fitted to the trace
+puts the first empty read near word 46, and with one more cycle of hold it
+finds no empty read and the first DW at 11.5 ns, inside the bound. The hold
+counts words, and words that arrive bunched satisfy the count before the lead
+in time is there.
+
+We tried that cycle in the RTL. In the far-gap column the first word waits a
+second cycle unless the word behind it was already visible when it was read,
+which marks a crossing that took nearly a whole pclk and would put the second
+fabric beat over the bound. At Gen5 the TLPs that ran dry fell from 24 and 21
+to 13 and 7, the beats over the bound stayed at 0 and 2, and the worst judged
+beat at seed 1 rose from 12.330 ns to 12.444 ns, on the bound itself. The
+beats that only the testbench's rule asserts rose from 3 and 2 to 74 and 31.
+The twelve runs still passed at seeds 1 to 3, with line rate 99.26%, but any
+run that met such a phase would fail. The change closes nothing, so it was not
+kept.
+
+A hold that meets both bounds must know when the next words arrive, and only
+``tx_gen`` knows that early enough, five ``clk_core`` cycles before a word is
+written. The FIFO word has no spare bit and no other path reaches ``pipe_tx``,
+so passing that knowledge on changes ``tx_mux`` or the top, which we have not
+done. No hold that looks only at the words seen, the cycles waited and the
+class of the gap meets the bound in every case.
 
 Two more weaknesses remain. From its second cycle in the read register
 (third while the gap is far off), the hold lets a TLP go with only its next

@@ -186,6 +186,44 @@ and the AXI protocol. A run prints ``BENCH PASS`` as its last line only when
 nothing failed. A failure prints ``BENCH FAIL`` with its reason and raises
 ``$error``, and a watchdog ends a run that hangs after 60 us of simulated time.
 
+Same-rate sweep
+---------------
+
+The test ``same_rate_sweep`` is not one of the twelve runs.
+``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
+``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. It
+offers isolated TLPs from the same-rate source, one at a time on a quiet link.
+Every one of 35 lengths from 5 to 1,029 DWs is offered at each of the 8 fabric
+DW offsets and at each start cycle modulo 72 at Gen5 (144 at Gen4). That
+covers every phase of the source pattern (8 or 16 cycles) against every
+phase of ``clk_core`` against pclk (9 cycles), so a run offers 20,160 TLPs at
+Gen5 and 40,320 at Gen4. The seed sets the phase of pclk inside a
+``clk_core`` cycle.
+
+The run judges each beat by the rule of the interface note, not by the
+bench's own rule:
+
+- a beat is contended as the bench counts it (``fab_tx_ready`` low, anything
+  sent on the link ahead of the TLP), or when the TLP before it ran dry, since
+  the rest of that TLP is still discarded while the next one arrives;
+- otherwise the beat is judged when at most 6.5 DWs of its TLP are ahead of
+  it, drained at 8 x 64/65 DWs per pclk from the TLP's first DW on the link.
+
+For each length the run prints the TLPs offered, the beats judged, the beats
+over the egress bound and the worst latency among them, the beats over the
+bound that only the bench's rule asserts, the TLPs that ran dry and the TLPs
+that never reached the link. The script fails on a judged beat over the
+bound, a TLP that ran dry or one that is missing, and on a log that lacks its
+header, a length, its total or the bench's last line, or that holds any other
+failure. A beat that only the bench's rule asserts is shown but is not a
+miss.
+
+``tests/cases/same_rate_sweep_cases.sh`` runs three lengths at every ninth
+phase, then feeds the script that log cut in half, which it must refuse, and
+judges the same sweep against 90% of the bound, where it must find beats
+over it. Both are caught: the cut log is refused because the run did not end,
+and 46 of the 336 judged beats are over 90% of the bound.
+
 Lost Nak
 --------
 

@@ -91,6 +91,10 @@ package chert_bench_pkg;
     bit beat_contended [$];           // and every later beat of the TLP
     bit beat_queued [$];              // behind its own TLP only
     bit seen_on_link = 0;
+    real link_times [$];              // first copy on the link, for the same-rate sweep
+    int link_valid = 0;               // DWs before the first that differs
+    real link_foreign = 0.0;
+    bit link_edb = 0;
   endclass
 
   fabric_tlp fabric_by_tag [int];

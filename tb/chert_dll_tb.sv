@@ -1061,6 +1061,112 @@ module chert_dll_tb;
     u_crossbar.pace = PACE_FULL;
   endtask
 
+  // SAME-RATE SWEEP
+  // Beats are judged by the interface's contention rule rather than the
+  // bench's, and the figures are printed for scripts/same_rate_sweep.sh.
+  int sweep_lengths [$] = '{5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 24, 26, 28, 30, 33, 36,
+                            40, 44, 48, 56, 64, 80, 100, 130, 200, 300, 520, 1029};
+
+  task automatic test_same_rate_sweep(input string rate);
+    int modulus;
+    int first;
+    int count;
+    int phase_step;
+    real bound_scale;
+    real bound;
+    real link_rate;
+    int total;
+
+    modulus = pclk_ns < 1.5 ? 72 : 144;
+    if (!$value$plusargs("sweep_first=%d", first)) first = 0;
+    if (!$value$plusargs("sweep_count=%d", count)) count = sweep_lengths.size();
+    if (!$value$plusargs("sweep_phase_step=%d", phase_step)) phase_step = 1;
+    if (!$value$plusargs("sweep_bound_scale=%f", bound_scale)) bound_scale = 1.0;
+    bound = bound_scale * egress_bound_ns(pclk_ns, core_ns);
+    link_rate = 8.0 * 64.0 / 65.0 / pclk_ns;
+    total = 0;
+    $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f", rate, seed, count,
+             (modulus + phase_step - 1) / phase_step, bound);
+    u_crossbar.pace = PACE_SAME_RATE;
+
+    for (int i = first; i < first + count && i < sweep_lengths.size(); i++) begin
+      fabric_tlp offered [$];
+      int length;
+      int beats;
+      int over;
+      int bench_only;
+      int dry;
+      int missing;
+      real worst;
+
+      length = sweep_lengths[i];
+      for (int align = 0; align < 8; align++) begin
+        for (int phase = 0; phase < modulus; phase += phase_step) begin
+          core_cycles($rtoi(length * pclk_ns / 7.0) + 60);
+          while (u_crossbar.cycle % modulus != phase) core_cycles(1);
+          u_crossbar.filler_left = align;
+          u_crossbar.push_tlp(length);
+          offered.push_back(u_crossbar.pending[$]);
+        end
+      end
+      drain();
+
+      // BEATS BY THE INTERFACE RULE
+      beats = 0;
+      over = 0;
+      bench_only = 0;
+      dry = 0;
+      missing = 0;
+      worst = 0.0;
+      foreach (offered[t]) begin
+        fabric_tlp tlp;
+        bit contended;
+        tlp = offered[t];
+        if (tlp.link_times.size() == 0) begin
+          missing++;
+          continue;
+        end
+        if (tlp.link_edb) dry++;
+
+        // The rest of a TLP that ran dry is still discarded while the next one
+        // arrives, so the next one is contended.
+        contended = t > 0 && offered[t - 1].link_edb;
+        foreach (tlp.beat_take[j]) begin
+          int k;
+          real latency;
+          real ahead;
+          k = tlp.beat_dw[j];
+          if (k >= tlp.link_valid) break;
+          if (tlp.beat_contended[j] || tlp.link_foreign >= tlp.beat_take[j] || tlp.aborted) contended = 1;
+          if (contended) continue;
+          latency = tlp.link_times[k] - tlp.beat_take[j];
+          ahead = k - (tlp.beat_take[j] > tlp.link_times[0] ? link_rate * (tlp.beat_take[j] - tlp.link_times[0]) : 0.0);
+          if (ahead <= 6.5) begin
+            beats++;
+            if (latency > worst) worst = latency;
+            if (latency > bound + 0.002) begin
+              over++;
+              note($sformatf("sweep: TLP %08h of %0d DWs, DW %0d at %0.3f ns over the bound", tlp.tag, length, k,
+                             latency));
+            end
+          end else if (!tlp.beat_queued[j] && latency > bound + 0.002) begin
+            bench_only++;
+          end
+        end
+      end
+      total += offered.size();
+      $display("SWEEP %s length %0d tlps %0d beats %0d over %0d worst %0.3f bench_only %0d dry %0d missing %0d",
+               rate, length, offered.size(), beats, over, worst, bench_only, dry, missing);
+    end
+
+    $display("SWEEP %s done tlps %0d", rate, total);
+    u_crossbar.pace = PACE_FULL;
+
+    // one ingress TLP for the end-of-run checks
+    u_partner.queue_tlp(5);
+    drain();
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     u_axi.write(REG_SCRATCH, 32'h5A5A_1234);
@@ -1414,6 +1520,14 @@ module chert_dll_tb;
       "reset_pipe": test_reset_pipe();
       "reset_all": test_reset_all();
       "regs": test_regs();
+      "same_rate_sweep": begin
+        if ($test$plusargs("sweep_gen4")) begin
+          recover(0);
+          test_same_rate_sweep("Gen4");
+        end else begin
+          test_same_rate_sweep("Gen5");
+        end
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

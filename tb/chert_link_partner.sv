@@ -1256,6 +1256,10 @@ module chert_link_partner
 
     // egress latency on the first copy
     if (!first) return;
+    source.link_times = times;
+    source.link_valid = valid_prefix;
+    source.link_foreign = foreign;
+    source.link_edb = edb;
     contended = 0;
     foreach (source.beat_take[j]) begin
       int k;
