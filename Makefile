@@ -13,7 +13,7 @@ SETTINGS := flow/settings.tcl
 run = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 openroad_run = $(call run,$(OPENROAD) -exit -no_init $(1),$(2))
 
-.PHONY: synth floorplan global_place place cts global_route detail_route final gds ci-place timing image image-final clean-flow
+.PHONY: synth floorplan global_place place cts global_route detail_route eco final gds ci-place timing image image-final clean-flow
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -91,11 +91,30 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 	$(call openroad_run,flow/detail_route.tcl,$(BUILD_DIR)/5_2_route.log)
 	tail -n 3 $(BUILD_DIR)/reports/antennas.rpt
 
+# ECO
+# The routed misses are mended on extracted parasitics in one session a
+# corner. The hold session also writes the SPEF of its result for the setup
+# session, which routes every net that either of them changed.
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS)
+	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
+
+$(BUILD_DIR)/5_3_1_hold.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_0_route.spef flow/eco.tcl flow/strips.tcl \
+  $(SDC_DIR)/gen5.sdc $(SETTINGS)
+	$(call run,ECO_STEP=hold $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_1_hold.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_1_hold.log
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_1_hold.odb flow/eco.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+	$(call run,ECO_STEP=setup $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_eco.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_eco.log
+	grep "DRT-0199\|^Total wire length =" $(BUILD_DIR)/5_3_eco.log | tail -n 2
+
 # FINAL DATABASE AND GDS
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call openroad_run,flow/final.tcl,$(BUILD_DIR)/6_final.log)
 	cat $(BUILD_DIR)/reports/final_gen5.summary
 

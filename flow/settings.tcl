@@ -220,3 +220,13 @@ proc fill_masters {} {
   return $masters
 }
 set extraction_rules $platform/rcx_patterns.rules
+
+# ECO
+set eco_hold_margin 5
+# Hold buffers at FF stay off paths with less than this setup slack at FF,
+# which keeps them off the paths that miss setup at SS.
+set eco_hold_setup_margin 150
+set eco_setup_margin 20
+set eco_setup_sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+set eco_displacement {30 10}           ;# um
+set eco_max_move_um 2.0

@@ -1,0 +1,214 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# READ DESIGN
+# Hold is mended at FF in one session, and slew, setup and the rest of hold
+# at SS in the next, which also routes every net that either of them changed.
+set step $::env(ECO_STEP)
+set input [dict get {extract 5_2_route hold 5_2_route setup 5_3_1_hold} $step]
+set corner [dict get {extract SS hold FF setup SS} $step]
+read_libraries $corner
+read_db $build_dir/$input.odb
+set_thread_count $route_threads
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# EXTRACTION
+# Extraction rewrites every wire in memory and drops the router's patches.
+# A database written after it met over a million markers when routed again
+# around its kept wires, so no session writes its database after extracting.
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/5_3_0_route.spef
+  exit
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_main
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $flow_dont_use
+source $flow_dir/strips.tcl
+
+# REPORT PROCS
+# scan_en is held at 0 by case analysis, which leaves its nets with no slew,
+# so it is freed while the limits are counted.
+proc report_eco {label} {
+  unset_case_analysis [get_ports scan_en]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: %s %s, setup %.1f ps, tns %.1f ps, hold %.1f ps, %d slew and %d cap violators" \
+    $::corner $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $cap]
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# Cells whose state matches the reference are locked, so that only new and
+# changed cells move.
+proc legalize_eco {reference} {
+  set locked {}
+  dict for {name state} [cell_states] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $reference $name]
+        && [dict get $reference $name] eq $state} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_strips
+  detailed_placement -max_displacement $::eco_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# ROUTED PARASITICS
+# Nets that the hold session changed have no wires, so they are not in its
+# SPEF and keep the placement estimate.
+set spef [dict get {hold 5_3_0_route setup 5_3_1_hold} $step]
+estimate_parasitics -placement
+read_spef $build_dir/$spef.spef
+report_eco before
+
+# CELLS AND PINS BEFORE
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+# REPAIR
+# On a routed database the resizer routes each net that it changes, so the
+# incremental route starts before the first edit.
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
+} else {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
+    -repair_tns 100 -verbose
+}
+
+# LEGALIZATION
+legalize_eco $cells_before
+
+# The port strips are full, and a larger cell there can be moved far from its
+# neighbours (13.7 um for an inverter between a PIPE TX flop and its output
+# buffer, which then missed by 108 ps). Such a cell gets its old master and
+# place back, and setup is repaired again without changing footprints.
+if {$step eq "setup"} {
+  set cells_legal [cell_states]
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    lassign [dict get $cells_before $name] x y orient master
+    lassign [$inst getLocation] x_now y_now
+    set move [expr {max(abs($x_now - $x), abs($y_now - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {[[$inst getMaster] getName] ne $master && $move > $eco_max_move_um} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      incr reverted
+    }
+  }
+  puts "eco: $corner, $reverted resized cells moved back"
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap,swap -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0 -verbose
+  legalize_eco $cells_legal
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net keeps its wires only if its pins and the cells on them are as they
+# were. The three flavours of a cell share one layout, so a change of
+# threshold voltage alone keeps the wires.
+set inserted 0
+set resized 0
+set changed_cells {}
+dict for {name state} [cell_states] {
+  if {![dict exists $cells_before $name]} {
+    incr inserted
+    dict set changed_cells $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  set master_before [regsub {_75t_(R|L|SL)$} [lindex $before 3] ""]
+  set master_after [regsub {_75t_(R|L|SL)$} [lindex $state 3] ""]
+  if {[lindex $before 3] ne [lindex $state 3]} {
+    incr resized
+  }
+  if {[lrange $before 0 2] ne [lrange $state 0 2] || $master_before ne $master_after} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+dict for {name pins} [net_pins] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $changed_cells [lindex $pin 0]]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $corner, $inserted cells inserted, $resized resized, $rerouted routed nets unrouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$step.rpt
+
+# DETAILED ROUTE AND FILL
+if {$step eq "setup"} {
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+  filler_placement [fill_masters]
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $build_dir/reports/antennas_eco.rpt
+}
+
+set output [dict get {hold 5_3_1_hold setup 5_3_eco} $step]
+write_db $build_dir/$output.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/$output.spef
+estimate_parasitics -placement
+read_spef $build_dir/$output.spef
+report_eco after
