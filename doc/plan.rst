@@ -531,7 +531,8 @@ P      pclk      first synchronizer stage, at most one pclk after E5           t
 P+1    pclk      second synchronizer stage, the word is counted                tx_fifo
 P+2    pclk      register-file read                                            tx_fifo
 P+3    pclk      read register                                                 pipe_tx
-P+4    pclk      PIPE port registers, with the byte order as wiring in front   pipe_tx
+P+4    pclk      PIPE port registers, with the hold mask and the byte order    pipe_tx
+                 as wiring in front
 P+5    pclk      the PHY takes the beat
 =====  ========  ============================================================  ===========
 
@@ -543,6 +544,16 @@ gearbox gap (``pipe_tx_data_valid`` low for a beat after every 16 blocks)
 can fall inside the window, so a word that needs no hold leaves within
 5 ``clk_core`` + 7 pclk cycles. That is 11.44 ns against the bound of
 12.44 ns at Gen5, and 18.44 against 20.44 ns at Gen4.
+
+The hold (see Hold rule) is decided in the cycle that ends at P+4, from the
+FIFO fill flags, which compare the write pointer of P+1 with the read pointer
+in that same cycle. Registering the compare would cost a pclk cycle that this
+derivation does not have, so the compare stays and the hold enters the beat
+last. The beat is built as if no hold applied, and a held word then has its
+DWs from the new STP upward cleared. When the hold steered the DW select
+instead, the synchronizer, the compare and the 256-bit select shared one pclk
+cycle, and that path did not close at SS. The mask adds no register, so the
+counts above stand.
 
 The TX FIFO must be empty when a TLP arrives on an idle link, so ``tx_mux``
 writes only words that carry TLP or DLLP DWs, and ``pipe_tx`` makes the
@@ -1013,6 +1024,34 @@ pclk has no edges. A second change of ``pipe_rate`` within that time can open
 both branches, so we ask the PHY to hold it steady for 20 ns. The Ack latency and replay timers count pclk cycles,
 which are four symbol times at either rate, and reach ``clk_core`` as
 ``pclk_ticks``, so they hold while no branch is enabled.
+
+The output gate passes each high phase of the selected branch, but the phase
+leaves it longer or shorter by the difference between the fall and rise delays
+of the branch gate and the OR in series. At Gen5 any difference puts one of
+the two phases under 500 ps, and the rate-change check fails a phase that is
+0.5 ps short. We took that difference (fall minus rise, ``pclk_g5`` branch)
+for the OR and for the stages that could replace it from OpenSTA on the routed
+database, with the SPEF of each corner and the stage swapped in place. The OR
+drives 0.83 fF there, below the smallest load of the Liberty tables, so every
+figure is extrapolated. The branch gate alone contributes -0.9, -0.6 and -0.4
+ps at SS, TT and FF.
+
+=============================================  ========  ========  ========
+output stage                                   SS (ps)   TT (ps)   FF (ps)
+=============================================  ========  ========  ========
+``OR2x2`` LVT, as built                        +2.65     +1.30     +0.57
+``OR2x2`` SLVT                                 +0.85     +0.27     -0.06
+``INVx1`` on each branch and ``NAND2x1p5``     -2.51     -0.97     -0.43
+``NOR2xp67`` and ``INVx3``                     -1.22     -0.90     -1.02
+=============================================  ========  ========  ========
+
+Every OR2 in the library falls later than it rises at this load, and every
+inverting pair that we tried falls earlier, so no stage cancels the difference
+at all three corners. The SLVT ``OR2x2`` comes closest, but it still misses at
+SS, it breaks the rule that clock cells are LVT, and the four-state and
+lost-Nak checks load only the RVT cell models. The two-cell stages would also
+need their new cells moved to the clock pin with the mux. The ``OR2x2`` LVT
+therefore stays, and the 500 ps limit at Gen5 is not met with delays.
 
 clk_cfg
 ~~~~~~~

@@ -125,13 +125,18 @@ module pipe_tx (
   logic [10:0]      pad_rem_next;
   logic [7:0]       from_next;
   logic             underrun;
+  // The hold is kept as its own net, so that synthesis leaves the FIFO fill
+  // flags behind it out of the DW select and applies the hold last.
+  (* keep *)
+  logic             hold;
+  (* keep *)
+  logic             held;           // the word goes out only up to the new STP
 
   always_comb begin
     logic       last_beat;
     logic [7:0] keep;
     logic [7:0] edge_seen;
     logic       closing;
-    logic       hold;
     logic       short_two;    // the next two words of the TLP are not both in
     logic       short_three;
     logic       remainder;
@@ -155,6 +160,7 @@ module pipe_tx (
     keep          = 8'hFF;
     edge_seen     = '0;
     closing       = 1'b0;
+    held          = 1'b0;
     remainder     = 1'b0;
     kind          = KIND_FREE;
     edge_at       = '0;
@@ -184,12 +190,6 @@ module pipe_tx (
             state_next = ST_CLOSE;
           end
         end else if (read_valid) begin
-          // A new TLP that would stay open waits at its STP until the FIFO
-          // holds enough of it, even when packets ahead of it share the word.
-          if (hold) begin
-            keep = read_stp_below;
-          end
-
           // WORD MASKS
           // Packets in a word are contiguous, so a packet boundary lies in
           // front of every free DW and every STP. The part of the word that
@@ -215,6 +215,17 @@ module pipe_tx (
               beat_data[q] = read_data[q];
             end
           end
+
+          // A new TLP that would stay open waits at its STP until the FIFO
+          // holds enough of it, even when packets ahead of it share the word.
+          // The DWs from the STP up are cleared after the case, because the
+          // hold reads the FIFO fill flags, which come from the write-pointer
+          // synchronizer in the same cycle and must not steer the DW select.
+          held = hold && !closing;
+          if (held) begin
+            keep = read_stp_below;
+          end
+
           remainder    = (used_at & ~keep) != 8'd0;
           discard_next = discard && ((last_at & keep) == 8'd0);
           open_next    = (keep == 8'hFF) && !closing && !discard_next &&
@@ -290,6 +301,13 @@ module pipe_tx (
         end
       end
     endcase
+
+    // HELD WORD
+    for (int q = 0; q < 8; q++) begin
+      if (held && !read_stp_below[q]) begin
+        beat_data[q] = '0;
+      end
+    end
   end
 
   // HOLD LENGTH

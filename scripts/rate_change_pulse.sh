@@ -3,17 +3,18 @@ set -eu
 
 usage() {
   cat <<'TEXT'
-Usage: scripts/rate_change_pulse.sh [--db FILE [--spef FILE] [--zero-delay] | --netlist FILE]
+Usage: scripts/rate_change_pulse.sh [--db FILE [--spef FILE] [--corner SS|TT|FF] [--zero-delay] | --netlist FILE]
                                     [--mux FILE] [--probe PATH] [--toggles N] [--work DIR]
 
 Switches chert_dll from Gen5 to Gen4 and back with pipe_rate toggled at many phases of the PHY
 clocks, measures every high and low phase at the output of dut.u_clk_pclk_mux.u_or, and exits 1
 on a phase shorter than 500 ps or when the probe is missing.
 
-  --db FILE       layout database: OpenROAD writes its netlist, and OpenSTA an SDF at the SS
-                  corner from the SPEF, from extraction of a routed database or from placement,
+  --db FILE       layout database: OpenROAD writes its netlist, and OpenSTA an SDF at the
+                  corner below from the SPEF, from extraction of a routed database or from placement,
                   whose delays are annotated on the cells that drive the mux output
   --spef FILE     parasitics for the SDF of --db
+  --corner NAME   Liberty corner of the SDF (default SS)
   --zero-delay    simulate the netlist of --db without delays
   --netlist FILE  simulate a synthesized or routed netlist with the ASAP7 cell models, without delays
   --mux FILE      use FILE in place of rtl/clk_pclk_mux.sv (RTL only)
@@ -31,6 +32,7 @@ TEXT
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 DB=""
 SPEF=""
+CORNER=SS
 ZERO_DELAY=0
 NETLIST=""
 SDF=""
@@ -42,6 +44,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --db) DB=$2; shift 2 ;;
     --spef) SPEF=$2; shift 2 ;;
+    --corner) CORNER=$2; shift 2 ;;
     --zero-delay) ZERO_DELAY=1; shift ;;
     --netlist) NETLIST=$2; shift 2 ;;
     --work) WORK=$2; shift 2 ;;
@@ -68,7 +71,7 @@ if [ -n "$DB" ]; then
   fi
   NETLIST=$WORK/netlist.v
   rm -f "$NETLIST" "$WORK/netlist.sdf" "$WORK/cone.txt"
-  if ! PULSE_DB=$DB PULSE_SPEF=$SPEF PULSE_CORNER=SS PULSE_NETLIST=$NETLIST PULSE_SDF=$WORK/netlist.sdf \
+  if ! PULSE_DB=$DB PULSE_SPEF=$SPEF PULSE_CORNER=$CORNER PULSE_NETLIST=$NETLIST PULSE_SDF=$WORK/netlist.sdf \
        PULSE_CONE=$WORK/cone.txt openroad -threads 1 -no_init -exit "$ROOT/scripts/rate_change_pulse_sdf.tcl" \
        > "$WORK/sdf.log" 2>&1 || [ ! -s "$NETLIST" ] || [ ! -s "$WORK/netlist.sdf" ] || [ ! -s "$WORK/cone.txt" ]; then
     tail -5 "$WORK/sdf.log"
@@ -161,12 +164,23 @@ fi
 
 # The kit ships RVT models only; the LVT and SLVT cells of a netlist get renamed copies of them.
 # dff.v repeats cells of the SEQ file for Verilator and is left out.
-COMBINATIONAL="$CELLS/asap7sc7p5t_AO_RVT_TT_201020.v $CELLS/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-               $CELLS/asap7sc7p5t_OA_RVT_TT_201020.v $CELLS/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+# The kit's models keep time to 10 ps, which rounds every annotated delay by up
+# to 5 ps, more than the rise and fall mismatch that the check must resolve.
+# Every model is therefore copied with a precision of 10 fs.
+PRECISION='s#^`timescale 1ns/10ps#`timescale 1ns/10fs#'
+COMBINATIONAL=""
+for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
+  sed -e "$PRECISION" "$CELLS/asap7sc7p5t_$group.v" > "$WORK/$group.v"
+  if grep -q '^`timescale' "$WORK/$group.v" && ! grep -q '^`timescale 1ns/10fs' "$WORK/$group.v"; then
+    echo "RATE CHANGE PULSE FAIL: the timescale of $group is not the expected 1ns/10ps"
+    exit 1
+  fi
+  [ "$group" = SEQ_RVT_TT_220101 ] || COMBINATIONAL="$COMBINATIONAL $WORK/$group.v"
+done
 : > "$WORK/flavours.v"
 for flavour in L SL; do
   for model in "$CELLS"/asap7sc7p5t_*.v; do
-    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e "$PRECISION" \
         -e "/^primitive/,/^endprimitive/d" "$model" >> "$WORK/flavours.v"
   done
 done
@@ -202,7 +216,7 @@ if [ -n "$NETLIST" ]; then
   [ -z "$PROBE" ] || set -- "$@" "-DPROBE=$PROBE"
   [ -z "$SDF" ] || set -- "$@" -gspecify -ginterconnect "-DSDF=\"$SDF\""
   if ! iverilog "$@" "$ROOT/scripts/rate_change_pulse.sv" $SOURCES $COMBINATIONAL \
-       "$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$CELLS/empty.v" "$WORK/flavours.v" > "$WORK/compile.log" 2>&1; then
+       "$WORK/SEQ_RVT_TT_220101.v" "$CELLS/empty.v" "$WORK/flavours.v" > "$WORK/compile.log" 2>&1; then
     grep -v "sorry: ifnone\|Timing checks are not supported" "$WORK/compile.log" | head -20
     echo "RATE CHANGE PULSE FAIL: the harness does not build (a missing probe shows here)"
     exit 1

@@ -163,8 +163,8 @@ module rate_change_pulse;
             if (width < shortest_switch) shortest_switch = width;
           end
           if (short_phases <= 20) begin
-            if (probe) $display("SHORT low phase of %0.3f ns ending at %0.3f ns", width, $realtime);
-            else $display("SHORT high phase of %0.3f ns ending at %0.3f ns", width, $realtime);
+            if (probe) $display("SHORT low phase of %0.4f ns ending at %0.3f ns", width, $realtime);
+            else $display("SHORT high phase of %0.4f ns ending at %0.3f ns", width, $realtime);
           end
         end
       end
@@ -196,14 +196,14 @@ module rate_change_pulse;
     end
     measuring = 0;
 
-    $display("%0d switches, %0d phases, shortest %0.3f ns (high %0.3f ns, low %0.3f ns), %0d Gen4 and %0d Gen5 phases",
+    $display("%0d switches, %0d phases, shortest %0.4f ns (high %0.4f ns, low %0.4f ns), %0d Gen4 and %0d Gen5 phases",
              toggles, phases, shortest, shortest_high, shortest_low, gen4_phases, gen5_phases);
     if (phases == 0 || gen4_phases == 0 || gen5_phases == 0 || unknown_edges != 0) begin
       $display("RATE CHANGE PULSE FAIL: the probe does not show both clocks (%0d unknown edges)", unknown_edges);
       $fatal(1);
     end
     if (short_phases != 0) begin
-      $display("RATE CHANGE PULSE FAIL: %0d phases shorter than 500 ps, %0d of them within %0.0f ns of a switch (shortest there %0.3f ns)",
+      $display("RATE CHANGE PULSE FAIL: %0d phases shorter than 500 ps, %0d of them within %0.0f ns of a switch (shortest there %0.4f ns)",
                short_phases, switch_short_phases, switch_ns, shortest_switch);
       $fatal(1);
     end
