@@ -40,19 +40,19 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl flow/report
 	$(call openroad_run,flow/place.tcl,$(BUILD_DIR)/3_place.log)
 	cat $(BUILD_DIR)/reports/place_gen5.summary
 
-$(BUILD_DIR)/reports/place_%.summary: $(BUILD_DIR)/3_place.odb flow/timing.tcl flow/report.tcl $(SDC_DIR)/%.sdc
+$(BUILD_DIR)/reports/place_%.summary: $(BUILD_DIR)/3_place.odb flow/timing.tcl flow/gate_libraries.tcl flow/report.tcl $(SDC_DIR)/%.sdc
 	$(call run,MODE=$* $(OPENROAD) -exit -no_init flow/timing.tcl,$(BUILD_DIR)/3_place_$*.log)
 	cat $@
 
-$(BUILD_DIR)/reports/cts_%.mode: $(BUILD_DIR)/4_cts.odb flow/timing.tcl flow/report.tcl $(SDC_DIR)/%.sdc
+$(BUILD_DIR)/reports/cts_%.mode: $(BUILD_DIR)/4_cts.odb flow/timing.tcl flow/gate_libraries.tcl flow/report.tcl $(SDC_DIR)/%.sdc
 	$(call run,MODE=$* STAGE=cts $(OPENROAD) -exit -no_init flow/timing.tcl,$(BUILD_DIR)/4_cts_$*.log)
 	cp $(BUILD_DIR)/reports/cts_$*.summary $@
 
-$(BUILD_DIR)/reports/grt_%.mode: $(BUILD_DIR)/5_1_grt.odb flow/timing.tcl flow/report.tcl $(SDC_DIR)/%.sdc
+$(BUILD_DIR)/reports/grt_%.mode: $(BUILD_DIR)/5_1_grt.odb flow/timing.tcl flow/gate_libraries.tcl flow/report.tcl $(SDC_DIR)/%.sdc
 	$(call run,MODE=$* STAGE=grt $(OPENROAD) -exit -no_init flow/timing.tcl,$(BUILD_DIR)/5_1_grt_$*.log)
 	cp $(BUILD_DIR)/reports/grt_$*.summary $@
 
-$(BUILD_DIR)/reports/final_%.mode: $(BUILD_DIR)/6_final.odb flow/timing.tcl flow/report.tcl $(SDC_DIR)/%.sdc
+$(BUILD_DIR)/reports/final_%.mode: $(BUILD_DIR)/6_final.odb flow/timing.tcl flow/gate_libraries.tcl flow/report.tcl $(SDC_DIR)/%.sdc
 	$(call run,MODE=$* STAGE=final $(OPENROAD) -exit -no_init flow/timing.tcl,$(BUILD_DIR)/6_final_$*.log)
 	cp $(BUILD_DIR)/reports/final_$*.summary $@
 
@@ -67,12 +67,19 @@ $(BUILD_DIR)/4_2_setup.odb: $(BUILD_DIR)/4_1_tree.odb flow/cts_repair.tcl flow/s
 	$(call openroad_run,flow/cts_repair.tcl,$(BUILD_DIR)/4_2_setup.log)
 	cat $(BUILD_DIR)/reports/cts_setup_gen5.summary
 
-$(BUILD_DIR)/4_3_hold_ff.odb: $(BUILD_DIR)/4_2_setup.odb flow/cts_hold.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
-	$(call run,CORNER=FF $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_3_hold_ff.log)
-	head -n 3 $(BUILD_DIR)/reports/cts_hold_FF_gen5.summary
+# Hold is repaired in one session for each corner and mode, since the shift
+# SDC can't be read over a functional one.
+HOLD_INPUTS := flow/cts_hold.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_3_hold_ff.odb flow/cts_hold.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
-	$(call run,CORNER=SS $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_cts.log)
+$(BUILD_DIR)/4_3_hold_ff.odb: $(BUILD_DIR)/4_2_setup.odb $(HOLD_INPUTS)
+	$(call run,CORNER=FF MODE=gen5 $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_3_hold_ff_gen5.log)
+	$(call run,CORNER=FF MODE=shift $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_3_hold_ff.log)
+	head -n 3 $(BUILD_DIR)/reports/cts_hold_FF_gen5.summary $(BUILD_DIR)/reports/cts_hold_FF_shift.summary
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_3_hold_ff.odb flow/scan_enable_tree.tcl $(HOLD_INPUTS)
+	$(call run,CORNER=SS MODE=shift $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_3_hold_ss_shift.log)
+	$(call run,CORNER=SS MODE=gen5 $(OPENROAD) -exit -no_init flow/cts_hold.tcl,$(BUILD_DIR)/4_cts.log)
+	head -n 3 $(BUILD_DIR)/reports/cts_hold_SS_shift.summary
 	cat $(BUILD_DIR)/reports/cts_hold_SS_gen5.summary
 
 # ROUTING
@@ -83,9 +90,9 @@ $(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/st
 	$(call openroad_run,flow/global_route.tcl,$(BUILD_DIR)/5_1_route.log)
 	cat $(BUILD_DIR)/reports/grt_setup_gen5.summary
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_route.odb flow/grt_hold.tcl flow/strips.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_route.odb flow/grt_hold.tcl flow/gate_libraries.tcl flow/strips.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call run,$(OPENROAD) -exit -no_init flow/grt_hold.tcl,$(BUILD_DIR)/5_1_grt.log)
-	cat $(BUILD_DIR)/reports/grt_hold_FF_gen5.summary
+	cat $(BUILD_DIR)/reports/grt_slew_gen5.summary
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS)
 	$(call openroad_run,flow/detail_route.tcl,$(BUILD_DIR)/5_2_route.log)

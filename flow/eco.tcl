@@ -22,8 +22,6 @@ if {$step eq "extract"} {
   exit
 }
 
-set ::clock_tree_built 1
-read_sdc $sdc_main
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $flow_dont_use
@@ -91,6 +89,11 @@ proc net_pins {} {
 set spef [dict get {hold 5_3_0_route setup 5_3_1_hold} $step]
 estimate_parasitics -placement
 read_spef $build_dir/$spef.spef
+
+# The port budgets take their reference registers' arrivals when the SDC is
+# read, so it is read once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $sdc_main
 report_eco before
 
 # CELLS AND PINS BEFORE

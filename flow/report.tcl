@@ -9,8 +9,8 @@ proc unit_of {name} {
   return top
 }
 
-proc path_summary {file count} {
-  set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+proc path_summary {file count {side max}} {
+  set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
   set ends [lrange [lsort -command {apply {{a b} {
     expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 [expr {$count - 1}]]
   puts $file [format "%-10s %-14s %-14s %6s  %s" slack start_unit end_unit levels endpoint]
@@ -31,8 +31,11 @@ proc path_summary {file count} {
   }
 }
 
-proc report_stage {stage {mode gen5}} {
+proc report_stage {stage {mode gen5} {corner ""}} {
   file mkdir $::build_dir/reports
+  if {$corner ne ""} {
+    set stage ${stage}_$corner
+  }
   set name $::build_dir/reports/${stage}_$mode
   set file [open $name.summary w]
   puts $file [format "wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -46,9 +49,13 @@ proc report_stage {stage {mode gen5}} {
     }
   }
   path_summary $file 30
+  puts $file ""
+  puts $file "hold"
+  path_summary $file 10 min
   close $file
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} > $name.paths
   report_checks -path_delay max -group_path_count 1 -format end >> $name.paths
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} >> $name.paths
   tee -quiet -file $name.area {report_design_area}
   tee -quiet -append -file $name.area {report_cell_usage -verbose}
   puts [exec cat $name.summary]

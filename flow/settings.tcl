@@ -159,6 +159,7 @@ set clock_early_ps 15
 set clock_early_buffer BUFx4_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_hold_margin 10
+set repair_hold_setup_margin 10
 set repair_cts_setup_margin 5
 
 # ROUTING
