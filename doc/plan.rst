@@ -1089,9 +1089,9 @@ Insertion budget
 
 Clock buffers, inverters, gates and muxes are LVT, from an explicit list:
 ``BUFx4_ASAP7_75t_L``, ``BUFx6f_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L``,
-``BUFx12f_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``,
+``BUFx12f_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``, ``BUFx24_ASAP7_75t_L``,
 ``CKINVDCx8_ASAP7_75t_L`` to ``CKINVDCx20_ASAP7_75t_L``,
-``ICGx1_ASAP7_75t_L`` to ``ICGx4_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L`` and
+``ICGx1_ASAP7_75t_L`` to ``ICGx5_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L`` and
 ``AO22x2_ASAP7_75t_L``. The wrappers instantiate the RVT cells by name, and
 the flow swaps these instances to LVT before the tree is built: the two scan
 muxes (``u_ao``), the two branch gates and ``u_or`` of the pclk mux, the
@@ -1124,43 +1124,93 @@ Clock tree
 ~~~~~~~~~~
 
 The clock-tree stage builds one tree per clock with the stock builder
-(``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, sinks clustered by 16
-within 30 um) and shapes what the builder would balance wrongly. Every step
-finds its objects by query.
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, ``BUFx12f`` leaves,
+sinks clustered by 16 within 30 um) and then shapes what the builder would
+balance wrongly. Every step finds its objects by query.
 
+- Every clock input has a ``BUFx12f`` at its pin (``clkbuf_port_clk_core``,
+  ``clkbuf_port_pclk_g5``, ``clkbuf_port_pclk_g4``,
+  ``clkbuf_port_scan_clk``). It stands in the row next to the pin, inside the
+  port strip that holds the pin, and joins that strip. The pclk mux (its
+  request and enable flops and its branch gates) and both scan muxes are
+  behind these buffers. The buffers are inserted with ``insert_buffer``
+  because ``buffer_ports`` leaves out inputs under case analysis, which are
+  ``scan_clk`` and the idle PHY clock in every mode. The ``scan_clk`` pin is
+  in the south-west corner, 120 and 170 um from the two scan muxes, so each
+  mux gets a ``BUFx12f`` repeater of its own halfway. Without them the mux
+  inputs saw 200 ps of slew in shift.
 - Every cell on a clock path is LVT. A walk from the clock ports follows each
   cell that passes a clock on, stops at registers and macros, and swaps every
   RVT cell that it meets to its LVT twin.
-- The roots are moved to the pins. Global placement pulls the ``clk_core``
-  scan mux, the pclk mux and its scan mux toward the scan pins in the
-  south-west corner, about 110 um from their clock pins, so they are placed
-  beside those pins, just inside the port strip, before the tree is built.
+- The pclk mux, its scan mux and the flops of the mux are placed beside the
+  PHY clock pins, just inside the port strip, before the tree is built.
+  Global placement pulls them toward the scan pins in the south-west corner,
+  about 110 um away. The ``clk_core`` scan mux is placed beside the root
+  buffer of its tree after the tree is built, so the pin's buffer drives the
+  wire from the north edge to the middle of the core. Left at the pin, its
+  ``AO22x2`` took 58 ps to drive that wire.
 - Large clock gates are split. Synthesis gives each enable one gate, and 26
   gates drove more than 100 registers each (up to 580). The registers of such
   a gate are halved along the wider side of their spread until no part has
   more than 12 registers or spans more than 20 um (width plus height), and
   each part gets a copy at its centre, ``ICGx4`` above six registers and
-  ``ICGx2`` below (about 1,060 copies). Copies whose registers stand in a port
-  strip join the strip. The pclk mux branches and the ``clk_cfg`` gate stay
-  single, because they make clocks.
+  ``ICGx2`` below (about 1,200 copies). Copies whose registers stand in a
+  port strip join the strip. The pclk mux branches and the ``clk_cfg`` gate
+  stay single, because they make clocks.
 - One tree covers the gate copies and the ungated registers of a domain. The
   gate outputs are skipped nets, so each copy drives its registers directly,
   and the tree is built without insertion-delay balancing. Treated as sinks
   with their own subtrees, the gates made the builder add 89 delay buffers
   ahead of the ungated registers and put the fabric port registers 250 ps
   from the domain's mean.
-- Registers on a leaf that arrives more than 15 ps ahead of its domain's mean
-  get a ``BUFx4`` of their own.
-- The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 30 um
+- The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 70 um
   whose arrival, plus the gate and the ``clk_cfg`` tree below it, lands on the
-  mean arrival of the ``clk_core`` registers. The ``s_axi_aclk`` port buffer
-  is fed from the ``clk_cfg`` tree net that comes closest to the mean arrival
-  of the ``regs`` flops. Balanced as a sink, the pin led those flops by about
-  100 ps and every AXI input missed hold.
-- Every macro clock pin gets a ``BUFx4`` of its own beside the pin. The pins
-  are taken off before the tree, and each buffer is fed from the tree net
-  within 30 um that clocks its macro about 70 ps ahead of the mean arrival of
-  the domain's registers, which covers the macros' 50 ps input hold.
+  mean arrival of the ``clk_core`` registers. Within 30 um of the gate there
+  are only leaf nets, and a leaf put ``clk_cfg`` 80 ps behind ``clk_core``.
+  The ``s_axi_aclk`` port buffer is fed from the ``clk_cfg`` tree net that
+  comes closest to the mean arrival of the ``regs`` flops. Balanced as a
+  sink, the pin led those flops by about 100 ps and every AXI input missed
+  hold.
+- Registers more than 10 ps behind their domain's mean are sped up in three
+  rounds. Each round sizes up, one step, the gate copy or leaf that drives
+  them and the two tree buffers in front of it, up to ``BUFx24`` and
+  ``ICGx5``. The root buffer is left alone.
+- Registers on a leaf that arrive more than 15 ps ahead of their domain's
+  mean get a ``BUFx4`` on that leaf, and so does a gate copy whose registers
+  all arrive that early.
+- Every macro clock pin gets a ``BUFx8`` of its own beside the pin. The pins
+  are taken off before the tree and hung on it last, when the registers'
+  mean is settled. Each buffer is fed from the tree net within 30 um that
+  clocks its macro 20 ps ahead of that mean, which helps the macros' 50 ps
+  input hold. The first choice assumes 70 ps for the buffer and its wire, and
+  a second pass moves each buffer that lands more than 8 ps off its target
+  to the net that corrects the miss. Buffers of the builder only count, so a
+  macro buffer is never fed from another macro's net, as one replay RAM and
+  two register files were before.
+
+Every sink counts in the skew and insertion of its domain, the macro clock
+pins included, and insertion counts from the clock pin (for pclk, from the
+PHY pin through the mux). The limits are those of the insertion budget above.
+The table gives the latest arrival and the spread at SS in Gen5, read by the
+insertion and skew script on the global route, against the structure before
+the clock-input buffers (ps).
+
+==============  ====================  ====================
+domain          before, latest/skew   now, latest/skew
+==============  ====================  ====================
+``clk_core``    386 / 137             374 / 80
+pclk            363 / 155             343 / 90
+``clk_cfg``     419 / 10              332 / 12
+==============  ====================  ====================
+
+The ``clk_core`` mean is unchanged at 331 ps. The port buffer and the heavier
+trunk take what the larger leaves save. The latest ``clk_core`` registers
+stand behind trunk nets that run round the replay RAMs, with up to 35 ps of
+wire in front of one leaf, which no sizing removes. The pclk registers alone
+spread over 61 ps, and the extremes are register-file clock pins, because
+within reach of them there are only trunk nets that are too early and leaves
+that are too late. ``clk_core`` is still over both limits, and pclk over the
+skew limit.
 
 After the tree the SDC is read again, so that the port budgets count from the
 registers' mean arrival on the built tree. Setup and design rules are repaired
@@ -1172,24 +1222,6 @@ misses of up to 380 ps that no one-corner analysis shows. After global route
 setup is repaired once more with a 30 ps margin, because extraction reads
 the routed paths about 18 ps worse than global route (run record Routing
 capacity).
-
-The arrivals below are taken at SS before any repair, with placement
-parasitics, on the first full pass's placement (ps). The run record Second
-pass gives the sources.
-
-=========================================  ======================  =====================
-structure                                  ``clk_core`` mean/max   pclk mean/max
-=========================================  ======================  =====================
-gates as sinks, subtrees and delay chains  407 / 488               385 / 427
-one tree, gates skipped, no balancing      323 / 377               328 / 358
-=========================================  ======================  =====================
-
-With one tree the ``clk_core`` registers spread over 71 ps and the fabric port
-registers stand within 30 ps of the mean (the limit is 44.4 ps). The latest
-sink is a replay RAM, clocked 54 ps after the mean, because no tree net within
-reach was early enough for its buffer. These are pre-repair figures on
-placement estimates; the routed figures come from the insertion and skew
-script.
 
 Modes
 ~~~~~

@@ -12,11 +12,62 @@ set_dont_use $flow_dont_use
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK INPUT BUFFERS
+# buffer_ports leaves out inputs under case analysis, which are scan_clk and
+# the idle PHY clock in every mode, so each clock pin gets its buffer here.
+# The buffer stands at the pin, inside the port strip that holds the pin.
+set clock_ports {clk_core pclk_g5 pclk_g4 scan_clk}
+set core [$block getCoreArea]
+set strip_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend strip_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set buffer_master [$db findMaster $clock_port_buffer]
+set width [$buffer_master getWidth]
+foreach port $clock_ports {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  if {[$pin yMin] <= [$core yMin]} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - [$buffer_master getHeight]}]
+  }
+  # A pin on the boundary between two strips goes with the nearer one.
+  set centre [expr {$x + $width / 2}]
+  set nearest ""
+  foreach box $strip_boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max($x0 - $centre, $centre - $x1, 0)}]
+    if {$y >= $y0 && $y < $y1 && $distance <= $dbu && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+      set nearest [list $distance $x0 $x1]
+    }
+  }
+  if {$nearest ne ""} {
+    lassign $nearest distance x0 x1
+    set x [expr {min(max($x, $x0), $x1 - $width)}]
+  }
+  insert_buffer -net $port -buffer_cell $clock_port_buffer -buffer_name clkbuf_port_$port \
+    -net_name ${port}_buffered -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: clock input $port still drives [llength $loads] pins"
+  }
+  # insert_buffer appends a number to both names.
+  set buffer [[lindex $loads 0] getInst]
+  $buffer rename clkbuf_port_$port
+  [[$buffer findITerm Y] getNet] rename ${port}_buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "cts: [llength $clock_ports] clock inputs buffered with $clock_port_buffer"
 
 # CLOCK PATH CELLS TO LVT
 # The walk starts at the clock ports and follows every cell that passes a
 # clock on, and stops at registers and macros.
-set clock_ports {clk_core pclk_g5 pclk_g4 scan_clk}
 set nets [lmap name $clock_ports {[$block findBTerm $name] getNet}]
 set seen {}
 set swapped 0
@@ -52,8 +103,8 @@ puts "cts: $swapped clock path cells swapped to LVT"
 # Global placement pulls the scan muxes and the pclk mux toward the scan pins
 # in the south-west corner, far from the clock pins. They are moved next to
 # their clock pins, just inside the port strips, so that the trees start at
-# the pins. The mux's own flops go with its gates, because the PHY clock pins
-# drive the mux without a tree.
+# the pins. The mux's own flops go with its gates, because the PHY clock
+# buffers drive the mux without a tree.
 proc move_beside {names bterm_name depth_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,11 +123,12 @@ proc move_beside {names bterm_name depth_um} {
   }
 }
 move_beside {u_clk_core_scan.u_ao} clk_core $clock_root_depth_um
-# Every flop on a PHY clock pin goes too, since those pins drive it without
-# a tree (g5_enabled and g4_enabled beside the scan pins saw 132 ps of slew).
+# Every flop behind a PHY clock buffer goes too, since those buffers drive it
+# without a tree (g5_enabled and g4_enabled beside the scan pins saw 132 ps
+# of slew).
 set mux_flops {}
 foreach port $clock_direct_ports {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+  foreach iterm [[$block findNet ${port}_buffered] getITerms] {
     set inst [$iterm getInst]
     if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       lappend mux_flops [$inst getName]
@@ -206,6 +258,7 @@ foreach inst [$block getInsts] {
 }
 foreach port $clock_direct_ports {
   cts::set_skip_clock_nets [[$block findBTerm $port] getNet]
+  cts::set_skip_clock_nets [$block findNet ${port}_buffered]
 }
 puts "cts: $gated gated nets left without a tree"
 
@@ -216,9 +269,45 @@ puts "cts: $gated gated nets left without a tree"
 # 70 um net about 60 ps late. Without it the legalizer moves those buffers
 # out of the RAMs by at most 18 um.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_enable -sink_clustering_buffer $cts_leaf_buffer -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -repair_clock_nets -apply_ndr none -no_insertion_delay -no_obstruction_aware
+
+# CLK_CORE ROOT
+# Left beside its pin, the clk_core scan mux (an AO22x2) took 58 ps to drive
+# the 50 um to the tree's root buffer. It is moved beside the root buffer, so
+# the pin's buffer drives that wire instead.
+set core_mux [$block findInst u_clk_core_scan.u_ao]
+foreach iterm [[[$core_mux findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    $core_mux setLocation [expr {$x - [[$core_mux getMaster] getWidth]}] $y
+  }
+}
+
+# SCAN CLOCK REPEATERS
+# The scan_clk buffer in the south-west corner drives both scan muxes, 120
+# and 170 um away, and their inputs saw 200 ps of slew. Each mux gets a
+# repeater of its own halfway. They are made by hand, because insert_buffer
+# -load_pins crashed here.
+lassign [[$block findInst clkbuf_port_scan_clk] getLocation] port_x port_y
+set index 0
+foreach name {u_clk_pclk_scan.u_ao u_clk_core_scan.u_ao} {
+  set mux [$block findInst $name]
+  lassign [$mux getLocation] x y
+  set repeater [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clkbuf_scan_$index]
+  set net [odb::dbNet_create $block scan_clk_repeated_$index]
+  $net setSigType CLOCK
+  set input [$mux findITerm B1]
+  [$repeater findITerm A] connect [$input getNet]
+  [$repeater findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $repeater setLocation [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  incr index
+}
+global_connect
 
 # CLK_CFG BRANCH
 # The tree builder takes the clk_cfg gate for a sink without a tree behind it
@@ -240,7 +329,7 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# Nets of an ungated tree, from its root through buffers only.
+# Nets of an ungated tree, from its root through the builder's buffers only.
 proc tree_nets {root} {
   set found {}
   set queue [list $root]
@@ -250,7 +339,8 @@ proc tree_nets {root} {
     lappend found $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+          && ![regexp {^clkbuf_(macro|early)_} [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
@@ -266,9 +356,9 @@ proc tree_nets {root} {
 # and of those the ones within reach of the point if there are any. With the
 # root net allowed, a macro buffer 110 um away loaded the pclk root to a
 # 270 ps slew.
-proc net_for_arrival {nets x y target ps_per_um} {
+proc net_for_arrival {nets x y target ps_per_um {reach_um 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {$::clock_tap_reach_um * $dbu}]
+  set reach [expr {($reach_um > 0 ? $reach_um : $::clock_tap_reach_um) * $dbu}]
   set buffered {}
   set near {}
   foreach net $nets {
@@ -332,7 +422,10 @@ foreach inst $chain {
 }
 lassign [$gate getLocation] gate_x gate_y
 set core_root [[[$block findInst u_clk_core_scan.u_ao] findITerm Y] getNet]
-set best [net_for_arrival [tree_nets $core_root] $gate_x $gate_y $target $clock_wire_ps_per_um]
+# The gate stands beside its registers at the west edge, where only leaf nets
+# are within the usual reach, and a leaf put clk_cfg 80 ps behind clk_core.
+set best [net_for_arrival [tree_nets $core_root] $gate_x $gate_y $target $clock_wire_ps_per_um \
+  $clock_cfg_reach_um]
 $gate_clock connect $best
 puts [format "cts: clk_cfg gate on %s, %d delay buffers removed, target arrival %.1f ps" \
   [$best getName] [llength $chain] $target]
@@ -360,62 +453,82 @@ $forward_input connect $source
 puts "cts: s_axi_aclk buffer [$forward_buffer getName] fed from [$source getName]"
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own beside the pin, fed from the
-# tree net whose arrival lands the macro a set time ahead of the mean
-# arrival of the domain's registers.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($macro_halo_um * $dbu)}]
-set buffer_master [$db findMaster $macro_clock_buffer]
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root
-  set inst [$iterm getInst]
-  set clock [expr {[$root getName] eq "pclk" ? "pclk" : "clk_core"}]
-  set target [expr {[mean_arrival $clock] - $macro_clock_offset_ps}]
-  set box [$iterm getBBox]
-  set macro_box [$inst getBBox]
-  set y [$box yMin]
-  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
-    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $halo}]
+# LATE REGISTERS
+# Registers more than the margin behind their domain's mean are sped up by
+# sizing up the gate or leaf that drives them and the tree buffers in front
+# of it, one step a round. The root buffer is left alone. A long trunk net
+# put 37 ps of wire in front of the latest leaf, so the trunk is sized too.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
-  set source [net_for_arrival [tree_nets $root] $x $y $target $clock_wire_ps_per_um]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s from %s, target arrival %.1f ps" [$inst getName] \
-    [[$iterm getMTerm] getName] [$source getName] $target]
-  incr index
+  return ""
 }
-global_connect
-estimate_parasitics -placement
+
+for {set round 1} {$round <= $clock_late_rounds} {incr round} {
+  set late [dict create]
+  foreach clock $clock_early_domains {
+    set mean [mean_arrival $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin arrival_max_rise] <= $mean + $clock_late_ps} {
+        continue
+      }
+      set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver eq "" || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
+        continue
+      }
+      dict set late [$driver getName] $driver
+      for {set level 1} {$level < $clock_late_levels} {incr level} {
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set driver [driver_of [[$driver findITerm $input] getNet]]
+        if {$driver eq "" || ![regexp {^clkbuf_(leaf|[1-9])} [$driver getName]]
+            || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
+          break
+        }
+        dict set late [$driver getName] $driver
+      }
+    }
+  }
+  dict for {name inst} $late {
+    $inst swapMaster [$db findMaster [dict get $clock_upsize [[$inst getMaster] getName]]]
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round, [dict size $late] drivers of late registers sized up"
+}
 
 # EARLY REGISTERS
 # Registers on a tree leaf arrive about one gate delay ahead of the gated
 # registers. Those more than the margin ahead of their domain's mean get a
-# buffer of their own on that leaf. Macros keep the offset set above.
+# buffer of their own on that leaf. A gate copy whose registers are all that
+# early gets the buffer in front of its clock pin. The macros are not on the
+# tree yet.
 set buffer_master [$db findMaster $clock_early_buffer]
 set index 0
 foreach clock $clock_early_domains {
   set mean [mean_arrival $clock]
   set groups [dict create]
+  set gates [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[$iterm getInst] isBlock] || [get_property $pin arrival_max_rise] >= $mean - $clock_early_ps} {
+    set driver [driver_of [$iterm getNet]]
+    if {[[$iterm getInst] isBlock] || $driver eq ""} {
       continue
     }
-    set net [$iterm getNet]
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
-        dict lappend groups [$net getName] $iterm
-      }
+    set early [expr {[get_property $pin arrival_max_rise] < $mean - $clock_early_ps}]
+    if {[string match ICG* [[$driver getMaster] getName]] && ![regexp $clock_gate_keep [$driver getName]]} {
+      dict set gates [$driver getName] [expr {[dict exists $gates [$driver getName]] ?
+        [dict get $gates [$driver getName]] && $early : $early}]
+    } elseif {$early && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {name early} $gates {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set leaf [driver_of [$clock_pin getNet]]
+    if {$early && $leaf ne "" && [regexp {^BUF} [[$leaf getMaster] getName]]} {
+      dict lappend groups [[$clock_pin getNet] getName] $clock_pin
     }
   }
   dict for {name iterms} $groups {
@@ -435,9 +548,70 @@ foreach clock $clock_early_domains {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  puts [format "cts: %s mean %.1f ps, early registers on %d leaves buffered" $clock $mean [dict size $groups]]
+  puts [format "cts: %s mean %.1f ps, early registers and gates on %d leaves buffered" $clock $mean \
+    [dict size $groups]]
 }
 global_connect
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the
+# tree net within reach whose arrival lands the macro a set lead ahead of the
+# mean arrival of the domain's registers. The first choice assumes a fixed
+# delay for the buffer and its wire, and a second pass corrects each choice
+# by the arrival that it gave.
+set means [dict create clk_core [mean_arrival clk_core] pclk [mean_arrival pclk]]
+set halo [expr {round($macro_halo_um * $dbu)}]
+set buffer_master [$db findMaster $macro_clock_buffer]
+set index 0
+set hooked {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  set clock [expr {[$root getName] eq "pclk" ? "pclk" : "clk_core"}]
+  set target [expr {[dict get $means $clock] - $macro_clock_lead_ps - $macro_clock_buffer_ps}]
+  set box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set y [$box yMin]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set source [net_for_arrival [tree_nets $root] $x $y $target $clock_wire_ps_per_um $macro_clock_reach_um]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend hooked [list $iterm $buffer $root $clock $x $y $target]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+set moved 0
+foreach entry $hooked {
+  lassign $entry iterm buffer root clock x y target
+  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  set error [expr {$arrival - [dict get $means $clock] + $macro_clock_lead_ps}]
+  set input [$buffer findITerm A]
+  if {abs($error) > $macro_clock_tolerance_ps} {
+    set source [net_for_arrival [tree_nets $root] $x $y [expr {$target - $error}] $clock_wire_ps_per_um \
+      $macro_clock_reach_um]
+    if {$source ne [$input getNet]} {
+      $input disconnect
+      $input connect $source
+      incr moved
+    }
+  }
+  puts [format "cts: %s/%s from %s, %.1f ps off its target at the first choice" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$input getNet] getName] $error]
+}
+puts "cts: $moved macro buffers moved to another tree net"
 
 estimate_parasitics -placement
 repair_clock_nets

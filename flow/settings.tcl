@@ -128,8 +128,11 @@ set image_width 1200
 # the clock gates come from synthesis as RVT and are swapped to their LVT twins.
 set clock_vt_from _ASAP7_75t_R
 set clock_vt_to _ASAP7_75t_L
+set clock_port_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+# The builder's own leaf choice was BUFx8, which took 60 ps on average at SS.
+set cts_leaf_buffer BUFx12f_ASAP7_75t_L
 # Gate pins are sinks of the tree too, and leaves of 20 within 40 um had
 # slews up to 110 ps.
 set cts_cluster_size 16
@@ -146,17 +149,33 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_gate_small_master ICGx2_ASAP7_75t_L
 set clock_gate_small_sinks 6
 set clock_tap_reach_um 30
+set clock_cfg_reach_um 70
 set clock_cfg_gate u_clk_cfg_gate.u_gate.u_icg
 set clock_wire_ps_per_um 0.3
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-# A macro's buffer and its wire take about 60 ps, and each macro is clocked
-# about 70 ps ahead of its registers. That covers the macros' 50 ps input
-# hold and gives their read paths the same time.
-set macro_clock_offset_ps 130
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+# Macros are clocked a little ahead of the registers' mean, which helps the
+# macros' 50 ps input hold, while the whole domain stays in its 80 ps of skew.
+set macro_clock_lead_ps 20
+set macro_clock_buffer_ps 70            ;# first guess for the buffer and its wire
+set macro_clock_tolerance_ps 8
+set macro_clock_reach_um 30
 set clock_gate_keep {^u_clk_(pclk_mux|cfg_gate)\.}
 set clock_early_domains {clk_core pclk}
 set clock_early_ps 15
 set clock_early_buffer BUFx4_ASAP7_75t_L
+set clock_late_ps 10
+set clock_late_rounds 3
+set clock_late_levels 3                 ;# the driver and the tree buffers above it
+set clock_upsize {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_hold_margin 10
 set repair_hold_setup_margin 10
