@@ -14,7 +14,7 @@ sizes are constants at the top of each file.
 ==========================  ======================  ==================  ==================  ==================
 quantity                    block                   link model          single-error run    pipeline model
 ==========================  ======================  ==================  ==================  ==================
-sequence number space       4096                    8                   10                  6
+sequence number space       4096                    8                   10                  8
 duplicate window            2048                    4                   5                   4
 replay buffer               4096 DW (512 beats)     3 TLPs              5 TLPs              12 DW (6 beats)
 beat                        8 DW                                                            2 DW
@@ -128,8 +128,21 @@ places a marker in two ways, chosen in each cycle:
 
 Either is placed only when the next TLP fits behind it, no replay is
 pending, and no TLP is nullified in that cycle. The walk steps over a marker
-by its length, as over an acknowledged TLP. The DLLP hole is placed only when
-``HOLE_MARKERS`` is set, and it is false in every run of ``make model``.
+by its length, as over an acknowledged TLP. Both kinds of marker may meet an
+Ack, a Nak or a timeout in the same cycle.
+
+No step of the model changes when every address moves by whole beats, every
+sequence number by one amount, or the start table by whole entries. Each
+cycle therefore ends by moving the state so that the purge pointer is in the
+first beat, ACKD_SEQ is SEQ_SPACE - 1 and the oldest start-table entry is
+entry 0, and Rumur stores each such class of states once. This cut the
+passing run without markers from 146,052 states to 1,050. Under
+``OLD_GROUPS`` a group opens by sequence number modulo the group size, so
+there the sequence numbers move by whole groups only. An error trace shows
+the moved states, so addresses and sequence numbers in it shift from step to
+step. The rule's choices of the next TLP length and of a nullified end are
+fired only in cycles where a TLP can start or end, because elsewhere they
+repeat the same step.
 
 RAM slices are 2 DW. A packet that starts at an odd DW, in a later write than
 the DW in front of it, takes that DW from the commit register. The register
@@ -260,9 +273,8 @@ when 255 + 14 + 1031 + 7 = 1307 DW <= 4096 DW. The model's worst case is
 model leaves that hole out.
 
 At most 819 TLPs fit in the buffer, fewer than the 2048 of the duplicate
-window. In the model 4 TLPs of 3 DW fit, and the window is 4. The pipeline
-model's sequence space is 6 and not twice the window, to shorten the run. At
-most 4 TLPs are held at once, so 6 numbers still tell them apart.
+window. In the model 4 TLPs of 3 DW fit, the window is 4 and the sequence
+space is twice the window, as in the block.
 
 Counterexamples
 ---------------
@@ -365,15 +377,11 @@ What the models leave out
   the walk reads one beat per cycle.
 - Markers are scaled to the 2-DW beat. An offset marker is always 1 DW at a
   beat start, and a DLLP hole never fills a whole beat. The walk limit of
-  three packet boundaries in a row is not modeled. To shorten the passing
-  run, markers are placed only in cycles without an Ack, Nak, timeout or
-  nullified end, the DLLP hole is switched off (``HOLE_MARKERS``), and the
-  sequence space is 6. So the passing run checks no DLLP hole at all, and no
-  marker together with a rollback in the same cycle. The offset marker that a
-  rollback rewrites in a later cycle is still checked. The hole can be
-  switched on by hand, which makes the run much longer.
-  After a rollback the model may place an offset marker that tx_gen would not
-  place, which only widens the check.
+  three packet boundaries in a row is not modeled. No marker is placed in a
+  cycle whose TLP is nullified, as in tx_gen, so a marker and a rollback in
+  the same cycle are not checked. The offset marker that a rollback rewrites
+  in a later cycle is checked. After a rollback the model may place an offset
+  marker that tx_gen would not place, which only widens the check.
 - The block's room test is a reserve of 140 rows against the DWs up to the
   last good end, where the model counts every DW exactly. Whether that
   reserve still covers the rows in flight once up to 14 marker DWs stand in
@@ -392,24 +400,34 @@ What the models leave out
 Results
 -------
 
-The runs were repeated on the model files as they stand, with the build
-folder outside the repository. The passing ``replay_pipeline`` run does not
-finish within five minutes, so ``make model`` passes but breaks the
-five-minute limit. The run found no error and the liveness property holds,
-but it took 861 s. Its state search on 4 threads ended after about 294 s, and
-Rumur then proved the liveness property on one thread for the remaining
-time.
+The passing ``replay_pipeline`` run used to take 861 s on 4 threads and
+1,223 s on 2 for 833,508 states, with the DLLP hole switched off, markers
+kept out of cycles with an Ack, Nak or timeout, and a sequence space of 6.
+Most of the time went into Rumur's liveness proof, which runs on one thread
+and passes over the remaining states again for every step of distance to a
+good state. Smaller sizes did not help enough: with a 10-DW buffer, 5-DW
+long TLPs and a sequence space of 5, an offset-marker run and a hole-marker
+run were each still going after 15 minutes on one thread. The canonical form
+then removed the copies of each state that differ only by a move, and every
+cut could be taken back.
 
-We cut the run in three steps, each on top of the one before, on 4 threads:
+The steps below were run one after the other on one core that other jobs
+shared, so the times are upper bounds.
 
-===========================================  ==========================================  =====
-cut                                          result                                      time
-===========================================  ==========================================  =====
-markers only without an Ack, Nak or timeout  stopped, 1,620,000 states, still queued     631 s
-no DLLP hole                                 stopped, over 400,000 states, still queued  304 s
-no marker in a cycle with a nullified end    stopped, 960,000 states, still queued       360 s
-sequence space 6                             833,508 states, no error                    861 s
-===========================================  ==========================================  =====
+==========================================  =========  =======  =====
+model                                       threads    states   time
+==========================================  =========  =======  =====
+no markers, as before                       1          146,052  768 s
+no markers, canonical form                  2          1,050    15 s
+offset markers only                         2          2,930    47 s
+DLLP hole only                              2          2,278    38 s
+both markers, earlier cuts                  2          6,028    74 s
+both markers, no cuts, sequence space 8     2          6,028    118 s
+==========================================  =========  =======  =====
+
+The last line is the ``replay_pipeline`` run of ``make model``. Taking back
+the cuts and the sequence space of 6 added rules fired but no state, because
+the same states were reached through other cycles.
 
 The link model's replay walk used to go back to the first unacknowledged TLP
 when it reached NEXT_TRANSMIT_SEQ, so a replay never ended while a TLP was
@@ -421,24 +439,26 @@ full, and ``dll_link_held_ack`` took 409 s for 13,074,736 states. The timer
 therefore expires only on a quiet link, and ``dll_link_early_timeout`` keeps
 the free timer on a 2-TLP buffer.
 
-The runs below were made with ``make -C model THREADS=2``. Every must-fail
-run stopped with its expected error. ``replay_pipeline.m`` did not change,
-and its passing run took 1,223 s on 2 threads against 861 s on 4.
+The runs below were made with ``make -C model THREADS=2`` on two cores that
+other jobs shared, which made the link-model runs three to five times slower
+than before. Every must-fail run stopped with its expected error. Under this
+load ``dll_link_early_timeout`` took 647 s against 120 s before, so its time
+is not a figure of the model. The whole make took 1,520 s.
 
 ==================================  =====================================  ==========  ============  ======
 run                                 result                                 states      rules fired   time
 ==================================  =====================================  ==========  ============  ======
-``dll_link``                        no error                               686,816     3,559,688     17 s
-``dll_link_reset``                  no error                               1,339,616   9,400,128     40 s
-``dll_link_early_timeout``          no error                               3,890,528   22,938,240    120 s
-``dll_link_single_error``           no error                               434,220     1,387,460     9 s
-``replay_pipeline``                 no error, over five minutes            833,508     46,660,356    1,223 s
-``dll_link_held_ack``               liveness violated, as expected         400,688     1,933,896     10 s
-``dll_link_nak_again``              REPLAY_NUM rolls over, as expected     201,461     580,087       2 s
-``dll_link_early_dl_down``          liveness violated, as expected         1,444,672   10,133,736    50 s
-``replay_pipeline_eight_tlps``      deadlock, as expected                  408         10,478        < 1 s
-``replay_pipeline_dw_room``         live DW clobbered, as expected         2,854       101,813       2 s
-``replay_pipeline_commit_lcrc``     marker overwritten, as expected        73          1,081         < 1 s
+``dll_link``                        no error                               686,816     3,559,688     93 s
+``dll_link_reset``                  no error                               1,339,616   9,400,128     230 s
+``dll_link_early_timeout``          no error, over five minutes            3,890,528   22,938,240    647 s
+``dll_link_single_error``           no error                               434,220     1,387,460     23 s
+``replay_pipeline``                 no error                               6,028       355,112       45 s
+``dll_link_held_ack``               liveness violated, as expected         400,688     1,933,896     44 s
+``dll_link_nak_again``              REPLAY_NUM rolls over, as expected     184,845     534,173       9 s
+``dll_link_early_dl_down``          liveness violated, as expected         1,444,672   10,133,736    275 s
+``replay_pipeline_eight_tlps``      deadlock, as expected                  529         8,544         1 s
+``replay_pipeline_dw_room``         live DW clobbered, as expected         2,977       104,495       11 s
+``replay_pipeline_commit_lcrc``     marker overwritten, as expected        97          1,152         < 1 s
 ==================================  =====================================  ==========  ============  ======
 
 The times are the verifiers' own, without generating and compiling them.
@@ -449,8 +469,7 @@ NAK_SCHEDULED. It fails only when the bad TLP was itself a duplicate. On a
 quiet-link timer that takes a second lost DLLP, so ``dll_link_held_ack`` runs
 on the main model.
 
-Before the markers, ``replay_pipeline`` reached 90,432 states in 60 s. The
-counts of a failing run depend on when its threads stop, so they vary a
+The counts of a failing run depend on when its threads stop, so they vary a
 little from run to run, and the times vary with the load on the machine.
 
 Running

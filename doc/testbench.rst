@@ -132,10 +132,11 @@ run                  covers                                      finding    asse
                      full and the next TLP waiting for room
 ``cut_through``      4 KB TLP at the same-rate pace, then one    R3         the first beat and the beat after each
                      offered at half that pace, then TLPs of                source gap asserted, no underrun; each
-                     1031 and 1030 DWs at a third of it                     slow TLP underruns once (TX_UNDERRUN), is
-                                                                            padded to its STP length, and is delivered
-                                                                            once by the replay with its sequence
-                                                                            number
+                     1031 and 1030 DWs at a third of it; then               slow TLP underruns once (TX_UNDERRUN), is
+                     a backlog of 30 to 60 DW TLPs with 0 to 3              padded to its STP length, and is delivered
+                     fabric DWs between them for 1600 cycles                once by the replay with its sequence
+                                                                            number; at most 10% of the link DWs idle
+                                                                            during the backlog
 ``os_slots``         13 transmit slot requests in the middle     R4         EDS in DW 7 of a block's last beat, IDL
                      of long TLPs and one on an idle link                   padding, no TLP split, ``pipe_tx_os_gnt``
                                                                             on the beat after EDS and low within two
@@ -308,46 +309,76 @@ These branches can be reached but are not:
 Mutant survivors
 ----------------
 
-In the same run the bench catches 26 of the 30 mutants drawn over all modules
-and 19 of the 20 drawn in control logic. Five survive, the same five as
-before the Nak rule changed. Signoff's prover leaves them undecided, so we
-read each against the RTL. Four of them change nothing that the ports show
-under the interface's rules. The first is open.
+In the same run the bench caught 26 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic, and five survived. With the packing
+step in ``cut_through`` it catches 26 of 30 and 20 of 20 (``signoff run
+signoff/chert_dll.toml --only design,bench,mutants``). Signoff's prover
+leaves the other four undecided, so each has a proof of the fact that hides
+it or stays open with its reason.
 
+=====================  ======================================  ===========================================
+mutant                 answer                                  result
+=====================  ======================================  ===========================================
+``tx_gen.sv:815``      egress packing step of ``cut_through``  passes with 7.0 to 7.5% of the link DWs
+                                                               idle (seeds 1 to 3), fails on the mutant
+                                                               with 11.1 to 12.1%
+``rx_check.sv:200``    ``tests/equiv/rx_check_slots.sby``,     proved by k-induction; its case
+                       LCRC slot fact                          ``equiv_rx_check_any_upper`` fails
+``rx_check.sv:246``    ``tests/equiv/rx_check_slots.sby``,     both proved by k-induction; their cases
+                       parsed-beat fact, and                   ``equiv_rx_check_short_inactive`` and
+                       ``dllp_inactive_hold.sby``              ``equiv_dllp_long_inactive`` fail
+``rx_fifo.sv:64``      none                                    open
+``pipe_tx.sv:245``     none                                    open
+=====================  ======================================  ===========================================
+
+``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
+``tests/cases/equiv_*.sby``, and fails unless each proof passes and each case
+fails. The proofs run on ``rx_check`` alone, with the kit clock gate modelled
+as a latch (``tests/equiv/icg_model.sv``) and the two CRC results of the
+LCRC engine cut to free values, which only widens the check.
+
+- ``tx_gen.sv:815``, ``!has_run`` inverted in the flush test. Without a run
+  ``count`` is 0, so the mutant only adds flushes. The row that ends a TLP
+  then goes out while the next beat already waits in the input registers,
+  and the rest of the row leaves as IDL. The link carries the same TLPs, so
+  no check of order or latency sees it. The packing step offers a backlog of
+  30 to 60 DW TLPs with random fabric gaps of 0 to 3 DWs and counts the IDL
+  DWs on the link for 1600 cycles. The design leaves IDL only where
+  ``fab_tx_ready`` dips empty the input registers (about 7%), and the mutant
+  adds about 5% more, so the limit is 10%.
+- ``rx_check.sv:200``, ``rxp_last[5]`` stuck at 1 in the slot select. The
+  term counts only for an LCRC DW in DW 7, where the mutant always picks the
+  engine's upper slot. Its original pick is the lower slot only when no
+  coverage ends in DWs 0 to 5, and the engine then drives its upper result
+  into both slots. The proof asserts that the two slots are equal whenever a
+  check in DW 7 has its upper flag clear. The flag of a beat that is only a
+  forced end goes with no check and is never read.
+- ``rx_check.sv:246``, ``d1_parsed`` stuck at 1. It differs from
+  ``d1_valid`` only on a beat that is only a forced end, which needs
+  DL_INACTIVE. ``q_parsed`` is read only to resolve a deferred report. The
+  proof asserts that no deferred report waits when such a beat reaches the
+  report stage, assuming that Inactive lasts four cycles. ``dllp`` holds it
+  longer, because Inactive is left only after ``pipe_dl_down`` falls, and
+  that takes REQUEST_HOLD (8) cycles. ``dllp_inactive_hold.sby`` proves the
+  four cycles on ``dllp`` with every input free, and its case, which asks
+  for twelve, fails.
+- ``rx_fifo.sv:64``, ``wr_full`` stuck at 0. With ``SLOTS`` = 2 the reader
+  never stalls and takes a word in every ``clk_core`` cycle, faster than
+  pclk writes one at either rate, and both sides reset from the one link
+  reset. The fullest FIFO seen in all runs is 4 of 32. A proof of the rx_fifo
+  with both clocks free (a ``clk_core`` edge between any two pclk edges) and
+  the reset held for eight edges of each ran 30 minutes on abc pdr without an
+  answer, so it is not committed. A bench test cannot reach the full FIFO
+  without breaking the clock rates of the interface specification.
 - ``pipe_tx.sv:245``, bit 10 of ``open_rem`` inverted in ``open_rem != 0``.
   The result differs only where ``open_rem`` is 0 or 1024 when the TX FIFO
   runs dry inside a TLP. ``open`` is set only for a TLP that runs past its
-  word, so ``open_rem`` is at least 1 there. 1024 DWs are left only right
-  after the first word of a TLP of 1025 to 1031 DWs. The earlier hold rule
-  kept that word until three more were queued, which ruled this out. The hold
-  now counted in pclk time lets the first word go with fewer words behind it,
-  so the case may be reachable, and no run tries it yet.
-- ``rx_fifo.sv:64``, ``wr_full`` stuck at 0. With ``SLOTS`` = 2 the reader
-  never stalls (``rd_stall`` is the split-beat flag that only ``SLOTS`` = 1
-  sets) and takes a word in every ``clk_core`` cycle, faster than pclk writes
-  one at either rate. Both sides are reset from the one link reset. The FIFO
-  therefore holds at most the words in flight through the pointer
-  synchronizers, and the fullest seen in all runs is 4 of 32.
-- ``rx_check.sv:200``, ``rxp_last[5]`` stuck at 1 in the slot select of an
-  LCRC DW in DW 7. For that position the select is the OR of ``rxp_last[0]``
-  to ``rxp_last[5]``. Coverages that end in one beat are at least four DWs
-  apart, so the mutant matters only when no coverage ends in DWs 0 to 5. The
-  LCRC engine then has no lower end and drives its upper result into both
-  slots (``out_crc[31:0]`` is ``crc_high`` when ``s1_end_low`` is low), so
-  either pick gives the same LCRC.
-- ``rx_check.sv:246``, ``d1_parsed`` stuck at 1. It differs from ``d1_valid``
-  only in a cycle that carries a forced end and no parsed beat, and such a
-  ``kill`` needs DL_INACTIVE. ``q_parsed`` is used only to resolve a deferred
-  report (LCRC DW in DW 7) three cycles later, but Inactive clears
-  ``pend_valid`` in every cycle and lasts at least eight cycles, because
-  ``pipe_dl_down`` is held for REQUEST_HOLD cycles before Init1 can follow.
-- ``tx_gen.sv:785``, ``!has_run`` inverted in the flush test. Without a run
-  ``count`` is 0, so the term ``count == 0`` already covers ``!has_run`` and
-  the mutant only adds flushes. A row that ends a TLP then goes into the TX
-  FIFO earlier, and the link carries the same TLPs in the same order up to a
-  beat earlier, which the latency bound allows. The run-by-run comparison of
-  the link with and without the mutant was made before the end-row flush
-  changed and has not been repeated.
+  word, so ``open_rem`` is at least 1 there. 1024 DWs are left only after the
+  first word of a TLP of 1025 to 1031 DWs. The hold never releases that word
+  while the macro output is empty (the ``!macro_valid`` term), so the second
+  word is always loaded in the next beat and the FIFO cannot run dry at 1024.
+  A proof needs a model of the words that the TX FIFO may hold, which is not
+  written.
 
 Gaps
 ----

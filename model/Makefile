@@ -1,6 +1,6 @@
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 4
+THREADS ?= 2
 BUILD ?= ../build/model
 
 RUMURFLAGS = --threads $(THREADS)

@@ -2,7 +2,7 @@
 const
   BEAT_DWS : 2;          -- 8 in the block
   BUFFER_DWS : 12;       -- 4096 in the block
-  SEQ_SPACE : 6;         -- 4096 in the block
+  SEQ_SPACE : 8;         -- 4096 in the block
   WINDOW_TLPS : 4;       -- 2048 in the block
   SHORT_TLP : 3;         -- shares beats at odd offsets
   LONG_TLP : 7;          -- more than half the buffer
@@ -12,7 +12,6 @@ const
   OLD_GROUPS : false;    -- true opens a group every GROUP_TLPS sequence numbers only
   ROOM_BY_BEAT : true;   -- false counts free space in DWs
   COMMIT_MARKERS : true; -- false keeps only good LCRC DWs for the slice restore
-  HOLE_MARKERS : false;  -- true adds the DLLP hole behind a good end
 
 type
   Pos : 0..2*BUFFER_DWS-1;   -- address plus wrap bit
@@ -413,6 +412,63 @@ begin
   end;
 end;
 
+-- CANONICAL FORM
+-- No step changes when every address moves by whole beats, every sequence
+-- number by one amount or the start table by whole entries. Each cycle ends
+-- by moving the state so that the purge pointer is in the first beat,
+-- ACKD_SEQ is SEQ_SPACE - 1 and the oldest entry is entry 0, and such states
+-- are stored once. OLD_GROUPS opens groups by sequence number modulo
+-- GROUP_TLPS, so there sequence numbers move by whole groups only.
+procedure normalize();
+var
+  shift : Pos;
+  turn : Seq;
+  old_buffer : array [Address] of Word;
+  old_table : array [TableIndex] of Entry;
+  word : Word;
+begin
+  shift := purge_pos - purge_pos % BEAT_DWS;
+  turn := seq_add(ackd_seq, 1);
+  if OLD_GROUPS then
+    turn := turn - turn % GROUP_TLPS;
+  end;
+
+  -- Buffer
+  old_buffer := buffer;
+  for a : Address do
+    word := old_buffer[a];
+    if !isundefined(word.kind) & word.kind = PACKET then
+      word.seq := seq_diff(word.seq, turn);
+    end;
+    buffer[address(pos_diff(a, shift))] := word;
+  end;
+  if !isundefined(commit.kind) & commit.kind = PACKET then
+    commit.seq := seq_diff(commit.seq, turn);
+  end;
+
+  -- Start table
+  old_table := table;
+  undefine table;
+  for i : TableIndex do
+    if i < table_count then
+      table[i].pos := pos_diff(old_table[(table_head + i) % TABLE_ENTRIES].pos, shift);
+      table[i].first := seq_diff(old_table[(table_head + i) % TABLE_ENTRIES].first, turn);
+    end;
+  end;
+  table_head := 0;
+
+  -- Pointers and sequence numbers
+  write_pos := pos_diff(write_pos, shift);
+  purge_pos := pos_diff(purge_pos, shift);
+  next_transmit_seq := seq_diff(next_transmit_seq, turn);
+  ackd_seq := seq_diff(ackd_seq, turn);
+  if !isundefined(tlp_start) then tlp_start := pos_diff(tlp_start, shift); end;
+  if !isundefined(tlp_seq) then tlp_seq := seq_diff(tlp_seq, turn); end;
+  if !isundefined(read_pos) then read_pos := pos_diff(read_pos, shift); end;
+  if !isundefined(read_seq) then read_seq := seq_diff(read_seq, turn); end;
+  if !isundefined(expect_seq) then expect_seq := seq_diff(expect_seq, turn); end;
+end;
+
 -- CYCLE
 ruleset offered : Offered; choice : 0..1; nullify : boolean; marker : Marker;
         kind : Dllp; offset : Count; timeout : boolean do
@@ -423,12 +479,12 @@ ruleset offered : Offered; choice : 0..1; nullify : boolean; marker : Marker;
     & (offered > 0 | (choice = 0 & !nullify))
     & (offered = 0 | offered = BEAT_DWS -> marker != OFFSET)
     & (offered = 0 | nullify -> marker != HOLE)
-    & (marker = HOLE -> HOLE_MARKERS)
     & (marker != NO_MARKER -> !nullify)
-    -- Markers fall only in cycles without an Ack, Nak, timeout or nullified
-    -- end, to keep the run under five minutes.
-    & (marker != NO_MARKER -> kind = NONE & !timeout)
-    & (timeout -> unacked() > 0 & !replay_active & !replay_request)
+    & (timeout -> unacked() > 0 & !replay_active & !replay_request & kind != NAK)
+    -- Fire the length and nullify choices only in cycles where they act, to
+    -- avoid firing the same step several times.
+    & (choice = 1 -> !writing | tlp_length - tlp_index < offered)
+    & (nullify -> writing & tlp_length - tlp_index <= offered)
   ==>
   begin
     purge_step();
@@ -448,6 +504,7 @@ ruleset offered : Offered; choice : 0..1; nullify : boolean; marker : Marker;
     else
       write_step(offered, choice, nullify, marker);
     end;
+    normalize();
   end;
 end;
 

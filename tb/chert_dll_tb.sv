@@ -948,6 +948,49 @@ module chert_dll_tb;
     check_counters("cut-through underrun");
   endtask
 
+  // EGRESS PACKING
+  // A backlog of egress TLPs with short fabric gaps between them. The row that
+  // ends a TLP goes out at once only when no beat waits in the input
+  // registers, which here leaves about 7% of the link DWs idle after the
+  // ready dips. A row that went out early while the next beat waits would
+  // raise that share to about 12%, so the limit is 10%.
+  task automatic egress_packing();
+    longint idle;
+    longint sent;
+    int ready_cycles;
+    u_partner.auto_on = 0;
+    drain();
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.filler_max = 3;
+    u_crossbar.auto_min = 30;
+    u_crossbar.auto_max = 60;
+    u_crossbar.auto_on = 1;
+    wait_ns(600.0);
+
+    window_tx_tlp_dws = 0;
+    window_tx_dllp_dws = 0;
+    window_tx_idle_dws = 0;
+    window_on = 1;
+    ready_cycles = 0;
+    repeat (1600) begin
+      core_cycles(1);
+      if (fab_tx_ready === 1'b1) ready_cycles++;
+    end
+    window_on = 0;
+    idle = window_tx_idle_dws;
+    sent = window_tx_tlp_dws;
+    u_crossbar.auto_on = 0;
+    u_crossbar.filler_max = 0;
+    drain();
+
+    note($sformatf("egress packing: %0d TLP DWs, %0d IDL DWs, fab_tx_ready high in %0d of 1600 cycles",
+                   sent, idle, ready_cycles));
+    if (ready_cycles > 1500) fail("egress packing: no backlog, fab_tx_ready stayed high");
+    if (10 * idle > sent + idle)
+      fail($sformatf("egress packing: %0d of %0d link DWs idle behind backlogged TLPs", idle, sent + idle));
+    check_counters("egress packing");
+  endtask
+
   task automatic test_os_slots();
     int granted;
     u_crossbar.auto_min = 64;
@@ -1507,7 +1550,10 @@ module chert_dll_tb;
       "rate_change": test_rate_change();
       "errors": test_errors();
       "replay": test_replay();
-      "cut_through": test_cut_through();
+      "cut_through": begin
+        test_cut_through();
+        egress_packing();
+      end
       "os_slots": test_os_slots();
       "nullify": test_nullify();
       "idle_latency": begin
