@@ -13,7 +13,7 @@ SETTINGS := flow/settings.tcl
 run = $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 openroad_run = $(call run,$(OPENROAD) -exit -no_init $(1),$(2))
 
-.PHONY: synth floorplan global_place place cts global_route detail_route eco final gds ci-place timing image image-final clean-flow
+.PHONY: synth floorplan global_place place cts global_route detail_route eco final gds ci-place timing image image-final image-floorplan clean-flow
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -238,6 +238,12 @@ image: $(BUILD_DIR)/3_place.odb
 image-final: $(BUILD_DIR)/6_final.odb
 	$(call run,IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/image.tcl,$(BUILD_DIR)/image.log)
 	convert $(BUILD_DIR)/reports/6_final.png -resize 50% -colors 16 $(BUILD_DIR)/reports/6_final_small.png
+
+# The units are drawn as highlight groups, which exist only in the gui.
+image-floorplan: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(BUILD_DIR)/reports
+	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init flow/floorplan_image.tcl,$(BUILD_DIR)/floorplan_image.log)
+	convert $(BUILD_DIR)/reports/floorplan.png -resize 50% -dither None -colors 32 $(BUILD_DIR)/reports/floorplan_small.png
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -122,6 +122,7 @@ set repair_setup_margin 0.0
 set repair_slew_margin 10
 set repair_cap_margin 10
 set image_width 1200
+set image_label_size 26
 
 # CLOCK TREE
 # Every cell on a clock path is LVT. The scan muxes, the pclk mux gates and
