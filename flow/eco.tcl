@@ -197,9 +197,43 @@ puts "eco: $corner, $inserted cells inserted, $resized resized, $rerouted routed
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$step.rpt
 
 # DETAILED ROUTE AND FILL
+# The router can stop with DRT-1231 on a pin that has lost its access point
+# beside the edits, on a net that was not changed. The wires of every net on
+# that pin's cell are destroyed and the route is run again.
+proc route_eco {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $::route_end_iteration -output_drc $::build_dir/reports/5_3_eco_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+      error $message
+    }
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $name, which is no cell of the block"
+    }
+    set destroyed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: route attempt $attempt stopped at $name, wires of $destroyed nets destroyed"
+  }
+  error "eco: detailed route still stops after $::eco_route_attempts attempts"
+}
+
 if {$step eq "setup"} {
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+  route_eco
   filler_placement [fill_masters]
   global_connect
   check_placement -verbose

@@ -251,3 +251,4 @@ set eco_setup_margin 20
 set eco_setup_sequence "unbuffer,vt_swap,sizeup,swap,buffer"
 set eco_displacement {30 10}           ;# um
 set eco_max_move_um 2.0
+set eco_route_attempts 5
