@@ -327,15 +327,20 @@ mutant                 answer                                  result
 ``rx_check.sv:246``    ``tests/equiv/rx_check_slots.sby``,     both proved by k-induction; their cases
                        parsed-beat fact, and                   ``equiv_rx_check_short_inactive`` and
                        ``dllp_inactive_hold.sby``              ``equiv_dllp_long_inactive`` fail
-``rx_fifo.sv:64``      none                                    open
+``rx_fifo.sv:64``      ``tests/equiv/rx_fifo_never_full.sby``  proved by k-induction, with
+                       and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
+                                                               ``equiv_rx_fifo_slow_core`` and
+                                                               ``equiv_rx_parse_one_slot`` fail
 ``pipe_tx.sv:245``     none                                    open
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
 ``tests/cases/equiv_*.sby``, and fails unless each proof passes and each case
-fails. The proofs run on ``rx_check`` alone, with the kit clock gate modelled
-as a latch (``tests/equiv/icg_model.sv``) and the two CRC results of the
-LCRC engine cut to free values, which only widens the check.
+fails. The ``rx_check`` proofs run on that module alone, with the kit clock
+gate modelled as a latch (``tests/equiv/icg_model.sv``) and the two CRC
+results of the LCRC engine cut to free values, which only widens the check.
+The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
+``chert_dll`` connects them, with both clocks as free inputs.
 
 - ``tx_gen.sv:815``, ``!has_run`` inverted in the flush test. Without a run
   ``count`` is 0, so the mutant only adds flushes. The row that ends a TLP
@@ -363,22 +368,69 @@ LCRC engine cut to free values, which only widens the check.
   four cycles on ``dllp`` with every input free, and its case, which asks
   for twelve, fails.
 - ``rx_fifo.sv:64``, ``wr_full`` stuck at 0. With ``SLOTS`` = 2 the reader
-  never stalls and takes a word in every ``clk_core`` cycle, faster than
-  pclk writes one at either rate, and both sides reset from the one link
-  reset. The fullest FIFO seen in all runs is 4 of 32. A proof of the rx_fifo
-  with both clocks free (a ``clk_core`` edge between any two pclk edges) and
-  the reset held for eight edges of each ran 30 minutes on abc pdr without an
-  answer, so it is not committed. A bench test cannot reach the full FIFO
-  without breaking the clock rates of the interface specification.
-- ``pipe_tx.sv:245``, bit 10 of ``open_rem`` inverted in ``open_rem != 0``.
-  The result differs only where ``open_rem`` is 0 or 1024 when the TX FIFO
-  runs dry inside a TLP. ``open`` is set only for a TLP that runs past its
-  word, so ``open_rem`` is at least 1 there. 1024 DWs are left only after the
-  first word of a TLP of 1025 to 1031 DWs. The hold never releases that word
-  while the macro output is empty (the ``!macro_valid`` term), so the second
-  word is always loaded in the next beat and the FIFO cannot run dry at 1024.
-  A proof needs a model of the words that the TX FIFO may hold, which is not
-  written.
+  never stalls and takes a word at every ``clk_core`` edge while the FIFO is
+  not empty, which is faster than pclk writes at either rate. The proof
+  asserts two facts on the unchanged ``rx_fifo``:
+
+  - ``wr_full`` is low whenever ``pclk_rst_n`` is high, so there the mutant is
+    the design.
+  - No word written while ``pclk_rst_n`` is low is ever read. ``pipe_rx`` is
+    then in reset itself and its ``lost`` flag is cleared, so all that the
+    mutant can add is a register-file write, and that word is never read.
+
+  It assumes only these:
+
+  - A ``clk_core`` edge falls between every two pclk edges, and edges of both
+    clocks may fall in the same step. This follows from 1.125 GHz against 1.0
+    GHz or 500 MHz, and from pclk stopping during a rate change.
+  - ``rd_stall`` is low, which ``rx_parse_no_stall.sby`` proves for ``SLOTS``
+    = 2 with every input free.
+  - The joint link reset stays low for at least eight edges of each clock, far
+    less than the minimum lengths of the interface specification.
+
+  ``wr_en``, the start state and the moment the reset falls are free. The
+  invariants that make the proof inductive are asserted with it. Each
+  ``clk_core`` copy of the write pointer lags by at most one word, at most one
+  word is visible to the reader and unread, ``write_ptr`` leads the first pclk
+  copy of the read pointer by at most four words, and that copy leads the
+  second by at most four. The full test therefore never sees more than 8 of 32
+  words. During a reset each side clears in turn and every copy follows, and a
+  write under the pclk reset never falls in the span that the reader has still
+  to read. The case ``equiv_rx_fifo_slow_core`` drops the clock assumption and
+  the invariants, and a bounded check finds in 31 steps a slow core side that
+  reads a word written under the pclk reset. ``equiv_rx_parse_one_slot``
+  builds ``rx_parse`` with ``SLOTS`` = 1 and finds the stall of a split beat,
+  so the proof does not apply with one slot. A bench test cannot fill the FIFO
+  without a ``clk_core`` slower than the interface specification allows.
+
+- ``pipe_tx.sv:245`` (line 256 after the hold change), bit 10 of ``open_rem``
+  inverted in ``underrun = open_rem != 0``. The result differs only where the
+  TX FIFO runs dry inside an open TLP with ``open_rem`` at 0 or 1024, and
+  then only in ``rd_underrun`` and so in ``TX_UNDERRUN``, because the padding
+  is the same.
+
+  - 1024 DWs are left only after the first word of a TLP of 1025 to 1031
+    DWs. The hold never releases that word while the macro output is empty
+    (the ``!macro_valid`` term), so the second word is loaded in the next
+    beat and the FIFO cannot run dry at 1024.
+  - 0 is reached with ``open`` set. A nullified TLP whose LCRC DW lands in DW
+    7 keeps ``KIND_MIDDLE`` there, because ``tx_gen`` marks a bad end as a
+    middle DW and puts the EDB as the last DW in DW 0 of the next row.
+    ``pipe_tx`` then holds the TLP open with 0 DWs left. The design would send
+    the EDB from the padding logic and count nothing if that next word were
+    late, and the mutant would count an underrun. ``tx_gen`` writes the EDB
+    row in the ``clk_core`` cycle after the LCRC row, so the two write-pointer
+    steps are less than one pclk period apart and the EDB word reaches the
+    read register in time. With ``pipe_tx`` built with a count of such cycles,
+    the ``nullify`` run holds a TLP open with 0 DWs left in 43 pclk cycles and
+    runs dry inside an open TLP 8 times, never with 0 or 1024 DWs left.
+
+  The mutant stays open. A proof needs ``pipe_tx`` with a model of the words
+  that the TX FIFO may hold, the stated condition that the word after an
+  open nullified LCRC in DW 7 is visible one pclk edge after that word is
+  read, and that condition proved on ``tx_gen``, ``tx_mux`` and ``tx_fifo``.
+  A bench step cannot make the EDB word late with the clock rates of the
+  interface specification.
 
 Gaps
 ----
