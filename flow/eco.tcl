@@ -215,7 +215,10 @@ proc route_eco {} {
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
       error $message
     }
-    set inst [$block findInst [string map {\\ {}} $name]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 names $name, which is no cell of the block"
     }
