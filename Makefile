@@ -99,20 +99,28 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 	tail -n 3 $(BUILD_DIR)/reports/antennas.rpt
 
 # ECO
-# The routed misses are mended on extracted parasitics in one session a
-# corner. The hold session also writes the SPEF of its result for the setup
-# session, which routes every net that either of them changed.
+# The routed misses are mended on extracted parasitics in one session for
+# each corner and mode. Every hold session writes the SPEF of its result for
+# the next, and the setup session routes every net that any of them changed.
+ECO_INPUTS := flow/eco.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
 eco: $(BUILD_DIR)/5_3_eco.odb
 
-$(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(SETTINGS)
+$(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/gate_libraries.tcl $(SETTINGS)
 	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
 
-$(BUILD_DIR)/5_3_1_hold.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_0_route.spef flow/eco.tcl flow/strips.tcl \
-  $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/5_3_1_hold.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_3_0_route.spef $(ECO_INPUTS)
 	$(call run,ECO_STEP=hold $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_1_hold.log)
 	grep "^eco:" $(BUILD_DIR)/5_3_1_hold.log
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_1_hold.odb flow/eco.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/5_3_2_hold_shift_ff.odb: $(BUILD_DIR)/5_3_1_hold.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=hold_shift_ff $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_2_hold_shift_ff.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_2_hold_shift_ff.log
+
+$(BUILD_DIR)/5_3_3_hold_shift_ss.odb: $(BUILD_DIR)/5_3_2_hold_shift_ff.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=hold_shift_ss $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_3_hold_shift_ss.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_3_hold_shift_ss.log
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_3_hold_shift_ss.odb $(ECO_INPUTS)
 	$(call run,ECO_STEP=setup $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_eco.log)
 	grep "^eco:" $(BUILD_DIR)/5_3_eco.log
 	grep "DRT-0199\|^Total wire length =" $(BUILD_DIR)/5_3_eco.log | tail -n 2

@@ -1,12 +1,21 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/gate_libraries.tcl
 
 # READ DESIGN
-# Hold is mended at FF in one session, and slew, setup and the rest of hold
-# at SS in the next, which also routes every net that either of them changed.
+# Hold is mended one corner and one mode a session in the order of the
+# clock-tree stage: gen5 at FF, shift at FF and at SS. Slew, setup and the
+# rest of hold follow at SS in gen5, in a last session that also routes every
+# net that an earlier one changed. Each session reads the SPEF of its input.
 set step $::env(ECO_STEP)
-set input [dict get {extract 5_2_route hold 5_2_route setup 5_3_1_hold} $step]
-set corner [dict get {extract SS hold FF setup SS} $step]
-read_libraries $corner
+set sessions {
+  extract       {SS gen5  5_2_route           {}                  5_3_0_route}
+  hold          {FF gen5  5_2_route           5_3_0_route         5_3_1_hold}
+  hold_shift_ff {FF shift 5_3_1_hold          5_3_1_hold          5_3_2_hold_shift_ff}
+  hold_shift_ss {SS shift 5_3_2_hold_shift_ff 5_3_2_hold_shift_ff 5_3_3_hold_shift_ss}
+  setup         {SS gen5  5_3_3_hold_shift_ss 5_3_3_hold_shift_ss 5_3_eco}
+}
+lassign [dict get $sessions $step] corner mode input spef output
+read_gate_libraries $corner
 read_db $build_dir/$input.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -18,7 +27,7 @@ file mkdir $build_dir/reports
 # around its kept wires, so no session writes its database after extracting.
 if {$step eq "extract"} {
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build_dir/5_3_0_route.spef
+  write_spef $build_dir/$output.spef
   exit
 }
 
@@ -28,15 +37,28 @@ set_dont_use $flow_dont_use
 source $flow_dir/strips.tcl
 
 # REPORT PROCS
-# scan_en is held at 0 by case analysis, which leaves its nets with no slew,
-# so it is freed while the limits are counted.
+# scan_en and scan_mode are held by case analysis, which leaves their nets
+# with no slew, so both are freed while the limits are counted. Sign-off
+# counts those pins in every mode.
+set held_ports [dict get {gen5 {scan_en 0 scan_mode 0} shift {scan_en 1 scan_mode 1}} $mode]
+proc free_test_ports {} {
+  foreach port [dict keys $::held_ports] {
+    unset_case_analysis [get_ports $port]
+  }
+}
+proc hold_test_ports {} {
+  dict for {port value} $::held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 proc report_eco {label} {
-  unset_case_analysis [get_ports scan_en]
+  free_test_ports
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set_case_analysis 0 [get_ports scan_en]
-  puts [format "eco: %s %s, setup %.1f ps, tns %.1f ps, hold %.1f ps, %d slew and %d cap violators" \
-    $::corner $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  hold_test_ports
+  puts [format "eco: %s %s %s, setup %.1f ps, tns %.1f ps, hold %.1f ps, %d slew and %d cap violators" \
+    $::corner $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $cap]
 }
@@ -84,16 +106,15 @@ proc net_pins {} {
 }
 
 # ROUTED PARASITICS
-# Nets that the hold session changed have no wires, so they are not in its
+# Nets that an earlier session changed have no wires, so they are not in its
 # SPEF and keep the placement estimate.
-set spef [dict get {hold 5_3_0_route setup 5_3_1_hold} $step]
 estimate_parasitics -placement
 read_spef $build_dir/$spef.spef
 
 # The port budgets take their reference registers' arrivals when the SDC is
 # read, so it is read once the parasitics are in.
 set ::clock_tree_built 1
-read_sdc $sdc_main
+read_sdc $sdc_dir/$mode.sdc
 report_eco before
 
 # CELLS AND PINS BEFORE
@@ -110,12 +131,14 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-if {$step eq "hold"} {
+if {$step ne "setup"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 } else {
-  unset_case_analysis [get_ports scan_en]
+  # The select nets of the scan muxes have slew only with scan_mode free. The
+  # muxes themselves drive clock nets, which the repair leaves alone.
+  free_test_ports
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  set_case_analysis 0 [get_ports scan_en]
+  hold_test_ports
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
     -repair_tns 100 -verbose
 }
@@ -145,7 +168,7 @@ if {$step eq "setup"} {
       incr reverted
     }
   }
-  puts "eco: $corner, $reverted resized cells moved back"
+  puts "eco: $corner $mode, $reverted resized cells moved back"
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap,swap -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0 -verbose
   legalize_eco $cells_legal
@@ -193,7 +216,38 @@ dict for {name pins} [net_pins] {
     incr rerouted
   }
 }
-puts "eco: $corner, $inserted cells inserted, $resized resized, $rerouted routed nets unrouted"
+puts "eco: $corner $mode, $inserted cells inserted, $resized resized, $rerouted routed nets unrouted"
+
+# NEIGHBOUR NETS
+# On clean_ac17751 the router stopped with DRT-1231 (pin without access point)
+# in its third pass, on the kept SI net of a flop with another pin on an
+# unrouted net. The other signal nets of every cell on an unrouted net are
+# routed again too, which cleared it without the retry below, whose every
+# attempt costs a whole detailed route. Clock nets keep their wires.
+if {$step eq "setup"} {
+  set open_cells {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      foreach iterm [$net getITerms] {
+        dict set open_cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set neighbours 0
+  foreach name [dict keys $open_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
+          || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr neighbours
+    }
+  }
+  puts "eco: $corner $mode, [dict size $open_cells] cells on unrouted nets, $neighbours more nets unrouted"
+}
+
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$step.rpt
 
 # DETAILED ROUTE AND FILL
@@ -243,7 +297,6 @@ if {$step eq "setup"} {
   check_antennas -report_file $build_dir/reports/antennas_eco.rpt
 }
 
-set output [dict get {hold 5_3_1_hold setup 5_3_eco} $step]
 write_db $build_dir/$output.odb
 
 # REPORTS

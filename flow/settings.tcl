@@ -245,7 +245,9 @@ set extraction_rules $platform/rcx_patterns.rules
 # ECO
 set eco_hold_margin 5
 # Hold buffers at FF stay off paths with less than this setup slack at FF,
-# which keeps them off the paths that miss setup at SS.
+# which keeps them off the paths that miss setup at SS. In the shift sessions
+# it guards shift setup only, and the gen5 session at SS then repairs what
+# their buffers cost.
 set eco_hold_setup_margin 150
 set eco_setup_margin 20
 set eco_setup_sequence "unbuffer,vt_swap,sizeup,swap,buffer"
