@@ -1126,7 +1126,9 @@ Clock tree
 The clock-tree stage builds one tree per clock with the stock builder
 (``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, ``BUFx12f`` leaves,
 sinks clustered by 16 within 30 um) and then shapes what the builder would
-balance wrongly. Every step finds its objects by query.
+balance wrongly. The builder's leaves are kept in every domain, but the
+``clk_core`` trunk above them is our own. Every step finds its objects by
+query.
 
 - Every clock input has a ``BUFx12f`` at its pin (``clkbuf_port_clk_core``,
   ``clkbuf_port_pclk_g5``, ``clkbuf_port_pclk_g4``,
@@ -1163,6 +1165,18 @@ balance wrongly. Every step finds its objects by query.
   with their own subtrees, the gates made the builder add 89 delay buffers
   ahead of the ungated registers and put the fabric port registers 250 ps
   from the domain's mean.
+- The builder's ``clk_core`` trunk (a root and three levels, 23 buffers) is
+  taken out and replaced by a root and two levels of ``BUFx24``, one level
+  less. The leaves and the ``clk_core`` macro buffers (below) are halved by
+  count, first across x and then across y, into four groups for the root.
+  Each group is halved three more times, along the wider side of its
+  spread, into eight taps, so the trunk has 4 first-level buffers and 32
+  taps of about seven leaves each. A tap stands at the centre of its leaves
+  and every buffer above it at the centre of its children, so that it is
+  about equally far from each of them. A buffer that would land on a macro
+  goes to the macro's nearest edge. The builder's trunk put the latest
+  registers behind level-three nets that ran round the replay RAMs, with up
+  to 40 ps of wire in front of one leaf.
 - The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 70 um
   whose arrival, plus the gate and the ``clk_cfg`` tree below it, lands on the
   mean arrival of the ``clk_core`` registers. Within 30 um of the gate there
@@ -1171,46 +1185,55 @@ balance wrongly. Every step finds its objects by query.
   comes closest to the mean arrival of the ``regs`` flops. Balanced as a
   sink, the pin led those flops by about 100 ps and every AXI input missed
   hold.
-- Registers more than 10 ps behind their domain's mean are sped up in three
-  rounds. Each round sizes up, one step, the gate copy or leaf that drives
-  them and the two tree buffers in front of it, up to ``BUFx24`` and
-  ``ICGx5``. The root buffer is left alone.
 - Registers on a leaf that arrive more than 15 ps ahead of their domain's
-  mean get a ``BUFx4`` on that leaf, and so does a gate copy whose registers
-  all arrive that early.
-- Every macro clock pin gets a ``BUFx8`` of its own beside the pin. The pins
-  are taken off before the tree and hung on it last, when the registers'
-  mean is settled. Each buffer is fed from the tree net within 30 um that
-  clocks its macro 20 ps ahead of that mean, which helps the macros' 50 ps
-  input hold. The first choice assumes 70 ps for the buffer and its wire, and
-  a second pass moves each buffer that lands more than 8 ps off its target
-  to the net that corrects the miss. Buffers of the builder only count, so a
-  macro buffer is never fed from another macro's net, as one replay RAM and
-  two register files were before.
+  mean get a buffer on that leaf, and so does a gate copy whose registers
+  all arrive that early. The buffer is a ``BUFx4`` for up to six sinks and a
+  ``BUFx8`` above, because a ``BUFx4`` in front of a dozen sinks took about
+  45 ps and overshot the gate delay that it stands for.
+- Registers more than 10 ps behind their domain's mean are then sped up in
+  three rounds. Each round sizes up, one step, the gate copy, early buffer or
+  leaf that drives them and the two tree buffers in front of it, up to
+  ``BUFx24`` and ``ICGx5``. The root buffer is left alone.
+- Every macro clock pin gets a buffer of its own beside the pin. The pins
+  are taken off before the tree. The ``clk_core`` macro buffers are leaves of
+  the trunk, so no tap gets a long wire to a macro. They are ``BUFx4``, which
+  clocks most of these macros 10 to 15 ps ahead of the registers' mean at
+  global route and helps their 50 ps input hold. With ``BUFx8`` they were
+  about 35 ps ahead, and the earliest replay RAM set the domain's skew.
+- The pclk clock pins of the twelve register files along the south edge
+  hang on a branch of their own, added last, when the registers' mean is
+  settled. Their ``BUFx8`` buffers are halved by count into four groups of
+  three, and each group gets a ``BUFx12f`` at its centre. The branch is fed from the
+  pclk tree net within 80 um that clocks its macros 20 ps ahead of the mean,
+  directly or through a ``BUFx4`` stage, whichever lands nearer. The first
+  choice assumes 90 ps for the branch and its macro buffers, and a second
+  pass feeds again every branch whose macros land more than 8 ps off on
+  average. Fed one by one from the nets within 30 um, the register files
+  had only pclk trunk nets, about 30 ps early, or leaves, 40 to 60 ps late.
 
 Every sink counts in the skew and insertion of its domain, the macro clock
 pins included, and insertion counts from the clock pin (for pclk, from the
 PHY pin through the mux). The limits are those of the insertion budget above.
 The table gives the latest arrival and the spread at SS in Gen5, read by the
-insertion and skew script on the global route, against the structure before
-the clock-input buffers (ps).
+insertion and skew script on the global route. Both rows start from the same
+placed database, and the flow after the tree is the same (ps).
 
-==============  ====================  ====================
-domain          before, latest/skew   now, latest/skew
-==============  ====================  ====================
-``clk_core``    386 / 137             374 / 80
-pclk            363 / 155             343 / 90
-``clk_cfg``     419 / 10              332 / 12
-==============  ====================  ====================
+==============  ======================  ======================  ==========
+domain          builder's trunk         own trunk               limit
+==============  ======================  ======================  ==========
+``clk_core``    394 / 99                361 / 65                350 / 80
+pclk            338 / 84                351 / 77                350 / 80
+``clk_cfg``     327 / 15                349 / 25                420 / 80
+==============  ======================  ======================  ==========
 
-The ``clk_core`` mean is unchanged at 331 ps. The port buffer and the heavier
-trunk take what the larger leaves save. The latest ``clk_core`` registers
-stand behind trunk nets that run round the replay RAMs, with up to 35 ps of
-wire in front of one leaf, which no sizing removes. The pclk registers alone
-spread over 61 ps, and the extremes are register-file clock pins, because
-within reach of them there are only trunk nets that are too early and leaves
-that are too late. ``clk_core`` is still over both limits, and pclk over the
-skew limit.
+The own trunk takes 8 ps off the ``clk_core`` mean (324 ps) and 34 ps off
+its spread, but ``clk_core`` is still 11 ps over its insertion limit. A level
+of the own trunk costs more wire than one of the builder's, so the saved
+level buys little of the mean. The latest registers hang on a tap in the
+sparse rows round the replay RAMs, with 28 ps of wire to their leaf. The
+pclk registers spread over 47 ps and the branches land at 282 and 350 ps,
+so pclk is 0.5 ps over its insertion limit at a register file on a branch
+that the second pass fed from a leaf. In Gen4 pclk reads 345 / 77.
 
 After the tree the SDC is read again, so that the port budgets count from the
 registers' mean arrival on the built tree. Setup and design rules are repaired
@@ -1414,7 +1437,14 @@ north strip                 y 110 to 119.7                fabric port registers
   because they are too narrow for rows.
 - The replay RAMs stand in two rows of four, bank 0 below and bank 1 above,
   each row as two back-to-back pairs. Every pin edge faces a channel that
-  holds the bank mux, the read registers and room for hold buffers.
+  holds the bank mux, the read registers and room for hold buffers. The rows
+  stand two M4 tracks (0.096 um) apart, because the lowest pin of the upper
+  row lies 48 nm above its edge and M4 needs 72 nm from the lower row's
+  obstruction (run record Closure by class).
+- On the built outline the south strips are 8.64 um deep and fill the gaps
+  between the register files, which leaves the rows above them to the FIFO
+  read and write logic. A macro halo that reaches part way into a strip
+  shortens it rather than removing it.
 - Over the replay stack M6 is the only horizontal routing layer, so global
   route keeps M6 at full capacity while the other layers give up 25%. With
   M6 reduced as well, clock trunks and long east-west nets went round the

@@ -222,8 +222,9 @@ puts "cts: $clones clock gate copies added"
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off before the tree and
-# joined to the nearest leaf of the register tree after it.
+# ahead of the registers. Their clock pins are taken off before the tree.
+# The clk_core pins join the trunk (CLK_CORE TRUNK) and the pclk pins a
+# branch of their own at the end (PCLK REGISTER FILES).
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -273,6 +274,163 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -repair_clock_nets -apply_ndr none -no_insertion_delay -no_obstruction_aware
 
+# CLK_CORE TRUNK
+# The builder's clk_core trunk has three levels above the leaves, and its
+# level-three nets that run round the replay RAMs put the latest registers
+# about 40 ps behind the mean. It is taken out, and the leaves hang on a
+# trunk of our own with one level less. The root's leaves are halved by
+# count across x and then y, so it drives four groups of equal size that lie
+# roughly at the corners of a box. Each of those is halved three times more
+# along the wider side of its spread into eight taps. A tap stands at the
+# centre of its leaves and every buffer above it at the centre of its
+# children, which puts it about equally far from all of them.
+proc bisect {points count {axis 0}} {
+  if {$count <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  if {$axis eq "wide"} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set next wide
+  } else {
+    set next [expr {1 - $axis}]
+  }
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$count / 2}] $next] \
+    [bisect [lrange $sorted $half end] [expr {$count / 2}] $next]]
+}
+
+proc box_centre {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# A buffer whose centre falls on a macro or its halo goes to the nearest
+# edge of it, so that the legalizer does not push it far across the macro.
+proc clear_of_macros {x y} {
+  set halo [expr {round($::macro_halo_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Builds the trunk below one buffer and returns the buffer's place.
+proc build_trunk {points fanouts level input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+  set index [expr {[dict exists $::trunk_counts $level] ? [dict get $::trunk_counts $level] : 0}]
+  dict set ::trunk_counts $level [expr {$index + 1}]
+  set buffer [odb::dbInst_create $block $master clkbuf_${level}_${index}_clk_core_trunk]
+  set net [odb::dbNet_create $block clknet_${level}_${index}_clk_core_trunk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  if {[llength $fanouts]} {
+    set groups [bisect $points [lindex $fanouts 0] [expr {[llength $fanouts] > 1 ? 0 : "wide"}]]
+    set children [lmap group $groups {build_trunk $group [lrange $fanouts 1 end] [expr {$level + 1}] $net}]
+    lassign [clear_of_macros {*}[box_centre $children]] x y
+  } else {
+    foreach point $points {
+      [lindex $point 2] connect $net
+    }
+    lassign [clear_of_macros {*}[box_centre $points]] x y
+  }
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y]
+}
+
+set core_root [[[$block findInst u_clk_core_scan.u_ao] findITerm Y] getNet]
+set trunk {}
+set leaves {}
+set nets [list $core_root]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+      lappend trunk $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y $iterm]
+    }
+  }
+}
+foreach leaf $leaves {
+  [lindex $leaf 2] disconnect
+}
+foreach inst $trunk {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin.
+proc add_macro_buffer {iterm index master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set halo [expr {round($::macro_halo_um * [$block getDbUnitsPerMicron])}]
+  set box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The clk_core macro buffers are leaves of the trunk, so the taps are placed
+# with them and none gets a long wire to a macro. With a BUFx8 the macros
+# were clocked about 35 ps ahead of the registers' mean after global route,
+# and the earliest replay RAM set the domain's skew, so these are BUFx4.
+set index 0
+set trunk_macros 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  if {[$root getName] eq [$core_root getName]} {
+    set buffer [add_macro_buffer $iterm $index $macro_trunk_buffer]
+    lassign [$buffer getLocation] x y
+    lappend leaves [list $x $y [$buffer findITerm A]]
+    incr trunk_macros
+  }
+  incr index
+}
+set trunk_counts {}
+build_trunk $leaves $clock_trunk_fanouts 0 $core_root
+puts "cts: clk_core trunk of [llength $trunk] builder buffers replaced, [llength $leaves] leaves with\
+  $trunk_macros macro buffers on [dict get $trunk_counts [llength $clock_trunk_fanouts]] taps"
+
 # CLK_CORE ROOT
 # Left beside its pin, the clk_core scan mux (an AO22x2) took 58 ps to drive
 # the 50 um to the tree's root buffer. It is moved beside the root buffer, so
@@ -317,6 +475,7 @@ global_connect
 # clk_cfg tree below it, lands on the mean arrival of the clk_core registers.
 set ::clock_tree_built 1
 read_sdc $sdc_main
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc mean_arrival {clock} {
@@ -376,22 +535,27 @@ proc net_for_arrival {nets x y target ps_per_um {reach_um 0}} {
   set best ""
   set best_cost 0
   foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
+    set cost [arrival_cost $net $x $y $target $ps_per_um]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc arrival_cost {net x y target ps_per_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       lassign [$inst getLocation] driver_x driver_y
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      set cost [expr {abs([get_property $pin arrival_max_rise] + $ps_per_um * $distance - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
+      return [expr {abs([get_property $pin arrival_max_rise] + $ps_per_um * $distance - $target)}]
     }
   }
-  return $best
+  return inf
 }
 
 set gate [$block findInst $clock_cfg_gate]
@@ -453,11 +617,6 @@ $forward_input connect $source
 puts "cts: s_axi_aclk buffer [$forward_buffer getName] fed from [$source getName]"
 estimate_parasitics -placement
 
-# LATE REGISTERS
-# Registers more than the margin behind their domain's mean are sped up by
-# sizing up the gate or leaf that drives them and the tree buffers in front
-# of it, one step a round. The root buffer is left alone. A long trunk net
-# put 37 ps of wire in front of the latest leaf, so the trunk is sized too.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -467,44 +626,12 @@ proc driver_of {net} {
   return ""
 }
 
-for {set round 1} {$round <= $clock_late_rounds} {incr round} {
-  set late [dict create]
-  foreach clock $clock_early_domains {
-    set mean [mean_arrival $clock]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property $pin arrival_max_rise] <= $mean + $clock_late_ps} {
-        continue
-      }
-      set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-      if {$driver eq "" || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
-        continue
-      }
-      dict set late [$driver getName] $driver
-      for {set level 1} {$level < $clock_late_levels} {incr level} {
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set driver [driver_of [[$driver findITerm $input] getNet]]
-        if {$driver eq "" || ![regexp {^clkbuf_(leaf|[1-9])} [$driver getName]]
-            || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
-          break
-        }
-        dict set late [$driver getName] $driver
-      }
-    }
-  }
-  dict for {name inst} $late {
-    $inst swapMaster [$db findMaster [dict get $clock_upsize [[$inst getMaster] getName]]]
-  }
-  estimate_parasitics -placement
-  puts "cts: round $round, [dict size $late] drivers of late registers sized up"
-}
-
 # EARLY REGISTERS
 # Registers on a tree leaf arrive about one gate delay ahead of the gated
 # registers. Those more than the margin ahead of their domain's mean get a
 # buffer of their own on that leaf. A gate copy whose registers are all that
-# early gets the buffer in front of its clock pin. The macros are not on the
-# tree yet.
-set buffer_master [$db findMaster $clock_early_buffer]
+# early gets the buffer in front of its clock pin. The pclk macros are not on
+# the tree yet.
 set index 0
 foreach clock $clock_early_domains {
   set mean [mean_arrival $clock]
@@ -534,7 +661,8 @@ foreach clock $clock_early_domains {
   dict for {name iterms} $groups {
     set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_early_$index"]
+    set master [expr {[llength $iterms] <= $clock_early_small_sinks ? $clock_early_small_buffer : $clock_early_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_early_$index"]
     set net [odb::dbNet_create $block "clknet_early_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $name]
@@ -554,64 +682,151 @@ foreach clock $clock_early_domains {
 global_connect
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own beside the pin, fed from the
-# tree net within reach whose arrival lands the macro a set lead ahead of the
-# mean arrival of the domain's registers. The first choice assumes a fixed
-# delay for the buffer and its wire, and a second pass corrects each choice
-# by the arrival that it gave.
-set means [dict create clk_core [mean_arrival clk_core] pclk [mean_arrival pclk]]
-set halo [expr {round($macro_halo_um * $dbu)}]
-set buffer_master [$db findMaster $macro_clock_buffer]
+# LATE REGISTERS
+# Registers more than the margin behind their domain's mean are sped up by
+# sizing up the gate or leaf that drives them and the tree buffers in front
+# of it, one step a round. The root buffer is left alone. A long trunk net
+# put 37 ps of wire in front of the latest leaf, so the trunk is sized too.
+# This runs after the early buffers, because a BUFx4 in front of a few
+# spread gate copies took 45 ps and made its registers the latest.
+for {set round 1} {$round <= $clock_late_rounds} {incr round} {
+  set late [dict create]
+  foreach clock $clock_early_domains {
+    set mean [mean_arrival $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin arrival_max_rise] <= $mean + $clock_late_ps} {
+        continue
+      }
+      set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$driver eq "" || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
+        continue
+      }
+      dict set late [$driver getName] $driver
+      for {set level 1} {$level < $clock_late_levels} {incr level} {
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set driver [driver_of [[$driver findITerm $input] getNet]]
+        if {$driver eq "" || ![regexp {^clkbuf_(leaf|early|[1-9])} [$driver getName]]
+            || ![dict exists $clock_upsize [[$driver getMaster] getName]]} {
+          break
+        }
+        dict set late [$driver getName] $driver
+      }
+    }
+  }
+  dict for {name inst} $late {
+    $inst swapMaster [$db findMaster [dict get $clock_upsize [[$inst getMaster] getName]]]
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round, [dict size $late] drivers of late registers sized up"
+}
+
+# PCLK REGISTER FILES
+# The pclk clock pins of the twelve register files along the south edge hang
+# on a branch of their own, because within reach of some of them there were
+# only pclk trunk nets, which clocked them 30 ps early, and leaves, which
+# clocked them 40 ps late. Their buffers are halved by count into groups,
+# and each group gets a branch buffer at its centre. The branch is fed from
+# the pclk tree net that lands its macros a set lead ahead of the registers'
+# mean, directly or through a stage buffer, whichever lands nearer. The
+# first choice assumes a fixed delay for the branch, and a second pass
+# corrects each branch by the mean arrival of its macros.
+proc feed_branch {buffer nets x y target} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set stage [$block findInst [$buffer getName]_stage]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  if {$stage ne "NULL"} {
+    set net [$block findNet clknet_[string range [$buffer getName] 7 end]_stage]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+  }
+  set ps_per_um $::clock_wire_ps_per_um
+  set direct [net_for_arrival $nets $x $y $target $ps_per_um $::macro_branch_reach_um]
+  set early [expr {$target - $::macro_clock_stage_ps}]
+  set staged [net_for_arrival $nets $x $y $early $ps_per_um $::macro_branch_reach_um]
+  if {[arrival_cost $direct $x $y $target $ps_per_um] <= [arrival_cost $staged $x $y $early $ps_per_um]} {
+    $input connect $direct
+    return
+  }
+  set master [[ord::get_db] findMaster $::macro_clock_stage_buffer]
+  set stage [odb::dbInst_create $block $master [$buffer getName]_stage]
+  set net [odb::dbNet_create $block clknet_[string range [$buffer getName] 7 end]_stage]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect $staged
+  [$stage findITerm Y] connect $net
+  $input connect $net
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+}
+
+# The tree net that feeds a branch, through its stage if it has one.
+proc feed_source {buffer} {
+  set stage [[ord::get_db_block] findInst [$buffer getName]_stage]
+  if {$stage ne "NULL"} {
+    return "[[[$stage findITerm A] getNet] getName] through [$stage getName]"
+  }
+  return [[[$buffer findITerm A] getNet] getName]
+}
+
+set pclk_mean [mean_arrival pclk]
+set pclk_root [$block findNet pclk]
+set points {}
 set index 0
-set hooked {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  set inst [$iterm getInst]
-  set clock [expr {[$root getName] eq "pclk" ? "pclk" : "clk_core"}]
-  set target [expr {[dict get $means $clock] - $macro_clock_lead_ps - $macro_clock_buffer_ps}]
-  set box [$iterm getBBox]
-  set macro_box [$inst getBBox]
-  set y [$box yMin]
-  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
-    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $halo}]
+  if {[$root getName] eq [$pclk_root getName]} {
+    set buffer [add_macro_buffer $iterm $index $macro_clock_buffer]
+    lassign [$buffer getLocation] x y
+    lappend points [list $x $y $iterm $buffer]
   }
-  set source [net_for_arrival [tree_nets $root] $x $y $target $clock_wire_ps_per_um $macro_clock_reach_um]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  incr index
+}
+set branch_master [$db findMaster $macro_branch_buffer]
+set target [expr {$pclk_mean - $macro_clock_lead_ps - $macro_branch_ps}]
+set branches {}
+set index 0
+foreach group [bisect $points $macro_branches wide] {
+  lassign [box_centre $group] x y
+  set branch [odb::dbInst_create $block $branch_master clkbuf_macro_branch_$index]
+  set net [odb::dbNet_create $block clknet_macro_branch_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend hooked [list $iterm $buffer $root $clock $x $y $target]
+  [$branch findITerm Y] connect $net
+  foreach point $group {
+    [[lindex $point 3] findITerm A] connect $net
+  }
+  $branch setLocation [expr {$x - [$branch_master getWidth] / 2}] $y
+  $branch setPlacementStatus PLACED
+  feed_branch $branch [tree_nets $pclk_root] $x $y $target
+  lappend branches [list $branch $group $x $y]
   incr index
 }
 global_connect
 estimate_parasitics -placement
 
 set moved 0
-foreach entry $hooked {
-  lassign $entry iterm buffer root clock x y target
-  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  set error [expr {$arrival - [dict get $means $clock] + $macro_clock_lead_ps}]
-  set input [$buffer findITerm A]
+foreach entry $branches {
+  lassign $entry branch group x y
+  set sum 0.0
+  foreach point $group {
+    set iterm [lindex $point 2]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set error [expr {$sum / [llength $group] - $pclk_mean + $macro_clock_lead_ps}]
+  set source [feed_source $branch]
   if {abs($error) > $macro_clock_tolerance_ps} {
-    set source [net_for_arrival [tree_nets $root] $x $y [expr {$target - $error}] $clock_wire_ps_per_um \
-      $macro_clock_reach_um]
-    if {$source ne [$input getNet]} {
-      $input disconnect
-      $input connect $source
+    feed_branch $branch [tree_nets $pclk_root] $x $y [expr {$target - $error}]
+    if {[feed_source $branch] ne $source} {
       incr moved
     }
   }
-  puts [format "cts: %s/%s from %s, %.1f ps off its target at the first choice" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[$input getNet] getName] $error]
+  puts [format "cts: %s, %d register files, from %s, %.1f ps off its target at the first choice" \
+    [$branch getName] [llength $group] [feed_source $branch] $error]
 }
-puts "cts: $moved macro buffers moved to another tree net"
+global_connect
+puts "cts: $moved register-file branches moved to another tree net or stage"
 
 estimate_parasitics -placement
 repair_clock_nets

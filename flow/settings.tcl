@@ -141,6 +141,8 @@ set cts_cluster_diameter_um 30
 # The platform's clock wire is 51 ohm/um, the average of the stack. The trunk
 # runs on M5 at 19 ohm/um.
 set cts_wire_layer M5
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_fanouts {4 8}           ;# root to taps
 set macro_clock_pins {clk wclk rclk}
 set clock_root_depth_um 17.28
 set clock_direct_ports {pclk_g5 pclk_g4}
@@ -154,16 +156,24 @@ set clock_cfg_reach_um 70
 set clock_cfg_gate u_clk_cfg_gate.u_gate.u_icg
 set clock_wire_ps_per_um 0.3
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-# Macros are clocked a little ahead of the registers' mean, which helps the
-# macros' 50 ps input hold, while the whole domain stays in its 80 ps of skew.
+set macro_trunk_buffer BUFx4_ASAP7_75t_L
+# The pclk register files are clocked a little ahead of the registers' mean,
+# which helps the macros' 50 ps input hold, while the whole domain stays in
+# its 80 ps of skew.
 set macro_clock_lead_ps 20
-set macro_clock_buffer_ps 70            ;# first guess for the buffer and its wire
 set macro_clock_tolerance_ps 8
-set macro_clock_reach_um 30
+set macro_clock_stage_buffer BUFx4_ASAP7_75t_L
+set macro_clock_stage_ps 35
+set macro_branches 4
+set macro_branch_buffer BUFx12f_ASAP7_75t_L
+set macro_branch_reach_um 80
+set macro_branch_ps 90                  ;# first guess for the branch, its macro buffers and wires
 set clock_gate_keep {^u_clk_(pclk_mux|cfg_gate)\.}
 set clock_early_domains {clk_core pclk}
 set clock_early_ps 15
-set clock_early_buffer BUFx4_ASAP7_75t_L
+set clock_early_buffer BUFx8_ASAP7_75t_L
+set clock_early_small_buffer BUFx4_ASAP7_75t_L
+set clock_early_small_sinks 6
 set clock_late_ps 10
 set clock_late_rounds 3
 set clock_late_levels 3                 ;# the driver and the tree buffers above it
