@@ -357,44 +357,28 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from run ``clean_ac17751`` unless another run is
-named.
+Each item gives its figure from run ``clean_622645d`` unless another run is
+named. ``signoff/pending`` holds the same list.
 
-- Setup misses by 46.3 ps at SS in gen5 (22 endpoints, the TX FIFO pointer
-  synchronizer to ``pipe_tx_data[90]``) and by 17.3 ps in gen4. Output setup
-  misses by 22.9 ps on 10 PIPE TX outputs, and the models' arcs at those
-  pins carry the miss.
-- Hold misses by 5.9 ps at FF in gen5 and gen4, and by 48.6 ps at SS in shift
-  on the synchronizer first stages.
-- Insertion is 365.0 ps for ``clk_core`` and 355.8 ps for pclk at SS against
-  350 ps, and skew 133.4 and 153.7 ps against 80 ps, both with the macro
-  clock pins counted.
-- 102 pins are over the slew limit at SS. The clock inputs ``pclk_g5``,
-  ``pclk_g4`` and ``scan_clk`` meet the pclk mux and the scan muxes with no
-  buffer at the pin.
-- The two request flops of the pclk mux hang on ``pclk_g5`` and ``pclk_g4``
-  with no tree between, by design of the glitch-free mux, and sign-off's
-  tree check lists them.
-- Four M4 spacing markers remain at replay RAM pins.
-- The flow has no ECO stage on the routed database. A trial (hold at FF,
-  then slew, sizing and hold at SS on the database of commit ab0438c) left
-  the detailed route of the changed nets at over a million markers, and a
-  full re-route stalled near 2,300.
-- A same-rate sweep outside the testbench still finds up to 2 beats over the
-  egress latency bound at Gen5 and 10 at Gen4, and 12 long TLPs at Gen5 that
-  run the TX FIFO dry and are replayed.
-- The replay-pipeline protocol model passes but takes 861 s against five
-  minutes (``make -C model`` at commit d3bd7d4). Five mutants survive (``pipe_tx.sv:245``, ``rx_fifo.sv:64``,
-  ``rx_check.sv:200``, ``rx_check.sv:246``, ``tx_gen.sv:785``).
+- Hold misses in shift by 2.7 ps at TT and 4.1 ps at FF on fabric inputs
+  into ``u_tx_gen``. Setup, output setup and hold in gen5 and gen4 are met.
+- Three pins are over the slew limit at SS (worst 0.330 ns against 0.32 ns),
+  and four clock pins in ``u_rx_fifo`` read 69.9 ps of slew at TT against
+  60 ps.
+- Insertion is 379.3 ps for ``clk_core`` at SS against 350 ps, and skew
+  102.2 ps (``clk_core``) and 96.6 ps (pclk) against 80 ps, macro clock pins
+  counted. pclk insertion (349.8 ps) and ``clk_cfg`` pass.
+- The ECO stage of the run stopped once on DRT-1231 and its route report
+  ends at 892 markers, while sign-off's drc, lvs and routing checks pass on
+  the layout.
+- The same-rate sweep puts 2 beats over the egress latency bound at Gen5 and
+  11 at Gen4, and up to 24 long TLPs run the TX FIFO dry at Gen5 and are
+  replayed.
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.490 ns against 500 ps.
-- The hand-off views of that run were written before the flow's present
-  view scripts. Its models have no arc on any PIPE or AXI data port, and
-  relate ``s_axi_aclk`` to itself, which OpenSTA drops. Its abstract blocks
-  each layer only to x = 219.88 um, and it has no runs table. The views check
-  fails on them. The present scripts, run on the same database, give the
-  views that pass (see Checking the views), so ``make handoff`` must be run
-  again before the views go to the top.
+  output is 0.4954 ns against 500 ps.
+- One mutant survives the bench (``pipe_tx.sv:256``) without a proof.
+- The views of the run were written by the present view scripts, and
+  ``scripts/check_views.tcl`` reads them back in ``make signoff``.
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest, and in shift have no AXI arcs.
 - The hand-off SDC sources the sign-off command's SDC helper.

@@ -1117,8 +1117,9 @@ file clock pins, which three levels at a fanout of about ten cover, and with
 four levels the cells alone would take 360 ps. The ``clk_cfg`` tree ends at
 about the same 280 ps as ``clk_core`` has at its sinks, so the paths between
 the two see only tree skew. The insertion and skew script measures all three
-on the routed database at SS. The tree as built is over this budget in every
-domain (see Clock tree), and the runs table takes its figures.
+on the routed database at SS. In the clean run of 622645d pclk (349.8 ps)
+and ``clk_cfg`` (310.8 ps) meet their limits and ``clk_core`` (379.3 ps) does
+not (see Clock tree), and the runs table takes the figures.
 
 Clock tree
 ~~~~~~~~~~

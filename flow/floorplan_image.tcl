@@ -18,10 +18,10 @@ set units {
   u_rx_check       3 rx_check
   u_dllp           4 dllp
   u_regs           5 regs
-  u_tx_fifo        6 {tx_fifo, pipe_tx}
-  u_pipe_tx        6 {tx_fifo, pipe_tx}
-  u_rx_fifo        7 {rx_fifo, pipe_rx}
-  u_pipe_rx        7 {rx_fifo, pipe_rx}
+  u_tx_fifo        6 {TX FIFO}
+  u_pipe_tx        6 {TX FIFO}
+  u_rx_fifo        7 {RX FIFO}
+  u_pipe_rx        7 {RX FIFO}
 }
 set dark_groups {5 6 7}
 

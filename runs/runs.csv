@@ -52,3 +52,11 @@ clean_ac17751_grt,ac17751,global route and setup repair (gen5 SS; global-route p
 clean_ac17751_final,ac17751,final (extracted; gen5 SS; signoff 22 passed; FAIL only on three pending rows whose items now pass),-46.3,-310.1,-21.4,,4,18470
 margin_trial_grt,uncommitted,global route with a 30 ps setup margin in its repair (trial from the 4_2_setup.odb of clean_ac17751; gen5 SS; hold at FF -2.2),9.8,0,-12.5,0,,18474
 margin_trial_final,uncommitted,final of that trial (extracted; gen5 SS; 4 DRT markers),-31.5,-92.0,2.2,,4,18474
+strip_rc_trial_grt,uncommitted,global route after repair with the port-strip fix and the fitted route RC (trial from the floorplan on clean_ac17751's netlist; gen5 SS; hold at FF -6.5),6.3,0,-0.6,0,,18441
+clock_trial_grt,uncommitted,global route with clock-input buffers and the rebuilt trees (trial from clean_ac17751's placement; gen5 SS; insertion/skew clk_core 373.6/80.4 and pclk 343.0/90.1 ps; hold at FF -21.2),18.5,0,-3.8,0,,
+hold_trial_grt,uncommitted,global route with hold in gen5 and shift per corner and the scan_en tree (trial from clean_ac17751's placement; gen5 SS; shift FF hold -4.3),5.3,0,2.6,0,,
+eco_trial_final,uncommitted,ECO stage on clean_ac17751's routed database (signoff --only slack; gen5 SS; gen4 -0.1; hold met in gen5 and gen4; shift -45.9 at FF; 34 slew pins; 4 DRT markers),-1.8,,,,4,
+clean_622645d_tree,622645d,clock tree and hold in gen5 and shift at FF then SS (gen5 SS; placement parasitics),5.1,0,18.6,,,
+clean_622645d_grt,622645d,global route and setup repair then slew repair (gen5 SS; global-route parasitics; before the slew repair +17.0),6.8,0,-6.1,0,,
+clean_622645d_route,622645d,detailed route before the ECO (extracted; signoff --only slack on its final database; hold -22.5 at FF; 24 slew pins at SS),-2.7,-2.7,-8.6,,0,
+clean_622645d_final,ca72cd2,final after the ECO stage (resumed from the ECO; extracted; gen5 SS; signoff 23 passed; hold misses in shift only -4.1 at FF; router report of the ECO route 892 markers; sign-off drc lvs and routing pass),3.2,0,-4.1,,892,

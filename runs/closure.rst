@@ -1,0 +1,414 @@
+Closure by class
+================
+
+These notes cover the changes made after the clean run of ac17751
+(``clean_ac17751``) to close its misses class by class. Each was judged on
+that run's databases, at global route or on a copy of its routed database,
+before it went into the flow. The figures of the integrated flow are in the
+clean run at the end.
+
+Clock inputs and trees
+----------------------
+
+Every clock input now drives one BUFx12f beside its pin, and the pclk mux's
+request and enable flops and its branch gates hang behind the PHY clock
+buffers. ``scan_clk`` gets a repeater halfway to each scan mux, whose inputs
+read about 200 ps of slew at SS without it. The macros are clocked 20 ps
+ahead of the registers' mean (about 70 ps before), the leaves are BUFx12f,
+the drivers of late registers are sized up and early gate copies get a delay
+buffer. ``scripts/check_clocks.tcl`` at SS, every sink with the macro clock
+pins, on a trial from the placement of ``clean_ac17751`` to global route
+(4 threads):
+
+==========  ==========================  ==========================  =========
+domain      clean_ac17751, global route trial, global route          limit
+            insertion / skew (ps)       insertion / skew (ps)       (ps)
+==========  ==========================  ==========================  =========
+clk_core    385.7 / 136.9               373.6 / 80.4                350 / 80
+pclk        363.4 / 155.1               343.0 / 90.1                350 / 80
+clk_cfg     419.1 / 9.8                 332.1 / 11.9                420 / 80
+==========  ==========================  ==========================  =========
+
+Where the mean ``clk_core`` arrival goes (SS, global route, sampled sinks):
+
+==================================  =============  =======
+element                             clean (ps)     trial
+==================================  =============  =======
+pin to first cell                   30.1           6.3
+port buffer and its wire                           32.0
+scan mux                            37.0           33.7
+root buffer and wire                38.9           38.0
+trunk, three levels                 118.5          132.5
+leaf                                64.3           49.6
+gate copy                           32.7           32.3
+mean arrival                        330.7          331.0
+==================================  =============  =======
+
+The port buffer costs about 8 ps once the scan mux stands beside the root
+buffer. The latest ``clk_core`` registers sit behind trunk nets that run
+round the replay RAMs, with up to 35 ps of wire that sizing does not remove,
+and the pclk extremes are register-file clock pins with only trunk nets (too
+early) or leaves (too late) within reach. A shallower hand-built trunk was
+not tried. Four other structures (late leaves fed from an earlier trunk
+net, trunk copies for far leaves, an early buffer per gate, a wider macro
+reach) spread the tree to 95 to 117 ps at the tree stage and were dropped.
+The mux select paths have 125 to 1,763 ps of slack at SS and FF. The
+smaller macro lead cost the macro read paths nothing at global route (replay
+read +41.7 ps, TX FIFO read +30.0 ps, with the 30 ps route margin).
+
+Hold in every mode
+------------------
+
+The flow's shift report read hold -237.9 ps on the layout of
+``clean_ac17751`` where sign-off read -48.6 ps. With ``scan_mode`` holding
+the ``clk_cfg`` gate's SE at 1, the kit's Liberty gives no edge through the
+gate, so ``clk_cfg`` lost about 295 ps of source latency and the registers
+behind gates held open by ``scan_en`` lost their clock. The flow now reads
+copies of the sequential Liberty with that arc condition removed
+(``flow/gate_libraries.tcl``), as sign-off does. The gen5 reading was off
+too (-21.4 against -1.2 ps at SS), because the SDC was read before the
+parasitics and the port budgets took their reference arrivals from cell
+delays alone.
+
+====================  ============  ===========  =========
+mode, corner          flow before   flow after   sign-off
+====================  ============  ===========  =========
+shift SS (ps)         -237.9        -48.6        -48.6
+shift FF (ps)         not read      -46.3        -46.3
+gen5 SS (ps)          -21.4         -1.2         -1.2
+gen5 FF (ps)          not read      -5.9         -5.9
+====================  ============  ===========  =========
+
+Hold is now repaired in four sessions, FF gen5, FF shift, SS shift and SS
+gen5, with the links between synchronizer stages ``dont_touch``. Every
+shift miss gets buffers and no SDC exception was written. The SS setup
+repair keeps the hold buffers (``-skip_buffer_removal``), since without it
+the fabric inputs into ``u_tx_gen`` lost theirs. On the placement of
+``clean_ac17751`` the trial read at the tree stage +16.0 / +4.4 ps in gen5 at
+SS / FF and +0.7 / -7.5 ps in shift (about 7 fabric input paths into
+``u_tx_gen.ent_start_dw``), with 5,140 hold buffers at FF gen5 and 323 at FF
+shift, and gen5 setup +5.3 ps at global route.
+
+The ``scan_en`` nets are now a buffer tree (``flow/scan_enable_tree.tcl``,
+clusters of at most 24 loads within 50 um, a BUFx4f each, 738 buffers),
+built after the hold sessions since ``scan_en`` is held in every mode, and
+slew is repaired again on global-route parasitics with ``scan_en`` and
+``scan_mode`` freed. Slew violators on the global-route estimate went from 45
+(38 on clock-gate SE pins) to 0. Twenty-seven of the clean run's 102 routed
+violators sat on long data nets that the estimate does not show.
+
+PIPE TX outputs and the port strips
+-----------------------------------
+
+``pipe_tx_data[155]`` missed output setup by 22.9 ps at SS. Its pin was at
+x = 136.8 um, the port flop and its inverter at 155.5 um and the output
+buffer at 171.9 um, so the BUFx2 drove 72 um of wire (signoff, SS)::
+
+    0.3028 ^ pipe_tx_data[155]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+     2    3.8704    0.0672    0.1110    0.4139 v .../QN
+     1    8.6351    0.1371    0.0879    0.5018 ^ _059842_/Y (INVx1_ASAP7_75t_R)
+     1   19.3467    0.1577    0.1175    0.6193 ^ output1068/Y (BUFx2_ASAP7_75t_R)
+                    0.1625    0.0159    0.6352 ^ pipe_tx_data[155] (out)
+
+The cells were sound and the strip was not. The strip code removed a whole
+strip under any macro whose halo touched it, and the replay RAM halos reach
+2 um into the 19 um south strip. ``pipe_tx_strip`` was left as three boxes
+14 um wide in all, and its 779 port cells stood up to 46 um from their pins.
+A halo that reaches only part way in now shortens the strip, and the south
+strips are 8.64 um deep, which leaves the upper rows of each gap to the FIFO
+read logic (``place: pipe_tx_strip holds 782 cells in 4 boxes, 8.6 um deep,
+43% full``).
+
+=====================================================  ==============  ===========
+figure (gen5, SS, global route)                        clean_ac17751   trial
+=====================================================  ==============  ===========
+pin to output buffer, median / max (um)                16.7 / 45.8     5.9 / 32.7
+``pipe_tx_data[155]`` output slack (ps)                -3.6            +156.8
+worst ``pipe_tx_data`` output slack (ps)               -10.1 or worse  +39.6
+``pipe_tx_data[90]`` flop D slack (ps)                 -24.8           +39.0
+=====================================================  ==============  ===========
+
+The trial ran the flow from the floorplan to global route with this change
+and the fitted route estimate below (2 threads). Its TX port flops are
+clocked about 20 ps after the pclk mean (302.8 against 283.2 ps at SS). The
+port-register skew bar was not used, since the outputs have margin.
+
+Global route against extraction
+-------------------------------
+
+Extraction read setup about 18 ps worse than global route in two clean runs.
+Per-layer R and C were fitted by least squares over 39,593 signal nets of
+``clean_ac17751`` longer than 2 um, from its global-route parasitics, its
+extracted SPEF and the routed lengths in its DEF.
+
+=====  ===========  ============  ==============  ===============
+layer  C platform   C extracted   R platform      R extracted
+       (fF/um)      (fF/um)       (ohm/um)        (ohm/um)
+=====  ===========  ============  ==============  ===============
+M2     0.185        0.187         46.2            29.7
+M3     0.154        0.160         36.3            31.3
+M4     0.189        0.190         20.3            18.0
+M5     0.172        0.158         19.3            19.0
+M6     0.176        0.210         11.9            11.9
+M7     0.147        0.180         12.5            12.5
+=====  ===========  ============  ==============  ===============
+
+The platform's capacitance is about 20% low on M6 and M7, where the long
+nets run, so long nets read optimistic and short ones (2 to 10 um, 14% high)
+pessimistic. The fitted values replace the platform's in the global-route
+stages (``set_route_layer_rc`` in the settings). On the same routes the worst
+slack reads -24.8 ps instead of -28.6 ps, against -46.3 ps extracted. The
+rest is coupling that varies from net to net (75 um of crowded M6 along the
+top of the RAM row in ``u_tx_gen.u_lcrc`` stage 1), which no per-layer value
+captures, so the 30 ps setup margin at global route stays. The thin
+``clk_core`` paths of ``u_tx_gen.u_lcrc`` stage 1 (-10.1 ps), ``em_data``
+(-7.0 ps) and ``u_replay`` (-2.3 ps) all had such underrated nets, and
+read +6.2, +22.1 and +26.8 ps at global route in the trial.
+
+Replay RAM rows
+---------------
+
+The four M4 spacing markers were one per upper-row replay RAM::
+
+    srcs: inst:u_replay.g_ram\[0\].u_ram.u_macro net:u_replay.g_ram\[4\].u_ram.rdata\[0\]
+    bbox = (119.7180, 62.2560) - (119.7420, 62.3040) on Layer M4
+
+The lowest pin of ``fakeram_256x64`` lies 48 nm above the macro's edge, and
+the RAM row below abutted it with a full M4 obstruction, where M4 needs
+72 nm from wide metal. The rows are now two M4 tracks (0.096 um) apart,
+which keeps the pins on track and leaves no room for a wire between the
+obstructions. A detailed route of only the 921 nets that touch a RAM pin,
+with their cells where the clean run placed them, ended with the same 4
+markers on the old floorplan and with 0 on the new one. The full route is in
+the clean run below.
+
+ECO stage
+---------
+
+The flow now mends the routed misses in ``flow/eco.tcl`` between the
+detailed route and the final stage. The trial of ab0438c had failed with
+over a million markers in its incremental route. Its cause was found in the
+order of its steps: it ran ``extract_parasitics`` on the routed database and
+then wrote it, and extraction drops the router's patches from every net. A
+DEF of the clean run's ``5_2_route.odb`` written before extraction holds
+127,154 patches and one written after holds none, and each of the 1,321,894
+markers of the old probe was a single net's missing patch (0.018 x 0.036 um
+on M2 and M3). No untouched net got new guides, so the incremental global
+route was not the cause, and fill and locked cells were handled correctly.
+
+The stage extracts in a session that writes nothing, repairs hold at FF on
+that SPEF, then slew and setup at SS, and routes only the changed nets. A
+resized cell that legalization moves more than 2 um gets its old cell and
+place back. A sized-up inverter between ``pipe_tx_data[84]`` and its output
+buffer had been moved 13.7 um inside the full PIPE TX strip, which put setup
+at -108 ps in the first trial. On the routed database of ``clean_ac17751``
+(signoff ``--only slack,electrical,routing`` on the result):
+
+=============================  =====================  ==========================
+figure                         before                 after the ECO stage
+=============================  =====================  ==========================
+setup SS gen5 / gen4 (ps)      -46.3 / -17.3          -1.8 / -0.1
+output setup SS (ps)           -22.9                  met
+hold gen5/gen4 SS/TT/FF (ps)   -1.2 / -3.9 / -5.9     met
+hold shift SS/TT/FF (ps)       -48.6 / -45.3 / -46.3  -47.7 / -44.7 / -45.9
+slew pins SS / TT / FF         102 / 58 / 73          34 / 29 / 41
+route markers                  4                      4 (0 opens, 0 shorts)
+wire (um)                      655,396                655,350
+=============================  =====================  ==========================
+
+It added 70 hold buffers at FF and 42 cells at SS, resized 157 cells (138 of
+them threshold-voltage swaps, which keep their wires) and swapped 16 pins.
+Its detailed route took 29 minutes on 4 threads (2,894 markers after pass 0,
+4 by pass 5), at 15.0 GB. The stage does not repair shift hold, and four of
+the remaining slew pins are on the scan clock muxes, which ``scan_mode``
+holds constant in the repair.
+
+Egress output select
+--------------------
+
+The worst setup path of ``clean_ac17751`` (gen5, SS, -46.3 ps) ran from
+``u_tx_fifo.u_wr_ptr_sync.q[2]`` to ``pipe_tx_data[90]`` D through 21 cells.
+The egress hold, which reads the FIFO fill flags from the write-pointer
+synchronizer in the same pclk cycle, chose the DWs of the word before the
+rest of the 256-bit select. ``pipe_tx`` now builds the beat without the hold
+and clears the DWs from the STP up afterwards. A Yosys induction run of the
+old against the new module proved all 1,227 points equal, so every cycle
+count and the egress latency stand. The path's unplaced depth at SS, from
+the flow's synthesis of ``tx_fifo`` and ``pipe_tx`` alone, went from
+585.0 ps in 13 cells to 529.2 ps in 12. Registering the compare was not
+taken, because it costs a pclk that the latency derivation does not have.
+
+Rate-change pulse resolution
+----------------------------
+
+The cell models of the kit keep time in 10 ps steps, so the simulator
+rounded every annotated delay, and the check read 0.490 ns where the real
+mismatch of the mux output at SS is 2.7 ps. A stage with a true 0.85 ps
+mismatch would have passed by rounding. ``scripts/rate_change_pulse.sh``
+now runs the models at 10 fs and prints phases to 0.1 ps. Three output
+stages were tried on copies of the routed database, the fall-minus-rise
+difference computed in OpenSTA at the real load (0.83 fF) and the shortest
+phase measured by the check:
+
+===================================  ===========================  ==========  ==========  ==========
+stage                                fall - rise, SS / TT / FF     SS (ns)     TT (ns)     FF (ns)
+===================================  ===========================  ==========  ==========  ==========
+OR2x2 LVT, as built                  +2.65 / +1.30 / +0.57 ps     0.4970      0.4988      0.4994
+OR2x2 SLVT                           +0.85 / +0.27 / -0.06 ps     0.4992      0.4998      0.4999
+INVx1 per branch and NAND2x1p5       -2.51 / -0.97 / -0.43 ps     0.4946      not run     0.4972
+NOR2xp67 and INVx3                   -1.22 / -0.90 / -1.02 ps     0.4951      not run     0.4964
+===================================  ===========================  ==========  ==========  ==========
+
+Every OR2 falls later than it rises and every inverting pair earlier, so no
+stage cancels at all three corners. The two-cell rows ran on SPEF that lacks
+the new nets, so only their OpenSTA column compares fairly. The OR2x2 stays,
+and ``rate_change_pulse_sdf`` stays open.
+
+Hand-off views check
+--------------------
+
+``scripts/check_views.tcl`` reads every view back in ``make signoff``. On the
+views of ``clean_ac17751`` it found three faults:
+
+- The gen5 and gen4 timing models had no arc on any PIPE or AXI data port.
+  pclk and ``clk_cfg`` are generated inside the block, and the models relate
+  arcs only to their own pins. The generated clocks are now deleted before
+  each model is written, so PIPE arcs relate to ``pclk_g5`` or ``pclk_g4``
+  and AXI arcs to ``clk_core``.
+- The shift models had arcs on 4 of 16 ``scan_in`` and 1 of 16 ``scan_out``,
+  because ``scan_en`` held at 1 stops every clock gate in OpenSTA. It is left
+  free in shift.
+- The LEF obstructions stopped at x = 219.88 um, 0.44 um short of the east
+  edge. They now cover the outline.
+
+Views rebuilt from the same database with the fixed scripts pass, with the
+largest model-to-flat difference 0.6 ps against a 5 ps tolerance.
+``tests/cases/views_cases.sh`` fails on a LEF pin moved 1.44 um, a setup arc
+20 ps short, two pins swapped in the pin file and a missing model.
+
+Same-rate sweep
+---------------
+
+The sweep is now the bench test ``same_rate_sweep`` and
+``scripts/same_rate_sweep.sh`` runs it in ``make signoff``. It fails on the
+RTL at both rates (8e1eedc, whose egress behaviour the select change above
+keeps cycle for cycle):
+
+=====  ====  ======  ==============  ======================  ==========  ========
+rate   seed  TLPs    beats judged    over the bound (worst)  bench rule  ran dry
+                                                             only
+=====  ====  ======  ==============  ======================  ==========  ========
+Gen5   1     20,160  34,886          0 (12.330 ns)           3           24
+Gen5   2     20,160  34,939          2 (12.489 ns)           2           21
+Gen4   1     40,320  70,063          11 (20.662 ns)          3           11
+Gen4   2     40,320  70,006          8 (20.612 ns)           3           17
+=====  ====  ======  ==============  ======================  ==========  ========
+
+A traced Gen5 underrun (1,029 DWs, starting 10 slots after the link's own
+data-valid gap) shows the cause. The hold counts words, and the words behind
+the first had arrived bunched, so the count was met before the link had
+gained enough time on the source, which it gains at about 0.87 ns until its
+next gap 55 words later. One more cycle of hold in that case removed the
+underrun in a model. A hold variant that waits a second cycle while the gap
+is far off halved the Gen5 underruns (24 and 21 to 13 and 7) but closed
+nothing, and was left out.
+
+Clean run of 622645d
+--------------------
+
+``make signoff`` was started from a fresh worktree of 622645d with an empty
+build folder on 8 threads (cores 0 to 7) at 05:04 (run ``clean_622645d``).
+The stages up to the ECO ran without a stop and much faster than before,
+because the tree stage no longer pads the clock-gate copies (2 minutes
+against 26):
+
+=========================================  ========
+stage                                      minutes
+=========================================  ========
+synthesis and floorplan                    3
+global placement and placement             12
+tree, setup repair, four hold sessions     11
+global route, its repairs                  5
+detailed route (0 markers)                 26
+ECO extraction and hold session at FF      4
+=========================================  ========
+
+The detailed route ended with 0 markers (20,246, 2,935, 1,928, 195, 42 and
+0 after the passes), so the replay RAM row gap holds on the full design.
+Setup at SS in gen5 read +0.8 ps after placement, +5.1 ps after the hold
+sessions (hold +18.6 ps at SS), +17.0 ps at global route before its slew
+repair and +6.8 ps after it, and -2.6 ps on the extracted routed layout
+before the ECO.
+
+The ECO's hold session at FF took hold from -22.7 to +2.7 ps with 268
+buffers. Its setup session then stopped in the detailed route::
+
+    [ERROR DRT-1231] Pin u_tx_gen.run_data\[83\]$_DFF_P_/SE does not have access point
+
+on a pin whose net the ECO had not changed. The stage was given a retry
+that destroys the wires of the named pin's cell and routes again (1a02c35,
+then ca72cd2 for the escaped name), the worktree was moved to ca72cd2, the
+finished stages were marked up to date with ``make -t`` (their inputs
+differ only in the ECO script and in settings that they don't read), and
+``make signoff`` was started again at 06:47. The second attempt routed, but
+ended at 892 markers after 24 passes (169 shorts on M2 and 136 on M3 among
+them, on 586 nets), with no change from pass 3 on. The ECO's own timer read
+setup +3.2 ps and 3 slew violators at SS after it. The run is therefore not
+an uninterrupted one, and its final layout carries those markers.
+
+The ECO stage of a98ccdb (not in this run) frees every signal
+net of a cell on a changed net before the incremental route, which on the
+routed database of ``clean_ac17751`` avoided the stop and converged to the
+markers that the layout had before the ECO.
+
+The resumed run went on through the final stage, the GDS, the hand-off
+views, the mode reports and ``signoff run --record -j 8``, which gave::
+
+    SIGNOFF FAIL chert_dll (not signed off): 23 passed; failed: routing,
+    slack, clocks, electrical
+
+Sign-off's drc, lvs and routing checks pass on the layout after the ECO,
+although the router's report of the ECO route ends at 892 markers. We have
+not traced that difference. The failed groups hold these items:
+
+=======================================  =================================  ===========================
+item                                     ``clean_ac17751``                  ``clean_622645d``
+=======================================  =================================  ===========================
+setup at SS, gen5 / gen4                 -46.3 / -17.3 ps                   +3.2 ps / met
+output setup at SS                       -22.9 ps                           met
+hold gen5 and gen4, SS / TT / FF         -1.2 / -3.9 / -5.9 ps              met
+hold shift, SS / TT / FF                 -48.6 / -45.3 / -46.3 ps           met / -2.7 / -4.1 ps
+slew pins at SS                          102                                3 (worst 0.330 ns)
+clock slew at TT                         60.0 ps                            69.9 ps on 4 pins
+clock-input buffers, PHY clock tree      3 ports unbuffered, 2 flops        pass
+routing markers (sign-off)               4                                  0
+=======================================  =================================  ===========================
+
+The remaining failures of the group are pending rows whose items now pass
+(setup, output setup, the port buffers, the PHY clock tree, the RAM
+markers). A sign-off run on a final database made straight from the detailed
+route, without the ECO (``clean_622645d_route``), read setup -2.7 ps at SS
+(1 endpoint), hold -8.6 / -16.0 / -22.5 ps at SS / TT / FF on scan paths
+(``rxp_data[36]`` to ``u_replay.u_table.count_q[365]`` SI), 24 slew pins at
+SS and 0 routing markers, so the ECO stage took the run from those misses to
+the ones above.
+
+The project's own scripts on the run:
+
+===================================  ==================================================
+script                               result
+===================================  ==================================================
+``check_clocks.tcl`` at SS           fails: clk_core 379.3 / 102.2 ps, pclk 349.8 /
+                                     96.6 ps, clk_cfg 310.8 / 16.8 ps (insertion / skew)
+``check_shares.tcl``                 passes: SLVT 5.1%, 53.1% at the start, 62.4% placed
+``scan_shift.sh``                    passes: 16 chains
+``four_state.sh``                    passes: 30 control outputs known
+``rate_change_pulse.sh``             RTL passes (0.500 ns); SDF at SS fails (0.4954 ns)
+``same_rate_sweep.sh``               fails with the table above
+===================================  ==================================================
+
+The trees read worse routed than in the clock trial (clk_core skew 102.2
+against 80.4 ps at global route there), on a placement that the port-strip
+and hold changes had moved. The shallower trunk of 710a2a1 was judged on this
+run's placement and read 361.2 / 65.3 ps (clk_core) and 350.5 / 77.3 ps
+(pclk) at global route.

@@ -10,59 +10,70 @@ and flow-control DLLPs, and has an AXI4-Lite register port on the west edge.
 It is one flat level, `chert_dll`, built in ASAP7 at a 1.125 GHz core clock
 with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
-![routed layout](runs/routed.png)
+![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the routed layout of the clean run of ac17751: the eight
-replay RAMs at the east end on the register-file row, the twelve FIFO
-register files along the south edge, PIPE pins on the south edge, fabric
-pins on the north edge and AXI pins on the west edge.
+The picture is the final layout of the clean run of 622645d, drawn by `make
+image-floorplan` with wires and fill hidden and standard cells coloured by
+unit. The eight replay RAMs stand at the east end and the twelve FIFO
+register files along the south edge, RX in the west and TX in the east. The
+port strips are the dark bands along the north edge and between the register
+files, PIPE pins are on the south edge, fabric pins on the north edge and AXI
+pins on the west edge. Synthesis flattens the design, so only flops and the
+drivers of named wires keep a unit name, and every other cell is drawn in the
+unit of the nearest named cell in the netlist.
 
-**Status: not signed off.** The RTL is frozen at commit 6b56e18. `make
-signoff` ran without a stop from a clean checkout of commit ac17751 (run
-`clean_ac17751`, record Uninterrupted clean run): the level to GDS, the
-hand-off views, `signoff run` in gen5, gen4 and shift at SS, TT and FF, and
-the project's own scripts. `signoff run` passed 22 checks, among them rtl,
-drc, ir, lvs, equiv, gatesim on both netlists, structure and crossings.
-Setup misses by 46.3 ps at SS, hold by 5.9 ps at FF in gen5 and by 48.6 ps in
-shift; slew, three clock ports without a buffer, four routing markers and
-the shift period of clk_cfg are open, and every failing item stands in
-`signoff/pending` with its figure (checked against that run's database:
-slack, clocks, electrical, routing and sdc all come out open). Only `SIGNOFF
-PASS` signs the block off. An earlier uninterrupted run of 4519fb7 (`clean_4519fb7`) gave SIGNOFF OPEN
-with the same 22 checks passed and much larger misses, which the Routing
-capacity record traces to global routes round the replay RAMs.
+**Status: not signed off.** `make signoff` was run from a clean
+checkout of commit 622645d (run `clean_622645d`, record Closure by class).
+It stopped once, in the ECO stage's detailed route (DRT-1231 on a pin that
+the ECO had not changed), and was resumed from that stage at ca72cd2 with
+the earlier stages' results kept, so it is not an uninterrupted run.
+`signoff run` then passed 23 checks, among them rtl, drc, lvs, ir, equiv,
+gatesim on both netlists, structure, crossings, sdc, bench and mutants, and
+failed four: setup and output setup now pass in every mode, and what fails
+is shift hold (-4.1 ps at FF), 3 slew pins at SS, a clock slew of 69.9 ps at
+TT on 4 pins, and pending rows whose items now pass (clock-input buffers,
+the PHY clock tree, the replay RAM markers, setup). The project's own clock
+check (clk_core insertion 379.3 ps, skew 102.2 and 96.6 ps), the rate-change
+pulse with SDF (0.4954 ns) and the same-rate sweep fail as well. Each open
+item stands in `signoff/pending` with its figure. The router's own report of
+the ECO route ends at 892 markers, while sign-off's drc, lvs and routing
+checks pass on the same layout; that difference has not been traced. Only
+`SIGNOFF PASS` signs the block off.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | gen5 -46.3 ps (22 endpoints, TNS -310.1 ps), gen4 -17.3 ps; TT and FF met | signoff on `clean_ac17751_final`, ac17751 |
-| hold, extracted routed layout | >= 0 | gen5 and gen4 -1.2, -3.9 and -5.9 ps at SS, TT and FF; shift -48.6, -45.3 and -46.3 ps | as above |
-| output setup at SS | >= 0 | -22.9 ps (`pipe_tx_data`, 10 of 638) | as above |
-| port-register skew | 5% of the period or 30 ps | clk_core 28.6 ps against 44.4, pclk 20.8 ps against 50 (SS); passes at every corner | as above |
-| clock slew at TT | 60 ps | 60.0 ps, passes | as above |
-| global-route overflow | none | 0 | `clean_ac17751_grt` |
-| detailed-route markers | none | 4 (M4 spacing at replay RAM pins) | `clean_ac17751_final` |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_ac17751_final` |
-| rtl against the netlist, equivalence, gate-level simulation | pass | pass (rtl by full proof) | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 365.0, 355.8, 393.5 ps (latest sinks are register-file clock pins) | `scripts/check_clocks.tcl` in `clean_ac17751` |
-| skew at SS, routed | 80 ps | clk_core 133.4, pclk 153.7, clk_cfg 10.7 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,551 standard cells routed, 65,831 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_ac17751` |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+3.2 ps in gen5 at SS) | signoff on `clean_622645d_final`, ca72cd2 |
+| hold, extracted routed layout | >= 0 | gen5 and gen4 met at SS, TT and FF; shift -2.7 ps at TT and -4.1 ps at FF (13 endpoints) | as above |
+| output setup at SS | >= 0 | met | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner | as above |
+| clock slew at TT | 60 ps | 69.9 ps on 4 of 11,680 clock pins | as above |
+| clock-input buffers, tree on every clock pin | every clock input buffered | passes | as above |
+| global-route overflow | none | 0 | `clean_622645d_grt` |
+| detailed-route markers | none | 0 after the detailed route; the ECO route's report ends at 892, while sign-off's routing, drc and lvs pass | `clean_622645d_route`, `clean_622645d_final` |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_622645d_final` |
+| rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 379.3, 349.8, 310.8 ps | `scripts/check_clocks.tcl` in `clean_622645d` |
+| skew at SS, routed | 80 ps | clk_core 102.2, pclk 96.6, clk_cfg 16.8 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 80,433 standard cells routed, 65,947 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_622645d` |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.0% routed | as above |
-| SLVT share | at most 35% of cells | 2.8% (2,235 of 79,551) | as above |
-| power, workload | estimate | 173.0 mW | signoff on `clean_ac17751_final` |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.4% placed | as above |
+| SLVT share | at most 35% of cells | 5.1% (4,125 of 80,433) | as above |
+| power, workload | estimate | 174.1 mW | signoff on `clean_622645d_final` |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_ac17751` |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_622645d` |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run at seeds 1 to 12; a wider same-rate sweep outside the bench leaves a few beats over (see open items) | bench, 69225f2 |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_ac17751_final` |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: shortest 0.500 ns; routed netlist with SDF at SS: 0.490 ns | `scripts/rate_change_pulse.sh` in `clean_ac17751` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_ac17751_final` |
-| four-state simulation | no control output unknown after reset | 30 control outputs known through 256 idle cycles | `scripts/four_state.sh` in `clean_ac17751` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_ac17751` |
-| protocol models | pass, each under five minutes | all pass; the replay pipeline takes 861 s | `make -C model`, d3bd7d4 |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run; the same-rate sweep puts 2 beats over at Gen5 and 11 at Gen4 | bench and `scripts/same_rate_sweep.sh` in `clean_622645d` |
+| no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_622645d_final` |
+| pclk phase at the mux output | none under 500 ps | RTL: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4954 ns | `scripts/rate_change_pulse.sh` in `clean_622645d` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_622645d_final` |
+| mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open | `tests/equiv/run.sh`, af6a078 |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_622645d` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_622645d` |
+| protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
 every timing figure is an estimate. The flat level is the only hardened
@@ -93,29 +104,38 @@ Flow stages, each with its own checkpoint under `build/chert_dll/`:
     make floorplan    # macros, pins, port strips, taps, power grid, scan swap
     make place        # timing-driven placement, scan stitch, repair, legalization
     make timing       # placed timing in gen5, gen4 and shift
-    make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold at FF then SS (4_cts)
-    make global_route # global route, setup repair on its parasitics, hold report at FF
+    make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold in gen5 and shift at FF then SS (4_cts)
+    make global_route # global route, setup repair on its parasitics, slew repair
     make detail_route # fill, detailed route, antenna check
+    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again
     make final gds    # 6_final.odb, DEF, netlist, SPEF, and the GDS through KLayout
-    make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order
+    make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order, runs table
     make signoff      # all of the above, signoff run, and the project's own scripts
-    make image        # the layout picture
+    make image        # the placed layout picture
+    make image-floorplan  # the final layout with cells coloured by unit, wires and fill hidden
     make -C model     # Murphi models of the Ack/Nak link and the replay pipeline
 
 `make signoff` runs every check even after one fails, and fails at the end
 if any did. Its own scripts are `scripts/check_clocks.tcl` (insertion and
 skew per domain), `scripts/check_shares.tcl` (SLVT share, utilization,
-outline), `scripts/scan_shift.sh`, `scripts/four_state.sh` and
+outline), `scripts/scan_shift.sh`, `scripts/four_state.sh`,
 `scripts/rate_change_pulse.sh` (RTL, routed netlist with SDF, routed netlist
-without delays), each with its bad cases under `tests/cases/`. The SDC sets
+without delays), `scripts/same_rate_sweep.sh` (the egress bound and
+underruns over isolated same-rate TLPs), `scripts/check_views.tcl` (every
+hand-off view read back against the database and flat timing) and
+`tests/equiv/run.sh` (the proofs behind equivalent mutants), each with its
+bad cases under `tests/cases/`. The SDC sets
 no clock-path slew limit, so the clock slew check of `check_clocks.tcl`
 reports that it does not apply.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6b56e18. Later RTL changes need a reason from a
-report, a review or a failing test, recorded in `runs/`. The outline is
+The RTL was frozen at commit 6b56e18. Later RTL changes need a reason from a
+report, a review or a failing test, recorded in `runs/`. One has been made
+since: `pipe_tx` applies the egress hold as a last DW mask (db723ac), for
+the worst setup path of `clean_ac17751`, and a Yosys induction run shows the
+old and new module equal (record Closure by class). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
@@ -125,11 +145,10 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 99f8005 with an empty HOME in
-1,206 s on 8 threads (lock, design, bench, mutants and coverage 244 s; flow
-to global placement 679 s; early sign-off in three modes 134 s; floorplan
-check 38 s; its bad cases, four at a time, 111 s). Later commits change only
-the README.
+`.ci/run` passed from a fresh clone of commit 622645d with an empty HOME in
+1,291 s on 6 cores beside the clean run (lock, design, bench, mutants and
+coverage 277 s; floorplan bad cases 92 s). Later commits change the ECO
+stage, the clock tree, the mutant proofs and the documents.
 
 Contents
 --------
@@ -145,6 +164,7 @@ Contents
 | `doc/` | the plan, the interface, the design review, the testbench plan, the models, the integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad inputs |
+| `tests/equiv/` | proofs that mutants which the bench can't kill are equivalent |
 
 Closed items
 ------------
@@ -179,6 +199,18 @@ Closed items
 - One uninterrupted `make signoff` from a clean checkout (`clean_4519fb7`,
   then `clean_ac17751`).
 - CI in 1,206 s on 8 threads, under the 20-minute aim.
+- In `clean_622645d`: setup and output setup met in every mode; hold met in
+  gen5 and gen4; every clock input buffered at its pin, with the pclk mux
+  flops behind the PHY clock buffers; 0 detailed-route markers after the
+  replay RAM rows were set two M4 tracks apart; slew pins 102 to 3.
+- The flow reads hold as sign-off does (shift -237.9 ps in the flow against
+  -48.6 ps in sign-off before), repairs hold in gen5 and shift, and builds
+  the scan_en fan-out as a buffer tree.
+- The sdc check passes in every mode with the specification's 10 ns bound
+  for clk_cfg in shift.
+- The hand-off views are read back by `scripts/check_views.tcl`, which found
+  and led to fixes of missing PIPE and AXI arcs and short LEF obstructions.
+- Every protocol model runs within five minutes, the DLLP hole included.
 
 Open items
 ----------
@@ -187,44 +219,31 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `chert_dll:slack:*`: setup -46.3 ps at SS in gen5 (22 endpoints, the TX
-  FIFO pointer synchronizer to `pipe_tx_data[90]` and PIPE TX outputs),
-  -17.3 ps in gen4; output setup -22.9 ps; hold -5.9 ps at FF in gen5 and
-  gen4, and -48.6 ps in shift on the synchronizer first stages, whose D
-  paths from the pclk domain shift times on scan_clk while the flow repairs
-  hold in gen5 only. Global route read setup about 18 ps better than
-  extraction; the flow now repairs there with a 30 ps margin, which in a
-  trial from the same tree stage (`margin_trial_*`, record Routing
-  capacity) gave setup -5.6 ps (2 endpoints) and output setup -22.8 ps at
-  SS, hold -3.9 ps at FF, 152 slew pins and a clock slew of 60.2 ps at TT
-  (0.2 ps over the limit at two flops); no clean run has that commit yet.
-- `eco_stage`: there is no ECO stage on the routed database. A trial stage
-  (hold at FF, then slew, sizing and hold at SS) ran on the routed database
-  of ab0438c, but routing the changed nets around the kept wires started at
-  over a million markers and a full re-route stalled near 2,300.
-- `chert_dll:clocks:tree/*`: the mux's request flops hang on the PHY clocks
-  with no tree, by design.
-- `chert_dll:electrical:*`: 102 pins over the slew limit at SS, the worst on
-  `SE` pins of clock-gate copies; the clock ports pclk_g4, pclk_g5 and
-  scan_clk have no port buffer.
-- `chert_dll:routing:*`: 4 M4 spacing markers at replay RAM pins.
-- `clock_insertion_skew`: clk_core 365.0 ps and pclk 355.8 ps at SS against
-  350 ps; skew 133.4 and 153.7 ps against 80 ps, with the macro pins, which
-  the plan clocks early, counted.
-- `rate_change_pulse_sdf`: with SDF delays at SS on the routed netlist the
-  shortest phase at the mux output is 0.490 ns (1,379 phases under 500 ps),
-  because the output OR2 rises in 30.6 ps and falls
-  in 38.0 ps. The requirement's 500 ps equals the Gen5 half period, so any
-  rise and fall mismatch breaks it; it holds on RTL and on the netlist
-  without delays.
-- `model_replay_pipeline_time`: the replay-pipeline model with skip markers
-  passes but takes 861 s against five minutes, and its passing run checks no
-  DLLP-hole marker.
-- Design review B2 and B3: a same-rate sweep outside the bench (35 TLP
-  lengths, 8 offsets, 72 phases at Gen5 and 144 at Gen4) still finds up to
-  2 beats over the egress bound at Gen5 and 10 at Gen4, and 12 long TLPs at
-  Gen5 that run dry and are replayed. No project script measures this.
-- Mutant survivors: `pipe_tx.sv:245` (may be reachable under the new hold
-  rule; no test written), `rx_fifo.sv:64`, `rx_check.sv:200`,
-  `rx_check.sv:246` and, in control logic, `tx_gen.sv:785`; the testbench
-  plan gives the reasons.
+- `chert_dll:slack:hold/*`: shift -2.7 ps at TT and -4.1 ps at FF on
+  fabric inputs into `u_tx_gen.ent_start*`. The ECO stage of the run
+  repaired hold in gen5 only; its shift sessions (a98ccdb) reached -3.8 ps
+  at FF on the database of `clean_ac17751` and have run in no clean run.
+- `chert_dll:electrical:slew/*`: 3 pins at SS (worst 0.330 ns against
+  0.32 ns).
+- `chert_dll:clocks:slew/*`: 69.9 ps at TT against 60 ps on 4 clock pins in
+  `u_rx_fifo`.
+- `clock_insertion_skew`: clk_core insertion 379.3 ps against 350 ps, skew
+  102.2 ps (clk_core) and 96.6 ps (pclk) against 80 ps. The shallower
+  clk_core trunk of 710a2a1 read 361.2 / 65.3 ps and pclk 350.5 / 77.3 ps at
+  global route in a trial, and has run in no clean run.
+- `eco_stage`: the ECO stage ran, but stopped once on DRT-1231 and its route
+  report ends at 892 markers; the stage of a98ccdb frees every net of a cell
+  on a changed net and has run in no clean run.
+- `rate_change_pulse_sdf`: 0.4954 ns at SS; every OR2 falls later than it
+  rises and every inverting pair earlier, and three other output stages
+  missed (record Closure by class).
+- `same_rate_sweep`: design review B1 to B3 stay open with the figures
+  above; the hold counts words, and a long TLP whose words arrive bunched
+  before a source gap is released before the link has gained enough time.
+- Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): the bench reaches
+  `open_rem` = 0 after a nullified TLP's EDB, no step kills it, and its proof
+  gave no answer in 1,500 s.
+- The replay start table is placed in the west half of the die, away from
+  the RAMs and outside the egress column of the plan (floorplan picture).
+- The hand-off SDC sources the sign-off command's SDC helper, which a top
+  won't have.
