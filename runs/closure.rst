@@ -405,6 +405,10 @@ script                               result
 ``four_state.sh``                    passes: 30 control outputs known
 ``rate_change_pulse.sh``             RTL passes (0.500 ns); SDF at SS fails (0.4954 ns)
 ``same_rate_sweep.sh``               fails with the table above
+``check_views.tcl``                  passes: layout and nine models (gen5, gen4, shift
+                                     at SS, TT, FF); its four bad cases fail
+``tests/equiv/run.sh``               passes: four proofs, five must-fail cases fail
+bad-case scripts                     pass (each bad input fails its check)
 ===================================  ==================================================
 
 The trees read worse routed than in the clock trial (clk_core skew 102.2

@@ -145,10 +145,12 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 622645d with an empty HOME in
-1,291 s on 6 cores beside the clean run (lock, design, bench, mutants and
-coverage 277 s; floorplan bad cases 92 s). Later commits change the ECO
-stage, the clock tree, the mutant proofs and the documents.
+`.ci/run` passed from a fresh clone of commit b2f1d62 with an empty HOME in
+975 s on 7 cores (8 to 14) while other runs shared the machine (lock,
+design, bench, mutants and coverage 257 s; floorplan bad cases 73 s). The
+pending file of that commit was checked against the database of
+`clean_622645d` with `signoff run --only slack,electrical,routing,clocks`:
+routing passes and slack, electrical and clocks come out open, none failed.
 
 Contents
 --------
