@@ -29,10 +29,11 @@ the ECO had not changed), and was resumed from that stage at ca72cd2 with
 the earlier stages' results kept, so it is not an uninterrupted run.
 `signoff run` then passed 23 checks, among them rtl, drc, lvs, ir, equiv,
 gatesim on both netlists, structure, crossings, sdc, bench and mutants, and
-failed four: setup and output setup now pass in every mode, and what fails
-is shift hold (-4.1 ps at FF), 3 slew pins at SS, a clock slew of 69.9 ps at
-TT on 4 pins, and pending rows whose items now pass (clock-input buffers,
-the PHY clock tree, the replay RAM markers, setup). The project's own clock
+failed four (slack, electrical, clocks, routing). Setup and output setup pass
+in every mode. What fails is shift hold (-4.1 ps at FF), 3 slew pins at SS, a
+clock slew of 69.9 ps at TT on 4 pins, and pending rows whose items now pass
+(clock-input buffers, the PHY clock tree, the replay RAM markers, setup),
+which were then removed from `signoff/pending`. The project's own clock
 check (clk_core insertion 379.3 ps, skew 102.2 and 96.6 ps), the rate-change
 pulse with SDF (0.4954 ns) and the same-rate sweep fail as well. Each open
 item stands in `signoff/pending` with its figure. The router's own report of
