@@ -360,7 +360,9 @@ ran nothing. Their findings follow, with what was done about each.
        the pair (5 DWs, then 40 or 200 DWs at fabric DW 6, at full pace, 72
        clock phases at Gen5 and 144 at Gen4) put no beat over the bound
        before or after the change, worst 97.8% at Gen5 and 95.6% at Gen4
-       after it.
+       after it. In the same-rate sweep on the RTL of b10ae52, every TLP
+       that runs dry or has a beat over the bound has its first row complete
+       with its first fabric beat, so none of those misses is this case.
      - planned: a pair of TLPs in ``idle_latency``
      - no testbench run, and the same-rate sweep offers no pair: open
    * - B2
@@ -381,14 +383,18 @@ ran nothing. Their findings follow, with what was done about each.
        second cycle. In a sweep of isolated same-rate TLPs (table below) the
        beats over the bound fell from 44 to 0 at Gen5 and from 116 to 10 at
        Gen4 at seed 1. The rest are second fabric beats at Gen4, up to 0.22 ns
-       over, and at Gen5 two beats at seed 2, up to 45 ps over. A rule that
-       meets the bound in every case needs the arrival time of each of the
-       next three words and the distance to the data-valid gap, which is a
-       table and not a shallow hold.
+       over, and at Gen5 two beats at seed 2, up to 45 ps over. Each of these
+       TLPs had its first word held into the beat just before the data-valid
+       gap, so the DWs of its second word left after the gap. Released one
+       pclk earlier, every one of them meets the bound and does not run dry,
+       but at that cycle ``pipe_tx`` sees as many words as it does for other
+       TLPs that must still wait. The hold is unchanged (sweep below).
      - ``scripts/same_rate_sweep.sh`` in ``make signoff`` (sweep below);
        ``idle_latency`` at seeds 1 to 12
      - the sweep fails with 2 beats over the bound at Gen5 and up to
-       11 at Gen4, listed in ``signoff/pending``: open
+       11 at Gen4, listed in ``signoff/pending``. A release that meets both
+       rules exists for each, but choosing it needs arrivals that have not
+       happened yet: open
    * - B3
      - With HOLD = 3 a same-rate source that is one gearbox gap late empties
        the TX FIFO, so a TLP offered at the link rate underruns and waits
@@ -404,12 +410,18 @@ ran nothing. Their findings follow, with what was done about each.
        so packing and line rate do not change. The hold of B2 removes most
        of the remaining underruns. In the sweep the TLPs that ran dry fell
        from 639 to 12 at Gen5 (10 of them of 200 DWs or more) and from 34 to
-       0 at Gen4.
+       0 at Gen4. Every TLP that still runs dry in the sweep would have met
+       the bound and kept its words had its first word left one pclk later.
+       The word that decides this is the TLP's 22nd to 127th, whose fabric
+       beat arrives 12.6 to 242 ns after the hold must decide, so no hold in
+       ``pipe_tx`` can know it.
      - ``idle_latency`` at seeds 1 to 12, every run at seeds 1 to 12,
        ``scripts/same_rate_sweep.sh`` (sweep below)
      - fixed for ``idle_latency``, but in the sweep up to 24 TLPs of 200
        DWs or more run dry at Gen5 and up to 17 of 520 and 1,029 DWs at
-       Gen4, listed in ``signoff/pending``: open
+       Gen4, listed in ``signoff/pending``. Each has a release that meets
+       both rules, which only a hold that knows the source's later arrivals
+       could choose: open
    * - B4
      - Room counted from the write pointer by STP length would let a TLP
        placed at its fabric offset overwrite the oldest unacknowledged STP
@@ -552,7 +564,8 @@ interface's rule (at most 6.5 DWs ahead, drained from the TLP's first DW on
 the link), and it leaves out the TLP behind one that ran dry, whose rest is
 still being discarded when it arrives. Its isolation wait at Gen4 is twice
 the earlier one, so 520 and 1,029-DW TLPs no longer overlap the TLP before
-them. On the current RTL (tail row and bounded hold) it gives:
+them. On the current RTL (tail row and bounded hold) it gives the figures
+below, in the clean run and again on the RTL of b10ae52:
 
 .. list-table::
    :header-rows: 1
@@ -597,3 +610,118 @@ them. On the current RTL (tail row and bounded hold) it gives:
 Every TLP that runs dry is 200 DWs or longer at Gen5 and 520 DWs or longer
 at Gen4. The Hold rule section of the plan traces one such TLP and gives the
 cause. B1 to B3 close only when this sweep passes.
+
+Release window of the failing TLPs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We traced the sweep on the RTL of b10ae52 at both rates and seeds. A
+copy of the testbench also printed every TX FIFO write, every step of the
+synchronized write pointer, every read and each TLP's fabric and link times,
+and its figures matched the table above exactly. A model of the read path
+then replays each TLP with its first word released at other pclk edges. A
+word can leave two pclk cycles after the synchronized pointer first shows it,
+and the n-th word leaves in the n-th beat after the first word that is not
+the data-valid gap. The model names exactly the TLPs that ran dry, for all
+19,872 TLPs of more than one word in each Gen5 run and all 39,744 in each
+Gen4 run. Words that the real run wrote late, because the FIFO backed up
+behind an underrun, are put back at the source's pace (7 fabric beats in 8
+or 16 ``clk_core`` cycles, each written 5 cycles after its beat). Every
+release is judged by the sweep's own rules.
+
+Every failing TLP has a release of its first word that meets the bound on
+every judged beat and runs no word dry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 10 12 14 14 18 18
+
+   * - rate
+     - seed
+     - TLPs that ran dry
+     - TLPs over the bound
+     - with a release that meets both
+     - word that decides a dry TLP
+     - its fabric beat after the decision
+     - TLPs that also need the write phase
+   * - Gen5
+     - 1
+     - 24
+     - 0
+     - 24 of 24
+     - 22 to 116
+     - 12.6 to 107.6 ns
+     - 10
+   * - Gen5
+     - 2
+     - 21
+     - 2
+     - 23 of 23
+     - 22 to 125
+     - 12.6 to 116.7 ns
+     - 9
+   * - Gen4
+     - 1
+     - 11
+     - 11
+     - 22 of 22
+     - 53 to 127
+     - 91.7 to 241.6 ns
+     - 2
+   * - Gen4
+     - 2
+     - 17
+     - 8
+     - 25 of 25
+     - 50 to 124
+     - 85.6 to 235.8 ns
+     - 2
+
+- Every TLP that ran dry was released one pclk too early. One pclk later no
+  word is late, and the worst judged beat is at most 12.101 ns at Gen5 and
+  19.101 ns at Gen4. That is the only release that works for all of them but
+  three at Gen5, which have two.
+- Every TLP over the bound was released one pclk too late, into the beat just
+  before the data-valid gap, so the DWs of its second word left after the
+  gap. One pclk earlier, at the first beat it could use, it meets the bound
+  (worst 10.489 ns at Gen5 and 16.662 ns at Gen4) and does not run dry.
+
+The release that works depends on words that the hold cannot yet see. For a
+TLP that ran dry, the word that rules out the earlier release lies where the
+link's lead over the source is smallest, near the next data-valid gap. A
+fabric beat reaches the reader 5 ``clk_core`` cycles and 2 to 3 pclk cycles
+after the crossbar hands it over (6.4 to 7.4 ns at Gen5), so even the input
+registers of ``tx_gen`` know only about seven words beyond what the TX FIFO
+shows, far short of the 22nd word.
+
+The phase between the clocks matters as well. With the whole arrival pattern
+of the TLP known, the window for the first word, measured from the
+``clk_core`` edge that wrote it, is 1.2 to 2.2 ns wide at Gen5 and 3.3 to
+3.8 ns at Gen4. The synchronizer passes that write on only as the pclk cycle
+in which the pointer changed. For the TLPs in the last column of the table,
+no release counted in pclk cycles from that cycle fits the window at every
+phase of the write.
+
+We also sorted every cycle of every hold in the sweep by what ``pipe_tx``
+could see, and looked for a view that holds both a TLP that must still wait
+and one that must go. With the cycles held, the slots to the gap in groups of
+four, the words left up to nine, the words present and the words that
+arrived in each of the last two cycles, two views at Gen5 still hold both,
+so any rule on that view loses at least four TLPs there. At Gen4 the same
+view separates every TLP, in 2,377 views. At Gen5 we could separate the
+TLPs of both seeds only with the exact slot count, up to 70 words left and
+the arrivals of the last six cycles, which makes 13,905 views. A rule of that
+kind learns the testbench's source pattern and needs a table and a history
+in ``pipe_tx``. It is not a shallow registered hold, so we made no RTL
+change.
+
+For a same-rate source the egress bound and the no-underrun rule leave a
+window of one pclk for most failing TLPs, and two for three of them. Each has
+a release that meets both, but choosing it needs the arrival times of its
+words up to the next data-valid gap, and at Gen5 the phase of the write
+against pclk as well. We found no hold that decides from what has already
+arrived and meets both rules in every case, short of one that models the
+source. This is a conflict between the bound and the no-underrun rule, and
+the sweep's criteria stay as they are.
+
+The trace and the model were run outside the repository. No other seed was
+run.

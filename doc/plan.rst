@@ -727,12 +727,16 @@ The twelve runs still passed at seeds 1 to 3, with line rate 99.26%, but any
 run that met such a phase would fail. The change closes nothing, so it was not
 kept.
 
-A hold that meets both bounds must know when the next words arrive, and only
-``tx_gen`` knows that early enough, five ``clk_core`` cycles before a word is
-written. The FIFO word has no spare bit and no other path reaches ``pipe_tx``,
-so passing that knowledge on changes ``tx_mux`` or the top, which we have not
-done. No hold that looks only at the words seen, the cycles waited and the
-class of the gap meets the bound in every case.
+A hold that meets both rules must know when words arrive that are still far
+off. Every TLP that fails the sweep has a release of its first word that
+meets both, one pclk later for a TLP that ran dry and one pclk earlier for one
+over the bound. For a TLP that ran dry the word that decides it is its 22nd
+to 127th, and its fabric beat arrives 12.6 to 242 ns after the hold must
+decide (see the design review, Release window of the failing TLPs).
+``tx_gen`` sees a fabric beat only five ``clk_core`` cycles before its word
+is written, about seven words ahead of what the TX FIFO shows. No hold that
+looks only at the words seen, the cycles waited and the class of the gap
+meets the bound in every case.
 
 Two more weaknesses remain. From its second cycle in the read register
 (third while the gap is far off), the hold lets a TLP go with only its next
