@@ -154,7 +154,10 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
 
 # HAND-OFF VIEWS
 # Each timing view and each SPEF is written in a session of its own corner.
+# Each mode's SDC is written at SS from that corner's SPEF, and names the run
+# whose figures it holds.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+VIEW_RUN ?= clean_$(shell git rev-parse --short=7 HEAD)
 CORNERS := SS TT FF
 MODES := gen5 gen4 shift
 .PHONY: handoff signoff
@@ -168,6 +171,10 @@ handoff: $(BUILD_DIR)/6_final.gds
 	    MODE=$$mode CORNER=$$corner $(OPENROAD) -exit -no_init flow/views_liberty.tcl \
 	      > $(HANDOFF_DIR)/liberty_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
+	done
+	for mode in $(MODES); do \
+	  MODE=$$mode CORNER=SS VIEW_RUN=$(VIEW_RUN) $(OPENROAD) -exit -no_init flow/views_sdc.tcl \
+	    > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp runs/runs.csv $(HANDOFF_DIR)/$(DESIGN)_runs.csv

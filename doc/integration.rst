@@ -38,8 +38,9 @@ file                            built by                         read back by
                                 pins and every cell
 ``chert_dll_CORNER.spef``       ``extract_parasitics``, one      header, and read whole by the flat timing
                                 session a corner
-``chert_dll_MODE.sdc``          the mode's constraints as one    read whole by the flat timing
-                                file
+``chert_dll_MODE.sdc``          the mode's constraints as one    its sources and commands, its reference pins
+                                file, one session a mode at SS   against the database, and read whole by the
+                                                                 flat timing
 ``chert_dll_pins.txt``          the database's pins              against the LEF: every pin once, position,
                                                                  direction, layer, order along each edge
 ``chert_dll_runs.csv``          ``runs/runs.csv``                its header and at least one run
@@ -93,10 +94,16 @@ The modes are ``gen5``, ``gen4`` and ``shift``, and the corners SS, TT and FF.
 
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics and only the cells' Liberty differs between corners.
-- Each SDC holds the mode's file with the common constraints put in place.
-  It still sources the sign-off command's SDC helper for
-  ``at_mean_arrival``, which the top does not have. The top uses the SDC as a
-  reference for the budgets and writes its own constraints.
+- Each SDC holds the mode's file with the common constraints put in place,
+  and reads in an STA tool with no other file. The project's constraints
+  take the reference of every port budget from ``at_mean_arrival``, which
+  the sign-off command's own SDC file defines and the top does not have.
+  ``flow/views_sdc.tcl`` therefore reads the mode's constraints in a session
+  with the SS SPEF, calls ``at_mean_arrival`` again once the parasitics are
+  in, and writes its answer out as plain options, for example
+  ``set_input_delay -clock pclk -reference_pin [get_pins {...}] -max 650``.
+  A comment above the budgets names the run and corner of the reference
+  pins. How the reference is chosen is given under port budgets below.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -109,12 +116,16 @@ layout part once and the other two in every mode and corner.
   floorplan, supply pins on M9 alone, obstructions over the outline on M1 to
   M9). It then holds the pin file to the LEF, checks that both netlists
   declare exactly the LEF's ports, reads the GDS with KLayout, and checks
-  that every SPEF, SDC, model and the runs table is there.
+  that every SPEF, SDC, model and the runs table is there. An SDC fails if
+  it sources a file from outside the hand-off folder or calls
+  ``at_mean_arrival`` or ``mean_clock_arrival``.
 - The flat part times the database with the hand-off SPEF and SDC of one
   mode and corner, with that corner's Liberty alone, as the models were
-  written (no driving cell, no derates, in shift ``scan_en`` free). It writes
-  a setup and a hold value against the clock port for each checked input,
-  and the delay from the clock port's edge for each checked output.
+  written (no driving cell, no derates, in shift ``scan_en`` free). Every
+  reference pin of the SDC must name exactly one register clock pin of the
+  database, because a pattern that matches nothing only gives a warning. It
+  writes a setup and a hold value against the clock port for each checked
+  input, and the delay from the clock port's edge for each checked output.
 - The model part reads the mode and corner's model alone in OpenSTA, puts it
   in a wrapper with propagated clocks and the SDC's loads (4 fF, 10 fF on the
   AXI pins), and must give the same figures within 5 ps. Its nominal voltage
@@ -136,9 +147,17 @@ a stale view gives: between SS and TT the setup values of these ports move
 by about 20 ps and the output arcs by about 120 ps. A model of the wrong
 corner is caught by its nominal voltage and temperature too.
 
-``tests/cases/views_cases.sh`` runs the check on four bad copies of the
-views (a LEF pin moved by 1.44 um, a setup arc 20 ps short, two pins swapped
-in the pin file, a missing model) and fails unless each is caught.
+``tests/cases/views_cases.sh`` runs the check on seven bad copies of the
+views and fails unless each is caught:
+
+- a LEF pin moved by 1.44 um
+- a setup arc 20 ps short
+- two pins swapped in the pin file
+- a missing model
+- a gen5 SDC that sources the sign-off command's SDC file again and takes
+  the PIPE reference from ``at_mean_arrival``
+- a shift SDC that sources the common constraints from the checkout
+- a gen5 SDC whose fabric reference pin is not in the netlist
 
 We ran each part of the check on the routed database of run
 ``clean_ac17751``, on that run's own views and on views written from the
@@ -165,6 +184,30 @@ present scripts   model, shift        passes at every corner, 12 figures each, l
                                       0.6 ps
 bad cases         all four            each fails on its target
 ================  ==================  =============================================================
+
+On run ``clean_622645d`` we wrote the SDC of every mode with the present
+``flow/views_sdc.tcl`` and the LEF, netlists and pin file with
+``flow/views.tcl``, and took the run's own SPEF, models and GDS. We ran the
+layout part, the flat and model parts in every mode and corner, and the bad
+cases.
+
+==================  =============================================================
+part                result
+==================  =============================================================
+layout              passes, no SDC sources a file or calls ``at_mean_arrival``
+flat, all nine      passes, figures equal to those under the run's own SDC
+model, all nine     passes, largest difference 0.8 ps
+bad cases           all seven fail on their targets
+==================  =============================================================
+
+The flat figures can't show a wrong reference, because the checked ports
+keep none of the SDC's port delays. We therefore also timed six ports,
+one or more on every interface (``pipe_rx_data[1]``, ``pipe_tx_data[91]``,
+``fab_tx_data[1]``, ``fab_rx_data[1]``, ``scan_in[2]``, ``s_axi_wdata[1]``)
+in gen5 and gen4 at SS, once in OpenSTA alone with the hand-off netlist,
+SPEF and SDC, and once in OpenROAD on the database with the project's
+constraints and ``at_mean_arrival``. Every setup and hold slack agreed to
+the last digit. This comparison is not part of ``scripts/check_views.tcl``.
 
 
 Clocks
@@ -211,6 +254,60 @@ them on pclk, the clock of every PIPE port register.
 - In shift, ``scan_clk`` drives every scan flop, and ``clk_cfg`` and
   ``s_axi_aclk`` are ``scan_clk`` at the gate (10 ns). Every port is then
   timed against ``scan_clk`` at 30% of its period.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. With ideal clocks, as before the clock tree, the sign-off
+command's ``at_mean_arrival`` gives only the clock (``-clock pclk``). With
+propagated clocks it adds the clock pin of one register whose arrival lies
+at that mean, and the hand-off SDC names that pin with ``-reference_pin``.
+Each ``-max`` budget then counts from the pin's late arrival and each
+``-min`` budget from its early arrival, with the SDC's 5% derates. The AXI
+budgets count from the ``s_axi_aclk`` pin and need no reference pin.
+
+The mean moves with the corner, and ``at_mean_arrival`` picks its register
+afresh at each one. We write one SDC per mode with the registers found at
+SS, for two reasons:
+
+- A chip team reads one constraint file per mode into every corner, and the
+  parasitics and Liberty carry the corner.
+- SS is where the port setup budgets are signed off, and the PIPE budget
+  leaves the block only 320 ps.
+
+The named register's arrival follows the corner by itself, so all that moves
+is its distance from that corner's mean. We measured it on run
+``clean_622645d`` (mean of the late and early arrival at the pin, less the
+mean that ``mean_clock_arrival`` gives at that corner):
+
+==============  ==============  =================================================  =========  =========
+mode            clock           reference pin                                      TT         FF
+==============  ==============  =================================================  =========  =========
+gen5, gen4      pclk            ``u_pipe_tx.read_data[14]$_DFF_P_/CLK``            +0.9 ps    +2.1 ps
+gen5, gen4      ``clk_core``    ``u_rx_check.u_lcrc.s1_sum_carry[9]$_DFF_P_/CLK``  +2.0 ps    +2.8 ps
+gen5, gen4      ``clk_cfg``     ``s_axi_rdata[20]$_SDFFE_PN0P_/CLK``               +0.3 ps    +0.3 ps
+shift           ``scan_clk``    ``u_replay.pp[2]$_SDFFE_PP0P_/CLK``                -1.4 ps    -1.8 ps
+shift           ``clk_cfg``     ``s_axi_rdata[20]$_SDFFE_PN0P_/CLK``               +0.3 ps    +0.3 ps
+==============  ==============  =================================================  =========  =========
+
+A positive figure means that the reference is later than the mean. We
+timed the same six ports of gen5 at FF under the hand-off SDC and under the
+project's constraints, which take the reference found at FF. The hand-off
+SDC gave the inputs up to 3.1 ps less setup slack and up to 2.4 ps more hold
+slack, and the outputs the reverse.
+
+In shift the SDC holds ``scan_en`` at 1, which stops the edges of every
+clock gate in OpenSTA, so the mean counts the ungated registers alone.
+With ``scan_en`` free, as the shift models are written, ``at_mean_arrival``
+picks a later reference. The slacks of the same ports and of three more
+scan pins then differ from those under the hand-off SDC by up to
+3.2 ps at SS and 4.4 ps at FF.
+
+The top should therefore keep 3 ps of hold margin at the block's ports in
+gen5 and gen4, and 3.5 ps in shift. A reference pin is a register of the
+routed netlist and can change with every run, so each SDC belongs with the
+netlist of its own run.
 
 Rate change
 ~~~~~~~~~~~
@@ -381,4 +478,10 @@ named. ``signoff/pending`` holds the same list.
   ``scripts/check_views.tcl`` reads them back in ``make signoff``.
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest, and in shift have no AXI arcs.
-- The hand-off SDC sources the sign-off command's SDC helper.
+- The SDC in the views of run ``clean_622645d`` still sources the sign-off
+  command's SDC file. The present ``flow/views_sdc.tcl`` wrote its
+  replacement from that run's database, and ``make handoff`` writes it in
+  place.
+- The hand-off SDC names its reference pins at SS. At TT and FF they lie up
+  to 2.8 ps from that corner's mean, and in shift the reference is found
+  with ``scan_en`` held at 1.

@@ -99,28 +99,4 @@ foreach edge {north south west east inside area} {
 close $file
 puts "views: [llength $pins] pins in ${design}_pins.txt"
 
-# CONSTRAINTS
-# Each mode's SDC is written as one file, with the project's own files that it
-# sources put in place. The sign-off helper that gives the port budgets their
-# reference is sourced as it is, since the budgets count from the mean clock
-# arrival at the port registers.
-proc flatten {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set lines {}
-  foreach line [split [string trimright $text] "\n"] {
-    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
-      lappend lines "# $name" {*}[split [flatten [file join [file dirname $path] $name]] "\n"]
-    } else {
-      lappend lines $line
-    }
-  }
-  join $lines "\n"
-}
-foreach mode {gen5 gen4 shift} {
-  set file [open $handoff_dir/${design}_$mode.sdc w]
-  puts $file [flatten $sdc_dir/$mode.sdc]
-  close $file
-}
-puts "views: LEF, netlists, pin order and SDC written to $handoff_dir"
+puts "views: LEF, netlists and pin order written to $handoff_dir"

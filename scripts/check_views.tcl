@@ -155,6 +155,20 @@ if {$part eq "flat"} {
   read_db $database
   proc set_driving_cell {args} {}
 
+  # Each reference pin of a port budget must name exactly one register clock
+  # pin, because a pattern that matches nothing only gives a warning.
+  set text [read_text $sdc]
+  set names [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text]
+  if {[llength $names] / 2 != [regexp -all {\-reference_pin} $text]} {
+    fail reference "[file tail $sdc] has a reference pin that is not named by get_pins"
+  }
+  foreach {- name} $names {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1 || ![get_property $pins is_register_clock]} {
+      fail reference "[file tail $sdc] counts from $name, which is not one register clock pin"
+    }
+  }
+
   # The checked ports keep none of the SDC's port delays, because a delay
   # with a reference pin can't be replaced afterwards.
   set checked [lmap {port direction group} $ports {set port}]
@@ -179,7 +193,6 @@ if {$part eq "flat"} {
       }
     }
   }
-  set ::clock_tree_built 1
   if {[catch {read_sdc $sdc} message]} {
     fail sdc "$sdc can't be read: $message"
     finish
@@ -602,9 +615,31 @@ for cell in layout.top_cells():
       }
     }
   }
+  # Each SDC must read with the hand-off folder alone, so it sources no file
+  # from elsewhere and calls none of the sign-off command's SDC procedures.
   foreach mode {gen5 gen4 shift} {
-    if {![file readable $handoff/${design}_$mode.sdc]} {
-      fail sdc "${design}_$mode.sdc is missing"
+    set sdc ${design}_$mode.sdc
+    if {![file readable $handoff/$sdc]} {
+      fail sdc "$sdc is missing"
+      continue
+    }
+    set number 0
+    foreach line [split [read_text $handoff/$sdc] "\n"] {
+      incr number
+      if {[regexp {^\s*#} $line]} {
+        continue
+      }
+      if {[regexp {\m(at_mean_arrival|mean_clock_arrival)\M} $line -> command]} {
+        fail sdc "$sdc line $number calls $command"
+      }
+      if {[regexp {(?:^|[;\[\{])\s*source\s+(.*?)\s*$} $line -> target]} {
+        if {![regexp {^\[file join \[file dirname \[info script\]\] (\S+)\]$} $target -> name]} {
+          set name $target
+        }
+        if {[regexp {[/$\[\]\\]} $name] || ![file readable $handoff/$name]} {
+          fail sdc "$sdc line $number sources $target, which is not in the hand-off folder"
+        }
+      }
     }
   }
   set runs $handoff/${design}_runs.csv

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 # the target named by the first word of the case's name, with a finding that
 # the unchanged views do not give. Timing cases are judged in gen5 at SS
 # against the flat figures of the main check, made here if it has not run.
+# Reference cases run the flat part itself, in gen5 at SS.
 handoff="$(cd "${CHECK_HANDOFF:-build/chert_dll/handoff}" && pwd)"
 figures="${CHECK_FIGURES:-build/own_checks/views}/flat_gen5_SS.txt"
 work="${CHECK_WORK:-build/own_checks/views_cases}"
@@ -56,6 +57,7 @@ for case in tests/cases/views/*.tcl; do
   part=layout
   case "$target" in
     setup|hold|delay|corner) part=model ;;
+    reference) part=flat ;;
   esac
   folder="$work/$name"
   mkdir -p "$folder"

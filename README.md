@@ -248,5 +248,6 @@ own.
   gave no answer in 1,500 s.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
-- The hand-off SDC sources the sign-off command's SDC helper, which a top
-  won't have.
+- The hand-off SDC gives each port budget's reference as a register clock
+  pin found at SS; at TT and FF that pin lies up to 2.8 ps from the mean
+  clock arrival (integration notes, Port budgets).
