@@ -383,18 +383,17 @@ ran nothing. Their findings follow, with what was done about each.
        second cycle. In a sweep of isolated same-rate TLPs (table below) the
        beats over the bound fell from 44 to 0 at Gen5 and from 116 to 10 at
        Gen4 at seed 1. The rest are second fabric beats at Gen4, up to 0.22 ns
-       over, and at Gen5 two beats at seed 2, up to 45 ps over. Each of these
-       TLPs had its first word held into the beat just before the data-valid
-       gap, so the DWs of its second word left after the gap. Released one
-       pclk earlier, every one of them meets the bound and does not run dry,
-       but at that cycle ``pipe_tx`` sees as many words as it does for other
-       TLPs that must still wait. The hold is unchanged (sweep below).
+       over, and at Gen5 two beats at seed 2, up to 45 ps over. Each of
+       those 21 beats belonged to a TLP whose first word was held at slot 62
+       and went out at slot 63, just before the gap. A first word bound for
+       slot 62 now needs only the next word when the FIFO held two words in
+       the cycle before its load, and the sweep then puts no beat over the
+       bound at either rate.
      - ``scripts/same_rate_sweep.sh`` in ``make signoff`` (sweep below);
        ``idle_latency`` at seeds 1 to 12
-     - the sweep fails with 2 beats over the bound at Gen5 and up to
-       11 at Gen4, listed in ``signoff/pending``. A release that meets both
-       rules exists for each, but choosing it needs arrivals that have not
-       happened yet: open
+     - no beat over the bound in the sweep with the slot 62 release, but
+       the sweep still fails on the TLPs of B3, listed in
+       ``signoff/pending``: open
    * - B3
      - With HOLD = 3 a same-rate source that is one gearbox gap late empties
        the TX FIFO, so a TLP offered at the link rate underruns and waits
@@ -419,9 +418,9 @@ ran nothing. Their findings follow, with what was done about each.
        ``scripts/same_rate_sweep.sh`` (sweep below)
      - fixed for ``idle_latency``, but in the sweep up to 24 TLPs of 200
        DWs or more run dry at Gen5 and up to 17 of 520 and 1,029 DWs at
-       Gen4, listed in ``signoff/pending``. Each has a release that meets
-       both rules, which only a hold that knows the source's later arrivals
-       could choose: open
+       Gen4, unchanged by the slot 62 release of B2, listed in
+       ``signoff/pending``. Each has a release that meets both rules, which
+       only a hold that knows the source's later arrivals could choose: open
    * - B4
      - Room counted from the write pointer by STP length would let a TLP
        placed at its fabric offset overwrite the oldest unacknowledged STP
@@ -564,15 +563,17 @@ interface's rule (at most 6.5 DWs ahead, drained from the TLP's first DW on
 the link), and it leaves out the TLP behind one that ran dry, whose rest is
 still being discarded when it arrives. Its isolation wait at Gen4 is twice
 the earlier one, so 520 and 1,029-DW TLPs no longer overlap the TLP before
-them. On the current RTL (tail row and bounded hold) it gives the figures
-below, in the clean run and again on the RTL of b10ae52:
+them. It gives the figures below, first for the tail row and bounded hold
+(in the clean run and again on the RTL of b10ae52) and then with the slot
+62 release added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 14 16 18 18 16
+   :widths: 8 6 22 10 10 14 14 12
 
    * - rate
      - seed
+     - RTL
      - TLPs
      - beats judged
      - beats over the bound (worst)
@@ -580,31 +581,67 @@ below, in the clean run and again on the RTL of b10ae52:
      - TLPs that ran dry
    * - Gen5
      - 1
+     - tail row and bounded hold
      - 20,160
      - 34,886
      - 0 (12.330 ns)
      - 3
      - 24
    * - Gen5
+     - 1
+     - slot 62 release
+     - 20,160
+     - 34,886
+     - 0 (12.330 ns)
+     - 0
+     - 24
+   * - Gen5
      - 2
+     - tail row and bounded hold
      - 20,160
      - 34,939
      - 2 (12.489 ns)
      - 2
      - 21
+   * - Gen5
+     - 2
+     - slot 62 release
+     - 20,160
+     - 34,939
+     - 0 (12.435 ns)
+     - 0
+     - 21
    * - Gen4
      - 1
+     - tail row and bounded hold
      - 40,320
      - 70,063
      - 11 (20.662 ns)
      - 3
      - 11
    * - Gen4
+     - 1
+     - slot 62 release
+     - 40,320
+     - 70,063
+     - 0 (20.445 ns)
+     - 0
+     - 11
+   * - Gen4
      - 2
+     - tail row and bounded hold
      - 40,320
      - 70,006
      - 8 (20.612 ns)
      - 3
+     - 17
+   * - Gen4
+     - 2
+     - slot 62 release
+     - 40,320
+     - 70,006
+     - 0 (20.431 ns)
+     - 0
      - 17
 
 Every TLP that runs dry is 200 DWs or longer at Gen5 and 520 DWs or longer
@@ -725,3 +762,120 @@ the sweep's criteria stay as they are.
 
 The trace and the model were run outside the repository. No other seed was
 run.
+
+Slot 62 release
+~~~~~~~~~~~~~~~
+
+Every beat over the bound with the bounded hold belonged to a TLP whose first
+word sat in the read register at slot 62 in its first cycle there. The hold
+asked for three words, they were not all in, and the word went out at slot 63,
+so the gap at slot 64 came between it and the rest of the TLP. Sent at
+slot 62, each of those 21 TLPs meets the bound without running dry.
+
+Before changing the RTL we judged candidate rules on a trace of the four runs
+of the bounded hold. A model of the read path, which reproduces the run's
+outcome for every TLP that a rule moves, sends each moved TLP's first word at
+slot 62 and judges its beats by the sweep's rules. A rule can move only a
+TLP whose first word was held at slot 62 with the next word in the
+register-file output, and the four runs have 123, 124, 305 and 303 of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - release at slot 62
+     - TLPs moved
+     - beats over the bound removed
+     - TLPs newly dry
+   * - whenever the next word is in the register-file output
+     - 855
+     - 21 of 21
+     - 10
+   * - when the word after the next is in the FIFO
+     - 766
+     - 21 of 21
+     - 6
+   * - when the FIFO held two words in the cycle before the load
+     - 37
+     - 21 of 21
+     - 0
+
+The TLPs that the first two rules run dry are all of 520 or 1,029 DWs, and in
+each of them the FIFO showed the next word only in the cycle of the load or
+later. The third rule is the one in the RTL. The real sweep with the rule
+in the RTL agrees with the model. The beats over the bound are gone, and the
+TLPs that run dry are the same ones as before.
+
+The rule was chosen on these four runs, so we also ran the sweep at seeds 3
+and 4, which it had not seen, on both RTLs. It gives the same result there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 22 10 14 14 12
+
+   * - rate
+     - seed
+     - RTL
+     - beats judged
+     - beats over the bound (worst)
+     - beats over the bound, testbench only
+     - TLPs that ran dry
+   * - Gen5
+     - 3
+     - tail row and bounded hold
+     - 34,900
+     - 2 (12.508 ns)
+     - 2
+     - 24
+   * - Gen5
+     - 3
+     - slot 62 release
+     - 34,900
+     - 0 (12.421 ns)
+     - 0
+     - 24
+   * - Gen5
+     - 4
+     - tail row and bounded hold
+     - 34,854
+     - 0 (12.375 ns)
+     - 3
+     - 30
+   * - Gen5
+     - 4
+     - slot 62 release
+     - 34,854
+     - 0 (12.375 ns)
+     - 0
+     - 30
+   * - Gen4
+     - 3
+     - tail row and bounded hold
+     - 70,076
+     - 14 (20.666 ns)
+     - 2
+     - 8
+   * - Gen4
+     - 3
+     - slot 62 release
+     - 70,076
+     - 0 (20.410 ns)
+     - 0
+     - 8
+   * - Gen4
+     - 4
+     - tail row and bounded hold
+     - 70,068
+     - 10 (20.640 ns)
+     - 2
+     - 9
+   * - Gen4
+     - 4
+     - slot 62 release
+     - 70,068
+     - 0 (20.426 ns)
+     - 0
+     - 9
+
+The TLPs that run dry are again the same on both RTLs. The sweep in
+``make signoff`` stays at seeds 1 and 2.

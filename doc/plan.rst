@@ -611,6 +611,14 @@ The row of the table is chosen by flags that are registered in the cycle that
 loads the read register, so the choice stays off the path to the port
 registers.
 
+One case leaves the table. A first word whose first beat is the second one
+before the data-valid gap (slot 62) needs only the next word in the
+register-file output when the FIFO held two words in the cycle before the
+load. Held for three words, it would take the last beat before the gap, and
+the gap would add a pclk to every word behind it. A FIFO that was two words
+deep a cycle before the load marks a source that is far enough ahead to feed
+the TLP from slot 62. The flag is the registered ``rd_avail[1]``.
+
 The hold alone did not keep a same-rate TLP from running dry. The link row
 that ends a TLP used to wait a ``clk_core`` cycle for a next fabric beat even
 when none was in the input registers. That cycle fell on the tail of a TLP
@@ -680,26 +688,26 @@ alone, 553 TLPs still ran dry at Gen5 seed 2.
 The sweep is now the bench's ``same_rate_sweep`` test, run by
 ``scripts/same_rate_sweep.sh`` in ``make signoff`` (see the testbench note).
 It judges every beat of every length by the interface's rule, and it does not
-judge the TLP that follows one that ran dry. On the current RTL it gives the
-figures below. The four simulations take about 220 s of CPU time and the
-build about 150 s, so a run on 2 free cores takes about 5 minutes.
+judge the TLP that follows one that ran dry. On the current RTL, with the
+slot 62 case above, it gives the figures below. The four simulations take
+about 220 s of CPU time and the build about 150 s, so a run on 2 free cores
+takes about 5 minutes.
 
 =====  ====  =======  ==============  ===================  ===============  ===========
 rate   seed  TLPs     beats judged    over the bound       over the bound,  TLPs that
                                       (worst)              testbench only   ran dry
 =====  ====  =======  ==============  ===================  ===============  ===========
-Gen5   1     20,160   34,886          0 (12.330 ns)        3                24
-Gen5   2     20,160   34,939          2 (12.489 ns)        2                21
-Gen4   1     40,320   70,063          11 (20.662 ns)       3                11
-Gen4   2     40,320   70,006          8 (20.612 ns)        3                17
+Gen5   1     20,160   34,886          0 (12.330 ns)        0                24
+Gen5   2     20,160   34,939          0 (12.435 ns)        0                21
+Gen4   1     40,320   70,063          0 (20.445 ns)        0                11
+Gen4   2     40,320   70,006          0 (20.431 ns)        0                17
 =====  ====  =======  ==============  ===================  ===============  ===========
 
-What is left is this. At Gen5 up to 2 beats are over the bound, by up to
-45 ps, and up to 24 TLPs run dry, every one of 200 DWs or more. At Gen4 up to
-11 beats are over, by up to 0.22 ns, and up to 17 TLPs of 520 and 1,029 DWs
-run dry. The egress bound therefore does not hold in every uncontended case
-at either rate, and a long same-rate TLP can still run dry and cost a Nak
-round trip. Rows B2 and B3 of the design review stay open, and
+What is left is this. No judged beat is over the bound, and the worst Gen4
+beat lies within 1 ps of it, inside the sweep's 2 ps allowance. Up to 24
+TLPs run dry at Gen5, every one of 200 DWs or more, and up to 17 TLPs of 520
+and 1,029 DWs at Gen4. A long same-rate TLP can therefore still run dry and cost
+a Nak round trip. Rows B2 and B3 of the design review stay open, and
 ``same_rate_sweep`` stands in ``signoff/pending``.
 
 A trace of a 1,029-DW TLP that ran dry at Gen5 shows the mechanism of the long

@@ -319,10 +319,17 @@ module pipe_tx (
   // drains faster than a same-rate source fills. The flags are registered
   // for the next cycle, and read_load only selects between two ready values,
   // to keep the decode off the path to the PIPE port registers.
+  // A first word bound for the second beat before the gap needs no word
+  // count when the FIFO held two words in the cycle before its load. Held
+  // there, it would take the last beat before the gap, and the gap would
+  // add a pclk to every word behind it.
   logic next_gap_next;  // the beat after the next one is the data-valid gap
+  logic next_gap_near;  // the next beat is the second before the gap
   logic next_gap_far;   // the next beat is 33 or more slots ahead of the gap
+  logic fifo_ahead;     // rd_avail[1] in the last cycle
 
   assign next_gap_next = (state == ST_GRANT) ? slot == GAP_SLOT - 7'd1 : slot == GAP_SLOT - 7'd2;
+  assign next_gap_near = (state == ST_GRANT) ? slot == GAP_SLOT - 7'd2 : slot == GAP_SLOT - 7'd3;
   assign next_gap_far  = (state == ST_GRANT) ? slot < 7'd32 : (slot == GAP_SLOT || slot < 7'd31);
 
   always_ff @(posedge pclk) begin
@@ -331,6 +338,7 @@ module pipe_tx (
       need_two   <= 1'b0;
       need_three <= 1'b0;
       need_four  <= 1'b0;
+      fifo_ahead <= 1'b0;
     end else begin
       if (read_load) begin
         age <= '0;
@@ -338,8 +346,10 @@ module pipe_tx (
         age <= age + 2'd1;
       end
       need_two   <= read_load && next_gap_next;
-      need_three <= read_load ? !next_gap_next && !next_gap_far : age == 2'd0 && next_gap_far;
+      need_three <= read_load ? !next_gap_next && !next_gap_far && !(next_gap_near && fifo_ahead) :
+                                age == 2'd0 && next_gap_far;
       need_four  <= read_load && next_gap_far;
+      fifo_ahead <= rd_avail[1];
     end
   end
 
