@@ -132,11 +132,12 @@ run                  covers                                      finding    asse
                      full and the next TLP waiting for room
 ``cut_through``      4 KB TLP at the same-rate pace, then one    R3         the first beat and the beat after each
                      offered at half that pace, then TLPs of                source gap asserted, no underrun; each
-                     1031 and 1030 DWs at a third of it; then               slow TLP underruns once (TX_UNDERRUN), is
-                     a backlog of 30 to 60 DW TLPs with 0 to 3              padded to its STP length, and is delivered
-                     fabric DWs between them for 1600 cycles                once by the replay with its sequence
-                                                                            number; at most 10% of the link DWs idle
-                                                                            during the backlog
+                     1031 and 1030 DWs at a third of it; a                  slow TLP underruns once (TX_UNDERRUN), is
+                     1029-DW TLP whose source stops for 40                  padded to its STP length, and is delivered
+                     cycles after its first beat; then a                    once by the replay with its sequence
+                     backlog of 30 to 60 DW TLPs with 0 to 3                number; one Nak and one replay for the
+                     fabric DWs between them for 1600 cycles                stopped TLP; at most 10% of the link DWs
+                                                                            idle during the backlog
 ``os_slots``         13 transmit slot requests in the middle     R4         EDS in DW 7 of a block's last beat, IDL
                      of long TLPs and one on an idle link                   padding, no TLP split, ``pipe_tx_os_gnt``
                                                                             on the beat after EDS and low within two
@@ -331,7 +332,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:245``     none                                    open
+``pipe_tx.sv:256``     stop after the first beat in            survives; the step fails when the hold
+                       ``cut_through``, and                    lets that first word go alone
+                       ``lone_first_word_case.sh``             (``pipe_tx_lone_first_word.patch``)
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -403,7 +406,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   so the proof does not apply with one slot. A bench test cannot fill the FIFO
   without a ``clk_core`` slower than the interface specification allows.
 
-- ``pipe_tx.sv:245`` (line 256 after the hold change), bit 10 of ``open_rem``
+- ``pipe_tx.sv:256``, bit 10 of ``open_rem``
   inverted in ``underrun = open_rem != 0``. The result differs only where the
   TX FIFO runs dry inside an open TLP with ``open_rem`` at 0 or 1024, and
   then only in ``rd_underrun`` and so in ``TX_UNDERRUN``, because the padding
@@ -412,7 +415,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   - 1024 DWs are left only after the first word of a TLP of 1025 to 1031
     DWs. The hold never releases that word while the macro output is empty
     (the ``!macro_valid`` term), so the second word is loaded in the next
-    beat and the FIFO cannot run dry at 1024.
+    beat and the FIFO cannot run dry at 1024. The age limit of the hold
+    applies only to the words behind the second.
   - 0 is reached with ``open`` set. A nullified TLP whose LCRC DW lands in DW
     7 keeps ``KIND_MIDDLE`` there, because ``tx_gen`` marks a bad end as a
     middle DW and puts the EDB as the last DW in DW 0 of the next row.
@@ -424,6 +428,32 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     read register in time. With ``pipe_tx`` built with a count of such cycles,
     the ``nullify`` run holds a TLP open with 0 DWs left in 43 pclk cycles and
     runs dry inside an open TLP 8 times, never with 0 or 1024 DWs left.
+
+  - A link failure or a ``rst_core_n`` between the LCRC row and the EDB row
+    does not make the EDB word late either. ``flush_req`` rises at the same
+    ``clk_core`` edge as the write pointer of the LCRC word and crosses in
+    the same two pclk stages, so ``pipe_tx`` is flushed no later than it
+    sees that word. Under ``rst_core_n`` the underrun event is dropped
+    anyway, because ``underrun_seen`` follows the synchronizer.
+
+  The step that stops the source after the first beat offers the first
+  case. A 5-DW TLP at fabric DW 3 leaves the ``tx_gen`` row at DW 3, and the
+  next TLP, 1029 DWs, starts a fabric beat of its own, so its first link word
+  holds DWs 3 to 7 with 1024 DWs behind. The source then stops for 40 cycles
+  and goes on at half pace. At seeds 1 to 3 the first word waits about 35 ns
+  in the read register until the second word is in the macro output, and
+  the FIFO runs dry with 1016 DWs left (read from a copy of ``pipe_tx`` that
+  prints ``read_rem`` and ``open_rem``), so the mutant passes the step.
+
+  ``tests/cases/lone_first_word_case.sh`` builds the bench with
+  ``tests/cases/pipe_tx_lone_first_word.patch`` applied to a temporary copy
+  of the RTL. The patch keeps the ``!macro_valid`` term only for a first
+  word with fewer than 1024 DWs behind it and takes the mutant's underrun
+  rule. The FIFO then runs dry with 1024 DWs left, the partner sees the
+  padded TLP, and ``cut_through`` fails at the step with ``TX_UNDERRUN reads
+  3, expected 4``. With the hold change alone the run passes, because the
+  underrun is then counted. The step therefore kills the mutant wherever
+  the design can reach the case.
 
   The mutant stays open. A proof needs ``pipe_tx`` with a model of the words
   that the TX FIFO may hold, the stated condition that the word after an

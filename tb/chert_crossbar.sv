@@ -46,6 +46,8 @@ module chert_crossbar
   int filler_left = 0;
   pace_e pace = PACE_FULL;
   int slow_divider = 3;
+  int start_pause = 0;     // cycles without a beat after each beat that starts a TLP
+  int pause_left = 0;
   int random_gap_percent = 20;
   int filler_max = 0;
   bit auto_on = 0;
@@ -131,6 +133,14 @@ module chert_crossbar
     pending.push_back(make_tlp(length, nullify));
   endfunction
 
+  // The filler is set in the same step as the push, so that an idle beat
+  // cannot use it up. It goes in front of the next TLP to start, so the
+  // source must be idle.
+  function automatic void push_tlp_at(input int length, input int offset);
+    filler_left = offset;
+    push_tlp(length);
+  endfunction
+
   function automatic int backlog();
     return pending.size() + (current != null ? 1 : 0) + (holding ? 1 : 0);
   endfunction
@@ -214,6 +224,7 @@ module chert_crossbar
         if (beat_index[p] == 0) begin
           tlp.queue_dws = 0.0;
           tlps_taken++;
+          pause_left = start_pause;
           if (tlp.nullify) begin
             count_event(CNT_TX_NULLIFIED);
           end else begin
@@ -274,7 +285,8 @@ module chert_crossbar
       for (int p = 0; p < 8; p++)
         if (beat_owner[p] != null && beat_index[p] > 0) beat_owner[p].throttled = 1;
     present = holding;
-    if (!holding && pace_allows()) present = build_beat();
+    if (pause_left > 0) pause_left--;
+    else if (!holding && pace_allows()) present = build_beat();
     fab_tx_valid = present;
     fab_tx_data = beat_data;
     fab_tx_start = present ? beat_start : 2'b00;

@@ -914,6 +914,10 @@ module chert_dll_tb;
   task automatic test_cut_through();
     int asserted;
     int skipped;
+    int naks;
+    int replays;
+    int tag;
+    int delivered;
     asserted = egress_asserted;
     skipped = egress_skipped;
     u_crossbar.pace = PACE_SAME_RATE;
@@ -943,6 +947,37 @@ module chert_dll_tb;
     drain();
     u_crossbar.pace = PACE_FULL;
     if (expected_count[CNT_TX_UNDERRUN] != 3) fail("the slow 1031 and 1030 DW TLPs did not both underrun");
+
+    // source stop after the first beat
+    // The 5-DW TLP in front is offered at fabric DW 3, so it ends its beat and
+    // the 1029-DW TLP starts a beat of its own. Packed behind the steps
+    // above, the short TLP leaves the row at DW 3, and the first beat of the
+    // long one fills DWs 3 to 7 of a link word with 1024 DWs behind it. The
+    // source stops for 40 cycles after each first beat, far longer than the
+    // hold waits, and then goes on at half pace.
+    naks = u_partner.naks_sent;
+    replays = u_partner.replays_seen;
+    u_crossbar.pace = PACE_SLOW;
+    u_crossbar.slow_divider = 2;
+    u_crossbar.start_pause = 40;
+    u_crossbar.push_tlp_at(5, 3);
+    tag = u_crossbar.next_tag;
+    u_crossbar.push_tlp(1029);
+    u_crossbar.push_tlp(5);
+    drain();
+    u_crossbar.start_pause = 0;
+    u_crossbar.pace = PACE_FULL;
+    if (expected_count[CNT_TX_UNDERRUN] != 4) fail("the TLP stopped after its first beat did not underrun once");
+    if (u_partner.naks_sent - naks != 1)
+      fail($sformatf("the TLP stopped after its first beat drew %0d Naks, expected 1", u_partner.naks_sent - naks));
+    if (u_partner.replays_seen - replays != 1)
+      fail($sformatf("the TLP stopped after its first beat was replayed %0d times, expected once",
+                     u_partner.replays_seen - replays));
+    delivered = 0;
+    foreach (egress_accepted[i]) if (egress_accepted[i] == tag) delivered++;
+    if (delivered != 1) fail($sformatf("the TLP stopped after its first beat was delivered %0d times", delivered));
+    check_counters("cut-through stop after the first beat");
+
     traffic(400.0, 20, 20);
     drain();
     check_counters("cut-through underrun");
