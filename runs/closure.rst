@@ -416,3 +416,38 @@ against 80.4 ps at global route there), on a placement that the port-strip
 and hold changes had moved. The shallower trunk of 710a2a1 was judged on this
 run's placement and read 361.2 / 65.3 ps (clk_core) and 350.5 / 77.3 ps
 (pclk) at global route.
+
+Clean run of b10ae52, stopped in the detailed route
+---------------------------------------------------
+
+``make signoff`` from a fresh checkout of b10ae52 (8 threads) was the first
+run with the ECO sessions of a98ccdb and the trunk and pclk register-file
+branches of 710a2a1. Placement and the trees took 28 minutes, and global
+route read setup +19.0 ps and hold +1.1 ps at SS in gen5 (global-route
+parasitics). The detailed route then converged far more slowly than in the
+run of 622645d:
+
+==========  ==================  ==================
+iteration   b10ae52             622645d
+==========  ==================  ==================
+0           20,348              20,246
+1           3,101               2,935
+2           2,186               1,928
+3           342                 195
+4           167                 42
+5           104                 0
+6           90
+7, 8        63, 63
+9           43 (66 minutes)
+==========  ==================  ==================
+
+In the report of iteration 5, 32 of the 104 markers are shorts, nearly all on
+M6 in the box x 60 to 80 um, y 4 to 13 um. They are the nets from the PIPE
+RX input buffers through hold buffers to the ``rx_fifo_wr_data`` flops, and
+the read data and write address nets of the RX register files below them.
+``clkbuf_macro_branch_1``, one of the four pclk register-file branch buffers
+of 710a2a1, stands at (73.2, 16.2) um, just north of that box. We have not
+shown that the branch is the cause. The run was stopped at iteration 9 to
+free its cores for the clean run of the next head, which also holds the
+slot 62 release of ``pipe_tx`` and so needs a run of its own. No figure of
+this run went into the targets table.

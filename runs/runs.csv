@@ -60,3 +60,5 @@ clean_622645d_tree,622645d,clock tree and hold in gen5 and shift at FF then SS (
 clean_622645d_grt,622645d,global route and setup repair then slew repair (gen5 SS; global-route parasitics; before the slew repair +17.0),6.8,0,-6.1,0,,
 clean_622645d_route,622645d,detailed route before the ECO (extracted; signoff --only slack on its final database; hold -22.5 at FF; 24 slew pins at SS),-2.7,-2.7,-8.6,,0,
 clean_622645d_final,ca72cd2,final after the ECO stage (resumed from the ECO; extracted; gen5 SS; signoff 23 passed; hold misses in shift only -4.1 at FF; router report of the ECO route 892 markers; sign-off drc lvs and routing pass),3.2,0,-4.1,,892,
+clean_b10ae52_grt,b10ae52,global route and setup repair then slew repair (gen5 SS; global-route parasitics),19.0,0,1.1,0,,
+clean_b10ae52_route,b10ae52,detailed route (stopped at iteration 9 after 66 minutes to free the cores; 43 markers; shorts on M6 beside the PIPE RX strip),,,,,43,
