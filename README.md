@@ -71,7 +71,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_622645d_final` |
 | pclk phase at the mux output | none under 500 ps | RTL: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4954 ns | `scripts/rate_change_pulse.sh` in `clean_622645d` |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_622645d_final` |
-| mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open | `tests/equiv/run.sh`, af6a078 |
+| mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open, reached by a `cut_through` step but hidden by the hold | `tests/equiv/run.sh`, af6a078; `tests/cases/lone_first_word_case.sh`, ef02e73 |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_622645d` |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_622645d` |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
@@ -243,9 +243,15 @@ own.
 - `same_rate_sweep`: design review B1 to B3 stay open with the figures
   above; the hold counts words, and a long TLP whose words arrive bunched
   before a source gap is released before the link has gained enough time.
-- Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): the bench reaches
-  `open_rem` = 0 after a nullified TLP's EDB, no step kills it, and its proof
-  gave no answer in 1,500 s.
+- Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): the `cut_through`
+  step that stops the source after a 1,029-DW TLP's first beat reaches a
+  first link word with 1,024 DWs behind it, but the hold keeps that word
+  until the next one is in the register-file output, so the FIFO runs dry
+  at 1,016 DWs and the mutant passes. `tests/cases/lone_first_word_case.sh`
+  (run by hand) shows that the step fails once the hold lets such a word go
+  alone. The other case that tells the mutant apart, an open TLP with no DWs
+  left, needs an EDB row later than the reader, which the interface's clock
+  rates do not allow. A proof of equivalence gave no answer in 1,500 s.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
