@@ -20,14 +20,14 @@ buffer. ``scripts/check_clocks.tcl`` at SS, every sink with the macro clock
 pins, on a trial from the placement of ``clean_ac17751`` to global route
 (4 threads):
 
-==========  ==========================  ==========================  =========
-domain      clean_ac17751, global route trial, global route          limit
-            insertion / skew (ps)       insertion / skew (ps)       (ps)
-==========  ==========================  ==========================  =========
-clk_core    385.7 / 136.9               373.6 / 80.4                350 / 80
-pclk        363.4 / 155.1               343.0 / 90.1                350 / 80
-clk_cfg     419.1 / 9.8                 332.1 / 11.9                420 / 80
-==========  ==========================  ==========================  =========
+==========  ============================  ============================  =========
+domain      clean_ac17751, global route   trial, global route           limit
+            insertion / skew (ps)         insertion / skew (ps)         (ps)
+==========  ============================  ============================  =========
+clk_core    385.7 / 136.9                 373.6 / 80.4                  350 / 80
+pclk        363.4 / 155.1                 343.0 / 90.1                  350 / 80
+clk_cfg     419.1 / 9.8                   332.1 / 11.9                  420 / 80
+==========  ============================  ============================  =========
 
 Where the mean ``clk_core`` arrival goes (SS, global route, sampled sinks):
 
@@ -427,8 +427,7 @@ route read setup +19.0 ps and hold +1.1 ps at SS in gen5 (global-route
 parasitics). The detailed route then converged far more slowly than in the
 run of 622645d:
 
-==========  ==================  ==================
-iteration   b10ae52             622645d
+==========  ==================  ===========iteration   b10ae52             622645d
 ==========  ==================  ==================
 0           20,348              20,246
 1           3,101               2,935
@@ -451,3 +450,145 @@ shown that the branch is the cause. The run was stopped at iteration 9 to
 free its cores for the clean run of the next head, which also holds the
 slot 62 release of ``pipe_tx`` and so needs a run of its own. No figure of
 this run went into the targets table.
+
+Clock insertion at SS
+---------------------
+
+``scripts/check_clocks.tcl`` failed on the routed layout of
+``clean_622645d`` (SS, extracted SPEF) with ``clk_core`` at 379.3 / 102.2 ps
+and pclk at 349.8 / 96.6 ps (insertion / skew). We traced the latest
+``clk_core`` sink from the pin on that database with its SS SPEF:
+
+==============================  ===============  =========  =========  ========
+stage                           cell (LVT)       wire (ps)  cell (ps)  arrival
+==============================  ===============  =========  =========  ========
+pin (SDC driving cell)                                                 5.4
+pin buffer                      BUFx12f                     21.6       27.0
+scan mux, 64 um away            AO22x2           5.2        31.1       63.4
+root                            BUFx16f          0.1        29.4       92.9
+level 1, 44 um                  BUFx12f          10.2       29.1       132.1
+level 2, 43 um                  BUFx16f          8.0        31.6       171.8
+level 3, 56 um                  BUFx24           9.6        40.0       221.4
+leaf, 68 um (slew 148 ps)       BUFx24           48.0       60.3       329.7
+gate copy                       ICGx5            9.1        39.0       377.8
+TX FIFO write register                           1.6                   379.3
+==============================  ===============  =========  =========  ========
+
+Against the plan's budget (60 ps to the scan mux output, 180 ps for four
+tree levels, 40 ps for the leaf gate) the path has one buffer level too many
+(five levels, 190 ps), and one 68 um net from a level-three buffer to a leaf
+beside the register files takes 48 ps of wire and slows the leaf to 60 ps.
+The pin buffer is not in the budget and takes 22 of the 63 ps to the mux
+output. The earliest sink (277.2 ps) hangs on a short branch in the west
+half.
+
+The trunk of 710a2a1 removes the extra level. On the same placement after
+the tree (placement parasitics) its latest ``clk_core`` sink reads 365.4 ps.
+The trunk halves its leaves by count, and where the leaves are sparse, round
+the replay RAMs and along the register files, a group reaches far. One tap
+stood 102 um from its first-level buffer and one leaf 58 um from its tap,
+with 33 ps of wire and 107 ps of slew at the leaf. The first-level buffers
+took 46 to 49 ps each, and the pin buffer's 82 um net to the scan mux read
+17 ps. The mean ``clk_core`` arrival was 323 ps before the early buffers,
+which leaves about 25 ps of the 350 ps limit for the spread, and the trunk
+spreads the domain over about 65 ps. No LVT tree of this depth over this
+outline gets under the limit after routing, so we made three changes:
+
+- The trunk splits its leaves at the middle of their spread instead of at
+  the median, across x and then y for the four first-level buffers and along
+  the wider side below, and a tap with more than ten leaves is halved by
+  count. The trunk then has 39 taps, no leaf stands more than 25 um from its
+  tap, and the latest sink of ``clk_core`` and ``clk_cfg`` after the tree
+  moves from 365.4 to 358.0 ps. The mean stays at 323 ps.
+- Every cell on a clock path is SLVT. The specification limits SLVT to 35% of
+  the cells and sets no other rule on flavours, and neither the sign-off
+  configuration nor its limits name a flavour, so only our own plan had
+  the clock cells LVT. SLVT takes 47 ps off the ``clk_core`` mean and 46 ps
+  off the pclk mean after the tree (323.1 to 276.0 ps and 274.3 to
+  228.7 ps). The pclk mux's ``u_or`` becomes the SLVT ``OR2x2``, the stage
+  that came closest in Rate-change pulse resolution.
+- The registers of one leaf that arrive early are split like the gate copies
+  (at most 12 sinks within 20 um, width plus height), and each part gets its
+  own delay buffer. The four clock pins over 60 ps at TT in sign-off are
+  ``waddr[3]`` and ``waddr[4]`` of ``u_rx_fifo.g_bank[0].u_rf`` (69.9 and
+  69.8 ps) and ``tick_gray[0]`` and ``tick_gray[1]`` (62.8 ps). All four hang
+  on ``clknet_early_162``, a ``BUFx4`` for six pclk sinks spread over 69 by
+  16 um, with 39 um of wire to ``waddr[3]``. The split turns 156 early nets
+  on ``clk_core`` leaves into 251 and 12 on pclk leaves into 30.
+
+Each trial ran ``flow/cts.tcl`` and the stages after it up to global route
+as the Makefile orders them, on two threads, and ``scripts/check_clocks.tcl``
+on the global-route database at SS. The first trial started from the
+placement of ``clean_622645d`` and the other two from that of the clean run
+of the current head, whose placement log differs in the last legalization only
+(541,224 against 541,217 um of wire). Setup and hold are those of the
+``grt_slew`` report (gen5, SS, after the slew repair). The clock-pin slew is
+the worst register clock pin on the global routes with the TT Liberty.
+
+============================  ===============  ==============  ==============  ==============  ==========
+run, stage                    ``clk_core``     pclk            ``clk_cfg``     setup / hold    clock slew
+                              (ps)             (ps)            (ps)            (ps)            TT (ps)
+============================  ===============  ==============  ==============  ==============  ==========
+``clean_622645d``, routed     379.3 / 102.2    349.8 / 96.6    310.8 / 16.8    +3.2 / met      69.9
+head trunk, global route      357.6 / 65.6     336.0 / 66.3    347.9 / 24.4    +19.0 / +1.1    46.8
+middle split and SLVT         301.2 / 52.5     277.0 / 52.1    311.3 / 16.2    +19.5 / +3.5    not read
+and early split (flow)        301.4 / 55.6     257.3 / 41.1    311.4 / 16.2    +17.8 / +1.6    49.2
+taps of up to 16 leaves       313.9 / 68.2     260.7 / 41.6    307.6 / 22.4    +14.3 / +4.7    not read
+limit                         350 / 80         350 / 80        420 / 80                        60
+============================  ===============  ==============  ==============  ==============  ==========
+
+The first row is sign-off's and the check's on the extracted layout after
+the ECO. The head row is the clean run of the current head at its own global
+route (8 threads). The early split is a fix for the routed slew, which the
+global routes do not show: on them the head's worst clock pin reads 46.8 ps
+at TT, against 69.9 ps extracted. In the head's tree the widest early net
+spreads over 84.5 um (width plus height, six sinks), and in the new one over
+19.9 um. The last row tried taps of up to 16 leaves (34 taps) to unload the
+first-level nets, and it spread ``clk_core`` by 13 ps more, so the flow
+keeps ten.
+
+The latest ``clk_core`` sink of the new tree at global route, against the
+plan's budget:
+
+==============================  ===============  =========  =========  ========
+stage                           cell (SLVT)      wire (ps)  cell (ps)  arrival
+==============================  ===============  =========  =========  ========
+pin (SDC driving cell)                                                 6.2
+pin buffer                      BUFx12f                     19.3       25.4
+scan mux, 63 um away            AO22x2           7.4        26.4       59.2
+root                            BUFx24           0.1        30.5       89.8
+level 1, 81 um                  BUFx24           18.1       40.9       148.8
+tap, 46 um (slew 104 ps)        BUFx24           29.4       41.2       219.5
+leaf                            BUFx24           5.9        34.8       260.1
+gate copy                       ICGx5            5.8        32.9       298.8
+replay table register                            2.5                   301.4
+==============================  ===============  =========  =========  ========
+
+That is 59 ps to the mux output, 147 ps in four tree levels, 33 ps in the
+gate and 62 ps of wire, each inside its budget. The latest sinks hang on the
+south-west first-level buffer, whose net carries 13 loads (12 taps, since
+the dense west groups are halved, and the ``clk_cfg`` gate) with 104 ps of
+slew at the far taps. At TT on the global routes those taps and the
+``clk_cfg`` gate read about 100 ps at their inputs (the head's gate 53 ps),
+while no register clock pin reads more than 49.2 ps. That net is the next
+place to gain if routing takes more than the margin.
+
+Other figures of the same global route:
+
+- Gen4: pclk 252.6 / 41.1 ps. The head reads 330.1 / 66.3 ps.
+- TT and FF, for information: ``clk_core`` 243.5 / 49.3 and 215.2 / 47.6 ps,
+  pclk 195.3 / 31.8 and 165.5 / 29.9 ps.
+- Clock-pin slew at SS: worst 57.5 ps.
+- Hold at FF on the global routes, where the flow does not repair it: gen5
+  -4.5 ps against -3.0 ps for the head, shift -6.1 against -3.0 ps, the
+  worst on scan inputs (``u_tx_gen.em_kind[2]`` SI, ``rxp_data[41]`` SI).
+  Gen4 at SS +18.8 / +1.6 ps, shift at SS +74.4 / +1.6 ps.
+- SLVT share (``scripts/check_shares.tcl`` on the global-route database):
+  7.1% (5,570 of 78,820 cells), against 5.1% in ``clean_622645d``.
+- Area 18,514 um2 against 18,540 um2, global-route overflow 0 in both.
+
+Not run: detailed route, extraction and sign-off on any trial, so the routed
+figures of the new tree are not known. At global route the new tree is 49 ps
+(``clk_core``) and 93 ps (pclk) under the insertion limit and 24 and 39 ps
+under the skew limit. The rate-change pulse script has not run with the SLVT
+``OR2x2``, and the FF hold misses above wait for the ECO stage's FF session.

@@ -62,3 +62,4 @@ clean_622645d_route,622645d,detailed route before the ECO (extracted; signoff --
 clean_622645d_final,ca72cd2,final after the ECO stage (resumed from the ECO; extracted; gen5 SS; signoff 23 passed; hold misses in shift only -4.1 at FF; router report of the ECO route 892 markers; sign-off drc lvs and routing pass),3.2,0,-4.1,,892,
 clean_b10ae52_grt,b10ae52,global route and setup repair then slew repair (gen5 SS; global-route parasitics),19.0,0,1.1,0,,
 clean_b10ae52_route,b10ae52,detailed route (stopped at iteration 9 after 66 minutes to free the cores; 43 markers; shorts on M6 beside the PIPE RX strip),,,,,43,
+clock_slvt_grt,uncommitted,global route and setup repair then slew repair (gen5 SS; global-route parasitics; SLVT clock cells with the clk_core trunk split at the middle and split early buffers; from the placement of the clean run of b10ae52; 2 threads; FF hold -4.5 gen5 and -6.1 shift on scan inputs),17.8,0,1.6,0,,18514
