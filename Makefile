@@ -102,8 +102,10 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 # The routed misses are mended on extracted parasitics in one session for
 # each corner and mode. Every hold session writes the SPEF of its result for
 # the next, and the setup session routes every net that any of them changed.
+# A last session swaps the threshold voltage of cells on paths that the
+# route left short, with no route after it.
 ECO_INPUTS := flow/eco.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/5_3_4_vt.odb
 
 $(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/gate_libraries.tcl $(SETTINGS)
 	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
@@ -125,11 +127,15 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_3_hold_shift_ss.odb $(ECO_INPUTS)
 	grep "^eco:" $(BUILD_DIR)/5_3_eco.log
 	grep "DRT-0199\|^Total wire length =" $(BUILD_DIR)/5_3_eco.log | tail -n 2
 
+$(BUILD_DIR)/5_3_4_vt.odb: $(BUILD_DIR)/5_3_eco.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=vt $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_4_vt.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_4_vt.log
+
 # FINAL DATABASE AND GDS
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_4_vt.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call openroad_run,flow/final.tcl,$(BUILD_DIR)/6_final.log)
 	cat $(BUILD_DIR)/reports/final_gen5.summary
 

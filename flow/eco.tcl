@@ -13,6 +13,7 @@ set sessions {
   hold_shift_ff {FF shift 5_3_1_hold          5_3_1_hold          5_3_2_hold_shift_ff}
   hold_shift_ss {SS shift 5_3_2_hold_shift_ff 5_3_2_hold_shift_ff 5_3_3_hold_shift_ss}
   setup         {SS gen5  5_3_3_hold_shift_ss 5_3_3_hold_shift_ss 5_3_eco}
+  vt            {SS gen5  5_3_eco             5_3_eco             5_3_4_vt}
 }
 lassign [dict get $sessions $step] corner mode input spef output
 read_gate_libraries $corner
@@ -116,6 +117,53 @@ read_spef $build_dir/$spef.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
 report_eco before
+
+# THRESHOLD VOLTAGE SWAPS
+# The setup session's route moves the wires of every net that it frees, and
+# in the run of ef02e73 that left one path 1.7 ps short. The three flavours
+# of a cell share one layout, so the data cells of each path under the
+# margin are swapped to SLVT with every wire kept, and no route follows.
+# The resizer's own swap move crashed on this database without a global
+# route, so the swaps are made here. Clock and sequential cells are left.
+if {$step eq "vt"} {
+  set swapped {}
+  for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $eco_vt_margin} {
+      break
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay max -slack_max $eco_vt_margin -group_path_count $eco_vt_paths -endpoint_path_count 1
+    set text [sta::redirect_string_end]
+    set count 0
+    set data 0
+    foreach line [split $text "\n"] {
+      if {[string match "*data arrival time*" $line]} {
+        set data 0
+      } elseif {[string match "*input external delay*" $line] || [regexp {/QN? \(} $line]} {
+        set data 1
+      } elseif {$data && [regexp {\s(\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)\s*$} $line -> name base flavour]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] isSequential] || [dict exists $swapped $name]} {
+          continue
+        }
+        $inst swapMaster $master
+        dict set swapped $name $base
+        incr count
+      }
+    }
+    puts "eco: $corner $mode, round $round, $count cells swapped to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  report_eco after
+  write_db $build_dir/$output.odb
+  exit
+}
 
 # CELLS AND PINS BEFORE
 remove_fillers
