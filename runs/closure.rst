@@ -592,3 +592,58 @@ figures of the new tree are not known. At global route the new tree is 49 ps
 (``clk_core``) and 93 ps (pclk) under the insertion limit and 24 and 39 ps
 under the skew limit. The rate-change pulse script has not run with the SLVT
 ``OR2x2``, and the FF hold misses above wait for the ECO stage's FF session.
+
+Clean run of ef02e73
+--------------------
+
+``make signoff`` ran without a stop from a fresh checkout of ef02e73 (8
+threads, started 10:19 UTC). It holds the slot 62 release of ``pipe_tx``,
+the ``cut_through`` step for ``pipe_tx.sv:256``, the hand-off SDC written
+out at SS, the ECO sessions of a98ccdb and the LVT trunk of 710a2a1. The
+stages took 15 minutes to placement, 11 for the trees and hold sessions, 5
+for global route, 31 for the detailed route (0 markers after 8 iterations)
+and 26 for the ECO.
+
+================================  ===================  ===================
+ECO session (extracted)           before               after
+================================  ===================  ===================
+FF gen5 hold                      -7.9 ps              +5.0 ps, 42 buffers
+FF shift hold                     +0.1 ps              +5.0 ps, 6 buffers
+SS shift hold                     +10.4 ps             unchanged
+SS gen5 setup                     -29.1 ps             -1.7 ps, 35 to 0 slew
+================================  ===================  ===================
+
+The setup session's route freed 1,295 nets beside its 43 changed ones and
+converged to 0 markers in 6 iterations, where the run of 622645d had ended
+at 892. ``signoff run --record`` then gave::
+
+    SIGNOFF FAIL chert_dll (not signed off): 24 passed; failed: slack,
+    clocks, electrical
+
+Only one item failed on the layout: setup at SS in gen5 and gen4, -1.7 ps
+on one of 26,038 endpoints (``u_tx_gen.run_first[1]`` to
+``u_tx_gen.em_data[42]``), a path that the ECO had mended to +20 ps before
+its route moved the freed wires. Hold passed in every mode and corner,
+slew and clock slew passed, and the routing, drc, lvs, ir, gatesim and
+mutants checks passed. The other three failures were the pending rows for
+hold, slew and clock slew, under which nothing failed any more, and they
+were removed. The own scripts:
+
+===================================  ==================================================
+script                               result
+===================================  ==================================================
+``check_clocks.tcl`` at SS           fails on clk_core skew, 82.2 ps; insertion
+                                     clk_core 347.9, pclk 321.4 (skew 63.9), clk_cfg
+                                     307.6 ps; TT and FF pass
+``check_shares.tcl``                 passes: SLVT 5.5% (4,372 of 79,914 cells)
+``scan_shift.sh``, ``four_state.sh``  pass
+``rate_change_pulse.sh``             RTL passes (0.500 ns); SDF at SS fails (0.4946 ns)
+``same_rate_sweep.sh``               fails: no beat over the bound, 24/21 and 11/17
+                                     TLPs dry at Gen5 and Gen4
+===================================  ==================================================
+
+A last ECO session (7d1d3c9) swaps the data cells of paths under 3 ps to
+SLVT, which keeps every footprint and wire. On this run's database it swapped
+18 cells and read setup +18.2 ps at SS in gen5 with hold at SS unchanged.
+The resizer's own swap move crashed with signal 11 on the same database
+without a global route, so the session makes the swaps itself.

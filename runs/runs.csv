@@ -63,3 +63,6 @@ clean_622645d_final,ca72cd2,final after the ECO stage (resumed from the ECO; ext
 clean_b10ae52_grt,b10ae52,global route and setup repair then slew repair (gen5 SS; global-route parasitics),19.0,0,1.1,0,,
 clean_b10ae52_route,b10ae52,detailed route (stopped at iteration 9 after 66 minutes to free the cores; 43 markers; shorts on M6 beside the PIPE RX strip),,,,,43,
 clock_slvt_grt,uncommitted,global route and setup repair then slew repair (gen5 SS; global-route parasitics; SLVT clock cells with the clk_core trunk split at the middle and split early buffers; from the placement of the clean run of b10ae52; 2 threads; FF hold -4.5 gen5 and -6.1 shift on scan inputs),17.8,0,1.6,0,,18514
+clean_ef02e73_grt,ef02e73,global route and setup repair then slew repair (gen5 SS; global-route parasitics),12.5,0,6.3,0,,
+clean_ef02e73_final,ef02e73,final after the ECO stage (uninterrupted; extracted; gen5 SS; signoff 24 passed; one endpoint misses setup; hold met in every mode and corner; ECO route 0 markers),-1.7,-1.7,4.8,,0,11619
+vt_swap_ef02e73,7d1d3c9,ECO threshold-voltage session on the ECO database of clean_ef02e73 (extracted SPEF kept; 18 cells to SLVT; gen5 SS),18.2,0,16.1,,,
