@@ -647,3 +647,34 @@ SLVT, which keeps every footprint and wire. On this run's database it swapped
 18 cells and read setup +18.2 ps at SS in gen5 with hold at SS unchanged.
 The resizer's own swap move crashed with signal 11 on the same database
 without a global route, so the session makes the swaps itself.
+
+Clean run of 403e3fa (SLVT clock tree)
+--------------------------------------
+
+``make signoff`` also ran without a stop from a fresh checkout of 403e3fa,
+which adds the SLVT clock tree of the record Clock insertion at SS to
+ef02e73 (8 threads on 7 cores beside the run of ef02e73). Its detailed route
+converged to 0 markers and the ECO route to 0, but after the ECO route
+setup at SS in gen5 read -20.0 ps on 14 endpoints (TNS -167 ps), most of
+them ``u_tx_gen.em_data`` and ``u_replay.next_pos_q``. Sign-off failed on
+that setup alone, apart from the three stale pending rows; hold, slew, clock
+slew, routing, drc, lvs, ir, gatesim and mutants passed. The tree passed the
+project's clock check at every corner:
+
+=============  =====================  =====================
+clock (SS)     ef02e73, LVT tree      403e3fa, SLVT tree
+=============  =====================  =====================
+clk_core       347.9 / 82.2 ps        302.1 / 58.0 ps
+pclk           321.4 / 63.9 ps        254.6 / 37.2 ps
+clk_cfg        307.6 / 4.5 ps         302.3 / 9.6 ps
+=============  =====================  =====================
+
+Insertion / skew, macro clock pins included. The SLVT share rose from 5.5%
+to 7.3% and the workload power from 174.4 to 176.8 mW. The pulse check with
+SDF read 0.4963 ns with the SLVT OR2x2 at the mux output.
+
+The threshold-voltage session of 7d1d3c9 on this run's ECO database swapped
+86 cells and read setup +18.3 ps at SS in gen5, hold +3.8 ps at FF in gen5
+and in shift and +19.3 ps at SS (the ECO's SPEF, whose wires the swaps keep).
+Since every stage up to the ECO repeats exactly at 8 threads, the SLVT tree
+was put back (3004225) for a clean run with that session.

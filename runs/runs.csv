@@ -66,3 +66,5 @@ clock_slvt_grt,uncommitted,global route and setup repair then slew repair (gen5 
 clean_ef02e73_grt,ef02e73,global route and setup repair then slew repair (gen5 SS; global-route parasitics),12.5,0,6.3,0,,
 clean_ef02e73_final,ef02e73,final after the ECO stage (uninterrupted; extracted; gen5 SS; signoff 24 passed; one endpoint misses setup; hold met in every mode and corner; ECO route 0 markers),-1.7,-1.7,4.8,,0,11619
 vt_swap_ef02e73,7d1d3c9,ECO threshold-voltage session on the ECO database of clean_ef02e73 (extracted SPEF kept; 18 cells to SLVT; gen5 SS),18.2,0,16.1,,,
+clean_403e3fa_final,403e3fa,final after the ECO stage (uninterrupted; SLVT clock tree; extracted; gen5 SS; signoff 24 passed; 14 endpoints miss setup; own clock check passes),-20.0,-167.0,3.8,,0,
+vt_swap_403e3fa,7d1d3c9,ECO threshold-voltage session on the ECO database of clean_403e3fa (extracted SPEF kept; 86 cells to SLVT; gen5 SS; hold +3.8 at FF),18.3,0,3.8,,,
