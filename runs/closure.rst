@@ -676,5 +676,8 @@ SDF read 0.4963 ns with the SLVT OR2x2 at the mux output.
 The threshold-voltage session of 7d1d3c9 on this run's ECO database swapped
 86 cells and read setup +18.3 ps at SS in gen5, hold +3.8 ps at FF in gen5
 and in shift and +19.3 ps at SS (the ECO's SPEF, whose wires the swaps keep).
-Since every stage up to the ECO repeats exactly at 8 threads, the SLVT tree
-was put back (3004225) for a clean run with that session.
+The SLVT tree was put back (3004225) for a clean run with that session. The
+stages do not repeat exactly at 8 threads: from the same netlist and
+floorplan the runs of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps of setup
+at global route, so the swaps on this database only show what the session
+can mend.
