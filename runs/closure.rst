@@ -681,3 +681,43 @@ stages do not repeat exactly at 8 threads: from the same netlist and
 floorplan the runs of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps of setup
 at global route, so the swaps on this database only show what the session
 can mend.
+
+Release run: clean run of 22cc6c6
+---------------------------------
+
+``make signoff`` ran without a stop from a fresh checkout of 22cc6c6 (8
+threads, started 12:41 UTC). Its code is that of ef02e73 with the
+threshold-voltage session of the ECO and the three stale pending rows
+removed. The stages took 15 minutes to placement, 8 for the trees and hold
+sessions, 6 for global route (setup +15.5 ps, hold +5.2 ps, no overflow), 23
+for the detailed route (0 markers after 7 iterations) and 24 for the ECO.
+
+================================  ===================  ============================
+ECO session (extracted)           before               after
+================================  ===================  ============================
+FF gen5 hold                      -17.0 ps             +4.4 ps, 35 buffers
+FF shift hold                     +0.1 ps              +5.2 ps, 9 buffers
+SS shift hold                     +3.9 ps              +16.9 ps, 1 buffer
+SS gen5 setup and slew            -19.6 ps, 22 pins    -4.8 ps, 3 pins (route to 0
+                                                       markers in 6 iterations)
+SS gen5 threshold voltage         -4.8 ps              +11.9 ps, 37 cells to SLVT
+================================  ===================  ============================
+
+``signoff run --record`` gave::
+
+    SIGNOFF FAIL chert_dll (not signed off): 26 passed; failed: electrical
+
+Setup, hold and output setup pass in every mode and corner (setup +11.9 ps
+and hold +4.9 ps at the worst corner), and the clocks, routing, drc, lvs,
+ir, rtl, equiv, gatesim, bench, coverage and mutants checks pass. The one
+failure is three pins over the 0.32 ns slew limit at SS in every mode
+(``_086190_/A`` 0.344 ns, ``rx_fifo_wr_data[244]`` SI 0.341 ns). The setup
+session's slew repair left them in range, and its route of the freed nets
+put them over again; the threshold-voltage session does not look at slew.
+
+A run of 3004225 (the SLVT tree with the same ECO) was started beside it. Its
+ECO route stopped twice on DRT-1231 (``u_replay.u_table.count_q[163]`` SE,
+then ``u_rx_parse.a_data[203]`` SI, pins on nets that the ECO had not
+changed) and was in its third attempt at 14:37 UTC, when it was stopped so
+that the release could be built and checked in the session's time. Its
+detailed route had reached 0 markers and its global route read +17.1 ps.

@@ -68,3 +68,6 @@ clean_ef02e73_final,ef02e73,final after the ECO stage (uninterrupted; extracted;
 vt_swap_ef02e73,7d1d3c9,ECO threshold-voltage session on the ECO database of clean_ef02e73 (extracted SPEF kept; 18 cells to SLVT; gen5 SS),18.2,0,16.1,,,
 clean_403e3fa_final,403e3fa,final after the ECO stage (uninterrupted; SLVT clock tree; extracted; gen5 SS; signoff 24 passed; 14 endpoints miss setup; own clock check passes),-20.0,-167.0,3.8,,0,
 vt_swap_403e3fa,7d1d3c9,ECO threshold-voltage session on the ECO database of clean_403e3fa (extracted SPEF kept; 86 cells to SLVT; gen5 SS; hold +3.8 at FF),18.3,0,3.8,,,
+clean_22cc6c6_grt,22cc6c6,global route and setup repair then slew repair (gen5 SS; global-route parasitics),15.5,0,5.2,0,,
+clean_22cc6c6_final,22cc6c6,release run: final after the ECO and its threshold-voltage session (uninterrupted; extracted; signoff 26 passed; failed electrical only: 3 slew pins at SS 0.344 ns),11.9,0,4.9,,0,11662
+clean_3004225_eco,3004225,ECO route of the SLVT-tree run (DRT-1231 twice; stopped in the third attempt to free the cores),,,,,,
