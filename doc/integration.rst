@@ -5,14 +5,15 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block holds 79,551 standard cells and 20 macros. The ports and registers are
+block of release 1.0 holds 80,453 standard cells and 20 macros. The ports and registers are
 specified in the Chert-DLL interface, and the floorplan, clocks and budgets
 in the Chert-DLL plan.
 
-The figures below come from the routed database of the clean run of commit
-ac17751 (run ``clean_ac17751`` in the runs table) unless another run is
-named. The block is not signed off, and the open items at the end apply to
-every view.
+The views of release 1.0 come from the release run, the clean run of
+commit 22cc6c6 (``clean_22cc6c6`` in the runs table), and the open items at
+the end give that run's figures. The checks of the views below were first
+measured on earlier runs, which each section names. The block is not signed
+off, and the open items apply to every view.
 
 Hand-off views
 --------------
@@ -267,6 +268,12 @@ Each ``-max`` budget then counts from the pin's late arrival and each
 ``-min`` budget from its early arrival, with the SDC's 5% derates. The AXI
 budgets count from the ``s_axi_aclk`` pin and need no reference pin.
 
+In the release run the SDC names ``rx_fifo_wr_data[37]`` for pclk,
+``u_rx_check.d1_data[114]`` for ``clk_core``, ``u_regs.counter[11][15]``
+for ``clk_cfg`` and ``u_replay.u_table.count_q[21]`` for ``scan_clk``. The
+offsets at TT and FF in the table below were measured for the registers of
+run ``clean_622645d``.
+
 The mean moves with the corner, and ``at_mean_arrival`` picks its register
 afresh at each one. We write one SDC per mode with the registers found at
 SS, for two reasons:
@@ -454,34 +461,25 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from run ``clean_622645d`` unless another run is
-named. ``signoff/pending`` holds the same list.
+Each item gives its figure from the release run ``clean_22cc6c6``.
+``signoff/pending`` holds the same list.
 
-- Hold misses in shift by 2.7 ps at TT and 4.1 ps at FF on fabric inputs
-  into ``u_tx_gen``. Setup, output setup and hold in gen5 and gen4 are met.
-- Three pins are over the slew limit at SS (worst 0.330 ns against 0.32 ns),
-  and four clock pins in ``u_rx_fifo`` read 69.9 ps of slew at TT against
-  60 ps.
-- Insertion is 379.3 ps for ``clk_core`` at SS against 350 ps, and skew
-  102.2 ps (``clk_core``) and 96.6 ps (pclk) against 80 ps, macro clock pins
-  counted. pclk insertion (349.8 ps) and ``clk_cfg`` pass.
-- The ECO stage of the run stopped once on DRT-1231 and its route report
-  ends at 892 markers, while sign-off's drc, lvs and routing checks pass on
-  the layout.
-- The same-rate sweep puts 2 beats over the egress latency bound at Gen5 and
-  11 at Gen4, and up to 24 long TLPs run the TX FIFO dry at Gen5 and are
-  replayed.
+- Three pins are over the 0.32 ns slew limit at SS in every mode (worst
+  ``_086190_/A`` 0.344 ns and the SI pin of ``rx_fifo_wr_data[244]``
+  0.341 ns). Setup, output setup and hold are met in every mode and corner,
+  and TT and FF slew are met.
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4954 ns against 500 ps.
+  output is 0.4947 ns against 500 ps. The RTL and the netlist without delays
+  read 0.500 ns.
+- The same-rate sweep puts no beat over the egress latency bound, but 24 and
+  21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
+  and 2), and each is nullified with EDB and replayed.
 - One mutant survives the bench (``pipe_tx.sv:256``) without a proof.
-- The views of the run were written by the present view scripts, and
-  ``scripts/check_views.tcl`` reads them back in ``make signoff``.
 - The models keep only the longest path to each output, up to 52.8 ps at SS
-  and 18.8 ps at FF later than the shortest, and in shift have no AXI arcs.
-- The SDC in the views of run ``clean_622645d`` still sources the sign-off
-  command's SDC file. The present ``flow/views_sdc.tcl`` wrote its
-  replacement from that run's database, and ``make handoff`` writes it in
-  place.
-- The hand-off SDC names its reference pins at SS. At TT and FF they lie up
-  to 2.8 ps from that corner's mean, and in shift the reference is found
-  with ``scan_en`` held at 1.
+  and 18.8 ps at FF later than the shortest (run ``clean_ac17751``), and in
+  shift have no AXI arcs.
+- The hand-off SDC names its reference pins at SS. At TT and FF they lie a
+  few ps from that corner's mean (up to 2.8 ps in run ``clean_622645d``),
+  and in shift the reference is found with ``scan_en`` held at 1.
+- Every timing view rests on the macros' typical-only models with a 10%
+  derate, so the Liberty views and the SPEF-based timing are estimates.
