@@ -12,68 +12,67 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the clean run of 622645d, drawn by `make
-image-floorplan` with wires and fill hidden and standard cells coloured by
-unit. The eight replay RAMs stand at the east end and the twelve FIFO
-register files along the south edge, RX in the west and TX in the east. The
-port strips are the dark bands along the north edge and between the register
-files, PIPE pins are on the south edge, fabric pins on the north edge and AXI
-pins on the west edge. Synthesis flattens the design, so only flops and the
-drivers of named wires keep a unit name, and every other cell is drawn in the
-unit of the nearest named cell in the netlist.
+The picture is the final layout of the release run (`clean_22cc6c6`), drawn
+by `make image-floorplan` with wires and fill hidden and standard cells
+coloured by unit. The eight replay RAMs stand at the east end and the twelve
+FIFO register files along the south edge, RX in the west and TX in the east.
+The port strips are the dark bands along the north edge and between the
+register files, PIPE pins are on the south edge, fabric pins on the north
+edge and AXI pins on the west edge. Synthesis flattens the design, so only
+flops and the drivers of named wires keep a unit name, and every other cell
+is drawn in the unit of the nearest named cell in the netlist.
 
-**Status: not signed off.** `make signoff` was run from a clean
-checkout of commit 622645d (run `clean_622645d`, record Closure by class).
-It stopped once, in the ECO stage's detailed route (DRT-1231 on a pin that
-the ECO had not changed), and was resumed from that stage at ca72cd2 with
-the earlier stages' results kept, so it is not an uninterrupted run.
-`signoff run` then passed 23 checks, among them rtl, drc, lvs, ir, equiv,
-gatesim on both netlists, structure, crossings, sdc, bench and mutants, and
-failed four (slack, electrical, clocks, routing). Setup and output setup pass
-in every mode. What fails is shift hold (-4.1 ps at FF), 3 slew pins at SS, a
-clock slew of 69.9 ps at TT on 4 pins, and pending rows whose items now pass
-(clock-input buffers, the PHY clock tree, the replay RAM markers, setup),
-which were then removed from `signoff/pending`. The project's own clock
-check (clk_core insertion 379.3 ps, skew 102.2 and 96.6 ps), the rate-change
-pulse with SDF (0.4954 ns) and the same-rate sweep fail as well. Each open
-item stands in `signoff/pending` with its figure. The router's own report of
-the ECO route ends at 892 markers, while sign-off's drc, lvs and routing
-checks pass on the same layout; that difference has not been traced. Only
-`SIGNOFF PASS` signs the block off.
+**Release 1.0. Status: not signed off.** The figures of this release come
+from one uninterrupted `make signoff` on a clean checkout of commit 22cc6c6
+(run `clean_22cc6c6`, record Release run in `runs/closure.rst`). The
+release commit holds the same design, flow and checks, and adds the run's
+records, these notes and the rows of `signoff/pending` brought to the run's
+figures. `signoff run` gave `SIGNOFF FAIL chert_dll (not
+signed off): 26 passed; failed: electrical`. Setup, output setup and hold
+pass in gen5, gen4 and shift at every corner, and the clocks, routing, drc,
+lvs, ir, rtl, equiv, gatesim, structure, crossings, sdc, bench, coverage and
+mutants checks pass. The one failed check is three pins over the 0.32 ns
+slew limit at SS (worst 0.344 ns). Of the project's own scripts the
+rate-change pulse with SDF (0.4947 ns) and the same-rate sweep (TLPs that
+run the TX FIFO dry) fail, and the clock, shares, scan-shift, four-state,
+views, proof and bad-case scripts pass. Each open item stands in
+`signoff/pending` with its figure and cause. Only `SIGNOFF PASS` signs the
+block off.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+3.2 ps in gen5 at SS) | signoff on `clean_622645d_final`, ca72cd2 |
-| hold, extracted routed layout | >= 0 | gen5 and gen4 met at SS, TT and FF; shift -2.7 ps at TT and -4.1 ps at FF (13 endpoints) | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+11.9 ps in gen5 and gen4 at SS) | signoff on `clean_22cc6c6_final`, 22cc6c6 |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +4.9 ps) | as above |
 | output setup at SS | >= 0 | met | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner | as above |
-| clock slew at TT | 60 ps | 69.9 ps on 4 of 11,680 clock pins | as above |
-| clock-input buffers, tree on every clock pin | every clock input buffered | passes | as above |
-| global-route overflow | none | 0 | `clean_622645d_grt` |
-| detailed-route markers | none | 0 after the detailed route; the ECO route's report ends at 892, while sign-off's routing, drc and lvs pass | `clean_622645d_route`, `clean_622645d_final` |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_622645d_final` |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 30.3 ps against 44.4 ps at SS) | as above |
+| clock slew at TT | 60 ps | 38.7 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | 3 pins over at SS in every mode (worst 0.344 ns); TT and FF met | as above |
+| clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,701 clock pins) | as above |
+| global-route overflow | none | 0 | `clean_22cc6c6_grt` |
+| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route | `clean_22cc6c6_final` |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_22cc6c6_final`, 22cc6c6 |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 379.3, 349.8, 310.8 ps | `scripts/check_clocks.tcl` in `clean_622645d` |
-| skew at SS, routed | 80 ps | clk_core 102.2, pclk 96.6, clk_cfg 16.8 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 80,433 standard cells routed, 65,947 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_622645d` |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 341.3, 314.5, 322.5 ps | `scripts/check_clocks.tcl` in `clean_22cc6c6` |
+| skew at SS, routed | 80 ps | clk_core 71.7, pclk 59.4, clk_cfg 15.7 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 80,453 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_22cc6c6` |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.4% placed | as above |
-| SLVT share | at most 35% of cells | 5.1% (4,125 of 80,433) | as above |
-| power, workload | estimate | 174.1 mW | signoff on `clean_622645d_final` |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.6% placed | as above |
+| SLVT share | at most 35% of cells | 5.8% (4,653 of 80,453) | as above |
+| power, workload | estimate | 174.8 mW | signoff on `clean_22cc6c6_final`, 22cc6c6 |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_622645d` |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_22cc6c6` |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run; the same-rate sweep puts 2 beats over at Gen5 and 11 at Gen4 | bench and `scripts/same_rate_sweep.sh` in `clean_622645d` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_22cc6c6` |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_622645d_final` |
-| pclk phase at the mux output | none under 500 ps | RTL: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4954 ns | `scripts/rate_change_pulse.sh` in `clean_622645d` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_622645d_final` |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_22cc6c6_final`, 22cc6c6 |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4947 ns | `scripts/rate_change_pulse.sh` in `clean_22cc6c6` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_22cc6c6_final`, 22cc6c6 |
 | mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open, reached by a `cut_through` step but hidden by the hold | `tests/equiv/run.sh`, af6a078; `tests/cases/lone_first_word_case.sh`, ef02e73 |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_622645d` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_622645d` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_22cc6c6` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_22cc6c6` |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -108,7 +107,7 @@ Flow stages, each with its own checkpoint under `build/chert_dll/`:
     make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold in gen5 and shift at FF then SS (4_cts)
     make global_route # global route, setup repair on its parasitics, slew repair
     make detail_route # fill, detailed route, antenna check
-    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again
+    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again; SLVT swaps on short paths
     make final gds    # 6_final.odb, DEF, netlist, SPEF, and the GDS through KLayout
     make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order, runs table
     make signoff      # all of the above, signoff run, and the project's own scripts
@@ -133,10 +132,14 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 6b56e18. Later RTL changes need a reason from a
-report, a review or a failing test, recorded in `runs/`. One has been made
-since: `pipe_tx` applies the egress hold as a last DW mask (db723ac), for
+report, a review or a failing test, recorded in `runs/`. Two have been made
+since. `pipe_tx` applies the egress hold as a last DW mask (db723ac), for
 the worst setup path of `clean_ac17751`, and a Yosys induction run shows the
-old and new module equal (record Closure by class). The outline is
+old and new module equal (record Closure by class). A first word bound for
+the second beat before the data-valid gap is no longer held for a word count
+when the FIFO held two words a cycle before its load (1239446), because the
+same-rate sweep put 21 beats over the egress bound there (design review,
+Slot 62 release). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
@@ -146,12 +149,9 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit b2f1d62 with an empty HOME in
-975 s on 7 cores (8 to 14) while other runs shared the machine (lock,
-design, bench, mutants and coverage 257 s; floorplan bad cases 73 s). The
-pending file of that commit was checked against the database of
-`clean_622645d` with `signoff run --only slack,electrical,routing,clocks`:
-routing passes and slack, electrical and clocks come out open, none failed.
+`.ci/run` passed from a fresh clone of commit 6f0b5ff, whose design, flow
+and checks are those of the release run, with an empty HOME in 1,108 s on
+7 cores (8 to 14), beside the end of the release run.
 
 Contents
 --------
@@ -214,6 +214,16 @@ Closed items
 - The hand-off views are read back by `scripts/check_views.tcl`, which found
   and led to fixes of missing PIPE and AXI arcs and short LEF obstructions.
 - Every protocol model runs within five minutes, the DLLP hole included.
+- In the release run `clean_22cc6c6`: setup, output setup and hold met in
+  every mode and corner; clock slew, port-register skew and the clock trees
+  pass; the project's clock check passes at every corner (clk_core 341.3 /
+  71.7 ps insertion / skew at SS); 0 markers after the detailed route and
+  after the ECO route; the ECO stage ran without a stop and ends with a
+  session that swaps short data paths to SLVT without routing.
+- The same-rate sweep puts no beat over the egress bound.
+- The hand-off SDC reads in any Tcl timer without the sign-off command's
+  SDC helper, and the views check fails an SDC that sources anything outside
+  the hand-off folder.
 
 Open items
 ----------
@@ -222,27 +232,24 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `chert_dll:slack:hold/*`: shift -2.7 ps at TT and -4.1 ps at FF on
-  fabric inputs into `u_tx_gen.ent_start*`. The ECO stage of the run
-  repaired hold in gen5 only; its shift sessions (a98ccdb) reached -3.8 ps
-  at FF on the database of `clean_ac17751` and have run in no clean run.
-- `chert_dll:electrical:slew/*`: 3 pins at SS (worst 0.330 ns against
-  0.32 ns).
-- `chert_dll:clocks:slew/*`: 69.9 ps at TT against 60 ps on 4 clock pins in
-  `u_rx_fifo`.
-- `clock_insertion_skew`: clk_core insertion 379.3 ps against 350 ps, skew
-  102.2 ps (clk_core) and 96.6 ps (pclk) against 80 ps. The shallower
-  clk_core trunk of 710a2a1 read 361.2 / 65.3 ps and pclk 350.5 / 77.3 ps at
-  global route in a trial, and has run in no clean run.
-- `eco_stage`: the ECO stage ran, but stopped once on DRT-1231 and its route
-  report ends at 892 markers; the stage of a98ccdb frees every net of a cell
-  on a changed net and has run in no clean run.
-- `rate_change_pulse_sdf`: 0.4954 ns at SS; every OR2 falls later than it
-  rises and every inverting pair earlier, and three other output stages
-  missed (record Closure by class).
-- `same_rate_sweep`: design review B1 to B3 stay open with the figures
-  above; the hold counts words, and a long TLP whose words arrive bunched
-  before a source gap is released before the link has gained enough time.
+- `chert_dll:electrical:slew/*`: 3 pins over 0.32 ns at SS in every mode
+  (worst `_086190_/A` 0.344 ns, `rx_fifo_wr_data[244]` SI 0.341 ns). The
+  ECO's setup session brought 22 pins into range, and its route of the nets
+  that it freed put three over again; the last ECO session swaps threshold
+  voltages for setup only and does not look at slew.
+- `rate_change_pulse_sdf`: 0.4947 ns at SS (high phase 0.5053 ns). The
+  source clock has a 50% duty cycle, so one phase at the mux output is short
+  by the path's difference between rise and fall delay whatever the output
+  stage; every OR2 falls later than it rises, and three other output stages
+  missed (record Closure by class). RTL and the netlist without delays read
+  0.500 ns.
+- `same_rate_sweep`: no beat over the egress bound, but 24 and 21 long TLPs
+  run the TX FIFO dry at Gen5 and 11 and 17 at Gen4, and are replayed.
+  Design review B2 and B3 stay open. A trace shows that each dry TLP had a
+  release one pclk later that meets both rules, but that release depends on
+  a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
+  the bound and the no-underrun rule conflict for any hold that decides from
+  what has arrived (design review, Release window of the failing TLPs).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): the `cut_through`
   step that stops the source after a 1,029-DW TLP's first beat reaches a
   first link word with 1,024 DWs behind it, but the hold keeps that word
@@ -257,3 +264,15 @@ own.
 - The hand-off SDC gives each port budget's reference as a register clock
   pin found at SS; at TT and FF that pin lies up to 2.8 ps from the mean
   clock arrival (integration notes, Port budgets).
+- The ECO route stopped twice on DRT-1231 in a run of the SLVT clock tree
+  (3004225), on pins of nets that the ECO had not changed; the stage retries
+  up to five times, and that run was stopped in its third attempt. The SLVT
+  tree (clk_core 302.1 / 58.0 ps at SS in `clean_403e3fa`) therefore is not
+  in the release, which keeps the LVT tree.
+- The flow's stages do not repeat exactly at a fixed thread count: the runs
+  of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps at global route from the
+  same netlist and floorplan.
+- `flow/final.tcl` reads the SDC before the SPEF, so the port budgets of its
+  own summary (`reports/final_gen5.summary` before `make timing-final`
+  rewrites it) count from a reference found without wires; sign-off and the
+  mode reports read them after the SPEF.
