@@ -124,7 +124,8 @@ report_eco before
 # of a cell share one layout, so the data cells of each path under the
 # margin are swapped to SLVT with every wire kept, and no route follows.
 # The resizer's own swap move crashed on this database without a global
-# route, so the swaps are made here. Clock and sequential cells are left.
+# route, so the swaps are made here. Clock and sequential cells are left
+# on the setup paths.
 if {$step eq "vt"} {
   set swapped {}
   for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
@@ -160,6 +161,49 @@ if {$step eq "vt"} {
       break
     }
   }
+
+  # A pin over its slew limit is mended the same way, on the cell that
+  # drives its net. Clock nets keep their cells.
+  free_test_ports
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  hold_test_ports
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set slew_swaps 0
+  dict for {name inst} $drivers {
+    if {![regexp {^(\S+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr slew_swaps
+    }
+  }
+  puts "eco: $corner $mode, $slew_swaps drivers of pins over the slew limit swapped to SLVT"
+
   report_eco after
   write_db $build_dir/$output.odb
   exit
