@@ -721,3 +721,30 @@ then ``u_rx_parse.a_data[203]`` SI, pins on nets that the ECO had not
 changed) and was in its third attempt at 14:37 UTC, when it was stopped so
 that the release could be built and checked in the session's time. Its
 detailed route had reached 0 markers and its global route read +17.1 ps.
+
+After the release: slew in the last ECO session
+-----------------------------------------------
+
+The three slew pins of the release run lie on one net, ``_008550_``, a scan
+hop from the QN of ``rx_fifo_wr_data[98]`` (an RVT SDFHx1) to the SI of
+``rx_fifo_wr_data[244]`` and one logic input, at 0.341 to 0.344 ns against
+0.32 ns at SS. The last ECO session now also swaps the driver of every net
+with a pin over the slew limit to SLVT, clock nets left out (4248132). We
+ran that session on the release run's ECO database, then ``flow/final.tcl``
+and ``signoff run --only slack,electrical`` on the result:
+
+=============================  ====================  ======================
+item                           release run           with the slew swaps
+=============================  ====================  ======================
+cells swapped to SLVT          37 (setup)            37 (setup), 1 (slew)
+slew pins at SS                3 (0.344 ns)          0 (worst 0.306 ns)
+setup at SS                    +11.9 ps              +11.9 ps
+hold, worst corner             +4.9 ps               +4.9 ps
+sign-off slack                 pass                  pass
+sign-off electrical            fail (slew)           pass but for the
+                                                     pending slew row
+=============================  ====================  ======================
+
+Hold at FF in gen5 and shift read the same before and after the swap (+5.2
+and +4.9 ps), and the hold paths through the net keep 41 ps. No clean run
+has this session yet, so the release keeps its pending row.

@@ -71,3 +71,4 @@ vt_swap_403e3fa,7d1d3c9,ECO threshold-voltage session on the ECO database of cle
 clean_22cc6c6_grt,22cc6c6,global route and setup repair then slew repair (gen5 SS; global-route parasitics),15.5,0,5.2,0,,
 clean_22cc6c6_final,22cc6c6,release run: final after the ECO and its threshold-voltage session (uninterrupted; extracted; signoff 26 passed; failed electrical only: 3 slew pins at SS 0.344 ns),11.9,0,4.9,,0,11662
 clean_3004225_eco,3004225,ECO route of the SLVT-tree run (DRT-1231 twice; stopped in the third attempt to free the cores),,,,,,
+slew_swap_22cc6c6,4248132,last ECO session with slew driver swaps on the ECO database of clean_22cc6c6 then final and signoff --only slack and electrical (0 slew pins; electrical fails only on the stale pending row),11.9,0,4.9,,,

@@ -235,8 +235,12 @@ own.
 - `chert_dll:electrical:slew/*`: 3 pins over 0.32 ns at SS in every mode
   (worst `_086190_/A` 0.344 ns, `rx_fifo_wr_data[244]` SI 0.341 ns). The
   ECO's setup session brought 22 pins into range, and its route of the nets
-  that it freed put three over again; the last ECO session swaps threshold
-  voltages for setup only and does not look at slew.
+  that it freed put three over again; the release's last ECO session swaps
+  threshold voltages for setup only. After the release, 4248132 also swaps
+  the driver of each net over the slew limit to SLVT; on the release run's
+  ECO database that cleared all three pins with setup and hold unchanged,
+  and sign-off's slack and electrical checks passed on the result but for
+  the pending row (record After the release). No clean run has it yet.
 - `rate_change_pulse_sdf`: 0.4947 ns at SS (high phase 0.5053 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
