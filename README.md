@@ -24,7 +24,8 @@ is drawn in the unit of the nearest named cell in the netlist.
 
 **Release 1.0. Status: not signed off.** The figures of this release come
 from one uninterrupted `make signoff` on a clean checkout of commit 22cc6c6
-(run `clean_22cc6c6`, record Release run in `runs/closure.rst`). The
+(run `clean_22cc6c6`, record Release run in `runs/closure.rst`, report
+excerpts in `runs/release_run_excerpts.rst`). The
 release commit holds the same design, flow and checks, and adds the run's
 records, these notes and the rows of `signoff/pending` brought to the run's
 figures. `signoff run` gave `SIGNOFF FAIL chert_dll (not
