@@ -152,7 +152,8 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `.ci/run` passed from a fresh clone of commit 6f0b5ff, whose design, flow
 and checks are those of the release run, with an empty HOME in 1,108 s on
-7 cores (8 to 14), beside the end of the release run.
+7 cores (8 to 14), beside the end of the release run, and again from a
+fresh clone of 4d2cab6 (after the release) in 1,077 s on 15 cores.
 
 Contents
 --------
