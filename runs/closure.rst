@@ -748,3 +748,61 @@ sign-off electrical            fail (slew)           pass but for the
 Hold at FF in gen5 and shift read the same before and after the swap (+5.2
 and +4.9 ps), and the hold paths through the net keep 41 ps. No clean run
 has this session yet, so the release keeps its pending row.
+
+ECO stops in the runs of fcd1f8a and 20c04b3
+--------------------------------------------
+
+Two clean runs were started side by side at 16:01 UTC, fcd1f8a (LVT tree,
+the slew swaps of 4248132, 8 threads on cores 0 to 7) and 20c04b3 (the SLVT
+tree again, and a route from the guides after two DRT-1231 stops, cores 8
+to 14). Both global routes read positive setup at SS (+12.9 and +5.6 ps)
+with no overflow, and both detailed routes ended at 0 markers.
+
+The run of fcd1f8a stopped in the ECO's setup session, at its 54th repair
+iteration, with WNS already at +12.7 ps:
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 236 GRT-0703
+
+The message comes from the global router's check after two nets' routes
+are merged, which the resizer does when it removes a buffer on a routed
+database. The session had removed no buffer in the clean runs of ef02e73,
+403e3fa and 22cc6c6 (the Removed column stays 0), so buffer removal was
+taken out of its move sequence (00df04c). On the same input the session then
+makes the same 18 insertions and 18 resizings as before.
+
+The run of 20c04b3 passed the repair, and its detailed route stopped at
+once on DRT-1231:
+
+    [ERROR DRT-1231] Pin u_replay.r_data\[157\]$_DFF_P_/SE does not have access point
+    eco: route attempt 1 stopped at u_replay.r_data\[157\]$_DFF_P_, wires of 5 nets destroyed
+
+Neither that flop nor any cell within 2 um of it had moved or changed
+between the input and the edited database, so the pin lost its access to
+kept wires, not to the edits (not traced further). The second attempt ran
+in the same session and ended at 1,851 markers after 24 iterations (905
+shorts, 678 end-of-line keep-outs, spread over the whole die), against 0 to
+10 after the fourth iteration in every earlier ECO route. That run was
+stopped by hand at 17:36 UTC. Each route attempt now runs in a session of
+its own (0530fb8 and 2299cf4): the setup session writes
+``5_3_eco_edit.odb``, and make runs up to four route attempts, each of
+which reads the route input, and on DRT-1231 destroys the wires of the
+stopped cell's nets, writes the input again and exits with code 3. From the
+third attempt every signal net is routed from its guides.
+
+We ran the new steps on the run of 20c04b3's hold database (cores 8 to 14):
+
+=============================  =====================  =====================
+ECO route                      same session (run)     own session (trial)
+=============================  =====================  =====================
+attempt 1                      DRT-1231 at            DRT-1231 at
+                               r_data[157] SE         r_data[157] SE
+attempt 2, markers by          5,137, 2,043, 1,942,   3,286, 192, 91, 10,
+iteration                      1,852, then 1,851      10, 0
+setup at SS after the route    -16.1 ps               -16.1 ps
+=============================  =====================  =====================
+
+The setup after the route is left to the threshold-voltage session, which
+is not run in the trial. The trial repeats the run's repair exactly and its
+first attempt stops on the same pin, so on this input the ECO is
+repeatable.

@@ -72,3 +72,6 @@ clean_22cc6c6_grt,22cc6c6,global route and setup repair then slew repair (gen5 S
 clean_22cc6c6_final,22cc6c6,release run: final after the ECO and its threshold-voltage session (uninterrupted; extracted; signoff 26 passed; failed electrical only: 3 slew pins at SS 0.344 ns),11.9,0,4.9,,0,11662
 clean_3004225_eco,3004225,ECO route of the SLVT-tree run (DRT-1231 twice; stopped in the third attempt to free the cores),,,,,,
 slew_swap_22cc6c6,4248132,last ECO session with slew driver swaps on the ECO database of clean_22cc6c6 then final and signoff --only slack and electrical (0 slew pins; electrical fails only on the stale pending row),11.9,0,4.9,,,
+clean_fcd1f8a_eco,fcd1f8a,ECO setup session (LVT tree; stopped with GRT-0703 in repair after a buffer-removal route merge),12.7,0,,,,
+clean_20c04b3_eco,20c04b3,ECO route of the SLVT-tree run (DRT-1231 then a same-session retry ending at 1851 markers; stopped by hand),-16.1,-46.7,19.0,,1851,
+eco_route_trial_20c04b3,2299cf4,ECO setup session and route steps in sessions of their own on the hold database of clean_20c04b3 (attempt 2 after DRT-1231 reached 0 markers),-16.1,-46.7,19.0,,0,
