@@ -126,7 +126,10 @@ cover is a sign-off check stays open.
      - insertion and skew script on the routed database at SS (350, 350 and
        420 ps, skew 80 ps)
      - run on the tree before routing (placement parasitics): clk_core
-       503 ps and 151 ps, pclk 440 ps and 109 ps, clk_cfg 436 ps: open
+       503 ps and 151 ps, pclk 440 ps and 109 ps, clk_cfg 436 ps. The LVT
+       tree still missed routed (clk_core 379.3 ps in ``clean_622645d``),
+       so every clock cell is now SLVT, inside the specification's 35% SLVT
+       share (record Clock insertion at SS): open
    * - R8
      - A bench may not reach inside the design and pclk is on no port, so the
        500 ps phase check had nothing to read. In shift only ``scan_clk`` was

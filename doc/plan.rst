@@ -1060,10 +1060,10 @@ output stage                                   SS (ps)   TT (ps)   FF (ps)
 Every OR2 in the library falls later than it rises at this load, and every
 inverting pair that we tried falls earlier, so no stage cancels the difference
 at all three corners. The SLVT ``OR2x2`` comes closest, but it still misses at
-SS, it breaks the rule that clock cells are LVT, and the four-state and
-lost-Nak checks load only the RVT cell models. The two-cell stages would also
-need their new cells moved to the clock pin with the mux. The ``OR2x2`` LVT
-therefore stays, and the 500 ps limit at Gen5 is not met with delays.
+SS. The two-cell stages would also need their new cells moved to the clock
+pin with the mux. The ``OR2x2`` stays, and it is the SLVT cell now that every
+clock cell is SLVT (see Clock tree), so the 500 ps limit at Gen5 is still not
+met with delays.
 
 clk_cfg
 ~~~~~~~
@@ -1099,13 +1099,13 @@ pclk mux stay on ``pclk_g5`` and ``pclk_g4`` and out of the chains.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-Clock buffers, inverters, gates and muxes are LVT, from an explicit list:
-``BUFx4_ASAP7_75t_L``, ``BUFx6f_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L``,
-``BUFx12f_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``, ``BUFx24_ASAP7_75t_L``,
-``CKINVDCx8_ASAP7_75t_L`` to ``CKINVDCx20_ASAP7_75t_L``,
-``ICGx1_ASAP7_75t_L`` to ``ICGx5_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L`` and
-``AO22x2_ASAP7_75t_L``. The wrappers instantiate the RVT cells by name, and
-the flow swaps these instances to LVT before the tree is built: the two scan
+Clock buffers, inverters, gates and muxes are SLVT, from an explicit list:
+``BUFx4_ASAP7_75t_SL``, ``BUFx6f_ASAP7_75t_SL``, ``BUFx8_ASAP7_75t_SL``,
+``BUFx12f_ASAP7_75t_SL``, ``BUFx16f_ASAP7_75t_SL``, ``BUFx24_ASAP7_75t_SL``,
+``CKINVDCx8_ASAP7_75t_SL`` to ``CKINVDCx20_ASAP7_75t_SL``,
+``ICGx1_ASAP7_75t_SL`` to ``ICGx5_ASAP7_75t_SL``, ``OR2x2_ASAP7_75t_SL`` and
+``AO22x2_ASAP7_75t_SL``. The wrappers instantiate the RVT cells by name, and
+the flow swaps these instances to SLVT before the tree is built: the two scan
 muxes (``u_ao``), the two branch gates and ``u_or`` of the pclk mux, the
 ``clk_cfg`` gate and every unit's own ``clk_gate``. The budget at SS is
 planned per element as follows (ps).
@@ -1133,6 +1133,13 @@ on the routed database at SS. In the clean run of 622645d pclk (349.8 ps)
 and ``clk_cfg`` (310.8 ps) meet their limits and ``clk_core`` (379.3 ps) does
 not (see Clock tree), and the runs table takes the figures.
 
+The budget was set before every clock input got its pin buffer (see Clock
+tree), so the 60 ps of the scan mux now covers the pin buffer, its wire to
+the middle of the core and the mux. With SLVT cells the latest ``clk_core``
+sink at global route spends 59 ps there, 147 ps in four tree levels, 33 ps
+in its gate and 62 ps in wire, 301 ps in all (run record Closure by class,
+section Clock insertion at SS).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1154,9 +1161,13 @@ query.
   in the south-west corner, 120 and 170 um from the two scan muxes, so each
   mux gets a ``BUFx12f`` repeater of its own halfway. Without them the mux
   inputs saw 200 ps of slew in shift.
-- Every cell on a clock path is LVT. A walk from the clock ports follows each
+- Every cell on a clock path is SLVT. A walk from the clock ports follows each
   cell that passes a clock on, stops at registers and macros, and swaps every
-  RVT cell that it meets to its LVT twin.
+  RVT cell that it meets to its SLVT twin. The tree was LVT up to the clean
+  run of 622645d. Its ``clk_core`` mean stood at 323 ps after the tree, which
+  left about 25 ps for the spread under the 350 ps limit, and SLVT takes
+  47 ps off that mean for about 1,700 more SLVT cells (7.1% of the cells at
+  global route against the 35% limit).
 - The pclk mux, its scan mux and the flops of the mux are placed beside the
   PHY clock pins, just inside the port strip, before the tree is built.
   Global placement pulls them toward the scan pins in the south-west corner,
@@ -1180,14 +1191,18 @@ query.
   from the domain's mean.
 - The builder's ``clk_core`` trunk (a root and three levels, 23 buffers) is
   taken out and replaced by a root and two levels of ``BUFx24``, one level
-  less. The leaves and the ``clk_core`` macro buffers (below) are halved by
-  count, first across x and then across y, into four groups for the root.
-  Each group is halved three more times, along the wider side of its
-  spread, into eight taps, so the trunk has 4 first-level buffers and 32
-  taps of about seven leaves each. A tap stands at the centre of its leaves
-  and every buffer above it at the centre of its children, so that it is
-  about equally far from each of them. A buffer that would land on a macro
-  goes to the macro's nearest edge. The builder's trunk put the latest
+  less. The leaves and the ``clk_core`` macro buffers (below) are split at
+  the middle of their spread, first across x and then across y, into four
+  groups for the root. Each group is split three more times, along the
+  wider side of its spread, into up to eight taps, and a tap with more than
+  ten leaves is halved by count. On the placement of the clean run of
+  622645d that gives 39 taps. Halved by count instead, the groups reached
+  across the sparse rows round the replay RAMs and along the register files,
+  one tap stood 102 um from its driver and one leaf 58 um from its tap. Split
+  at the middle, no leaf is more than 25 um from its tap. A tap stands at
+  the centre of its leaves and every buffer above it at the centre of its
+  children, so that it is about equally far from each of them. A buffer
+  that would land on a macro goes to the macro's nearest edge. The builder's trunk put the latest
   registers behind level-three nets that ran round the replay RAMs, with up
   to 40 ps of wire in front of one leaf.
 - The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 70 um
@@ -1200,9 +1215,12 @@ query.
   hold.
 - Registers on a leaf that arrive more than 15 ps ahead of their domain's
   mean get a buffer on that leaf, and so does a gate copy whose registers
-  all arrive that early. The buffer is a ``BUFx4`` for up to six sinks and a
-  ``BUFx8`` above, because a ``BUFx4`` in front of a dozen sinks took about
-  45 ps and overshot the gate delay that it stands for.
+  all arrive that early. The early sinks of a leaf are split like the gate
+  copies (at most 12 within 20 um, width plus height), and each part gets its
+  own buffer, a ``BUFx4`` for up to six sinks and a ``BUFx8`` above. A
+  ``BUFx4`` in front of a dozen sinks took about 45 ps and overshot the gate
+  delay that it stands for, and one ``BUFx4`` for six pclk sinks spread over
+  69 by 16 um gave four clock pins 70 ps of slew at TT.
 - Registers more than 10 ps behind their domain's mean are then sped up in
   three rounds. Each round sizes up, one step, the gate copy, early buffer or
   leaf that drives them and the two tree buffers in front of it, up to
@@ -1228,25 +1246,25 @@ Every sink counts in the skew and insertion of its domain, the macro clock
 pins included, and insertion counts from the clock pin (for pclk, from the
 PHY pin through the mux). The limits are those of the insertion budget above.
 The table gives the latest arrival and the spread at SS in Gen5, read by the
-insertion and skew script on the global route. Both rows start from the same
-placed database, and the flow after the tree is the same (ps).
+insertion and skew script on the global route. The first two columns start
+from the placed database of the clean run of 622645d, the third from that
+of the clean run of b10ae52, which differs from it in the last legalization
+only. The flow after the tree is the same (ps).
 
-==============  ======================  ======================  ==========
-domain          builder's trunk         own trunk               limit
-==============  ======================  ======================  ==========
-``clk_core``    394 / 99                361 / 65                350 / 80
-pclk            338 / 84                351 / 77                350 / 80
-``clk_cfg``     327 / 15                349 / 25                420 / 80
-==============  ======================  ======================  ==========
+==============  ================  ================  ================  ==========
+domain          builder's trunk   own trunk, LVT    own trunk, SLVT   limit
+==============  ================  ================  ================  ==========
+``clk_core``    394 / 99          361 / 65          301 / 56          350 / 80
+pclk            338 / 84          351 / 77          257 / 41          350 / 80
+``clk_cfg``     327 / 15          349 / 25          311 / 16          420 / 80
+==============  ================  ================  ================  ==========
 
-The own trunk takes 8 ps off the ``clk_core`` mean (324 ps) and 34 ps off
-its spread, but ``clk_core`` is still 11 ps over its insertion limit. A level
-of the own trunk costs more wire than one of the builder's, so the saved
-level buys little of the mean. The latest registers hang on a tap in the
-sparse rows round the replay RAMs, with 28 ps of wire to their leaf. The
-pclk registers spread over 47 ps and the branches land at 282 and 350 ps,
-so pclk is 0.5 ps over its insertion limit at a register file on a branch
-that the second pass fed from a leaf. In Gen4 pclk reads 345 / 77.
+The own trunk with LVT cells took 8 ps off the ``clk_core`` mean (324 ps)
+and 34 ps off its spread, but ``clk_core`` stayed 11 ps over its insertion
+limit, because a level of the own trunk costs more wire than one of the
+builder's. The SLVT cells take about 45 ps off every path, and the split at
+the middle of the spread keeps every leaf within 25 um of its tap. In Gen4
+pclk reads 253 / 41 ps. The register files are no longer the pclk extremes.
 
 After the tree the SDC is read again, so that the port budgets count from the
 registers' mean arrival on the built tree. Setup and design rules are repaired
@@ -1690,7 +1708,7 @@ Power and test features
 - ``clk_cfg`` is a gate, not a divider, and runs only on every other edge.
 - ``scan_out`` is low while ``scan_mode`` is 0.
 
-SLVT cells are held to 35% of cells. RVT is the first flavour for flops, LVT
+SLVT cells are held to 35% of cells. RVT is the first flavour for flops, SLVT
 serves the clock tree, and LVT and SLVT serve timing repair.
 
 Verification

@@ -65,7 +65,7 @@ foreach port $clock_ports {
 }
 puts "cts: [llength $clock_ports] clock inputs buffered with $clock_port_buffer"
 
-# CLOCK PATH CELLS TO LVT
+# CLOCK PATH CELLS TO SLVT
 # The walk starts at the clock ports and follows every cell that passes a
 # clock on, and stops at registers and macros.
 set nets [lmap name $clock_ports {[$block findBTerm $name] getNet}]
@@ -97,7 +97,7 @@ while {[llength $nets]} {
     }
   }
 }
-puts "cts: $swapped clock path cells swapped to LVT"
+puts "cts: $swapped clock path cells swapped to SLVT"
 
 # CLOCK ROOTS
 # Global placement pulls the scan muxes and the pclk mux toward the scan pins
@@ -278,11 +278,10 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # The builder's clk_core trunk has three levels above the leaves, and its
 # level-three nets that run round the replay RAMs put the latest registers
 # about 40 ps behind the mean. It is taken out, and the leaves hang on a
-# trunk of our own with one level less. The root's leaves are halved by
-# count across x and then y, so it drives four groups of equal size that lie
-# roughly at the corners of a box. Each of those is halved three times more
-# along the wider side of its spread into eight taps. A tap stands at the
-# centre of its leaves and every buffer above it at the centre of its
+# trunk of our own with one level less. The root's leaves are split across
+# x and then y into four quarters of their spread. Each quarter is split
+# three times more along the wider side into up to eight taps. A tap stands
+# at the centre of its leaves and every buffer above it at the centre of its
 # children, which puts it about equally far from all of them.
 proc bisect {points count {axis 0}} {
   if {$count <= 1 || [llength $points] <= 1} {
@@ -301,6 +300,51 @@ proc bisect {points count {axis 0}} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$count / 2}] $next] \
     [bisect [lrange $sorted $half end] [expr {$count / 2}] $next]]
+}
+
+# The trunk splits at the middle of the spread rather than at the median, so
+# that no group reaches across the sparse rows round the replay RAMs. Halved
+# by count, one tap stood 102 um from its driver and one leaf 58 um from its
+# tap. A tap with more leaves than the limit is halved by count.
+proc split_middle {points count limit {axis 0}} {
+  if {[llength $points] <= 1} {
+    return [list $points]
+  }
+  if {$count <= 1} {
+    if {$limit > 0 && [llength $points] > $limit} {
+      return [concat {*}[lmap half [bisect $points 2 wide] {split_middle $half 1 $limit}]]
+    }
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$axis eq "wide"} {
+    set index [expr {$wide >= $tall ? 0 : 1}]
+    set next wide
+  } else {
+    set index $axis
+    set next [expr {1 - $axis}]
+  }
+  set values [expr {$index ? $ys : $xs}]
+  set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  set lower {}
+  set upper {}
+  foreach point $points {
+    if {[lindex $point $index] < $middle} {
+      lappend lower $point
+    } else {
+      lappend upper $point
+    }
+  }
+  set groups {}
+  foreach part [list $lower $upper] {
+    if {[llength $part]} {
+      set groups [concat $groups [split_middle $part [expr {$count / 2}] $limit $next]]
+    }
+  }
+  return $groups
 }
 
 proc box_centre {points} {
@@ -344,7 +388,11 @@ proc build_trunk {points fanouts level input} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   if {[llength $fanouts]} {
-    set groups [bisect $points [lindex $fanouts 0] [expr {[llength $fanouts] > 1 ? 0 : "wide"}]]
+    if {[llength $fanouts] > 1} {
+      set groups [split_middle $points [lindex $fanouts 0] 0 0]
+    } else {
+      set groups [split_middle $points [lindex $fanouts 0] $::clock_tap_leaves wide]
+    }
     set children [lmap group $groups {build_trunk $group [lrange $fanouts 1 end] [expr {$level + 1}] $net}]
     lassign [clear_of_macros {*}[box_centre $children]] x y
   } else {
@@ -658,26 +706,34 @@ foreach clock $clock_early_domains {
       dict lappend groups [[$clock_pin getNet] getName] $clock_pin
     }
   }
+  # The early sinks of one leaf are split like the gate copies. A BUFx4 for
+  # six pclk sinks spread over 69 by 16 um gave 70 ps of clock slew at TT.
+  set buffers 0
   dict for {name iterms} $groups {
-    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-    set master [expr {[llength $iterms] <= $clock_early_small_sinks ? $clock_early_small_buffer : $clock_early_buffer}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_early_$index"]
-    set net [odb::dbNet_create $block "clknet_early_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $name]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
+    set points [lmap iterm $iterms {list {*}[[$iterm getInst] getLocation] $iterm}]
+    foreach part [halves $points $clock_gate_sinks $span] {
+      set xs [lmap point $part {lindex $point 0}]
+      set ys [lmap point $part {lindex $point 1}]
+      set master [expr {[llength $part] <= $clock_early_small_sinks ? $clock_early_small_buffer : $clock_early_buffer}]
+      set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_early_$index"]
+      set net [odb::dbNet_create $block "clknet_early_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $name]
+      [$buffer findITerm Y] connect $net
+      foreach point $part {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+      incr buffers
     }
-    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-      [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    $buffer setPlacementStatus PLACED
-    incr index
   }
-  puts [format "cts: %s mean %.1f ps, early registers and gates on %d leaves buffered" $clock $mean \
-    [dict size $groups]]
+  puts [format "cts: %s mean %.1f ps, early registers and gates on %d leaves buffered by %d buffers" $clock \
+    $mean [dict size $groups] $buffers]
 }
 global_connect
 estimate_parasitics -placement

@@ -345,10 +345,40 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # DETAILED ROUTE AND FILL
 # The router can stop with DRT-1231 on a pin that has lost its access point
 # beside the edits, on a net that was not changed. The wires of every net on
-# that pin's cell are destroyed and the route is run again.
+# that pin's cell are destroyed and the route is run again. In the clean run
+# of 3004225 (SLVT tree) each such attempt took 10 to 15 minutes and stopped
+# at another pin, so after eco_route_cell_attempts of them the wires of every
+# signal net are destroyed and the whole block is routed from its global
+# route guides (clock nets keep their wires), which is about one detailed
+# route's time.
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isClocked]} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
 proc route_eco {} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+    if {$attempt == $::eco_route_cell_attempts + 1} {
+      puts "eco: route attempt $attempt from the guides, wires of [destroy_signal_wires] signal nets destroyed"
+    }
     utl::teeStringBegin
     set failed [catch {
       detailed_route -droute_end_iter $::route_end_iteration -output_drc $::build_dir/reports/5_3_eco_drc.rpt \

@@ -125,15 +125,17 @@ set image_width 1200
 set image_label_size 26
 
 # CLOCK TREE
-# Every cell on a clock path is LVT. The scan muxes, the pclk mux gates and
-# the clock gates come from synthesis as RVT and are swapped to their LVT twins.
+# Every cell on a clock path is SLVT. The scan muxes, the pclk mux gates and
+# the clock gates come from synthesis as RVT and are swapped to their SLVT
+# twins. An LVT tree put the clk_core mean at 323 ps after the tree, too
+# close to the 350 ps limit to leave room for its skew.
 set clock_vt_from _ASAP7_75t_R
-set clock_vt_to _ASAP7_75t_L
-set clock_port_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+set clock_vt_to _ASAP7_75t_SL
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 # The builder's own leaf choice was BUFx8, which took 60 ps on average at SS.
-set cts_leaf_buffer BUFx12f_ASAP7_75t_L
+set cts_leaf_buffer BUFx12f_ASAP7_75t_SL
 # Gate pins are sinks of the tree too, and leaves of 20 within 40 um had
 # slews up to 110 ps.
 set cts_cluster_size 16
@@ -141,51 +143,52 @@ set cts_cluster_diameter_um 30
 # The platform's clock wire is 51 ohm/um, the average of the stack. The trunk
 # runs on M5 at 19 ohm/um.
 set cts_wire_layer M5
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_fanouts {4 8}           ;# root to taps
+set clock_tap_leaves 10
 set macro_clock_pins {clk wclk rclk}
 set clock_root_depth_um 17.28
 set clock_direct_ports {pclk_g5 pclk_g4}
 set clock_gate_sinks 12
 set clock_gate_span_um 20               ;# width plus height of a part
-set clock_gate_master ICGx4_ASAP7_75t_L
-set clock_gate_small_master ICGx2_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_gate_small_master ICGx2_ASAP7_75t_SL
 set clock_gate_small_sinks 6
 set clock_tap_reach_um 30
 set clock_cfg_reach_um 70
 set clock_cfg_gate u_clk_cfg_gate.u_gate.u_icg
 set clock_wire_ps_per_um 0.3
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_trunk_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_trunk_buffer BUFx4_ASAP7_75t_SL
 # The pclk register files are clocked a little ahead of the registers' mean,
 # which helps the macros' 50 ps input hold, while the whole domain stays in
 # its 80 ps of skew.
 set macro_clock_lead_ps 20
 set macro_clock_tolerance_ps 8
-set macro_clock_stage_buffer BUFx4_ASAP7_75t_L
+set macro_clock_stage_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_stage_ps 35
 set macro_branches 4
-set macro_branch_buffer BUFx12f_ASAP7_75t_L
+set macro_branch_buffer BUFx12f_ASAP7_75t_SL
 set macro_branch_reach_um 80
 set macro_branch_ps 90                  ;# first guess for the branch, its macro buffers and wires
 set clock_gate_keep {^u_clk_(pclk_mux|cfg_gate)\.}
 set clock_early_domains {clk_core pclk}
 set clock_early_ps 15
-set clock_early_buffer BUFx8_ASAP7_75t_L
-set clock_early_small_buffer BUFx4_ASAP7_75t_L
+set clock_early_buffer BUFx8_ASAP7_75t_SL
+set clock_early_small_buffer BUFx4_ASAP7_75t_SL
 set clock_early_small_sinks 6
 set clock_late_ps 10
 set clock_late_rounds 3
 set clock_late_levels 3                 ;# the driver and the tree buffers above it
 set clock_upsize {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
-  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+  ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+  ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 }
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_hold_margin 10
@@ -264,6 +267,7 @@ set eco_setup_sequence "unbuffer,vt_swap,sizeup,swap,buffer"
 set eco_displacement {30 10}           ;# um
 set eco_max_move_um 2.0
 set eco_route_attempts 5
+set eco_route_cell_attempts 2          ;# then every signal wire is destroyed
 set eco_vt_margin 3                      ;# ps, the last session's setup target
 set eco_vt_rounds 5
 set eco_vt_paths 200
