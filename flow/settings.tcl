@@ -263,7 +263,10 @@ set eco_hold_margin 5
 # their buffers cost.
 set eco_hold_setup_margin 150
 set eco_setup_margin 20
-set eco_setup_sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+# No buffer removal. On a routed database it merges the two nets' global
+# routes, which stopped the session with GRT-0703 in one run, and it removed
+# no buffer in the three runs before.
+set eco_setup_sequence "vt_swap,sizeup,swap,buffer"
 set eco_displacement {30 10}           ;# um
 set eco_max_move_um 2.0
 set eco_route_attempts 5
