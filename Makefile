@@ -122,10 +122,22 @@ $(BUILD_DIR)/5_3_3_hold_shift_ss.odb: $(BUILD_DIR)/5_3_2_hold_shift_ff.odb $(ECO
 	$(call run,ECO_STEP=hold_shift_ss $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_3_hold_shift_ss.log)
 	grep "^eco:" $(BUILD_DIR)/5_3_3_hold_shift_ss.log
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_3_hold_shift_ss.odb $(ECO_INPUTS)
+$(BUILD_DIR)/5_3_eco_edit.odb: $(BUILD_DIR)/5_3_3_hold_shift_ss.odb $(ECO_INPUTS)
 	$(call run,ECO_STEP=setup $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_eco.log)
 	grep "^eco:" $(BUILD_DIR)/5_3_eco.log
-	grep "DRT-0199\|^Total wire length =" $(BUILD_DIR)/5_3_eco.log | tail -n 2
+
+# An attempt that stops on DRT-1231 exits with 3 and leaves a new route input.
+ECO_ROUTE_ATTEMPTS := 4
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_edit.odb $(ECO_INPUTS)
+	cp $(BUILD_DIR)/5_3_eco_edit.odb $(BUILD_DIR)/5_3_eco_route_input.odb
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(BUILD_DIR)/5_3_eco_route_$$attempt.log; \
+	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco.tcl > $$log 2>&1; status=$$?; \
+	  grep "^eco:" $$log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 40 $$log; exit 1; fi; \
+	grep "DRT-0199\|^Total wire length =" $$log | tail -n 2
 
 $(BUILD_DIR)/5_3_4_vt.odb: $(BUILD_DIR)/5_3_eco.odb $(ECO_INPUTS)
 	$(call run,ECO_STEP=vt $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_4_vt.log)

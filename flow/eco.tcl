@@ -12,7 +12,8 @@ set sessions {
   hold          {FF gen5  5_2_route           5_3_0_route         5_3_1_hold}
   hold_shift_ff {FF shift 5_3_1_hold          5_3_1_hold          5_3_2_hold_shift_ff}
   hold_shift_ss {SS shift 5_3_2_hold_shift_ff 5_3_2_hold_shift_ff 5_3_3_hold_shift_ss}
-  setup         {SS gen5  5_3_3_hold_shift_ss 5_3_3_hold_shift_ss 5_3_eco}
+  setup         {SS gen5  5_3_3_hold_shift_ss 5_3_3_hold_shift_ss 5_3_eco_edit}
+  route         {SS gen5  5_3_eco_route_input 5_3_3_hold_shift_ss 5_3_eco}
   vt            {SS gen5  5_3_eco             5_3_eco             5_3_4_vt}
 }
 lassign [dict get $sessions $step] corner mode input spef output
@@ -209,6 +210,89 @@ if {$step eq "vt"} {
   exit
 }
 
+# DETAILED ROUTE AND FILL
+# The router can stop with DRT-1231 on a pin that has lost its access point
+# beside the edits, on a net that was not changed. A second detailed_route in
+# the same session then ended at 1,851 markers spread over the whole die (run
+# of 20c04b3), so each attempt runs in a session of its own. A stopped
+# attempt destroys the wires of every net on that pin's cell, writes the
+# route input again and exits with code 3, and make starts the next one. From
+# attempt eco_route_cell_attempts + 1 on, every signal net is routed from its
+# global route guides (clock nets keep their wires).
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isClocked]} {
+        set clocked 1
+        break
+      }
+    }
+    if {!$clocked} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+if {$step eq "route"} {
+  if {![grt::have_routes]} {
+    error "eco: the route input holds no global routes"
+  }
+  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  set attempt $::env(ECO_ROUTE_ATTEMPT)
+  if {$attempt == $eco_route_cell_attempts + 1} {
+    puts "eco: route attempt $attempt from the guides, wires of [destroy_signal_wires] signal nets destroyed"
+  }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set route_output [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $name, which is no cell of the block"
+    }
+    set destroyed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: route attempt $attempt stopped at $name, wires of $destroyed nets destroyed"
+    write_db $build_dir/$input.odb
+    exit 3
+  }
+
+  filler_placement [fill_masters]
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $build_dir/reports/antennas_eco.rpt
+
+  write_db $build_dir/$output.odb
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/$output.spef
+  estimate_parasitics -placement
+  read_spef $build_dir/$output.spef
+  report_eco after
+  exit
+}
+
 # CELLS AND PINS BEFORE
 remove_fillers
 set cells_before [cell_states]
@@ -342,81 +426,11 @@ if {$step eq "setup"} {
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$step.rpt
 
-# DETAILED ROUTE AND FILL
-# The router can stop with DRT-1231 on a pin that has lost its access point
-# beside the edits, on a net that was not changed. The wires of every net on
-# that pin's cell are destroyed and the route is run again. In the clean run
-# of 3004225 (SLVT tree) each such attempt took 10 to 15 minutes and stopped
-# at another pin, so after eco_route_cell_attempts of them the wires of every
-# signal net are destroyed and the whole block is routed from its global
-# route guides (clock nets keep their wires), which is about one detailed
-# route's time.
-proc destroy_signal_wires {} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set clocked 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isClocked]} {
-        set clocked 1
-        break
-      }
-    }
-    if {$clocked} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  return $destroyed
-}
-
-proc route_eco {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
-    if {$attempt == $::eco_route_cell_attempts + 1} {
-      puts "eco: route attempt $attempt from the guides, wires of [destroy_signal_wires] signal nets destroyed"
-    }
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -droute_end_iter $::route_end_iteration -output_drc $::build_dir/reports/5_3_eco_drc.rpt \
-        -drc_report_iter_step 5 -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
-      error $message
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $name, which is no cell of the block"
-    }
-    set destroyed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco: route attempt $attempt stopped at $name, wires of $destroyed nets destroyed"
-  }
-  error "eco: detailed route still stops after $::eco_route_attempts attempts"
-}
-
+# The setup session's edits are routed by the route step, in sessions of
+# their own.
 if {$step eq "setup"} {
-  route_eco
-  filler_placement [fill_masters]
-  global_connect
-  check_placement -verbose
-  check_antennas -report_file $build_dir/reports/antennas_eco.rpt
+  write_db $build_dir/$output.odb
+  exit
 }
 
 write_db $build_dir/$output.odb

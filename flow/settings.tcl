@@ -269,7 +269,6 @@ set eco_setup_margin 20
 set eco_setup_sequence "vt_swap,sizeup,swap,buffer"
 set eco_displacement {30 10}           ;# um
 set eco_max_move_um 2.0
-set eco_route_attempts 5
 set eco_route_cell_attempts 2          ;# then every signal wire is destroyed
 set eco_vt_margin 3                      ;# ps, the last session's setup target
 set eco_vt_rounds 5
