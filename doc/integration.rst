@@ -5,15 +5,15 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.0 holds 80,453 standard cells and 20 macros. The ports and registers are
-specified in the Chert-DLL interface, and the floorplan, clocks and budgets
-in the Chert-DLL plan.
+block of release 1.1 holds 79,703 standard cells and 20 macros. The ports
+and registers are specified in the Chert-DLL interface, and the floorplan,
+clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.0 come from the release run, the clean run of
-commit 22cc6c6 (``clean_22cc6c6`` in the runs table), and the open items at
-the end give that run's figures. The checks of the views below were first
-measured on earlier runs, which each section names. The block is not signed
-off, and the open items apply to every view.
+The views of release 1.1 come from the release run, the clean run of
+commit 2299cf4 (``clean_2299cf4`` in the runs table), whose sign-off gave
+``SIGNOFF PASS``, and the open items at the end give that run's figures.
+The checks of the views below were first measured on earlier runs, which
+each section names, and pass on the release run's views.
 
 Hand-off views
 --------------
@@ -417,7 +417,7 @@ M7.
 The macros have no characterized power. The specification's estimates are
 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_32x46``,
 28 mW for the 20 macros. Sign-off's power run on the workload gives
-173.0 mW for the whole block at TT.
+176.8 mW for the whole block at TT (release run).
 
 The static drops of the block and of the chip above it add, so the 2.5% per
 rail is shared between the levels. Sign-off's static analysis, with the M9
@@ -426,12 +426,13 @@ pins as ideal sources and the workload's power, gives the block's share:
 ======  ===============  =================================  ==================
 rail    block's drop     worst point                        left for the top
 ======  ===============  =================================  ==================
-VDD     1.47% (10.3 mV)  a TX FIFO register file            1.03% (7.2 mV)
-VSS     1.23% (8.6 mV)   a macro clock buffer               1.27% (8.9 mV)
+VDD     1.63% (11.4 mV)  a pclk leaf clock buffer           0.87% (6.1 mV)
+VSS     1.55% (10.9 mV)  the same pclk leaf clock buffer    0.95% (6.6 mV)
 ======  ===============  =================================  ==================
 
-The plan gave each level 1.25%, so on VDD the block takes 0.22 points more
-and the top must bring VDD to the M9 pins within 1.03%. These figures rest
+These are the release run's figures. The plan gave each level 1.25%, so the
+block takes 0.38 points more on VDD and 0.30 on VSS, and the top must bring
+VDD to the M9 pins within 0.87% and VSS within 0.95%. These figures rest
 on the macros' estimated power and are estimates.
 
 Scan
@@ -461,20 +462,20 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_22cc6c6``.
-``signoff/pending`` holds the same list.
+Each item gives its figure from the release run ``clean_2299cf4``.
+``signoff/pending`` holds the project's own open rows. Sign-off passes, so
+no sign-off row is open.
 
-- Three pins are over the 0.32 ns slew limit at SS in every mode (worst
-  ``_086190_/A`` 0.344 ns and the SI pin of ``rx_fifo_wr_data[244]``
-  0.341 ns). Setup, output setup and hold are met in every mode and corner,
-  and TT and FF slew are met.
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4947 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4966 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
   and 2), and each is nullified with EDB and replayed.
 - One mutant survives the bench (``pipe_tx.sv:256``) without a proof.
+- Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
+  Flat timing at a top level can read hold inside a block a few ps worse
+  than the block alone, so the top should time the block flat.
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest (run ``clean_ac17751``), and in
   shift have no AXI arcs.

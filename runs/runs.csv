@@ -75,3 +75,7 @@ slew_swap_22cc6c6,4248132,last ECO session with slew driver swaps on the ECO dat
 clean_fcd1f8a_eco,fcd1f8a,ECO setup session (LVT tree; stopped with GRT-0703 in repair after a buffer-removal route merge),12.7,0,,,,
 clean_20c04b3_eco,20c04b3,ECO route of the SLVT-tree run (DRT-1231 then a same-session retry ending at 1851 markers; stopped by hand),-16.1,-46.7,19.0,,1851,
 eco_route_trial_20c04b3,2299cf4,ECO setup session and route steps in sessions of their own on the hold database of clean_20c04b3 (attempt 2 after DRT-1231 reached 0 markers),-16.1,-46.7,19.0,,0,
+clean_00df04c_grt,00df04c,global route and setup repair then slew repair (gen5 SS; global-route parasitics; LVT tree),16.1,0,1.2,0,,
+clean_00df04c_final,00df04c,final after the ECO and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; own clock check fails: clk_core skew 83.4 ps at SS),16.4,0,5.2,,0,11626
+clean_2299cf4_grt,2299cf4,global route and setup repair then slew repair (gen5 SS; global-route parasitics; SLVT tree),17.1,0,9.4,0,,
+clean_2299cf4_final,2299cf4,release run 1.1: final after the ECO (route attempt 2 in its own session) and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed),14.0,0,3.95,,0,11618

@@ -2,16 +2,16 @@ name,figure,value
 chert_dll,bench_line_rate_pct,99.26
 chert_dll,bench_window_end_ns,3961
 chert_dll,bench_window_start_ns,961
-chert_dll,cell_area_um2,11662.2
+chert_dll,cell_area_um2,11618.1
 chert_dll,core_area_um2,29805
 chert_dll,die_area_um2,30576
 chert_dll,excepted_endpoints,198
 chert_dll,exceptions,12
-chert_dll,hold_slack_ns,0.004946
+chert_dll,hold_slack_ns,0.003954
 chert_dll,max_delays_ns,0.5
 chert_dll,period_ns,0.8889
-chert_dll,power_mw,174.812
-chert_dll,setup_slack_ns,0.011913
+chert_dll,power_mw,176.777
+chert_dll,setup_slack_ns,0.013972
 chert_dll,synth_cells,65994
 chert_dll,timed_endpoints,80045
-chert_dll,wire_length_um,657785
+chert_dll,wire_length_um,655821

@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_22cc6c6`), drawn
+The picture is the final layout of the release run (`clean_2299cf4`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,58 +22,56 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.0. Status: not signed off.** The figures of this release come
-from one uninterrupted `make signoff` on a clean checkout of commit 22cc6c6
-(run `clean_22cc6c6`, record Release run in `runs/closure.rst`, report
-excerpts in `runs/release_run_excerpts.rst`). The
-release commit holds the same design, flow and checks, and adds the run's
-records, these notes and the rows of `signoff/pending` brought to the run's
-figures. `signoff run` gave `SIGNOFF FAIL chert_dll (not
-signed off): 26 passed; failed: electrical`. Setup, output setup and hold
-pass in gen5, gen4 and shift at every corner, and the clocks, routing, drc,
-lvs, ir, rtl, equiv, gatesim, structure, crossings, sdc, bench, coverage and
-mutants checks pass. The one failed check is three pins over the 0.32 ns
-slew limit at SS (worst 0.344 ns). Of the project's own scripts the
-rate-change pulse with SDF (0.4947 ns) and the same-rate sweep (TLPs that
-run the TX FIFO dry) fail, and the clock, shares, scan-shift, four-state,
-views, proof and bad-case scripts pass. Each open item stands in
-`signoff/pending` with its figure and cause. Only `SIGNOFF PASS` signs the
-block off.
+**Release 1.1. Sign-off: `SIGNOFF PASS` in gen5, gen4 and shift.** The
+figures of this release come from one uninterrupted `make signoff` on a
+clean checkout of commit 2299cf4 (run `clean_2299cf4`, record Release run
+in `runs/closure.rst`, report excerpts in `runs/release_run_excerpts.rst`).
+The release commit holds the same design, flow and checks, and adds the
+run's records, these notes and the rows of `signoff/pending` brought to the
+run's figures. `signoff run` gave `SIGNOFF PASS chert_dll: 27 passed`, with
+setup, output setup and hold met in every mode at SS, TT and FF, no pin over
+the slew limit, 0 routing violations, and the drc, lvs, ir, rtl, equiv,
+gatesim, bench, coverage and mutants checks passing. Two of the project's
+own scripts fail and stay open in `signoff/pending` with their figures and
+causes: the rate-change pulse with SDF (0.4966 ns against 500 ps) and the
+same-rate sweep (long TLPs that run the TX FIFO dry). The clock, shares,
+scan-shift, four-state, views, proof and bad-case scripts pass. Release 1.0
+(commit 2c31ad8, run `clean_22cc6c6`) was not signed off.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+11.9 ps in gen5 and gen4 at SS) | signoff on `clean_22cc6c6_final`, 22cc6c6 |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +4.9 ps) | as above |
-| output setup at SS | >= 0 | met | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 30.3 ps against 44.4 ps at SS) | as above |
-| clock slew at TT | 60 ps | 38.7 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | 3 pins over at SS in every mode (worst 0.344 ns); TT and FF met | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+14.0 ps in gen5 and gen4 at SS) | signoff on `clean_2299cf4_final`, 2299cf4 |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +3.95 ps at FF) | as above |
+| output setup at SS | >= 0 | met (+31.6 ps) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 23.2 ps against 44.4 ps at SS) | as above |
+| clock slew at TT | 60 ps | 37.8 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.297 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,701 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_22cc6c6_grt` |
-| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route | `clean_22cc6c6_final` |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass | signoff on `clean_22cc6c6_final`, 22cc6c6 |
+| global-route overflow | none | 0 | `clean_2299cf4_grt` |
+| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_2299cf4_final` |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.55% VSS, 1.63% VDD) | signoff on `clean_2299cf4_final`, 2299cf4 |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 341.3, 314.5, 322.5 ps | `scripts/check_clocks.tcl` in `clean_22cc6c6` |
-| skew at SS, routed | 80 ps | clk_core 71.7, pclk 59.4, clk_cfg 15.7 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 80,453 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_22cc6c6` |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 304.1, 268.0, 302.0 ps | `scripts/check_clocks.tcl` in `clean_2299cf4` |
+| skew at SS, routed | 80 ps | clk_core 63.4, pclk 56.3, clk_cfg 9.9 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 79,703 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_2299cf4` |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.6% placed | as above |
-| SLVT share | at most 35% of cells | 5.8% (4,653 of 80,453) | as above |
-| power, workload | estimate | 174.8 mW | signoff on `clean_22cc6c6_final`, 22cc6c6 |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.4% placed | as above |
+| SLVT share | at most 35% of cells | 7.3% (5,828 of 79,703) | as above |
+| power, workload | estimate | 176.8 mW | signoff on `clean_2299cf4_final`, 2299cf4 |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_22cc6c6` |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_2299cf4` |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_22cc6c6` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_2299cf4` |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_22cc6c6_final`, 22cc6c6 |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4947 ns | `scripts/rate_change_pulse.sh` in `clean_22cc6c6` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; coverage and mutant bars pass | signoff on `clean_22cc6c6_final`, 22cc6c6 |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_2299cf4_final`, 2299cf4 |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.8%; mutants 26 of 30 and 20 of 20 | signoff on `clean_2299cf4_final`, 2299cf4 |
 | mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open, reached by a `cut_through` step but hidden by the hold | `tests/equiv/run.sh`, af6a078; `tests/cases/lone_first_word_case.sh`, ef02e73 |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_22cc6c6` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_22cc6c6` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4` |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -150,10 +148,9 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 6f0b5ff, whose design, flow
-and checks are those of the release run, with an empty HOME in 1,108 s on
-7 cores (8 to 14), beside the end of the release run, and again from a
-fresh clone of 4d2cab6 (after the release) in 1,077 s on 15 cores.
+`.ci/run` passed from a fresh clone of commit c0bf050, whose design, flow
+and checks are those of the release run (2299cf4), with an empty HOME in
+918 s on 15 cores.
 
 Contents
 --------
@@ -216,7 +213,7 @@ Closed items
 - The hand-off views are read back by `scripts/check_views.tcl`, which found
   and led to fixes of missing PIPE and AXI arcs and short LEF obstructions.
 - Every protocol model runs within five minutes, the DLLP hole included.
-- In the release run `clean_22cc6c6`: setup, output setup and hold met in
+- In the run of release 1.0 (`clean_22cc6c6`): setup, output setup and hold met in
   every mode and corner; clock slew, port-register skew and the clock trees
   pass; the project's clock check passes at every corner (clk_core 341.3 /
   71.7 ps insertion / skew at SS); 0 markers after the detailed route and
@@ -226,6 +223,17 @@ Closed items
 - The hand-off SDC reads in any Tcl timer without the sign-off command's
   SDC helper, and the views check fails an SDC that sources anything outside
   the hand-off folder.
+- In the release run `clean_2299cf4`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`. The last ECO session swaps the
+  driver of each net over the slew limit to SLVT, which cleared the three
+  slew pins of release 1.0. The SLVT clock tree passes the project's clock
+  check with margin (clk_core 304.1 / 63.4 ps at SS), where the LVT tree read
+  349.8 / 83.4 ps in the run of 00df04c and failed its skew.
+- The ECO's route attempts run in sessions of their own. A second detailed
+  route in the same session after a DRT-1231 stop ended at 1,851 markers;
+  in its own session it reached 0 (record ECO stops in the runs of fcd1f8a
+  and 20c04b3). Buffer removal is out of the ECO's setup session, whose route
+  merge stopped a run with GRT-0703.
 
 Open items
 ----------
@@ -234,16 +242,7 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `chert_dll:electrical:slew/*`: 3 pins over 0.32 ns at SS in every mode
-  (worst `_086190_/A` 0.344 ns, `rx_fifo_wr_data[244]` SI 0.341 ns). The
-  ECO's setup session brought 22 pins into range, and its route of the nets
-  that it freed put three over again; the release's last ECO session swaps
-  threshold voltages for setup only. After the release, 4248132 also swaps
-  the driver of each net over the slew limit to SLVT; on the release run's
-  ECO database that cleared all three pins with setup and hold unchanged,
-  and sign-off's slack and electrical checks passed on the result but for
-  the pending row (record After the release). No clean run has it yet.
-- `rate_change_pulse_sdf`: 0.4947 ns at SS (high phase 0.5053 ns). The
+- `rate_change_pulse_sdf`: 0.4966 ns at SS (high phase 0.5034 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -270,14 +269,20 @@ own.
 - The hand-off SDC gives each port budget's reference as a register clock
   pin found at SS; at TT and FF that pin lies up to 2.8 ps from the mean
   clock arrival (integration notes, Port budgets).
-- The ECO route stopped twice on DRT-1231 in a run of the SLVT clock tree
-  (3004225), on pins of nets that the ECO had not changed; the stage retries
-  up to five times, and that run was stopped in its third attempt. The SLVT
-  tree (clk_core 302.1 / 58.0 ps at SS in `clean_403e3fa`) therefore is not
-  in the release, which keeps the LVT tree.
+- The ECO route stops on DRT-1231 at a pin of a net that the ECO did not
+  change (first attempt of the release run and of the run of 20c04b3; in the
+  latter no cell within 2 um of the pin had moved). The cause in the
+  router's pin access was not traced; the stage's next attempt, in a session
+  of its own, routes clean.
+- Hold at FF has +3.95 ps (`u_rx_parse.a_data[14]` to `a_data[24]`, a scan
+  hop). Flat timing at a top level has read hold inside a block 4 to 6 ps
+  worse than the block alone, so the top should time the block flat before
+  it relies on this margin.
 - The flow's stages do not repeat exactly at a fixed thread count: the runs
   of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps at global route from the
-  same netlist and floorplan.
+  same netlist and floorplan, and the runs of 20c04b3 and 2299cf4 +5.6 and
+  +17.1 ps from the same code up to that stage. The ECO on a given input did
+  repeat (record ECO stops in the runs of fcd1f8a and 20c04b3).
 - `flow/final.tcl` reads the SDC before the SPEF, so the port budgets of its
   own summary (`reports/final_gen5.summary` before `make timing-final`
   rewrites it) count from a reference found without wires; sign-off and the
