@@ -332,9 +332,12 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     stop after the first beat in            survives; the step fails when the hold
-                       ``cut_through``, and                    lets that first word go alone
-                       ``lone_first_word_case.sh``             (``pipe_tx_lone_first_word.patch``)
+``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all four proved, with the stream rules
+                       ``pipe_tx_stream.sby``,                 and the ``tx_mux`` merge assumed; cases
+                       ``tx_fifo_edb_visible.sby`` and         ``equiv_pipe_tx_edb_late``,
+                       ``tx_gen_edb_order.sby``                ``equiv_pipe_tx_null_no_edb``,
+                                                               ``equiv_tx_fifo_same_step`` and
+                                                               ``equiv_tx_gen_no_stall`` fail
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -406,61 +409,109 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   so the proof does not apply with one slot. A bench test cannot fill the FIFO
   without a ``clk_core`` slower than the interface specification allows.
 
-- ``pipe_tx.sv:256``, bit 10 of ``open_rem``
-  inverted in ``underrun = open_rem != 0``. The result differs only where the
-  TX FIFO runs dry inside an open TLP with ``open_rem`` at 0 or 1024, and
-  then only in ``rd_underrun`` and so in ``TX_UNDERRUN``, because the padding
-  is the same.
+- ``pipe_tx.sv:256``, bit 10 of ``open_rem`` inverted in ``underrun =
+  open_rem != 0``. The result differs only where the UNDERRUN branch is
+  taken (the read register empty inside an open TLP) with ``open_rem`` at 0
+  or 1024, and then only in ``rd_underrun`` and so in ``TX_UNDERRUN``,
+  because the padding is the same. 1024 DWs are left only after the first
+  word of a TLP of 1025 to 1031 DWs. 0 is left with ``open`` set after a
+  word whose DW 7 is the LCRC of a nullified TLP, because ``tx_gen`` marks a
+  bad end as a middle DW and puts the EDB as the last DW in DW 0 of the next
+  row. Four proofs show that the branch is never taken with either count.
 
-  - 1024 DWs are left only after the first word of a TLP of 1025 to 1031
-    DWs. The hold never releases that word while the macro output is empty
-    (the ``!macro_valid`` term), so the second word is loaded in the next
-    beat and the FIFO cannot run dry at 1024. The age limit of the hold
-    applies only to the words behind the second.
-  - 0 is reached with ``open`` set. A nullified TLP whose LCRC DW lands in DW
-    7 keeps ``KIND_MIDDLE`` there, because ``tx_gen`` marks a bad end as a
-    middle DW and puts the EDB as the last DW in DW 0 of the next row.
-    ``pipe_tx`` then holds the TLP open with 0 DWs left. The design would send
-    the EDB from the padding logic and count nothing if that next word were
-    late, and the mutant would count an underrun. ``tx_gen`` writes the EDB
-    row in the ``clk_core`` cycle after the LCRC row, so the two write-pointer
-    steps are less than one pclk period apart and the EDB word reaches the
-    read register in time. With ``pipe_tx`` built with a count of such cycles,
-    the ``nullify`` run holds a TLP open with 0 DWs left in 43 pclk cycles and
-    runs dry inside an open TLP 8 times, never with 0 or 1024 DWs left.
+  - ``pipe_tx_stream`` runs ``pipe_tx`` on any stream of whole packets,
+    drawn a word at a time at the FIFO read port. A packet of L DWs (2 to
+    1031, STP up to the LCRC) is an STP, L - 2 middle DWs and a last DW, a
+    nullified TLP keeps its LCRC as a middle DW and ends with an EDB DW of
+    kind LAST, and the marks are formed as ``tx_mux`` forms them. Fill
+    flags, ordered-set requests, flushes and resets are free, and a flush or
+    reset starts a new stream. The proof asserts that whenever a word moves
+    into the read register, ``open``, ``open_rem`` and ``discard`` hold the
+    stream's own state in front of it, with ``open_rem`` the count of DWs
+    still to come and 0 while an EDB is due. PDR takes about six minutes.
+  - ``pipe_tx_open_rem`` asserts that ``open_rem`` is below 1024 and not 0
+    whenever the UNDERRUN branch is taken. It draws each word only as it is
+    loaded, against the state that ``pipe_tx_stream`` shows to be the
+    stream's, which brings PDR down to seconds. 1024 needs no timing fact.
+    The hold releases a first word with 1024 or more DWs behind it only
+    while the macro output holds the next word (the ``!macro_valid`` term),
+    so that word is loaded in the same beat, and the STP length of at most
+    1031 keeps every later count below 1024. For 0 the proof assumes two
+    facts of the FIFO: a visible word stays visible until it is read, and
+    the word after one whose DW 7 is a nullified LCRC is visible one pclk
+    cycle after that word is read. The case ``equiv_pipe_tx_edb_late`` drops
+    the second fact and fails in 9 steps with 0 DWs left.
+  - ``tx_fifo_edb_visible`` proves both facts on ``tx_fifo`` with both clocks
+    free, by k-induction with its invariants asserted. It assumes:
 
-  - A link failure or a ``rst_core_n`` between the LCRC row and the EDB row
-    does not make the EDB word late either. ``flush_req`` rises at the same
-    ``clk_core`` edge as the write pointer of the LCRC word and crosses in
-    the same two pclk stages, so ``pipe_tx`` is flushed no later than it
-    sees that word. Under ``rst_core_n`` the underrun event is dropped
-    anyway, because ``underrun_seen`` follows the synchronizer.
+    - a ``clk_core`` edge in a step of its own between every two pclk
+      edges. At Gen5 the periods differ by 111 ps, far more than the capture
+      window of a synchronizer flop. The RX FIFO proof also lets that edge
+      share a step with the later pclk edge. The case
+      ``equiv_tx_fifo_same_step`` allows that and fails in 33 steps, with
+      the EDB pointer one pclk cycle behind the read of the LCRC word;
+    - Inactive lasting at least four ``clk_core`` cycles
+      (``dllp_inactive_hold``), staying off for at least 16 once left, and
+      pclk running at 500 MHz or more while the flush handshake lasts;
+    - no word written into a full FIFO;
+    - the write order of ``tx_gen``: a word whose DW 7 is a nullified LCRC
+      was emitted with ``fifo_room`` high three cycles before it is written,
+      with no flush handshake and Inactive off in the four cycles before the
+      write, and its EDB word follows in the next ``clk_core`` cycle, or, if
+      ``fifo_room`` was low when the EDB row was due, in the first cycle
+      whose emission cycle had room, with nothing written in between;
+    - a start as a link reset ends.
 
-  The step that stops the source after the first beat offers the first
-  case. A 5-DW TLP at fabric DW 3 leaves the ``tx_gen`` row at DW 3, and the
-  next TLP, 1029 DWs, starts a fabric beat of its own, so its first link word
-  holds DWs 3 to 7 with 1024 DWs behind. The source then stops for 40 cycles
-  and goes on at half pace. At seeds 1 to 3 the first word waits about 35 ns
-  in the read register until the second word is in the macro output, and
-  the FIFO runs dry with 1016 DWs left (read from a copy of ``pipe_tx`` that
-  prints ``read_rem`` and ``open_rem``), so the mutant passes the step.
+    The proof takes about five minutes.
 
-  ``tests/cases/lone_first_word_case.sh`` builds the bench with
-  ``tests/cases/pipe_tx_lone_first_word.patch`` applied to a temporary copy
-  of the RTL. The patch keeps the ``!macro_valid`` term only for a first
-  word with fewer than 1024 DWs behind it and takes the mutant's underrun
-  rule. The FIFO then runs dry with 1024 DWs left, the partner sees the
-  padded TLP, and ``cut_through`` fails at the step with ``TX_UNDERRUN reads
-  3, expected 4``. With the hold change alone the run passes, because the
-  underrun is then counted. The step therefore kills the mutant wherever
-  the design can reach the case.
+    When ``fifo_room`` holds the EDB word back, more than 16 words lie ahead
+    of the LCRC word, so the EDB word is written long before the reader
+    gets there. When Inactive drops the EDB word, the flush request starts
+    no later than the pointer of the LCRC word and crosses in the same two
+    stages, so that word is never read.
+  - ``tx_gen_edb_order`` proves that write order at the ``tx_gen`` output
+    with every fabric and control input free: a row whose DW 7 is a
+    nullified LCRC leaves ``roll_pend`` set, so the next emission is its EDB
+    row, and the three stages behind the row stage never hold a row back.
+    The cycles free of a flush handshake that ``tx_fifo_edb_visible`` also
+    takes follow from ``fifo_room``, which ``tx_fifo`` holds low through a
+    flush handshake, but that step is argued and not proved. The case
+    ``equiv_tx_gen_no_stall`` asks for the EDB word in the next cycle
+    whatever ``fifo_room`` did, and fails in 15 steps.
 
-  The mutant stays open. A proof needs ``pipe_tx`` with a model of the words
-  that the TX FIFO may hold, the stated condition that the word after an
-  open nullified LCRC in DW 7 is visible one pclk edge after that word is
-  read, and that condition proved on ``tx_gen``, ``tx_mux`` and ``tx_fifo``.
-  A bench step cannot make the EDB word late with the clock rates of the
-  interface specification.
+  These stay assumed and unproved:
+
+  - the stream rules for what ``tx_gen``, ``tx_mux`` and the replay path
+    write;
+  - that ``tx_mux`` writes every ``tx_gen`` word to the FIFO unchanged
+    but for DLLP pairs in free DWs, and nothing else in between. This rests
+    on ``replay`` starting only while ``gen_busy`` is low, so that
+    ``rp_valid`` never meets ``gen_valid``, and on a DLLP taking a beat of
+    its own only with no packet open;
+  - that no word is written into a full FIFO, which ``fifo_room`` with its
+    margin of six words in flight is there to ensure;
+  - Inactive staying off for 16 cycles, and pclk running during the flush
+    handshake;
+  - a link reset in mid-traffic. An underrun counted between the two reset
+    synchronizers is dropped, because ``underrun_seen`` follows the
+    synchronizer while ``core_rst_n`` is low, but no proof covers it.
+
+  The case ``equiv_pipe_tx_null_no_edb`` lets a nullified LCRC close its
+  TLP with no EDB behind it, and ``pipe_tx_stream`` then fails, because
+  ``pipe_tx`` holds that TLP open with 0 DWs left.
+
+  The bench reaches the first count. The step of ``cut_through`` that stops
+  the source after the first beat offers a 1029-DW TLP whose first link word
+  holds DWs 3 to 7 with 1024 DWs behind. The first word waits in the read
+  register until the second word is in the macro output, and the FIFO runs
+  dry with 1016 DWs left, so the mutant passes the step.
+  ``tests/cases/lone_first_word_case.sh`` applies
+  ``tests/cases/pipe_tx_lone_first_word.patch`` to a temporary copy of the
+  RTL, which keeps the ``!macro_valid`` term only for a first word with
+  fewer than 1024 DWs behind it and takes the mutant's underrun rule. The
+  step then fails with ``TX_UNDERRUN reads 3, expected 4``. A bench step
+  cannot make the EDB word late with the clock rates of the interface
+  specification.
 
 Gaps
 ----
