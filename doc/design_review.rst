@@ -882,3 +882,132 @@ and 4, which it had not seen, on both RTLs. It gives the same result there.
 
 The TLPs that run dry are again the same on both RTLs. The sweep in
 ``make signoff`` stays at seeds 1 and 2.
+
+TX FIFO flush after a short Inactive dip
+----------------------------------------
+
+``tx_fifo`` turns ``dl_inactive`` into a flush request, and writes stay
+blocked until the acknowledge from the pclk side has risen and fallen again.
+``flush_seen`` records the rise. The request follows ``dl_inactive`` without
+waiting for the acknowledge, so a short gap between two Inactive periods
+sends a short low phase across, and ``flush_seen`` from the first period is
+still set when the second one starts. The proof ``tx_fifo_edb_visible``
+assumes that Inactive stays off for 16 cycles once left and that pclk runs
+at 500 MHz or more during the handshake. We checked whether the design can
+break either assumption with inputs that the interface allows, and what
+follows when it does.
+
+How a dip arises:
+
+- ``dllp`` leaves Inactive when ``link_up_core`` is high and ``dl_down`` is
+  low, and returns to it when ``link_up_core`` falls. ``pipe_l0`` has no
+  path into the DL state.
+- The interface gives ``pipe_link_up`` no minimum high or low time, and the
+  link training logic may raise it whenever ``pipe_dl_down`` is low. A link
+  that drops one pclk cycle after it came up leaves Inactive for one or two
+  cycles, and the link may come up again one pclk cycle later, before
+  ``pipe_dl_down`` has reached the port.
+- The second Inactive lasts at least 9 cycles, because ``dl_down`` is held
+  for 8 cycles (``REQUEST_HOLD``).
+- A link reset cannot make a dip. It forces the request high and clears
+  ``flush_seen``, and its minimum length fills both synchronizers. This was
+  argued and not run.
+
+With pclk running, the low phase of the dip has passed through
+``flush_ack`` within about 7.5 cycles of the return to Inactive at Gen4 (two
+pclk and two ``clk_core`` cycles). That is before the second Inactive ends,
+and ``dl_inactive`` holds ``flushing`` up meanwhile, so the stale
+``flush_seen`` does no harm. A rate change breaks this. The mux needs up to
+10.5 ns to hand pclk over, and a stop after the pclk edge that caught the
+low of the dip can keep ``flush_ack`` low past the end of the second
+Inactive, either with that low or with the rise of the second request
+behind it. The handshake then ends on the acknowledge of the dip while the
+second request is still crossing. A stop over the whole 8-cycle ``dl_down`` pulse also
+hides ``pipe_dl_down`` from the PHY, although the interface says that it
+rises on every entry to Inactive.
+
+``tests/cases/miss_tx_fifo_flush_dip.sby`` is a bounded check of this. It
+runs ``tx_fifo`` and ``dllp`` together with the link-state flops and
+synchronizers of ``chert_dll`` (``tests/cases/tx_fifo_flush_dip_probe.sv``),
+from Inactive with the FIFO empty, its flush complete and ``pipe_dl_down``
+low again. ``pipe_link_up`` is free except that it is low in every pclk
+cycle in which ``pipe_dl_down`` is high, which is the strictest reading of
+the interface. pclk keeps the exact Gen5 or Gen4 ratio to ``clk_core``, and the
+rate-change tasks allow one pclk cycle of 4 to 12 ``clk_core`` edges, after
+which the rate changes. Words are written only with ``fifo_room`` high and
+read only when visible. The two bad starts open writes with old words unread
+or with new words under a flush, and show that the word checks can fail.
+The file runs from ``tests/cases`` with ``sby -f
+miss_tx_fifo_flush_dip.sby``, and ``abc bmc3`` gives these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 20
+
+   * - task
+     - pclk
+     - check
+     - result
+   * - ``rate_change_flush``
+     - one stop of up to 12 edges
+     - writes open only with the flush chain low
+     - fails at step 29 (3 s)
+   * - ``rate_change_down``
+     - one stop of up to 12 edges
+     - every rise of ``dl_down`` reaches the pclk side before Inactive is left
+     - fails at step 27 (3 s)
+   * - ``rate_change_words``
+     - one stop of up to 12 edges
+     - no word written after the last Inactive is flushed, and no word
+       from before it is read
+     - passes to depth 50 (about 70 s)
+   * - ``steady_pclk``
+     - Gen5 or Gen4, no stop
+     - the two checks of the first two rows
+     - passes to depth 140 (1 s)
+   * - ``bad_start_stale``, ``bad_start_lost``
+     - Gen5 or Gen4, no stop
+     - the word checks from a bad start
+     - fail at step 1, as they must
+
+In the trace of ``rate_change_flush`` the link is up for one pclk cycle at
+Gen5 and Inactive is left for one cycle. The link comes up again one pclk
+cycle later, before ``pipe_dl_down`` reaches the port, and the next pclk
+edge catches the low of the dip. pclk then stops for about 4.4 ns and
+resumes at Gen4. The low of the dip reaches ``flush_ack`` during the second
+Inactive, where ``dl_inactive`` masks it, but the rise of the second request
+reaches ``rd_flush`` only after the stop. ``flush_ack`` is therefore still
+low when the second Inactive ends, 9 cycles after it began, and
+``flush_seen`` from the first Inactive is still set. ``flushing`` falls
+while the second request is in ``flush_first``, ``rd_flush`` and
+``ack_first``. The PHY has seen ``pipe_dl_down`` after the stop and takes the
+link down, so a third Inactive follows within a few cycles, and with pclk
+running its handshake completes. The bounded search found no lost or stale
+word, but it reaches only about eight cycles past the early end. A run
+toward depth 140 found none up to step 54 and was stopped there at five
+minutes. The
+hazard is real within the interface as written, although we have not shown
+a word lost or sent stale. It needs a link that comes up and goes down
+within two pclk cycles and a rate change in the same 10 ns, and we rate it
+low.
+
+A copy of the check with one more assertion shows that the dip is reached
+with pclk running. A dip whose low reaches ``rd_flush`` while Inactive is
+back occurs at step 13, so ``steady_pclk`` passes with the case present.
+The check does not model a link reset, ``pipe_l0`` or the traffic inputs of
+``dllp``, and it starts from one state. It is bounded and proves nothing beyond its depth.
+
+Suggested fix for a later RTL change, not made now:
+
+- Make the request a four-phase handshake that remembers an owed flush.
+  Inactive sets a pending flag. ``flush_req`` rises only while the flag is
+  set and ``flush_ack`` is low, and falls only while ``flush_ack`` is high
+  and Inactive is over, which also clears the flag. Writes reopen only with
+  the flag clear and both signals low. Every Inactive then gets a request
+  and an acknowledge of its own, whatever pclk does.
+- Hold ``dl_down`` until its pclk copy is seen back in ``clk_core``, in
+  place of a fixed 8 cycles, so that a pclk stop cannot hide it.
+- Alternatively, the interface could give ``pipe_link_up`` a minimum high
+  time, or allow ``pipe_rate`` to change only while ``pipe_link_up`` is
+  steady. Either rule keeps the dip and the stop apart, and a minimum of 16
+  pclk cycles would give the proof its 16-cycle assumption.
