@@ -472,7 +472,15 @@ no sign-off row is open.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
   and 2), and each is nullified with EDB and replayed.
-- One mutant survives the bench (``pipe_tx.sv:256``) without a proof.
+- One mutant survives the bench (``pipe_tx.sv:256``). After the release it
+  was proved equivalent under assumptions that are not proved (testbench
+  plan, mutant survivors).
+- A ``pipe_link_up`` flap of one pclk cycle during a rate change can end the
+  TX FIFO's flush handshake early and hide ``pipe_dl_down`` from the PHY
+  (design review, TX FIFO flush after a short Inactive dip). Until the RTL
+  is changed, the PHY should either hold ``pipe_link_up`` high for at least
+  16 pclk cycles once it rises, or change ``pipe_rate`` only while
+  ``pipe_link_up`` is steady.
 - Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone, so the top should time the block flat.

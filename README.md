@@ -69,7 +69,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_2299cf4_final`, 2299cf4 |
 | pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4` |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.8%; mutants 26 of 30 and 20 of 20 | signoff on `clean_2299cf4_final`, 2299cf4 |
-| mutant survivors | killed or proved equivalent | 4 of 5 answered (a bench step, three proofs); `pipe_tx.sv:256` open, reached by a `cut_through` step but hidden by the hold | `tests/equiv/run.sh`, af6a078; `tests/cases/lone_first_word_case.sh`, ef02e73 |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent under stated assumptions (the stream rules of `tx_gen` and `tx_mux`, the `tx_mux` merge, no FIFO overflow, Inactive off 16 cycles with pclk running through the flush handshake, no mid-traffic link reset) | `tests/equiv/run.sh`, 5a8509e (after the release) |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4` |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4` |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
@@ -255,15 +255,26 @@ own.
   a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
   the bound and the no-underrun rule conflict for any hold that decides from
   what has arrived (design review, Release window of the failing TLPs).
-- Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): the `cut_through`
-  step that stops the source after a 1,029-DW TLP's first beat reaches a
-  first link word with 1,024 DWs behind it, but the hold keeps that word
-  until the next one is in the register-file output, so the FIFO runs dry
-  at 1,016 DWs and the mutant passes. `tests/cases/lone_first_word_case.sh`
-  (run by hand) shows that the step fails once the hold lets such a word go
-  alone. The other case that tells the mutant apart, an open TLP with no DWs
-  left, needs an EDB row later than the reader, which the interface's clock
-  rates do not allow. A proof of equivalence gave no answer in 1,500 s.
+- Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
+  after the release (5a8509e) by four proofs in `tests/equiv`
+  (`pipe_tx_stream`, `pipe_tx_open_rem`, `tx_fifo_edb_visible`,
+  `tx_gen_edb_order`), each with a case that weakens one fact and fails. The
+  proof rests on facts that are assumed and not proved: the stream rules of
+  what `tx_gen`, `tx_mux` and the replay path write, the `tx_mux` merge, no
+  write into a full FIFO, Inactive off for 16 cycles once left with pclk
+  running through the flush handshake, and no link reset in mid-traffic
+  (testbench plan, mutant survivors). `pipe_tx_stream` takes about six
+  minutes, over the five-minute aim of a proof.
+- TX FIFO flush after a short Inactive dip (listed miss, after the
+  release, 4242e62): the interface gives `pipe_link_up` no minimum high
+  time, and a one-cycle link flap with a pclk stop of a rate change ends the
+  flush handshake of `tx_fifo` while a second request is still crossing, and
+  can hide `pipe_dl_down` from the PHY. `tests/cases/miss_tx_fifo_flush_dip.sby`
+  (run by hand, bounded) fails `rate_change_flush` at step 29 and
+  `rate_change_down` at step 27; no lost or stale word was found to depth 50,
+  and nothing fails with pclk running (depth 140). No RTL change was made;
+  the design review section TX FIFO flush after a short Inactive dip gives
+  the suggested fixes. The release run's netlist has the same RTL.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
