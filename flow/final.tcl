@@ -3,8 +3,6 @@ source [file join [file dirname [info script]] settings.tcl]
 # READ DESIGN
 read_libraries SS
 read_db $build_dir/5_3_4_vt.odb
-set ::clock_tree_built 1
-read_sdc $sdc_main
 set_thread_count $route_threads
 
 # SUPPLY PINS
@@ -25,6 +23,11 @@ write_spef $build_dir/6_final.spef
 # Extraction alone leaves the timer on its own estimates, so the report
 # reads the SPEF back.
 read_spef $build_dir/6_final.spef
+
+# The port budgets take their reference registers' arrivals when the SDC is
+# read, so it is read once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $sdc_main
 source $flow_dir/report.tcl
 report_stage final
 report_clock_skew
