@@ -79,3 +79,4 @@ clean_00df04c_grt,00df04c,global route and setup repair then slew repair (gen5 S
 clean_00df04c_final,00df04c,final after the ECO and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; own clock check fails: clk_core skew 83.4 ps at SS),16.4,0,5.2,,0,11626
 clean_2299cf4_grt,2299cf4,global route and setup repair then slew repair (gen5 SS; global-route parasitics; SLVT tree),17.1,0,9.4,0,,
 clean_2299cf4_final,2299cf4,release run 1.1: final after the ECO (route attempt 2 in its own session) and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed),14.0,0,3.95,,0,11618
+final_summary_2299cf4,2736902,flow/final.tcl with the SDC after the SPEF on the ECO database of clean_2299cf4 (DEF and netlist unchanged; summary equals timing-final's),14.0,0,19.1,,,

@@ -22,12 +22,15 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.1. Sign-off: `SIGNOFF PASS` in gen5, gen4 and shift.** The
+**Release 1.1. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+and shift. Two of the specification's targets that the project's own
+scripts check are missed (the rate-change pulse and same-rate underruns),
+so the block is not signed off against the whole specification.** The
 figures of this release come from one uninterrupted `make signoff` on a
 clean checkout of commit 2299cf4 (run `clean_2299cf4`, record Release run
 in `runs/closure.rst`, report excerpts in `runs/release_run_excerpts.rst`).
-The release commit holds the same design, flow and checks, and adds the
-run's records, these notes and the rows of `signoff/pending` brought to the
+The release commit, f5f5114 (local tag v1.1), holds the same design, flow
+and checks, and adds the run's records, these notes and the rows of `signoff/pending` brought to the
 run's figures. `signoff run` gave `SIGNOFF PASS chert_dll: 27 passed`, with
 setup, output setup and hold met in every mode at SS, TT and FF, no pin over
 the slew limit, 0 routing violations, and the drc, lvs, ir, rtl, equiv,
@@ -36,7 +39,9 @@ own scripts fail and stay open in `signoff/pending` with their figures and
 causes: the rate-change pulse with SDF (0.4966 ns against 500 ps) and the
 same-rate sweep (long TLPs that run the TX FIFO dry). The clock, shares,
 scan-shift, four-state, views, proof and bad-case scripts pass. Release 1.0
-(commit 2c31ad8, run `clean_22cc6c6`) was not signed off.
+(commit 2c31ad8, run `clean_22cc6c6`) was not signed off. Commits after the
+release add proofs, a listed miss and notes (Open items), and change no
+design file; the flow's own final summary now reads the SDC after the SPEF.
 
 Targets and results
 -------------------
@@ -229,6 +234,11 @@ Closed items
   slew pins of release 1.0. The SLVT clock tree passes the project's clock
   check with margin (clk_core 304.1 / 63.4 ps at SS), where the LVT tree read
   349.8 / 83.4 ps in the run of 00df04c and failed its skew.
+- `flow/final.tcl` reads the SDC after the SPEF (after the release), so its
+  own summary counts the port budgets from references found with wires. On
+  the release run's ECO database it wrote the same DEF, netlist and SPEF,
+  and a gen5 summary equal to that of `make timing-final` (record Final
+  summary after the release).
 - The ECO's route attempts run in sessions of their own. A second detailed
   route in the same session after a DRT-1231 stop ended at 1,851 markers;
   in its own session it reached 0 (record ECO stops in the runs of fcd1f8a
@@ -294,7 +304,3 @@ own.
   same netlist and floorplan, and the runs of 20c04b3 and 2299cf4 +5.6 and
   +17.1 ps from the same code up to that stage. The ECO on a given input did
   repeat (record ECO stops in the runs of fcd1f8a and 20c04b3).
-- `flow/final.tcl` reads the SDC before the SPEF, so the port budgets of its
-  own summary (`reports/final_gen5.summary` before `make timing-final`
-  rewrites it) count from a reference found without wires; sign-off and the
-  mode reports read them after the SPEF.
