@@ -55,28 +55,28 @@ Targets and results
 | clock slew at TT | 60 ps | 37.8 ps | as above |
 | slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.297 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,701 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_2299cf4_grt` |
-| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_2299cf4_final` |
+| global-route overflow | none | 0 | `clean_2299cf4_grt`, 2299cf4 |
+| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_2299cf4_final`, 2299cf4 |
 | DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.55% VSS, 1.63% VDD) | signoff on `clean_2299cf4_final`, 2299cf4 |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 304.1, 268.0, 302.0 ps | `scripts/check_clocks.tcl` in `clean_2299cf4` |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 304.1, 268.0, 302.0 ps | `scripts/check_clocks.tcl` in `clean_2299cf4`, 2299cf4 |
 | skew at SS, routed | 80 ps | clk_core 63.4, pclk 56.3, clk_cfg 9.9 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,703 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_2299cf4` |
+| placed instances | about 48,000 planned | 79,703 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_2299cf4`, 2299cf4 |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.4% placed | as above |
 | SLVT share | at most 35% of cells | 7.3% (5,828 of 79,703) | as above |
 | power, workload | estimate | 176.8 mW | signoff on `clean_2299cf4_final`, 2299cf4 |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_2299cf4` |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_2299cf4`, 2299cf4 |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_2299cf4` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_2299cf4`, 2299cf4 |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_2299cf4_final`, 2299cf4 |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4` |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4`, 2299cf4 |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.8%; mutants 26 of 30 and 20 of 20 | signoff on `clean_2299cf4_final`, 2299cf4 |
 | mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent under stated assumptions (the stream rules of `tx_gen` and `tx_mux`, the `tx_mux` merge, no FIFO overflow, Inactive off 16 cycles with pclk running through the flush handshake, no mid-traffic link reset) | `tests/equiv/run.sh` on 4242e62 (after the release): 8 proofs pass, 9 cases fail, 626 s |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4`, 2299cf4 |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4`, 2299cf4 |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
