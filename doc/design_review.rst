@@ -926,7 +926,7 @@ second request is still crossing. A stop over the whole 8-cycle ``dl_down`` puls
 hides ``pipe_dl_down`` from the PHY, although the interface says that it
 rises on every entry to Inactive.
 
-``tests/cases/miss_tx_fifo_flush_dip.sby`` is a bounded check of this. It
+``tests/cases/tx_fifo_flush_dip.sby`` is a bounded check of this. It
 runs ``tx_fifo`` and ``dllp`` together with the link-state flops and
 synchronizers of ``chert_dll`` (``tests/cases/tx_fifo_flush_dip_probe.sv``),
 from Inactive with the FIFO empty, its flush complete and ``pipe_dl_down``
@@ -938,7 +938,8 @@ which the rate changes. Words are written only with ``fifo_room`` high and
 read only when visible. The two bad starts open writes with old words unread
 or with new words under a flush, and show that the word checks can fail.
 The file runs from ``tests/cases`` with ``sby -f
-miss_tx_fifo_flush_dip.sby``, and ``abc bmc3`` gives these results:
+tx_fifo_flush_dip.sby``, and ``abc bmc3`` gave these results on the RTL
+before the fix below:
 
 .. list-table::
    :header-rows: 1
@@ -997,17 +998,55 @@ back occurs at step 13, so ``steady_pclk`` passes with the case present.
 The check does not model a link reset, ``pipe_l0`` or the traffic inputs of
 ``dllp``, and it starts from one state. It is bounded and proves nothing beyond its depth.
 
-Suggested fix for a later RTL change, not made now:
+Fix
+~~~
 
-- Make the request a four-phase handshake that remembers an owed flush.
-  Inactive sets a pending flag. ``flush_req`` rises only while the flag is
-  set and ``flush_ack`` is low, and falls only while ``flush_ack`` is high
-  and Inactive is over, which also clears the flag. Writes reopen only with
-  the flag clear and both signals low. Every Inactive then gets a request
-  and an acknowledge of its own, whatever pclk does.
-- Hold ``dl_down`` until its pclk copy is seen back in ``clk_core``, in
-  place of a fixed 8 cycles, so that a pclk stop cannot hide it.
-- Alternatively, the interface could give ``pipe_link_up`` a minimum high
-  time, or allow ``pipe_rate`` to change only while ``pipe_link_up`` is
-  steady. Either rule keeps the dip and the stop apart, and a minimum of 16
-  pclk cycles would give the proof its 16-cycle assumption.
+Both suggested fixes are now in the RTL, and the interface keeps no rule on
+``pipe_link_up``.
+
+- ``tx_fifo`` runs a four-phase handshake. ``flush_req`` rises only while
+  ``flush_ack`` is low and falls only once Inactive is over and
+  ``flush_ack`` is high. ``flush_seen`` is set when the request falls and
+  cleared by any Inactive cycle, so an Inactive that starts while an earlier
+  acknowledge is still high waits for it to fall and then runs a round of
+  its own. Writes reopen with ``flush_seen`` set, ``flush_ack`` low and
+  Inactive over. In a normal Inactive, which outlasts the round trip, the
+  request still falls in the cycle after Inactive ends, so the flush and the
+  stream restart keep their timing.
+- ``dllp`` holds ``dl_down`` until ``dl_down_seen``, the port's
+  ``pipe_dl_down`` brought back into ``clk_core`` by a two-stage
+  synchronizer, is high. The 8-cycle minimum stays.
+
+The check is now ``tests/cases/tx_fifo_flush_dip.sby``, and
+``tests/cases/flush_dip.sh`` runs it in ``make signoff``. The probe carries
+the new synchronizer, and the start state has its stages low. With the
+changed RTL every design task passes and both bad starts still fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - task
+     - before the fix
+     - with the fix
+   * - ``rate_change_flush``
+     - fails at step 29
+     - passes to depth 140 (2 s)
+   * - ``rate_change_down``
+     - fails at step 27
+     - passes to depth 140 (3 s)
+   * - ``rate_change_words``
+     - passes to depth 50
+     - passes to depth 50 (about 80 s)
+   * - ``steady_pclk``
+     - passes to depth 140
+     - passes to depth 140
+   * - ``bad_start_stale``, ``bad_start_lost``
+     - fail at step 1
+     - fail at step 1
+
+Each half of the fix was also tried alone. With the old ``tx_fifo`` and the
+new ``dllp``, ``rate_change_flush`` still fails. With the new ``tx_fifo``
+and the ``dl_down_seen`` term taken out of ``dllp``, ``rate_change_down``
+still fails at step 27. The check stays bounded, starts from one state and
+models no link reset, ``pipe_l0`` or DLLP traffic, as above.

@@ -342,8 +342,8 @@ Link control
   went down, and ``pipe_l0`` is high only while the LTSSM is in L0.
 - ``pipe_dl_down`` rises when the DLL enters Inactive. While it is high the
   link training logic must take the link down (``pipe_link_up`` low). It
-  falls once the block has seen ``pipe_link_up`` low, and the link may train
-  again from then on. The partner's DLL then restarts at sequence number 0.
+  falls once the block has seen ``pipe_link_up`` low and its own
+  ``pipe_dl_down`` high, and the link may train again from then on. The partner's DLL then restarts at sequence number 0.
 - ``pipe_retrain`` asks for Recovery after a receive framing error, a
   REPLAY_NUM rollover or a write of ``CONTROL.RETRAIN``. It stays high until
   the block has seen ``pipe_l0`` low.
@@ -475,12 +475,6 @@ no sign-off row is open.
 - One mutant survives the bench (``pipe_tx.sv:256``). After the release it
   was proved equivalent under assumptions that are not proved (testbench
   plan, mutant survivors).
-- A ``pipe_link_up`` flap of one pclk cycle during a rate change can end the
-  TX FIFO's flush handshake early and hide ``pipe_dl_down`` from the PHY
-  (design review, TX FIFO flush after a short Inactive dip). Until the RTL
-  is changed, the PHY should either hold ``pipe_link_up`` high for at least
-  16 pclk cycles once it rises, or change ``pipe_rate`` only while
-  ``pipe_link_up`` is steady.
 - Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone, so the top should time the block flat.

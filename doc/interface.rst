@@ -298,7 +298,8 @@ Active      3      TLPs flow in both directions; Ack, Nak and UpdateFC are sent
 
 ``pipe_dl_down`` rises on entry to Inactive. It falls once ``pipe_link_up``
 has been sampled low, so that the link goes down exactly once and can then
-train again. While ``pipe_dl_down`` is high the link training logic must take
+train again, and once the block has sampled its own ``pipe_dl_down`` high, so
+that a pclk stop during a rate change can't hide it. While ``pipe_dl_down`` is high the link training logic must take
 the link down (``pipe_link_up`` low), and it may bring the link up again as
 soon as ``pipe_dl_down`` is low. The link partner's DLL sees the link go down
 and restarts at sequence number 0 too.

@@ -254,6 +254,12 @@ review into the units.
   last set.
 - Both requests stay high for at least 8 ``clk_core`` cycles, so that the
   pclk synchronizer sees them at Gen4.
+- ``pipe_dl_down`` also stays high until its port value has come back into
+  ``clk_core`` through a synchronizer (``dl_down_seen``). pclk can stop for up
+  to 10.5 ns while the mux hands over in a rate change, which is longer than
+  the 8 cycles, and the PHY must see every rise. ``pipe_retrain`` needs no
+  echo, because it is held until ``pipe_l0`` has been seen low, and that low
+  is the Recovery that it asks for.
 - While ``l0_core`` is low the replay timer, REPLAY_NUM and the Ack timer
   hold, and no replay starts. The replay that a rollover defers starts once
   ``pipe_retrain`` has fallen and ``l0_core`` is high again, without stepping
@@ -819,9 +825,17 @@ clears its stream state and port registers as a reset does. A TLP half sent on
 the PIPE is cut off with ``pipe_tx_data_valid`` low, and the stream restarts
 with a new data block.
 
-- ``rd_flush`` returns to ``clk_core`` through a second synchronizer. Writes
-  and ``fifo_room`` stay blocked from Inactive until it has risen and fallen
-  again, so a late flush never discards a word written after Inactive.
+- ``rd_flush`` returns to ``clk_core`` through a second synchronizer as the
+  acknowledge of a four-phase handshake. The request falls once Inactive has
+  ended and the acknowledge is high. Writes and ``fifo_room`` stay blocked
+  from Inactive until the acknowledge has fallen again, so a late flush never
+  discards a word written after Inactive.
+- The request rises only while the acknowledge is low. An Inactive that
+  starts while the acknowledge of an earlier one is still high (a dip of a
+  cycle or two out of Inactive) waits for it to fall and then runs a round of
+  its own. A request that simply followed ``dl_inactive`` could end the
+  handshake on the earlier acknowledge when pclk stopped for a rate change
+  (design review, TX FIFO flush after a short Inactive dip).
 - The request is also high under ``core_rst_n``.
 - When the link is Active again, the crossbar may offer the rest of a TLP
   that Inactive cut off. ``tx_gen`` drops those DWs, and their end does not
@@ -1649,6 +1663,9 @@ TX FIFO read pointer                  pclk, ``clk_core``          6-bit Gray, tw
 pclk cycle count                      pclk, ``clk_core``          Gray counter, two stages
 ``pipe_link_up``, ``pipe_l0``         pclk, ``clk_core``          levels, two stages
 ``pipe_dl_down``, ``pipe_retrain``    ``clk_core``, pclk          levels, two stages to the port
+``pipe_dl_down`` echo                 pclk, ``clk_core``          level from the port, two stages
+TX FIFO flush request                 ``clk_core``, pclk          level, two stages
+TX FIFO flush acknowledge             pclk, ``clk_core``          level, two stages
 TX underrun event                     pclk, ``clk_core``          toggle, two stages
 pclk branch enables                   each source, ``clk_core``   levels, two stages
 mux branch requests                   ``pipe_rate`` and the       two flops in each clock

@@ -230,6 +230,14 @@ module chert_dll #(
     .q   ({pipe_dl_down, pipe_retrain})
   );
 
+  logic dl_down_seen;
+
+  sync_bit #(.WIDTH(1)) u_sync_down_echo (
+    .clk (clk_core_tree),
+    .d   (pipe_dl_down),
+    .q   (dl_down_seen)
+  );
+
   // SCAN
   // Chains are stitched after synthesis, and until then the outputs stay low.
   assign scan_out = '0;
@@ -520,6 +528,7 @@ module chert_dll #(
     .dl_state           (dl_state),
     .dl_inactive        (dl_inactive),
     .dl_down            (dl_down),
+    .dl_down_seen       (dl_down_seen),
     .retrain            (retrain),
     .rxp_dllp_valid     (rxp_dllp_valid),
     .rxp_dllp_data      (rxp_dllp_data),

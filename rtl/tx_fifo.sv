@@ -40,14 +40,20 @@ module tx_fifo (
   endfunction
 
   // FLUSH HANDSHAKE
-  // The read side empties the FIFO by taking the synchronized write pointer
-  // while the flush request is high. Writes stay blocked until its
-  // acknowledge has risen and fallen again, so that no word written after
-  // Inactive can be thrown away by a late read-side flush.
+  // Inactive blocks writes and raises the flush request, and the read side
+  // empties the FIFO while its copy of the request is high. The request
+  // falls once Inactive has ended and the acknowledge is high, and writes
+  // open when the acknowledge has fallen again. The request rises only with
+  // the acknowledge low, so that an Inactive that starts while an earlier
+  // acknowledge is still high gets a round of its own. A short dip out of
+  // Inactive during a pclk stop ended the older level handshake early.
   logic flush_req;
   logic flush_ack;
-  logic flush_seen;
+  logic flush_seen;  // acknowledged since the last Inactive cycle
   logic flushing;
+  logic flush_end;
+
+  assign flush_end = flush_seen && !flush_ack && !dl_inactive;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -55,9 +61,13 @@ module tx_fifo (
       flush_seen <= 1'b0;
       flushing   <= 1'b1;
     end else begin
-      flush_req  <= dl_inactive;
-      flush_seen <= flushing && (flush_seen || flush_ack);
-      flushing   <= dl_inactive || (flushing && !(flush_seen && !flush_ack));
+      if (flush_req) begin
+        flush_req <= dl_inactive || !flush_ack;
+      end else begin
+        flush_req <= (dl_inactive || (flushing && !flush_seen)) && !flush_ack;
+      end
+      flush_seen <= flushing && !flush_end && !dl_inactive && (flush_seen || (flush_req && flush_ack));
+      flushing   <= dl_inactive || (flushing && !flush_end);
     end
   end
 

@@ -10,6 +10,7 @@ module dllp (
   output logic [1:0]   dl_state,
   output logic         dl_inactive,
   output logic         dl_down,
+  input  logic         dl_down_seen,   // pipe_dl_down back in clk_core
   output logic         retrain,
 
   // RECEIVED DLLPS
@@ -227,7 +228,9 @@ module dllp (
 
   // LINK DOWN REQUEST
   // pipe_dl_down rises on entry to Inactive and falls only after
-  // pipe_link_up has been seen low, so the partner's DLL restarts too.
+  // pipe_link_up has been seen low, so the partner's DLL restarts too. It
+  // also waits for its own pclk copy to come back, because pclk can stop
+  // for longer than REQUEST_HOLD during a rate change.
   logic       leaving_link;
   logic [2:0] down_hold;
   logic       link_low_seen;
@@ -246,7 +249,7 @@ module dllp (
       if (!link_up_core) begin
         link_low_seen <= 1'b1;
       end
-      if (down_hold == 3'(REQUEST_HOLD - 1) && (link_low_seen || !link_up_core)) begin
+      if (down_hold == 3'(REQUEST_HOLD - 1) && (link_low_seen || !link_up_core) && dl_down_seen) begin
         dl_down <= 1'b0;
       end
     end

@@ -89,6 +89,7 @@ module tx_fifo_flush_dip #(
   logic       link_low_seen;
   logic [1:0] link_stage;
   logic       down_first;
+  logic [1:0] echo_stage;
   logic       fifo_room;
   logic [1:0] rd_avail;
   logic       rd_flush;
@@ -125,6 +126,7 @@ module tx_fifo_flush_dip #(
     .link_low_seen (link_low_seen),
     .link_stage    (link_stage),
     .down_first    (down_first),
+    .echo_stage    (echo_stage),
     .fifo_room     (fifo_room),
     .rd_avail      (rd_avail),
     .rd_flush      (rd_flush),
@@ -174,7 +176,7 @@ module tx_fifo_flush_dip #(
   // The two bad starts open writes in Init1 with three words in the FIFO,
   // which the word checks must reject.
   initial begin
-    assume (!link_up_pclk == (BAD_START == 0) && link_stage == {2{BAD_START != 0}} && !down_first && !pipe_dl_down);
+    assume (!link_up_pclk == (BAD_START == 0) && link_stage == {2{BAD_START != 0}} && !down_first && !pipe_dl_down && echo_stage == 2'b00);
     assume (wr_gray == (wr_count ^ (wr_count >> 1)) && rd_count == 6'd0 && rd_gray == 6'd0 && rd_gray_next == 6'd1);
     assume (wr_copy_first == wr_gray && wr_copy == wr_gray && rd_copy_first == 6'd0 && rd_copy == 6'd0);
     if (BAD_START == 0) begin

@@ -15,6 +15,7 @@ module tx_fifo_flush_dip_probe (
   output logic       link_low_seen,
   output logic [1:0] link_stage,      // clk_core copies of link_up_pclk
   output logic       down_first,      // pclk copy of dl_down
+  output logic [1:0] echo_stage,      // clk_core copies of pipe_dl_down
   output logic       fifo_room,
   output logic [1:0] rd_avail,
   output logic       rd_flush,
@@ -60,6 +61,14 @@ module tx_fifo_flush_dip_probe (
     .q   ({pipe_dl_down, pipe_retrain})
   );
 
+  logic dl_down_seen;
+
+  sync_bit #(.WIDTH(1)) u_sync_down_echo (
+    .clk (clk_core),
+    .d   (pipe_dl_down),
+    .q   (dl_down_seen)
+  );
+
   // DLLP WITH NO TRAFFIC
   // Only the link state reaches Inactive, so every DLLP and TLP input is tied off.
   dllp u_dllp (
@@ -71,6 +80,7 @@ module tx_fifo_flush_dip_probe (
     .dl_state           (dl_state),
     .dl_inactive        (dl_inactive),
     .dl_down            (dl_down),
+    .dl_down_seen       (dl_down_seen),
     .retrain            (retrain),
     .rxp_dllp_valid     ('0),
     .rxp_dllp_data      ('0),
@@ -122,6 +132,7 @@ module tx_fifo_flush_dip_probe (
   assign link_low_seen = u_dllp.link_low_seen;
   assign link_stage    = {u_sync_link_state.stage[1][1], u_sync_link_state.stage[0][1]};
   assign down_first    = u_sync_link_requests.stage[0][1];
+  assign echo_stage    = {u_sync_down_echo.stage[1], u_sync_down_echo.stage[0]};
 
   // TX FIFO
   tx_fifo_probe u_fifo (
