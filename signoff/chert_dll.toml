@@ -62,7 +62,7 @@ reason = "pipe_dl_down and pipe_retrain requests, levels from clk_core into pclk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sync_link_requests.stage", "pipe_dl_down"]
+from = ["pipe_dl_down"]
 to = ["u_sync_down_echo.stage"]
 reason = "pipe_dl_down from its port flop back into clk_core, a level that dl_down waits for before it falls"
 
