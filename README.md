@@ -127,8 +127,10 @@ outline), `scripts/scan_shift.sh`, `scripts/four_state.sh`,
 without delays), `scripts/same_rate_sweep.sh` (the egress bound and
 underruns over isolated same-rate TLPs), `scripts/check_views.tcl` (every
 hand-off view read back against the database and flat timing) and
-`tests/equiv/run.sh` (the proofs behind equivalent mutants), each with its
-bad cases under `tests/cases/`. The SDC sets
+`tests/equiv/run.sh` (the proofs behind equivalent mutants) and
+`tests/cases/flush_dip.sh` (the bounded check of the TX FIFO flush and
+`pipe_dl_down` after a short Inactive dip), each with its bad cases under
+`tests/cases/`. The SDC sets
 no clock-path slew limit, so the clock slew check of `check_clocks.tcl`
 reports that it does not apply.
 
@@ -136,14 +138,19 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 6b56e18. Later RTL changes need a reason from a
-report, a review or a failing test, recorded in `runs/`. Two have been made
+report, a review or a failing test, recorded in `runs/`. Three have been made
 since. `pipe_tx` applies the egress hold as a last DW mask (db723ac), for
 the worst setup path of `clean_ac17751`, and a Yosys induction run shows the
 old and new module equal (record Closure by class). A first word bound for
 the second beat before the data-valid gap is no longer held for a word count
 when the FIFO held two words a cycle before its load (1239446), because the
 same-rate sweep put 21 beats over the egress bound there (design review,
-Slot 62 release). The outline is
+Slot 62 release). `tx_fifo` runs its flush as a four-phase handshake and
+`dllp` holds `pipe_dl_down` until its port value has come back into
+`clk_core` (56dddfd), because the bounded check of a short Inactive dip
+during a rate change failed (design review, TX FIFO flush after a short
+Inactive dip; record Flush handshake and pipe_dl_down after a short Inactive
+dip). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
