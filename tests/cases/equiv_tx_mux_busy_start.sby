@@ -1,0 +1,17 @@
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top tx_mux tx_mux.sv
+read_verilog -sv -formal tx_mux_merge.sv
+chparam -set IDLE_START 0 tx_mux_merge
+prep -top tx_mux_merge
+flatten
+opt_clean
+
+[files]
+../../rtl/tx_mux.sv
+../equiv/tx_mux_merge.sv
