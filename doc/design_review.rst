@@ -886,14 +886,15 @@ The TLPs that run dry are again the same on both RTLs. The sweep in
 TX FIFO flush after a short Inactive dip
 ----------------------------------------
 
-``tx_fifo`` turns ``dl_inactive`` into a flush request, and writes stay
-blocked until the acknowledge from the pclk side has risen and fallen again.
-``flush_seen`` records the rise. The request follows ``dl_inactive`` without
+Up to release 1.1, ``tx_fifo`` turned ``dl_inactive`` into a flush
+request, and writes stayed blocked until the acknowledge from the pclk side
+had risen and fallen again. ``flush_seen`` recorded the rise. The request followed ``dl_inactive`` without
 waiting for the acknowledge, so a short gap between two Inactive periods
-sends a short low phase across, and ``flush_seen`` from the first period is
-still set when the second one starts. The proof ``tx_fifo_edb_visible``
-assumes that Inactive stays off for 16 cycles once left and that pclk runs
-at 500 MHz or more during the handshake. We checked whether the design can
+sent a short low phase across, and ``flush_seen`` from the first period was
+still set when the second one started. The proof ``tx_fifo_edb_visible``
+then assumed that Inactive stays off for 16 cycles once left and that pclk
+runs at 500 MHz or more during the handshake. With the fix below it assumes
+neither. We checked whether the design can
 break either assumption with inputs that the interface allows, and what
 follows when it does.
 

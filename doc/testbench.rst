@@ -332,12 +332,18 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all four proved, with the stream rules
-                       ``pipe_tx_stream.sby``,                 and the ``tx_mux`` merge assumed; cases
-                       ``tx_fifo_edb_visible.sby`` and         ``equiv_pipe_tx_edb_late``,
-                       ``tx_gen_edb_order.sby``                ``equiv_pipe_tx_null_no_edb``,
-                                                               ``equiv_tx_fifo_same_step`` and
-                                                               ``equiv_tx_gen_no_stall`` fail
+``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all seven proved, with the stream rules
+                       ``pipe_tx_stream.sby``,                 and the fabric framing assumed; cases
+                       ``tx_fifo_edb_visible.sby``,            ``equiv_pipe_tx_edb_late``,
+                       ``tx_gen_edb_order.sby``,               ``equiv_pipe_tx_null_no_edb``,
+                       ``tx_mux_merge.sby``,                   ``equiv_tx_fifo_same_step``,
+                       ``tx_gen_replay_hold.sby`` and          ``equiv_tx_fifo_stale_ack``,
+                       ``replay_start_idle.sby``               ``equiv_tx_gen_no_stall``,
+                                                               ``equiv_tx_mux_busy_start``,
+                                                               ``equiv_tx_mux_idle_open``,
+                                                               ``equiv_tx_gen_blind_replay``,
+                                                               ``equiv_tx_gen_free_framing`` and
+                                                               ``equiv_replay_blind_gen`` fail
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -442,7 +448,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     cycle after that word is read. The case ``equiv_pipe_tx_edb_late`` drops
     the second fact and fails in 9 steps with 0 DWs left.
   - ``tx_fifo_edb_visible`` proves both facts on ``tx_fifo`` with both clocks
-    free, by k-induction with its invariants asserted. It assumes:
+    free, by k-induction (smtbmc yices, depth 4) with its invariants
+    asserted. It assumes:
 
     - a ``clk_core`` edge in a step of its own between every two pclk
       edges. At Gen5 the periods differ by 111 ps, far more than the capture
@@ -451,8 +458,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       ``equiv_tx_fifo_same_step`` allows that and fails in 33 steps, with
       the EDB pointer one pclk cycle behind the read of the LCRC word;
     - Inactive lasting at least four ``clk_core`` cycles
-      (``dllp_inactive_hold``), staying off for at least 16 once left, and
-      pclk running at 500 MHz or more while the flush handshake lasts;
+      (``dllp_inactive_hold``);
     - no word written into a full FIFO;
     - the write order of ``tx_gen``: a word whose DW 7 is a nullified LCRC
       was emitted with ``fifo_room`` high three cycles before it is written,
@@ -462,13 +468,26 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       whose emission cycle had room, with nothing written in between;
     - a start as a link reset ends.
 
-    The proof takes about five minutes.
+    Inactive may come back at any cycle once left, and pclk may stop at any
+    point of the flush handshake. The proof takes 3 to 4.5 minutes on one
+    thread.
 
     When ``fifo_room`` holds the EDB word back, more than 16 words lie ahead
     of the LCRC word, so the EDB word is written long before the reader
     gets there. When Inactive drops the EDB word, the flush request starts
     no later than the pointer of the LCRC word and crosses in the same two
-    stages, so that word is never read.
+    stages, so that word is never read. This needs the flush chain (the
+    request, its two pclk stages and the two stages of the acknowledge) to
+    be low whenever writes are open, because the request rises only with
+    the acknowledge low. The four-phase handshake gives this with any clock
+    timing. The request falls only with the acknowledge high and rises only
+    with it low, so the chain holds at most one change of level, and writes
+    open only after the acknowledge has fallen. The invariants of the
+    handshake say this and count no cycles. The case ``equiv_tx_fifo_stale_ack``
+    starts with writes open and the acknowledge of an earlier flush still
+    high, which the handshake never reaches. It fails in 19 steps, because
+    the request of an Inactive that drops the EDB word waits for the
+    acknowledge while the LCRC word crosses and is read.
   - ``tx_gen_edb_order`` proves that write order at the ``tx_gen`` output
     with every fabric and control input free: a row whose DW 7 is a
     nullified LCRC leaves ``roll_pend`` set, so the next emission is its EDB
@@ -478,20 +497,49 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     flush handshake, but that step is argued and not proved. The case
     ``equiv_tx_gen_no_stall`` asks for the EDB word in the next cycle
     whatever ``fifo_room`` did, and fails in 15 steps.
+  - ``tx_mux_merge`` proves the merge that the four proofs above take, on
+    ``tx_mux`` alone with the row, replay and DLLP inputs, the FIFO flags,
+    ``dl_inactive`` and the reset free. A source DW that is not free is
+    written with its kind and, unless it is an LCRC DW, with its data. A free
+    DW is written free and zero, or holds half of the DLLP that
+    ``dtx_ready`` takes, in an even pair that the row left free.
+    ``mx_valid`` is high exactly when the row has a DW that is not free or a
+    DLLP is taken, and bits 19:16 of the marks are formed as
+    ``pipe_tx_stream`` takes them. ``gen_valid`` never meets ``rp_valid``,
+    and while a ``tx_gen`` packet is open (the last row had a start or
+    middle DW in DW 7) only ``tx_gen`` rows are written. The proof assumes
+    seven facts of the neighbours, which two more proofs show.
+    ``tx_gen_replay_hold`` shows on ``tx_gen`` that ``gen_valid`` comes only
+    with ``gen_busy``, that ``gen_busy`` stays low after a cycle with
+    ``replay_busy`` high and ``gen_busy`` low, and that ``gen_busy`` is low
+    only with no packet open. ``replay_start_idle`` shows on ``replay``, with
+    the RAM read data cut to free values, that ``rp_valid`` comes only in
+    RP_RUN, which needs ``replay_busy``, is left on a reset or Inactive and
+    is entered only after a cycle with ``gen_busy`` low. So ``gen_busy`` is
+    low through every replay. The three proofs are joined by argument, each
+    taking facts that another shows, and no tool checks the composition. ``tx_gen_replay_hold`` assumes the egress
+    framing of the interface specification on every accepted beat, with the
+    crossbar's framing state free at the start and running on through resets
+    and Inactive. Without it (case ``equiv_tx_gen_free_framing``) a beat
+    whose slot 1 end lies below its slot 0 end leaves ``fab_open`` set after
+    the packer has closed every TLP, and the next beat reaches the run stage
+    during a replay. The cases ``equiv_tx_mux_busy_start`` and
+    ``equiv_tx_mux_idle_open`` drop the replay start fact and the idle fact
+    and fail in 2 and 3 steps. ``equiv_tx_gen_blind_replay`` and
+    ``equiv_replay_blind_gen`` hide ``replay_busy`` from ``tx_gen`` and
+    ``gen_busy`` from ``replay`` and fail as well. PDR takes about a second
+    for ``tx_mux_merge``, seconds for ``replay_start_idle`` and 40 s to 2
+    minutes for ``tx_gen_replay_hold``.
 
   These stay assumed and unproved:
 
   - the stream rules for what ``tx_gen``, ``tx_mux`` and the replay path
     write;
-  - that ``tx_mux`` writes every ``tx_gen`` word to the FIFO unchanged
-    but for DLLP pairs in free DWs, and nothing else in between. This rests
-    on ``replay`` starting only while ``gen_busy`` is low, so that
-    ``rp_valid`` never meets ``gen_valid``, and on a DLLP taking a beat of
-    its own only with no packet open;
+  - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
+    checks, and the framing of the crossbar, which the interface
+    specification requires;
   - that no word is written into a full FIFO, which ``fifo_room`` with its
     margin of six words in flight is there to ensure;
-  - Inactive staying off for 16 cycles, and pclk running during the flush
-    handshake;
   - a link reset in mid-traffic. An underrun counted between the two reset
     synchronizers is dropped, because ``underrun_seen`` follows the
     synchronizer while ``core_rst_n`` is low, but no proof covers it.

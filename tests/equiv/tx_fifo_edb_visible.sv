@@ -1,7 +1,8 @@
 // The TX FIFO shows the word after a nullified LCRC in DW 7 one pclk after that word is read.
 module tx_fifo_edb_visible #(
   parameter bit CORE_BETWEEN = 1,  // a clk_core edge in a step of its own between every two pclk edges
-  parameter bit LEMMAS       = 1   // assert the invariants that make the proof inductive
+  parameter bit LEMMAS       = 1,  // assert the invariants that make the proof inductive
+  parameter bit STALE_ACK    = 0   // start with writes open while the acknowledge of an earlier flush is still high
 ) (
   input logic pclk,
   input logic clk_core,
@@ -48,7 +49,8 @@ module tx_fifo_edb_visible #(
   // START STATE
   // The run starts as a link reset ends, with both pointers and all copies
   // cleared and the flush request of the reset still up. A link reset later
-  // on is not covered.
+  // on is not covered. STALE_ACK gives a start that the handshake never
+  // reaches, with writes open and the read side still flushing.
   logic rst_n;
 
   assign rst_n = 1'b1;
@@ -56,44 +58,33 @@ module tx_fifo_edb_visible #(
   initial begin
     assume (wr_count == 6'd0 && wr_gray == 6'd0 && rd_count == 6'd0 && rd_gray == 6'd0 && rd_gray_next == 6'd1);
     assume (wr_copy_first == 6'd0 && wr_copy == 6'd0 && rd_copy_first == 6'd0 && rd_copy == 6'd0);
-    assume (flush_req && flushing && !flush_seen && !fifo_room);
-    assume (flush_first && rd_flush && ack_first && flush_ack);
+    if (STALE_ACK) begin
+      assume (!flush_req && !flushing && !flush_seen && !fifo_room);
+      assume (!flush_first && rd_flush && ack_first && flush_ack);
+    end else begin
+      assume (flush_req && flushing && !flush_seen && !fifo_room);
+      assume (flush_first && rd_flush && ack_first && flush_ack);
+    end
   end
 
   // INACTIVE
   // dllp holds Inactive for at least four clk_core cycles
-  // (dllp_inactive_hold). Two more facts are assumed here and not proved:
-  // Inactive stays off for at least 16 cycles once left, and pclk runs at
-  // 500 MHz or more while the flush handshake lasts, which puts at most
-  // three clk_core edges between two pclk edges. Every flush request is
-  // then seen on the pclk side, and each handshake ends before the next
-  // begins.
-  logic       inactive_last    = 1'b1;  // the reset leaves the DLL in Inactive
-  logic [2:0] inactive_edges   = 3'd1;  // clk_core edges that sampled Inactive, in a row, up to 4
-  logic [4:0] active_edges     = '0;    // clk_core edges that sampled it off, in a row, up to 16
-  logic [1:0] core_edges_alone = '0;    // clk_core edges since the last pclk edge, in steps without one
+  // (dllp_inactive_hold). Inactive may come back at any cycle once left,
+  // and pclk may stop at any point of the flush handshake.
+  logic       inactive_last  = !STALE_ACK;             // the reset leaves the DLL in Inactive
+  logic [2:0] inactive_edges = STALE_ACK ? 3'd0 : 3'd1;  // clk_core edges that sampled Inactive, in a row, up to 4
   logic [2:0] inactive_edges_now;
-  logic [4:0] active_edges_now;
-  logic [1:0] core_edges_alone_now;
   logic       flush_req;
   logic       flushing;
 
-  assign inactive_edges_now   = core_rise ? (inactive_last ? ((inactive_edges == 3'd4) ? 3'd4 : inactive_edges + 3'd1) : 3'd0) : inactive_edges;
-  assign active_edges_now     = core_rise ? (inactive_last ? 5'd0 : ((active_edges == 5'd16) ? 5'd16 : active_edges + 5'd1)) : active_edges;
-  assign core_edges_alone_now = pclk_rise ? 2'd0 : ((core_rise && core_edges_alone != 2'd3) ? core_edges_alone + 2'd1 : core_edges_alone);
+  assign inactive_edges_now = core_rise ? (inactive_last ? ((inactive_edges == 3'd4) ? 3'd4 : inactive_edges + 3'd1) : 3'd0) : inactive_edges;
 
   always @($global_clock) begin
-    inactive_last    <= dl_inactive;
-    inactive_edges   <= inactive_edges_now;
-    active_edges     <= active_edges_now;
-    core_edges_alone <= core_edges_alone_now;
+    inactive_last  <= dl_inactive;
+    inactive_edges <= inactive_edges_now;
   end
 
-  always @* begin
-    if (inactive_edges_now != 3'd0 && inactive_edges_now < 3'd4) assume (dl_inactive);
-    if (active_edges_now != 5'd0 && active_edges_now < 5'd16) assume (!dl_inactive);
-    if ((dl_inactive || flush_req || flushing) && core_rise && !pclk_rise) assume (core_edges_alone != 2'd3);
-  end
+  always @* if (inactive_edges_now != 3'd0 && inactive_edges_now < 3'd4) assume (dl_inactive);
 
   logic       fifo_room;
   logic [1:0] rd_avail;
@@ -263,9 +254,7 @@ module tx_fifo_edb_visible #(
     if (tracked && !passed) assert (unread_word || 6'(rd_count - tracked_at - 6'd1) < 6'd32);
     if (!tracked) assert (!edb_due && !edb_sent && !edb_lost && !lost_late && !passed);
     if (lost_late) assert (edb_lost);
-    assert (inactive_edges <= 3'd4 && active_edges <= 5'd16 && edb_age != 2'd3);
-    assert (flush_req == (inactive_edges_now != 3'd0));
-    assert (flush_req == (active_edges_now == 5'd0));
+    assert (inactive_edges <= 3'd4 && edb_age != 2'd3);
   end
 
   // READ POINTER COPIES
@@ -281,6 +270,9 @@ module tx_fifo_edb_visible #(
   assign read_copy     = to_binary(rd_copy);
   assign core_seen_now = !pclk_rise && (core_seen || core_rise);
 
+  // The request rises only with the acknowledge low and falls only with it
+  // high, so the chain holds at most one change of level, on its way from
+  // the request to the acknowledge.
   logic [4:0] flush_chain;  // the flush request and its copies, in order
 
   assign flush_chain = {flush_ack, ack_first, rd_flush, flush_first, flush_req};
@@ -290,23 +282,15 @@ module tx_fifo_edb_visible #(
     assert (8'(6'(wr_count - rd_count)) + 8'(6'(rd_count - read_first)) + 8'(6'(read_first - read_copy)) <= 8'd34);
     if (!flushing) assert (!flush_req && !flush_first && !rd_flush && !ack_first && !flush_ack);
     if (flush_req) assert (flushing);
-    if (flush_seen) assert (flush_ack || flush_chain == 5'd0);
+    if (flush_seen) assert (flushing && !flush_req);
+    if (inactive_edges_now != 3'd0) assert (flushing && !flush_seen);
     for (int i = 0; i < 5; i++) begin
       for (int j = i + 1; j < 5; j++) begin
         for (int k = j + 1; k < 5; k++) begin
-          assert (!(flush_chain[i] && !flush_chain[j] && flush_chain[k]));
+          assert (!(flush_chain[i] != flush_chain[j] && flush_chain[j] != flush_chain[k]));
         end
       end
     end
-    if (flushing && !flush_seen) assert (flush_req || flush_first || rd_flush || ack_first || flush_ack);
-    if (flush_req && !flush_first) assert (inactive_edges_now != 3'd0 && 3'(core_edges_alone_now) + 3'd1 >= inactive_edges_now);
-    if (!flush_req && flush_first) assert (5'(core_edges_alone_now) + 5'd1 >= active_edges_now);
-    if (!flush_req && !flush_first && rd_flush) assert (5'(core_edges_alone_now) + 5'd5 >= active_edges_now);
-    if (!flush_req && !flush_first && !rd_flush && ack_first) assert (active_edges_now <= 5'd10);
-    if (!flush_req && !flush_first && !rd_flush && !ack_first && flush_ack) assert (active_edges_now <= 5'd11);
-    if (!flush_req && !flush_first && !rd_flush && !ack_first && !flush_ack && flushing) assert (flush_seen && active_edges_now <= 5'd12);
-    if (flush_seen && !flushing) assert (active_edges_now <= 5'd13);
-    if (!flush_req && active_edges_now >= 5'd14) assert (!flushing && !flush_seen);
     if (!rd_flush && !ack_first) assert (6'(rd_count - read_first) <= 6'd1);
     if (!rd_flush && !ack_first && !flush_ack) assert (6'(read_first - read_copy) <= 6'd1);
   end
@@ -359,7 +343,8 @@ module tx_fifo_edb_visible #(
   // When fifo_room held the EDB word back, more than 16 words lie ahead of
   // the followed word. If Inactive drops the EDB word, the flush request
   // starts no later than the pointer of the followed word and crosses in
-  // the same two stages.
+  // the same two stages. The chain is low while writes are open, so that
+  // request rises at once and stays up until the read side has taken it.
   function automatic logic holds(input logic [5:0] copy_value, input logic [5:0] position, input logic [5:0] newest);
     holds = 6'(position - copy_value) >= 6'(newest - copy_value);
   endfunction
@@ -379,12 +364,12 @@ module tx_fifo_edb_visible #(
       end
       if (edb_sent && holds(copy, tracked_at, wr_count) && !holds(copy, tracked_next, wr_count)) assert (holds(copy_first, tracked_next, wr_count) || 6'(tracked_at - rd_count) >= 6'd8);
       if (edb_lost && !lost_late) begin
-        if (!holds(copy_first, tracked_at, wr_count)) assert (flush_req && inactive_edges_now != 3'd0 && 3'(core_edges_alone_now) >= inactive_edges_now - 3'd1);
-        if (holds(copy_first, tracked_at, wr_count) && !holds(copy, tracked_at, wr_count)) assert (flush_first);
+        if (!holds(copy_first, tracked_at, wr_count)) assert (flush_req && !flush_first);
+        if (holds(copy_first, tracked_at, wr_count) && !holds(copy, tracked_at, wr_count)) assert (flush_first && !rd_flush);
         if (holds(copy, tracked_at, wr_count)) assert (rd_flush);
       end
       if (lost_late) begin
-        if (!flush_first && !rd_flush) assert (flush_req && inactive_edges_now != 3'd0 && 3'(core_edges_alone_now) >= inactive_edges_now - 3'd1);
+        if (!flush_first && !rd_flush) assert (flush_req);
         if (!flush_first && !rd_flush) assert (6'(tracked_at - rd_count) >= 6'd15);
         if (flush_first && !rd_flush) assert (6'(tracked_at - rd_count) >= 6'd14);
         if (flush_first) assert (holds(copy_first, tracked_at, wr_count));

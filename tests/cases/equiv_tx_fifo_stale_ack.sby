@@ -1,0 +1,25 @@
+[options]
+mode bmc
+depth 40
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top tx_fifo_probe icg_model.sv clk_gate.sv sync_bit.sv fakeregfile_32x46.sv rf_32x46.sv tx_fifo.sv tx_fifo_probe.sv
+read_verilog -sv -formal tx_fifo_edb_visible.sv
+chparam -set STALE_ACK 1 -set LEMMAS 0 tx_fifo_edb_visible
+prep -top tx_fifo_edb_visible
+flatten
+opt_clean
+
+[files]
+../equiv/icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/sync_bit.sv
+../../rtl/macros/fakeregfile_32x46.sv
+../../rtl/rf_32x46.sv
+../../rtl/tx_fifo.sv
+../equiv/tx_fifo_probe.sv
+../equiv/tx_fifo_edb_visible.sv
