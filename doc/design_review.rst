@@ -1046,7 +1046,8 @@ changed RTL every design task passes and both bad starts still fail:
      - fail at step 1
      - fail at step 1
 
-Each half of the fix was also tried alone. With the old ``tx_fifo`` and the
+A run of ``rate_change_words`` toward depth 80 found nothing up to step 62
+and was stopped after about an hour. Each half of the fix was also tried alone. With the old ``tx_fifo`` and the
 new ``dllp``, ``rate_change_flush`` still fails. With the new ``tx_fifo``
 and the ``dl_down_seen`` term taken out of ``dllp``, ``rate_change_down``
 still fails at step 27. The check stays bounded, starts from one state and
