@@ -1052,3 +1052,43 @@ new ``dllp``, ``rate_change_flush`` still fails. With the new ``tx_fifo``
 and the ``dl_down_seen`` term taken out of ``dllp``, ``rate_change_down``
 still fails at step 27. The check stays bounded, starts from one state and
 models no link reset, ``pipe_l0`` or DLLP traffic, as above.
+
+TX FIFO overflow by an urgent DLLP during a replay
+--------------------------------------------------
+
+The proofs behind mutant ``pipe_tx.sv:256`` assumed that no word is written
+into a full TX FIFO. ``tests/equiv/tx_fifo_never_full.sby`` now shows that
+``tx_fifo`` keeps that promise when the writer puts at most six words
+(``ROOM``) into the FIFO from the cycle before the last one with
+``fifo_room`` high, and ``tests/equiv/tx_fifo_writes.sby`` shows that
+``tx_mux`` and ``replay`` keep to six words, but only if no DLLP is offered
+while a replay is pending or running. That assumption does not hold.
+
+An urgent Ack or Nak during a replay makes ``tx_mux`` ask ``replay`` for a
+slot. ``replay`` splits the row in its read register and sends the part in
+front of the next TLP boundary, and ``tx_mux`` places the DLLP in it without
+looking at ``fifo_room``, because it is a source row and not a beat of its
+own. The four rows behind the last room cycle still follow, so the window
+holds seven words. Every further urgent DLLP that asks while ``fifo_room``
+is low splits the same row again and adds a word.
+``tests/cases/miss_tx_fifo_replay_dllp.sby`` (bounded, run by hand) fails in
+38 steps with seven words.
+
+A word is overwritten only if the reader also stands still for the whole
+window. With pclk running the reader takes a word every one or two pclk
+cycles and the writer's copy of the read pointer is late, so the FIFO has
+more room than ``fifo_room`` shows, but no proof counts those reads. A pclk
+stop of a rate change during a replay with urgent DLLPs is the case that
+can overwrite a word. The partner then sees a bad LCRC or a bad DLLP CRC,
+Naks or times out, and the replay resends the TLP, so traffic recovers. We
+rate it medium, because it corrupts a TLP on the link, and have not changed
+the RTL in this release.
+
+Suggested fixes, not made:
+
+- Hold ``rp_slot_req`` low while ``fifo_room`` is low, so that a DLLP waits
+  for room or a free pair as it does outside a replay.
+- Or count the split row in the window and raise ``ROOM`` to seven with a
+  limit on the splits per room cycle.
+
+Either needs ``tx_fifo_writes`` run again without its DLLP assumption.
