@@ -1075,11 +1075,13 @@ is low splits the same row again and adds a word.
 38 steps with seven words.
 
 A word is overwritten only if the reader also stands still for the whole
-window. With pclk running the reader takes a word every one or two pclk
-cycles and the writer's copy of the read pointer is late, so the FIFO has
-more room than ``fifo_room`` shows, but no proof counts those reads. A pclk
-stop of a rate change during a replay with urgent DLLPs is the case that
-can overwrite a word. The partner then sees a bad LCRC or a bad DLLP CRC,
+window. While ``pipe_tx`` sends, it takes a word in nearly every pclk cycle
+and the writer's copy of the read pointer is late, so the FIFO has more room
+than ``fifo_room`` shows, but no proof counts those reads. The reader stands
+still while pclk is stopped for a rate change and while the PHY holds the
+ordered-set slots in Recovery, so a replay with an urgent DLLP at such a
+time can overwrite a word. We have not worked out how often that can
+happen, since ``pipe_l0`` low holds the Ack timer and starts no replay. The partner then sees a bad LCRC or a bad DLLP CRC,
 Naks or times out, and the replay resends the TLP, so traffic recovers. We
 rate it medium, because it corrupts a TLP on the link, and have not changed
 the RTL in this release.

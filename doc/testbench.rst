@@ -581,7 +581,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     seven words, from one urgent DLLP asked in the last cycle with room. Every further urgent DLLP that asks while ``fifo_room`` is low
     splits the same row again and adds one more word. A word is overwritten
     only if the reader also stands still for the window, as it does while
-    pclk is stopped for a rate change. No bench step or proof covers this
+    pclk is stopped for a rate change or the PHY holds the ordered-set slots
+    (design review, TX FIFO overflow by an urgent DLLP during a replay). No bench step or proof covers this
     case, and the reads with pclk running are not counted in any proof;
   - a link reset in mid-traffic. An underrun counted between the two reset
     synchronizers is dropped, because ``underrun_seen`` follows the
