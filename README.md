@@ -274,25 +274,24 @@ own.
   the bound and the no-underrun rule conflict for any hold that decides from
   what has arrived (design review, Release window of the failing TLPs).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
-  after the release (5a8509e) by four proofs in `tests/equiv`
-  (`pipe_tx_stream`, `pipe_tx_open_rem`, `tx_fifo_edb_visible`,
-  `tx_gen_edb_order`), each with a case that weakens one fact and fails. The
-  proof rests on facts that are assumed and not proved: the stream rules of
-  what `tx_gen`, `tx_mux` and the replay path write, the `tx_mux` merge, no
-  write into a full FIFO, Inactive off for 16 cycles once left with pclk
-  running through the flush handshake, and no link reset in mid-traffic
-  (testbench plan, mutant survivors). `pipe_tx_stream` takes about six
-  minutes, over the five-minute aim of a proof.
-- TX FIFO flush after a short Inactive dip (listed miss, after the
-  release, 4242e62): the interface gives `pipe_link_up` no minimum high
-  time, and a one-cycle link flap with a pclk stop of a rate change ends the
-  flush handshake of `tx_fifo` while a second request is still crossing, and
-  can hide `pipe_dl_down` from the PHY. `tests/cases/miss_tx_fifo_flush_dip.sby`
-  (run by hand, bounded) fails `rate_change_flush` at step 29 and
-  `rate_change_down` at step 27; no lost or stale word was found to depth 50,
-  and nothing fails with pclk running (depth 140). No RTL change was made;
-  the design review section TX FIFO flush after a short Inactive dip gives
-  the suggested fixes. The release run's netlist has the same RTL.
+  by ten proofs in `tests/equiv`, each with a case that weakens one fact
+  and fails (testbench plan, mutant survivors). The `tx_mux` merge is now
+  proved on `tx_mux`, `tx_gen` and `replay`, and the flush proof no longer
+  assumes Inactive off for 16 cycles or pclk running through the handshake.
+  Still assumed: the stream rules of what `tx_gen`, `tx_mux` and the replay
+  path write, the crossbar's framing, no link reset in mid-traffic, and no
+  DLLP during a replay. The last one does not hold (next item), so the
+  proof that nothing is written into a full FIFO stays open for that case.
+- TX FIFO overflow by an urgent DLLP during a replay (found by a proof
+  after release 1.1, listed miss): for an urgent Ack or Nak during a replay
+  `replay` splits a row to make a slot, and that row is written without
+  regard to `fifo_room`, so seven words can follow the last cycle with room
+  against a margin of six. `tests/cases/miss_tx_fifo_replay_dllp.sby` (run
+  by hand, bounded) fails in 38 steps. A word is lost only if the reader
+  also stands still (pclk stopped for a rate change, or ordered-set slots
+  held in Recovery); the partner then Naks and the replay recovers. No RTL
+  change was made; the design review section TX FIFO overflow by an urgent
+  DLLP during a replay gives the suggested fixes.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
