@@ -104,8 +104,11 @@ foreach net $scan_enable_nets {
         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
       # Flat names hold escaped brackets, which a get_pins pattern would read as a glob.
       set pins [lmap pin $group {sta::find_pin [string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]]}]
+      # Buffer and net names differ in their stem. With one stem the tool's
+      # suffixes can make an instance and a net of the same name, and a SPEF
+      # reader then takes the net's nodes for pins of the instance.
       insert_buffer -buffer_cell $scan_enable_buffer -net [$net getName] -load_pins $pins \
-        -location $centre -buffer_name scan_enable_$added -net_name scan_enable_$added
+        -location $centre -buffer_name scan_enable_buffer_$added -net_name scan_enable_$added
       incr added
     }
     set remaining [net_loads $net]
