@@ -1056,41 +1056,82 @@ models no link reset, ``pipe_l0`` or DLLP traffic, as above.
 TX FIFO overflow by an urgent DLLP during a replay
 --------------------------------------------------
 
-The proofs behind mutant ``pipe_tx.sv:256`` assumed that no word is written
-into a full TX FIFO. ``tests/equiv/tx_fifo_never_full.sby`` now shows that
-``tx_fifo`` keeps that promise when the writer puts at most six words
-(``ROOM``) into the FIFO from the cycle before the last one with
-``fifo_room`` high, and ``tests/equiv/tx_fifo_writes.sby`` shows that
-``tx_mux`` and ``replay`` keep to six words, but only if no DLLP is offered
-while a replay is pending or running. That assumption does not hold.
+The proofs behind mutant ``pipe_tx.sv:256`` assume that no word is written
+into a full TX FIFO. ``tests/equiv/tx_fifo_never_full.sby`` shows that
+``tx_fifo`` keeps that promise when the writer puts at most ``ROOM`` words
+into the FIFO from the cycle before the last one with ``fifo_room`` high, and
+``tests/equiv/tx_fifo_writes.sby`` showed that ``tx_mux`` and ``replay`` kept
+to six words, but only if no DLLP was offered while a replay was pending or
+running. That assumption does not hold.
 
-An urgent Ack or Nak during a replay makes ``tx_mux`` ask ``replay`` for a
+An urgent Ack or Nak during a replay made ``tx_mux`` ask ``replay`` for a
 slot. ``replay`` splits the row in its read register and sends the part in
 front of the next TLP boundary, and ``tx_mux`` places the DLLP in it without
 looking at ``fifo_room``, because it is a source row and not a beat of its
 own. The four rows behind the last room cycle still follow, so the window
-holds seven words. Every further urgent DLLP that asks while ``fifo_room``
-is low splits the same row again and adds a word.
-``tests/cases/miss_tx_fifo_replay_dllp.sby`` (bounded, run by hand) fails in
-38 steps with seven words.
+held seven words. Every further urgent DLLP that asked while ``fifo_room``
+was low split the same row again and added a word. A bounded check without
+the DLLP assumption failed in 38 steps with seven words.
 
-A word is overwritten only if the reader also stands still for the whole
-window. While ``pipe_tx`` sends, it takes a word in nearly every pclk cycle
-and the writer's copy of the read pointer is late, so the FIFO has more room
-than ``fifo_room`` shows, but no proof counts those reads. The reader stands
-still while pclk is stopped for a rate change and while the PHY holds the
-ordered-set slots in Recovery, so a replay with an urgent DLLP at such a
-time can overwrite a word. We have not worked out how often that can
-happen, since ``pipe_l0`` low holds the Ack timer and starts no replay. The partner then sees a bad LCRC or a bad DLLP CRC,
-Naks or times out, and the replay resends the TLP, so traffic recovers. We
-rate it medium, because it corrupts a TLP on the link, and have not changed
-the RTL in this release.
+A word was overwritten only if the reader also stood still for the whole
+window, as it does while pclk is stopped for a rate change or while the PHY
+holds the ordered-set slots in Recovery. The partner then saw a bad LCRC or
+a bad DLLP CRC and the replay resent the TLP, so traffic recovered. We rated
+it medium, because it corrupts a TLP on the link.
 
-Suggested fixes, not made:
+The fix has two parts:
 
-- Hold ``rp_slot_req`` low while ``fifo_room`` is low, so that a DLLP waits
-  for room or a free pair as it does outside a replay.
-- Or count the split row in the window and raise ``ROOM`` to seven with a
-  limit on the splits per room cycle.
+- ``tx_mux`` asks ``replay`` for a slot only while ``fifo_room`` is high.
+  A DLLP that waits during a replay with ``fifo_room`` low still takes a free
+  even pair of a replayed row, and otherwise asks in the first cycle with
+  room. ``pause_pend`` is a single flag, so at most one split can follow the
+  last cycle with room.
+- ``ROOM`` in ``tx_fifo`` is seven, so ``fifo_room`` is high while at most 25
+  words are used. The split asked in the last room cycle, or still pending
+  from an earlier one, fits in the window.
 
-Either needs ``tx_fifo_writes`` run again without its DLLP assumption.
+``tx_fifo_writes`` now leaves DLLPs free, urgent ones in a replay included.
+The results of ``tests/equiv/run.sh``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - proof or case
+     - before the fix
+     - with the fix
+   * - ``tx_fifo_writes``
+     - passes with six words and no DLLP in a replay
+     - passes with seven words and DLLPs free (PDR, 9 s)
+   * - ``equiv_tx_fifo_writes_split`` (six words, DLLPs free)
+     - fails in 38 steps (the former bounded check)
+     - fails in 38 steps
+   * - ``equiv_tx_fifo_writes_five`` (five words, no DLLP in a replay)
+     - fails in 34 steps
+     - fails in 34 steps
+   * - ``tx_fifo_never_full``
+     - passes with six words
+     - passes with seven words (k-induction, 35 s)
+   * - ``equiv_tx_fifo_late_write`` (one word more, pclk stopped)
+     - fails in 63 steps with seven words
+     - fails in 63 steps with eight words
+   * - ``tx_fifo_edb_visible``
+     - passes
+     - passes, with room low meaning more than 23 unread words (k-induction,
+       about 3 minutes)
+
+The two failing cases of ``tx_fifo_writes`` show that neither part of
+``ROOM`` can go. Six words are used without any DLLP, and the split adds a
+seventh.
+
+With the fix, ``signoff run signoff/chert_dll.toml --only
+design,bench,mutants,coverage`` passes all four groups. The mutants are
+caught as before, 26 of 30 with the same four survivors and 20 of 20 in
+control logic. The workload's egress line rate fell from 99.26% to 99.22%,
+and a bench run with only ``ROOM`` changed gives the same 99.22%, so the
+word of FIFO depth given up costs that much. We have not traced why. The TX
+FIFO flush check (``tests/cases/flush_dip.sh``) gives the results listed
+under the flush item above.
+
+No bench run drives an urgent DLLP during a replay while the reader stands
+still, so the fix is covered by the proofs only.

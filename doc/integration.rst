@@ -473,15 +473,8 @@ no sign-off row is open.
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
   and 2), and each is nullified with EDB and replayed.
 - One mutant survives the bench (``pipe_tx.sv:256``). It is proved
-  equivalent under assumptions, one of which (no DLLP during a replay) does
-  not hold (testbench plan, mutant survivors).
-- An urgent Ack or Nak during a replay can put a seventh word into the TX
-  FIFO after the last cycle with ``fifo_room`` high, against a margin of
-  six. A word is overwritten only if the reader stands still meanwhile, as
-  it does while pclk is stopped for a rate change or the PHY holds the
-  ordered-set slots in Recovery. The partner then sees a bad LCRC or DLLP
-  CRC and the replay recovers the TLP (design review, TX FIFO overflow by an
-  urgent DLLP during a replay).
+  equivalent under assumptions on the traffic that the units write
+  (testbench plan, mutant survivors).
 - Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone, so the top should time the block flat.

@@ -332,15 +332,15 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all ten proved, with the stream rules,
-                       ``pipe_tx_stream.sby``,                 the fabric framing and no DLLP during a
-                       ``tx_fifo_edb_visible.sby``,            replay assumed (which does not hold, see
-                       ``tx_gen_edb_order.sby``,               below); cases ``equiv_pipe_tx_edb_late``,
-                       ``tx_mux_merge.sby``,                   ``equiv_pipe_tx_null_no_edb``,
-                       ``tx_gen_replay_hold.sby``,             ``equiv_tx_fifo_same_step``,
-                       ``replay_start_idle.sby``,              ``equiv_tx_fifo_stale_ack``,
-                       ``tx_fifo_never_full.sby``,             ``equiv_tx_fifo_late_write``,
-                       ``tx_fifo_writes.sby`` and              ``equiv_tx_fifo_writes_five``,
+``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all ten proved, with the stream rules and
+                       ``pipe_tx_stream.sby``,                 the fabric framing assumed; cases
+                       ``tx_fifo_edb_visible.sby``,            ``equiv_pipe_tx_edb_late``,
+                       ``tx_gen_edb_order.sby``,               ``equiv_pipe_tx_null_no_edb``,
+                       ``tx_mux_merge.sby``,                   ``equiv_tx_fifo_same_step``,
+                       ``tx_gen_replay_hold.sby``,             ``equiv_tx_fifo_stale_ack``,
+                       ``replay_start_idle.sby``,              ``equiv_tx_fifo_late_write``,
+                       ``tx_fifo_never_full.sby``,             ``equiv_tx_fifo_writes_five``,
+                       ``tx_fifo_writes.sby`` and              ``equiv_tx_fifo_writes_split``,
                        ``tx_gen_room.sby``                     ``equiv_tx_gen_room_late``,
                                                                ``equiv_tx_gen_no_stall``,
                                                                ``equiv_tx_mux_busy_start``,
@@ -463,7 +463,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       the EDB pointer one pclk cycle behind the read of the LCRC word;
     - Inactive lasting at least four ``clk_core`` cycles
       (``dllp_inactive_hold``);
-    - no word written into a full FIFO;
+    - no word written into a full FIFO (``tx_fifo_never_full`` and
+      ``tx_fifo_writes``);
     - the write order of ``tx_gen``: a word whose DW 7 is a nullified LCRC
       was emitted with ``fifo_room`` high three cycles before it is written,
       with no flush handshake and Inactive off in the four cycles before the
@@ -539,27 +540,33 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     that, out of Inactive, ``fifo_room`` falls only after ``fifo_low`` has
     been low for eight cycles. No clock rate is assumed and pclk may stop,
     because a late copy of the read pointer only understates the room. It
-    assumes that the writer keeps to a window of six words (``ROOM``): from
-    the cycle before the last one with ``fifo_room`` high, at most six words
-    are written. It also assumes that ``pipe_tx`` reads only a visible word
-    and never under a flush, which is a term of its ``rd_en``, and a start
-    as a link reset ends. A later link reset is not covered. k-induction
-    takes about 30 s. ``equiv_tx_fifo_late_write`` allows seven words with pclk
-    stopped and fails in 63 steps with the seventh word written into a
-    full FIFO, and a cover under the proof's own assumptions reaches a
-    write with 31 words held, so six is the exact limit of ``ROOM``.
+    assumes that the writer keeps to a window of seven words (``ROOM``):
+    from the cycle before the last one with ``fifo_room`` high, at most
+    seven words are written. It also assumes that ``pipe_tx`` reads only a
+    visible word and never under a flush, which is a term of its ``rd_en``,
+    and a start as a link reset ends. A later link reset is not covered. k-induction
+    takes about 35 s. ``equiv_tx_fifo_late_write`` allows eight words with
+    pclk stopped and fails in 63 steps with the eighth word written into a
+    full FIFO, so seven is the limit of ``ROOM``.
   - ``tx_fifo_writes`` proves that window on ``tx_mux`` and ``replay`` as
     ``chert_dll`` connects them, with resets, Inactive and ``fifo_room``
     free. It assumes the ``tx_gen`` facts of ``tx_gen_room`` (a row reaches
     ``tx_mux`` three cycles after an emission cycle with ``fifo_room`` high,
-    with ``gen_busy`` high all the while) and of ``tx_gen_replay_hold``, the
-    ``fifo_low`` fact above, and that no DLLP is offered while a replay is
-    pending or running. PDR takes about 14 s, and ``tx_gen_room`` 2 s. A replay
-    in full flow uses all six words. When ``fifo_room`` falls, rows wait in
-    the RAM output, the read register, the walk register and the output
-    register, and two more went in the cycle before and the last cycle
-    with room. ``equiv_tx_fifo_writes_five`` fails in 34 steps and
-    ``equiv_tx_gen_room_late`` in 13.
+    with ``gen_busy`` high all the while) and of ``tx_gen_replay_hold``, and
+    the ``fifo_low`` fact above. DLLPs are free, urgent ones during a replay
+    included. PDR takes about 10 s, and ``tx_gen_room`` 2 s. A replay in
+    full flow uses six words. When ``fifo_room`` falls, rows wait in the RAM
+    output, the read register, the walk register and the output register,
+    and two more went in the cycle before and the last cycle with room. An
+    urgent Ack or Nak that asks for a slot in the last cycle with room, or
+    whose request is still pending, splits the row in the read register and
+    adds the seventh word. ``tx_mux`` asks ``replay`` for a slot only while
+    ``fifo_room`` is high, and ``replay`` holds one request at a time, so no
+    further split follows (design review, TX FIFO overflow by an urgent DLLP
+    during a replay). ``equiv_tx_fifo_writes_split`` claims six words and
+    fails in 38 steps on such a split. ``equiv_tx_fifo_writes_five`` offers
+    no DLLP during a replay, claims five words and fails in 34 steps.
+    ``equiv_tx_gen_room_late`` fails in 13.
 
   These stay assumed and unproved:
 
@@ -568,22 +575,6 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires;
-  - that no word is written into a full FIFO. The DLLP assumption of
-    ``tx_fifo_writes`` does not hold, and the fact stays open. For an
-    urgent Ack or Nak during a replay ``tx_mux`` asks ``replay`` for a slot.
-    ``replay`` splits the row in its read register and sends the part in
-    front of the next TLP boundary, which can be all free DWs, and ``tx_mux``
-    places the DLLP in that row without looking at ``fifo_room``, because it
-    is a source row and not a beat of its own. The split keeps the row in
-    the read register, so the four rows behind the last room cycle still
-    follow. The listed miss ``tests/cases/miss_tx_fifo_replay_dllp.sby``
-    (bounded, run by hand) drops the assumption and fails in 38 steps with
-    seven words, from one urgent DLLP asked in the last cycle with room. Every further urgent DLLP that asks while ``fifo_room`` is low
-    splits the same row again and adds one more word. A word is overwritten
-    only if the reader also stands still for the window, as it does while
-    pclk is stopped for a rate change or the PHY holds the ordered-set slots
-    (design review, TX FIFO overflow by an urgent DLLP during a replay). No bench step or proof covers this
-    case, and the reads with pclk running are not counted in any proof;
   - a link reset in mid-traffic. An underrun counted between the two reset
     synchronizers is dropped, because ``underrun_seen`` follows the
     synchronizer while ``core_rst_n`` is low, but no proof covers it.

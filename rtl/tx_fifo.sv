@@ -24,7 +24,7 @@ module tx_fifo (
   output logic         rd_flush
 );
 
-  localparam int ROOM = 6;  // words that can still be in flight behind fifo_room
+  localparam int ROOM = 7;  // words in flight behind fifo_room, one of them a replay split
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);

@@ -110,7 +110,8 @@ module tx_mux (
   // in a cycle where neither stream has a packet open. While the TX FIFO is
   // busy a beat of its own would cost six IDL DWs on the link, so the DLLP
   // asks for a hole between packets instead. After 16 cycles it asks
-  // again and may take a beat of its own.
+  // again and may take a beat of its own. A replay is asked to split a row
+  // only with fifo_room high, because every split adds a word to the FIFO.
   logic       place;
   logic [1:0] pair;
   logic       gap;
@@ -134,7 +135,7 @@ module tx_mux (
         end
       end
     end
-    ask = dtx_valid && !place && !slot_wait && (dtx_urgent || !replay_active);
+    ask = dtx_valid && !place && !slot_wait && (replay_active ? dtx_urgent && fifo_room : 1'b1);
   end
 
   assign dtx_ready    = place;

@@ -9,7 +9,7 @@ abc bmc3
 [script]
 read_slang --top tx_fifo_room_probe icg_model.sv clk_gate.sv sync_bit.sv fakeregfile_32x46.sv rf_32x46.sv tx_fifo.sv tx_fifo_room_probe.sv
 read_verilog -sv -formal tx_fifo_never_full.sv
-chparam -set WRITES 7 -set LEMMAS 0 -set READS 0 tx_fifo_never_full
+chparam -set WRITES 8 -set LEMMAS 0 -set READS 0 tx_fifo_never_full
 prep -top tx_fifo_never_full
 flatten
 opt_clean

@@ -9,7 +9,7 @@ smtbmc yices
 [script]
 read_slang --top tx_mux --top replay icg_model.sv clk_gate.sv fakeram_256x64.sv ram_256x64.sv replay_start_table.sv replay.sv tx_mux.sv
 read_verilog -sv -formal tx_fifo_writes.sv
-chparam -set WRITES 5 tx_fifo_writes
+chparam -set WRITES 5 -set QUIET_REPLAY 1 tx_fifo_writes
 prep -top tx_fifo_writes
 flatten
 cutpoint w:u_replay.ram_rdata

@@ -296,7 +296,7 @@ module tx_fifo_edb_visible #(
   end
 
   // ROOM HISTORY
-  // fifo_room low after a calm cycle means that more than 24 words were
+  // fifo_room low after a calm cycle means that more than 23 words were
   // unread in that cycle.
   logic            room_expect = 1'b0;
   logic [3:0]      room_past   = '0;  // fifo_room one to four cycles ago
@@ -304,7 +304,7 @@ module tx_fifo_edb_visible #(
   logic [4:0][5:0] write_past  = '0;  // wr_count one to five cycles ago
   logic [4:0][5:0] read_past   = '0;  // rd_count likewise
   always @(posedge clk_core) begin
-    room_expect <= 6'(wr_count - read_copy) <= 6'd26 && calm;
+    room_expect <= 6'(wr_count - read_copy) <= 6'd25 && calm;
     room_past   <= {room_past[2:0], fifo_room};
     calm_past   <= {calm_past[2:0], calm_last_core};
     write_past  <= {write_past[3:0], wr_count};
@@ -325,9 +325,9 @@ module tx_fifo_edb_visible #(
     for (int i = 0; i < 4; i++) begin
       if (room_past[i]) assert (calm_past[i]);
     end
-    if (!fifo_room && calm_last_core) assert (6'(write_past[0] - read_past[0]) > 6'd24);
+    if (!fifo_room && calm_last_core) assert (6'(write_past[0] - read_past[0]) > 6'd23);
     for (int i = 0; i < 4; i++) begin
-      if (!room_past[i] && calm_past[i]) assert (6'(write_past[i+1] - read_past[i+1]) > 6'd24);
+      if (!room_past[i] && calm_past[i]) assert (6'(write_past[i+1] - read_past[i+1]) > 6'd23);
     end
     for (int i = 0; i < 5; i++) begin
       assert (6'(wr_count - write_past[i]) <= 6'(i + 1));

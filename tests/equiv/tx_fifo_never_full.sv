@@ -1,6 +1,6 @@
 // No word enters the TX FIFO while it holds 32 words, given the writes that fifo_room allows.
 module tx_fifo_never_full #(
-  parameter int WRITES = 6,  // words written from the cycle before the last fifo_room high on
+  parameter int WRITES = 7,  // words written from the cycle before the last fifo_room high on
   parameter bit LEMMAS = 1,  // assert the invariants that make the proof inductive
   parameter bit READS  = 1   // pclk may run, which only the failing case turns off
 ) (
@@ -116,7 +116,7 @@ module tx_fifo_never_full #(
   always @* if (wr_take) assert (6'(wr_count - rd_count) < 6'd32);
 
   // ROOM FALLS ONLY WHEN FULL
-  // Out of Inactive, fifo_room falls only above 26 words, which the FIFO
+  // Out of Inactive, fifo_room falls only above 25 words, which the FIFO
   // reaches at one word a cycle, so fifo_low has been low for at least
   // eight cycles. tx_fifo_writes assumes this.
   logic       room_last   = 1'b0;
@@ -133,7 +133,7 @@ module tx_fifo_never_full #(
 
   // POINTER ORDER
   // Each copy lags the pointer that it copies, and the write pointer leads
-  // the last clk_core copy of the read pointer by at most 26 words plus the
+  // the last clk_core copy of the read pointer by at most 25 words plus the
   // writes of the window so far.
   function automatic [5:0] to_binary(input [5:0] gray);
     to_binary = {^gray[5:5], ^gray[5:4], ^gray[5:3], ^gray[5:2], ^gray[5:1], ^gray[5:0]};
@@ -162,7 +162,7 @@ module tx_fifo_never_full #(
   always @(posedge clk_core) begin
     used_past   <= {used_past[7:0], used};
     calm_past   <= {calm_past[0], !dl_inactive && !flushing};
-    room_expect <= used <= 6'd26 && !flushing && !dl_inactive;
+    room_expect <= used <= 6'd25 && !flushing && !dl_inactive;
   end
 
   always @* if (LEMMAS) begin
@@ -171,8 +171,8 @@ module tx_fifo_never_full #(
     assert (rd_gray_next == (6'(rd_count + 6'd1) ^ (6'(rd_count + 6'd1) >> 1)));
     assert (chain <= 8'd32);
     assert (window <= 4'(WRITES));
-    assert (8'(used) <= 8'd26 + 8'(window));
-    if (fifo_room) assert (8'(used) <= 8'd26 + 8'(write_last));
+    assert (8'(used) <= 8'd25 + 8'(window));
+    if (fifo_room) assert (8'(used) <= 8'd25 + 8'(write_last));
     assert (fifo_room == room_expect);
     assert (fifo_low == (used_past[0] <= 6'd1));
     if (fifo_room) assert (calm_past[0] && quiet_last && !flushing);

@@ -1,7 +1,7 @@
 // At most WRITES words go to the TX FIFO from the cycle before the last fifo_room high on.
 module tx_fifo_writes #(
-  parameter int WRITES       = 6,  // the ROOM of tx_fifo
-  parameter bit QUIET_REPLAY = 1   // no DLLP is offered while a replay is pending or running
+  parameter int WRITES       = 7,  // the ROOM of tx_fifo
+  parameter bit QUIET_REPLAY = 0   // no DLLP while a replay is pending or running, for a failing case
 ) (
   input logic         rst_n,
   input logic         dl_inactive,
@@ -139,8 +139,8 @@ module tx_fifo_writes #(
   // Free inputs are sampled in the step before a rising edge, so the
   // assumptions and checks are made in the steps with clk low.
   // tx_gen_room proves the first, tx_gen_replay_hold the second with the
-  // fabric keeping to its framing, and tx_fifo_never_full the last. The
-  // third is not proved, and dllp does not keep to it.
+  // fabric keeping to its framing, and tx_fifo_never_full the last. DLLPs
+  // are free, urgent ones during a replay included.
   always @* if (armed && !clk) begin
     if (gen_valid) assume (room_history[2] && gen_busy && busy_history == 2'b11);
     assume (!was_held || !gen_busy);

@@ -138,7 +138,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 6b56e18. Later RTL changes need a reason from a
-report, a review or a failing test, recorded in `runs/`. Three have been made
+report, a review or a failing test, recorded in `runs/`. Four have been made
 since. `pipe_tx` applies the egress hold as a last DW mask (db723ac), for
 the worst setup path of `clean_ac17751`, and a Yosys induction run shows the
 old and new module equal (record Closure by class). A first word bound for
@@ -150,7 +150,10 @@ Slot 62 release). `tx_fifo` runs its flush as a four-phase handshake and
 `clk_core` (56dddfd), because the bounded check of a short Inactive dip
 during a rate change failed (design review, TX FIFO flush after a short
 Inactive dip; record Flush handshake and pipe_dl_down after a short Inactive
-dip). The outline is
+dip). `tx_mux` asks a replay for a DLLP slot only with `fifo_room` high and
+`tx_fifo` keeps seven words of room in place of six, because a proof showed
+that an urgent DLLP during a replay could put a seventh word into a full FIFO
+(design review, TX FIFO overflow by an urgent DLLP during a replay). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
@@ -275,23 +278,11 @@ own.
   what has arrived (design review, Release window of the failing TLPs).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by ten proofs in `tests/equiv`, each with a case that weakens one fact
-  and fails (testbench plan, mutant survivors). The `tx_mux` merge is now
-  proved on `tx_mux`, `tx_gen` and `replay`, and the flush proof no longer
-  assumes Inactive off for 16 cycles or pclk running through the handshake.
-  Still assumed: the stream rules of what `tx_gen`, `tx_mux` and the replay
-  path write, the crossbar's framing, no link reset in mid-traffic, and no
-  DLLP during a replay. The last one does not hold (next item), so the
-  proof that nothing is written into a full FIFO stays open for that case.
-- TX FIFO overflow by an urgent DLLP during a replay (found by a proof
-  after release 1.1, listed miss): for an urgent Ack or Nak during a replay
-  `replay` splits a row to make a slot, and that row is written without
-  regard to `fifo_room`, so seven words can follow the last cycle with room
-  against a margin of six. `tests/cases/miss_tx_fifo_replay_dllp.sby` (run
-  by hand, bounded) fails in 38 steps. A word is lost only if the reader
-  also stands still (pclk stopped for a rate change, or ordered-set slots
-  held in Recovery); the partner then Naks and the replay recovers. No RTL
-  change was made; the design review section TX FIFO overflow by an urgent
-  DLLP during a replay gives the suggested fixes.
+  and fails (testbench plan, mutant survivors). The `tx_mux` merge and the
+  TX FIFO room are now proved, and the flush proof no longer assumes
+  Inactive off for 16 cycles or pclk running through the handshake. Still
+  assumed: the stream rules of what `tx_gen`, `tx_mux` and the replay path
+  write, the crossbar's framing, and no link reset in mid-traffic.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
