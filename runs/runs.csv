@@ -80,3 +80,6 @@ clean_00df04c_final,00df04c,final after the ECO and its threshold-voltage sessio
 clean_2299cf4_grt,2299cf4,global route and setup repair then slew repair (gen5 SS; global-route parasitics; SLVT tree),17.1,0,9.4,0,,
 clean_2299cf4_final,2299cf4,release run 1.1: final after the ECO (route attempt 2 in its own session) and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed),14.0,0,3.95,,0,11618
 final_summary_2299cf4,2736902,flow/final.tcl with the SDC after the SPEF on the ECO database of clean_2299cf4 (DEF and netlist unchanged; summary equals timing-final's),14.0,0,19.1,,,
+clean_3d0ce2a,3d0ce2a,detailed route (stopped by hand; the flush proof was rewritten after it started),,,,,,
+clean_d095996_grt,d095996,global route and setup repair then slew repair (gen5 SS; global-route parasitics),11.2,0,10.3,0,,
+clean_d095996_eco,d095996,ECO and its threshold-voltage session (SPEFs with 693 scan-enable names shared by a buffer and its net; 23 slew violators; stopped at the hand-off views),12.3,0,17.7,,0,
