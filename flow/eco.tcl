@@ -307,6 +307,13 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+if {$step eq "hold"} {
+  # Slew is mended at FF too. Sign-off reads slew at every corner, and in the
+  # run of 4823a4b a 55-pin net passed at SS but read 0.3385 ns at FF.
+  free_test_ports
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  hold_test_ports
+}
 if {$step ne "setup"} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 } else {
