@@ -39,9 +39,21 @@ own scripts fail and stay open in `signoff/pending` with their figures and
 causes: the rate-change pulse with SDF (0.4966 ns against 500 ps) and the
 same-rate sweep (long TLPs that run the TX FIFO dry). The clock, shares,
 scan-shift, four-state, views, proof and bad-case scripts pass. Release 1.0
-(commit 2c31ad8, run `clean_22cc6c6`) was not signed off. Commits after the
-release add proofs, a listed miss and notes (Open items), and change no
-design file; the flow's own final summary now reads the SDC after the SPEF.
+(commit 2c31ad8, run `clean_22cc6c6`) was not signed off.
+
+**The head of main is newer than release 1.1 and has not yet passed a clean
+run.** After the release the RTL changed twice, for two faults that the
+release has: the TX FIFO flush is a four-phase handshake and
+`pipe_dl_down` waits for its own port value (56dddfd), and the TX FIFO keeps
+room for a replay split (c74442b). The flow changed twice: the scan-enable
+buffers no longer share names with their nets (4823a4b), and the ECO mends
+slew at FF (c55f57d). The clean run of 4823a4b passed every sign-off check
+but electrical, with 15 pins over the slew limit at FF and 4 at TT (worst
+0.3385 ns against 0.32 ns), which c55f57d addresses. The clean run of
+c74442b ended its detailed route with 16 markers and was stopped (record
+Clean runs of 4823a4b and c74442b). Until a clean run of the head passes,
+release 1.1 is the signed-off hand-off, and its figures stand in the table
+below.
 
 Targets and results
 -------------------
