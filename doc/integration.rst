@@ -475,6 +475,20 @@ no sign-off row is open.
 - One mutant survives the bench (``pipe_tx.sv:256``). It is proved
   equivalent under assumptions on the traffic that the units write
   (testbench plan, mutant survivors).
+- In release 1.1 a ``pipe_link_up`` flap of one pclk cycle during a rate
+  change can end the TX FIFO's flush handshake early and hide
+  ``pipe_dl_down`` from the PHY (design review, TX FIFO flush after a short
+  Inactive dip). The RTL after the release fixes it. With the release 1.1
+  netlist the PHY should either hold ``pipe_link_up`` high for at least 16
+  pclk cycles once it rises, or change ``pipe_rate`` only while
+  ``pipe_link_up`` is steady.
+- In release 1.1 an urgent Ack or Nak during a replay can put a seventh
+  word into the TX FIFO after the last cycle with ``fifo_room`` high,
+  against a margin of six, and a word is overwritten if the reader stands
+  still meanwhile (pclk stopped for a rate change, or the ordered-set slots
+  held in Recovery). The partner then Naks or times out and the replay
+  recovers. The RTL after the release fixes it (design review, TX FIFO
+  overflow by an urgent DLLP during a replay).
 - Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
   Flat timing at a top level can read hold inside a block a few ps worse
   than the block alone, so the top should time the block flat.
