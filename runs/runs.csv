@@ -83,3 +83,7 @@ final_summary_2299cf4,2736902,flow/final.tcl with the SDC after the SPEF on the 
 clean_3d0ce2a,3d0ce2a,detailed route (stopped by hand; the flush proof was rewritten after it started),,,,,,
 clean_d095996_grt,d095996,global route and setup repair then slew repair (gen5 SS; global-route parasitics),11.2,0,10.3,0,,
 clean_d095996_eco,d095996,ECO and its threshold-voltage session (SPEFs with 693 scan-enable names shared by a buffer and its net; 23 slew violators; stopped at the hand-off views),12.3,0,17.7,,0,
+clean_4823a4b_grt,4823a4b,global route and setup repair then slew repair (gen5 SS; global-route parasitics),8.9,0,10.3,0,,
+clean_4823a4b_final,4823a4b,final after the ECO (route attempt 2) and its threshold-voltage session (uninterrupted; extracted; signoff FAIL 26 passed: electrical 15 slew pins at FF and 4 at TT),7.8,0,5.2,,0,11577
+clean_c74442b_grt,c74442b,global route and setup repair then slew repair (gen5 SS; global-route parasitics),-12.1,-12.1,9.0,0,,
+clean_c74442b_route,c74442b,detailed route (16 markers after 24 iterations; stopped by hand in the ECO route),,,,,16,
