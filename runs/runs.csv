@@ -87,3 +87,5 @@ clean_4823a4b_grt,4823a4b,global route and setup repair then slew repair (gen5 S
 clean_4823a4b_final,4823a4b,final after the ECO (route attempt 2) and its threshold-voltage session (uninterrupted; extracted; signoff FAIL 26 passed: electrical 15 slew pins at FF and 4 at TT),7.8,0,5.2,,0,11577
 clean_c74442b_grt,c74442b,global route and setup repair then slew repair (gen5 SS; global-route parasitics),-12.1,-12.1,9.0,0,,
 clean_c74442b_route,c74442b,detailed route (16 markers after 24 iterations; stopped by hand in the ECO route),,,,,16,
+eco_trial_c55f57d,c55f57d,ECO of c55f57d to sign-off on the routed database of clean_4823a4b (not a clean run; checkout RTL newer than the layout's; signoff FAIL 25 passed: rtl and electrical 4 slew pins at FF),10.4,0,,,0,
+clean_c55f57d_route,c55f57d,detailed route (134 markers from the 9th iteration; stopped by hand in the 15th),,,,,134,
