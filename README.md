@@ -49,11 +49,14 @@ room for a replay split (c74442b). The flow changed twice: the scan-enable
 buffers no longer share names with their nets (4823a4b), and the ECO mends
 slew at FF (c55f57d). The clean run of 4823a4b passed every sign-off check
 but electrical, with 15 pins over the slew limit at FF and 4 at TT (worst
-0.3385 ns against 0.32 ns), which c55f57d addresses. The clean run of
-c74442b ended its detailed route with 16 markers and was stopped (record
-Clean runs of 4823a4b and c74442b). Until a clean run of the head passes,
-release 1.1 is the signed-off hand-off, and its figures stand in the table
-below.
+0.3385 ns against 0.32 ns). The ECO of c55f57d, tried on that run's routed
+database, left 4 pins at FF (0.3222 ns, one 55-pin net) and none at TT, so
+`signoff/pending` holds a row for slew at FF. The clean runs of c74442b and
+c55f57d stopped in their detailed route at 16 and 134 markers, nearly all
+in one corner by the south edge and the RX register file `g_bank[3]`
+(records Clean runs of 4823a4b and c74442b, and Slew repair at FF in the
+ECO). Until a clean run of the head passes, release 1.1 is the signed-off
+hand-off, and its figures stand in the table below.
 
 Targets and results
 -------------------
@@ -295,6 +298,14 @@ own.
   Inactive off for 16 cycles or pclk running through the handshake. Still
   assumed: the stream rules of what `tx_gen`, `tx_mux` and the replay path
   write, the crossbar's framing, and no link reset in mid-traffic.
+- `chert_dll:electrical:slew/*/FF` (head only): 4 pins over the slew
+  limit at FF, worst 0.3222 ns, on the layout of the clean run of 4823a4b
+  with the ECO of c55f57d. The ECO repairs slew at FF before its route and
+  checks only SS after it.
+- Detailed-route markers in the corner by the south edge and
+  `u_rx_fifo.g_bank[3]` (x 60 to 70 um, y 0 to 10 um): 16 and 134 in the
+  clean runs of c74442b and c55f57d, 0 in that of 4823a4b. The PIPE receive
+  inputs, their hold buffers and the register file's pins meet there.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
