@@ -89,7 +89,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_2299cf4_final`, 2299cf4 |
 | pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4`, 2299cf4 |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.8%; mutants 26 of 30 and 20 of 20 | signoff on `clean_2299cf4_final`, 2299cf4 |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent under stated assumptions (the stream rules of `tx_gen` and `tx_mux`, the `tx_mux` merge, no FIFO overflow, Inactive off 16 cycles with pclk running through the flush handshake, no mid-traffic link reset) | `tests/equiv/run.sh` on 4242e62 (after the release): 8 proofs pass, 9 cases fail, 626 s |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by ten proofs under stated assumptions (the stream rules of `tx_gen`, `tx_mux` and the replay path, the crossbar's framing, no mid-traffic link reset) | head (c74442b and later): `tests/equiv/run.sh`, 14 proofs pass, 19 cases fail; clean run of 4823a4b: 14 pass, 18 fail; release 1.1 RTL: 8 proofs under more assumptions (4242e62) |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4`, 2299cf4 |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4`, 2299cf4 |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
