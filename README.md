@@ -181,7 +181,8 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 `.ci/run` passed from a fresh clone of commit c0bf050, whose design, flow
 and checks are those of the release run (2299cf4), with an empty HOME in
 918 s on 15 cores, and after the release from a fresh clone of 7656b25 in
-940 s on 13 cores.
+940 s on 13 cores and of c5db449 (the head's RTL, flow and checks) in 978 s
+on 15 cores.
 
 Contents
 --------
