@@ -301,8 +301,10 @@ own.
   write, the crossbar's framing, and no link reset in mid-traffic.
 - `chert_dll:electrical:slew/*/FF` (head only): 4 pins over the slew
   limit at FF, worst 0.3222 ns, on the layout of the clean run of 4823a4b
-  with the ECO of c55f57d. The ECO repairs slew at FF before its route and
-  checks only SS after it.
+  with the ECO of c55f57d. The net is bit 118 of the replay write data
+  (`rw_data`), 55 pins behind one repeater; it reads 306.8 ps at FF before
+  the ECO's setup session and 323.7 ps after its route, and the FF repair
+  did not split it.
 - Detailed-route markers in the corner by the south edge and
   `u_rx_fifo.g_bank[3]` (x 60 to 70 um, y 0 to 10 um): 16 and 134 in the
   clean runs of c74442b and c55f57d, 0 in that of 4823a4b. The PIPE receive
