@@ -2,7 +2,8 @@ Release run report excerpts
 ===========================
 
 Excerpts from the release run ``clean_2299cf4`` (record Release run), copied
-from its logs. Lines are copied whole.
+from its logs. Lines are copied whole, and the lock check's line (not applicable in a
+worktree without the locked limits beside it) is left out.
 
 Sign-off verdict
 ----------------
@@ -11,7 +12,6 @@ Sign-off verdict
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 31 s
     PASS  size         2 of 2 items passed, 35 s

@@ -55,8 +55,10 @@ database, left 4 pins at FF (0.3222 ns, one 55-pin net) and none at TT, so
 c55f57d stopped in their detailed route at 16 and 134 markers, nearly all
 in one corner by the south edge and the RX register file `g_bank[3]`
 (records Clean runs of 4823a4b and c74442b, and Slew repair at FF in the
-ECO). Until a clean run of the head passes, release 1.1 is the signed-off
-hand-off, and its figures stand in the table below.
+ECO). The final layout of the run of 4823a4b is `runs/latest_layout_4823a4b.png`
+and its report lines are in `runs/latest_run_excerpts.rst`. Until a clean
+run of the head passes, release 1.1 is the signed-off hand-off, and its
+figures stand in the table below.
 
 Targets and results
 -------------------
