@@ -194,15 +194,85 @@ set pin_groups [list \
   top [expr {$x_centre - $centre_half}] [expr {$x_centre + $centre_half}] {clk_core rst_core_n} \
   top [expr {$x_centre + $centre_half}] [expr {$cx1}] [lsearch -all -inline $ports fab_tx_*] \
   left [expr {$cy0 + 0.3 * $core_height}] [expr {$cy0 + 0.7 * $core_height}] [lsearch -all -inline $ports s_axi_*]]
-set placed {}
 set spacing $core_width
+foreach {edge low high names} $pin_groups {
+  if {[llength $names]} {
+    set spacing [expr {min($spacing, 0.9 * ($high - $low) / [llength $names])}]
+  }
+}
+
+# RECEIVE PINS BY BANK
+# A PIPE receive port register writes one register file directly. The pins
+# were packed towards the die centre, and the registers and hold buffers of a
+# full gap spilled into the next one, so their wires crossed under a file
+# through the 1.1 um below it (134 detailed-route markers in the run of
+# c55f57d). Each pin now goes to the gap east of the file that its register
+# writes, and the pins that reach no file keep the whole receive range.
+proc register_file_of {bterm} {
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::rf_master} {
+          return [$inst getName]
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return ""
+}
+
+set rx_files [lsort -real -index 1 [lmap name $rx_rfs {
+  list $name [expr {[[[$block findInst $name] getBBox] xMin] / double($dbu)}]
+}]]
+set bank_pins [dict create]
+set rx_rest {}
+foreach name [lsearch -all -inline $ports pipe_rx_*] {
+  set file [register_file_of [$block findBTerm $name]]
+  if {$file eq ""} {
+    lappend rx_rest $name
+  } else {
+    dict lappend bank_pins $file $name
+  }
+}
+set bank_groups {}
+foreach entry $rx_files next [lrange $rx_files 1 end] {
+  set name [lindex $entry 0]
+  if {![dict exists $bank_pins $name]} {
+    continue
+  }
+  set low [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu)}]
+  set high [expr {[llength $next] ? [lindex $next 1] : $x_centre}]
+  lappend bank_groups [list bottom $low $high [dict get $bank_pins $name]]
+}
+puts "floorplan: [llength $bank_groups] receive banks with pins of their own, [llength $rx_rest] receive pins on the whole range"
+set pin_groups [concat [lmap {edge low high names} $pin_groups {
+  if {[string match pipe_rx_* [lindex $names 0]]} {
+    list $edge $low $high $rx_rest
+  } else {
+    list $edge $low $high $names
+  }
+}] $bank_groups]
+set pin_groups [concat {*}$pin_groups]
+
+set placed {}
 foreach {edge low high names} $pin_groups {
   if {![llength $names]} {
     continue
   }
   set_io_pin_constraint -region $edge:[format %.3f $low]-[format %.3f $high] -pin_names $names
   lappend placed {*}$names
-  set spacing [expr {min($spacing, 0.9 * ($high - $low) / [llength $names])}]
 }
 set free [lmap name $ports {expr {$name in $placed ? [continue] : $name}}]
 if {[llength $free]} {
