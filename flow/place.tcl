@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # scan_en is held at 0 by case analysis, which leaves its net with no slew,
 # so it is freed while repair_design builds a buffer tree for its loads.
 unset_case_analysis [get_ports scan_en]
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -121,6 +121,11 @@ set strip_fill 0.5
 set repair_setup_margin 0.0
 set repair_slew_margin 10
 set repair_cap_margin 10
+# The placement estimate takes a long net on the lower layers for faster
+# than its routed wire. In the run of 4823a4b a 57-load net of the replay
+# write data read 0.31 ns at its far pins, against 12 ps at its driver, and
+# repair_design saw no violation there at any corner.
+set repair_max_fanout 32
 set image_width 1200
 set image_label_size 26
 
