@@ -1534,6 +1534,16 @@ west     ``s_axi_*``, ``s_axi_aclk`` among them            108    35 to 100   0.
 The block has 1,347 pins in all, and the densest edge places a pin on about
 every sixth M5 track.
 
+On the built outline the pin placer chooses the order inside each range and
+packs each group towards the die centre, so the receive pins first took
+only x 50 to 102 um. Their port registers and hold buffers then overfilled
+the gaps there, spilled into the next gap, and crossed under a register file
+through the 1.1 um below it (run record Receive pins by register file). Each
+PIPE receive pin is now held to the gap east of the register file that its
+port register writes, which the floorplan finds by tracing from the pin, and
+no receive pin stands under a register file. The four receive control pins
+keep the whole range.
+
 Power grid
 ----------
 
