@@ -89,7 +89,7 @@ puts "cts: [llength $chain_nets] synchronizer stage links kept"
 # paths in gen5, which the gen5 setup repair at SS then sees.
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_hold_setup_margin -verbose
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin [dict get $repair_hold_setup_margin $corner] -verbose
 legalize
 
 # SETUP AFTER HOLD

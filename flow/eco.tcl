@@ -315,7 +315,7 @@ if {$step eq "hold"} {
   hold_test_ports
 }
 if {$step ne "setup"} {
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin [dict get $eco_hold_setup_margin $corner] -verbose
 } else {
   # The select nets of the scan muxes have slew only with scan_mode free. The
   # muxes themselves drive clock nets, which the repair leaves alone.

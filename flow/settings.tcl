@@ -197,7 +197,13 @@ set clock_upsize {
 }
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_hold_margin 10
-set repair_hold_setup_margin 10
+# The setup guard of the hold repair, per corner. A hold buffer at FF on the
+# shared input of a path that is critical at SS costs that path its delay at
+# SS. In the clean run of b65a6be three hold buffers on the stem of
+# fab_tx_start[1] cost fab_tx_ready 57 ps at SS (-0.5 ps after the ECO),
+# while the path had 191.6 ps of setup slack at FF with -30.4 ps at SS. At
+# 220 ps the buffers go to the branches that need them.
+set repair_hold_setup_margin {FF 220 SS 10}
 set repair_cts_setup_margin 5
 
 # ROUTING
@@ -262,11 +268,12 @@ set extraction_rules $platform/rcx_patterns.rules
 
 # ECO
 set eco_hold_margin 5
-# Hold buffers at FF stay off paths with less than this setup slack at FF,
-# which keeps them off the paths that miss setup at SS. In the shift sessions
+# Hold buffers stay off paths with less than this setup slack in the
+# session's corner. A path at 0 ps at SS has about 200 ps at FF, so the FF
+# guard keeps them off the paths that miss setup at SS. In the shift sessions
 # it guards shift setup only, and the gen5 session at SS then repairs what
 # their buffers cost.
-set eco_hold_setup_margin 150
+set eco_hold_setup_margin {FF 220 SS 150}
 set eco_setup_margin 20
 # No buffer removal. On a routed database it merges the two nets' global
 # routes, which stopped the session with GRT-0703 in one run, and it removed
