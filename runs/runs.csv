@@ -89,3 +89,7 @@ clean_c74442b_grt,c74442b,global route and setup repair then slew repair (gen5 S
 clean_c74442b_route,c74442b,detailed route (16 markers after 24 iterations; stopped by hand in the ECO route),,,,,16,
 eco_trial_c55f57d,c55f57d,ECO of c55f57d to sign-off on the routed database of clean_4823a4b (not a clean run; checkout RTL newer than the layout's; signoff FAIL 25 passed: rtl and electrical 4 slew pins at FF),10.4,0,,,0,
 clean_c55f57d_route,c55f57d,detailed route (134 markers from the 9th iteration; stopped by hand in the 15th),,,,,134,
+clean_934d9db_grt,934d9db,global route and setup repair then slew repair (gen5 SS; global-route parasitics),-2.7,-2.7,9.1,0,,
+clean_934d9db_route,934d9db,detailed route (0 markers after 7 iterations); stopped by hand in the third ECO route attempt (FF slew 91 violators after the ECO's FF repair),,,,,0,
+clean_b65a6be_grt,b65a6be,global route and setup repair then slew repair (gen5 SS; global-route parasitics),-5.6,-5.6,10.2,0,,
+clean_b65a6be_final,b65a6be,final after the ECO (route attempt 1) and its threshold-voltage session (uninterrupted; extracted; signoff FAIL 25 passed: slack -0.51 ps at SS on fab_tx_ready and electrical on the stale slew row at FF),-0.5,-0.5,4.7,,0,11572
