@@ -5,12 +5,12 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.1 holds 79,703 standard cells and 20 macros. The ports
+block of release 1.2 holds 79,632 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.1 come from the release run, the clean run of
-commit 2299cf4 (``clean_2299cf4`` in the runs table), whose sign-off gave
+The views of release 1.2 come from the release run, the clean run of
+commit 6f6178e (``clean_6f6178e`` in the runs table), whose sign-off gave
 ``SIGNOFF PASS``, and the open items at the end give that run's figures.
 The checks of the views below were first measured on earlier runs, which
 each section names, and pass on the release run's views.
@@ -268,9 +268,9 @@ Each ``-max`` budget then counts from the pin's late arrival and each
 ``-min`` budget from its early arrival, with the SDC's 5% derates. The AXI
 budgets count from the ``s_axi_aclk`` pin and need no reference pin.
 
-In the release run the SDC names ``rx_fifo_wr_data[37]`` for pclk,
-``u_rx_check.d1_data[114]`` for ``clk_core``, ``u_regs.counter[11][15]``
-for ``clk_cfg`` and ``u_replay.u_table.count_q[21]`` for ``scan_clk``. The
+In the release run the SDC names ``u_pipe_tx.need_two`` for pclk,
+``rxp_data[207]`` for ``clk_core``, ``s_axi_rdata[17]`` for ``clk_cfg`` and
+``u_dllp.fc_bytes[1][27]`` for ``scan_clk``. The
 offsets at TT and FF in the table below were measured for the registers of
 run ``clean_622645d``.
 
@@ -417,7 +417,7 @@ M7.
 The macros have no characterized power. The specification's estimates are
 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_32x46``,
 28 mW for the 20 macros. Sign-off's power run on the workload gives
-176.8 mW for the whole block at TT (release run).
+176.0 mW for the whole block at TT (release run).
 
 The static drops of the block and of the chip above it add, so the 2.5% per
 rail is shared between the levels. Sign-off's static analysis, with the M9
@@ -426,13 +426,16 @@ pins as ideal sources and the workload's power, gives the block's share:
 ======  ===============  =================================  ==================
 rail    block's drop     worst point                        left for the top
 ======  ===============  =================================  ==================
-VDD     1.63% (11.4 mV)  a pclk leaf clock buffer           0.87% (6.1 mV)
-VSS     1.55% (10.9 mV)  the same pclk leaf clock buffer    0.95% (6.6 mV)
+VDD     2.10% (14.7 mV)  a clock buffer of the macro        0.40% (2.8 mV)
+                         branch below the replay RAMs
+VSS     1.22% (8.6 mV)   a clk_core leaf clock buffer       1.28% (9.0 mV)
 ======  ===============  =================================  ==================
 
 These are the release run's figures. The plan gave each level 1.25%, so the
-block takes 0.38 points more on VDD and 0.30 on VSS, and the top must bring
-VDD to the M9 pins within 0.87% and VSS within 0.95%. These figures rest
+block takes 0.85 points more on VDD and 0.03 less on VSS, and the top must
+bring VDD to the M9 pins within 0.40% and VSS within 1.28%. Release 1.1 read
+1.63% and 1.55% on the same grid, so the VDD figure moves by about half a
+point with the placement of the clock buffers. These figures rest
 on the macros' estimated power and are estimates.
 
 Scan
@@ -462,12 +465,12 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_2299cf4``.
+Each item gives its figure from the release run ``clean_6f6178e``.
 ``signoff/pending`` holds the project's own open rows. Sign-off passes, so
 no sign-off row is open.
 
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4966 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4963 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
@@ -475,23 +478,24 @@ no sign-off row is open.
 - One mutant survives the bench (``pipe_tx.sv:256``). It is proved
   equivalent under assumptions on the traffic that the units write
   (testbench plan, mutant survivors).
-- In release 1.1 a ``pipe_link_up`` flap of one pclk cycle during a rate
-  change can end the TX FIFO's flush handshake early and hide
-  ``pipe_dl_down`` from the PHY (design review, TX FIFO flush after a short
-  Inactive dip). The RTL after the release fixes it. With the release 1.1
-  netlist the PHY should either hold ``pipe_link_up`` high for at least 16
-  pclk cycles once it rises, or change ``pipe_rate`` only while
-  ``pipe_link_up`` is steady.
-- In release 1.1 an urgent Ack or Nak during a replay can put a seventh
-  word into the TX FIFO after the last cycle with ``fifo_room`` high,
-  against a margin of six, and a word is overwritten if the reader stands
-  still meanwhile (pclk stopped for a rate change, or the ordered-set slots
-  held in Recovery). The partner then Naks or times out and the replay
-  recovers. The RTL after the release fixes it (design review, TX FIFO
+- Release 1.1 has two faults that release 1.2 fixes in its RTL. A
+  ``pipe_link_up`` flap of one pclk cycle during a rate change can end the
+  TX FIFO's flush handshake early and hide ``pipe_dl_down`` from the PHY
+  (design review, TX FIFO flush after a short Inactive dip); with the release
+  1.1 netlist the PHY should either hold ``pipe_link_up`` high for at least
+  16 pclk cycles once it rises, or change ``pipe_rate`` only while
+  ``pipe_link_up`` is steady. An urgent Ack or Nak during a replay can put a
+  seventh word into the TX FIFO after the last cycle with ``fifo_room`` high,
+  and a word is overwritten if the reader stands still meanwhile; the partner
+  then Naks or times out and the replay recovers (design review, TX FIFO
   overflow by an urgent DLLP during a replay).
-- Hold at FF has +3.95 ps on its worst path, a scan hop in ``u_rx_parse``.
-  Flat timing at a top level can read hold inside a block a few ps worse
-  than the block alone, so the top should time the block flat.
+- Hold at FF has +0.94 ps in shift, on the crossing from ``tick_gray[1]`` to
+  the first stage of ``u_sync_ticks``, which scan_clk clocks on both sides,
+  and +5.1 ps in gen5 and gen4. Flat timing at a top level can read hold
+  inside a block a few ps worse than the block alone, so the top should time
+  the block flat.
+- The block's static drop on VDD is 2.10% of the 2.5% per rail, which leaves
+  the top 0.40% (Power).
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest (run ``clean_ac17751``), and in
   shift have no AXI arcs.

@@ -1,9 +1,10 @@
 Release run report excerpts
 ===========================
 
-Excerpts from the release run ``clean_2299cf4`` (record Release run), copied
-from its logs. Lines are copied whole, and the lock check's line (not applicable in a
-worktree without the locked limits beside it) is left out.
+Excerpts from the release run ``clean_6f6178e`` (record Release run: clean
+run of 6f6178e), copied from its logs. Lines are copied whole, and the lock
+check's line (not applicable in a worktree without the locked limits beside
+it) is left out.
 
 Sign-off verdict
 ----------------
@@ -13,32 +14,32 @@ Sign-off verdict
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 31 s
-    PASS  size         2 of 2 items passed, 35 s
-    PASS  structure    7 of 7 items passed, 42 s
-    PASS  design       14 of 14 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 170 s
-    PASS  grid         7 of 7 items passed, 174 s
-    PASS  lvs          7 of 7 items passed, 263 s
-    PASS  crossings    15 of 15 items passed, 379 s
-    PASS  electrical   19 of 19 items passed, 403 s
-    PASS  parasitics   3 of 3 items passed, 405 s
-    PASS  corners      14 of 14 items passed, 407 s
-    PASS  slack        54 of 54 items passed, 409 s
-    PASS  bench        18 of 18 items passed, 451 s
-    PASS  rtl          6 of 6 items passed, 470 s
-    PASS  coverage     7 of 7 items passed, 522 s
-    PASS  power        5 of 5 items passed, 570 s
-    PASS  ir           2 of 2 items passed, 751 s
-    PASS  gatesim      24 of 24 items passed, 831 s
-    PASS  routing      6 of 6 items passed, 874 s
-    PASS  macros       11 of 11 items passed, 875 s
-    PASS  drc          3 of 3 items passed, 1005 s
-    PASS  mutants      2 of 2 items passed, 1124 s
-    PASS  exceptions   3 of 3 items passed, 1346 s
-    PASS  clocks       30 of 30 items passed, 1346 s
-    PASS  constrained  26 of 26 items passed, 1347 s
-    PASS  sdc          35 of 35 items passed, 1348 s
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  lvs          7 of 7 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  grid         7 of 7 items passed, 239 s
+    PASS  parasitics   3 of 3 items passed, 392 s
+    PASS  electrical   19 of 19 items passed, 393 s
+    PASS  corners      14 of 14 items passed, 396 s
+    PASS  slack        54 of 54 items passed, 398 s
+    PASS  crossings    16 of 16 items passed, 451 s
+    PASS  macros       11 of 11 items passed, 488 s
+    PASS  bench        18 of 18 items passed, 496 s
+    PASS  power        5 of 5 items passed, 628 s
+    PASS  coverage     7 of 7 items passed, 647 s
+    PASS  ir           2 of 2 items passed, 842 s
+    PASS  routing      6 of 6 items passed, 844 s
+    PASS  rtl          6 of 6 items passed, 848 s
+    PASS  gatesim      24 of 24 items passed, 1019 s
+    PASS  drc          3 of 3 items passed, 1050 s
+    PASS  mutants      2 of 2 items passed, 1169 s
+    PASS  exceptions   3 of 3 items passed, 1410 s
+    PASS  clocks       30 of 30 items passed, 1410 s
+    PASS  constrained  26 of 26 items passed, 1410 s
+    PASS  sdc          35 of 35 items passed, 1414 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -47,21 +48,21 @@ Sign-off verdict
 
 ::
 
-    bench_line_rate_pct=99.26
+    bench_line_rate_pct=99.22
     bench_window_start_ns=961
     bench_window_end_ns=3961
-    synth_cells=65994
+    synth_cells=65942
     die_area_um2=30576
     core_area_um2=29805
-    cell_area_um2=11618
-    wire_length_um=6.5582e+05
-    power_mw=176.78
+    cell_area_um2=11572
+    wire_length_um=6.3862e+05
+    power_mw=175.96
     period_ns=0.8889
-    setup_slack_ns=0.013972
-    hold_slack_ns=0.003954
-    timed_endpoints=80045
+    setup_slack_ns=0.013631
+    hold_slack_ns=0.000943
+    timed_endpoints=79568
     exceptions=12
-    excepted_endpoints=198
+    excepted_endpoints=202
     max_delays_ns=0.5
 
 ECO sessions
@@ -69,35 +70,37 @@ ECO sessions
 
 ::
 
-    eco: FF gen5 before, setup 158.1 ps, tns 0.0 ps, hold -12.2 ps, 23 slew and 0 cap violators
-    eco: FF gen5, 92 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF gen5 after, setup 158.6 ps, tns 0.0 ps, hold 3.9 ps, 20 slew and 0 cap violators
-    eco: FF shift before, setup 271.9 ps, tns 0.0 ps, hold 3.5 ps, 20 slew and 0 cap violators
-    eco: FF shift, 3 cells inserted, 0 resized, 1 routed nets unrouted
-    eco: FF shift after, setup 271.9 ps, tns 0.0 ps, hold 5.1 ps, 20 slew and 0 cap violators
-    eco: SS shift before, setup 66.2 ps, tns 0.0 ps, hold 19.1 ps, 19 slew and 0 cap violators
+    eco: FF gen5 before, setup 155.7 ps, tns 0.0 ps, hold -7.7 ps, 21 slew and 0 cap violators
+    eco: FF gen5, 56 cells inserted, 0 resized, 55 routed nets unrouted
+    eco: FF gen5 after, setup 156.2 ps, tns 0.0 ps, hold 5.1 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 248.4 ps, tns 0.0 ps, hold -3.9 ps, 0 slew and 0 cap violators
+    eco: FF shift, 8 cells inserted, 0 resized, 4 routed nets unrouted
+    eco: FF shift after, setup 248.5 ps, tns 0.0 ps, hold 5.0 ps, 0 slew and 0 cap violators
+    eco: SS shift before, setup 29.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
     eco: SS shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: SS shift after, setup 66.2 ps, tns 0.0 ps, hold 19.1 ps, 19 slew and 0 cap violators
-    eco: SS gen5 before, setup -6.1 ps, tns -9.3 ps, hold 19.1 ps, 19 slew and 0 cap violators
+    eco: SS shift after, setup 29.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
+    eco: SS gen5 before, setup 9.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
     eco: SS gen5, 1 resized cells moved back
-    eco: SS gen5, 19 cells inserted, 29 resized, 33 routed nets unrouted
-    eco: SS gen5, 879 cells on unrouted nets, 1809 more nets unrouted
-    [ERROR DRT-1231] Pin rx_fifo_wr_data\[65\]$_DFF_P_/SE does not have access point
-    eco: route attempt 1 stopped at rx_fifo_wr_data\[65\]$_DFF_P_, wires of 5 nets destroyed
-    eco: SS gen5 after, setup 14.0 ps, tns 0.0 ps, hold 19.1 ps, 1 slew and 0 cap violators
+    eco: SS gen5, 12 cells inserted, 16 resized, 31 routed nets unrouted
+    eco: SS gen5, 615 cells on unrouted nets, 1421 more nets unrouted
+    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    [ERROR DRT-1231] Pin u_tx_gen.g_row_dw\[2\].data_q\[12\]$_SDFF_PP0_/SE does not have access point
+    eco: route attempt 1 stopped at u_tx_gen.g_row_dw\[2\].data_q\[12\]$_SDFF_PP0_, wires of 5 nets destroyed
+    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
     [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 before, setup 14.0 ps, tns 0.0 ps, hold 19.1 ps, 1 slew and 0 cap violators
-    eco: SS gen5, 1 drivers of pins over the slew limit swapped to SLVT
-    eco: SS gen5 after, setup 14.0 ps, tns 0.0 ps, hold 19.1 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    eco: SS gen5, 0 drivers of pins over the slew limit swapped to SLVT
+    eco: SS gen5 after, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
 
 Final timing (flow reports)
 ---------------------------
 
 ::
 
-    gen5: wns 14.0 ps tns 0.0 ps hold 19.1 ps 
-    gen4: wns 14.0 ps tns 0.0 ps hold 19.1 ps 
-    shift: wns 64.5 ps tns 0.0 ps hold 19.1 ps 
+    gen5: wns 13.6 ps tns 0.0 ps hold 19.5 ps
+    gen4: wns 13.6 ps tns 0.0 ps hold 19.5 ps
+    shift: wns 29.3 ps tns 0.0 ps hold 19.5 ps
 
 Clock check at SS, gen5
 -----------------------
@@ -105,14 +108,15 @@ Clock check at SS, gen5
 ::
 
     clocks: build/chert_dll/6_final.odb, gen5 at SS, parasitics from the SPEF build/chert_dll/handoff/chert_dll_SS.spef
+    clocks: 4 sinks on other clocks, g4_enabled$_DFF_P_/CLK (pclk_g4), g5_enabled$_DFF_P_/CLK (pclk_g5), u_clk_pclk_mux.g4_request$_DFF_P_/CLK (pclk_g4), u_clk_pclk_mux.g5_request$_DFF_P_/CLK (pclk_g5)
     clocks: insertion is the latest late arrival at a sink, skew the spread of late arrivals (latest minus earliest) over one domain's sinks
     clock     from      sinks  port_ps  root_ps   earliest     latest    skew_ps  limits
-    clk_core  clk_core  10391      5.4     58.4      240.7      304.1       63.4  350, 80
-      earliest gen_crc_value[11]$_DFF_P_/CLK, latest u_rx_parse.b_chain_prop[29]$_DFF_P_/CLK
-    pclk      pclk_g5     957      5.8     90.4      211.7      268.0       56.3  350, 80
-      earliest tx_fifo_rd_flush$_DFF_P_/CLK, latest u_pipe_tx.read_data[100]$_DFF_P_/CLK
-    clk_cfg   clk_core    349      5.4    207.5      292.1      302.0        9.9  420, 80
-      earliest u_regs.increment[12][0]$_DFF_P_/CLK, latest cfg_ack_limit[11]$_SDFFE_PN0P_/CLK
+    clk_core  clk_core  10393      5.4     53.7      230.0      293.9       63.9  350, 80
+      earliest gen_crc_end[0]$_DFF_P_/CLK, latest u_replay.w_data[22]$_DFF_P_/CLK
+    pclk      pclk_g5     957      5.7     88.4      207.0      254.6       47.6  350, 80
+      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest rx_fifo_wr_data[94]$_DFF_P_/CLK
+    clk_cfg   clk_core    349      5.4    199.4      278.0      298.3       20.4  420, 80
+      earliest cfg_replay_limit[5]$_SDFFE_PN0P_/CLK, latest u_regs.increment[11][1]$_DFF_P_/CLK
     clocks: slew check not applicable, the SDC of gen5 sets no set_max_transition -clock_path, so no clock-path slew limit binds
     clocks check passed in gen5 at SS
 
@@ -121,30 +125,61 @@ Other own scripts
 
 ::
 
-    shares: SLVT 5828 of 79703 standard cells (7.3%), 111262 taps, fill and decap left out
-    shares: utilization 53.1% at the start (target 53%), 62.4% placed (11761 um2 of cells and taps, 6844 um2 of macros)
+    shares: SLVT 6269 of 79632 standard cells (7.9%), 111126 taps, fill and decap left out
+    shares: utilization 53.1% at the start (target 53%), 62.3% placed (11715 um2 of cells and taps, 6844 um2 of macros)
     shares: core 218.16 x 136.62 um, die 220.32 x 138.78 um, aspect 1.597:1
     shares check passed
     SCAN SHIFT PASS: 16 chains, 64 pattern bits each, seed 1
     FOUR STATE PASS: 30 control outputs known after reset
-    48 switches, 4241 phases, shortest 0.4966 ns (high 0.5034 ns, low 0.4966 ns), 1414 Gen4 and 2779 Gen5 phases
-    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4966 ns)
+    48 switches, 4241 phases, shortest 0.4963 ns (high 0.5037 ns, low 0.4963 ns), 1414 Gen4 and 2779 Gen5 phases
+    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4963 ns)
     48 switches, 4243 phases, shortest 0.5000 ns (high 0.5000 ns, low 0.5000 ns), 1414 Gen4 and 2781 Gen5 phases
+    RATE CHANGE PULSE PASS
     rate  seed     TLPs   judged     over  worst_ns  bench_only   dry  missing
     Gen5  1       20160    34886        0    12.330           0    24        0
     Gen5  2       20160    34939        0    12.435           0    21        0
     Gen4  1       40320    70063        0    20.445           0    11        0
-    Gen4  2       40320    70006        0    20.431           0    17        0
+    Gen4  2       40320    70008        0    20.431           0    17        0
     SAME RATE SWEEP FAIL
     proof dllp_inactive_hold: pass
+    proof pipe_tx_open_rem: pass
+    proof pipe_tx_stream: pass
+    proof replay_start_idle: pass
     proof rx_check_slots: pass
     proof rx_fifo_never_full: pass
     proof rx_parse_no_stall: pass
+    proof tx_fifo_edb_visible: pass
+    proof tx_fifo_never_full: pass
+    proof tx_fifo_writes: pass
+    proof tx_gen_edb_order: pass
+    proof tx_gen_replay_hold: pass
+    proof tx_gen_room: pass
+    proof tx_mux_merge: pass
     case equiv_dllp_long_inactive: fails as it must
+    case equiv_pipe_tx_edb_late: fails as it must
+    case equiv_pipe_tx_null_no_edb: fails as it must
+    case equiv_replay_blind_gen: fails as it must
     case equiv_rx_check_any_upper: fails as it must
     case equiv_rx_check_short_inactive: fails as it must
     case equiv_rx_fifo_slow_core: fails as it must
     case equiv_rx_parse_one_slot: fails as it must
+    case equiv_tx_fifo_late_write: fails as it must
+    case equiv_tx_fifo_same_step: fails as it must
+    case equiv_tx_fifo_stale_ack: fails as it must
+    case equiv_tx_fifo_writes_five: fails as it must
+    case equiv_tx_fifo_writes_split: fails as it must
+    case equiv_tx_gen_blind_replay: fails as it must
+    case equiv_tx_gen_free_framing: fails as it must
+    case equiv_tx_gen_no_stall: fails as it must
+    case equiv_tx_gen_room_late: fails as it must
+    case equiv_tx_mux_busy_start: fails as it must
+    case equiv_tx_mux_idle_open: fails as it must
+    task rate_change_flush: PASS as it must
+    task rate_change_down: PASS as it must
+    task rate_change_words: PASS as it must
+    task steady_pclk: PASS as it must
+    task bad_start_stale: FAIL as it must
+    task bad_start_lost: FAIL as it must
     views check passed (layout)
     views check passed (model gen5 SS)
     signoff: failed:

@@ -93,3 +93,7 @@ clean_934d9db_grt,934d9db,global route and setup repair then slew repair (gen5 S
 clean_934d9db_route,934d9db,detailed route (0 markers after 7 iterations); stopped by hand in the third ECO route attempt (FF slew 91 violators after the ECO's FF repair),,,,,0,
 clean_b65a6be_grt,b65a6be,global route and setup repair then slew repair (gen5 SS; global-route parasitics),-5.6,-5.6,10.2,0,,
 clean_b65a6be_final,b65a6be,final after the ECO (route attempt 1) and its threshold-voltage session (uninterrupted; extracted; signoff FAIL 25 passed: slack -0.51 ps at SS on fab_tx_ready and electrical on the stale slew row at FF),-0.5,-0.5,4.7,,0,11572
+clean_7062557,7062557,stopped by hand 10 minutes in (its checkout held the stale slew row at FF),,,,,,
+clean_6f6178e_grt,6f6178e,global route and setup repair then slew repair (gen5 SS; global-route parasitics),7.8,0,8.4,0,,
+clean_6f6178e_route,6f6178e,detailed route (0 markers after 7 iterations),,,,,0,
+clean_6f6178e_final,6f6178e,final after the ECO (route attempt 2) and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; release 1.2),13.6,0,0.9,,0,11572

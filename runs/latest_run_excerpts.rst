@@ -1,204 +1,0 @@
-Latest run report excerpts
-==========================
-
-Excerpts from the clean run of 4823a4b (``clean_4823a4b``, record Clean runs
-of 4823a4b and c74442b), the latest run to reach sign-off, copied from its
-logs. Lines are copied whole, and the lock check's line (not applicable in a
-worktree without the locked limits beside it) is left out. The layout picture of its final database is
-``runs/latest_layout_4823a4b.png`` (``make image-floorplan``).
-
-
-Sign-off verdict
-----------------
-
-::
-
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 25 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  structure    7 of 7 items passed, 33 s
-    PASS  design       14 of 14 items passed, 61 s
-    PASS  crossings    16 of 16 items passed, 92 s
-    PASS  equiv        6 of 6 items passed, 120 s
-    PASS  grid         7 of 7 items passed, 143 s
-    PASS  lvs          7 of 7 items passed, 237 s
-    PASS  bench        18 of 18 items passed, 260 s
-    PASS  rtl          6 of 6 items passed, 477 s
-    PASS  parasitics   3 of 3 items passed, 485 s
-    FAIL  electrical   13 of 19 items passed, 485 s
-            fail slew/gen5/TT: 4 pins over; worst _085376_/B 0.3218 ns (at most 0.32), _086271_/A1 0.3216 ns (at most 0.32)
-            fail slew/gen5/FF: 15 pins over; worst _085376_/B 0.3385 ns (at most 0.32), _086271_/A1 0.3383 ns (at most 0.32)
-            fail slew/gen4/TT: 4 pins over; worst _085376_/B 0.3218 ns (at most 0.32), _086271_/A1 0.3216 ns (at most 0.32)
-            fail slew/gen4/FF: 15 pins over; worst _085376_/B 0.3385 ns (at most 0.32), _086271_/A1 0.3383 ns (at most 0.32)
-            fail slew/shift/TT: 4 pins over; worst _085376_/B 0.3218 ns (at most 0.32), _086271_/A1 0.3216 ns (at most 0.32)
-            fail slew/shift/FF: 15 pins over; worst _085376_/B 0.3385 ns (at most 0.32), _086271_/A1 0.3383 ns (at most 0.32)
-    PASS  corners      14 of 14 items passed, 486 s
-    PASS  slack        54 of 54 items passed, 487 s
-    PASS  power        5 of 5 items passed, 533 s
-    PASS  macros       11 of 11 items passed, 537 s
-    PASS  coverage     7 of 7 items passed, 650 s
-    PASS  ir           2 of 2 items passed, 659 s
-    PASS  routing      6 of 6 items passed, 840 s
-    PASS  gatesim      24 of 24 items passed, 881 s
-    PASS  drc          3 of 3 items passed, 1000 s
-    PASS  mutants      2 of 2 items passed, 1103 s
-    PASS  clocks       30 of 30 items passed, 1180 s
-    PASS  exceptions   3 of 3 items passed, 1180 s
-    PASS  constrained  26 of 26 items passed, 1181 s
-    PASS  sdc          35 of 35 items passed, 1182 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        3 of 3 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL chert_dll (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-Sign-off figures
-----------------
-
-::
-
-    bench_line_rate_pct=99.26
-    bench_window_start_ns=961
-    bench_window_end_ns=3961
-    synth_cells=66376
-    die_area_um2=30576
-    core_area_um2=29805
-    cell_area_um2=11577
-    wire_length_um=6.5392e+05
-    power_mw=176.15
-    period_ns=0.8889
-    setup_slack_ns=0.007835
-    hold_slack_ns=0.005224
-    timed_endpoints=79685
-    exceptions=12
-    excepted_endpoints=202
-    max_delays_ns=0.5
-
-ECO sessions
-------------
-
-::
-
-    eco: FF gen5 before, setup 162.7 ps, tns 0.0 ps, hold -5.6 ps, 53 slew and 0 cap violators
-    eco: FF gen5, 31 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF gen5 after, setup 163.3 ps, tns 0.0 ps, hold 5.2 ps, 51 slew and 0 cap violators
-    eco: FF shift before, setup 260.2 ps, tns 0.0 ps, hold 1.9 ps, 51 slew and 0 cap violators
-    eco: FF shift, 4 cells inserted, 0 resized, 3 routed nets unrouted
-    eco: FF shift after, setup 260.2 ps, tns 0.0 ps, hold 5.2 ps, 51 slew and 0 cap violators
-    eco: SS shift before, setup 54.5 ps, tns 0.0 ps, hold 17.5 ps, 68 slew and 0 cap violators
-    eco: SS shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: SS shift after, setup 54.5 ps, tns 0.0 ps, hold 17.5 ps, 68 slew and 0 cap violators
-    eco: SS gen5 before, setup -8.5 ps, tns -18.6 ps, hold 17.5 ps, 68 slew and 0 cap violators
-    eco: SS gen5, 1 resized cells moved back
-    eco: SS gen5, 27 cells inserted, 20 resized, 57 routed nets unrouted
-    eco: SS gen5, 727 cells on unrouted nets, 1909 more nets unrouted
-    eco: SS gen5 before, setup 2.7 ps, tns 0.0 ps, hold 17.5 ps, 4 slew and 0 cap violators
-    [ERROR DRT-1231] Pin u_tx_gen.carry_rem\[1\]$_SDFFE_PP0P_/D does not have access point
-    eco: route attempt 1 stopped at u_tx_gen.carry_rem\[1\]$_SDFFE_PP0P_, wires of 5 nets destroyed
-    eco: SS gen5 before, setup 2.7 ps, tns 0.0 ps, hold 17.5 ps, 4 slew and 0 cap violators
-    [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 after, setup -30.1 ps, tns -62.9 ps, hold 17.5 ps, 6 slew and 0 cap violators
-    eco: SS gen5 before, setup -30.1 ps, tns -62.9 ps, hold 17.5 ps, 6 slew and 0 cap violators
-    eco: SS gen5, round 1, 45 cells swapped to SLVT
-    eco: SS gen5, 0 drivers of pins over the slew limit swapped to SLVT
-    eco: SS gen5 after, setup 7.8 ps, tns 0.0 ps, hold 17.5 ps, 0 slew and 0 cap violators
-
-Final timing (flow reports)
----------------------------
-
-::
-
-    gen5: wns 7.8 ps tns 0.0 ps hold 17.5 ps 
-    gen4: wns 7.8 ps tns 0.0 ps hold 17.5 ps 
-    shift: wns 61.8 ps tns 0.0 ps hold 17.5 ps 
-
-Clock check at SS, gen5
------------------------
-
-::
-
-    clocks: build/chert_dll/6_final.odb, gen5 at SS, parasitics from the SPEF build/chert_dll/handoff/chert_dll_SS.spef
-    clocks: 4 sinks on other clocks, g4_enabled$_DFF_P_/CLK (pclk_g4), g5_enabled$_DFF_P_/CLK (pclk_g5), u_clk_pclk_mux.g4_request$_DFF_P_/CLK (pclk_g4), u_clk_pclk_mux.g5_request$_DFF_P_/CLK (pclk_g5)
-    clocks: insertion is the latest late arrival at a sink, skew the spread of late arrivals (latest minus earliest) over one domain's sinks
-    clock     from      sinks  port_ps  root_ps   earliest     latest    skew_ps  limits
-    clk_core  clk_core  10393      5.4     54.2      228.7      300.7       72.1  350, 80
-      earliest gen_crc_value[58]$_DFF_P_/CLK, latest u_rx_check.u_lcrc.s1_sum_carry[24]$_DFF_P_/CLK
-    pclk      pclk_g5     957      5.8     90.0      224.0      263.4       39.3  350, 80
-      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest rx_fifo_wr_data[149]$_DFF_P_/CLK
-    clk_cfg   clk_core    349      5.4    192.2      277.0      285.7        8.7  420, 80
-      earliest u_regs.counter[4][13]$_DFF_P_/CLK, latest u_regs.counter[8][15]$_DFF_P_/CLK
-    clocks: slew check not applicable, the SDC of gen5 sets no set_max_transition -clock_path, so no clock-path slew limit binds
-    clocks check passed in gen5 at SS
-
-Other own scripts
------------------
-
-::
-
-    shares: SLVT 5615 of 79802 standard cells (7.0%), 111818 taps, fill and decap left out
-    shares: utilization 53.2% at the start (target 53%), 62.3% placed (11721 um2 of cells and taps, 6844 um2 of macros)
-    shares: core 218.16 x 136.62 um, die 220.32 x 138.78 um, aspect 1.597:1
-    shares check passed
-    SCAN SHIFT PASS: 16 chains, 64 pattern bits each, seed 1
-    FOUR STATE PASS: 30 control outputs known after reset
-    48 switches, 4243 phases, shortest 0.4963 ns (high 0.5037 ns, low 0.4963 ns), 1414 Gen4 and 2781 Gen5 phases
-    RATE CHANGE PULSE FAIL: 1379 phases shorter than 500 ps, 373 of them within 20 ns of a switch (shortest there 0.4963 ns)
-    48 switches, 4243 phases, shortest 0.5000 ns (high 0.5000 ns, low 0.5000 ns), 1414 Gen4 and 2781 Gen5 phases
-    RATE CHANGE PULSE PASS
-    rate  seed     TLPs   judged     over  worst_ns  bench_only   dry  missing
-    Gen5  1       20160    34886        0    12.330           0    24        0
-    Gen5  2       20160    34939        0    12.435           0    21        0
-    Gen4  1       40320    70063        0    20.445           0    11        0
-    Gen4  2       40320    70006        0    20.431           0    17        0
-    SAME RATE SWEEP FAIL
-    proof dllp_inactive_hold: pass
-    proof pipe_tx_open_rem: pass
-    proof pipe_tx_stream: pass
-    proof replay_start_idle: pass
-    proof rx_check_slots: pass
-    proof rx_fifo_never_full: pass
-    proof rx_parse_no_stall: pass
-    proof tx_fifo_edb_visible: pass
-    proof tx_fifo_never_full: pass
-    proof tx_fifo_writes: pass
-    proof tx_gen_edb_order: pass
-    proof tx_gen_replay_hold: pass
-    proof tx_gen_room: pass
-    proof tx_mux_merge: pass
-    case equiv_dllp_long_inactive: fails as it must
-    case equiv_pipe_tx_edb_late: fails as it must
-    case equiv_pipe_tx_null_no_edb: fails as it must
-    case equiv_replay_blind_gen: fails as it must
-    case equiv_rx_check_any_upper: fails as it must
-    case equiv_rx_check_short_inactive: fails as it must
-    case equiv_rx_fifo_slow_core: fails as it must
-    case equiv_rx_parse_one_slot: fails as it must
-    case equiv_tx_fifo_late_write: fails as it must
-    case equiv_tx_fifo_same_step: fails as it must
-    case equiv_tx_fifo_stale_ack: fails as it must
-    case equiv_tx_fifo_writes_five: fails as it must
-    case equiv_tx_gen_blind_replay: fails as it must
-    case equiv_tx_gen_free_framing: fails as it must
-    case equiv_tx_gen_no_stall: fails as it must
-    case equiv_tx_gen_room_late: fails as it must
-    case equiv_tx_mux_busy_start: fails as it must
-    case equiv_tx_mux_idle_open: fails as it must
-    task rate_change_flush: PASS as it must
-    task rate_change_down: PASS as it must
-    task rate_change_words: PASS as it must
-    task steady_pclk: PASS as it must
-    task bad_start_stale: FAIL as it must
-    task bad_start_lost: FAIL as it must
-    views check passed (layout)
-    views check passed (model gen5 SS)
-
-Failed own checks
------------------
-
-::
-
-    signoff
-    rate_change_pulse_sdf
-    same_rate_sweep

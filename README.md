@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_2299cf4`), drawn
+The picture is the final layout of the release run (`clean_6f6178e`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,78 +22,70 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.1. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+**Release 1.2. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
 and shift. Two of the specification's targets that the project's own
 scripts check are missed (the rate-change pulse and same-rate underruns),
 so the block is not signed off against the whole specification.** The
 figures of this release come from one uninterrupted `make signoff` on a
-clean checkout of commit 2299cf4 (run `clean_2299cf4`, record Release run
-in `runs/closure.rst`, report excerpts in `runs/release_run_excerpts.rst`).
-The release commit, f5f5114 (local tag v1.1), holds the same design, flow
-and checks, and adds the run's records, these notes and the rows of `signoff/pending` brought to the
-run's figures. `signoff run` gave `SIGNOFF PASS chert_dll: 27 passed`, with
-setup, output setup and hold met in every mode at SS, TT and FF, no pin over
-the slew limit, 0 routing violations, and the drc, lvs, ir, rtl, equiv,
-gatesim, bench, coverage and mutants checks passing. Two of the project's
-own scripts fail and stay open in `signoff/pending` with their figures and
-causes: the rate-change pulse with SDF (0.4966 ns against 500 ps) and the
-same-rate sweep (long TLPs that run the TX FIFO dry). The clock, shares,
-scan-shift, four-state, views, proof and bad-case scripts pass. Release 1.0
-(commit 2c31ad8, run `clean_22cc6c6`) was not signed off.
+clean checkout of commit 6f6178e (run `clean_6f6178e`, record Release run:
+clean run of 6f6178e in `runs/closure.rst`, report excerpts in
+`runs/release_run_excerpts.rst`). The release commit holds the same design,
+flow and checks, and adds the run's records, these notes and the rows of
+`signoff/pending` brought to the run's figures. `signoff run` gave
+`SIGNOFF PASS chert_dll: 27 passed`, with setup, output setup and hold met
+in every mode at SS, TT and FF, no pin over the slew limit at any corner,
+0 routing violations, and the drc, lvs, ir, rtl, equiv, gatesim, bench,
+coverage and mutants checks passing. Two of the project's own scripts fail
+and stay open in `signoff/pending` with their figures and causes: the
+rate-change pulse with SDF and the same-rate sweep (long TLPs that run the
+TX FIFO dry). The clock, shares, scan-shift, four-state, views, proof,
+flush and bad-case scripts pass.
 
-**The head of main is newer than release 1.1 and has not yet passed a clean
-run.** After the release the RTL changed twice, for two faults that the
-release has: the TX FIFO flush is a four-phase handshake and
-`pipe_dl_down` waits for its own port value (56dddfd), and the TX FIFO keeps
-room for a replay split (c74442b). The flow changed twice: the scan-enable
-buffers no longer share names with their nets (4823a4b), and the ECO mends
-slew at FF (c55f57d). The clean run of 4823a4b passed every sign-off check
-but electrical, with 15 pins over the slew limit at FF and 4 at TT (worst
-0.3385 ns against 0.32 ns). The ECO of c55f57d, tried on that run's routed
-database, left 4 pins at FF (0.3222 ns, one 55-pin net) and none at TT, so
-`signoff/pending` holds a row for slew at FF. The clean runs of c74442b and
-c55f57d stopped in their detailed route at 16 and 134 markers, nearly all
-in one corner by the south edge and the RX register file `g_bank[3]`
-(records Clean runs of 4823a4b and c74442b, and Slew repair at FF in the
-ECO). The final layout of the run of 4823a4b is `runs/latest_layout_4823a4b.png`
-and its report lines are in `runs/latest_run_excerpts.rst`. Until a clean
-run of the head passes, release 1.1 is the signed-off hand-off, and its
-figures stand in the table below.
+Release 1.2 carries two RTL fixes made after release 1.1: the TX FIFO flush
+as a four-phase handshake with `pipe_dl_down` held until its port value
+returns (56dddfd), and room in the TX FIFO for a replay split (c74442b). Its
+flow changed in five places: the scan-enable buffers no longer share names
+with their nets (4823a4b), the ECO mends slew at FF (c55f57d), each PIPE
+receive pin stands in the gap east of the register file that its port
+register writes (934d9db), placement repairs with a fanout limit of 32
+(b65a6be), and the hold repair's setup guard at FF is 220 ps (7062557).
+Release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off; release
+1.0 (2c31ad8, run `clean_22cc6c6`) did not.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+14.0 ps in gen5 and gen4 at SS) | signoff on `clean_2299cf4_final`, 2299cf4 |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +3.95 ps at FF) | as above |
-| output setup at SS | >= 0 | met (+31.6 ps) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 23.2 ps against 44.4 ps at SS) | as above |
-| clock slew at TT | 60 ps | 37.8 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.297 ns at FF) | as above |
-| clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,701 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_2299cf4_grt`, 2299cf4 |
-| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_2299cf4_final`, 2299cf4 |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.55% VSS, 1.63% VDD) | signoff on `clean_2299cf4_final`, 2299cf4 |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+13.6 ps in gen5 and gen4 at SS, `fab_tx_ready`) | signoff on `clean_6f6178e_final`, 6f6178e |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +0.94 ps at FF in shift, a synchronizer's first stage; +5.1 ps in gen5 and gen4) | as above |
+| output setup at SS | >= 0 | met (+19.7 ps, `pipe_tx_data[124]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 18.9 ps against 44.4 ps at SS) | as above |
+| clock slew at TT | 60 ps | 37.0 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.287 ns at SS, 0.267 ns at FF) | as above |
+| clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
+| global-route overflow | none | 0 | `clean_6f6178e_grt`, 6f6178e |
+| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_6f6178e_final`, 6f6178e |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 2.10% VDD, 1.22% VSS) | signoff on `clean_6f6178e_final`, 6f6178e |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 304.1, 268.0, 302.0 ps | `scripts/check_clocks.tcl` in `clean_2299cf4`, 2299cf4 |
-| skew at SS, routed | 80 ps | clk_core 63.4, pclk 56.3, clk_cfg 9.9 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,703 standard cells routed, 65,994 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_2299cf4`, 2299cf4 |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 293.9, 254.6, 298.3 ps | `scripts/check_clocks.tcl` in `clean_6f6178e`, 6f6178e |
+| skew at SS, routed | 80 ps | clk_core 63.9, pclk 47.6, clk_cfg 20.4 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 79,632 standard cells routed, 65,942 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_6f6178e`, 6f6178e |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.4% placed | as above |
-| SLVT share | at most 35% of cells | 7.3% (5,828 of 79,703) | as above |
-| power, workload | estimate | 176.8 mW | signoff on `clean_2299cf4_final`, 2299cf4 |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.3% placed | as above |
+| SLVT share | at most 35% of cells | 7.9% (6,269 of 79,632) | as above |
+| power, workload | estimate | 176.0 mW | signoff on `clean_6f6178e_final`, 6f6178e |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.26% (`FIGURE line_rate_pct`) | bench `workload` in `clean_2299cf4`, 2299cf4 |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_6f6178e`, 6f6178e |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_2299cf4`, 2299cf4 |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_6f6178e`, 6f6178e |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_2299cf4_final`, 2299cf4 |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4966 ns | `scripts/rate_change_pulse.sh` in `clean_2299cf4`, 2299cf4 |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.8%; mutants 26 of 30 and 20 of 20 | signoff on `clean_2299cf4_final`, 2299cf4 |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by ten proofs under stated assumptions (the stream rules of `tx_gen`, `tx_mux` and the replay path, the crossbar's framing, no mid-traffic link reset) | head (c74442b and later): `tests/equiv/run.sh`, 14 proofs pass, 19 cases fail; clean run of 4823a4b: 14 pass, 18 fail; release 1.1 RTL: 8 proofs under more assumptions (4242e62) |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_2299cf4`, 2299cf4 |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_2299cf4`, 2299cf4 |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6f6178e_final`, 6f6178e |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4963 ns | `scripts/rate_change_pulse.sh` in `clean_6f6178e`, 6f6178e |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_6f6178e_final`, 6f6178e |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by ten proofs under stated assumptions (the stream rules of `tx_gen`, `tx_mux` and the replay path, the crossbar's framing, no mid-traffic link reset) | `tests/equiv/run.sh` in `clean_6f6178e`: 14 proofs pass, 19 cases fail as they must |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_6f6178e`, 6f6178e |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_6f6178e`, 6f6178e |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -180,11 +172,10 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit c0bf050, whose design, flow
-and checks are those of the release run (2299cf4), with an empty HOME in
-918 s on 15 cores, and after the release from a fresh clone of 7656b25 in
-940 s on 13 cores and of c5db449 (the head's RTL, flow and checks) in 978 s
-on 15 cores.
+`.ci/run` passed from a fresh clone of commit 6f6178e, whose design, flow
+and checks are those of the release run, with an empty HOME in 1,048 s on
+8 cores (beside the release run on the other seven). Release 1.1's code
+(c0bf050) passed in 918 s on 15 cores.
 
 Contents
 --------
@@ -273,6 +264,15 @@ Closed items
   in its own session it reached 0 (record ECO stops in the runs of fcd1f8a
   and 20c04b3). Buffer removal is out of the ECO's setup session, whose route
   merge stopped a run with GRT-0703.
+- In the release run `clean_6f6178e`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`. Slew is met at SS, TT and FF
+  (worst 0.267 ns at FF, against 0.3385 ns in the run of 4823a4b), because
+  placement now splits nets of more than 32 loads. The detailed route ended
+  at 0 markers with the receive pins placed by register file, where the runs
+  of c74442b and c55f57d kept 16 and 134 by `u_rx_fifo.g_bank[3]`. Setup
+  met by 13.6 ps with the hold guard of 220 ps at FF, where the run of
+  b65a6be missed by 0.51 ps (record Receive pins by register file, and a
+  fanout limit at placement).
 
 Open items
 ----------
@@ -281,7 +281,7 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `rate_change_pulse_sdf`: 0.4966 ns at SS (high phase 0.5034 ns). The
+- `rate_change_pulse_sdf`: 0.4963 ns at SS (high phase 0.5037 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -301,16 +301,6 @@ own.
   Inactive off for 16 cycles or pclk running through the handshake. Still
   assumed: the stream rules of what `tx_gen`, `tx_mux` and the replay path
   write, the crossbar's framing, and no link reset in mid-traffic.
-- `chert_dll:electrical:slew/*/FF` (head only): 4 pins over the slew
-  limit at FF, worst 0.3222 ns, on the layout of the clean run of 4823a4b
-  with the ECO of c55f57d. The net is bit 118 of the replay write data
-  (`rw_data`), 55 pins behind one repeater; it reads 306.8 ps at FF before
-  the ECO's setup session and 323.7 ps after its route, and the FF repair
-  did not split it.
-- Detailed-route markers in the corner by the south edge and
-  `u_rx_fifo.g_bank[3]` (x 60 to 70 um, y 0 to 10 um): 16 and 134 in the
-  clean runs of c74442b and c55f57d, 0 in that of 4823a4b. The PIPE receive
-  inputs, their hold buffers and the register file's pins meet there.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
@@ -321,12 +311,24 @@ own.
   latter no cell within 2 um of the pin had moved). The cause in the
   router's pin access was not traced; the stage's next attempt, in a session
   of its own, routes clean.
-- Hold at FF has +3.95 ps (`u_rx_parse.a_data[14]` to `a_data[24]`, a scan
-  hop). Flat timing at a top level has read hold inside a block 4 to 6 ps
-  worse than the block alone, so the top should time the block flat before
-  it relies on this margin.
+- Hold at FF in shift has +0.94 ps (`tick_gray[1]` to the first stage of
+  `u_sync_ticks`, a crossing that scan_clk times on both sides), and +5.1 ps
+  in gen5 and gen4. Flat timing at a top level has read hold inside a block
+  4 to 6 ps worse than the block alone, so the top should time the block
+  flat before it relies on these margins.
+- The hold repair's setup guard at FF (220 ps) keeps hold buffers off the
+  paths that are critical in gen5 at SS only in the gen5 session. The FF
+  session in shift, where those paths have a large setup slack, put a hold
+  buffer on the stem of `fab_tx_start[1]` in the release run, and
+  `fab_tx_ready` met its budget by 13.6 ps with it.
+- The fanout limit at placement added about 800 buffers (1,416 in 209 nets
+  against 608 in 47 in the run of 934d9db). The placement estimate's
+  underrating of long nets on the lower layers, which it works around, is
+  not fixed.
 - The flow's stages do not repeat exactly at a fixed thread count: the runs
   of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps at global route from the
-  same netlist and floorplan, and the runs of 20c04b3 and 2299cf4 +5.6 and
-  +17.1 ps from the same code up to that stage. The ECO on a given input did
+  same netlist and floorplan, the runs of 20c04b3 and 2299cf4 +5.6 and
+  +17.1 ps from the same code up to that stage, and the runs of b65a6be and
+  6f6178e found 2,167 and 2,196 hold endpoints at FF after the tree from the
+  same code up to that stage. The ECO on a given input did
   repeat (record ECO stops in the runs of fcd1f8a and 20c04b3).
