@@ -174,7 +174,8 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `.ci/run` passed from a fresh clone of commit 6f6178e, whose design, flow
 and checks are those of the release run, with an empty HOME in 1,048 s on
-8 cores (beside the release run on the other seven). Release 1.1's code
+8 cores (beside the release run on the other seven), and from a fresh clone
+of the release commit 6902145 in 1,056 s on 15 cores. Release 1.1's code
 (c0bf050) passed in 918 s on 15 cores.
 
 Contents
