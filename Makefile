@@ -102,10 +102,12 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 # The routed misses are mended on extracted parasitics in one session for
 # each corner and mode. Every hold session writes the SPEF of its result for
 # the next, and the setup session routes every net that any of them changed.
-# A last session swaps the threshold voltage of cells on paths that the
-# route left short, with no route after it.
+# Hold at FF is then checked on the routed result in both modes, and what
+# that mends is routed in a round of its own. A last session swaps the
+# threshold voltage of cells on paths that the routes left short, with no
+# route after it.
 ECO_INPUTS := flow/eco.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
-eco: $(BUILD_DIR)/5_3_4_vt.odb
+eco: $(BUILD_DIR)/5_3_8_vt.odb
 
 $(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/gate_libraries.tcl $(SETTINGS)
 	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
@@ -128,26 +130,41 @@ $(BUILD_DIR)/5_3_eco_edit.odb: $(BUILD_DIR)/5_3_3_hold_shift_ss.odb $(ECO_INPUTS
 
 # An attempt that stops on DRT-1231 exits with 3 and leaves a new route input.
 ECO_ROUTE_ATTEMPTS := 4
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_edit.odb $(ECO_INPUTS)
-	cp $(BUILD_DIR)/5_3_eco_edit.odb $(BUILD_DIR)/5_3_eco_route_input.odb
+define eco_route
+	cp $(BUILD_DIR)/$(2).odb $(BUILD_DIR)/$(3)_input.odb
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  log=$(BUILD_DIR)/5_3_eco_route_$$attempt.log; \
-	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco.tcl > $$log 2>&1; status=$$?; \
+	  log=$(BUILD_DIR)/$(3)_$$attempt.log; \
+	  ECO_STEP=$(1) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco.tcl > $$log 2>&1; status=$$?; \
 	  grep "^eco:" $$log; \
 	  [ $$status -eq 3 ] || break; \
 	done; \
 	if [ $$status -ne 0 ]; then tail -n 40 $$log; exit 1; fi; \
-	grep "DRT-0199\|^Total wire length =" $$log | tail -n 2
+	grep "DRT-0199\|^Total wire length =" $$log | tail -n 2 || true
+endef
 
-$(BUILD_DIR)/5_3_4_vt.odb: $(BUILD_DIR)/5_3_eco.odb $(ECO_INPUTS)
-	$(call run,ECO_STEP=vt $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_4_vt.log)
-	grep "^eco:" $(BUILD_DIR)/5_3_4_vt.log
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_edit.odb $(ECO_INPUTS)
+	$(call eco_route,route,5_3_eco_edit,5_3_eco_route)
+
+$(BUILD_DIR)/5_3_5_recheck.odb: $(BUILD_DIR)/5_3_eco.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=recheck $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_5_recheck.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_5_recheck.log
+
+$(BUILD_DIR)/5_3_6_recheck_shift.odb: $(BUILD_DIR)/5_3_5_recheck.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=recheck_shift $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_6_recheck_shift.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_6_recheck_shift.log
+
+$(BUILD_DIR)/5_3_7_recheck_route.odb: $(BUILD_DIR)/5_3_6_recheck_shift.odb $(ECO_INPUTS)
+	$(call eco_route,recheck_route,5_3_6_recheck_shift,5_3_7_recheck_route)
+
+$(BUILD_DIR)/5_3_8_vt.odb: $(BUILD_DIR)/5_3_7_recheck_route.odb $(ECO_INPUTS)
+	$(call run,ECO_STEP=vt $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_8_vt.log)
+	grep "^eco:" $(BUILD_DIR)/5_3_8_vt.log
 
 # FINAL DATABASE AND GDS
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_4_vt.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_8_vt.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call openroad_run,flow/final.tcl,$(BUILD_DIR)/6_final.log)
 	cat $(BUILD_DIR)/reports/final_gen5.summary
 

@@ -6,6 +6,11 @@ source $flow_dir/gate_libraries.tcl
 # clock-tree stage: gen5 at FF, shift at FF and at SS. Slew, setup and the
 # rest of hold follow at SS in gen5, in a last session that also routes every
 # net that an earlier one changed. Each session reads the SPEF of its input.
+# A net that one hold session changes is unrouted in the next, whose
+# estimate can overrate its wire. In the run of 6f6178e a 37 um scan hop read
+# 7.1 fF against 5.0 fF extracted, and shift at FF ended at +0.9 ps after the
+# session had seen +8 ps. Hold at FF is therefore checked again in both modes
+# on the routed result, and what it mends is routed in a round of its own.
 set step $::env(ECO_STEP)
 set sessions {
   extract       {SS gen5  5_2_route           {}                  5_3_0_route}
@@ -14,7 +19,10 @@ set sessions {
   hold_shift_ss {SS shift 5_3_2_hold_shift_ff 5_3_2_hold_shift_ff 5_3_3_hold_shift_ss}
   setup         {SS gen5  5_3_3_hold_shift_ss 5_3_3_hold_shift_ss 5_3_eco_edit}
   route         {SS gen5  5_3_eco_route_input 5_3_3_hold_shift_ss 5_3_eco}
-  vt            {SS gen5  5_3_eco             5_3_eco             5_3_4_vt}
+  recheck       {FF gen5  5_3_eco             5_3_eco             5_3_5_recheck}
+  recheck_shift {FF shift 5_3_5_recheck       5_3_5_recheck       5_3_6_recheck_shift}
+  recheck_route {SS gen5  5_3_7_recheck_route_input 5_3_6_recheck_shift 5_3_7_recheck_route}
+  vt            {SS gen5  5_3_7_recheck_route 5_3_7_recheck_route 5_3_8_vt}
 }
 lassign [dict get $sessions $step] corner mode input spef output
 read_gate_libraries $corner
@@ -240,7 +248,18 @@ proc destroy_signal_wires {} {
   return $destroyed
 }
 
-if {$step eq "route"} {
+proc open_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$step in {route recheck_route}} {
   if {![grt::have_routes]} {
     error "eco: the route input holds no global routes"
   }
@@ -249,11 +268,16 @@ if {$step eq "route"} {
   if {$attempt == $eco_route_cell_attempts + 1} {
     puts "eco: route attempt $attempt from the guides, wires of [destroy_signal_wires] signal nets destroyed"
   }
+  set unrouted [open_nets]
+  puts "eco: $step attempt $attempt, $unrouted nets without wires"
   utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-      -drc_report_iter_step 5 -verbose 1
-  } message]
+  set failed 0
+  if {$unrouted > 0} {
+    set failed [catch {
+      detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/${output}_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1
+    } message]
+  }
   set route_output [utl::teeStringEnd]
   if {$failed} {
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_output -> name]} {

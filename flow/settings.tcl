@@ -267,7 +267,7 @@ proc fill_masters {} {
 set extraction_rules $platform/rcx_patterns.rules
 
 # ECO
-set eco_hold_margin 5
+set eco_hold_margin 8
 # Hold buffers stay off paths with less than this setup slack in the
 # session's corner. A path at 0 ps at SS has about 200 ps at FF, so the FF
 # guard keeps them off the paths that miss setup at SS. In the shift sessions
