@@ -1291,6 +1291,15 @@ setup is repaired once more with a 30 ps margin, because extraction reads
 the routed paths about 18 ps worse than global route (run record Routing
 capacity).
 
+On the routed database hold is mended again on extracted parasitics, with an
+8 ps margin, in one session each for gen5 at FF, shift at FF and shift at SS,
+and setup follows at SS in gen5. A net that one session changes is unrouted
+in the next, whose estimate can overrate its wire, so hold at FF is checked
+once more on the routed result in both modes, and what that check mends is
+routed in a round of its own. The margin leaves room for the 4 to 6 ps by
+which flat timing at a top can read hold inside a block worse than the block
+alone (run record Hold checked again after the ECO route).
+
 Modes
 ~~~~~
 

@@ -117,8 +117,13 @@ proc net_pins {} {
 
 # ROUTED PARASITICS
 # Nets that an earlier session changed have no wires, so they are not in its
-# SPEF and keep the placement estimate.
-estimate_parasitics -placement
+# SPEF and keep the placement estimate. The recheck sessions take the SPEF
+# alone, because on the routed result of the ECO the placement estimate under
+# it stopped repair_timing and repair_design with EST-0104 (inconsistent
+# parasitics state).
+if {$step ni {recheck recheck_shift}} {
+  estimate_parasitics -placement
+}
 read_spef $build_dir/$spef.spef
 
 # The port budgets take their reference registers' arrivals when the SDC is
