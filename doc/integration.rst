@@ -5,12 +5,12 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.2 holds 79,632 standard cells and 20 macros. The ports
+block of release 1.3 holds 79,641 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.2 come from the release run, the clean run of
-commit 6f6178e (``clean_6f6178e`` in the runs table), whose sign-off gave
+The views of release 1.3 come from the release run, the clean run of
+commit d0e8212 (``clean_d0e8212`` in the runs table), whose sign-off gave
 ``SIGNOFF PASS``, and the open items at the end give that run's figures.
 The checks of the views below were first measured on earlier runs, which
 each section names, and pass on the release run's views.
@@ -426,15 +426,15 @@ pins as ideal sources and the workload's power, gives the block's share:
 ======  ===============  =================================  ==================
 rail    block's drop     worst point                        left for the top
 ======  ===============  =================================  ==================
-VDD     2.10% (14.7 mV)  a clock buffer of the macro        0.40% (2.8 mV)
+VDD     2.09% (14.6 mV)  a clock buffer of the macro        0.41% (2.9 mV)
                          branch below the replay RAMs
-VSS     1.22% (8.6 mV)   a clk_core leaf clock buffer       1.28% (9.0 mV)
+VSS     1.26% (8.8 mV)   a pclk leaf clock buffer           1.24% (8.7 mV)
 ======  ===============  =================================  ==================
 
 These are the release run's figures. The plan gave each level 1.25%, so the
-block takes 0.85 points more on VDD and 0.03 less on VSS, and the top must
-bring VDD to the M9 pins within 0.40% and VSS within 1.28%. Release 1.1 read
-1.63% and 1.55% on the same grid, so the VDD figure moves by about half a
+block takes 0.84 points more on VDD and 0.01 more on VSS, and the top must
+bring VDD to the M9 pins within 0.41% and VSS within 1.24%. Release 1.1 read
+1.63% and 1.55% on the same grid, and release 1.2 2.10% and 1.22%, so the VDD figure moves by about half a
 point with the placement of the clock buffers. These figures rest
 on the macros' estimated power and are estimates.
 
@@ -465,12 +465,12 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_6f6178e``.
+Each item gives its figure from the release run ``clean_d0e8212``.
 ``signoff/pending`` holds the project's own open rows. Sign-off passes, so
 no sign-off row is open.
 
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4963 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4961 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
@@ -489,13 +489,13 @@ no sign-off row is open.
   and a word is overwritten if the reader stands still meanwhile; the partner
   then Naks or times out and the replay recovers (design review, TX FIFO
   overflow by an urgent DLLP during a replay).
-- Hold at FF has +0.94 ps in shift, on the crossing from ``tick_gray[1]`` to
-  the first stage of ``u_sync_ticks``, which scan_clk clocks on both sides,
-  and +5.1 ps in gen5 and gen4. Flat timing at a top level can read hold
-  inside a block a few ps worse than the block alone, so the top should time
-  the block flat.
-- The block's static drop on VDD is 2.10% of the 2.5% per rail, which leaves
-  the top 0.40% (Power).
+- Hold at FF has +8.0 ps in every mode (release 1.2 had +0.94 ps in shift).
+  Flat timing at a top level has read hold inside a block 4 to 6 ps worse
+  than the block alone, so the top should still time the block flat.
+- The block's static drop on VDD is 2.09% of the 2.5% per rail, which leaves
+  the top 0.41% (Power). Its worst point is at the east end of the row
+  segment between ``u_tx_fifo.g_rf[0]`` and ``g_rf[1]``, whose rails reach
+  one M5 strap only.
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest (run ``clean_ac17751``), and in
   shift have no AXI arcs.

@@ -1,8 +1,8 @@
 Release run report excerpts
 ===========================
 
-Excerpts from the release run ``clean_6f6178e`` (record Release run: clean
-run of 6f6178e), copied from its logs. Lines are copied whole, and the lock
+Excerpts from the release run ``clean_d0e8212`` (record Release run: clean
+run of d0e8212), copied from its logs. Lines are copied whole, and the lock
 check's line (not applicable in a worktree without the locked limits beside
 it) is left out.
 
@@ -14,31 +14,31 @@ Sign-off verdict
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 29 s
-    PASS  size         2 of 2 items passed, 30 s
-    PASS  structure    7 of 7 items passed, 37 s
-    PASS  design       14 of 14 items passed, 59 s
-    PASS  lvs          7 of 7 items passed, 219 s
-    PASS  equiv        6 of 6 items passed, 234 s
-    PASS  grid         7 of 7 items passed, 239 s
-    PASS  parasitics   3 of 3 items passed, 392 s
-    PASS  electrical   19 of 19 items passed, 393 s
-    PASS  corners      14 of 14 items passed, 396 s
-    PASS  slack        54 of 54 items passed, 398 s
-    PASS  crossings    16 of 16 items passed, 451 s
-    PASS  macros       11 of 11 items passed, 488 s
-    PASS  bench        18 of 18 items passed, 496 s
-    PASS  power        5 of 5 items passed, 628 s
-    PASS  coverage     7 of 7 items passed, 647 s
-    PASS  ir           2 of 2 items passed, 842 s
-    PASS  routing      6 of 6 items passed, 844 s
-    PASS  rtl          6 of 6 items passed, 848 s
-    PASS  gatesim      24 of 24 items passed, 1019 s
-    PASS  drc          3 of 3 items passed, 1050 s
-    PASS  mutants      2 of 2 items passed, 1169 s
-    PASS  exceptions   3 of 3 items passed, 1410 s
-    PASS  clocks       30 of 30 items passed, 1410 s
-    PASS  constrained  26 of 26 items passed, 1410 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  equiv        6 of 6 items passed, 188 s
+    PASS  lvs          7 of 7 items passed, 216 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    PASS  electrical   19 of 19 items passed, 340 s
+    PASS  slack        54 of 54 items passed, 342 s
+    PASS  corners      14 of 14 items passed, 342 s
+    PASS  crossings    16 of 16 items passed, 368 s
+    PASS  grid         7 of 7 items passed, 446 s
+    PASS  power        5 of 5 items passed, 531 s
+    PASS  coverage     7 of 7 items passed, 581 s
+    PASS  ir           2 of 2 items passed, 700 s
+    PASS  macros       11 of 11 items passed, 798 s
+    PASS  bench        18 of 18 items passed, 935 s
+    PASS  routing      6 of 6 items passed, 983 s
+    PASS  rtl          6 of 6 items passed, 984 s
+    PASS  gatesim      24 of 24 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1082 s
+    PASS  mutants      2 of 2 items passed, 1189 s
+    PASS  exceptions   3 of 3 items passed, 1412 s
+    PASS  clocks       30 of 30 items passed, 1413 s
+    PASS  constrained  26 of 26 items passed, 1413 s
     PASS  sdc          35 of 35 items passed, 1414 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
@@ -54,13 +54,13 @@ Sign-off verdict
     synth_cells=65942
     die_area_um2=30576
     core_area_um2=29805
-    cell_area_um2=11572
-    wire_length_um=6.3862e+05
+    cell_area_um2=11575
+    wire_length_um=6.3831e+05
     power_mw=175.96
     period_ns=0.8889
-    setup_slack_ns=0.013631
-    hold_slack_ns=0.000943
-    timed_endpoints=79568
+    setup_slack_ns=0.013712
+    hold_slack_ns=0.008013
+    timed_endpoints=79571
     exceptions=12
     excepted_endpoints=202
     max_delays_ns=0.5
@@ -70,37 +70,45 @@ ECO sessions
 
 ::
 
-    eco: FF gen5 before, setup 155.7 ps, tns 0.0 ps, hold -7.7 ps, 21 slew and 0 cap violators
-    eco: FF gen5, 56 cells inserted, 0 resized, 55 routed nets unrouted
-    eco: FF gen5 after, setup 156.2 ps, tns 0.0 ps, hold 5.1 ps, 0 slew and 0 cap violators
-    eco: FF shift before, setup 248.4 ps, tns 0.0 ps, hold -3.9 ps, 0 slew and 0 cap violators
-    eco: FF shift, 8 cells inserted, 0 resized, 4 routed nets unrouted
-    eco: FF shift after, setup 248.5 ps, tns 0.0 ps, hold 5.0 ps, 0 slew and 0 cap violators
-    eco: SS shift before, setup 29.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
+    eco: FF gen5 before, setup 155.8 ps, tns 0.0 ps, hold -6.2 ps, 0 slew and 0 cap violators
+    eco: FF gen5, 116 cells inserted, 0 resized, 114 routed nets unrouted
+    eco: FF gen5 after, setup 157.2 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 241.2 ps, tns 0.0 ps, hold 0.7 ps, 0 slew and 0 cap violators
+    eco: FF shift, 6 cells inserted, 0 resized, 4 routed nets unrouted
+    eco: FF shift after, setup 241.2 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: SS shift before, setup 17.9 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
     eco: SS shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: SS shift after, setup 29.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
-    eco: SS gen5 before, setup 9.5 ps, tns 0.0 ps, hold 19.5 ps, 5 slew and 0 cap violators
-    eco: SS gen5, 1 resized cells moved back
-    eco: SS gen5, 12 cells inserted, 16 resized, 31 routed nets unrouted
-    eco: SS gen5, 615 cells on unrouted nets, 1421 more nets unrouted
-    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
-    [ERROR DRT-1231] Pin u_tx_gen.g_row_dw\[2\].data_q\[12\]$_SDFF_PP0_/SE does not have access point
-    eco: route attempt 1 stopped at u_tx_gen.g_row_dw\[2\].data_q\[12\]$_SDFF_PP0_, wires of 5 nets destroyed
-    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    eco: SS shift after, setup 17.9 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup -5.1 ps, tns -8.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: SS gen5, 0 resized cells moved back
+    eco: SS gen5, 17 cells inserted, 41 resized, 31 routed nets unrouted
+    eco: SS gen5, 936 cells on unrouted nets, 1933 more nets unrouted
+    eco: SS gen5 before, setup 14.4 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: route attempt 1, 2293 nets without wires
     [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 after, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
-    eco: SS gen5 before, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 13.7 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: FF gen5 before, setup 164.0 ps, tns 0.0 ps, hold 7.7 ps, 0 slew and 0 cap violators
+    eco: FF gen5, 1 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF gen5 after, setup 164.0 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 261.2 ps, tns 0.0 ps, hold 3.4 ps, 0 slew and 0 cap violators
+    eco: FF shift, 2 cells inserted, 0 resized, 1 routed nets unrouted
+    eco: FF shift after, setup 261.2 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: recheck_route attempt 1, 5 nets without wires
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: SS gen5 after, setup 13.7 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 13.7 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
     eco: SS gen5, 0 drivers of pins over the slew limit swapped to SLVT
-    eco: SS gen5 after, setup 13.6 ps, tns 0.0 ps, hold 19.5 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 13.7 ps, tns 0.0 ps, hold 21.3 ps, 0 slew and 0 cap violators
 
 Final timing (flow reports)
 ---------------------------
 
 ::
 
-    gen5: wns 13.6 ps tns 0.0 ps hold 19.5 ps
-    gen4: wns 13.6 ps tns 0.0 ps hold 19.5 ps
-    shift: wns 29.3 ps tns 0.0 ps hold 19.5 ps
+    gen5: wns 13.7 ps tns 0.0 ps hold 21.3 ps
+    gen4: wns 13.7 ps tns 0.0 ps hold 21.3 ps
+    shift: wns 80.2 ps tns 0.0 ps hold 21.3 ps
 
 Clock check at SS, gen5
 -----------------------
@@ -111,11 +119,11 @@ Clock check at SS, gen5
     clocks: 4 sinks on other clocks, g4_enabled$_DFF_P_/CLK (pclk_g4), g5_enabled$_DFF_P_/CLK (pclk_g5), u_clk_pclk_mux.g4_request$_DFF_P_/CLK (pclk_g4), u_clk_pclk_mux.g5_request$_DFF_P_/CLK (pclk_g5)
     clocks: insertion is the latest late arrival at a sink, skew the spread of late arrivals (latest minus earliest) over one domain's sinks
     clock     from      sinks  port_ps  root_ps   earliest     latest    skew_ps  limits
-    clk_core  clk_core  10393      5.4     53.7      230.0      293.9       63.9  350, 80
-      earliest gen_crc_end[0]$_DFF_P_/CLK, latest u_replay.w_data[22]$_DFF_P_/CLK
-    pclk      pclk_g5     957      5.7     88.4      207.0      254.6       47.6  350, 80
-      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest rx_fifo_wr_data[94]$_DFF_P_/CLK
-    clk_cfg   clk_core    349      5.4    199.4      278.0      298.3       20.4  420, 80
+    clk_core  clk_core  10393      5.5     54.0      231.8      283.8       52.0  350, 80
+      earliest gen_data[83]$_DFF_P_/CLK, latest u_replay.u_table.pos_q[1472]$_DFF_P_/CLK
+    pclk      pclk_g5     957      5.7     86.3      203.6      248.2       44.6  350, 80
+      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest rx_fifo_wr_data[98]$_DFF_P_/CLK
+    clk_cfg   clk_core    349      5.5    189.5      267.8      288.2       20.5  420, 80
       earliest cfg_replay_limit[5]$_SDFFE_PN0P_/CLK, latest u_regs.increment[11][1]$_DFF_P_/CLK
     clocks: slew check not applicable, the SDC of gen5 sets no set_max_transition -clock_path, so no clock-path slew limit binds
     clocks check passed in gen5 at SS
@@ -125,14 +133,14 @@ Other own scripts
 
 ::
 
-    shares: SLVT 6269 of 79632 standard cells (7.9%), 111126 taps, fill and decap left out
-    shares: utilization 53.1% at the start (target 53%), 62.3% placed (11715 um2 of cells and taps, 6844 um2 of macros)
+    shares: SLVT 6303 of 79641 standard cells (7.9%), 110986 taps, fill and decap left out
+    shares: utilization 53.1% at the start (target 53%), 62.3% placed (11718 um2 of cells and taps, 6844 um2 of macros)
     shares: core 218.16 x 136.62 um, die 220.32 x 138.78 um, aspect 1.597:1
     shares check passed
     SCAN SHIFT PASS: 16 chains, 64 pattern bits each, seed 1
     FOUR STATE PASS: 30 control outputs known after reset
-    48 switches, 4241 phases, shortest 0.4963 ns (high 0.5037 ns, low 0.4963 ns), 1414 Gen4 and 2779 Gen5 phases
-    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4963 ns)
+    48 switches, 4241 phases, shortest 0.4961 ns (high 0.5039 ns, low 0.4961 ns), 1414 Gen4 and 2779 Gen5 phases
+    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4961 ns)
     48 switches, 4243 phases, shortest 0.5000 ns (high 0.5000 ns, low 0.5000 ns), 1414 Gen4 and 2781 Gen5 phases
     RATE CHANGE PULSE PASS
     rate  seed     TLPs   judged     over  worst_ns  bench_only   dry  missing

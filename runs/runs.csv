@@ -98,3 +98,6 @@ clean_6f6178e_grt,6f6178e,global route and setup repair then slew repair (gen5 S
 clean_6f6178e_route,6f6178e,detailed route (0 markers after 7 iterations),,,,,0,
 clean_6f6178e_final,6f6178e,final after the ECO (route attempt 2) and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; release 1.2),13.6,0,0.9,,0,11572
 eco_test_d0e8212,d0e8212,ECO with the 8 ps hold margin and the recheck round on the routed database of clean_6f6178e (own timing on the final SPEF; no sign-off),14.2,0,8.0,,0,11580
+clean_d0e8212_grt,d0e8212,global route and setup repair then slew repair (gen5 SS; global-route parasitics),9.6,0,10.2,0,,
+clean_d0e8212_route,d0e8212,detailed route (0 markers after 7 iterations),,,,,0,
+clean_d0e8212_final,d0e8212,final after the ECO with the recheck round and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; release 1.3),13.7,0,8.0,,0,11575

@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_6f6178e`), drawn
+The picture is the final layout of the release run (`clean_d0e8212`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,13 +22,13 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.2. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+**Release 1.3. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
 and shift. Two of the specification's targets that the project's own
 scripts check are missed (the rate-change pulse and same-rate underruns),
 so the block is not signed off against the whole specification.** The
 figures of this release come from one uninterrupted `make signoff` on a
-clean checkout of commit 6f6178e (run `clean_6f6178e`, record Release run:
-clean run of 6f6178e in `runs/closure.rst`, report excerpts in
+clean checkout of commit d0e8212 (run `clean_d0e8212`, record Release run:
+clean run of d0e8212 in `runs/closure.rst`, report excerpts in
 `runs/release_run_excerpts.rst`). The release commit holds the same design,
 flow and checks, and adds the run's records, these notes and the rows of
 `signoff/pending` brought to the run's figures. `signoff run` gave
@@ -41,15 +41,14 @@ rate-change pulse with SDF and the same-rate sweep (long TLPs that run the
 TX FIFO dry). The clock, shares, scan-shift, four-state, views, proof,
 flush and bad-case scripts pass.
 
-Release 1.2 carries two RTL fixes made after release 1.1: the TX FIFO flush
-as a four-phase handshake with `pipe_dl_down` held until its port value
-returns (56dddfd), and room in the TX FIFO for a replay split (c74442b). Its
-flow changed in five places: the scan-enable buffers no longer share names
-with their nets (4823a4b), the ECO mends slew at FF (c55f57d), each PIPE
-receive pin stands in the gap east of the register file that its port
-register writes (934d9db), placement repairs with a fanout limit of 32
-(b65a6be), and the hold repair's setup guard at FF is 220 ps (7062557).
-Release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off; release
+Release 1.3 changes the ECO only (fe3e1f9, d0e8212). Its hold margin is
+8 ps in place of 5, and after the ECO route two more sessions check hold at
+FF in gen5 and shift on the extracted result and route what they mend in a
+round of their own. Release 1.2 had ended shift at FF at +0.94 ps, where the
+ECO had reported +5.0 ps from an estimate of a net left unrouted by an
+earlier session (record Hold checked again after the ECO route). Hold at FF
+is now +8.0 ps in every mode. Release 1.2 (6902145, run `clean_6f6178e`) and
+release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off; release
 1.0 (2c31ad8, run `clean_22cc6c6`) did not.
 
 Targets and results
@@ -57,35 +56,35 @@ Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+13.6 ps in gen5 and gen4 at SS, `fab_tx_ready`) | signoff on `clean_6f6178e_final`, 6f6178e |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +0.94 ps at FF in shift, a synchronizer's first stage; +5.1 ps in gen5 and gen4) | as above |
-| output setup at SS | >= 0 | met (+19.7 ps, `pipe_tx_data[124]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 18.9 ps against 44.4 ps at SS) | as above |
-| clock slew at TT | 60 ps | 37.0 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.287 ns at SS, 0.267 ns at FF) | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+13.7 ps in gen5 and gen4 at SS, `gen_crc_value[31]`) | signoff on `clean_d0e8212_final`, d0e8212 |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF in every mode, a TX FIFO register file's write data) | as above |
+| output setup at SS | >= 0 | met (+20.0 ps, `pipe_tx_data[124]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 24.8 ps against 44.4 ps at SS) | as above |
+| clock slew at TT | 60 ps | 41.2 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.286 ns at SS, 0.263 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_6f6178e_grt`, 6f6178e |
-| detailed-route markers | none | 0 after the detailed route and 0 after the ECO route (second attempt) | `clean_6f6178e_final`, 6f6178e |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 2.10% VDD, 1.22% VSS) | signoff on `clean_6f6178e_final`, 6f6178e |
+| global-route overflow | none | 0 | `clean_d0e8212_grt`, d0e8212 |
+| detailed-route markers | none | 0 after the detailed route, the ECO route and the recheck route | `clean_d0e8212_final`, d0e8212 |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 2.09% VDD, 1.26% VSS) | signoff on `clean_d0e8212_final`, d0e8212 |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 293.9, 254.6, 298.3 ps | `scripts/check_clocks.tcl` in `clean_6f6178e`, 6f6178e |
-| skew at SS, routed | 80 ps | clk_core 63.9, pclk 47.6, clk_cfg 20.4 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,632 standard cells routed, 65,942 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_6f6178e`, 6f6178e |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 283.8, 248.2, 288.2 ps | `scripts/check_clocks.tcl` in `clean_d0e8212`, d0e8212 |
+| skew at SS, routed | 80 ps | clk_core 52.0, pclk 44.6, clk_cfg 20.5 ps (macro pins included) | as above |
+| placed instances | about 48,000 planned | 79,641 standard cells routed, 65,942 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_d0e8212`, d0e8212 |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.3% placed | as above |
-| SLVT share | at most 35% of cells | 7.9% (6,269 of 79,632) | as above |
-| power, workload | estimate | 176.0 mW | signoff on `clean_6f6178e_final`, 6f6178e |
+| SLVT share | at most 35% of cells | 7.9% (6,303 of 79,641) | as above |
+| power, workload | estimate | 176.0 mW | signoff on `clean_d0e8212_final`, d0e8212 |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_6f6178e`, 6f6178e |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_d0e8212`, d0e8212 |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_6f6178e`, 6f6178e |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_d0e8212`, d0e8212 |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6f6178e_final`, 6f6178e |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4963 ns | `scripts/rate_change_pulse.sh` in `clean_6f6178e`, 6f6178e |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_6f6178e_final`, 6f6178e |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by ten proofs under stated assumptions (the stream rules of `tx_gen`, `tx_mux` and the replay path, the crossbar's framing, no mid-traffic link reset) | `tests/equiv/run.sh` in `clean_6f6178e`: 14 proofs pass, 19 cases fail as they must |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_6f6178e`, 6f6178e |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_6f6178e`, 6f6178e |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_d0e8212_final`, d0e8212 |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4961 ns | `scripts/rate_change_pulse.sh` in `clean_d0e8212`, d0e8212 |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_d0e8212_final`, d0e8212 |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by ten proofs under stated assumptions (the stream rules of `tx_gen`, `tx_mux` and the replay path, the crossbar's framing, no mid-traffic link reset) | `tests/equiv/run.sh` in `clean_d0e8212`: 14 proofs pass, 19 cases fail as they must |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_d0e8212`, d0e8212 |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_d0e8212`, d0e8212 |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -120,7 +119,7 @@ Flow stages, each with its own checkpoint under `build/chert_dll/`:
     make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold in gen5 and shift at FF then SS (4_cts)
     make global_route # global route, setup repair on its parasitics, slew repair
     make detail_route # fill, detailed route, antenna check
-    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again; SLVT swaps on short paths
+    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again; hold at FF checked again and routed; SLVT swaps on short paths
     make final gds    # 6_final.odb, DEF, netlist, SPEF, and the GDS through KLayout
     make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order, runs table
     make signoff      # all of the above, signoff run, and the project's own scripts
@@ -172,11 +171,10 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed from a fresh clone of commit 6f6178e, whose design, flow
-and checks are those of the release run, with an empty HOME in 1,048 s on
-8 cores (beside the release run on the other seven), and from a fresh clone
-of the release commit 6902145 in 1,056 s on 15 cores. Release 1.1's code
-(c0bf050) passed in 918 s on 15 cores.
+`.ci/run` passed with an empty HOME from a fresh clone of 537fc88, whose
+design, flow and checks are those of the release run, in 1,168 s on 5
+cores (beside the release run). Release 1.2's commit 6902145 passed in
+1,056 s on 15 cores.
 
 Contents
 --------
@@ -274,6 +272,11 @@ Closed items
   met by 13.6 ps with the hold guard of 220 ps at FF, where the run of
   b65a6be missed by 0.51 ps (record Receive pins by register file, and a
   fanout limit at placement).
+- In the release run `clean_d0e8212`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`, with hold at FF at +8.0 ps in
+  every mode where release 1.2 had +0.94 ps in shift. The ECO's hold margin
+  is 8 ps, and a recheck round at FF on the routed result mends what the
+  estimates of earlier sessions hid (shift +3.4 to +8.0 ps in that run).
 
 Open items
 ----------
@@ -282,7 +285,7 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `rate_change_pulse_sdf`: 0.4963 ns at SS (high phase 0.5037 ns). The
+- `rate_change_pulse_sdf`: 0.4961 ns at SS (high phase 0.5039 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -308,20 +311,32 @@ own.
   pin found at SS; at TT and FF that pin lies up to 2.8 ps from the mean
   clock arrival (integration notes, Port budgets).
 - The ECO route stops on DRT-1231 at a pin of a net that the ECO did not
-  change (first attempt of the release run and of the run of 20c04b3; in the
-  latter no cell within 2 um of the pin had moved). The cause in the
+  change (first attempt of the release 1.2 run, of the ECO test on its
+  database and of the run of 20c04b3, where no cell within 2 um of the pin
+  had moved). Every route attempt of the release 1.3 run routed at once. The cause in the
   router's pin access was not traced; the stage's next attempt, in a session
   of its own, routes clean.
-- Hold at FF in shift has +0.94 ps (`tick_gray[1]` to the first stage of
-  `u_sync_ticks`, a crossing that scan_clk times on both sides), and +5.1 ps
-  in gen5 and gen4. Flat timing at a top level has read hold inside a block
-  4 to 6 ps worse than the block alone, so the top should time the block
-  flat before it relies on these margins.
+- Hold at FF is +8.0 ps in every mode. Flat timing at a top level has read
+  hold inside a block 4 to 6 ps worse than the block alone, so the top
+  should still time the block flat.
+- The recheck round's own edits are estimated in its shift session and then
+  checked only by sign-off (1 and 2 cells in the release run, which ended
+  at +8.0 ps). The recheck sessions read the SPEF without the placement
+  estimate, because with it `repair_timing` stopped with EST-0104
+  (inconsistent parasitics state) on the routed ECO result. The cause in
+  the estimator was not traced (record Hold checked again after the ECO
+  route).
+- The VDD drop (2.09%) peaks at the macro-branch clock buffers at the east
+  end of the row segment between `u_tx_fifo.g_rf[0]` and `g_rf[1]`, whose
+  rails reach the M5 strap at x 136.5 um only. The next core strap starts
+  where the rails end and gets no via. No grid change was tried (record
+  Release run: clean run of d0e8212).
 - The hold repair's setup guard at FF (220 ps) keeps hold buffers off the
   paths that are critical in gen5 at SS only in the gen5 session. The FF
   session in shift, where those paths have a large setup slack, put a hold
-  buffer on the stem of `fab_tx_start[1]` in the release run, and
-  `fab_tx_ready` met its budget by 13.6 ps with it.
+  buffer on the stem of `fab_tx_start[1]` in the release 1.2 run, and
+  `fab_tx_ready` met its budget by 13.6 ps with it (16.0 ps in the release
+  1.3 run, whose stem was not inspected).
 - The fanout limit at placement added about 800 buffers (1,416 in 209 nets
   against 608 in 47 in the run of 934d9db). The placement estimate's
   underrating of long nets on the lower layers, which it works around, is
