@@ -332,22 +332,27 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all ten proved, with the stream rules and
-                       ``pipe_tx_stream.sby``,                 the fabric framing assumed; cases
-                       ``tx_fifo_edb_visible.sby``,            ``equiv_pipe_tx_edb_late``,
-                       ``tx_gen_edb_order.sby``,               ``equiv_pipe_tx_null_no_edb``,
-                       ``tx_mux_merge.sby``,                   ``equiv_tx_fifo_same_step``,
-                       ``tx_gen_replay_hold.sby``,             ``equiv_tx_fifo_stale_ack``,
-                       ``replay_start_idle.sby``,              ``equiv_tx_fifo_late_write``,
-                       ``tx_fifo_never_full.sby``,             ``equiv_tx_fifo_writes_five``,
-                       ``tx_fifo_writes.sby`` and              ``equiv_tx_fifo_writes_split``,
-                       ``tx_gen_room.sby``                     ``equiv_tx_gen_room_late``,
-                                                               ``equiv_tx_gen_no_stall``,
+``pipe_tx.sv:256``     ``tests/equiv/pipe_tx_open_rem.sby``,   all thirteen proved, with the stream rules
+                       ``pipe_tx_stream.sby``,                 of the ``tx_gen`` row stage and of the
+                       ``tx_fifo_edb_visible.sby``,            replay path and the fabric framing
+                       ``tx_gen_edb_order.sby``,               assumed; cases
+                       ``tx_mux_merge.sby``,                   ``equiv_pipe_tx_edb_late``,
+                       ``tx_gen_replay_hold.sby``,             ``equiv_pipe_tx_null_no_edb``,
+                       ``replay_start_idle.sby``,              ``equiv_tx_fifo_same_step``,
+                       ``tx_fifo_never_full.sby``,             ``equiv_tx_fifo_stale_ack``,
+                       ``tx_fifo_writes.sby``,                 ``equiv_tx_fifo_late_write``,
+                       ``tx_gen_room.sby``,                    ``equiv_tx_fifo_writes_five``,
+                       ``tx_gen_stream_runs.sby``,             ``equiv_tx_fifo_writes_split``,
+                       ``tx_gen_stream.sby`` and               ``equiv_tx_gen_room_late``,
+                       ``tx_fifo_underrun.sby``                ``equiv_tx_gen_no_stall``,
                                                                ``equiv_tx_mux_busy_start``,
                                                                ``equiv_tx_mux_idle_open``,
                                                                ``equiv_tx_gen_blind_replay``,
-                                                               ``equiv_tx_gen_free_framing`` and
-                                                               ``equiv_replay_blind_gen`` fail
+                                                               ``equiv_tx_gen_free_framing``,
+                                                               ``equiv_replay_blind_gen``,
+                                                               ``equiv_tx_gen_stream_runs_free_framing``,
+                                                               ``equiv_tx_gen_stream_lcrc_anywhere`` and
+                                                               ``equiv_tx_fifo_underrun_short_reset`` fail
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -568,16 +573,77 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     no DLLP during a replay, claims five words and fails in 34 steps.
     ``equiv_tx_gen_room_late`` fails in 13.
 
+  - ``tx_gen_stream_runs`` and ``tx_gen_stream`` prove the stream rules for
+    most of the ``tx_gen`` side. ``tx_gen`` hands its DWs on twice before
+    ``tx_mux``: the run stage loads a run into the run record, and the row
+    stage emits a row into the emission register. At both points the
+    proofs use the rules of ``pipe_tx_stream`` walked a DW at a time, with
+    every STP length from the data, each nullified LCRC DW followed by its
+    EDB, and the LCRC flag of ``tx_gen`` on exactly the DW that the STP
+    length ends on.
+
+    ``tx_gen_stream_runs`` runs ``tx_gen`` with the fabric inputs held only
+    to the egress framing, as in ``tx_gen_replay_hold``, and with resets,
+    Inactive, ``replay_busy``, ``rb_room``, the FIFO flags, slot requests
+    and the row stage's side of the run handshake free. It asserts that
+    every run loaded continues the stream of the runs loaded before it and
+    that its mask, count, open and single flags describe it as the row
+    stage reads them. Each input entry keeps, for the proof, the fabric's
+    count of DWs still to come at each DW boundary, and each TLP DW is
+    checked as one step between two boundaries. k-induction (smtbmc yices,
+    depth 1) takes about 3.5 minutes. The case
+    ``equiv_tx_gen_stream_runs_free_framing`` drops the framing and fails in
+    5 steps.
+
+    ``tx_gen_stream`` runs ``tx_gen`` and ``tx_mux`` as ``chert_dll``
+    connects them, with the replay side idle and the row stage cut at its
+    emission. It assumes that every emitted row continues the stream of the
+    rows emitted before it, and asserts ``pipe_tx_stream``'s own rule check
+    at each ``mx_valid``, with the word as the draw: its kinds,
+    ``mx_mark[18:16]`` as the position, the data length for the STP that
+    the word leaves open, and for a packet that ends in the word the
+    distance to its next last DW. Bits 19:16 of the marks are asserted to
+    be the ones that ``pipe_tx_stream`` forms. The drawn word differs from
+    the written one only in bits 14:4 of an STP whose packet ends in the
+    word, which ``pipe_tx`` reads only under ``rd_mark[19]``. A reset or
+    Inactive starts a new stream. A word written in their first cycle is
+    checked as part of the old one, because ``tx_fifo`` still takes it in
+    the first cycle of Inactive. DLLPs and the FIFO flags are free. The
+    LCRC delay, the alignment of the ``lcrc`` result, the LCRC insert and
+    the DLLP merge are therefore proved to keep whole packets. k-induction
+    (smtbmc yices, depth 2) takes about a minute. The case
+    ``equiv_tx_gen_stream_lcrc_anywhere`` lets an emitted row put its LCRC
+    flag anywhere and fails in 7 steps, because the LCRC insert then
+    overwrites an open STP.
+  - ``tx_fifo_underrun`` proves on ``tx_fifo`` behind its two reset
+    synchronizers, with both clocks free as in ``rx_fifo_never_full`` and a
+    link reset that stays low for at least eight edges of each clock, that
+    the underrun toggle never changes before the first ``clk_core`` stage
+    has taken its last change, and that every ``ev_tx_underrun`` reports a
+    change made by an underrun of ``pipe_tx``. Each underrun is therefore
+    counted once, unless it reaches the synchronizer output while
+    ``core_rst_n`` is low, and the clear of the toggle by a link reset is
+    never counted. PDR takes under a second. Four edges are enough, and the
+    case ``equiv_tx_fifo_underrun_short_reset`` holds the reset for three
+    and fails in 15 steps, with the clear counted after ``core_rst_n`` has
+    risen again.
+
   These stay assumed and unproved:
 
-  - the stream rules for what ``tx_gen``, ``tx_mux`` and the replay path
-    write;
+  - the stream rules for the row stage of ``tx_gen``, which takes runs that
+    keep them and must emit rows that keep them, across rotation,
+    placement, partial rows, the rollback after a nullified TLP, DLLP holes
+    and the offset start;
+  - the stream rules for what the replay path writes. The replay forms its
+    kinds from its own walk of the STP lengths in the buffer, so a proof
+    needs a model of the RAM contents between the purge and write pointers,
+    the DWs carried from row to row, and the stream rules of the rows
+    written into the buffer;
+  - that the words read after a flush are the words written after
+    Inactive, which follows from the flush handshake of ``tx_fifo``;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
-    specification requires;
-  - a link reset in mid-traffic. An underrun counted between the two reset
-    synchronizers is dropped, because ``underrun_seen`` follows the
-    synchronizer while ``core_rst_n`` is low, but no proof covers it.
+    specification requires.
 
   The case ``equiv_pipe_tx_null_no_edb`` lets a nullified LCRC close its
   TLP with no EDB behind it, and ``pipe_tx_stream`` then fails, because

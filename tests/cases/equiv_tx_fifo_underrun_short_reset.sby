@@ -1,0 +1,26 @@
+[options]
+mode prove
+multiclock on
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top tx_fifo_underrun_probe icg_model.sv clk_gate.sv sync_bit.sv sync_rst.sv fakeregfile_32x46.sv rf_32x46.sv tx_fifo.sv tx_fifo_underrun_probe.sv
+read_verilog -sv -formal tx_fifo_underrun.sv
+chparam -set RESET_EDGES 3 tx_fifo_underrun
+prep -top tx_fifo_underrun
+flatten
+setundef -undriven -anyseq
+opt_clean
+
+[files]
+../equiv/icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/sync_bit.sv
+../../rtl/sync_rst.sv
+../../rtl/macros/fakeregfile_32x46.sv
+../../rtl/rf_32x46.sv
+../../rtl/tx_fifo.sv
+../equiv/tx_fifo_underrun_probe.sv
+../equiv/tx_fifo_underrun.sv
