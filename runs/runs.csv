@@ -101,3 +101,4 @@ eco_test_d0e8212,d0e8212,ECO with the 8 ps hold margin and the recheck round on 
 clean_d0e8212_grt,d0e8212,global route and setup repair then slew repair (gen5 SS; global-route parasitics),9.6,0,10.2,0,,
 clean_d0e8212_route,d0e8212,detailed route (0 markers after 7 iterations),,,,,0,
 clean_d0e8212_final,d0e8212,final after the ECO with the recheck round and its threshold-voltage session (uninterrupted; extracted; signoff PASS 27 passed; release 1.3),13.7,0,8.0,,0,11575
+equiv_b396d0a,b396d0a,tests/equiv/run.sh on a fresh clone (17 proofs pass; 22 cases fail as they must; 19 minutes),,,,,,
