@@ -305,8 +305,9 @@ own.
   stream rules are proved from the fabric framing to the runs that `tx_gen`
   loads, and from its emitted rows through `tx_mux` to the words written,
   and the underrun count across a link reset in mid-traffic is proved.
-  Still assumed: the stream rules across the row stage of `tx_gen` (its
-  k-induction and PDR runs stayed undecided after 5 and 8 minutes) and for
+  Still assumed: the stream rules across the row stage of `tx_gen` (in two
+  harness forms, k-induction stayed undecided after 9 minutes and PDR after
+  15, and BMC found no failure up to step 6) and for
   the replay path (a proof needs a model of the replay RAMs' contents), that
   the words read after a flush are those written after Inactive, the LCRC
   values, and the crossbar's framing, which the interface requires.
