@@ -174,7 +174,8 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 `.ci/run` passed with an empty HOME from a fresh clone of 537fc88, whose
 design, flow and checks are those of the release run, in 1,168 s on 5
 cores (beside the release run), and from a fresh clone of b396d0a, after
-the release, in 1,087 s on 8 cores. Release 1.2's commit 6902145 passed in
+the release, in 1,087 s on 8 cores, and from a fresh clone of c836b39 in
+967 s on 8 cores. Release 1.2's commit 6902145 passed in
 1,056 s on 15 cores.
 
 Contents
