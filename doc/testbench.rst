@@ -406,10 +406,10 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     23 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
-                       ``pipe_tx_open_rem.sby`` to             contents and the fabric framing assumed
-                       ``tx_fifo_flush_order_data.sby``        and one step of the flush boundary
-                       (bullets below)                         argued; each of their 24 cases fails
+``pipe_tx.sv:256``     26 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+                       ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
+                       ``tx_fifo_flush_quiet_mux.sby``         assumed; each of their 31 cases fails
+                       (bullets below)
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -560,8 +560,10 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     nullified LCRC leaves ``roll_pend`` set, so the next emission is its EDB
     row, and the three stages behind the row stage never hold a row back.
     The cycles free of a flush handshake that ``tx_fifo_edb_visible`` also
-    takes follow from ``fifo_room``, which ``tx_fifo`` holds low through a
-    flush handshake, but that step is argued and not proved. The case
+    takes follow from ``fifo_room``, which ``tx_fifo`` never raises with
+    ``flushing`` (``tx_fifo_flush_quiet``), and from Inactive of at least
+    four cycles, because a handshake starts only with Inactive or a reset.
+    That step is argued and not proved. The case
     ``equiv_tx_gen_no_stall`` asks for the EDB word in the next cycle
     whatever ``fifo_room`` did, and fails in 15 steps.
   - ``tx_mux_merge`` proves the merge that the four proofs above take, on
@@ -805,14 +807,64 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 
     The words counted here are the words that the FIFO takes.
     ``tx_gen_stream`` counts every ``mx_valid`` word after the last cycle
-    of Inactive, and the two agree as long as no word is offered while the
-    handshake still runs after Inactive has ended. ``fifo_room`` is low from
-    the first cycle of Inactive to the end of the handshake, a ``tx_gen``
-    row reaches the FIFO three cycles after an emission cycle with room,
-    Inactive lasts at least four cycles (``dllp_inactive_hold``), the
-    replay leaves ``RP_RUN`` on Inactive, and a DLLP takes a beat of its
-    own only with ``fifo_room`` high. So no word should be offered then,
-    but that step is argued and not proved.
+    of Inactive, and the two agree because no word is offered while the
+    handshake still runs after Inactive has ended (never ``mx_valid`` with
+    ``flushing`` high and ``dl_inactive`` low). Three proofs show this. They
+    share one definition: ``quiet`` holds when ``fifo_room`` has been low in
+    every cycle since the one after the newest span of Inactive began.
+    ``fifo_room`` may still be high in the first cycle of Inactive, because
+    ``flushing`` is set only at its edge.
+
+    - ``tx_fifo_flush_quiet`` runs ``tx_fifo`` behind its two reset
+      synchronizers with both clocks free and asserts, once a ``clk_core``
+      edge has taken the core reset, that ``fifo_room`` is never high with
+      ``flushing``, and that ``quiet`` holds whenever ``flushing`` is high
+      and ``dl_inactive`` low, the cycles of a reset included. It also
+      asserts that every core reset stays low for at least four cycles.
+      The start state of the synchronizer may give a single low cycle
+      before the first reset. Of the assumptions of ``tx_fifo_flush_order``
+      it takes the clock model without the rate assumption, and the link
+      reset of at least eight edges of each clock, which only the reset
+      length needs. It
+      also assumes that Inactive follows every cycle with the core reset low
+      (``dllp_reset_inactive``). The read side, ``mx_valid`` and
+      ``dl_inactive`` are free. PDR takes under a second. The case
+      ``equiv_tx_fifo_flush_quiet_first_cycle`` also claims the first
+      cycle of Inactive and fails in 37 steps, on Inactive that begins with
+      ``fifo_room`` high. ``equiv_tx_fifo_flush_quiet_reset_active`` drops
+      the Inactive after a reset and fails in 1 step, and
+      ``equiv_tx_fifo_flush_quiet_short_reset`` holds the link reset for
+      three edges and fails in 9 steps on the reset length.
+    - ``tx_fifo_flush_quiet_mux`` runs ``tx_mux`` and ``replay`` as
+      ``chert_dll`` connects them, in the style of ``tx_fifo_writes``, and
+      asserts that ``mx_valid`` is low in every cycle with ``dl_inactive``
+      low and ``quiet`` set. It assumes the fact of ``tx_gen_room`` (a row
+      reaches ``tx_mux`` three cycles after an emission cycle with
+      ``fifo_room`` high, with ``gen_busy`` high all the while), Inactive of
+      at least four cycles as ``dllp_inactive_hold`` counts it, a reset of
+      at least four cycles from the first cycle on (``tx_fifo_flush_quiet``),
+      and Inactive after every reset cycle (``dllp_reset_inactive``).
+      ``fifo_room``, DLLPs, Acks, Naks and ``gen_busy`` are otherwise free,
+      and the ``tx_gen_replay_hold`` facts are not needed. A row needs
+      ``fifo_room`` three cycles before it, and that cycle lies after the first
+      cycle of Inactive. Inactive clears the replay rows in flight, and a DLLP
+      takes a beat of its own only with ``fifo_room``. PDR takes about 7 s.
+      ``equiv_tx_fifo_flush_quiet_mux_short_inactive`` allows Inactive of
+      three cycles and fails in 18 steps, on a row emitted in the first
+      cycle of Inactive. ``equiv_tx_fifo_flush_quiet_mux_short_reset``
+      allows a reset of two cycles and fails in 6 steps, and
+      ``equiv_tx_fifo_flush_quiet_mux_reset_active`` drops the Inactive
+      after a reset and also fails in 6 steps.
+    - ``dllp_reset_inactive`` proves on ``dllp``, with every input and the
+      start state free, that ``dl_inactive`` is high in every cycle after one
+      with ``rst_n`` low (k-induction, smtbmc yices, under a second). Its
+      case ``equiv_dllp_reset_inactive_same_cycle`` also claims the reset
+      cycle itself and fails in 2 steps.
+
+    The three proofs are joined by argument: each takes, in the same
+    signals, what another asserts. As elsewhere, no tool checks the
+    composition.
+
   - ``tx_fifo_underrun`` proves on ``tx_fifo`` behind its two reset
     synchronizers, with both clocks free as in ``rx_fifo_never_full`` and a
     link reset that stays low for at least eight edges of each clock, that
@@ -838,9 +890,6 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     (``replay_purge`` shows that the purge pointer is such a DW, and ``wp``
     is one by its definition). That the table never overflows is also
     taken from the plan;
-  - that no word is offered to the TX FIFO while its flush handshake still
-    runs after Inactive has ended, which joins ``tx_fifo_flush_order`` to
-    ``tx_gen_stream`` and is argued above;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.
