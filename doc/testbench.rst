@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     26 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+``pipe_tx.sv:256``     29 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
                        ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``tx_fifo_flush_quiet_mux.sby``         assumed; each of their 31 cases fails
+                       ``tx_gen_null_flags.sby``               assumed; each of their 35 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -560,13 +560,68 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     nullified LCRC leaves ``roll_pend`` set, so the next emission is its EDB
     row, and the three stages behind the row stage never hold a row back.
     The cycles free of a flush handshake that ``tx_fifo_edb_visible`` also
-    takes follow from ``fifo_room``, which ``tx_fifo`` never raises with
-    ``flushing`` (``tx_fifo_flush_quiet``), and from Inactive of at least
-    four cycles, because a handshake starts only with Inactive or a reset.
-    That step is argued and not proved. The case
+    takes are proved by ``tx_fifo_calm`` below. The case
     ``equiv_tx_gen_no_stall`` asks for the EDB word in the next cycle
     whatever ``fifo_room`` did, and fails in 15 steps.
-  - ``tx_mux_merge`` proves the merge that the four proofs above take, on
+  - ``tx_gen_inactive_drop`` and ``tx_fifo_calm`` prove the timing that
+    ``tx_fifo_edb_visible`` takes for a word whose DW 7 is a nullified LCRC:
+    ``fifo_room`` high three cycles before it, ``dl_inactive`` low in the
+    three cycles before it and the four cycles before it calm. Such a word
+    comes only with ``gen_valid``, because ``tx_mux_merge`` shows that a word
+    without a ``tx_gen`` row holds only replayed DWs, DLLP pairs, whose DW 7 is
+    a last DW, and free DWs, and ``replay_stream`` shows that a replay never
+    leaves an EDB due. ``tx_gen_room`` then gives the room, and the proofs
+    below give the rest, in the signals that ``tx_fifo_edb_visible`` uses.
+
+    - ``tx_gen_inactive_drop`` runs ``tx_gen`` as ``tx_gen_room`` does, with
+      the LCRC results cut, every input free and ``dl_inactive`` free of
+      ``dl_state``. It asserts that ``gen_valid`` comes only after six
+      cycles with ``dl_inactive`` low, the newest three of which are the
+      ``inactive_history`` of ``tx_fifo_edb_visible``. Inactive clears the
+      emission register and both LCRC delay registers, so every row in
+      flight is dropped. It also empties the input registers and holds
+      ``fab_tx_ready`` low for a cycle, so the next row needs six cycles. PDR
+      takes about 4 s. The case ``equiv_tx_gen_inactive_drop_seven`` claims
+      seven cycles and fails in 13 steps, on a beat taken in the second cycle
+      after Inactive that reaches ``gen_valid`` in the seventh.
+    - ``tx_fifo_calm`` runs ``tx_fifo`` behind its two reset synchronizers
+      with both clocks free, as ``tx_fifo_flush_quiet`` does, and with the
+      link reset, the read side and ``mx_valid`` free. It asserts that a
+      cycle with ``fifo_room`` high three cycles before and ``dl_inactive``
+      low in the three cycles before has the four cycles before it calm
+      (``flushing`` and ``dl_inactive`` low). The check starts three cycles
+      after a ``clk_core`` edge has taken the core reset. Apart from the clock
+      model, it assumes only Inactive after every reset cycle
+      (``dllp_reset_inactive``). Inactive of four cycles and the reset
+      length are not needed, because ``fifo_room`` is set only from a calm
+      cycle and ``flushing`` rises after it only with Inactive or the core
+      reset. PDR takes under a second. ``equiv_tx_fifo_calm_five`` claims five
+      calm cycles and fails in 15 steps. There ``fifo_room`` rises right
+      after a flush handshake ends, so ``flushing`` was still high in the
+      fifth cycle back.
+      ``equiv_tx_fifo_calm_reset_active`` drops the Inactive after a reset
+      and fails in 13 steps, on a core reset that raises ``flushing`` while
+      ``dl_inactive`` stays low.
+    - ``tx_gen_null_flags`` runs ``tx_gen`` with the egress framing of
+      ``tx_gen_replay_hold`` and asserts that an LCRC DW leaving ``tx_gen``
+      (``gen_crc``) is a middle DW exactly when ``gen_bad`` is set.
+      ``tx_gen_stream`` puts the LCRC flag on the DW where the STP length
+      ends. A word whose DW 7 leaves an EDB due is therefore a row with
+      ``gen_crc[7]`` and ``gen_bad[7]``, the row that ``tx_gen_edb_order``
+      follows to its EDB row. ``tx_mux_merge`` shows that this EDB row is
+      written and that nothing else is written while the ``tx_gen`` packet is
+      open. PDR takes 20 to 40 s. The case
+      ``equiv_tx_gen_null_flags_free_framing`` drops the framing and fails
+      in 13 steps, on a beat whose bad end lies on a start DW.
+
+    These proofs are joined by argument, as the others are. Two points stay
+    argued. The replay half of the first step rests on the buffer model of
+    ``replay_stream``. ``tx_fifo_never_full`` proves the no-full-write fact
+    for ``wr_take``, but ``tx_fifo_edb_visible`` takes it for every
+    ``mx_valid``. The two differ only while ``flushing`` is high, and there
+    ``mx_valid`` does not reach the FIFO.
+  - ``tx_mux_merge`` proves the merge that the proofs from
+    ``pipe_tx_stream`` to ``tx_gen_edb_order`` take, on
     ``tx_mux`` alone with the row, replay and DLLP inputs, the FIFO flags,
     ``dl_inactive`` and the reset free. A source DW that is not free is
     written with its kind and, unless it is an LCRC DW, with its data. A free

@@ -158,8 +158,9 @@ module tx_fifo_edb_visible #(
   // 7 is followed by its EDB word in the next cycle, unless fifo_room was
   // low when that word was to be emitted. It then follows in the first
   // cycle whose emission cycle had room. Inactive drops it, and no other
-  // word comes in between. These are facts of tx_gen and tx_mux that no
-  // proof covers.
+  // word comes in between. tx_gen_room, tx_gen_inactive_drop, tx_fifo_calm,
+  // tx_gen_edb_order and tx_mux_merge prove these facts of tx_gen, tx_mux
+  // and tx_fifo for tx_gen rows.
   logic [2:0] room_history     = '0;  // fifo_room in the last three clk_core cycles
   logic [2:0] inactive_history = '1;  // dl_inactive likewise
 

@@ -1,0 +1,81 @@
+// tx_gen sends a row to tx_mux only after six cycles without Inactive, so Inactive drops every row in flight.
+module tx_gen_inactive_drop #(
+  parameter int CLEAR = 6  // cycles without Inactive before gen_valid, at least
+) (
+  input logic         rst_n,
+  input logic         fab_tx_valid,
+  input logic [255:0] fab_tx_data,
+  input logic [1:0]   fab_tx_start,
+  input logic [5:0]   fab_tx_start_dw,
+  input logic [1:0]   fab_tx_end,
+  input logic [5:0]   fab_tx_end_dw,
+  input logic [1:0]   fab_tx_end_bad,
+  input logic [1:0]   dl_state,
+  input logic         dl_inactive,
+  input logic         replay_busy,
+  input logic         rb_room,
+  input logic         fifo_room,
+  input logic         fifo_low,
+  input logic         slot_req
+);
+
+  // CLOCK
+  logic clk = 1'b0;
+
+  always @($global_clock) clk <= !clk;
+
+  // The first cycle is in reset, and the checks start after it.
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!armed) assume (!rst_n);
+    armed <= 1'b1;
+  end
+
+  // TX_GEN
+  // dl_inactive is free of dl_state here, and so is the reset.
+  logic gen_valid;
+
+  tx_gen u_tx_gen (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_start    (fab_tx_start),
+    .fab_tx_start_dw (fab_tx_start_dw),
+    .fab_tx_end      (fab_tx_end),
+    .fab_tx_end_dw   (fab_tx_end_dw),
+    .fab_tx_end_bad  (fab_tx_end_bad),
+    .dl_state        (dl_state),
+    .dl_inactive     (dl_inactive),
+    .replay_busy     (replay_busy),
+    .rb_room         (rb_room),
+    .fifo_room       (fifo_room),
+    .fifo_low        (fifo_low),
+    .slot_req        (slot_req),
+    .gen_busy        (),
+    .gen_valid       (gen_valid),
+    .gen_data        (),
+    .gen_kind        (),
+    .gen_lcov        (),
+    .gen_crc         (),
+    .gen_bad         (),
+    .gen_row         (),
+    .gen_skip        (),
+    .gen_crc_end     (),
+    .gen_crc_value   (),
+    .st_next_tx_seq  (),
+    .ev_tx_nullified ()
+  );
+
+  // HISTORY
+  // Bits 2:0 are the inactive_history of tx_fifo_edb_visible.
+  logic [6:0] inactive_history = '1;  // dl_inactive one to seven cycles ago
+
+  always @(posedge clk) inactive_history <= {inactive_history[5:0], dl_inactive};
+
+  always @* if (armed && gen_valid) assert (inactive_history[CLEAR-1:0] == '0);
+
+endmodule
