@@ -525,7 +525,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       the EDB pointer one pclk cycle behind the read of the LCRC word;
     - Inactive lasting at least four ``clk_core`` cycles
       (``dllp_inactive_hold``);
-    - no word written into a full FIFO (``tx_fifo_never_full`` and
+    - no word taken (``wr_take``) into a full FIFO (``tx_fifo_never_full`` and
       ``tx_fifo_writes``);
     - the write order of ``tx_gen``: a word whose DW 7 is a nullified LCRC
       was emitted with ``fifo_room`` high three cycles before it is written,
@@ -536,7 +536,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     - a start as a link reset ends.
 
     Inactive may come back at any cycle once left, and pclk may stop at any
-    point of the flush handshake. The proof takes 3 to 4.5 minutes on one
+    point of the flush handshake. The proof takes 3 to 5.5 minutes on one
     thread.
 
     When ``fifo_room`` holds the EDB word back, more than 16 words lie ahead
@@ -614,12 +614,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       ``equiv_tx_gen_null_flags_free_framing`` drops the framing and fails
       in 13 steps, on a beat whose bad end lies on a start DW.
 
-    These proofs are joined by argument, as the others are. Two points stay
-    argued. The replay half of the first step rests on the buffer model of
-    ``replay_stream``. ``tx_fifo_never_full`` proves the no-full-write fact
-    for ``wr_take``, but ``tx_fifo_edb_visible`` takes it for every
-    ``mx_valid``. The two differ only while ``flushing`` is high, and there
-    ``mx_valid`` does not reach the FIFO.
+    These proofs are joined by argument, as the others are. The replay half
+    of the first step rests on the buffer model of ``replay_stream``.
   - ``tx_mux_merge`` proves the merge that the proofs from
     ``pipe_tx_stream`` to ``tx_gen_edb_order`` take, on
     ``tx_mux`` alone with the row, replay and DLLP inputs, the FIFO flags,

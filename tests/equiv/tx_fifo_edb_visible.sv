@@ -196,7 +196,7 @@ module tx_fifo_edb_visible #(
   end
 
   always @* begin
-    if (mx_valid) assume (6'(wr_count - rd_count) < 6'd32);
+    if (wr_take) assume (6'(wr_count - rd_count) < 6'd32);
     if (mx_valid && null_in) assume (room_history[2] && inactive_history == 3'd0 && calm_run >= 3'd4);
     if (edb_due && room_history[2]) assume (mx_valid);
   end
