@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     29 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+``pipe_tx.sv:256``     34 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
                        ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``tx_gen_null_flags.sby``               assumed; each of their 35 cases fails
+                       ``replay_buffer.sby``                   assumed; each of their 40 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -816,6 +816,65 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     case ``equiv_replay_purge_short_clear`` allows that and fails in 3 steps.
     k-induction (smtbmc z3, depth 2) takes about 80 s. Yices did not finish
     the induction step within 10 minutes.
+  - ``replay_buffer`` and the four proofs of its groups show the positional
+    part of the buffer model that ``replay_stream`` takes: a row write never
+    changes a DW from the purge pointer up to ``wp``, except the DW in front
+    of an odd write position, which ``replay`` writes with ``commit_dw``.
+    The harness runs ``replay`` and follows a write front through the rows
+    that ``tx_gen`` writes. The front is 0 after a reset or Inactive, moves
+    over each row write, and returns to the STP of a nullified TLP after its
+    EDB. It assumes a write rule on ``replay``'s write register, which no
+    ``tx_gen`` proof shows yet:
+
+    - a row write lies in the row of the front and puts nothing below it;
+    - from the front on, each boundary holds an STP of 2 to 1031 DWs or a
+      skip marker of 1 to 8 DWs that ends within the row, the DWs of a
+      marker's run are not put, and a free DW at a boundary ends the write;
+    - a nullified LCRC DW is followed by its EDB, and ``gen_bad`` marks
+      nothing else;
+    - the row written ends at least 8 DWs short of the purge pointer's next
+      lap, which stands for ``rb_room``, the reserve of 140 rows and
+      ``tx_gen`` holding new STPs while it is low.
+
+    Of the start table it assumes at most 128 entries, as ``replay_purge``
+    does, and that its live entries lie after the purge pointer and at or
+    before ``wp``, because k-induction with one free entry cannot show that
+    the queue stays sorted. A reset or Inactive lasts at least two cycles.
+    Acks, Naks, replays, ``gen_busy``, ``fifo_room`` and slot requests are
+    free. Each group is proved by k-induction (smtbmc yices, depth 2) with
+    the groups before it assumed:
+
+    - ``replay_buffer_table`` runs with the start table and proves that the
+      purge pointer moves only at a clock edge, forward and never past the
+      ``wp`` of the cycle before, with the registered copies that the purge
+      uses (9 s);
+    - the other four cut the purge pointer and take its moves from the
+      first. ``replay_buffer_front`` proves the stream state at the front
+      and that the good ends that ``replay`` counts in a row write are those
+      of the write rule (3 s). ``replay_buffer_spans`` proves that the purge
+      pointer, ``wp``, ``wp_next`` and the front keep that order, with the
+      front 8 DWs short of the next lap (11 s). ``replay_buffer_ends``
+      proves that pending ends lie after ``wp`` and that the STP of an open
+      packet lies between ``wp_next`` and the front (47 to 60 s).
+      ``replay_buffer`` proves the claim above (3 s).
+
+    The spans are proved with the pending ends assumed one step earlier, and
+    the pending ends with the spans of the same step, so the two close by
+    induction over the steps. That and the cut of the purge pointer are
+    arguments that no tool checks. Each group has a case that weakens one
+    rule and runs a bounded check on the full ``replay`` with the earlier
+    groups not assumed. ``equiv_replay_buffer_table_short_clear`` clears for
+    one cycle and fails in 3 steps, with the purge taking a stale copy past
+    ``wp``. ``equiv_replay_buffer_front_bad_anywhere`` frees ``gen_bad`` and
+    fails in 5. ``equiv_replay_buffer_spans_any_row`` lets a row write land
+    in any row and fails in 7, ``equiv_replay_buffer_ends_below_front`` lets
+    a write put DWs below the front and fails in 9, and
+    ``equiv_replay_buffer_any_row`` fails in 9 with a row write inside the
+    rows from the purge pointer to ``wp``. With ``replay_read``, a replay
+    therefore reads in those rows what was put there when the front passed,
+    but for the DW in front of an odd front. A model with two free DW
+    positions, for the chain itself and for ``commit_dw``, did not close
+    within four minutes with yices, z3 or abc pdr.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -931,16 +990,15 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 
   These stay assumed and unproved:
 
-  - that the rows between the purge and write pointers hold the chain that
-    ``replay_stream`` takes. This rests on ``tx_gen`` placing TLPs, skip
-    markers and rollbacks so that at most two packets start in a row
-    (``row_start``), on a rewrite never changing a packet header in front of
-    it (``commit_dw``), on the room reserve keeping row writes out of the
-    rows not yet acknowledged, and on every DW after a good end between the
-    purge and write pointers still being a packet boundary when it is read
-    (``replay_purge`` shows that the purge pointer is such a DW, and ``wp``
-    is one by its definition). That the table never overflows is also
-    taken from the plan;
+  - the content of the rows between the purge and write pointers: that
+    they hold the chain of packets that ``replay_stream`` takes (lengths,
+    each packet followed by the next, at most two starts in a row, the
+    purge pointer on a boundary as ``replay_purge`` gives it), and that
+    ``commit_dw`` equals the DW that it rewrites. ``replay_buffer`` shows
+    that row writes leave those rows alone, given the write rule and the
+    room rule of ``tx_gen`` and the order of the start table stated there,
+    which stay assumed too. That the table never overflows is taken from the
+    plan;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.
