@@ -5,12 +5,12 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.4 holds 79,771 standard cells and 20 macros. The ports
+block of release 1.5 holds 79,296 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.4 come from the release run, the clean run of
-commit 3f30af9 (``clean_3f30af9`` in the runs table), whose sign-off gave
+The views of release 1.5 come from the release run, the clean run of
+commit 1d432fe (``clean_1d432fe`` in the runs table), whose sign-off gave
 ``SIGNOFF PASS``, and the open items at the end give that run's figures.
 The checks of the views below were first measured on earlier runs, which
 each section names, and pass on the release run's views.
@@ -417,7 +417,7 @@ M7.
 The macros have no characterized power. The specification's estimates are
 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_32x46``,
 28 mW for the 20 macros. Sign-off's power run on the workload gives
-176.0 mW for the whole block at TT (release run).
+176.4 mW for the whole block at TT (release run).
 
 The static drops of the block and of the chip above it add, so the 2.5% per
 rail is shared between the levels. Sign-off's static analysis, with the M9
@@ -465,12 +465,12 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_3f30af9``.
+Each item gives its figure from the release run ``clean_1d432fe``.
 ``signoff/pending`` holds the project's own open rows. Sign-off passes, so
 no sign-off row is open.
 
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4965 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4969 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
@@ -492,9 +492,13 @@ no sign-off row is open.
 - In release 1.4 and earlier a Nak whose replay request reaches the replay
   unit in the last cycle of a replay is lost, and the unacknowledged TLPs go
   out again only when the replay timer expires, so the partner sees the
-  replay late. The RTL after the release fixes it, but has not yet been
-  through a full sign-off run.
-- Hold at FF has +8.0 ps in every mode (release 1.2 had +0.94 ps in shift).
+  replay late. Release 1.5 fixes it.
+- The pclk tree spreads over 81.6 ps at SS against the 80 ps of the
+  specification (38.4 ps in release 1.4), from the TX register files'
+  read clocks at 194.3 ps to ``u_pipe_tx.read_data`` flops at 275.9 ps.
+  Sign-off's port skew for pclk is 44.7 ps against 50 ps. A top that times
+  the block flat sees these arrivals as they are.
+- Hold at FF has +8.1 ps in every mode (release 1.2 had +0.94 ps in shift).
   Flat timing at a top level has read hold inside a block 4 to 6 ps worse
   than the block alone, so the top should still time the block flat.
 - The block's static drop on VDD is 1.44% of the 2.5% per rail, 0.19 points

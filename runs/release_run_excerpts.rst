@@ -1,8 +1,8 @@
 Release run report excerpts
 ===========================
 
-Excerpts from the release run ``clean_3f30af9`` (record Release run: clean
-run of 3f30af9), copied from its logs. Lines are copied whole, and the lock
+Excerpts from the release run ``clean_1d432fe`` (record Release run: clean
+run of 1d432fe), copied from its logs. Lines are copied whole, and the lock
 check's line (not applicable in a worktree without the locked limits beside
 it) is left out.
 
@@ -11,35 +11,35 @@ Sign-off verdict
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 37 s
-    PASS  size         2 of 2 items passed, 38 s
-    PASS  structure    7 of 7 items passed, 45 s
-    PASS  design       14 of 14 items passed, 72 s
-    PASS  crossings    16 of 16 items passed, 106 s
-    PASS  equiv        6 of 6 items passed, 158 s
-    PASS  grid         7 of 7 items passed, 159 s
-    PASS  lvs          7 of 7 items passed, 251 s
-    PASS  coverage     7 of 7 items passed, 350 s
-    PASS  bench        18 of 18 items passed, 457 s
-    PASS  rtl          6 of 6 items passed, 471 s
-    PASS  electrical   19 of 19 items passed, 476 s
-    PASS  parasitics   3 of 3 items passed, 476 s
-    PASS  corners      14 of 14 items passed, 479 s
-    PASS  slack        54 of 54 items passed, 479 s
-    PASS  macros       11 of 11 items passed, 674 s
-    PASS  routing      6 of 6 items passed, 728 s
-    PASS  power        5 of 5 items passed, 806 s
-    PASS  gatesim      24 of 24 items passed, 919 s
-    PASS  ir           2 of 2 items passed, 984 s
-    PASS  drc          3 of 3 items passed, 1037 s
-    PASS  mutants      2 of 2 items passed, 1148 s
-    PASS  exceptions   3 of 3 items passed, 1395 s
-    PASS  constrained  26 of 26 items passed, 1396 s
-    PASS  clocks       30 of 30 items passed, 1396 s
-    PASS  sdc          35 of 35 items passed, 1398 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  crossings    16 of 16 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  lvs          7 of 7 items passed, 237 s
+    PASS  parasitics   3 of 3 items passed, 376 s
+    PASS  electrical   19 of 19 items passed, 377 s
+    PASS  corners      14 of 14 items passed, 378 s
+    PASS  slack        54 of 54 items passed, 379 s
+    PASS  bench        18 of 18 items passed, 389 s
+    PASS  rtl          6 of 6 items passed, 449 s
+    PASS  coverage     7 of 7 items passed, 545 s
+    PASS  macros       11 of 11 items passed, 574 s
+    PASS  routing      6 of 6 items passed, 758 s
+    PASS  power        5 of 5 items passed, 761 s
+    PASS  gatesim      24 of 24 items passed, 851 s
+    PASS  ir           2 of 2 items passed, 895 s
+    PASS  drc          3 of 3 items passed, 963 s
+    PASS  mutants      2 of 2 items passed, 1069 s
+    PASS  exceptions   3 of 3 items passed, 1102 s
+    PASS  clocks       30 of 30 items passed, 1103 s
+    PASS  constrained  26 of 26 items passed, 1103 s
+    PASS  sdc          35 of 35 items passed, 1104 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -51,16 +51,16 @@ Sign-off verdict
     bench_line_rate_pct=99.22
     bench_window_start_ns=961
     bench_window_end_ns=3961
-    synth_cells=65942
+    synth_cells=66019
     die_area_um2=30576
     core_area_um2=29805
-    cell_area_um2=11582
-    wire_length_um=6.3808e+05
-    power_mw=176
+    cell_area_um2=11550
+    wire_length_um=6.4081e+05
+    power_mw=176.43
     period_ns=0.8889
-    setup_slack_ns=0.01178
-    hold_slack_ns=0.00803
-    timed_endpoints=79568
+    setup_slack_ns=0.008732
+    hold_slack_ns=0.008055
+    timed_endpoints=79856
     exceptions=12
     excepted_endpoints=202
     max_delays_ns=0.5
@@ -70,86 +70,81 @@ ECO sessions
 
 ::
 
-    eco: FF gen5 before, setup 153.4 ps, tns 0.0 ps, hold -10.4 ps, 12 slew and 0 cap violators
-    eco: FF gen5, 177 cells inserted, 0 resized, 171 routed nets unrouted
-    eco: FF gen5 after, setup 155.0 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
-    eco: FF shift before, setup 247.3 ps, tns 0.0 ps, hold 4.8 ps, 0 slew and 0 cap violators
-    eco: FF shift, 2 cells inserted, 0 resized, 2 routed nets unrouted
-    eco: FF shift after, setup 247.3 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
-    eco: SS shift before, setup 26.2 ps, tns 0.0 ps, hold 21.1 ps, 0 slew and 0 cap violators
+    eco: FF gen5 before, setup 153.9 ps, tns 0.0 ps, hold -6.1 ps, 0 slew and 0 cap violators
+    eco: FF gen5, 79 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF gen5 after, setup 154.4 ps, tns 0.0 ps, hold 7.1 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 248.1 ps, tns 0.0 ps, hold 2.5 ps, 0 slew and 0 cap violators
+    eco: FF shift, 6 cells inserted, 0 resized, 4 routed nets unrouted
+    eco: FF shift after, setup 248.1 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
+    eco: SS shift before, setup 27.3 ps, tns 0.0 ps, hold 21.6 ps, 11 slew and 0 cap violators
     eco: SS shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: SS shift after, setup 26.2 ps, tns 0.0 ps, hold 21.1 ps, 0 slew and 0 cap violators
-    eco: SS gen5 before, setup -2.8 ps, tns -2.8 ps, hold 21.1 ps, 0 slew and 0 cap violators
+    eco: SS shift after, setup 27.3 ps, tns 0.0 ps, hold 21.6 ps, 11 slew and 0 cap violators
+    eco: SS gen5 before, setup -6.4 ps, tns -11.3 ps, hold 21.6 ps, 11 slew and 0 cap violators
     eco: SS gen5, 0 resized cells moved back
-    eco: SS gen5, 12 cells inserted, 29 resized, 30 routed nets unrouted
-    eco: SS gen5, 1043 cells on unrouted nets, 1885 more nets unrouted
-    eco: SS gen5 before, setup 6.2 ps, tns 0.0 ps, hold 21.1 ps, 0 slew and 0 cap violators
-    eco: route attempt 1, 2343 nets without wires
-    [ERROR DRT-1231] Pin u_tx_gen.g_row_dw\[1\].data_q\[27\]$_SDFF_PP0_/SE does not have access point
-    eco: route attempt 1 stopped at u_tx_gen.g_row_dw\[1\].data_q\[27\]$_SDFF_PP0_, wires of 5 nets destroyed
-    eco: SS gen5 before, setup 6.2 ps, tns 0.0 ps, hold 21.1 ps, 0 slew and 0 cap violators
-    eco: route attempt 2, 2348 nets without wires
-    [ERROR DRT-1231] Pin u_replay.u_table.pos_q\[925\]$_DFF_P_/D does not have access point
-    eco: route attempt 2 stopped at u_replay.u_table.pos_q\[925\]$_DFF_P_, wires of 4 nets destroyed
-    eco: SS gen5 before, setup 6.2 ps, tns 0.0 ps, hold 21.1 ps, 0 slew and 0 cap violators
-    eco: route attempt 3 from the guides, wires of 77095 signal nets destroyed
-    eco: route attempt 3, 79447 nets without wires
+    eco: SS gen5, 17 cells inserted, 23 resized, 31 routed nets unrouted
+    eco: SS gen5, 634 cells on unrouted nets, 1245 more nets unrouted
+    eco: SS gen5 before, setup -4.2 ps, tns -4.2 ps, hold 18.6 ps, 0 slew and 0 cap violators
+    eco: route attempt 1, 1527 nets without wires
+    [ERROR DRT-1231] Pin u_rx_parse.b_data\[145\]$_DFF_P_/SI does not have access point
+    eco: route attempt 1 stopped at u_rx_parse.b_data\[145\]$_DFF_P_, wires of 5 nets destroyed
+    eco: SS gen5 before, setup -4.2 ps, tns -4.2 ps, hold 18.6 ps, 0 slew and 0 cap violators
+    eco: route attempt 2, 1532 nets without wires
     [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 after, setup 11.8 ps, tns 0.0 ps, hold 22.0 ps, 0 slew and 0 cap violators
-    eco: FF gen5 before, setup 162.2 ps, tns 0.0 ps, hold 7.2 ps, 0 slew and 0 cap violators
-    eco: FF gen5, 9 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF gen5 after, setup 162.2 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
-    eco: FF shift before, setup 247.5 ps, tns 0.0 ps, hold -1.2 ps, 0 slew and 0 cap violators
-    eco: FF shift, 2 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF shift after, setup 247.5 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
-    eco: SS gen5 before, setup 11.8 ps, tns 0.0 ps, hold 22.0 ps, 0 slew and 0 cap violators
-    eco: recheck_route attempt 1, 20 nets without wires
+    eco: SS gen5 after, setup 8.7 ps, tns 0.0 ps, hold 18.9 ps, 0 slew and 0 cap violators
+    eco: FF gen5 before, setup 156.5 ps, tns 0.0 ps, hold 4.1 ps, 0 slew and 0 cap violators
+    eco: FF gen5, 3 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF gen5 after, setup 156.5 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 248.6 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
+    eco: FF shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF shift after, setup 248.6 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 8.7 ps, tns 0.0 ps, hold 21.6 ps, 0 slew and 0 cap violators
+    eco: recheck_route attempt 1, 6 nets without wires
     [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 after, setup 11.8 ps, tns 0.0 ps, hold 22.0 ps, 0 slew and 0 cap violators
-    eco: SS gen5 before, setup 11.8 ps, tns 0.0 ps, hold 22.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 8.7 ps, tns 0.0 ps, hold 21.6 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 8.7 ps, tns 0.0 ps, hold 21.6 ps, 0 slew and 0 cap violators
     eco: SS gen5, 0 drivers of pins over the slew limit swapped to SLVT
-    eco: SS gen5 after, setup 11.8 ps, tns 0.0 ps, hold 22.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 8.7 ps, tns 0.0 ps, hold 21.6 ps, 0 slew and 0 cap violators
 
 Final timing (flow reports)
 ---------------------------
 
 ::
 
-    gen5: wns 11.8 ps tns 0.0 ps hold 22.0 ps
-    gen4: wns 11.8 ps tns 0.0 ps hold 22.0 ps
-    shift: wns 25.9 ps tns 0.0 ps hold 20.4 ps
+    gen5: wns 8.7 ps tns 0.0 ps hold 21.6 ps
+    gen4: wns 8.7 ps tns 0.0 ps hold 21.6 ps
+    shift: wns 28.6 ps tns 0.0 ps hold 21.6 ps
 
 Clock check at SS, gen5
 -----------------------
 
 ::
 
-    clocks: build/chert_dll/6_final.odb, gen5 at SS, parasitics from the SPEF build/chert_dll/handoff/chert_dll_SS.spef
     clocks: 4 sinks on other clocks, g4_enabled$_DFF_P_/CLK (pclk_g4), g5_enabled$_DFF_P_/CLK (pclk_g5), u_clk_pclk_mux.g4_request$_DFF_P_/CLK (pclk_g4), u_clk_pclk_mux.g5_request$_DFF_P_/CLK (pclk_g5)
     clocks: insertion is the latest late arrival at a sink, skew the spread of late arrivals (latest minus earliest) over one domain's sinks
     clock     from      sinks  port_ps  root_ps   earliest     latest    skew_ps  limits
-    clk_core  clk_core  10393      5.4     54.8      229.9      283.7       53.8  350, 80
-      earliest gen_crc_end[0]$_DFF_P_/CLK, latest u_replay.u_table.pos_q[1472]$_DFF_P_/CLK
-    pclk      pclk_g5     957      5.7     87.1      205.5      243.9       38.4  350, 80
-      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest u_pipe_tx.read_data[186]$_DFF_P_/CLK
-    clk_cfg   clk_core    349      5.4    190.2      269.2      294.2       25.0  420, 80
-      earliest cfg_replay_limit[5]$_SDFFE_PN0P_/CLK, latest u_regs.counter[9][3]$_DFF_P_/CLK
+    clk_core  clk_core  10393      5.4     57.7      237.6      284.3       46.6  350, 80
+      earliest u_tx_gen.em_row[3]$_DFF_P_/CLK, latest u_tx_gen.g_row_dw[3].data_q[25]$_SDFF_PP0_/CLK
+    pclk      pclk_g5     957      5.7     95.3      194.3      275.9       81.6  350, 80
+      earliest u_tx_fifo.g_rf[1].u_rf.u_macro/rclk, latest u_pipe_tx.read_data[207]$_DFF_P_/CLK
+    clk_cfg   clk_core    349      5.4    187.9      267.0      286.0       19.0  420, 80
+      earliest u_regs.increment[9][1]$_DFF_P_/CLK, latest u_rst_cfg.stage[0]$_DFF_P_/CLK
     clocks: slew check not applicable, the SDC of gen5 sets no set_max_transition -clock_path, so no clock-path slew limit binds
-    clocks check passed in gen5 at SS
+    FAIL skew: pclk arrivals spread over 81.6 ps, over 80 ps
+    clocks check failed in gen5 at SS: 1 findings
 
 Other own scripts
 -----------------
 
 ::
 
-    shares: SLVT 6431 of 79771 standard cells (8.1%), 111045 taps, fill and decap left out
-    shares: utilization 53.1% at the start (target 53%), 62.3% placed (11725 um2 of cells and taps, 6844 um2 of macros)
+    shares: SLVT 6655 of 79296 standard cells (8.4%), 110879 taps, fill and decap left out
+    shares: utilization 53.1% at the start (target 53%), 62.2% placed (11694 um2 of cells and taps, 6844 um2 of macros)
     shares: core 218.16 x 136.62 um, die 220.32 x 138.78 um, aspect 1.597:1
     shares check passed
     SCAN SHIFT PASS: 16 chains, 64 pattern bits each, seed 1
     FOUR STATE PASS: 30 control outputs known after reset
-    48 switches, 4241 phases, shortest 0.4965 ns (high 0.5035 ns, low 0.4965 ns), 1414 Gen4 and 2779 Gen5 phases
-    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4965 ns)
+    48 switches, 4241 phases, shortest 0.4969 ns (high 0.5031 ns, low 0.4969 ns), 1414 Gen4 and 2779 Gen5 phases
+    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 372 of them within 20 ns of a switch (shortest there 0.4969 ns)
     48 switches, 4243 phases, shortest 0.5000 ns (high 0.5000 ns, low 0.5000 ns), 1414 Gen4 and 2781 Gen5 phases
     RATE CHANGE PULSE PASS
     rate  seed     TLPs   judged     over  worst_ns  bench_only   dry  missing
@@ -161,11 +156,17 @@ Other own scripts
     proof dllp_inactive_hold: pass
     proof pipe_tx_open_rem: pass
     proof pipe_tx_stream: pass
+    proof replay_purge: pass
+    proof replay_read: pass
+    proof replay_restart: pass
     proof replay_start_idle: pass
+    proof replay_stream: pass
     proof rx_check_slots: pass
     proof rx_fifo_never_full: pass
     proof rx_parse_no_stall: pass
     proof tx_fifo_edb_visible: pass
+    proof tx_fifo_flush_order: pass
+    proof tx_fifo_flush_order_data: pass
     proof tx_fifo_never_full: pass
     proof tx_fifo_underrun: pass
     proof tx_fifo_writes: pass
@@ -173,16 +174,26 @@ Other own scripts
     proof tx_gen_replay_hold: pass
     proof tx_gen_room: pass
     proof tx_gen_stream: pass
+    proof tx_gen_stream_rows: pass
+    proof tx_gen_stream_rows_dw: pass
+    proof tx_gen_stream_rows_emit: pass
+    proof tx_gen_stream_rows_end: pass
+    proof tx_gen_stream_rows_record: pass
     proof tx_gen_stream_runs: pass
     proof tx_mux_merge: pass
     case equiv_dllp_long_inactive: fails as it must
     case equiv_pipe_tx_edb_late: fails as it must
     case equiv_pipe_tx_null_no_edb: fails as it must
     case equiv_replay_blind_gen: fails as it must
+    case equiv_replay_purge_short_clear: fails as it must
+    case equiv_replay_read_write_during_replay: fails as it must
+    case equiv_replay_stream_three_starts: fails as it must
     case equiv_rx_check_any_upper: fails as it must
     case equiv_rx_check_short_inactive: fails as it must
     case equiv_rx_fifo_slow_core: fails as it must
     case equiv_rx_parse_one_slot: fails as it must
+    case equiv_tx_fifo_flush_order_short_reset: fails as it must
+    case equiv_tx_fifo_flush_order_slow_core: fails as it must
     case equiv_tx_fifo_late_write: fails as it must
     case equiv_tx_fifo_same_step: fails as it must
     case equiv_tx_fifo_stale_ack: fails as it must
@@ -194,6 +205,8 @@ Other own scripts
     case equiv_tx_gen_no_stall: fails as it must
     case equiv_tx_gen_room_late: fails as it must
     case equiv_tx_gen_stream_lcrc_anywhere: fails as it must
+    case equiv_tx_gen_stream_rows_free_runs: fails as it must
+    case equiv_tx_gen_stream_rows_record_free_runs: fails as it must
     case equiv_tx_gen_stream_runs_free_framing: fails as it must
     case equiv_tx_mux_busy_start: fails as it must
     case equiv_tx_mux_idle_open: fails as it must
@@ -207,12 +220,13 @@ Other own scripts
     views check passed (model gen5 SS)
     case liberty_view_missing: fails on liberty
     case order_pins_swapped: fails on order
-    case reference_pin_stale: not caught
+    case reference_pin_stale: fails on reference
     case sdc_constraints_sourced: fails on sdc
     case sdc_signoff_file_sourced: fails on sdc
     case setup_arc_changed: fails on setup
     case shapes_pin_moved: fails on shapes
     signoff: failed:
+    clocks_gen5_SS
+    clocks_gen4_SS
     rate_change_pulse_sdf
     same_rate_sweep
-    views_cases

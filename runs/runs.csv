@@ -113,3 +113,6 @@ ci_74800b4,74800b4,.ci/run from a fresh clone with an empty HOME (all steps pass
 ci_64237f8,64237f8,.ci/run from a fresh clone with an empty HOME (all steps passed; 946 s on 7 cores),,,,,,
 equiv_bd759c8,bd759c8,tests/equiv/run.sh on a fresh clone (28 proofs pass; 29 cases fail as they must; 23 minutes),,,,,,
 ci_9ce5cd9,9ce5cd9,.ci/run from a fresh clone with an empty HOME (all steps passed; 957 s on 8 cores),,,,,,
+clean_1d432fe_grt,1d432fe,global route and setup repair then slew repair (gen5 SS; global-route parasitics),12.0,0,11.0,0,,
+clean_1d432fe_route,1d432fe,detailed route (0 markers after 8 iterations),,,,,0,
+clean_1d432fe_final,1d432fe,final after the ECO (route attempt 2 after one DRT-1231 stop) and the recheck round (uninterrupted; extracted; signoff PASS 27 passed; own clock check fails on pclk skew 81.6 ps at SS; release 1.5),8.7,0,8.1,,0,11550

@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_3f30af9`), drawn
+The picture is the final layout of the release run (`clean_1d432fe`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,78 +22,75 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.4. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
-and shift. Two of the specification's targets that the project's own
-scripts check are missed (the rate-change pulse and same-rate underruns),
-so the block is not signed off against the whole specification.** The
-figures of this release come from one uninterrupted `make signoff` on a
-clean checkout of commit 3f30af9 (run `clean_3f30af9`, record Release run:
-clean run of 3f30af9 in `runs/closure.rst`, report excerpts in
-`runs/release_run_excerpts.rst`). The release commit holds the same design,
-flow and checks, and adds the run's records, these notes and the rows of
-`signoff/pending` brought to the run's figures. `signoff run` gave
-`SIGNOFF PASS chert_dll: 27 passed`, with setup, output setup and hold met
-in every mode at SS, TT and FF, no pin over the slew limit at any corner,
-0 routing violations, and the drc, lvs, ir, rtl, equiv, gatesim, bench,
-coverage and mutants checks passing. Three of the project's own scripts
-fail and stay open in `signoff/pending` with their figures and causes: the
-rate-change pulse with SDF, the same-rate sweep (long TLPs that run the TX
-FIFO dry) and the bad-view cases of the views check, one of which left its
-view unchanged on this run's names. The clock, shares, scan-shift,
-four-state, views, proof, flush and other bad-case scripts pass.
+**Release 1.5. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+and shift. Three of the specification's targets that the project's own
+scripts check are missed (the rate-change pulse, same-rate underruns and the
+pclk skew of 81.6 ps against 80 ps), so the block is not signed off against
+the whole specification.** The figures of this release come from one
+uninterrupted `make signoff` on a clean checkout of commit 1d432fe (run
+`clean_1d432fe`, record Release run: clean run of 1d432fe in
+`runs/closure.rst`, report excerpts in `runs/release_run_excerpts.rst`).
+The release commit holds the same design, flow and checks, and adds the
+run's records, these notes and the rows of `signoff/pending` brought to the
+run's figures. `signoff run` gave `SIGNOFF PASS chert_dll: 27 passed`, with
+setup, output setup and hold met in every mode at SS, TT and FF, no pin
+over the slew limit at any corner, 0 routing violations, and the drc, lvs,
+ir, rtl, equiv, gatesim, bench, coverage and mutants checks passing. Three
+of the project's own scripts fail and stay open in `signoff/pending` with
+their figures and causes: the rate-change pulse with SDF, the same-rate
+sweep (long TLPs that run the TX FIFO dry) and the clock check at SS, where
+the pclk tree of this run spreads over 81.6 ps. The clock check at TT and
+FF and the shares, scan-shift, four-state, views, bad-view, proof, flush and
+other bad-case scripts pass.
 
-Release 1.4 changes the power grid only (3f30af9). The M5 strap pairs come
-every 2.7 um in place of 5.4 um, so that every row segment between two
-register-file halos meets a VDD strap at both ends. The VDD drop falls from
-2.09% to 1.44% and VSS from 1.26% to 1.06% (record M5 straps every
-2.7 um). The denser via stacks cost some M3 and M5 resource, and in this run
-the ECO route needed its fallback route from the guides. Release 1.3
-(ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run `clean_6f6178e`)
-and release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off;
-release 1.0 (2c31ad8, run `clean_22cc6c6`) did not.
-
-Since release 1.4, main adds a fix in `rtl/replay.sv` for a Nak lost in
-the last cycle of a replay, with its bench step and a proof (0576ee6,
-b06cc5b, 6f30683), and ten proofs behind mutant `pipe_tx.sv:256`: the row
-stage of `tx_gen`, the replay path and the TX FIFO's flush boundary (Open
-items). The fix has passed the design, bench, coverage and mutants checks
-and the proofs their own runs, but no `make signoff` has run on it, so the
-figures above are those of release 1.4.
+Release 1.5 fixes a fault of the replay unit found by a formal cover after
+release 1.4: a Nak whose replay request reached `replay` in the last cycle
+of a replay was lost, and the TLPs went out again only at the replay timer
+(0576ee6, with a bench step in b06cc5b and a proof in 6f30683). It also
+carries the reworked bad-view case, which now catches all 7 bad views, and
+eleven more proofs, ten of them behind mutant `pipe_tx.sv:256`. The RTL change moved
+synthesis and placement, and the pclk tree of this run came out worse than
+that of release 1.4 (pclk skew 81.6 ps against 38.4 ps), with setup at
++8.7 ps against +11.8 ps. Release 1.4 (74800b4, run `clean_3f30af9`),
+release 1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
+`clean_6f6178e`) and release 1.1 (f5f5114, run `clean_2299cf4`) also passed
+sign-off, and release 1.4 met the skew; release 1.0 (2c31ad8, run
+`clean_22cc6c6`) did not pass.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+11.8 ps in gen5 and gen4 at SS, `gen_crc_value[20]`) | signoff on `clean_3f30af9_final`, 3f30af9 |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF in every mode, the scan hop `rp_data[111]` to `u_replay.k_data[16]`) | as above |
-| output setup at SS | >= 0 | met (+17.5 ps, `pipe_tx_data[121]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 19.6 ps against 44.4 ps at SS) | as above |
-| clock slew at TT | 60 ps | 37.7 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.295 ns at SS, 0.243 ns at FF) | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+8.7 ps in gen5 and gen4 at SS, `gen_crc_value[4]`) | signoff on `clean_1d432fe_final`, 1d432fe |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.1 ps at FF in every mode, `u_tx_gen.d1_data[219]` to `gen_data[219]`) | as above |
+| output setup at SS | >= 0 | met (+22.6 ps, `pipe_tx_data[91]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 15.0 ps against 44.4 ps, pclk 44.7 ps against 50 ps at SS) | as above |
+| clock slew at TT | 60 ps | 53.8 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.293 ns at SS, 0.271 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_3f30af9_grt`, 3f30af9 |
-| detailed-route markers | none | 0 after the detailed route, the ECO route (third attempt, from the guides) and the recheck route | `clean_3f30af9_final`, 3f30af9 |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_3f30af9_final`, 3f30af9 |
+| global-route overflow | none | 0 | `clean_1d432fe_grt`, 1d432fe |
+| detailed-route markers | none | 0 after the detailed route, the ECO route (second attempt, after one DRT-1231 stop) and the recheck route | `clean_1d432fe_final`, 1d432fe |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_1d432fe_final`, 1d432fe |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 283.7, 243.9, 294.2 ps | `scripts/check_clocks.tcl` in `clean_3f30af9`, 3f30af9 |
-| skew at SS, routed | 80 ps | clk_core 53.8, pclk 38.4, clk_cfg 25.0 ps (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,771 standard cells routed, 65,942 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_3f30af9`, 3f30af9 |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 284.3, 275.9, 286.0 ps | `scripts/check_clocks.tcl` in `clean_1d432fe`, 1d432fe |
+| skew at SS, routed | 80 ps | clk_core 46.6, clk_cfg 19.0 ps; pclk 81.6 ps, missed in gen5 and gen4 (macro pins included) | as above |
+| placed instances | about 48,000 planned | 79,296 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_1d432fe`, 1d432fe |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.3% placed | as above |
-| SLVT share | at most 35% of cells | 8.1% (6,431 of 79,771) | as above |
-| power, workload | estimate | 176.0 mW | signoff on `clean_3f30af9_final`, 3f30af9 |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.2% placed | as above |
+| SLVT share | at most 35% of cells | 8.4% (6,655 of 79,296) | as above |
+| power, workload | estimate | 176.4 mW | signoff on `clean_1d432fe_final`, 1d432fe |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_3f30af9`, 3f30af9 |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_1d432fe`, 1d432fe |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_3f30af9`, 3f30af9 |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_1d432fe`, 1d432fe |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_3f30af9_final`, 3f30af9 |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4965 ns | `scripts/rate_change_pulse.sh` in `clean_3f30af9`, 3f30af9 |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_3f30af9_final`, 3f30af9 |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 23 proofs under stated assumptions (the replay buffer's contents, one argued step of the flush boundary, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of bd759c8 (run `equiv_bd759c8`, 23 minutes): 28 proofs pass (the replay restart proof among them), 29 cases fail as they must; 17 and 22 in `clean_3f30af9`, whose tree predates the later proofs |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_3f30af9`, 3f30af9 |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_3f30af9`, 3f30af9 |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_1d432fe_final`, 1d432fe |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4969 ns | `scripts/rate_change_pulse.sh` in `clean_1d432fe`, 1d432fe |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_1d432fe_final`, 1d432fe |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 23 proofs under stated assumptions (the replay buffer's contents, one argued step of the flush boundary, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of bd759c8 (run `equiv_bd759c8`, 23 minutes): 28 proofs pass (the replay restart proof among them), 29 cases fail as they must; 28 and 29 in `clean_1d432fe` |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_1d432fe`, 1d432fe |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_1d432fe`, 1d432fe |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -292,6 +289,10 @@ Closed items
   shift from one uninterrupted `make signoff`, with the M5 straps every
   2.7 um. IR drop 1.44% on VDD and 1.06% on VSS, where release 1.3 read
   2.09% and 1.26% (record M5 straps every 2.7 um).
+- In the release run `clean_1d432fe`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`, with the replay fix for a Nak
+  in the last cycle of a replay. The bad-view cases catch 7 of 7, so the
+  `views_cases` row of release 1.4 is closed.
 
 Open items
 ----------
@@ -300,7 +301,7 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `rate_change_pulse_sdf`: 0.4965 ns at SS (high phase 0.5035 ns). The
+- `rate_change_pulse_sdf`: 0.4969 ns at SS (high phase 0.5031 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -313,13 +314,15 @@ own.
   a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
   the bound and the no-underrun rule conflict for any hold that decides from
   what has arrived (design review, Release window of the failing TLPs).
-- `views_cases`: 6 of the 7 bad views are caught. The case
-  `reference_pin_stale` renames `$_DFF_P_` to `$_DFF_PP0_` in the gen5
-  SDC's `clk_core` reference pin, and the release run's pin is an
-  `$_SDFF_PP1_` flop, so the case wrote the good SDC again. The views pass
-  their own check in every mode and corner. The case now adds a suffix to
-  the instance name (2c312d9), and on the release run's views all 7 cases
-  are caught (run `views_cases_2c312d9`); the row stays until a full run.
+- `clocks_pclk_skew`: the project's clock check fails at SS in gen5 and
+  gen4, with pclk arrivals spread over 81.6 ps against the specification's
+  80 ps (38.4 ps in release 1.4). The latest sinks are `u_pipe_tx.read_data`
+  flops behind a clone of the read gate (ICGx5, 46 ps) on a leaf buffer
+  66 um from its parent (275.9 ps), and the earliest are three TX register
+  files on one macro branch (194.3 ps). Sign-off's own clock items pass
+  (pclk port skew 44.7 ps against 50 ps). The tree step balances early
+  leaves to the mean but does not mend a slow clone on a late leaf (record
+  Release run: clean run of 1d432fe).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 23 proofs in `tests/equiv`, each with a case that weakens one fact
   and fails (testbench plan, mutant survivors). Since release 1.3 the
@@ -333,24 +336,14 @@ own.
   write pointers hold that chain of packets, that no word is offered while
   the flush handshake still runs after Inactive (argued), the LCRC values,
   and the crossbar's framing, which the interface requires.
-- A Nak whose replay request reaches `replay` in the last cycle of a
-  replay is lost in release 1.4 and earlier: the replay ends at the write pointer with
-  the restart pending, `dllp` has already counted the replay, and the
-  unacknowledged TLPs go out again only when the replay timer expires
-  (REPLAY_LIMIT, 384 pclk by default). This breaks the interface
-  specification's rule that a Nak during a replay restarts it. A formal
-  cover on `replay` found it (about 14 cycles from reset) while the replay
-  proofs were written; the bench never placed a Nak in that cycle. The RTL
-  fix (0576ee6, the end waits on `replay_start`) and a bench step that
-  sweeps a second Nak over 26 arrival times around the end of a replay
-  (testbench plan, Nak at the end of a replay) came after the last release
-  run. On the fixed RTL the design, bench, coverage and mutants checks pass
-  (run `fixcheck_b06cc5b`), and `tests/cases/replay_end_nak_case.sh` fails
-  on the old end as it must. `tests/equiv/replay_restart.sby` proves on
-  `replay` with every input free that the unit never goes idle with a
-  restart owed (abc pdr, about 5 s), and
-  `tests/cases/replay_restart_old_end.sh` sees it fail on the old end. No
-  `make signoff` has run on the fix yet.
+- A Nak whose replay request reached `replay` in the last cycle of a
+  replay was lost in release 1.4 and earlier: the replay ended at the write
+  pointer with the restart pending, and the unacknowledged TLPs went out
+  again only when the replay timer expired (REPLAY_LIMIT, 384 pclk by
+  default). Release 1.5 has the fix (0576ee6) and its bench step (b06cc5b),
+  and `tests/cases/replay_end_nak_case.sh` fails on the old end as it must.
+  A chip team that holds a release 1.4 netlist sees such a replay late, and
+  the partner recovers through its own timer.
 - The replay start table is placed in the west half of the die, away from
   the RAMs and outside the egress column of the plan (floorplan picture).
 - The hand-off SDC gives each port budget's reference as a register clock
@@ -362,14 +355,17 @@ own.
   had moved). Every route attempt of the release 1.3 run routed at once. In
   the release 1.4 run the first two attempts stopped, one of them at a pin
   under a strap pair of the denser M5 grid, and the third, routed from the
-  guides, ended at 0 markers. The cause in the router's pin access was not
-  traced; a later attempt, in a session of its own, routes clean.
-- Hold at FF is +8.0 ps in every mode. Flat timing at a top level has read
+  guides, ended at 0 markers. In the release 1.5 run the first attempt
+  stopped at `u_rx_parse.b_data[145]`/SI, a cell that the ECO had not
+  touched, and the second routed clean. The cause in the router's pin
+  access was not traced; a later attempt, in a session of its own, routes
+  clean.
+- Hold at FF is +8.1 ps in every mode. Flat timing at a top level has read
   hold inside a block 4 to 6 ps worse than the block alone, so the top
   should still time the block flat.
 - The recheck round's own edits are estimated in its shift session and then
-  checked only by sign-off (9 and 2 cells in the release run, which ended
-  at +8.0 ps). The recheck sessions read the SPEF without the placement
+  checked only by sign-off (3 cells and none in the release run, which
+  ended at +8.1 ps). The recheck sessions read the SPEF without the placement
   estimate, because with it `repair_timing` stopped with EST-0104
   (inconsistent parasitics state) on the routed ECO result. The cause in
   the estimator was not traced (record Hold checked again after the ECO
