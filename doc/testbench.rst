@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     34 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+``pipe_tx.sv:256``     38 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
                        ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``replay_buffer.sby``                   assumed; each of their 40 cases fails
+                       ``tx_gen_write_rule_replay.sby``        assumed; each of their 44 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -823,8 +823,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     The harness runs ``replay`` and follows a write front through the rows
     that ``tx_gen`` writes. The front is 0 after a reset or Inactive, moves
     over each row write, and returns to the STP of a nullified TLP after its
-    EDB. It assumes a write rule on ``replay``'s write register, which no
-    ``tx_gen`` proof shows yet:
+    EDB. It assumes a write rule on ``replay``'s write register, which the
+    four ``tx_gen_write_rule`` proofs below show:
 
     - a row write lies in the row of the front and puts nothing below it;
     - from the front on, each boundary holds an STP of 2 to 1031 DWs or a
@@ -875,6 +875,86 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     but for the DW in front of an odd front. A model with two free DW
     positions, for the chain itself and for ``commit_dw``, did not close
     within four minutes with yices, z3 or abc pdr.
+  - ``tx_gen_write_rule_runs``, ``tx_gen_write_rule_rows``,
+    ``tx_gen_write_rule`` and ``tx_gen_write_rule_replay`` prove the write
+    rule that ``replay_buffer`` assumes. They go in four steps, from the run
+    stage of ``tx_gen`` to the write register of ``replay``. Each step walks
+    the rows with the walk of ``replay_buffer``, copied into its own
+    harness. The front starts at 0 after a reset or Inactive. A row write
+    lies in the row of the front and puts nothing below it. From the front
+    on, each boundary holds an STP of 2 to 1031 DWs or a skip marker of 1 to
+    8 DWs within the row, and the DWs of the marker's run are not put. A free
+    DW at a boundary ends the write. A nullified LCRC DW is followed by its
+    EDB, and the front then returns to that TLP's STP. ``gen_bad`` marks
+    nothing else.
+
+    - ``tx_gen_write_rule_runs`` runs ``tx_gen`` with every register free.
+      It asserts three things of each run DW. A DW other than an STP carries
+      the nullified flag exactly when it is a middle DW with the LCRC flag.
+      An STP carries it only with the LCRC flag, and the run rule forbids
+      that. A run that ends a nullified TLP is cut. k-induction (smtbmc
+      yices, depth 1) takes 1 to 2 s. The case
+      ``equiv_tx_gen_write_rule_runs_any_start`` asks the middle-DW rule of
+      an STP too, and fails in step 0 on an STP where the fabric also marks a
+      nullified end.
+    - ``tx_gen_write_rule_rows`` runs the row stage as
+      ``tx_gen_stream_rows`` does, with the run stage cut at its outputs. At
+      each ``run_load`` it assumes the run rule of ``tx_gen_stream_runs`` and
+      the flags of ``tx_gen_write_rule_runs``. It also takes the facts of the
+      five ``tx_gen_stream_rows`` groups. They hold on the same model with
+      the run rule alone, and the DW facts are taken at every index at once.
+      At each emission it asserts the walk over ``emit_kind``,
+      ``emit_skip``, ``emit_bad``, bits 14:4 and 3:0 of ``emit_data`` and
+      ``emit_row``. It also asserts that the LCRC flag marks only a middle
+      or last DW. The invariants say these things:
+
+      - the front is ``{row, sent}``, and its stream state is the one after
+        the last row emitted;
+      - the row from ``sent`` to ``pos`` has no gap, so each DW is put or
+        lies in the run of a marker of the row;
+      - a nullified LCRC DW lies there only with ``roll_pend``, with only
+        its EDB behind it;
+      - ``roll_pos`` is the last STP placed while a packet is open or a
+        rollback is pending.
+
+      k-induction (smtbmc yices, depth 1) takes 56 to 72 s. The case
+      ``equiv_tx_gen_write_rule_rows_free_flags`` drops the run flags and
+      fails in 3 steps, on a run whose STP carries the nullified flag.
+    - ``tx_gen_write_rule`` runs ``tx_gen`` and ``tx_mux`` as ``chert_dll``
+      connects them. The row stage is cut at its emission, and the LCRC
+      engine at its sums and results. The proof assumes the assertion of
+      ``tx_gen_write_rule_rows`` at each emission. At each ``rw_valid`` it
+      asserts the walk over ``rw_kind``, ``rw_skip``, ``rw_bad``,
+      ``rw_data`` and ``rw_row``, from a state that a reset or Inactive
+      clears. Each row in the emission register and the two LCRC delay
+      registers keeps the state in front of it, and the invariants chain
+      these states from the last row written to the last row emitted.
+      Replay, DLLP inputs and ``fifo_room`` are free. k-induction (smtbmc
+      yices, depth 1) takes 123 to 135 s. The case
+      ``equiv_tx_gen_write_rule_lcrc_anywhere`` lets an emitted row put its
+      LCRC flag on any DW. It fails in 7 steps, on a skip marker that the
+      LCRC insert overwrites.
+    - ``tx_gen_write_rule_replay`` runs ``replay`` through
+      ``replay_buffer_probe``, with the RAM outputs and the purge pointer
+      cut. It assumes the assertion of ``tx_gen_write_rule`` at ``rw_*``.
+      It asserts the walk of ``replay_buffer`` at each ``w_valid`` outside a
+      clear, from a front that the same clears reset. The row in the write
+      register leads from that front to the state after the rows that
+      ``tx_mux`` has handed on. Acks, replays, ``gen_busy``, ``fifo_room``
+      and slot requests are free. k-induction (smtbmc yices, depth 1) takes
+      21 to 24 s. The case ``equiv_tx_gen_write_rule_replay_free_rows``
+      drops the assumption and fails in 3 steps.
+
+    ``replay_buffer`` therefore takes at ``w_*`` what
+    ``tx_gen_write_rule_replay`` asserts there, with the same walk and the
+    same clears. Two things stay assumed in ``replay_buffer``. One is the
+    room of the row written against the purge pointer (``wr_room``), which
+    stands for ``rb_room``, the reserve and ``tx_gen`` holding new STPs.
+    The other is the start table. The run rule under
+    ``tx_gen_stream_runs`` still rests on the egress framing. No tool checks
+    how the four steps join, that the facts of ``tx_gen_stream_rows`` are
+    taken on its model, or that the copies of the walk match. These are
+    arguments, as they are for the other proofs.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -995,10 +1075,10 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     each packet followed by the next, at most two starts in a row, the
     purge pointer on a boundary as ``replay_purge`` gives it), and that
     ``commit_dw`` equals the DW that it rewrites. ``replay_buffer`` shows
-    that row writes leave those rows alone, given the write rule and the
-    room rule of ``tx_gen`` and the order of the start table stated there,
-    which stay assumed too. That the table never overflows is taken from the
-    plan;
+    that row writes leave those rows alone, given the write rule of
+    ``tx_gen``, which the ``tx_gen_write_rule`` proofs show, and the room
+    rule and the order of the start table stated there, which stay assumed
+    too. That the table never overflows is taken from the plan;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.
