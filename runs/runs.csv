@@ -116,3 +116,6 @@ ci_9ce5cd9,9ce5cd9,.ci/run from a fresh clone with an empty HOME (all steps pass
 clean_1d432fe_grt,1d432fe,global route and setup repair then slew repair (gen5 SS; global-route parasitics),12.0,0,11.0,0,,
 clean_1d432fe_route,1d432fe,detailed route (0 markers after 8 iterations),,,,,0,
 clean_1d432fe_final,1d432fe,final after the ECO (route attempt 2 after one DRT-1231 stop) and the recheck round (uninterrupted; extracted; signoff PASS 27 passed; own clock check fails on pclk skew 81.6 ps at SS; release 1.5),8.7,0,8.1,,0,11550
+equiv_01e80a5,01e80a5,tests/equiv/run.sh on a fresh clone (34 proofs pass; 40 cases fail as they must; 26 minutes),,,,,,
+ci_04c8ecd,04c8ecd,.ci/run from a fresh clone of the release 1.5 commit with an empty HOME (all steps passed; 1097 s on 8 cores),,,,,,
+equiv_1661435,1661435,tests/equiv/run.sh on a fresh clone (39 proofs pass; 45 cases fail as they must; 32 minutes),,,,,,

@@ -178,11 +178,9 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 `build/` is a link to a folder outside the checkout, made by hand.
 
 `.ci/run` passed with an empty HOME from a fresh clone of the release
-commit 74800b4 in 982 s on 7 cores, from a fresh clone of main at 64237f8,
-with the replay fix and the grid, in 946 s on 7 cores, and from a fresh
-clone of 9ce5cd9, with every proof and record of this release's follow-up,
-in 957 s on 8 cores. Release 1.3's commit 537fc88 passed in 1,168 s on 5
-cores.
+commit 04c8ecd in 1,097 s on 8 cores (run `ci_04c8ecd`). Release 1.4's
+commit 74800b4 passed in 982 s on 7 cores, and release 1.3's commit 537fc88
+in 1,168 s on 5 cores. CI does not run the proofs in `tests/equiv`.
 
 Contents
 --------
