@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     38 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+``pipe_tx.sv:256``     47 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
                        ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``tx_gen_write_rule_replay.sby``        assumed; each of their 44 cases fails
+                       ``tx_gen_start_room.sby``               assumed; each of their 46 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -833,8 +833,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     - a nullified LCRC DW is followed by its EDB, and ``gen_bad`` marks
       nothing else;
     - the row written ends at least 8 DWs short of the purge pointer's next
-      lap, which stands for ``rb_room``, the reserve of 140 rows and
-      ``tx_gen`` holding new STPs while it is low.
+      lap. The room group below proves this from ``rb_room``, the reserve of
+      140 rows and ``tx_gen`` holding new STPs while it is low.
 
     Of the start table it assumes at most 128 entries, as ``replay_purge``
     does, and that its live entries lie after the purge pointer and at or
@@ -855,7 +855,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       pointer, ``wp``, ``wp_next`` and the front keep that order, with the
       front 8 DWs short of the next lap (11 s). ``replay_buffer_ends``
       proves that pending ends lie after ``wp`` and that the STP of an open
-      packet lies between ``wp_next`` and the front (47 to 60 s).
+      packet lies between ``wp_next`` and the front (47 to 134 s).
       ``replay_buffer`` proves the claim above (3 s).
 
     The spans are proved with the pending ends assumed one step earlier, and
@@ -955,6 +955,73 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     how the four steps join, that the facts of ``tx_gen_stream_rows`` are
     taken on its model, or that the copies of the walk match. These are
     arguments, as they are for the other proofs.
+  - ``replay_buffer`` no longer assumes the room rule (a row write ends at
+    least 8 DWs short of the purge pointer's next lap). A sixth group, the
+    room group (PART 6), proves it from ``rb_room``, ``last_row`` and the
+    ``tx_gen`` fact below, which now stands in for it. The harness takes
+    ``rb_room`` and ``last_row`` from ``replay`` (connected by the script) and
+    keeps a room row: the ``last_row`` that ``rb_room`` was formed from, taken
+    in every cycle with ``rb_room`` high. The group has ten facts, all measured
+    as DW offsets from the purge pointer, as the spans are:
+
+    - with ``rb_room`` high, the row taken lies at most 371 rows past the purge
+      pointer (the 372 rows that the reserve of 140 leaves, 4,096 DW less
+      1,120);
+    - the front lies at most at the end of the last row written, which lies
+      at most 4,088 DWs past the purge pointer, and the front is at most one
+      row past it or less than 142 rows behind it (after a rollback). The same
+      holds for the last row one cycle earlier, one row later;
+    - the front lies before the end of row room row + 137, and that end lies
+      at most 509 rows (4,072 DW) past the purge pointer;
+    - while a TLP is open, the front is one row past the last row written,
+      its STP lies at most 8 rows past the room row, and the DWs passed since
+      the STP and those still to come add up to at most 1,031.
+
+    The room rule follows at every row write, because a row ends at most
+    4,072 DWs past the purge pointer. In rows: 371 + 8 + 129 = 508, against
+    the 510 that the rule allows, so the rule holds for an STP lead of up to
+    10 rows. Each fact is proved with the other facts taken one step earlier
+    and with the table, front, spans and pending-ends groups in the same
+    step. Those four groups now take the room rule one step earlier. The
+    row-write group (PART 5) takes it, and the room facts, in the same step.
+    The eight runs (``replay_buffer_room_flag``, ``_last``, ``_last_q``,
+    ``_front``, ``_reach``, ``_start``, ``_start_room``, ``_length``; smtbmc
+    yices, depth 2) take 4 to 23 s each, and ``_start_room`` takes 100 s.
+    When all ten facts were asserted in one run, yices did not finish within
+    10 minutes.
+  - The room group assumes two facts of ``tx_gen`` on ``replay``'s own
+    signals: every row write puts at least one DW, and a row write with an STP
+    or a skip marker lies at most 8 rows past the room row (9-bit difference
+    of at most 8, or negative). ``tx_gen_start_room`` proves both on
+    ``tx_gen``. It models ``replay``'s write register, ``last_row`` and the
+    room row from ``gen_valid``, because ``tx_mux`` passes ``gen_*`` to
+    ``rw_*`` unchanged. It uses the egress framing of ``tx_gen_replay_hold``
+    and the LCRC cut, and the crossbar nullifies no TLP (``fab_tx_end_bad``
+    tied low). A probe (``tx_gen_room_probe.sv``) brings out the rows and the
+    STPs of each stage. The facts asserted with the claim are these: the rows
+    at ``em``, ``d1``, ``d2``, the write register and ``last_row`` are the
+    last emission one to five cycles later; the row stage moves at most one
+    row past the last emission; the run record holds one run; and an STP that
+    is decided (in the run register) lies at most 7 rows past the room row. A
+    new STP enters the run register only in a cycle with ``rb_room`` high.
+    ``last_row`` of the cycle before shows an emission of at least six cycles
+    earlier, and the row stage lies at most six rows past it. The STP then
+    lands in that row or the next one, so it lies at most 8 rows past the
+    room row. BMC confirms this: with a lead of 7 the claim fails in 31 steps,
+    on an STP decided in the cycle in which the room row was taken.
+    k-induction (smtbmc yices, depth 2) takes 6 s.
+  - Cases: ``equiv_tx_gen_start_room_blind`` shows ``tx_gen`` ``rb_room``
+    always high and fails in 31 steps (BMC, 101 s).
+    ``equiv_replay_buffer_room_no_flag`` takes the room row in every cycle.
+    It starts from a free state of the front model and of the pointer history
+    in which the room facts hold, and it fails in 7 steps, with a row write
+    past the room rule (33 s). A bounded run from reset cannot reach the
+    500 rows needed.
+    Rows written after a nullified TLP stay outside this proof, because
+    ``tx_gen_start_room`` ties ``fab_tx_end_bad`` low and a rollback moves
+    the row back by up to 129 rows. A bounded run with nullified TLPs
+    allowed found no counterexample in 38 steps. The join of the two halves
+    and the facts taken one step earlier are arguments that no tool checks.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -1076,9 +1143,10 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     purge pointer on a boundary as ``replay_purge`` gives it), and that
     ``commit_dw`` equals the DW that it rewrites. ``replay_buffer`` shows
     that row writes leave those rows alone, given the write rule of
-    ``tx_gen``, which the ``tx_gen_write_rule`` proofs show, and the room
-    rule and the order of the start table stated there, which stay assumed
-    too. That the table never overflows is taken from the plan;
+    ``tx_gen``, which the ``tx_gen_write_rule`` proofs show, the room rule,
+    which the room group shows for streams without a nullified TLP, and the
+    order of the start table, which stays assumed with the room rule after
+    a rollback. That the table never overflows is taken from the plan;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.

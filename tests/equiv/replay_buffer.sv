@@ -7,7 +7,11 @@ module replay_buffer #(
   parameter bit LEMMAS    = 1,   // assume the groups before PART
   parameter bit ROW_RULE  = 1,   // a row write lies in the row of the front
   parameter bit BAD_RULE  = 1,   // gen_bad marks only nullified LCRC DWs
-  parameter bit LOW_RULE  = 1    // a row write puts nothing below the front
+  parameter bit LOW_RULE  = 1,   // a row write puts nothing below the front
+  parameter int START_ROWS = 8,  // rows past the room row that an STP or a skip marker may lie
+  parameter bit ROOM_FLAG = 1,   // the room row is taken only while rb_room is high
+  parameter logic [9:0] ROOM_SET = 10'd1,   // room facts asserted in PART 6, one bit each
+  parameter bit FREE_START = 0   // start anywhere with the room facts holding, for the room case
 ) (
   input logic         rst_n,
   input logic         dl_inactive,
@@ -39,7 +43,7 @@ module replay_buffer #(
   // RESET AND INACTIVE
   // The checks start after the first reset or Inactive. Once begun, a reset
   // or Inactive lasts at least CLEAR_MIN cycles.
-  logic       started = 1'b0;
+  logic       started = FREE_START;
   logic [1:0] clear_age = 2'd0;   // cycles that clear has been high, saturating at 3
   logic       clear;
 
@@ -142,7 +146,7 @@ module replay_buffer #(
   // followed by its EDB, and the front then returns to that TLP's STP. A
   // free DW at a boundary ends the write there. gen_bad marks only
   // nullified LCRC DWs. The row written ends at least MARGIN DWs in front
-  // of the purge pointer.
+  // of the purge pointer, which the room group proves.
   localparam logic [2:0] AT_BOUNDARY = 3'd0;
   localparam logic [2:0] AT_PACKET   = 3'd1;
   localparam logic [2:0] AT_EDB      = 3'd2;
@@ -271,13 +275,19 @@ module replay_buffer #(
   end
 
   logic writing;
+  logic rule_before = 1'b1;   // the row write one step earlier kept to the room rule
 
   assign writing = w_valid && !clear;
 
-  always @* if (started && writing) begin
-    assume (wr_ok);
-    assume (wr_room);
-  end
+  always @($global_clock) rule_before <= !started || !writing || wr_room;
+
+  // The room group takes the groups up to the pending ends in the same step,
+  // so they take the room rule only one step earlier.
+  always @* if (started && writing) assume (wr_ok);
+
+  always @* if (started && PART <= 4) assume (rule_before);
+
+  always @* if (started && writing && PART == 5) assume (wr_room);
 
   always @(posedge clk) begin
     if (clear) begin
@@ -385,17 +395,116 @@ module replay_buffer #(
 
   always @* if (LEMMAS && PART == 3) assume (ends_before);
 
-  // The facts fall in five groups, each proved with the groups before it
+  // ROOM
+  // rb_room and last_row of replay, connected by the script. The room row is
+  // the last_row that rb_room was formed from, taken in every cycle with
+  // rb_room high. tx_gen_start_room follows the same row.
+  localparam int RESERVE   = 140;                        // rows that rb_room keeps free
+  localparam int ROOM_ROWS = (4096 - 8 * RESERVE) / 8;   // span of rows that rb_room allows
+  localparam int TLP_ROWS  = (7 + TLP_MAX) / 8;          // rows from an STP to the DW after its TLP
+
+  (* anyseq, keep *) logic       rb_room;
+  (* anyseq, keep *) logic [8:0] last_row;
+
+  logic [8:0] last_row_q;
+  logic [8:0] room_row;
+
+  always @(posedge clk) begin
+    last_row_q <= clear ? 9'h1FF : last_row;
+    if (clear) begin
+      room_row <= 9'h1FF;
+    end else if (rb_room || !ROOM_FLAG) begin
+      room_row <= last_row_q;
+    end
+  end
+
+  // tx_gen_start_room: every row write puts a DW, and one with an STP or a
+  // skip marker lies at most START_ROWS rows past the room row.
+  logic       starts;
+  logic [8:0] past_room;
+
+  always @* begin
+    starts = w_skip != 8'd0;
+    for (int q = 0; q < 8; q++) begin
+      if (w_kind[2*q +: 2] == KIND_START) starts = 1'b1;
+    end
+  end
+
+  assign past_room = w_row - room_row;
+
+  always @* if (started && writing && PART == 6) begin
+    assume (wr_any);
+    if (starts) assume (past_room <= 9'(START_ROWS) || past_room[8]);
+  end
+
+  // Positions are taken as DW offsets from the purge pointer, as the spans
+  // are: the end of the last row written (span_last), of the one a cycle
+  // earlier (span_last_q), and the end of the last row that the room row
+  // lets a write reach (span_room). The front may lie behind the last row
+  // written after a rollback, by less than a TLP.
+  logic [8:0]  pp_row;
+  logic [12:0] span_last;
+  logic [12:0] span_last_q;
+  logic [12:0] span_room;
+  logic [8:0]  past_last;
+  logic [8:0]  past_last_q;
+
+  assign pp_row      = pp[11:3];
+  assign span_last   = {1'b0, {last_row + 9'd1, 3'b000} - pp[11:0]};
+  assign span_last_q = {1'b0, {last_row_q + 9'd1, 3'b000} - pp[11:0]};
+  assign span_room   = {1'b0, {room_row + 9'(START_ROWS + TLP_ROWS + 1), 3'b000} - pp[11:0]};
+  assign past_last   = front[11:3] - last_row;
+  assign past_last_q = front[11:3] - last_row_q;
+
+  // The room facts, each proved with the others taken one step earlier.
+  localparam int ROOM_FACTS = 10;
+
+  logic [ROOM_FACTS-1:0] room_fact;
+
+  assign room_fact[0] = !rb_room || last_row_q + 9'd1 - pp_row <= 9'(ROOM_ROWS);
+  assign room_fact[1] = span_f <= span_last;
+  assign room_fact[2] = span_last <= 13'(4096 - MARGIN) && (past_last <= 9'd1 || past_last >= 9'd370);
+  assign room_fact[3] = span_f <= span_last_q + 13'd8;
+  assign room_fact[4] = span_last_q <= 13'(4096 - MARGIN) && (past_last_q <= 9'd2 || past_last_q >= 9'd370);
+  assign room_fact[5] = span_f < span_room;
+  assign room_fact[6] = span_room <= 13'(8 * (ROOM_ROWS + START_ROWS + TLP_ROWS));
+  assign room_fact[7] = !(s_open || s_edb) || past_last == 9'd1 && span_s < span_last && span_s < span_last_q + 13'd8;
+  assign room_fact[8] = !(s_open || s_edb) || span_s + 13'(8 * TLP_ROWS) < span_room;
+  assign room_fact[9] = (!s_open || {1'b0, front[11:0] - s_start[11:0]} + {2'b00, s_rem} <= 13'(TLP_MAX)) &&
+                        (!s_edb || front[11:0] - s_start[11:0] <= 12'(TLP_MAX));
+
+  logic                  room_hold;
+  logic [ROOM_FACTS-1:0] facts_before = '1;
+
+  assign room_hold = &(room_fact | ~ROOM_SET);
+
+  always @($global_clock) facts_before <= (!started || clear_age != 2'd0) ? '1 : room_fact;
+
+  always @* if (started && PART == 6 && !FREE_START) assume (&facts_before);
+
+  logic first = 1'b1;
+
+  always @($global_clock) first <= 1'b0;
+
+  always @* if (FREE_START && first) assume (&room_fact);
+
+  // The facts fall in six groups, each proved with the groups before it
   // assumed: the start table and the purge pointer, the stream state at
-  // the front, the spans of wp and the front, the pending ends, and the row
-  // writes against wp. Only the first group runs on the start table. The
-  // others cut the purge pointer and take its moves from the first.
+  // the front, the spans of wp and the front, the pending ends, the room
+  // rule (PART 6), and the row writes against wp. Only the first group runs
+  // on the start table. The others cut the purge pointer and take its moves
+  // from the first.
+  localparam int ORDER = (PART == 6) ? 9 : 2 * PART;
+
 `define FACT(group, property) \
   if (PART == group) assert (property); \
-  else if (LEMMAS && PART > group) assume (property);
+  else if (LEMMAS && ORDER > 2 * group) assume (property);
 `define TABLE(group, property) \
   if (PART == group) assert (property); \
-  else if (LEMMAS && PART > group && TABLE) assume (property);
+  else if (LEMMAS && ORDER > 2 * group && TABLE) assume (property);
+`define ROOM(property) \
+  if (PART == 6) assert (property); \
+  else if (LEMMAS && ORDER > 9) assume (property);
 
   // A reset or Inactive clears the pointers, the table and the stream, and
   // after two cycles the registered copies of the table outputs too.
@@ -406,6 +515,7 @@ module replay_buffer #(
     if (clear_age != 2'd1) begin
       `TABLE(1, next_entry == 7'd1 && !pop_prev[0] && !next_valid_q)
     end
+    `ROOM(last_row == 9'h1FF && last_row_q == 9'h1FF && room_row == 9'h1FF && !rb_room)
   end
 
   // The purge pointer moves only at a clock edge, forward, and never past
@@ -493,6 +603,16 @@ module replay_buffer #(
     `FACT(3, spans_hold)
     `FACT(4, ends_hold)
 
+    // room
+    if (PART == 6) begin
+      assert (room_hold);
+    end else if (LEMMAS && ORDER > 9) begin
+      assume (&room_fact);
+    end
+    if (writing) begin
+      `ROOM(wr_room)
+    end
+
     // A row write changes no DW from the purge pointer up to wp but the one
     // in front of the front, which it writes with commit_dw when the front
     // is odd.
@@ -508,5 +628,6 @@ module replay_buffer #(
 
 `undef FACT
 `undef TABLE
+`undef ROOM
 
 endmodule

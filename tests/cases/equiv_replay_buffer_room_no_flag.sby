@@ -1,0 +1,30 @@
+[options]
+mode bmc
+depth 40
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top replay_buffer_probe icg_model.sv clk_gate.sv fakeram_256x64.sv ram_256x64.sv replay_start_table.sv replay.sv replay_buffer_probe.sv
+read_verilog -sv -formal replay_buffer.sv
+chparam -set PART 6 -set TABLE 0 -set ROOM_SET 0 -set ROOM_FLAG 0 -set FREE_START 1 replay_buffer
+setattr -set keep 1 replay_buffer_probe/w:u_replay.rb_room
+prep -top replay_buffer
+setattr -unset init w:front w:s_open w:s_edb w:s_rem w:s_start w:step_pp w:step_wp
+flatten
+connect -set rb_room u_probe.u_replay.rb_room
+connect -set last_row u_probe.u_replay.last_row
+cutpoint w:u_probe.u_replay.ram_rdata w:u_probe.u_replay.pp
+opt_clean
+
+[files]
+../equiv/icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/macros/fakeram_256x64.sv
+../../rtl/ram_256x64.sv
+../../rtl/replay_start_table.sv
+../../rtl/replay.sv
+../equiv/replay_buffer_probe.sv
+../equiv/replay_buffer.sv

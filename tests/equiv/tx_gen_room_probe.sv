@@ -1,0 +1,170 @@
+// tx_gen with its row positions and the STPs and skip markers in each stage brought out.
+module tx_gen_room_probe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         fab_tx_valid,
+  output logic         fab_tx_ready,
+  input  logic [255:0] fab_tx_data,
+  input  logic [1:0]   fab_tx_start,
+  input  logic [5:0]   fab_tx_start_dw,
+  input  logic [1:0]   fab_tx_end,
+  input  logic [5:0]   fab_tx_end_dw,
+  input  logic [1:0]   fab_tx_end_bad,
+  input  logic [1:0]   dl_state,
+  input  logic         dl_inactive,
+  input  logic         replay_busy,
+  input  logic         rb_room,
+  input  logic         fifo_room,
+  input  logic         fifo_low,
+  input  logic         slot_req,
+
+  // ROWS TO TX_MUX
+  output logic         gen_valid,
+  output logic [15:0]  gen_kind,
+  output logic [7:0]   gen_skip,
+  output logic [8:0]   gen_row,
+
+  // STAGES
+  output logic         run_starts,     // the run record holds an STP
+  output logic [8:0]   row,
+  output logic         row_starts,     // an STP or a skip marker lies below pos
+  output logic         emit,
+  output logic [8:0]   emit_row,
+  output logic         em_valid,
+  output logic [8:0]   em_row,
+  output logic         em_starts,
+  output logic         d1_valid,
+  output logic [8:0]   d1_row,
+  output logic         d1_starts,
+  output logic         d2_valid,
+  output logic [8:0]   d2_row,
+  output logic         d2_starts,
+  output logic         crc_valid,
+  output logic [3:0]   puts,         // the emitted row and the rows at em, d1 and d2 hold a DW
+  output logic         crc_agree,    // the LCRC stages hold the rows of d1 and d2
+  output logic         no_nulls,     // no nullified end in the entries, the run record or a rollback
+  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8
+  output logic         starts_agree  // each valid input entry has the start mask of its start fields, the entry pointers are in range, and the run record is one run of TLP DWs
+);
+
+  localparam logic [1:0] KIND_START = 2'd1;
+
+  tx_gen u_tx_gen (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_start    (fab_tx_start),
+    .fab_tx_start_dw (fab_tx_start_dw),
+    .fab_tx_end      (fab_tx_end),
+    .fab_tx_end_dw   (fab_tx_end_dw),
+    .fab_tx_end_bad  (fab_tx_end_bad),
+    .dl_state        (dl_state),
+    .dl_inactive     (dl_inactive),
+    .replay_busy     (replay_busy),
+    .rb_room         (rb_room),
+    .fifo_room       (fifo_room),
+    .fifo_low        (fifo_low),
+    .slot_req        (slot_req),
+    .gen_busy        (),
+    .gen_valid       (gen_valid),
+    .gen_data        (),
+    .gen_kind        (gen_kind),
+    .gen_lcov        (),
+    .gen_crc         (),
+    .gen_bad         (),
+    .gen_row         (gen_row),
+    .gen_skip        (gen_skip),
+    .gen_crc_end     (),
+    .gen_crc_value   (),
+    .st_next_tx_seq  (),
+    .ev_tx_nullified ()
+  );
+
+  function automatic logic has_start(input logic [15:0] kind, input logic [7:0] skip);
+    logic found;
+    found = skip != 8'd0;
+    for (int q = 0; q < 8; q++) begin
+      if (kind[2*q +: 2] == KIND_START) found = 1'b1;
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    run_starts = 1'b0;
+    row_starts = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      if (u_tx_gen.run_valid && u_tx_gen.run_mask[q] && u_tx_gen.run_flags[q][1:0] == KIND_START) begin
+        run_starts = 1'b1;
+      end
+      if (4'(q) < u_tx_gen.pos && (u_tx_gen.row_kind[2*q +: 2] == KIND_START || u_tx_gen.row_skip[q])) begin
+        row_starts = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [7:0] mask;
+
+    starts_agree = u_tx_gen.rd_sel != 2'd3 && u_tx_gen.wr_sel != 2'd3 && (!u_tx_gen.run_ready || u_tx_gen.run_valid);
+    if (u_tx_gen.run_valid) begin
+      if (u_tx_gen.run_mask != 8'((16'd1 << (u_tx_gen.run_first + u_tx_gen.run_count)) - (16'd1 << u_tx_gen.run_first))) begin
+        starts_agree = 1'b0;
+      end
+      if ({1'b0, u_tx_gen.run_first} + {1'b0, u_tx_gen.run_count} > 5'd8) starts_agree = 1'b0;
+      for (int q = 0; q < 8; q++) begin
+        if (u_tx_gen.run_flags[q][1:0] == 2'd0) starts_agree = 1'b0;
+        if (u_tx_gen.run_single && u_tx_gen.run_first == 3'(q) && u_tx_gen.run_flags[q][1:0] != KIND_START) starts_agree = 1'b0;
+      end
+      if (u_tx_gen.run_single && !u_tx_gen.run_mask[7]) starts_agree = 1'b0;
+    end
+    for (int e = 0; e < 3; e++) begin
+      mask = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (u_tx_gen.ent_start[e][k]) mask[u_tx_gen.ent_start_dw[e][3*k +: 3]] = 1'b1;
+      end
+      if (u_tx_gen.ent_valid[e] && mask != u_tx_gen.ent_smask[e]) starts_agree = 1'b0;
+    end
+  end
+
+  assign puts[0] = u_tx_gen.emit_kind != 16'd0 || u_tx_gen.emit_skip != 8'd0;
+  assign puts[1] = u_tx_gen.em_kind != 16'd0 || u_tx_gen.em_skip != 8'd0;
+  assign puts[2] = u_tx_gen.d1_kind != 16'd0 || u_tx_gen.d1_skip != 8'd0;
+  assign puts[3] = u_tx_gen.d2_kind != 16'd0 || u_tx_gen.d2_skip != 8'd0;
+
+  assign crc_agree = u_tx_gen.u_lcrc.s1_valid == u_tx_gen.d1_valid && u_tx_gen.lcrc_valid == u_tx_gen.d2_valid;
+
+  always_comb begin
+    no_nulls = !(u_tx_gen.run_valid && u_tx_gen.run_null) && !u_tx_gen.roll_pend;
+    for (int e = 0; e < 3; e++) begin
+      if (u_tx_gen.ent_valid[e] && u_tx_gen.ent_bmask[e] != 8'd0) no_nulls = 1'b0;
+    end
+  end
+
+  always_comb begin
+    logic [2:0] first;
+
+    first    = u_tx_gen.sent;
+    row_held = !u_tx_gen.pos[3] && {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
+    if ({1'b0, u_tx_gen.sent} != u_tx_gen.pos && u_tx_gen.row_kind[2*first +: 2] == 2'd0 && !u_tx_gen.row_skip[first]) begin
+      row_held = 1'b0;
+    end
+  end
+
+  assign row       = u_tx_gen.row;
+  assign emit      = u_tx_gen.emit;
+  assign emit_row  = u_tx_gen.emit_row;
+  assign em_valid  = u_tx_gen.em_valid;
+  assign em_row    = u_tx_gen.em_row;
+  assign em_starts   = has_start(u_tx_gen.em_kind, u_tx_gen.em_skip);
+  assign d1_valid  = u_tx_gen.d1_valid;
+  assign d1_row    = u_tx_gen.d1_row;
+  assign d1_starts   = has_start(u_tx_gen.d1_kind, u_tx_gen.d1_skip);
+  assign d2_valid  = u_tx_gen.d2_valid;
+  assign d2_row    = u_tx_gen.d2_row;
+  assign d2_starts   = has_start(u_tx_gen.d2_kind, u_tx_gen.d2_skip);
+  assign crc_valid = u_tx_gen.lcrc_valid;
+
+endmodule
