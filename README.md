@@ -319,8 +319,12 @@ own.
   66 um from its parent (275.9 ps), and the earliest are three TX register
   files on one macro branch (194.3 ps). Sign-off's own clock items pass
   (pclk port skew 44.7 ps against 50 ps). The tree step balances early
-  leaves to the mean but does not mend a slow clone on a late leaf (record
-  Release run: clean run of 1d432fe).
+  leaves to the mean but does not mend a slow clone on a late leaf whose
+  driver is already at its largest size (record Release run: clean run of
+  1d432fe). The spread is there after the tree step (76.7 ps with the
+  placement estimate, 83.5 ps at global route, against 40.5 ps at the tree
+  of release 1.4), so the fix belongs in that step (record pclk skew of the
+  release 1.5 run, stage by stage).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 23 proofs in `tests/equiv`, each with a case that weakens one fact
   and fails (testbench plan, mutant survivors). Since release 1.3 the
