@@ -48,9 +48,9 @@ release 1.4: a Nak whose replay request reached `replay` in the last cycle
 of a replay was lost, and the TLPs went out again only at the replay timer
 (0576ee6, with a bench step in b06cc5b and a proof in 6f30683). It also
 carries the reworked bad-view case, which now catches all 7 bad views, and
-eleven more proofs, ten of them behind mutant `pipe_tx.sv:256`. The RTL change moved
-synthesis and placement, and the pclk tree of this run came out worse than
-that of release 1.4 (pclk skew 81.6 ps against 38.4 ps), with setup at
+eleven more proofs, ten of them behind mutant `pipe_tx.sv:256`. Synthesis
+and placement differ from release 1.4 with the RTL change, and the pclk
+tree of this run came out worse than that of release 1.4 (pclk skew 81.6 ps against 38.4 ps), with setup at
 +8.7 ps against +11.8 ps. Release 1.4 (74800b4, run `clean_3f30af9`),
 release 1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
 `clean_6f6178e`) and release 1.1 (f5f5114, run `clean_2299cf4`) also passed
