@@ -57,6 +57,18 @@ release 1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
 sign-off, and release 1.4 met the skew; release 1.0 (2c31ad8, run
 `clean_22cc6c6`) did not pass.
 
+Since release 1.5, main adds 24 proofs behind mutant `pipe_tx.sv:256`
+(5e43b53, 232a913, 2f18fc7, c42d9e3, fdee346): the flush step that was
+argued (no word offered while the TX FIFO's flush handshake runs after
+Inactive), the writer facts that `tx_fifo_edb_visible` took without a proof,
+the positional part of the replay buffer model (row writes leave the rows
+from the purge pointer to `wp` alone), and the write rule and the room rule
+of `tx_gen` that it takes. `tx_fifo_edb_visible` now assumes room only for
+the words that the FIFO takes (01e80a5). `tests/equiv/run.sh` on a fresh
+clone of fdee346 passes 52 proofs, and 51 cases fail as they must (run
+`equiv_fdee346`, 39 minutes). The design, flow and other checks are
+those of release 1.5, and no `make signoff` has run since.
+
 Targets and results
 -------------------
 
@@ -88,7 +100,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_1d432fe_final`, 1d432fe |
 | pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4969 ns | `scripts/rate_change_pulse.sh` in `clean_1d432fe`, 1d432fe |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_1d432fe_final`, 1d432fe |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 23 proofs under stated assumptions (the replay buffer's contents, one argued step of the flush boundary, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of bd759c8 (run `equiv_bd759c8`, 23 minutes): 28 proofs pass (the replay restart proof among them), 29 cases fail as they must; 28 and 29 in `clean_1d432fe` |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 47 proofs under stated assumptions (the replay buffer's contents, the start table's order and the rows after a rollback, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of fdee346 (run `equiv_fdee346`, 39 minutes): 52 proofs pass, 51 cases fail as they must; 28 and 29 in `clean_1d432fe`, whose tree predates the later proofs |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_1d432fe`, 1d432fe |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_1d432fe`, 1d432fe |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
@@ -326,18 +338,22 @@ own.
   of release 1.4), so the fix belongs in that step (record pclk skew of the
   release 1.5 run, stage by stage).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
-  by 23 proofs in `tests/equiv`, each with a case that weakens one fact
-  and fails (testbench plan, mutant survivors). Since release 1.3 the
-  stream rules are proved from the fabric framing through the run stage and
-  the row stage of `tx_gen` and through `tx_mux` to the words written, the
-  underrun count across a link reset in mid-traffic is proved, the replay
-  path is proved to keep the rules given a model of the buffer contents
-  (with the RAM read path and the purge pointer proved apart), and the TX
-  FIFO is proved to hand `pipe_tx` after each flush exactly the words taken
-  after Inactive began. Still assumed: that the rows between the purge and
-  write pointers hold that chain of packets, that no word is offered while
-  the flush handshake still runs after Inactive (argued), the LCRC values,
-  and the crossbar's framing, which the interface requires.
+  by 47 proofs in `tests/equiv`, each group with a case that weakens one
+  fact and fails (testbench plan, mutant survivors). The stream rules are proved
+  from the fabric framing through the run stage and the row stage of
+  `tx_gen` and through `tx_mux` to the words written, the underrun count
+  across a link reset in mid-traffic is proved, the replay path is proved
+  to keep the rules given a model of the buffer contents, and the TX FIFO
+  is proved to hand `pipe_tx` after each flush exactly the words taken after
+  Inactive began, with no word offered while its handshake runs. Row writes
+  are proved to leave the rows from the purge pointer to `wp` alone, given
+  the write rule and the room rule of `tx_gen`, which are proved (the room
+  rule for streams without a nullified TLP), and the order of the start
+  table. Still assumed: the content of those rows (the chain of packets
+  that the replay proof takes, and `commit_dw`), the table order, the room
+  rule after a rollback, the LCRC values, and the crossbar's framing, which
+  the interface requires. The proofs are joined by argument, and no tool checks
+  the composition.
 - A Nak whose replay request reached `replay` in the last cycle of a
   replay was lost in release 1.4 and earlier: the replay ended at the write
   pointer with the restart pending, and the unacknowledged TLPs went out
