@@ -122,3 +122,4 @@ equiv_1661435,1661435,tests/equiv/run.sh on a fresh clone (39 proofs pass; 45 ca
 equiv_c42d9e3,c42d9e3,tests/equiv/run.sh on a fresh clone (43 proofs pass; 49 cases fail as they must; 38 minutes),,,,,,
 clocks_stages_1d432fe,1d432fe,scripts/check_clocks.tcl at gen5 SS on 4_cts and 5_1_grt of clean_1d432fe and 4_cts of clean_3f30af9 (pclk skew 76.7 and 83.5 ps against 40.5 ps),,,,,,
 equiv_fdee346,fdee346,tests/equiv/run.sh on a fresh clone (52 proofs pass; 51 cases fail as they must; 39 minutes),,,,,,
+ci_e327f69,e327f69,.ci/run from a fresh clone with an empty HOME (all steps passed; 1085 s on 8 cores),,,,,,

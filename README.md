@@ -190,7 +190,9 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 `build/` is a link to a folder outside the checkout, made by hand.
 
 `.ci/run` passed with an empty HOME from a fresh clone of the release
-commit 04c8ecd in 1,097 s on 8 cores (run `ci_04c8ecd`). Release 1.4's
+commit 04c8ecd in 1,097 s on 8 cores (run `ci_04c8ecd`), and from a fresh
+clone of main at e327f69, with the later proofs, in 1,085 s (run
+`ci_e327f69`). Release 1.4's
 commit 74800b4 passed in 982 s on 7 cores, and release 1.3's commit 537fc88
 in 1,168 s on 5 cores. CI does not run the proofs in `tests/equiv`.
 
