@@ -1161,7 +1161,7 @@ The clock-tree stage builds one tree per clock with the stock builder
 (``BUFx4``, ``BUFx8`` and ``BUFx12f``, root ``BUFx16f``, ``BUFx12f`` leaves,
 sinks clustered by 16 within 30 um) and then shapes what the builder would
 balance wrongly. The builder's leaves are kept in every domain, but the
-``clk_core`` trunk above them is our own. Every step finds its objects by
+``clk_core`` and pclk trunks above them are our own. Every step finds its objects by
 query.
 
 - Every clock input has a ``BUFx12f`` at its pin (``clkbuf_port_clk_core``,
@@ -1219,6 +1219,17 @@ query.
   that would land on a macro goes to the macro's nearest edge. The builder's trunk put the latest
   registers behind level-three nets that ran round the replay RAMs, with up
   to 40 ps of wire in front of one leaf.
+- The builder's pclk trunk (a root and one level of two buffers, one for
+  each half of the south strip) is replaced the same way by a root and one
+  level of ``BUFx24`` taps. The pclk leaves are split at the middle of their
+  spread, along the wider side, into four taps, and a tap with more than ten
+  leaves is halved by count. In the clean run of 1d432fe the builder's east
+  buffer stood 66 um from its farthest leaf. The registers behind that leaf
+  were the domain's latest, and pclk spread over 76.7 ps after the tree and
+  81.6 ps routed. On the same placement the own trunk spreads over 61.6 ps
+  after the tree and 64.6 ps at global route. With a level of two halves
+  above the taps the register-file branches (below) found only nets that put
+  them at both ends of the domain, 79.5 ps apart after the tree.
 - The ``clk_cfg`` gate is fed from the ``clk_core`` tree net within 70 um
   whose arrival, plus the gate and the ``clk_cfg`` tree below it, lands on the
   mean arrival of the ``clk_core`` registers. Within 30 um of the gate there

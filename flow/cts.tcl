@@ -274,11 +274,13 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
   -repair_clock_nets -apply_ndr none -no_insertion_delay -no_obstruction_aware
 
-# CLK_CORE TRUNK
+# CLK_CORE AND PCLK TRUNKS
 # The builder's clk_core trunk has three levels above the leaves, and its
 # level-three nets that run round the replay RAMs put the latest registers
-# about 40 ps behind the mean. It is taken out, and the leaves hang on a
-# trunk of our own with one level less. The root's leaves are split across
+# about 40 ps behind the mean. Its pclk trunk has one buffer for each half of
+# the south strip, and in the release 1.5 run the east one stood 66 um from
+# its farthest leaf, whose registers were the domain's latest by 30 ps. Both
+# trunks are taken out, and the leaves hang on trunks of our own. The root's leaves are split across
 # x and then y into four quarters of their spread. Each quarter is split
 # three times more along the wider side into up to eight taps. A tap stands
 # at the centre of its leaves and every buffer above it at the centre of its
@@ -377,13 +379,13 @@ proc clear_of_macros {x y} {
 }
 
 # Builds the trunk below one buffer and returns the buffer's place.
-proc build_trunk {points fanouts level input} {
+proc build_trunk {points fanouts level input domain} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_trunk_buffer]
   set index [expr {[dict exists $::trunk_counts $level] ? [dict get $::trunk_counts $level] : 0}]
   dict set ::trunk_counts $level [expr {$index + 1}]
-  set buffer [odb::dbInst_create $block $master clkbuf_${level}_${index}_clk_core_trunk]
-  set net [odb::dbNet_create $block clknet_${level}_${index}_clk_core_trunk]
+  set buffer [odb::dbInst_create $block $master clkbuf_${level}_${index}_${domain}_trunk]
+  set net [odb::dbNet_create $block clknet_${level}_${index}_${domain}_trunk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -393,7 +395,7 @@ proc build_trunk {points fanouts level input} {
     } else {
       set groups [split_middle $points [lindex $fanouts 0] $::clock_tap_leaves wide]
     }
-    set children [lmap group $groups {build_trunk $group [lrange $fanouts 1 end] [expr {$level + 1}] $net}]
+    set children [lmap group $groups {build_trunk $group [lrange $fanouts 1 end] [expr {$level + 1}] $net $domain}]
     lassign [clear_of_macros {*}[box_centre $children]] x y
   } else {
     foreach point $points {
@@ -406,35 +408,42 @@ proc build_trunk {points fanouts level input} {
   return [list $x $y]
 }
 
-set core_root [[[$block findInst u_clk_core_scan.u_ao] findITerm Y] getNet]
-set trunk {}
-set leaves {}
-set nets [list $core_root]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
-      lappend trunk $inst
-      lappend nets [[$inst findITerm Y] getNet]
-    } else {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $x $y $iterm]
+# Takes the builder's trunk out below a root net and returns its leaves.
+proc take_trunk {root} {
+  set trunk {}
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+        lappend trunk $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y $iterm]
+      }
     }
   }
+  foreach leaf $leaves {
+    [lindex $leaf 2] disconnect
+  }
+  foreach inst $trunk {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "cts: [llength $trunk] builder trunk buffers below [$root getName] taken out"
+  return $leaves
 }
-foreach leaf $leaves {
-  [lindex $leaf 2] disconnect
-}
-foreach inst $trunk {
-  set net [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
+
+set core_root [[[$block findInst u_clk_core_scan.u_ao] findITerm Y] getNet]
+set leaves [take_trunk $core_root]
 
 # Each macro clock pin gets a buffer of its own beside the pin.
 proc add_macro_buffer {iterm index master_name} {
@@ -475,9 +484,17 @@ foreach entry $macro_clocks {
   incr index
 }
 set trunk_counts {}
-build_trunk $leaves $clock_trunk_fanouts 0 $core_root
-puts "cts: clk_core trunk of [llength $trunk] builder buffers replaced, [llength $leaves] leaves with\
-  $trunk_macros macro buffers on [dict get $trunk_counts [llength $clock_trunk_fanouts]] taps"
+build_trunk $leaves $clock_trunk_fanouts 0 $core_root clk_core
+puts "cts: clk_core trunk with [llength $leaves] leaves, of them $trunk_macros macro buffers, on\
+  [dict get $trunk_counts [llength $clock_trunk_fanouts]] taps"
+
+# The pclk register files join later on a branch of their own (PCLK REGISTER
+# FILES), so the pclk trunk has only the builder's leaves.
+set pclk_root [[[$block findInst u_clk_pclk_scan.u_ao] findITerm Y] getNet]
+set leaves [take_trunk $pclk_root]
+set trunk_counts {}
+build_trunk $leaves $pclk_trunk_fanouts 0 $pclk_root pclk
+puts "cts: pclk trunk with [llength $leaves] leaves on [dict get $trunk_counts [llength $pclk_trunk_fanouts]] taps"
 
 # CLK_CORE ROOT
 # Left beside its pin, the clk_core scan mux (an AO22x2) took 58 ps to drive

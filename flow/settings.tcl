@@ -153,6 +153,10 @@ set cts_cluster_diameter_um 30
 set cts_wire_layer M5
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_fanouts {4 8}           ;# root to taps
+# The pclk trunk has one level of taps below its root. With a level of two
+# halves above the taps, the register-file branches were fed from nets that
+# put them at both ends of the domain.
+set pclk_trunk_fanouts {4}
 set clock_tap_leaves 10
 set macro_clock_pins {clk wclk rclk}
 set clock_root_depth_um 17.28

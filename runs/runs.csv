@@ -123,3 +123,5 @@ equiv_c42d9e3,c42d9e3,tests/equiv/run.sh on a fresh clone (43 proofs pass; 49 ca
 clocks_stages_1d432fe,1d432fe,scripts/check_clocks.tcl at gen5 SS on 4_cts and 5_1_grt of clean_1d432fe and 4_cts of clean_3f30af9 (pclk skew 76.7 and 83.5 ps against 40.5 ps),,,,,,
 equiv_fdee346,fdee346,tests/equiv/run.sh on a fresh clone (52 proofs pass; 51 cases fail as they must; 39 minutes),,,,,,
 ci_e327f69,e327f69,.ci/run from a fresh clone with an empty HOME (all steps passed; 1085 s on 8 cores),,,,,,
+pclk_trunk_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of four taps (pclk skew 61.6 ps at 4_cts and 64.6 ps at grt),17.0,0.0,,0,,
+pclk_trunk_2_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of two halves of four taps (pclk skew 79.5 ps at 4_cts and 94.6 ps at grt),14.8,0.0,,0,,
