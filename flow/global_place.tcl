@@ -161,7 +161,10 @@ foreach {name edge side pattern} {
     lappend members {*}[port_cells $bterm]
     lappend xs [[$bterm getBBox] xMin]
   }
-  set members [lsort -unique $members]
+  # A handle names the object by its address, so the members are sorted by
+  # name. In handle order the group's order, and with it the legalized
+  # strip, changed from run to run.
+  set members [lmap name [lsort -unique [lmap inst $members {$inst getName}]] {$block findInst $name}]
   if {![llength $members]} {
     continue
   }

@@ -125,3 +125,5 @@ equiv_fdee346,fdee346,tests/equiv/run.sh on a fresh clone (52 proofs pass; 51 ca
 ci_e327f69,e327f69,.ci/run from a fresh clone with an empty HOME (all steps passed; 1085 s on 8 cores),,,,,,
 pclk_trunk_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of four taps (pclk skew 61.6 ps at 4_cts and 64.6 ps at grt),17.0,0.0,,0,,
 pclk_trunk_2_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of two halves of four taps (pclk skew 79.5 ps at 4_cts and 94.6 ps at grt),14.8,0.0,,0,,
+repeat_a,uncommitted,5_1_grt from the floorplan of the clean run of 00c959f with the strip groups sorted by name (every database byte-identical to repeat_b),12.6,0.0,11.1,0,,
+repeat_b,uncommitted,5_1_grt as repeat_a on one core (every database byte-identical to repeat_a),12.6,0.0,11.1,0,,
