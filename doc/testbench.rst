@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     47 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
+``pipe_tx.sv:256``     54 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
                        ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``tx_gen_start_room.sby``               assumed; each of their 46 cases fails
+                       ``tx_gen_start_room_rollback.sby``      assumed; each of their 47 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -1017,11 +1017,49 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     in which the room facts hold, and it fails in 7 steps, with a row write
     past the room rule (33 s). A bounded run from reset cannot reach the
     500 rows needed.
-    Rows written after a nullified TLP stay outside this proof, because
-    ``tx_gen_start_room`` ties ``fab_tx_end_bad`` low and a rollback moves
-    the row back by up to 129 rows. A bounded run with nullified TLPs
-    allowed found no counterexample in 38 steps. The join of the two halves
-    and the facts taken one step earlier are arguments that no tool checks.
+    The join of the two halves and the facts taken one step earlier are
+    arguments that no tool checks.
+  - ``tx_gen_start_room_rollback`` proves the same two facts with the
+    crossbar free to nullify TLPs (``fab_tx_end_bad`` free), against the same
+    model of the write register, ``last_row`` and the room row, with the same
+    framing and LCRC cut. ``replay_buffer`` already takes the fact in the
+    form "at most 8 rows past the room row or behind it", so it is unchanged.
+    A rollback moves the row stage back to the STP of the nullified TLP
+    (``roll_pos``), up to 129 rows. The proof therefore measures every row as
+    its distance behind the row after the furthest row that the row stage
+    has reached. The rows in flight, and the room row while an STP or skip
+    marker is in flight, stay less than 256 rows behind it, so the 9-bit
+    difference of the claim gives the true order. The facts of
+    ``tx_gen_start_room`` become these distances:
+
+    - The row stage lies at most 131 rows behind that row, and at most one
+      row past the last emission, which moves on by at most one row per
+      cycle, seen through its copies one to five cycles later.
+    - While a TLP is open or a rollback is pending, its STP lies at or behind
+      the row stage, at most 131 rows back, and at most 8 rows past the room
+      row. The DWs placed since that STP and those still to come add up to
+      at most 1,031, or 1,032 with the EDB of a pending rollback.
+    - An STP in the run register lies at most 7 rows past the room row, and
+      an STP or skip marker in the row stage, ``em``, ``d1``, ``d2`` or the
+      write register at most 8.
+
+    The length fact needs the stream state in front of the row stage, which
+    the harness keeps as ``tx_gen_write_rule_rows`` does, assuming at every
+    ``run_load`` the run rule that ``tx_gen_stream_runs`` proves. The 37 facts
+    are proved in seven runs (``tx_gen_start_room_rollback`` and ``_stages``,
+    ``_stream``, ``_rows``, ``_history``, ``_roll``, ``_starts``), each by
+    k-induction (smtbmc yices, depth 2), asserting one group and taking every
+    fact one step earlier. The claim run also takes in the same step the
+    facts that the claim follows from. The history and STP runs map the
+    design to gates first, without which the STP run did not finish within
+    five minutes. The runs take 3 to 63 s each. One run with every fact
+    asserted did not finish within 30 minutes. The case
+    ``equiv_tx_gen_start_room_rollback_never_behind`` drops "or behind" and
+    fails in 23 steps (BMC, 14 s): a TLP of two rows is nullified, its EDB row
+    becomes the room row, and the next TLP is written from the nullified
+    STP, one row behind the room row. The join of the seven runs, the run
+    rule as taken here and the join with the room group of ``replay_buffer``
+    are arguments that no tool checks.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -1144,9 +1182,9 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     ``commit_dw`` equals the DW that it rewrites. ``replay_buffer`` shows
     that row writes leave those rows alone, given the write rule of
     ``tx_gen``, which the ``tx_gen_write_rule`` proofs show, the room rule,
-    which the room group shows for streams without a nullified TLP, and the
-    order of the start table, which stays assumed with the room rule after
-    a rollback. That the table never overflows is taken from the plan;
+    which the room group and ``tx_gen_start_room_rollback`` show, and the
+    order of the start table, which stays assumed. That the table never
+    overflows is taken from the plan;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.

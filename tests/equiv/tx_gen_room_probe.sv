@@ -43,8 +43,40 @@ module tx_gen_room_probe (
   output logic [3:0]   puts,         // the emitted row and the rows at em, d1 and d2 hold a DW
   output logic         crc_agree,    // the LCRC stages hold the rows of d1 and d2
   output logic         no_nulls,     // no nullified end in the entries, the run record or a rollback
-  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8
-  output logic         starts_agree  // each valid input entry has the start mask of its start fields, the entry pointers are in range, and the run record is one run of TLP DWs
+  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8 but with a rollback pending
+  output logic         starts_agree, // each valid input entry has the start mask of its start fields, the entry pointers are in range, and the run record is one run of TLP DWs
+
+  // RUNS AND ROLLBACK
+  output logic         run_load,
+  output logic [87:0]  a_length,
+  output logic [15:0]  a_kind,
+  output logic [7:0]   a_crc,
+  output logic [7:0]   a_mask,
+  output logic [2:0]   a_first,
+  output logic [3:0]   a_count,
+  output logic         a_null,
+  output logic         a_cut,
+  output logic         a_single,
+  output logic         a_ends_row,
+  output logic         a_open,
+  output logic         run_valid,
+  output logic         run_ready,
+  output logic [87:0]  run_length,
+  output logic [15:0]  run_kind,
+  output logic [7:0]   run_crc,
+  output logic [7:0]   run_mask,
+  output logic [2:0]   run_first,
+  output logic [3:0]   run_count,
+  output logic         run_null,
+  output logic         run_cut,
+  output logic         run_single,
+  output logic         run_ends_row,
+  output logic         run_open,
+  output logic [3:0]   pos,
+  output logic [2:0]   sent,
+  output logic         open,
+  output logic [11:0]  roll_pos,
+  output logic         roll_pend
 );
 
   localparam logic [1:0] KIND_START = 2'd1;
@@ -147,7 +179,7 @@ module tx_gen_room_probe (
     logic [2:0] first;
 
     first    = u_tx_gen.sent;
-    row_held = !u_tx_gen.pos[3] && {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
+    row_held = (!u_tx_gen.pos[3] || u_tx_gen.roll_pend && u_tx_gen.pos == 4'd8) && {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
     if ({1'b0, u_tx_gen.sent} != u_tx_gen.pos && u_tx_gen.row_kind[2*first +: 2] == 2'd0 && !u_tx_gen.row_skip[first]) begin
       row_held = 1'b0;
     end
@@ -166,5 +198,50 @@ module tx_gen_room_probe (
   assign d2_row    = u_tx_gen.d2_row;
   assign d2_starts   = has_start(u_tx_gen.d2_kind, u_tx_gen.d2_skip);
   assign crc_valid = u_tx_gen.lcrc_valid;
+
+  // Only bits 14:4 of a DW are read as an STP length.
+  function automatic logic [87:0] lengths(input logic [7:0][31:0] data);
+    logic [87:0] result;
+    for (int q = 0; q < 8; q++) begin
+      result[11*q +: 11] = data[q][14:4];
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      a_kind[2*q +: 2]   = u_tx_gen.a_flags[q][1:0];
+      a_crc[q]           = u_tx_gen.a_flags[q][3];
+      run_kind[2*q +: 2] = u_tx_gen.run_flags[q][1:0];
+      run_crc[q]         = u_tx_gen.run_flags[q][3];
+    end
+  end
+
+  assign run_load     = u_tx_gen.run_load;
+  assign a_length     = lengths(u_tx_gen.a_data);
+  assign a_mask       = u_tx_gen.a_mask;
+  assign a_first      = u_tx_gen.a_first;
+  assign a_count      = u_tx_gen.a_count;
+  assign a_null       = u_tx_gen.a_null;
+  assign a_cut        = u_tx_gen.a_cut;
+  assign a_single     = u_tx_gen.a_single;
+  assign a_ends_row   = u_tx_gen.a_ends_row;
+  assign a_open       = u_tx_gen.a_open;
+  assign run_valid    = u_tx_gen.run_valid;
+  assign run_ready    = u_tx_gen.run_ready;
+  assign run_length   = lengths(u_tx_gen.run_data);
+  assign run_mask     = u_tx_gen.run_mask;
+  assign run_first    = u_tx_gen.run_first;
+  assign run_count    = u_tx_gen.run_count;
+  assign run_null     = u_tx_gen.run_null;
+  assign run_cut      = u_tx_gen.run_cut;
+  assign run_single   = u_tx_gen.run_single;
+  assign run_ends_row = u_tx_gen.run_ends_row;
+  assign run_open     = u_tx_gen.run_open;
+  assign pos          = u_tx_gen.pos;
+  assign sent         = u_tx_gen.sent;
+  assign open         = u_tx_gen.open;
+  assign roll_pos     = u_tx_gen.roll_pos;
+  assign roll_pend    = u_tx_gen.roll_pend;
 
 endmodule
