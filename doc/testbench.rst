@@ -406,9 +406,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     54 proofs in ``tests/equiv``, from      all proved, with the replay buffer's
-                       ``pipe_tx_open_rem.sby`` to             contents and the fabric framing
-                       ``tx_gen_start_room_rollback.sby``      assumed; each of their 47 cases fails
+``pipe_tx.sv:256``     64 proofs in ``tests/equiv``, from      all proved, with two facts of the replay
+                       ``pipe_tx_open_rem.sby`` to             buffer's contents and the fabric framing
+                       ``replay_buffer_content_chain_wp.sby``  assumed; each of their 51 cases fails
                        (bullets below)
 =====================  ======================================  ===========================================
 
@@ -1060,6 +1060,76 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     STP, one row behind the room row. The join of the seven runs, the run
     rule as taken here and the join with the room group of ``replay_buffer``
     are arguments that no tool checks.
+  - ``replay_buffer_content`` proves the content part of the buffer model of
+    ``replay_stream`` on the model of ``replay_buffer``. It copies that walk
+    and takes the proved groups of ``replay_buffer`` in every step: the moves
+    of the purge pointer, the stream state at the front, the spans, the
+    pending ends and the room rule. As there, the purge pointer and the RAM
+    outputs are cut, and the write rule of ``tx_gen_write_rule_replay`` is
+    assumed at ``w_*``. Two DW positions are free constants. Ghost registers
+    keep the role that the walk gave each one when the front last passed it
+    (packet start, later DW of a packet, run DW of a skip marker, or none).
+    For the first position they also keep the value of its last RAM write, as
+    ``replay`` forms the slice (``commit_dw`` in the even DW of a slice whose
+    odd DW alone is new, as ``replay_read`` shows). A further register
+    follows the kept DW, which is the last good end or skip marker written.
+    ``commit_dw`` and ``e_last`` are connected by the script. The facts fall
+    in three groups, each proved with the groups before it assumed. In the
+    last two groups, each fact is proved with the other facts of its group
+    taken one step earlier, as in the room group.
+
+    - ``replay_buffer_content_walk``: in the row written, every packet that
+      starts there and stays in the stream ends before the new front, and by
+      the DW after the last good end if one follows it. The same holds for the
+      open packet unless the write rolls it back, and for the kept DW.
+      ``e_last`` is the DW after the last good end of the walk (3 s).
+    - the commit group (``replay_buffer_content_commit_kept``, ``_front``,
+      ``_roles``, ``replay_buffer_content_commit``): ``commit_dw`` holds the
+      value of the kept DW. The kept DW lies before the front, before the STP
+      of an open packet, and at or after the DW in front of ``wp_next``. The DW
+      in front of the front, or of the STP of an open packet, is a good end, a
+      marker or a run DW, and it is the kept DW when it is one of the first
+      two. Every DW from the purge pointer up to the front has a role. From
+      these the claim follows: a row write never changes the value of a DW
+      from the purge pointer up to the front, except a run DW of a marker. This
+      includes the DW in front of an odd front that takes ``commit_dw``, which
+      is the one exception of ``replay_buffer`` (4 to 17 s each).
+    - the chain group (``replay_buffer_content_chain``, ``_open``, ``_next``,
+      ``_wp_next``, ``_wp``): every packet start from the purge pointer up to
+      the front has a length of 2 to 1031 DWs if its bits 3:0 are 1111 and of
+      1 to 1031 DWs otherwise. It ends at or before the front unless it is the
+      STP of the open packet, which ends exactly where ``s_rem`` says. It ends
+      at or before the STP of an open packet, and at or before ``wp_next`` and
+      ``wp`` when it starts before them. The DW where it ends is a packet start
+      or the front, and the DW after a good end is the same (25 to 100 s each).
+
+    So from any packet start between the purge pointer and ``wp`` the walk
+    of the model steps from start to start by the stored lengths and lands
+    exactly on ``wp``. The DWs keep their values while they lie there, and a
+    replay reads them back through ``replay_read``. Each fact measures
+    distances back from the front rather than offsets from the purge pointer.
+    Measured from the purge pointer, the same facts did not close within four
+    minutes. A run with all facts of one group did not finish within five
+    minutes, so the groups are split over the runs above (smtbmc yices,
+    depth 2). ``equiv_replay_buffer_content_walk_long_marker`` lets a skip
+    marker cross its row end and fails in 5 steps.
+    ``equiv_replay_buffer_content_commit_below_front`` lets a row write put a
+    DW below the front and fails in 7 steps.
+    ``equiv_replay_buffer_content_commit_run_kept`` also claims the run DWs.
+    It fails in 7 steps, where ``commit_dw`` puts the marker over the run DW
+    in front of an odd front. ``equiv_replay_buffer_content_chain_short_stp``
+    allows an STP of one DW and fails in 7 steps. Each case is a bounded run
+    on the full ``replay`` with no earlier group assumed. Two things stay
+    assumed. The first is that at most two packets start in a row, which the
+    write rule does not limit. The rule allows STPs of two DWs, while the
+    egress framing gives at least five, and ``tx_gen`` keeps to the limit
+    with ``row_start`` and the hole lengths. The second is that the purge
+    pointer is a packet start. ``replay_purge`` shows that it points at 0 or
+    at the DW after a good end, and this proof shows that such a DW is a
+    packet start. ``replay_purge`` does not clear its mark when a later lap
+    writes that DW again, so the join also needs the order of the start
+    table, which stays assumed. The room rule, after a rollback too, comes
+    from the room group and ``tx_gen_start_room_rollback``.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -1175,16 +1245,18 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 
   These stay assumed and unproved:
 
-  - the content of the rows between the purge and write pointers: that
-    they hold the chain of packets that ``replay_stream`` takes (lengths,
-    each packet followed by the next, at most two starts in a row, the
-    purge pointer on a boundary as ``replay_purge`` gives it), and that
-    ``commit_dw`` equals the DW that it rewrites. ``replay_buffer`` shows
-    that row writes leave those rows alone, given the write rule of
-    ``tx_gen``, which the ``tx_gen_write_rule`` proofs show, the room rule,
-    which the room group and ``tx_gen_start_room_rollback`` show, and the
-    order of the start table, which stays assumed. That the table never
-    overflows is taken from the plan;
+  - two parts of the content of the rows between the purge and write
+    pointers: that at most two packets start in a row, and that the purge
+    pointer lies on a packet start, which joins ``replay_purge`` to
+    ``replay_buffer_content`` only with the order of the start table. The
+    lengths, each packet followed by the next up to ``wp`` and the value
+    that ``commit_dw`` rewrites are proved by ``replay_buffer_content``,
+    and ``replay_buffer`` shows that row writes leave those rows alone,
+    given the write rule of ``tx_gen``, which the ``tx_gen_write_rule``
+    proofs show, and the room rule, which the room group and
+    ``tx_gen_start_room_rollback`` show;
+  - the order of the start table, and that it never overflows, which is
+    taken from the plan;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.

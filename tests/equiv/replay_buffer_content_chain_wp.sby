@@ -1,0 +1,29 @@
+[options]
+mode prove
+depth 2
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top replay_buffer_probe icg_model.sv clk_gate.sv fakeram_256x64.sv ram_256x64.sv replay_start_table.sv replay.sv replay_buffer_probe.sv
+read_verilog -sv -formal replay_buffer_content.sv
+chparam -set PART 3 -set CHAIN_SET 16 replay_buffer_content
+setattr -set keep 1 replay_buffer_probe/w:u_replay.commit_dw replay_buffer_probe/w:u_replay.e_last
+prep -top replay_buffer_content
+flatten
+connect -set commit_dw u_probe.u_replay.commit_dw
+connect -set e_last u_probe.u_replay.e_last
+cutpoint w:u_probe.u_replay.ram_rdata w:u_probe.u_replay.pp
+opt_clean
+
+[files]
+icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/macros/fakeram_256x64.sv
+../../rtl/ram_256x64.sv
+../../rtl/replay_start_table.sv
+../../rtl/replay.sv
+replay_buffer_probe.sv
+replay_buffer_content.sv
