@@ -5,12 +5,12 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.5 holds 79,296 standard cells and 20 macros. The ports
+block of release 1.6 holds 79,377 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.5 come from the release run, the clean run of
-commit 1d432fe (``clean_1d432fe`` in the runs table), whose sign-off gave
+The views of release 1.6 come from the release run, the clean run of
+commit 00c959f (``clean_00c959f`` in the runs table), whose sign-off gave
 ``SIGNOFF PASS``, and the open items at the end give that run's figures.
 The checks of the views below were first measured on earlier runs, which
 each section names, and pass on the release run's views.
@@ -268,9 +268,9 @@ Each ``-max`` budget then counts from the pin's late arrival and each
 ``-min`` budget from its early arrival, with the SDC's 5% derates. The AXI
 budgets count from the ``s_axi_aclk`` pin and need no reference pin.
 
-In the release run the SDC names ``u_pipe_tx.read_data[171]`` for pclk,
-``u_tx_gen.run_data[96]`` for ``clk_core``, ``u_regs.counter[7][5]`` for
-``clk_cfg`` and ``u_dllp.fc_crc[0][13]`` for ``scan_clk``. The
+In the release run the SDC names ``rx_fifo_wr_data[71]`` for pclk,
+``u_rx_parse.a_data[54]`` for ``clk_core``, ``s_axi_rdata[5]`` for
+``clk_cfg`` and ``dtx_data[50]`` for ``scan_clk``. The
 offsets at TT and FF in the table below were measured for the registers of
 run ``clean_622645d``.
 
@@ -465,12 +465,12 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_1d432fe``.
+Each item gives its figure from the release run ``clean_00c959f``.
 ``signoff/pending`` holds the project's own open rows. Sign-off passes, so
 no sign-off row is open.
 
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4969 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4971 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
@@ -493,12 +493,8 @@ no sign-off row is open.
   unit in the last cycle of a replay is lost, and the unacknowledged TLPs go
   out again only when the replay timer expires, so the partner sees the
   replay late. Release 1.5 fixes it.
-- The pclk tree spreads over 81.6 ps at SS against the 80 ps of the
-  specification (38.4 ps in release 1.4), from the TX register files'
-  read clocks at 194.3 ps to ``u_pipe_tx.read_data`` flops at 275.9 ps.
-  Sign-off's port skew for pclk is 44.7 ps against 50 ps. A top that times
-  the block flat sees these arrivals as they are.
-- Hold at FF has +8.1 ps in every mode (release 1.2 had +0.94 ps in shift).
+- Hold at FF has +5.1 ps in gen5 and gen4 and +8.0 ps in shift (release
+  1.2 had +0.94 ps in shift).
   Flat timing at a top level has read hold inside a block 4 to 6 ps worse
   than the block alone, so the top should still time the block flat.
 - The block's static drop on VDD is 1.44% of the 2.5% per rail, 0.19 points

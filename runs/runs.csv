@@ -125,3 +125,7 @@ equiv_fdee346,fdee346,tests/equiv/run.sh on a fresh clone (52 proofs pass; 51 ca
 ci_e327f69,e327f69,.ci/run from a fresh clone with an empty HOME (all steps passed; 1085 s on 8 cores),,,,,,
 pclk_trunk_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of four taps (pclk skew 61.6 ps at 4_cts and 64.6 ps at grt),17.0,0.0,,0,,
 pclk_trunk_2_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of two halves of four taps (pclk skew 79.5 ps at 4_cts and 94.6 ps at grt),14.8,0.0,,0,,
+clean_00c959f_grt,00c959f,global route and setup repair then slew repair (gen5 SS; global-route parasitics; own pclk trunk),13.2,0,11.8,0,,
+clean_00c959f_route,00c959f,detailed route (0 markers after 7 iterations),,,,,0,
+clean_00c959f_final,00c959f,final after the ECO (route attempt 3 from the guides after two DRT-1231 stops) and the recheck round (recheck route attempt 2 after one stop) (uninterrupted; extracted; signoff PASS 27 passed; own clock check passes with pclk skew 66.2 ps at SS; release 1.6),14.5,0,5.1,,0,11557
+ci_00c959f,00c959f,.ci/run from a fresh clone with an empty HOME (all steps passed; 1278 s on 3 cores),,,,,,

@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_1d432fe`), drawn
+The picture is the final layout of the release run (`clean_00c959f`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,87 +22,70 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.5. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
-and shift. Three of the specification's targets that the project's own
-scripts check are missed (the rate-change pulse, same-rate underruns and the
-pclk skew of 81.6 ps against 80 ps), so the block is not signed off against
-the whole specification.** The figures of this release come from one
-uninterrupted `make signoff` on a clean checkout of commit 1d432fe (run
-`clean_1d432fe`, record Release run: clean run of 1d432fe in
-`runs/closure.rst`, report excerpts in `runs/release_run_excerpts.rst`).
-The release commit holds the same design, flow and checks, and adds the
-run's records, these notes and the rows of `signoff/pending` brought to the
-run's figures. `signoff run` gave `SIGNOFF PASS chert_dll: 27 passed`, with
-setup, output setup and hold met in every mode at SS, TT and FF, no pin
-over the slew limit at any corner, 0 routing violations, and the drc, lvs,
-ir, rtl, equiv, gatesim, bench, coverage and mutants checks passing. Three
-of the project's own scripts fail and stay open in `signoff/pending` with
-their figures and causes: the rate-change pulse with SDF, the same-rate
-sweep (long TLPs that run the TX FIFO dry) and the clock check at SS, where
-the pclk tree of this run spreads over 81.6 ps. The clock check at TT and
-FF and the shares, scan-shift, four-state, views, bad-view, proof, flush and
-other bad-case scripts pass.
+**Release 1.6. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+and shift. Two of the specification's targets that the project's own
+scripts check are missed (the rate-change pulse and same-rate underruns), so
+the block is not signed off against the whole specification.** The figures
+of this release come from one uninterrupted `make signoff` on a clean
+checkout of commit 00c959f (run `clean_00c959f`, record Release run: clean
+run of 00c959f in `runs/closure.rst`, report excerpts in
+`runs/release_run_excerpts.rst`). The release commit holds the same design,
+flow and checks, and adds the run's records, these notes and the rows of
+`signoff/pending` brought to the run's figures. `signoff run` gave `SIGNOFF
+PASS chert_dll: 27 passed`, with setup, output setup and hold met in every
+mode at SS, TT and FF, no pin over the slew limit at any corner, 0 routing
+violations, and the drc, lvs, ir, rtl, equiv, gatesim, bench, coverage and
+mutants checks passing. Two of the project's own scripts fail and stay open
+in `signoff/pending` with their figures and causes: the rate-change pulse
+with SDF and the same-rate sweep (long TLPs that run the TX FIFO dry). The
+clock check passes at every corner, and so do the shares, scan-shift,
+four-state, views, bad-view, proof, flush and other bad-case scripts.
 
-Release 1.5 fixes a fault of the replay unit found by a formal cover after
-release 1.4: a Nak whose replay request reached `replay` in the last cycle
-of a replay was lost, and the TLPs went out again only at the replay timer
-(0576ee6, with a bench step in b06cc5b and a proof in 6f30683). It also
-carries the reworked bad-view case, which now catches all 7 bad views, and
-eleven more proofs, ten of them behind mutant `pipe_tx.sv:256`. Synthesis
-and placement differ from release 1.4 with the RTL change, and the pclk
-tree of this run came out worse than that of release 1.4 (pclk skew 81.6 ps against 38.4 ps), with setup at
-+8.7 ps against +11.8 ps. Release 1.4 (74800b4, run `clean_3f30af9`),
-release 1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
+Release 1.6 builds its own pclk trunk in the tree step, four `BUFx24` taps
+at the centres of the builder's leaves, where the builder's trunk of release
+1.5 hung a leaf 66 um from its level-one buffer (record Own pclk trunk). The
+pclk tree now spreads over 66.2 ps at SS against 81.6 ps in release 1.5,
+which closes the `clocks_pclk_skew` row. It also carries the 24 proofs that
+main added after release 1.5 (5e43b53 to fdee346). Release 1.5 (04c8ecd,
+run `clean_1d432fe`), release 1.4 (74800b4, run `clean_3f30af9`), release
+1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
 `clean_6f6178e`) and release 1.1 (f5f5114, run `clean_2299cf4`) also passed
-sign-off, and release 1.4 met the skew; release 1.0 (2c31ad8, run
-`clean_22cc6c6`) did not pass.
-
-Since release 1.5, main adds 24 proofs behind mutant `pipe_tx.sv:256`
-(5e43b53, 232a913, 2f18fc7, c42d9e3, fdee346): the flush step that was
-argued (no word offered while the TX FIFO's flush handshake runs after
-Inactive), the writer facts that `tx_fifo_edb_visible` took without a proof,
-the positional part of the replay buffer model (row writes leave the rows
-from the purge pointer to `wp` alone), and the write rule and the room rule
-of `tx_gen` that it takes. `tx_fifo_edb_visible` now assumes room only for
-the words that the FIFO takes (01e80a5). `tests/equiv/run.sh` on a fresh
-clone of fdee346 passes 52 proofs, and 51 cases fail as they must (run
-`equiv_fdee346`, 39 minutes). The design, flow and other checks are
-those of release 1.5, and no `make signoff` has run since.
+sign-off; release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+8.7 ps in gen5 and gen4 at SS, `gen_crc_value[4]`) | signoff on `clean_1d432fe_final`, 1d432fe |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.1 ps at FF in every mode, `u_tx_gen.d1_data[219]` to `gen_data[219]`) | as above |
-| output setup at SS | >= 0 | met (+22.6 ps, `pipe_tx_data[91]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 15.0 ps against 44.4 ps, pclk 44.7 ps against 50 ps at SS) | as above |
-| clock slew at TT | 60 ps | 53.8 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.293 ns at SS, 0.271 ns at FF) | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+14.5 ps in gen5 and gen4 at SS, `gen_crc_value[17]`) | signoff on `clean_00c959f_final`, 00c959f |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +5.1 ps at FF in gen5 and gen4, `pipe_rx_data[233]` to `rx_fifo_wr_data[121]`; +8.0 ps in shift) | as above |
+| output setup at SS | >= 0 | met (+28.3 ps, `pipe_tx_data[124]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 14.4 ps against 44.4 ps, pclk 30.9 ps against 50 ps at SS) | as above |
+| clock slew at TT | 60 ps | 50.5 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.305 ns at SS, 0.255 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_1d432fe_grt`, 1d432fe |
-| detailed-route markers | none | 0 after the detailed route, the ECO route (second attempt, after one DRT-1231 stop) and the recheck route | `clean_1d432fe_final`, 1d432fe |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_1d432fe_final`, 1d432fe |
+| global-route overflow | none | 0 | `clean_00c959f_grt`, 00c959f |
+| detailed-route markers | none | 0 after the detailed route, the ECO route (third attempt, routed from the guides after two DRT-1231 stops) and the recheck route (second attempt, after one stop) | `clean_00c959f_final`, 00c959f |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_00c959f_final`, 00c959f |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 284.3, 275.9, 286.0 ps | `scripts/check_clocks.tcl` in `clean_1d432fe`, 1d432fe |
-| skew at SS, routed | 80 ps | clk_core 46.6, clk_cfg 19.0 ps; pclk 81.6 ps, missed in gen5 and gen4 (macro pins included) | as above |
-| placed instances | about 48,000 planned | 79,296 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_1d432fe`, 1d432fe |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 288.1, 289.7, 288.8 ps | `scripts/check_clocks.tcl` in `clean_00c959f`, 00c959f |
+| skew at SS, routed | 80 ps | clk_core 49.4, pclk 66.2, clk_cfg 18.8 ps in gen5 (pclk 66.2 ps in gen4), macro pins included | as above |
+| placed instances | about 48,000 planned | 79,377 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_00c959f`, 00c959f |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.2% placed | as above |
-| SLVT share | at most 35% of cells | 8.4% (6,655 of 79,296) | as above |
-| power, workload | estimate | 176.4 mW | signoff on `clean_1d432fe_final`, 1d432fe |
+| SLVT share | at most 35% of cells | 8.3% (6,557 of 79,377) | as above |
+| power, workload | estimate | 176.4 mW | signoff on `clean_00c959f_final`, 00c959f |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_1d432fe`, 1d432fe |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_00c959f`, 00c959f |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_1d432fe`, 1d432fe |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_00c959f`, 00c959f |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_1d432fe_final`, 1d432fe |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4969 ns | `scripts/rate_change_pulse.sh` in `clean_1d432fe`, 1d432fe |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_1d432fe_final`, 1d432fe |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 47 proofs under stated assumptions (the replay buffer's contents, the start table's order and the rows after a rollback, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of fdee346 (run `equiv_fdee346`, 39 minutes): 52 proofs pass, 51 cases fail as they must; 28 and 29 in `clean_1d432fe`, whose tree predates the later proofs |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_1d432fe`, 1d432fe |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_1d432fe`, 1d432fe |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_00c959f_final`, 00c959f |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4971 ns | `scripts/rate_change_pulse.sh` in `clean_00c959f`, 00c959f |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_00c959f_final`, 00c959f |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 47 proofs under stated assumptions (the replay buffer's contents, the start table's order and the rows after a rollback, the crossbar's framing) | `tests/equiv/run.sh` in `clean_00c959f`, 00c959f: 52 proofs pass, 51 cases fail as they must |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_00c959f`, 00c959f |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_00c959f`, 00c959f |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -189,12 +172,10 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed with an empty HOME from a fresh clone of the release
-commit 04c8ecd in 1,097 s on 8 cores (run `ci_04c8ecd`), and from a fresh
-clone of main at e327f69, with the later proofs, in 1,085 s (run
-`ci_e327f69`). Release 1.4's
-commit 74800b4 passed in 982 s on 7 cores, and release 1.3's commit 537fc88
-in 1,168 s on 5 cores. CI does not run the proofs in `tests/equiv`.
+`.ci/run` passed with an empty HOME from a fresh clone of 00c959f, the
+commit of the release run, in 1,278 s on 3 cores (run `ci_00c959f`).
+Release 1.5's commit 04c8ecd passed in 1,097 s on 8 cores, and release
+1.4's commit 74800b4 in 982 s on 7 cores. CI does not run the proofs in `tests/equiv`.
 
 Contents
 --------
@@ -305,6 +286,10 @@ Closed items
   shift from one uninterrupted `make signoff`, with the replay fix for a Nak
   in the last cycle of a replay. The bad-view cases catch 7 of 7, so the
   `views_cases` row of release 1.4 is closed.
+- In the release run `clean_00c959f`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`, and the project's clock check
+  passes at every corner with the own pclk trunk (pclk 66.2 ps at SS, where
+  release 1.5 read 81.6 ps), so the `clocks_pclk_skew` row is closed.
 
 Open items
 ----------
@@ -313,7 +298,7 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- `rate_change_pulse_sdf`: 0.4969 ns at SS (high phase 0.5031 ns). The
+- `rate_change_pulse_sdf`: 0.4971 ns at SS (high phase 0.5029 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -326,19 +311,6 @@ own.
   a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
   the bound and the no-underrun rule conflict for any hold that decides from
   what has arrived (design review, Release window of the failing TLPs).
-- `clocks_pclk_skew`: the project's clock check fails at SS in gen5 and
-  gen4, with pclk arrivals spread over 81.6 ps against the specification's
-  80 ps (38.4 ps in release 1.4). The latest sinks are `u_pipe_tx.read_data`
-  flops behind a clone of the read gate (ICGx5, 46 ps) on a leaf buffer
-  66 um from its parent (275.9 ps), and the earliest are three TX register
-  files on one macro branch (194.3 ps). Sign-off's own clock items pass
-  (pclk port skew 44.7 ps against 50 ps). The tree step balances early
-  leaves to the mean but does not mend a slow clone on a late leaf whose
-  driver is already at its largest size (record Release run: clean run of
-  1d432fe). The spread is there after the tree step (76.7 ps with the
-  placement estimate, 83.5 ps at global route, against 40.5 ps at the tree
-  of release 1.4), so the fix belongs in that step (record pclk skew of the
-  release 1.5 run, stage by stage).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 47 proofs in `tests/equiv`, each group with a case that weakens one
   fact and fails (testbench plan, mutant survivors). The stream rules are proved
@@ -377,15 +349,21 @@ own.
   under a strap pair of the denser M5 grid, and the third, routed from the
   guides, ended at 0 markers. In the release 1.5 run the first attempt
   stopped at `u_rx_parse.b_data[145]`/SI, a cell that the ECO had not
-  touched, and the second routed clean. The cause in the router's pin
-  access was not traced; a later attempt, in a session of its own, routes
-  clean.
-- Hold at FF is +8.1 ps in every mode. Flat timing at a top level has read
+  touched, and the second routed clean. In the release 1.6 run the first
+  two attempts stopped at the SE pins of `u_rx_parse.b_data[20]`, whose nets
+  all kept their wires, and `u_replay.u_table.pos_q[337]`, whose D net the
+  ECO had unrouted, the third routed clean from the guides, and the recheck
+  route stopped once at `rxp_data[165]`/SE. Every pin named so far is a scan
+  pin (SI or SE) of a flop. The cause in the router's pin access was not
+  traced; a later attempt, in a session of its own, routes clean.
+- Hold at FF is +5.1 ps in gen5 and gen4 and +8.0 ps in shift. The recheck
+  round at FF took gen5 from +3.9 to +5.1 ps with 7 cells, short of its
+  8 ps margin. Flat timing at a top level has read
   hold inside a block 4 to 6 ps worse than the block alone, so the top
   should still time the block flat.
 - The recheck round's own edits are estimated in its shift session and then
-  checked only by sign-off (3 cells and none in the release run, which
-  ended at +8.1 ps). The recheck sessions read the SPEF without the placement
+  checked only by sign-off (7 cells in gen5 and 5 in shift in the release
+  run). The recheck sessions read the SPEF without the placement
   estimate, because with it `repair_timing` stopped with EST-0104
   (inconsistent parasitics state) on the routed ECO result. The cause in
   the estimator was not traced (record Hold checked again after the ECO
