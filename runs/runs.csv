@@ -127,3 +127,9 @@ pclk_trunk_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own
 pclk_trunk_2_4,uncommitted,5_1_grt from the placement of clean_1d432fe with an own pclk trunk of two halves of four taps (pclk skew 79.5 ps at 4_cts and 94.6 ps at grt),14.8,0.0,,0,,
 repeat_a,uncommitted,5_1_grt from the floorplan of the clean run of 00c959f with the strip groups sorted by name (every database byte-identical to repeat_b),12.6,0.0,11.1,0,,
 repeat_b,uncommitted,5_1_grt as repeat_a on one core (every database byte-identical to repeat_a),12.6,0.0,11.1,0,,
+clean_00c959f_grt,00c959f,global route and setup repair then slew repair (gen5 SS; global-route parasitics; own pclk trunk),13.2,0,11.8,0,,
+clean_00c959f_route,00c959f,detailed route (0 markers after 7 iterations),,,,,0,
+clean_00c959f_final,00c959f,final after the ECO (route attempt 3 from the guides after two DRT-1231 stops) and the recheck round (recheck route attempt 2 after one stop) (uninterrupted; extracted; signoff PASS 27 passed; own clock check passes with pclk skew 66.2 ps at SS; release 1.6),14.5,0,5.1,,0,11557
+ci_00c959f,00c959f,.ci/run from a fresh clone with an empty HOME (all steps passed; 1278 s on 3 cores),,,,,,
+equiv_b884ddd,b884ddd,tests/equiv/run.sh on a fresh clone (69 proofs pass; 56 cases fail as they must; 57 minutes on one core),,,,,,
+ci_b884ddd,b884ddd,.ci/run from a fresh clone with an empty HOME (all steps passed; 1283 s on 6 cores),,,,,,
