@@ -52,6 +52,22 @@ run `clean_1d432fe`), release 1.4 (74800b4, run `clean_3f30af9`), release
 `clean_6f6178e`) and release 1.1 (f5f5114, run `clean_2299cf4`) also passed
 sign-off; release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
 
+Since release 1.6, main adds three changes (6869e9f, 3decb37, b884ddd).
+Global placement sorts the members of each port strip by name. Their order
+came from object handles, which changed the legalized strips from run to
+run, and two runs from one floorplan now give byte-identical databases from
+global placement to global route (record Repeatable placement). The room
+rule of the replay buffer is proved with nullified TLPs
+(`tx_gen_start_room_rollback`), and the content of the buffer rows by
+`replay_buffer_content`: the packet lengths, each packet followed by the
+next up to `wp`, and the value that `commit_dw` rewrites.
+`tests/equiv/run.sh` on a fresh clone of b884ddd passes 69 proofs, and 56
+cases fail as they must (run `equiv_b884ddd`, 57 minutes on one core).
+`.ci/run` passed from a fresh clone of b884ddd with an empty HOME in
+1,283 s on 6 cores (run `ci_b884ddd`). No `make signoff` has run with the
+new placement order, so every layout figure below comes from the placement
+of the release run.
+
 Targets and results
 -------------------
 
@@ -83,7 +99,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_00c959f_final`, 00c959f |
 | pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4971 ns | `scripts/rate_change_pulse.sh` in `clean_00c959f`, 00c959f |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_00c959f_final`, 00c959f |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 47 proofs under stated assumptions (the replay buffer's contents, the start table's order and the rows after a rollback, the crossbar's framing) | `tests/equiv/run.sh` in `clean_00c959f`, 00c959f: 52 proofs pass, 51 cases fail as they must |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 64 proofs under stated assumptions (at most two packet starts in a replay buffer row, the start table's order, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of b884ddd (run `equiv_b884ddd`): 69 proofs pass, 56 cases fail as they must; 52 and 51 in `clean_00c959f`, whose tree predates the later proofs |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_00c959f`, 00c959f |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_00c959f`, 00c959f |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
@@ -312,22 +328,22 @@ own.
   the bound and the no-underrun rule conflict for any hold that decides from
   what has arrived (design review, Release window of the failing TLPs).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
-  by 47 proofs in `tests/equiv`, each group with a case that weakens one
-  fact and fails (testbench plan, mutant survivors). The stream rules are proved
-  from the fabric framing through the run stage and the row stage of
+  by 64 proofs in `tests/equiv`, each group with a case that weakens one
+  fact and fails (testbench plan, mutant survivors). The stream rules are
+  proved from the fabric framing through the run stage and the row stage of
   `tx_gen` and through `tx_mux` to the words written, the underrun count
   across a link reset in mid-traffic is proved, the replay path is proved
   to keep the rules given a model of the buffer contents, and the TX FIFO
   is proved to hand `pipe_tx` after each flush exactly the words taken after
   Inactive began, with no word offered while its handshake runs. Row writes
   are proved to leave the rows from the purge pointer to `wp` alone, given
-  the write rule and the room rule of `tx_gen`, which are proved (the room
-  rule for streams without a nullified TLP), and the order of the start
-  table. Still assumed: the content of those rows (the chain of packets
-  that the replay proof takes, and `commit_dw`), the table order, the room
-  rule after a rollback, the LCRC values, and the crossbar's framing, which
-  the interface requires. The proofs are joined by argument, and no tool checks
-  the composition.
+  the write rule and the room rule of `tx_gen`, which are proved, nullified
+  TLPs included, and those rows are proved to hold a chain of packets of
+  legal lengths that ends at `wp`. Still assumed: at most two packet starts
+  in a row, the purge pointer on a packet start (which needs the order of
+  the start table), the table order, the LCRC values, and the crossbar's
+  framing, which the interface requires. The proofs are joined by argument,
+  and no tool checks the composition.
 - A Nak whose replay request reached `replay` in the last cycle of a
   replay was lost in release 1.4 and earlier: the replay ended at the write
   pointer with the restart pending, and the unacknowledged TLPs went out
@@ -382,10 +398,12 @@ own.
   against 608 in 47 in the run of 934d9db). The placement estimate's
   underrating of long nets on the lower layers, which it works around, is
   not fixed.
-- The flow's stages do not repeat exactly at a fixed thread count: the runs
-  of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps at global route from the
-  same netlist and floorplan, the runs of 20c04b3 and 2299cf4 +5.6 and
-  +17.1 ps from the same code up to that stage, and the runs of b65a6be and
-  6f6178e found 2,167 and 2,196 hold endpoints at FF after the tree from the
-  same code up to that stage. The ECO on a given input did
-  repeat (record ECO stops in the runs of fcd1f8a and 20c04b3).
+- The flow's stages did not repeat exactly at a fixed thread count up to
+  release 1.6: the runs of ef02e73 and 22cc6c6 read +12.5 and +15.5 ps at
+  global route from the same netlist and floorplan, and the runs of
+  1d432fe and 00c959f differed from global placement on. The cause up to
+  global route was the order of the port-strip groups (record Repeatable
+  placement), and since 6869e9f two runs repeat byte for byte from global
+  placement to global route. Detailed routing, the ECO and the final stages
+  were not run twice, and the ECO on a given input did repeat (record ECO
+  stops in the runs of fcd1f8a and 20c04b3).
