@@ -64,7 +64,11 @@ next up to `wp`, and the value that `commit_dw` rewrites.
 `tests/equiv/run.sh` on a fresh clone of b884ddd passes 69 proofs, and 56
 cases fail as they must (run `equiv_b884ddd`, 57 minutes on one core).
 `.ci/run` passed from a fresh clone of b884ddd with an empty HOME in
-1,283 s on 6 cores (run `ci_b884ddd`). No `make signoff` has run with the
+1,283 s on 6 cores (run `ci_b884ddd`), and from a fresh clone of 924f3e8,
+which adds the release records, in 1,409 s on 8 cores (run `ci_924f3e8`),
+over the 20-minute aim. Every step of that run took 12 to 41% longer than
+the same step in `ci_e327f69` (1,085 s), flow to placement 837 s against
+634 s. The cause was not traced. No `make signoff` has run with the
 new placement order, so every layout figure below comes from the placement
 of the release run.
 
