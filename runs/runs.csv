@@ -134,3 +134,4 @@ ci_00c959f,00c959f,.ci/run from a fresh clone with an empty HOME (all steps pass
 equiv_b884ddd,b884ddd,tests/equiv/run.sh on a fresh clone (69 proofs pass; 56 cases fail as they must; 57 minutes on one core),,,,,,
 ci_b884ddd,b884ddd,.ci/run from a fresh clone with an empty HOME (all steps passed; 1283 s on 6 cores),,,,,,
 ci_924f3e8,924f3e8,.ci/run from a fresh clone of main after release 1.6 with an empty HOME (all steps passed; 1409 s on 8 cores; every step 12 to 41% longer than in ci_e327f69),,,,,,
+ci_0d4d4c0,0d4d4c0,.ci/run from a fresh clone with an empty HOME (all steps passed; 1408 s on 8 cores; the RTL checks alone took 265 s against 210 s in ci_e327f69 with unchanged RTL and bench),,,,,,

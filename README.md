@@ -68,7 +68,11 @@ cases fail as they must (run `equiv_b884ddd`, 57 minutes on one core).
 which adds the release records, in 1,409 s on 8 cores (run `ci_924f3e8`),
 over the 20-minute aim. Every step of that run took 12 to 41% longer than
 the same step in `ci_e327f69` (1,085 s), flow to placement 837 s against
-634 s. The cause was not traced. No `make signoff` has run with the
+634 s. A second fresh clone, of 0d4d4c0, took 1,408 s on 8 cores (run
+`ci_0d4d4c0`), so CI now misses its 20-minute aim by about 3.5 minutes.
+Its first step, whose RTL, bench and checks have not changed since
+ci_e327f69, took 265 s against 210 s, which points at the machine rather
+than the flow change, but the cause was not traced. No `make signoff` has run with the
 new placement order, so every layout figure below comes from the placement
 of the release run.
 
