@@ -135,3 +135,4 @@ equiv_b884ddd,b884ddd,tests/equiv/run.sh on a fresh clone (69 proofs pass; 56 ca
 ci_b884ddd,b884ddd,.ci/run from a fresh clone with an empty HOME (all steps passed; 1283 s on 6 cores),,,,,,
 ci_924f3e8,924f3e8,.ci/run from a fresh clone of main after release 1.6 with an empty HOME (all steps passed; 1409 s on 8 cores; every step 12 to 41% longer than in ci_e327f69),,,,,,
 ci_0d4d4c0,0d4d4c0,.ci/run from a fresh clone with an empty HOME (all steps passed; 1408 s on 8 cores; the RTL checks alone took 265 s against 210 s in ci_e327f69 with unchanged RTL and bench),,,,,,
+ci_3c86e3d,3c86e3d,.ci/run from a fresh clone with an empty HOME (all steps passed; 1025 s on 7 cores; RTL checks beside the flow to placement on 2 cores and the early sign-off beside the floorplan check),,,,,,

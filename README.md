@@ -64,15 +64,18 @@ next up to `wp`, and the value that `commit_dw` rewrites.
 `tests/equiv/run.sh` on a fresh clone of b884ddd passes 69 proofs, and 56
 cases fail as they must (run `equiv_b884ddd`, 57 minutes on one core).
 `.ci/run` passed from a fresh clone of b884ddd with an empty HOME in
-1,283 s on 6 cores (run `ci_b884ddd`), and from a fresh clone of 924f3e8,
-which adds the release records, in 1,409 s on 8 cores (run `ci_924f3e8`),
-over the 20-minute aim. Every step of that run took 12 to 41% longer than
-the same step in `ci_e327f69` (1,085 s), flow to placement 837 s against
-634 s. A second fresh clone, of 0d4d4c0, took 1,408 s on 8 cores (run
-`ci_0d4d4c0`), so CI now misses its 20-minute aim by about 3.5 minutes.
-Its first step, whose RTL, bench and checks have not changed since
-ci_e327f69, took 265 s against 210 s, which points at the machine rather
-than the flow change, but the cause was not traced. No `make signoff` has run with the
+1,283 s on 6 cores (run `ci_b884ddd`), and from fresh clones of 924f3e8
+and 0d4d4c0 in 1,409 and 1,408 s on 8 cores (runs `ci_924f3e8` and
+`ci_0d4d4c0`), over the 20-minute aim. Its steps ran one after another.
+Since 3c86e3d the RTL checks run beside the flow to global placement, and
+the early sign-off beside the floorplan check, each with its own log and
+status file that `.ci/run` prints and reads when the step is joined. The
+flow keeps its 8 threads, and the RTL checks take the cores that are left
+(at least 2). From a fresh clone of 3c86e3d with an empty HOME, all steps
+passed in 1,025 s on 7 cores (run `ci_3c86e3d`), with the RTL checks on 2
+of them (634 s beside the flow's 827 s). Why every step had become slower
+than in `ci_e327f69` was not traced.
+No `make signoff` has run with the
 new placement order, so every layout figure below comes from the placement
 of the release run.
 
@@ -129,7 +132,7 @@ The test command, which CI runs through `.ci/run`:
 
     signoff run signoff/chert_dll.toml --only lock,design,bench,mutants,coverage
 
-CI then runs the flow through global placement (`make ci-place`), which
+Beside it, CI runs the flow through global placement (`make ci-place`), which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply, `signoff run --early` on the placed
 database in all three modes, and `scripts/check_floorplan.tcl` with its bad
