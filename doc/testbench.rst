@@ -406,10 +406,11 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     64 proofs in ``tests/equiv``, from      all proved, with two facts of the replay
+``pipe_tx.sv:256``     70 proofs in ``tests/equiv``, from      all proved, with one fact of the replay
                        ``pipe_tx_open_rem.sby`` to             buffer's contents and the fabric framing
-                       ``replay_buffer_content_chain_wp.sby``  assumed; each of their 51 cases fails
-                       (bullets below)
+                       ``replay_buffer_starts.sby``            assumed; each of their 57 cases fails;
+                       (bullets below)                         ``tx_gen_row_starts_rollback`` fails on
+                                                               a fault of ``tx_gen`` (listed miss)
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -1130,6 +1131,83 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     writes that DW again, so the join also needs the order of the start
     table, which stays assumed. The room rule, after a rollback too, comes
     from the room group and ``tx_gen_start_room_rollback``.
+  - ``tx_gen_stp_length``, ``tx_gen_row_starts``, ``tx_gen_row_starts_mux``,
+    ``tx_gen_row_starts_replay`` and ``replay_buffer_starts`` take up the first
+    fact that ``replay_buffer_content`` leaves assumed, that at most two
+    packets start in a row. The write rule allows STPs of two DWs, so the limit
+    is a rule of its own. Each harness walks the rows with the walk of
+    ``replay_buffer``, and one function, the same in all four harnesses,
+    counts the packet starts (STPs and skip markers) that the rows put into
+    the row of the front below the front, and into the row of the STP of the
+    open packet below that STP. A rollback returns to the second count. The
+    rule is that no row write takes the count of its row past two.
+
+    - ``tx_gen_stp_length`` runs ``tx_gen`` with its input entries connected
+      by the script and asserts that every STP of a run that is loaded is at
+      least 5 DWs long. It assumes only that every start marked in an accepted
+      beat carries an STP length of 5 to 1031 DWs, which the egress framing
+      gives. k-induction (smtbmc yices, depth 1) takes 3 s.
+      ``equiv_tx_gen_stp_length_short_fabric`` lets the crossbar mark STPs of
+      4 DWs and fails in 5 steps.
+    - ``tx_gen_row_starts`` runs the row stage as ``tx_gen_write_rule_rows``
+      does and asserts the rule at each emission. It takes the run rule, the
+      run flags and the facts of ``tx_gen_stream_rows`` as that proof does,
+      the assertions and invariants that ``tx_gen_write_rule_rows`` proves on
+      the same model, and STPs of at least 5 DWs. The invariants say that the
+      row holds at most two starts below ``pos``. Two leave an open packet
+      that runs to the row end, and one leaves the next start at DW 3 or
+      later. ``row_start`` is set whenever the row holds one, and the row of
+      ``roll_pos`` holds at most one start below it. The proof holds when no
+      run ends a nullified TLP (30 s), and with nullified TLPs when no TLP
+      keeps its fabric offset (``tx_gen_row_starts_no_offset``, 35 s), each by
+      k-induction (smtbmc yices, depth 1). ``equiv_tx_gen_row_starts_short_stp``
+      allows STPs of 2 DWs and fails in 3 steps.
+      ``equiv_tx_gen_row_starts_no_offset_short_stp`` allows 4 DWs and fails
+      in 5.
+    - ``tx_gen_row_starts_mux`` and ``tx_gen_row_starts_replay`` carry the
+      counts through the emission register, the two LCRC delay registers and
+      the write register of ``replay``, as ``tx_gen_write_rule`` and
+      ``tx_gen_write_rule_replay`` carry the walk, and take the invariants of
+      those two proofs (25 s and 3 s). Their cases,
+      ``equiv_tx_gen_row_starts_mux_free_rows`` and
+      ``equiv_tx_gen_row_starts_replay_free_rows``, drop the rule at the input
+      and fail in 7 and 3 steps.
+    - ``replay_buffer_starts`` runs on the model of ``replay_buffer_content``,
+      with the same cut, the same groups of ``replay_buffer`` and the same
+      write rule, and assumes the count rule at ``w_*``. Three DW positions in
+      order in one row are free constants, and ghost registers keep the role
+      that the walk gave each one when the front last passed it. The proof
+      asserts that the three are never all packet starts of the stream (from
+      the purge pointer up to the front). Its invariants say that the starts
+      of the stream in the row of the front number at most the first count,
+      and those below the STP of an open packet at most the second.
+      k-induction (smtbmc yices, depth 2) takes 12 s.
+      ``equiv_replay_buffer_starts_rollback_fresh`` starts the count afresh
+      after a rollback and fails in 9 steps, on a row that holds a marker, an
+      STP and a second marker.
+
+    The walk of the buffer model of ``replay_stream`` enters at the purge
+    pointer and steps by the stored lengths. By the chain group of
+    ``replay_buffer_content`` every DW that it visits before ``wp`` is a
+    packet start of the stream, given that the purge pointer is one, and
+    ``replay_buffer_starts`` shows that no row holds three of them. That join,
+    the joins of the four steps and the copies of the walk are arguments
+    that no tool checks.
+
+  - ``tx_gen_row_starts_rollback`` runs ``tx_gen_row_starts`` with nullified
+    TLPs and offset starts, and fails in 7 steps (BMC, 24 s), so ``tx_gen``
+    does not keep to the limit. A TLP that starts on a quiet link at DW 1
+    keeps its offset behind a one-DW skip marker. When the crossbar nullifies
+    it, the row stage rolls back to its STP at DW 1 and sets ``row_start``,
+    which stops only holes and offset starts. A TLP of 5 DWs in DWs 1 to 5 and
+    the STP of the next TLP in DW 6 or 7 then follow, and the row holds three
+    starts. On ``tx_gen``, ``tx_mux`` and ``replay`` from reset, with TLP Y of
+    8 DWs from DW 1, then a beat in which Y ends nullified in DW 0, Z of 5
+    DWs fills DWs 1 to 5 and W of 12 DWs starts in DW 6, a Nak replays Z,
+    sends the first two DWs of W as IDL and nothing of the next two rows, and
+    ends. W is never resent. This is the failure that
+    ``equiv_replay_stream_three_starts`` shows on the model. The check stays
+    in as a listed miss until ``tx_gen`` is changed.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -1245,10 +1323,14 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 
   These stay assumed and unproved:
 
-  - two parts of the content of the rows between the purge and write
-    pointers: that at most two packets start in a row, and that the purge
-    pointer lies on a packet start, which joins ``replay_purge`` to
-    ``replay_buffer_content`` only with the order of the start table. The
+  - one part of the content of the rows between the purge and write
+    pointers: that the purge pointer lies on a packet start, which joins
+    ``replay_purge`` to ``replay_buffer_content`` only with the order of the
+    start table. At most two packets start in a row when no TLP is
+    nullified, or when none keeps its fabric offset (``tx_gen_row_starts``,
+    ``_no_offset``, ``_mux``, ``_replay`` and ``replay_buffer_starts``).
+    With both, ``tx_gen`` puts three starts into a row and a replay drops a
+    TLP (``tx_gen_row_starts_rollback``, a listed miss). The
     lengths, each packet followed by the next up to ``wp`` and the value
     that ``commit_dw`` rewrites are proved by ``replay_buffer_content``,
     and ``replay_buffer`` shows that row writes leave those rows alone,

@@ -1,0 +1,29 @@
+[options]
+mode prove
+depth 1
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top tx_gen_write_mux_probe icg_model.sv clk_gate.sv lcrc.sv tx_gen.sv tx_mux.sv tx_gen_write_mux_probe.sv
+read_verilog -sv -formal tx_gen_row_starts_mux.sv
+prep -top tx_gen_row_starts_mux
+flatten
+cutpoint w:u_probe.u_tx_gen.u_lcrc.crc_low w:u_probe.u_tx_gen.u_lcrc.crc_high
+cutpoint w:u_probe.u_tx_gen.u_lcrc.sum_low w:u_probe.u_tx_gen.u_lcrc.sum_high w:u_probe.u_tx_gen.u_lcrc.sum_carry
+cutpoint w:u_probe.u_tx_gen.emit w:u_probe.u_tx_gen.emit_data w:u_probe.u_tx_gen.emit_kind w:u_probe.u_tx_gen.emit_lcov
+cutpoint w:u_probe.u_tx_gen.emit_crc w:u_probe.u_tx_gen.emit_bad w:u_probe.u_tx_gen.emit_skip w:u_probe.u_tx_gen.emit_row
+techmap
+opt -fast
+opt_clean
+
+[files]
+icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/lcrc.sv
+../../rtl/tx_gen.sv
+../../rtl/tx_mux.sv
+tx_gen_write_mux_probe.sv
+tx_gen_row_starts_mux.sv

@@ -1,0 +1,25 @@
+[options]
+mode prove
+depth 1
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top replay_buffer_probe icg_model.sv clk_gate.sv fakeram_256x64.sv ram_256x64.sv replay_start_table.sv replay.sv replay_buffer_probe.sv
+read_verilog -sv -formal tx_gen_row_starts_replay.sv
+prep -top tx_gen_row_starts_replay
+flatten
+cutpoint w:u_probe.u_replay.ram_rdata w:u_probe.u_replay.pp
+opt_clean
+
+[files]
+icg_model.sv
+../../rtl/clk_gate.sv
+../../rtl/macros/fakeram_256x64.sv
+../../rtl/ram_256x64.sv
+../../rtl/replay_start_table.sv
+../../rtl/replay.sv
+replay_buffer_probe.sv
+tx_gen_row_starts_replay.sv
