@@ -933,8 +933,14 @@ a packet of that length, and the low nibble tells it from an STP, which has
   offset start where it is set. An early version put a hole and an offset TLP
   in one row, and its replay looped without delivering.
 - A rollback never moves behind a marker, because a marker lies in front of
-  the STP that it precedes. After a rollback ``row_start`` is set, so no marker
-  is placed in that row.
+  the STP that it precedes. After a rollback ``row_start`` is set, so no hole
+  and no offset start is placed in that row.
+- A rollback to an offset STP leaves the marker in front of it in the buffer.
+  A TLP of five DWs from that STP and the STP of the next TLP behind it would
+  then make three starts in the row, and the replay walk dropped the third
+  TLP. ``tx_gen`` therefore writes the rest of that row as a second marker
+  (``roll_offset``), and the next TLP starts in the next row. That row write
+  carries no TLP DW, so nothing of it reaches the TX FIFO.
 - A TLP written again after a rollback can sit behind a one-DW marker at an odd
   DW. The slice partner from ``commit_dw`` is therefore the later of the last
   good LCRC DW and the last marker written. Otherwise the rewrite put an old

@@ -560,6 +560,7 @@ module tx_gen #(
   logic             hole_wait;    // a DLLP hole was just left, the next TLP follows
   logic [11:0]      roll_pos;
   logic             roll_pend;
+  logic             roll_offset;  // roll_pos is an offset STP behind its own skip marker
   logic             run_ready;    // run_valid and no roll_pend, as a flop of its own
 
   // ROW STAGE
@@ -587,6 +588,7 @@ module tx_gen #(
   logic             hole_wait_next;
   logic [11:0]      roll_pos_next;
   logic             roll_pend_next;
+  logic             roll_offset_next;
   logic             pause_pend_next;
   logic             row_load;
 
@@ -630,6 +632,7 @@ module tx_gen #(
     logic              stp_any;
     logic              row_full;
     logic              open_after;
+    logic              roll_now;
 
     emit      = 1'b0;
     flush     = 1'b0;
@@ -661,6 +664,8 @@ module tx_gen #(
     hole_wait_next  = 1'b0;
     roll_pos_next   = roll_pos;
     roll_pend_next  = roll_pend;
+    roll_offset_next = roll_offset;
+    roll_now        = 1'b0;
     pause_pend_next = pause_pend || slot_req;
     row_load        = 1'b0;
 
@@ -756,12 +761,14 @@ module tx_gen #(
       row_next       = roll_pos[11:3];
       row_start_next = 1'b1;
       roll_pend_next = 1'b0;
+      roll_now       = 1'b1;
     end else begin
       run_take = run_valid;
       row_load = count_all != 4'd0 || align;
       open_next = open_after;
       if (stp_any) begin
-        roll_pos_next = {row, 3'd0} + 12'(stp_offset);
+        roll_pos_next    = {row, 3'd0} + 12'(stp_offset);
+        roll_offset_next = align;
       end
 
       // DLLP HOLE
@@ -852,6 +859,7 @@ module tx_gen #(
             pos_next  = {1'b0, roll_pos_next[2:0]};
             sent_next = roll_pos_next[2:0];
             row_next  = roll_pos_next[11:3];
+            roll_now  = 1'b1;
           end
         end
       end else begin
@@ -874,6 +882,7 @@ module tx_gen #(
             sent_next      = roll_pos_next[2:0];
             row_next       = roll_pos_next[11:3];
             row_start_next = 1'b1;
+            roll_now       = 1'b1;
           end
         end
       end
@@ -883,6 +892,27 @@ module tx_gen #(
       if (hole || (!row_full && !flush && !open_next && fill[3:0] == {1'b0, sent})) begin
         pause_pend_next = slot_req;
       end
+    end
+
+    // ROLLBACK TO AN OFFSET STP
+    // The skip marker in front of an offset STP stays in the buffer, so a
+    // 5-DW TLP and the next STP behind it would make three packet starts in
+    // that row, more than the replay walk follows. The rest of the row is
+    // therefore written as a second skip marker, and the next TLP starts in
+    // the next row.
+    if (roll_now && roll_offset_next) begin
+      for (int q = 0; q < 8; q++) begin
+        if (3'(q) >= roll_pos_next[2:0]) begin
+          row_fresh[q]            = (3'(q) == roll_pos_next[2:0]) ? skip_marker(4'd8 - {1'b0, roll_pos_next[2:0]}) : '0;
+          row_dw_load[q]          = 1'b1;
+          row_kind_next[2*q +: 2] = 2'b00;
+          row_lcov_next[q]        = 1'b0;
+          row_crc_next[q]         = 1'b0;
+          row_bad_next[q]         = 1'b0;
+          row_skip_next[q]        = 3'(q) == roll_pos_next[2:0];
+        end
+      end
+      pos_next = 4'd8;
     end
   end
 
@@ -908,6 +938,7 @@ module tx_gen #(
       hole_wait  <= 1'b0;
       roll_pos   <= '0;
       roll_pend  <= 1'b0;
+      roll_offset <= 1'b0;
       pause_pend <= 1'b0;
     end else begin
       nts        <= nts_next;
@@ -932,6 +963,7 @@ module tx_gen #(
       hole_wait  <= hole_wait_next;
       roll_pos   <= roll_pos_next;
       roll_pend  <= roll_pend_next;
+      roll_offset <= roll_offset_next;
       pause_pend <= pause_pend_next;
     end
   end
