@@ -148,8 +148,13 @@ run                  covers                                      finding    asse
 ``nullify``          ``fab_tx_end_bad`` at every tail position,  review     inverted LCRC and EDB, the sequence number
                      a nullified TLP sharing its tail beat                  left for the next TLP, never replayed,
                      with the next start, a Nak for the TLP                 TX_NULLIFIED exact, an underrun only for a
-                     that reuses a nullified TLP's sequence                 TLP offered with random gaps
-                     number, Naks while nullified tails
+                     that reuses a nullified TLP's sequence                 TLP offered with random gaps, the offset
+                     number, the same Nak for a 5-DW TLP                    start kept, one replay that delivers the
+                     packed with the STP of a 12-DW TLP where               5-DW and 12-DW TLPs once each and in
+                     a TLP nullified at fabric DW 1 or 2 on a               order within 2 us
+                     quiet link started, its tail in DW 0 or
+                     6 of its second beat or DW 7 of its
+                     third, Naks while nullified tails
                      arrive, random gaps inside TLPs
 ``idle_latency``     first TLP after 120 idle cycles, each DW    R2         egress and ingress latency of those
                      offset and each of the nine phases of                  beats, each asserted at least once

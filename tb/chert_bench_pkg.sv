@@ -95,6 +95,7 @@ package chert_bench_pkg;
     int link_valid = 0;               // DWs before the first that differs
     real link_foreign = 0.0;
     bit link_edb = 0;
+    int link_stp_dw = -1;             // DW of the link beat that carried its STP
   endclass
 
   fabric_tlp fabric_by_tag [int];

@@ -136,9 +136,9 @@ module chert_crossbar
   // The filler is set in the same step as the push, so that an idle beat
   // cannot use it up. It goes in front of the next TLP to start, so the
   // source must be idle.
-  function automatic void push_tlp_at(input int length, input int offset);
+  function automatic void push_tlp_at(input int length, input int offset, input bit nullify = 0);
     filler_left = offset;
-    push_tlp(length);
+    push_tlp(length, nullify);
   endfunction
 
   function automatic int backlog();

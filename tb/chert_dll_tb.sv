@@ -1171,6 +1171,7 @@ module chert_dll_tb;
 
   task automatic test_nullify();
     int nullified_lengths [3] = '{200, 40, 6};
+    int offset_tails [3] = '{1, 7, 16};
     u_crossbar.filler_max = 0;
 
     // tails at every DW position, a nullified TLP sharing its tail beat with the next start
@@ -1193,6 +1194,10 @@ module chert_dll_tb;
       u_crossbar.push_tlp(7);
       drain();
     end
+
+    // the same Nak behind a nullified TLP that kept its fabric offset
+    for (int offset = 1; offset <= 2; offset++)
+      foreach (offset_tails[i]) offset_rollback(offset, 8 - offset + offset_tails[i]);
 
     // Naks while nullified tails arrive in almost every cycle
     counter_exact[CNT_REPLAY_COUNT] = 0;
@@ -1218,6 +1223,56 @@ module chert_dll_tb;
     drain();
     u_crossbar.pace = PACE_FULL;
     check_counters("nullify");
+  endtask
+
+  // OFFSET ROLLBACK
+  // A TLP that starts at fabric DW 1 or 2 on a quiet link keeps that offset,
+  // and the replay buffer holds a skip marker in front of it. When it is
+  // nullified, packing rolls back to its STP, where a 5-DW TLP and the STP of
+  // a 12-DW TLP would follow in the same buffer row. The partner rejects the
+  // 5-DW TLP, so its Nak, which purges nothing, replays both through that row.
+  // The tail of the nullified TLP ends in DW 0 or DW 6 of its second beat or
+  // in DW 7 of its third, which covers each way that packing rolls back.
+  task automatic offset_rollback(input int offset, input int length);
+    int lead;
+    int nullified;
+    int short_tag;
+    int long_tag;
+    int accepted;
+    int replays;
+    real start;
+
+    // Two 9-DW TLPs from fabric DW 7 leave packing at DW 0 of a row with no STP.
+    repeat (2) begin
+      lead = u_crossbar.next_tag;
+      u_crossbar.push_tlp_at(9, 7);
+      drain();
+    end
+    accepted = egress_accepted.size();
+    replays = u_partner.replays_seen;
+    u_partner.pretend_bad_seq = int'(u_partner.rx.next_rcv_seq);
+    nullified = u_crossbar.next_tag;
+    u_crossbar.push_tlp_at(length, offset, 1);
+    short_tag = u_crossbar.next_tag;
+    u_crossbar.push_tlp(5);
+    long_tag = u_crossbar.next_tag;
+    u_crossbar.push_tlp(12);
+
+    start = $realtime;
+    while (egress_accepted.size() - accepted < 2 && $realtime - start < 2000.0) core_cycles(4);
+    if (fabric_by_tag[lead].link_stp_dw != 7 || fabric_by_tag[nullified].link_stp_dw != offset)
+      fail($sformatf("offset rollback: the lead TLP started at link DW %0d and the nullified one at %0d, not at their fabric offsets 7 and %0d",
+                     fabric_by_tag[lead].link_stp_dw, fabric_by_tag[nullified].link_stp_dw, offset));
+    if (egress_accepted.size() - accepted == 1 && egress_accepted[accepted] == short_tag)
+      fail($sformatf("offset rollback: the 12-DW TLP was not delivered within 2 us, only the 5-DW TLP ahead of it, behind a nullified TLP of %0d DWs at DW %0d",
+                     length, offset));
+    else if (egress_accepted.size() - accepted != 2 || egress_accepted[accepted] != short_tag ||
+             egress_accepted[accepted + 1] != long_tag)
+      fail($sformatf("offset rollback: %0d TLPs accepted within 2 us behind a nullified TLP of %0d DWs at DW %0d, not the 5-DW and 12-DW TLPs once each and in order",
+                     egress_accepted.size() - accepted, length, offset));
+    else if (u_partner.replays_seen - replays != 1)
+      fail($sformatf("offset rollback: %0d replays for one Nak", u_partner.replays_seen - replays));
+    drain();
   endtask
 
   // Nine core cycles take 8.0001 ns, so the core cycle count modulo 9 sets the phase against pclk.

@@ -166,10 +166,12 @@ module chert_link_partner
   real rx_times [$];
   int rx_length = 0;
   real rx_foreign = 0.0;
+  int rx_stp_dw = 0;
   bit rx_pending = 0;
   logic [31:0] pend_dws [$];
   real pend_times [$];
   real pend_foreign = 0.0;
+  int pend_stp_dw = 0;
   logic [31:0] rx_dllp_first = '0;
   real last_activity = -1.0e9;
   bit eds_check_gnt = 0;
@@ -962,23 +964,23 @@ module chert_link_partner
       rx_live = 1;
     end
     stream = stream_from_lanes(pipe_tx_data);
-    for (int i = 0; i < 8; i++) receive_dw(stream[i], rx_block_beat == 3 && i == 7);
+    for (int i = 0; i < 8; i++) receive_dw(stream[i], i, rx_block_beat == 3 && i == 7);
     rx_block_beat = (rx_block_beat + 1) % 4;
     if (rx_block_beat == 0) rx_blocks_since_gap++;
   endfunction
 
-  function automatic void receive_dw(input logic [31:0] dw, input bit last_of_block);
+  function automatic void receive_dw(input logic [31:0] dw, input int position, input bit last_of_block);
     case (rx_mode)
       RXM_CLOSED: ;
       RXM_BOUNDARY: begin
         if (rx_pending) begin
           rx_pending = 0;
           if (dw == EDB_DW) begin
-            finish_tlp(pend_dws, pend_times, pend_foreign, 1);
+            finish_tlp(pend_dws, pend_times, pend_foreign, pend_stp_dw, 1);
             last_activity = beat_time;
             return;
           end
-          finish_tlp(pend_dws, pend_times, pend_foreign, 0);
+          finish_tlp(pend_dws, pend_times, pend_foreign, pend_stp_dw, 0);
         end
         if (dw == IDL_DW) begin
           if (window_on) window_tx_idle_dws++;
@@ -994,6 +996,7 @@ module chert_link_partner
           if (!stp_valid(dw)) fail($sformatf("transmit STP %08h has a bad FCRC, FP or length", dw));
           rx_length = stp_length(dw);
           rx_foreign = last_activity;
+          rx_stp_dw = position;
           if ($test$plusargs("trace_fabric")) note($sformatf("transmit STP %08h", dw));
           rx_dws = '{dw};
           rx_times = '{beat_time};
@@ -1020,6 +1023,7 @@ module chert_link_partner
           pend_dws = rx_dws;
           pend_times = rx_times;
           pend_foreign = rx_foreign;
+          pend_stp_dw = rx_stp_dw;
           rx_pending = 1;
           rx_mode = RXM_BOUNDARY;
         end
@@ -1156,7 +1160,7 @@ module chert_link_partner
   endfunction
 
   function automatic void finish_tlp(input logic [31:0] dws [$], input real times [$], input real foreign,
-                                     input bit edb);
+                                     input int stp_dw, input bit edb);
     logic [11:0] seq;
     logic [31:0] expected_lcrc;
     fabric_tlp source;
@@ -1264,6 +1268,7 @@ module chert_link_partner
     source.link_valid = valid_prefix;
     source.link_foreign = foreign;
     source.link_edb = edb;
+    source.link_stp_dw = stp_dw;
     contended = 0;
     foreach (source.beat_take[j]) begin
       int k;
