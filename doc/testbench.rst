@@ -816,12 +816,73 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     are free. It assumes that a reset or Inactive lasts at least two cycles,
     which ``dllp_inactive_hold`` and the reset lengths of the interface
     specification give, and that the table never holds more than its 128
-    entries, which the plan derives from the group sizes (at most 104). The
+    entries, which ``replay_start_order`` proves (at most 104). The
     registered copies that the purge decides from are not reset, so the
     first cycle after a one-cycle clear could purge to a stale position. The
     case ``equiv_replay_purge_short_clear`` allows that and fails in 3 steps.
     k-induction (smtbmc z3, depth 2) takes about 80 s. Yices did not finish
     the induction step within 10 minutes.
+  - ``replay_start_order`` proves the start table on ``replay`` itself, with
+    the RAM outputs and the two purge compares that need Acks and the read
+    pointer (``acked_q``, ``behind_q``) cut to free values, so a purge may
+    come whenever the settle rule allows it. Two table entries are free
+    constants. An entry is live from the push that writes its start until the
+    pop that moves the purge pointer onto it. The proof asserts that every
+    live entry starts after the purge pointer and at or before ``wp``, and
+    that a later entry starts at least 40 DWs per place in the queue after an
+    earlier one and at or before ``wp``, measured from the earlier start so
+    that neither the purge pointer nor a lap enters the statement. The open
+    group holds ``tail_count`` TLPs of at least 5 DWs from ``tail_pos`` up to
+    ``wp``, the ends of the last row write follow ``wp`` by at least 5 DWs
+    each, and so every push closes a group of at least 40 DWs (eight TLPs or
+    256 DWs) at a start after ``wp`` and at or before ``wp_next``. With the
+    entries after the head and at the tail, this gives at most 104 entries,
+    so the table never overflows, as the plan derives. The proof also asserts
+    that the purge pointer moves only at a clock edge, forward and never past
+    the ``wp`` of the step before, which the ``replay_buffer`` groups take,
+    and that the registered copies of the table outputs have settled
+    whenever the purge may pop. It copies the walk of ``replay_buffer`` and
+    assumes the write rule of ``tx_gen_write_rule_replay`` on ``w_*`` with
+    STPs of at least 5 DWs. It takes the stream state, the spans, the
+    pending ends and the room rule of ``replay_buffer`` one step earlier,
+    because those runs take the table in the same step. A reset or Inactive
+    lasts at least two cycles. The facts fall in seven, proved in five runs
+    (``replay_start_order``, ``_open``, ``_closing``, ``_placed``,
+    ``_pairs``; smtbmc yices, depth 2; 8 to 48 s each). Each fact is proved
+    with all facts taken one step earlier, the facts before it in the list
+    in the same step, and the facts at the entry after the head (read at
+    ``next_pos``), at the tail (``tail_pos``) and at the other free entry one
+    step earlier. The three runs that need no walk cut it. With every fact
+    asserted in one run, yices did not finish within 30 minutes. The order
+    facts alone timed out at five minutes with yices and z3 until the moves
+    of the purge pointer and of the two entries were taken from registers
+    one step old, which ``_placed`` proves.
+  - ``replay_start_order_purge`` proves on the same harness that the purge
+    pointer lies on a packet start: one free DW position keeps the role that
+    the walk gave it when the front last passed it, as in
+    ``replay_buffer_content``, and the DWs after the pending ends, the start
+    of the open group, the start of every live entry and the purge pointer
+    are each a packet start (an STP or skip marker) between the purge
+    pointer and the front, or the front at a packet boundary. It takes the
+    start table facts above and the ``replay_buffer`` facts in the same step
+    (6 s). The chain facts of ``replay_buffer_content`` therefore apply from
+    the purge pointer on, with the same walk and role, and the purge pointer
+    is where that chain enters. No tool checks this join, nor that a fact at
+    a free entry or position holds at every one.
+  - Cases, each a bounded run on the full ``replay`` with only the write
+    rule and the clear length assumed:
+    ``equiv_replay_start_order_short_clear`` clears for one cycle and fails
+    in 3 steps, where the purge pops the open group on the stale copy of
+    ``next_valid``. ``equiv_replay_start_order_placed_short_clear`` does the
+    same against the moves and fails in 3 steps, with the purge pointer
+    taken from a copy that no longer matches the table.
+    ``equiv_replay_start_order_open_short_stp``,
+    ``_closing_short_stp`` and ``_pairs_short_stp`` let the write rule pass
+    STPs of 4 DWs and fail in 7, 13 and 23 steps: an open STP of 4 DWs, a
+    group of eight 4-DW TLPs closed after 32 DWs, and two entries 32 DWs
+    apart. ``equiv_replay_start_order_purge_any_row`` lets a row write land
+    in any row and fails in 7 steps, where the DW after a good end written
+    in row 7 is neither a packet start nor the front.
   - ``replay_buffer`` and the four proofs of its groups show the positional
     part of the buffer model that ``replay_stream`` takes: a row write never
     changes a DW from the purge pointer up to ``wp``, except the DW in front
@@ -845,7 +906,14 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     Of the start table it assumes at most 128 entries, as ``replay_purge``
     does, and that its live entries lie after the purge pointer and at or
     before ``wp``, because k-induction with one free entry cannot show that
-    the queue stays sorted. A reset or Inactive lasts at least two cycles.
+    the queue stays sorted. ``replay_start_order`` proves both. The
+    assumption is asked of the entry after the head in every cycle outside a
+    clear, and in the cycle after a purge decision that entry is the one the
+    purge pointer was just set to, so ``replay_buffer_table`` never sees a
+    purge. A cover run reached no pop outside a clear at depth 40. The moves
+    of the purge pointer that the later groups take (forward, never past the
+    ``wp`` of the step before) are therefore proved across purges only by
+    ``replay_start_order_placed``. A reset or Inactive lasts at least two cycles.
     Acks, Naks, replays, ``gen_busy``, ``fifo_room`` and slot requests are
     free. Each group is proved by k-induction (smtbmc yices, depth 2) with
     the groups before it assumed:
@@ -1134,7 +1202,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     at the DW after a good end, and this proof shows that such a DW is a
     packet start. ``replay_purge`` does not clear its mark when a later lap
     writes that DW again, so the join also needs the order of the start
-    table, which stays assumed. The room rule, after a rollback too, comes
+    table. ``replay_buffer_starts`` and ``replay_start_order_purge`` below
+    take up the two facts. The room rule, after a rollback too, comes
     from the room group and ``tx_gen_start_room_rollback``.
   - ``tx_gen_stp_length``, ``tx_gen_row_starts``, ``tx_gen_row_starts_mux``,
     ``tx_gen_row_starts_replay`` and ``replay_buffer_starts`` take up the first
