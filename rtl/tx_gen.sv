@@ -675,7 +675,7 @@ module tx_gen #(
     // quiet link and stays open keeps its own fabric DW offset instead, so
     // that its first row is complete at once and need not wait for the next
     // beat. The DWs in front of it are IDL.
-    has_run   = run_ready;
+    has_run   = run_ready && !pos[3];  // no run beside a pad row
     count     = has_run ? run_count : 4'd0;
     count_all = count + {3'd0, has_run && run_null};
     align     = has_run && run_single && fifo_low && !open && !row_start && !pos[3] && (run_first > pos[2:0]);
@@ -763,7 +763,7 @@ module tx_gen #(
       roll_pend_next = 1'b0;
       roll_now       = 1'b1;
     end else begin
-      run_take = run_valid;
+      run_take = run_valid && !pos[3];
       row_load = count_all != 4'd0 || align;
       open_next = open_after;
       if (stp_any) begin
@@ -899,7 +899,9 @@ module tx_gen #(
     // 5-DW TLP and the next STP behind it would make three packet starts in
     // that row, more than the replay walk follows. The rest of the row is
     // therefore written as a second skip marker, and the next TLP starts in
-    // the next row.
+    // the next row. No run is taken while that row waits (pos 8), because a
+    // full run that ends a nullified TLP would put its EDB past the two rows
+    // of the placement.
     if (roll_now && roll_offset_next) begin
       for (int q = 0; q < 8; q++) begin
         if (3'(q) >= roll_pos_next[2:0]) begin

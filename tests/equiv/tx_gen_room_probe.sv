@@ -43,7 +43,7 @@ module tx_gen_room_probe (
   output logic [3:0]   puts,         // the emitted row and the rows at em, d1 and d2 hold a DW
   output logic         crc_agree,    // the LCRC stages hold the rows of d1 and d2
   output logic         no_nulls,     // no nullified end in the entries, the run record or a rollback
-  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8 but with a rollback pending
+  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8 but with a rollback pending, a full row or a pad
   output logic         starts_agree, // each valid input entry has the start mask of its start fields, the entry pointers are in range, and the run record is one run of TLP DWs
 
   // RUNS AND ROLLBACK
@@ -76,7 +76,9 @@ module tx_gen_room_probe (
   output logic [2:0]   sent,
   output logic         open,
   output logic [11:0]  roll_pos,
-  output logic         roll_pend
+  output logic         roll_pend,
+  output logic         roll_offset,
+  output logic         row_start
 );
 
   localparam logic [1:0] KIND_START = 2'd1;
@@ -175,11 +177,19 @@ module tx_gen_room_probe (
     end
   end
 
+  // A rollback to an offset STP leaves the rest of its row to go out as a
+  // marker, with pos at 8 and sent at the STP.
+  logic roll_to_offset;
+
+  assign roll_to_offset = u_tx_gen.roll_offset && !u_tx_gen.open && u_tx_gen.row_start &&
+                          u_tx_gen.roll_pos == {u_tx_gen.row, u_tx_gen.sent};
+
   always_comb begin
     logic [2:0] first;
 
     first    = u_tx_gen.sent;
-    row_held = (!u_tx_gen.pos[3] || u_tx_gen.roll_pend && u_tx_gen.pos == 4'd8) && {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
+    row_held = (!u_tx_gen.pos[3] || u_tx_gen.pos == 4'd8 && (u_tx_gen.roll_pend || u_tx_gen.sent == 3'd0 || roll_to_offset)) &&
+               {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
     if ({1'b0, u_tx_gen.sent} != u_tx_gen.pos && u_tx_gen.row_kind[2*first +: 2] == 2'd0 && !u_tx_gen.row_skip[first]) begin
       row_held = 1'b0;
     end
@@ -243,5 +253,7 @@ module tx_gen_room_probe (
   assign open         = u_tx_gen.open;
   assign roll_pos     = u_tx_gen.roll_pos;
   assign roll_pend    = u_tx_gen.roll_pend;
+  assign roll_offset  = u_tx_gen.roll_offset;
+  assign row_start    = u_tx_gen.row_start;
 
 endmodule

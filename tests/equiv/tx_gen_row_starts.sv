@@ -85,6 +85,7 @@ module tx_gen_row_starts #(
   logic        open;
   logic        row_start;
   logic        roll_pend;
+  logic        roll_offset;
   logic        emit;
   logic [87:0] emit_length;
   logic [15:0] emit_kind;
@@ -153,6 +154,7 @@ module tx_gen_row_starts #(
     .open            (open),
     .row_start       (row_start),
     .roll_pend       (roll_pend),
+    .roll_offset     (roll_offset),
     .emit            (emit),
     .emit_length     (emit_length),
     .emit_kind       (emit_kind),
@@ -453,7 +455,8 @@ module tx_gen_row_starts #(
 
   always @* if (armed) begin
     `KNOWN(pos <= 4'd8 && {1'b0, sent} <= pos)
-    `KNOWN(pos != 4'd8 || roll_pend)
+    `KNOWN(pos != 4'd8 || roll_pend || sent == 3'd0 || roll_offset && !open && row_start && roll_pos == {row, sent})
+    `KNOWN(!roll_offset || roll_pos[2:0] != 3'd0)
     `KNOWN(!roll_pend || !open && sent == 3'd0 && pos != 4'd0)
     `KNOWN(run_ready == (run_valid && !roll_pend))
     `KNOWN(stream_state_ok(run_state) && !run_state[12])
@@ -475,6 +478,7 @@ module tx_gen_row_starts #(
     `KNOWN(stream_state_ok(row_state) && (sent == 3'd0 || !row_state[11]))
     `KNOWN(stream_state_ok(row_end) && open == row_end[11])
     `KNOWN(pos != {1'b0, sent} || row_end == row_state)
+    `KNOWN(pos != 4'd8 || roll_pend || sent != 3'd0 || !roll_offset)
     `KNOWN((run_valid ? record_start : run_state) == row_end)
 
     for (int q = 0; q < 8; q++) begin
@@ -719,15 +723,18 @@ module tx_gen_row_starts #(
   // one after the rows emitted. The row from sent to pos holds no gap: each
   // DW is put or lies in the run of a skip marker of the row, a nullified
   // LCRC DW is followed only by its EDB, and roll_pos is the last STP placed
-  // while a packet is open or a rollback is pending.
+  // while a packet is open or a rollback is pending. After a rollback to an
+  // offset STP the row holds a marker from sent to its end (pad).
   logic [7:0]  row_live;
   logic [7:0]  row_put;
   logic [7:0]  row_stp;
   logic [7:0]  row_run;    // in the run of a skip marker of the row
   logic [11:0] row_roll;
   logic [2:0]  pos_last;   // the EDB of a pending rollback
+  logic        pad;        // the rest of the row after a rollback to an offset STP
 
   assign pos_last = pos[2:0] - 3'd1;
+  assign pad      = pos == 4'd8 && !roll_pend && sent != 3'd0;
 
   always @* begin
     row_run  = '0;
@@ -762,6 +769,7 @@ module tx_gen_row_starts #(
         if (row_run[q]) assume (row_kind[2*q +: 2] == KIND_FREE && !row_skip[q]);
         assume (row_put[q] || row_run[q]);
       end
+      if (pad && 3'(q) == sent) assume (row_skip[q] && row_length[11*q +: 11] == 11'(4'd8 - {1'b0, sent}));
       if (run_valid && run_mask[q]) begin
         assume (run_bad[q] == (run_crc[q] && run_kind[2*q +: 2] == KIND_MIDDLE));
       end
@@ -777,10 +785,10 @@ module tx_gen_row_starts #(
   // STP below it ends at DW 3 or later. row_start is set whenever the row
   // holds one, so no hole or offset start adds another. A rollback returns
   // to roll_pos with the starts below it, at most one, and sets row_start.
-  // Without an offset start, one start below roll_pos puts roll_pos at DW 3
-  // or later. An offset start can put its STP at DW 1 behind a one-DW
-  // marker, and after a rollback two more TLPs can then start in that row,
-  // which tx_gen_row_starts_rollback shows.
+  // One start below a roll_pos that is not an offset STP puts roll_pos at
+  // DW 3 or later. An offset STP has exactly its own marker below it and can
+  // lie at DW 1, so a rollback to it writes the rest of the row as a second
+  // marker, which makes the second start of the row and ends it.
   logic [7:0]  row_starts;
   logic [3:0]  starts;
   logic [11:0] next_start;   // earliest DW at which a new start can go
@@ -812,8 +820,10 @@ module tx_gen_row_starts #(
     end
     if (open || roll_pend) begin
       assert (roll_starts <= 4'd1);
-      if (!OFFSET && roll_starts == 4'd1) assert (roll_pos[2:0] >= 3'd3);
+      if (roll_offset) assert (roll_starts == 4'd1);
+      else if (roll_starts == 4'd1) assert (roll_pos[2:0] >= 3'd3);
     end
+    if (pad) assert (c_front == 4'd1);
     if (!roll_pend) begin
       assert (starts <= 4'd2);
       if (starts != 4'd0) assert (row_start);

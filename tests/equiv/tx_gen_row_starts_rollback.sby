@@ -1,6 +1,6 @@
 [options]
-mode bmc
-depth 10
+mode prove
+depth 1
 multiclock on
 
 [engines]
@@ -9,7 +9,6 @@ smtbmc yices
 [script]
 read_slang --top tx_gen_write_probe icg_model.sv clk_gate.sv lcrc.sv tx_gen.sv tx_gen_write_probe.sv
 read_verilog -sv -formal tx_gen_row_starts.sv
-chparam -set LEMMAS 0 tx_gen_row_starts
 prep -top tx_gen_row_starts
 flatten
 cutpoint w:u_probe.u_tx_gen.a_valid w:u_probe.u_tx_gen.a_data w:u_probe.u_tx_gen.a_flags w:u_probe.u_tx_gen.a_mask

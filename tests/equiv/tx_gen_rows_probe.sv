@@ -50,11 +50,14 @@ module tx_gen_rows_probe (
   output logic [87:0]             row_length,
   output logic [15:0]             row_kind,
   output logic [7:0]              row_crc,
+  output logic [8:0]              row,
+  output logic [11:0]             roll_pos,
   output logic [3:0]              pos,
   output logic [2:0]              sent,
   output logic                    open,
   output logic                    row_start,
   output logic                    roll_pend,
+  output logic                    roll_offset,
   output logic                    emit,
   output logic [87:0]             emit_length,
   output logic [15:0]             emit_kind,
@@ -149,11 +152,14 @@ module tx_gen_rows_probe (
   assign row_length  = lengths(u_tx_gen.row_data);
   assign row_kind    = u_tx_gen.row_kind;
   assign row_crc     = u_tx_gen.row_crc;
+  assign row         = u_tx_gen.row;
+  assign roll_pos    = u_tx_gen.roll_pos;
   assign pos         = u_tx_gen.pos;
   assign sent        = u_tx_gen.sent;
   assign open        = u_tx_gen.open;
   assign row_start   = u_tx_gen.row_start;
   assign roll_pend   = u_tx_gen.roll_pend;
+  assign roll_offset = u_tx_gen.roll_offset;
   assign emit        = u_tx_gen.emit;
   assign emit_length = lengths(u_tx_gen.emit_data);
   assign emit_kind   = u_tx_gen.emit_kind;

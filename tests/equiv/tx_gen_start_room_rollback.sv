@@ -99,6 +99,8 @@ module tx_gen_start_room_rollback #(
   logic        open;
   logic [11:0] roll_pos;
   logic        roll_pend;
+  logic        roll_offset;
+  logic        row_start;
 
   tx_gen_room_probe u_probe (
     .clk             (clk),
@@ -171,7 +173,9 @@ module tx_gen_start_room_rollback #(
     .sent            (sent),
     .open            (open),
     .roll_pos        (roll_pos),
-    .roll_pend       (roll_pend)
+    .roll_pend       (roll_pend),
+    .roll_offset     (roll_offset),
+    .row_start       (row_start)
   );
 
   // FABRIC FRAMING
@@ -495,7 +499,9 @@ module tx_gen_start_room_rollback #(
     fact[9] = (!em_valid || puts[1]) && (!d1_valid || puts[2]) && (!d2_valid || puts[3]);
 
     // row stage and run record
-    fact[10] = {1'b0, sent} <= pos && (pos != 4'd8 || roll_pend);
+    fact[10] = {1'b0, sent} <= pos && (!roll_offset || roll_pos[2:0] != 3'd0) &&
+               (pos != 4'd8 || roll_pend ||
+                (roll_offset ? sent != 3'd0 && !open && row_start && roll_pos == {row, sent} : sent == 3'd0));
     fact[11] = !roll_pend || !open && sent == 3'd0 && pos != 4'd0;
     fact[12] = run_ready == (run_valid && !roll_pend);
     fact[13] = stream_state_ok(run_state) && stream_state_ok(run_before);

@@ -110,6 +110,7 @@ module tx_gen_stp_length #(
     .open            (),
     .row_start       (),
     .roll_pend       (),
+    .roll_offset     (),
     .emit            (),
     .emit_length     (),
     .emit_kind       (),

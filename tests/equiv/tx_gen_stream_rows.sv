@@ -72,11 +72,14 @@ module tx_gen_stream_rows #(
   logic [87:0] row_length;
   logic [15:0] row_kind;
   logic [7:0]  row_crc;
+  logic [8:0]  row;
+  logic [11:0] roll_pos;
   logic [3:0]  pos;
   logic [2:0]  sent;
   logic        open;
   logic        row_start;
   logic        roll_pend;
+  logic        roll_offset;
   logic        emit;
   logic [87:0] emit_length;
   logic [15:0] emit_kind;
@@ -129,11 +132,14 @@ module tx_gen_stream_rows #(
     .row_length      (row_length),
     .row_kind        (row_kind),
     .row_crc         (row_crc),
+    .row             (row),
+    .roll_pos        (roll_pos),
     .pos             (pos),
     .sent            (sent),
     .open            (open),
     .row_start       (row_start),
     .roll_pend       (roll_pend),
+    .roll_offset     (roll_offset),
     .emit            (emit),
     .emit_length     (emit_length),
     .emit_kind       (emit_kind),
@@ -422,7 +428,8 @@ module tx_gen_stream_rows #(
 
   always @* if (armed) begin
     `FACT(1, pos <= 4'd8 && {1'b0, sent} <= pos)
-    `FACT(1, pos != 4'd8 || roll_pend)
+    `FACT(1, pos != 4'd8 || roll_pend || sent == 3'd0 || roll_offset && !open && row_start && roll_pos == {row, sent})
+    `FACT(1, !roll_offset || roll_pos[2:0] != 3'd0)
     `FACT(1, !roll_pend || !open && sent == 3'd0 && pos != 4'd0)
     `FACT(1, run_ready == (run_valid && !roll_pend))
     `FACT(1, stream_state_ok(run_state) && !run_state[12])
@@ -444,6 +451,7 @@ module tx_gen_stream_rows #(
     `FACT(2, stream_state_ok(row_state) && (sent == 3'd0 || !row_state[11]))
     `FACT(2, stream_state_ok(row_end) && open == row_end[11])
     `FACT(2, pos != {1'b0, sent} || row_end == row_state)
+    `FACT(2, pos != 4'd8 || roll_pend || sent != 3'd0 || !roll_offset)
     `FACT(2, (run_valid ? record_start : run_state) == row_end)
 
     if (index >= sent && {1'b0, index} < pos) begin

@@ -62,6 +62,7 @@ module tx_gen_write_probe (
   output logic                    open,
   output logic                    row_start,
   output logic                    roll_pend,
+  output logic                    roll_offset,
   output logic                    emit,
   output logic [87:0]             emit_length,
   output logic [15:0]             emit_kind,
@@ -181,6 +182,7 @@ module tx_gen_write_probe (
   assign open        = u_tx_gen.open;
   assign row_start   = u_tx_gen.row_start;
   assign roll_pend   = u_tx_gen.roll_pend;
+  assign roll_offset = u_tx_gen.roll_offset;
   assign emit        = u_tx_gen.emit;
   assign emit_length = lengths(u_tx_gen.emit_data);
   assign emit_kind   = u_tx_gen.emit_kind;

@@ -83,6 +83,7 @@ module tx_gen_write_rule_rows #(
   logic        open;
   logic        row_start;
   logic        roll_pend;
+  logic        roll_offset;
   logic        emit;
   logic [87:0] emit_length;
   logic [15:0] emit_kind;
@@ -151,6 +152,7 @@ module tx_gen_write_rule_rows #(
     .open            (open),
     .row_start       (row_start),
     .roll_pend       (roll_pend),
+    .roll_offset     (roll_offset),
     .emit            (emit),
     .emit_length     (emit_length),
     .emit_kind       (emit_kind),
@@ -432,7 +434,8 @@ module tx_gen_write_rule_rows #(
 
   always @* if (armed) begin
     `KNOWN(pos <= 4'd8 && {1'b0, sent} <= pos)
-    `KNOWN(pos != 4'd8 || roll_pend)
+    `KNOWN(pos != 4'd8 || roll_pend || sent == 3'd0 || roll_offset && !open && row_start && roll_pos == {row, sent})
+    `KNOWN(!roll_offset || roll_pos[2:0] != 3'd0)
     `KNOWN(!roll_pend || !open && sent == 3'd0 && pos != 4'd0)
     `KNOWN(run_ready == (run_valid && !roll_pend))
     `KNOWN(stream_state_ok(run_state) && !run_state[12])
@@ -454,6 +457,7 @@ module tx_gen_write_rule_rows #(
     `KNOWN(stream_state_ok(row_state) && (sent == 3'd0 || !row_state[11]))
     `KNOWN(stream_state_ok(row_end) && open == row_end[11])
     `KNOWN(pos != {1'b0, sent} || row_end == row_state)
+    `KNOWN(pos != 4'd8 || roll_pend || sent != 3'd0 || !roll_offset)
     `KNOWN((run_valid ? record_start : run_state) == row_end)
 
     for (int q = 0; q < 8; q++) begin
@@ -634,15 +638,19 @@ module tx_gen_write_rule_rows #(
   // the one after the rows emitted. The row from sent to pos holds no gap:
   // each DW is put or lies in the run of a skip marker of the row, a
   // nullified LCRC DW is followed only by its EDB, and roll_pos is the last
-  // STP placed while a packet is open or a rollback is pending.
+  // STP placed while a packet is open or a rollback is pending. After a
+  // rollback to an offset STP the row holds a marker from sent to its end
+  // (pad).
   logic [7:0]  row_live;
   logic [7:0]  row_put;
   logic [7:0]  row_stp;
   logic [7:0]  row_run;    // in the run of a skip marker of the row
   logic [11:0] row_roll;
   logic [2:0]  pos_last;   // the EDB of a pending rollback
+  logic        pad;        // the rest of the row after a rollback to an offset STP
 
   assign pos_last = pos[2:0] - 3'd1;
+  assign pad      = pos == 4'd8 && !roll_pend && sent != 3'd0;
 
   always @* begin
     row_run  = '0;
@@ -677,6 +685,7 @@ module tx_gen_write_rule_rows #(
         if (row_run[q]) assert (row_kind[2*q +: 2] == KIND_FREE && !row_skip[q]);
         assert (row_put[q] || row_run[q]);
       end
+      if (pad && 3'(q) == sent) assert (row_skip[q] && row_length[11*q +: 11] == 11'(4'd8 - {1'b0, sent}));
       if (run_valid && run_mask[q]) begin
         assert (run_bad[q] == (run_crc[q] && run_kind[2*q +: 2] == KIND_MIDDLE));
       end

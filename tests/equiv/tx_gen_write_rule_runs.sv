@@ -91,6 +91,7 @@ module tx_gen_write_rule_runs #(
     .open            (),
     .row_start       (),
     .roll_pend       (),
+    .roll_offset     (),
     .emit            (),
     .emit_length     (),
     .emit_kind       (),
