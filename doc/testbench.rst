@@ -411,11 +411,10 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``pipe_tx.sv:256``     70 proofs in ``tests/equiv``, from      all proved, with one fact of the replay
-                       ``pipe_tx_open_rem.sby`` to             buffer's contents and the fabric framing
-                       ``replay_buffer_starts.sby``            assumed; each of their 57 cases fails;
-                       (bullets below)                         ``tx_gen_row_starts_rollback`` fails on
-                                                               a fault of ``tx_gen`` (listed miss)
+``pipe_tx.sv:256``     77 proofs in ``tests/equiv``, from      all proved, with the fabric framing and
+                       ``pipe_tx_open_rem.sby`` to             the LCRC values assumed and the proofs
+                       ``replay_start_order_purge.sby``        joined by argument; each of their 64
+                       (bullets below)                         cases fails
 =====================  ======================================  ===========================================
 
 ``tests/equiv/run.sh`` runs every proof in ``tests/equiv`` and every case
@@ -1269,19 +1268,38 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     that no tool checks.
 
   - ``tx_gen_row_starts_rollback`` runs ``tx_gen_row_starts`` with nullified
-    TLPs and offset starts, and fails in 7 steps (BMC, 24 s), so ``tx_gen``
-    does not keep to the limit. A TLP that starts on a quiet link at DW 1
-    keeps its offset behind a one-DW skip marker. When the crossbar nullifies
-    it, the row stage rolls back to its STP at DW 1 and sets ``row_start``,
-    which stops only holes and offset starts. A TLP of 5 DWs in DWs 1 to 5 and
-    the STP of the next TLP in DW 6 or 7 then follow, and the row holds three
-    starts. On ``tx_gen``, ``tx_mux`` and ``replay`` from reset, with TLP Y of
-    8 DWs from DW 1, then a beat in which Y ends nullified in DW 0, Z of 5
-    DWs fills DWs 1 to 5 and W of 12 DWs starts in DW 6, a Nak replays Z,
-    sends the first two DWs of W as IDL and nothing of the next two rows, and
-    ends. W is never resent. This is the failure that
-    ``equiv_replay_stream_three_starts`` shows on the model. The check stays
-    in as a listed miss until ``tx_gen`` is changed.
+    TLPs and offset starts and proves the rule by k-induction (smtbmc yices,
+    depth 1, 35 to 45 s). A TLP that starts on a quiet link at DW 1 keeps its
+    offset behind a one-DW skip marker. When the crossbar nullifies it, the
+    row stage rolls back to its STP, writes the rest of that row as a second
+    marker (``roll_offset``) and sets ``pos`` to 8, so the next TLP starts in
+    the next row, and it takes no run until that row has gone out.
+    ``pos`` is 8 without ``roll_pend`` only in that pad row, where ``sent``
+    is the offset STP at ``roll_pos`` and no TLP is open. The facts also
+    admit a full row with ``sent`` at 0 and ``roll_offset`` clear, which a
+    run placed beside the pad row left behind before the row stage stopped
+    taking runs there, so they hold more widely than needed.
+    ``tx_gen_stream_rows`` asserts them and the row harnesses take them.
+    ``tx_gen_write_rule_rows`` adds that the pad row holds one marker from
+    ``sent`` to the row end. The invariants of the harness add that an
+    offset STP has exactly its own marker below it, that the pad row counts
+    one start below ``sent``, and that any other STP with one start below it
+    lies at DW 3 or later. ``equiv_tx_gen_row_starts_rollback_free_offset``
+    cuts ``roll_offset`` to a free value, so a rollback to an offset STP can
+    leave the rest of its row open. It fails in 7 steps (BMC, 23 s), on a
+    row with the marker at DW 0, the offset STP at DW 1 and, after the
+    rollback, a TLP of 5 DWs from DW 1 and the STP of the next TLP at DW 6.
+    Before the pad row (c087be9) the same run failed in 7 steps: the row
+    held three starts, and on ``tx_gen``, ``tx_mux`` and ``replay`` a Nak
+    then resent the 5-DW TLP and dropped the next one. The nullify run of
+    the testbench now reaches that case (``offset_rollback``).
+  - With the first version of the pad row (4eef966), which still placed a
+    run beside it, ``tx_gen_edb_order``, ``tx_gen_replay_hold``,
+    ``tx_gen_stream_rows_record`` and ``tx_gen_start_room_rollback_stages``
+    failed. A run of DW 0 to 7 that ends a nullified TLP put its EDB at DW 16
+    of the placement, which does not exist, and the EDB was lost.
+    ``tx_gen_edb_order`` showed it in 21 to 23 steps (PDR). Since e4212f3
+    the row stage takes no run while ``pos`` is 8, and the four pass.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that
@@ -1397,22 +1415,20 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 
   These stay assumed and unproved:
 
-  - one part of the content of the rows between the purge and write
-    pointers: that the purge pointer lies on a packet start, which joins
-    ``replay_purge`` to ``replay_buffer_content`` only with the order of the
-    start table. At most two packets start in a row when no TLP is
-    nullified, or when none keeps its fabric offset (``tx_gen_row_starts``,
-    ``_no_offset``, ``_mux``, ``_replay`` and ``replay_buffer_starts``).
-    With both, ``tx_gen`` puts three starts into a row and a replay drops a
-    TLP (``tx_gen_row_starts_rollback``, a listed miss). The
+  - that every STP written to the replay buffer is at least 5 DWs long, as
+    the egress framing gives. ``tx_gen_stp_length`` proves it for every run
+    that ``tx_gen`` loads, and the ``tx_gen_write_rule`` proofs carry lengths
+    of 2 to 1031 DWs to the write register. The start table bound of 104
+    entries needs the larger minimum;
+  - the joins between the proofs, which no tool checks: at most two packets
+    start in a row (``tx_gen_row_starts`` and its runs, ``replay_buffer_starts``),
+    the purge pointer on a packet start (``replay_start_order_purge``), the
     lengths, each packet followed by the next up to ``wp`` and the value
-    that ``commit_dw`` rewrites are proved by ``replay_buffer_content``,
-    and ``replay_buffer`` shows that row writes leave those rows alone,
-    given the write rule of ``tx_gen``, which the ``tx_gen_write_rule``
-    proofs show, and the room rule, which the room group and
-    ``tx_gen_start_room_rollback`` show;
-  - the order of the start table, and that it never overflows, which is
-    taken from the plan;
+    that ``commit_dw`` rewrites (``replay_buffer_content``), row writes that
+    leave those rows alone (``replay_buffer``), the write rule of ``tx_gen``
+    (the ``tx_gen_write_rule`` proofs) and the room rule (the room group and
+    ``tx_gen_start_room_rollback``), each taken by the others as an
+    assumption;
   - the values of the LCRC DWs that ``tx_mux`` inserts, which the bench
     checks, and the framing of the crossbar, which the interface
     specification requires.
