@@ -411,6 +411,9 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
+``tx_gen.sv:696``      ``tests/equiv/tx_gen_roll_offset_``     proved by k-induction; its cases
+                       ``mutant.sby``, a miter against the     ``equiv_tx_gen_roll_offset_mutant_free_``
+                       mutated copy                            ``runs`` and ``_every_cone`` fail
 ``pipe_tx.sv:256``     77 proofs in ``tests/equiv``, from      all proved, with the fabric framing and
                        ``pipe_tx_open_rem.sby`` to             the LCRC values assumed and the proofs
                        ``replay_start_order_purge.sby``        joined by argument; each of their 64
@@ -485,6 +488,47 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   builds ``rx_parse`` with ``SLOTS`` = 1 and finds the stall of a split beat,
   so the proof does not apply with one slot. A bench test cannot fill the FIFO
   without a ``clk_core`` slower than the interface specification allows.
+
+- ``tx_gen.sv:696``, ``run_flags[6]`` stuck at 0 in the STP test that feeds
+  ``roll_offset_next``. Bit 6 of the flat run record (5 bits per DW) is bit 1
+  of the kind of run DW 1, so the test is the one of DW 1. A last DW there
+  then counts as a start, and in a run with no STP ``roll_offset`` takes
+  ``align``, which is 0 in any run with an end. ``roll_offset`` is read only
+  at a rollback, and a rollback follows a run that ends a nullified TLP. After
+  a good end that run also holds the STP of its TLP, and a run with an STP
+  sets ``roll_offset`` to ``align`` in both versions.
+  ``tx_gen_roll_offset_mutant`` runs ``tx_gen`` and the mutated copy
+  (``tests/cases/tx_gen_roll_offset_mutant.sv``) on the same inputs from a
+  start of zeros, as the mutant check does, and asserts that every output port
+  is equal in every cycle. Resets, Inactive, the fabric, ``replay_busy``,
+  ``rb_room``, the FIFO flags and slot requests are free. The run stage
+  outputs, the LCRC results, the input entry data and the emitted row
+  (``emit_*``) are cut in both copies and tied to one free value, which only
+  widens the check, because none of them depends on ``roll_offset``. Every run
+  loaded keeps the run rule of ``tx_gen_stream_runs``, as
+  ``tx_gen_stream_rows`` takes it, and that rule rests on the egress framing.
+  The invariants say that every register and clock gate latch but
+  ``roll_offset`` is equal in both copies, that ``run_ready`` is ``run_valid``
+  without ``roll_pend``, and that a run record whose DW 1 is a last DW and
+  which holds no STP leaves no TLP open and ends no nullified TLP. While the
+  two ``roll_offset`` differ, no ``roll_pend`` is set, and unless the run
+  record holds an STP, no TLP is open after the runs loaded and the record
+  ends no nullified TLP. k-induction (smtbmc yices, depth 1) takes 97 to 114 s
+  on one thread (114 s in the last run). A cover run on the same harness
+  reaches the two ``roll_offset`` apart in 5 steps, and a record that ends a
+  nullified TLP while they are apart in 7. Two cases fail.
+  ``equiv_tx_gen_roll_offset_mutant_free_runs`` drops the run rule and the
+  invariants and fails in 5 steps (BMC, 20 to 23 s): a free run marked single,
+  with a last DW at DW 1 and a nullified end, sets ``roll_offset`` only in the
+  mutant, whose rollback then writes the pad row and holds back the next run,
+  so ``ev_tx_nullified`` differs.
+  ``equiv_tx_gen_roll_offset_mutant_every_cone`` keeps the rule and puts the
+  same stuck bit into every use of the DW 1 test
+  (``tests/cases/tx_gen_stp_test_mutant.sv``). It fails in 11 steps (BMC, 39
+  to 52 s): after a run that ends a TLP at DW 1 the mutant sets ``row_start``,
+  leaves no DLLP hole and emits the row a cycle early, so ``gen_data``
+  differs. The same harness with the mutation at DW 6 instead, which was run
+  once and is not kept, also passes (113 s).
 
 - ``pipe_tx.sv:256``, bit 10 of ``open_rem`` inverted in ``underrun =
   open_rem != 0``. The result differs only where the UNDERRUN branch is
