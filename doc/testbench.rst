@@ -1319,10 +1319,12 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     marker (``roll_offset``) and sets ``pos`` to 8, so the next TLP starts in
     the next row, and it takes no run until that row has gone out.
     ``pos`` is 8 without ``roll_pend`` only in that pad row, where ``sent``
-    is the offset STP at ``roll_pos`` and no TLP is open. The facts also
-    admit a full row with ``sent`` at 0 and ``roll_offset`` clear, which a
-    run placed beside the pad row left behind before the row stage stopped
-    taking runs there, so they hold more widely than needed.
+    is the offset STP at ``roll_pos`` and no TLP is open. The facts state
+    that the pad row lies between packets, with the stream states at
+    ``sent`` and at ``pos`` both idle, so a run that waits beside it starts
+    from the idle state. The row harnesses place no run while ``pos`` is 8,
+    as the row stage does, and keep the waiting run's states until it goes
+    into the next row.
     ``tx_gen_stream_rows`` asserts them and the row harnesses take them.
     ``tx_gen_write_rule_rows`` adds that the pad row holds one marker from
     ``sent`` to the row end. The invariants of the harness add that an
@@ -1344,6 +1346,12 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     of the placement, which does not exist, and the EDB was lost.
     ``tx_gen_edb_order`` showed it in 21 to 23 steps (PDR). Since e4212f3
     the row stage takes no run while ``pos`` is 8, and the four pass.
+    The row harnesses still placed the waiting run beside the pad row, so
+    ``tx_gen_stream_rows_end`` failed its induction step and a bounded run
+    of its facts from reset failed in 9 steps. ``tx_gen_row_starts`` and
+    ``tx_gen_write_rule_rows`` assumed the same facts and so left out every
+    trace with a waiting run. With the placement corrected the five groups
+    pass in 15 to 28 s and the row harnesses cover those traces.
   - ``tx_fifo_flush_order`` proves the flush boundary that joins
     ``tx_gen_stream`` to ``pipe_tx_stream``. It runs ``tx_fifo`` behind its
     two reset synchronizers with both clocks free, and gives every word that

@@ -295,12 +295,15 @@ module tx_gen_row_starts #(
 
   // Placement of the run, as the row stage forms it: from the next free DW,
   // or from the run's own DW offset for a lone STP on a quiet link. DW 8 and
-  // up lie in the next row.
+  // up lie in the next row. A run that waits beside the pad row (pos 8) is
+  // not placed and stays in the run register.
+  logic       placed;
   logic       align;
   logic [3:0] base;
 
-  assign align = run_ready && run_single && fifo_low && !open && !row_start && !pos[3] && (run_first > pos[2:0]);
-  assign base  = align ? {1'b0, run_first} : pos;
+  assign placed = run_ready && !pos[3];
+  assign align  = placed && run_single && fifo_low && !open && !row_start && (run_first > pos[2:0]);
+  assign base   = align ? {1'b0, run_first} : pos;
 
   // Without OFFSET no TLP keeps its fabric DW offset.
   always @* if (armed && !clear && !OFFSET) assume (!align);
@@ -311,7 +314,7 @@ module tx_gen_row_starts #(
     offset = q - {1'b0, base};
     if (q < {1'b0, pos}) begin
       place_at = row_at[q[2:0]];
-    end else if (!run_ready || q < {1'b0, base}) begin
+    end else if (!placed || q < {1'b0, base}) begin
       place_at = row_end;
     end else if (offset < {1'b0, run_count}) begin
       place_at = record_at[3'(run_first + offset[2:0])];
@@ -358,7 +361,7 @@ module tx_gen_row_starts #(
       if (emit) begin
         row_state <= emit_end;
       end
-      if (!roll_pend && run_ready) begin
+      if (!roll_pend && placed) begin
         row_end <= run_state;
       end
       for (int q = 0; q < 8; q++) begin
@@ -455,7 +458,7 @@ module tx_gen_row_starts #(
 
   always @* if (armed) begin
     `KNOWN(pos <= 4'd8 && {1'b0, sent} <= pos)
-    `KNOWN(pos != 4'd8 || roll_pend || sent == 3'd0 || roll_offset && !open && row_start && roll_pos == {row, sent})
+    `KNOWN(pos != 4'd8 || roll_pend || roll_offset && !open && row_start && roll_pos == {row, sent})
     `KNOWN(!roll_offset || roll_pos[2:0] != 3'd0)
     `KNOWN(!roll_pend || !open && sent == 3'd0 && pos != 4'd0)
     `KNOWN(run_ready == (run_valid && !roll_pend))
@@ -478,7 +481,7 @@ module tx_gen_row_starts #(
     `KNOWN(stream_state_ok(row_state) && (sent == 3'd0 || !row_state[11]))
     `KNOWN(stream_state_ok(row_end) && open == row_end[11])
     `KNOWN(pos != {1'b0, sent} || row_end == row_state)
-    `KNOWN(pos != 4'd8 || roll_pend || sent != 3'd0 || !roll_offset)
+    `KNOWN(pos != 4'd8 || roll_pend || row_state == 13'd0 && row_end == 13'd0)
     `KNOWN((run_valid ? record_start : run_state) == row_end)
 
     for (int q = 0; q < 8; q++) begin
