@@ -1119,7 +1119,11 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     at ``em``, ``d1``, ``d2``, the write register and ``last_row`` are the
     last emission one to five cycles later; the row stage moves at most one
     row past the last emission; the run record holds one run; and an STP that
-    is decided (in the run register) lies at most 7 rows past the room row. A
+    is decided (in the run register) lies at most 7 rows past the room row.
+    Only a rollback leaves ``pos`` at 8, so the harness also asserts that
+    without nullified TLPs there is no pad row. The probe admits the pad row
+    for the rollback proof, and an STP that waited there from 7 rows ahead
+    would otherwise lie 8 rows past the room row once the pad row has gone. A
     new STP enters the run register only in a cycle with ``rb_room`` high.
     ``last_row`` of the cycle before shows an emission of at least six cycles
     earlier, and the row stage lies at most six rows past it. The STP then
@@ -1153,23 +1157,29 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
       row past the last emission, which moves on by at most one row per
       cycle, seen through its copies one to five cycles later.
     - While a TLP is open or a rollback is pending, its STP lies at or behind
-      the row stage, at most 131 rows back, and at most 8 rows past the room
+      the row stage, behind it for an offset STP and two rows behind with a
+      pending rollback, at most 131 rows back, and at most 8 rows past the room
       row. The DWs placed since that STP and those still to come add up to
       at most 1,031, or 1,032 with the EDB of a pending rollback.
     - An STP in the run register lies at most 7 rows past the room row, and
-      an STP or skip marker in the row stage, ``em``, ``d1``, ``d2`` or the
-      write register at most 8.
+      at most 5 while it waits beside the pad row, because the offset STP
+      fills its own row and the nullified TLP ends at least one row later. In
+      the pad row the last emission lies past the row stage, and its copy
+      k + 1 cycles later lies at most k rows behind it. An STP or skip marker
+      in the row stage, ``em``, ``d1``, ``d2`` or the write register lies at
+      most 8 rows past the room row. A bounded run from reset reaches a
+      waiting STP 5 rows past the room row in 19 steps.
 
     The length fact needs the stream state in front of the row stage, which
     the harness keeps as ``tx_gen_write_rule_rows`` does, assuming at every
-    ``run_load`` the run rule that ``tx_gen_stream_runs`` proves. The 37 facts
+    ``run_load`` the run rule that ``tx_gen_stream_runs`` proves. The 38 facts
     are proved in seven runs (``tx_gen_start_room_rollback`` and ``_stages``,
     ``_stream``, ``_rows``, ``_history``, ``_roll``, ``_starts``), each by
     k-induction (smtbmc yices, depth 2), asserting one group and taking every
     fact one step earlier. The claim run also takes in the same step the
     facts that the claim follows from. The history and STP runs map the
     design to gates first, without which the STP run did not finish within
-    five minutes. The runs take 3 to 63 s each. One run with every fact
+    five minutes. The runs take 5 to 143 s each. One run with every fact
     asserted did not finish within 30 minutes. The case
     ``equiv_tx_gen_start_room_rollback_never_behind`` drops "or behind" and
     fails in 23 steps (BMC, 14 s): a TLP of two rows is nullified, its EDB row

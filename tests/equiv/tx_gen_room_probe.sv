@@ -43,7 +43,7 @@ module tx_gen_room_probe (
   output logic [3:0]   puts,         // the emitted row and the rows at em, d1 and d2 hold a DW
   output logic         crc_agree,    // the LCRC stages hold the rows of d1 and d2
   output logic         no_nulls,     // no nullified end in the entries, the run record or a rollback
-  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8 but with a rollback pending, a full row or a pad
+  output logic         row_held,     // the first unsent DW of the row, if any, is put, and pos is below 8 but with a rollback pending or in the pad row
   output logic         starts_agree, // each valid input entry has the start mask of its start fields, the entry pointers are in range, and the run record is one run of TLP DWs
 
   // RUNS AND ROLLBACK
@@ -181,14 +181,14 @@ module tx_gen_room_probe (
   // marker, with pos at 8 and sent at the STP.
   logic roll_to_offset;
 
-  assign roll_to_offset = u_tx_gen.roll_offset && !u_tx_gen.open && u_tx_gen.row_start &&
+  assign roll_to_offset = u_tx_gen.roll_offset && u_tx_gen.sent != 3'd0 && !u_tx_gen.open && u_tx_gen.row_start &&
                           u_tx_gen.roll_pos == {u_tx_gen.row, u_tx_gen.sent};
 
   always_comb begin
     logic [2:0] first;
 
     first    = u_tx_gen.sent;
-    row_held = (!u_tx_gen.pos[3] || u_tx_gen.pos == 4'd8 && (u_tx_gen.roll_pend || u_tx_gen.sent == 3'd0 || roll_to_offset)) &&
+    row_held = (!u_tx_gen.pos[3] || u_tx_gen.pos == 4'd8 && (u_tx_gen.roll_pend || roll_to_offset)) &&
                {1'b0, u_tx_gen.sent} <= u_tx_gen.pos;
     if ({1'b0, u_tx_gen.sent} != u_tx_gen.pos && u_tx_gen.row_kind[2*first +: 2] == 2'd0 && !u_tx_gen.row_skip[first]) begin
       row_held = 1'b0;

@@ -67,6 +67,7 @@ module tx_gen_start_room #(
   logic        crc_agree;
   logic        row_held;
   logic        no_nulls;
+  logic [3:0]  pos;
 
   tx_gen_room_probe u_probe (
     .clk             (clk),
@@ -109,7 +110,8 @@ module tx_gen_start_room #(
     .crc_agree       (crc_agree),
     .row_held        (row_held),
     .no_nulls        (no_nulls),
-    .starts_agree    (starts_agree)
+    .starts_agree    (starts_agree),
+    .pos             (pos)
   );
 
   // FABRIC FRAMING
@@ -243,6 +245,10 @@ module tx_gen_start_room #(
       assert (crc_agree);
       assert (starts_agree);
       if (!NULLS) assert (no_nulls);
+
+      // Only a rollback fills a row to pos 8, so without nullified TLPs
+      // there is no pad row.
+      if (!NULLS) assert (!pos[3]);
 
       // every row emitted holds a DW
       assert (row_held);

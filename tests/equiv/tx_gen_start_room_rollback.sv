@@ -452,15 +452,17 @@ module tx_gen_start_room_rollback #(
   // its length, which is at most TLP_MAX.
   logic [12:0] at_pos;
   logic [11:0] since_roll;
+  logic        pad;          // the rest of the row behind a rolled-back offset STP
 
   assign at_pos     = run_valid ? run_before : run_state;
   assign since_roll = {row, 3'd0} + {8'd0, pos} - roll_pos;
+  assign pad        = pos == 4'd8 && !roll_pend;
 
   // FACTS
   // Each run asserts one group of facts and takes all of them one step
   // earlier, so the runs together show that the facts hold in every step.
   // The claim also takes the facts that it follows from in the same step.
-  localparam int FACTS = 37;
+  localparam int FACTS = 38;
 
   function automatic logic [FACTS-1:0] facts(input int low, input int high);
     facts = '0;
@@ -470,7 +472,7 @@ module tx_gen_start_room_rollback #(
   localparam logic [FACTS-1:0] CHECK = (GROUP == 1) ? facts(0, 9) :
                                        (GROUP == 2) ? facts(10, 17) :
                                        (GROUP == 3) ? facts(18, 19) :
-                                       (GROUP == 4) ? facts(20, 25) :
+                                       (GROUP == 4) ? facts(20, 25) | facts(37, 37) :
                                        (GROUP == 5) ? facts(26, 28) :
                                        (GROUP == 6) ? facts(29, 34) : facts(35, 36);
   localparam logic [FACTS-1:0] SAME  = (GROUP == 0) ? facts(3, 3) | facts(18, 25) | facts(34, 34) : '0;
@@ -500,8 +502,7 @@ module tx_gen_start_room_rollback #(
 
     // row stage and run record
     fact[10] = {1'b0, sent} <= pos && (!roll_offset || roll_pos[2:0] != 3'd0) &&
-               (pos != 4'd8 || roll_pend ||
-                (roll_offset ? sent != 3'd0 && !open && row_start && roll_pos == {row, sent} : sent == 3'd0));
+               (!pad || roll_offset && sent != 3'd0 && !open && row_start && roll_pos == {row, sent});
     fact[11] = !roll_pend || !open && sent == 3'd0 && pos != 4'd0;
     fact[12] = run_ready == (run_valid && !roll_pend);
     fact[13] = stream_state_ok(run_state) && stream_state_ok(run_before);
@@ -523,12 +524,22 @@ module tx_gen_start_room_rollback #(
     for (int k = 0; k < 5; k++) begin
       if (back_history[k] > 10'(ROLL_ROWS + k + 2)) fact[25] = 1'b0;
     end
-    fact[26] = !(open || roll_pend) || back_roll >= back_row;
+
+    // The pad row is rolled back to from a later row, so the last emission
+    // lies past it, and history[k] at most k rows behind it.
+    fact[37] = !pad || back_emitted < back_row;
+    for (int k = 0; k < 5; k++) begin
+      if (pad && back_history[k] > back_row + 10'(k)) fact[37] = 1'b0;
+    end
+
+    // An offset STP fills its own row, so while its TLP is open the row
+    // stage lies past that row, and a pending rollback one row further.
+    fact[26] = !(open || roll_pend) || back_roll >= back_row + 10'(roll_offset) + 10'(roll_offset && roll_pend);
     fact[27] = !(open || roll_pend) || back_roll <= 10'(ROLL_ROWS);
     fact[28] = !(open || roll_pend) || near(back_roll, back_room, START_ROWS);
 
     // STPs and markers in each stage
-    fact[29] = !run_starts || near(back_row, back_room, START_ROWS - 1);
+    fact[29] = !run_starts || near(back_row, back_room, pad ? START_ROWS - 3 : START_ROWS - 1);
     fact[30] = !row_starts || near(back_row, back_room, START_ROWS);
     fact[31] = !(em_valid && em_starts) || near(back_em, back_room, START_ROWS);
     fact[32] = !(d1_valid && d1_starts) || near(back_d1, back_room, START_ROWS);
@@ -539,7 +550,10 @@ module tx_gen_start_room_rollback #(
     fact[35] = clear || !w_valid || w_kind != 16'd0 || w_skip != 8'd0;
     fact[36] = clear || !w_valid || !starts || past_room <= 9'(START_ROWS) || BEHIND && past_room[8];
 
-    if (!RUN_RULE) fact[34:0] = '1;
+    if (!RUN_RULE) begin
+      fact[34:0] = '1;
+      fact[37]   = 1'b1;
+    end
   end
 
   always @($global_clock) facts_before <= checked ? fact : '1;
