@@ -1,11 +1,11 @@
 Design review
 =============
 
-Before any design work the plan was read by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases
-through it by hand, recomputed its budgets, and reported only faults that
-they could show with a failing case. A second reading of the revised plan
-found five more (S1 to S5). The plan carries every fix below.
+Before any design work the plan was checked against the requirements alone.
+Concrete cases were worked through it by hand and its budgets recomputed,
+and only faults that could be shown with a failing case were kept. A second
+pass over the revised plan found five more (S1 to S5). The plan carries
+every fix below.
 
 Severity is high where the block loses or corrupts traffic, hangs, or misses
 a target, medium where the plan does not fit or costs throughput, and low
@@ -335,10 +335,10 @@ failing case that the RTL showed.
 Second reading of the changes
 -----------------------------
 
-The five changes above, and the size that the first placement gave, were read
-again by reviewers who had no part in them and had only the requirements,
-the plan, the interface and the change notes. They worked cases by hand and
-ran nothing. Their findings follow, with what was done about each.
+The five changes above, and the size that the first placement gave, were
+checked again against the requirements, the plan, the interface and the
+change notes only. Cases were worked by hand and nothing was run. The
+findings follow, with what was done about each.
 
 .. list-table::
    :header-rows: 1
@@ -1163,3 +1163,35 @@ first, resent after 455 ns (testbench plan, Nak at the end of a replay).
 ``tests/equiv/replay_restart.sby`` proves on ``replay`` with every input free
 that the unit never goes idle with a restart owed, and fails on the old end.
 The fix came after release 1.4 and has not been through a full sign-off run.
+
+Three packet starts in a replay buffer row
+------------------------------------------
+
+A proof written to close the last buffer facts behind mutant
+``pipe_tx.sv:256`` found this case in 7 steps of the row stage
+(``tx_gen_row_starts_rollback``). A TLP that starts at fabric DW 1 or 2 on a
+quiet link keeps its offset, and the replay buffer holds a skip marker in
+front of it (Hold rule). When the crossbar nullifies that TLP, packing rolls
+back to its STP, while the marker stays. A 5-DW TLP and the STP of the next
+TLP then fit behind the marker in the same row, three packet starts, and
+the replay walk follows two. After a Nak that covers them the replay resent
+the 5-DW TLP and dropped the next one, and every later replay dropped it
+again, so that TLP was never delivered. The bench never put a short TLP
+behind a nullified offset TLP. We rated it high.
+
+The fix writes the rest of the row of an offset STP as a second skip marker
+when packing rolls back to it (``roll_offset``), so the next TLP starts in
+the next row (4eef966). That row write carries no TLP DW and nothing of it
+reaches the TX FIFO. The first version still placed a run beside that row,
+and a full run that ended a nullified TLP lost its EDB. Four ``tx_gen``
+proofs showed it, and the row stage now takes no run until the row has gone
+out (e4212f3). Keeping the offset only for STPs at DW 3 or later also closed
+the rule, but it gives up the offset start that holds the Gen5 egress bound
+for TLPs at DW 1 and 2.
+
+These checks are on main after release 1.7: the nullify run of the bench
+puts the nullified TLP at fabric DW 1 and 2 with its tail in each rollback
+path and requires one replay to deliver the two TLPs behind it once each
+and in order, and ``tx_gen_row_starts_rollback`` proves the row rule with
+nullified TLPs and offset starts. Release 1.7 carries the fault, and the fix
+has not been through a full sign-off run.

@@ -5,12 +5,12 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.6 holds 79,377 standard cells and 20 macros. The ports
+block of release 1.7 holds 79,341 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.6 come from the release run, the clean run of
-commit 00c959f (``clean_00c959f`` in the runs table), whose sign-off gave
+The views of release 1.7 come from the release run, the clean run of
+commit f140a1f (``clean_f140a1f`` in the runs table), whose sign-off gave
 ``SIGNOFF PASS``, and the open items at the end give that run's figures.
 The checks of the views below were first measured on earlier runs, which
 each section names, and pass on the release run's views.
@@ -465,19 +465,26 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_00c959f``.
+Each item gives its figure from the release run ``clean_f140a1f``.
 ``signoff/pending`` holds the project's own open rows. Sign-off passes, so
 no sign-off row is open.
 
+- A TLP that starts at fabric DW 1 or 2 on a quiet link keeps its offset,
+  and if the crossbar then nullifies it, a later TLP can be
+  dropped from every replay (design review, Three packet starts in a replay
+  buffer row). Release 1.7 and earlier carry this. The fix is on main after
+  the release. With a release 1.7 netlist the crossbar should not nullify a
+  TLP whose STP lies at fabric DW 1 or 2.
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4971 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4973 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
   and 2), and each is nullified with EDB and replayed.
 - One mutant survives the bench (``pipe_tx.sv:256``). It is proved
   equivalent under assumptions on the traffic that the units write
-  (testbench plan, mutant survivors).
+  (testbench plan, mutant survivors), one of which, at most two packet
+  starts in a replay buffer row, the fault above breaks.
 - Release 1.1 has two faults that release 1.2 fixes in its RTL. A
   ``pipe_link_up`` flap of one pclk cycle during a rate change can end the
   TX FIFO's flush handshake early and hide ``pipe_dl_down`` from the PHY
@@ -493,8 +500,8 @@ no sign-off row is open.
   unit in the last cycle of a replay is lost, and the unacknowledged TLPs go
   out again only when the replay timer expires, so the partner sees the
   replay late. Release 1.5 fixes it.
-- Hold at FF has +5.1 ps in gen5 and gen4 and +8.0 ps in shift (release
-  1.2 had +0.94 ps in shift).
+- Hold at FF has +8.0 ps in every mode (release 1.6 had +5.1 ps in gen5
+  and gen4).
   Flat timing at a top level has read hold inside a block 4 to 6 ps worse
   than the block alone, so the top should still time the block flat.
 - The block's static drop on VDD is 1.44% of the 2.5% per rail, 0.19 points

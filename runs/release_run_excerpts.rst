@@ -1,8 +1,8 @@
 Release run report excerpts
 ===========================
 
-Excerpts from the release run ``clean_00c959f`` (record Release run: clean
-run of 00c959f), copied from its logs. Lines are copied whole, and the lock
+Excerpts from the release run ``clean_f140a1f`` (record Release run: clean
+run of f140a1f), copied from its logs. Lines are copied whole, and the lock
 check's line (not applicable in a worktree without the locked limits beside
 it) is left out.
 
@@ -14,32 +14,32 @@ Sign-off verdict
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 42 s
-    PASS  size         2 of 2 items passed, 44 s
-    PASS  structure    7 of 7 items passed, 55 s
-    PASS  design       14 of 14 items passed, 94 s
-    PASS  equiv        6 of 6 items passed, 141 s
-    PASS  lvs          7 of 7 items passed, 349 s
-    PASS  grid         7 of 7 items passed, 404 s
-    PASS  parasitics   3 of 3 items passed, 521 s
-    PASS  electrical   19 of 19 items passed, 522 s
-    PASS  corners      14 of 14 items passed, 523 s
-    PASS  slack        54 of 54 items passed, 525 s
-    PASS  crossings    16 of 16 items passed, 535 s
-    PASS  bench        18 of 18 items passed, 644 s
-    PASS  coverage     7 of 7 items passed, 648 s
-    PASS  rtl          6 of 6 items passed, 707 s
-    PASS  power        5 of 5 items passed, 800 s
-    PASS  ir           2 of 2 items passed, 934 s
-    PASS  routing      6 of 6 items passed, 1034 s
-    PASS  macros       11 of 11 items passed, 1150 s
-    PASS  gatesim      24 of 24 items passed, 1260 s
-    PASS  drc          3 of 3 items passed, 1307 s
-    PASS  mutants      2 of 2 items passed, 1406 s
-    PASS  exceptions   3 of 3 items passed, 1714 s
-    PASS  clocks       30 of 30 items passed, 1715 s
-    PASS  constrained  26 of 26 items passed, 1715 s
-    PASS  sdc          35 of 35 items passed, 1716 s
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  lvs          7 of 7 items passed, 235 s
+    PASS  electrical   19 of 19 items passed, 325 s
+    PASS  parasitics   3 of 3 items passed, 329 s
+    PASS  corners      14 of 14 items passed, 331 s
+    PASS  slack        54 of 54 items passed, 333 s
+    PASS  grid         7 of 7 items passed, 341 s
+    PASS  crossings    16 of 16 items passed, 442 s
+    PASS  rtl          6 of 6 items passed, 654 s
+    PASS  bench        18 of 18 items passed, 660 s
+    PASS  macros       11 of 11 items passed, 908 s
+    PASS  routing      6 of 6 items passed, 930 s
+    PASS  coverage     7 of 7 items passed, 972 s
+    PASS  power        5 of 5 items passed, 1067 s
+    PASS  ir           2 of 2 items passed, 1179 s
+    PASS  gatesim      24 of 24 items passed, 1230 s
+    PASS  exceptions   3 of 3 items passed, 1286 s
+    PASS  constrained  26 of 26 items passed, 1291 s
+    PASS  clocks       30 of 30 items passed, 1291 s
+    PASS  drc          3 of 3 items passed, 1293 s
+    PASS  sdc          35 of 35 items passed, 1294 s
+    PASS  mutants      2 of 2 items passed, 1367 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -54,12 +54,12 @@ Sign-off verdict
     synth_cells=66019
     die_area_um2=30576
     core_area_um2=29805
-    cell_area_um2=11557
-    wire_length_um=6.3928e+05
-    power_mw=176.4
+    cell_area_um2=11554
+    wire_length_um=6.4146e+05
+    power_mw=176.48
     period_ns=0.8889
-    setup_slack_ns=0.014531
-    hold_slack_ns=0.005089
+    setup_slack_ns=0.008018
+    hold_slack_ns=0.008035
     timed_endpoints=79856
     exceptions=12
     excepted_endpoints=202
@@ -70,54 +70,45 @@ ECO sessions
 
 ::
 
-    eco: FF gen5 before, setup 165.4 ps, tns 0.0 ps, hold -6.6 ps, 0 slew and 0 cap violators
-    eco: FF gen5, 109 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF gen5 after, setup 165.7 ps, tns 0.0 ps, hold 5.5 ps, 0 slew and 0 cap violators
-    eco: FF shift before, setup 254.9 ps, tns 0.0 ps, hold 0.7 ps, 0 slew and 0 cap violators
-    eco: FF shift, 7 cells inserted, 0 resized, 5 routed nets unrouted
-    eco: FF shift after, setup 254.9 ps, tns 0.0 ps, hold 8.1 ps, 0 slew and 0 cap violators
-    eco: SS shift before, setup 40.4 ps, tns 0.0 ps, hold 18.7 ps, 17 slew and 0 cap violators
+    eco: FF gen5 before, setup 162.4 ps, tns 0.0 ps, hold -7.1 ps, 0 slew and 1 cap violators
+    eco: FF gen5, 84 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF gen5 after, setup 162.9 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 1 cap violators
+    eco: FF shift before, setup 254.7 ps, tns 0.0 ps, hold 0.3 ps, 0 slew and 1 cap violators
+    eco: FF shift, 9 cells inserted, 0 resized, 8 routed nets unrouted
+    eco: FF shift after, setup 254.7 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 1 cap violators
+    eco: SS shift before, setup 38.0 ps, tns 0.0 ps, hold 20.6 ps, 23 slew and 1 cap violators
     eco: SS shift, 0 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: SS shift after, setup 40.4 ps, tns 0.0 ps, hold 18.7 ps, 17 slew and 0 cap violators
-    eco: SS gen5 before, setup 3.2 ps, tns 0.0 ps, hold 18.7 ps, 17 slew and 0 cap violators
+    eco: SS shift after, setup 38.0 ps, tns 0.0 ps, hold 20.6 ps, 23 slew and 1 cap violators
+    eco: SS gen5 before, setup -1.7 ps, tns -2.1 ps, hold 20.6 ps, 23 slew and 1 cap violators
     eco: SS gen5, 0 resized cells moved back
-    eco: SS gen5, 20 cells inserted, 19 resized, 36 routed nets unrouted
-    eco: SS gen5, 825 cells on unrouted nets, 1610 more nets unrouted
-    eco: SS gen5 before, setup -34.4 ps, tns -88.6 ps, hold 18.5 ps, 0 slew and 0 cap violators
-    eco: route attempt 1, 1929 nets without wires
-    [ERROR DRT-1231] Pin u_rx_parse.b_data\[20\]$_DFF_P_/SE does not have access point
-    eco: route attempt 1 stopped at u_rx_parse.b_data\[20\]$_DFF_P_, wires of 5 nets destroyed
-    eco: SS gen5 before, setup -34.4 ps, tns -88.6 ps, hold 18.5 ps, 0 slew and 0 cap violators
-    eco: route attempt 2, 1934 nets without wires
-    [ERROR DRT-1231] Pin u_replay.u_table.pos_q\[337\]$_DFF_P_/SE does not have access point
-    eco: route attempt 2 stopped at u_replay.u_table.pos_q\[337\]$_DFF_P_, wires of 4 nets destroyed
-    eco: SS gen5 before, setup -34.4 ps, tns -88.6 ps, hold 18.5 ps, 0 slew and 0 cap violators
-    eco: route attempt 3 from the guides, wires of 77030 signal nets destroyed
-    eco: route attempt 3, 78968 nets without wires
+    eco: SS gen5, 19 cells inserted, 36 resized, 28 routed nets unrouted
+    eco: SS gen5, 653 cells on unrouted nets, 1330 more nets unrouted
+    eco: SS gen5 before, setup -23.2 ps, tns -24.3 ps, hold 17.6 ps, 0 slew and 1 cap violators
+    eco: route attempt 1, 1661 nets without wires
     [INFO DRT-0199]   Number of violations = 0.
-    eco: SS gen5 after, setup 14.5 ps, tns 0.0 ps, hold 18.4 ps, 0 slew and 0 cap violators
-    eco: FF gen5 before, setup 161.0 ps, tns 0.0 ps, hold 3.9 ps, 0 slew and 0 cap violators
-    eco: FF gen5, 7 cells inserted, 0 resized, 0 routed nets unrouted
-    eco: FF gen5 after, setup 161.0 ps, tns 0.0 ps, hold 5.1 ps, 0 slew and 0 cap violators
-    eco: FF shift before, setup 256.0 ps, tns 0.0 ps, hold 5.5 ps, 0 slew and 0 cap violators
-    eco: FF shift, 5 cells inserted, 0 resized, 4 routed nets unrouted
-    eco: FF shift after, setup 256.0 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
-    eco: SS gen5 before, setup 14.5 ps, tns 0.0 ps, hold 19.0 ps, 0 slew and 0 cap violators
-    eco: recheck_route attempt 1, 23 nets without wires
-    [ERROR DRT-1231] Pin rxp_data\[165\]$_DFF_P_/SE does not have access point
-    eco: route attempt 1 stopped at rxp_data\[165\]$_DFF_P_, wires of 5 nets destroyed
-    eco: SS gen5 before, setup 14.5 ps, tns 0.0 ps, hold 19.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 15.2 ps, tns 0.0 ps, hold 17.7 ps, 0 slew and 0 cap violators
+    eco: FF gen5 before, setup 161.9 ps, tns 0.0 ps, hold 2.9 ps, 0 slew and 0 cap violators
+    eco: FF gen5, 1 cells inserted, 0 resized, 0 routed nets unrouted
+    eco: FF gen5 after, setup 161.9 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: FF shift before, setup 254.8 ps, tns 0.0 ps, hold 7.8 ps, 0 slew and 0 cap violators
+    eco: FF shift, 2 cells inserted, 0 resized, 2 routed nets unrouted
+    eco: FF shift after, setup 254.8 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 4.5 ps, tns 0.0 ps, hold 20.7 ps, 0 slew and 0 cap violators
+    eco: recheck_route attempt 1, 6 nets without wires
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: SS gen5 after, setup 8.0 ps, tns 0.0 ps, hold 20.7 ps, 0 slew and 0 cap violators
+    eco: SS gen5 before, setup 8.0 ps, tns 0.0 ps, hold 20.7 ps, 0 slew and 0 cap violators
     eco: SS gen5, 0 drivers of pins over the slew limit swapped to SLVT
-    eco: SS gen5 after, setup 14.5 ps, tns 0.0 ps, hold 19.0 ps, 0 slew and 0 cap violators
+    eco: SS gen5 after, setup 8.0 ps, tns 0.0 ps, hold 20.7 ps, 0 slew and 0 cap violators
 
 Final timing (flow reports)
 ---------------------------
 
 ::
 
-    gen5: wns 14.5 ps tns 0.0 ps hold 19.0 ps
-    gen4: wns 14.5 ps tns 0.0 ps hold 19.0 ps
-    shift: wns 42.8 ps tns 0.0 ps hold 19.0 ps
+    gen5: wns 8.0 ps tns 0.0 ps hold 20.7 ps
+    gen4: wns 8.0 ps tns 0.0 ps hold 20.7 ps
+    shift: wns 38.2 ps tns 0.0 ps hold 20.7 ps
 
 Clock check at SS, gen5
 -----------------------
@@ -128,12 +119,12 @@ Clock check at SS, gen5
     clocks: 4 sinks on other clocks, g4_enabled$_DFF_P_/CLK (pclk_g4), g5_enabled$_DFF_P_/CLK (pclk_g5), u_clk_pclk_mux.g4_request$_DFF_P_/CLK (pclk_g4), u_clk_pclk_mux.g5_request$_DFF_P_/CLK (pclk_g5)
     clocks: insertion is the latest late arrival at a sink, skew the spread of late arrivals (latest minus earliest) over one domain's sinks
     clock     from      sinks  port_ps  root_ps   earliest     latest    skew_ps  limits
-    clk_core  clk_core  10393      5.4     58.5      238.7      288.1       49.4  350, 80
-      earliest u_tx_gen.em_row[3]$_DFF_P_/CLK, latest u_tx_gen.g_row_dw[3].data_q[25]$_SDFF_PP0_/CLK
-    pclk      pclk_g5     957      5.7    100.4      223.5      289.7       66.2  350, 80
-      earliest link_up_pclk$_DFF_P_/CLK, latest rx_fifo_wr_data[121]$_DFF_P_/CLK
-    clk_cfg   clk_core    349      5.4    190.8      269.9      288.8       18.8  420, 80
-      earliest u_regs.increment[9][1]$_DFF_P_/CLK, latest cfg_replay_limit[9]$_SDFFE_PN0P_/CLK
+    clk_core  clk_core  10393      5.4     57.8      238.5      289.2       50.6  350, 80
+      earliest u_tx_gen.em_row[5]$_DFF_P_/CLK, latest u_tx_gen.g_row_dw[3].data_q[25]$_SDFF_PP0_/CLK
+    pclk      pclk_g5     957      5.7    101.0      222.5      289.0       66.4  350, 80
+      earliest link_up_pclk$_DFF_P_/CLK, latest rx_fifo_wr_data[227]$_DFF_P_/CLK
+    clk_cfg   clk_core    349      5.4    189.1      268.0      287.0       19.0  420, 80
+      earliest u_regs.increment[9][1]$_DFF_P_/CLK, latest u_rst_cfg.stage[0]$_DFF_P_/CLK
     clocks: slew check not applicable, the SDC of gen5 sets no set_max_transition -clock_path, so no clock-path slew limit binds
     clocks check passed in gen5 at SS
 
@@ -142,14 +133,14 @@ Other own scripts
 
 ::
 
-    shares: SLVT 6557 of 79377 standard cells (8.3%), 110810 taps, fill and decap left out
-    shares: utilization 53.1% at the start (target 53%), 62.2% placed (11700 um2 of cells and taps, 6844 um2 of macros)
+    shares: SLVT 6726 of 79341 standard cells (8.5%), 110757 taps, fill and decap left out
+    shares: utilization 53.1% at the start (target 53%), 62.2% placed (11697 um2 of cells and taps, 6844 um2 of macros)
     shares: core 218.16 x 136.62 um, die 220.32 x 138.78 um, aspect 1.597:1
     shares check passed
     SCAN SHIFT PASS: 16 chains, 64 pattern bits each, seed 1
     FOUR STATE PASS: 30 control outputs known after reset
-    48 switches, 4241 phases, shortest 0.4971 ns (high 0.5029 ns, low 0.4971 ns), 1416 Gen4 and 2777 Gen5 phases
-    RATE CHANGE PULSE FAIL: 1377 phases shorter than 500 ps, 370 of them within 20 ns of a switch (shortest there 0.4971 ns)
+    48 switches, 4241 phases, shortest 0.4973 ns (high 0.5027 ns, low 0.4973 ns), 1414 Gen4 and 2779 Gen5 phases
+    RATE CHANGE PULSE FAIL: 1378 phases shorter than 500 ps, 371 of them within 20 ns of a switch (shortest there 0.4973 ns)
     48 switches, 4243 phases, shortest 0.5000 ns (high 0.5000 ns, low 0.5000 ns), 1414 Gen4 and 2781 Gen5 phases
     RATE CHANGE PULSE PASS
     rate  seed     TLPs   judged     over  worst_ns  bench_only   dry  missing
@@ -163,6 +154,16 @@ Other own scripts
     proof pipe_tx_open_rem: pass
     proof pipe_tx_stream: pass
     proof replay_buffer: pass
+    proof replay_buffer_content_chain: pass
+    proof replay_buffer_content_chain_next: pass
+    proof replay_buffer_content_chain_open: pass
+    proof replay_buffer_content_chain_wp: pass
+    proof replay_buffer_content_chain_wp_next: pass
+    proof replay_buffer_content_commit: pass
+    proof replay_buffer_content_commit_front: pass
+    proof replay_buffer_content_commit_kept: pass
+    proof replay_buffer_content_commit_roles: pass
+    proof replay_buffer_content_walk: pass
     proof replay_buffer_ends: pass
     proof replay_buffer_front: pass
     proof replay_buffer_room_flag: pass
@@ -198,6 +199,13 @@ Other own scripts
     proof tx_gen_replay_hold: pass
     proof tx_gen_room: pass
     proof tx_gen_start_room: pass
+    proof tx_gen_start_room_rollback: pass
+    proof tx_gen_start_room_rollback_history: pass
+    proof tx_gen_start_room_rollback_roll: pass
+    proof tx_gen_start_room_rollback_rows: pass
+    proof tx_gen_start_room_rollback_stages: pass
+    proof tx_gen_start_room_rollback_starts: pass
+    proof tx_gen_start_room_rollback_stream: pass
     proof tx_gen_stream: pass
     proof tx_gen_stream_rows: pass
     proof tx_gen_stream_rows_dw: pass
@@ -216,6 +224,10 @@ Other own scripts
     case equiv_pipe_tx_null_no_edb: fails as it must
     case equiv_replay_blind_gen: fails as it must
     case equiv_replay_buffer_any_row: fails as it must
+    case equiv_replay_buffer_content_chain_short_stp: fails as it must
+    case equiv_replay_buffer_content_commit_below_front: fails as it must
+    case equiv_replay_buffer_content_commit_run_kept: fails as it must
+    case equiv_replay_buffer_content_walk_long_marker: fails as it must
     case equiv_replay_buffer_ends_below_front: fails as it must
     case equiv_replay_buffer_front_bad_anywhere: fails as it must
     case equiv_replay_buffer_room_no_flag: fails as it must
@@ -251,6 +263,7 @@ Other own scripts
     case equiv_tx_gen_null_flags_free_framing: fails as it must
     case equiv_tx_gen_room_late: fails as it must
     case equiv_tx_gen_start_room_blind: fails as it must
+    case equiv_tx_gen_start_room_rollback_never_behind: fails as it must
     case equiv_tx_gen_stream_lcrc_anywhere: fails as it must
     case equiv_tx_gen_stream_rows_free_runs: fails as it must
     case equiv_tx_gen_stream_rows_record_free_runs: fails as it must

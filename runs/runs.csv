@@ -135,3 +135,7 @@ equiv_b884ddd,b884ddd,tests/equiv/run.sh on a fresh clone (69 proofs pass; 56 ca
 ci_b884ddd,b884ddd,.ci/run from a fresh clone with an empty HOME (all steps passed; 1283 s on 6 cores),,,,,,
 ci_924f3e8,924f3e8,.ci/run from a fresh clone of main after release 1.6 with an empty HOME (all steps passed; 1409 s on 8 cores; every step 12 to 41% longer than in ci_e327f69),,,,,,
 ci_0d4d4c0,0d4d4c0,.ci/run from a fresh clone with an empty HOME (all steps passed; 1408 s on 8 cores; the RTL checks alone took 265 s against 210 s in ci_e327f69 with unchanged RTL and bench),,,,,,
+ci_6788324,6788324,.ci/run from a fresh clone of the release 1.7 design with the CI steps side by side and an empty HOME (all steps passed; 1070 s on 3 cores),,,,,,
+clean_f140a1f_grt,f140a1f,global route and setup repair then slew repair (gen5 SS; global-route parasitics; databases from 3_1_global to 5_1_grt byte-identical to repeat_a and repeat_b),12.6,0,11.1,0,,
+clean_f140a1f_route,f140a1f,detailed route (0 markers after 8 iterations),,,,,0,
+clean_f140a1f_final,f140a1f,final after the ECO (route attempt 1 clean) and the recheck round (recheck route attempt 1 clean) (uninterrupted; extracted; signoff PASS 27 passed; own clock check passes with pclk skew 66.4 ps at SS; release 1.7),8.0,0,8.0,,0,11554

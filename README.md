@@ -12,7 +12,7 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_00c959f`), drawn
+The picture is the final layout of the release run (`clean_f140a1f`), drawn
 by `make image-floorplan` with wires and fill hidden and standard cells
 coloured by unit. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
@@ -22,15 +22,17 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.6. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
+**Release 1.7. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
 and shift. Two of the specification's targets that the project's own
-scripts check are missed (the rate-change pulse and same-rate underruns), so
-the block is not signed off against the whole specification.** The figures
-of this release come from one uninterrupted `make signoff` on a clean
-checkout of commit 00c959f (run `clean_00c959f`, record Release run: clean
-run of 00c959f in `runs/closure.rst`, report excerpts in
-`runs/release_run_excerpts.rst`). The release commit holds the same design,
-flow and checks, and adds the run's records, these notes and the rows of
+scripts check are missed (the rate-change pulse and same-rate underruns),
+and a fault of the egress path that a proof found after this run is not
+fixed in it, so the block is not signed off against the whole
+specification.** The figures of this release come from one uninterrupted
+`make signoff` on a clean checkout of commit f140a1f (run `clean_f140a1f`,
+record Release run: clean run of f140a1f in `runs/closure.rst`, report
+excerpts in `runs/release_run_excerpts.rst`). The release commit holds the
+same design, flow and checks, with `.ci/run` running its steps side by side
+(3c86e3d), and adds the run's records, these notes and the rows of
 `signoff/pending` brought to the run's figures. `signoff run` gave `SIGNOFF
 PASS chert_dll: 27 passed`, with setup, output setup and hold met in every
 mode at SS, TT and FF, no pin over the slew limit at any corner, 0 routing
@@ -41,75 +43,65 @@ with SDF and the same-rate sweep (long TLPs that run the TX FIFO dry). The
 clock check passes at every corner, and so do the shares, scan-shift,
 four-state, views, bad-view, proof, flush and other bad-case scripts.
 
-Release 1.6 builds its own pclk trunk in the tree step, four `BUFx24` taps
-at the centres of the builder's leaves, where the builder's trunk of release
-1.5 hung a leaf 66 um from its level-one buffer (record Own pclk trunk). The
-pclk tree now spreads over 66.2 ps at SS against 81.6 ps in release 1.5,
-which closes the `clocks_pclk_skew` row. It also carries the 24 proofs that
-main added after release 1.5 (5e43b53 to fdee346). Release 1.5 (04c8ecd,
-run `clean_1d432fe`), release 1.4 (74800b4, run `clean_3f30af9`), release
-1.3 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run
-`clean_6f6178e`) and release 1.1 (f5f5114, run `clean_2299cf4`) also passed
-sign-off; release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
+The fault: a TLP that keeps its fabric DW offset on a quiet link and is then
+nullified lets packing roll back behind the skip marker in front of it, so a
+5-DW TLP and the STP of the next TLP can share that replay buffer row with
+the marker. After a Nak that covers them, the replay resends the 5-DW TLP
+and drops the next one, and every later replay drops it again (design
+review, Three packet starts in a replay buffer row). Releases 1.0 to 1.7
+carry it. The fix, its bench step and its proofs are on main after this
+release (4eef966, e4212f3) and have not been through a layout run. A chip
+team that holds a release 1.7 netlist avoids it if the crossbar never
+nullifies a TLP whose STP lies at fabric DW 1 or 2.
 
-Since release 1.6, main adds three changes (6869e9f, 3decb37, b884ddd).
-Global placement sorts the members of each port strip by name. Their order
-came from object handles, which changed the legalized strips from run to
-run, and two runs from one floorplan now give byte-identical databases from
-global placement to global route (record Repeatable placement). The room
-rule of the replay buffer is proved with nullified TLPs
-(`tx_gen_start_room_rollback`), and the content of the buffer rows by
-`replay_buffer_content`: the packet lengths, each packet followed by the
-next up to `wp`, and the value that `commit_dw` rewrites.
-`tests/equiv/run.sh` on a fresh clone of b884ddd passes 69 proofs, and 56
-cases fail as they must (run `equiv_b884ddd`, 57 minutes on one core).
-`.ci/run` passed from a fresh clone of b884ddd with an empty HOME in
-1,283 s on 6 cores (run `ci_b884ddd`), and from a fresh clone of 924f3e8,
-which adds the release records, in 1,409 s on 8 cores (run `ci_924f3e8`),
-over the 20-minute aim. Every step of that run took 12 to 41% longer than
-the same step in `ci_e327f69` (1,085 s), flow to placement 837 s against
-634 s. A second fresh clone, of 0d4d4c0, took 1,408 s on 8 cores (run
-`ci_0d4d4c0`), so CI now misses its 20-minute aim by about 3.5 minutes.
-Its first step, whose RTL, bench and checks have not changed since
-ci_e327f69, took 265 s against 210 s, which points at the machine rather
-than the flow change, but the cause was not traced. No `make signoff` has run with the
-new placement order, so every layout figure below comes from the placement
-of the release run.
+Release 1.7 runs the placement of 6869e9f, which sorts the members of each
+port strip by name, so the flow repeats: the run's databases from global
+placement to global route are byte-identical to those of `repeat_a` and
+`repeat_b`, run in an earlier session from the same floorplan (record
+Release run: clean run of f140a1f). It also carries the proofs that main
+added after release 1.6 (3decb37, b884ddd). Against release 1.6, setup at SS
+fell from +14.5 to +8.0 ps (`fab_tx_end_dw[3]` to `fab_tx_ready`) and
+hold at FF rose from +5.1 to +8.0 ps, the recheck round's 8 ps margin.
+Release 1.6 (18b0aba, run `clean_00c959f`), release 1.5 (04c8ecd, run
+`clean_1d432fe`), release 1.4 (74800b4, run `clean_3f30af9`), release 1.3
+(ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run `clean_6f6178e`)
+and release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off;
+release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+14.5 ps in gen5 and gen4 at SS, `gen_crc_value[17]`) | signoff on `clean_00c959f_final`, 00c959f |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +5.1 ps at FF in gen5 and gen4, `pipe_rx_data[233]` to `rx_fifo_wr_data[121]`; +8.0 ps in shift) | as above |
-| output setup at SS | >= 0 | met (+28.3 ps, `pipe_tx_data[124]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 14.4 ps against 44.4 ps, pclk 30.9 ps against 50 ps at SS) | as above |
-| clock slew at TT | 60 ps | 50.5 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.305 ns at SS, 0.255 ns at FF) | as above |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+8.0 ps in gen5 and gen4 at SS, `fab_tx_end_dw[3]` to `fab_tx_ready`) | signoff on `clean_f140a1f_final`, f140a1f |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_data[54]` to `gen_data[54]`; +20.7 ps at SS) | as above |
+| output setup at SS | >= 0 | met (+23.3 ps, `pipe_tx_data[120]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 16.2 ps against 44.4 ps, pclk 32.4 ps against 50 ps at SS) | as above |
+| clock slew at TT | 60 ps | 52.9 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.287 ns at SS, 0.277 ns at FF) | as above |
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_00c959f_grt`, 00c959f |
-| detailed-route markers | none | 0 after the detailed route, the ECO route (third attempt, routed from the guides after two DRT-1231 stops) and the recheck route (second attempt, after one stop) | `clean_00c959f_final`, 00c959f |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_00c959f_final`, 00c959f |
+| global-route overflow | none | 0 | `clean_f140a1f_grt`, f140a1f |
+| detailed-route markers | none | 0 after the detailed route, the ECO route and the recheck route, each at its first attempt | `clean_f140a1f_final`, f140a1f |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_f140a1f_final`, f140a1f |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 288.1, 289.7, 288.8 ps | `scripts/check_clocks.tcl` in `clean_00c959f`, 00c959f |
-| skew at SS, routed | 80 ps | clk_core 49.4, pclk 66.2, clk_cfg 18.8 ps in gen5 (pclk 66.2 ps in gen4), macro pins included | as above |
-| placed instances | about 48,000 planned | 79,377 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_00c959f`, 00c959f |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 289.2, 289.0, 287.0 ps | `scripts/check_clocks.tcl` in `clean_f140a1f`, f140a1f |
+| skew at SS, routed | 80 ps | clk_core 50.6, pclk 66.4, clk_cfg 19.0 ps in gen5 (pclk 66.4 ps in gen4), macro pins included | as above |
+| placed instances | about 48,000 planned | 79,341 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_f140a1f`, f140a1f |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.2% placed | as above |
-| SLVT share | at most 35% of cells | 8.3% (6,557 of 79,377) | as above |
-| power, workload | estimate | 176.4 mW | signoff on `clean_00c959f_final`, 00c959f |
+| SLVT share | at most 35% of cells | 8.5% (6,726 of 79,341) | as above |
+| power, workload | estimate | 176.5 mW | signoff on `clean_f140a1f_final`, f140a1f |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_00c959f`, 00c959f |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_f140a1f`, f140a1f |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_00c959f`, 00c959f |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_f140a1f`, f140a1f |
 | no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_00c959f_final`, 00c959f |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4971 ns | `scripts/rate_change_pulse.sh` in `clean_00c959f`, 00c959f |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_00c959f_final`, 00c959f |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 64 proofs under stated assumptions (at most two packet starts in a replay buffer row, the start table's order, the crossbar's framing) | `tests/equiv/run.sh` on a fresh clone of b884ddd (run `equiv_b884ddd`): 69 proofs pass, 56 cases fail as they must; 52 and 51 in `clean_00c959f`, whose tree predates the later proofs |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_00c959f`, 00c959f |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_00c959f`, 00c959f |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_f140a1f_final`, f140a1f |
+| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4973 ns | `scripts/rate_change_pulse.sh` in `clean_f140a1f`, f140a1f |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_f140a1f_final`, f140a1f |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 64 proofs under stated assumptions (at most two packet starts in a replay buffer row, which a proof after this release shows `tx_gen` breaks, the start table's order, the crossbar's framing) | `tests/equiv/run.sh` in `clean_f140a1f`: 69 proofs pass, 56 cases fail as they must (61 minutes) |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_f140a1f`, f140a1f |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_f140a1f`, f140a1f |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -196,10 +188,13 @@ measures every phase at the pclk mux's output gate (`u_clk_pclk_mux.u_or`);
 
 `build/` is a link to a folder outside the checkout, made by hand.
 
-`.ci/run` passed with an empty HOME from a fresh clone of 00c959f, the
-commit of the release run, in 1,278 s on 3 cores (run `ci_00c959f`).
-Release 1.5's commit 04c8ecd passed in 1,097 s on 8 cores, and release
-1.4's commit 74800b4 in 982 s on 7 cores. CI does not run the proofs in `tests/equiv`.
+`.ci/run` runs the RTL checks beside the flow to global placement and the
+early sign-off beside the floorplan check. From a fresh clone of 6788324,
+the release's design and CI without its records, it passed with an empty
+HOME in 1,070 s on 3 cores (run `ci_6788324`), and from a fresh clone of
+3c86e3d, the same CI on main, in 1,025 s on 7 cores (`ci_3c86e3d`). With its
+steps one after another it took 1,408 s on 8 cores (`ci_0d4d4c0`). CI does
+not run the proofs in `tests/equiv`.
 
 Contents
 --------
@@ -314,6 +309,11 @@ Closed items
   shift from one uninterrupted `make signoff`, and the project's clock check
   passes at every corner with the own pclk trunk (pclk 66.2 ps at SS, where
   release 1.5 read 81.6 ps), so the `clocks_pclk_skew` row is closed.
+- In the release run `clean_f140a1f`: `SIGNOFF PASS` in gen5, gen4 and
+  shift from one uninterrupted `make signoff`, with hold at FF at +8.0 ps
+  in every mode and no DRT-1231 stop in any route attempt. Its databases
+  from global placement to global route are byte-identical to those of two
+  earlier runs from the same floorplan, so the flow repeats there.
 
 Open items
 ----------
@@ -321,6 +321,13 @@ Open items
 What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
+
+- The egress fault of the release statement above: a nullified TLP that had
+  kept its fabric offset on a quiet link left three packet starts in a
+  replay buffer row, and a replay after a Nak dropped the TLP behind them.
+  `tx_gen_row_starts_rollback` found it after this run, a unit simulation of
+  `tx_gen`, `tx_mux` and `replay` showed the dropped TLP, and the fix is on
+  main (4eef966, e4212f3) without a layout run.
 
 - `rate_change_pulse_sdf`: 0.4971 ns at SS (high phase 0.5029 ns). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
@@ -351,7 +358,9 @@ own.
   in a row, the purge pointer on a packet start (which needs the order of
   the start table), the table order, the LCRC values, and the crossbar's
   framing, which the interface requires. The proofs are joined by argument,
-  and no tool checks the composition.
+  and no tool checks the composition. The first assumption is false for the
+  RTL of this release (the egress fault above), so the proof of this mutant
+  stands only for the fixed RTL on main.
 - A Nak whose replay request reached `replay` in the last cycle of a
   replay was lost in release 1.4 and earlier: the replay ended at the write
   pointer with the restart pending, and the unacknowledged TLPs went out
@@ -378,15 +387,18 @@ own.
   all kept their wires, and `u_replay.u_table.pos_q[337]`, whose D net the
   ECO had unrouted, the third routed clean from the guides, and the recheck
   route stopped once at `rxp_data[165]`/SE. Every pin named so far is a scan
-  pin (SI or SE) of a flop. The cause in the router's pin access was not
-  traced; a later attempt, in a session of its own, routes clean.
-- Hold at FF is +5.1 ps in gen5 and gen4 and +8.0 ps in shift. The recheck
-  round at FF took gen5 from +3.9 to +5.1 ps with 7 cells, short of its
-  8 ps margin. Flat timing at a top level has read
+  pin (SI or SE) of a flop. In the release 1.7 run no attempt stopped. The
+  cause in the router's pin access was not traced; a later attempt, in a
+  session of its own, routes clean.
+- Hold at FF is +8.0 ps in every mode, the recheck round's margin (+5.1 ps
+  in gen5 and gen4 in release 1.6). Flat timing at a top level has read
   hold inside a block 4 to 6 ps worse than the block alone, so the top
   should still time the block flat.
+- Setup at SS is +8.0 ps, on the fabric input path from `fab_tx_end_dw[3]`
+  to `fab_tx_ready`. The ECO route left +15.2 ps, and the recheck round's
+  three hold cells and six nets routed again took 7.2 ps of it.
 - The recheck round's own edits are estimated in its shift session and then
-  checked only by sign-off (7 cells in gen5 and 5 in shift in the release
+  checked only by sign-off (1 cell in gen5 and 2 in shift in the release
   run). The recheck sessions read the SPEF without the placement
   estimate, because with it `repair_timing` stopped with EST-0104
   (inconsistent parasitics state) on the routed ECO result. The cause in
@@ -411,7 +423,8 @@ own.
   global route from the same netlist and floorplan, and the runs of
   1d432fe and 00c959f differed from global placement on. The cause up to
   global route was the order of the port-strip groups (record Repeatable
-  placement), and since 6869e9f two runs repeat byte for byte from global
-  placement to global route. Detailed routing, the ECO and the final stages
-  were not run twice, and the ECO on a given input did repeat (record ECO
-  stops in the runs of fcd1f8a and 20c04b3).
+  placement), and since 6869e9f runs repeat byte for byte from global
+  placement to global route, the release 1.7 run included, across sessions.
+  Detailed routing, the ECO and the final stages were not run twice, and the
+  ECO on a given input did repeat (record ECO stops in the runs of fcd1f8a
+  and 20c04b3).
