@@ -136,3 +136,13 @@ ci_b884ddd,b884ddd,.ci/run from a fresh clone with an empty HOME (all steps pass
 ci_924f3e8,924f3e8,.ci/run from a fresh clone of main after release 1.6 with an empty HOME (all steps passed; 1409 s on 8 cores; every step 12 to 41% longer than in ci_e327f69),,,,,,
 ci_0d4d4c0,0d4d4c0,.ci/run from a fresh clone with an empty HOME (all steps passed; 1408 s on 8 cores; the RTL checks alone took 265 s against 210 s in ci_e327f69 with unchanged RTL and bench),,,,,,
 ci_3c86e3d,3c86e3d,.ci/run from a fresh clone with an empty HOME (all steps passed; 1025 s on 7 cores; RTL checks beside the flow to placement on 2 cores and the early sign-off beside the floorplan check),,,,,,
+ci_6788324,6788324,.ci/run from a fresh clone of the release 1.7 design with the CI steps side by side and an empty HOME (all steps passed; 1070 s on 3 cores),,,,,,
+clean_f140a1f_grt,f140a1f,global route and setup repair then slew repair (gen5 SS; global-route parasitics; databases from 3_1_global to 5_1_grt byte-identical to repeat_a and repeat_b),12.6,0,11.1,0,,
+clean_f140a1f_route,f140a1f,detailed route (0 markers after 8 iterations),,,,,0,
+clean_f140a1f_final,f140a1f,final after the ECO (route attempt 1 clean) and the recheck round (recheck route attempt 1 clean) (uninterrupted; extracted; signoff PASS 27 passed; own clock check passes with pclk skew 66.4 ps at SS; release 1.7),8.0,0,8.0,,0,11554
+fn_4eef966,4eef966,"signoff run --only design,bench,mutants,coverage on the first version of the tx_gen fix (design, bench and coverage pass; mutants 25 of 30, tx_gen.sv:696 survives)",,,,,,
+grt_4eef966,4eef966,global route of the first version of the tx_gen fix (8 threads; no overflow),16.3,0.0,9.8,0,,
+equiv_7d3e907,7d3e907,"tests/equiv/run.sh on a fresh clone (79 proofs pass; tx_gen_start_room, tx_gen_start_room_rollback_starts and tx_gen_stream_rows_end fail their induction steps; 69 cases fail as they must; 62 minutes on one core)",,,,,,
+fn_7d3e907,7d3e907,"signoff run --only design,bench,mutants,coverage with the tx_gen fix (design, bench and coverage pass; mutants 25 of 30, tx_gen.sv:696 survives)",,,,,,
+grt_7d3e907,7d3e907,global route with the tx_gen fix (8 threads on cores 8 to 10; no overflow; worst path fab_tx_start_dw[1] to fab_tx_ready),6.3,0.0,-0.1,0,,
+ci_599ef04,599ef04,".ci/run from a fresh clone of main with the tx_gen fix and an empty HOME (all steps passed, mutants open on the tool row; 1081 s on 4 cores)",,,,,,
