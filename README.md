@@ -84,8 +84,9 @@ assumed, at most two packet starts in a row and the purge pointer on a
 packet start, with the start table's bound and order (c087be9, ee17403).
 The fix has not been through a layout run: the global route of 7d3e907
 reads setup +6.3 ps and hold -0.1 ps at SS with no overflow (run
-`grt_7d3e907`), against +12.6 and +11.1 ps for the release placement, with
-the same fabric input path to `fab_tx_ready` as the worst. The mutants check
+`grt_7d3e907`), against +12.6 and +11.1 ps for the release placement. Its
+worst path, from `fab_tx_start_dw[1]` to `fab_tx_ready`, is of the fabric
+input class that also limits the release run at sign-off. The mutants check
 on the fixed RTL draws a new mutant, `tx_gen.sv:696`, which a miter proves
 to change no output, but the check counts it as a survivor (25 of 30
 against 26), so `signoff/pending` lists it as a tool row and the next full
