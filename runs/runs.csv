@@ -146,3 +146,6 @@ equiv_7d3e907,7d3e907,"tests/equiv/run.sh on a fresh clone (79 proofs pass; tx_g
 fn_7d3e907,7d3e907,"signoff run --only design,bench,mutants,coverage with the tx_gen fix (design, bench and coverage pass; mutants 25 of 30, tx_gen.sv:696 survives)",,,,,,
 grt_7d3e907,7d3e907,global route with the tx_gen fix (8 threads on cores 8 to 10; no overflow; worst path fab_tx_start_dw[1] to fab_tx_ready),6.3,0.0,-0.1,0,,
 ci_599ef04,599ef04,".ci/run from a fresh clone of main with the tx_gen fix and an empty HOME (all steps passed, mutants open on the tool row; 1081 s on 4 cores)",,,,,,
+equiv_c0f10e8,c0f10e8,tests/equiv/run.sh on a fresh clone of main with the tx_gen fix (83 proofs pass; 71 cases fail as they must; 80 minutes on one core),,,,,,
+ci_4669f14,4669f14,.ci/run from a fresh clone of the release 1.7 commit with an empty HOME (all steps passed; 1038 s on 8 cores),,,,,,
+ci_47f1283,47f1283,".ci/run from a fresh clone of main after the release 1.7 merge with an empty HOME (all steps passed, mutants open on the tool row; 1059 s on 6 cores)",,,,,,

@@ -90,7 +90,12 @@ input class that also limits the release run at sign-off. The mutants check
 on the fixed RTL draws a new mutant, `tx_gen.sv:696`, which a miter proves
 to change no output, but the check counts it as a survivor (25 of 30
 against 26), so `signoff/pending` lists it as a tool row and the next full
-run can give at best `SIGNOFF OPEN`.
+run can give at best `SIGNOFF OPEN`. `tests/equiv/run.sh` on a fresh clone
+of c0f10e8 passes 83 proofs, and 71 cases fail as they must (run
+`equiv_c0f10e8`, 80 minutes on one core). `.ci/run` passed from a fresh
+clone of the release commit 4669f14 in 1,038 s on 8 cores (`ci_4669f14`) and
+from a fresh clone of main after the merge, 47f1283, in 1,059 s on 6 cores
+with the mutants item open on its tool row (`ci_47f1283`).
 
 Targets and results
 -------------------
