@@ -363,6 +363,11 @@ own.
   against 26, because its own equivalence search does not decide it within
   about a minute. `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of
   `tx_gen` against the mutated copy, proves that it changes no output.
+- `tests/equiv/run.sh` runs one proof at a time and took 80 minutes on one
+  core for 83 proofs and 71 cases (`equiv_c0f10e8`), 61 minutes in the
+  release run, so it is the longest of the project's own scripts in
+  `make signoff`. `tx_gen_stream_runs` took 286 s on a loaded machine, close
+  to the five minutes that each proof is held to.
 - `replay_buffer_table` assumes a table fact that is false in the cycle
   after each purge decision, so that run never sees a purge. The purge
   pointer's moves across purges, which the later `replay_buffer` groups
