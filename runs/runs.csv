@@ -149,3 +149,4 @@ ci_599ef04,599ef04,".ci/run from a fresh clone of main with the tx_gen fix and a
 equiv_c0f10e8,c0f10e8,tests/equiv/run.sh on a fresh clone of main with the tx_gen fix (83 proofs pass; 71 cases fail as they must; 80 minutes on one core),,,,,,
 ci_4669f14,4669f14,.ci/run from a fresh clone of the release 1.7 commit with an empty HOME (all steps passed; 1038 s on 8 cores),,,,,,
 ci_47f1283,47f1283,".ci/run from a fresh clone of main after the release 1.7 merge with an empty HOME (all steps passed, mutants open on the tool row; 1059 s on 6 cores)",,,,,,
+ci_dc00e1d,dc00e1d,".ci/run from a fresh clone of main at the end of the session with an empty HOME (all steps passed, mutants open on the tool row; 1153 s on 8 cores)",,,,,,

@@ -95,7 +95,9 @@ of c0f10e8 passes 83 proofs, and 71 cases fail as they must (run
 `equiv_c0f10e8`, 80 minutes on one core). `.ci/run` passed from a fresh
 clone of the release commit 4669f14 in 1,038 s on 8 cores (`ci_4669f14`) and
 from a fresh clone of main after the merge, 47f1283, in 1,059 s on 6 cores
-with the mutants item open on its tool row (`ci_47f1283`).
+with the mutants item open on its tool row (`ci_47f1283`), and from a fresh
+clone of dc00e1d, which adds only these notes, in 1,153 s on 8 cores
+(`ci_dc00e1d`).
 
 Targets and results
 -------------------
