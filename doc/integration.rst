@@ -247,8 +247,9 @@ them on pclk, the clock of every PIPE port register.
   ``clk_core``, because ``clk_cfg`` has no pin of its own. The top defines
   ``s_axi_aclk`` at the block's pin as a clock generated from ``clk_core``
   (edges 1, 2 and 5) and gives the AXI paths between it and ``clk_core`` a
-  setup multicycle of 2 (hold 1), because ``clk_cfg`` captures only on every
-  other ``clk_core`` edge.
+  setup multicycle of 2 and a hold multicycle of 1, with ``-end`` on the
+  paths into the block and with ``-start`` on the paths out of it, because
+  ``clk_cfg`` captures and launches only on every other ``clk_core`` edge.
 - ``s_axi_aclk`` runs through every reset and stops only if ``clk_core``
   stops. In the first cycle of a core reset one of its periods can stretch
   to three ``clk_core`` cycles, and a period is never shorter than two.

@@ -261,7 +261,8 @@ InitFC2-Cpl   ``E0``
 Flow-control DLLPs are for VC0, so D0[2:0] is 0. Their credits are
 D1 = ``{2'b00, HdrFC[7:2]}``, D2 = ``{HdrFC[1:0], 2'b00, DataFC[11:8]}`` and
 D3 = ``DataFC[7:0]``. A received DLLP of any other type, or for another VC, is
-ignored. A DLLP with a bad CRC-16 is dropped and counted in ``RX_BAD_DLLP``.
+ignored. Bits that the tables give as 0 are ignored on receive. A DLLP with
+a bad CRC-16 is dropped and counted in ``RX_BAD_DLLP``.
 
 Data link state
 ---------------
@@ -287,11 +288,13 @@ Active      3      TLPs flow in both directions; Ack, Nak and UpdateFC are sent
   has been received. Their credits become the partner's limits.
 - Init2 goes to Active once an InitFC2 or UpdateFC of any type, or a TLP that
   passes its LCRC check, has been received.
-- In Init1 and Init2 the three InitFC DLLPs are sent back to back, then again
-  every 64 cycles, with the credits on the ``fab_rx_fc_`` inputs.
+- In Init1 and Init2 the three InitFC DLLPs are sent in consecutive beats,
+  then again every 64 cycles, with the credits on the ``fab_rx_fc_`` inputs.
 - A TLP received in Init2 is handled as in Active, because the partner may
-  reach Active first. A TLP in Inactive or Init1, an UpdateFC in Init1, and
-  an Ack or Nak before Active are ignored.
+  reach Active first. An Ack or Nak that falls due in Init2 is sent on entry
+  to Active. A TLP in Inactive or Init1, an UpdateFC in Init1, and an Ack or
+  Nak before Active are ignored, those in the beat whose DLLP takes the DLL
+  to Active included.
 
 ``pipe_dl_down``
 ~~~~~~~~~~~~~~~~
@@ -299,17 +302,24 @@ Active      3      TLPs flow in both directions; Ack, Nak and UpdateFC are sent
 ``pipe_dl_down`` rises on entry to Inactive. It falls once ``pipe_link_up``
 has been sampled low, so that the link goes down exactly once and can then
 train again, and once the block has sampled its own ``pipe_dl_down`` high, so
-that a pclk stop during a rate change can't hide it. While ``pipe_dl_down`` is high the link training logic must take
-the link down (``pipe_link_up`` low), and it may bring the link up again as
-soon as ``pipe_dl_down`` is low. The link partner's DLL sees the link go down
+that a pclk stop during a rate change can't hide it. The low of
+``pipe_link_up`` that took the DLL to Inactive counts, so after a short dip
+``pipe_dl_down`` still rises for its 8 ``clk_core`` cycles with
+``pipe_link_up`` high again, and the link goes down a second time. While
+``pipe_dl_down`` is high the link training logic must take the link down
+(``pipe_link_up`` low), and it may bring the link up again as soon as
+``pipe_dl_down`` is low. The link partner's DLL sees the link go down
 and restarts at sequence number 0 too.
 
 ``pipe_retrain``
 ~~~~~~~~~~~~~~~~
 
 ``pipe_retrain`` rises on a receive framing error, on a REPLAY_NUM rollover and
-on a write of 1 to ``CONTROL.RETRAIN``. It stays high until ``pipe_l0`` has
-been sampled low, and then falls.
+on a write of 1 to ``CONTROL.RETRAIN``. It stays high for at least 8
+``clk_core`` cycles and until ``pipe_l0`` has been sampled low, and then
+falls. The low of ``pipe_l0`` that caused a framing error counts, so
+``pipe_retrain`` then pulses for 8 ``clk_core`` cycles after ``pipe_l0`` is
+high again, and the link training logic may start a second Recovery.
 
 Recovery and ``pipe_l0``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,15 +369,14 @@ good, sequence = NEXT_RCV_SEQ   0        NEXT_RCV_SEQ + 1, clear NAK_SCHEDULED, 
 good, duplicate                 1        count ``RX_DUP``, Ack at once
 good, sequence ahead            1        count ``RX_SEQ_ERR``, Nak unless NAK_SCHEDULED
 bad LCRC                        1        count ``RX_LCRC_ERR``, Nak unless NAK_SCHEDULED
-ended by EDB                    1        count ``RX_NULLIFIED``, nothing else
+wrong LCRC, ended by EDB        1        count ``RX_NULLIFIED``, nothing else
 cut off (framing error, reset)  1        forced end, see below
 ==============================  =======  ==========================================
 
 The verdict rides the beat that holds the LCRC DW and never waits for an
 EDB. A nullified TLP carries the inverted LCRC, so it always ends with
-``bad``. An EDB after a wrong LCRC marks the TLP as nullified (counted in
-``RX_NULLIFIED``, no Nak). An EDB after a right LCRC is ignored, and the TLP
-is taken on its sequence number.
+``bad``. An EDB after a right LCRC is ignored, and the TLP falls under the
+rows above by its sequence number.
 
 A sequence number ``s`` is a duplicate when ``(NEXT_RCV_SEQ - s) mod 4096`` is
 between 1 and 2048, and ahead otherwise. The LCRC check comes first, so a TLP
@@ -381,7 +390,9 @@ When a TLP has started on the fabric and can't end normally (framing error,
 valid beat with ``fab_rx_end[0]`` = 1, ``fab_rx_end_dw[2:0]`` = 7 and
 ``fab_rx_end_bad[0]`` = 1, and no start. It comes within 16 cycles of the
 cause, before any other beat. After a reset it is the only valid beat until
-the DLL is Active again.
+the DLL reaches Init2. A TLP whose LCRC DW is still in the block when the DLL
+enters Inactive ends on the fabric with its own end DW and ``bad``, and no
+forced end follows.
 
 SLOTS
 ~~~~~
@@ -391,9 +402,12 @@ beat. With ``SLOTS`` = 1 a link beat with two starts becomes two fabric beats:
 the first carries everything up to the DW before the second start, and the
 second everything from the second start on, at the same DW positions. The
 RX FIFO absorbs the extra beats, and the header credits that the crossbar
-allocates must keep the partner below one start per cycle (in practice no more
-than about 150 header credits outstanding). If the RX FIFO still overflows,
-the block treats it as a framing error.
+allocates bound what it must hold: with ``SLOTS`` = 1 the crossbar keeps at
+most 24 header credits outstanding, P, NP and Cpl together (see the plan,
+SLOTS). If the RX FIFO still overflows, the block treats it as a framing
+error. A replay is not bounded by credits, so with ``SLOTS`` = 1 a replay of
+short TLPs can overflow the RX FIFO. That is a framing error, and the
+partner's Nak or timeout resends what was lost.
 
 Egress from the fabric
 ----------------------
@@ -423,10 +437,11 @@ is kept in the replay buffer until an Ack covers it.
 The crossbar cuts through only from a port at the same rate, so a TLP can
 reach the block with valid gaps. The block starts sending a TLP only once the
 TX FIFO holds enough of it to ride out the gaps that a same-rate source gives
-(see the plan, Hold rule). The wait is bounded in pclk cycles, so that a gap
-near the start of a TLP does not push its first beats over the egress
-latency bound, and its length follows the distance to the block's own
-data-valid gap. The link row that holds the end of a TLP does not wait for a
+(see the plan, Hold rule). The first word of a TLP waits until the next word
+of the TLP is in the TX FIFO, so a valid gap after a TLP's first beat adds
+its length to that beat's latency. Beyond that the wait is bounded in pclk
+cycles, and its length follows the distance to the block's own data-valid
+gap. The link row that holds the end of a TLP does not wait for a
 further fabric beat when none is waiting in the block's input registers. If
 the TX FIFO still runs dry inside a TLP,
 the block pads the TLP to its STP length with zero DWs, sends all ones as its
@@ -472,7 +487,14 @@ Transmit DLLPs
   such duplicate acknowledges them without restarting the replay. When a Nak
   and a duplicate's Ack are both due, the Nak goes first and the Ack follows.
 - DLLPs go between TLPs, never inside one. An Ack or Nak goes ahead of a
-  replay and of a new TLP, and an UpdateFC ahead of a new TLP.
+  replay and of a new TLP, and an UpdateFC ahead of a new TLP. A TLP whose
+  first beat was taken before the DLLP fell due is not new, and the DLLP
+  follows what the TX FIFO already holds.
+- A DLLP counts as sent when it enters the TX FIFO, and carries the values
+  and the state of that cycle. While the data stream is closed DLLPs wait
+  there and follow it in order, so one can leave after its values or the DLL
+  state have changed (a Nak whose setting a good TLP cleared, an InitFC of
+  the state before).
 
 Ack, Nak and replay
 -------------------
@@ -560,10 +582,11 @@ offset       name             access  reset       fields
 ``0x020``    RX_LCRC_ERR      RC      0           received TLPs with a bad LCRC
 ``0x024``    RX_SEQ_ERR       RC      0           received TLPs with a sequence number ahead
 ``0x028``    RX_DUP           RC      0           received duplicate TLPs
-``0x02C``    RX_NULLIFIED     RC      0           received TLPs ended by EDB
+``0x02C``    RX_NULLIFIED     RC      0           received TLPs with a wrong LCRC ended by EDB
 ``0x030``    RX_BAD_DLLP      RC      0           DLLPs with a bad CRC-16, or Ack or Nak out of range
 ``0x034``    RX_FRAMING_ERR   RC      0           receive framing errors
-``0x038``    RX_NAK           RC      0           Naks received
+``0x038``    RX_NAK           RC      0           Naks with a good CRC-16 received in Active, in range
+                                                     or not
 ``0x03C``    TX_NAK           RC      0           Naks sent
 ``0x040``    REPLAY_COUNT     RC      0           replays started
 ``0x044``    REPLAY_TIMEOUT   RC      0           replays started by the replay timer
@@ -575,7 +598,9 @@ offset       name             access  reset       fields
 STATUS holds DL_STATE in bits 1:0, ``pipe_link_up`` in bit 2, ``pipe_l0`` in
 bit 3, the enabled pclk branch in bit 4 (1 for Gen5), 1 in bit 5 while a pclk
 branch is enabled, NAK_SCHEDULED in bit 6, 1 in bit 7 during a replay,
-REPLAY_NUM in bits 9:8 and ``pipe_dl_down`` in bit 10. Its inputs are
+REPLAY_NUM in bits 9:8 and in bit 10 the ``clk_core`` request behind
+``pipe_dl_down``, which leads the port by the two stages of its pclk
+synchronizer and can change while pclk is stopped. Its inputs are
 synchronized, so a change shows after a few cycles.
 
 Counters
@@ -601,7 +626,8 @@ AXI behaviour
   falls until the third edge after it rises, ``awready``, ``wready`` and
   ``arready`` are low, and ``bvalid`` and ``rvalid`` are low, because the
   reset is synchronized. The other resets do not affect the register port.
-- ``ACK_LIMIT`` and ``REPLAY_LIMIT`` take effect for the next count.
+- A write of ``ACK_LIMIT`` or ``REPLAY_LIMIT`` takes effect at once, in the
+  count in progress too.
 
 Resets
 ------
@@ -610,7 +636,9 @@ Each reset may be asserted and released at any time, alone or with others.
 It must stay low for at least its minimum length, with the clocks named
 running. Each is synchronized inside every domain that it clears, and acts
 there synchronously, so its effect at the ports starts two to three cycles of
-the port's clock after the reset pin falls.
+the port's clock after the reset pin falls. ``pipe_dl_down`` is the
+exception, because it is decided in ``clk_core`` and reaches its port through
+a pclk synchronizer.
 
 =================  ========================================  ===========================================
 reset              minimum length                            clears
@@ -626,8 +654,9 @@ reset              minimum length                            clears
 
 - Under either of the first two resets ``fab_tx_ready`` is low,
   ``fab_rx_valid`` is low (apart from the forced end),
-  ``pipe_tx_data_valid`` is low, ``pipe_tx_os_gnt`` is low and
-  ``pipe_dl_down`` is high. A TLP that is being sent on the PIPE is cut off.
+  ``pipe_tx_data_valid`` is low and ``pipe_tx_os_gnt`` is low.
+  ``pipe_dl_down`` rises within three ``clk_core`` cycles plus two pclk
+  cycles after the pin falls and stays high. A TLP that is being sent on the PIPE is cut off.
   The link then goes down through ``pipe_dl_down``.
 - ``clk_cfg`` and ``s_axi_aclk`` run through every reset. A link reset
   (``rst_core_n`` or ``pipe_rst_n``) sets their phase: counted in
@@ -651,13 +680,16 @@ output beat that carries the same DW.
 
 - Ingress: at most 3 pclk cycles plus 8 ``clk_core`` cycles from the pclk
   edge that samples a PIPE beat to the ``clk_core`` edge of the fabric beat
-  that carries its DWs. With ``SLOTS`` = 1, the second beat of a split pair
-  counts as contended.
+  that carries its DWs. With ``SLOTS`` = 1, the second beat of a split pair,
+  and every beat that reaches the RX FIFO while earlier words still wait
+  there, count as contended.
 - Egress: at most 5 ``clk_core`` cycles plus 8 pclk cycles from the
   ``clk_core`` edge that takes a fabric beat to the pclk edge of the PIPE
   beat that carries its first TLP DW. Contention is anything ahead of it on
   the link: another TLP or a DLLP being sent, a replay, an ordered-set slot,
   ``fab_tx_ready`` low, or more than 6.5 DWs of the same TLP still ahead of
   the beat (counted as drained at 8 x 64/65 DWs per pclk cycle from the TLP's
-  first DW on the link). A valid gap of the crossbar inside a TLP is not
-  contention.
+  first DW on the link), or the rest of a TLP that ran dry, which is read out
+  and dropped at one word a pclk cycle. A valid gap of the crossbar inside a
+  TLP is not contention, apart from a gap after a TLP's first beat (see
+  Egress from the fabric).

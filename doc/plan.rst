@@ -344,9 +344,7 @@ sequence number is not NEXT_RCV_SEQ, and a nullified TLP carries the inverted
 LCRC, so it is bad wherever its EDB falls. It is reported as nullified when
 EDB follows and as an LCRC error otherwise. A TLP with a right LCRC followed
 by EDB is taken by its sequence number and the EDB is ignored, so that the
-result does not depend on whether the EDB sits in DW 0 of the next beat. The
-verdict table of the Chert-DLL interface counts every TLP ended by EDB as
-nullified, and the two must be brought into line.
+result does not depend on whether the EDB sits in DW 0 of the next beat.
 
 SLOTS
 -----
@@ -365,11 +363,21 @@ not matter to longer ones. With ``SLOTS`` = 1 ingress splits a beat with two
 starts into two fabric beats. Three beats in five hold two starts in a
 minimum-size stream, so five link beats become eight fabric beats, and the
 RX FIFO fills at 0.985 - 1.125 / 1.6 = 0.28 beats per ns while the burst
-lasts. A burst of N back-to-back minimum-size TLPs leaves 0.18 N beats in the
-FIFO. With 4 of the 32 entries set aside for the pointer synchronizers, the
-burst must stay under about 150 TLPs, so with ``SLOTS`` = 1 the crossbar must
-keep the header credits that it has allocated but not yet received (P, NP
-and Cpl together) under 150.
+lasts. The crossbar returns each credit as its TLP reaches the fabric, so the
+partner can keep a burst going for as long as credits come back, and only
+the credits outstanding bound the FIFO level. Every TLP in the FIFO holds a
+header credit that has not come back, and with the partner's DLLPs between
+minimum-size TLPs a link beat can hold a single start, so each outstanding
+header credit can stand for one FIFO entry. With 4 of the 32 entries set
+aside for the pointer synchronizers, the header credits that the crossbar
+has allocated but not yet received (P, NP and Cpl together) must stay under
+28, and we give 24 to leave room for beats that hold no start.
+
+A replay of the partner is not bounded by credits, because the TLPs that it
+resends were counted when they were first sent. After lost Acks a replay of
+a few hundred minimum-size TLPs can therefore overflow the FIFO with
+``SLOTS`` = 1. The overflow is a framing error, and the partner's Nak or
+timeout resends what was lost.
 
 Egress with one slot decodes only start slot 0 of the fabric and otherwise
 packs as with two. Limiting a link beat to one start as well would cap
