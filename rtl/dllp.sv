@@ -596,6 +596,8 @@ module dllp (
   // The timer runs from the first TLP accepted after it. Its limit compare is
   // registered, which makes every Ack one cycle later. sent_seq is always the
   // ack_value of the cycle before, so their compare is made a cycle early.
+  // ack_late still belongs to the Ack taken in the cycle of ack_sent, so it is
+  // ignored there, and a TLP accepted in that cycle starts a full wait.
   logic [11:0] acked_seq;
   logic [11:0] acked_seq_next;
   logic        ack_sent;
@@ -610,7 +612,7 @@ module dllp (
   assign acked_seq_next = ack_sent ? sent_seq : acked_seq;
   assign ack_owed       = ack_sent ? ack_value_moved : ack_value != acked_seq;
   assign ack_timer_sum  = 17'(ack_timer) + 17'(pclk_ticks);
-  assign ack_due_next   = (ack_owed && ack_late) || ack_now_next;
+  assign ack_due_next   = (ack_owed && ack_late && !ack_sent) || ack_now_next;
   assign ack_allowed    = ack_now_next || !nak_scheduled_next;
 
   always_ff @(posedge clk) begin
