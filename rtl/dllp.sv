@@ -701,20 +701,26 @@ module dllp (
 
   // UPDATEFC SCHEDULE
   // One UpdateFC of each type follows the entry to Active, so a partner
-  // still in Init2 gets there without waiting for a TLP.
+  // still in Init2 gets there without waiting for a TLP. An InitFC2 still on
+  // dtx in the first Active cycle can be taken there, and it must neither
+  // clear update_force nor count as the values sent, so only a take of class
+  // UpdateFC does.
   logic [7:0]  ready_hdr  [3];
   logic [11:0] ready_data [3];
   logic [7:0]  sent_hdr   [3];
   logic [11:0] sent_data  [3];
   logic [2:0]  update_force;
   logic [2:0]  update_due;
+  logic        update_taken;
+
+  assign update_taken = taken && sent_kind == SEND_FC && dtx_data[23:22] == CLASS_UPDATEFC;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       ready_hdr[t]  = {fc_bytes[t][13:8], fc_bytes[t][23:22]};
       ready_data[t] = {fc_bytes[t][19:16], fc_bytes[t][31:24]};
       update_due[t] = update_force[t] || ready_hdr[t] != sent_hdr[t] || ready_data[t] != sent_data[t];
-      if (taken && sent_kind == SEND_FC && sent_fc_type == 2'(t)) begin
+      if (update_taken && sent_fc_type == 2'(t)) begin
         update_due[t] = 1'b0;
       end
     end
@@ -727,7 +733,7 @@ module dllp (
         sent_hdr[t]  <= ready_hdr[t];
         sent_data[t] <= ready_data[t];
       end
-    end else if (taken && sent_kind == SEND_FC) begin
+    end else if (update_taken) begin
       update_force[sent_fc_type] <= 1'b0;
       sent_hdr[sent_fc_type]     <= {dtx_data[29:24], dtx_data[39:38]};
       sent_data[sent_fc_type]    <= {dtx_data[35:32], dtx_data[47:40]};
