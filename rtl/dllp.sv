@@ -632,17 +632,21 @@ module dllp (
   end
 
   // INITFC SCHEDULE
-  // In Init1 and Init2 the three InitFCs go back to back, and the burst
-  // repeats every 64 cycles. The burst restarts one cycle after a state
+  // In Init1 and Init2 the three InitFCs go back to back, and the group
+  // repeats every 64 cycles. A new group starts one cycle after a state
   // change, once the flow-control DLLPs carry the new class.
+  // While l0_core is low the timer holds and no InitFC is offered, because
+  // DLLPs taken then wait in the TX FIFO and leave in a burst after Recovery.
+  // A group whose state changed meanwhile is dropped, and the new state's
+  // group starts once l0_core is high.
   logic [5:0] init_timer;
   logic [1:0] init_index;
   logic [1:0] init_index_next;
   logic       init_restart;
   logic [1:0] state_seen;
-  logic [1:0] state_older;
+  logic [1:0] group_state;                       // state of the group being sent
 
-  assign init_restart = !init || state_seen != state_older || init_timer == 6'd63;
+  assign init_restart = !init || (l0_core && (state_seen != group_state || init_timer == 6'd63));
 
   always_comb begin
     init_index_next = init_index;
@@ -656,15 +660,17 @@ module dllp (
       init_timer  <= '0;
       init_index  <= '0;
       state_seen  <= DL_INACTIVE;
-      state_older <= DL_INACTIVE;
+      group_state <= DL_INACTIVE;
     end else begin
-      state_seen  <= dl_state;
-      state_older <= state_seen;
+      state_seen <= dl_state;
       if (init_restart) begin
-        init_timer <= '0;
-        init_index <= '0;
+        init_timer  <= '0;
+        init_index  <= '0;
+        group_state <= state_seen;
       end else begin
-        init_timer <= init_timer + 6'd1;
+        if (l0_core) begin
+          init_timer <= init_timer + 6'd1;
+        end
         init_index <= init_index_next;
       end
     end
@@ -771,7 +777,7 @@ module dllp (
           end
         end
       end
-    end else if (init && !leaving_link && init_select != 2'd3) begin
+    end else if (init && l0_core && !leaving_link && init_select != 2'd3) begin
       select_valid   = fc_current;
       select_fc_type = init_select;
     end
