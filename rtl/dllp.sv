@@ -746,6 +746,27 @@ module dllp (
     end
   end
 
+  // UPDATEFC TURNS
+  // Due types take turns in the order P, NP, Cpl, starting after the type of
+  // the last UpdateFC taken, so a due UpdateFC waits for at most two others
+  // however often another type's credits change.
+  logic [1:0] update_last;                       // type of the last UpdateFC taken
+  logic [1:0] turn_first;
+  logic [1:0] turn_second;
+  logic [1:0] turn_third;
+
+  assign turn_third  = update_taken ? sent_fc_type : update_last;
+  assign turn_first  = turn_third == 2'd2 ? 2'd0 : turn_third + 2'd1;
+  assign turn_second = turn_first == 2'd2 ? 2'd0 : turn_first + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      update_last <= 2'd2;                       // P goes first on entry
+    end else begin
+      update_last <= turn_third;
+    end
+  end
+
   // TRANSMIT SELECTION
   // The choice is made again every cycle from the state after this cycle's
   // take, so a Nak can displace an Ack or an UpdateFC that waits on dtx.
@@ -769,13 +790,15 @@ module dllp (
       end else if (ack_due_next && ack_allowed) begin
         select_valid = 1'b1;
         select_kind  = SEND_ACK;
-      end else begin
-        for (int t = 2; t >= 0; t--) begin
-          if (update_due[t]) begin
-            select_valid   = fc_current;
-            select_fc_type = 2'(t);
-          end
-        end
+      end else if (update_due[turn_first]) begin
+        select_valid   = fc_current;
+        select_fc_type = turn_first;
+      end else if (update_due[turn_second]) begin
+        select_valid   = fc_current;
+        select_fc_type = turn_second;
+      end else if (update_due[turn_third]) begin
+        select_valid   = fc_current;
+        select_fc_type = turn_third;
       end
     end else if (init && l0_core && !leaving_link && init_select != 2'd3) begin
       select_valid   = fc_current;
