@@ -726,9 +726,6 @@ module dllp (
       ready_hdr[t]  = {fc_bytes[t][13:8], fc_bytes[t][23:22]};
       ready_data[t] = {fc_bytes[t][19:16], fc_bytes[t][31:24]};
       update_due[t] = update_force[t] || ready_hdr[t] != sent_hdr[t] || ready_data[t] != sent_data[t];
-      if (update_taken && sent_fc_type == 2'(t)) begin
-        update_due[t] = 1'b0;
-      end
     end
   end
 
@@ -749,21 +746,54 @@ module dllp (
   // UPDATEFC TURNS
   // Due types take turns in the order P, NP, Cpl, starting after the type of
   // the last UpdateFC taken, so a due UpdateFC waits for at most two others
-  // however often another type's credits change.
-  logic [1:0] update_last;                       // type of the last UpdateFC taken
-  logic [1:0] turn_first;
-  logic [1:0] turn_second;
-  logic [1:0] turn_third;
+  // however often another type's credits change. The turn after a take in
+  // this cycle is found beside the turn without one, and update_taken only
+  // picks between them, which keeps dtx_ready off the priority logic.
+  function automatic logic [1:0] next_type(input logic [1:0] fc_type);
+    return fc_type == 2'd2 ? 2'd0 : fc_type + 2'd1;
+  endfunction
 
-  assign turn_third  = update_taken ? sent_fc_type : update_last;
-  assign turn_first  = turn_third == 2'd2 ? 2'd0 : turn_third + 2'd1;
-  assign turn_second = turn_first == 2'd2 ? 2'd0 : turn_first + 2'd1;
+  logic [1:0] update_last;                       // type of the last UpdateFC taken
+  logic [1:0] kept_first;
+  logic [1:0] kept_second;
+  logic       kept_valid;
+  logic [1:0] kept_type;
+  logic [1:0] taken_first;
+  logic [1:0] taken_second;
+  logic       taken_valid;
+  logic [1:0] taken_type;
+  logic       turn_valid;
+  logic [1:0] turn_type;
+
+  assign kept_first   = next_type(update_last);
+  assign kept_second  = next_type(kept_first);
+  assign taken_first  = next_type(sent_fc_type);
+  assign taken_second = next_type(taken_first);
+
+  always_comb begin
+    kept_valid = 1'b1;
+    if (update_due[kept_first]) begin
+      kept_type = kept_first;
+    end else if (update_due[kept_second]) begin
+      kept_type = kept_second;
+    end else begin
+      kept_valid = update_due[update_last];
+      kept_type  = update_last;
+    end
+  end
+
+  // The type being taken still looks due in this cycle, because sent_hdr and
+  // sent_data load at the edge, so the turn after a take leaves it out.
+  assign taken_valid = update_due[taken_first] || update_due[taken_second];
+  assign taken_type  = update_due[taken_first] ? taken_first : taken_second;
+  assign turn_valid  = update_taken ? taken_valid : kept_valid;
+  assign turn_type   = update_taken ? taken_type : kept_type;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
       update_last <= 2'd2;                       // P goes first on entry
-    end else begin
-      update_last <= turn_third;
+    end else if (update_taken) begin
+      update_last <= sent_fc_type;
     end
   end
 
@@ -790,15 +820,9 @@ module dllp (
       end else if (ack_due_next && ack_allowed) begin
         select_valid = 1'b1;
         select_kind  = SEND_ACK;
-      end else if (update_due[turn_first]) begin
+      end else if (turn_valid) begin
         select_valid   = fc_current;
-        select_fc_type = turn_first;
-      end else if (update_due[turn_second]) begin
-        select_valid   = fc_current;
-        select_fc_type = turn_second;
-      end else if (update_due[turn_third]) begin
-        select_valid   = fc_current;
-        select_fc_type = turn_third;
+        select_fc_type = turn_type;
       end
     end else if (init && l0_core && !leaving_link && init_select != 2'd3) begin
       select_valid   = fc_current;
