@@ -600,6 +600,8 @@ module dllp (
   // The timer runs from the first TLP accepted after it. Its limit compare is
   // registered, which makes every Ack one cycle later. sent_seq is always the
   // ack_value of the cycle before, so their compare is made a cycle early.
+  // ack_late still belongs to the Ack taken in the cycle of ack_sent, so it is
+  // ignored there, and a TLP accepted in that cycle starts a full wait.
   logic [11:0] acked_seq;
   logic [11:0] acked_seq_next;
   logic        ack_sent;
@@ -613,7 +615,7 @@ module dllp (
   assign acked_seq_next = ack_sent ? sent_seq : acked_seq;
   assign ack_owed       = ack_sent ? ack_value_moved : ack_value != acked_seq;
   assign ack_timer_sum  = 17'(ack_timer) + 17'(pclk_ticks);
-  assign ack_due_next   = (ack_owed && ack_late) || ack_now_next;
+  assign ack_due_next   = (ack_owed && ack_late && !ack_sent) || ack_now_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n || dl_inactive) begin
@@ -632,17 +634,21 @@ module dllp (
   end
 
   // INITFC SCHEDULE
-  // In Init1 and Init2 the three InitFCs go back to back, and the burst
-  // repeats every 64 cycles. The burst restarts one cycle after a state
+  // In Init1 and Init2 the three InitFCs go back to back, and the group
+  // repeats every 64 cycles. A new group starts one cycle after a state
   // change, once the flow-control DLLPs carry the new class.
+  // While l0_core is low the timer holds and no InitFC is offered, because
+  // DLLPs taken then wait in the TX FIFO and leave in a burst after Recovery.
+  // A group whose state changed meanwhile is dropped, and the new state's
+  // group starts once l0_core is high.
   logic [5:0] init_timer;
   logic [1:0] init_index;
   logic [1:0] init_index_next;
   logic       init_restart;
   logic [1:0] state_seen;
-  logic [1:0] state_older;
+  logic [1:0] group_state;                       // state of the group being sent
 
-  assign init_restart = !init || state_seen != state_older || init_timer == 6'd63;
+  assign init_restart = !init || (l0_core && (state_seen != group_state || init_timer == 6'd63));
 
   always_comb begin
     init_index_next = init_index;
@@ -656,15 +662,17 @@ module dllp (
       init_timer  <= '0;
       init_index  <= '0;
       state_seen  <= DL_INACTIVE;
-      state_older <= DL_INACTIVE;
+      group_state <= DL_INACTIVE;
     end else begin
-      state_seen  <= dl_state;
-      state_older <= state_seen;
+      state_seen <= dl_state;
       if (init_restart) begin
-        init_timer <= '0;
-        init_index <= '0;
+        init_timer  <= '0;
+        init_index  <= '0;
+        group_state <= state_seen;
       end else begin
-        init_timer <= init_timer + 6'd1;
+        if (l0_core) begin
+          init_timer <= init_timer + 6'd1;
+        end
         init_index <= init_index_next;
       end
     end
@@ -701,22 +709,25 @@ module dllp (
 
   // UPDATEFC SCHEDULE
   // One UpdateFC of each type follows the entry to Active, so a partner
-  // still in Init2 gets there without waiting for a TLP.
+  // still in Init2 gets there without waiting for a TLP. An InitFC2 still on
+  // dtx in the first Active cycle can be taken there, and it must neither
+  // clear update_force nor count as the values sent, so only a take of class
+  // UpdateFC does.
   logic [7:0]  ready_hdr  [3];
   logic [11:0] ready_data [3];
   logic [7:0]  sent_hdr   [3];
   logic [11:0] sent_data  [3];
   logic [2:0]  update_force;
   logic [2:0]  update_due;
+  logic        update_taken;
+
+  assign update_taken = taken && sent_kind == SEND_FC && dtx_data[23:22] == CLASS_UPDATEFC;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       ready_hdr[t]  = {fc_bytes[t][13:8], fc_bytes[t][23:22]};
       ready_data[t] = {fc_bytes[t][19:16], fc_bytes[t][31:24]};
       update_due[t] = update_force[t] || ready_hdr[t] != sent_hdr[t] || ready_data[t] != sent_data[t];
-      if (taken && sent_kind == SEND_FC && sent_fc_type == 2'(t)) begin
-        update_due[t] = 1'b0;
-      end
     end
   end
 
@@ -727,10 +738,64 @@ module dllp (
         sent_hdr[t]  <= ready_hdr[t];
         sent_data[t] <= ready_data[t];
       end
-    end else if (taken && sent_kind == SEND_FC) begin
+    end else if (update_taken) begin
       update_force[sent_fc_type] <= 1'b0;
       sent_hdr[sent_fc_type]     <= {dtx_data[29:24], dtx_data[39:38]};
       sent_data[sent_fc_type]    <= {dtx_data[35:32], dtx_data[47:40]};
+    end
+  end
+
+  // UPDATEFC TURNS
+  // Due types take turns in the order P, NP, Cpl, starting after the type of
+  // the last UpdateFC taken, so a due UpdateFC waits for at most two others
+  // however often another type's credits change. The turn after a take in
+  // this cycle is found beside the turn without one, and update_taken only
+  // picks between them, which keeps dtx_ready off the priority logic.
+  function automatic logic [1:0] next_type(input logic [1:0] fc_type);
+    return fc_type == 2'd2 ? 2'd0 : fc_type + 2'd1;
+  endfunction
+
+  logic [1:0] update_last;                       // type of the last UpdateFC taken
+  logic [1:0] kept_first;
+  logic [1:0] kept_second;
+  logic       kept_valid;
+  logic [1:0] kept_type;
+  logic [1:0] taken_first;
+  logic [1:0] taken_second;
+  logic       taken_valid;
+  logic [1:0] taken_type;
+  logic       turn_valid;
+  logic [1:0] turn_type;
+
+  assign kept_first   = next_type(update_last);
+  assign kept_second  = next_type(kept_first);
+  assign taken_first  = next_type(sent_fc_type);
+  assign taken_second = next_type(taken_first);
+
+  always_comb begin
+    kept_valid = 1'b1;
+    if (update_due[kept_first]) begin
+      kept_type = kept_first;
+    end else if (update_due[kept_second]) begin
+      kept_type = kept_second;
+    end else begin
+      kept_valid = update_due[update_last];
+      kept_type  = update_last;
+    end
+  end
+
+  // The type being taken still looks due in this cycle, because sent_hdr and
+  // sent_data load at the edge, so the turn after a take leaves it out.
+  assign taken_valid = update_due[taken_first] || update_due[taken_second];
+  assign taken_type  = update_due[taken_first] ? taken_first : taken_second;
+  assign turn_valid  = update_taken ? taken_valid : kept_valid;
+  assign turn_type   = update_taken ? taken_type : kept_type;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      update_last <= 2'd2;                       // P goes first on entry
+    end else if (update_taken) begin
+      update_last <= sent_fc_type;
     end
   end
 
@@ -757,15 +822,11 @@ module dllp (
       end else if (ack_due_next && !nak_scheduled_next) begin
         select_valid = 1'b1;
         select_kind  = SEND_ACK;
-      end else begin
-        for (int t = 2; t >= 0; t--) begin
-          if (update_due[t]) begin
-            select_valid   = fc_current;
-            select_fc_type = 2'(t);
-          end
-        end
+      end else if (turn_valid) begin
+        select_valid   = fc_current;
+        select_fc_type = turn_type;
       end
-    end else if (init && !leaving_link && init_select != 2'd3) begin
+    end else if (init && l0_core && !leaving_link && init_select != 2'd3) begin
       select_valid   = fc_current;
       select_fc_type = init_select;
     end
