@@ -325,8 +325,8 @@ in both PHY clocks, and the mux hands pclk from one branch to the other in
 up to 10.5 ns, with no pclk edge in that time. A rate change happens in
 Recovery:
 
-#. The PHY sets ``pipe_l0`` low. The replay and Ack timers hold and no replay
-   starts.
+#. The PHY sets ``pipe_l0`` low. The replay and Ack timers and the InitFC
+   schedule hold, and no replay or InitFC group starts.
 #. With both PHY clocks running it changes ``pipe_rate`` and holds it steady
    for at least 20 ns, since a second change inside the hand-over could open
    both branches.

@@ -289,7 +289,10 @@ Active      3      TLPs flow in both directions; Ack, Nak and UpdateFC are sent
 - Init2 goes to Active once an InitFC2 or UpdateFC of any type, or a TLP that
   passes its LCRC check, has been received.
 - In Init1 and Init2 the three InitFC DLLPs are sent in consecutive beats,
-  then again every 64 cycles, with the credits on the ``fab_rx_fc_`` inputs.
+  then again on a fixed schedule of 64 cycles, with the credits on the
+  ``fab_rx_fc_`` inputs. A change of state starts the new state's group
+  at once, or once ``pipe_l0`` is high again. The schedule holds while ``pipe_l0`` is low, and a group that
+  falls due during an ordered-set slot follows the slot.
 - A TLP received in Init2 is handled as in Active, because the partner may
   reach Active first. An Ack or Nak that falls due in Init2 is sent on entry
   to Active. A TLP in Inactive or Init1, an UpdateFC in Init1, and an Ack or
@@ -325,7 +328,8 @@ Recovery and ``pipe_l0``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``pipe_l0`` is low the replay timer and REPLAY_NUM hold, no replay
-starts, and the Ack timer holds. TLPs already in the TX FIFO wait there,
+starts, the Ack timer holds, and the InitFC schedule holds with no InitFC
+sent. TLPs already in the TX FIFO wait there,
 because the PHY holds ``pipe_tx_os_req`` through Recovery. A rate change
 happens in Recovery: the PHY sets ``pipe_l0`` low, changes ``pipe_rate`` while
 both PHY clocks run, and sets ``pipe_l0`` high again after the new rate is in
@@ -467,7 +471,10 @@ Credits advertised
 The block reads the ``fab_rx_fc_*`` inputs as cumulative credits allocated
 (the values that UpdateFC carries). They are static in Inactive. In Active,
 whenever one type's values differ from the ones last sent, the block sends an
-UpdateFC of that type within 64 cycles, uncontended. It also sends one
+UpdateFC of that type within 64 cycles, uncontended. When UpdateFCs of
+several types are due, they take turns in the order P, NP, Cpl, starting after
+the type last sent, so a due UpdateFC waits for at most two others besides
+any Ack or Nak. It also sends one
 UpdateFC of each type on entry to Active, so that a partner still in Init2
 sees one.
 
@@ -514,7 +521,14 @@ Ack, Nak and replay
   each counts in ``REPLAY_COUNT``. When REPLAY_NUM would step from 3 to 0,
   the block counts ``REPLAY_ROLLOVER`` and raises ``pipe_retrain``. The
   replay still takes place, once Recovery ends.
-- A replay starts after the TLP in flight ends. It resends every
+- A replay starts after the TLP in flight ends. Its first TLP enters the TX
+  FIFO within 10 ``clk_core`` cycles after the last word of the TLP in flight,
+  plus one cycle for every replay buffer row (8 DWs as sent) of acknowledged
+  TLPs that lie in front of it and that the purge has not yet released, while
+  the TX FIFO has room. The purge
+  releases eight sequence numbers every fourth cycle and waits during a
+  replay, so after an Ack that covered many TLPs just before, the replay
+  first reads past them. It resends every
   unacknowledged TLP in order, with the sequence numbers and LCRCs that they
   had, and no new TLP is taken until it ends. A nullified TLP is never
   resent.

@@ -139,7 +139,8 @@ signal                        meaning
 ============================  ================================================================
 
 ``dllp`` also drives the ``fab_tx_fc_*`` ports, keeps the replay timer and
-REPLAY_NUM, and holds both while ``l0_core`` is low. ``tx_mux`` answers each
+REPLAY_NUM, and holds them and the InitFC schedule while ``l0_core`` is
+low. ``tx_mux`` answers each
 DLLP with ``dtx_ready``, high in the cycle in which it takes it.
 
 Driven by the receive units:
@@ -260,8 +261,8 @@ review into the units.
   the 8 cycles, and the PHY must see every rise. ``pipe_retrain`` needs no
   echo, because it is held until ``pipe_l0`` has been seen low, and that low
   is the Recovery that it asks for.
-- While ``l0_core`` is low the replay timer, REPLAY_NUM and the Ack timer
-  hold, and no replay starts. The replay that a rollover defers starts once
+- While ``l0_core`` is low the replay timer, REPLAY_NUM, the Ack timer and
+  the InitFC timer hold, and no replay or InitFC group starts. The replay that a rollover defers starts once
   ``pipe_retrain`` has fallen and ``l0_core`` is high again, without stepping
   REPLAY_NUM a second time. The timer therefore can't expire during Recovery
   and keep the link retraining.
@@ -290,9 +291,11 @@ transmit choice. The deepest ``dllp`` path went from 27 to 14 levels in a
 synthesis of the unit alone, and no port changed.
 
 - Each candidate DLLP (Ack or Nak, and one per flow-control type) has its own
-  register with its CRC-16, and the transmit choice is a 3-way mux. A
-  flow-control DLLP is offered only while ``dl_state`` equals its copy of one
-  cycle before, so a stale class is never sent.
+  register with its CRC-16, and the transmit choice is a 3-way mux, in which
+  due UpdateFC types take turns. A flow-control DLLP is loaded into the DLLP
+  register only while ``dl_state`` equals its copy of one cycle before. One
+  loaded in the last cycle of a state can still be taken in the first cycle
+  of the next, and an InitFC2 taken in Active does not count as an UpdateFC.
 - Received Acks and Naks are registered first, with NEXT_TRANSMIT_SEQ - 1.
   The range check is three compares side by side. ACKD_SEQ, ``ack_valid``,
   the progress flag and the Nak are registered at the merge, and the replay
