@@ -192,6 +192,39 @@ module chert_dll_tb;
     end
   end
 
+  // The partner judges the DUT's DLLPs against the credits that the crossbar
+  // allocates, the entry to Active that the fabric port shows and ACK_LIMIT.
+  logic [7:0] credit_header [3] = '{default: 0};
+  logic [11:0] credit_data [3] = '{default: 0};
+  bit dut_active_before = 0;
+  always @(posedge clk_core) begin
+    logic [7:0] header [3];
+    logic [11:0] data [3];
+    bit active;
+    header = '{fab_rx_fc_ph, fab_rx_fc_nph, fab_rx_fc_cplh};
+    data = '{fab_rx_fc_pd, fab_rx_fc_npd, fab_rx_fc_cpld};
+    active = checks_on && fab_tx_fc_valid === 1'b1;
+    if (active && !dut_active_before) u_partner.dut_entered_active();
+    else if (active)
+      for (int k = 0; k < 3; k++)
+        if (header[k] != credit_header[k] || data[k] != credit_data[k]) u_partner.credits_changed(k, header[k], data[k]);
+    dut_active_before = active;
+    credit_header = header;
+    credit_data = data;
+  end
+
+  // a write is taken at the edge after a sample point with valid and ready high
+  always @(posedge s_axi_aclk) begin
+    int limit;
+    #(0.2);
+    limit = u_partner.dut_ack_limit;
+    if (!s_axi_aresetn) limit = int'(ACK_LIMIT_RESET);
+    else if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && s_axi_awaddr == REG_ACK_LIMIT)
+      for (int b = 0; b < 2; b++)
+        if (s_axi_wstrb[b]) limit[8*b +: 8] = s_axi_wdata[8*b +: 8];
+    if (limit != u_partner.dut_ack_limit) u_partner.set_ack_limit(limit);
+  end
+
   // ==================================================================
   // HELPERS
   // ==================================================================

@@ -206,6 +206,7 @@ module chert_link_partner
         receive_beat();
         phy_step();
         dll_step();
+        dllp_rules_step();
       end
       transmit_beat();
     end
@@ -557,6 +558,7 @@ module chert_link_partner
       return;
     end
     verdict = dut_rx.classify(stp_seq(record.dws[0]), lcrc_ok, edb, send_nak, nak_seq);
+    note_verdict(record, verdict, send_nak);
     if (verdict == RX_DUPLICATE) duplicates_sent++;
     record.expect_bad = verdict != RX_GOOD;
     count_event(verdict_counter(verdict));
@@ -882,6 +884,389 @@ module chert_link_partner
   endfunction
 
   // ==================================================================
+  // DUT DLLP RULES
+  // ==================================================================
+
+  localparam real FC_LATE_NS = 2000.0;      // an UpdateFC still owed this long after it fell due is lost
+  localparam real FC_ENTRY_LATE_NS = 500.0; // for the ones on entry to Active, with no replay ahead
+  localparam real DUPLICATE_EXCUSE_NS = 300.0;
+
+  int dut_ack_limit = 64;                   // ACK_LIMIT as the register port last set it
+  int rate_epoch = 0;
+  bit rate_seen = 1'b1;
+  real l0_low_ns = 0.0;
+  real l0_high_ns = 0.0;
+  int pause_count = 0;                      // beats with pipe_l0 low or pipe_tx_os_gnt high
+  int pause_starts = 0;
+  bit paused = 0;
+
+  // Acks and Naks, by the TLPs that the DUT accepts
+  logic [11:0] dut_acked = 12'hFFF;         // AckNak_Seq of the DUT's last Ack or Nak
+  link_tlp accept_record [int];
+  int accept_limit_low [int];
+  int accept_limit_high [int];
+  int accept_epoch [int];
+  real accept_l0_low [int];
+  link_tlp duplicate_record [$];
+  link_tlp nak_record [$];                  // one for each Nak still expected
+  int ack_order_failed = -1;
+  bit nak_order_failed = 0;
+
+  // UpdateFCs owed, per type, oldest first
+  logic [7:0] owed_header [3][$];
+  logic [11:0] owed_data [3][$];
+  real owed_due [3][$];
+  real owed_l0 [3][$];
+  bit owed_entry [3][$];                    // the one on entry to Active, met by any UpdateFC
+  bit fc_order_failed [3] = '{default: 0};
+  bit fc_late_failed [3] = '{default: 0};
+
+  // InitFC groups
+  int init_group_size = 0;                  // -1 while the stream was joined inside a group
+  logic [1:0] init_group_class = 2'b00;
+  real init_group_time = 0.0;
+  real init_group_l0 = 0.0;
+  int init_group_pause = 0;
+  real init_last_time = 0.0;
+  int init_last_pause = 0;
+  bit dut_initfc1_seen = 0;
+  bit dut_initfc2_seen = 0;
+  bit dut_left_init = 0;                    // an UpdateFC, Ack, Nak or TLP came from the DUT
+  bit [2:0] init_types_sent = '0;
+  bit partner_tlp_sent = 0;
+  real init2_by = -1.0;                     // latest time at which the DUT can have entered Init2
+  int init2_pause = 0;                      // pause_starts then
+  real active_by = -1.0;                    // and Active
+  int active_pause = 0;
+
+  function automatic string fc_name(input int kind);
+    return kind == 0 ? "P" : (kind == 1 ? "NP" : "Cpl");
+  endfunction
+
+  function automatic bit sampled(input link_tlp record);
+    return record.sent_dws == record.dws.size() && record.t_sample.size() == record.dws.size();
+  endfunction
+
+  function automatic real last_sample(input link_tlp record);
+    return record.t_sample[record.dws.size() - 1];
+  endfunction
+
+  function automatic void trace_dllp(input string what);
+    if ($test$plusargs("trace_dllp")) note($sformatf("DUT DLLP %s", what));
+  endfunction
+
+  function automatic void forget_dllp_rules();
+    accept_record.delete();
+    accept_limit_low.delete();
+    accept_limit_high.delete();
+    accept_epoch.delete();
+    accept_l0_low.delete();
+    duplicate_record.delete();
+    nak_record.delete();
+    dut_acked = 12'hFFF;
+    ack_order_failed = -1;
+    nak_order_failed = 0;
+    for (int k = 0; k < 3; k++) begin
+      owed_header[k].delete();
+      owed_data[k].delete();
+      owed_due[k].delete();
+      owed_l0[k].delete();
+      owed_entry[k].delete();
+      fc_order_failed[k] = 0;
+      fc_late_failed[k] = 0;
+    end
+    init_group_size = 0;
+    dut_initfc1_seen = 0;
+    dut_initfc2_seen = 0;
+    dut_left_init = 0;
+    init_types_sent = '0;
+    partner_tlp_sent = 0;
+    init2_by = -1.0;
+    active_by = -1.0;
+  endfunction
+
+  function automatic void dllp_rules_step();
+    if (pipe_rate != rate_seen) rate_epoch++;
+    rate_seen = pipe_rate;
+    if (pipe_l0) l0_high_ns += period();
+    else l0_low_ns += period();
+    if (!pipe_l0 || pipe_tx_os_gnt) pause_count++;
+    if ((!pipe_l0 || pipe_tx_os_gnt) && !paused) pause_starts++;
+    paused = !pipe_l0 || pipe_tx_os_gnt;
+    if (state == DL_INACTIVE) begin
+      forget_dllp_rules();
+      return;
+    end
+    if (!partner_tlp_sent && dut_listening() && pipe_rx_data_valid && !block_is_os)
+      note_partner_initfc(stream_from_lanes(pipe_rx_data));
+    for (int k = 0; k < 3; k++)
+      if (owed_due[k].size() > 0 && !fc_late_failed[k] &&
+          l0_high_ns - owed_l0[k][0] > 64.0 * core_ns + (owed_entry[k][0] ? FC_ENTRY_LATE_NS : FC_LATE_NS)) begin
+        fc_late_failed[k] = 1;
+        fail($sformatf("no UpdateFC-%s %0.0f ns after it fell due%s", fc_name(k),
+                       owed_entry[k][0] ? FC_ENTRY_LATE_NS : FC_LATE_NS, owed_entry[k][0] ? " on entry to Active" : ""));
+      end
+  endfunction
+
+  // ACK LATENCY
+  function automatic void set_ack_limit(input int limit);
+    dut_ack_limit = limit;
+    foreach (accept_record[s]) begin
+      if (limit < accept_limit_low[s]) accept_limit_low[s] = limit;
+      if (limit > accept_limit_high[s]) accept_limit_high[s] = limit;
+    end
+  endfunction
+
+  function automatic void note_verdict(input link_tlp record, input verdict_e verdict, input bit send_nak);
+    int seq;
+    seq = int'(stp_seq(record.dws[0]));
+    partner_tlp_sent = 1;
+    if (verdict == RX_GOOD) begin
+      accept_record[seq] = record;
+      accept_limit_low[seq] = dut_ack_limit;
+      accept_limit_high[seq] = dut_ack_limit;
+      accept_epoch[seq] = rate_epoch;
+      accept_l0_low[seq] = l0_low_ns;
+    end
+    if (verdict == RX_DUPLICATE) duplicate_record.push_back(record);
+    if (send_nak) nak_record.push_back(record);
+  endfunction
+
+  // An Ack must wait ACK_LIMIT pclk cycles from the first TLP that it newly
+  // covers, unless a duplicate asked for it. A duplicate excuses every Ack up
+  // to the first one that arrives 300 ns after it, which leaves room for its
+  // own Ack to wait behind the longest TLP.
+  function automatic void check_dut_acknak(input bit nak, input logic [11:0] seq);
+    int span;
+    int first;
+    bit excused;
+    real latency;
+    real low;
+    trace_dllp($sformatf("%s %03h", nak ? "Nak" : "Ack", seq));
+    dut_left_init = 1;
+    if (nak && nak_record.size() > 0) begin
+      void'(nak_record.pop_front());
+      nak_order_failed = 0;
+    end
+    excused = duplicate_record.size() > 0 && sampled(duplicate_record[0]) &&
+              last_sample(duplicate_record[0]) < beat_time;
+    while (duplicate_record.size() > 0 && sampled(duplicate_record[0]) &&
+           last_sample(duplicate_record[0]) + DUPLICATE_EXCUSE_NS <= beat_time)
+      void'(duplicate_record.pop_front());
+    span = seq_distance(dut_acked, seq);
+    if (span == 0 || span >= 2048) return;
+    first = int'(seq_add(dut_acked, 1));
+    if (!nak && !excused && accept_record.exists(first) && sampled(accept_record[first])) begin
+      latency = beat_time - last_sample(accept_record[first]);
+      low = (accept_limit_low[first] - 1) * (accept_epoch[first] == rate_epoch ? pclk_ns : 1.0);
+      if (latency < low)
+        fail($sformatf("Ack %03h came %0.1f ns after TLP %03h, the first that it covers, ACK_LIMIT %0d allows %0.1f ns at least",
+                       seq, latency, first, accept_limit_low[first], low));
+    end
+    for (int i = 1; i <= span; i++) begin
+      int s;
+      s = int'(seq_add(dut_acked, i));
+      accept_record.delete(s);
+      accept_limit_low.delete(s);
+      accept_limit_high.delete(s);
+      accept_epoch.delete(s);
+      accept_l0_low.delete(s);
+    end
+    dut_acked = seq;
+    ack_order_failed = -1;
+  endfunction
+
+  // DLLP ORDER
+  // latest time at which the DUT can have found an Ack for TLP s due; the Ack
+  // timer holds while pipe_l0 is low
+  function automatic real ack_due_time(input int s);
+    real period_high;
+    period_high = accept_epoch[s] == rate_epoch ? pclk_ns : 2.0;
+    return last_sample(accept_record[s]) + ingress_bound_ns(period_high, core_ns) +
+           (accept_limit_high[s] + 2) * period_high + 4.0 * core_ns + (l0_low_ns - accept_l0_low[s]);
+  endfunction
+
+  // A TLP taken from the fabric after an Ack, a Nak or an UpdateFC fell due
+  // must not reach the link ahead of it.
+  function automatic void check_new_tlp_order(input fabric_tlp source);
+    real taken;
+    int first;
+    real due;
+    dut_left_init = 1;
+    if (source.beat_take.size() == 0) return;
+    taken = source.beat_take[0];
+    if (nak_record.size() > 0) begin
+      if (sampled(nak_record[0]) && !nak_order_failed) begin
+        due = last_sample(nak_record[0]) + ingress_bound_ns(pclk_ns, core_ns) + 4.0 * core_ns;
+        if (taken > due) begin
+          nak_order_failed = 1;
+          fail($sformatf("TLP %08h taken %0.1f ns after a Nak fell due went out ahead of it", source.tag, taken - due));
+        end
+      end
+    end else if (!dut_rx.nak_scheduled) begin
+      first = int'(seq_add(dut_acked, 1));
+      if (accept_record.exists(first) && sampled(accept_record[first]) && ack_order_failed != first) begin
+        due = ack_due_time(first);
+        if (taken > due) begin
+          ack_order_failed = first;
+          fail($sformatf("TLP %08h taken %0.1f ns after the Ack of %03h fell due went out ahead of it", source.tag,
+                         taken - due, first));
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++)
+      if (owed_due[k].size() > 0 && taken > owed_due[k][0] && !fc_order_failed[k]) begin
+        fc_order_failed[k] = 1;
+        fail($sformatf("TLP %08h taken %0.1f ns after an UpdateFC-%s fell due went out ahead of it", source.tag,
+                       taken - owed_due[k][0], fc_name(k)));
+      end
+  endfunction
+
+  // UPDATEFC
+  // The tb calls these from the fabric credits and fab_tx_fc_valid.
+  function automatic void credits_changed(input int kind, input logic [7:0] header, input logic [11:0] data);
+    owed_header[kind].push_back(header);
+    owed_data[kind].push_back(data);
+    owed_due[kind].push_back($realtime + 65.0 * core_ns);
+    owed_l0[kind].push_back(l0_high_ns);
+    owed_entry[kind].push_back(1'b0);
+  endfunction
+
+  function automatic void dut_entered_active();
+    for (int k = 0; k < 3; k++) begin
+      owed_header[k].delete();
+      owed_data[k].delete();
+      owed_due[k].delete();
+      owed_l0[k].delete();
+      owed_entry[k].delete();
+      fc_order_failed[k] = 0;
+      fc_late_failed[k] = 0;
+      owed_header[k].push_back(rx_fc_header[k]);
+      owed_data[k].push_back(rx_fc_data[k]);
+      owed_due[k].push_back($realtime + 64.0 * core_ns);
+      owed_l0[k].push_back(l0_high_ns);
+      owed_entry[k].push_back(1'b1);
+    end
+  endfunction
+
+  // An UpdateFC meets every change up to the newest one whose credits it
+  // carries, counted as cumulative values.
+  function automatic void note_dut_update_fc(input int kind, input logic [31:0] body);
+    logic [7:0] header;
+    logic [11:0] data;
+    int met;
+    header = fc_header(body);
+    data = fc_data(body);
+    trace_dllp($sformatf("UpdateFC-%s %02h/%03h", fc_name(kind), header, data));
+    dut_left_init = 1;
+    met = -1;
+    foreach (owed_due[kind][i])
+      if (owed_entry[kind][i] || (8'(header - owed_header[kind][i]) < 8'd128 && 12'(data - owed_data[kind][i]) < 12'd2048))
+        met = i;
+    for (int i = 0; i <= met; i++) begin
+      void'(owed_header[kind].pop_front());
+      void'(owed_data[kind].pop_front());
+      void'(owed_due[kind].pop_front());
+      void'(owed_l0[kind].pop_front());
+      void'(owed_entry[kind].pop_front());
+    end
+    if (met >= 0) begin
+      fc_order_failed[kind] = 0;
+      fc_late_failed[kind] = 0;
+    end
+  endfunction
+
+  function automatic bit [2:0] entry_updates_missing();
+    bit [2:0] missing;
+    missing = '0;
+    for (int k = 0; k < 3; k++) missing[k] = owed_entry[k].size() > 0 && owed_entry[k][0];
+    return missing;
+  endfunction
+
+  // INITFC
+  // Groups of P, NP and Cpl, one group every 64 cycles of pipe_l0 high, of
+  // the class of the DUT's state. A DLLP of a group may wait up to 16 cycles
+  // for a slot while the TX FIFO is busy, as at the switch from Init1 to
+  // Init2. A state change may cut a group short, and a Recovery or an
+  // ordered-set slot may split one. The spacing allows the egress latency to
+  // vary by its bound, and around a Recovery 16 cycles more, because a group
+  // taken before pipe_l0 fell leaves after it.
+  function automatic void check_dut_initfc(input logic [7:0] d0);
+    logic [1:0] fc_class;
+    int kind;
+    string name;
+    real spacing;
+    real slack;
+    fc_class = d0[7:6];
+    kind = int'(d0[5:4]);
+    name = $sformatf("InitFC%0d-%s", fc_class == 2'b01 ? 1 : 2, fc_name(kind));
+    trace_dllp(name);
+    if (dut_left_init) fail($sformatf("%s after the DUT had sent an UpdateFC, Ack, Nak or TLP", name));
+    if (fc_class == 2'b01 && dut_initfc2_seen) fail($sformatf("%s after an InitFC2", name));
+    if (fc_class == 2'b01 && init2_by >= 0.0 && pause_starts == init2_pause &&
+        beat_time > init2_by + egress_bound_ns(period(), core_ns) + 2.0 * period())
+      fail($sformatf("%s %0.1f ns after the DUT must have entered Init2", name, beat_time - init2_by));
+    if (active_by >= 0.0 && pause_starts == active_pause &&
+        beat_time > active_by + egress_bound_ns(period(), core_ns) + 2.0 * period())
+      fail($sformatf("%s %0.1f ns after the DUT must have entered Active", name, beat_time - active_by));
+    if (fc_class == 2'b01) dut_initfc1_seen = 1;
+    else dut_initfc2_seen = 1;
+
+    if (kind == 0) begin
+      if (init_group_size > 0 && fc_class == init_group_class) begin
+        if (init_group_size < 3)
+          fail($sformatf("InitFC%0d group of %0d DLLPs", fc_class == 2'b01 ? 1 : 2, init_group_size));
+        spacing = l0_high_ns - init_group_l0;
+        slack = egress_bound_ns(period(), core_ns) + 3.0 * period() +
+                (pause_count != init_group_pause ? 16.0 * core_ns : 0.0);
+        if (spacing < 64.0 * core_ns - slack)
+          fail($sformatf("InitFC%0d groups %0.1f ns apart, not 64 cycles", fc_class == 2'b01 ? 1 : 2, spacing));
+        else if (pause_count == init_group_pause && beat_time - init_group_time > 64.0 * core_ns + slack)
+          fail($sformatf("InitFC%0d groups %0.1f ns apart, not 64 cycles", fc_class == 2'b01 ? 1 : 2,
+                         beat_time - init_group_time));
+      end
+      init_group_size = 1;
+      init_group_class = fc_class;
+      init_group_time = beat_time;
+      init_group_l0 = l0_high_ns;
+      init_group_pause = pause_count;
+    end else if (init_group_size == 0 || init_group_size == -1) begin
+      init_group_size = -1;
+    end else begin
+      if (kind != init_group_size || fc_class != init_group_class)
+        fail($sformatf("%s out of its group's order", name));
+      else if (beat_time - init_last_time > 16.0 * core_ns + 2.0 * period() && pause_count == init_last_pause)
+        fail($sformatf("%s %0.1f ns behind the DLLP before it in its group", name, beat_time - init_last_time));
+      init_group_size = kind + 1;
+    end
+    init_last_time = beat_time;
+    init_last_pause = pause_count;
+  endfunction
+
+  // The partner's InitFCs of all three types, sampled once the DUT has shown
+  // an InitFC1, put the DUT in Init2, and an InitFC2 or UpdateFC sampled once
+  // it has shown an InitFC2 puts it in Active. Before the partner's first TLP
+  // the stream carries only DLLPs and IDL, so an SDP token marks a DLLP.
+  function automatic void note_partner_initfc(input beat_t stream);
+    logic [7:0] d0;
+    for (int i = 0; i < 8; i++)
+      if (is_sdp(stream[i])) begin
+        d0 = stream[i][23:16];
+        i++;
+        if (d0[7:6] == 2'b00 || d0[3:0] != 4'h0 || d0[5:4] == 2'b11) continue;
+        if (dut_initfc2_seen && d0[7:6] != 2'b01 && active_by < 0.0) begin
+          active_by = t_edge + ingress_bound_ns(period(), core_ns) + 4.0 * core_ns;
+          active_pause = pause_starts;
+        end
+        if (dut_initfc1_seen && d0[7:6] != 2'b10) init_types_sent[d0[5:4]] = 1'b1;
+      end
+    if (&init_types_sent && init2_by < 0.0) begin
+      init2_by = t_edge + ingress_bound_ns(period(), core_ns) + 4.0 * core_ns;
+      init2_pause = pause_starts;
+    end
+  endfunction
+
+  // ==================================================================
   // RECEIVE
   // ==================================================================
 
@@ -1071,6 +1456,7 @@ module chert_link_partner
         ack_times.push_back(beat_time);
         ack_seqs.push_back(seq);
       end
+      check_dut_acknak(d0 == DLLP_NAK, seq);
       if (d0 == DLLP_NAK && drop_naks > 0) begin
         drop_naks--;
         note($sformatf("partner: Nak %03h lost on the link", seq));
@@ -1100,6 +1486,7 @@ module chert_link_partner
       if (fc_header(body) != rx_fc_header[kind] || fc_data(body) != rx_fc_data[kind])
         fail($sformatf("InitFC type %0d carries %02h/%03h, the fabric allocates %02h/%03h", kind,
                        fc_header(body), fc_data(body), rx_fc_header[kind], rx_fc_data[kind]));
+      check_dut_initfc(d0);
       dut_fc_header[kind] = fc_header(body);
       dut_fc_data[kind] = fc_data(body);
       if (state == DL_INIT1) begin
@@ -1120,6 +1507,7 @@ module chert_link_partner
       dut_fc_data[kind] = fc_data(body);
       update_fc_time[kind] = beat_time;
       update_fc_count[kind]++;
+      note_dut_update_fc(kind, body);
       if (state == DL_INIT2) enter_active();
     end else fail($sformatf("transmit DLLP type %02h unknown", d0));
   endfunction
@@ -1187,6 +1575,7 @@ module chert_link_partner
     first = !source.seen_on_link;
     source.seen_on_link = 1;
     track_replays(seq, edb, times[0], tag);
+    if (first) check_new_tlp_order(source);
     expected_lcrc = lcrc(seq, dws);
     lcrc_ok = dws[length - 1] == expected_lcrc;
     valid_prefix = length;
