@@ -84,6 +84,7 @@
       "+test=rate_change",
       "+test=errors",
       "+test=replay",
+      "+test=dllp_order",
       "+test=cut_through",
       "+test=os_slots",
       "+test=nullify",

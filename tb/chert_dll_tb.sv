@@ -1063,6 +1063,95 @@ module chert_dll_tb;
     return (since - core_period * $floor(since / core_period)) / core_period;
   endfunction
 
+  // ==================================================================
+  // DLLP ORDER
+  // ==================================================================
+
+  task automatic test_dllp_order();
+    ack_after_ack();
+    update_fc_under_load();
+    check_counters("DLLP order");
+  endtask
+
+  // ACK AFTER ACK
+  // Two 5-DW TLPs from the partner, the second 50 to 90 beats after the first,
+  // with no egress traffic. Across the sweep the second TLP is accepted in
+  // and around the cycle in which the Ack of the first is taken.
+  task automatic ack_after_ack();
+    int acks;
+    real queued;
+    real offset;
+    real earliest;
+    real latest;
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int gap = 50; gap <= 90; gap++) begin
+      drain();
+      acks = u_partner.acks_received;
+      u_partner.queue_tlp(5, gap % 8);
+      repeat (gap) @(posedge pclk_g5);
+      queued = $realtime;
+      u_partner.queue_tlp(5);
+      while (u_partner.last_tlp_sample < queued || u_partner.acks_received == acks) core_cycles(1);
+      offset = u_partner.last_tlp_sample - u_partner.ack_times[acks];
+      if (offset < earliest) earliest = offset;
+      if (offset > latest) latest = offset;
+    end
+    drain();
+    note($sformatf("Ack after Ack: the second TLP sampled %0.1f to %0.1f ns after the first Ack arrived", earliest,
+                   latest));
+  endtask
+
+  // UPDATEFC UNDER LOAD
+  // TLPs of 300 to 520 DWs back to back from the crossbar while P credits rise
+  // every 30 to 60 ns, so that a P change waits at nearly every packet
+  // boundary. Cpl and NP credits rise once each in turn, at first with no
+  // TLPs from the partner, then with them, so that Acks fall due too.
+  task automatic update_fc_under_load();
+    bit running;
+    real worst [3] = '{0.0, 0.0, 0.0};
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 300;
+    u_crossbar.auto_max = 520;
+    u_crossbar.auto_on = 1;
+    running = 1;
+    fork
+      while (running) begin
+        core_cycles($urandom_range(34, 68));
+        if (running) begin
+          rx_fc_header[0] += 8'd1;
+          rx_fc_data[0] += 12'd16;
+        end
+      end
+    join_none
+    core_cycles(200);
+
+    for (int i = 0; i < 12; i++) begin
+      int kind;
+      int count;
+      real changed;
+      if (i == 8) begin
+        u_partner.auto_min = 5;
+        u_partner.auto_max = 20;
+        u_partner.auto_on = 1;
+      end
+      kind = i % 2 == 0 ? 2 : 1;
+      count = u_partner.update_fc_count[kind];
+      rx_fc_header[kind] += 8'd1;
+      rx_fc_data[kind] += 12'd8;
+      changed = $realtime;
+      core_cycles($urandom_range(300, 500));
+      if (u_partner.update_fc_count[kind] != count && u_partner.update_fc_time[kind] - changed > worst[kind])
+        worst[kind] = u_partner.update_fc_time[kind] - changed;
+    end
+    running = 0;
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    drain();
+    note($sformatf("UpdateFC under load: NP at most %0.1f ns and Cpl at most %0.1f ns after a change", worst[1],
+                   worst[2]));
+  endtask
+
   task automatic test_cut_through();
     int asserted;
     int skipped;
@@ -1792,6 +1881,7 @@ module chert_dll_tb;
       "rate_change": test_rate_change();
       "errors": test_errors();
       "replay": test_replay();
+      "dllp_order": test_dllp_order();
       "cut_through": begin
         test_cut_through();
         egress_packing();
