@@ -85,6 +85,7 @@
       "+test=errors",
       "+test=replay",
       "+test=dllp_order",
+      "+test=dl_init",
       "+test=cut_through",
       "+test=os_slots",
       "+test=nullify",

@@ -1064,7 +1064,7 @@ module chert_dll_tb;
   endfunction
 
   // ==================================================================
-  // DLLP ORDER
+  // DLLP ORDER AND DL INITIALIZATION
   // ==================================================================
 
   task automatic test_dllp_order();
@@ -1150,6 +1150,101 @@ module chert_dll_tb;
     drain();
     note($sformatf("UpdateFC under load: NP at most %0.1f ns and Cpl at most %0.1f ns after a change", worst[1],
                    worst[2]));
+  endtask
+
+  // a flow-control DLLP of the partner with its own credits, behind idle DWs
+  function automatic void push_partner_fc(input logic [7:0] fc_type, input int kind, input int idle_dws = 0);
+    logic [31:0] idle [$];
+    if (idle_dws > 0) u_partner.push_packet(idle, null, idle_dws);
+    u_partner.push_dllp(dllp_dws(flow_control(fc_type, kind, tx_fc_header[kind], tx_fc_data[kind])));
+  endfunction
+
+  // A link reset, with the partner's flow-control DLLPs held back until the
+  // DUT is in Init1 and its InitFC1 groups reach the partner.
+  task automatic restart_held(input int round);
+    real start;
+    drain();
+    u_partner.fc_hold = 1;
+    if (round % 2 == 0) core_reset();
+    else pipe_reset();
+    core_cycles(10);
+    start = $realtime;
+    while (!(u_partner.state != DL_INACTIVE && u_partner.dut_initfc1_seen) &&
+           !waited_too_long(start, "no InitFC1 from the DUT within 3 us of a link reset"))
+      core_cycles(1);
+  endtask
+
+  function automatic bit waited_too_long(input real start, input string failure);
+    if ($realtime - start <= 3000.0) return 0;
+    fail(failure);
+    return 1;
+  endfunction
+
+  task automatic test_dl_init();
+    for (int round = 0; round < 6; round++) recovery_in_init(round);
+    for (int gap = 0; gap <= 20; gap++) initfc2_behind_initfc1(gap);
+    traffic(400.0, 20, 20);
+    drain();
+    check_counters("DL initialization");
+  endtask
+
+  // RECOVERY IN INIT1 AND INIT2
+  // The DUT waits in Init1, or in Init2 once the partner's InitFC1 group has
+  // come, while the PHY holds pipe_l0 low for 300 to 550 beats. The
+  // partner's InitFC1 group, or its InitFC2 group in Init2, goes out in the
+  // first data block after the Recovery, and then the partner lets its own
+  // flow-control DLLPs go.
+  task automatic recovery_in_init(input int round);
+    bit init2;
+    int beats;
+    int done;
+    real start;
+    init2 = round >= 3;
+    beats = 300 + 125 * (round % 3);
+    restart_held(round);
+    if (init2) begin
+      for (int k = 0; k < 3; k++) push_partner_fc(DLLP_INITFC1, k);
+      start = $realtime;
+      while (!u_partner.dut_initfc2_seen && !waited_too_long(start, "no InitFC2 from the DUT after the partner's InitFC1 group"))
+        core_cycles(1);
+    end
+    wait_ns(200.0 + 200.0 * (round % 3));
+    note($sformatf("Recovery in Init%0d for %0d beats", init2 ? 2 : 1, beats));
+    u_partner.recovery_beats = beats;
+    done = u_partner.recovery_done;
+    u_partner.recovery_rate = 1'b1;
+    u_partner.recovery_request = 1;
+    start = $realtime;
+    while (u_partner.phy_state != PHY_REC && $realtime - start < 2000.0) core_cycles(1);
+    for (int k = 0; k < 3; k++) push_partner_fc(init2 ? DLLP_INITFC2 : DLLP_INITFC1, k);
+    while (u_partner.recovery_done == done && $realtime - start < 4000.0) core_cycles(4);
+    if (u_partner.recovery_done == done) fail("Recovery in Init did not complete");
+    u_partner.recovery_beats = 48;
+    u_partner.fc_hold = 0;
+    wait_active();
+    u_crossbar.push_tlp(12);
+    u_partner.queue_tlp(12);
+    drain();
+  endtask
+
+  // INITFC2 BEHIND INITFC1
+  // The partner's InitFC2-P follows its InitFC1 group by 0 to 20 beats, so the
+  // DUT enters Active while its own InitFC2 group goes out. The link then
+  // stays up long enough for the partner to find an UpdateFC on entry missing.
+  task automatic initfc2_behind_initfc1(input int gap);
+    real start;
+    restart_held(gap);
+    start = $realtime;
+    while (u_partner.state != DL_INIT2 && !waited_too_long(start, "the partner did not reach Init2 on the DUT's InitFC1 group"))
+      core_cycles(1);
+    @(posedge pclk_g5);
+    #(0.3);
+    note($sformatf("partner InitFC2-P %0d beats behind its InitFC1 group", gap));
+    for (int k = 0; k < 3; k++) push_partner_fc(DLLP_INITFC1, k);
+    push_partner_fc(DLLP_INITFC2, 0, 8 * gap);
+    u_partner.fc_hold = 0;
+    wait_active();
+    wait_ns(64.0 * core_ns + u_partner.FC_ENTRY_LATE_NS + 20.0);
   endtask
 
   task automatic test_cut_through();
@@ -1882,6 +1977,7 @@ module chert_dll_tb;
       "errors": test_errors();
       "replay": test_replay();
       "dllp_order": test_dllp_order();
+      "dl_init": test_dl_init();
       "cut_through": begin
         test_cut_through();
         egress_packing();

@@ -34,6 +34,7 @@ module chert_link_partner
   bit follow_retrain = 1'b1;
   int retrain_delay = 0;                    // beats before the PHY acts on pipe_retrain
   int retrain_wait = 0;
+  int recovery_beats = 48;                  // beats in Recovery with pipe_l0 low, before its exit
   bit allow_dl_down = 0;                    // the DUT may take the link down without a reset
   int dl_down_delay = 0;                    // beats before the PHY acts on pipe_dl_down
   int dl_down_wait = 0;
@@ -64,6 +65,7 @@ module chert_link_partner
   receiver dut_rx = new();
   bit fc_received [3] = '{default: 0};
   int initfc_timer = 0;
+  bit fc_hold = 0;                          // the partner's own flow-control DLLPs wait
   logic [7:0] dut_fc_header [3] = '{default: 0};
   logic [11:0] dut_fc_data [3] = '{default: 0};
   real update_fc_time [3] = '{default: 0.0};
@@ -295,7 +297,7 @@ module chert_link_partner
           note($sformatf("PHY: rate change to Gen%0d", recovery_rate ? 5 : 4));
           pipe_rate = recovery_rate;
         end
-        if (phy_count >= 48 && block_beat == 0) begin
+        if (phy_count >= recovery_beats && block_beat == 0) begin
           phy_state = PHY_REC_EXIT;
           phy_count = 0;
         end
@@ -432,7 +434,7 @@ module chert_link_partner
     if (phy_state == PHY_DOWN || phy_state == PHY_TRAIN) return;
     case (state)
       DL_INIT1, DL_INIT2: begin
-        if (initfc_timer == 0) queue_initfc(state == DL_INIT1 ? DLLP_INITFC1 : DLLP_INITFC2);
+        if (initfc_timer == 0 && !fc_hold) queue_initfc(state == DL_INIT1 ? DLLP_INITFC1 : DLLP_INITFC2);
         initfc_timer = (initfc_timer + 1) % 64;
       end
       DL_ACTIVE: begin
@@ -719,7 +721,7 @@ module chert_link_partner
       push_dllp(injected_dllps.pop_front());
       return;
     end
-    if (fc_queue.size() > 0) begin
+    if (fc_queue.size() > 0 && !fc_hold) begin
       push_dllp(fc_queue.pop_front());
       return;
     end
