@@ -94,6 +94,63 @@ assertion of a reset). After a reset only that beat may appear until the link
 is Active again, except for beats that leave within 6 cycles of the assertion,
 while the reset passes its synchronizer and the output register.
 
+DLLP rules
+----------
+
+The partner judges every DLLP that the DUT sends, in every run. It takes
+ACK_LIMIT from the writes that the register port takes and from
+``s_axi_aresetn``, the allocated credits
+from ``fab_rx_fc_*`` at each ``clk_core`` edge, and the entry to Active from
+the rise of ``fab_tx_fc_valid``. A TLP counts as accepted when the model of
+the DUT's receiver gives it a good verdict, and its time is the sample of its
+LCRC DW.
+
+- Ack latency. An Ack must arrive at least ACK_LIMIT - 1 pclk cycles after
+  the first TLP that it newly covers, which is the one after the last Ack or
+  Nak. When the rate has changed since that TLP, 1.0 ns stands for the pclk
+  cycle. A duplicate excuses every Ack up to the first one that arrives
+  300 ns after it. A Nak is sent at once and is not timed.
+- Order. A TLP whose first fabric beat was taken after an Ack, a Nak or an
+  UpdateFC fell due must not reach the link ahead of it. We place each due
+  time as late as the DUT may find it:
+
+  ============================  ==================================================
+  DLLP                          falls due
+  ============================  ==================================================
+  Ack                           ACK_LIMIT + 2 pclk cycles, the ingress bound and 4
+                                core cycles after the first TLP that it covers,
+                                later by any time with ``pipe_l0`` low, and never
+                                while NAK_SCHEDULED is set
+  Nak                           the ingress bound and 4 core cycles after the TLP
+                                that calls for it
+  UpdateFC                      65 core cycles after its credits change at the
+                                fabric port (64 cycles and the input register)
+  UpdateFC on entry to Active   64 core cycles after ``fab_tx_fc_valid`` rises
+  ============================  ==================================================
+
+  Replayed TLPs are not judged by this rule.
+- UpdateFC owed. An UpdateFC meets every change of its type up to the newest
+  one whose credits it carries, compared as cumulative values, and after the
+  entry to Active any UpdateFC of the type meets the one owed for the entry.
+  One still owed 500 ns after it fell due on entry to Active, or 2 us after
+  any other change, fails the run. Only time with ``pipe_l0`` high counts.
+- InitFC groups. InitFCs come in groups of P, NP and Cpl of one class. A
+  DLLP of a group may follow the one before it by up to 16 core cycles and
+  2 pclk cycles, because the DUT lets a DLLP wait for a slot while its TX FIFO
+  is not nearly empty. A change of state may cut a group short. Groups of one
+  class start 64 core cycles of ``pipe_l0`` high apart, within the egress
+  bound and 3 pclk cycles. Across a Recovery the lower limit is 16 core cycles
+  less, since a group taken before ``pipe_l0`` fell leaves after it, and
+  across a Recovery or an ordered-set slot there is no upper limit.
+- Stale class. No InitFC1 may follow an InitFC2, and no InitFC may follow an
+  UpdateFC, Ack, Nak or TLP. Once the DUT has shown an InitFC1, the partner's
+  InitFCs of all three types put it in Init2, and once it has shown an InitFC2,
+  an InitFC2 or UpdateFC of the partner puts it in Active, each at most the
+  ingress bound and 4 core cycles after the partner's DLLP is sampled. An
+  InitFC1, or in Active any InitFC, that arrives later than the egress bound
+  and 2 pclk cycles after that fails, unless a Recovery or an ordered-set
+  slot has begun since.
+
 Runs
 ----
 
@@ -132,6 +189,19 @@ run                  covers                                      finding    asse
                      full and the next TLP waiting for room;
                      a second Nak in each beat around the end
                      of a replay, 26 times
+``dllp_order``       two 5-DW TLPs from the partner 50 to 90                the DLLP rules: each Ack against
+                     beats apart with no egress traffic, 41                 ACK_LIMIT, every UpdateFC and Ack that
+                     times; TLPs of 300 to 520 DWs back to back             fell due ahead of each TLP taken after it
+                     from the crossbar while P credits rise
+                     every 30 to 60 ns and Cpl and NP credits
+                     once each in turn, 12 times, the last four
+                     with TLPs from the partner
+``dl_init``          a Recovery of 300 to 550 beats in Init1                the DLLP rules: InitFC groups, their
+                     and in Init2, three times each, with the               spacing and class around each Recovery, an
+                     partner's InitFCs held back until it ends;             UpdateFC of each type after every entry to
+                     after link resets, the partner's InitFC2-P             Active, and no TLP lost
+                     0 to 20 beats behind its InitFC1 group, 21
+                     times
 ``cut_through``      4 KB TLP at the same-rate pace, then one    R3         the first beat and the beat after each
                      offered at half that pace, then TLPs of                source gap asserted, no underrun; each
                      1031 and 1030 DWs at a third of it; a                  slow TLP underruns once (TX_UNDERRUN), is
@@ -198,7 +268,7 @@ nothing failed. A failure prints ``BENCH FAIL`` with its reason and raises
 Same-rate sweep
 ---------------
 
-The test ``same_rate_sweep`` is not one of the twelve runs.
+The test ``same_rate_sweep`` is not one of the fourteen runs.
 ``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
 ``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. It
 offers isolated TLPs from the same-rate source, one at a time on a quiet link.
@@ -340,14 +410,15 @@ passes only on that FAIL.
 Tracing
 -------
 
-``+trace_latency`` prints every asserted latency, and ``+trace_fabric`` every
-fabric beat, transmit STP and transmit data-valid gap. ``+seed=N`` changes the
-phase of the PHY clocks against ``clk_core`` and the random choices.
+``+trace_latency`` prints every asserted latency, ``+trace_fabric`` every
+fabric beat, transmit STP and transmit data-valid gap, and ``+trace_dllp``
+every DLLP that the DUT sends. ``+seed=N`` changes the phase of the PHY clocks
+against ``clk_core`` and the random choices.
 
 Coverage
 --------
 
-Signoff measures line and branch coverage over all twelve runs. The figures
+Signoff measures line and branch coverage over all the runs. The figures
 are from the run at commit 310af8c, ``signoff run signoff/chert_dll.toml
 --only design,bench,coverage,mutants``, in which all twelve runs pass and the
 workload's line rate is 99.26%.
@@ -1516,7 +1587,7 @@ Gaps
 ----
 
 - The crossbar does not hold egress traffic to the partner's credits, and the
-  partner does not check the credits that the DUT advertises.
+  partner does not hold its TLPs to the credits that the DUT advertises.
 - A clear and an event in one cycle cannot be aligned from the ports, so the
   ``regs`` run clears a counter during a stream of at least one event per
   ``s_axi_aclk`` cycle and reads it in the next cycle.
@@ -1530,3 +1601,11 @@ Gaps
   reached the partner, counted from the second Nak (19 or 20 ns at 48
   beats), so a change of that latency shows in the log. The step runs at
   Gen5 only, with Naks that purge nothing.
+- The order rule of the DLLP rules judges new TLPs only. A replayed TLP
+  that goes out ahead of a due Ack or Nak is not caught.
+- The interface sends the three InitFCs of a group back to back, but the
+  rule allows 16 cycles between them. The first InitFC2 group after Init1
+  has its Cpl DLLP 4 ns behind the NP DLLP, while the DUT waits for a slot.
+- A Recovery that falls in Init1 after the link went down inside a long
+  received TLP is not tried. ``dl_init`` reaches Init1 and Init2 with a
+  Recovery that the PHY starts.
