@@ -192,6 +192,39 @@ module chert_dll_tb;
     end
   end
 
+  // The partner judges the DUT's DLLPs against the credits that the crossbar
+  // allocates, the entry to Active that the fabric port shows and ACK_LIMIT.
+  logic [7:0] credit_header [3] = '{default: 0};
+  logic [11:0] credit_data [3] = '{default: 0};
+  bit dut_active_before = 0;
+  always @(posedge clk_core) begin
+    logic [7:0] header [3];
+    logic [11:0] data [3];
+    bit active;
+    header = '{fab_rx_fc_ph, fab_rx_fc_nph, fab_rx_fc_cplh};
+    data = '{fab_rx_fc_pd, fab_rx_fc_npd, fab_rx_fc_cpld};
+    active = checks_on && fab_tx_fc_valid === 1'b1;
+    if (active && !dut_active_before) u_partner.dut_entered_active();
+    else if (active)
+      for (int k = 0; k < 3; k++)
+        if (header[k] != credit_header[k] || data[k] != credit_data[k]) u_partner.credits_changed(k, header[k], data[k]);
+    dut_active_before = active;
+    credit_header = header;
+    credit_data = data;
+  end
+
+  // a write is taken at the edge after a sample point with valid and ready high
+  always @(posedge s_axi_aclk) begin
+    int limit;
+    #(0.2);
+    limit = u_partner.dut_ack_limit;
+    if (!s_axi_aresetn) limit = int'(ACK_LIMIT_RESET);
+    else if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && s_axi_awaddr == REG_ACK_LIMIT)
+      for (int b = 0; b < 2; b++)
+        if (s_axi_wstrb[b]) limit[8*b +: 8] = s_axi_wdata[8*b +: 8];
+    if (limit != u_partner.dut_ack_limit) u_partner.set_ack_limit(limit);
+  end
+
   // ==================================================================
   // HELPERS
   // ==================================================================
@@ -1030,6 +1063,190 @@ module chert_dll_tb;
     return (since - core_period * $floor(since / core_period)) / core_period;
   endfunction
 
+  // ==================================================================
+  // DLLP ORDER AND DL INITIALIZATION
+  // ==================================================================
+
+  task automatic test_dllp_order();
+    ack_after_ack();
+    update_fc_under_load();
+    check_counters("DLLP order");
+  endtask
+
+  // ACK AFTER ACK
+  // Two 5-DW TLPs from the partner, the second 50 to 90 beats after the first,
+  // with no egress traffic. Across the sweep the second TLP is accepted in
+  // and around the cycle in which the Ack of the first is taken.
+  task automatic ack_after_ack();
+    int acks;
+    real queued;
+    real offset;
+    real earliest;
+    real latest;
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int gap = 50; gap <= 90; gap++) begin
+      drain();
+      acks = u_partner.acks_received;
+      u_partner.queue_tlp(5, gap % 8);
+      repeat (gap) @(posedge pclk_g5);
+      queued = $realtime;
+      u_partner.queue_tlp(5);
+      while (u_partner.last_tlp_sample < queued || u_partner.acks_received == acks) core_cycles(1);
+      offset = u_partner.last_tlp_sample - u_partner.ack_times[acks];
+      if (offset < earliest) earliest = offset;
+      if (offset > latest) latest = offset;
+    end
+    drain();
+    note($sformatf("Ack after Ack: the second TLP sampled %0.1f to %0.1f ns after the first Ack arrived", earliest,
+                   latest));
+  endtask
+
+  // UPDATEFC UNDER LOAD
+  // TLPs of 300 to 520 DWs back to back from the crossbar while P credits rise
+  // every 30 to 60 ns, so that a P change waits at nearly every packet
+  // boundary. Cpl and NP credits rise once each in turn, at first with no
+  // TLPs from the partner, then with them, so that Acks fall due too.
+  task automatic update_fc_under_load();
+    bit running;
+    real worst [3] = '{0.0, 0.0, 0.0};
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 300;
+    u_crossbar.auto_max = 520;
+    u_crossbar.auto_on = 1;
+    running = 1;
+    fork
+      while (running) begin
+        core_cycles($urandom_range(34, 68));
+        if (running) begin
+          rx_fc_header[0] += 8'd1;
+          rx_fc_data[0] += 12'd16;
+        end
+      end
+    join_none
+    core_cycles(200);
+
+    for (int i = 0; i < 12; i++) begin
+      int kind;
+      int count;
+      real changed;
+      if (i == 8) begin
+        u_partner.auto_min = 5;
+        u_partner.auto_max = 20;
+        u_partner.auto_on = 1;
+      end
+      kind = i % 2 == 0 ? 2 : 1;
+      count = u_partner.update_fc_count[kind];
+      rx_fc_header[kind] += 8'd1;
+      rx_fc_data[kind] += 12'd8;
+      changed = $realtime;
+      core_cycles($urandom_range(300, 500));
+      if (u_partner.update_fc_count[kind] != count && u_partner.update_fc_time[kind] - changed > worst[kind])
+        worst[kind] = u_partner.update_fc_time[kind] - changed;
+    end
+    running = 0;
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    drain();
+    note($sformatf("UpdateFC under load: NP at most %0.1f ns and Cpl at most %0.1f ns after a change", worst[1],
+                   worst[2]));
+  endtask
+
+  // a flow-control DLLP of the partner with its own credits, behind idle DWs
+  function automatic void push_partner_fc(input logic [7:0] fc_type, input int kind, input int idle_dws = 0);
+    logic [31:0] idle [$];
+    if (idle_dws > 0) u_partner.push_packet(idle, null, idle_dws);
+    u_partner.push_dllp(dllp_dws(flow_control(fc_type, kind, tx_fc_header[kind], tx_fc_data[kind])));
+  endfunction
+
+  // A link reset, with the partner's flow-control DLLPs held back until the
+  // DUT is in Init1 and its InitFC1 groups reach the partner.
+  task automatic restart_held(input int round);
+    real start;
+    drain();
+    u_partner.fc_hold = 1;
+    if (round % 2 == 0) core_reset();
+    else pipe_reset();
+    core_cycles(10);
+    start = $realtime;
+    while (!(u_partner.state != DL_INACTIVE && u_partner.dut_initfc1_seen) &&
+           !waited_too_long(start, "no InitFC1 from the DUT within 3 us of a link reset"))
+      core_cycles(1);
+  endtask
+
+  function automatic bit waited_too_long(input real start, input string failure);
+    if ($realtime - start <= 3000.0) return 0;
+    fail(failure);
+    return 1;
+  endfunction
+
+  task automatic test_dl_init();
+    for (int round = 0; round < 6; round++) recovery_in_init(round);
+    for (int gap = 0; gap <= 20; gap++) initfc2_behind_initfc1(gap);
+    traffic(400.0, 20, 20);
+    drain();
+    check_counters("DL initialization");
+  endtask
+
+  // RECOVERY IN INIT1 AND INIT2
+  // The DUT waits in Init1, or in Init2 once the partner's InitFC1 group has
+  // come, while the PHY holds pipe_l0 low for 300 to 550 beats. The
+  // partner's InitFC1 group, or its InitFC2 group in Init2, goes out in the
+  // first data block after the Recovery, and then the partner lets its own
+  // flow-control DLLPs go.
+  task automatic recovery_in_init(input int round);
+    bit init2;
+    int beats;
+    int done;
+    real start;
+    init2 = round >= 3;
+    beats = 300 + 125 * (round % 3);
+    restart_held(round);
+    if (init2) begin
+      for (int k = 0; k < 3; k++) push_partner_fc(DLLP_INITFC1, k);
+      start = $realtime;
+      while (!u_partner.dut_initfc2_seen && !waited_too_long(start, "no InitFC2 from the DUT after the partner's InitFC1 group"))
+        core_cycles(1);
+    end
+    wait_ns(200.0 + 200.0 * (round % 3));
+    note($sformatf("Recovery in Init%0d for %0d beats", init2 ? 2 : 1, beats));
+    u_partner.recovery_beats = beats;
+    done = u_partner.recovery_done;
+    u_partner.recovery_rate = 1'b1;
+    u_partner.recovery_request = 1;
+    start = $realtime;
+    while (u_partner.phy_state != PHY_REC && $realtime - start < 2000.0) core_cycles(1);
+    for (int k = 0; k < 3; k++) push_partner_fc(init2 ? DLLP_INITFC2 : DLLP_INITFC1, k);
+    while (u_partner.recovery_done == done && $realtime - start < 4000.0) core_cycles(4);
+    if (u_partner.recovery_done == done) fail("Recovery in Init did not complete");
+    u_partner.recovery_beats = 48;
+    u_partner.fc_hold = 0;
+    wait_active();
+    u_crossbar.push_tlp(12);
+    u_partner.queue_tlp(12);
+    drain();
+  endtask
+
+  // INITFC2 BEHIND INITFC1
+  // The partner's InitFC2-P follows its InitFC1 group by 0 to 20 beats, so the
+  // DUT enters Active while its own InitFC2 group goes out. The link then
+  // stays up long enough for the partner to find an UpdateFC on entry missing.
+  task automatic initfc2_behind_initfc1(input int gap);
+    real start;
+    restart_held(gap);
+    start = $realtime;
+    while (u_partner.state != DL_INIT2 && !waited_too_long(start, "the partner did not reach Init2 on the DUT's InitFC1 group"))
+      core_cycles(1);
+    @(posedge pclk_g5);
+    #(0.3);
+    note($sformatf("partner InitFC2-P %0d beats behind its InitFC1 group", gap));
+    for (int k = 0; k < 3; k++) push_partner_fc(DLLP_INITFC1, k);
+    push_partner_fc(DLLP_INITFC2, 0, 8 * gap);
+    u_partner.fc_hold = 0;
+    wait_active();
+    wait_ns(64.0 * core_ns + u_partner.FC_ENTRY_LATE_NS + 20.0);
+  endtask
+
   task automatic test_cut_through();
     int asserted;
     int skipped;
@@ -1759,6 +1976,8 @@ module chert_dll_tb;
       "rate_change": test_rate_change();
       "errors": test_errors();
       "replay": test_replay();
+      "dllp_order": test_dllp_order();
+      "dl_init": test_dl_init();
       "cut_through": begin
         test_cut_through();
         egress_packing();
