@@ -288,11 +288,13 @@ Active      3      TLPs flow in both directions; Ack, Nak and UpdateFC are sent
   has been received. Their credits become the partner's limits.
 - Init2 goes to Active once an InitFC2 or UpdateFC of any type, or a TLP that
   passes its LCRC check, has been received.
-- In Init1 and Init2 the three InitFC DLLPs are sent in consecutive beats,
-  then again on a fixed schedule of 64 cycles, with the credits on the
-  ``fab_rx_fc_`` inputs. A change of state starts the new state's group
-  at once, or once ``pipe_l0`` is high again. The schedule holds while ``pipe_l0`` is low, and a group that
-  falls due during an ordered-set slot follows the slot.
+- In Init1 and Init2 the three InitFC DLLPs are sent in consecutive beats
+  while the TX FIFO is nearly empty, and otherwise each within 16 cycles of
+  the one before. The group is sent again on a fixed schedule of 64
+  cycles, with the credits on the ``fab_rx_fc_`` inputs. A change of state
+  starts the new state's group at once, or once ``pipe_l0`` is high again.
+  The schedule holds while ``pipe_l0`` is low, and a group that falls due
+  during an ordered-set slot follows the slot.
 - A TLP received in Init2 is handled as in Active, because the partner may
   reach Active first. An Ack or Nak that falls due in Init2 is sent on entry
   to Active. A TLP in Inactive or Init1, an UpdateFC in Init1, and an Ack or
