@@ -626,7 +626,12 @@ A counter (access RC) is 16 bits in bits 15:0 and stops at ``0xFFFF``. A
 write of any value with any strobe clears it. When a clear and an event meet
 in one cycle the clear comes first, so the counter reads 1 after it. Two events
 in one cycle (two bad TLPs in one beat) count two. Counters are cleared by
-``s_axi_aresetn`` and by writes only, never by the other resets.
+``s_axi_aresetn`` and by writes only, never by the other resets. A link reset
+clears the pipelines, so an event whose cause is still inside the block when
+the reset takes effect is lost with it: a received TLP whose LCRC DW entered
+within the ingress latency bound before that, and a ``TX_UNDERRUN`` whose EDB
+left within 8 pclk cycles before the reset pin fell. Every event that has
+left its unit by then is counted.
 
 AXI behaviour
 ~~~~~~~~~~~~~
