@@ -245,7 +245,7 @@ signoff: handoff timing-final
 	tests/cases/same_rate_sweep_cases.sh $(OWN_DIR)/same_rate_sweep_cases > $(OWN_DIR)/same_rate_sweep_cases.log 2>&1 \
 	  || echo same_rate_sweep_cases >> $(OWN_DIR)/failed
 	tests/cases/check_cases.sh > $(OWN_DIR)/check_cases.log 2>&1 || echo check_cases >> $(OWN_DIR)/failed
-	tests/equiv/run.sh $(OWN_DIR)/mutant_proofs > $(OWN_DIR)/mutant_proofs.log 2>&1 || echo mutant_proofs >> $(OWN_DIR)/failed
+	JOBS=8 tests/equiv/run.sh $(OWN_DIR)/mutant_proofs > $(OWN_DIR)/mutant_proofs.log 2>&1 || echo mutant_proofs >> $(OWN_DIR)/failed
 	tests/cases/flush_dip.sh $(CURDIR)/$(OWN_DIR)/flush_dip > $(OWN_DIR)/flush_dip.log 2>&1 || echo flush_dip >> $(OWN_DIR)/failed
 	status=0; \
 	CHECK_PART=layout CHECK_WORK=$(OWN_DIR)/views $(OPENROAD) -exit -no_init scripts/check_views.tcl \

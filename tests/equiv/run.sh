@@ -5,29 +5,42 @@ cd "$(dirname "$0")/../.."
 # Every proof in tests/equiv must pass. Every case in tests/cases/equiv_*
 # weakens one fact of a proof and must fail, which shows that the proof
 # checks something. An error or an undecided engine fails the run. sby reads
-# the files of a .sby from the folder that it runs in.
+# the files of a .sby from the folder that it runs in. JOBS proofs run at
+# once, each on one core; the results are printed in file order.
 work="$(realpath -m "${1:-build/equiv}")"
+jobs="${JOBS:-1}"
 mkdir -p "$work"
 status=0
 
-for proof in tests/equiv/*.sby; do
+run_one() {
+  local file="$1"
+  local name
+  name="$(basename "$file" .sby)"
+  (cd "$(dirname "$file")" && sby -f -d "$work/$name" "$(basename "$file")") > "$work/$name.log" 2>&1
+}
+export -f run_one
+export work
+
+proofs=(tests/equiv/*.sby)
+cases=(tests/cases/equiv_*.sby)
+printf '%s\n' "${proofs[@]}" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$1"' _ {}
+
+for proof in "${proofs[@]}"; do
   name="$(basename "$proof" .sby)"
-  (cd "$(dirname "$proof")" && sby -f -d "$work/$name" "$(basename "$proof")") > "$work/$name.log" 2>&1
-  if grep -q "DONE (PASS" "$work/$name.log"; then
+  if grep -q "DONE (PASS" "$work/$name.log" 2>/dev/null; then
     echo "proof $name: pass"
   else
-    echo "proof $name: $(grep -o 'DONE ([A-Z]*' "$work/$name.log" || echo 'no result')"
+    echo "proof $name: $(grep -o 'DONE ([A-Z]*' "$work/$name.log" 2>/dev/null || echo 'no result')"
     status=1
   fi
 done
 
-for case in tests/cases/equiv_*.sby; do
+for case in "${cases[@]}"; do
   name="$(basename "$case" .sby)"
-  (cd "$(dirname "$case")" && sby -f -d "$work/$name" "$(basename "$case")") > "$work/$name.log" 2>&1
-  if grep -q "DONE (FAIL" "$work/$name.log"; then
+  if grep -q "DONE (FAIL" "$work/$name.log" 2>/dev/null; then
     echo "case $name: fails as it must"
   else
-    echo "case $name: $(grep -o 'DONE ([A-Z]*' "$work/$name.log" || echo 'no result'), expected FAIL"
+    echo "case $name: $(grep -o 'DONE ([A-Z]*' "$work/$name.log" 2>/dev/null || echo 'no result'), expected FAIL"
     status=1
   fi
 done
