@@ -1,7 +1,9 @@
 module chert_crossbar
   import chert_ref_pkg::*;
   import chert_bench_pkg::*;
-(
+#(
+  parameter int SLOTS = 2                   // TLP starts per egress beat, as the DUT is built
+) (
   input  logic         clk_core,
   input  logic         fab_rx_valid,
   input  logic [255:0] fab_rx_data,
@@ -181,7 +183,7 @@ module chert_crossbar
         if (pending.size() == 0 && auto_on)
           pending.push_back(make_tlp($urandom_range(auto_min, auto_max),
                                      $urandom_range(99) < auto_nullify_percent));
-        if (pending.size() == 0 || starts == 2) break;
+        if (pending.size() == 0 || starts == SLOTS) break;
         current = pending.pop_front();
         current_position = 0;
         beat_start[starts] = 1'b1;

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module chert_dll_tb;
+module chert_dll_tb #(
+  parameter int SLOTS = 2
+);
   import chert_ref_pkg::*;
   import chert_bench_pkg::*;
 
@@ -84,9 +86,9 @@ module chert_dll_tb;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
 
-  chert_dll dut (.*);
-  chert_link_partner u_partner (.*);
-  chert_crossbar u_crossbar (.*);
+  chert_dll #(.SLOTS(SLOTS)) dut (.*);
+  chert_link_partner #(.SLOTS(SLOTS)) u_partner (.*);
+  chert_crossbar #(.SLOTS(SLOTS)) u_crossbar (.*);
   chert_axi_master u_axi (.*);
 
   // ==================================================================

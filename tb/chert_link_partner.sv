@@ -1,7 +1,9 @@
 module chert_link_partner
   import chert_ref_pkg::*;
   import chert_bench_pkg::*;
-(
+#(
+  parameter int SLOTS = 2                   // as the DUT is built
+) (
   input  logic         pclk_g5,
   input  logic         pclk_g4,
   output logic [255:0] pipe_rx_data,
@@ -152,6 +154,10 @@ module chert_link_partner
   int cut_mode = 0;                         // 1 at the next block end, 2 with pipe_l0
   int l0_cut_quiet = 0;
   int skp_sent = 0;
+  real reader_free = 0.0;                   // the DUT's RX FIFO reader has caught up with the link from here
+  real split_wait = 0.0;
+  int beat_starts = 0;
+  int beats_since_wait = 100;
 
   // RECEIVE DEFRAMER
   typedef enum int {RXM_CLOSED, RXM_BOUNDARY, RXM_TLP, RXM_DLLP} rx_mode_e;
@@ -764,9 +770,10 @@ module chert_link_partner
     record = out_rec.pop_front();
     if (record != null) begin
       record.t_sample.push_back(beat_time);
-      record.bound.push_back(ingress_bound_ns(period(), core_ns));
+      record.bound.push_back(ingress_bound_ns(period(), core_ns) + split_wait);
       record.link_beat.push_back(link_beat);
       record.sent_dws++;
+      if (record.sent_dws == 1) beat_starts++;
       if (record.sent_dws == record.dws.size()) last_tlp_sample = beat_time;
     end
     return dw;
@@ -865,8 +872,25 @@ module chert_link_partner
           stream_open = 1;
         end
       end
+
+      // With one slot the DUT reads a beat with two TLP starts in two cycles,
+      // so the beats behind it can wait in its RX FIFO. Their ingress bound
+      // grows by the whole cycles of that wait, and by one more until nine
+      // beats after a split or the end of a wait, because the reader makes up
+      // a cycle only at its spare cycle, one in nine at Gen5.
+      split_wait = 0.0;
+      if (SLOTS == 1) begin
+        if (reader_free > beat_time) split_wait = core_ns * $ceil((reader_free - beat_time) / core_ns - 0.001);
+        beats_since_wait = split_wait > 0.0 ? 0 : beats_since_wait + 1;
+        if (beats_since_wait < 9) split_wait += core_ns;
+      end
+      beat_starts = 0;
       if (block_is_os) stream = ordered_set_beat(phy_state != PHY_L0);
       else for (int i = 0; i < 8; i++) stream[i] = next_dw(i);
+      if (SLOTS == 1 && (!block_is_os || start)) begin
+        reader_free = (reader_free > beat_time ? reader_free : beat_time) + (beat_starts > 1 ? 2.0 : 1.0) * core_ns;
+        if (beat_starts > 1) beats_since_wait = 0;
+      end
       block_beat = (block_beat + 1) % 4;
       if (block_beat == 0) begin
         blocks_since_gap++;
