@@ -1147,6 +1147,56 @@ module chert_dll_tb #(
     check_counters("egress packing");
   endtask
 
+  // WHOLE TLPS
+  // The crossbar stores a TLP from a port at another rate whole, so it offers
+  // every beat of it on consecutive cycles, and such a TLP must never run the
+  // TX FIFO dry. The next TLP often starts in the beat that ends the one
+  // before. The partner's TLPs keep Acks due, and the crossbar returns a
+  // posted header credit as each of them arrives, so UpdateFCs are due too.
+  task automatic whole_offers(input real ns);
+    fabric_tlp offered [$];
+    int underruns;
+    int dry;
+    int long_tlps;
+    int delivered;
+    real start;
+    drain();
+    underruns = expected_count[CNT_TX_UNDERRUN];
+    delivered = ingress_delivered.size();
+    long_tlps = 0;
+    u_partner.auto_min = 5;
+    u_partner.auto_max = 40;
+    u_partner.auto_on = 1;
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_on = 0;
+    u_crossbar.filler_max = 7;
+    start = $realtime;
+    while ($realtime - start < ns) begin
+      if (u_crossbar.pending.size() < 2) begin
+        int length;
+        length = $urandom_range(99) < 10 ? $urandom_range(46, 305) : $urandom_range(5, 45);
+        if (length > 45) long_tlps++;
+        u_crossbar.push_tlp(length);
+        offered.push_back(u_crossbar.pending[$]);
+      end
+      rx_fc_header[0] = 8'(rx_fc_header[0] + ingress_delivered.size() - delivered);
+      delivered = ingress_delivered.size();
+      core_cycles(1);
+    end
+    u_partner.auto_on = 0;
+    drain();
+    u_crossbar.filler_max = 0;
+
+    dry = 0;
+    foreach (offered[i]) if (offered[i].link_edb) dry++;
+    note($sformatf("whole TLPs: %0d offered (%0d over 45 DWs) in %0.0f ns with SLOTS = %0d, %0d ran dry, TX_UNDERRUN stepped by %0d",
+                   offered.size(), long_tlps, ns, SLOTS, dry, expected_count[CNT_TX_UNDERRUN] - underruns));
+    if (dry > 0 || expected_count[CNT_TX_UNDERRUN] != underruns)
+      fail($sformatf("whole TLPs: %0d of %0d TLPs offered whole ran the TX FIFO dry with SLOTS = %0d", dry,
+                     offered.size(), SLOTS));
+    check_counters("whole TLPs");
+  endtask
+
   task automatic test_os_slots();
     int granted;
     u_crossbar.auto_min = 64;
@@ -1764,6 +1814,7 @@ module chert_dll_tb #(
       "cut_through": begin
         test_cut_through();
         egress_packing();
+        whole_offers(8000.0);
       end
       "os_slots": test_os_slots();
       "nullify": test_nullify();
@@ -1784,6 +1835,11 @@ module chert_dll_tb #(
         end else begin
           test_same_rate_sweep("Gen5");
         end
+      end
+      "whole_offers": begin
+        // one TLP on a quiet link, whose beats have their latency asserted
+        u_crossbar.push_tlp(12);
+        whole_offers(8000.0);
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
