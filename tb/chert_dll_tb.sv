@@ -1197,6 +1197,78 @@ module chert_dll_tb #(
     check_counters("whole TLPs");
   endtask
 
+  // ONE-SLOT FILL
+  // With one slot a beat takes one TLP start, so minimum-size TLPs can fill
+  // 1.125 x 5 DWs per ns of the 7.88 that the link carries, about 71%. The
+  // crossbar offers one 5-DW TLP in DWs 0 to 4 of every beat, and the partner
+  // sends 5-DW TLPs back to back within the NP header credits, which the
+  // crossbar returns as each TLP arrives. The credit changes and the Acks
+  // keep DLLPs due all the time.
+  localparam int FILL_CREDITS = 12;          // NP headers advertised at link-up
+  localparam real FILL_PASS_PCT = 68.0;
+
+  task automatic one_slot_fill();
+    int consumed;
+    int delivered;
+    int ready_low;
+    int cycles;
+    real window_start;
+    real capacity;
+    real fill;
+    if (SLOTS != 1) begin
+      fail($sformatf("one-slot fill: the bench is built with SLOTS = %0d", SLOTS));
+      return;
+    end
+    write_limits(256, 384);
+    consumed = 0;
+    delivered = ingress_delivered.size();
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 5;
+    u_crossbar.auto_max = 5;
+    u_crossbar.auto_on = 1;
+
+    // partner within its credits, crossbar returning them
+    fork
+      while (u_crossbar.auto_on) begin
+        while (u_partner.request_length.size() < 2 && 8'(u_partner.dut_fc_header[1] - 8'(consumed)) inside {[1:128]}) begin
+          u_partner.queue_tlp(5);
+          consumed++;
+        end
+        rx_fc_header[1] = 8'(FILL_CREDITS + ingress_delivered.size() - delivered);
+        core_cycles(1);
+      end
+    join_none
+
+    wait_ns(1000.0);
+    window_tx_tlp_dws = 0;
+    window_tx_dllp_dws = 0;
+    window_tx_idle_dws = 0;
+    window_rx_tlp_dws = 0;
+    window_start = $realtime;
+    window_on = 1;
+    ready_low = 0;
+    cycles = 0;
+    while ($realtime - window_start < 10000.0) begin
+      core_cycles(1);
+      cycles++;
+      if (fab_tx_ready !== 1'b1) ready_low++;
+    end
+    window_on = 0;
+    capacity = ($realtime - window_start) / pclk_ns * 8.0 * 64.0 / 65.0;
+    u_crossbar.auto_on = 0;
+    drain();
+
+    fill = 100.0 * window_tx_tlp_dws / capacity;
+    note($sformatf("one-slot fill: egress %0d TLP DWs, %0d DLLP DWs, %0d IDL DWs of %0.0f link DW slots, fab_tx_ready low in %0d of %0d cycles; ingress %0d TLP DWs",
+                   window_tx_tlp_dws, window_tx_dllp_dws, window_tx_idle_dws, capacity, ready_low, cycles,
+                   window_rx_tlp_dws));
+    $display("FIGURE one_slot_fill_pct %0.2f", fill);
+    if (fill < FILL_PASS_PCT)
+      fail($sformatf("one-slot fill: egress TLP DWs fill %0.2f%% of the link, under %0.1f%%", fill, FILL_PASS_PCT));
+    write_limits(64, 384);
+    check_counters("one-slot fill");
+  endtask
+
   task automatic test_os_slots();
     int granted;
     u_crossbar.auto_min = 64;
@@ -1805,6 +1877,7 @@ module chert_dll_tb #(
       tx_fc_data = '{12'h100, 12'h020, 12'h000};
       tx_fc_time = $realtime;
     end
+    if (test == "one_slot_fill") rx_fc_header[1] = 8'(FILL_CREDITS);
     wait_active();
     case (test)
       "workload": test_workload();
@@ -1841,6 +1914,7 @@ module chert_dll_tb #(
         u_crossbar.push_tlp(12);
         whole_offers(8000.0);
       end
+      "one_slot_fill": one_slot_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
