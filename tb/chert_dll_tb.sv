@@ -1595,6 +1595,111 @@ module chert_dll_tb #(
     check_counters("core reset");
   endtask
 
+  // COUNTER EVENT AT A LINK RESET
+  // Each try sends one 5-DW TLP with a bad LCRC on a quiet link and asserts a
+  // link reset 0.4 ns, or one or two cycles more, after the edge of its verdict
+  // beat on the fabric, so that the reset acts in the cycles where RX_LCRC_ERR
+  // counts it. s_axi_aclk rises with the first or with the second clk_core
+  // edge that samples the reset. Whether the event counts must not depend on
+  // that phase, and with the reset a cycle later it must count. The tries
+  // cover both link resets, each delay and each phase.
+  // The LCRC sits in DW 4, because the verdict of an LCRC in DW 7 waits for
+  // the next beat, whose arrival against the reset varies with pclk.
+  task automatic counter_at_link_reset();
+    int outcome [2][3][2];         // reset, delay, phase: -1 unseen, 0 lost, 1 counted, 2 both
+    string reset_name [2] = '{"rst_core_n", "pipe_rst_n"};
+    string edge_name [2] = '{"first", "second"};
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int missing;
+    int tries;
+
+    foreach (outcome[r, d, a]) outcome[r][d][a] = -1;
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    tries = 0;
+    missing = 12;
+    while (missing > 0 && tries < 40) begin
+      int reset;
+      int delay;
+      int phase;
+      int change;
+      bit rose;
+      real verdict;
+      real start;
+
+      drain();
+      u_axi.read(counter_offset(CNT_RX_LCRC_ERR), count_before);
+      u_partner.queue_tlp(5, 0, INJECT_BAD_LCRC);
+
+      // the verdict beat and the s_axi_aclk phase at its edge
+      start = $realtime;
+      verdict = -1.0;
+      while (verdict < 0.0 && $realtime - start < 300.0) begin
+        core_cycles(1);
+        if (fab_rx_valid === 1'b1 && fab_rx_end[0] === 1'b1 && fab_rx_end_bad[0] === 1'b1) verdict = $realtime - 0.1;
+      end
+      if (verdict < 0.0) begin
+        fail("link reset sweep: no verdict beat for the TLP with a bad LCRC");
+        return;
+      end
+      rose = last_aclk_rise > verdict - 0.01;
+
+      // the first reset and delay that this phase still lacks
+      reset = tries % 2;
+      delay = tries % 3;
+      for (int r = 1; r >= 0; r--)
+        for (int d = 2; d >= 0; d--)
+          if (outcome[r][d][rose ^ (d % 2)] < 0) begin
+            reset = r;
+            delay = d;
+          end
+      phase = rose ^ (delay % 2);
+
+      #(0.3 + delay * core_period);
+      if (reset == 0) core_reset();
+      else pipe_reset();
+      wait_active();
+      u_axi.read(counter_offset(CNT_RX_LCRC_ERR), count_after);
+      change = int'(count_after) - int'(count_before);
+      note($sformatf("link reset sweep: %s %0d cycles after the verdict beat, s_axi_aclk rising with the %s edge that samples it, RX_LCRC_ERR steps by %0d",
+                     reset_name[reset], delay, edge_name[phase], change));
+      if (change < 0 || change > 1) fail($sformatf("link reset sweep: RX_LCRC_ERR stepped by %0d for one TLP", change));
+      else if (outcome[reset][delay][phase] < 0) begin
+        outcome[reset][delay][phase] = change;
+        missing--;
+      end else if (outcome[reset][delay][phase] != change) begin
+        outcome[reset][delay][phase] = 2;
+      end
+      tries++;
+    end
+    note($sformatf("link reset sweep: %0d tries", tries));
+
+    // the same count at both phases, and always from one cycle after the verdict
+    foreach (outcome[r, d]) begin
+      if (outcome[r][d][0] < 0 || outcome[r][d][1] < 0)
+        fail($sformatf("link reset sweep: %0d tries did not reach %s %0d cycles after a verdict beat at both s_axi_aclk phases",
+                       tries, reset_name[r], d));
+      else if (outcome[r][d][0] != outcome[r][d][1] || outcome[r][d][0] == 2)
+        fail($sformatf("link reset sweep: RX_LCRC_ERR %s with s_axi_aclk rising with the second edge that samples the reset and %s with the first (%s %0d cycles after the verdict beat)",
+                       outcome_text(outcome[r][d][1]), outcome_text(outcome[r][d][0]), reset_name[r], d));
+      else if (d > 0 && outcome[r][d][0] != 1)
+        fail($sformatf("link reset sweep: RX_LCRC_ERR lost the event with %s asserted %0d cycles after the verdict beat",
+                       reset_name[r], d));
+    end
+
+    // The Nak and the event of a TLP that a reset met are counted or not as the reset fell.
+    u_axi.write(counter_offset(CNT_RX_LCRC_ERR), 32'h0);
+    u_axi.write(counter_offset(CNT_TX_NAK), 32'h0);
+    expected_count[CNT_RX_LCRC_ERR] = 0;
+    expected_count[CNT_TX_NAK] = 0;
+    check_counters("link reset sweep");
+  endtask
+
+  function automatic string outcome_text(input int outcome);
+    return outcome == 1 ? "counts the event" : outcome == 0 ? "loses the event" : "counts it in some tries only";
+  endfunction
+
   task automatic test_reset_pipe();
     logic [31:0] data;
     u_axi.write(REG_SCRATCH, 32'hC3C3_0001);
@@ -1897,7 +2002,10 @@ module chert_dll_tb #(
         test_idle_latency("Gen4");
         check_counters("idle latency");
       end
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        counter_at_link_reset();
+      end
       "reset_pipe": test_reset_pipe();
       "reset_all": test_reset_all();
       "regs": test_regs();
