@@ -1,9 +1,11 @@
 Chert-DLL testbench
 ===================
 
-The top-level testbench ``chert_dll_tb`` drives ``chert_dll`` with its default
-parameters through its ports only. It is written from the interface note and
-checks every run against a reference model of the data link layer.
+The top-level testbench ``chert_dll_tb`` drives ``chert_dll`` through its ports
+only. It is written from the interface note and checks every run against a
+reference model of the data link layer. Its parameter ``SLOTS`` (default 2) is
+passed to the DUT and to the crossbar and partner models, and sign-off builds
+it with the default.
 
 Structure
 ---------
@@ -68,7 +70,11 @@ interface note (ingress 3 pclk + 8 ``clk_core`` per DW, egress 5 ``clk_core`` +
 run is asserted, with 2 ps allowed for rounding.
 
 Ingress has no contention with ``SLOTS`` = 2. With ``SLOTS`` = 1 the second
-fabric beat of a split pair is not asserted.
+fabric beat of a split pair is not asserted. The DUT reads a link beat with two
+starts in two cycles, so the beats behind it can wait in the RX FIFO. The
+partner follows that reader, and the bound of such a beat grows by the whole
+cycles that it waits, plus one cycle until nine beats after a split or a wait,
+because the reader makes up a cycle only at its spare cycle.
 
 An egress beat is contended when any of these holds:
 
@@ -138,8 +144,9 @@ run                  covers                                      finding    asse
                      1029-DW TLP whose source stops for 40                  padded to its STP length, and is delivered
                      cycles after its first beat; then a                    once by the replay with its sequence
                      backlog of 30 to 60 DW TLPs with 0 to 3                number; one Nak and one replay for the
-                     fabric DWs between them for 1600 cycles                stopped TLP; at most 10% of the link DWs
-                                                                            idle during the backlog
+                     fabric DWs between them for 1600 cycles;               stopped TLP; at most 10% of the link DWs
+                     then 8 us of TLPs offered whole while                  idle during the backlog; no TLP offered
+                     Acks and UpdateFCs fall due (below)                    whole runs dry
 ``os_slots``         13 transmit slot requests in the middle     R4         EDS in DW 7 of a block's last beat, IDL
                      of long TLPs and one on an idle link                   padding, no TLP split, ``pipe_tx_os_gnt``
                                                                             on the beat after EDS and low within two
@@ -164,9 +171,10 @@ run                  covers                                      finding    asse
 ``reset_core``       ``rst_core_n`` alone in mid-traffic, 32     R5         outputs held under reset, forced end,
                      cycles, twice, the second time with a PHY              ``pipe_dl_down``, restart at sequence 0,
                      that takes the link down only 60 beats                 SCRATCH and counters kept, a fabric TLP
-                     after ``pipe_dl_down`` rises; then a link              and an AXI read in the first cycle after
-                     failure (``pipe_link_up`` low without a
-                     reset)
+                     after ``pipe_dl_down`` rises; then a link              and an AXI read in the first cycle after;
+                     failure (``pipe_link_up`` low without a                RX_LCRC_ERR steps alike at both
+                     reset); then link resets right after the               ``s_axi_aclk`` phases, and always for a
+                     verdict of a TLP with a bad LCRC (below)               reset a cycle or more after the verdict
 ``reset_pipe``       ``pipe_rst_n`` alone for 32 ns, then        R5, R6     as above; registers back to reset values,
                      ``s_axi_aresetn`` alone for 16 cycles                  ``s_axi_aclk`` running, an AXI read in the
                                                                             first allowed cycle
@@ -232,6 +240,57 @@ phase, then feeds the script that log cut in half, which it must refuse, and
 judges the same sweep against 90% of the bound, where it must find beats
 over it. Both are caught: the cut log is refused because the run did not end,
 and 46 of the 336 judged beats are over 90% of the bound.
+
+Whole TLPs
+----------
+
+The crossbar stores a TLP from a port at another rate whole and then offers
+every beat of it on consecutive cycles, and such a TLP must never run the TX
+FIFO dry. The last step of ``cut_through`` offers TLPs in this way for 8 us.
+Most are 5 to 45 DWs and one in ten is 46 to 305 DWs, and each starts 0 to 7
+DWs behind the one before, often in the beat that ends it. The partner sends
+TLPs of 5 to 40 DWs meanwhile, so Acks fall due, and the crossbar returns a
+posted header credit as each of them reaches the fabric, so UpdateFCs fall due
+as well. The step fails when any TLP that it offered ends with EDB or
+TX_UNDERRUN steps, whether ``fab_tx_ready`` fell inside the TLP or not.
+``+test=whole_offers`` runs the step alone, after one TLP on a quiet link.
+
+One slot
+--------
+
+``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and runs
+``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
+fails on a failed run and on a log that lacks its test's summary line or the
+bench's last line. It takes about 80 s on three cores, almost all of it the
+build.
+
+``one_slot_fill`` measures the egress fill of minimum-size TLPs both ways. The
+crossbar offers one 5-DW TLP in DWs 0 to 4 of every beat with
+``fab_tx_valid`` always high. The partner sends 5-DW TLPs back to back within
+the NP header credits that the DUT advertises, 12 at link-up, and the crossbar
+returns each credit as its TLP reaches the fabric, so UpdateFCs and Acks
+(ACK_LIMIT 256) are due nearly all the time. Over 10 us the run prints
+``FIGURE one_slot_fill_pct``, the egress TLP DWs as a share of the link's DW
+slots (8 x 64/65 per pclk), and fails under 68%. One start per cycle allows
+1.125 x 5 DWs per ns, or 71.4%, and the same stimulus with no DLLP due reaches
+it.
+
+Counters at a link reset
+------------------------
+
+Counters are cleared only by ``s_axi_aresetn`` and by writes, so an event just
+before a link reset must still count. The last step of ``reset_core`` sends a
+5-DW TLP with a bad LCRC in DW 4 on a quiet link and asserts ``rst_core_n`` or
+``pipe_rst_n`` 0.4 ns after the edge of its verdict beat on the fabric, or one
+or two cycles later. The ``clk_core`` edges that sample the reset then have a
+fixed place against the event, and ``s_axi_aclk`` rises with the first or the
+second of them, as the TLP happens to fall. The step repeats until it has met
+every reset, delay and phase, at most 40 times (18 at seed 1). RX_LCRC_ERR,
+read once the link is Active again, must step alike at both phases, and by one
+for a reset asserted a cycle or more after the verdict beat. The LCRC is kept
+out of DW 7, because the report of such a TLP waits for the next beat.
+RX_LCRC_ERR and TX_NAK are then cleared by writes, since the count and the Nak
+of a TLP that a reset met depend on where the reset fell.
 
 Lost Nak
 --------
@@ -1515,6 +1574,14 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 Gaps
 ----
 
+- The one-slot tests run only in ``scripts/one_slot_bench.sh``, outside
+  sign-off. There the ingress bound of a beat behind a split pair allows one
+  cycle more than the reader needs.
+- With one slot, 24 NP header credits outstanding for back-to-back 5-DW TLPs
+  fill the RX FIFO within 700 ns, far below the interface note's guide of
+  about 150, so ``one_slot_fill`` advertises 12.
+- The link reset sweep meets the counter event with the reset only while the
+  event is launched two to four cycles after the verdict beat.
 - The crossbar does not hold egress traffic to the partner's credits, and the
   partner does not check the credits that the DUT advertises.
 - A clear and an event in one cycle cannot be aligned from the ports, so the
