@@ -3,9 +3,10 @@ Chert-DLL testbench
 
 The top-level testbench ``chert_dll_tb`` drives ``chert_dll`` through its ports
 only. It is written from the interface note and checks every run against a
-reference model of the data link layer. Its parameter ``SLOTS`` (default 2) is
-passed to the DUT and to the crossbar and partner models, and sign-off builds
-it with the default.
+reference model of the data link layer. Its parameter ``SLOTS`` (default 2)
+tells the crossbar and partner models how the DUT is built. Sign-off builds
+both with their defaults, and a bench may not override the design's
+parameters.
 
 Structure
 ---------
@@ -258,7 +259,8 @@ TX_UNDERRUN steps, whether ``fab_tx_ready`` fell inside the TLP or not.
 One slot
 --------
 
-``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and runs
+``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and the DUT
+from a copy of ``chert_dll.sv`` whose default is one slot, and runs
 ``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
 fails on a failed run and on a log that lacks its test's summary line or the
 bench's last line. It takes about 80 s on three cores, almost all of it the

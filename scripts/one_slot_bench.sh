@@ -5,10 +5,11 @@ usage() {
   cat <<'TEXT'
 Usage: scripts/one_slot_bench.sh [--seed N] [--jobs N] [--work DIR] [--reuse]
 
-Builds the testbench with SLOTS = 1 and runs its two one-slot tests: whole_offers, in which
-TLPs offered whole by the crossbar must never run the TX FIFO dry, and one_slot_fill, in which
-minimum-size TLPs both ways must fill at least 68% of the egress link. Exits 1 when a run fails,
-or when its log lacks the test's own summary or the bench's last line.
+Builds the testbench with SLOTS = 1, from a copy of rtl/chert_dll.sv in the work folder, and runs
+its two one-slot tests: whole_offers, in which TLPs offered whole by the crossbar must never run
+the TX FIFO dry, and one_slot_fill, in which minimum-size TLPs both ways must fill at least 68% of
+the egress link. Exits 1 when a run fails, or when its log lacks the test's own summary or the
+bench's last line.
 
   --seed N     phase of the PHY clocks against clk_core and the random choices (default 1)
   --jobs N     build jobs and runs at once (default 2)
@@ -43,6 +44,14 @@ cd "$ROOT"
 sources="$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')" ||
   { echo "ONE SLOT BENCH FAIL: design.json cannot be read"; exit 1; }
 period="$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')"
+
+# The bench may not override the design's parameters, so the top is built
+# from a copy whose default is one slot, and the bench models get -GSLOTS=1.
+mkdir -p "$WORK/rtl"
+sed 's/^\(  parameter int SLOTS = \)2$/\11/' rtl/chert_dll.sv > "$WORK/rtl/chert_dll.sv"
+grep -q "^  parameter int SLOTS = 1$" "$WORK/rtl/chert_dll.sv" ||
+  { echo "ONE SLOT BENCH FAIL: the SLOTS default of rtl/chert_dll.sv is not 2"; exit 1; }
+sources="${sources/rtl\/chert_dll.sv/$WORK/rtl/chert_dll.sv}"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 kit=""
 for model in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do

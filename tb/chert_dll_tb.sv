@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module chert_dll_tb #(
-  parameter int SLOTS = 2
+  parameter int SLOTS = 2                   // as rtl/chert_dll.sv is built
 );
   import chert_ref_pkg::*;
   import chert_bench_pkg::*;
@@ -86,7 +86,7 @@ module chert_dll_tb #(
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
 
-  chert_dll #(.SLOTS(SLOTS)) dut (.*);
+  chert_dll dut (.*);
   chert_link_partner #(.SLOTS(SLOTS)) u_partner (.*);
   chert_crossbar #(.SLOTS(SLOTS)) u_crossbar (.*);
   chert_axi_master u_axi (.*);
