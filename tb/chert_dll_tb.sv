@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module chert_dll_tb;
+module chert_dll_tb #(
+  parameter int SLOTS = 2                   // as rtl/chert_dll.sv is built
+);
   import chert_ref_pkg::*;
   import chert_bench_pkg::*;
 
@@ -85,8 +87,8 @@ module chert_dll_tb;
   wire [1:0] s_axi_rresp;
 
   chert_dll dut (.*);
-  chert_link_partner u_partner (.*);
-  chert_crossbar u_crossbar (.*);
+  chert_link_partner #(.SLOTS(SLOTS)) u_partner (.*);
+  chert_crossbar #(.SLOTS(SLOTS)) u_crossbar (.*);
   chert_axi_master u_axi (.*);
 
   // ==================================================================
@@ -1362,6 +1364,128 @@ module chert_dll_tb;
     check_counters("egress packing");
   endtask
 
+  // WHOLE TLPS
+  // The crossbar stores a TLP from a port at another rate whole, so it offers
+  // every beat of it on consecutive cycles, and such a TLP must never run the
+  // TX FIFO dry. The next TLP often starts in the beat that ends the one
+  // before. The partner's TLPs keep Acks due, and the crossbar returns a
+  // posted header credit as each of them arrives, so UpdateFCs are due too.
+  task automatic whole_offers(input real ns);
+    fabric_tlp offered [$];
+    int underruns;
+    int dry;
+    int long_tlps;
+    int delivered;
+    real start;
+    drain();
+    underruns = expected_count[CNT_TX_UNDERRUN];
+    delivered = ingress_delivered.size();
+    long_tlps = 0;
+    u_partner.auto_min = 5;
+    u_partner.auto_max = 40;
+    u_partner.auto_on = 1;
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_on = 0;
+    u_crossbar.filler_max = 7;
+    start = $realtime;
+    while ($realtime - start < ns) begin
+      if (u_crossbar.pending.size() < 2) begin
+        int length;
+        length = $urandom_range(99) < 10 ? $urandom_range(46, 305) : $urandom_range(5, 45);
+        if (length > 45) long_tlps++;
+        u_crossbar.push_tlp(length);
+        offered.push_back(u_crossbar.pending[$]);
+      end
+      rx_fc_header[0] = 8'(rx_fc_header[0] + ingress_delivered.size() - delivered);
+      delivered = ingress_delivered.size();
+      core_cycles(1);
+    end
+    u_partner.auto_on = 0;
+    drain();
+    u_crossbar.filler_max = 0;
+
+    dry = 0;
+    foreach (offered[i]) if (offered[i].link_edb) dry++;
+    note($sformatf("whole TLPs: %0d offered (%0d over 45 DWs) in %0.0f ns with SLOTS = %0d, %0d ran dry, TX_UNDERRUN stepped by %0d",
+                   offered.size(), long_tlps, ns, SLOTS, dry, expected_count[CNT_TX_UNDERRUN] - underruns));
+    if (dry > 0 || expected_count[CNT_TX_UNDERRUN] != underruns)
+      fail($sformatf("whole TLPs: %0d of %0d TLPs offered whole ran the TX FIFO dry with SLOTS = %0d", dry,
+                     offered.size(), SLOTS));
+    check_counters("whole TLPs");
+  endtask
+
+  // ONE-SLOT FILL
+  // With one slot a beat takes one TLP start, so minimum-size TLPs can fill
+  // 1.125 x 5 DWs per ns of the 7.88 that the link carries, about 71%. The
+  // crossbar offers one 5-DW TLP in DWs 0 to 4 of every beat, and the partner
+  // sends 5-DW TLPs back to back within the NP header credits, which the
+  // crossbar returns as each TLP arrives. The credit changes and the Acks
+  // keep DLLPs due all the time.
+  localparam int FILL_CREDITS = 12;          // NP headers advertised at link-up
+  localparam real FILL_PASS_PCT = 68.0;
+
+  task automatic one_slot_fill();
+    int consumed;
+    int delivered;
+    int ready_low;
+    int cycles;
+    real window_start;
+    real capacity;
+    real fill;
+    if (SLOTS != 1) begin
+      fail($sformatf("one-slot fill: the bench is built with SLOTS = %0d", SLOTS));
+      return;
+    end
+    write_limits(256, 384);
+    consumed = 0;
+    delivered = ingress_delivered.size();
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 5;
+    u_crossbar.auto_max = 5;
+    u_crossbar.auto_on = 1;
+
+    // partner within its credits, crossbar returning them
+    fork
+      while (u_crossbar.auto_on) begin
+        while (u_partner.request_length.size() < 2 && 8'(u_partner.dut_fc_header[1] - 8'(consumed)) inside {[1:128]}) begin
+          u_partner.queue_tlp(5);
+          consumed++;
+        end
+        rx_fc_header[1] = 8'(FILL_CREDITS + ingress_delivered.size() - delivered);
+        core_cycles(1);
+      end
+    join_none
+
+    wait_ns(1000.0);
+    window_tx_tlp_dws = 0;
+    window_tx_dllp_dws = 0;
+    window_tx_idle_dws = 0;
+    window_rx_tlp_dws = 0;
+    window_start = $realtime;
+    window_on = 1;
+    ready_low = 0;
+    cycles = 0;
+    while ($realtime - window_start < 10000.0) begin
+      core_cycles(1);
+      cycles++;
+      if (fab_tx_ready !== 1'b1) ready_low++;
+    end
+    window_on = 0;
+    capacity = ($realtime - window_start) / pclk_ns * 8.0 * 64.0 / 65.0;
+    u_crossbar.auto_on = 0;
+    drain();
+
+    fill = 100.0 * window_tx_tlp_dws / capacity;
+    note($sformatf("one-slot fill: egress %0d TLP DWs, %0d DLLP DWs, %0d IDL DWs of %0.0f link DW slots, fab_tx_ready low in %0d of %0d cycles; ingress %0d TLP DWs",
+                   window_tx_tlp_dws, window_tx_dllp_dws, window_tx_idle_dws, capacity, ready_low, cycles,
+                   window_rx_tlp_dws));
+    $display("FIGURE one_slot_fill_pct %0.2f", fill);
+    if (fill < FILL_PASS_PCT)
+      fail($sformatf("one-slot fill: egress TLP DWs fill %0.2f%% of the link, under %0.1f%%", fill, FILL_PASS_PCT));
+    write_limits(64, 384);
+    check_counters("one-slot fill");
+  endtask
+
   task automatic test_os_slots();
     int granted;
     u_crossbar.auto_min = 64;
@@ -1688,6 +1812,111 @@ module chert_dll_tb;
     check_counters("core reset");
   endtask
 
+  // COUNTER EVENT AT A LINK RESET
+  // Each try sends one 5-DW TLP with a bad LCRC on a quiet link and asserts a
+  // link reset 0.4 ns, or one or two cycles more, after the edge of its verdict
+  // beat on the fabric, so that the reset acts in the cycles where RX_LCRC_ERR
+  // counts it. s_axi_aclk rises with the first or with the second clk_core
+  // edge that samples the reset. Whether the event counts must not depend on
+  // that phase, and with the reset a cycle later it must count. The tries
+  // cover both link resets, each delay and each phase.
+  // The LCRC sits in DW 4, because the verdict of an LCRC in DW 7 waits for
+  // the next beat, whose arrival against the reset varies with pclk.
+  task automatic counter_at_link_reset();
+    int outcome [2][3][2];         // reset, delay, phase: -1 unseen, 0 lost, 1 counted, 2 both
+    string reset_name [2] = '{"rst_core_n", "pipe_rst_n"};
+    string edge_name [2] = '{"first", "second"};
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int missing;
+    int tries;
+
+    foreach (outcome[r, d, a]) outcome[r][d][a] = -1;
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    tries = 0;
+    missing = 12;
+    while (missing > 0 && tries < 40) begin
+      int reset;
+      int delay;
+      int phase;
+      int change;
+      bit rose;
+      real verdict;
+      real start;
+
+      drain();
+      u_axi.read(counter_offset(CNT_RX_LCRC_ERR), count_before);
+      u_partner.queue_tlp(5, 0, INJECT_BAD_LCRC);
+
+      // the verdict beat and the s_axi_aclk phase at its edge
+      start = $realtime;
+      verdict = -1.0;
+      while (verdict < 0.0 && $realtime - start < 300.0) begin
+        core_cycles(1);
+        if (fab_rx_valid === 1'b1 && fab_rx_end[0] === 1'b1 && fab_rx_end_bad[0] === 1'b1) verdict = $realtime - 0.1;
+      end
+      if (verdict < 0.0) begin
+        fail("link reset sweep: no verdict beat for the TLP with a bad LCRC");
+        return;
+      end
+      rose = last_aclk_rise > verdict - 0.01;
+
+      // the first reset and delay that this phase still lacks
+      reset = tries % 2;
+      delay = tries % 3;
+      for (int r = 1; r >= 0; r--)
+        for (int d = 2; d >= 0; d--)
+          if (outcome[r][d][rose ^ (d % 2)] < 0) begin
+            reset = r;
+            delay = d;
+          end
+      phase = rose ^ (delay % 2);
+
+      #(0.3 + delay * core_period);
+      if (reset == 0) core_reset();
+      else pipe_reset();
+      wait_active();
+      u_axi.read(counter_offset(CNT_RX_LCRC_ERR), count_after);
+      change = int'(count_after) - int'(count_before);
+      note($sformatf("link reset sweep: %s %0d cycles after the verdict beat, s_axi_aclk rising with the %s edge that samples it, RX_LCRC_ERR steps by %0d",
+                     reset_name[reset], delay, edge_name[phase], change));
+      if (change < 0 || change > 1) fail($sformatf("link reset sweep: RX_LCRC_ERR stepped by %0d for one TLP", change));
+      else if (outcome[reset][delay][phase] < 0) begin
+        outcome[reset][delay][phase] = change;
+        missing--;
+      end else if (outcome[reset][delay][phase] != change) begin
+        outcome[reset][delay][phase] = 2;
+      end
+      tries++;
+    end
+    note($sformatf("link reset sweep: %0d tries", tries));
+
+    // the same count at both phases, and always from one cycle after the verdict
+    foreach (outcome[r, d]) begin
+      if (outcome[r][d][0] < 0 || outcome[r][d][1] < 0)
+        fail($sformatf("link reset sweep: %0d tries did not reach %s %0d cycles after a verdict beat at both s_axi_aclk phases",
+                       tries, reset_name[r], d));
+      else if (outcome[r][d][0] != outcome[r][d][1] || outcome[r][d][0] == 2)
+        fail($sformatf("link reset sweep: RX_LCRC_ERR %s with s_axi_aclk rising with the second edge that samples the reset and %s with the first (%s %0d cycles after the verdict beat)",
+                       outcome_text(outcome[r][d][1]), outcome_text(outcome[r][d][0]), reset_name[r], d));
+      else if (d > 0 && outcome[r][d][0] != 1)
+        fail($sformatf("link reset sweep: RX_LCRC_ERR lost the event with %s asserted %0d cycles after the verdict beat",
+                       reset_name[r], d));
+    end
+
+    // The Nak and the event of a TLP that a reset met are counted or not as the reset fell.
+    u_axi.write(counter_offset(CNT_RX_LCRC_ERR), 32'h0);
+    u_axi.write(counter_offset(CNT_TX_NAK), 32'h0);
+    expected_count[CNT_RX_LCRC_ERR] = 0;
+    expected_count[CNT_TX_NAK] = 0;
+    check_counters("link reset sweep");
+  endtask
+
+  function automatic string outcome_text(input int outcome);
+    return outcome == 1 ? "counts the event" : outcome == 0 ? "loses the event" : "counts it in some tries only";
+  endfunction
+
   task automatic test_reset_pipe();
     logic [31:0] data;
     u_axi.write(REG_SCRATCH, 32'hC3C3_0001);
@@ -1970,6 +2199,7 @@ module chert_dll_tb;
       tx_fc_data = '{12'h100, 12'h020, 12'h000};
       tx_fc_time = $realtime;
     end
+    if (test == "one_slot_fill") rx_fc_header[1] = 8'(FILL_CREDITS);
     wait_active();
     case (test)
       "workload": test_workload();
@@ -1981,6 +2211,7 @@ module chert_dll_tb;
       "cut_through": begin
         test_cut_through();
         egress_packing();
+        whole_offers(8000.0);
       end
       "os_slots": test_os_slots();
       "nullify": test_nullify();
@@ -1990,7 +2221,10 @@ module chert_dll_tb;
         test_idle_latency("Gen4");
         check_counters("idle latency");
       end
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        counter_at_link_reset();
+      end
       "reset_pipe": test_reset_pipe();
       "reset_all": test_reset_all();
       "regs": test_regs();
@@ -2002,6 +2236,12 @@ module chert_dll_tb;
           test_same_rate_sweep("Gen5");
         end
       end
+      "whole_offers": begin
+        // one TLP on a quiet link, whose beats have their latency asserted
+        u_crossbar.push_tlp(12);
+        whole_offers(8000.0);
+      end
+      "one_slot_fill": one_slot_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
