@@ -92,6 +92,7 @@ module chert_dll #(
   logic pclk_muxed;
   logic pclk;
   logic clk_cfg;
+  logic cfg_enable;
   logic g5_enabled;                     // pclk_g5 domain
   logic g4_enabled;                     // pclk_g4 domain
   logic core_rst_n;
@@ -122,10 +123,11 @@ module chert_dll #(
   );
 
   clk_cfg_gate u_clk_cfg_gate (
-    .clk       (clk_core_tree),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .clk_cfg   (clk_cfg)
+    .clk        (clk_core_tree),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .cfg_enable (cfg_enable),
+    .clk_cfg    (clk_cfg)
   );
 
   assign s_axi_aclk = clk_cfg;
@@ -616,6 +618,7 @@ module chert_dll #(
     .clk_cfg            (clk_cfg),
     .rst_n              (cfg_rst_n),
     .clk_core           (clk_core_tree),
+    .cfg_enable         (cfg_enable),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),

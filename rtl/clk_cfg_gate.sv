@@ -3,6 +3,7 @@ module clk_cfg_gate (
   input  logic clk,             // clk_core tree
   input  logic rst_n,           // synchronized core reset
   input  logic scan_mode,
+  output logic cfg_enable,      // clk_cfg rises at the next clk edge
   output logic clk_cfg
 );
 
@@ -13,7 +14,6 @@ module clk_cfg_gate (
   // start settles too.
   logic rst_n_previous;
   logic reset_first;
-  logic cfg_enable;
 
   assign reset_first = rst_n_previous & ~rst_n;
 

@@ -3,6 +3,7 @@ module regs (
   input  logic        clk_cfg,
   input  logic        rst_n,                 // s_axi_aresetn in clk_cfg
   input  logic        clk_core,
+  input  logic        cfg_enable,            // clk_core, clk_cfg rises at the next edge
 
   // AXI4-LITE SLAVE
   input  logic        s_axi_awvalid,
@@ -77,13 +78,15 @@ module regs (
   localparam logic [11:0] ADDR_COUNTER_BASE = 12'h020;
 
   // EVENT CAPTURE
-  // clk_cfg edges fall on every other clk_core edge and the paths between the
-  // two are timed. Each cfg edge registers the events of the two core cycles
-  // before it, the older one held in a core flop. The counters add that sum
-  // one cfg cycle later, so the add has a whole cfg period.
+  // clk_cfg edges fall on every other clk_core edge, but the first cycle of a
+  // link reset can stretch one clk_cfg period to three core cycles. The core
+  // side therefore sums the events since the last clk_cfg edge, and each
+  // clk_cfg edge registers that sum with the events of the cycle before it.
+  // The counters add the result one clk_cfg cycle later, so the add has a
+  // whole clk_cfg period.
   logic [2:0] event_now [COUNTERS];
-  logic [2:0] event_previous [COUNTERS];
-  logic [3:0] increment [COUNTERS];           // clk_cfg
+  logic [3:0] event_held [COUNTERS];          // at most two core cycles
+  logic [4:0] increment [COUNTERS];           // clk_cfg
 
   assign event_now[0]  = 3'(ev_rx_lcrc_err[0]) + 3'(ev_rx_lcrc_err[1]);
   assign event_now[1]  = 3'(ev_rx_seq_err[0]) + 3'(ev_rx_seq_err[1]);
@@ -101,13 +104,17 @@ module regs (
 
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      event_previous[i] <= event_now[i];
+      if (cfg_enable) begin
+        event_held[i] <= '0;
+      end else begin
+        event_held[i] <= event_held[i] + 4'(event_now[i]);
+      end
     end
   end
 
   always_ff @(posedge clk_cfg) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      increment[i] <= 4'(event_now[i]) + 4'(event_previous[i]);
+      increment[i] <= 5'(event_now[i]) + 5'(event_held[i]);
     end
   end
 
@@ -163,8 +170,8 @@ module regs (
   end
 
   // RETRAIN PULSE
-  // retrain_request is high for one cfg cycle, which is two core cycles, so
-  // the core side keeps only its first cycle.
+  // retrain_request is high for one cfg cycle, which is two or three core
+  // cycles, so the core side keeps only its first cycle.
   logic retrain_seen;
 
   always_ff @(posedge clk_core) begin

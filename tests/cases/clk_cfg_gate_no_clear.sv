@@ -5,10 +5,9 @@ module clk_cfg_gate (
   input  logic rst_n,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic scan_mode,
+  output logic cfg_enable,
   output logic clk_cfg
 );
-
-  logic cfg_enable;
 
   always_ff @(posedge clk) begin
     cfg_enable <= ~cfg_enable;
