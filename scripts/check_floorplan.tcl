@@ -43,17 +43,32 @@ foreach {name value} [list core_utilization $target_utilization core_aspect $tar
     fail settings "$name is [set $name], the target is $value"
   }
 }
+
+# Routing layers
+# The pin layers are lists and the router's layers are ranges (M2-M7). A
+# setting that is missing or can't be read fails, since the check would
+# otherwise pass it unseen.
 set tech [$db getTech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-foreach name {pin_layers_horizontal pin_layers_vertical signal_layers} {
+proc routing_level {name} {
+  set layer [$::tech findLayer $name]
+  expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}
+}
+foreach {name form} {pin_layers_horizontal list pin_layers_vertical list route_signal_layers range route_clock_layers range} {
   if {![info exists $name]} {
+    fail settings "$name is not set"
     continue
   }
-  foreach layer [set $name] {
-    set found [$tech findLayer $layer]
-    if {$found eq "NULL" || [$found getRoutingLevel] > $top_level} {
-      fail settings "$name holds $layer, signals stay on M1 to $top_signal_layer"
-    }
+  set value [set $name]
+  set layers $value
+  if {$form eq "range"} {
+    set layers [expr {[regexp {^(\w+)-(\w+)$} $value -> bottom top] ? [list $bottom $top] : {}}]
+  }
+  set levels [lmap layer $layers {routing_level $layer}]
+  if {![llength $levels] || 0 in $levels || ($form eq "range" && [lindex $levels 0] > [lindex $levels 1])} {
+    fail settings "$name is \"$value\", which is not a $form of routing layers"
+  } elseif {[tcl::mathfunc::max {*}$levels] > $top_level} {
+    fail settings "$name is $value, and signals and clocks stay on M1 to $top_signal_layer"
   }
 }
 
