@@ -247,18 +247,8 @@ signoff: handoff timing-final
 	tests/cases/check_cases.sh > $(OWN_DIR)/check_cases.log 2>&1 || echo check_cases >> $(OWN_DIR)/failed
 	tests/equiv/run.sh $(OWN_DIR)/mutant_proofs > $(OWN_DIR)/mutant_proofs.log 2>&1 || echo mutant_proofs >> $(OWN_DIR)/failed
 	tests/cases/flush_dip.sh $(CURDIR)/$(OWN_DIR)/flush_dip > $(OWN_DIR)/flush_dip.log 2>&1 || echo flush_dip >> $(OWN_DIR)/failed
-	status=0; \
-	CHECK_PART=layout CHECK_WORK=$(OWN_DIR)/views $(OPENROAD) -exit -no_init scripts/check_views.tcl \
-	  > $(OWN_DIR)/views_layout.log 2>&1 || status=1; \
-	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  CHECK_PART=flat CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(OWN_DIR)/views \
-	    $(OPENROAD) -exit -no_init scripts/check_views.tcl > $(OWN_DIR)/views_flat_$${mode}_$$corner.log 2>&1 & \
-	done; wait; done; \
-	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  CHECK_PART=model CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(OWN_DIR)/views \
-	    sta -no_init -exit scripts/check_views.tcl > $(OWN_DIR)/views_model_$${mode}_$$corner.log 2>&1 || status=1; \
-	done; done; \
-	[ $$status -eq 0 ] || echo check_views >> $(OWN_DIR)/failed
+	CHECK_WORK=$(OWN_DIR)/views CHECK_MODES="$(MODES)" CHECK_CORNERS="$(CORNERS)" OPENROAD="$(OPENROAD)" \
+	  scripts/check_views.sh > $(OWN_DIR)/views.log 2>&1 || echo check_views >> $(OWN_DIR)/failed
 	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_FIGURES=$(OWN_DIR)/views CHECK_WORK=$(OWN_DIR)/views_cases \
 	  tests/cases/views_cases.sh > $(OWN_DIR)/views_cases.log 2>&1 || echo views_cases >> $(OWN_DIR)/failed
 	tests/cases/scan_shift_cases.sh --db $(BUILD_DIR)/6_final.odb --chains $(BUILD_DIR)/scan_chains.txt \

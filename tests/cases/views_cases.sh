@@ -7,7 +7,9 @@ cd "$(dirname "$0")/../.."
 # the target named by the first word of the case's name, with a finding that
 # the unchanged views do not give. Timing cases are judged in gen5 at SS
 # against the flat figures of the main check, made here if it has not run.
-# Reference cases run the flat part itself, in gen5 at SS.
+# Reference cases run the flat part as make signoff does, through
+# scripts/check_views.sh in every mode at SS, so the status of each of its
+# sessions must reach the result.
 handoff="$(cd "${CHECK_HANDOFF:-build/chert_dll/handoff}" && pwd)"
 figures="${CHECK_FIGURES:-build/own_checks/views}/flat_gen5_SS.txt"
 work="${CHECK_WORK:-build/own_checks/views_cases}"
@@ -19,6 +21,11 @@ run_check() {
   [ "$part" = model ] && tool=sta
   mkdir -p "$folder.work"
   cp "$figures" "$folder.work/"
+  if [ "$part" = flat ]; then
+    CHECK_PARTS=flat CHECK_MODES="gen5 gen4 shift" CHECK_CORNERS=SS CHECK_HANDOFF="$folder" \
+      CHECK_WORK="$folder.work" scripts/check_views.sh 2>&1
+    return
+  fi
   CHECK_PART="$part" CHECK_MODE=gen5 CHECK_CORNER=SS CHECK_HANDOFF="$folder" CHECK_WORK="$folder.work" \
     $tool -no_init -exit scripts/check_views.tcl 2>&1
 }

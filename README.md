@@ -181,8 +181,9 @@ skew per domain), `scripts/check_shares.tcl` (SLVT share, utilization,
 outline), `scripts/scan_shift.sh`, `scripts/four_state.sh`,
 `scripts/rate_change_pulse.sh` (RTL, routed netlist with SDF, routed netlist
 without delays), `scripts/same_rate_sweep.sh` (the egress bound and
-underruns over isolated same-rate TLPs), `scripts/check_views.tcl` (every
-hand-off view read back against the database and flat timing) and
+underruns over isolated same-rate TLPs), `scripts/check_views.sh` and
+`scripts/check_views.tcl` (every hand-off view read back against the
+database and flat timing) and
 `tests/equiv/run.sh` (the proofs behind equivalent mutants) and
 `tests/cases/flush_dip.sh` (the bounded check of the TX FIFO flush and
 `pipe_dl_down` after a short Inactive dip), each with its bad cases under
