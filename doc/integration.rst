@@ -109,8 +109,9 @@ The modes are ``gen5``, ``gen4`` and ``shift``, and the corners SS, TT and FF.
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``scripts/check_views.tcl`` has three parts, and ``make signoff`` runs the
-layout part once and the other two in every mode and corner.
+``scripts/check_views.tcl`` has three parts. For ``make signoff``,
+``scripts/check_views.sh`` runs the layout part once and the other two in
+every mode and corner, and fails if any session fails.
 
 - The layout part reads the database and holds the LEF to it (size, every
   pin with its direction and shapes, the sides and pin layers of the
@@ -148,7 +149,7 @@ a stale view gives: between SS and TT the setup values of these ports move
 by about 20 ps and the output arcs by about 120 ps. A model of the wrong
 corner is caught by its nominal voltage and temperature too.
 
-``tests/cases/views_cases.sh`` runs the check on seven bad copies of the
+``tests/cases/views_cases.sh`` runs the check on eight bad copies of the
 views and fails unless each is caught:
 
 - a LEF pin moved by 1.44 um
@@ -159,6 +160,10 @@ views and fails unless each is caught:
   the PIPE reference from ``at_mean_arrival``
 - a shift SDC that sources the common constraints from the checkout
 - a gen5 SDC whose fabric reference pin is not in the netlist
+- a gen4 SDC whose PIPE reference pin is not in the netlist
+
+The reference cases run the flat part through ``scripts/check_views.sh`` in
+every mode at SS.
 
 We ran each part of the check on the routed database of run
 ``clean_ac17751``, on that run's own views and on views written from the

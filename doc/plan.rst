@@ -105,6 +105,8 @@ signal               source
 ``pclk``             glitch-free mux of ``pclk_g5`` and ``pclk_g4``, then its scan mux
 ``clk_cfg``          clock gate on a ``clk_core`` branch, open every other cycle, forwarded
                      as the port ``s_axi_aclk``
+``cfg_enable``       enable of the ``clk_cfg`` gate, in ``clk_core``: ``clk_cfg`` rises at the
+                     next edge; read by ``regs``
 ``core_rst_n``       ``rst_core_n`` AND ``pipe_rst_n``, synchronized into ``clk_core``
 ``pclk_rst_n``       the same AND, synchronized into pclk
 ``cfg_rst_n``        ``s_axi_aresetn``, synchronized into ``clk_cfg``
@@ -211,13 +213,15 @@ signal                        meaning
 ============================  ================================================================
 
 Every event pulse reaches ``regs`` as a ``clk_core`` pulse. A ``clk_cfg``
-edge comes only on every other ``clk_core`` edge, so ``regs`` holds the events
-of the previous ``clk_core`` cycle in a ``clk_core`` flop, and ``regs``
-therefore has a ``clk_core`` port as well. At each ``clk_cfg`` edge the events
-of both cycles are summed into a ``clk_cfg`` register (``increment``), and the
-counter adds that sum one ``clk_cfg`` cycle later, saturating on the carry of
-a 17-bit sum. Only the 3-bit event sum then has a single ``clk_core`` period
-between the two clocks, and the 16-bit add has the whole 1.7778 ns. An event
+period is two ``clk_core`` cycles, or three at the start of a link reset (see
+clk_cfg), so ``regs`` sums in ``clk_core`` flops the events of every cycle
+since the last ``clk_cfg`` edge, and clears that sum while the gate's enable
+(``cfg_enable``) is high. It therefore has ``clk_core`` ports as well. At each
+``clk_cfg`` edge the held sum and the events of the last cycle are added into
+a ``clk_cfg`` register (``increment``), and the counter adds that sum one
+``clk_cfg`` cycle later, saturating on the carry of a 17-bit sum. Only the
+5-bit event sum then has a single ``clk_core`` period between the two clocks,
+and the 16-bit add has the whole 1.7778 ns. An event
 shows in its counter one ``clk_cfg`` cycle after it is summed, and a clear
 that meets an event in one cycle still reads 1.
 
@@ -1110,7 +1114,9 @@ The gate runs through every reset, because the ``regs`` flops reset
 synchronously and need its edges. The enable flop is cleared in the first
 cycle of the synchronized core reset, so that the phase is known in
 simulation too. At that cycle one ``clk_cfg`` period can stretch to three
-``clk_core`` cycles, and a period is never shorter than two. In shift the
+``clk_core`` cycles, and a period is never shorter than two. ``regs`` takes
+the enable and counts the events of every ``clk_core`` cycle of a period, two
+or three. In shift the
 gate's test enable (``scan_mode``) holds it open, and ``clk_cfg`` follows the
 ``clk_core`` tree.
 
