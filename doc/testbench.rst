@@ -109,8 +109,8 @@ ACK_LIMIT from the writes that the register port takes and from
 ``s_axi_aresetn``, the allocated credits
 from ``fab_rx_fc_*`` at each ``clk_core`` edge, and the entry to Active from
 the rise of ``fab_tx_fc_valid``. A TLP counts as accepted when the model of
-the DUT's receiver gives it a good verdict, and its time is the sample of its
-LCRC DW.
+the DUT's receiver gives it a good verdict. The Ack latency is timed from the
+sample of its LCRC DW, and the order rule from its verdict on the fabric.
 
 - Ack latency. An Ack must arrive at least ACK_LIMIT - 1 pclk cycles after
   the first TLP that it newly covers, which is the one after the last Ack or
@@ -118,24 +118,39 @@ LCRC DW.
   cycle. A duplicate excuses every Ack up to the first one that arrives
   300 ns after it. A Nak is sent at once and is not timed.
 - Order. A TLP whose first fabric beat was taken after an Ack, a Nak or an
-  UpdateFC fell due must not reach the link ahead of it. We place each due
-  time as late as the DUT may find it:
+  UpdateFC fell due must not reach the link ahead of it. The Ack and Nak due
+  times start from the DUT's own verdict, which the fabric port shows. The
+  DUT decides a TLP at the edge that launches its verdict beat (NEXT_RCV_SEQ
+  steps there), one cycle before the crossbar takes that beat. We add the
+  cycles of the plan's Ack and Nak pipeline and an allowance of 3 core cycles
+  for the choice to hold back the fabric input. The allowance covers the
+  register that offers the DLLP to ``tx_mux`` and two cycles in which
+  ``tx_gen`` may still start a TLP that it has taken:
 
   ============================  ==================================================
   DLLP                          falls due
   ============================  ==================================================
-  Ack                           ACK_LIMIT + 2 pclk cycles, the ingress bound and 4
-                                core cycles after the first TLP that it covers,
-                                later by any time with ``pipe_l0`` low, and never
+  Ack                           ACK_LIMIT pclk cycles rounded up to whole core
+                                cycles, then 2 core cycles and the allowance,
+                                from the verdict of the first TLP that it covers,
+                                later by any time with ``pipe_l0`` low (rounded
+                                up to whole core cycles, and one more), and never
                                 while NAK_SCHEDULED is set
-  Nak                           the ingress bound and 4 core cycles after the TLP
+  Nak                           2 core cycles to the outcome report, 1 core cycle
+                                and the allowance, from the verdict of the TLP
                                 that calls for it
   UpdateFC                      65 core cycles after its credits change at the
                                 fabric port (64 cycles and the input register)
   UpdateFC on entry to Active   64 core cycles after ``fab_tx_fc_valid`` rises
   ============================  ==================================================
 
-  Replayed TLPs are not judged by this rule.
+  The Ack timer counts pclk cycles in ``clk_core``, so its limit ends at a core
+  edge. The outcome report of a TLP whose LCRC DW sits in DW 7 waits for the
+  next link beat, where an EDB may follow, so its Nak is later by the time from
+  the sample of that beat to the sample of the next data beat, rounded up to
+  whole core cycles. The UpdateFC times rest on the fabric port already. A
+  TLP taken up to 2 ps after a due time passes, for rounding, and replayed
+  TLPs are not judged by this rule.
 - UpdateFC owed. An UpdateFC meets every change of its type up to the newest
   one whose credits it carries, compared as cumulative values, and after the
   entry to Active any UpdateFC of the type meets the one owed for the entry.
@@ -1672,6 +1687,10 @@ Gaps
   Gen5 only, with Naks that purge nothing.
 - The order rule of the DLLP rules judges new TLPs only. A replayed TLP
   that goes out ahead of a due Ack or Nak is not caught.
+- The order rule times Acks and Naks from the DUT's verdict beat on the
+  fabric. With ``SLOTS`` = 1 a verdict beat that waited in the RX FIFO behind
+  a split pair is not held to the ingress bound, so a late verdict would move
+  the due time with it.
 - The interface sends the three InitFCs of a group back to back, but the
   rule allows 16 cycles between them. The first InitFC2 group after Init1
   has its Cpl DLLP 4 ns behind the NP DLLP, while the DUT waits for a slot.

@@ -68,6 +68,9 @@ package chert_bench_pkg;
     real t_sample [$];
     real bound [$];
     longint link_beat [$];
+    real t_verdict = -1.0;            // fabric edge that takes its verdict beat, -1 until then
+    bit lcrc_in_dw7 = 0;              // its LCRC DW sits in DW 7 of a link beat
+    real t_next_beat = -1.0;          // and the next data beat was sampled here
   endclass
 
   link_tlp ingress_expect [$];

@@ -450,6 +450,7 @@ module chert_crossbar
     if (forced) begin
       if (record.kind == IN_DELIVER) fail($sformatf("ingress TLP %08h cut off by a forced end", record.tag));
     end else begin
+      record.t_verdict = t_edge + core_ns;
       if (record.kind == IN_CUT) fail($sformatf("ingress TLP %08h was cut on the link but ended normally", record.tag));
       if (record.kind == IN_DELIVER && bad != record.expect_bad)
         fail($sformatf("ingress TLP %08h verdict bad=%0d, expected %0d", record.tag, bad, record.expect_bad));

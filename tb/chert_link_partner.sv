@@ -160,6 +160,7 @@ module chert_link_partner
   real split_wait = 0.0;
   int beat_starts = 0;
   int beats_since_wait = 100;
+  link_tlp lcrc_in_dw7 = null;              // waits for the next data beat
 
   // RECEIVE DEFRAMER
   typedef enum int {RXM_CLOSED, RXM_BOUNDARY, RXM_TLP, RXM_DLLP} rx_mode_e;
@@ -413,6 +414,7 @@ module chert_link_partner
     eds_pending = 0;
     stream_open = 0;
     dut_discarding = 0;
+    lcrc_in_dw7 = null;
     rx_reset();
   endfunction
 
@@ -779,6 +781,10 @@ module chert_link_partner
       record.sent_dws++;
       if (record.sent_dws == 1) beat_starts++;
       if (record.sent_dws == record.dws.size()) last_tlp_sample = beat_time;
+      if (record.sent_dws == record.dws.size() && position == 7) begin
+        record.lcrc_in_dw7 = 1;
+        lcrc_in_dw7 = record;
+      end
     end
     return dw;
   endfunction
@@ -877,6 +883,11 @@ module chert_link_partner
         end
       end
 
+      if (lcrc_in_dw7 != null && !block_is_os) begin
+        lcrc_in_dw7.t_next_beat = beat_time;
+        lcrc_in_dw7 = null;
+      end
+
       // With one slot the DUT reads a beat with two TLP starts in two cycles,
       // so the beats behind it can wait in its RX FIFO. Their ingress bound
       // grows by the whole cycles of that wait, and by one more until nine
@@ -916,6 +927,10 @@ module chert_link_partner
   localparam real FC_LATE_NS = 2000.0;      // an UpdateFC still owed this long after it fell due is lost
   localparam real FC_ENTRY_LATE_NS = 500.0; // for the ones on entry to Active, with no replay ahead
   localparam real DUPLICATE_EXCUSE_NS = 300.0;
+  localparam real ACK_CYCLES = 2.0;         // core cycles that an Ack adds to ACK_LIMIT
+  localparam real NAK_CYCLES = 1.0;         // and a Nak to the outcome report
+  localparam real REPORT_CYCLES = 2.0;      // from the verdict to the outcome report
+  localparam real ORDER_ALLOWANCE = 3.0;    // core cycles for a due DLLP to hold back the fabric input
 
   int dut_ack_limit = 64;                   // ACK_LIMIT as the register port last set it
   int rate_epoch = 0;
@@ -1103,13 +1118,37 @@ module chert_link_partner
   endfunction
 
   // DLLP ORDER
+  // The DUT accepts a TLP, or finds it bad, at the edge that launches its
+  // verdict beat, one cycle before the crossbar takes that beat.
+  function automatic real verdict_time(input link_tlp record);
+    return record.t_verdict - core_ns;
+  endfunction
+
+  function automatic real whole_cycles(input real ns);
+    return $ceil(ns / core_ns - 0.001) * core_ns;
+  endfunction
+
   // latest time at which the DUT can have found an Ack for TLP s due; the Ack
-  // timer holds while pipe_l0 is low
+  // timer counts pclk cycles in clk_core and holds while pipe_l0 is low
   function automatic real ack_due_time(input int s);
     real period_high;
+    real paused;
     period_high = accept_epoch[s] == rate_epoch ? pclk_ns : 2.0;
-    return last_sample(accept_record[s]) + ingress_bound_ns(period_high, core_ns) +
-           (accept_limit_high[s] + 2) * period_high + 4.0 * core_ns + (l0_low_ns - accept_l0_low[s]);
+    paused = l0_low_ns - accept_l0_low[s];
+    return verdict_time(accept_record[s]) + whole_cycles(accept_limit_high[s] * period_high) +
+           (ACK_CYCLES + ORDER_ALLOWANCE) * core_ns + (paused > 0.0 ? whole_cycles(paused) + core_ns : 0.0);
+  endfunction
+
+  // The report of a TLP whose LCRC DW sits in DW 7 waits for the next beat,
+  // where an EDB may follow.
+  function automatic bit nak_timed(input link_tlp record);
+    return record.t_verdict >= 0.0 && (!record.lcrc_in_dw7 || record.t_next_beat >= 0.0);
+  endfunction
+
+  function automatic real nak_due_time(input link_tlp record);
+    real edb_wait;
+    edb_wait = record.lcrc_in_dw7 ? whole_cycles(record.t_next_beat - last_sample(record)) : 0.0;
+    return verdict_time(record) + edb_wait + (REPORT_CYCLES + NAK_CYCLES + ORDER_ALLOWANCE) * core_ns;
   endfunction
 
   // A TLP taken from the fabric after an Ack, a Nak or an UpdateFC fell due
@@ -1122,18 +1161,18 @@ module chert_link_partner
     if (source.beat_take.size() == 0) return;
     taken = source.beat_take[0];
     if (nak_record.size() > 0) begin
-      if (sampled(nak_record[0]) && !nak_order_failed) begin
-        due = last_sample(nak_record[0]) + ingress_bound_ns(pclk_ns, core_ns) + 4.0 * core_ns;
-        if (taken > due) begin
+      if (nak_timed(nak_record[0]) && !nak_order_failed) begin
+        due = nak_due_time(nak_record[0]);
+        if (taken > due + 0.002) begin
           nak_order_failed = 1;
           fail($sformatf("TLP %08h taken %0.1f ns after a Nak fell due went out ahead of it", source.tag, taken - due));
         end
       end
     end else if (!dut_rx.nak_scheduled) begin
       first = int'(seq_add(dut_acked, 1));
-      if (accept_record.exists(first) && sampled(accept_record[first]) && ack_order_failed != first) begin
+      if (accept_record.exists(first) && accept_record[first].t_verdict >= 0.0 && ack_order_failed != first) begin
         due = ack_due_time(first);
-        if (taken > due) begin
+        if (taken > due + 0.002) begin
           ack_order_failed = first;
           fail($sformatf("TLP %08h taken %0.1f ns after the Ack of %03h fell due went out ahead of it", source.tag,
                          taken - due, first));
