@@ -1196,3 +1196,67 @@ two TLPs behind it once each and in order. It fails with the earlier
 ``tx_gen_row_starts_rollback`` proves the row rule with nullified TLPs and
 offset starts, and ``replay_buffer_starts`` carries it into the buffer. The
 fix came after release 1.7 and has not been through a full sign-off run.
+
+Faults found at the ports after release 1.7
+-------------------------------------------
+
+Simulation at the ports against the interface found these cases in the
+release 1.7 RTL. Each fix came with a testbench check that fails on the
+earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 20 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A TLP accepted in the cycle in which an Ack was taken got an Ack of
+       its own one cycle later, 12 pclk cycles after it with ACK_LIMIT 64.
+     - medium
+     - The latency flag of the Ack just taken is ignored in the cycle of the
+       take, so the next Ack waits a full ACK_LIMIT.
+     - the link partner's Ack latency rule in every run; ``dllp_order``
+     - passes on RTL
+   * - P2
+     - With P credits changing every 30 to 60 ns, an UpdateFC-Cpl waited
+       without bound (none 265 ns after its change), because the lowest due
+       type always won the one DLLP slot of a packet boundary.
+     - high
+     - Due UpdateFC types take turns in the order P, NP, Cpl after the type
+       last sent, so a due UpdateFC waits for at most two others.
+     - the order rule and the UpdateFC deadline of the link partner in every
+       run; ``dllp_order``
+     - passes on RTL
+   * - P5
+     - After a Recovery in Init1 or Init2, InitFC groups left in a burst,
+       3 to 7 ns apart, and InitFC1 DLLPs after the DLL reached Init2,
+       because the schedule ran on while ``pipe_l0`` was low.
+     - medium
+     - The InitFC timer holds while ``l0_core`` is low and no InitFC is
+       offered, and a group whose state changed meanwhile is dropped.
+     - the InitFC rule of the link partner; ``dl_init``
+     - passes on RTL
+   * - P6
+     - When the DLL entered Active while its own InitFC2 group went out,
+       the type of the InitFC2 taken in the first Active cycle never got an
+       UpdateFC.
+     - medium
+     - Only a taken UpdateFC clears the type's forced update and sets the
+       values sent.
+     - the UpdateFC-on-entry rule of the link partner; ``dl_init``
+     - passes on RTL
+   * - P7
+     - A counter event launched at the edge where the synchronized core
+       reset falls was lost when the ``clk_cfg`` enable was 0, because that
+       ``clk_cfg`` period stretched to three ``clk_core`` cycles and only two
+       were summed.
+     - medium
+     - ``regs`` sums the events of every ``clk_core`` cycle since the last
+       ``clk_cfg`` edge, cleared by the gate's enable (``cfg_enable``).
+     - the link reset sweep at the end of ``reset_core``
+     - passes on RTL
