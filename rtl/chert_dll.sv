@@ -277,6 +277,9 @@ module chert_dll #(
   logic         tx_fifo_room;
   logic         tx_fifo_low;
   logic         gen_slot_req;
+  logic         gen_slot_room;
+  logic         gen_slot_strict;
+  logic         gen_slot_take;
   logic         gen_busy;
   logic         gen_valid;
   logic [255:0] gen_data;
@@ -286,6 +289,7 @@ module chert_dll #(
   logic [7:0]   gen_bad;
   logic [8:0]   gen_row;
   logic [7:0]   gen_skip;
+  logic [3:0]   gen_dllp;
   logic [1:0]   gen_crc_end;
   logic [63:0]  gen_crc_value;
   logic [11:0]  st_next_tx_seq;
@@ -428,6 +432,9 @@ module chert_dll #(
     .fifo_room       (tx_fifo_room),
     .fifo_low        (tx_fifo_low),
     .slot_req        (gen_slot_req),
+    .slot_room       (gen_slot_room),
+    .slot_strict     (gen_slot_strict),
+    .slot_take       (gen_slot_take),
     .gen_busy        (gen_busy),
     .gen_valid       (gen_valid),
     .gen_data        (gen_data),
@@ -437,6 +444,7 @@ module chert_dll #(
     .gen_bad         (gen_bad),
     .gen_row         (gen_row),
     .gen_skip        (gen_skip),
+    .gen_dllp        (gen_dllp),
     .gen_crc_end     (gen_crc_end),
     .gen_crc_value   (gen_crc_value),
     .st_next_tx_seq  (st_next_tx_seq),
@@ -455,9 +463,13 @@ module chert_dll #(
     .gen_bad       (gen_bad),
     .gen_row       (gen_row),
     .gen_skip      (gen_skip),
+    .gen_dllp      (gen_dllp),
     .gen_crc_end   (gen_crc_end),
     .gen_crc_value (gen_crc_value),
     .gen_slot_req  (gen_slot_req),
+    .gen_slot_room (gen_slot_room),
+    .gen_slot_strict (gen_slot_strict),
+    .gen_slot_take (gen_slot_take),
     .replay_active (replay_active),
     .rp_valid      (rp_valid),
     .rp_data       (rp_data),

@@ -23,7 +23,10 @@ module tx_gen #(
   input  logic         rb_room,        // replay buffer holds a whole TLP more
   input  logic         fifo_room,      // TX FIFO takes every word in flight
   input  logic         fifo_low,       // TX FIFO holds at most one word
-  input  logic         slot_req,       // tx_mux asks for a gap between packets
+  input  logic         slot_req,       // a DLLP waits on dtx
+  input  logic         slot_room,      // tx_mux can hold one more DLLP
+  input  logic         slot_strict,    // no new TLP may pass the waiting DLLP
+  output logic         slot_take,      // a hole for the waiting DLLP is placed
   output logic         gen_busy,
 
   // PACKED BEATS TO TX_MUX, ALIGNED WITH THE LCRC
@@ -35,6 +38,7 @@ module tx_gen #(
   output logic [7:0]   gen_bad,        // LCRC DW of a nullified TLP
   output logic [8:0]   gen_row,
   output logic [7:0]   gen_skip,       // skip marker, written to the replay buffer only
+  output logic [3:0]   gen_dllp,       // DW pairs that carry a DLLP taken into a hole
   output logic [1:0]   gen_crc_end,
   output logic [63:0]  gen_crc_value,
 
@@ -234,7 +238,6 @@ module tx_gen #(
   logic [11:0]      nts;
   logic [1:0]       nts_lag;      // good ends of the last run, not yet in nts
   logic [1:0]       nts_lag_next;
-  logic             pause_pend;
   logic             carry_open;   // a TLP runs on from the last beat
   logic [10:0]      carry_rem;    // its DWs still to come
   logic [7:0]       carry_lcov;   // its last covered DW in the next beat
@@ -253,6 +256,7 @@ module tx_gen #(
   logic             run_starts;   // an STP lies in the run
   logic             run_ends_row; // the run decides whether a TLP stays open
   logic             run_open;     // a TLP stays open after the run
+  logic             run_late;     // a DLLP waited while the run was formed
 
   // RUN STAGE
   // One contiguous run of TLP DWs leaves the input register per cycle. It
@@ -273,6 +277,7 @@ module tx_gen #(
   logic             a_starts;
   logic             a_ends_row;
   logic             a_open;
+  logic             a_late;
   logic [11:0]      nts_next;
   logic             carry_open_next;
   logic [10:0]      carry_rem_next;
@@ -430,12 +435,15 @@ module tx_gen #(
     // RUN
     for (int i = 0; i < 8; i++) begin
       avail[i]   = valid && tlp[i] && (4'(i) >= cons);
-      blocked[i] = avail[i] && smask[i] && (stop_new || pause_pend);
+      blocked[i] = avail[i] && smask[i] && stop_new;
     end
     // RUN LIMITS
+    // While a DLLP waits, a run also stops in front of an STP that follows
+    // the end of another TLP, so that the hole can go between them.
     for (int i = 0; i < 8; i++) begin
       seen[i]    = (avail & below[i]) != 8'd0;
-      stop_at[i] = blocked[i] || (seen[i] && (!avail[i] || (i > 0 && emask[i-1] && bmask[i-1])));
+      stop_at[i] = blocked[i] || (seen[i] && (!avail[i] || (i > 0 && emask[i-1] && bmask[i-1]) ||
+                                              (slot_req && (slot_room || slot_strict) && smask[i])));
     end
     a_first = 3'd0;
     next    = 4'd0;
@@ -491,6 +499,7 @@ module tx_gen #(
       a_open = 1'b0;
     end
     a_valid = (|a_mask) || a_cut;
+    a_late  = slot_req;
 
     // INPUT PROGRESS
     if (run_fire) begin
@@ -535,14 +544,24 @@ module tx_gen #(
     run_flags    <= a_flags;
     run_mask     <= a_mask;
     run_first    <= a_first;
-    run_count    <= a_count;
     run_null     <= a_null;
     run_cut      <= a_cut;
     run_alone    <= a_alone;
     run_single   <= a_single;
-    run_starts   <= a_starts;
     run_ends_row <= a_ends_row;
-    run_open     <= a_open;
+  end
+
+  // The fields that decide whether the row stage holds the run load without
+  // the clock gate, because the gate's own enable reads them through
+  // run_take, and a clock model that samples the gated clock would see a
+  // loop.
+  always_ff @(posedge clk) begin
+    if (run_load) begin
+      run_count  <= a_count;
+      run_starts <= a_starts;
+      run_open   <= a_open;
+      run_late   <= a_late;
+    end
   end
 
   // ROW STAGE STATE
@@ -557,7 +576,8 @@ module tx_gen #(
   logic [8:0]       row;
   logic             open;
   logic             row_start;    // an STP lies in the row below pos
-  logic             hole_wait;    // a DLLP hole was just left, the next TLP follows
+  logic [3:0]       row_dllp;     // DW pairs of the row that carry a DLLP, not yet emitted
+  logic             slot_seen;    // a DLLP waited in the last cycle
   logic [11:0]      roll_pos;
   logic             roll_pend;
   logic             roll_offset;  // roll_pos is an offset STP behind its own skip marker
@@ -571,6 +591,7 @@ module tx_gen #(
   logic [7:0]       emit_crc;
   logic [7:0]       emit_bad;
   logic [7:0]       emit_skip;
+  logic [3:0]       emit_dllp;
   logic [8:0]       emit_row;
 
   logic [7:0][31:0] row_fresh;    // new data for each DW of the row
@@ -585,11 +606,10 @@ module tx_gen #(
   logic [8:0]       row_next;
   logic             open_next;
   logic             row_start_next;
-  logic             hole_wait_next;
+  logic [3:0]       row_dllp_next;
   logic [11:0]      roll_pos_next;
   logic             roll_pend_next;
   logic             roll_offset_next;
-  logic             pause_pend_next;
   logic             row_load;
 
   // A skip marker stands in the replay buffer at the start of a run of IDL
@@ -606,12 +626,20 @@ module tx_gen #(
     logic [4:0]        total;
     logic [4:0]        run_total;
     logic [4:0]        fill;
-    logic [3:0]        hole_end;
+    logic [3:0]        hole_end;     // in the row that holds the hole
+    logic [2:0]        hole_dw;
+    logic              hole_split;   // a one-DW marker at DW 7, the pair in the next row
+    logic              hole_high;    // the hole lies in the next row
+    logic              hole_next;    // a hole is left and its DLLP pair lies in the next row
+    logic [3:0]        hole_pair;
     logic [2:0]        rot;
     logic              flush;
     logic              has_run;
+    logic              hold;
+    logic              front;        // a hole goes in front of a held run
     logic              align;
     logic              hole;
+    logic              hole_fits;
     logic              starts_low;
     logic              starts_high;
     logic [7:0][31:0]  rot_data;
@@ -640,7 +668,13 @@ module tx_gen #(
     row_fresh = '0;
     row_dw_load = '0;
     hole      = 1'b0;
+    hole_fits = 1'b0;
     hole_end  = '0;
+    hole_dw   = '0;
+    hole_split = 1'b0;
+    hole_high = 1'b0;
+    hole_next = 1'b0;
+    hole_pair = '0;
     fill      = '0;
     emit_data = row_data;
     emit_kind = '0;
@@ -648,26 +682,42 @@ module tx_gen #(
     emit_crc  = '0;
     emit_bad  = '0;
     emit_skip = '0;
+    emit_dllp = '0;
     emit_row  = row;
     run_take  = 1'b0;
+    slot_take = 1'b0;
 
     row_kind_next   = row_kind;
     row_lcov_next   = row_lcov;
     row_crc_next    = row_crc;
     row_bad_next    = row_bad;
     row_skip_next   = row_skip;
+    row_dllp_next   = row_dllp;
     pos_next        = pos;
     sent_next       = sent;
     row_next        = row;
     open_next       = open;
     row_start_next  = row_start;
-    hole_wait_next  = 1'b0;
     roll_pos_next   = roll_pos;
     roll_pend_next  = roll_pend;
     roll_offset_next = roll_offset;
     roll_now        = 1'b0;
-    pause_pend_next = pause_pend || slot_req;
     row_load        = 1'b0;
+
+    // HELD START
+    // A TLP whose STP may have been taken after a strict DLLP fell due
+    // waits behind the hole. That is so only when the DLLP waited in the
+    // last cycle and already waited when the run was formed; otherwise every
+    // DLLP still due fell due no earlier than the STP was taken. Any other
+    // DLLP that found no boundary behind the last run takes the one in front
+    // of a run that leaves its TLP open, because that TLP may run for many
+    // cycles.
+    hold = slot_req && slot_seen && (slot_strict ? run_late : slot_room && run_open) && run_valid && run_starts &&
+           !open && !pos[3] && !stop_new;
+
+    // A held run gets its hole at pos, unless tx_mux has no room for the
+    // DLLP. This is the hole condition below for a row with no run placed.
+    front = slot_req && slot_room && active && !open && !stop_new;
 
     // PLACEMENT
     // The run is rotated so that its first DW lands on the next free DW of
@@ -675,7 +725,7 @@ module tx_gen #(
     // quiet link and stays open keeps its own fabric DW offset instead, so
     // that its first row is complete at once and need not wait for the next
     // beat. The DWs in front of it are IDL.
-    has_run   = run_ready && !pos[3];  // no run beside a pad row
+    has_run   = run_ready && !pos[3] && !hold;  // no run beside a pad row
     count     = has_run ? run_count : 4'd0;
     count_all = count + {3'd0, has_run && run_null};
     align     = has_run && run_single && fifo_low && !open && !row_start && !pos[3] && (run_first > pos[2:0]);
@@ -756,6 +806,8 @@ module tx_gen #(
           emit_skip[q]        = row_skip[q];
         end
       end
+      emit_dllp      = row_dllp;
+      row_dllp_next  = '0;
       pos_next       = {1'b0, roll_pos[2:0]};
       sent_next      = roll_pos[2:0];
       row_next       = roll_pos[11:3];
@@ -763,7 +815,7 @@ module tx_gen #(
       roll_pend_next = 1'b0;
       roll_now       = 1'b1;
     end else begin
-      run_take = run_valid && !pos[3];
+      run_take = run_valid && !pos[3] && !hold;
       row_load = count_all != 4'd0 || align;
       open_next = open_after;
       if (stp_any) begin
@@ -772,29 +824,58 @@ module tx_gen #(
       end
 
       // DLLP HOLE
-      // A DLLP that waits for a gap gets a free even DW pair at the next
-      // packet boundary, with a skip marker in front of it in the replay
-      // buffer. The replay walk follows at most three packet boundaries in a
-      // row, so a hole behind an STP of the same row runs to the row end, and
-      // a hole at DW 0 takes three DWs so that no second TLP can start in
-      // the row behind it. At DW 7 the row is closed as before. No hole is
-      // left while new TLPs are held back, because the replay may then be
-      // reading the buffer.
-      if (pause_pend && has_run && run_cut && !run_null && !open_next && !align && total <= 5'd6 &&
-          !stop_new) begin
-        hole = 1'b1;
-        if (total == 5'd0) begin
-          hole_end = 4'd3;
-        end else if (row_start || run_starts) begin
-          hole_end = 4'd8;
-        end else begin
-          hole_end = 4'({total[3:1], 1'b0} + (total[0] ? 5'd4 : 5'd2));
-        end
-        place_data[total[2:0]]  = skip_marker(hole_end - total[3:0]);
-        place_flags[total[2:0]] = {1'b1, 3'b000, 2'b00};
-        row_load = 1'b1;
+      // A waiting DLLP gets a free even DW pair at the first packet boundary
+      // that the row stage reaches: behind the run when the run leaves no TLP
+      // open, or at the write position when no run is placed. The DLLP is
+      // taken into the hole at once, so that a second DLLP due with it is
+      // offered in the next cycle, while the boundary is still open. A skip
+      // marker stands in front of the hole in the replay buffer. The replay
+      // walk follows at most three packet boundaries in a row, so a hole
+      // behind an STP of its row runs to the row end, and a hole at DW 0
+      // takes three DWs so that no second TLP can start in the row behind
+      // it. A boundary at DW 7 gets a one-DW marker and the hole goes on at
+      // DW 0 of the next row. A hole in the next row that would run to its
+      // end is not left. No hole is left while new TLPs are held back,
+      // because the replay may then be reading the buffer, and none in an
+      // empty row with no run, where tx_mux gives the DLLP a beat of its own.
+      hole_dw    = total[2:0];
+      hole_high  = total[3];
+      hole_split = total[3:0] == 4'd7;
+      if (hole_split) begin
+        hole_end = 4'd3;
+      end else if (hole_dw == 3'd0) begin
+        hole_end = 4'd3;
+      end else if (hole_high ? starts_high : (row_start || (has_run && run_starts))) begin
+        hole_end = 4'd8;
+      end else begin
+        hole_end = 4'({hole_dw[2:1], 1'b0} + (hole_dw[0] ? 4'd4 : 4'd2));
       end
-      fill = hole ? {1'b0, hole_end} : total;
+      hole_fits = !total[4] && !(hole_high && (hole_end == 4'd8 || hole_dw == 3'd7));
+      if (slot_req && slot_room && active && hole_fits && !open_next && !align && !(has_run && run_null) &&
+          !pos[3] && !stop_new && (has_run || run_valid || pos != {1'b0, sent})) begin
+        hole      = 1'b1;
+        slot_take = 1'b1;
+        row_load  = 1'b1;
+        if (hole_split) begin
+          place_data[7]  = skip_marker(4'd1);
+          place_flags[7] = {1'b1, 3'b000, 2'b00};
+          place_data[8]  = skip_marker(4'd3);
+          place_flags[8] = {1'b1, 3'b000, 2'b00};
+          hole_pair      = 4'b0001;
+        end else begin
+          place_data[total[3:0]]  = skip_marker(hole_end - {1'b0, hole_dw});
+          place_flags[total[3:0]] = {1'b1, 3'b000, 2'b00};
+          hole_pair               = 4'(1 << ((hole_dw + {2'b00, hole_dw[0]}) >> 1));
+        end
+      end
+      hole_next = hole && (hole_split || hole_high);
+      if (!hole) begin
+        fill = total;
+      end else if (hole_next) begin
+        fill = 5'd8 + {1'b0, hole_end};
+      end else begin
+        fill = {1'b0, hole_end};
+      end
 
       // ROW DATA
       // Each DW of the row loads through its own clock gate, so that the row
@@ -802,8 +883,10 @@ module tx_gen #(
       // takes the same value whichever half of the placement it came from,
       // and DWs above the new position are never read.
       for (int q = 0; q < 8; q++) begin
-        if (hole && 3'(q) == total[2:0]) begin
-          row_fresh[q] = skip_marker(hole_end - total[3:0]);
+        if (hole && hole_split && q == 0) begin
+          row_fresh[q] = skip_marker(4'd3);
+        end else if (hole && !hole_split && 3'(q) == hole_dw) begin
+          row_fresh[q] = skip_marker(hole_end - {1'b0, hole_dw});
         end else if (has_run && run_null && 3'(q) == 3'(run_total - 5'd1)) begin
           row_fresh[q] = EDB_DW;
         end else if (rot_mask[q]) begin
@@ -817,11 +900,10 @@ module tx_gen #(
       // beat waits in the input registers, because then the next cycle has
       // no run to add. The wait would otherwise fall on the tail of a TLP
       // that pipe_tx may already be sending, and a same-rate source with one
-      // valid gap would then run it dry. A row with a DLLP hole waits one
-      // cycle for the TLP held back behind it.
-      flush = (!has_run || run_cut || count == 4'd0 || ((fifo_low || in_empty) && run_alone)) &&
-              !(hole_wait && has_run && count_all == 4'd0) &&
-              !hole && !open_next && (pos != {1'b0, sent} || count_all != 0);
+      // valid gap would then run it dry. A row with a hole in front of a
+      // held TLP waits for it too.
+      flush = (has_run ? run_cut || count == 4'd0 || ((fifo_low || in_empty) && run_alone) : !(hold && front)) &&
+              !open_next && (pos != {1'b0, sent} || count_all != 0);
       for (int q = 0; q < 8; q++) begin
         flags               = place_flags[q];
         emit_data[q]        = place_data[q];
@@ -839,17 +921,19 @@ module tx_gen #(
       end
       if (row_full) begin
         emit           = 1'b1;
+        emit_dllp      = row_dllp | (hole_next ? 4'd0 : hole_pair);
+        row_dllp_next  = hole_next ? hole_pair : 4'd0;
         row_next       = row + 9'd1;
         sent_next      = 3'd0;
         pos_next       = align ? 4'd0 : 4'(fill - 5'd8);
-        row_start_next = starts_high;
+        row_start_next = starts_high || hole_next;
         for (int q = 0; q < 8; q++) begin
           flags                   = place_flags[q + 8];
           row_kind_next[2*q +: 2] = flags[1:0];
           row_lcov_next[q]        = flags[2];
           row_crc_next[q]         = flags[3];
           row_bad_next[q]         = flags[4];
-          row_skip_next[q]        = 1'b0;
+          row_skip_next[q]        = flags[5];
         end
         if (has_run && run_null) begin
           row_start_next = 1'b1;
@@ -873,10 +957,12 @@ module tx_gen #(
         end
         pos_next       = fill[3:0];
         row_start_next = row_start || starts_low || hole;
-        hole_wait_next = hole;
+        row_dllp_next  = row_dllp | hole_pair;
         if (flush) begin
-          emit      = 1'b1;
-          sent_next = total[2:0];
+          emit          = 1'b1;
+          emit_dllp     = row_dllp | hole_pair;
+          row_dllp_next = '0;
+          sent_next     = fill[2:0];
           if (has_run && run_null) begin
             pos_next       = {1'b0, roll_pos_next[2:0]};
             sent_next      = roll_pos_next[2:0];
@@ -885,12 +971,6 @@ module tx_gen #(
             roll_now       = 1'b1;
           end
         end
-      end
-
-      // A cycle with no beat and nothing held in the row is the gap tx_mux
-      // asked for.
-      if (hole || (!row_full && !flush && !open_next && fill[3:0] == {1'b0, sent})) begin
-        pause_pend_next = slot_req;
       end
     end
 
@@ -937,11 +1017,11 @@ module tx_gen #(
       row        <= '0;
       open       <= 1'b0;
       row_start  <= 1'b0;
-      hole_wait  <= 1'b0;
+      row_dllp   <= '0;
+      slot_seen  <= 1'b0;
       roll_pos   <= '0;
       roll_pend  <= 1'b0;
       roll_offset <= 1'b0;
-      pause_pend <= 1'b0;
     end else begin
       nts        <= nts_next;
       nts_lag    <= nts_lag_next;
@@ -962,11 +1042,11 @@ module tx_gen #(
       row        <= row_next;
       open       <= open_next;
       row_start  <= row_start_next;
-      hole_wait  <= hole_wait_next;
+      row_dllp   <= row_dllp_next;
+      slot_seen  <= slot_req;
       roll_pos   <= roll_pos_next;
       roll_pend  <= roll_pend_next;
       roll_offset <= roll_offset_next;
-      pause_pend <= pause_pend_next;
     end
   end
 
@@ -998,6 +1078,7 @@ module tx_gen #(
   logic [7:0]       em_crc;
   logic [7:0]       em_bad;
   logic [7:0]       em_skip;
+  logic [3:0]       em_dllp;
   logic [8:0]       em_row;
   logic             em_gclk;
   logic [7:0]       em_first;     // STP DWs, decoded for the LCRC
@@ -1026,6 +1107,7 @@ module tx_gen #(
     em_crc   <= emit_crc;
     em_bad   <= emit_bad;
     em_skip  <= emit_skip;
+    em_dllp  <= emit_dllp;
     em_row   <= emit_row;
   end
 
@@ -1064,6 +1146,7 @@ module tx_gen #(
   logic [7:0]       d1_crc;
   logic [7:0]       d1_bad;
   logic [7:0]       d1_skip;
+  logic [3:0]       d1_dllp;
   logic [8:0]       d1_row;
   logic             d1_gclk;
   logic             d2_valid;
@@ -1073,6 +1156,7 @@ module tx_gen #(
   logic [7:0]       d2_crc;
   logic [7:0]       d2_bad;
   logic [7:0]       d2_skip;
+  logic [3:0]       d2_dllp;
   logic [8:0]       d2_row;
   logic             d2_gclk;
 
@@ -1097,6 +1181,7 @@ module tx_gen #(
     d1_crc  <= em_crc;
     d1_bad  <= em_bad;
     d1_skip <= em_skip;
+    d1_dllp <= em_dllp;
     d1_row  <= em_row;
   end
 
@@ -1107,6 +1192,7 @@ module tx_gen #(
     d2_crc  <= d1_crc;
     d2_bad  <= d1_bad;
     d2_skip <= d1_skip;
+    d2_dllp <= d1_dllp;
     d2_row  <= d1_row;
   end
 
@@ -1127,6 +1213,7 @@ module tx_gen #(
   assign gen_crc   = d2_crc;
   assign gen_bad   = d2_bad;
   assign gen_skip  = d2_skip;
+  assign gen_dllp  = d2_dllp;
   assign gen_row   = d2_row;
   assign gen_busy  = open || (pos != {1'b0, sent}) || roll_pend || (run_valid && run_count != 4'd0) ||
                      em_valid || d1_valid || d2_valid;

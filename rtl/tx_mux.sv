@@ -13,9 +13,13 @@ module tx_mux (
   input  logic [7:0]   gen_bad,
   input  logic [8:0]   gen_row,
   input  logic [7:0]   gen_skip,
+  input  logic [3:0]   gen_dllp,
   input  logic [1:0]   gen_crc_end,
   input  logic [63:0]  gen_crc_value,
   output logic         gen_slot_req,
+  output logic         gen_slot_room,
+  output logic         gen_slot_strict,
+  input  logic         gen_slot_take,
 
   // REPLAYED TLPS
   input  logic         replay_active,
@@ -105,12 +109,67 @@ module tx_mux (
   assign base_kind  = rp_valid ? rp_kind : gen_kind;
   assign base_open  = replay_active ? rp_open : gen_open;
 
+  // HELD DLLPS
+  // tx_gen takes a waiting DLLP when it leaves a hole for it, and the DLLP
+  // is held here until that row is written. A DLLP that this unit places in
+  // the same cycle leaves the entry empty, and its hole goes out as IDL.
+  localparam int HELD = 4;
+
+  logic [HELD-1:0][63:0] held_data;
+  logic [HELD-1:0]       held_full;    // the entry holds a DLLP
+  logic [2:0]            held_count;
+  logic [1:0]            held_pop;
+  logic [2:0]            held_count_next;
+  logic [3:0][1:0]       held_index;   // entry for each pair of the row
+
+  always_comb begin
+    logic [1:0] k;
+
+    k = '0;
+    for (int p = 0; p < 4; p++) begin
+      held_index[p] = k;
+      if (gen_dllp[p]) begin
+        k = k + 2'd1;
+      end
+    end
+    held_pop        = gen_valid ? k : 2'd0;
+    held_count_next = held_count - {1'b0, held_pop} + {2'b00, gen_slot_take};
+  end
+
+  // DLLP GROUP
+  // The dllp unit offers its DLLPs one at a time, the next one in the
+  // cycle after a take. A DLLP offered that way was due together with the
+  // ones taken before it, so no new TLP may pass it either, and tx_gen keeps
+  // the packet boundary for it. A group ends after five DLLPs, the most
+  // that can be due at once (Nak, Ack and one UpdateFC of each type). Any
+  // other UpdateFC is taken only while no DLLP is held, which paces the
+  // UpdateFCs of credits that change in every cycle. The flags are
+  // registered, so that tx_gen reads them a gate or two behind flops.
+  logic [2:0] group_size;    // DLLPs taken since dtx_valid last fell, up to 5
+  logic [2:0] group_size_next;
+  logic       group_open;    // the DLLP on dtx follows a take in its group
+  logic       room_any;      // an entry is free
+  logic       room_empty;    // no DLLP is held
+
+  always_comb begin
+    group_size_next = group_size;
+    if (!dtx_valid) begin
+      group_size_next = '0;
+    end else if (dtx_ready && group_size != 3'd5) begin
+      group_size_next = group_size + 3'd1;
+    end
+  end
+
+  assign gen_slot_strict = dtx_urgent || group_open;
+  assign gen_slot_room   = gen_slot_strict ? room_any : room_empty;
+
   // DLLP SLOT
-  // DLLPs take an even DW pair that no packet uses, or a beat of their own
-  // in a cycle where neither stream has a packet open. While the TX FIFO is
-  // busy a beat of its own would cost six IDL DWs on the link, so the DLLP
-  // asks for a hole between packets instead. After 16 cycles it asks
-  // again and may take a beat of its own. A replay is asked to split a row
+  // DLLPs take a hole that tx_gen leaves for them, an even DW pair that no
+  // packet uses, or a beat of their own in a cycle where neither stream has
+  // a packet open. While the TX FIFO is busy a beat of its own would cost
+  // six IDL DWs on the link, so a beat of its own waits for the FIFO to run
+  // low, or for 16 cycles. No DLLP is placed here while held ones wait, so
+  // that DLLPs leave in the order taken. A replay is asked to split a row
   // only with fifo_room high, because every split adds a word to the FIFO.
   logic       place;
   logic [1:0] pair;
@@ -123,7 +182,7 @@ module tx_mux (
     pair     = '0;
     gap      = !base_valid && !base_open;
     own_beat = gap && (fifo_low || slot_late);
-    if (dtx_valid) begin
+    if (dtx_valid && room_empty) begin
       if (own_beat) begin
         place = fifo_room;
       end else if (base_valid) begin
@@ -135,12 +194,12 @@ module tx_mux (
         end
       end
     end
-    ask = dtx_valid && !place && !slot_wait && (replay_active ? dtx_urgent && fifo_room : 1'b1);
+    ask = dtx_valid && !place && !slot_wait && replay_active && dtx_urgent && fifo_room;
   end
 
-  assign dtx_ready    = place;
-  assign gen_slot_req = ask && !replay_active;
-  assign rp_slot_req  = ask && replay_active;
+  assign dtx_ready    = place || gen_slot_take;
+  assign gen_slot_req = dtx_valid;
+  assign rp_slot_req  = ask;
 
   // LINK BEAT
   always_comb begin
@@ -160,6 +219,10 @@ module tx_mux (
     for (int p = 0; p < 4; p++) begin
       if (place && pair == 2'(p)) begin
         mx_data[64*p +: 64] = dtx_data;
+        mx_mark[4*p +: 4]   = {KIND_LAST, KIND_START};
+      end
+      if (gen_valid && gen_dllp[p] && held_full[held_index[p]]) begin
+        mx_data[64*p +: 64] = held_data[held_index[p]];
         mx_mark[4*p +: 4]   = {KIND_LAST, KIND_START};
       end
     end
@@ -187,6 +250,8 @@ module tx_mux (
       slot_wait <= 1'b0;
       slot_age  <= '0;
       slot_late <= 1'b0;
+      group_size <= '0;
+      group_open <= 1'b0;
     end else begin
       if (gen_valid) begin
         gen_open <= gen_kind[15:14] == KIND_START || gen_kind[15:14] == KIND_MIDDLE;
@@ -194,21 +259,61 @@ module tx_mux (
       if (rp_valid) begin
         rp_open <= rp_kind[15:14] == KIND_START || rp_kind[15:14] == KIND_MIDDLE;
       end
-      if (!dtx_valid || place || own_beat || slot_age == 4'd15) begin
+      if (!dtx_valid || dtx_ready || own_beat || slot_age == 4'd15) begin
         slot_wait <= 1'b0;
       end else if (ask) begin
         slot_wait <= 1'b1;
       end
-      if (!dtx_valid || place || ask) begin
+      if (!dtx_valid || dtx_ready || ask) begin
         slot_age <= '0;
       end else if (slot_age != 4'd15) begin
         slot_age <= slot_age + 4'd1;
       end
-      if (!dtx_valid || place) begin
+      if (!dtx_valid || dtx_ready) begin
         slot_late <= 1'b0;
       end else if (slot_age == 4'd15) begin
         slot_late <= 1'b1;
       end
+      group_size <= group_size_next;
+      group_open <= group_size_next != 3'd0 && group_size_next != 3'd5;
+    end
+  end
+
+  // HELD QUEUE
+  // Entries move up as rows take them, so entry 0 is always the oldest.
+  always_ff @(posedge clk) begin
+    logic [HELD-1:0][63:0] data_next;
+    logic [HELD-1:0]       full_next;
+
+    if (!rst_n || dl_inactive) begin
+      held_count <= '0;
+      held_full  <= '0;
+      room_any   <= 1'b1;
+      room_empty <= 1'b1;
+    end else begin
+      data_next = held_data;
+      full_next = held_full;
+      if (held_pop != 2'd0) begin
+        for (int i = 0; i < HELD; i++) begin
+          if (i + int'(held_pop) < HELD) begin
+            data_next[i] = held_data[i + int'(held_pop)];
+            full_next[i] = held_full[i + int'(held_pop)];
+          end
+        end
+      end
+      if (gen_slot_take) begin
+        for (int i = 0; i < HELD; i++) begin
+          if (3'(i) == held_count - {1'b0, held_pop}) begin
+            data_next[i] = dtx_data;
+            full_next[i] = !place;
+          end
+        end
+      end
+      held_data  <= data_next;
+      held_full  <= full_next;
+      held_count <= held_count_next;
+      room_any   <= held_count_next < 3'(HELD);
+      room_empty <= held_count_next == 3'd0;
     end
   end
 

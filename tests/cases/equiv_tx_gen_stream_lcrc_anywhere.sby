@@ -15,6 +15,7 @@ flatten
 cutpoint w:u_probe.u_tx_gen.u_lcrc.crc_low w:u_probe.u_tx_gen.u_lcrc.crc_high
 cutpoint w:u_probe.u_tx_gen.emit w:u_probe.u_tx_gen.emit_data w:u_probe.u_tx_gen.emit_kind w:u_probe.u_tx_gen.emit_lcov
 cutpoint w:u_probe.u_tx_gen.emit_crc w:u_probe.u_tx_gen.emit_bad w:u_probe.u_tx_gen.emit_skip w:u_probe.u_tx_gen.emit_row
+cutpoint w:u_probe.u_tx_gen.emit_dllp
 techmap
 opt -fast
 opt_clean

@@ -12,7 +12,7 @@ read_verilog -sv -formal tx_gen_stream_runs.sv
 chparam -set FRAMING 0 -set LEMMAS 0 tx_gen_stream_runs
 prep -top tx_gen_stream_runs
 flatten
-cutpoint w:u_probe.u_tx_gen.run_take w:u_probe.u_tx_gen.pause_pend
+cutpoint w:u_probe.u_tx_gen.run_take
 techmap
 opt -fast
 opt_clean

@@ -15,7 +15,9 @@ module tx_gen_edb_order #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   localparam logic [1:0] KIND_LAST = 2'd3;
@@ -61,6 +63,8 @@ module tx_gen_edb_order #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (gen_valid),
     .gen_data        (),

@@ -16,7 +16,9 @@ module tx_gen_inactive_drop #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   // CLOCK
@@ -55,6 +57,8 @@ module tx_gen_inactive_drop #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (gen_valid),
     .gen_data        (),

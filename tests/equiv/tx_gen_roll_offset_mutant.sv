@@ -16,7 +16,9 @@ module tx_gen_roll_offset_mutant #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   localparam logic [1:0] KIND_FREE   = 2'd0;
@@ -79,6 +81,8 @@ module tx_gen_roll_offset_mutant #(
     .fifo_room          (fifo_room),
     .fifo_low           (fifo_low),
     .slot_req           (slot_req),
+    .slot_room          (slot_room),
+    .slot_strict        (slot_strict),
     .same_cuts          (same_cuts),
     .same_state         (same_state),
     .same_outputs       (same_outputs),

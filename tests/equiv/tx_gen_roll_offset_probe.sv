@@ -15,6 +15,8 @@ module tx_gen_roll_offset_probe (
   input  logic         fifo_room,
   input  logic         fifo_low,
   input  logic         slot_req,
+  input  logic         slot_room,
+  input  logic         slot_strict,
 
   // COMPARISON
   output logic         same_cuts,     // run stage outputs and LCRC results, cut in both
@@ -61,6 +63,8 @@ module tx_gen_roll_offset_probe (
   logic [7:0]   gold_gen_bad;
   logic [8:0]   gold_gen_row;
   logic [7:0]   gold_gen_skip;
+  logic [3:0]   gold_gen_dllp;
+  logic         gold_slot_take;
   logic [1:0]   gold_gen_crc_end;
   logic [63:0]  gold_gen_crc_value;
   logic [11:0]  gold_st_next_tx_seq;
@@ -75,6 +79,8 @@ module tx_gen_roll_offset_probe (
   logic [7:0]   mutant_gen_bad;
   logic [8:0]   mutant_gen_row;
   logic [7:0]   mutant_gen_skip;
+  logic [3:0]   mutant_gen_dllp;
+  logic         mutant_slot_take;
   logic [1:0]   mutant_gen_crc_end;
   logic [63:0]  mutant_gen_crc_value;
   logic [11:0]  mutant_st_next_tx_seq;
@@ -99,6 +105,9 @@ module tx_gen_roll_offset_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
+    .slot_take       (gold_slot_take),
     .gen_busy        (gold_gen_busy),
     .gen_valid       (gold_gen_valid),
     .gen_data        (gold_gen_data),
@@ -108,6 +117,7 @@ module tx_gen_roll_offset_probe (
     .gen_bad         (gold_gen_bad),
     .gen_row         (gold_gen_row),
     .gen_skip        (gold_gen_skip),
+    .gen_dllp        (gold_gen_dllp),
     .gen_crc_end     (gold_gen_crc_end),
     .gen_crc_value   (gold_gen_crc_value),
     .st_next_tx_seq  (gold_st_next_tx_seq),
@@ -133,6 +143,9 @@ module tx_gen_roll_offset_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
+    .slot_take       (mutant_slot_take),
     .gen_busy        (mutant_gen_busy),
     .gen_valid       (mutant_gen_valid),
     .gen_data        (mutant_gen_data),
@@ -142,6 +155,7 @@ module tx_gen_roll_offset_probe (
     .gen_bad         (mutant_gen_bad),
     .gen_row         (mutant_gen_row),
     .gen_skip        (mutant_gen_skip),
+    .gen_dllp        (mutant_gen_dllp),
     .gen_crc_end     (mutant_gen_crc_end),
     .gen_crc_value   (mutant_gen_crc_value),
     .st_next_tx_seq  (mutant_st_next_tx_seq),
@@ -161,6 +175,8 @@ module tx_gen_roll_offset_probe (
                         gold_gen_bad == mutant_gen_bad &&
                         gold_gen_row == mutant_gen_row &&
                         gold_gen_skip == mutant_gen_skip &&
+                        gold_gen_dllp == mutant_gen_dllp &&
+                        gold_slot_take == mutant_slot_take &&
                         gold_gen_crc_end == mutant_gen_crc_end &&
                         gold_gen_crc_value == mutant_gen_crc_value &&
                         gold_st_next_tx_seq == mutant_st_next_tx_seq &&
@@ -188,24 +204,26 @@ module tx_gen_roll_offset_probe (
                       `SAME(ent_start_dw) && `SAME(ent_end) && `SAME(ent_end_dw) && `SAME(ent_bad) &&
                       `SAME(ent_smask) && `SAME(ent_emask) && `SAME(ent_bmask) && `SAME(ent_tlp);
 
-  assign same_run = `SAME(nts) && `SAME(nts_lag) && `SAME(pause_pend) && `SAME(carry_open) &&
+  assign same_run = `SAME(nts) && `SAME(nts_lag) && `SAME(carry_open) &&
                     `SAME(carry_rem) && `SAME(carry_lcov) && `SAME(run_valid) && `SAME(run_data) &&
                     `SAME(run_flags) && `SAME(run_mask) && `SAME(run_first) && `SAME(run_count) &&
                     `SAME(run_null) && `SAME(run_cut) && `SAME(run_alone) && `SAME(run_single) &&
-                    `SAME(run_starts) && `SAME(run_ends_row) && `SAME(run_open);
+                    `SAME(run_starts) && `SAME(run_ends_row) && `SAME(run_open) && `SAME(run_late);
 
   assign same_row = `SAME(row_data) && `SAME(row_kind) && `SAME(row_lcov) && `SAME(row_crc) &&
                     `SAME(row_bad) && `SAME(row_skip) && `SAME(pos) && `SAME(sent) && `SAME(row) &&
-                    `SAME(open) && `SAME(row_start) && `SAME(hole_wait) && `SAME(roll_pos) &&
-                    `SAME(roll_pend) && `SAME(run_ready);
+                    `SAME(open) && `SAME(row_start) && `SAME(row_dllp) &&
+                    `SAME(slot_seen) && `SAME(roll_pos) && `SAME(roll_pend) && `SAME(run_ready);
 
   assign same_stages = `SAME(em_valid) && `SAME(em_data) && `SAME(em_kind) && `SAME(em_lcov) &&
                        `SAME(em_crc) && `SAME(em_bad) && `SAME(em_skip) && `SAME(em_row) &&
-                       `SAME(em_first) && `SAME(ev_tx_nullified) &&
+                       `SAME(em_dllp) && `SAME(em_first) && `SAME(ev_tx_nullified) &&
                        `SAME(d1_valid) && `SAME(d1_data) && `SAME(d1_kind) && `SAME(d1_lcov) &&
                        `SAME(d1_crc) && `SAME(d1_bad) && `SAME(d1_skip) && `SAME(d1_row) &&
+                       `SAME(d1_dllp) &&
                        `SAME(d2_valid) && `SAME(d2_data) && `SAME(d2_kind) && `SAME(d2_lcov) &&
                        `SAME(d2_crc) && `SAME(d2_bad) && `SAME(d2_skip) && `SAME(d2_row) &&
+                       `SAME(d2_dllp) &&
                        `SAME(lcrc_valid) && `SAME(gen_crc_end) && `SAME(gen_crc_value) &&
                        `SAME(u_lcrc.carry_open) && `SAME(u_lcrc.s1_valid) &&
                        `SAME(u_lcrc.s1_end_low) && `SAME(u_lcrc.s1_end_high);

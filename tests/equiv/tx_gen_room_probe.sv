@@ -17,6 +17,8 @@ module tx_gen_room_probe (
   input  logic         fifo_room,
   input  logic         fifo_low,
   input  logic         slot_req,
+  input  logic         slot_room,
+  input  logic         slot_strict,
 
   // ROWS TO TX_MUX
   output logic         gen_valid,
@@ -102,6 +104,8 @@ module tx_gen_room_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (gen_valid),
     .gen_data        (),

@@ -18,7 +18,9 @@ module tx_gen_row_starts #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   localparam logic [1:0] KIND_FREE   = 2'd0;
@@ -60,6 +62,7 @@ module tx_gen_row_starts #(
   logic        a_open;
   logic        run_valid;
   logic        run_ready;
+  logic        run_take;
   logic [87:0] run_length;
   logic [15:0] run_kind;
   logic [7:0]  run_crc;
@@ -114,6 +117,8 @@ module tx_gen_row_starts #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .run_load        (run_load),
     .a_length        (a_length),
     .a_kind          (a_kind),
@@ -129,6 +134,7 @@ module tx_gen_row_starts #(
     .a_open          (a_open),
     .run_valid       (run_valid),
     .run_ready       (run_ready),
+    .run_take        (run_take),
     .run_length      (run_length),
     .run_kind        (run_kind),
     .run_crc         (run_crc),
@@ -295,13 +301,14 @@ module tx_gen_row_starts #(
 
   // Placement of the run, as the row stage forms it: from the next free DW,
   // or from the run's own DW offset for a lone STP on a quiet link. DW 8 and
-  // up lie in the next row. A run that waits beside the pad row (pos 8) is
-  // not placed and stays in the run register.
+  // up lie in the next row. A run that waits beside the pad row (pos 8), or
+  // that the row stage holds behind a DLLP hole or behind the end of a TLP,
+  // is not placed and stays in the run register (run_take low).
   logic       placed;
   logic       align;
   logic [3:0] base;
 
-  assign placed = run_ready && !pos[3];
+  assign placed = run_take;
   assign align  = placed && run_single && fifo_low && !open && !row_start && (run_first > pos[2:0]);
   assign base   = align ? {1'b0, run_first} : pos;
 

@@ -16,6 +16,8 @@ module tx_gen_rows_probe (
   input  logic                    fifo_room,
   input  logic                    fifo_low,
   input  logic                    slot_req,
+  input  logic                    slot_room,
+  input  logic                    slot_strict,
 
   // RUN STAGE OUTPUT
   output logic                    run_load,
@@ -34,6 +36,7 @@ module tx_gen_rows_probe (
   // RUN RECORD
   output logic                    run_valid,
   output logic                    run_ready,
+  output logic                    run_take,
   output logic [87:0]             run_length,
   output logic [15:0]             run_kind,
   output logic [7:0]              run_crc,
@@ -87,6 +90,8 @@ module tx_gen_rows_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (),
     .gen_data        (),
@@ -139,6 +144,7 @@ module tx_gen_rows_probe (
 
   assign run_valid    = u_tx_gen.run_valid;
   assign run_ready    = u_tx_gen.run_ready;
+  assign run_take     = u_tx_gen.run_take;
   assign run_length   = lengths(u_tx_gen.run_data);
   assign run_mask     = u_tx_gen.run_mask;
   assign run_first    = u_tx_gen.run_first;

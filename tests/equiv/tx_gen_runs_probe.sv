@@ -16,6 +16,8 @@ module tx_gen_runs_probe (
   input  logic                    fifo_room,
   input  logic                    fifo_low,
   input  logic                    slot_req,
+  input  logic                    slot_room,
+  input  logic                    slot_strict,
 
   // INPUT REGISTERS
   output logic [2:0]              ent_valid,
@@ -73,6 +75,8 @@ module tx_gen_runs_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (),
     .gen_data        (),

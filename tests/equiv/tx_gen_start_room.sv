@@ -21,6 +21,8 @@ module tx_gen_start_room #(
   input logic         fifo_room,
   input logic         fifo_low,
   input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict,
   input logic [10:0]  fab_rem_start
 );
 
@@ -87,6 +89,8 @@ module tx_gen_start_room #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_valid       (gen_valid),
     .gen_kind        (gen_kind),
     .gen_skip        (gen_skip),

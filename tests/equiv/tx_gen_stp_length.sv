@@ -15,7 +15,9 @@ module tx_gen_stp_length #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   localparam logic [1:0] KIND_START = 2'd1;
@@ -70,6 +72,8 @@ module tx_gen_stp_length #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .run_load        (run_load),
     .a_length        (a_length),
     .a_kind          (a_kind),

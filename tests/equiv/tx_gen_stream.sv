@@ -63,6 +63,10 @@ module tx_gen_stream #(
   logic [87:0]  d2_length;
   logic [15:0]  d2_kind;
   logic [7:0]   d2_crc;
+  logic [3:0]   emit_dllp;
+  logic [3:0]   em_dllp;
+  logic [3:0]   d1_dllp;
+  logic [3:0]   d2_dllp;
   logic         lcrc_first;
   logic         lcrc_valid;
   logic         gen_open;
@@ -94,18 +98,22 @@ module tx_gen_stream #(
     .emit_length     (emit_length),
     .emit_kind       (emit_kind),
     .emit_crc        (emit_crc),
+    .emit_dllp       (emit_dllp),
     .em_valid        (em_valid),
     .em_length       (em_length),
     .em_kind         (em_kind),
     .em_crc          (em_crc),
+    .em_dllp         (em_dllp),
     .d1_valid        (d1_valid),
     .d1_length       (d1_length),
     .d1_kind         (d1_kind),
     .d1_crc          (d1_crc),
+    .d1_dllp         (d1_dllp),
     .d2_valid        (d2_valid),
     .d2_length       (d2_length),
     .d2_kind         (d2_kind),
     .d2_crc          (d2_crc),
+    .d2_dllp         (d2_dllp),
     .lcrc_first      (lcrc_first),
     .lcrc_valid      (lcrc_valid),
     .gen_open        (gen_open)
@@ -283,6 +291,14 @@ module tx_gen_stream #(
 
   always @* if (armed && !clear && emit) assume (!emit_walk[13]);
 
+  // A DW pair that takes a held DLLP is free in the row emitted, as
+  // tx_gen_dllp_holes proves.
+  always @* if (armed && !clear && emit) begin
+    for (int p = 0; p < 4; p++) begin
+      if (emit_dllp[p]) assume (emit_kind[4*p +: 4] == 4'd0);
+    end
+  end
+
   // ROWS IN FLIGHT
   // The rows in the emission register and the two LCRC delay registers,
   // walked in stream order from the state after the last word written, end
@@ -310,6 +326,11 @@ module tx_gen_stream #(
     assert (gen_open == stream_open);
     assert (!after_d2[13] && !after_d1[13] && !after_em[13]);
     assert (after_em[12:0] == emit_state);
+    for (int p = 0; p < 4; p++) begin
+      if (em_valid && em_dllp[p]) assert (em_kind[4*p +: 4] == 4'd0);
+      if (d1_valid && d1_dllp[p]) assert (d1_kind[4*p +: 4] == 4'd0);
+      if (d2_valid && d2_dllp[p]) assert (d2_kind[4*p +: 4] == 4'd0);
+    end
   end
 
 endmodule

@@ -26,20 +26,24 @@ module tx_gen_stream_probe (
   output logic [87:0]  emit_length,
   output logic [15:0]  emit_kind,
   output logic [7:0]   emit_crc,
+  output logic [3:0]   emit_dllp,
 
   // EMISSION REGISTER AND LCRC DELAY
   output logic         em_valid,
   output logic [87:0]  em_length,
   output logic [15:0]  em_kind,
   output logic [7:0]   em_crc,
+  output logic [3:0]   em_dllp,
   output logic         d1_valid,
   output logic [87:0]  d1_length,
   output logic [15:0]  d1_kind,
   output logic [7:0]   d1_crc,
+  output logic [3:0]   d1_dllp,
   output logic         d2_valid,
   output logic [87:0]  d2_length,
   output logic [15:0]  d2_kind,
   output logic [7:0]   d2_crc,
+  output logic [3:0]   d2_dllp,
   output logic         lcrc_first,
   output logic         lcrc_valid,
   output logic         gen_open
@@ -47,6 +51,10 @@ module tx_gen_stream_probe (
 
   logic         dl_inactive;
   logic         gen_slot_req;
+  logic         gen_slot_room;
+  logic         gen_slot_strict;
+  logic         gen_slot_take;
+  logic [3:0]   gen_dllp;
   logic         gen_valid;
   logic [255:0] gen_data;
   logic [15:0]  gen_kind;
@@ -79,6 +87,9 @@ module tx_gen_stream_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (gen_slot_req),
+    .slot_room       (gen_slot_room),
+    .slot_strict     (gen_slot_strict),
+    .slot_take       (gen_slot_take),
     .gen_busy        (),
     .gen_valid       (gen_valid),
     .gen_data        (gen_data),
@@ -88,6 +99,7 @@ module tx_gen_stream_probe (
     .gen_bad         (gen_bad),
     .gen_row         (gen_row),
     .gen_skip        (gen_skip),
+    .gen_dllp        (gen_dllp),
     .gen_crc_end     (gen_crc_end),
     .gen_crc_value   (gen_crc_value),
     .st_next_tx_seq  (),
@@ -107,9 +119,13 @@ module tx_gen_stream_probe (
     .gen_bad       (gen_bad),
     .gen_row       (gen_row),
     .gen_skip      (gen_skip),
+    .gen_dllp      (gen_dllp),
     .gen_crc_end   (gen_crc_end),
     .gen_crc_value (gen_crc_value),
     .gen_slot_req  (gen_slot_req),
+    .gen_slot_room (gen_slot_room),
+    .gen_slot_strict (gen_slot_strict),
+    .gen_slot_take (gen_slot_take),
     .replay_active (1'b0),
     .rp_valid      (1'b0),
     .rp_data       ('0),
@@ -146,19 +162,23 @@ module tx_gen_stream_probe (
   assign emit_length = lengths(u_tx_gen.emit_data);
   assign emit_kind   = u_tx_gen.emit_kind;
   assign emit_crc    = u_tx_gen.emit_crc;
+  assign emit_dllp   = u_tx_gen.emit_dllp;
 
   assign em_valid   = u_tx_gen.em_valid;
   assign em_length  = lengths(u_tx_gen.em_data);
   assign em_kind    = u_tx_gen.em_kind;
   assign em_crc     = u_tx_gen.em_crc;
+  assign em_dllp    = u_tx_gen.em_dllp;
   assign d1_valid   = u_tx_gen.d1_valid;
   assign d1_length  = lengths(u_tx_gen.d1_data);
   assign d1_kind    = u_tx_gen.d1_kind;
   assign d1_crc     = u_tx_gen.d1_crc;
+  assign d1_dllp    = u_tx_gen.d1_dllp;
   assign d2_valid   = u_tx_gen.d2_valid;
   assign d2_length  = lengths(u_tx_gen.d2_data);
   assign d2_kind    = u_tx_gen.d2_kind;
   assign d2_crc     = u_tx_gen.d2_crc;
+  assign d2_dllp    = u_tx_gen.d2_dllp;
   assign lcrc_first = u_tx_gen.u_lcrc.s1_valid;
   assign lcrc_valid = u_tx_gen.u_lcrc.out_valid;
   assign gen_open   = u_tx_mux.gen_open;

@@ -11,7 +11,7 @@ read_slang --top tx_gen_runs_probe icg_model.sv clk_gate.sv lcrc.sv tx_gen.sv tx
 read_verilog -sv -formal tx_gen_stream_runs.sv
 prep -top tx_gen_stream_runs
 flatten
-cutpoint w:u_probe.u_tx_gen.run_take w:u_probe.u_tx_gen.pause_pend
+cutpoint w:u_probe.u_tx_gen.run_take
 techmap
 opt -fast
 opt_clean

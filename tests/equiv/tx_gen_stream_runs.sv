@@ -17,6 +17,8 @@ module tx_gen_stream_runs #(
   input logic         fifo_room,
   input logic         fifo_low,
   input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict,
   input logic [10:0]  fab_rem_start
 );
 
@@ -91,6 +93,8 @@ module tx_gen_stream_runs #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .ent_valid       (ent_valid),
     .ent_length      (ent_length),
     .ent_start       (ent_start),

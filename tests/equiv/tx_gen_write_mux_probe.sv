@@ -45,6 +45,10 @@ module tx_gen_write_mux_probe (
 
   logic         dl_inactive;
   logic         gen_slot_req;
+  logic         gen_slot_room;
+  logic         gen_slot_strict;
+  logic         gen_slot_take;
+  logic [3:0]   gen_dllp;
   logic         gen_valid;
   logic [255:0] gen_data;
   logic [15:0]  gen_kind;
@@ -77,6 +81,9 @@ module tx_gen_write_mux_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (gen_slot_req),
+    .slot_room       (gen_slot_room),
+    .slot_strict     (gen_slot_strict),
+    .slot_take       (gen_slot_take),
     .gen_busy        (),
     .gen_valid       (gen_valid),
     .gen_data        (gen_data),
@@ -86,6 +93,7 @@ module tx_gen_write_mux_probe (
     .gen_bad         (gen_bad),
     .gen_row         (gen_row),
     .gen_skip        (gen_skip),
+    .gen_dllp        (gen_dllp),
     .gen_crc_end     (gen_crc_end),
     .gen_crc_value   (gen_crc_value),
     .st_next_tx_seq  (),
@@ -104,9 +112,13 @@ module tx_gen_write_mux_probe (
     .gen_bad       (gen_bad),
     .gen_row       (gen_row),
     .gen_skip      (gen_skip),
+    .gen_dllp      (gen_dllp),
     .gen_crc_end   (gen_crc_end),
     .gen_crc_value (gen_crc_value),
     .gen_slot_req  (gen_slot_req),
+    .gen_slot_room (gen_slot_room),
+    .gen_slot_strict (gen_slot_strict),
+    .gen_slot_take (gen_slot_take),
     .replay_active (replay_active),
     .rp_valid      (rp_valid),
     .rp_data       (rp_data),

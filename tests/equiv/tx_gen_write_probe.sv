@@ -16,6 +16,8 @@ module tx_gen_write_probe (
   input  logic                    fifo_room,
   input  logic                    fifo_low,
   input  logic                    slot_req,
+  input  logic                    slot_room,
+  input  logic                    slot_strict,
 
   // RUN STAGE OUTPUT
   output logic                    run_load,
@@ -35,6 +37,7 @@ module tx_gen_write_probe (
   // RUN RECORD
   output logic                    run_valid,
   output logic                    run_ready,
+  output logic                    run_take,
   output logic [87:0]             run_length,
   output logic [15:0]             run_kind,
   output logic [7:0]              run_crc,
@@ -70,7 +73,12 @@ module tx_gen_write_probe (
   output logic [7:0]              emit_bad,
   output logic [7:0]              emit_skip,
   output logic [31:0]             emit_low,
-  output logic [8:0]              emit_row
+  output logic [8:0]              emit_row,
+
+  // DLLP HOLES
+  output logic                    slot_take,
+  output logic [3:0]              row_dllp,
+  output logic [3:0]              emit_dllp
 );
 
   logic dl_inactive;
@@ -96,6 +104,8 @@ module tx_gen_write_probe (
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .gen_busy        (),
     .gen_valid       (),
     .gen_data        (),
@@ -159,6 +169,7 @@ module tx_gen_write_probe (
 
   assign run_valid    = u_tx_gen.run_valid;
   assign run_ready    = u_tx_gen.run_ready;
+  assign run_take     = u_tx_gen.run_take;
   assign run_length   = lengths(u_tx_gen.run_data);
   assign run_mask     = u_tx_gen.run_mask;
   assign run_first    = u_tx_gen.run_first;
@@ -191,5 +202,8 @@ module tx_gen_write_probe (
   assign emit_skip   = u_tx_gen.emit_skip;
   assign emit_low    = nibbles(u_tx_gen.emit_data);
   assign emit_row    = u_tx_gen.emit_row;
+  assign slot_take   = u_tx_gen.slot_take;
+  assign row_dllp    = u_tx_gen.row_dllp;
+  assign emit_dllp   = u_tx_gen.emit_dllp;
 
 endmodule

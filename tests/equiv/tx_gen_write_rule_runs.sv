@@ -15,7 +15,9 @@ module tx_gen_write_rule_runs #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
-  input logic         slot_req
+  input logic         slot_req,
+  input logic         slot_room,
+  input logic         slot_strict
 );
 
   localparam logic [1:0] KIND_START  = 2'd1;
@@ -51,6 +53,8 @@ module tx_gen_write_rule_runs #(
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
     .slot_req        (slot_req),
+    .slot_room       (slot_room),
+    .slot_strict     (slot_strict),
     .run_load        (),
     .a_length        (),
     .a_kind          (a_kind),

@@ -15,6 +15,8 @@ module tx_mux_merge #(
   input logic [7:0]   gen_bad,
   input logic [8:0]   gen_row,
   input logic [7:0]   gen_skip,
+  input logic [3:0]   gen_dllp,
+  input logic         gen_slot_take,
   input logic [1:0]   gen_crc_end,
   input logic [63:0]  gen_crc_value,
   input logic         replay_busy,
@@ -43,6 +45,7 @@ module tx_mux_merge #(
 
   // TX_MUX
   logic         dtx_ready;
+  logic         gen_slot_room;
   logic         mx_valid;
   logic [255:0] mx_data;
   logic [19:0]  mx_mark;
@@ -59,9 +62,13 @@ module tx_mux_merge #(
     .gen_bad       (gen_bad),
     .gen_row       (gen_row),
     .gen_skip      (gen_skip),
+    .gen_dllp      (gen_dllp),
     .gen_crc_end   (gen_crc_end),
     .gen_crc_value (gen_crc_value),
     .gen_slot_req  (),
+    .gen_slot_room (gen_slot_room),
+    .gen_slot_strict (),
+    .gen_slot_take (gen_slot_take),
     .replay_active (replay_active),
     .rp_valid      (rp_valid),
     .rp_data       (rp_data),
@@ -112,14 +119,62 @@ module tx_mux_merge #(
     was_held   <= replay_busy && !gen_busy;
   end
 
+  // HELD DLLPS
+  // The DLLPs that tx_gen takes into its holes, in the order taken, as
+  // {full, data}: a DLLP that tx_mux places itself in the cycle of the take
+  // leaves the entry empty. A row pops one entry for each pair that gen_dllp
+  // marks, in DW order.
+  localparam int HELD = 4;
+
+  logic [64:0] model [HELD];
+  logic [2:0]  model_count = '0;
+  logic [2:0]  model_pops;
+  logic [2:0]  model_kept;   // entries left after the pops
+  logic        placed_now;   // a DLLP from dtx goes into this word
+
+  initial for (int i = 0; i < HELD; i++) model[i] = '0;
+
+  always_comb begin
+    model_pops = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (gen_valid && gen_dllp[p]) model_pops = model_pops + 3'd1;
+    end
+    model_kept = model_count - model_pops;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || dl_inactive) begin
+      model_count <= '0;
+    end else begin
+      for (int i = 0; i < HELD; i++) begin
+        if (gen_slot_take && 3'(i) == model_kept) begin
+          model[i] <= {!placed_now, dtx_data};
+        end else if (i + int'(model_pops) < HELD) begin
+          model[i] <= model[i + int'(model_pops)];
+        end else begin
+          model[i] <= '0;
+        end
+      end
+      model_count <= model_kept + {2'b00, gen_slot_take};
+    end
+  end
+
   // TX_GEN AND REPLAY FACTS
   // tx_gen_replay_hold proves the first three on tx_gen, with the fabric
   // keeping to its framing, and replay_start_idle the rest on replay with
-  // every input free.
+  // every input free. tx_gen_dllp_holes proves the rest on tx_gen: a DLLP
+  // is taken only for a waiting DLLP with room in tx_mux and no replay, and
+  // each one taken is marked once, on a pair of two free DWs of a row that
+  // reaches tx_mux after the take.
   always @* if (armed) begin
     assume (!gen_valid || gen_busy);
     assume (!was_held || !gen_busy);
     if (IDLE_CLOSED) assume (gen_busy || !gen_open_seen);
+    if (gen_slot_take) assume (dtx_valid && gen_slot_room && !replay_busy);
+    if (gen_valid) assume (model_pops <= model_count);
+    for (int p = 0; p < 4; p++) begin
+      if (gen_valid && gen_dllp[p]) assume (gen_kind[4*p +: 4] == 4'd0);
+    end
 
     assume (!rp_valid || replay_active);
     assume (!replay_active || replay_busy);
@@ -130,8 +185,9 @@ module tx_mux_merge #(
   // WORD CHECKS
   // A source DW that is not free is written with its kind and, but for an
   // inserted LCRC, its data. A free DW is written free and zero, or holds
-  // one half of the DLLP that dtx_ready takes, in an even pair whose two
-  // DWs the source left free.
+  // one half of a DLLP in an even pair whose two DWs the source left free:
+  // the DLLP that dtx_ready takes, or a held one in a pair that gen_dllp
+  // marks.
   logic             src_valid;
   logic [7:0][31:0] src_data;
   logic [15:0]      src_kind;
@@ -147,13 +203,22 @@ module tx_mux_merge #(
   assign out_data  = mx_data;
   assign dllp_dw   = {4{dtx_data}};
 
-  logic [3:0] dllp_pair;  // pairs that the DLLP took
+  logic [3:0]       dllp_pair;  // pairs that the DLLP from dtx took
+  logic [3:0]       held_pair;  // pairs of held DLLPs
+  logic [64:0]      held_dw [4];  // the entry that each held pair takes
 
   always_comb begin
+    logic [2:0] k;
+
+    k = '0;
     for (int p = 0; p < 4; p++) begin
-      dllp_pair[p] = mx_mark[4*p +: 4] == {KIND_LAST, KIND_START} && src_kind[4*p +: 4] == 4'd0;
+      held_pair[p] = gen_valid && gen_dllp[p];
+      held_dw[p]   = model[k[1:0]];
+      if (held_pair[p]) k = k + 3'd1;
+      dllp_pair[p] = mx_mark[4*p +: 4] == {KIND_LAST, KIND_START} && src_kind[4*p +: 4] == 4'd0 && !held_pair[p];
     end
-    one_dllp = dtx_ready ? $onehot(dllp_pair) : dllp_pair == 4'd0;
+    placed_now = dllp_pair != 4'd0;
+    one_dllp   = $onehot0(dllp_pair) && (dtx_ready || !placed_now);
   end
 
   // OPEN MARKS
@@ -178,7 +243,10 @@ module tx_mux_merge #(
     assert (!(gen_valid && rp_valid));
     assert (!dtx_ready || dtx_valid);
     assert (one_dllp);
-    assert (mx_valid == (src_kind != 16'd0 || dtx_ready));
+    assert (dtx_ready == (placed_now || gen_slot_take));
+    assert (model_count <= 3'(HELD));
+    assert (mx_valid == (src_kind != 16'd0 || placed_now || (held_pair & {held_dw[3][64], held_dw[2][64],
+                                                                          held_dw[1][64], held_dw[0][64]}) != 4'd0));
     assert (mx_mark[19] == word_open_new);
     if (word_open_new) assert (mx_mark[18:16] == word_open_dw);
 
@@ -195,11 +263,17 @@ module tx_mux_merge #(
         if (!src_crc[q]) assert (out_data[q] == src_data[q]);
       end else if (armed && mx_mark[2*q +: 2] == KIND_FREE) begin
         assert (out_data[q] == 32'd0);
+        if (held_pair[q/2]) assert (!held_dw[q/2][64]);
       end else if (armed) begin
-        assert (dtx_ready);
         assert (src_kind[4*(q/2) +: 4] == 4'd0);
         assert (mx_mark[4*(q/2) +: 4] == {KIND_LAST, KIND_START});
-        assert (out_data[q] == dllp_dw[q]);
+        if (held_pair[q/2]) begin
+          assert (held_dw[q/2][64]);
+          assert (out_data[q] == held_dw[q/2][32*(q%2) +: 32]);
+        end else begin
+          assert (dtx_ready);
+          assert (out_data[q] == dllp_dw[q]);
+        end
       end
     end
   end
