@@ -1232,6 +1232,32 @@ earlier RTL.
      - the order rule and the UpdateFC deadline of the link partner in every
        run; ``dllp_order``
      - passes on RTL
+   * - P3
+     - TLPs that the crossbar offered whole ran the TX FIFO dry (59 of 965
+       with ``SLOTS`` = 2, 49 of 1,031 with ``SLOTS`` = 1), because
+       ``tx_gen`` held the row that ends a TLP until a DLLP hole and the next
+       STP were placed in it, and a pending slot request blocked that STP.
+       With one DLLP per packet boundary, TLPs taken after a due DLLP also
+       went first.
+     - high
+     - ``tx_gen`` takes each waiting DLLP into a hole at the first packet
+       boundary that the row stage reaches, ``tx_mux`` holds it until its row
+       is written, and the row with the hole goes out like any other. Only a
+       TLP that may have been taken after a strict DLLP fell due waits behind
+       the hole.
+     - the whole-TLP step of ``cut_through``; ``whole_offers`` with one slot
+       (``scripts/one_slot_bench.sh``); the order rule in every run;
+       ``tx_gen_dllp_holes``
+     - passes on RTL
+   * - P4
+     - With ``SLOTS`` = 1, minimum-size TLPs filled 57.9% of the egress link
+       against about 71%, because every DLLP blocked the next STP and cost
+       about two TLP starts.
+     - medium
+     - as P3: a hole at a boundary that the row stage reaches needs no
+       blocked STP.
+     - ``one_slot_fill`` (``scripts/one_slot_bench.sh``), pass mark 68%
+     - passes on RTL (71.04%)
    * - P5
      - After a Recovery in Init1 or Init2, InitFC groups left in a burst,
        3 to 7 ns apart, and InitFC1 DLLPs after the DLL reached Init2,

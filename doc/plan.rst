@@ -80,11 +80,12 @@ the sequence number, packs TLPs back to back by DW into 8-DW link rows and
 regenerates the LCRC. A row is both a link beat and one line of the replay
 buffer, so the buffer holds TLPs back to back and a replay can walk them by
 their STP lengths. ``tx_mux`` puts Ack and Nak DLLPs ahead of replays and new
-TLPs, and flow-control DLLPs ahead of new TLPs only. When a DLLP waits it asks
-``tx_gen`` for a slot, and ``tx_gen`` leaves a hole of free DWs in the row at
-the next packet boundary (see DLLP holes). The DLLP takes a free even DW pair,
-and a beat of its own only while the TX FIFO holds at most one word or after
-it has waited 16 cycles. DLLPs never enter the replay buffer.
+TLPs, and flow-control DLLPs ahead of new TLPs only. A waiting DLLP is offered
+to ``tx_gen``, which takes it into a hole of free DWs at the first packet
+boundary that the row stage reaches (see DLLP holes). ``tx_mux`` holds it
+until its row is written. A DLLP also takes a free even DW pair of a row, and
+a beat of its own only while the TX FIFO holds at most one word or after it
+has waited 16 cycles. DLLPs never enter the replay buffer.
 
 Signals between units
 ---------------------
@@ -788,16 +789,29 @@ RTL and has not been simulated.
 DLLP holes
 ~~~~~~~~~~
 
-``tx_gen`` answers a slot request from ``tx_mux`` at the next packet boundary
-with a hole of free DWs, and puts a skip marker in its first DW.
+``tx_mux`` offers every waiting DLLP to ``tx_gen`` (``slot_req``), with
+``slot_room`` while it can hold one more and ``slot_strict`` when no new TLP
+may pass it (an Ack or Nak, or a DLLP that fell due together with the ones
+just taken). ``tx_gen`` takes the DLLP (``slot_take``) into a hole at the
+first packet boundary that the row stage reaches, behind a run that leaves no
+TLP open or at the write position in front of a held run, and marks the DW
+pair of the hole in ``gen_dllp``. ``tx_mux`` fills that pair when the row is
+written. The next DLLP is offered in the next cycle, while the boundary is
+still open.
 
-- Where no STP lies below it in the row, the hole takes 2 or 3 DWs, enough
-  for a free even DW pair. Behind an STP of the same row it runs to the row
-  end, and at DW 0 it takes 3 DWs. At DW 7 the row is closed instead.
+- A skip marker stands in the first DW of the hole. Where no STP lies below
+  it in the row, the hole takes 2 or 3 DWs, enough for a free even DW pair.
+  Behind an STP of the same row it runs to the row end, and at DW 0 it takes
+  3 DWs. A boundary at DW 7 gets a one-DW marker and the hole goes on at DW 0
+  of the next row.
+- While a DLLP waits, a run stops in front of an STP that follows the end of
+  another TLP, so that the hole can go between them. A TLP whose STP may have
+  been taken after a strict DLLP fell due waits behind the hole.
+- The row with a hole is emitted as any other row, so the tail of a TLP never
+  waits for the TLP behind it.
 - No hole is left while new TLPs are held back (a replay requested or no
-  buffer room), because a replay may then be reading the buffer.
-- A cycle without a row counts as the gap that ``tx_mux`` asked for only when
-  the row holds nothing unsent.
+  buffer room), because a replay may then be reading the buffer, and none in
+  an empty row with no run, where the DLLP takes a beat of its own.
 
 Before the holes, ``tx_gen`` closed the row in front of the next STP and sent
 it again with the next TLP, a full row per DLLP, and ``tx_mux`` gave a DLLP a
