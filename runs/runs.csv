@@ -150,3 +150,6 @@ equiv_c0f10e8,c0f10e8,tests/equiv/run.sh on a fresh clone of main with the tx_ge
 ci_4669f14,4669f14,.ci/run from a fresh clone of the release 1.7 commit with an empty HOME (all steps passed; 1038 s on 8 cores),,,,,,
 ci_47f1283,47f1283,".ci/run from a fresh clone of main after the release 1.7 merge with an empty HOME (all steps passed, mutants open on the tool row; 1059 s on 6 cores)",,,,,,
 ci_dc00e1d,dc00e1d,".ci/run from a fresh clone of main at the end of the session with an empty HOME (all steps passed, mutants open on the tool row; 1153 s on 8 cores)",,,,,,
+grt_dllp_trial,98030c6,"global route of main with the dllp and regs repairs, before the egress repair (8 threads)",15.5,0.0,7.3,0,,18627
+grt_eg_trial,uncommitted,"global route of main with the egress repair before its last changes (8 threads on 4 cores)",2.1,0.0,10.2,0,,19100
+equiv_058ff6b,058ff6b,"tests/equiv/run.sh with JOBS=3 on a checkout of main with the dllp repairs (83 proofs pass; 71 cases fail as they must; 27 minutes on 3 cores)",,,,,,

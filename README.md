@@ -68,36 +68,25 @@ Release 1.6 (18b0aba, run `clean_00c959f`), release 1.5 (04c8ecd, run
 and release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off;
 release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
 
-Since release 1.7, main fixes a fault of the egress path that a proof found
-after the release run (design review, Three packet starts in a replay
-buffer row; record Three packet starts in a replay buffer row). A TLP that
-keeps its fabric DW offset on a quiet link and is then nullified let
-packing roll back behind the skip marker in front of it, so that a 5-DW TLP
-and the STP of the next TLP shared the replay buffer row with the marker,
-and a replay after a Nak dropped the next TLP. `tx_gen` now writes the rest
-of that row as a second skip marker and takes no run until the row has gone
-out (4eef966, e4212f3). The nullify run of the testbench reaches the case
-and fails with the earlier `tx_gen` (`tests/cases/offset_rollback_case.sh`),
-and `tx_gen_row_starts_rollback` proves the row rule with nullified TLPs and
-offset starts. Main also proves the two buffer facts that release 1.7 still
-assumed, at most two packet starts in a row and the purge pointer on a
-packet start, with the start table's bound and order (c087be9, ee17403).
-The fix has not been through a layout run: the global route of 7d3e907
-reads setup +6.3 ps and hold -0.1 ps at SS with no overflow (run
-`grt_7d3e907`), against +12.6 and +11.1 ps for the release placement. Its
-worst path, from `fab_tx_start_dw[1]` to `fab_tx_ready`, is of the fabric
-input class that also limits the release run at sign-off. The mutants check
-on the fixed RTL draws a new mutant, `tx_gen.sv:696`, which a miter proves
-to change no output, but the check counts it as a survivor (25 of 30
-against 26), so `signoff/pending` lists it as a tool row and the next full
-run can give at best `SIGNOFF OPEN`. `tests/equiv/run.sh` on a fresh clone
-of c0f10e8 passes 83 proofs, and 71 cases fail as they must (run
-`equiv_c0f10e8`, 80 minutes on one core). `.ci/run` passed from a fresh
-clone of the release commit 4669f14 in 1,038 s on 8 cores (`ci_4669f14`) and
-from a fresh clone of main after the merge, 47f1283, in 1,059 s on 6 cores
-with the mutants item open on its tool row (`ci_47f1283`), and from a fresh
-clone of dc00e1d, which adds only these notes, in 1,153 s on 8 cores
-(`ci_dc00e1d`).
+Main after release 1.7 repairs the egress fault of the release and seven
+faults that simulation at the ports found in the release RTL (design review,
+Faults found at the ports after release 1.7): an Ack one cycle after the
+TLP that it covers (P1), UpdateFC types starved by a lower type and due
+DLLPs passed by new TLPs (P2), TLPs offered whole that ran the TX FIFO dry
+(P3), DLLPs that cost two TLP starts each with one slot (P4), InitFC bursts
+after a Recovery (P5), no UpdateFC on entry to Active for the type of the
+last InitFC2 (P6) and a counter event lost at a link reset (P7). Each repair
+has a testbench check that fails on the release RTL: the link partner's
+DLLP rules in every run and the runs `dllp_order` and `dl_init` (P1, P2,
+P5, P6), the whole-TLP step of `cut_through` and `scripts/one_slot_bench.sh`
+(P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
+now fails when a flat session of the views check fails, and CI's floorplan
+check reads the router's layer ranges. These repairs have not yet been
+through a full sign-off run. On the RTL of b6be1de the testbench passes its
+fourteen runs (line rate 99.28%) and the one-slot bench passes (0 of 1,485
+whole TLPs run dry, fill 71.04%), and a global route of the egress repair
+before its last changes read setup +2.1 ps and hold +10.2 ps at SS with no
+overflow (run `grt_eg_trial`).
 
 Targets and results
 -------------------
@@ -155,8 +144,11 @@ The test command, which CI runs through `.ci/run`:
 CI then runs the flow through global placement (`make ci-place`), which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply, `signoff run --early` on the placed
-database in all three modes, and `scripts/check_floorplan.tcl` with its bad
-cases in `tests/cases/floorplan/`.
+database in all three modes, `scripts/check_floorplan.tcl` with its bad
+cases in `tests/cases/floorplan/` (the router's signal and clock layer
+ranges included), and `scripts/one_slot_bench.sh`, the testbench built with
+`SLOTS` = 1 (whole TLPs that must not run dry, and the one-slot fill of
+minimum-size TLPs against 68% of the link).
 
 Flow stages, each with its own checkpoint under `build/chert_dll/`:
 
@@ -180,11 +172,11 @@ if any did. Its own scripts are `scripts/check_clocks.tcl` (insertion and
 skew per domain), `scripts/check_shares.tcl` (SLVT share, utilization,
 outline), `scripts/scan_shift.sh`, `scripts/four_state.sh`,
 `scripts/rate_change_pulse.sh` (RTL, routed netlist with SDF, routed netlist
-without delays), `scripts/same_rate_sweep.sh` (the egress bound and
-underruns over isolated same-rate TLPs), `scripts/check_views.sh` and
-`scripts/check_views.tcl` (every hand-off view read back against the
-database and flat timing) and
-`tests/equiv/run.sh` (the proofs behind equivalent mutants) and
+without delays), `scripts/one_slot_bench.sh`, `scripts/same_rate_sweep.sh`
+(the egress bound and underruns over same-rate TLPs),
+`scripts/check_views.sh` and `scripts/check_views.tcl` (every hand-off view
+read back against the database and flat timing, failing when any session
+fails), `tests/equiv/run.sh` (the proofs behind equivalent mutants) and
 `tests/cases/flush_dip.sh` (the bounded check of the TX FIFO flush and
 `pipe_dl_down` after a short Inactive dip), each with its bad cases under
 `tests/cases/`. The SDC sets
@@ -210,7 +202,12 @@ Inactive dip; record Flush handshake and pipe_dl_down after a short Inactive
 dip). `tx_mux` asks a replay for a DLLP slot only with `fifo_room` high and
 `tx_fifo` keeps seven words of room in place of six, because a proof showed
 that an urgent DLLP during a replay could put a seventh word into a full FIFO
-(design review, TX FIFO overflow by an urgent DLLP during a replay). The outline is
+(design review, TX FIFO overflow by an urgent DLLP during a replay). After
+release 1.7, `tx_gen` changed for the egress fault of that release (design
+review, Three packet starts in a replay buffer row), and `dllp`, `tx_gen`,
+`tx_mux`, `regs` and `clk_cfg_gate` for faults P1 to P7, each shown by a
+testbench check that fails on the release RTL (design review, Faults found
+at the ports after release 1.7). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
@@ -354,23 +351,18 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- The egress fault of the release statement above: a nullified TLP that had
-  kept its fabric offset on a quiet link left three packet starts in a
-  replay buffer row, and a replay after a Nak dropped the TLP behind them.
-  `tx_gen_row_starts_rollback` found it after the release run, a unit
-  simulation of `tx_gen`, `tx_mux` and `replay` showed the dropped TLP, and
-  the fix is on main (4eef966, e4212f3) without a layout run. Its global
-  route reads setup +6.3 ps and hold -0.1 ps at SS (`grt_7d3e907`).
+- The repairs on main after release 1.7 (the egress fault of the release
+  and faults P1 to P7) have not been through a full sign-off run.
 - `chert_dll:mutants:all` (tool row, main only): on the fixed RTL the
   mutants check draws `tx_gen.sv:696` and counts it as a survivor, 25 of 30
   against 26, because its own equivalence search does not decide it within
   about a minute. `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of
   `tx_gen` against the mutated copy, proves that it changes no output.
-- `tests/equiv/run.sh` runs one proof at a time and took 80 minutes on one
-  core for 83 proofs and 71 cases (`equiv_c0f10e8`), 61 minutes in the
-  release run, so it is the longest of the project's own scripts in
-  `make signoff`. `tx_gen_stream_runs` took 286 s on a loaded machine, close
-  to the five minutes that each proof is held to.
+- `tests/equiv/run.sh` runs `JOBS` proofs at once, and `make signoff` runs
+  eight. With three at once it took 27 minutes for 83 proofs and 71 cases on
+  main with the dllp repairs (`equiv_058ff6b`). `tx_gen_stream_runs` took
+  286 s on a loaded machine, close to the five minutes that each proof is
+  held to.
 - `replay_buffer_table` assumes a table fact that is false in the cycle
   after each purge decision, so that run never sees a purge. The purge
   pointer's moves across purges, which the later `replay_buffer` groups
