@@ -525,7 +525,7 @@ Ack, Nak and replay
   replay still takes place, once Recovery ends.
 - A replay starts after the TLP in flight ends. Its first TLP enters the TX
   FIFO within 10 ``clk_core`` cycles after the last word of the TLP in flight,
-  plus one cycle for every replay buffer row (8 DWs as sent) of acknowledged
+  or after the Nak or timeout when no TLP is in flight, plus one cycle for every replay buffer row (8 DWs as sent) of acknowledged
   TLPs that lie in front of it and that the purge has not yet released, while
   the TX FIFO has room. The purge
   releases eight sequence numbers every fourth cycle and waits during a
