@@ -51,6 +51,10 @@ module chert_crossbar
   int start_pause = 0;     // cycles without a beat after each beat that starts a TLP
   int pause_left = 0;
   int random_gap_percent = 20;
+  int late_max = 0;        // clk_core cycles that a same-rate beat may trail its slot
+  longint late_slot [$];
+  longint late_release [$];
+  longint late_count [longint];      // beats by the cycles that they trailed their slot
   int filler_max = 0;
   bit auto_on = 0;
   int auto_min = 5;
@@ -154,6 +158,27 @@ module chert_crossbar
       PACE_SLOW: return (cycle % slow_divider) == 0;
       default: return $urandom_range(99) >= random_gap_percent;
     endcase
+  endfunction
+
+  // Each slot of the pace that finds work is released a random 0 to late_max
+  // cycles later, but never in or before the cycle of the slot ahead of it.
+  // The beats keep their order, and only fab_tx_ready low can make one trail
+  // its slot by more than late_max.
+  function automatic bit late_beat();
+    longint due;
+    longint lateness;
+    if (pace_allows() && backlog() > 0) begin
+      due = cycle + $urandom_range(0, late_max);
+      if (late_release.size() > 0 && due <= late_release[$]) due = late_release[$] + 1;
+      late_slot.push_back(cycle);
+      late_release.push_back(due);
+    end
+    if (late_release.size() == 0 || late_release[0] > cycle) return 0;
+    void'(late_release.pop_front());
+    lateness = cycle - late_slot.pop_front();
+    if (!build_beat()) return 0;
+    late_count[lateness] = late_count.exists(lateness) ? late_count[lateness] + 1 : 1;
+    return 1;
   endfunction
 
   // fills one beat from the queue; returns 0 when the beat would carry no TLP DW
@@ -288,6 +313,7 @@ module chert_crossbar
         if (beat_owner[p] != null && beat_index[p] > 0) beat_owner[p].throttled = 1;
     present = holding;
     if (pause_left > 0) pause_left--;
+    else if (!holding && late_max > 0) present = late_beat();
     else if (!holding && pace_allows()) present = build_beat();
     fab_tx_valid = present;
     fab_tx_data = beat_data;

@@ -1660,23 +1660,84 @@ module chert_dll_tb #(
   int sweep_lengths [$] = '{5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 24, 26, 28, 30, 33, 36,
                             40, 44, 48, 56, 64, 80, 100, 130, 200, 300, 520, 1029};
 
+  typedef struct {
+    int tlps;
+    int beats;
+    int over;
+    int bench_only;
+    int dry;
+    int missing;
+    real worst;
+  } sweep_count_t;
+
+  // The rest of a TLP that ran dry is still discarded while the next one
+  // arrives, so the next one is contended.
+  function automatic void judge_sweep_tlp(input fabric_tlp tlp, input bit after_dry, input real bound,
+                                          inout sweep_count_t count);
+    bit contended;
+    real link_rate;
+    link_rate = 8.0 * 64.0 / 65.0 / pclk_ns;
+    count.tlps++;
+    if (tlp.link_times.size() == 0) begin
+      count.missing++;
+      return;
+    end
+    if (tlp.link_edb) begin
+      count.dry++;
+      note($sformatf("sweep: TLP %08h of %0d DWs ran dry, its STP on the link at %0.3f ns%s", tlp.tag, tlp.dws.size(),
+                     tlp.link_times[0], tlp.throttled ? ", fab_tx_ready fell inside it" : ""));
+    end
+
+    contended = after_dry;
+    foreach (tlp.beat_take[j]) begin
+      int k;
+      real latency;
+      real ahead;
+      k = tlp.beat_dw[j];
+      if (k >= tlp.link_valid) break;
+      if (tlp.beat_contended[j] || tlp.link_foreign >= tlp.beat_take[j] || tlp.aborted) contended = 1;
+      if (contended) continue;
+      latency = tlp.link_times[k] - tlp.beat_take[j];
+      ahead = k - (tlp.beat_take[j] > tlp.link_times[0] ? link_rate * (tlp.beat_take[j] - tlp.link_times[0]) : 0.0);
+      if (ahead <= 6.5) begin
+        count.beats++;
+        if (latency > count.worst) count.worst = latency;
+        if (latency > bound + 0.002) begin
+          count.over++;
+          note($sformatf("sweep: TLP %08h of %0d DWs, DW %0d at %0.3f ns over the bound", tlp.tag, tlp.dws.size(), k,
+                         latency));
+        end
+      end else if (!tlp.beat_queued[j] && latency > bound + 0.002) begin
+        count.bench_only++;
+      end
+    end
+  endfunction
+
+  function automatic void print_sweep_count(input string rate, input int length, input sweep_count_t count);
+    $display("SWEEP %s length %0d tlps %0d beats %0d over %0d worst %0.3f bench_only %0d dry %0d missing %0d",
+             rate, length, count.tlps, count.beats, count.over, count.worst, count.bench_only, count.dry,
+             count.missing);
+  endfunction
+
+  function automatic real sweep_bound();
+    real bound_scale;
+    if (!$value$plusargs("sweep_bound_scale=%f", bound_scale)) bound_scale = 1.0;
+    return bound_scale * egress_bound_ns(pclk_ns, core_ns);
+  endfunction
+
   task automatic test_same_rate_sweep(input string rate);
     int modulus;
     int first;
     int count;
     int phase_step;
-    real bound_scale;
     real bound;
-    real link_rate;
     int total;
 
     modulus = pclk_ns < 1.5 ? 72 : 144;
     if (!$value$plusargs("sweep_first=%d", first)) first = 0;
     if (!$value$plusargs("sweep_count=%d", count)) count = sweep_lengths.size();
     if (!$value$plusargs("sweep_phase_step=%d", phase_step)) phase_step = 1;
-    if (!$value$plusargs("sweep_bound_scale=%f", bound_scale)) bound_scale = 1.0;
-    bound = bound_scale * egress_bound_ns(pclk_ns, core_ns);
-    link_rate = 8.0 * 64.0 / 65.0 / pclk_ns;
+    bound = sweep_bound();
     total = 0;
     $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f", rate, seed, count,
              (modulus + phase_step - 1) / phase_step, bound);
@@ -1684,13 +1745,8 @@ module chert_dll_tb #(
 
     for (int i = first; i < first + count && i < sweep_lengths.size(); i++) begin
       fabric_tlp offered [$];
+      sweep_count_t tally;
       int length;
-      int beats;
-      int over;
-      int bench_only;
-      int dry;
-      int missing;
-      real worst;
 
       length = sweep_lengths[i];
       for (int align = 0; align < 8; align++) begin
@@ -1704,58 +1760,81 @@ module chert_dll_tb #(
       end
       drain();
 
-      // BEATS BY THE INTERFACE RULE
-      beats = 0;
-      over = 0;
-      bench_only = 0;
-      dry = 0;
-      missing = 0;
-      worst = 0.0;
-      foreach (offered[t]) begin
-        fabric_tlp tlp;
-        bit contended;
-        tlp = offered[t];
-        if (tlp.link_times.size() == 0) begin
-          missing++;
-          continue;
-        end
-        if (tlp.link_edb) dry++;
-
-        // The rest of a TLP that ran dry is still discarded while the next one
-        // arrives, so the next one is contended.
-        contended = t > 0 && offered[t - 1].link_edb;
-        foreach (tlp.beat_take[j]) begin
-          int k;
-          real latency;
-          real ahead;
-          k = tlp.beat_dw[j];
-          if (k >= tlp.link_valid) break;
-          if (tlp.beat_contended[j] || tlp.link_foreign >= tlp.beat_take[j] || tlp.aborted) contended = 1;
-          if (contended) continue;
-          latency = tlp.link_times[k] - tlp.beat_take[j];
-          ahead = k - (tlp.beat_take[j] > tlp.link_times[0] ? link_rate * (tlp.beat_take[j] - tlp.link_times[0]) : 0.0);
-          if (ahead <= 6.5) begin
-            beats++;
-            if (latency > worst) worst = latency;
-            if (latency > bound + 0.002) begin
-              over++;
-              note($sformatf("sweep: TLP %08h of %0d DWs, DW %0d at %0.3f ns over the bound", tlp.tag, length, k,
-                             latency));
-            end
-          end else if (!tlp.beat_queued[j] && latency > bound + 0.002) begin
-            bench_only++;
-          end
-        end
-      end
+      tally = '{default: 0};
+      foreach (offered[t]) judge_sweep_tlp(offered[t], t > 0 && offered[t - 1].link_edb, bound, tally);
       total += offered.size();
-      $display("SWEEP %s length %0d tlps %0d beats %0d over %0d worst %0.3f bench_only %0d dry %0d missing %0d",
-               rate, length, offered.size(), beats, over, worst, bench_only, dry, missing);
+      print_sweep_count(rate, length, tally);
     end
 
     $display("SWEEP %s done tlps %0d", rate, total);
     u_crossbar.pace = PACE_FULL;
 
     // one ingress TLP for the end-of-run checks
+    u_partner.queue_tlp(5);
+    drain();
+  endtask
+
+  // BACK-TO-BACK SWEEP
+  // Long TLPs of the sweep's lengths follow each other with no DW between
+  // them at the same-rate pace, and each beat trails its slot by up to the
+  // whole clk_core cycles that fit in two pclk cycles, as the crossings
+  // between the source link and this block can make it. With +sweep_dllp the
+  // partner keeps Acks due, and the crossbar returns a posted header credit as
+  // each partner TLP arrives, so UpdateFCs are due as well.
+  localparam int SWEEP_LONG_DWS = 100;
+
+  task automatic test_back_to_back(input string rate);
+    int lengths [$];
+    fabric_tlp offered [$];
+    sweep_count_t tally [int];
+    bit dllp_traffic;
+    int count;
+    int delivered;
+    real bound;
+    string lateness;
+
+    if (!$value$plusargs("sweep_tlps=%d", count)) count = pclk_ns < 1.5 ? 4000 : 2000;
+    dllp_traffic = $test$plusargs("sweep_dllp");
+    foreach (sweep_lengths[i])
+      if (sweep_lengths[i] >= SWEEP_LONG_DWS) begin
+        lengths.push_back(sweep_lengths[i]);
+        tally[sweep_lengths[i]] = '{default: 0};
+      end
+    bound = sweep_bound();
+    u_crossbar.late_max = $rtoi(2.0 * pclk_ns / core_ns);
+    u_crossbar.late_count.delete();
+    $display("SWEEP %s seed %0d back_to_back tlps %0d lengths %0d traffic %s lateness %0d bound %0.3f", rate, seed,
+             count, lengths.size(), dllp_traffic ? "dllp" : "quiet", u_crossbar.late_max, bound);
+    u_crossbar.pace = PACE_SAME_RATE;
+    if (dllp_traffic) begin
+      u_partner.auto_min = 5;
+      u_partner.auto_max = 40;
+      u_partner.auto_on = 1;
+    end
+
+    delivered = ingress_delivered.size();
+    while (offered.size() < count || u_crossbar.backlog() > 0) begin
+      if (offered.size() < count && u_crossbar.pending.size() < 2) begin
+        u_crossbar.push_tlp(lengths[$urandom_range(0, lengths.size() - 1)]);
+        offered.push_back(u_crossbar.pending[$]);
+      end
+      rx_fc_header[0] = 8'(rx_fc_header[0] + ingress_delivered.size() - delivered);
+      delivered = ingress_delivered.size();
+      core_cycles(1);
+    end
+    drain();
+
+    foreach (offered[t]) judge_sweep_tlp(offered[t], t > 0 && offered[t - 1].link_edb, bound,
+                                         tally[offered[t].dws.size()]);
+    foreach (lengths[i]) print_sweep_count(rate, lengths[i], tally[lengths[i]]);
+    lateness = "";
+    foreach (u_crossbar.late_count[cycles])
+      lateness = {lateness, $sformatf(" %0d %0d", cycles, u_crossbar.late_count[cycles])};
+    $display("SWEEP %s lateness%s", rate, lateness);
+    $display("SWEEP %s done tlps %0d", rate, offered.size());
+    u_crossbar.late_max = 0;
+    u_crossbar.pace = PACE_FULL;
+
     u_partner.queue_tlp(5);
     drain();
   endtask
@@ -2229,12 +2308,9 @@ module chert_dll_tb #(
       "reset_all": test_reset_all();
       "regs": test_regs();
       "same_rate_sweep": begin
-        if ($test$plusargs("sweep_gen4")) begin
-          recover(0);
-          test_same_rate_sweep("Gen4");
-        end else begin
-          test_same_rate_sweep("Gen5");
-        end
+        if ($test$plusargs("sweep_gen4")) recover(0);
+        if ($test$plusargs("sweep_back_to_back")) test_back_to_back(pclk_ns < 1.5 ? "Gen5" : "Gen4");
+        else test_same_rate_sweep(pclk_ns < 1.5 ? "Gen5" : "Gen4");
       end
       "whole_offers": begin
         // one TLP on a quiet link, whose beats have their latency asserted
