@@ -279,16 +279,64 @@ Same-rate sweep
 
 The test ``same_rate_sweep`` is not one of the fourteen runs.
 ``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
-``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. It
-offers isolated TLPs from the same-rate source, one at a time on a quiet link.
+``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. The
+seed sets the phase of pclk inside a ``clk_core`` cycle. Each rate and seed
+is run in three parts (``--parts``):
+
+==========  =================================  ===========================================
+part        plusargs                           TLPs offered
+==========  =================================  ===========================================
+isolated    none                               one at a time on a quiet link
+quiet       ``+sweep_back_to_back``            back to back with late beats, no DLLP due
+dllp        ``+sweep_back_to_back``            back to back with late beats, Acks and
+            ``+sweep_dllp``                    UpdateFCs falling due
+==========  =================================  ===========================================
+
+Isolated TLPs
+~~~~~~~~~~~~~
+
 Every one of 35 lengths from 5 to 1,029 DWs is offered at each of the 8 fabric
 DW offsets and at each start cycle modulo 72 at Gen5 (144 at Gen4). That
 covers every phase of the source pattern (8 or 16 cycles) against every
 phase of ``clk_core`` against pclk (9 cycles), so a run offers 20,160 TLPs at
-Gen5 and 40,320 at Gen4. The seed sets the phase of pclk inside a
-``clk_core`` cycle.
+Gen5 and 40,320 at Gen4. The beats follow the same-rate pattern exactly.
 
-The run judges each beat by the rule of the interface note, not by the
+Back-to-back TLPs
+~~~~~~~~~~~~~~~~~
+
+A run offers 4,000 TLPs at Gen5 and 2,000 at Gen4 (``+sweep_tlps``), about
+200 us of link time. Each length is drawn with equal chance from the sweep's
+lengths of 100 DWs and more (100, 130, 200, 300, 520 and 1,029 DWs), and each
+TLP starts in the DW after the end of the one before. The beats follow the
+same-rate pattern, and each is made late as the crossings between the source
+link and this block can make it:
+
+- every cycle of the pattern that has a beat to send draws a lateness of 0
+  to L whole ``clk_core`` cycles with equal chance, where L is the most that
+  fits in two pclk cycles (2 at Gen5, 4 at Gen4);
+- the beat is offered that many cycles after its slot, but never in or
+  before the cycle of the beat ahead of it, so the beats keep their order and
+  no beat trails its slot by more than L;
+- while ``fab_tx_ready`` is low the held beat waits and no slot is drawn, so
+  the beats behind it can trail by more.
+
+At Gen5 the pattern leaves one cycle in eight free, and a beat can come
+earlier against its slot than the beat before it only after such a cycle.
+Most beats therefore trail by the full 2 cycles. At seed 1 about 73% trail
+by 2 cycles, 26% by 1 and 0.5% by none. At Gen4 the beats are 2 or 3 cycles
+apart, and each lateness from 0 to 4 takes 6% to 29% of them. The run prints
+the beats by the cycles that they trailed their slot.
+
+With ``+sweep_dllp`` the partner sends TLPs of 5 to 40 DWs back to back, so
+Acks fall due, and the crossbar returns a posted header credit as each of
+them reaches the fabric, so UpdateFCs fall due as well. Without it the DUT
+has no DLLP to send. The first TLP of a run starts on a quiet link, and every
+later one starts while the one before it is still on the link.
+
+Judgement
+~~~~~~~~~
+
+Every part judges each beat by the rule of the interface note, not by the
 bench's own rule:
 
 - a beat is contended as the bench counts it (``fab_tx_ready`` low, anything
@@ -297,20 +345,44 @@ bench's own rule:
 - otherwise the beat is judged when at most 6.5 DWs of its TLP are ahead of
   it, drained at 8 x 64/65 DWs per pclk from the TLP's first DW on the link.
 
+Back to back, every TLP but the first is taken while the one before it is
+still on the link, so a run judges only one beat. These parts look for TLPs
+that run dry and for failures of the DLLP rules rather than for late beats.
+
 For each length the run prints the TLPs offered, the beats judged, the beats
 over the egress bound and the worst latency among them, the beats over the
 bound that only the bench's rule asserts, the TLPs that ran dry and the TLPs
-that never reached the link. The script fails on a judged beat over the
-bound, a TLP that ran dry or one that is missing, and on a log that lacks its
-header, a length, its total or the bench's last line, or that holds any other
-failure. A beat that only the bench's rule asserts is shown but is not a
-miss.
+that never reached the link. Each TLP that ran dry is noted with its length,
+the time of its STP on the link and whether ``fab_tx_ready`` fell inside it.
+The script prints one row per run, with the TLPs that ran dry by length below
+it. It fails on a judged beat over the bound, a TLP that ran dry or one that
+is missing, and on a log that lacks its header, a length, its total or the
+bench's last line, or that holds any other failure. A back-to-back log must
+also hold the number of TLPs that its header asks for and beats at every
+lateness from 0 to L, so a crossbar that stopped making beats late is
+caught. A beat that only the bench's rule asserts is shown but is not a miss.
+
+With ``--jobs 4`` the script takes about 3.5 minutes: 100 s for the build,
+about 120 s for each isolated run at Gen4 and 35 s at Gen5, and 4 to 10 s for
+each back-to-back run, which fill the cores that the Gen5 isolated runs free.
 
 ``tests/cases/same_rate_sweep_cases.sh`` runs three lengths at every ninth
-phase, then feeds the script that log cut in half, which it must refuse, and
-judges the same sweep against 90% of the bound, where it must find beats
-over it. Both are caught: the cut log is refused because the run did not end,
-and 46 of the 336 judged beats are over 90% of the bound.
+phase and 60 TLPs back to back without DLLPs, at Gen5, and judges these logs
+in five ways:
+
+====================================  ==========================================
+case                                  caught by
+====================================  ==========================================
+isolated log cut in half              refused, the run did not end
+back-to-back log cut in half          refused, no total, no lateness line and
+                                      the run did not end
+back-to-back log with every beat on   refused, no beat 1 or 2 cycles late
+time
+back-to-back log with one more TLP    fails with that TLP shown
+that ran dry
+isolated sweep against 90% of the     fails, 46 of the 336 judged beats are
+bound                                 over it
+====================================  ==========================================
 
 Whole TLPs
 ----------
@@ -1655,6 +1727,16 @@ Gaps
   about 150, so ``one_slot_fill`` advertises 12.
 - The link reset sweep meets the counter event with the reset only while the
   event is launched two to four cycles after the verdict beat.
+- The isolated part of the same-rate sweep offers its beats on the pattern
+  itself, without the lateness of the back-to-back parts, and it does not
+  excuse a valid gap after a TLP's first beat.
+- Back to back at Gen5, a beat comes early against its slot only after a
+  free cycle of the pattern, so a run offers few stretches in which the beats
+  are on time and then turn late. Only the first TLP of a back-to-back run
+  starts on a quiet link.
+- The DLLP traffic of the back-to-back parts is Acks and posted UpdateFCs.
+  The partner sends no Nak there, so no replay meets those TLPs unless one
+  of them runs dry.
 - The crossbar does not hold egress traffic to the partner's credits, and the
   partner does not hold its TLPs to the credits that the DUT advertises.
 - A clear and an event in one cycle cannot be aligned from the ports, so the
