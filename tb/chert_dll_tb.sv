@@ -1683,9 +1683,12 @@ module chert_dll_tb #(
       return;
     end
     if (tlp.link_edb) begin
+      string throttled;
       count.dry++;
+      throttled = "";
+      if (tlp.throttled) throttled = ", fab_tx_ready fell inside it";
       note($sformatf("sweep: TLP %08h of %0d DWs ran dry, its STP on the link at %0.3f ns%s", tlp.tag, tlp.dws.size(),
-                     tlp.link_times[0], tlp.throttled ? ", fab_tx_ready fell inside it" : ""));
+                     tlp.link_times[0], throttled));
     end
 
     contended = after_dry;
@@ -1826,6 +1829,7 @@ module chert_dll_tb #(
 
     foreach (offered[t]) judge_sweep_tlp(offered[t], t > 0 && offered[t - 1].link_edb, bound,
                                          tally[offered[t].dws.size()]);
+    if (offered.size() > 0 && offered[0].link_edb) note("sweep: the first TLP of the run, which started on a quiet link, ran dry");
     foreach (lengths[i]) print_sweep_count(rate, lengths[i], tally[lengths[i]]);
     lateness = "";
     foreach (u_crossbar.late_count[cycles])
