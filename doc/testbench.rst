@@ -281,7 +281,7 @@ The test ``same_rate_sweep`` is not one of the fourteen runs.
 ``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
 ``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. The
 seed sets the phase of pclk inside a ``clk_core`` cycle. Each rate and seed
-is run in three parts (``--parts``):
+is run in the first three of these parts (``--parts``):
 
 ==========  =================================  ===========================================
 part        plusargs                           TLPs offered
@@ -290,6 +290,7 @@ isolated    none                               one at a time on a quiet link
 quiet       ``+sweep_back_to_back``            back to back with late beats, no DLLP due
 dllp        ``+sweep_back_to_back``            back to back with late beats, Acks and
             ``+sweep_dllp``                    UpdateFCs falling due
+late        ``+sweep_late``                    as isolated, with late beats
 ==========  =================================  ===========================================
 
 Isolated TLPs
@@ -299,7 +300,10 @@ Every one of 35 lengths from 5 to 1,029 DWs is offered at each of the 8 fabric
 DW offsets and at each start cycle modulo 72 at Gen5 (144 at Gen4). That
 covers every phase of the source pattern (8 or 16 cycles) against every
 phase of ``clk_core`` against pclk (9 cycles), so a run offers 20,160 TLPs at
-Gen5 and 40,320 at Gen4. The beats follow the same-rate pattern exactly.
+Gen5 and 40,320 at Gen4. The beats follow the same-rate pattern exactly,
+except in the late part, which makes them late as the back-to-back parts do.
+The late part is not run by default. On its own it takes about 4 minutes on
+4 cores.
 
 Back-to-back TLPs
 ~~~~~~~~~~~~~~~~~
@@ -360,7 +364,8 @@ is missing, and on a log that lacks its header, a length, its total or the
 bench's last line, or that holds any other failure. A back-to-back log must
 also hold the number of TLPs that its header asks for and beats at every
 lateness from 0 to L, so a crossbar that stopped making beats late is
-caught. A beat that only the bench's rule asserts is shown but is not a miss.
+caught. The late part is held to the same rule. A beat that only the bench's
+rule asserts is shown but is not a miss.
 
 With ``--jobs 4`` the script takes about 3.5 minutes: 100 s for the build,
 about 120 s for each isolated run at Gen4 and 35 s at Gen5, and 4 to 10 s for
@@ -1728,8 +1733,9 @@ Gaps
 - The link reset sweep meets the counter event with the reset only while the
   event is launched two to four cycles after the verdict beat.
 - The isolated part of the same-rate sweep offers its beats on the pattern
-  itself, without the lateness of the back-to-back parts, and it does not
-  excuse a valid gap after a TLP's first beat.
+  itself, without the lateness of the back-to-back parts. Neither it nor the
+  late part excuses a valid gap after a TLP's first beat, so the late part
+  counts some first beats over the bound that the interface allows.
 - Back to back at Gen5, a beat comes early against its slot only after a
   free cycle of the pattern, so a run offers few stretches in which the beats
   are on time and then turn late. Only the first TLP of a back-to-back run

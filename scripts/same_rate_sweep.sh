@@ -7,28 +7,29 @@ Usage: scripts/same_rate_sweep.sh [--seeds LIST] [--rates LIST] [--parts LIST] [
                                   [--lengths FIRST:COUNT] [--phase-step N] [--tlps N] [--bound-scale X] [--reuse]
        scripts/same_rate_sweep.sh --parse LOG...
 
-Builds the testbench and runs its same_rate_sweep test at each rate and seed, in up to three parts.
+Builds the testbench and runs its same_rate_sweep test at each rate and seed, in up to four parts.
 The isolated part offers TLPs of 35 lengths from 5 to 1,029 DWs one at a time, each at the 8 fabric
 DW offsets and at every phase of the same-rate pattern against pclk (72 at Gen5, 144 at Gen4). The
 quiet and dllp parts offer TLPs of 100 to 1,029 DWs back to back with a random lateness of each
-beat (4,000 at Gen5, 2,000 at Gen4), the second with Acks and UpdateFCs falling due. Prints a table
+beat (4,000 at Gen5, 2,000 at Gen4), the second with Acks and UpdateFCs falling due. The late part,
+which is not run by default, offers the isolated TLPs with the same lateness. Prints a table
 and exits 1 when a beat that the interface counts as uncontended is over the egress bound, when a
 TLP runs dry or is lost, or when a log is incomplete or holds any other failure.
 
   --seeds LIST        seeds, each a phase of the PHY clocks against clk_core (default "1 2")
   --rates LIST        gen5, gen4 or both (default "gen5 gen4")
-  --parts LIST        isolated, quiet, dllp or any of them (default "isolated quiet dllp")
+  --parts LIST        isolated, quiet, dllp, late or any of them (default "isolated quiet dllp")
   --jobs N            runs at once (default 2)
   --work DIR          work folder (default build/same_rate_sweep)
-  --lengths F:C       isolated part: only C lengths from the F-th (0 is the first)
-  --phase-step N      isolated part: every N-th phase only
+  --lengths F:C       isolated and late parts: only C lengths from the F-th (0 is the first)
+  --phase-step N      isolated and late parts: every N-th phase only
   --tlps N            back-to-back parts: N TLPs in each run
   --bound-scale X     judge against X times the egress bound
   --reuse             run the testbench already built in the work folder
   --parse LOG...      judge existing logs and run nothing
 
-tests/cases/same_rate_sweep_cases.sh feeds it truncated logs, a back-to-back log with a TLP that
-ran dry and a bound set too tight, and each must fail.
+tests/cases/same_rate_sweep_cases.sh feeds it truncated logs, a back-to-back log with no beat
+late, one with a TLP that ran dry and a bound set too tight, and each must fail.
 TEXT
 }
 
@@ -96,6 +97,7 @@ if [ -z "$LOGS" ]; then
   for part in $PARTS; do
     case "$part" in
       isolated) part_args="$ISOLATED_ARGS" ;;
+      late) part_args="+sweep_late $ISOLATED_ARGS" ;;
       quiet) part_args="+sweep_back_to_back $BACK_TO_BACK_ARGS" ;;
       dllp) part_args="+sweep_back_to_back +sweep_dllp $BACK_TO_BACK_ARGS" ;;
       *) echo "SAME RATE SWEEP FAIL: unknown part $part"; exit 1 ;;
@@ -125,8 +127,8 @@ fi
 
 # TABLE
 # A log is judged only when its header, every length line, its total and the
-# bench's last line are all there. A back-to-back log must also show beats at
-# every lateness from 0 to the most that it draws.
+# bench's last line are all there. A log with late beats must also show beats
+# at every lateness from 0 to the most that it draws.
 status=0
 printf '%-9s %-5s %-5s %7s %8s %8s %9s %11s %5s %8s\n' part rate seed TLPs judged over worst_ns bench_only dry missing
 for log in $LOGS; do
@@ -141,7 +143,11 @@ for log in $LOGS; do
       bound = $15
       next
     }
-    /^SWEEP [A-Za-z0-9]+ seed / { headers++; part = "isolated"; rate = $2; seed = $4; lengths = $6; phases = $10; bound = $12; next }
+    /^SWEEP [A-Za-z0-9]+ seed / {
+      headers++; rate = $2; seed = $4; lengths = $6; phases = $10; bound = $12; late_max = $14 + 0
+      part = late_max > 0 ? "late" : "isolated"
+      next
+    }
     /^SWEEP [A-Za-z0-9]+ length / {
       rows++
       if (!back_to_back && $6 != 8 * phases) bad = bad " length " $4 " has " $6 " TLPs"
@@ -162,8 +168,8 @@ for log in $LOGS; do
       if (rows != lengths || rows == 0) bad = bad " " rows + 0 " of " lengths + 0 " lengths"
       if (done != 1 || total != tlps) bad = bad " no total or a total unlike the rows"
       if (back_to_back && tlps != asked) bad = bad " " tlps + 0 " of " asked + 0 " TLPs"
-      if (back_to_back && spreads != 1) bad = bad " no single lateness line"
-      if (back_to_back && spreads == 1)
+      if ((back_to_back || late_max > 0) && spreads != 1) bad = bad " no single lateness line"
+      if ((back_to_back || late_max > 0) && spreads == 1)
         for (i = 0; i <= late_max; i++)
           if (late[i] + 0 == 0) bad = bad " no beat " i " cycles late"
       if (back_to_back && late_max < 1) bad = bad " no lateness drawn"

@@ -1728,6 +1728,21 @@ module chert_dll_tb #(
     return bound_scale * egress_bound_ns(pclk_ns, core_ns);
   endfunction
 
+  // the most whole clk_core cycles that fit in two pclk cycles
+  function automatic void start_lateness();
+    u_crossbar.late_max = $rtoi(2.0 * pclk_ns / core_ns);
+    u_crossbar.late_count.delete();
+  endfunction
+
+  function automatic void print_lateness(input string rate);
+    string lateness;
+    lateness = "";
+    foreach (u_crossbar.late_count[cycles])
+      lateness = {lateness, $sformatf(" %0d %0d", cycles, u_crossbar.late_count[cycles])};
+    $display("SWEEP %s lateness%s", rate, lateness);
+    u_crossbar.late_max = 0;
+  endfunction
+
   task automatic test_same_rate_sweep(input string rate);
     int modulus;
     int first;
@@ -1742,8 +1757,9 @@ module chert_dll_tb #(
     if (!$value$plusargs("sweep_phase_step=%d", phase_step)) phase_step = 1;
     bound = sweep_bound();
     total = 0;
-    $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f", rate, seed, count,
-             (modulus + phase_step - 1) / phase_step, bound);
+    if ($test$plusargs("sweep_late")) start_lateness();
+    $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f lateness %0d", rate, seed, count,
+             (modulus + phase_step - 1) / phase_step, bound, u_crossbar.late_max);
     u_crossbar.pace = PACE_SAME_RATE;
 
     for (int i = first; i < first + count && i < sweep_lengths.size(); i++) begin
@@ -1769,6 +1785,7 @@ module chert_dll_tb #(
       print_sweep_count(rate, length, tally);
     end
 
+    if (u_crossbar.late_max > 0) print_lateness(rate);
     $display("SWEEP %s done tlps %0d", rate, total);
     u_crossbar.pace = PACE_FULL;
 
@@ -1794,7 +1811,6 @@ module chert_dll_tb #(
     int count;
     int delivered;
     real bound;
-    string lateness;
 
     if (!$value$plusargs("sweep_tlps=%d", count)) count = pclk_ns < 1.5 ? 4000 : 2000;
     dllp_traffic = $test$plusargs("sweep_dllp");
@@ -1804,8 +1820,7 @@ module chert_dll_tb #(
         tally[sweep_lengths[i]] = '{default: 0};
       end
     bound = sweep_bound();
-    u_crossbar.late_max = $rtoi(2.0 * pclk_ns / core_ns);
-    u_crossbar.late_count.delete();
+    start_lateness();
     $display("SWEEP %s seed %0d back_to_back tlps %0d lengths %0d traffic %s lateness %0d bound %0.3f", rate, seed,
              count, lengths.size(), dllp_traffic ? "dllp" : "quiet", u_crossbar.late_max, bound);
     u_crossbar.pace = PACE_SAME_RATE;
@@ -1831,12 +1846,8 @@ module chert_dll_tb #(
                                          tally[offered[t].dws.size()]);
     if (offered.size() > 0 && offered[0].link_edb) note("sweep: the first TLP of the run, which started on a quiet link, ran dry");
     foreach (lengths[i]) print_sweep_count(rate, lengths[i], tally[lengths[i]]);
-    lateness = "";
-    foreach (u_crossbar.late_count[cycles])
-      lateness = {lateness, $sformatf(" %0d %0d", cycles, u_crossbar.late_count[cycles])};
-    $display("SWEEP %s lateness%s", rate, lateness);
+    print_lateness(rate);
     $display("SWEEP %s done tlps %0d", rate, offered.size());
-    u_crossbar.late_max = 0;
     u_crossbar.pace = PACE_FULL;
 
     u_partner.queue_tlp(5);
