@@ -771,10 +771,23 @@ meets the bound in every case.
 Two more weaknesses remain. From its second cycle in the read register
 (third while the gap is far off), the hold lets a TLP go with only its next
 word in hand, so a source slower than the link rate runs dry sooner than with
-the three-word hold. In the egress unit bench, back-to-back same-rate TLPs
-with DLLP traffic still run dry often at Gen5 (162 of 1,038 long TLPs,
-against 210 of 990 before, and 1 of 479 without DLLPs) and never at Gen4. The cause has not been analysed, and neither the testbench nor the
-sweep offers this case.
+the three-word hold. The hold was also fitted to a source that keeps exactly
+to the gap pattern, while a same-rate source delivers its beats up to two
+pclk cycles late from the crossings on its way. The sweep's late part offers
+the isolated TLPs with each beat 0 to 2 ``clk_core`` cycles late at Gen5 and
+0 to 4 at Gen4, never ahead of the beat before it. At seeds 1 and 2, 1,745
+and 1,685 of 20,160 TLPs then run dry at Gen5 and 2,337 and 2,313 of 40,320
+at Gen4, from 10 DWs up, and 165 to 271 judged beats are over the bound
+(worst 13.926 and 22.596 ns).
+
+The sweep's quiet and dllp parts offer 4,000 TLPs of 100 to 1,029 DWs back
+to back at Gen5 and 2,000 at Gen4, with the same lateness, without and with
+Acks and UpdateFCs falling due. Before the DLLP holes went to the first
+packet boundary, 261 and 278 of them ran dry at Gen5 with DLLP traffic
+(7.0% and 7.2% of those of 200 DWs or more), 0 and 1 without, and none at
+Gen4. Now only the first TLP of a run, which starts on a quiet link, runs
+dry: 1 at each seed at Gen5 with DLLP traffic, 0 and 1 without, none at
+Gen4.
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and

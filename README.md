@@ -115,7 +115,7 @@ Targets and results
 | line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_f140a1f`, f140a1f |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
 | egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_f140a1f`, f140a1f |
-| no underrun from a same-rate source | none | 24 and 21 TLPs run dry at Gen5, 11 and 17 at Gen4 (seeds 1 and 2) | as above |
+| no underrun from a same-rate source | none | release run, isolated TLPs on the gap pattern: 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2). Main: the same; the same TLPs with each beat up to two pclk cycles late, 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4; TLPs of 100 to 1,029 DWs back to back on the pattern with that lateness, only the first of a run on a quiet link (1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4) | as above; main: `scripts/same_rate_sweep.sh` with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_f140a1f_final`, f140a1f |
 | pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4973 ns | `scripts/rate_change_pulse.sh` in `clean_f140a1f`, f140a1f |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_f140a1f_final`, f140a1f |
@@ -375,9 +375,17 @@ own.
   stage; every OR2 falls later than it rises, and three other output stages
   missed (record Closure by class). RTL and the netlist without delays read
   0.500 ns.
-- `same_rate_sweep`: no beat over the egress bound, but 24 and 21 long TLPs
-  run the TX FIFO dry at Gen5 and 11 and 17 at Gen4, and are replayed.
-  Design review B2 and B3 stay open. A trace shows that each dry TLP had a
+- `same_rate_sweep`: on the gap pattern no beat is over the egress bound,
+  but 24 and 21 long isolated TLPs run the TX FIFO dry at Gen5 and 11 and 17
+  at Gen4, and are replayed. On main, long TLPs back to back, each beat up to
+  two pclk cycles late, run dry only as the first TLP of a run on a quiet
+  link (3 of 24,000, against 539 of 8,000 at Gen5 with DLLP traffic before
+  the egress repair). With the same lateness, isolated TLPs run dry far more
+  often (1,745 and 1,685 of 20,160 at Gen5, 2,337 and 2,313 of 40,320 at
+  Gen4) and 165 to 271 judged beats are over the bound (worst 13.926 ns at
+  Gen5, 22.596 ns at Gen4), because the hold was fitted to the exact pattern
+  (`sweep_b6be1de`; the late part runs outside `make signoff`). Design
+  review B2 and B3 stay open. A trace shows that each dry TLP had a
   release one pclk later that meets both rules, but that release depends on
   a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
   the bound and the no-underrun rule conflict for any hold that decides from
