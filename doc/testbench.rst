@@ -423,7 +423,7 @@ One slot
 
 ``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and the DUT
 from a copy of ``chert_dll.sv`` whose default is one slot, and runs
-``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
+``whole_offers`` and ``one_slot_fill``, which are not among the fourteen runs. It
 fails on a failed run and on a log that lacks its test's summary line or the
 bench's last line. It takes about 80 s on three cores, almost all of it the
 build.
