@@ -276,6 +276,7 @@ module chert_dll #(
   logic         rb_room;
   logic         tx_fifo_room;
   logic         tx_fifo_low;
+  logic         tx_fifo_short;
   logic         gen_slot_req;
   logic         gen_slot_room;
   logic         gen_slot_strict;
@@ -431,6 +432,7 @@ module chert_dll #(
     .rb_room         (rb_room),
     .fifo_room       (tx_fifo_room),
     .fifo_low        (tx_fifo_low),
+    .fifo_short      (tx_fifo_short),
     .slot_req        (gen_slot_req),
     .slot_room       (gen_slot_room),
     .slot_strict     (gen_slot_strict),
@@ -504,6 +506,7 @@ module chert_dll #(
     .mx_mark        (mx_mark),
     .fifo_room      (tx_fifo_room),
     .fifo_low       (tx_fifo_low),
+    .fifo_short     (tx_fifo_short),
     .ev_tx_underrun (ev_tx_underrun),
     .rd_en          (tx_fifo_rd_en),
     .rd_avail       (tx_fifo_rd_avail),

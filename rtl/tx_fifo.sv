@@ -13,6 +13,7 @@ module tx_fifo (
   input  logic [19:0]  mx_mark,
   output logic         fifo_room,
   output logic         fifo_low,
+  output logic         fifo_short,     // at most eight words
   output logic         ev_tx_underrun,
 
   // READ SIDE, PCLK
@@ -122,6 +123,7 @@ module tx_fifo (
       wr_gray   <= '0;
       fifo_room <= 1'b0;
       fifo_low  <= 1'b1;
+      fifo_short <= 1'b1;
     end else begin
       wr_valid <= wr_take;
       if (wr_take) begin
@@ -131,6 +133,7 @@ module tx_fifo (
       end
       fifo_room <= (used <= 6'(32 - ROOM)) && !flushing && !dl_inactive;
       fifo_low  <= (used <= 6'd1);
+      fifo_short <= (used <= 6'd8);
     end
   end
 

@@ -1,4 +1,4 @@
-// tx_gen with the STP test of run DW 1 that feeds roll_offset_next reading bit 1 of that DW's kind as 0, the mutant at tx_gen.sv:746.
+// tx_gen with the STP test of run DW 1 that feeds roll_offset_next reading bit 1 of that DW's kind as 0, the mutant at tx_gen.sv:768.
 module tx_gen_mutant #(
   parameter int SLOTS = 2
 ) (
@@ -23,6 +23,7 @@ module tx_gen_mutant #(
   input  logic         rb_room,        // replay buffer holds a whole TLP more
   input  logic         fifo_room,      // TX FIFO takes every word in flight
   input  logic         fifo_low,       // TX FIFO holds at most one word
+  input  logic         fifo_short,     // TX FIFO holds at most eight words
   input  logic         slot_req,       // a DLLP waits on dtx
   input  logic         slot_room,      // tx_mux can hold one more DLLP
   input  logic         slot_strict,    // no new TLP may pass the waiting DLLP
@@ -577,6 +578,8 @@ module tx_gen_mutant #(
   logic             open;
   logic             row_start;    // an STP lies in the row below pos
   logic [3:0]       row_dllp;     // DW pairs of the row that carry a DLLP, not yet emitted
+  logic             row_tail;     // the row holds the end of a TLP that has two words out, not sent
+  logic [1:0]       carry_words;  // words out of the TLP open at the row start, up to 2
   logic             slot_seen;    // a DLLP waited in the last cycle
   logic [11:0]      roll_pos;
   logic             roll_pend;
@@ -607,6 +610,8 @@ module tx_gen_mutant #(
   logic             open_next;
   logic             row_start_next;
   logic [3:0]       row_dllp_next;
+  logic             row_tail_next;
+  logic [1:0]       carry_words_next;
   logic [11:0]      roll_pos_next;
   logic             roll_pend_next;
   logic             roll_offset_next;
@@ -642,6 +647,8 @@ module tx_gen_mutant #(
     logic              hole_fits;
     logic              starts_low;
     logic              starts_high;
+    logic              ends_low;
+    logic              ends_high;
     logic [7:0][31:0]  rot_data;
     logic [7:0][4:0]   rot_flags;
     logic [7:0]        rot_mask;
@@ -694,6 +701,8 @@ module tx_gen_mutant #(
     row_bad_next    = row_bad;
     row_skip_next   = row_skip;
     row_dllp_next   = row_dllp;
+    row_tail_next   = row_tail;
+    carry_words_next = carry_words;
     pos_next        = pos;
     sent_next       = sent;
     row_next        = row;
@@ -720,6 +729,17 @@ module tx_gen_mutant #(
     // DLLP. This is the hole condition below for a row with no run placed.
     front = slot_req && slot_room && active && !open && !stop_new;
 
+    // While the TX FIFO is short, the end of a TLP that has two words out
+    // waits in the row for at most one cycle, because pipe_tx may already be
+    // sending that TLP with only its next word in hand. A shorter TLP is not
+    // sent before its end is in the FIFO. A TLP that would then start in the
+    // row and keep it open without filling it waits a cycle, and the row
+    // goes out without it.
+    if (row_tail && fifo_short && run_valid && run_starts && run_open && !open && !pos[3] &&
+        {1'b0, pos} + {1'b0, run_count} < 5'd8) begin
+      hold = 1'b1;
+    end
+
     // PLACEMENT
     // The run is rotated so that its first DW lands on the next free DW of
     // the row. DWs that pass DW 7 go to the next row. A TLP that starts on a
@@ -739,10 +759,12 @@ module tx_gen_mutant #(
     // STPS OF THE RUN
     // Where each STP lands is worked out from the registers, beside the
     // rotation, for the rollback position and the row start flags.
-    stp_hot = '0;
+    stp_hot  = '0;
     stp_hot_mutant = '0;
-    stp_low = '0;
-    stp_at  = '0;
+    stp_low  = '0;
+    stp_at   = '0;
+    ends_low  = 1'b0;
+    ends_high = 1'b0;
     for (int i = 0; i < 8; i++) begin
       run_dw_flags = run_flags[i];
       stp_hot[i]   = has_run && run_mask[i] && run_dw_flags[1:0] == KIND_START;
@@ -750,6 +772,10 @@ module tx_gen_mutant #(
       stp_low[i] = align || ({1'b0, pos} + {2'b00, 3'(3'(i) - run_first)} < 5'd8);
       if (stp_hot[i]) begin
         stp_at = 3'(i);
+      end
+      if (has_run && run_mask[i] && run_dw_flags[1:0] == KIND_LAST) begin
+        ends_low  = ends_low || stp_low[i];
+        ends_high = ends_high || !stp_low[i];
       end
     end
     stp_any    = stp_hot != 8'd0;
@@ -811,6 +837,8 @@ module tx_gen_mutant #(
       end
       emit_dllp      = row_dllp;
       row_dllp_next  = '0;
+      row_tail_next  = 1'b0;
+      carry_words_next = '0;
       pos_next       = {1'b0, roll_pos[2:0]};
       sent_next      = roll_pos[2:0];
       row_next       = roll_pos[11:3];
@@ -907,7 +935,8 @@ module tx_gen_mutant #(
       // that pipe_tx may already be sending, and a same-rate source with one
       // valid gap would then run it dry. A row with a hole in front of a
       // held TLP waits for it too.
-      flush = (has_run ? run_cut || count == 4'd0 || ((fifo_low || in_empty) && run_alone) : !(hold && front)) &&
+      flush = ((has_run ? run_cut || count == 4'd0 || ((fifo_low || in_empty) && run_alone) : !(hold && front)) ||
+               (row_tail && fifo_short)) &&
               !open_next && (pos != {1'b0, sent} || count_all != 0);
       for (int q = 0; q < 8; q++) begin
         flags               = place_flags[q];
@@ -928,6 +957,18 @@ module tx_gen_mutant #(
         emit           = 1'b1;
         emit_dllp      = row_dllp | (hole_next ? 4'd0 : hole_pair);
         row_dllp_next  = hole_next ? hole_pair : 4'd0;
+        // The TLP open at DW 7 goes on in the next row, and its words out
+        // are counted. It is the TLP carried into this row when no end lies
+        // in the row, else it started here.
+        if (place_flags[7][1:0] == KIND_START || place_flags[7][1:0] == KIND_MIDDLE) begin
+          carry_words_next = (carry_words != 2'd0 && !ends_low) ? 2'd2 : 2'd1;
+        end else begin
+          carry_words_next = '0;
+        end
+        row_tail_next = ends_high && carry_words_next == 2'd2;
+        if (ends_high) begin
+          carry_words_next = '0;
+        end
         row_next       = row + 9'd1;
         sent_next      = 3'd0;
         pos_next       = align ? 4'd0 : 4'(fill - 5'd8);
@@ -963,10 +1004,16 @@ module tx_gen_mutant #(
         pos_next       = fill[3:0];
         row_start_next = row_start || starts_low || hole;
         row_dllp_next  = row_dllp | hole_pair;
+        row_tail_next  = row_tail || (ends_low && carry_words == 2'd2);
+        if (ends_low) begin
+          carry_words_next = '0;
+        end
         if (flush) begin
           emit          = 1'b1;
           emit_dllp     = row_dllp | hole_pair;
           row_dllp_next = '0;
+          row_tail_next = 1'b0;
+          carry_words_next = '0;
           sent_next     = fill[2:0];
           if (has_run && run_null) begin
             pos_next       = {1'b0, roll_pos_next[2:0]};
@@ -1023,6 +1070,8 @@ module tx_gen_mutant #(
       open       <= 1'b0;
       row_start  <= 1'b0;
       row_dllp   <= '0;
+      row_tail   <= 1'b0;
+      carry_words <= '0;
       slot_seen  <= 1'b0;
       roll_pos   <= '0;
       roll_pend  <= 1'b0;
@@ -1048,6 +1097,8 @@ module tx_gen_mutant #(
       open       <= open_next;
       row_start  <= row_start_next;
       row_dllp   <= row_dllp_next;
+      row_tail   <= row_tail_next;
+      carry_words <= carry_words_next;
       slot_seen  <= slot_req;
       roll_pos   <= roll_pos_next;
       roll_pend  <= roll_pend_next;

@@ -16,6 +16,7 @@ module tx_gen_inactive_drop #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
+  input logic         fifo_short,
   input logic         slot_req,
   input logic         slot_room,
   input logic         slot_strict
@@ -56,6 +57,7 @@ module tx_gen_inactive_drop #(
     .rb_room         (rb_room),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
+    .fifo_short      (fifo_short),
     .slot_req        (slot_req),
     .slot_room       (slot_room),
     .slot_strict     (slot_strict),

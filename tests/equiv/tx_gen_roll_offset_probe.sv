@@ -14,6 +14,7 @@ module tx_gen_roll_offset_probe (
   input  logic         rb_room,
   input  logic         fifo_room,
   input  logic         fifo_low,
+  input  logic         fifo_short,
   input  logic         slot_req,
   input  logic         slot_room,
   input  logic         slot_strict,
@@ -104,6 +105,7 @@ module tx_gen_roll_offset_probe (
     .rb_room         (rb_room),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
+    .fifo_short      (fifo_short),
     .slot_req        (slot_req),
     .slot_room       (slot_room),
     .slot_strict     (slot_strict),
@@ -142,6 +144,7 @@ module tx_gen_roll_offset_probe (
     .rb_room         (rb_room),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
+    .fifo_short      (fifo_short),
     .slot_req        (slot_req),
     .slot_room       (slot_room),
     .slot_strict     (slot_strict),
@@ -212,7 +215,7 @@ module tx_gen_roll_offset_probe (
 
   assign same_row = `SAME(row_data) && `SAME(row_kind) && `SAME(row_lcov) && `SAME(row_crc) &&
                     `SAME(row_bad) && `SAME(row_skip) && `SAME(pos) && `SAME(sent) && `SAME(row) &&
-                    `SAME(open) && `SAME(row_start) && `SAME(row_dllp) &&
+                    `SAME(open) && `SAME(row_start) && `SAME(row_dllp) && `SAME(row_tail) && `SAME(carry_words) &&
                     `SAME(slot_seen) && `SAME(roll_pos) && `SAME(roll_pend) && `SAME(run_ready);
 
   assign same_stages = `SAME(em_valid) && `SAME(em_data) && `SAME(em_kind) && `SAME(em_lcov) &&

@@ -16,6 +16,7 @@ module tx_gen_stream #(
   input logic         rb_room,
   input logic         fifo_room,
   input logic         fifo_low,
+  input logic         fifo_short,
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
   input logic         dtx_urgent
@@ -88,6 +89,7 @@ module tx_gen_stream #(
     .rb_room         (rb_room),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
+    .fifo_short      (fifo_short),
     .dtx_valid       (dtx_valid),
     .dtx_data        (dtx_data),
     .dtx_urgent      (dtx_urgent),
