@@ -84,8 +84,6 @@
       "+test=rate_change",
       "+test=errors",
       "+test=replay",
-      "+test=dllp_order",
-      "+test=dl_init",
       "+test=cut_through",
       "+test=os_slots",
       "+test=nullify",

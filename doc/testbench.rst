@@ -277,6 +277,10 @@ run                  covers                                      finding    asse
                                                                             cycles plus two TLP times under load
 ===================  ==========================================  =========  ==========================================
 
+The sign-off command takes at most twelve runs, so the steps of
+``dllp_order`` run at the end of ``replay`` and those of ``dl_init`` at the
+end of ``reset_pipe``. Each can also run alone as a test of its own.
+
 Every run sends receive SKP ordered sets every 372 blocks. At the end of every
 Recovery the first data block arrives while ``pipe_l0`` is still low, and
 ``pipe_retrain`` must not fall before ``pipe_l0`` has been low. In Init1 the
@@ -292,7 +296,7 @@ nothing failed. A failure prints ``BENCH FAIL`` with its reason and raises
 Same-rate sweep
 ---------------
 
-The test ``same_rate_sweep`` is not one of the fourteen runs.
+The test ``same_rate_sweep`` is not one of the twelve runs.
 ``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
 ``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. The
 seed sets the phase of pclk inside a ``clk_core`` cycle. Each rate and seed
@@ -423,7 +427,7 @@ One slot
 
 ``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and the DUT
 from a copy of ``chert_dll.sv`` whose default is one slot, and runs
-``whole_offers`` and ``one_slot_fill``, which are not among the fourteen runs. It
+``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
 fails on a failed run and on a log that lacks its test's summary line or the
 bench's last line. It takes about 80 s on three cores, almost all of it the
 build.

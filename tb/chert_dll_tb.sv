@@ -2299,7 +2299,10 @@ module chert_dll_tb #(
       "workload": test_workload();
       "rate_change": test_rate_change();
       "errors": test_errors();
-      "replay": test_replay();
+      "replay": begin
+        test_replay();
+        test_dllp_order();
+      end
       "dllp_order": test_dllp_order();
       "dl_init": test_dl_init();
       "cut_through": begin
@@ -2319,7 +2322,10 @@ module chert_dll_tb #(
         test_reset_core();
         counter_at_link_reset();
       end
-      "reset_pipe": test_reset_pipe();
+      "reset_pipe": begin
+        test_reset_pipe();
+        test_dl_init();
+      end
       "reset_all": test_reset_all();
       "regs": test_regs();
       "same_rate_sweep": begin

@@ -77,13 +77,13 @@ DLLPs passed by new TLPs (P2), TLPs offered whole that ran the TX FIFO dry
 after a Recovery (P5), no UpdateFC on entry to Active for the type of the
 last InitFC2 (P6) and a counter event lost at a link reset (P7). Each repair
 has a testbench check that fails on the release RTL: the link partner's
-DLLP rules in every run and the runs `dllp_order` and `dl_init` (P1, P2,
-P5, P6), the whole-TLP step of `cut_through` and `scripts/one_slot_bench.sh`
+DLLP rules in every run and the steps `dllp_order` and `dl_init` at the
+ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP step of `cut_through` and `scripts/one_slot_bench.sh`
 (P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
 now fails when a flat session of the views check fails, and CI's floorplan
 check reads the router's layer ranges. These repairs have not yet been
 through a full sign-off run. On the RTL of b6be1de the testbench passes its
-fourteen runs (line rate 99.28%) and the one-slot bench passes (0 of 1,485
+twelve runs (line rate 99.28%) and the one-slot bench passes (0 of 1,485
 whole TLPs run dry, fill 71.04%), and a global route of the egress repair
 before its last changes read setup +2.1 ps and hold +10.2 ps at SS with no
 overflow (run `grt_eg_trial`).
