@@ -155,3 +155,5 @@ grt_eg_trial,uncommitted,"global route of main with the egress repair before its
 equiv_058ff6b,058ff6b,"tests/equiv/run.sh with JOBS=3 on a checkout of main with the dllp repairs (83 proofs pass; 71 cases fail as they must; 27 minutes on 3 cores)",,,,,,
 sweep_b6be1de,b6be1de,"scripts/same_rate_sweep.sh of c5257f3 with --parts isolated,quiet,dllp,late on the RTL of b6be1de, seeds 1 and 2 (isolated 24/21 and 11/17 dry; back to back 1/1 and 0/1 at Gen5, 0 at Gen4; late 1,745/1,685 and 2,337/2,313 dry; 4 cores)",,,,,,
 sweep_98030c6,98030c6,"scripts/same_rate_sweep.sh of c5257f3 with --parts quiet,dllp on the RTL of 98030c6, before the egress repair (back to back with DLLPs: 261 and 278 of 4,000 dry at Gen5, 0 at Gen4)",,,,,,
+ci_0fc51e7,0fc51e7,".ci/run from a fresh clone with an empty HOME (failed: design check, 14 bench runs where the sign-off command takes 12; floorplan check, start utilization 54.2%; mutants open on the tool row, 25 of 30; 4 cores)",,,,,,
+clean_b6be1de,b6be1de,"make signoff on a clean checkout, stopped by hand in global route when the egress repair changed again (8 threads on 7 cores)",,,,,,
