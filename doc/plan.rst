@@ -189,6 +189,7 @@ signal                        meaning
 ``fifo_room``                 the TX FIFO can take more words, to ``replay``
 ``fifo_low``                  the TX FIFO holds at most one word, to ``tx_gen`` and
                               ``tx_mux``
+``fifo_short``                the TX FIFO holds at most eight words, to ``tx_gen``
 ``gen_busy``                  a new TLP is in flight in ``tx_gen``, to ``replay``
 ``gen_crc_end``               LCRC coverage ends of the row, to ``tx_mux``
 ``st_next_tx_seq[11:0]``      NEXT_TRANSMIT_SEQ, owned by ``tx_gen``
@@ -582,8 +583,14 @@ writes only words that carry TLP or DLLP DWs, and ``pipe_tx`` makes the
 logical idle itself. The FIFO's line is the link row. A row that ends a TLP
 waits one cycle for the next fabric beat to fill it. It leaves at once when
 nothing waited behind its run and either the input registers are empty or the
-FIFO holds at most one word, because the wait would then only add latency. A
-row that leaves partly filled is sent again when the next TLP fills it, with
+FIFO holds at most one word, because the wait would then only add latency.
+While the FIFO holds at most eight words (``fifo_short``), a row that holds
+the end of a TLP of which two words have already left the row stage waits at
+most one cycle, and a run whose new TLP would start in that row and keep it
+open without filling it is held for that cycle. ``pipe_tx`` may already be
+sending such a TLP, and the row must not reach the FIFO after its last word
+is needed. A TLP with fewer words out is not yet sent, so its row may still
+wait. A row that leaves partly filled is sent again when the next TLP fills it, with
 IDL (or a DLLP) in the DWs that went out already. A TLP that starts on a quiet link keeps its fabric
 DW offset instead (see Hold rule), so its first row never waits.
 
