@@ -1244,7 +1244,8 @@ earlier RTL.
        boundary that the row stage reaches, ``tx_mux`` holds it until its row
        is written, and the row with the hole goes out like any other. Only a
        TLP that may have been taken after a strict DLLP fell due waits behind
-       the hole.
+       the hole. While the TX FIFO is short, a row that ends a TLP with two
+       words out waits at most one cycle for the next TLP.
      - the whole-TLP step of ``cut_through``; ``whole_offers`` with one slot
        (``scripts/one_slot_bench.sh``); the order rule in every run;
        ``tx_gen_dllp_holes``

@@ -82,11 +82,14 @@ ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP step 
 (P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
 now fails when a flat session of the views check fails, and CI's floorplan
 check reads the router's layer ranges. These repairs have not yet been
-through a full sign-off run. On the RTL of b6be1de the testbench passes its
-twelve runs (line rate 99.28%) and the one-slot bench passes (0 of 1,485
-whole TLPs run dry, fill 71.04%), and a global route of the egress repair
-before its last changes read setup +2.1 ps and hold +10.2 ps at SS with no
-overflow (run `grt_eg_trial`).
+through a full sign-off run (run `clean_63f2ad3` was started on 63f2ad3). On
+63f2ad3 the testbench passes its twelve runs (line rate 99.28%) and the
+one-slot bench passes (0 of 1,419 whole TLPs run dry, fill 71.04%), and a
+global route of the egress repair before its last change read setup +2.1 ps
+and hold +10.2 ps at SS with no overflow (run `grt_eg_trial`). The repairs
+raise the start utilization to 54.2%, over the 53% target by more than the
+floorplan check's point of tolerance, with the outline fixed at RTL freeze
+(`signoff/pending`, `floorplan_utilization`).
 
 Targets and results
 -------------------
