@@ -157,3 +157,4 @@ sweep_b6be1de,b6be1de,"scripts/same_rate_sweep.sh of c5257f3 with --parts isolat
 sweep_98030c6,98030c6,"scripts/same_rate_sweep.sh of c5257f3 with --parts quiet,dllp on the RTL of 98030c6, before the egress repair (back to back with DLLPs: 261 and 278 of 4,000 dry at Gen5, 0 at Gen4)",,,,,,
 ci_0fc51e7,0fc51e7,".ci/run from a fresh clone with an empty HOME (failed: design check, 14 bench runs where the sign-off command takes 12; floorplan check, start utilization 54.2%; mutants open on the tool row, 25 of 30; 4 cores)",,,,,,
 clean_b6be1de,b6be1de,"make signoff on a clean checkout, stopped by hand in global route when the egress repair changed again (8 threads on 7 cores)",,,,,,
+ci_e4d63b2,e4d63b2,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1164 s on 7 cores)",,,,,,
