@@ -356,11 +356,13 @@ own.
 
 - The repairs on main after release 1.7 (the egress fault of the release
   and faults P1 to P7) have not been through a full sign-off run.
-- `chert_dll:mutants:all` (tool row, main only): on the fixed RTL the
-  mutants check draws `tx_gen.sv:696` and counts it as a survivor, 25 of 30
-  against 26, because its own equivalence search does not decide it within
-  about a minute. `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of
-  `tx_gen` against the mutated copy, proves that it changes no output.
+- `chert_dll:mutants:all` (tool row, main only): on 63f2ad3 the mutants
+  check catches 25 of 30 against 26 (`ci_e4d63b2`). Two of its survivors
+  change no output, and its own equivalence search does not decide either
+  within about a minute: `tx_gen.sv:768`, which
+  `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of `tx_gen` against
+  the mutated copy, proves equal, and `tx_mux.sv:284`, bit 4 of a held DLLP
+  entry stuck at 1, a bit of the SDP token byte F0 that every DLLP carries.
 - `tests/equiv/run.sh` runs `JOBS` proofs at once, and `make signoff` runs
   eight. With three at once it took 27 minutes for 83 proofs and 71 cases on
   main with the dllp repairs (`equiv_058ff6b`). `tx_gen_stream_runs` took
