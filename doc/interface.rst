@@ -495,10 +495,12 @@ Transmit DLLPs
   timeout replay then resends TLPs that are already accepted, and the first
   such duplicate acknowledges them without restarting the replay. When a Nak
   and a duplicate's Ack are both due, the Nak goes first and the Ack follows.
-- DLLPs go between TLPs, never inside one. An Ack or Nak goes ahead of a
-  replay and of a new TLP, and an UpdateFC ahead of a new TLP. A TLP whose
-  first beat was taken before the DLLP fell due is not new, and the DLLP
-  follows what the TX FIFO already holds.
+- DLLPs go between TLPs, never inside one. A DLLP that falls due goes at the
+  first packet boundary, ahead of every new TLP, and an Ack or Nak also ahead
+  of a replay. An Ack falls due when its ACK_LIMIT has passed, a Nak when
+  NAK_SCHEDULED is set, and an UpdateFC 64 cycles after its type's values
+  changed. A TLP whose first beat was taken before the DLLP fell due is not
+  new, and the DLLP follows what the TX FIFO already holds.
 - A DLLP counts as sent when it enters the TX FIFO, and carries the values
   and the state of that cycle. While the data stream is closed DLLPs wait
   there and follow it in order, so one can leave after its values or the DLL

@@ -639,7 +639,7 @@ mutant                 answer                                  result
                        and ``rx_parse_no_stall.sby``           ``rx_parse_no_stall`` proved; cases
                                                                ``equiv_rx_fifo_slow_core`` and
                                                                ``equiv_rx_parse_one_slot`` fail
-``tx_gen.sv:696``      ``tests/equiv/tx_gen_roll_offset_``     proved by k-induction; its cases
+``tx_gen.sv:768``      ``tests/equiv/tx_gen_roll_offset_``     proved by k-induction; its cases
                        ``mutant.sby``, a miter against the     ``equiv_tx_gen_roll_offset_mutant_free_``
                        mutated copy                            ``runs`` and ``_every_cone`` fail
 ``pipe_tx.sv:256``     77 proofs in ``tests/equiv``, from      all proved, with the fabric framing and
@@ -656,7 +656,8 @@ results of the LCRC engine cut to free values, which only widens the check.
 The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
 ``chert_dll`` connects them, with both clocks as free inputs.
 
-- ``tx_gen.sv:815``, ``!has_run`` inverted in the flush test. Without a run
+- ``tx_gen.sv:815`` (the line of release 1.7, before the egress repair
+  moved the flush test), ``!has_run`` inverted in the flush test. Without a run
   ``count`` is 0, so the mutant only adds flushes. The row that ends a TLP
   then goes out while the next beat already waits in the input registers,
   and the rest of the row leaves as IDL. The link carries the same TLPs, so
@@ -717,7 +718,7 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   so the proof does not apply with one slot. A bench test cannot fill the FIFO
   without a ``clk_core`` slower than the interface specification allows.
 
-- ``tx_gen.sv:696``, ``run_flags[6]`` stuck at 0 in the STP test that feeds
+- ``tx_gen.sv:768`` (``tx_gen.sv:696`` before the egress repair), ``run_flags[6]`` stuck at 0 in the STP test that feeds
   ``roll_offset_next``. Bit 6 of the flat run record (5 bits per DW) is bit 1
   of the kind of run DW 1, so the test is the one of DW 1. A last DW there
   then counts as a start, and in a run with no STP ``roll_offset`` takes
@@ -978,7 +979,8 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
     stage reads them. Each input entry keeps, for the proof, the fabric's
     count of DWs still to come at each DW boundary, and each TLP DW is
     checked as one step between two boundaries. k-induction (smtbmc yices,
-    depth 1) takes about 3.5 minutes. The case
+    depth 1) took about 3.5 minutes before the egress repair and 803 s
+    alone after it, over the five minutes that a proof is held to. The case
     ``equiv_tx_gen_stream_runs_free_framing`` drops the framing and fails in
     5 steps.
 
