@@ -366,8 +366,16 @@ own.
 - `tests/equiv/run.sh` runs `JOBS` proofs at once, and `make signoff` runs
   eight. With three at once it took 27 minutes for 83 proofs and 71 cases on
   main with the dllp repairs (`equiv_058ff6b`). `tx_gen_stream_runs` took
-  286 s on a loaded machine, close to the five minutes that each proof is
-  held to.
+  803 s alone on the RTL of the egress repair (286 s before it), over the
+  five minutes that each proof is held to.
+- The egress repair's limits were set by simulation, not derived: a DLLP
+  group ends after five DLLPs, and the row that ends a TLP with two words
+  out is hurried while the TX FIFO holds at most eight words. No proof
+  covers the absence of underruns for TLPs offered whole, and more
+  UpdateFCs go out than before (138 DLLP DWs in the workload window against
+  82). An UpdateFC that is not part of a group is taken only while no DLLP
+  is held, so new TLPs may pass it until its 64 cycles are up, which the
+  interface allows.
 - `replay_buffer_table` assumes a table fact that is false in the cycle
   after each purge decision, so that run never sees a purge. The purge
   pointer's moves across purges, which the later `replay_buffer` groups
