@@ -622,7 +622,9 @@ and 19 of the 20 drawn in control logic, and five survived. With the packing
 step in ``cut_through`` it catches 26 of 30 and 20 of 20 (``signoff run
 signoff/chert_dll.toml --only design,bench,mutants``). Signoff's prover
 leaves the other four undecided, so each has a proof of the fact that hides
-it or stays open with its reason.
+it or stays open with its reason. On the RTL with the DLLP holding entries in
+``tx_mux`` the check also draws ``tx_mux.sv:284`` and counts it as a
+survivor, because its own equivalence search does not decide it.
 
 =====================  ======================================  ===========================================
 mutant                 answer                                  result
@@ -642,6 +644,12 @@ mutant                 answer                                  result
 ``tx_gen.sv:696``      ``tests/equiv/tx_gen_roll_offset_``     proved by k-induction; its cases
                        ``mutant.sby``, a miter against the     ``equiv_tx_gen_roll_offset_mutant_free_``
                        mutated copy                            ``runs`` and ``_every_cone`` fail
+``tx_mux.sv:284``      ``tests/equiv/tx_mux_held_``            miter proved by PDR, the token and take
+                       ``mutant.sby``, a miter against the     facts by k-induction; cases
+                       mutated copy, with the token fact of    ``equiv_tx_mux_held_mutant_any_token``,
+                       ``dllp_sdp_token.sby`` and the take     ``_any_take``,
+                       fact of ``tx_gen_slot_take.sby``        ``equiv_dllp_sdp_token_swapped`` and
+                                                               ``equiv_tx_gen_slot_take_never`` fail
 ``pipe_tx.sv:256``     77 proofs in ``tests/equiv``, from      all proved, with the fabric framing and
                        ``pipe_tx_open_rem.sby`` to             the LCRC values assumed and the proofs
                        ``replay_start_order_purge.sby``        joined by argument; each of their 64
@@ -757,6 +765,44 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   leaves no DLLP hole and emits the row a cycle early, so ``gen_data``
   differs. The same harness with the mutation at DW 6 instead, which was run
   once and is not kept, also passes (113 s).
+
+- ``tx_mux.sv:284``, ``held_data[132]`` stuck at 1 at the output of its
+  flop, which is bit 4 of held entry 2. A held entry is read only while its
+  ``held_full`` bit is set. A full entry holds a DLLP that ``tx_gen`` took
+  from ``dtx_data`` into a hole, and it moves down with its flag as rows pop
+  the older entries. ``dllp`` loads ``dtx_data`` together with ``dtx_valid``
+  and puts the SDP token bytes F0 and AC in bits 15:0, so bit 4 of every full
+  entry is 1. Three proofs show this, each from a start of zeros with the
+  reset free from the first cycle, as the mutant check starts:
+
+  - ``dllp_sdp_token`` asserts on ``dllp``, with every input free, that
+    ``dtx_data[15:0]`` is 0xACF0 whenever ``dtx_valid`` is high. Its script
+    maps the arrays ``fc_bytes``, ``sent_hdr`` and ``sent_data`` to flops
+    (``memory_map``), because the SMT writer otherwise reports a logic loop
+    through the memory cells that exists only at the word level.
+  - ``tx_gen_slot_take`` asserts on ``tx_gen``, with every input free, that
+    ``slot_take`` is high only with ``slot_req``, which ``tx_mux`` drives from
+    ``dtx_valid``. ``tx_gen_dllp_holes`` asserts the same, but only after a
+    first reset cycle and with the run stage cut.
+  - ``tx_mux_held_mutant`` runs ``tx_mux`` and the mutated copy
+    (``tests/cases/tx_mux_held_mutant.sv``) on the same free inputs and
+    asserts that every output port is equal in every cycle. It assumes only
+    the two facts above.
+
+  The two facts are proved by k-induction (smtbmc yices, depth 1) in 2 s and
+  3 to 4 s, and the miter by PDR (abc pdr) in 12 to 15 s, each on one
+  thread. A cover run, which was run once and is not kept, reaches a row that
+  reads a full entry 2 in 2 steps with both facts assumed.
+  ``equiv_tx_mux_held_mutant_any_token`` drops the token fact and
+  ``equiv_tx_mux_held_mutant_any_take`` the take fact. Each fails in 2 steps
+  (BMC, 1 to 2 s): an entry 2 loaded from ``dtx_data`` with bit 4 low is
+  popped into a row, so ``mx_data`` differs. Both traces pop more entries
+  than are held, which ``tx_gen`` never does, and with that ruled out (run
+  once and not kept) both fail in 3 steps. ``equiv_dllp_sdp_token_swapped``
+  asserts the two bytes in the other order and fails in 3 steps (1 s) at the
+  first InitFC1 offered after Init1 is entered, so the token fact is not
+  vacuous. ``equiv_tx_gen_slot_take_never`` asserts that no DLLP is ever
+  taken and fails in 5 steps (4 s).
 
 - ``pipe_tx.sv:256``, bit 10 of ``open_rem`` inverted in ``underrun =
   open_rem != 0``. The result differs only where the UNDERRUN branch is
