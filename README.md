@@ -363,11 +363,21 @@ own.
   `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of `tx_gen` against
   the mutated copy, proves equal, and `tx_mux.sv:284`, bit 4 of a held DLLP
   entry stuck at 1, a bit of the SDP token byte F0 that every DLLP carries.
+  `tests/equiv/tx_mux_held_mutant.sby`, a miter of `tx_mux` against its
+  mutated copy from a start of zeros, proves it equal (PDR, 12 to 15 s),
+  assuming only that every DLLP on dtx carries the SDP token
+  (`dllp_sdp_token`) and that `tx_gen` takes a DLLP only while `dtx_valid`
+  is high (`tx_gen_slot_take`), both proved by k-induction. Each of their
+  four cases fails.
 - `tests/equiv/run.sh` runs `JOBS` proofs at once, and `make signoff` runs
   eight. With three at once it took 27 minutes for 83 proofs and 71 cases on
   main with the dllp repairs (`equiv_058ff6b`). `tx_gen_stream_runs` took
   803 s alone on the RTL of the egress repair (286 s before it), over the
-  five minutes that each proof is held to.
+  five minutes that each proof is held to. The whole script on d7c399c
+  passed 87 proofs, and 76 cases failed as they must, in 37 minutes with
+  four at once on cores shared with a layout run (`equiv_d7c399c`), where
+  `tx_gen_stream_runs` took 1,102 s, `tx_fifo_edb_visible` 718 s,
+  `pipe_tx_stream` 567 s and `tx_gen_start_room_rollback_history` 387 s.
 - The egress repair's limits were set by simulation, not derived: a DLLP
   group ends after five DLLPs, and the row that ends a TLP with two words
   out is hurried while the TX FIFO holds at most eight words. No proof
