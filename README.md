@@ -82,7 +82,10 @@ ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP step 
 (P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
 now fails when a flat session of the views check fails, and CI's floorplan
 check reads the router's layer ranges. These repairs have not yet been
-through a full sign-off run (run `clean_63f2ad3` was started on 63f2ad3). On
+through a full sign-off run. Run `clean_63f2ad3`, `make signoff` on a clean
+checkout of 63f2ad3, reached global route with setup -7.7 ps at SS on one
+endpoint (`fab_tx_ready`), hold +4.6 ps and no overflow
+(`clean_63f2ad3_grt`), and went on into detailed route. On
 63f2ad3 the testbench passes its twelve runs (line rate 99.28%) and the
 one-slot bench passes (0 of 1,419 whole TLPs run dry, fill 71.04%), and a
 global route of the egress repair before its last change read setup +2.1 ps
