@@ -160,3 +160,4 @@ clean_b6be1de,b6be1de,"make signoff on a clean checkout, stopped by hand in glob
 ci_e4d63b2,e4d63b2,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1164 s on 7 cores)",,,,,,
 equiv_d7c399c,d7c399c,"tests/equiv/run.sh with JOBS=4 on the mutant proof branch of e4d63b2 (87 proofs pass; 76 cases fail as they must; 37 minutes on 4 cores shared with a layout run; four proofs over five minutes)",,,,,,
 clean_63f2ad3_grt,63f2ad3,"global route in make signoff on a clean checkout of 63f2ad3, after slew repair (8 threads); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
+ci_260e584,260e584,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1167 s on 7 cores)",,,,,,

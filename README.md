@@ -228,8 +228,11 @@ early sign-off beside the floorplan check. From a fresh clone of 6788324,
 the release's design and CI without its records, it passed with an empty
 HOME in 1,070 s on 3 cores (run `ci_6788324`), and from a fresh clone of
 3c86e3d, the same CI on main, in 1,025 s on 7 cores (`ci_3c86e3d`). With its
-steps one after another it took 1,408 s on 8 cores (`ci_0d4d4c0`). CI does
-not run the proofs in `tests/equiv`.
+steps one after another it took 1,408 s on 8 cores (`ci_0d4d4c0`). From a
+fresh clone of 260e584, main with the repairs after release 1.7, it passed
+in 1,167 s on 7 cores, with the start utilization and the mutants open on
+their rows in `signoff/pending` (`ci_260e584`). CI does not run the proofs
+in `tests/equiv`.
 
 Contents
 --------
