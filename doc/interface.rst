@@ -527,12 +527,12 @@ Ack, Nak and replay
   replay still takes place, once Recovery ends.
 - A replay starts after the TLP in flight ends. Its first TLP enters the TX
   FIFO within 10 ``clk_core`` cycles after the last word of the TLP in flight,
-  or after the Nak or timeout when no TLP is in flight, plus one cycle for every replay buffer row (8 DWs as sent) of acknowledged
-  TLPs that lie in front of it and that the purge has not yet released, while
-  the TX FIFO has room. The purge
-  releases eight sequence numbers every fourth cycle and waits during a
-  replay, so after an Ack that covered many TLPs just before, the replay
-  first reads past them. It resends every
+  or after the Nak or timeout when no TLP is in flight, plus one cycle for
+  every replay buffer row (8 DWs as sent) of acknowledged TLPs that lie in
+  front of it and that the purge has not yet released, while the TX FIFO has
+  room. The purge releases eight sequence numbers every fourth cycle and
+  waits during a replay, so after an Ack that covered many TLPs just before,
+  the replay first reads past them. It resends every
   unacknowledged TLP in order, with the sequence numbers and LCRCs that they
   had, and no new TLP is taken until it ends. A nullified TLP is never
   resent.
@@ -679,7 +679,8 @@ reset              minimum length                            clears
   ``fab_rx_valid`` is low (apart from the forced end),
   ``pipe_tx_data_valid`` is low and ``pipe_tx_os_gnt`` is low.
   ``pipe_dl_down`` rises within three ``clk_core`` cycles plus two pclk
-  cycles after the pin falls and stays high. A TLP that is being sent on the PIPE is cut off.
+  cycles after the pin falls and stays high. A TLP that is being sent on the
+  PIPE is cut off.
   The link then goes down through ``pipe_dl_down``.
 - ``clk_cfg`` and ``s_axi_aclk`` run through every reset. A link reset
   (``rst_core_n`` or ``pipe_rst_n``) sets their phase: counted in
