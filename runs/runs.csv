@@ -161,3 +161,4 @@ ci_e4d63b2,e4d63b2,".ci/run from a fresh clone with an empty HOME (all steps pas
 equiv_d7c399c,d7c399c,"tests/equiv/run.sh with JOBS=4 on the mutant proof branch of e4d63b2 (87 proofs pass; 76 cases fail as they must; 37 minutes on 4 cores shared with a layout run; four proofs over five minutes)",,,,,,
 clean_63f2ad3_grt,63f2ad3,"global route in make signoff on a clean checkout of 63f2ad3, after slew repair (8 threads); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
 ci_260e584,260e584,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1167 s on 7 cores)",,,,,,
+clean_63f2ad3_route,63f2ad3,"detailed route in make signoff on a clean checkout of 63f2ad3 (0 violations after 10 iterations, 52 minutes on 8 threads); the ECO found hold -14.9 ps at FF in gen5 on extracted parasitics and the run went on into the ECO",,,,,0,

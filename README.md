@@ -85,7 +85,8 @@ check reads the router's layer ranges. These repairs have not yet been
 through a full sign-off run. Run `clean_63f2ad3`, `make signoff` on a clean
 checkout of 63f2ad3, reached global route with setup -7.7 ps at SS on one
 endpoint (`fab_tx_ready`), hold +4.6 ps and no overflow
-(`clean_63f2ad3_grt`), and went on into detailed route. On
+(`clean_63f2ad3_grt`). Its detailed route ended with 0 violations after 10
+iterations (`clean_63f2ad3_route`), and the run went on into the ECO. On
 63f2ad3 the testbench passes its twelve runs (line rate 99.28%) and the
 one-slot bench passes (0 of 1,419 whole TLPs run dry, fill 71.04%), and a
 global route of the egress repair before its last change read setup +2.1 ps
