@@ -86,7 +86,12 @@ through a full sign-off run. Run `clean_63f2ad3`, `make signoff` on a clean
 checkout of 63f2ad3, reached global route with setup -7.7 ps at SS on one
 endpoint (`fab_tx_ready`), hold +4.6 ps and no overflow
 (`clean_63f2ad3_grt`). Its detailed route ended with 0 violations after 10
-iterations (`clean_63f2ad3_route`), and the run went on into the ECO. On
+iterations (`clean_63f2ad3_route`). On the extracted routed layout the ECO
+found setup -15.6 ps at SS in gen5 (tns -47.1 ps) and hold -14.9 ps at FF,
+which its hold session took to +6.1 ps; its first route attempt stopped with
+DRT-1231 at `u_tx_gen.ent_data[684]`/D, and the second was running when the
+session ended (`clean_63f2ad3_eco`). The egress repair thus leaves setup at
+SS short on the routed layout, where release 1.7 had +8.0 ps. On
 63f2ad3 the testbench passes its twelve runs (line rate 99.28%) and the
 one-slot bench passes (0 of 1,419 whole TLPs run dry, fill 71.04%), and a
 global route of the egress repair before its last change read setup +2.1 ps
