@@ -367,7 +367,10 @@ colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
 - The repairs on main after release 1.7 (the egress fault of the release
-  and faults P1 to P7) have not been through a full sign-off run.
+  and faults P1 to P7) have not been through a full sign-off run. The run
+  on 63f2ad3 read setup -7.7 ps at SS at global route (`fab_tx_ready`) and
+  -15.6 ps on the routed layout before the ECO's setup repair, whose result
+  was not reached (`clean_63f2ad3_eco`).
 - `chert_dll:mutants:all` (tool row, main only): on 63f2ad3 the mutants
   check catches 25 of 30 against 26 (`ci_e4d63b2`). Two of its survivors
   change no output, and its own equivalence search does not decide either
