@@ -10,11 +10,14 @@ and flow-control DLLPs, and has an AXI4-Lite register port on the west edge.
 It is one flat level, `chert_dll`, built in ASAP7 at a 1.125 GHz core clock
 with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
-![floorplan of the final layout](runs/floorplan.png)
+![floorplan of the routed layout](runs/floorplan.png)
 
-The picture is the final layout of the release run (`clean_f140a1f`), drawn
-by `make image-floorplan` with wires and fill hidden and standard cells
-coloured by unit. The eight replay RAMs stand at the east end and the twelve
+The picture is the latest layout, the detailed-routed database
+(`5_2_route.odb`, before the ECO) of run `clean_63f2ad3` on main, drawn by
+`flow/floorplan_image.tcl` (the script behind `make image-floorplan`, which
+reads `6_final.odb`; that run has none yet) with wires and fill hidden and
+standard cells coloured by unit. The picture of the release 1.7 layout is
+`runs/floorplan.png` at tag v1.7. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
 The port strips are the dark bands along the north edge and between the
 register files, PIPE pins are on the south edge, fabric pins on the north
@@ -30,7 +33,8 @@ fixed in it, so the block is not signed off against the whole
 specification.** The figures of this release come from one uninterrupted
 `make signoff` on a clean checkout of commit f140a1f (run `clean_f140a1f`,
 record Release run: clean run of f140a1f in `runs/closure.rst`, report
-excerpts in `runs/release_run_excerpts.rst`). The release commit holds the
+excerpts in `runs/release_run_excerpts.rst`; those of the unfinished run on
+main are in `runs/clean_63f2ad3_excerpts.rst`). The release commit holds the
 same design, flow and checks, with `.ci/run` running its steps side by side
 (3c86e3d), and adds the run's records, these notes and the rows of
 `signoff/pending` brought to the run's figures. `signoff run` gave `SIGNOFF
