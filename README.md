@@ -362,6 +362,13 @@ Closed items
   in every mode and no DRT-1231 stop in any route attempt. Its databases
   from global placement to global route are byte-identical to those of two
   earlier runs from the same floorplan, so the flow repeats there.
+- On main after release 1.7 (RTL only, no finished layout run): faults P1
+  to P7 and the egress fault of release 1.7 fixed, each with a testbench
+  check that fails on the release RTL (twelve runs pass on 63f2ad3, one-slot
+  bench passes, fill 71.04%); the flat views sessions and the router's layer
+  ranges checked, each failing on its bad case; mutant `tx_mux.sv:284`
+  proved equivalent (`equiv_d7c399c`); CI passed in 1,167 s on 7 cores
+  (`ci_260e584`).
 
 Open items
 ----------
