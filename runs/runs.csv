@@ -163,3 +163,4 @@ clean_63f2ad3_grt,63f2ad3,"global route in make signoff on a clean checkout of 6
 ci_260e584,260e584,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1167 s on 7 cores)",,,,,,
 clean_63f2ad3_route,63f2ad3,"detailed route in make signoff on a clean checkout of 63f2ad3 (0 violations after 10 iterations, 52 minutes on 8 threads); the ECO found hold -14.9 ps at FF in gen5 on extracted parasitics and the run went on into the ECO",,,,,0,
 clean_63f2ad3_eco,63f2ad3,"ECO in make signoff on a clean checkout of 63f2ad3: on extracted routed parasitics setup -15.6 ps (tns -47.1) at SS in gen5 before repair, hold at FF -14.9 ps in gen5 (+6.1 after 325 cells) and -2.3 ps in shift (+8.0 after 64); ECO route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D; attempt 2 was running when the session ended",-15.6,-47.1,-14.9,,,
+ci_bace068,bace068,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1102 s on 7 cores)",,,,,,

@@ -241,7 +241,9 @@ HOME in 1,070 s on 3 cores (run `ci_6788324`), and from a fresh clone of
 steps one after another it took 1,408 s on 8 cores (`ci_0d4d4c0`). From a
 fresh clone of 260e584, main with the repairs after release 1.7, it passed
 in 1,167 s on 7 cores, with the start utilization and the mutants open on
-their rows in `signoff/pending` (`ci_260e584`). CI does not run the proofs
+their rows in `signoff/pending` (`ci_260e584`), and from a fresh clone of
+bace068, which adds only records, in 1,102 s (`ci_bace068`). CI does not run
+the proofs
 in `tests/equiv`.
 
 Contents
