@@ -243,8 +243,7 @@ fresh clone of 260e584, main with the repairs after release 1.7, it passed
 in 1,167 s on 7 cores, with the start utilization and the mutants open on
 their rows in `signoff/pending` (`ci_260e584`), and from a fresh clone of
 bace068, which adds only records, in 1,102 s (`ci_bace068`). CI does not run
-the proofs
-in `tests/equiv`.
+the proofs in `tests/equiv`.
 
 Contents
 --------
