@@ -47,11 +47,6 @@ set synth_period_ps 888.9
 # slack after placement than the default script, for 4% more cell area.
 set synth_abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set synth_driver BUFx2_ASAP7_75t_R
-# Flops whose logic cone starts at late inputs, with the delay target of the
-# cone: fab_tx_ready reads the fabric fields, which arrive 400 ps into the
-# 888.9 ps cycle (functional constraints), and the area mapping gave its cone
-# 15 gates and the design's worst setup path after global route.
-set synth_delay_cones [list "fab_tx_ready\$_SDFF_PP0_" 300]
 set synth_load_ff 3.898
 set synth_flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 set synth_clock_gate {ICGx1_ASAP7_75t_R ENA:CLK:GCLK}

@@ -59,19 +59,7 @@ puts $file "set_driving_cell $synth_driver"
 puts $file "set_load $synth_load_ff"
 close $file
 set rvt_libs [lmap lib [corner_libs SS R] {expr {$lib in $macro_libs ? [continue] : $lib}}]
-set liberty_args [concat {*}[lmap lib $rvt_libs {list -liberty $lib}]]
-# The area mapping below takes every input to arrive at the clock edge. The
-# cones named in synth_delay_cones start at inputs that arrive late in the
-# cycle, so each is mapped first on its own, for delay, with the time that
-# its inputs leave as the target.
-foreach {flop target_ps} $synth_delay_cones {
-  select -set cone c:$flop {%ci1:+[D]} %cie* c:$flop %d
-  if {[llength [tee -q -s result.string select -list @cone]] < 2} {
-    error "synth: no logic cone in front of $flop"
-  }
-  abc -D $target_ps {*}$liberty_args {*}$dont_use_args -constr $constraints @cone
-}
-abc -script $synth_abc_script -D $synth_period_ps {*}$liberty_args {*}$dont_use_args -constr $constraints
+abc -script $synth_abc_script -D $synth_period_ps {*}[concat {*}[lmap lib $rvt_libs {list -liberty $lib}]] {*}$dont_use_args -constr $constraints
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
