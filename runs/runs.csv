@@ -162,5 +162,8 @@ equiv_d7c399c,d7c399c,"tests/equiv/run.sh with JOBS=4 on the mutant proof branch
 clean_63f2ad3_grt,63f2ad3,"global route in make signoff on a clean checkout of 63f2ad3, after slew repair (8 threads); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
 ci_260e584,260e584,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1167 s on 7 cores)",,,,,,
 clean_63f2ad3_route,63f2ad3,"detailed route in make signoff on a clean checkout of 63f2ad3 (0 violations after 10 iterations, 52 minutes on 8 threads); the ECO found hold -14.9 ps at FF in gen5 on extracted parasitics and the run went on into the ECO",,,,,0,
-clean_63f2ad3_eco,63f2ad3,"ECO in make signoff on a clean checkout of 63f2ad3: on extracted routed parasitics setup -15.6 ps (tns -47.1) at SS in gen5 before repair, hold at FF -14.9 ps in gen5 (+6.1 after 325 cells) and -2.3 ps in shift (+8.0 after 64); ECO route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D; attempt 2 was running when the session ended",-15.6,-47.1,-14.9,,,
+clean_63f2ad3_eco,63f2ad3,"ECO in make signoff on a clean checkout of 63f2ad3: on extracted routed parasitics setup -15.6 ps (tns -47.1) at SS in gen5 before its setup session (after the hold sessions), hold at FF -14.9 ps in gen5 (+6.1 after 325 cells) and -2.3 ps in shift (+8.0 after 64); ECO route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D, attempt 2 at u_replay.w_kind[13]/D, and attempt 3 (from the guides) was running when the session ended",-15.6,-47.1,-14.9,,,
 ci_bace068,bace068,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1102 s on 7 cores)",,,,,,
+sta_63f2ad3_routed,63f2ad3,"flow/timing.tcl (STAGE=final, gen5, SS) on the detailed-routed database of clean_63f2ad3 (5_2_route.odb) with its extracted SPEF, before the ECO: worst u_tx_fifo.g_rf[2].u_rf.wdata[9] (-8.5 ps, an AO21x1 driving 19 fF), the clock gate enables of u_tx_gen.u_run_gate (-6.9 ps, 23 levels), u_replay.next_pos_q[1] (-4.7 ps); fab_tx_ready +6.7 ps, pclk +4.6 ps (u_pipe_tx.read_wait[1])",-8.5,-50.2,4.0,,,
+synth_cone_526961d,526961d,"flow synthesis of 526961d against 63f2ad3, measured with OpenSTA at SS RVT (ideal clock, no wires, 400 ps input delay, 2 fF output load): fab_tx_ready/D arrives at 754.5 ps through 8 gates against 844.0 ps through 15; 69,071 cells against 69,180; with a stale flop name in synth_delay_cones synthesis stops with 'no logic cone'",,,,,,
+clean_526961d_grt,526961d,"global route in make signoff on a clean checkout of 526961d (the fab_tx_ready cone mapped for delay; 8 threads); -196.7 ps (tns -17,967) before the setup repair, -81.0 after it, -27.6 after the slew repair; worst the enables of the cloned clock gates of u_tx_gen.g_row_dw[5] (35 levels from u_replay.state) and u_tx_fifo.u_wr_gate; fab_tx_ready -7.4 ps (8 gates, 8 buffers, two of them hold buffers on the stem of fab_tx_end[1]); no overflow; stopped by hand in detailed route and the change reverted (b145a9a)",-27.6,-245.8,-6.3,0,,19032
