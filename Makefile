@@ -107,7 +107,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 # threshold voltage of cells on paths that the routes left short, with no
 # route after it.
 ECO_INPUTS := flow/eco.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
-eco: $(BUILD_DIR)/5_3_8_vt.odb
+eco: $(BUILD_DIR)/5_3_9_flop.odb
 
 $(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/gate_libraries.tcl $(SETTINGS)
 	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
@@ -160,11 +160,24 @@ $(BUILD_DIR)/5_3_8_vt.odb: $(BUILD_DIR)/5_3_7_recheck_route.odb $(ECO_INPUTS)
 	$(call run,ECO_STEP=vt $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_8_vt.log)
 	grep "^eco:" $(BUILD_DIR)/5_3_8_vt.log
 
+# The capture flops of paths still short after the swaps above take their
+# SLVT flavour, with every wire kept, and hold at FF is read in gen5 and
+# shift on the paths from and to them.
+$(BUILD_DIR)/5_3_9_flop.odb: $(BUILD_DIR)/5_3_8_vt.odb flow/eco_flop.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
+	FLOP_STEP=swap $(OPENROAD) -exit -no_init flow/eco_flop.tcl > $(BUILD_DIR)/5_3_9_flop.log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/5_3_9_flop.log; rm -f $@; exit 1; }
+	grep "^eco_flop:" $(BUILD_DIR)/5_3_9_flop.log
+	for mode in gen5 shift; do \
+	  FLOP_STEP=check FLOP_MODE=$$mode $(OPENROAD) -exit -no_init flow/eco_flop.tcl > $(BUILD_DIR)/5_3_9_flop_$$mode.log 2>&1 \
+	    || { tail -n 40 $(BUILD_DIR)/5_3_9_flop_$$mode.log; rm -f $@; exit 1; }; \
+	  grep "^eco_flop: FF $$mode, worst" $(BUILD_DIR)/5_3_9_flop_$$mode.log; \
+	done
+
 # FINAL DATABASE AND GDS
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_8_vt.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_9_flop.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call openroad_run,flow/final.tcl,$(BUILD_DIR)/6_final.log)
 	cat $(BUILD_DIR)/reports/final_gen5.summary
 

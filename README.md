@@ -175,7 +175,7 @@ Flow stages, each with its own checkpoint under `build/chert_dll/`:
     make cts          # clock trees (4_1_tree), setup repair (4_2_setup), hold in gen5 and shift at FF then SS (4_cts)
     make global_route # global route, setup repair on its parasitics, slew repair
     make detail_route # fill, detailed route, antenna check
-    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again; hold at FF checked again and routed; SLVT swaps on short paths
+    make eco          # hold at FF, then slew and setup at SS, on extracted parasitics; changed nets routed again; hold at FF checked again and routed; SLVT swaps on short paths, then on their capture flops (`flow/eco_flop.tcl`)
     make final gds    # 6_final.odb, DEF, netlist, SPEF, and the GDS through KLayout
     make handoff      # LEF, Liberty and SPEF per corner, netlists, SDC, pin order, runs table
     make signoff      # all of the above, signoff run, and the project's own scripts
