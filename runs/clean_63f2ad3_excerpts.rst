@@ -1,10 +1,11 @@
-Report excerpts of run clean_63f2ad3
-====================================
+Report excerpts of runs clean_63f2ad3 and clean_c6c07db
+=======================================================
 
-``make signoff`` on a clean checkout of 63f2ad3, 8 threads. The run reached
-the ECO route when the session ended, so it has no final database, no
-sign-off result and no own-check results. The lines below are copied from
-its logs and reports, unedited.
+``make signoff`` on a clean checkout of 63f2ad3, 8 threads, taken on after
+its detailed route in a later session, and finished by ``make signoff`` on a
+checkout of c6c07db, which adds the stage ``5_3_9_flop``, from that run's
+databases up to ``5_3_8_vt`` (record Layout run of the repairs after release
+1.7). The lines below are copied from their logs and reports, unedited.
 
 Global route, after slew repair (``reports/grt_slew_gen5.summary``, estimated
 parasitics at SS):
@@ -70,7 +71,69 @@ route attempts are estimates on the edited, partly unrouted database:
    eco: route attempt 1 stopped at u_tx_gen.ent_data\[684\]$_DFF_P_, wires of 5 nets destroyed
    eco: SS gen5 before, setup -28.0 ps, tns -67.5 ps, hold 24.8 ps, 0 slew and 0 cap violators
    eco: route attempt 2, 4406 nets without wires
-   [ERROR DRT-1231] Pin u_tx_gen.ent_data\[684\]$_DFF_P_/D does not have access point
+   eco: route attempt 2 stopped at u_replay.w_kind\[13\]$_DFF_P_, wires of 5 nets destroyed
+
+The third attempt, started in the next session on the route input that the
+second wrote (``5_3_eco_route_3.log``):
+
+.. code-block:: text
+
+   eco: route attempt 3 from the guides, wires of 79812 signal nets destroyed
+   eco: route attempt 3, 84223 nets without wires
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:52:34, elapsed time = 01:09:54, memory = 14185.37 (MB), peak = 15471.64 (MB)
+   eco: SS gen5 after, setup 0.4 ps, tns 0.0 ps, hold 11.0 ps, 0 slew and 0 cap violators
+
+Recheck at FF, its route and the threshold-voltage session
+(``5_3_5_recheck.log`` to ``5_3_8_vt.log``):
+
+.. code-block:: text
+
+   eco: FF gen5 before, setup 159.8 ps, tns 0.0 ps, hold -21.0 ps, 0 slew and 0 cap violators
+   eco: FF gen5, 16 cells inserted, 0 resized, 0 routed nets unrouted
+   eco: FF gen5 after, setup 159.8 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+   eco: FF shift before, setup 266.5 ps, tns 0.0 ps, hold -15.9 ps, 0 slew and 0 cap violators
+   eco: FF shift, 6 cells inserted, 0 resized, 3 routed nets unrouted
+   eco: FF shift after, setup 266.5 ps, tns 0.0 ps, hold 8.0 ps, 0 slew and 0 cap violators
+   eco: route attempt 1 stopped at u_rx_check.d1_data\[42\]$_DFF_P_, wires of 5 nets destroyed
+   eco: recheck_route attempt 2, 44 nets without wires
+   eco: SS gen5 after, setup -13.2 ps, tns -13.2 ps, hold 24.7 ps, 0 slew and 0 cap violators
+   eco: SS gen5, round 1, 1 cells swapped to SLVT
+   eco: SS gen5, round 2, 0 cells swapped to SLVT
+   eco: SS gen5 after, setup -0.6 ps, tns -0.6 ps, hold 24.7 ps, 0 slew and 0 cap violators
+
+Final database of 63f2ad3 (``reports/final_gen5.summary``):
+
+.. code-block:: text
+
+   wns -0.6 ps
+   -0.6       top            top                14  fab_tx_ready$_SDFF_PP0_/D
+   0.4        u_tx_fifo      u_pipe_tx          18  u_pipe_tx.read_wait[1]$_DFF_P_/D
+
+The stage ``5_3_9_flop`` and the final database of c6c07db
+(``5_3_9_flop*.log``, ``reports/final_gen5.summary``):
+
+.. code-block:: text
+
+   eco_flop: SS gen5 before, setup -0.6 ps, hold 24.7 ps
+   eco_flop: SS gen5, round 1, 9 cells swapped to SLVT, setup 9.4 ps
+   eco_flop: fab_tx_ready$_SDFF_PP0_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL
+   eco_flop: SS gen5 after, 9 cells swapped, setup 9.4 ps, hold 24.7 ps
+   eco_flop: FF gen5, worst hold 8.0 ps, 1 swapped flops
+   eco_flop: FF shift, worst hold 8.0 ps, 1 swapped flops
+   wns 9.4 ps
+   tns 0.0 ps
+   hold 24.7 ps
+   wns pclk 27.7 ps
+   9.4        top            u_tx_fifo          25  u_tx_fifo.u_wr_gate.u_icg_clone35/ENA
+   10.6       top            top                14  fab_tx_ready$_SDFF_PP0_/D
+
+The last line of the sign-off run inside ``make signoff`` of c6c07db
+(``signoff.log``; the other lines of that log were not kept):
+
+.. code-block:: text
+
+   SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 CI from a fresh clone of 260e584 with an empty HOME (run ``ci_260e584``):
 

@@ -162,8 +162,14 @@ equiv_d7c399c,d7c399c,"tests/equiv/run.sh with JOBS=4 on the mutant proof branch
 clean_63f2ad3_grt,63f2ad3,"global route in make signoff on a clean checkout of 63f2ad3, after slew repair (8 threads); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
 ci_260e584,260e584,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1167 s on 7 cores)",,,,,,
 clean_63f2ad3_route,63f2ad3,"detailed route in make signoff on a clean checkout of 63f2ad3 (0 violations after 10 iterations, 52 minutes on 8 threads); the ECO found hold -14.9 ps at FF in gen5 on extracted parasitics and the run went on into the ECO",,,,,0,
-clean_63f2ad3_eco,63f2ad3,"ECO in make signoff on a clean checkout of 63f2ad3: on extracted routed parasitics setup -15.6 ps (tns -47.1) at SS in gen5 before its setup session (after the hold sessions), hold at FF -14.9 ps in gen5 (+6.1 after 325 cells) and -2.3 ps in shift (+8.0 after 64); ECO route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D, attempt 2 at u_replay.w_kind[13]/D, and attempt 3 (from the guides) was running when the session ended",-15.6,-47.1,-14.9,,,
+clean_63f2ad3_eco,63f2ad3,"ECO in make signoff on a clean checkout of 63f2ad3: on extracted routed parasitics setup -15.6 ps (tns -47.1) at SS in gen5 before its setup session (after the hold sessions), hold at FF -14.9 ps in gen5 (+6.1 after 325 cells) and -2.3 ps in shift (+8.0 after 64); ECO route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D, attempt 2 at u_replay.w_kind[13]/SE; attempt 3 (from the guides), started in the next session with the recipe's command line on the route input that attempt 2 wrote, 0 violations after 20 iterations in 70 minutes, setup +0.4 ps estimated",-15.6,-47.1,-14.9,,0,
 ci_bace068,bace068,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1102 s on 7 cores)",,,,,,
 sta_63f2ad3_routed,63f2ad3,"flow/timing.tcl (STAGE=final, gen5, SS) on the detailed-routed database of clean_63f2ad3 (5_2_route.odb) with its extracted SPEF, before the ECO: worst u_tx_fifo.g_rf[2].u_rf.wdata[9] (-8.5 ps, an AO21x1 driving 19 fF), the clock gate enables of u_tx_gen.u_run_gate (-6.9 ps, 23 levels), u_replay.next_pos_q[1] (-4.7 ps); fab_tx_ready +6.7 ps, pclk +4.6 ps (u_pipe_tx.read_wait[1])",-8.5,-50.2,4.0,,,
 synth_cone_526961d,526961d,"flow synthesis of 526961d against 63f2ad3, measured with OpenSTA at SS RVT (ideal clock, no wires, 400 ps input delay, 2 fF output load): fab_tx_ready/D arrives at 754.5 ps through 8 gates against 844.0 ps through 15; 69,071 cells against 69,180; with a stale flop name in synth_delay_cones synthesis stops with 'no logic cone'",,,,,,
 clean_526961d_grt,526961d,"global route in make signoff on a clean checkout of 526961d (the fab_tx_ready cone mapped for delay; 8 threads); -196.7 ps (tns -17,967) before the setup repair, -81.0 after it, -27.6 after the slew repair; worst the enables of the cloned clock gates of u_tx_gen.g_row_dw[5] (35 levels from u_replay.state) and u_tx_fifo.u_wr_gate; fab_tx_ready -7.4 ps (8 gates, 8 buffers, two of them hold buffers on the stem of fab_tx_end[1]); no overflow; stopped by hand in detailed route and the change reverted (b145a9a)",-27.6,-245.8,-6.3,0,,19032
+clean_63f2ad3_final,63f2ad3,"make signoff of 63f2ad3 taken on after the ECO route: recheck at FF gen5 hold -21.0 to +8.0 ps (16 cells), shift -15.9 to +8.0 ps (6 cells); recheck route attempt 1 stopped with DRT-1231 at u_rx_check.d1_data[42]/SE, attempt 2 0 violations after 4 iterations; threshold-voltage session -13.2 to -0.6 ps (1 cell); final setup -0.6 ps at SS in gen5 (fab_tx_ready, capture flop RVT) and pclk +0.4 ps (u_pipe_tx.read_wait[1], launched at a register file); stopped by hand in its sign-off run after ten checks passed",-0.6,-0.6,24.7,,0,
+own_9235ad6,9235ad6,"the RTL-only scripts of make signoff on a checkout of main at 9235ad6 (same RTL as 63f2ad3), 7 cores: four_state passes, rate-change pulse on RTL 0.5000 ns, one-slot bench passes (0 of 1,419 whole TLPs dry, fill 71.04%), same-rate sweep fails as listed (24, 21, 11, 17 isolated TLPs dry; back to back at Gen5, 1 of 4,000 at each seed with DLLPs due, 0 and 1 without, none at Gen4), its cases pass, tests/equiv/run.sh passes (87 proofs pass, 76 cases fail as they must, 25 minutes with 7 at once; tx_gen_stream_runs 1,075 s, tx_fifo_edb_visible 678 s, pipe_tx_stream 413 s, tx_gen_start_room_rollback_history 383 s), flush_dip and four_state cases pass",,,,,,
+clean_c6c07db_final,c6c07db,"make signoff on a checkout of c6c07db from the databases of clean_63f2ad3 up to 5_3_8_vt (inputs to that stage the same in content, file dates set back; 8 threads on cores 8 to 14): stage 5_3_9_flop swapped 9 cells to SLVT (fab_tx_ready and eight cells of u_pipe_tx.read_wait[1]), setup -0.6 to +9.4 ps at SS in gen5, hold at FF 8.0 ps in gen5 and shift; sign-off: setup +9.4 ps at SS in gen5 and gen4, hold +8.0 ps at FF, output setup +27.7 ps, slew 0.3075 ns, IR 1.45%/1.06%, power 177.9 mW, 0 routing violations, 0 DRC; mutants open on the tool row (25 of 30)",9.4,0.0,8.0,0,0,12130
+signoff_c6c07db,c6c07db,"signoff run without --record on the final database of clean_c6c07db, its own out folder, cores 0 to 7: every check passed but mutants (open, tool row) and record (cell area, synthesized cells, timed endpoints and wire length moved beyond 2% from the figures recorded at release 1.7; the run's make signoff records them)",9.4,0.0,8.0,,0,12130
+own_layout_c6c07db,c6c07db,"the layout scripts of make signoff run by hand on the final database of clean_c6c07db, cores 0 to 7: check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 297.1, pclk 258.9, clk_cfg 289.2 ps, skew 63.1, 41.2, 21.6 ps), check_shares passes (SLVT 9.5%, 8,013 of 84,683; utilization 54.2% at the start, 64.1% placed), scan_shift passes (16 chains), rate-change pulse without delays 0.5000 ns, with SDF at SS fails (1,378 phases short, shortest 0.4965 ns)",,,,,,
+ci_c6c07db,c6c07db,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1097 s on 6 cores)",,,,,,

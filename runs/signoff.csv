@@ -1,17 +1,17 @@
 name,figure,value
-chert_dll,bench_line_rate_pct,99.22
+chert_dll,bench_line_rate_pct,99.28
 chert_dll,bench_window_end_ns,3961
 chert_dll,bench_window_start_ns,961
-chert_dll,cell_area_um2,11553.7
+chert_dll,cell_area_um2,12129.9
 chert_dll,core_area_um2,29805
 chert_dll,die_area_um2,30576
 chert_dll,excepted_endpoints,202
 chert_dll,exceptions,12
-chert_dll,hold_slack_ns,0.008035
+chert_dll,hold_slack_ns,0.008043
 chert_dll,max_delays_ns,0.5
 chert_dll,period_ns,0.8889
-chert_dll,power_mw,176.481
-chert_dll,setup_slack_ns,0.008018
-chert_dll,synth_cells,66019
-chert_dll,timed_endpoints,79856
-chert_dll,wire_length_um,641464
+chert_dll,power_mw,177.89
+chert_dll,setup_slack_ns,0.009383
+chert_dll,synth_cells,69160
+chert_dll,timed_endpoints,81962
+chert_dll,wire_length_um,685339

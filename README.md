@@ -12,12 +12,12 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the routed layout](runs/floorplan.png)
 
-The picture is the latest layout, the detailed-routed database
-(`5_2_route.odb`, before the ECO) of run `clean_63f2ad3` on main, drawn by
-`flow/floorplan_image.tcl` (the script behind `make image-floorplan`, which
-reads `6_final.odb`; that run has none yet) with wires and fill hidden and
-standard cells coloured by unit. The picture of the release 1.7 layout is
-`runs/floorplan.png` at tag v1.7. The eight replay RAMs stand at the east end and the twelve
+The picture is the latest layout that was kept, the detailed-routed
+database (`5_2_route.odb`, before the ECO) of run `clean_63f2ad3` on main,
+drawn by `flow/floorplan_image.tcl` (the script behind `make
+image-floorplan`) with wires and fill hidden and standard cells coloured by
+unit. The picture of the release 1.7 layout is `runs/floorplan.png` at tag
+v1.7. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
 The port strips are the dark bands along the north edge and between the
 register files, PIPE pins are on the south edge, fabric pins on the north
@@ -33,8 +33,8 @@ fixed in it, so the block is not signed off against the whole
 specification.** The figures of this release come from one uninterrupted
 `make signoff` on a clean checkout of commit f140a1f (run `clean_f140a1f`,
 record Release run: clean run of f140a1f in `runs/closure.rst`, report
-excerpts in `runs/release_run_excerpts.rst`; those of the unfinished run on
-main are in `runs/clean_63f2ad3_excerpts.rst`). The release commit holds the
+excerpts in `runs/release_run_excerpts.rst`; those of the layout run
+of main's repairs are in `runs/clean_63f2ad3_excerpts.rst`). The release commit holds the
 same design, flow and checks, with `.ci/run` running its steps side by side
 (3c86e3d), and adds the run's records, these notes and the rows of
 `signoff/pending` brought to the run's figures. `signoff run` gave `SIGNOFF
@@ -85,59 +85,64 @@ DLLP rules in every run and the steps `dllp_order` and `dl_init` at the
 ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP step of `cut_through` and `scripts/one_slot_bench.sh`
 (P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
 now fails when a flat session of the views check fails, and CI's floorplan
-check reads the router's layer ranges. These repairs have not yet been
-through a full sign-off run. Run `clean_63f2ad3`, `make signoff` on a clean
-checkout of 63f2ad3, reached global route with setup -7.7 ps at SS on one
-endpoint (`fab_tx_ready`), hold +4.6 ps and no overflow
-(`clean_63f2ad3_grt`). Its detailed route ended with 0 violations after 10
-iterations (`clean_63f2ad3_route`). On the extracted routed layout the ECO
-found setup -15.6 ps at SS in gen5 (tns -47.1 ps) and hold -14.9 ps at FF,
-which its hold session took to +6.1 ps; its first route attempt stopped with
-DRT-1231 at `u_tx_gen.ent_data[684]`/D, and the second was running when the
-session ended (`clean_63f2ad3_eco`). The egress repair thus leaves setup at
-SS short on the routed layout, where release 1.7 had +8.0 ps. On
-63f2ad3 the testbench passes its twelve runs (line rate 99.28%) and the
-one-slot bench passes (0 of 1,419 whole TLPs run dry, fill 71.04%), and a
-global route of the egress repair before its last change read setup +2.1 ps
-and hold +10.2 ps at SS with no overflow (run `grt_eg_trial`). The repairs
-raise the start utilization to 54.2%, over the 53% target by more than the
-floorplan check's point of tolerance, with the outline fixed at RTL freeze
-(`signoff/pending`, `floorplan_utilization`).
+check reads the router's layer ranges.
+
+**Main is not signed off.** The layout run of its repairs is `make signoff`
+on a clean checkout of 63f2ad3 (`clean_63f2ad3`), whose ECO route and
+recheck were taken on in later sessions, finished by `make signoff` on a
+checkout of c6c07db from that run's databases up to the threshold-voltage
+stage, with a new ECO stage that swaps the cells of the last short paths to
+SLVT (`clean_c6c07db`; record Layout run of the repairs after release 1.7
+in `runs/closure.rst`). `signoff run` within that `make signoff` gave
+`SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants`, and
+wrote the run's figures to `runs/signoff.csv`: setup +9.4 ps at SS in gen5
+and gen4, hold +8.0 ps at FF, 0 routing violations and 0 DRC markers, with
+the mutants check at 25 of 30 against 26, on its tool row in
+`signoff/pending`. Of the project's own layout scripts, the clock, share
+and scan-shift checks and the rate-change pulse without delays pass, and
+the pulse with SDF fails as listed (0.4965 ns), run by hand while `make
+signoff` went on (`own_layout_c6c07db`). The same-rate sweep and the start
+utilization stay open on their rows. On 63f2ad3 the testbench passes its
+twelve runs (line rate 99.28%) and the one-slot bench passes (0 of 1,419
+whole TLPs run dry, fill 71.04%). The repairs raise the start utilization
+to 54.2%, over the 53% target by more than the floorplan check's point of
+tolerance, with the outline fixed at RTL freeze (`signoff/pending`,
+`floorplan_utilization`). No release was cut from main.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+8.0 ps in gen5 and gen4 at SS, `fab_tx_end_dw[3]` to `fab_tx_ready`) | signoff on `clean_f140a1f_final`, f140a1f |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_data[54]` to `gen_data[54]`; +20.7 ps at SS) | as above |
-| output setup at SS | >= 0 | met (+23.3 ps, `pipe_tx_data[120]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 16.2 ps against 44.4 ps, pclk 32.4 ps against 50 ps at SS) | as above |
-| clock slew at TT | 60 ps | 52.9 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.287 ns at SS, 0.277 ns at FF) | as above |
-| clock-input buffers, tree on every clock pin | every clock input buffered | passes (11,703 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_f140a1f_grt`, f140a1f |
-| detailed-route markers | none | 0 after the detailed route, the ECO route and the recheck route, each at its first attempt | `clean_f140a1f_final`, f140a1f |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.44% VDD, 1.06% VSS) | signoff on `clean_f140a1f_final`, f140a1f |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `clean_c6c07db_final`, c6c07db |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_skip[2]` to `gen_skip[2]` in gen5 and gen4, `fab_tx_end_bad[0]` to `u_tx_gen.ent_bad[4]` in shift; +24.7 ps at SS) | as above |
+| output setup at SS | >= 0 | met (+27.7 ps, `pipe_tx_data[123]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 20.3 ps against 44.4 ps, pclk 21.3 ps against 50 ps at SS) | as above |
+| clock slew at TT | 60 ps | 37.5 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.3075 ns at SS, 0.2506 ns at FF) | as above |
+| clock-input buffers, tree on every clock pin | every clock input buffered | passes (12,034 clock pins) | as above |
+| global-route overflow | none | 0 | `clean_63f2ad3_grt`, 63f2ad3 |
+| detailed-route markers | none | 0 after the detailed route (10 iterations), the ECO route (third attempt, from the guides) and the recheck route (second attempt) | `clean_63f2ad3_route`, `clean_63f2ad3_eco`, `clean_63f2ad3_final`, 63f2ad3 |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `clean_c6c07db_final`, c6c07db |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 289.2, 289.0, 287.0 ps | `scripts/check_clocks.tcl` in `clean_f140a1f`, f140a1f |
-| skew at SS, routed | 80 ps | clk_core 50.6, pclk 66.4, clk_cfg 19.0 ps in gen5 (pclk 66.4 ps in gen4), macro pins included | as above |
-| placed instances | about 48,000 planned | 79,341 standard cells routed, 66,019 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` in `clean_f140a1f`, f140a1f |
-| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.1% at the start, 62.2% placed | as above |
-| SLVT share | at most 35% of cells | 8.5% (6,726 of 79,341) | as above |
-| power, workload | estimate | 176.5 mW | signoff on `clean_f140a1f_final`, f140a1f |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| skew at SS, routed | 80 ps | clk_core 63.1, pclk 41.2, clk_cfg 21.6 ps in gen5 (pclk 41.2 ps in gen4), macro pins included | as above |
+| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 54.2% at the start (open, `floorplan_utilization`), 64.1% placed | as above |
+| SLVT share | at most 35% of cells | 9.5% (8,013 of 84,683) | as above |
+| power, workload | estimate | 177.9 mW | signoff on `clean_c6c07db_final`, c6c07db |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.22% (`FIGURE line_rate_pct`) | bench `workload` in `clean_f140a1f`, f140a1f |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench and `scripts/same_rate_sweep.sh` in `clean_f140a1f`, f140a1f |
-| no underrun from a same-rate source | none | release run, isolated TLPs on the gap pattern: 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2). Main: the same; the same TLPs with each beat up to two pclk cycles late, 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4; TLPs of 100 to 1,029 DWs back to back on the pattern with that lateness, only the first of a run on a quiet link (1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4) | as above; main: `scripts/same_rate_sweep.sh` with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_f140a1f_final`, f140a1f |
-| pclk phase at the mux output | none under 500 ps | RTL and routed netlist without delays: 0.500 ns; routed netlist with SDF at SS, 10 fs resolution: 0.4973 ns | `scripts/rate_change_pulse.sh` in `clean_f140a1f`, f140a1f |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.4%, branches 98.7%; mutants 26 of 30 and 20 of 20 | signoff on `clean_f140a1f_final`, f140a1f |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and three proofs, and `pipe_tx.sv:256` proved equivalent by 64 proofs under stated assumptions (at most two packet starts in a replay buffer row, which a proof after this release shows `tx_gen` breaks, the start table's order, the crossbar's framing) | `tests/equiv/run.sh` in `clean_f140a1f`: 69 proofs pass, 56 cases fail as they must (61 minutes) |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `clean_f140a1f`, f140a1f |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` in `clean_f140a1f`, f140a1f |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `clean_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
+| no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2); TLPs of 100 to 1,029 DWs back to back, 1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4; with each beat up to two pclk cycles late, isolated TLPs 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4 | `scripts/same_rate_sweep.sh` in `own_9235ad6`; the late part with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
+| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:284` proved equal by miters against the mutated copies, and `pipe_tx.sv:256` proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `own_9235ad6`: 87 proofs pass, 76 cases fail as they must (25 minutes, 7 at once) |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_9235ad6` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_c6c07db`, c6c07db |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -242,7 +247,9 @@ steps one after another it took 1,408 s on 8 cores (`ci_0d4d4c0`). From a
 fresh clone of 260e584, main with the repairs after release 1.7, it passed
 in 1,167 s on 7 cores, with the start utilization and the mutants open on
 their rows in `signoff/pending` (`ci_260e584`), and from a fresh clone of
-bace068, which adds only records, in 1,102 s (`ci_bace068`). CI does not run
+bace068, which adds only records, in 1,102 s (`ci_bace068`). From a fresh
+clone of c6c07db, the design and flow of the layout run of main's repairs,
+it passed in 1,097 s on 6 cores (`ci_c6c07db`). CI does not run
 the proofs in `tests/equiv`.
 
 Contents
@@ -378,13 +385,24 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- The repairs on main after release 1.7 (the egress fault of the release
-  and faults P1 to P7) have not been through a full sign-off run. The run
-  on 63f2ad3 read setup -7.7 ps at SS at global route (`fab_tx_ready`) and
-  -15.6 ps on the routed layout before the ECO's setup repair, whose result
-  was not reached (`clean_63f2ad3_eco`).
+- Main is not signed off: the layout run of its repairs (`clean_63f2ad3`
+  finished as `clean_c6c07db`) is `SIGNOFF OPEN` on the mutants tool row
+  below, and the same-rate sweep, the rate-change pulse with SDF and the
+  start utilization fail on their rows. No release was cut from it.
+- Setup margins of that run are thin and placement decides them: +9.4 ps
+  at SS only after the last ECO stage swapped nine cells to SLVT (-0.6 ps
+  before it), with `fab_tx_ready` (14 levels from fabric inputs that arrive
+  400 ps into the cycle) and the enables of cloned clock gates
+  (`u_tx_fifo.u_wr_gate`, `u_tx_gen.g_row_dw[*].u_gate`, up to 35 levels)
+  as the limiting paths. The hold sessions at FF put two or three hold
+  buffers (up to 70 ps at SS) on the stems of fabric inputs that also feed
+  `fab_tx_ready`, in gen5 despite the 220 ps FF setup guard and in shift.
+  A netlist change as small as the delay mapping of one cone moved global
+  route from -7.7 to -27.6 ps (`clean_526961d_grt`), so a new run of the
+  same RTL may not close without more work on these paths.
 - `chert_dll:mutants:all` (tool row, main only): on 63f2ad3 the mutants
-  check catches 25 of 30 against 26 (`ci_e4d63b2`). Two of its survivors
+  check catches 25 of 30 against 26 (`ci_e4d63b2`, and the sign-off run on
+  the final database of `clean_c6c07db`, whose RTL is the same). Two of its survivors
   change no output, and its own equivalence search does not decide either
   within about a minute: `tx_gen.sv:768`, which
   `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of `tx_gen` against
@@ -405,6 +423,9 @@ own.
   four at once on cores shared with a layout run (`equiv_d7c399c`), where
   `tx_gen_stream_runs` took 1,102 s, `tx_fifo_edb_visible` 718 s,
   `pipe_tx_stream` 567 s and `tx_gen_start_room_rollback_history` 387 s.
+  On main at 9235ad6, seven at once on seven cores, the script passed in
+  25 minutes, and the same four took 1,075, 678, 413 and 383 s
+  (`own_9235ad6`).
 - The egress repair's limits were set by simulation, not derived: a DLLP
   group ends after five DLLPs, and the row that ends a TLP with two words
   out is hurried while the TX FIFO holds at most eight words. No proof
@@ -419,7 +440,8 @@ own.
   take, are proved by `replay_start_order_placed` instead (testbench plan,
   mutant survivors).
 
-- `rate_change_pulse_sdf`: 0.4971 ns at SS (high phase 0.5029 ns). The
+- `rate_change_pulse_sdf`: 0.4965 ns at SS on the final database of
+  `clean_c6c07db` (1,378 short phases; 0.4971 ns in release 1.7). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
@@ -489,15 +511,19 @@ own.
   all kept their wires, and `u_replay.u_table.pos_q[337]`, whose D net the
   ECO had unrouted, the third routed clean from the guides, and the recheck
   route stopped once at `rxp_data[165]`/SE. Every pin named so far is a scan
-  pin (SI or SE) of a flop. In the release 1.7 run no attempt stopped. The
-  cause in the router's pin access was not traced; a later attempt, in a
-  session of its own, routes clean.
+  pin (SI or SE) of a flop. In the release 1.7 run no attempt stopped. In
+  the run of main's repairs the ECO route stopped at
+  `u_tx_gen.ent_data[684]`/D and `u_replay.w_kind[13]`/SE and routed from
+  the guides at the third attempt (70 minutes), and the recheck route
+  stopped once at `u_rx_check.d1_data[42]`/SE. The cause in the router's
+  pin access was not traced; a later attempt, in a session of its own,
+  routes clean.
 - Hold at FF is +8.0 ps in every mode, the recheck round's margin (+5.1 ps
   in gen5 and gen4 in release 1.6). Flat timing at a top level has read
   hold inside a block 4 to 6 ps worse than the block alone, so the top
   should still time the block flat.
-- Setup at SS is +8.0 ps, on the fabric input path from `fab_tx_end_dw[3]`
-  to `fab_tx_ready`. The ECO route left +15.2 ps, and the recheck round's
+- In release 1.7, setup at SS is +8.0 ps, on the fabric input path from
+  `fab_tx_end_dw[3]` to `fab_tx_ready`. The ECO route left +15.2 ps, and the recheck round's
   three hold cells and six nets routed again took 7.2 ps of it.
 - The recheck round's own edits are estimated in its shift session and then
   checked only by sign-off (1 cell in gen5 and 2 in shift in the release
@@ -506,8 +532,9 @@ own.
   (inconsistent parasitics state) on the routed ECO result. The cause in
   the estimator was not traced (record Hold checked again after the ECO
   route).
-- The VDD drop is 1.44%, 0.19 points over the 1.25% that the plan gives
-  the block, which leaves the top 1.06%. Its worst point is inside
+- The VDD drop is 1.44% in release 1.7 and 1.45% in the run of main's
+  repairs, over the 1.25% that the plan gives the block, which leaves the
+  top 1.06%. Its worst point is inside
   `u_tx_fifo.g_rf[0]`, on the register file's own rails (record M5 straps
   every 2.7 um).
 - The hold repair's setup guard at FF (220 ps) keeps hold buffers off the
