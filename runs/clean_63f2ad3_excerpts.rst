@@ -1,4 +1,4 @@
-Report excerpts of runs clean_63f2ad3 and clean_c6c07db
+Report excerpts of runs clean_63f2ad3 and resumed_c6c07db
 =======================================================
 
 ``make signoff`` on a clean checkout of 63f2ad3, 8 threads, taken on after

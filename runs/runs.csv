@@ -169,7 +169,11 @@ synth_cone_526961d,526961d,"flow synthesis of 526961d against 63f2ad3, measured 
 clean_526961d_grt,526961d,"global route in make signoff on a clean checkout of 526961d (the fab_tx_ready cone mapped for delay; 8 threads); -196.7 ps (tns -17,967) before the setup repair, -81.0 after it, -27.6 after the slew repair; worst the enables of the cloned clock gates of u_tx_gen.g_row_dw[5] (35 levels from u_replay.state) and u_tx_fifo.u_wr_gate; fab_tx_ready -7.4 ps (8 gates, 8 buffers, two of them hold buffers on the stem of fab_tx_end[1]); no overflow; stopped by hand in detailed route and the change reverted (b145a9a)",-27.6,-245.8,-6.3,0,,19032
 clean_63f2ad3_final,63f2ad3,"make signoff of 63f2ad3 taken on after the ECO route: recheck at FF gen5 hold -21.0 to +8.0 ps (16 cells), shift -15.9 to +8.0 ps (6 cells); recheck route attempt 1 stopped with DRT-1231 at u_rx_check.d1_data[42]/SE, attempt 2 0 violations after 4 iterations; threshold-voltage session -13.2 to -0.6 ps (1 cell); final setup -0.6 ps at SS in gen5 (fab_tx_ready, capture flop RVT) and pclk +0.4 ps (u_pipe_tx.read_wait[1], launched at a register file); stopped by hand in its sign-off run after ten checks passed",-0.6,-0.6,24.7,,0,
 own_9235ad6,9235ad6,"the RTL-only scripts of make signoff on a checkout of main at 9235ad6 (same RTL as 63f2ad3), 7 cores: four_state passes, rate-change pulse on RTL 0.5000 ns, one-slot bench passes (0 of 1,419 whole TLPs dry, fill 71.04%), same-rate sweep fails as listed (24, 21, 11, 17 isolated TLPs dry; back to back at Gen5, 1 of 4,000 at each seed with DLLPs due, 0 and 1 without, none at Gen4), its cases pass, tests/equiv/run.sh passes (87 proofs pass, 76 cases fail as they must, 25 minutes with 7 at once; tx_gen_stream_runs 1,075 s, tx_fifo_edb_visible 678 s, pipe_tx_stream 413 s, tx_gen_start_room_rollback_history 383 s), flush_dip and four_state cases pass",,,,,,
-clean_c6c07db_final,c6c07db,"make signoff on a checkout of c6c07db from the databases of clean_63f2ad3 up to 5_3_8_vt (inputs to that stage the same in content, file dates set back; 8 threads on cores 8 to 14): stage 5_3_9_flop swapped 9 cells to SLVT (fab_tx_ready and eight cells of u_pipe_tx.read_wait[1]), setup -0.6 to +9.4 ps at SS in gen5, hold at FF 8.0 ps in gen5 and shift; sign-off: setup +9.4 ps at SS in gen5 and gen4, hold +8.0 ps at FF, output setup +27.7 ps, slew 0.3075 ns, IR 1.45%/1.06%, power 177.9 mW, 0 routing violations, 0 DRC; mutants open on the tool row (25 of 30)",9.4,0.0,8.0,0,0,12130
-signoff_c6c07db,c6c07db,"signoff run without --record on the final database of clean_c6c07db, its own out folder, cores 0 to 7: every check passed but mutants (open, tool row) and record (cell area, synthesized cells, timed endpoints and wire length moved beyond 2% from the figures recorded at release 1.7; the run's make signoff records them)",9.4,0.0,8.0,,0,12130
-own_layout_c6c07db,c6c07db,"the layout scripts of make signoff run by hand on the final database of clean_c6c07db, cores 0 to 7: check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 297.1, pclk 258.9, clk_cfg 289.2 ps, skew 63.1, 41.2, 21.6 ps), check_shares passes (SLVT 9.5%, 8,013 of 84,683; utilization 54.2% at the start, 64.1% placed), scan_shift passes (16 chains), rate-change pulse without delays 0.5000 ns, with SDF at SS fails (1,378 phases short, shortest 0.4965 ns)",,,,,,
+resumed_c6c07db_final,c6c07db,"make signoff on a checkout of c6c07db from the databases of clean_63f2ad3 up to 5_3_8_vt (inputs to that stage the same in content, file dates set back; 8 threads on cores 8 to 14): stage 5_3_9_flop swapped 9 cells to SLVT (fab_tx_ready and eight cells of u_pipe_tx.read_wait[1]), setup -0.6 to +9.4 ps at SS in gen5, hold at FF 8.0 ps in gen5 and shift; sign-off: setup +9.4 ps at SS in gen5 and gen4, hold +8.0 ps at FF, output setup +27.7 ps, slew 0.3075 ns, IR 1.45%/1.06%, power 177.9 mW, 0 routing violations, 0 DRC; mutants open on the tool row (25 of 30)",9.4,0.0,8.0,0,0,12130
+signoff_c6c07db,c6c07db,"signoff run without --record on the final database of resumed_c6c07db, its own out folder, cores 0 to 7: every check passed but mutants (open, tool row) and record (cell area, synthesized cells, timed endpoints and wire length moved beyond 2% from the figures recorded at release 1.7; the run's make signoff records them)",9.4,0.0,8.0,,0,12130
+own_layout_c6c07db,c6c07db,"the layout scripts of make signoff run by hand on the final database of resumed_c6c07db, cores 0 to 7: check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 297.1, pclk 258.9, clk_cfg 289.2 ps, skew 63.1, 41.2, 21.6 ps), check_shares passes (SLVT 9.5%, 8,013 of 84,683; utilization 54.2% at the start, 64.1% placed), scan_shift passes (16 chains), rate-change pulse without delays 0.5000 ns, with SDF at SS fails (1,378 phases short, shortest 0.4965 ns)",,,,,,
 ci_c6c07db,c6c07db,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1097 s on 6 cores)",,,,,,
+mutants_c6c07db,c6c07db,"signoff 1.6d run --only mutants -j 4 on the RTL of c6c07db (cores 0 to 3, 307 s): 25 of 30 caught over all modules (0 proved equivalent, 13 set aside by rule and redrawn), survivors pipe_tx.sv:256, tx_mux.sv:284, rx_fifo.sv:64, rx_check.sv:200 and tx_gen.sv:768, as before; open on the tool row",,,,,,
+ci_477fae4,477fae4,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1139 s on 6 cores)",,,,,,
+clean_c6c07db_grt,c6c07db,"global route in make signoff on a fresh clone of c6c07db, after slew repair (8 threads on cores 7 to 14, 14:52 to 15:50 UTC); the same figures and paths as clean_63f2ad3_grt (fab_tx_ready -7.7 ps, 15 levels; u_pipe_tx.read_wait[1] +9.5 ps); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
+clean_c6c07db_route,c6c07db,"detailed route in make signoff on a fresh clone of c6c07db (0 violations after 10 iterations, 52 minutes on 8 threads; the ECO hold sessions then read hold -14.9 to +6.1 ps at FF in gen5 with 325 cells and -2.3 to +8.0 ps in shift with 64, as in clean_63f2ad3_eco)",,,,,0,

@@ -92,7 +92,7 @@ on a clean checkout of 63f2ad3 (`clean_63f2ad3`), whose ECO route and
 recheck were taken on in later sessions, finished by `make signoff` on a
 checkout of c6c07db from that run's databases up to the threshold-voltage
 stage, with a new ECO stage that swaps the cells of the last short paths to
-SLVT (`clean_c6c07db`; record Layout run of the repairs after release 1.7
+SLVT (`resumed_c6c07db`; record Layout run of the repairs after release 1.7
 in `runs/closure.rst`). `signoff run` within that `make signoff` gave
 `SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants`, and
 wrote the run's figures to `runs/signoff.csv`: setup +9.4 ps at SS in gen5
@@ -114,7 +114,7 @@ Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `clean_c6c07db_final`, c6c07db |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `resumed_c6c07db_final`, c6c07db |
 | hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_skip[2]` to `gen_skip[2]` in gen5 and gen4, `fab_tx_end_bad[0]` to `u_tx_gen.ent_bad[4]` in shift; +24.7 ps at SS) | as above |
 | output setup at SS | >= 0 | met (+27.7 ps, `pipe_tx_data[123]`) | as above |
 | port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 20.3 ps against 44.4 ps, pclk 21.3 ps against 50 ps at SS) | as above |
@@ -123,26 +123,26 @@ Targets and results
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (12,034 clock pins) | as above |
 | global-route overflow | none | 0 | `clean_63f2ad3_grt`, 63f2ad3 |
 | detailed-route markers | none | 0 after the detailed route (10 iterations), the ECO route (third attempt, from the guides) and the recheck route (second attempt) | `clean_63f2ad3_route`, `clean_63f2ad3_eco`, `clean_63f2ad3_final`, 63f2ad3 |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `clean_c6c07db_final`, c6c07db |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `resumed_c6c07db_final`, c6c07db |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `resumed_c6c07db`, c6c07db |
 | skew at SS, routed | 80 ps | clk_core 63.1, pclk 41.2, clk_cfg 21.6 ps in gen5 (pclk 41.2 ps in gen4), macro pins included | as above |
-| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
-| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `resumed_c6c07db`, c6c07db |
+| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `resumed_c6c07db`, c6c07db |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 54.2% at the start (open, `floorplan_utilization`), 64.1% placed | as above |
 | SLVT share | at most 35% of cells | 9.5% (8,013 of 84,683) | as above |
-| power, workload | estimate | 177.9 mW | signoff on `clean_c6c07db_final`, c6c07db |
+| power, workload | estimate | 177.9 mW | signoff on `resumed_c6c07db_final`, c6c07db |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `resumed_c6c07db_final`, c6c07db |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `clean_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `resumed_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
 | no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2); TLPs of 100 to 1,029 DWs back to back, 1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4; with each beat up to two pclk cycles late, isolated TLPs 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4 | `scripts/same_rate_sweep.sh` in `own_9235ad6`; the late part with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
-| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `resumed_c6c07db_final`, c6c07db |
+| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `resumed_c6c07db`; RTL in `own_9235ad6` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `resumed_c6c07db_final`, c6c07db |
 | mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:284` proved equal by miters against the mutated copies, and `pipe_tx.sv:256` proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `own_9235ad6`: 87 proofs pass, 76 cases fail as they must (25 minutes, 7 at once) |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_9235ad6` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_c6c07db`, c6c07db |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `resumed_c6c07db`, c6c07db |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -386,7 +386,7 @@ colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
 - Main is not signed off: the layout run of its repairs (`clean_63f2ad3`
-  finished as `clean_c6c07db`) is `SIGNOFF OPEN` on the mutants tool row
+  finished as `resumed_c6c07db`) is `SIGNOFF OPEN` on the mutants tool row
   below, and the same-rate sweep, the rate-change pulse with SDF and the
   start utilization fail on their rows. No release was cut from it.
 - Setup margins of that run are thin and placement decides them: +9.4 ps
@@ -402,7 +402,7 @@ own.
   same RTL may not close without more work on these paths.
 - `chert_dll:mutants:all` (tool row, main only): on 63f2ad3 the mutants
   check catches 25 of 30 against 26 (`ci_e4d63b2`, and the sign-off run on
-  the final database of `clean_c6c07db`, whose RTL is the same). Two of its survivors
+  the final database of `resumed_c6c07db`, whose RTL is the same). Two of its survivors
   change no output, and its own equivalence search does not decide either
   within about a minute: `tx_gen.sv:768`, which
   `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of `tx_gen` against
@@ -441,7 +441,7 @@ own.
   mutant survivors).
 
 - `rate_change_pulse_sdf`: 0.4965 ns at SS on the final database of
-  `clean_c6c07db` (1,378 short phases; 0.4971 ns in release 1.7). The
+  `resumed_c6c07db` (1,378 short phases; 0.4971 ns in release 1.7). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
