@@ -177,3 +177,4 @@ mutants_c6c07db,c6c07db,"signoff 1.6d run --only mutants -j 4 on the RTL of c6c0
 ci_477fae4,477fae4,".ci/run from a fresh clone with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1139 s on 6 cores)",,,,,,
 clean_c6c07db_grt,c6c07db,"global route in make signoff on a fresh clone of c6c07db, after slew repair (8 threads on cores 7 to 14, 14:52 to 15:50 UTC); the same figures and paths as clean_63f2ad3_grt (fab_tx_ready -7.7 ps, 15 levels; u_pipe_tx.read_wait[1] +9.5 ps); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
 clean_c6c07db_route,c6c07db,"detailed route in make signoff on a fresh clone of c6c07db (0 violations after 10 iterations, 52 minutes on 8 threads; the ECO hold sessions then read hold -14.9 to +6.1 ps at FF in gen5 with 325 cells and -2.3 to +8.0 ps in shift with 64, as in clean_63f2ad3_eco)",,,,,0,
+drt1231_c6c07db,c6c07db,"pin_access (4 threads, 644 s) on 5_3_eco_edit.odb of clean_c6c07db, the ECO route input: D, SE, SI, CLK and QN of u_tx_gen.ent_data[684] and u_replay.w_kind[13] each have one preferred access point, and their nets all have wires; the ECO route attempts of that run stopped at these pins in their second iteration",,,,,,

@@ -510,14 +510,18 @@ own.
   two attempts stopped at the SE pins of `u_rx_parse.b_data[20]`, whose nets
   all kept their wires, and `u_replay.u_table.pos_q[337]`, whose D net the
   ECO had unrouted, the third routed clean from the guides, and the recheck
-  route stopped once at `rxp_data[165]`/SE. Every pin named so far is a scan
-  pin (SI or SE) of a flop. In the release 1.7 run no attempt stopped. In
-  the run of main's repairs the ECO route stopped at
+  route stopped once at `rxp_data[165]`/SE. Every pin named up to release
+  1.7 is a scan pin (SI or SE) of a flop. In release 1.7 no attempt stopped.
+  In the runs of main's repairs the ECO route stopped at
   `u_tx_gen.ent_data[684]`/D and `u_replay.w_kind[13]`/SE and routed from
   the guides at the third attempt (70 minutes), and the recheck route
-  stopped once at `u_rx_check.d1_data[42]`/SE. The cause in the router's
-  pin access was not traced; a later attempt, in a session of its own,
-  routes clean.
+  stopped once at `u_rx_check.d1_data[42]`/SE. The uninterrupted run
+  `clean_c6c07db` stopped at the same two pins, each in the router's second
+  iteration (at 40% and 80% of it), after about 20 minutes each, so the stops
+  repeat exactly at a fixed thread count. On the input of its first
+  attempt a separate `pin_access` gives every signal pin of both flops one preferred
+  access point (`drt1231_c6c07db`), so the access point is lost inside the
+  router's iterations, not in pin access. The cause was not traced further.
 - Hold at FF is +8.0 ps in every mode, the recheck round's margin (+5.1 ps
   in gen5 and gen4 in release 1.6). Flat timing at a top level has read
   hold inside a block 4 to 6 ps worse than the block alone, so the top
