@@ -178,3 +178,4 @@ ci_477fae4,477fae4,".ci/run from a fresh clone with an empty HOME (all steps pas
 clean_c6c07db_grt,c6c07db,"global route in make signoff on a fresh clone of c6c07db, after slew repair (8 threads on cores 7 to 14, 14:52 to 15:50 UTC); the same figures and paths as clean_63f2ad3_grt (fab_tx_ready -7.7 ps, 15 levels; u_pipe_tx.read_wait[1] +9.5 ps); the run went on into detailed route",-7.7,-7.7,4.6,0,,19079
 clean_c6c07db_route,c6c07db,"detailed route in make signoff on a fresh clone of c6c07db (0 violations after 10 iterations, 52 minutes on 8 threads; the ECO hold sessions then read hold -14.9 to +6.1 ps at FF in gen5 with 325 cells and -2.3 to +8.0 ps in shift with 64, as in clean_63f2ad3_eco)",,,,,0,
 drt1231_c6c07db,c6c07db,"pin_access (4 threads, 644 s) on 5_3_eco_edit.odb of clean_c6c07db, the ECO route input: D, SE, SI, CLK and QN of u_tx_gen.ent_data[684] and u_replay.w_kind[13] each have one preferred access point, and their nets all have wires; the ECO route attempts of that run stopped at these pins in their second iteration",,,,,,
+clean_c6c07db_eco,c6c07db,"ECO in make signoff on a fresh clone of c6c07db: hold at FF -14.9 to +6.1 ps in gen5 (325 cells) and -2.3 to +8.0 ps in shift (64), setup -28.0 ps (tns -67.5) at SS before the route; route attempt 1 stopped with DRT-1231 at u_tx_gen.ent_data[684]/D after 20 minutes, attempt 2 at u_replay.w_kind[13]/SE after 24, attempt 3 from the guides 0 violations in 79 minutes, setup +0.4 ps estimated; recheck at FF gen5 -21.0 to +8.0 ps (16 cells), shift -15.9 to +8.0 ps (6 cells): every figure as in clean_63f2ad3_eco and clean_63f2ad3_final",0.4,0.0,11.0,,0,
