@@ -12,10 +12,9 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the routed layout](runs/floorplan.png)
 
-The picture is the latest layout that was kept, the detailed-routed
-database (`5_2_route.odb`, before the ECO) of run `clean_63f2ad3` on main,
-drawn by `flow/floorplan_image.tcl` (the script behind `make
-image-floorplan`) with wires and fill hidden and standard cells coloured by
+The picture is the final database (`6_final.odb`) of run `clean_c6c07db`,
+an uninterrupted `make signoff` on a fresh clone of c6c07db, drawn by
+`flow/floorplan_image.tcl` (the script of `make image-floorplan`) with wires and fill hidden and standard cells coloured by
 unit. The picture of the release 1.7 layout is `runs/floorplan.png` at tag
 v1.7. The eight replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
