@@ -5,15 +5,16 @@ Chert-DLL is hardened as one flat block, ``chert_dll``, of 220.32 x 138.78 um
 (core 218.16 x 136.62 um). The PHY abuts its south edge and the crossbar its
 north edge, the AXI4-Lite register port is on the west edge, and the
 management CPU is across the die. The east edge has no pins. The routed
-block of release 1.7 holds 79,341 standard cells and 20 macros. The ports
+block of release 1.8 holds 84,683 standard cells and 20 macros. The ports
 and registers are specified in the Chert-DLL interface, and the floorplan,
 clocks and budgets in the Chert-DLL plan.
 
-The views of release 1.7 come from the release run, the clean run of
-commit f140a1f (``clean_f140a1f`` in the runs table), whose sign-off gave
-``SIGNOFF PASS``, and the open items at the end give that run's figures.
-The checks of the views below were first measured on earlier runs, which
-each section names, and pass on the release run's views.
+The views of release 1.8 come from the release run, the clean run of
+commit c6c07db (``clean_c6c07db`` in the runs table). Its sign-off gave
+``SIGNOFF OPEN``, with every check passed but the mutants check, which the
+open items at the end explain with that run's other figures. The checks of
+the views below were first measured on earlier runs, which each section
+names, and pass on the release run's views.
 
 Hand-off views
 --------------
@@ -423,7 +424,7 @@ M7.
 The macros have no characterized power. The specification's estimates are
 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_32x46``,
 28 mW for the 20 macros. Sign-off's power run on the workload gives
-176.4 mW for the whole block at TT (release run).
+177.9 mW for the whole block at TT (release run).
 
 The static drops of the block and of the chip above it add, so the 2.5% per
 rail is shared between the levels. Sign-off's static analysis, with the M9
@@ -432,13 +433,13 @@ pins as ideal sources and the workload's power, gives the block's share:
 ======  ===============  =================================  ==================
 rail    block's drop     worst point                        left for the top
 ======  ===============  =================================  ==================
-VDD     1.44% (10.1 mV)  inside ``u_tx_fifo.g_rf[0]``       1.06% (7.4 mV)
-VSS     1.06% (7.5 mV)   inside ``u_tx_fifo.g_rf[5]``       1.44% (10.1 mV)
+VDD     1.45% (10.1 mV)  inside ``u_tx_fifo.g_rf[0]``       1.05% (7.4 mV)
+VSS     1.06% (7.4 mV)   inside ``u_tx_fifo.g_rf[5]``       1.44% (10.1 mV)
 ======  ===============  =================================  ==================
 
 These are the release run's figures. The plan gave each level 1.25%, so the
-block takes 0.19 points more on VDD and 0.19 less on VSS, and the top must
-bring VDD to the M9 pins within 1.06% and VSS within 1.44%. Release 1.3 read
+block takes 0.20 points more on VDD and 0.19 less on VSS, and the top must
+bring VDD to the M9 pins within 1.05% and VSS within 1.44%. Release 1.3 read
 2.09% and 1.26% with M5 straps every 5.4 um, where some row ends beside the
 register files met a VDD strap at one end only (record M5 straps every
 2.7 um). These figures rest on the macros' estimated power and are
@@ -456,8 +457,8 @@ The macros and the four flops of the pclk mux are not in the chains.
 ==========  ===========================  ======  ==================
 chain       clock tree                   count   flops a chain
 ==========  ===========================  ======  ==================
-0           pclk                         1       950
-1 to 15     ``clk_core`` with            15      716 (702 in 15)
+0           pclk                         1       951
+1 to 15     ``clk_core`` with            15      739 (733 in 15)
             ``clk_cfg``
 ==========  ===========================  ======  ==================
 
@@ -471,26 +472,31 @@ The power and IR-drop figures rest on the macros' estimated power.
 Open items
 ----------
 
-Each item gives its figure from the release run ``clean_f140a1f``.
-``signoff/pending`` holds the project's own open rows. Sign-off passes, so
-no sign-off row is open.
+Each item gives its figure from the release run ``clean_c6c07db``.
+``signoff/pending`` holds the open rows.
 
-- A TLP that starts at fabric DW 1 or 2 on a quiet link keeps its offset,
-  and if the crossbar then nullifies it, a later TLP can be
-  dropped from every replay (design review, Three packet starts in a replay
-  buffer row). Release 1.7 and earlier carry this. The fix is on main after
-  the release. With a release 1.7 netlist the crossbar should not nullify a
-  TLP whose STP lies at fabric DW 1 or 2.
+- Sign-off is open on the mutants check alone: the testbench catches 25 of
+  the 30 mutants drawn over all modules, against 26, and 20 of 20 in
+  control logic. Each of the five survivors changes no output, which a
+  proof shows (testbench plan, mutant survivors), but the command's own
+  search does not decide them.
 - With SDF at SS on the routed netlist the shortest pclk phase at the mux
-  output is 0.4973 ns against 500 ps. The RTL and the netlist without delays
+  output is 0.4965 ns against 500 ps. The RTL and the netlist without delays
   read 0.500 ns.
 - The same-rate sweep puts no beat over the egress latency bound, but 24 and
   21 long TLPs run the TX FIFO dry at Gen5 and 11 and 17 at Gen4 (seeds 1
-  and 2), and each is nullified with EDB and replayed.
-- One mutant survives the bench (``pipe_tx.sv:256``). It is proved
-  equivalent under assumptions on the traffic that the units write
-  (testbench plan, mutant survivors), one of which, at most two packet
-  starts in a replay buffer row, the fault above breaks.
+  and 2; run ``own_9235ad6``, on the same RTL), and each is nullified with
+  EDB and replayed.
+- The start utilization is 54.2% against 53%, from the repairs after
+  release 1.7 in a core that is fixed.
+- Release 1.7 and earlier carry a fault of the egress path: a TLP that
+  starts at fabric DW 1 or 2 on a quiet link keeps its offset, and if the
+  crossbar then nullifies it, a later TLP can be dropped from every replay
+  (design review, Three packet starts in a replay buffer row). With a
+  release 1.7 netlist the crossbar should not nullify a TLP whose STP lies
+  at fabric DW 1 or 2. Release 1.7 also carries the faults P1 to P7 (design
+  review, Faults found at the ports after release 1.7). Release 1.8 fixes
+  all of them.
 - Release 1.1 has two faults that release 1.2 fixes in its RTL. A
   ``pipe_link_up`` flap of one pclk cycle during a rate change can end the
   TX FIFO's flush handshake early and hide ``pipe_dl_down`` from the PHY
@@ -506,12 +512,12 @@ no sign-off row is open.
   unit in the last cycle of a replay is lost, and the unacknowledged TLPs go
   out again only when the replay timer expires, so the partner sees the
   replay late. Release 1.5 fixes it.
-- Hold at FF has +8.0 ps in every mode (release 1.6 had +5.1 ps in gen5
-  and gen4).
+- Setup at SS has +9.4 ps, after the last ECO stage swapped nine cells to
+  SLVT, and hold at FF has +8.0 ps in every mode.
   Flat timing at a top level has read hold inside a block 4 to 6 ps worse
   than the block alone, so the top should still time the block flat.
-- The block's static drop on VDD is 1.44% of the 2.5% per rail, 0.19 points
-  over the plan's 1.25% share, which leaves the top 1.06% (Power).
+- The block's static drop on VDD is 1.45% of the 2.5% per rail, 0.20 points
+  over the plan's 1.25% share, which leaves the top 1.05% (Power).
 - The models keep only the longest path to each output, up to 52.8 ps at SS
   and 18.8 ps at FF later than the shortest (run ``clean_ac17751``), and in
   shift have no AXI arcs.

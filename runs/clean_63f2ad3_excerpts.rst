@@ -1,5 +1,5 @@
-Report excerpts of runs clean_63f2ad3 and resumed_c6c07db
-=======================================================
+Report excerpts of runs clean_63f2ad3, resumed_c6c07db and clean_c6c07db
+=========================================================================
 
 ``make signoff`` on a clean checkout of 63f2ad3, 8 threads, taken on after
 its detailed route in a later session, and finished by ``make signoff`` on a
@@ -155,3 +155,51 @@ CI from a fresh clone of 260e584 with an empty HOME (run ``ci_260e584``):
    PASS  bench        18 of 18 items passed, 377 s
    PASS  coverage     7 of 7 items passed, 382 s
    OPEN  mutants      1 of 2 items passed, 811 s
+
+Run clean_c6c07db
+-----------------
+
+``make signoff`` on a fresh clone of c6c07db, 8 threads, without a stop to
+the end of its sign-off. Global route after slew repair
+(``reports/grt_slew_gen5.summary``):
+
+.. code-block:: text
+
+   wns -7.7 ps
+   tns -7.7 ps
+   hold 4.6 ps
+
+ECO route attempts (``5_3_eco_route_*.log``):
+
+.. code-block:: text
+
+   eco: SS gen5 before, setup -28.0 ps, tns -67.5 ps, hold 24.8 ps, 0 slew and 0 cap violators
+   eco: route attempt 1, 4401 nets without wires
+   [ERROR DRT-1231] Pin u_tx_gen.ent_data\[684\]$_DFF_P_/D does not have access point
+   eco: route attempt 1 stopped at u_tx_gen.ent_data\[684\]$_DFF_P_, wires of 5 nets destroyed
+   eco: SS gen5 before, setup -28.0 ps, tns -67.5 ps, hold 24.8 ps, 0 slew and 0 cap violators
+   eco: route attempt 2, 4406 nets without wires
+   [ERROR DRT-1231] Pin u_replay.w_kind\[13\]$_DFF_P_/SE does not have access point
+   eco: route attempt 2 stopped at u_replay.w_kind\[13\]$_DFF_P_, wires of 5 nets destroyed
+   eco: SS gen5 before, setup -28.0 ps, tns -67.5 ps, hold 24.8 ps, 0 slew and 0 cap violators
+   eco: route attempt 3 from the guides, wires of 79812 signal nets destroyed
+   eco: route attempt 3, 84223 nets without wires
+   eco: SS gen5 after, setup 0.4 ps, tns 0.0 ps, hold 11.0 ps, 0 slew and 0 cap violators
+   [INFO DRT-0199]   Number of violations = 0.
+
+Final database (``reports/final_gen5.summary``) and the end of the sign-off
+log:
+
+.. code-block:: text
+
+   wns 9.4 ps
+   tns 0.0 ps
+   hold 24.7 ps
+   wns clk_core 9.4 ps
+   PASS  slack        54 of 54 items passed, 867 s
+   PASS  ir           2 of 2 items passed, 1300 s
+   PASS  routing      6 of 6 items passed, 1306 s
+   PASS  drc          3 of 3 items passed, 1628 s
+   OPEN  mutants      1 of 2 items passed, 1782 s
+   SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+

@@ -25,96 +25,91 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
-**Release 1.7. The sign-off command gives `SIGNOFF PASS` in gen5, gen4
-and shift. Two of the specification's targets that the project's own
-scripts check are missed (the rate-change pulse and same-rate underruns),
-and a fault of the egress path that a proof found after this run is not
-fixed in it, so the block is not signed off against the whole
-specification.** The figures of this release come from one uninterrupted
-`make signoff` on a clean checkout of commit f140a1f (run `clean_f140a1f`,
-record Release run: clean run of f140a1f in `runs/closure.rst`, report
-excerpts in `runs/release_run_excerpts.rst`; those of the layout run
-of main's repairs are in `runs/clean_63f2ad3_excerpts.rst`). The release commit holds the
-same design, flow and checks, with `.ci/run` running its steps side by side
-(3c86e3d), and adds the run's records, these notes and the rows of
-`signoff/pending` brought to the run's figures. `signoff run` gave `SIGNOFF
-PASS chert_dll: 27 passed`, with setup, output setup and hold met in every
-mode at SS, TT and FF, no pin over the slew limit at any corner, 0 routing
-violations, and the drc, lvs, ir, rtl, equiv, gatesim, bench, coverage and
-mutants checks passing. Two of the project's own scripts fail and stay open
-in `signoff/pending` with their figures and causes: the rate-change pulse
-with SDF and the same-rate sweep (long TLPs that run the TX FIFO dry). The
-clock check passes at every corner, and so do the shares, scan-shift,
-four-state, views, bad-view, proof, flush and other bad-case scripts.
+**Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
+in gen5, gen4 and shift: every check passes but the mutants check, whose
+own equivalence search leaves survivors that proofs show change no output
+(a tool row in `signoff/pending`). Three of the specification's targets
+that the project's own scripts check are missed: the rate-change pulse,
+same-rate underruns and the start utilization.** The figures of this
+release come from one `make signoff` on a fresh clone of commit c6c07db
+(run `clean_c6c07db`, 8 threads on cores 7 to 14), which ran without a stop
+from 14:52 UTC to the end of its sign-off at 20:57 UTC (record Release run:
+clean run of c6c07db in `runs/closure.rst`, report excerpts in
+`runs/clean_63f2ad3_excerpts.rst`). The release commit holds the design,
+flow and checks of c6c07db and adds the run's records, these notes and the
+rows of `signoff/pending` brought to the run's figures. `signoff run` within
+that `make signoff` gave `SIGNOFF OPEN chert_dll (not signed off): 26
+passed; open: mutants`, and recorded the same figures as the resumed run
+before it (`runs/signoff.csv`). Setup, output setup and hold are met in
+every mode at SS, TT and FF (setup +9.4 ps at SS, hold +8.0 ps at FF), no
+pin is over the slew limit at any corner, and the routing, drc, lvs, ir,
+rtl, equiv, gatesim, bench and coverage checks pass. The project's own
+layout scripts were run by hand on the run's database beside its sign-off
+(`own_layout_clean_c6c07db`, `own_rest_clean_c6c07db`): the clock, shares,
+scan-shift, views and four-state checks, the eight bad views, the flush
+check, the other bad cases and the rate-change pulse without delays pass,
+and the pulse with SDF fails as listed (0.4965 ns). The proofs of
+`tests/equiv`, the one-slot bench and the same-rate sweep, which need only
+the RTL, come from `own_9235ad6` on the same RTL. The serial pass of
+`make signoff` over these scripts had not ended when these records were
+made, and its results are not used.
 
-The fault: a TLP that keeps its fabric DW offset on a quiet link and is then
-nullified lets packing roll back behind the skip marker in front of it, so a
-5-DW TLP and the STP of the next TLP can share that replay buffer row with
-the marker. After a Nak that covers them, the replay resends the 5-DW TLP
-and drops the next one, and every later replay drops it again (design
-review, Three packet starts in a replay buffer row). Releases 1.0 to 1.7
-carry it. The fix, its bench step and its proofs are on main after this
-release (4eef966, e4212f3) and have not been through a layout run. A chip
-team that holds a release 1.7 netlist avoids it if the crossbar never
-nullifies a TLP whose STP lies at fabric DW 1 or 2.
+Release 1.8 repairs the egress fault of release 1.7 and seven faults that
+simulation at the ports found in the release 1.7 RTL (design review, Faults
+found at the ports after release 1.7): an Ack one cycle after the TLP that
+it covers (P1), UpdateFC types starved by a lower type and due DLLPs passed
+by new TLPs (P2), TLPs offered whole that ran the TX FIFO dry (P3), DLLPs
+that cost two TLP starts each with one slot (P4), InitFC bursts after a
+Recovery (P5), no UpdateFC on entry to Active for the type of the last
+InitFC2 (P6) and a counter event lost at a link reset (P7). Each repair has
+a testbench check that fails on the release 1.7 RTL: the link partner's
+DLLP rules in every run and the steps `dllp_order` and `dl_init` at the
+ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP
+step of `cut_through` and `scripts/one_slot_bench.sh` (P3, P4), and the
+link reset sweep of `reset_core` (P7). `make signoff` fails when a flat
+session of the views check fails, and CI's floorplan check reads the
+router's layer ranges. The repairs raise the start utilization to 54.2%,
+over the 53% target by more than the floorplan check's point of tolerance,
+with the outline fixed at RTL freeze (`signoff/pending`,
+`floorplan_utilization`).
 
-Release 1.7 runs the placement of 6869e9f, which sorts the members of each
-port strip by name, so the flow repeats: the run's databases from global
-placement to global route are byte-identical to those of `repeat_a` and
-`repeat_b`, run in an earlier session from the same floorplan (record
-Release run: clean run of f140a1f). It also carries the proofs that main
-added after release 1.6 (3decb37, b884ddd). Against release 1.6, setup at SS
-fell from +14.5 to +8.0 ps (`fab_tx_end_dw[3]` to `fab_tx_ready`) and
-hold at FF rose from +5.1 to +8.0 ps, the recheck round's 8 ps margin.
-Release 1.6 (18b0aba, run `clean_00c959f`), release 1.5 (04c8ecd, run
+The run repeats the layout run of the same design and flow that began on
+63f2ad3 (`clean_63f2ad3`) and was finished over later sessions from its
+databases (`resumed_c6c07db`, record Layout run of the repairs after
+release 1.7): global route read setup -7.7 ps at SS with no overflow in
+both, the ECO route stopped with DRT-1231 at the same two pins and routed
+from the guides at its third attempt, every ECO session read the same
+figures, and the final database has the same setup, hold, cells and
+checks. Setup at SS is +9.4 ps only after the last ECO stage swapped nine
+cells to SLVT, and hold at FF is the recheck round's 8 ps margin (open
+items).
+
+The fault of release 1.7: a TLP that keeps its fabric DW offset on a quiet
+link and is then nullified lets packing roll back behind the skip marker in
+front of it, so a 5-DW TLP and the STP of the next TLP can share that
+replay buffer row with the marker. After a Nak that covers them, the replay
+resends the 5-DW TLP and drops the next one, and every later replay drops
+it again (design review, Three packet starts in a replay buffer row).
+Releases 1.0 to 1.7 carry it, and release 1.8 fixes it. A chip team that
+holds a release 1.7 netlist avoids it if the crossbar never nullifies a TLP
+whose STP lies at fabric DW 1 or 2.
+
+Release 1.7 (4669f14, run `clean_f140a1f`, record Release run: clean run
+of f140a1f, excerpts in `runs/release_run_excerpts.rst`) gave `SIGNOFF
+PASS`, with setup +8.0 ps at SS and hold +8.0 ps at FF, and missed the
+rate-change pulse and the same-rate sweep as release 1.8 does. Release 1.6
+(18b0aba, run `clean_00c959f`), release 1.5 (04c8ecd, run
 `clean_1d432fe`), release 1.4 (74800b4, run `clean_3f30af9`), release 1.3
 (ea2a0f8, run `clean_d0e8212`), release 1.2 (6902145, run `clean_6f6178e`)
 and release 1.1 (f5f5114, run `clean_2299cf4`) also passed sign-off;
 release 1.0 (2c31ad8, run `clean_22cc6c6`) did not pass.
-
-Main after release 1.7 repairs the egress fault of the release and seven
-faults that simulation at the ports found in the release RTL (design review,
-Faults found at the ports after release 1.7): an Ack one cycle after the
-TLP that it covers (P1), UpdateFC types starved by a lower type and due
-DLLPs passed by new TLPs (P2), TLPs offered whole that ran the TX FIFO dry
-(P3), DLLPs that cost two TLP starts each with one slot (P4), InitFC bursts
-after a Recovery (P5), no UpdateFC on entry to Active for the type of the
-last InitFC2 (P6) and a counter event lost at a link reset (P7). Each repair
-has a testbench check that fails on the release RTL: the link partner's
-DLLP rules in every run and the steps `dllp_order` and `dl_init` at the
-ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP step of `cut_through` and `scripts/one_slot_bench.sh`
-(P3, P4), and the link reset sweep of `reset_core` (P7). `make signoff`
-now fails when a flat session of the views check fails, and CI's floorplan
-check reads the router's layer ranges.
-
-**Main is not signed off.** The layout run of its repairs is `make signoff`
-on a clean checkout of 63f2ad3 (`clean_63f2ad3`), whose ECO route and
-recheck were taken on in later sessions, finished by `make signoff` on a
-checkout of c6c07db from that run's databases up to the threshold-voltage
-stage, with a new ECO stage that swaps the cells of the last short paths to
-SLVT (`resumed_c6c07db`; record Layout run of the repairs after release 1.7
-in `runs/closure.rst`). `signoff run` within that `make signoff` gave
-`SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants`, and
-wrote the run's figures to `runs/signoff.csv`: setup +9.4 ps at SS in gen5
-and gen4, hold +8.0 ps at FF, 0 routing violations and 0 DRC markers, with
-the mutants check at 25 of 30 against 26, on its tool row in
-`signoff/pending`. Of the project's own layout scripts, the clock, share
-and scan-shift checks and the rate-change pulse without delays pass, and
-the pulse with SDF fails as listed (0.4965 ns), run by hand while `make
-signoff` went on (`own_layout_c6c07db`). The same-rate sweep and the start
-utilization stay open on their rows. On 63f2ad3 the testbench passes its
-twelve runs (line rate 99.28%) and the one-slot bench passes (0 of 1,419
-whole TLPs run dry, fill 71.04%). The repairs raise the start utilization
-to 54.2%, over the 53% target by more than the floorplan check's point of
-tolerance, with the outline fixed at RTL freeze (`signoff/pending`,
-`floorplan_utilization`). No release was cut from main.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `resumed_c6c07db_final`, c6c07db |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `clean_c6c07db_final`, c6c07db |
 | hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_skip[2]` to `gen_skip[2]` in gen5 and gen4, `fab_tx_end_bad[0]` to `u_tx_gen.ent_bad[4]` in shift; +24.7 ps at SS) | as above |
 | output setup at SS | >= 0 | met (+27.7 ps, `pipe_tx_data[123]`) | as above |
 | port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 20.3 ps against 44.4 ps, pclk 21.3 ps against 50 ps at SS) | as above |
@@ -123,26 +118,26 @@ Targets and results
 | clock-input buffers, tree on every clock pin | every clock input buffered | passes (12,034 clock pins) | as above |
 | global-route overflow | none | 0 | `clean_63f2ad3_grt`, 63f2ad3 |
 | detailed-route markers | none | 0 after the detailed route (10 iterations), the ECO route (third attempt, from the guides) and the recheck route (second attempt) | `clean_63f2ad3_route`, `clean_63f2ad3_eco`, `clean_63f2ad3_final`, 63f2ad3 |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `resumed_c6c07db_final`, c6c07db |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `clean_c6c07db_final`, c6c07db |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `resumed_c6c07db`, c6c07db |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `clean_c6c07db`, c6c07db |
 | skew at SS, routed | 80 ps | clk_core 63.1, pclk 41.2, clk_cfg 21.6 ps in gen5 (pclk 41.2 ps in gen4), macro pins included | as above |
-| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `resumed_c6c07db`, c6c07db |
-| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `resumed_c6c07db`, c6c07db |
+| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
+| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
 | outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 54.2% at the start (open, `floorplan_utilization`), 64.1% placed | as above |
 | SLVT share | at most 35% of cells | 9.5% (8,013 of 84,683) | as above |
-| power, workload | estimate | 177.9 mW | signoff on `resumed_c6c07db_final`, c6c07db |
+| power, workload | estimate | 177.9 mW | signoff on `clean_c6c07db_final`, c6c07db |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `resumed_c6c07db_final`, c6c07db |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `resumed_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `clean_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
 | no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2); TLPs of 100 to 1,029 DWs back to back, 1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4; with each beat up to two pclk cycles late, isolated TLPs 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4 | `scripts/same_rate_sweep.sh` in `own_9235ad6`; the late part with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `resumed_c6c07db_final`, c6c07db |
-| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `resumed_c6c07db`; RTL in `own_9235ad6` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `resumed_c6c07db_final`, c6c07db |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
+| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
 | mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:284` proved equal by miters against the mutated copies, and `pipe_tx.sv:256` proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `own_9235ad6`: 87 proofs pass, 76 cases fail as they must (25 minutes, 7 at once) |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_9235ad6` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `resumed_c6c07db`, c6c07db |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_c6c07db`, c6c07db |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -249,7 +244,8 @@ in 1,167 s on 7 cores, with the start utilization and the mutants open on
 their rows in `signoff/pending` (`ci_260e584`), and from a fresh clone of
 bace068, which adds only records, in 1,102 s (`ci_bace068`). From a fresh
 clone of c6c07db, the design and flow of the layout run of main's repairs,
-it passed in 1,097 s on 6 cores (`ci_c6c07db`). CI does not run
+it passed in 1,097 s on 6 cores (`ci_c6c07db`), and from a fresh clone of
+477fae4, which adds only records, in 1,139 s (`ci_477fae4`). CI does not run
 the proofs in `tests/equiv`.
 
 Contents
@@ -385,11 +381,11 @@ What is open, with the figure and the run of each. Rows whose key has a
 colon are sign-off items in `signoff/pending`; the others are the project's
 own.
 
-- Main is not signed off: the layout run of its repairs (`clean_63f2ad3`
-  finished as `resumed_c6c07db`) is `SIGNOFF OPEN` on the mutants tool row
-  below, and the same-rate sweep, the rate-change pulse with SDF and the
-  start utilization fail on their rows. No release was cut from it.
-- Setup margins of that run are thin and placement decides them: +9.4 ps
+- Release 1.8 is not signed off: its release run `clean_c6c07db` is
+  `SIGNOFF OPEN` on the mutants tool row below, and the same-rate sweep,
+  the rate-change pulse with SDF and the start utilization fail on their
+  rows.
+- Setup margins of release 1.8 are thin and placement decides them: +9.4 ps
   at SS only after the last ECO stage swapped nine cells to SLVT (-0.6 ps
   before it), with `fab_tx_ready` (14 levels from fabric inputs that arrive
   400 ps into the cycle) and the enables of cloned clock gates
@@ -399,10 +395,13 @@ own.
   `fab_tx_ready`, in gen5 despite the 220 ps FF setup guard and in shift.
   A netlist change as small as the delay mapping of one cone moved global
   route from -7.7 to -27.6 ps (`clean_526961d_grt`), so a new run of the
-  same RTL may not close without more work on these paths.
-- `chert_dll:mutants:all` (tool row, main only): on 63f2ad3 the mutants
-  check catches 25 of 30 against 26 (`ci_e4d63b2`, and the sign-off run on
-  the final database of `resumed_c6c07db`, whose RTL is the same). Two of its survivors
+  same RTL at another thread count or netlist may not close without more
+  work on these paths. At a fixed thread count the flow repeats
+  (`clean_c6c07db` against `clean_63f2ad3` and `resumed_c6c07db`).
+- `chert_dll:mutants:all` (tool row, release 1.8): on 63f2ad3 the mutants
+  check catches 25 of 30 against 26 (`ci_e4d63b2`, the sign-off runs of
+  `resumed_c6c07db` and `clean_c6c07db`, whose RTL is the same, and
+  signoff 1.6d in `mutants_c6c07db`). Two of its survivors
   change no output, and its own equivalence search does not decide either
   within about a minute: `tx_gen.sv:768`, which
   `tests/equiv/tx_gen_roll_offset_mutant.sby`, a miter of `tx_gen` against
@@ -441,7 +440,8 @@ own.
   mutant survivors).
 
 - `rate_change_pulse_sdf`: 0.4965 ns at SS on the final database of
-  `resumed_c6c07db` (1,378 short phases; 0.4971 ns in release 1.7). The
+  `clean_c6c07db` (1,378 short phases, as in `resumed_c6c07db`; 0.4971 ns
+  in release 1.7). The
   source clock has a 50% duty cycle, so one phase at the mux output is short
   by the path's difference between rise and fall delay whatever the output
   stage; every OR2 falls later than it rises, and three other output stages
