@@ -1162,7 +1162,7 @@ with ``tests/cases/replay_end_nak.patch`` applied by
 first, resent after 455 ns (testbench plan, Nak at the end of a replay).
 ``tests/equiv/replay_restart.sby`` proves on ``replay`` with every input free
 that the unit never goes idle with a restart owed, and fails on the old end.
-The fix came after release 1.4 and has not been through a full sign-off run.
+The fix came after release 1.4 and is in release 1.5 and later.
 
 Three packet starts in a replay buffer row
 ------------------------------------------
@@ -1195,14 +1195,14 @@ two TLPs behind it once each and in order. It fails with the earlier
 ``tx_gen`` (``tests/cases/offset_rollback_case.sh``).
 ``tx_gen_row_starts_rollback`` proves the row rule with nullified TLPs and
 offset starts, and ``replay_buffer_starts`` carries it into the buffer. The
-fix came after release 1.7 and has not been through a full sign-off run.
+fix came after release 1.7 and is in release 1.8.
 
 Faults found at the ports after release 1.7
 -------------------------------------------
 
 Simulation at the ports against the interface found these cases in the
 release 1.7 RTL. Each fix came with a testbench check that fails on the
-earlier RTL.
+earlier RTL, and all are in release 1.8.
 
 .. list-table::
    :header-rows: 1
