@@ -366,13 +366,18 @@ Closed items
   in every mode and no DRT-1231 stop in any route attempt. Its databases
   from global placement to global route are byte-identical to those of two
   earlier runs from the same floorplan, so the flow repeats there.
-- On main after release 1.7 (RTL only, no finished layout run): faults P1
+- In release 1.8 (RTL of 63f2ad3): faults P1
   to P7 and the egress fault of release 1.7 fixed, each with a testbench
   check that fails on the release RTL (twelve runs pass on 63f2ad3, one-slot
   bench passes, fill 71.04%); the flat views sessions and the router's layer
   ranges checked, each failing on its bad case; mutant `tx_mux.sv:284`
   proved equivalent (`equiv_d7c399c`); CI passed in 1,167 s on 7 cores
   (`ci_260e584`).
+- In the release run `clean_c6c07db`: the repairs after release 1.7 laid
+  out and signed off in every mode but the mutants tool row, with setup at
+  SS +9.4 ps after the scripted SLVT swaps of stage `5_3_9_flop`, and the
+  whole flow, the ECO and its DRT-1231 stops included, repeats a run from
+  an earlier session figure for figure at 8 threads.
 
 Open items
 ----------
