@@ -374,7 +374,8 @@ Closed items
   proved equivalent (`equiv_d7c399c`); CI passed in 1,167 s on 7 cores
   (`ci_260e584`).
 - In the release run `clean_c6c07db`: the repairs after release 1.7 laid
-  out and signed off in every mode but the mutants tool row, with setup at
+  out and through sign-off in every mode, open only on the mutants tool
+  row, with setup at
   SS +9.4 ps after the scripted SLVT swaps of stage `5_3_9_flop`, and the
   whole flow, the ECO and its DRT-1231 stops included, repeats a run from
   an earlier session figure for figure at 8 threads.
