@@ -183,3 +183,4 @@ clean_c6c07db_final,c6c07db,"make signoff on a fresh clone of c6c07db, final dat
 own_layout_clean_c6c07db,c6c07db,"the layout scripts of make signoff run by hand on the final database of clean_c6c07db while its sign-off ran (cores 0 to 6): check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 297.1, pclk 258.9, clk_cfg 289.2 ps, skew 63.1, 41.2, 21.6 ps), check_shares passes (SLVT 9.5%, 8,013 of 84,683; utilization 54.2% at the start, 64.1% placed), scan_shift passes (16 chains), rate-change pulse without delays 0.5000 ns, with SDF at SS fails (1,378 phases short, shortest 0.4965 ns): the same as own_layout_c6c07db",,,,,,
 own_rest_clean_c6c07db,c6c07db,"the other own scripts of make signoff run by hand on clean_c6c07db while its sign-off ran (cores 0 to 6): check_views passes (19 sessions), views_cases catches 8 of 8 bad views, scan_shift_cases, rate_change_pulse_cases, four_state (30 control outputs known), four_state_cases, flush_dip and check_cases pass",,,,,,
 clean_c6c07db_signoff,c6c07db,"signoff run --record -j 8 in make signoff of clean_c6c07db (20:15 to 20:57 UTC): SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants (25 of 30, the same five survivors; 20 of 20 in control logic); setup +9.4 ps at SS, hold +8.0 ps at FF, IR 1.45% VDD and 1.06% VSS, 0 DRC, 0 routing violations; the 16 recorded figures equal those of resumed_c6c07db; release 1.8",9.4,0.0,8.0,,0,12130
+ci_ee71bec,ee71bec,".ci/run from a fresh clone of the release 1.8 commit with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1173 s on 7 cores beside the own-script pass of clean_c6c07db)",,,,,,

@@ -245,7 +245,9 @@ their rows in `signoff/pending` (`ci_260e584`), and from a fresh clone of
 bace068, which adds only records, in 1,102 s (`ci_bace068`). From a fresh
 clone of c6c07db, the design and flow of the layout run of main's repairs,
 it passed in 1,097 s on 6 cores (`ci_c6c07db`), and from a fresh clone of
-477fae4, which adds only records, in 1,139 s (`ci_477fae4`). CI does not run
+477fae4, which adds only records, in 1,139 s (`ci_477fae4`), and from a
+fresh clone of the release 1.8 commit ee71bec in 1,173 s on 7 cores
+(`ci_ee71bec`). CI does not run
 the proofs in `tests/equiv`.
 
 Contents
