@@ -48,11 +48,12 @@ layout scripts were run by hand on the run's database beside its sign-off
 (`own_layout_clean_c6c07db`, `own_rest_clean_c6c07db`): the clock, shares,
 scan-shift, views and four-state checks, the eight bad views, the flush
 check, the other bad cases and the rate-change pulse without delays pass,
-and the pulse with SDF fails as listed (0.4965 ns). The proofs of
-`tests/equiv`, the one-slot bench and the same-rate sweep, which need only
-the RTL, come from `own_9235ad6` on the same RTL. The serial pass of
-`make signoff` over these scripts had not ended when these records were
-made, and its results are not used.
+and the pulse with SDF fails as listed (0.4965 ns). The serial pass of
+`make signoff` over its own scripts gave the same results, and also passed
+the 87 proofs of `tests/equiv` (76 cases fail as they must) and the
+one-slot bench, and failed the same-rate sweep as listed; it had not
+finished its last bad cases when these records were made
+(`own_make_clean_c6c07db`).
 
 Release 1.8 repairs the egress fault of release 1.7 and seven faults that
 simulation at the ports found in the release 1.7 RTL (design review, Faults
