@@ -184,4 +184,4 @@ own_layout_clean_c6c07db,c6c07db,"the layout scripts of make signoff run by hand
 own_rest_clean_c6c07db,c6c07db,"the other own scripts of make signoff run by hand on clean_c6c07db while its sign-off ran (cores 0 to 6): check_views passes (19 sessions), views_cases catches 8 of 8 bad views, scan_shift_cases, rate_change_pulse_cases, four_state (30 control outputs known), four_state_cases, flush_dip and check_cases pass",,,,,,
 clean_c6c07db_signoff,c6c07db,"signoff run --record -j 8 in make signoff of clean_c6c07db (20:15 to 20:57 UTC): SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants (25 of 30, the same five survivors; 20 of 20 in control logic); setup +9.4 ps at SS, hold +8.0 ps at FF, IR 1.45% VDD and 1.06% VSS, 0 DRC, 0 routing violations; the 16 recorded figures equal those of resumed_c6c07db; release 1.8",9.4,0.0,8.0,,0,12130
 ci_ee71bec,ee71bec,".ci/run from a fresh clone of the release 1.8 commit with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1173 s on 7 cores beside the own-script pass of clean_c6c07db)",,,,,,
-own_make_clean_c6c07db,c6c07db,"the serial pass of make signoff over its own scripts in clean_c6c07db, read at 21:41 UTC while it ran on: clocks, shares and scan shift pass, rate-change pulse with SDF fails (listed), four_state passes, pulse on RTL 0.5000 ns, one-slot bench passes (0 of 1,419 whole TLPs dry, fill 71.04%), same-rate sweep fails as listed (24, 21, 11 and 17 dry TLPs, worst judged beat 12.435 and 20.445 ns), its cases and check_cases pass; tests/equiv/run.sh with 8 jobs: 87 proofs pass and 76 cases fail as they must in about 25 minutes; flush_dip, views (19 sessions) and views_cases pass; read again at 22:02 UTC, with the scan-shift, four-state and pulse bad cases still running",,,,,,
+own_make_clean_c6c07db,c6c07db,"the serial pass of make signoff over its own scripts in clean_c6c07db, read at 21:41 UTC while it ran on: clocks, shares and scan shift pass, rate-change pulse with SDF fails (listed), four_state passes, pulse on RTL 0.5000 ns, one-slot bench passes (0 of 1,419 whole TLPs dry, fill 71.04%), same-rate sweep fails as listed (24, 21, 11 and 17 dry TLPs, worst judged beat 12.435 and 20.445 ns), its cases and check_cases pass; tests/equiv/run.sh with 8 jobs: 87 proofs pass and 76 cases fail as they must in about 25 minutes; flush_dip, views (19 sessions) and views_cases pass; then the scan-shift, four-state and pulse bad cases pass; make signoff ended at 22:07 UTC with exit status 2, failed: rate_change_pulse_sdf and same_rate_sweep only",,,,,,

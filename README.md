@@ -51,8 +51,9 @@ check, the other bad cases and the rate-change pulse without delays pass,
 and the pulse with SDF fails as listed (0.4965 ns). The serial pass of
 `make signoff` over its own scripts gave the same results, and also passed
 the 87 proofs of `tests/equiv` (76 cases fail as they must) and the
-one-slot bench, and failed the same-rate sweep as listed; it had not
-finished its last bad cases when these records were made
+one-slot bench, and failed the same-rate sweep as listed. `make signoff`
+ended at 22:07 UTC, failing on `rate_change_pulse_sdf` and
+`same_rate_sweep` alone, both listed in `signoff/pending`
 (`own_make_clean_c6c07db`).
 
 Release 1.8 repairs the egress fault of release 1.7 and seven faults that
