@@ -33,7 +33,7 @@ that the project's own scripts check are missed: the rate-change pulse,
 same-rate underruns and the start utilization.** The figures of this
 release come from one `make signoff` on a fresh clone of commit c6c07db
 (run `clean_c6c07db`, 8 threads on cores 7 to 14), which ran without a stop
-from 14:52 UTC to the end of its sign-off at 20:57 UTC (record Release run:
+from 14:52 to 22:07 UTC, its sign-off ending at 20:57 (record Release run:
 clean run of c6c07db in `runs/closure.rst`, report excerpts in
 `runs/clean_63f2ad3_excerpts.rst`). The release commit holds the design,
 flow and checks of c6c07db and adds the run's records, these notes and the
