@@ -811,8 +811,8 @@ DLLP holes
 
 ``tx_mux`` offers every waiting DLLP to ``tx_gen`` (``slot_req``), with
 ``slot_room`` while it can hold one more and ``slot_strict`` when no new TLP
-may pass it (an Ack or Nak, or a DLLP that fell due together with the ones
-just taken). ``tx_gen`` takes the DLLP (``slot_take``) into a hole at the
+may pass it (an Ack or Nak, a DLLP that fell due together with the ones
+just taken, or any UpdateFC while some type is 64 cycles past its change). ``tx_gen`` takes the DLLP (``slot_take``) into a hole at the
 first packet boundary that the row stage reaches, behind a run that leaves no
 TLP open or at the write position in front of a held run, and marks the DW
 pair of the hole in ``gen_dllp``. ``tx_mux`` fills that pair when the row is

@@ -302,6 +302,7 @@ module chert_dll #(
   logic         dtx_valid;
   logic [63:0]  dtx_data;
   logic         dtx_urgent;
+  logic         dtx_fc_due;
   logic         dtx_ready;
   logic         mx_valid;
   logic [255:0] mx_data;
@@ -480,6 +481,7 @@ module chert_dll #(
     .dtx_valid     (dtx_valid),
     .dtx_data      (dtx_data),
     .dtx_urgent    (dtx_urgent),
+    .dtx_fc_due    (dtx_fc_due),
     .dtx_ready     (dtx_ready),
     .fifo_room     (tx_fifo_room),
     .fifo_low      (tx_fifo_low),
@@ -561,6 +563,7 @@ module chert_dll #(
     .dtx_valid          (dtx_valid),
     .dtx_data           (dtx_data),
     .dtx_urgent         (dtx_urgent),
+    .dtx_fc_due         (dtx_fc_due),
     .dtx_ready          (dtx_ready),
     .st_next_tx_seq     (st_next_tx_seq),
     .replay_busy        (replay_busy),

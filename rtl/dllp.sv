@@ -32,6 +32,7 @@ module dllp (
   output logic         dtx_valid,
   output logic [63:0]  dtx_data,
   output logic         dtx_urgent,
+  output logic         dtx_fc_due,         // an UpdateFC type is past its 64 cycles
   input  logic         dtx_ready,
 
   // REPLAY CONTROL
@@ -743,6 +744,40 @@ module dllp (
     end
   end
 
+  // UPDATEFC DEADLINE
+  // A type falls due 64 cycles after its values first differ from the ones
+  // sent, and from then on no new TLP may pass the UpdateFCs on dtx. A credit
+  // change reaches the compare two cycles after the port, and the flag reaches
+  // tx_mux one cycle after the compare, so the limit is 61. A change that
+  // arrives while its type is taken restarts the age one cycle late, and the
+  // flag is then on time.
+  localparam logic [5:0] UPDATE_LIMIT = 6'd61;
+
+  logic [5:0] update_age [3];
+  logic [2:0] update_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      for (int t = 0; t < 3; t++) begin
+        update_age[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < 3; t++) begin
+        if (!update_due[t] || (update_taken && sent_fc_type == 2'(t))) begin
+          update_age[t] <= '0;
+        end else if (update_age[t] != UPDATE_LIMIT) begin
+          update_age[t] <= update_age[t] + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      update_late[t] = update_due[t] && update_age[t] == UPDATE_LIMIT;
+    end
+  end
+
   // UPDATEFC TURNS
   // Due types take turns in the order P, NP, Cpl, starting after the type of
   // the last UpdateFC taken, so a due UpdateFC waits for at most two others
@@ -764,6 +799,7 @@ module dllp (
   logic [1:0] taken_type;
   logic       turn_valid;
   logic [1:0] turn_type;
+  logic       late_other;                        // a due type other than the one taken now
 
   assign kept_first   = next_type(update_last);
   assign kept_second  = next_type(kept_first);
@@ -787,6 +823,7 @@ module dllp (
   assign taken_valid = update_due[taken_first] || update_due[taken_second];
   assign taken_type  = update_due[taken_first] ? taken_first : taken_second;
   assign turn_valid  = update_taken ? taken_valid : kept_valid;
+  assign late_other  = update_taken ? (update_late & ~(3'b001 << sent_fc_type)) != 3'd0 : update_late != 3'd0;
   assign turn_type   = update_taken ? taken_type : kept_type;
 
   always_ff @(posedge clk) begin
@@ -851,6 +888,7 @@ module dllp (
     if (!rst_n) begin
       dtx_valid    <= 1'b0;
       dtx_urgent   <= 1'b0;
+      dtx_fc_due   <= 1'b0;
       dtx_data     <= '0;
       sent_kind    <= SEND_FC;
       sent_fc_type <= '0;
@@ -858,6 +896,7 @@ module dllp (
     end else begin
       dtx_valid    <= select_valid;
       dtx_urgent   <= select_kind != SEND_FC;
+      dtx_fc_due   <= select_kind == SEND_FC && active && late_other;
       dtx_data     <= {select_crc[15:8], select_crc[7:0], select_bytes, 8'hAC, 8'hF0};
       sent_kind    <= select_kind;
       sent_fc_type <= select_fc_type;

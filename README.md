@@ -442,7 +442,8 @@ own.
   UpdateFCs go out than before (138 DLLP DWs in the workload window against
   82). An UpdateFC that is not part of a group is taken only while no DLLP
   is held, so new TLPs may pass it until its 64 cycles are up, which the
-  interface allows.
+  interface allows. From then on it is strict, and so is every UpdateFC
+  offered while one type is past its 64 cycles.
 - `replay_buffer_table` assumes a table fact that is false in the cycle
   after each purge decision, so that run never sees a purge. The purge
   pointer's moves across purges, which the later `replay_buffer` groups
