@@ -85,7 +85,7 @@ while {[llength $nets]} {
       continue
     }
     dict set seen [$inst getName] 1
-    if {[string match *$clock_vt_from $name]} {
+    if {[string match *$clock_vt_from $name] && [$inst getName] ni $clock_vt_keep} {
       set twin [$db findMaster [string map [list $clock_vt_from $clock_vt_to] $name]]
       $inst swapMaster $twin
       incr swapped

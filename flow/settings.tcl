@@ -43,9 +43,12 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # SYNTHESIS
 set synth_period_ps 888.9
-# The platform's area script maps for delay with map -B, and gave 57 ps more
-# slack after placement than the default script, for 4% more cell area.
-set synth_abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+# ABC runs the steps of the flow's area script, which maps for delay with
+# map -B and gave 57 ps more slack after placement than the default script,
+# for 4% more cell area. Its buffering step is left out. The placement's
+# repair buffers the nets with their wires in view, and the 4,009 buffers
+# that ABC added (292 um2) sat in the start utilization.
+set synth_abc_script $flow_dir/abc_map.script
 set synth_driver BUFx2_ASAP7_75t_R
 set synth_load_ff 3.898
 set synth_flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -139,6 +142,13 @@ set image_label_size 26
 # close to the 350 ps limit to leave room for its skew.
 set clock_vt_from _ASAP7_75t_R
 set clock_vt_to _ASAP7_75t_SL
+
+# The two pclk mux gates stay RVT. Their fall is faster than their rise and
+# offsets most of the slower fall of the OR gate behind them, which keeps the
+# phases at the mux output closest to the source's 500 ps. From the arcs at
+# SS on the clean_c6c07db layout the low phase is 2.1 ps short with RVT gates
+# and 3.5 ps short with SLVT gates, for 9 ps more pclk insertion.
+set clock_vt_keep {u_clk_pclk_mux.u_gate_g5.u_icg u_clk_pclk_mux.u_gate_g4.u_icg}
 set clock_port_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
