@@ -617,36 +617,38 @@ does not push its first beats over the latency bound.
 - A word that continues an open TLP goes out as soon as it is there.
 
 The table gives the words needed behind the first word, the one in the
-register-file output included.
+register-file output included. The gap columns count the beats after the
+one that the first word would take next.
 
 =====================  ==================  ==================  ==================
-cycles in the          gap 2 to 32 beats   gap right after     gap 33 or more
-read register          away                this beat           beats away
+cycles in the          gap 1 or 2 beats    gap 3 to 32 beats   gap 33 or more
+read register          after it            after it            beats away
 =====================  ==================  ==================  ==================
-0                      3                   2                   4
-1                      1                   1                   3
-2 or more              1                   1                   1
+0                      1                   3                   4
+1 or more              1                   1                   1
 =====================  ==================  ==================  ==================
 
 ``HOLD`` is 4, the most that the rule asks for. Only two FIFO levels are read
 behind the register-file output, so an entry of 4 waits out the cycle unless
-the TLP ends within the three words that are counted. One word less is asked
-for when the gap comes right after the beat, because the gap adds a beat of
-lead at once. More are asked for while the gap is 33 or more beats away,
-because until then the link drains faster than a same-rate source fills.
-Once the next word is in the register-file output, the first word stays in
-the read register for at most two cycles, or three while the gap is far off.
-The row of the table is chosen by flags that are registered in the cycle that
-loads the read register, so the choice stays off the path to the port
-registers.
+the TLP ends within the three words that are counted. More words are asked
+for while the gap is 33 or more beats away, because until then the link
+drains faster than a same-rate source fills. The table's row is chosen by
+flags that are registered in the cycle that loads the read register, so the
+choice stays off the path to the port registers.
 
-One case leaves the table. A first word whose first beat is the second one
-before the data-valid gap (slot 62) needs only the next word in the
-register-file output when the FIFO held two words in the cycle before the
-load. Held for three words, it would take the last beat before the gap, and
-the gap would add a pclk to every word behind it. A FIFO that was two words
-deep a cycle before the load marks a source that is far enough ahead to feed
-the TLP from slot 62. The flag is the registered ``rd_avail[1]``.
+Once the next word is in the register-file output, the first word stays in
+the read register for at most one cycle, and for none when the gap is one or
+two beats after it. The latency bound sets that limit through the second
+word. The second word can carry the first DW of a fabric beat taken one
+``clk_core`` cycle after the first word's beat, and it leaves one pclk after
+the first word, or two when the gap falls between them or during the hold.
+With E5 to P a whole pclk, a first word that leaves at P+4 plus h cycles
+puts that beat at 5 ``clk_core`` + (7 + h + g) pclk - 1 ``clk_core``, where
+g counts the gap. That is within 5 ``clk_core`` + 8 pclk only while h + g is
+at most 1 at either rate. A crossbar that pauses after a TLP's second beat
+(not contention) keeps the third and fourth words out, and a hold of two
+cycles then put the second beat 90 ps over the bound at Gen5 and 1.07 ns over
+at Gen4.
 
 The hold alone did not keep a same-rate TLP from running dry. The link row
 that ends a TLP used to wait a ``clk_core`` cycle for a next fabric beat even
@@ -1634,7 +1636,7 @@ M4         horizontal                               macro power pins
 M5         vertical    0.12 um    2.7 um            straps over cells (1.08 um over macros)
 M6         horizontal  0.288 um   5.4 um            straps
 M7         vertical    0.544 um   10.8 um           straps (2.7 um over register files)
-M8         horizontal  1.6 um     10.8 um           straps
+M8         horizontal  1.6 um     5.4 um            straps
 M9         vertical    1.6 um     10.8 um           straps and block power pins
 =========  ==========  =========  ================  ===========================================
 
@@ -1644,6 +1646,9 @@ and both the M6 width rule and the V7 enclosure rule failed on it. The vias
 from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
 since the default via arrays break the cut spacing rules. The M7 straps take
 about 13% of the M7 tracks. Every M9 strap carries a block pin (41 pins).
+M8 pairs came every 10.8 um up to release 1.8, and the worst register file
+then dropped 1.45% of VDD in its sign-off. Since M8 carries no signals, its
+pairs now come every 5.4 um, which gave 1.10% on the same layout and powers.
 
 Power estimate
 ~~~~~~~~~~~~~~

@@ -105,9 +105,7 @@ module pipe_tx (
   // OUTPUT STATE
   state_t      state;
   logic [6:0]  slot;
-  logic [1:0]  age;            // cycles the read register has held its word, up to 2
-  logic        need_two;       // words the hold asks for in this cycle
-  logic        need_three;
+  logic        need_three;     // words the hold asks for in this cycle
   logic        need_four;
   logic        open;
   logic        discard;
@@ -174,8 +172,7 @@ module pipe_tx (
     short_two     = read_wait[1] && !rd_avail[0];
     short_three   = short_two || (read_wait[2] && !rd_avail[1]);
     hold          = read_open_new && read_wait[0] &&
-                    (!macro_valid || (need_two && short_two) || ((need_three || need_four) && short_three) ||
-                     (need_four && read_wait[3]));
+                    (!macro_valid || ((need_three || need_four) && short_three) || (need_four && read_wait[3]));
 
     case (state)
       ST_DATA: begin
@@ -311,45 +308,30 @@ module pipe_tx (
   end
 
   // HOLD LENGTH
-  // The hold asks for fewer words the longer the first word has waited, so
-  // that a source gap near the start of the TLP does not push it over the
-  // latency bound. It asks for one word less when the link's own data-valid
-  // gap comes next, because that gap adds a beat of lead at once, and for
-  // one more while that gap is still far off, because until then the link
-  // drains faster than a same-rate source fills. The flags are registered
-  // for the next cycle, and read_load only selects between two ready values,
-  // to keep the decode off the path to the PIPE port registers.
-  // A first word bound for the second beat before the gap needs no word
-  // count when the FIFO held two words in the cycle before its load. Held
-  // there, it would take the last beat before the gap, and the gap would
-  // add a pclk to every word behind it.
-  logic next_gap_next;  // the beat after the next one is the data-valid gap
-  logic next_gap_near;  // the next beat is the second before the gap
+  // More words are asked for only in the first cycle that the first word
+  // spends in the read register, and only while the link's data-valid gap is
+  // three or more beats off. The next word can carry the first DW of a fabric
+  // beat taken one clk_core cycle after the first word's, and it leaves a
+  // pclk later, or two across the gap, so any longer wait puts that beat over
+  // the latency bound when the source pauses behind it. One more word is
+  // asked for while the gap is far off, because until then the link drains
+  // faster than a same-rate source fills. The flags are registered at the
+  // load, and read_load only selects between two ready values, to keep the
+  // decode off the path to the PIPE port registers.
+  logic next_gap_soon;  // the gap is one of the two beats after the next one
   logic next_gap_far;   // the next beat is 33 or more slots ahead of the gap
-  logic fifo_ahead;     // rd_avail[1] in the last cycle
 
-  assign next_gap_next = (state == ST_GRANT) ? slot == GAP_SLOT - 7'd1 : slot == GAP_SLOT - 7'd2;
-  assign next_gap_near = (state == ST_GRANT) ? slot == GAP_SLOT - 7'd2 : slot == GAP_SLOT - 7'd3;
+  assign next_gap_soon = (state == ST_GRANT) ? (slot == GAP_SLOT - 7'd1 || slot == GAP_SLOT - 7'd2) :
+                                               (slot == GAP_SLOT - 7'd2 || slot == GAP_SLOT - 7'd3);
   assign next_gap_far  = (state == ST_GRANT) ? slot < 7'd32 : (slot == GAP_SLOT || slot < 7'd31);
 
   always_ff @(posedge pclk) begin
     if (!rst_n || flush) begin
-      age        <= '0;
-      need_two   <= 1'b0;
       need_three <= 1'b0;
       need_four  <= 1'b0;
-      fifo_ahead <= 1'b0;
     end else begin
-      if (read_load) begin
-        age <= '0;
-      end else if (age != 2'd2) begin
-        age <= age + 2'd1;
-      end
-      need_two   <= read_load && next_gap_next;
-      need_three <= read_load ? !next_gap_next && !next_gap_far && !(next_gap_near && fifo_ahead) :
-                                age == 2'd0 && next_gap_far;
+      need_three <= read_load && !next_gap_soon && !next_gap_far;
       need_four  <= read_load && next_gap_far;
-      fifo_ahead <= rd_avail[1];
     end
   end
 
