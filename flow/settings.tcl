@@ -45,9 +45,11 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set synth_period_ps 888.9
 # ABC runs the steps of the flow's area script, which maps for delay with
 # map -B and gave 57 ps more slack after placement than the default script,
-# for 4% more cell area. Its buffering step is left out. The placement's
-# repair buffers the nets with their wires in view, and the 4,009 buffers
-# that ABC added (292 um2) sat in the start utilization.
+# for 4% more cell area. Its buffering splits fanouts over 32 rather than the
+# ABC default of 10, the same limit as the placement's repair. With 10 it
+# added 4,009 buffers (292 um2). Without buffering global placement diverged
+# (GPL-0307) once its timing-driven repair had added 748 um2 of buffers in
+# its first iteration.
 set synth_abc_script $flow_dir/abc_map.script
 set synth_driver BUFx2_ASAP7_75t_R
 set synth_load_ff 3.898
@@ -93,7 +95,10 @@ set rail_width_um 0.018
 set strap_m5 {0.12 0.072 2.7 0.3}      ;# width spacing pitch offset
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 4.856 10.8 2.448}
-set strap_m8 {1.6 3.8 10.8 2.0}
+# M8 carries no signals, so its pairs come every 5.4 um. On the clean_c6c07db
+# layout with the sign-off's instance powers, the worst register file sat
+# 10.1 mV below VDD with M8 pairs every 10.8 um and 7.7 mV with 5.4 um.
+set strap_m8 {1.6 1.1 5.4 2.0}
 set strap_m9 {1.6 3.8 10.8 2.0}
 set macro_grid_straps 1
 set macro_strap_m5 {0.12 0.42 1.08 0.3}
