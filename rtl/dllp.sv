@@ -598,7 +598,9 @@ module dllp (
   // registered, which makes every Ack one cycle later. sent_seq is always the
   // ack_value of the cycle before, so their compare is made a cycle early.
   // ack_late still belongs to the Ack taken in the cycle of ack_sent, so it is
-  // ignored there, and a TLP accepted in that cycle starts a full wait.
+  // ignored there. ack_value can move in that cycle, beyond the value that
+  // the taken Ack carries, and the wait for it then counts from that cycle, as
+  // it would without the take.
   logic [11:0] acked_seq;
   logic [11:0] acked_seq_next;
   logic        ack_sent;
@@ -624,8 +626,10 @@ module dllp (
     end else begin
       acked_seq <= acked_seq_next;
       ack_late  <= ack_owed && !ack_sent && ack_timer >= cfg_ack_limit;
-      if (!ack_owed || ack_sent) begin
+      if (!ack_owed) begin
         ack_timer <= '0;
+      end else if (ack_sent) begin
+        ack_timer <= l0_core ? 16'(pclk_ticks) : '0;
       end else if (l0_core) begin
         ack_timer <= ack_timer_sum[16] ? 16'hFFFF : ack_timer_sum[15:0];
       end
