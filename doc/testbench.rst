@@ -217,7 +217,8 @@ run                  covers                                      finding    asse
                      from the crossbar while P credits rise
                      every 30 to 60 ns and Cpl and NP credits
                      once each in turn, 12 times, the last four
-                     with TLPs from the partner
+                     with TLPs from the partner; credits that
+                     change at every edge (below)
 ``dl_init``          a Recovery of 300 to 550 beats in Init1                the DLLP rules: InitFC groups, their
                      and in Init2, three times each, with the               spacing and class around each Recovery, an
                      partner's InitFCs held back until it ends;             UpdateFC of each type after every entry to
@@ -422,15 +423,35 @@ as well. The step fails when any TLP that it offered ends with EDB or
 TX_UNDERRUN steps, whether ``fab_tx_ready`` fell inside the TLP or not.
 ``+test=whole_offers`` runs the step alone, after one TLP on a quiet link.
 
+UpdateFC every cycle
+--------------------
+
+An UpdateFC that falls due must go at the first packet boundary, ahead of
+every new TLP, even when other DLLPs are due there as well. The step
+``update_fc_every_cycle`` ends ``dllp_order`` and so runs in ``replay``. For
+5 us the credits of one to three types, drawn at random, change at every
+``clk_core`` edge, so UpdateFCs of all three types are due at nearly every
+boundary. The crossbar keeps TLPs of 5 to 1,029 DWs backlogged with
+``fab_tx_valid`` always high, and the partner sends TLPs of 5 to 25 DWs, so
+Acks fall due as well. The order rule of the DLLP rules judges every new TLP
+against the oldest change of each type that no UpdateFC has met yet, and the
+step prints the changes of each type and the TLPs, UpdateFCs and Acks that
+the partner saw. The step adds 5.4 us to ``replay``, which ends at about
+40 us, and about 0.3 s of run time. ``+test=update_fc_every_cycle`` runs it
+alone, after one TLP on a quiet link, and ``scripts/one_slot_bench.sh`` runs
+it with ``SLOTS`` = 1. The partner keeps the owed changes of all three types in
+one queue, because Verilator 5.046 keeps only the newest element when a
+function pushes onto an element of an array of queues.
+
 One slot
 --------
 
 ``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and the DUT
 from a copy of ``chert_dll.sv`` whose default is one slot, and runs
-``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
-fails on a failed run and on a log that lacks its test's summary line or the
-bench's last line. It takes about 80 s on three cores, almost all of it the
-build.
+``whole_offers``, ``one_slot_fill`` and ``update_fc_every_cycle``, which are
+not among the twelve runs. It fails on a failed run and on a log that lacks
+its test's summary line or the bench's last line. It takes about three
+minutes with ``--jobs 4``, almost all of it the build.
 
 ``one_slot_fill`` measures the egress fill of minimum-size TLPs both ways. The
 crossbar offers one 5-DW TLP in DWs 0 to 4 of every beat with

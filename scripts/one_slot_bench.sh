@@ -6,10 +6,11 @@ usage() {
 Usage: scripts/one_slot_bench.sh [--seed N] [--jobs N] [--work DIR] [--reuse]
 
 Builds the testbench with SLOTS = 1, from a copy of rtl/chert_dll.sv in the work folder, and runs
-its two one-slot tests: whole_offers, in which TLPs offered whole by the crossbar must never run
-the TX FIFO dry, and one_slot_fill, in which minimum-size TLPs both ways must fill at least 68% of
-the egress link. Exits 1 when a run fails, or when its log lacks the test's own summary or the
-bench's last line.
+its three one-slot tests: whole_offers, in which TLPs offered whole by the crossbar must never run
+the TX FIFO dry, one_slot_fill, in which minimum-size TLPs both ways must fill at least 68% of
+the egress link, and update_fc_every_cycle, in which credits change in every cycle under long
+back-to-back TLPs and no new TLP may pass a due UpdateFC. Exits 1 when a run fails, or when its
+log lacks the test's own summary or the bench's last line.
 
   --seed N     phase of the PHY clocks against clk_core and the random choices (default 1)
   --jobs N     build jobs and runs at once (default 2)
@@ -58,7 +59,7 @@ for model in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_T
   kit="$kit -v $cells/asap7sc7p5t_$model.v"
 done
 
-rm -f "$WORK"/whole_offers.log "$WORK"/one_slot_fill.log
+rm -f "$WORK"/whole_offers.log "$WORK"/one_slot_fill.log "$WORK"/update_fc_every_cycle.log
 if [ "$REUSE" -eq 1 ] && [ -x "$WORK/obj/bench" ]; then
   echo "testbench from $WORK/obj"
 elif ! rm -rf "$WORK/obj" || ! verilator --binary --timing --timescale 1ns/1ps -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
@@ -72,7 +73,7 @@ fi
 # RUN
 # The runs go on past their first error, so that the log shows every TLP that
 # ran dry and the fill.
-TESTS="whole_offers one_slot_fill"
+TESTS="whole_offers one_slot_fill update_fc_every_cycle"
 running=0
 for test in $TESTS; do
   "$WORK/obj/bench" +test=$test +seed="$SEED" +verilator+error+limit+100000 +period_ns="$period" \
@@ -93,6 +94,7 @@ for test in $TESTS; do
   case "$test" in
     whole_offers) summary="whole TLPs: [0-9]+ offered" ;;
     one_slot_fill) summary="^FIGURE one_slot_fill_pct" ;;
+    update_fc_every_cycle) summary="UpdateFC every cycle: [0-9/]+ changes" ;;
   esac
   if [ ! -s "$log" ] || ! grep -Eq "$summary" "$log" || ! grep -Eq "^BENCH (PASS|FAIL: [0-9]+ failures)$" "$log"; then
     echo "$test: the log is missing or incomplete ($log)"

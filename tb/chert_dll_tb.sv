@@ -1072,6 +1072,7 @@ module chert_dll_tb #(
   task automatic test_dllp_order();
     ack_after_ack();
     update_fc_under_load();
+    update_fc_every_cycle();
     check_counters("DLLP order");
   endtask
 
@@ -1152,6 +1153,51 @@ module chert_dll_tb #(
     drain();
     note($sformatf("UpdateFC under load: NP at most %0.1f ns and Cpl at most %0.1f ns after a change", worst[1],
                    worst[2]));
+  endtask
+
+  // UPDATEFC EVERY CYCLE
+  // Credits of one to three types change at every edge, so an UpdateFC is due
+  // at every packet boundary, while the crossbar keeps TLPs of 5 to 1029 DWs
+  // backlogged and the partner's TLPs keep Acks due. The partner's order rule
+  // judges each new TLP against the oldest change of each type still owed.
+  localparam real FC_EVERY_CYCLE_NS = 5000.0;
+
+  task automatic update_fc_every_cycle();
+    int changes [3] = '{0, 0, 0};
+    int tlps;
+    int updates;
+    int acks;
+    real start;
+    drain();
+    tlps = egress_accepted.size();
+    updates = u_partner.update_fc_count[0] + u_partner.update_fc_count[1] + u_partner.update_fc_count[2];
+    acks = u_partner.acks_received;
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 5;
+    u_crossbar.auto_max = 1029;
+    u_crossbar.auto_on = 1;
+    u_partner.auto_min = 5;
+    u_partner.auto_max = 25;
+    u_partner.auto_on = 1;
+    start = $realtime;
+    while ($realtime - start < FC_EVERY_CYCLE_NS) begin
+      bit [2:0] types;
+      types = 3'($urandom_range(1, 7));
+      for (int k = 0; k < 3; k++)
+        if (types[k]) begin
+          rx_fc_header[k] += 8'd1;
+          rx_fc_data[k] += 12'd4;
+          changes[k]++;
+        end
+      core_cycles(1);
+    end
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    drain();
+    note($sformatf("UpdateFC every cycle: %0d/%0d/%0d changes of P/NP/Cpl in %0.0f ns with SLOTS = %0d, %0d egress TLPs, %0d UpdateFCs, %0d Acks",
+                   changes[0], changes[1], changes[2], FC_EVERY_CYCLE_NS, SLOTS, egress_accepted.size() - tlps,
+                   u_partner.update_fc_count[0] + u_partner.update_fc_count[1] + u_partner.update_fc_count[2] - updates,
+                   u_partner.acks_received - acks));
   endtask
 
   // a flow-control DLLP of the partner with its own credits, behind idle DWs
@@ -2339,6 +2385,12 @@ module chert_dll_tb #(
         whole_offers(8000.0);
       end
       "one_slot_fill": one_slot_fill();
+      "update_fc_every_cycle": begin
+        // one TLP on a quiet link, whose beats have their latency asserted
+        u_crossbar.push_tlp(12);
+        update_fc_every_cycle();
+        check_counters("UpdateFC every cycle");
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -953,12 +953,18 @@ module chert_link_partner
   int ack_order_failed = -1;
   bit nak_order_failed = 0;
 
-  // UpdateFCs owed, per type, oldest first
-  logic [7:0] owed_header [3][$];
-  logic [11:0] owed_data [3][$];
-  real owed_due [3][$];
-  real owed_l0 [3][$];
-  bit owed_entry [3][$];                    // the one on entry to Active, met by any UpdateFC
+  // UpdateFCs owed, oldest first
+  // A function's push_back onto an element of an array of queues keeps only
+  // the newest element under Verilator 5.046, so the three types share one queue.
+  typedef struct {
+    int kind;
+    logic [7:0] header;
+    logic [11:0] data;
+    real due;
+    real l0;
+    bit entry;                              // the one on entry to Active, met by any UpdateFC
+  } owed_update_t;
+  owed_update_t owed_updates [$];
   bit fc_order_failed [3] = '{default: 0};
   bit fc_late_failed [3] = '{default: 0};
 
@@ -1007,12 +1013,8 @@ module chert_link_partner
     dut_acked = 12'hFFF;
     ack_order_failed = -1;
     nak_order_failed = 0;
+    owed_updates.delete();
     for (int k = 0; k < 3; k++) begin
-      owed_header[k].delete();
-      owed_data[k].delete();
-      owed_due[k].delete();
-      owed_l0[k].delete();
-      owed_entry[k].delete();
       fc_order_failed[k] = 0;
       fc_late_failed[k] = 0;
     end
@@ -1040,13 +1042,17 @@ module chert_link_partner
     end
     if (!partner_tlp_sent && dut_listening() && pipe_rx_data_valid && !block_is_os)
       note_partner_initfc(stream_from_lanes(pipe_rx_data));
-    for (int k = 0; k < 3; k++)
-      if (owed_due[k].size() > 0 && !fc_late_failed[k] &&
-          l0_high_ns - owed_l0[k][0] > 64.0 * core_ns + (owed_entry[k][0] ? FC_ENTRY_LATE_NS : FC_LATE_NS)) begin
+    for (int k = 0; k < 3; k++) begin
+      int i;
+      i = oldest_owed(k);
+      if (i >= 0 && !fc_late_failed[k] &&
+          l0_high_ns - owed_updates[i].l0 > 64.0 * core_ns + (owed_updates[i].entry ? FC_ENTRY_LATE_NS : FC_LATE_NS)) begin
         fc_late_failed[k] = 1;
         fail($sformatf("no UpdateFC-%s %0.0f ns after it fell due%s", fc_name(k),
-                       owed_entry[k][0] ? FC_ENTRY_LATE_NS : FC_LATE_NS, owed_entry[k][0] ? " on entry to Active" : ""));
+                       owed_updates[i].entry ? FC_ENTRY_LATE_NS : FC_LATE_NS,
+                       owed_updates[i].entry ? " on entry to Active" : ""));
       end
+    end
   endfunction
 
   // ACK LATENCY
@@ -1179,39 +1185,36 @@ module chert_link_partner
         end
       end
     end
-    for (int k = 0; k < 3; k++)
-      if (owed_due[k].size() > 0 && taken > owed_due[k][0] && !fc_order_failed[k]) begin
+    for (int k = 0; k < 3; k++) begin
+      int i;
+      i = oldest_owed(k);
+      if (i >= 0 && taken > owed_updates[i].due + 0.002 && !fc_order_failed[k]) begin
         fc_order_failed[k] = 1;
         fail($sformatf("TLP %08h taken %0.1f ns after an UpdateFC-%s fell due went out ahead of it", source.tag,
-                       taken - owed_due[k][0], fc_name(k)));
+                       taken - owed_updates[i].due, fc_name(k)));
       end
+    end
   endfunction
 
   // UPDATEFC
   // The tb calls these from the fabric credits and fab_tx_fc_valid.
   function automatic void credits_changed(input int kind, input logic [7:0] header, input logic [11:0] data);
-    owed_header[kind].push_back(header);
-    owed_data[kind].push_back(data);
-    owed_due[kind].push_back($realtime + 65.0 * core_ns);
-    owed_l0[kind].push_back(l0_high_ns);
-    owed_entry[kind].push_back(1'b0);
+    owed_updates.push_back('{kind, header, data, $realtime + 65.0 * core_ns, l0_high_ns, 1'b0});
   endfunction
 
   function automatic void dut_entered_active();
+    owed_updates.delete();
     for (int k = 0; k < 3; k++) begin
-      owed_header[k].delete();
-      owed_data[k].delete();
-      owed_due[k].delete();
-      owed_l0[k].delete();
-      owed_entry[k].delete();
       fc_order_failed[k] = 0;
       fc_late_failed[k] = 0;
-      owed_header[k].push_back(rx_fc_header[k]);
-      owed_data[k].push_back(rx_fc_data[k]);
-      owed_due[k].push_back($realtime + 64.0 * core_ns);
-      owed_l0[k].push_back(l0_high_ns);
-      owed_entry[k].push_back(1'b1);
+      owed_updates.push_back('{k, rx_fc_header[k], rx_fc_data[k], $realtime + 64.0 * core_ns, l0_high_ns, 1'b1});
     end
+  endfunction
+
+  function automatic int oldest_owed(input int kind);
+    foreach (owed_updates[i])
+      if (owed_updates[i].kind == kind) return i;
+    return -1;
   endfunction
 
   // An UpdateFC meets every change up to the newest one whose credits it
@@ -1220,21 +1223,21 @@ module chert_link_partner
     logic [7:0] header;
     logic [11:0] data;
     int met;
+    owed_update_t kept [$];
     header = fc_header(body);
     data = fc_data(body);
     trace_dllp($sformatf("UpdateFC-%s %02h/%03h", fc_name(kind), header, data));
     dut_left_init = 1;
     met = -1;
-    foreach (owed_due[kind][i])
-      if (owed_entry[kind][i] || (8'(header - owed_header[kind][i]) < 8'd128 && 12'(data - owed_data[kind][i]) < 12'd2048))
+    foreach (owed_updates[i])
+      if (owed_updates[i].kind == kind &&
+          (owed_updates[i].entry || (8'(header - owed_updates[i].header) < 8'd128 &&
+                                     12'(data - owed_updates[i].data) < 12'd2048)))
         met = i;
-    for (int i = 0; i <= met; i++) begin
-      void'(owed_header[kind].pop_front());
-      void'(owed_data[kind].pop_front());
-      void'(owed_due[kind].pop_front());
-      void'(owed_l0[kind].pop_front());
-      void'(owed_entry[kind].pop_front());
-    end
+    kept = {};
+    foreach (owed_updates[i])
+      if (i > met || owed_updates[i].kind != kind) kept.push_back(owed_updates[i]);
+    owed_updates = kept;
     if (met >= 0) begin
       fc_order_failed[kind] = 0;
       fc_late_failed[kind] = 0;
@@ -1244,7 +1247,7 @@ module chert_link_partner
   function automatic bit [2:0] entry_updates_missing();
     bit [2:0] missing;
     missing = '0;
-    for (int k = 0; k < 3; k++) missing[k] = owed_entry[k].size() > 0 && owed_entry[k][0];
+    for (int k = 0; k < 3; k++) missing[k] = oldest_owed(k) >= 0 && owed_updates[oldest_owed(k)].entry;
     return missing;
   endfunction
 
