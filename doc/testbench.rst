@@ -90,6 +90,8 @@ An egress beat is contended when any of these holds:
 - the TLP was offered slower than the same-rate pattern, which the crossbar
   does only to provoke an underrun. The same-rate pattern has 7 beats in 8
   cycles at Gen5, and at Gen4 7 beats in 16 cycles, 2 or 3 cycles apart.
+  When the source stops only after the second beat, the two beats ahead of
+  the gap are not contended in this way (see Gap after the second beat).
 
 The data-valid gap that follows every 16 transmit blocks is not contention.
 With the same-rate pattern the first beat after each source gap, and the first
@@ -251,10 +253,11 @@ run                  covers                                      finding    asse
                      third, Naks while nullified tails
                      arrive, random gaps inside TLPs
 ``idle_latency``     first TLP after 120 idle cycles, each DW    R2         egress and ingress latency of those
-                     offset and each of the nine phases of                  beats, each asserted at least once
-                     ``clk_core`` against pclk, both ways, at
-                     Gen5 and Gen4; two starts in one beat
-                     after idle
+                     offset and each of the nine phases of                  beats, each asserted at least once;
+                     ``clk_core`` against pclk, both ways, at               the first two beats of each TLP with a
+                     Gen5 and Gen4; two starts in one beat                  source gap
+                     after idle; a source gap after the
+                     second beat (below)
 ``reset_core``       ``rst_core_n`` alone in mid-traffic, 32     R5         outputs held under reset, forced end,
                      cycles, twice, the second time with a PHY              ``pipe_dl_down``, restart at sequence 0,
                      that takes the link down only 60 beats                 SCRATCH and counters kept, a fabric TLP
@@ -442,6 +445,37 @@ alone, after one TLP on a quiet link, and ``scripts/one_slot_bench.sh`` runs
 it with ``SLOTS`` = 1. The partner keeps the owed changes of all three types in
 one queue, because Verilator 5.046 keeps only the newest element when a
 function pushes onto an element of an array of queues.
+
+Gap after the second beat
+-------------------------
+
+A valid gap of the crossbar inside a TLP is not contention, apart from a gap
+after its first beat, so a source that stops after the second beat must not
+delay the first two beats. At the end of each half of ``idle_latency``, at
+Gen5 and at Gen4, a step offers 28 TLPs one at a time on a quiet link, of 30,
+175, 212 and 1,029 DWs, each with its STP at fabric DW 1 to 7. The first two
+beats come in consecutive cycles, ``fab_tx_valid`` then stays low for 12
+cycles, and the rest follows in consecutive cycles. Each TLP starts at the
+next of the nine phases of ``clk_core`` against pclk, so every offset meets
+four phases at each rate.
+
+The beats after the gap count as contended, as for any source slower than the
+same-rate pattern, and the TLP may run the TX FIFO dry, which is allowed and
+counted in ``TX_UNDERRUN``. The first two beats are asserted unless something
+else contends them, and their queue is judged by the rule of the interface
+specification: at most 6.5 DWs of the TLP ahead of the beat, drained at the
+link rate from the STP on the link. The bench's own rule drains from the take
+times and would count the second beat as queued at Gen4 whenever the first
+beat carries more DWs than the link sends in one core cycle. With the STP at
+DW 1, 7 DWs lie ahead of the second beat, so only the first beat is asserted
+there. The step fails when fewer beats of a TLP than these are asserted.
+
+Once the last beat has been taken and 48 pclk cycles have passed for the
+discarded rest to be read out, a 5-DW TLP follows on the quiet link. The
+partner's Nak for it brings the replay of a TLP that ran dry, so the step does
+not wait for the replay timer. The step adds about 9 us of simulated time at
+Gen5 and 14 us at Gen4, and ``idle_latency`` ends at about 50 us, within the
+60 us watchdog, in about 1.2 s of run time.
 
 One slot
 --------

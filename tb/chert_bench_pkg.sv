@@ -84,6 +84,7 @@ package chert_bench_pkg;
     logic [31:0] dws [$];
     bit nullify = 0;
     bit may_underrun = 0;
+    int source_gap = 0;               // cycles without a beat after its second beat
     bit throttled = 0;                // fab_tx_ready fell while the TLP was half taken
     bit aborted = 0;
     bit contended = 0;

@@ -49,6 +49,7 @@ module chert_crossbar
   pace_e pace = PACE_FULL;
   int slow_divider = 3;
   int start_pause = 0;     // cycles without a beat after each beat that starts a TLP
+  int second_pause = 0;    // and after the second beat of each TLP made meanwhile
   int pause_left = 0;
   int random_gap_percent = 20;
   int late_max = 0;        // clk_core cycles that a same-rate beat may trail its slot
@@ -130,7 +131,8 @@ module chert_crossbar
     dws[length - 1] = $urandom;
     tlp.dws = dws;
     tlp.nullify = nullify;
-    tlp.may_underrun = pace == PACE_SLOW || pace == PACE_RANDOM;
+    tlp.source_gap = second_pause;
+    tlp.may_underrun = pace == PACE_SLOW || pace == PACE_RANDOM || second_pause > 0;
     fabric_by_tag[tlp.tag] = tlp;
     return tlp;
   endfunction
@@ -262,6 +264,7 @@ module chert_crossbar
         end else begin
           tlp.queue_dws -= drain * (t_take - tlp.queue_time);
           if (tlp.queue_dws < 0.0) tlp.queue_dws = 0.0;
+          if (tlp.source_gap > 0 && tlp.beat_take.size() == 1 && tlp == current) pause_left = tlp.source_gap;
         end
         tlp.queue_time = t_take;
         if (previous == null) begin

@@ -1700,6 +1700,57 @@ module chert_dll_tb #(
     u_crossbar.pace = PACE_FULL;
   endtask
 
+  // GAP AFTER THE SECOND BEAT
+  // Isolated TLPs on a quiet link, with the STP at fabric DW 1 to 7, whose
+  // source stops for 12 cycles after the second beat and then offers the rest
+  // on consecutive cycles. Only a gap after the first beat may add to a beat's
+  // latency, so both beats ahead of the gap are asserted, except a second beat
+  // with 7 DWs ahead of it. The rest may run the TX FIFO dry. A 5-DW TLP then
+  // follows once the discarded rest has been read out, and the partner's Nak
+  // for it brings the replay.
+  localparam int SECOND_GAP_CYCLES = 12;
+  int second_gap_lengths [$] = '{30, 175, 212, 1029};
+
+  task automatic second_beat_gap(input string rate);
+    int step;
+    int dry;
+    int asserted;
+    int asserted_at_push;
+    fabric_tlp offered [$];
+    fabric_tlp tlp;
+    step = 0;
+    asserted = egress_asserted;
+    u_crossbar.pace = PACE_FULL;
+    foreach (second_gap_lengths[i])
+      for (int offset = 1; offset < 8; offset++) begin
+        while (u_crossbar.cycle % 9 != step % 9) core_cycles(1);
+        u_crossbar.second_pause = SECOND_GAP_CYCLES;
+        u_crossbar.push_tlp_at(second_gap_lengths[i], offset);
+        u_crossbar.second_pause = 0;
+        tlp = u_crossbar.pending[$];
+        offered.push_back(tlp);
+        note($sformatf("%s: TLP %08h of %0d DWs at fabric DW %0d, phase %0d, gap of %0d cycles after its second beat",
+                       rate, tlp.tag, second_gap_lengths[i], offset, step % 9, SECOND_GAP_CYCLES));
+        step++;
+
+        asserted_at_push = egress_asserted;
+        while (!tlp.seen_on_link) core_cycles(1);
+        if (egress_asserted - asserted_at_push < (offset == 1 ? 1 : 2))
+          fail($sformatf("%s: %0d beats of TLP %08h asserted ahead of its source gap, expected %0d", rate,
+                         egress_asserted - asserted_at_push, tlp.tag, offset == 1 ? 1 : 2));
+
+        while (u_crossbar.backlog() > 0) core_cycles(1);
+        wait_ns(48.0 * pclk_ns);
+        u_crossbar.push_tlp(5);
+        drain();
+      end
+
+    dry = 0;
+    foreach (offered[t]) if (offered[t].link_edb) dry++;
+    note($sformatf("%s: %0d TLPs with a gap after the second beat, %0d ran dry, %0d beats asserted", rate,
+                   offered.size(), dry, egress_asserted - asserted));
+  endtask
+
   // SAME-RATE SWEEP
   // Beats are judged by the interface's contention rule rather than the
   // bench's, and the figures are printed for scripts/same_rate_sweep.sh.
@@ -2360,8 +2411,10 @@ module chert_dll_tb #(
       "nullify": test_nullify();
       "idle_latency": begin
         test_idle_latency("Gen5");
+        second_beat_gap("Gen5");
         recover(0);
         test_idle_latency("Gen4");
+        second_beat_gap("Gen4");
         check_counters("idle latency");
       end
       "reset_core": begin

@@ -1726,14 +1726,28 @@ module chert_link_partner
     source.link_foreign = foreign;
     source.link_edb = edb;
     source.link_stp_dw = stp_dw;
+    // A source that stops after the second beat of a TLP leaves the first two
+    // beats at the link rate. Those are judged by the interface's queue rule
+    // (6.5 DWs ahead, drained from the STP on the link), because the bench's
+    // own rule, which drains from the take times, counts the second beat as
+    // queued whenever the first beat carries more than the link drains in
+    // one core cycle.
     contended = 0;
     foreach (source.beat_take[j]) begin
       int k;
+      bit paced;
+      bit queued;
+      real ahead;
       k = source.beat_dw[j];
       if (k >= valid_prefix && valid_prefix != length) break;
-      if (source.beat_contended[j] || foreign >= source.beat_take[j] || source.aborted || source.may_underrun)
+      paced = source.source_gap > 0 && j < 2;
+      if (source.beat_contended[j] || foreign >= source.beat_take[j] || source.aborted ||
+          (source.may_underrun && !paced))
         contended = 1;
-      if (contended || source.beat_queued[j]) egress_skipped++;
+      ahead = k;
+      if (source.beat_take[j] > times[0]) ahead -= 8.0 * 64.0 / 65.0 / period() * (source.beat_take[j] - times[0]);
+      queued = paced ? ahead > 6.5 : source.beat_queued[j];
+      if (contended || queued) egress_skipped++;
       else check_egress_latency(times[k] - source.beat_take[j], egress_bound_ns(period(), core_ns),
                                 $sformatf("TLP %08h DW %0d", tag, k));
     end
