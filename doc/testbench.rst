@@ -90,6 +90,8 @@ An egress beat is contended when any of these holds:
 - the TLP was offered slower than the same-rate pattern, which the crossbar
   does only to provoke an underrun. The same-rate pattern has 7 beats in 8
   cycles at Gen5, and at Gen4 7 beats in 16 cycles, 2 or 3 cycles apart.
+  When the source stops only after the second beat, the two beats ahead of
+  the gap are not contended in this way (see Gap after the second beat).
 
 The data-valid gap that follows every 16 transmit blocks is not contention.
 With the same-rate pattern the first beat after each source gap, and the first
@@ -217,7 +219,8 @@ run                  covers                                      finding    asse
                      from the crossbar while P credits rise
                      every 30 to 60 ns and Cpl and NP credits
                      once each in turn, 12 times, the last four
-                     with TLPs from the partner
+                     with TLPs from the partner; credits that
+                     change at every edge (below)
 ``dl_init``          a Recovery of 300 to 550 beats in Init1                the DLLP rules: InitFC groups, their
                      and in Init2, three times each, with the               spacing and class around each Recovery, an
                      partner's InitFCs held back until it ends;             UpdateFC of each type after every entry to
@@ -250,10 +253,11 @@ run                  covers                                      finding    asse
                      third, Naks while nullified tails
                      arrive, random gaps inside TLPs
 ``idle_latency``     first TLP after 120 idle cycles, each DW    R2         egress and ingress latency of those
-                     offset and each of the nine phases of                  beats, each asserted at least once
-                     ``clk_core`` against pclk, both ways, at
-                     Gen5 and Gen4; two starts in one beat
-                     after idle
+                     offset and each of the nine phases of                  beats, each asserted at least once;
+                     ``clk_core`` against pclk, both ways, at               the first two beats of each TLP with a
+                     Gen5 and Gen4; two starts in one beat                  source gap
+                     after idle; a source gap after the
+                     second beat (below)
 ``reset_core``       ``rst_core_n`` alone in mid-traffic, 32     R5         outputs held under reset, forced end,
                      cycles, twice, the second time with a PHY              ``pipe_dl_down``, restart at sequence 0,
                      that takes the link down only 60 beats                 SCRATCH and counters kept, a fabric TLP
@@ -422,15 +426,66 @@ as well. The step fails when any TLP that it offered ends with EDB or
 TX_UNDERRUN steps, whether ``fab_tx_ready`` fell inside the TLP or not.
 ``+test=whole_offers`` runs the step alone, after one TLP on a quiet link.
 
+UpdateFC every cycle
+--------------------
+
+An UpdateFC that falls due must go at the first packet boundary, ahead of
+every new TLP, even when other DLLPs are due there as well. The step
+``update_fc_every_cycle`` ends ``dllp_order`` and so runs in ``replay``. For
+5 us the credits of one to three types, drawn at random, change at every
+``clk_core`` edge, so UpdateFCs of all three types are due at nearly every
+boundary. The crossbar keeps TLPs of 5 to 1,029 DWs backlogged with
+``fab_tx_valid`` always high, and the partner sends TLPs of 5 to 25 DWs, so
+Acks fall due as well. The order rule of the DLLP rules judges every new TLP
+against the oldest change of each type that no UpdateFC has met yet, and the
+step prints the changes of each type and the TLPs, UpdateFCs and Acks that
+the partner saw. The step adds 5.4 us to ``replay``, which ends at about
+40 us, and about 0.3 s of run time. ``+test=update_fc_every_cycle`` runs it
+alone, after one TLP on a quiet link, and ``scripts/one_slot_bench.sh`` runs
+it with ``SLOTS`` = 1. The partner keeps the owed changes of all three types in
+one queue, because Verilator 5.046 keeps only the newest element when a
+function pushes onto an element of an array of queues.
+
+Gap after the second beat
+-------------------------
+
+A valid gap of the crossbar inside a TLP is not contention, apart from a gap
+after its first beat, so a source that stops after the second beat must not
+delay the first two beats. At the end of each half of ``idle_latency``, at
+Gen5 and at Gen4, a step offers 28 TLPs one at a time on a quiet link, of 30,
+175, 212 and 1,029 DWs, each with its STP at fabric DW 1 to 7. The first two
+beats come in consecutive cycles, ``fab_tx_valid`` then stays low for 12
+cycles, and the rest follows in consecutive cycles. Each TLP starts at the
+next of the nine phases of ``clk_core`` against pclk, so every offset meets
+four phases at each rate.
+
+The beats after the gap count as contended, as for any source slower than the
+same-rate pattern, and the TLP may run the TX FIFO dry, which is allowed and
+counted in ``TX_UNDERRUN``. The first two beats are asserted unless something
+else contends them, and their queue is judged by the rule of the interface
+specification: at most 6.5 DWs of the TLP ahead of the beat, drained at the
+link rate from the STP on the link. The bench's own rule drains from the take
+times and would count the second beat as queued at Gen4 whenever the first
+beat carries more DWs than the link sends in one core cycle. With the STP at
+DW 1, 7 DWs lie ahead of the second beat, so only the first beat is asserted
+there. The step fails when fewer beats of a TLP than these are asserted.
+
+Once the last beat has been taken and 48 pclk cycles have passed for the
+discarded rest to be read out, a 5-DW TLP follows on the quiet link. The
+partner's Nak for it brings the replay of a TLP that ran dry, so the step does
+not wait for the replay timer. The step adds about 9 us of simulated time at
+Gen5 and 14 us at Gen4, and ``idle_latency`` ends at about 50 us, within the
+60 us watchdog, in about 1.2 s of run time.
+
 One slot
 --------
 
 ``scripts/one_slot_bench.sh`` builds the bench with ``-GSLOTS=1`` and the DUT
 from a copy of ``chert_dll.sv`` whose default is one slot, and runs
-``whole_offers`` and ``one_slot_fill``, which are not among the twelve runs. It
-fails on a failed run and on a log that lacks its test's summary line or the
-bench's last line. It takes about 80 s on three cores, almost all of it the
-build.
+``whole_offers``, ``one_slot_fill`` and ``update_fc_every_cycle``, which are
+not among the twelve runs. It fails on a failed run and on a log that lacks
+its test's summary line or the bench's last line. It takes about three
+minutes with ``--jobs 4``, almost all of it the build.
 
 ``one_slot_fill`` measures the egress fill of minimum-size TLPs both ways. The
 crossbar offers one 5-DW TLP in DWs 0 to 4 of every beat with

@@ -1072,6 +1072,7 @@ module chert_dll_tb #(
   task automatic test_dllp_order();
     ack_after_ack();
     update_fc_under_load();
+    update_fc_every_cycle();
     check_counters("DLLP order");
   endtask
 
@@ -1152,6 +1153,51 @@ module chert_dll_tb #(
     drain();
     note($sformatf("UpdateFC under load: NP at most %0.1f ns and Cpl at most %0.1f ns after a change", worst[1],
                    worst[2]));
+  endtask
+
+  // UPDATEFC EVERY CYCLE
+  // Credits of one to three types change at every edge, so an UpdateFC is due
+  // at every packet boundary, while the crossbar keeps TLPs of 5 to 1029 DWs
+  // backlogged and the partner's TLPs keep Acks due. The partner's order rule
+  // judges each new TLP against the oldest change of each type still owed.
+  localparam real FC_EVERY_CYCLE_NS = 5000.0;
+
+  task automatic update_fc_every_cycle();
+    int changes [3] = '{0, 0, 0};
+    int tlps;
+    int updates;
+    int acks;
+    real start;
+    drain();
+    tlps = egress_accepted.size();
+    updates = u_partner.update_fc_count[0] + u_partner.update_fc_count[1] + u_partner.update_fc_count[2];
+    acks = u_partner.acks_received;
+    u_crossbar.pace = PACE_FULL;
+    u_crossbar.auto_min = 5;
+    u_crossbar.auto_max = 1029;
+    u_crossbar.auto_on = 1;
+    u_partner.auto_min = 5;
+    u_partner.auto_max = 25;
+    u_partner.auto_on = 1;
+    start = $realtime;
+    while ($realtime - start < FC_EVERY_CYCLE_NS) begin
+      bit [2:0] types;
+      types = 3'($urandom_range(1, 7));
+      for (int k = 0; k < 3; k++)
+        if (types[k]) begin
+          rx_fc_header[k] += 8'd1;
+          rx_fc_data[k] += 12'd4;
+          changes[k]++;
+        end
+      core_cycles(1);
+    end
+    u_partner.auto_on = 0;
+    u_crossbar.auto_on = 0;
+    drain();
+    note($sformatf("UpdateFC every cycle: %0d/%0d/%0d changes of P/NP/Cpl in %0.0f ns with SLOTS = %0d, %0d egress TLPs, %0d UpdateFCs, %0d Acks",
+                   changes[0], changes[1], changes[2], FC_EVERY_CYCLE_NS, SLOTS, egress_accepted.size() - tlps,
+                   u_partner.update_fc_count[0] + u_partner.update_fc_count[1] + u_partner.update_fc_count[2] - updates,
+                   u_partner.acks_received - acks));
   endtask
 
   // a flow-control DLLP of the partner with its own credits, behind idle DWs
@@ -1652,6 +1698,57 @@ module chert_dll_tb #(
     u_partner.queue_tlp(5);
     drain();
     u_crossbar.pace = PACE_FULL;
+  endtask
+
+  // GAP AFTER THE SECOND BEAT
+  // Isolated TLPs on a quiet link, with the STP at fabric DW 1 to 7, whose
+  // source stops for 12 cycles after the second beat and then offers the rest
+  // on consecutive cycles. Only a gap after the first beat may add to a beat's
+  // latency, so both beats ahead of the gap are asserted, except a second beat
+  // with 7 DWs ahead of it. The rest may run the TX FIFO dry. A 5-DW TLP then
+  // follows once the discarded rest has been read out, and the partner's Nak
+  // for it brings the replay.
+  localparam int SECOND_GAP_CYCLES = 12;
+  int second_gap_lengths [$] = '{30, 175, 212, 1029};
+
+  task automatic second_beat_gap(input string rate);
+    int step;
+    int dry;
+    int asserted;
+    int asserted_at_push;
+    fabric_tlp offered [$];
+    fabric_tlp tlp;
+    step = 0;
+    asserted = egress_asserted;
+    u_crossbar.pace = PACE_FULL;
+    foreach (second_gap_lengths[i])
+      for (int offset = 1; offset < 8; offset++) begin
+        while (u_crossbar.cycle % 9 != step % 9) core_cycles(1);
+        u_crossbar.second_pause = SECOND_GAP_CYCLES;
+        u_crossbar.push_tlp_at(second_gap_lengths[i], offset);
+        u_crossbar.second_pause = 0;
+        tlp = u_crossbar.pending[$];
+        offered.push_back(tlp);
+        note($sformatf("%s: TLP %08h of %0d DWs at fabric DW %0d, phase %0d, gap of %0d cycles after its second beat",
+                       rate, tlp.tag, second_gap_lengths[i], offset, step % 9, SECOND_GAP_CYCLES));
+        step++;
+
+        asserted_at_push = egress_asserted;
+        while (!tlp.seen_on_link) core_cycles(1);
+        if (egress_asserted - asserted_at_push < (offset == 1 ? 1 : 2))
+          fail($sformatf("%s: %0d beats of TLP %08h asserted ahead of its source gap, expected %0d", rate,
+                         egress_asserted - asserted_at_push, tlp.tag, offset == 1 ? 1 : 2));
+
+        while (u_crossbar.backlog() > 0) core_cycles(1);
+        wait_ns(48.0 * pclk_ns);
+        u_crossbar.push_tlp(5);
+        drain();
+      end
+
+    dry = 0;
+    foreach (offered[t]) if (offered[t].link_edb) dry++;
+    note($sformatf("%s: %0d TLPs with a gap after the second beat, %0d ran dry, %0d beats asserted", rate,
+                   offered.size(), dry, egress_asserted - asserted));
   endtask
 
   // SAME-RATE SWEEP
@@ -2314,8 +2411,10 @@ module chert_dll_tb #(
       "nullify": test_nullify();
       "idle_latency": begin
         test_idle_latency("Gen5");
+        second_beat_gap("Gen5");
         recover(0);
         test_idle_latency("Gen4");
+        second_beat_gap("Gen4");
         check_counters("idle latency");
       end
       "reset_core": begin
@@ -2339,6 +2438,12 @@ module chert_dll_tb #(
         whole_offers(8000.0);
       end
       "one_slot_fill": one_slot_fill();
+      "update_fc_every_cycle": begin
+        // one TLP on a quiet link, whose beats have their latency asserted
+        u_crossbar.push_tlp(12);
+        update_fc_every_cycle();
+        check_counters("UpdateFC every cycle");
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
