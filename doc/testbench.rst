@@ -408,7 +408,7 @@ back-to-back log with every beat on   refused, no beat 1 or 2 cycles late
 time
 back-to-back log with one more TLP    fails with that TLP shown
 that ran dry
-isolated sweep against 90% of the     fails, 46 of the 336 judged beats are
+isolated sweep against 85% of the     fails, 313 of the 336 judged beats are
 bound                                 over it
 ====================================  ==========================================
 

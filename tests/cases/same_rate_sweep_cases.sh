@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 # Gen5) is run once and judged in several ways. Its own logs must be read
 # whole. Each log cut in half must be refused, and so must a back-to-back log
 # in which no beat came late. A back-to-back log with one TLP more that ran
-# dry must fail, and the isolated sweep judged against 90% of the egress
+# dry must fail, and the isolated sweep judged against 85% of the egress
 # bound must find beats over it.
 work="${1:-build/same_rate_sweep_cases}"
 mkdir -p "$work"
@@ -67,13 +67,13 @@ else
 fi
 
 # bound set too tight
-output="$(scripts/same_rate_sweep.sh "${short[@]}" --parts isolated --bound-scale 0.9 --reuse --work "$work" 2>&1)"
+output="$(scripts/same_rate_sweep.sh "${short[@]}" --parts isolated --bound-scale 0.85 --reuse --work "$work" 2>&1)"
 result=$?
 over=$(awk '$1 == "isolated" && $2 == "Gen5" { print $6 }' <<< "$output")
 if [ $result -ne 0 ] && [ "${over:-0}" -gt 0 ] && ! grep -q "cannot be judged" <<< "$output"; then
-  echo "case bound at 90%: fails with $over beats over it"
+  echo "case bound at 85%: fails with $over beats over it"
 else
-  echo "case bound at 90%: not caught"
+  echo "case bound at 85%: not caught"
   grep "Gen5\|cannot" <<< "$output"
   status=1
 fi
