@@ -1837,9 +1837,14 @@ The RX FIFO proof runs on ``rx_fifo`` behind the two reset synchronizers, as
   dry with 1016 DWs left, so the mutant passes the step.
   ``tests/cases/lone_first_word_case.sh`` applies
   ``tests/cases/pipe_tx_lone_first_word.patch`` to a temporary copy of the
-  RTL, which keeps the ``!macro_valid`` term only for a first word with
-  fewer than 1024 DWs behind it and takes the mutant's underrun rule. The
-  step then fails with ``TX_UNDERRUN reads 3, expected 4``. A bench step
+  RTL, which drops the ``!macro_valid`` term for a first word with exactly
+  1024 DWs behind it and takes the mutant's underrun rule. The step then
+  fails with ``TX_UNDERRUN reads 3, expected 4``. The term is dropped at
+  that count alone. Dropped for every count of 1024 or more, it also
+  released the first word of the 1031-DW TLP in the third-pace step, which
+  starts at DW 7 with 1030 DWs behind. That TLP ran dry with only its STP
+  sent, and the partner, which finds each TLP by its tag in DW 2, stopped
+  on a tag of 00000000 before the step that checks the count. A bench step
   cannot make the EDB word late with the clock rates of the interface
   specification.
 

@@ -3,11 +3,10 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # The bench is built with rtl/pipe_tx.sv patched in two places: the hold lets
-# the first word of a TLP with 1024 or more DWs behind it go without the next
-# word, and the underrun rule ignores a TLP with 1024 or more DWs left. The
-# cut_through run must then fail at its step that stops the source after the
-# first beat, because the FIFO runs dry with 1024 DWs left and the underrun is
-# not counted.
+# the first word of a TLP with exactly 1024 DWs behind it go without the next
+# word, and the underrun rule has bit 10 of open_rem inverted. The cut_through
+# run must then fail at its step that stops the source after the first beat,
+# because the FIFO runs dry with 1024 DWs left and the underrun is not counted.
 work="$(mktemp -d "${TMPDIR:-/tmp}/lone_first_word_case.XXXXXX")"
 trap 'rm -rf "$work"' EXIT
 cp -r rtl tb design.json "$work/"
