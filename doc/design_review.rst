@@ -1287,3 +1287,58 @@ earlier RTL, and all are in release 1.8.
        ``clk_cfg`` edge, cleared by the gate's enable (``cfg_enable``).
      - the link reset sweep at the end of ``reset_core``
      - passes on RTL
+
+Faults found at the ports after release 1.8
+-------------------------------------------
+
+Simulation at the ports found two more cases in the release 1.8 RTL, and the
+same-rate sweep found a third once the hold had changed. Each fix came with a
+testbench check that fails on the earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 20 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - With ``SLOTS`` = 1, long TLPs back to back and some type's credits
+       changing in every cycle, a due UpdateFC-Cpl was passed by TLPs taken
+       after it fell due and had not left 262 ns after its change. A DLLP
+       on ``dtx`` was strict only as an Ack, a Nak or one of the first five
+       of a group, and the group never closed while credits kept changing.
+     - high
+     - ``dllp`` counts for each type the cycles since its values first
+       differed from the ones sent, and marks every UpdateFC that it offers
+       while a type is past 64 cycles (``dtx_fc_due``). ``tx_mux`` makes the
+       slot strict on that mark.
+     - ``update_fc_every_cycle`` at the end of ``dllp_order`` (``replay``)
+       and with one slot in ``scripts/one_slot_bench.sh``
+     - passes on RTL
+   * - Q2
+     - A crossbar gap after a TLP's second beat put that beat over the
+       egress bound (12.535 against 12.445 ns at Gen5, 21.518 against
+       20.445 ns at Gen4), because the hold kept the first word two or three
+       cycles while the third and fourth words did not come, and the second
+       word left that much later.
+     - high
+     - The hold asks for more words only in the first cycle of the first
+       word in the read register, and not when the data-valid gap is one or
+       two beats after it (plan, Hold rule).
+     - ``second_beat_gap`` in ``idle_latency`` at Gen5 and Gen4
+     - passes on RTL
+   * - Q3
+     - With the shorter hold, the sweep's back-to-back run with DLLP traffic
+       at Gen4 sent a TLP taken 0.9 ns after an Ack fell due ahead of that
+       Ack. When ``ack_value`` moved in the cycle that an Ack carrying the
+       older value was taken, the latency timer restarted at zero a cycle
+       later than it starts for a TLP accepted in any other cycle.
+     - medium
+     - The timer starts at that cycle's pclk ticks.
+     - the order rule of the link partner in the ``dllp`` part of
+       ``scripts/same_rate_sweep.sh`` (Gen4, seed 1)
+     - passes on RTL
