@@ -681,11 +681,14 @@ offset start leaves it fewer DWs in hand. A TLP placed at DW 6 has only 2 DWs
 in its first word, and the first word and three more cover 26 DWs instead of
 up to 32.
 
-In the testbench ``idle_latency`` passes at seeds 1 to 12, where it failed
-at eight of them with the earlier hold and row rule, and every other run
-passes at seeds 1 to 12 as well. A 5-DW TLP followed by a 40 or 200-DW TLP at
-fabric DW 6, offered at full pace over every clock phase, puts no beat over
-the bound, and its worst beat takes 97.8% of it at Gen5 and 95.6% at Gen4.
+With the offset start and the hold table that came before the present one,
+``idle_latency`` passed at seeds 1 to 12, where it had failed at eight of
+them with the earlier hold and row rule, and every other run passed at seeds
+1 to 12 as well. A 5-DW TLP followed by a 40 or 200-DW TLP at fabric DW 6,
+offered at full pace over every clock phase, put no beat over the bound, and
+its worst beat took 97.8% of it at Gen5 and 95.6% at Gen4. With the present
+table the twelve runs pass, ``idle_latency`` with its ``second_beat_gap``
+step.
 
 A sweep of isolated TLPs from a same-rate source gives the rest. The source
 follows the testbench's gap pattern (7 beats in 8 ``clk_core`` cycles at
@@ -719,27 +722,42 @@ alone, 553 TLPs still ran dry at Gen5 seed 2.
 The sweep is now the bench's ``same_rate_sweep`` test, run by
 ``scripts/same_rate_sweep.sh`` in ``make signoff`` (see the testbench note).
 It judges every beat of every length by the interface's rule, and it does not
-judge the TLP that follows one that ran dry. On the current RTL, with the
-slot 62 case above, it gives the figures below. The four simulations take
+judge the TLP that follows one that ran dry. The four simulations take
 about 220 s of CPU time and the build about 150 s, so a run on 2 free cores
-takes about 5 minutes.
+takes about 5 minutes. The figures below come from
+``scripts/same_rate_sweep.sh``, with the earlier table (and its slot 62
+release) on the RTL of release 1.8 and with the present table in run
+``sweep_515ae74``.
 
-=====  ====  =======  ==============  ===================  ===============  ===========
-rate   seed  TLPs     beats judged    over the bound       over the bound,  TLPs that
-                                      (worst)              testbench only   ran dry
-=====  ====  =======  ==============  ===================  ===============  ===========
-Gen5   1     20,160   34,886          0 (12.330 ns)        0                24
-Gen5   2     20,160   34,939          0 (12.435 ns)        0                21
-Gen4   1     40,320   70,063          0 (20.445 ns)        0                11
-Gen4   2     40,320   70,006          0 (20.431 ns)        0                17
-=====  ====  =======  ==============  ===================  ===============  ===========
+=====  ====  ===========  =======  =============  ===================  ===========
+rate   seed  hold table   TLPs     beats judged   over the bound       TLPs that
+                                                  (worst)              ran dry
+=====  ====  ===========  =======  =============  ===================  ===========
+Gen5   1     earlier      20,160   34,886         0 (12.330 ns)        24
+Gen5   1     present      20,160   34,516         0 (12.175 ns)        101
+Gen5   2     earlier      20,160   34,939         0 (12.435 ns)        21
+Gen5   2     present      20,160   34,494         0 (12.185 ns)        105
+Gen4   1     earlier      40,320   70,063         0 (20.445 ns)        11
+Gen4   1     present      40,320   69,917         0 (19.110 ns)        34
+Gen4   2     earlier      40,320   70,008         0 (20.431 ns)        17
+Gen4   2     present      40,320   69,903         0 (19.092 ns)        36
+=====  ====  ===========  =======  =============  ===================  ===========
 
-What is left is this. No judged beat is over the bound, and the worst Gen4
-beat lies within 1 ps of it, inside the sweep's 2 ps allowance. Up to 24
-TLPs run dry at Gen5, every one of 200 DWs or more, and up to 17 TLPs of 520
-and 1,029 DWs at Gen4. A long same-rate TLP can therefore still run dry and cost
-a Nak round trip. Rows B2 and B3 of the design review stay open, and
-``same_rate_sweep`` stands in ``signoff/pending``.
+No judged beat is over the bound, and the worst beat now has 0.26 ns of margin
+at Gen5 and 1.33 ns at Gen4. The hold no longer takes a second cycle while the
+gap is far off, so more long TLPs run dry: up to 105 at Gen5, every one of 200
+DWs or more, and up to 36 of 520 and 1,029 DWs at Gen4. A long same-rate TLP
+can therefore still run dry and cost a Nak round trip. Rows B2 and B3 of the
+design review stay open, and ``same_rate_sweep`` stands in
+``signoff/pending``.
+
+The gap pattern never pauses long enough to reach the case that the earlier
+table failed. In a trial with a scratch crossbar pattern that was not kept, a
+gap of 2 to 16 cycles after the second or third beat of a TLP, at every
+fabric offset and 36 start times, put 78 to 356 beats over the bound per rate
+and seed with the earlier table (worst 12.556 and 21.556 ns) and none with
+the present one (worst 11.556 and 19.556 ns). The testbench keeps the case of
+a 12-cycle gap after the second beat as the ``second_beat_gap`` step.
 
 A trace of a 1,029-DW TLP that ran dry at Gen5 shows the mechanism of the long
 underruns. The TLP started 10 slots after the link's data-valid gap, so the
@@ -767,27 +785,45 @@ run that met such a phase would fail. The change closes nothing, so it was not
 kept.
 
 A hold that meets both rules must know when words arrive that are still far
-off. Every TLP that fails the sweep has a release of its first word that
-meets both, one pclk later for a TLP that ran dry and one pclk earlier for one
-over the bound. For a TLP that ran dry the word that decides it is its 22nd
-to 127th, and its fabric beat arrives 12.6 to 242 ns after the hold must
-decide (see the design review, Release window of the failing TLPs).
-``tx_gen`` sees a fabric beat only five ``clk_core`` cycles before its word
-is written, about seven words ahead of what the TX FIFO shows. No hold that
-looks only at the words seen, the cycles waited and the class of the gap
-meets the bound in every case.
+off. With the earlier table, every TLP that failed the sweep had a release of
+its first word that met both, one pclk later for a TLP that ran dry and one
+pclk earlier for one over the bound. For a TLP that ran dry the word that
+decided it was its 22nd to 127th, and its fabric beat arrived 12.6 to 242 ns
+after the hold must decide (see the design review, Release window of the
+failing TLPs). ``tx_gen`` sees a fabric beat only five ``clk_core`` cycles
+before its word is written, about seven words ahead of what the TX FIFO shows.
+No hold that looks only at the words seen, the cycles waited and the class of
+the gap meets the bound in every case.
 
-Two more weaknesses remain. From its second cycle in the read register
-(third while the gap is far off), the hold lets a TLP go with only its next
-word in hand, so a source slower than the link rate runs dry sooner than with
-the three-word hold. The hold was also fitted to a source that keeps exactly
-to the gap pattern, while a same-rate source delivers its beats up to two
-pclk cycles late from the crossings on its way. The sweep's late part offers
-the isolated TLPs with each beat 0 to 2 ``clk_core`` cycles late at Gen5 and
-0 to 4 at Gen4, never ahead of the beat before it. At seeds 1 and 2, 1,745
-and 1,685 of 20,160 TLPs then run dry at Gen5 and 2,337 and 2,313 of 40,320
-at Gen4, from 10 DWs up, and 165 to 271 judged beats are over the bound
-(worst 13.926 and 22.596 ns).
+Two more weaknesses remain. From its second cycle in the read register, the
+hold lets a TLP go with only its next word in hand, so a source slower than
+the link rate runs dry sooner than with the three-word hold. The hold was
+also fitted to a source that keeps exactly to the gap pattern, while a
+same-rate source delivers its beats up to two pclk cycles late from the
+crossings on its way. The sweep's late part offers the isolated TLPs with
+each beat 0 to 2 ``clk_core`` cycles late at Gen5 and 0 to 4 at Gen4, never
+ahead of the beat before it.
+
+=====  ====  ===========  =============  ===================  ===========
+rate   seed  hold table   beats judged   over the bound       TLPs that
+                                         (worst)              ran dry
+=====  ====  ===========  =============  ===================  ===========
+Gen5   1     earlier      30,016         165 (13.878 ns)      1,745
+Gen5   1     present      28,127         111 (13.976 ns)      2,659
+Gen5   2     earlier      30,143         182 (13.926 ns)      1,685
+Gen5   2     present      28,110         116 (13.980 ns)      2,598
+Gen4   1     earlier      62,357         261 (22.596 ns)      2,337
+Gen4   1     present      59,405         70 (22.596 ns)       3,638
+Gen4   2     earlier      62,386         271 (22.405 ns)      2,313
+Gen4   2     present      59,339         82 (22.588 ns)       3,604
+=====  ====  ===========  =============  ===================  ===========
+
+With the earlier table 25 to 184 of these beats carried a later DW than
+DW 0, which is the fault that the budget above removes. With the present
+table every beat over the bound carries DW 0 of its TLP, and at seed 1 each
+of them (111 at Gen5, 70 at Gen4) is followed by a crossbar gap. The
+interface counts a gap after a TLP's first beat as contention, but the
+sweep's judge does not leave these beats out.
 
 The sweep's quiet and dllp parts offer 4,000 TLPs of 100 to 1,029 DWs back
 to back at Gen5 and 2,000 at Gen4, with the same lateness, without and with
@@ -795,8 +831,11 @@ Acks and UpdateFCs falling due. Before the DLLP holes went to the first
 packet boundary, 261 and 278 of them ran dry at Gen5 with DLLP traffic
 (7.0% and 7.2% of those of 200 DWs or more), 0 and 1 without, and none at
 Gen4. Now only the first TLP of a run, which starts on a quiet link, runs
-dry: 1 at each seed at Gen5 with DLLP traffic, 0 and 1 without, none at
-Gen4.
+dry: 1 at each seed at Gen5 with DLLP traffic, 0 and 1 without, and 1 at
+seed 1 at Gen4 in both parts (none with the earlier table), and a second
+one at Gen5 seed 2 with DLLP traffic. At Gen4 seed 1 that replay also
+brought out a late Ack (design review, Q3), which ``dllp`` now schedules on
+time.
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and
