@@ -185,3 +185,12 @@ own_rest_clean_c6c07db,c6c07db,"the other own scripts of make signoff run by han
 clean_c6c07db_signoff,c6c07db,"signoff run --record -j 8 in make signoff of clean_c6c07db (20:15 to 20:57 UTC): SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants (25 of 30, the same five survivors; 20 of 20 in control logic); setup +9.4 ps at SS, hold +8.0 ps at FF, IR 1.45% VDD and 1.06% VSS, 0 DRC, 0 routing violations; the 16 recorded figures equal those of resumed_c6c07db; release 1.8",9.4,0.0,8.0,,0,12130
 ci_ee71bec,ee71bec,".ci/run from a fresh clone of the release 1.8 commit with an empty HOME (all steps passed; floorplan utilization open on its pending row; mutants open on the tool row, 25 of 30; 1173 s on 7 cores beside the own-script pass of clean_c6c07db)",,,,,,
 own_make_clean_c6c07db,c6c07db,"the serial pass of make signoff over its own scripts in clean_c6c07db, read at 21:41 UTC while it ran on: clocks, shares and scan shift pass, rate-change pulse with SDF fails (listed), four_state passes, pulse on RTL 0.5000 ns, one-slot bench passes (0 of 1,419 whole TLPs dry, fill 71.04%), same-rate sweep fails as listed (24, 21, 11 and 17 dry TLPs, worst judged beat 12.435 and 20.445 ns), its cases and check_cases pass; tests/equiv/run.sh with 8 jobs: 87 proofs pass and 76 cases fail as they must in about 25 minutes; flush_dip, views (19 sessions) and views_cases pass; then the scan-shift, four-state and pulse bad cases pass; make signoff ended at 22:07 UTC with exit status 2, failed: rate_change_pulse_sdf and same_rate_sweep only",,,,,,
+grid_c6c07db,9a0a13c,"IR trial outside the flow: the power grid of the signed-off layout of clean_c6c07db rebuilt with the floorplan's PDN commands and solved as the sign-off's ir check does, with its instance powers: as built 10.1 mV (1.45%) at u_tx_fifo.g_rf[0]; denser M6 over the register files 11.3 mV (1.61%); wider M7 over the register files 10.07 mV (1.44%); M8 pairs every 5.4 um 7.7 mV (1.10%); both 7.2 mV (1.03%); the M8 pitch was taken",,,,,,
+arcs_c6c07db,cb0c2a1,"delay arcs at SS on the final database and SPEF of clean_c6c07db with the pclk mux cells swapped in place: fall minus rise of port buffer, branch gate and OR2 on the Gen5 branch 1.07 + 0.26 + 2.19 = 3.5 ps with SLVT gates (the measured 0.4965 ns low phase), 1.07 - 0.54 + 1.56 = 2.1 ps with RVT gates; OR2x4, OR2x6 and LVT or RVT OR2 are worse; the RVT gates were taken",,,,,,
+synth_abc,cb0c2a1,"synthesis trials of the flow's ABC steps on the RTL with both hold and UpdateFC repairs: buffering at fanout 10 (before) 4,009 buffers; no buffering 65,085 cells, 15,508 um2 at SS; fanout 32, 67,259 cells, 1,991 buffers, 15,691 um2; fanout 20, 2,406 buffers, 15,716 um2",,,,,,15691
+trial_cb0c2a1,cb0c2a1,"make global_route on cb0c2a1 (ABC without buffering, 7 threads on cores 0, 1 and 10 to 14): floorplan start utilization 53.4%; global placement diverged (GPL-0307) after its timing-driven repair had added 748 um2 of buffers in the first iteration; ABC's buffering was kept with a fanout limit of 32",,,,,,
+sweep_515ae74,515ae74,"scripts/same_rate_sweep.sh on the RTL of 068bafe with the testbench of 515ae74 (cores 0 to 2): isolated TLPs no judged beat over the bound (worst 12.175/12.185 ns at Gen5, 19.110/19.092 at Gen4), 101/105 and 34/36 dry; back to back 0 to 2 dry as the first of a run; with --parts late 2,659/2,598 and 3,638/3,604 dry, 111/116 and 70/82 first beats over the bound; the same figures on the testbench of 068bafe (sweep_068bafe), where the RTL before the Ack timer repair had sent a TLP ahead of a due Ack at Gen4 seed 1",,,,,,
+mutants_068bafe,068bafe,"signoff 1.6d run --only mutants -j 2 on the RTL of 068bafe (1,356 s): 25 of 30 caught, the same five survivors, now at pipe_tx.sv:253, tx_mux.sv:286, rx_fifo.sv:64, rx_check.sv:200 and tx_gen.sv:768; open on the tool row",,,,,,
+sweep_9a0a13c,9a0a13c,"scripts/same_rate_sweep.sh on 9a0a13c (cores 0 and 1): the isolated figures of sweep_515ae74, and in the dllp part at Gen4 seed 1 'TLP 1000029a taken 0.9 ns after the Ack of df5 fell due went out ahead of it'; that run alone passes the order on 0176c5f and on 0db5457 (UpdateFC repair alone), fails with the hold repair alone, and passes with the Ack timer repair of 068bafe",,,,,,
+sweep_068bafe,068bafe,"scripts/same_rate_sweep.sh on 068bafe (cores 0 and 1): the figures of sweep_515ae74, with no order failure",,,,,,
+clean_068bafe_grt,068bafe,"global route in make signoff on a fresh clone of 068bafe, after slew repair (8 threads on cores 7 to 14, 04:04 to 05:08 UTC): start utilization 53.8% (scripts/check_floorplan.tcl passes on its placed database), no overflow; setup at SS -24.8 ps (tns -96.0) on four clone enables of u_tx_gen.g_row_dw[6].u_gate (31 levels from u_replay) and -5.9 ps on fab_tx_ready; the run went on into detailed route",-24.8,-96.0,12.4,0,,
