@@ -165,8 +165,9 @@ illegal macro or an unconnected supply, `signoff run --early` on the placed
 database in all three modes, `scripts/check_floorplan.tcl` with its bad
 cases in `tests/cases/floorplan/` (the router's signal and clock layer
 ranges included), and `scripts/one_slot_bench.sh`, the testbench built with
-`SLOTS` = 1 (whole TLPs that must not run dry, and the one-slot fill of
-minimum-size TLPs against 68% of the link).
+`SLOTS` = 1 (whole TLPs that must not run dry, the one-slot fill of
+minimum-size TLPs against 68% of the link, and the UpdateFC order while
+credits change in every cycle).
 
 Flow stages, each with its own checkpoint under `build/chert_dll/`:
 
@@ -225,7 +226,10 @@ release 1.7, `tx_gen` changed for the egress fault of that release (design
 review, Three packet starts in a replay buffer row), and `dllp`, `tx_gen`,
 `tx_mux`, `regs` and `clk_cfg_gate` for faults P1 to P7, each shown by a
 testbench check that fails on the release RTL (design review, Faults found
-at the ports after release 1.7). The outline is
+at the ports after release 1.7). After release 1.8, `dllp`, `tx_mux` and
+`pipe_tx` changed for faults Q1 to Q3, the first two shown by testbench
+checks that fail on the release RTL and the third by the same-rate sweep
+(design review, Faults found at the ports after release 1.8). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
 
