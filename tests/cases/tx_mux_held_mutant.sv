@@ -1,4 +1,4 @@
-// tx_mux with bit 4 of held entry 2 (held_data[132]) read as 1 at the output of its flop, the mutant at tx_mux.sv:284.
+// tx_mux with bit 4 of held entry 2 (held_data[132]) read as 1 at the output of its flop, the mutant at tx_mux.sv:286.
 module tx_mux_mutant (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,7 @@ module tx_mux_mutant (
   input  logic         dtx_valid,
   input  logic [63:0]  dtx_data,
   input  logic         dtx_urgent,
+  input  logic         dtx_fc_due,
   output logic         dtx_ready,
 
   // TX FIFO WRITE
@@ -146,8 +147,9 @@ module tx_mux_mutant (
   // the packet boundary for it. A group ends after five DLLPs, the most
   // that can be due at once (Nak, Ack and one UpdateFC of each type). Any
   // other UpdateFC is taken only while no DLLP is held, which paces the
-  // UpdateFCs of credits that change in every cycle. The flags are
-  // registered, so that tx_gen reads them a gate or two behind flops.
+  // UpdateFCs of credits that change in every cycle, until a type's 64
+  // cycles are up (dtx_fc_due). The flags are registered, so that tx_gen
+  // reads them a gate or two behind flops.
   logic [2:0] group_size;    // DLLPs taken since dtx_valid last fell, up to 5
   logic [2:0] group_size_next;
   logic       group_open;    // the DLLP on dtx follows a take in its group
@@ -163,7 +165,7 @@ module tx_mux_mutant (
     end
   end
 
-  assign gen_slot_strict = dtx_urgent || group_open;
+  assign gen_slot_strict = dtx_urgent || dtx_fc_due || group_open;
   assign gen_slot_room   = gen_slot_strict ? room_any : room_empty;
 
   // DLLP SLOT

@@ -24,6 +24,7 @@ module replay_stream #(
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
   input logic         dtx_urgent,
+  input logic         dtx_fc_due,
   input logic         fifo_room,
   input logic         fifo_low
 );
@@ -112,6 +113,7 @@ module replay_stream #(
     .dtx_valid     (dtx_valid),
     .dtx_data      (dtx_data),
     .dtx_urgent    (dtx_urgent),
+    .dtx_fc_due    (dtx_fc_due),
     .fifo_room     (fifo_room),
     .fifo_low      (fifo_low),
     .mx_valid      (mx_valid),

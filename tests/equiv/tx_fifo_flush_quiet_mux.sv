@@ -25,6 +25,7 @@ module tx_fifo_flush_quiet_mux #(
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
   input logic         dtx_urgent,
+  input logic         dtx_fc_due,
   input logic         fifo_room,
   input logic         fifo_low
 );
@@ -84,6 +85,7 @@ module tx_fifo_flush_quiet_mux #(
     .dtx_valid     (dtx_valid),
     .dtx_data      (dtx_data),
     .dtx_urgent    (dtx_urgent),
+    .dtx_fc_due    (dtx_fc_due),
     .dtx_ready     (),
     .fifo_room     (fifo_room),
     .fifo_low      (fifo_low),

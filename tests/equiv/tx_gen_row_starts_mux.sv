@@ -23,7 +23,8 @@ module tx_gen_row_starts_mux #(
   input logic [15:0]  rp_kind,
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
-  input logic         dtx_urgent
+  input logic         dtx_urgent,
+  input logic         dtx_fc_due
 );
 
   localparam logic [1:0] KIND_FREE   = 2'd0;
@@ -91,6 +92,7 @@ module tx_gen_row_starts_mux #(
     .dtx_valid       (dtx_valid),
     .dtx_data        (dtx_data),
     .dtx_urgent      (dtx_urgent),
+    .dtx_fc_due      (dtx_fc_due),
     .rw_valid        (rw_valid),
     .rw_data         (rw_data),
     .rw_kind         (rw_kind),

@@ -19,7 +19,8 @@ module tx_gen_stream #(
   input logic         fifo_short,
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
-  input logic         dtx_urgent
+  input logic         dtx_urgent,
+  input logic         dtx_fc_due
 );
 
   localparam logic [1:0] KIND_FREE   = 2'd0;
@@ -93,6 +94,7 @@ module tx_gen_stream #(
     .dtx_valid       (dtx_valid),
     .dtx_data        (dtx_data),
     .dtx_urgent      (dtx_urgent),
+    .dtx_fc_due      (dtx_fc_due),
     .mx_valid        (mx_valid),
     .mx_data         (mx_data),
     .mx_mark         (mx_mark),

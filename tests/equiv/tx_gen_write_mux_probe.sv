@@ -22,6 +22,7 @@ module tx_gen_write_mux_probe (
   input  logic         dtx_valid,
   input  logic [63:0]  dtx_data,
   input  logic         dtx_urgent,
+  input  logic         dtx_fc_due,
 
   // REPLAY BUFFER WRITE
   output logic         rw_valid,
@@ -129,6 +130,7 @@ module tx_gen_write_mux_probe (
     .dtx_valid     (dtx_valid),
     .dtx_data      (dtx_data),
     .dtx_urgent    (dtx_urgent),
+    .dtx_fc_due    (dtx_fc_due),
     .dtx_ready     (),
     .fifo_room     (fifo_room),
     .fifo_low      (fifo_low),

@@ -25,6 +25,7 @@ module tx_mux_held_mutant #(
   input logic         dtx_valid,
   input logic [63:0]  dtx_data,
   input logic         dtx_urgent,
+  input logic         dtx_fc_due,
   input logic         fifo_room,
   input logic         fifo_low
 );
@@ -93,6 +94,7 @@ module tx_mux_held_mutant #(
     .dtx_valid       (dtx_valid),
     .dtx_data        (dtx_data),
     .dtx_urgent      (dtx_urgent),
+    .dtx_fc_due      (dtx_fc_due),
     .dtx_ready       (gold_dtx_ready),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
@@ -134,6 +136,7 @@ module tx_mux_held_mutant #(
     .dtx_valid       (dtx_valid),
     .dtx_data        (dtx_data),
     .dtx_urgent      (dtx_urgent),
+    .dtx_fc_due      (dtx_fc_due),
     .dtx_ready       (mutant_dtx_ready),
     .fifo_room       (fifo_room),
     .fifo_low        (fifo_low),
