@@ -25,6 +25,26 @@ edge and AXI pins on the west edge. Synthesis flattens the design, so only
 flops and the drivers of named wires keep a unit name, and every other cell
 is drawn in the unit of the nearest named cell in the netlist.
 
+Main after release 1.8 repairs three faults found at the ports (design
+review, Faults found at the ports after release 1.8): a due UpdateFC passed
+by new TLPs while credits keep changing (Q1), a crossbar gap after a TLP's
+second beat that put that beat over the egress bound behind the hold (Q2),
+and an Ack one cycle late when its TLP was accepted in the cycle that the
+Ack before it was taken (Q3). Each has a testbench check that fails on the
+release RTL: `update_fc_every_cycle` in `replay` and in
+`scripts/one_slot_bench.sh` (Q1), `second_beat_gap` in `idle_latency` (Q2),
+and the order rule in the same-rate sweep's dllp part (Q3). The flow
+changed in three places: ABC splits fanouts over 32 instead of 10, which
+brings the start utilization to 53.8% on the fixed outline (the floorplan
+check passes, and the `floorplan_utilization` row is gone), M8 power pairs
+come every 5.4 um instead of 10.8 um, and the two pclk mux gates stay RVT to
+shorten the rise-fall difference at the mux output. A `make signoff` on a
+fresh clone of 068bafe, the present design and flow, is running (run
+`clean_068bafe`, 8 threads on cores 7 to 14, from 04:04 UTC): its global
+route has no overflow and reads setup -24.8 ps at SS before the ECO
+(`clean_068bafe_grt`). Until that run ends, the layout figures in the
+targets table are those of release 1.8, and each row names its run.
+
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
 own equivalence search leaves survivors that proofs show change no output
@@ -70,10 +90,9 @@ ends of the `replay` and `reset_pipe` runs (P1, P2, P5, P6), the whole-TLP
 step of `cut_through` and `scripts/one_slot_bench.sh` (P3, P4), and the
 link reset sweep of `reset_core` (P7). `make signoff` fails when a flat
 session of the views check fails, and CI's floorplan check reads the
-router's layer ranges. The repairs raise the start utilization to 54.2%,
-over the 53% target by more than the floorplan check's point of tolerance,
-with the outline fixed at RTL freeze (`signoff/pending`,
-`floorplan_utilization`).
+router's layer ranges. The repairs raised the start utilization of release
+1.8 to 54.2%, over the 53% target by more than the floorplan check's point
+of tolerance, with the outline fixed at RTL freeze.
 
 The run repeats the layout run of the same design and flow that began on
 63f2ad3 (`clean_63f2ad3`) and was finished over later sessions from its
@@ -126,14 +145,14 @@ Targets and results
 | skew at SS, routed | 80 ps | clk_core 63.1, pclk 41.2, clk_cfg 21.6 ps in gen5 (pclk 41.2 ps in gen4), macro pins included | as above |
 | placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
 | macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 54.2% at the start (open, `floorplan_utilization`), 64.1% placed | as above |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.8% at the start (release 1.8: 54.2%, 64.1% placed) | `scripts/check_floorplan.tcl` on the placed database of `clean_068bafe`, 068bafe |
 | SLVT share | at most 35% of cells | 9.5% (8,013 of 84,683) | as above |
 | power, workload | estimate | 177.9 mW | signoff on `clean_c6c07db_final`, c6c07db |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
 | line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run and on every judged beat of the same-rate sweep (worst 12.435 ns against 12.444 ns at Gen5, 20.445 ns against 20.444 ns at Gen4, inside the sweep's 2 ps allowance) | bench in signoff on `clean_c6c07db_final`; `scripts/same_rate_sweep.sh` in `own_9235ad6` |
-| no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 24 and 21 of 20,160 run dry at Gen5, 11 and 17 of 40,320 at Gen4 (seeds 1 and 2); TLPs of 100 to 1,029 DWs back to back, 1 of 4,000 at Gen5 at each seed with Acks and UpdateFCs due, 0 and 1 without, none of 2,000 at Gen4; with each beat up to two pclk cycles late, isolated TLPs 1,745 and 1,685 at Gen5 and 2,337 and 2,313 at Gen4 | `scripts/same_rate_sweep.sh` in `own_9235ad6`; the late part with `--parts isolated,quiet,dllp,late` in `sweep_b6be1de` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts (worst 12.185 ns against 12.444 ns at Gen5, 19.110 ns against 20.444 ns at Gen4); the late part puts 70 to 116 first beats followed by a crossbar gap over it (open items) | bench at a5f9151; `scripts/same_rate_sweep.sh` in `sweep_515ae74` |
+| no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 101 and 105 of 20,160 run dry at Gen5, 34 and 36 of 40,320 at Gen4 (seeds 1 and 2; 24, 21, 11 and 17 in release 1.8, whose hold broke the egress bound); TLPs of 100 to 1,029 DWs back to back, 1 or 2 of 4,000 at Gen5, 0 or 1 of 2,000 at Gen4, each the first of a run; with each beat up to two pclk cycles late, isolated TLPs 2,659 and 2,598 at Gen5 and 3,638 and 3,604 at Gen4 | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_515ae74` |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
@@ -398,7 +417,8 @@ own.
 - Release 1.8 is not signed off: its release run `clean_c6c07db` is
   `SIGNOFF OPEN` on the mutants tool row below, and the same-rate sweep,
   the rate-change pulse with SDF and the start utilization fail on their
-  rows.
+  rows. The layout run of main's repairs after release 1.8,
+  `clean_068bafe`, has not ended.
 - Setup margins of release 1.8 are thin and placement decides them: +9.4 ps
   at SS only after the last ECO stage swapped nine cells to SLVT (-0.6 ps
   before it), with `fab_tx_ready` (14 levels from fabric inputs that arrive
@@ -462,21 +482,23 @@ own.
   stage; every OR2 falls later than it rises, and three other output stages
   missed (record Closure by class). RTL and the netlist without delays read
   0.500 ns.
-- `same_rate_sweep`: on the gap pattern no beat is over the egress bound,
-  but 24 and 21 long isolated TLPs run the TX FIFO dry at Gen5 and 11 and 17
-  at Gen4, and are replayed. On main, long TLPs back to back, each beat up to
-  two pclk cycles late, run dry only as the first TLP of a run on a quiet
-  link (3 of 24,000, against 539 of 8,000 at Gen5 with DLLP traffic before
-  the egress repair). With the same lateness, isolated TLPs run dry far more
-  often (1,745 and 1,685 of 20,160 at Gen5, 2,337 and 2,313 of 40,320 at
-  Gen4) and 165 to 271 judged beats are over the bound (worst 13.926 ns at
-  Gen5, 22.596 ns at Gen4), because the hold was fitted to the exact pattern
-  (`sweep_b6be1de`; the late part runs outside `make signoff`). Design
-  review B2 and B3 stay open. A trace shows that each dry TLP had a
-  release one pclk later that meets both rules, but that release depends on
-  a word whose fabric beat arrives 12.6 to 242 ns after the hold decides, so
-  the bound and the no-underrun rule conflict for any hold that decides from
-  what has arrived (design review, Release window of the failing TLPs).
+- `same_rate_sweep`: on the gap pattern no beat is over the egress bound
+  (worst 12.185 ns at Gen5, 19.110 ns at Gen4), but 101 and 105 long
+  isolated TLPs run the TX FIFO dry at Gen5 and 34 and 36 at Gen4, and are
+  replayed (`sweep_515ae74`). The hold keeps a first word at most one cycle,
+  because a longer hold put the second beat over the egress bound when the
+  source paused after it (design review, Q2), and release 1.8's longer hold
+  ran dry 24, 21, 11 and 17 times. Long TLPs back to back run dry only as
+  the first TLP of a run on a quiet link. With each beat up to two pclk
+  cycles late, isolated TLPs run dry far more often (2,659 and 2,598 of
+  20,160 at Gen5, 3,638 and 3,604 of 40,320 at Gen4), and 70 to 116 judged
+  beats are over the bound (worst 13.980 ns at Gen5, 22.596 ns at Gen4),
+  every one the first beat of a TLP with a crossbar gap after it, which the
+  interface counts as contention but the sweep's judge does not leave out
+  (the late part runs outside `make signoff`). Design review B2 and B3 stay
+  open. The bound and the no-underrun rule conflict for any hold that
+  decides from what has arrived (design review, Release window of the
+  failing TLPs).
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 64 proofs in `tests/equiv`, each group with a case that weakens one
   fact and fails (testbench plan, mutant survivors). The stream rules are
