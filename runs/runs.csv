@@ -194,3 +194,6 @@ mutants_068bafe,068bafe,"signoff 1.6d run --only mutants -j 2 on the RTL of 068b
 sweep_9a0a13c,9a0a13c,"scripts/same_rate_sweep.sh on 9a0a13c (cores 0 and 1): the isolated figures of sweep_515ae74, and in the dllp part at Gen4 seed 1 'TLP 1000029a taken 0.9 ns after the Ack of df5 fell due went out ahead of it'; that run alone passes the order on 0176c5f and on 0db5457 (UpdateFC repair alone), fails with the hold repair alone, and passes with the Ack timer repair of 068bafe",,,,,,
 sweep_068bafe,068bafe,"scripts/same_rate_sweep.sh on 068bafe (cores 0 and 1): the figures of sweep_515ae74, with no order failure",,,,,,
 clean_068bafe_grt,068bafe,"global route in make signoff on a fresh clone of 068bafe, after slew repair (8 threads on cores 7 to 14, 04:04 to 05:08 UTC): start utilization 53.8% (scripts/check_floorplan.tcl passes on its placed database), no overflow; setup at SS -24.8 ps (tns -96.0) on four clone enables of u_tx_gen.g_row_dw[6].u_gate (31 levels from u_replay) and -5.9 ps on fab_tx_ready; the run went on into detailed route",-24.8,-96.0,12.4,0,,
+clean_068bafe_route,068bafe,"detailed route in make signoff on a fresh clone of 068bafe (0 violations after 7 iterations, 05:08 to 06:03 UTC on 8 threads; the ECO hold sessions then read hold -12.1 to +7.0 ps at FF in gen5 with 220 cells and -0.9 to +8.0 ps in shift with 29)",,,,,0,
+equiv_a5f9151,a5f9151,"tests/equiv/run.sh with 4 at once on cores 3 to 6, started on 8c492cb: 86 proofs pass and 75 cases fail as they must; tx_gen_row_starts_mux and its case stopped on the missing dtx_fc_due port of its probe; after the harness repair of a5f9151, tx_gen_row_starts_mux, tx_gen_write_rule, tx_mux_merge and tx_gen_stream pass and the cases row_starts_mux_free_rows, stream_lcrc_anywhere, write_rule_lcrc_anywhere, tx_mux_busy_start and tx_mux_idle_open fail as they must, so 87 proofs pass and 76 cases fail",,,,,,
+ci_a5f9151,a5f9151,".ci/run from a fresh clone with an empty HOME on cores 0 to 6, beside the proofs and the layout run (all steps passed; floorplan check passes at 53.8%; mutants open on the tool row, 25 of 30; one-slot bench with its UpdateFC test passes; 1508 s)",,,,,,
