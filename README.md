@@ -156,7 +156,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:284` proved equal by miters against the mutated copies, and `pipe_tx.sv:256` proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `own_9235ad6`: 87 proofs pass, 76 cases fail as they must (25 minutes, 7 at once) |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:286` (`tx_mux.sv:284` in release 1.8) proved equal by miters against the mutated copies, and `pipe_tx.sv:253` (`pipe_tx.sv:256`) proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `equiv_a5f9151`: 87 proofs pass, 76 cases fail as they must; `mutants_068bafe` |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_9235ad6` |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_c6c07db`, c6c07db |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
@@ -272,7 +272,9 @@ clone of c6c07db, the design and flow of the layout run of main's repairs,
 it passed in 1,097 s on 6 cores (`ci_c6c07db`), and from a fresh clone of
 477fae4, which adds only records, in 1,139 s (`ci_477fae4`), and from a
 fresh clone of the release 1.8 commit ee71bec in 1,173 s on 7 cores
-(`ci_ee71bec`). CI does not run
+(`ci_ee71bec`). From a fresh clone of a5f9151, main with the repairs after
+release 1.8, it passed in 1,508 s on 7 cores shared with the proofs and a
+layout run (`ci_a5f9151`). CI does not run
 the proofs in `tests/equiv`.
 
 Contents
