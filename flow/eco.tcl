@@ -265,8 +265,18 @@ proc open_nets {} {
 }
 
 if {$step in {route recheck_route}} {
-  if {![grt::have_routes]} {
-    error "eco: the route input holds no global routes"
+  # grt::have_routes stopped with map::at on the route input of clean_068bafe,
+  # although every unrouted net there has guides, so the guides are counted in
+  # the database instead.
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided unrouted nets of the route input have no global route guides"
   }
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   set attempt $::env(ECO_ROUTE_ATTEMPT)
