@@ -197,3 +197,6 @@ clean_068bafe_grt,068bafe,"global route in make signoff on a fresh clone of 068b
 clean_068bafe_route,068bafe,"detailed route in make signoff on a fresh clone of 068bafe (0 violations after 7 iterations, 05:08 to 06:03 UTC on 8 threads; the ECO hold sessions then read hold -12.1 to +7.0 ps at FF in gen5 with 220 cells and -0.9 to +8.0 ps in shift with 29)",,,,,0,
 equiv_a5f9151,a5f9151,"tests/equiv/run.sh with 4 at once on cores 3 to 6, started on 8c492cb: 86 proofs pass and 75 cases fail as they must; tx_gen_row_starts_mux and its case stopped on the missing dtx_fc_due port of its probe; after the harness repair of a5f9151, tx_gen_row_starts_mux, tx_gen_write_rule, tx_mux_merge and tx_gen_stream pass and the cases row_starts_mux_free_rows, stream_lcrc_anywhere, write_rule_lcrc_anywhere, tx_mux_busy_start and tx_mux_idle_open fail as they must, so 87 proofs pass and 76 cases fail",,,,,,
 ci_a5f9151,a5f9151,".ci/run from a fresh clone with an empty HOME on cores 0 to 6, beside the proofs and the layout run (all steps passed; floorplan check passes at 53.8%; mutants open on the tool row, 25 of 30; one-slot bench with its UpdateFC test passes; 1508 s)",,,,,,
+clean_068bafe_eco_first,068bafe,"ECO of make signoff on the fresh clone of 068bafe: hold at FF -12.1 to +7.0 ps in gen5 (220 cells), -0.9 to +8.0 ps in shift (29), SS shift +23.5 ps, setup session -8.2 ps (tns -41.0) before, 34 cells inserted, 84 resized, 2,716 more nets unrouted; the route step then stopped at once with 'Error: eco.tcl, 323 map::at' from grt::have_routes (06:23 UTC), which passes on 5_2_route.odb of the run and on the route input of clean_c6c07db; every unrouted multi-pin net of the input has guides, and detailed_route starts from it with the check left out",,,,,,
+guard_3fab1de,3fab1de,"the guide count that replaces grt::have_routes in flow/eco.tcl, on a copy of the route input of clean_068bafe with the guides of net _000037_ cleared: 'eco: 1 unrouted nets of the route input have no global route guides'; on the input as written it passes",,,,,,
+own_rtl_a5f9151,a5f9151,"the RTL-only own scripts of make signoff by hand on main with the RTL and tests of a5f9151 (cores 0 to 6): four_state passes (30 control outputs known), pulse on RTL 0.5000 ns passes, same_rate_sweep_cases, flush_dip and four_state_cases pass, and tests/cases/lone_first_word_case.sh fails at the step that stops the source after the first beat, as it must",,,,,,

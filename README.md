@@ -42,7 +42,12 @@ shorten the rise-fall difference at the mux output. A `make signoff` on a
 fresh clone of 068bafe, the present design and flow, is running (run
 `clean_068bafe`, 8 threads on cores 7 to 14, from 04:04 UTC): its global
 route has no overflow and reads setup -24.8 ps at SS before the ECO
-(`clean_068bafe_grt`). Until that run ends, the layout figures in the
+(`clean_068bafe_grt`), and its detailed route ended at 0 violations. Its
+ECO route step stopped at once in `grt::have_routes` (`map::at`) on a route
+input whose unrouted nets all have guides, so the flow now counts the guides
+in the database (3fab1de), and the run goes on from its routed database on
+a checkout of 3fab1de, whose design and flow differ from 068bafe only there
+(`clean_068bafe_eco_first`). Until that run ends, the layout figures in the
 targets table are those of release 1.8, and each row names its run.
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
