@@ -200,3 +200,6 @@ ci_a5f9151,a5f9151,".ci/run from a fresh clone with an empty HOME on cores 0 to 
 clean_068bafe_eco_first,068bafe,"ECO of make signoff on the fresh clone of 068bafe: hold at FF -12.1 to +7.0 ps in gen5 (220 cells), -0.9 to +8.0 ps in shift (29), SS shift +23.5 ps, setup session -8.2 ps (tns -41.0) before, 34 cells inserted, 84 resized, 2,716 more nets unrouted; the route step then stopped at once with 'Error: eco.tcl, 323 map::at' from grt::have_routes (06:23 UTC), which passes on 5_2_route.odb of the run and on the route input of clean_c6c07db; every unrouted multi-pin net of the input has guides, and detailed_route starts from it with the check left out",,,,,,
 guard_3fab1de,3fab1de,"the guide count that replaces grt::have_routes in flow/eco.tcl, on a copy of the route input of clean_068bafe with the guides of net _000037_ cleared: 'eco: 1 unrouted nets of the route input have no global route guides'; on the input as written it passes",,,,,,
 own_rtl_a5f9151,a5f9151,"the RTL-only own scripts of make signoff by hand on main with the RTL and tests of a5f9151 (cores 0 to 6): four_state passes (30 control outputs known), pulse on RTL 0.5000 ns passes, same_rate_sweep_cases, flush_dip and four_state_cases pass, and tests/cases/lone_first_word_case.sh fails at the step that stops the source after the first beat, as it must",,,,,,
+clean_068bafe_eco,3fab1de,"ECO of make signoff of clean_068bafe, redone from its routed database on a checkout of 3fab1de (8 threads on cores 7 to 14, 06:44 to 08:08 UTC): hold at FF -12.1 to +7.0 ps in gen5 (220 cells) and -0.9 to +8.0 ps in shift (29), setup session -8.2 ps before; route attempt 1 routed 3,533 open nets to 0 violations without a DRT-1231 stop (about 20 minutes), setup -4.6 ps after; recheck 6 and 6 cells, hold +8.0 ps at FF in gen5 and shift, recheck route attempt 1 clean; threshold-voltage session 9 cells, -4.6 to +2.3 ps; stage 5_3_9_flop 8 cells to SLVT, +7.5 ps; FF hold 8.0 ps in gen5 and shift",-4.6,-4.6,8.0,,0,
+clean_068bafe_final,3fab1de,"final database of clean_068bafe (08:08 UTC): setup +7.5 ps at SS in gen5 and gen4 (u_tx_gen.run_data[111], 15 levels), +62.8 ps in shift, hold +23.5 ps at SS",7.5,0.0,23.5,,,
+own_layout_clean_068bafe,3fab1de,"the layout scripts of make signoff by hand on the final database of clean_068bafe beside its sign-off (cores 0 to 6): check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 304.5, pclk 300.4, clk_cfg 292.7 ps, skew 65.5, 49.4, 10.6 ps), check_shares passes (SLVT 9.3%, 7,817 of 84,269; utilization 53.8% at the start, 64.0% placed), scan_shift passes (16 chains), pulse without delays 0.5000 ns passes, pulse with SDF at SS fails at 0.4980 ns (1,378 short phases; 0.4965 ns in release 1.8, 0.4973 ns in release 1.7)",,,,,,
