@@ -12,11 +12,12 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the routed layout](runs/floorplan.png)
 
-The picture is the final database (`6_final.odb`) of run `clean_c6c07db`,
-an uninterrupted `make signoff` on a fresh clone of c6c07db, drawn by
+The picture is the final database (`6_final.odb`) of run `clean_068bafe`,
+the layout run of main's repairs after release 1.8, drawn by
 `flow/floorplan_image.tcl` (the script of `make image-floorplan`) with
 wires and fill hidden and standard cells coloured by unit. The picture of
-the release 1.7 layout is `runs/floorplan.png` at 4669f14. The eight
+the release 1.7 layout is `runs/floorplan.png` at 4669f14, and that of
+release 1.8 at ee71bec. The eight
 replay RAMs stand at the east end and the twelve
 FIFO register files along the south edge, RX in the west and TX in the east.
 The port strips are the dark bands along the north edge and between the
