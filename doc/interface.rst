@@ -444,15 +444,15 @@ The crossbar cuts through only from a port at the same rate, so a TLP can
 reach the block with valid gaps. The block starts sending a TLP only once the
 TX FIFO holds enough of it to ride out the gaps that a same-rate source gives
 (see the plan, Hold rule). The first word of a TLP waits until the next word
-of the TLP is in the TX FIFO, so a valid gap after a TLP's first beat adds
-its length to that beat's latency. Beyond that the wait is bounded in pclk
-cycles, and its length follows the distance to the block's own data-valid
-gap. The link row that holds the end of a TLP does not wait for a
+of the TLP is in the TX FIFO, so a valid gap of the crossbar before the TLP's
+second word is complete adds its length to the latency of the beats in front
+of it. Beyond that the first word waits only while the TLP's first two words
+stay within the egress latency bound. The link row that holds the end of a TLP does not wait for a
 further fabric beat when none is waiting in the block's input registers. If
 the TX FIFO still runs dry inside a TLP,
 the block pads the TLP to its STP length with zero DWs, sends all ones as its
 last DW and then EDB, counts ``TX_UNDERRUN`` and discards the rest of that TLP
-as it arrives. The partner drops the nullified copy, and the replay resends
+once the padded TLP has left. The partner drops the nullified copy, and the replay resends
 the TLP whole with the same sequence number. A TLP that the fabric ends with
 ``fab_tx_end_bad`` and that runs dry is padded in the same way (all ones, not
 the inverted LCRC), counts in both ``TX_UNDERRUN`` and ``TX_NULLIFIED``, and is
@@ -714,6 +714,6 @@ output beat that carries the same DW.
   ``fab_tx_ready`` low, or more than 6.5 DWs of the same TLP still ahead of
   the beat (counted as drained at 8 x 64/65 DWs per pclk cycle from the TLP's
   first DW on the link), or the rest of a TLP that ran dry, which is read out
-  and dropped at one word a pclk cycle. A valid gap of the crossbar inside a
-  TLP is not contention, apart from a gap after a TLP's first beat (see
-  Egress from the fabric).
+  and dropped at one word a pclk cycle once the padded TLP has left. A valid
+  gap of the crossbar inside a TLP is not contention, apart from a gap before
+  a TLP's second word is complete (see Egress from the fabric).

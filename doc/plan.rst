@@ -608,47 +608,47 @@ does not push its first beats over the latency bound.
 
 - The next word must already sit in the register-file output, because a word
   that is still in the FIFO reaches the read register one cycle too late.
-- How many words are asked for behind the first depends on the cycles that
-  the first word has spent in the read register and on the distance to the
-  link's own data-valid gap (table below). The count is capped by the TLP's
-  tail, counted from its STP length, so a TLP whose tail is in goes at once.
+- Behind the first word the hold asks for the TLP's next three words,
+  capped by the TLP's tail as counted from its STP length, so a TLP whose
+  tail is in goes at once. Only two FIFO levels are read behind the
+  register-file output, so the first word of a longer TLP waits out its
+  allowance.
+- It waits only as long as the allowance below lets the first two words
+  meet the latency bound.
 - The rule applies inside a word too. The packets ahead of the new STP go
   out, and the word resumes at the STP once the hold is met.
 - A word that continues an open TLP goes out as soon as it is there.
 
-The table gives the words needed behind the first word, the one in the
-register-file output included. The gap columns count the beats after the
-one that the first word would take next.
+The latency bound sets the allowance through the first two words. On a
+quiet link the FIFO reads a word in the cycle in which the second
+synchronizer stage counts it, so an unheld word is in the read register at
+P+3 and in the port registers at P+4. With E5 to P a whole pclk, its beat
+has then taken 5 ``clk_core`` + 6 pclk, and the bound leaves two pclk
+cycles. A fabric beat fills at most one link row, and a TLP that starts on
+a quiet link keeps its fabric DW offset, so the beat that carries the first
+DW of the first or second word also completes that word, and each of the
+two words has two cycles from its own count. The second word leaves one
+cycle after the first. The first word may therefore stay two cycles in the
+read register, or one when the FIFO counted both words in the same cycle.
+The data-valid gap within the next two beats delays one of the two words
+and costs a cycle of the allowance. A beat whose first DW lies in the third
+word or later has at least 9 DWs of its TLP ahead of it when the first word
+leaves, which the interface counts as contention. A crossbar that pauses
+after a TLP's second beat keeps the third and fourth words out, and the
+first word then leaves when its allowance ends.
 
-=====================  ==================  ==================  ==================
-cycles in the          gap 1 or 2 beats    gap 3 to 32 beats   gap 33 or more
-read register          after it            after it            beats away
-=====================  ==================  ==================  ==================
-0                      1                   3                   4
-1 or more              1                   1                   1
-=====================  ==================  ==================  ==================
-
-``HOLD`` is 4, the most that the rule asks for. Only two FIFO levels are read
-behind the register-file output, so an entry of 4 waits out the cycle unless
-the TLP ends within the three words that are counted. More words are asked
-for while the gap is 33 or more beats away, because until then the link
-drains faster than a same-rate source fills. The table's row is chosen by
-flags that are registered in the cycle that loads the read register, so the
-choice stays off the path to the port registers.
-
-Once the next word is in the register-file output, the first word stays in
-the read register for at most one cycle, and for none when the gap is one or
-two beats after it. The latency bound sets that limit through the second
-word. The second word can carry the first DW of a fabric beat taken one
-``clk_core`` cycle after the first word's beat, and it leaves one pclk after
-the first word, or two when the gap falls between them or during the hold.
-With E5 to P a whole pclk, a first word that leaves at P+4 plus h cycles
-puts that beat at 5 ``clk_core`` + (7 + h + g) pclk - 1 ``clk_core``, where
-g counts the gap. That is within 5 ``clk_core`` + 8 pclk only while h + g is
-at most 1 at either rate. A crossbar that pauses after a TLP's second beat
-(not contention) keeps the third and fourth words out, and a hold of two
-cycles then put the second beat 90 ps over the bound at Gen5 and 1.07 ns over
-at Gen4.
+A first word that the FIFO counted three or more cycles before its read, or
+that may have stood third in it, had words ahead of it on the link, which
+is contention. It stays at most one cycle, and it waits for words that the
+fill flags can't show only while the gap is 33 or more beats away, because
+until then the link drains faster than a same-rate source fills. Holding
+such a word for its whole allowance left 14.4% of the link DWs idle in the
+testbench's egress packing step, against its limit of 10%, and holding it
+only for words that the flags show let 32 and 36 of 4,000 back-to-back TLPs
+with DLLP traffic run dry at Gen5. The ages of the two oldest unread words
+follow from the fill flags. The allowance, the pair flag and the queue flag
+are registered at the read or at the load, so the hold reads only registers
+besides the fill flags, as before.
 
 The hold alone did not keep a same-rate TLP from running dry. The link row
 that ends a TLP used to wait a ``clk_core`` cycle for a next fabric beat even
@@ -838,8 +838,9 @@ brought out a late Ack (design review, Q3), which ``dllp`` now schedules on
 time.
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
-its STP DW with zeros, sends all ones in its last DW and then EDB, and
-replaces the rest of that TLP with IDL as it arrives. The replay buffer still
+its STP DW with zeros, sends all ones in its last DW and then EDB, and once
+the padded TLP has left reads out the rest of that TLP at one word a pclk
+cycle and replaces it with IDL. The replay buffer still
 takes the whole TLP, so the replay can resend it. A TLP whose only missing DW
 is the EDB of a nullify gets that EDB from ``pipe_tx`` and is not counted. A
 TLP that the fabric nullifies and that runs dry earlier is padded the same

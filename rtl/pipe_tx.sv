@@ -105,8 +105,19 @@ module pipe_tx (
   // OUTPUT STATE
   state_t      state;
   logic [6:0]  slot;
-  logic        need_three;     // words the hold asks for in this cycle
-  logic        need_four;
+  logic        macro_pair;     // the FIFO counted the next word by the read of this one
+  logic        macro_queued;   // this word stood in a queue before its read
+  logic        read_queued;    // ... and the data-valid gap was 32 or fewer beats off at its load
+  logic        next_gap_far;   // the next beat is 33 or more slots ahead of the gap
+  logic [1:0]  avail_last;     // rd_avail in the last cycle
+  logic        read_last_en;   // rd_en in the last cycle
+  logic [1:0]  head_age;       // cycles since the FIFO counted its first and second unread
+  logic [1:0]  second_age;     // words after the last cycle's read, 3 for three or more
+  logic [1:0]  head_age_now;
+  logic [1:0]  second_age_now;
+  logic [1:0]  read_slack;     // more cycles that the word in the read register may wait
+  logic        gap_soon;       // the data-valid gap is one of the next two beats
+  logic        may_wait;
   logic        open;
   logic        discard;
   logic [10:0] open_rem;
@@ -172,7 +183,7 @@ module pipe_tx (
     short_two     = read_wait[1] && !rd_avail[0];
     short_three   = short_two || (read_wait[2] && !rd_avail[1]);
     hold          = read_open_new && read_wait[0] &&
-                    (!macro_valid || ((need_three || need_four) && short_three) || (need_four && read_wait[3]));
+                    (!macro_valid || (may_wait && (short_three || (!read_queued && read_wait[3]))));
 
     case (state)
       ST_DATA: begin
@@ -308,30 +319,61 @@ module pipe_tx (
   end
 
   // HOLD LENGTH
-  // More words are asked for only in the first cycle that the first word
-  // spends in the read register, and only while the link's data-valid gap is
-  // three or more beats off. The next word can carry the first DW of a fabric
-  // beat taken one clk_core cycle after the first word's, and it leaves a
-  // pclk later, or two across the gap, so any longer wait puts that beat over
-  // the latency bound when the source pauses behind it. One more word is
-  // asked for while the gap is far off, because until then the link drains
-  // faster than a same-rate source fills. The flags are registered at the
-  // load, and read_load only selects between two ready values, to keep the
-  // decode off the path to the PIPE port registers.
-  logic next_gap_soon;  // the gap is one of the two beats after the next one
-  logic next_gap_far;   // the next beat is 33 or more slots ahead of the gap
+  // Once the next word is in the macro output, the first word waits for more
+  // of its TLP only while its first two words stay within the egress latency
+  // bound. On a quiet link the FIFO reads a word in the cycle that counts it,
+  // and the word reaches the port registers two cycles later unheld. With E5
+  // to P a whole pclk the bound allows two cycles more, so the first word may
+  // wait two cycles in the read register, or one when the FIFO had counted
+  // the second word by the read of the first, since the second word leaves a
+  // cycle after the first and has the same allowance. The data-valid gap
+  // within the next two beats costs one cycle.
+  // A first word that the FIFO counted three or more cycles before its read,
+  // or that may have stood third in it, had words ahead of it on the link,
+  // which is contention. It waits at most one cycle, and only for words that
+  // the fill flags show unless the data-valid gap is 33 or more beats off,
+  // so that a backlog of TLPs does not leave a cycle idle at each STP. The
+  // ages of the two oldest unread words follow from the fill flags.
+  assign gap_soon     = slot == GAP_SLOT - 7'd1 || slot == GAP_SLOT - 7'd2;
+  assign next_gap_far = (state == ST_GRANT) ? slot < 7'd32 : (slot == GAP_SLOT || slot < 7'd31);
+  assign may_wait     = read_slack > {1'b0, gap_soon};
 
-  assign next_gap_soon = (state == ST_GRANT) ? (slot == GAP_SLOT - 7'd1 || slot == GAP_SLOT - 7'd2) :
-                                               (slot == GAP_SLOT - 7'd2 || slot == GAP_SLOT - 7'd3);
-  assign next_gap_far  = (state == ST_GRANT) ? slot < 7'd32 : (slot == GAP_SLOT || slot < 7'd31);
+  always_comb begin
+    logic kept_one;   // a word counted before this cycle is still unread
+    logic kept_two;   // two are, as far as the flags show
+
+    kept_one       = read_last_en ? avail_last[1] : avail_last[0];
+    kept_two       = !read_last_en && avail_last[1];
+    head_age_now   = !kept_one ? 2'd0 : (head_age == 2'd3) ? 2'd3 : head_age + 2'd1;
+    second_age_now = kept_two ? ((second_age == 2'd3) ? 2'd3 : second_age + 2'd1) :
+                     (read_last_en && avail_last[1]) ? 2'd3 : 2'd0;
+  end
 
   always_ff @(posedge pclk) begin
     if (!rst_n || flush) begin
-      need_three <= 1'b0;
-      need_four  <= 1'b0;
+      macro_pair   <= 1'b0;
+      macro_queued <= 1'b0;
+      read_queued  <= 1'b0;
+      read_slack   <= '0;
+      avail_last   <= '0;
+      read_last_en <= 1'b0;
+      head_age     <= '0;
+      second_age   <= '0;
     end else begin
-      need_three <= read_load && !next_gap_soon && !next_gap_far;
-      need_four  <= read_load && next_gap_far;
+      avail_last   <= rd_avail;
+      read_last_en <= rd_en;
+      head_age     <= rd_en ? second_age_now : head_age_now;
+      second_age   <= rd_en ? 2'd3 : second_age_now;
+      if (rd_en) begin
+        macro_pair   <= rd_avail[1];
+        macro_queued <= head_age_now == 2'd3;
+      end
+      if (read_load) begin
+        read_slack  <= (macro_pair || macro_queued) ? 2'd1 : 2'd2;
+        read_queued <= macro_queued && !next_gap_far;
+      end else if (read_slack != 2'd0) begin
+        read_slack <= read_slack - 2'd1;
+      end
     end
   end
 
