@@ -56,8 +56,9 @@ cover is a sign-off check stays open.
        sends logical idle when the FIFO is empty at a packet boundary.
      - ``idle_latency`` (egress bound on the first TLP after at least 100
        idle cycles, Gen5 and Gen4)
-     - passes at seeds 1 to 12 (commit 69225f2); a same-rate sweep
-       outside the bench still finds beats over the bound (B2): open
+     - passes at seeds 1 to 12 (commit 69225f2); the same-rate sweep puts
+       no judged beat over the bound (B2), and the pair of B1 is not
+       simulated: open
    * - R3
      - A same-rate source delivers 0.875 beats per core cycle, so a 4 KB TLP
        reaches egress with about 18 valid gaps. Nullifying a TLP on any gap
@@ -221,8 +222,8 @@ cover is a sign-off check stays open.
        link at its own fabric DW offset.
      - ``cut_through`` (no underrun at the same rate), ``idle_latency`` and
        every run (egress bound with the delay)
-     - passes at seeds 1 to 12 (commit 69225f2); sweep misses under B2
-       and B3: open
+     - passes at seeds 1 to 12 (commit 69225f2); the late part of the
+       same-rate sweep still runs TLPs dry (B3): open
    * - S3
      - The replay timer ran during Recovery. It could expire there, step
        REPLAY_NUM to a rollover, and the rollover requested Recovery again,
@@ -394,9 +395,9 @@ findings follow, with what was done about each.
        bound at either rate.
      - ``scripts/same_rate_sweep.sh`` in ``make signoff`` (sweep below);
        ``idle_latency`` at seeds 1 to 12
-     - no beat over the bound in the sweep with the slot 62 release, but
-       the sweep still fails on the TLPs of B3, listed in
-       ``signoff/pending``: open
+     - no judged beat over the bound in the sweep's isolated and
+       back-to-back parts with the hold of Q4 (run ``sweep_6281d1a``,
+       worst on the bound): fixed
    * - B3
      - With HOLD = 3 a same-rate source that is one gearbox gap late empties
        the TX FIFO, so a TLP offered at the link rate underruns and waits
@@ -419,11 +420,11 @@ findings follow, with what was done about each.
        ``pipe_tx`` can know it.
      - ``idle_latency`` at seeds 1 to 12, every run at seeds 1 to 12,
        ``scripts/same_rate_sweep.sh`` (sweep below)
-     - fixed for ``idle_latency``, but in the sweep up to 24 TLPs of 200
-       DWs or more run dry at Gen5 and up to 17 of 520 and 1,029 DWs at
-       Gen4, unchanged by the slot 62 release of B2, listed in
-       ``signoff/pending``. Each has a release that meets both rules, which
-       only a hold that knows the source's later arrivals could choose: open
+     - with the hold of Q4 no TLP runs dry in the sweep's isolated and
+       back-to-back parts (run ``sweep_6281d1a``); with each beat up to two
+       pclk cycles late (the late part, which ``make signoff`` does not run)
+       630 and 599 of 20,160 isolated TLPs run dry at Gen5 and 311 and 312
+       of 40,320 at Gen4: open
    * - B4
      - Room counted from the write pointer by STP length would let a TLP
        placed at its fabric offset overwrite the oldest unacknowledged STP
@@ -647,9 +648,9 @@ them. It gives the figures below, first for the tail row and bounded hold
      - 0
      - 17
 
-Every TLP that runs dry is 200 DWs or longer at Gen5 and 520 DWs or longer
-at Gen4. The Hold rule section of the plan traces one such TLP and gives the
-cause. B1 to B3 close only when this sweep passes.
+Every TLP that ran dry with these holds is 200 DWs or longer at Gen5 and
+520 DWs or longer at Gen4. With the hold of Q4 none runs dry in the sweep's
+isolated and back-to-back parts.
 
 Release window of the failing TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1292,8 +1293,8 @@ Faults found at the ports after release 1.8
 -------------------------------------------
 
 Simulation at the ports found two more cases in the release 1.8 RTL, and the
-same-rate sweep found a third once the hold had changed. Each fix came with a
-testbench check that fails on the earlier RTL.
+same-rate sweep found a third and a fourth once the hold had changed. Each
+fix came with a testbench check that fails on the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1326,9 +1327,8 @@ testbench check that fails on the earlier RTL.
        cycles while the third and fourth words did not come, and the second
        word left that much later.
      - high
-     - The hold asks for more words only in the first cycle of the first
-       word in the read register, and not when the data-valid gap is one or
-       two beats after it (plan, Hold rule).
+     - The hold lets the first word wait only as long as the first two
+       words meet the bound (Q4, plan, Hold rule).
      - ``second_beat_gap`` in ``idle_latency`` at Gen5 and Gen4
      - passes on RTL
    * - Q3
@@ -1341,4 +1341,23 @@ testbench check that fails on the earlier RTL.
      - The timer starts at that cycle's pclk ticks.
      - the order rule of the link partner in the ``dllp`` part of
        ``scripts/same_rate_sweep.sh`` (Gen4, seed 1)
+     - passes on RTL
+   * - Q4
+     - The first repair of Q2 let every first word wait at most one cycle,
+       none with the data-valid gap one or two beats off. That limit holds
+       only when the FIFO counts the second word in the same cycle as the
+       first, and with it 101 and 105 of 20,160 isolated same-rate TLPs ran
+       dry at Gen5 and 34 and 36 of 40,320 at Gen4 (seeds 1 and 2), against
+       24, 21, 11 and 17 with the hold of release 1.8.
+     - high
+     - The first word waits until its allowance ends: two cycles in the read
+       register from a read in the cycle that counts it, one when the second
+       word was counted with it, a cycle less with the data-valid gap within
+       two beats. A first word that stood in a queue waits at most one cycle
+       (plan, Hold rule).
+     - the isolated, quiet and dllp parts of
+       ``scripts/same_rate_sweep.sh`` in ``make signoff``: no TLP dry and
+       no judged beat over the bound at seeds 1 and 2 (fail on the RTL
+       before); ``second_beat_gap``; the egress packing step of
+       ``cut_through``
      - passes on RTL

@@ -681,14 +681,13 @@ offset start leaves it fewer DWs in hand. A TLP placed at DW 6 has only 2 DWs
 in its first word, and the first word and three more cover 26 DWs instead of
 up to 32.
 
-With the offset start and the hold table that came before the present one,
-``idle_latency`` passed at seeds 1 to 12, where it had failed at eight of
-them with the earlier hold and row rule, and every other run passed at seeds
-1 to 12 as well. A 5-DW TLP followed by a 40 or 200-DW TLP at fabric DW 6,
-offered at full pace over every clock phase, put no beat over the bound, and
-its worst beat took 97.8% of it at Gen5 and 95.6% at Gen4. With the present
-table the twelve runs pass, ``idle_latency`` with its ``second_beat_gap``
-step.
+With the offset start, ``idle_latency`` passed at seeds 1 to 12, where it
+had failed at eight of them with an earlier hold and row rule. A 5-DW TLP
+followed by a 40 or 200-DW TLP at fabric DW 6, offered at full pace over
+every clock phase, put no beat over the bound with a hold of up to two
+cycles, and its worst beat took 97.8% of it at Gen5 and 95.6% at Gen4. With
+the present hold the twelve runs pass, ``idle_latency`` with its
+``second_beat_gap`` step (run ``bench_6281d1a``).
 
 A sweep of isolated TLPs from a same-rate source gives the rest. The source
 follows the testbench's gap pattern (7 beats in 8 ``clk_core`` cycles at
@@ -722,120 +721,42 @@ alone, 553 TLPs still ran dry at Gen5 seed 2.
 The sweep is now the bench's ``same_rate_sweep`` test, run by
 ``scripts/same_rate_sweep.sh`` in ``make signoff`` (see the testbench note).
 It judges every beat of every length by the interface's rule, and it does not
-judge the TLP that follows one that ran dry. The four simulations take
-about 220 s of CPU time and the build about 150 s, so a run on 2 free cores
-takes about 5 minutes. The figures below come from
-``scripts/same_rate_sweep.sh``, with the earlier table (and its slot 62
-release) on the RTL of release 1.8 and with the present table in run
-``sweep_515ae74``.
+judge the TLP that follows one that ran dry. Its quiet and dllp parts offer
+4,000 TLPs of 100 to 1,029 DWs back to back at Gen5 and 2,000 at Gen4, each
+beat up to two pclk cycles late, without and with Acks and UpdateFCs falling
+due. The late part, which ``make signoff`` does not run, offers the isolated
+TLPs with each beat 0 to 2 ``clk_core`` cycles late at Gen5 and 0 to 4 at
+Gen4, never ahead of the beat before it. The figures below come from run
+``sweep_6281d1a`` (present hold) and ``sweep_515ae74`` (the hold before it,
+which let every first word wait at most one cycle).
 
-=====  ====  ===========  =======  =============  ===================  ===========
-rate   seed  hold table   TLPs     beats judged   over the bound       TLPs that
-                                                  (worst)              ran dry
-=====  ====  ===========  =======  =============  ===================  ===========
-Gen5   1     earlier      20,160   34,886         0 (12.330 ns)        24
-Gen5   1     present      20,160   34,516         0 (12.175 ns)        101
-Gen5   2     earlier      20,160   34,939         0 (12.435 ns)        21
-Gen5   2     present      20,160   34,494         0 (12.185 ns)        105
-Gen4   1     earlier      40,320   70,063         0 (20.445 ns)        11
-Gen4   1     present      40,320   69,917         0 (19.110 ns)        34
-Gen4   2     earlier      40,320   70,008         0 (20.431 ns)        17
-Gen4   2     present      40,320   69,903         0 (19.092 ns)        36
-=====  ====  ===========  =======  =============  ===================  ===========
+=====  ====  ========  ===================  ===============  ==============
+rate   seed  hold      isolated: over the   isolated: TLPs   late: TLPs dry,
+                       bound (worst)        that ran dry     beats over
+=====  ====  ========  ===================  ===============  ==============
+Gen5   1     before    0 (12.175 ns)        101              2,659, 111
+Gen5   1     present   0 (12.445 ns)        0                630, 150
+Gen5   2     before    0 (12.185 ns)        105              2,598, 116
+Gen5   2     present   0 (12.445 ns)        0                599, 164
+Gen4   1     before    0 (19.110 ns)        34               3,638, 70
+Gen4   1     present   0 (20.445 ns)        0                311, 79
+Gen4   2     before    0 (19.092 ns)        36               3,604, 82
+Gen4   2     present   0 (20.444 ns)        0                312, 91
+=====  ====  ========  ===================  ===============  ==============
 
-No judged beat is over the bound, and the worst beat now has 0.26 ns of margin
-at Gen5 and 1.33 ns at Gen4. The hold no longer takes a second cycle while the
-gap is far off, so more long TLPs run dry: up to 105 at Gen5, every one of 200
-DWs or more, and up to 36 of 520 and 1,029 DWs at Gen4. A long same-rate TLP
-can therefore still run dry and cost a Nak round trip. Rows B2 and B3 of the
-design review stay open, and ``same_rate_sweep`` stands in
-``signoff/pending``.
-
-The gap pattern never pauses long enough to reach the case that the earlier
-table failed. In a trial with a scratch crossbar pattern that was not kept, a
-gap of 2 to 16 cycles after the second or third beat of a TLP, at every
-fabric offset and 36 start times, put 78 to 356 beats over the bound per rate
-and seed with the earlier table (worst 12.556 and 21.556 ns) and none with
-the present one (worst 11.556 and 19.556 ns). The testbench keeps the case of
-a 12-cycle gap after the second beat as the ``second_beat_gap`` step.
-
-A trace of a 1,029-DW TLP that ran dry at Gen5 shows the mechanism of the long
-underruns. The TLP started 10 slots after the link's data-valid gap, so the
-hold used its far-gap column and let the first word go after one cycle in the
-read register, with its first DW 10.5 ns after the take. Its pointer had been
-sampled only 70 ps after the write, so the first word was as early as the
-crossing allows, and the words behind it had arrived bunched, ahead of the
-source's next gap. Until the next data-valid gap, 55 words later, the link
-sends a word every pclk while the source delivers one every 1.016 ns, so the
-link gains 0.87 ns on the source. A model of the pipeline fitted to the trace
-puts the first empty read near word 46, and with one more cycle of hold it
-finds no empty read and the first DW at 11.5 ns, inside the bound. The hold
-counts words, and words that arrive bunched satisfy the count before the lead
-in time is there.
-
-We tried that cycle in the RTL. In the far-gap column the first word waits a
-second cycle unless the word behind it was already visible when it was read,
-which marks a crossing that took nearly a whole pclk and would put the second
-fabric beat over the bound. At Gen5 the TLPs that ran dry fell from 24 and 21
-to 13 and 7, the beats over the bound stayed at 0 and 2, and the worst judged
-beat at seed 1 rose from 12.330 ns to 12.444 ns, on the bound itself. The
-beats that only the testbench's rule asserts rose from 3 and 2 to 74 and 31.
-The twelve runs still passed at seeds 1 to 3, with line rate 99.26%, but any
-run that met such a phase would fail. The change closes nothing, so it was not
-kept.
-
-A hold that meets both rules must know when words arrive that are still far
-off. With the earlier table, every TLP that failed the sweep had a release of
-its first word that met both, one pclk later for a TLP that ran dry and one
-pclk earlier for one over the bound. For a TLP that ran dry the word that
-decided it was its 22nd to 127th, and its fabric beat arrived 12.6 to 242 ns
-after the hold must decide (see the design review, Release window of the
-failing TLPs). ``tx_gen`` sees a fabric beat only five ``clk_core`` cycles
-before its word is written, about seven words ahead of what the TX FIFO shows.
-No hold that looks only at the words seen, the cycles waited and the class of
-the gap meets the bound in every case.
-
-Two more weaknesses remain. From its second cycle in the read register, the
-hold lets a TLP go with only its next word in hand, so a source slower than
-the link rate runs dry sooner than with the three-word hold. The hold was
-also fitted to a source that keeps exactly to the gap pattern, while a
-same-rate source delivers its beats up to two pclk cycles late from the
-crossings on its way. The sweep's late part offers the isolated TLPs with
-each beat 0 to 2 ``clk_core`` cycles late at Gen5 and 0 to 4 at Gen4, never
-ahead of the beat before it.
-
-=====  ====  ===========  =============  ===================  ===========
-rate   seed  hold table   beats judged   over the bound       TLPs that
-                                         (worst)              ran dry
-=====  ====  ===========  =============  ===================  ===========
-Gen5   1     earlier      30,016         165 (13.878 ns)      1,745
-Gen5   1     present      28,127         111 (13.976 ns)      2,659
-Gen5   2     earlier      30,143         182 (13.926 ns)      1,685
-Gen5   2     present      28,110         116 (13.980 ns)      2,598
-Gen4   1     earlier      62,357         261 (22.596 ns)      2,337
-Gen4   1     present      59,405         70 (22.596 ns)       3,638
-Gen4   2     earlier      62,386         271 (22.405 ns)      2,313
-Gen4   2     present      59,339         82 (22.588 ns)       3,604
-=====  ====  ===========  =============  ===================  ===========
-
-With the earlier table 25 to 184 of these beats carried a later DW than
-DW 0, which is the fault that the budget above removes. With the present
-table every beat over the bound carries DW 0 of its TLP, and at seed 1 each
-of them (111 at Gen5, 70 at Gen4) is followed by a crossbar gap. The
-interface counts a gap after a TLP's first beat as contention, but the
-sweep's judge does not leave these beats out.
-
-The sweep's quiet and dllp parts offer 4,000 TLPs of 100 to 1,029 DWs back
-to back at Gen5 and 2,000 at Gen4, with the same lateness, without and with
-Acks and UpdateFCs falling due. Before the DLLP holes went to the first
-packet boundary, 261 and 278 of them ran dry at Gen5 with DLLP traffic
-(7.0% and 7.2% of those of 200 DWs or more), 0 and 1 without, and none at
-Gen4. Now only the first TLP of a run, which starts on a quiet link, runs
-dry: 1 at each seed at Gen5 with DLLP traffic, 0 and 1 without, and 1 at
-seed 1 at Gen4 in both parts (none with the earlier table), and a second
-one at Gen5 seed 2 with DLLP traffic. At Gen4 seed 1 that replay also
-brought out a late Ack (design review, Q3), which ``dllp`` now schedules on
-time.
+No isolated TLP runs dry and no judged beat is over the bound, and no TLP of
+the quiet and dllp parts runs dry. The worst judged beat sits on the bound,
+as the allowance allows: 12.445 ns at Gen5 and 20.445 ns at Gen4 with the
+testbench's ``clk_core`` of 889 ps. Beats with more than 6.5 DWs ahead that
+only the testbench's stricter rule would assert rose from 0 to 1,070 and
+1,156 at Gen5 and to 7,807 and 7,704 at Gen4, since the longer hold delays
+the beats behind the second word too. With late beats, TLPs still run dry,
+and every judged beat over the bound carries DW 0 of its TLP, whose first
+word waited for a second word that came late. The interface counts a gap
+before the second word is complete as contention, but the sweep's judge
+does not leave these beats out. A hold that looks only at the words in the FIFO can't see how late
+the source's later beats will be (design review, Release window of the
+failing TLPs).
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and once

@@ -1861,8 +1861,9 @@ Gaps
   event is launched two to four cycles after the verdict beat.
 - The isolated part of the same-rate sweep offers its beats on the pattern
   itself, without the lateness of the back-to-back parts. Neither it nor the
-  late part excuses a valid gap after a TLP's first beat, so the late part
-  counts some first beats over the bound that the interface allows.
+  late part excuses a valid gap before a TLP's second word is complete, so
+  the late part counts some first beats over the bound that the interface
+  allows.
 - Back to back at Gen5, a beat comes early against its slot only after a
   free cycle of the pattern, so a run offers few stretches in which the beats
   are on time and then turn late. Only the first TLP of a back-to-back run

@@ -203,3 +203,9 @@ own_rtl_a5f9151,a5f9151,"the RTL-only own scripts of make signoff by hand on mai
 clean_068bafe_eco,3fab1de,"ECO of make signoff of clean_068bafe, redone from its routed database on a checkout of 3fab1de (8 threads on cores 7 to 14, 06:44 to 08:08 UTC): hold at FF -12.1 to +7.0 ps in gen5 (220 cells) and -0.9 to +8.0 ps in shift (29), setup session -8.2 ps before; route attempt 1 routed 3,533 open nets to 0 violations without a DRT-1231 stop (about 20 minutes), setup -4.6 ps after; recheck 6 and 6 cells, hold +8.0 ps at FF in gen5 and shift, recheck route attempt 1 clean; threshold-voltage session 9 cells, -4.6 to +2.3 ps; stage 5_3_9_flop 8 cells to SLVT, +7.5 ps; FF hold 8.0 ps in gen5 and shift",-4.6,-4.6,8.0,,0,
 clean_068bafe_final,3fab1de,"final database of clean_068bafe (08:08 UTC): setup +7.5 ps at SS in gen5 and gen4 (u_tx_gen.run_data[111], 15 levels), +62.8 ps in shift, hold +23.5 ps at SS",7.5,0.0,23.5,,,
 own_layout_clean_068bafe,3fab1de,"the layout scripts of make signoff by hand on the final database of clean_068bafe beside its sign-off (cores 0 to 6): check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 304.5, pclk 300.4, clk_cfg 292.7 ps, skew 65.5, 49.4, 10.6 ps), check_shares passes (SLVT 9.3%, 7,817 of 84,269; utilization 53.8% at the start, 64.0% placed), scan_shift passes (16 chains), pulse without delays 0.5000 ns passes, pulse with SDF at SS fails at 0.4980 ns (1,378 short phases; 0.4965 ns in release 1.8, 0.4973 ns in release 1.7)",,,,,,
+clean_068bafe_signoff,3fab1de,"signoff run --record in make signoff of clean_068bafe (08:08 to 09:00 UTC, -j 8 on cores 7 to 14): SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants (25 of 30, its tool row); setup +7.5 ps at SS in gen5 and gen4 (u_tx_gen.run_data[111]), +62.8 ps in shift; output setup +21.6 ps at SS (pipe_tx_data[122]); hold +8.0 ps at FF (u_pipe_tx.read_data[29] to pipe_tx_data[100]), +23.5 ps at SS; slew 0 pins over (worst 0.2863 ns at SS); IR 1.10% VDD (7.69 mV), 0.94% VSS; power 177.9 mW; 84,269 cells placed, 67,310 synthesized; lines 99.6%, branches 98.8%; line rate 99.28%; drc, lvs, rtl, equiv, gatesim, bench pass",7.5,,8.0,,0,
+own_rest_clean_068bafe,3fab1de,"the other own scripts of make signoff by hand on the final database of clean_068bafe beside its sign-off (cores 0 to 6): check_views passes (19 sessions), its eight bad views fail as they must, four_state passes, four_state_cases, flush_dip, check_cases, scan_shift_cases and rate_change_pulse_cases fail on their bad inputs as they must",,,,,,
+own_make_clean_068bafe,3fab1de,"the serial pass over the own scripts in make signoff of clean_068bafe (09:00 to 10:07 UTC): every script passes but rate_change_pulse_sdf (0.4980 ns) and same_rate_sweep (101/105 and 34/36 isolated TLPs dry), both listed; the 87 proofs of tests/equiv pass and their cases fail as they must; make signoff exits 1 on those two rows",,,,,,
+hold_trials_6281d1a,6281d1a,"scripts/same_rate_sweep.sh and the bench's cut_through run on variants of the new hold before 6281d1a (cores 0 to 14): with a queued first word held for its whole allowance the egress packing step left 1,616 of 11,208 link DWs idle (limit 10%, 808 on 068bafe); with it held only for words that the fill flags show, 32 and 36 of 4,000 back-to-back TLPs with DLLP traffic ran dry at Gen5 (1 and 2 on 068bafe), also with a queue read as three cycles old instead of two; the hold of 6281d1a gives 840 idle DWs and none dry",,,,,,
+sweep_6281d1a,6281d1a,"scripts/same_rate_sweep.sh --parts 'isolated quiet dllp late' on the RTL of 6281d1a (6 jobs on cores 0 to 5, 5m42s): isolated 0 of 20,160 dry at Gen5 and 0 of 40,320 at Gen4, seeds 1 and 2, no judged beat over the bound (worst 12.445 ns against 12.4445 and 20.445/20.444 ns against 20.4445, on the bound with the testbench's 889 ps clk_core; 1,070/1,156 and 7,807/7,704 beats over it that only the testbench's rule asserts); quiet and dllp parts 0 dry; late part 630/599 and 311/312 dry with 150/164 and 79/91 judged first beats over (2,659/2,598 and 3,638/3,604 dry with 111/116 and 70/82 over on 068bafe); the default parts pass, against 101/105 and 34/36 dry on 068bafe (sweep_515ae74)",,,,,,
+bench_6281d1a,6281d1a,"signoff run --only bench -j 6 on 6281d1a (cores 6 to 11): 18 of 18 items pass, line rate 99.28%; the cut_through run's egress packing step 840 idle of 11,175 link DWs; scripts/one_slot_bench.sh passes (0 of 1,294 whole TLPs dry, fill 71.04%, UpdateFC every cycle); tests/cases/lone_first_word_case.sh with the patch regenerated for the new hold line fails at the step that stops the source after the first beat, as it must; pipe_tx_open_rem.sby passes, equiv_pipe_tx_edb_late and equiv_pipe_tx_null_no_edb fail as they must",,,,,,

@@ -40,16 +40,29 @@ brings the start utilization to 53.8% on the fixed outline (the floorplan
 check passes, and the `floorplan_utilization` row is gone), M8 power pairs
 come every 5.4 um instead of 10.8 um, and the two pclk mux gates stay RVT to
 shorten the rise-fall difference at the mux output. A `make signoff` on a
-fresh clone of 068bafe, the present design and flow, is running (run
-`clean_068bafe`, 8 threads on cores 7 to 14, from 04:04 UTC): its global
-route has no overflow and reads setup -24.8 ps at SS before the ECO
-(`clean_068bafe_grt`), and its detailed route ended at 0 violations. Its
-ECO route step stopped at once in `grt::have_routes` (`map::at`) on a route
-input whose unrouted nets all have guides, so the flow now counts the guides
-in the database (3fab1de), and the run goes on from its routed database on
-a checkout of 3fab1de, whose design and flow differ from 068bafe only there
-(`clean_068bafe_eco_first`). Until that run ends, the layout figures in the
-targets table are those of release 1.8, and each row names its run.
+fresh clone of 068bafe (run `clean_068bafe`) gave `SIGNOFF OPEN chert_dll
+(not signed off): 26 passed; open: mutants`, with setup +7.5 ps at SS, hold
++8.0 ps at FF, no pin over the slew limit and IR drop 1.10% on VDD
+(`clean_068bafe_signoff`), and its own pass failed only on the listed rows
+`rate_change_pulse_sdf` (0.4980 ns) and `same_rate_sweep`
+(`own_make_clean_068bafe`). Its ECO route step had stopped at once in
+`grt::have_routes` (`map::at`) on a route input whose unrouted nets all have
+guides, so the flow now counts the guides in the database (3fab1de), and
+the run went on from its routed database on a checkout of 3fab1de, whose
+design and flow differ from 068bafe only there (`clean_068bafe_eco_first`,
+`clean_068bafe_eco`).
+
+Main then replaces the egress hold (design review, Q4): the first word of a
+TLP waits as long as its first two words meet the egress bound, two cycles
+in the read register at most, where the hold of 068bafe let it wait one.
+The same-rate sweep's isolated and back-to-back parts then run no TLP dry
+and put no judged beat over the bound at either rate (`sweep_6281d1a`),
+where 068bafe ran 101 and 105 of 20,160 isolated TLPs dry at Gen5 and 34
+and 36 of 40,320 at Gen4, so the `same_rate_sweep` row is gone from
+`signoff/pending`. A `make signoff` on a fresh clone of 6281d1a is running
+(run `clean_6281d1a`, 8 threads on cores 7 to 14, from 21:22 UTC). Until it
+ends, the layout figures in the targets table are those of release 1.8, and
+each row names its run.
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
@@ -157,8 +170,8 @@ Targets and results
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
 | line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts (worst 12.185 ns against 12.444 ns at Gen5, 19.110 ns against 20.444 ns at Gen4); the late part puts 70 to 116 first beats followed by a crossbar gap over it (open items) | bench at a5f9151; `scripts/same_rate_sweep.sh` in `sweep_515ae74` |
-| no underrun from a same-rate source | none | missed (open): isolated TLPs on the gap pattern, 101 and 105 of 20,160 run dry at Gen5, 34 and 36 of 40,320 at Gen4 (seeds 1 and 2; 24, 21, 11 and 17 in release 1.8, whose hold broke the egress bound); TLPs of 100 to 1,029 DWs back to back, 1 or 2 of 4,000 at Gen5, 0 or 1 of 2,000 at Gen4, each the first of a run; with each beat up to two pclk cycles late, isolated TLPs 2,659 and 2,598 at Gen5 and 3,638 and 3,604 at Gen4 | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_515ae74` |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core); the late part puts 79 to 164 first beats whose second word came late over it (open items) | bench in `bench_6281d1a`; `scripts/same_rate_sweep.sh` in `sweep_6281d1a`, 6281d1a |
+| no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_6281d1a`, 6281d1a |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
@@ -252,8 +265,8 @@ review, Three packet starts in a replay buffer row), and `dllp`, `tx_gen`,
 `tx_mux`, `regs` and `clk_cfg_gate` for faults P1 to P7, each shown by a
 testbench check that fails on the release RTL (design review, Faults found
 at the ports after release 1.7). After release 1.8, `dllp`, `tx_mux` and
-`pipe_tx` changed for faults Q1 to Q3, the first two shown by testbench
-checks that fail on the release RTL and the third by the same-rate sweep
+`pipe_tx` changed for faults Q1 to Q4, the first two shown by testbench
+checks that fail on the release RTL and the last two by the same-rate sweep
 (design review, Faults found at the ports after release 1.8). The outline is
 fixed with it: die 220.32 x 138.78 um (30,576 um2), core 218.16 x 136.62 um
 (29,805 um2).
@@ -426,7 +439,9 @@ own.
   `SIGNOFF OPEN` on the mutants tool row below, and the same-rate sweep,
   the rate-change pulse with SDF and the start utilization fail on their
   rows. The layout run of main's repairs after release 1.8,
-  `clean_068bafe`, has not ended.
+  `clean_068bafe`, is `SIGNOFF OPEN` on the same tool row and fails the
+  pulse and the sweep as listed. The layout run of the present design,
+  `clean_6281d1a`, has not ended.
 - Setup margins of release 1.8 are thin and placement decides them: +9.4 ps
   at SS only after the last ECO stage swapped nine cells to SLVT (-0.6 ps
   before it), with `fab_tx_ready` (14 levels from fabric inputs that arrive
@@ -490,23 +505,27 @@ own.
   stage; every OR2 falls later than it rises, and three other output stages
   missed (record Closure by class). RTL and the netlist without delays read
   0.500 ns.
-- `same_rate_sweep`: on the gap pattern no beat is over the egress bound
-  (worst 12.185 ns at Gen5, 19.110 ns at Gen4), but 101 and 105 long
-  isolated TLPs run the TX FIFO dry at Gen5 and 34 and 36 at Gen4, and are
-  replayed (`sweep_515ae74`). The hold keeps a first word at most one cycle,
-  because a longer hold put the second beat over the egress bound when the
-  source paused after it (design review, Q2), and release 1.8's longer hold
-  ran dry 24, 21, 11 and 17 times. Long TLPs back to back run dry only as
-  the first TLP of a run on a quiet link. With each beat up to two pclk
-  cycles late, isolated TLPs run dry far more often (2,659 and 2,598 of
-  20,160 at Gen5, 3,638 and 3,604 of 40,320 at Gen4), and 70 to 116 judged
-  beats are over the bound (worst 13.980 ns at Gen5, 22.596 ns at Gen4),
-  every one the first beat of a TLP with a crossbar gap after it, which the
-  interface counts as contention but the sweep's judge does not leave out
-  (the late part runs outside `make signoff`). Design review B2 and B3 stay
-  open. The bound and the no-underrun rule conflict for any hold that
-  decides from what has arrived (design review, Release window of the
-  failing TLPs).
+- Same-rate source with late beats (own, weakness): the sweep's late part,
+  which `make signoff` does not run, offers the isolated TLPs with each beat
+  up to two pclk cycles late. 630 and 599 of 20,160 run dry at Gen5 and 311
+  and 312 of 40,320 at Gen4, and are replayed, and 150 and 164 judged beats
+  at Gen5 and 79 and 91 at Gen4 are over the egress bound (worst 13.926 and
+  22.615 ns), every one DW 0 of a TLP whose first word waited for a second
+  word that came late, which the interface counts as contention but the
+  sweep's judge does not leave out (`sweep_6281d1a`; 2,659, 2,598, 3,638
+  and 3,604 dry on 068bafe). A hold that decides from what has arrived
+  can't see how late later beats will be (design review, Release window of
+  the failing TLPs). Design review B3 stays open.
+- Egress latency margin (own, weakness): the hold lets the first two words
+  use the whole allowance that the bound leaves at the worst clock phase,
+  so the worst judged beat of the sweep sits on the bound. A TLP whose
+  first row is complete only with its second fabric beat (design review,
+  B1: an STP left in the open row stops the offset start) has its first
+  beat one `clk_core` cycle later than the allowance assumes, so with the
+  whole allowance used and the worst phase that beat can be up to one
+  `clk_core` cycle over the bound. This follows from the derivation and has
+  not been simulated; no testbench run offers that pair at the same-rate
+  pace.
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 64 proofs in `tests/equiv`, each group with a case that weakens one
   fact and fails (testbench plan, mutant survivors). The stream rules are
