@@ -209,3 +209,6 @@ own_make_clean_068bafe,3fab1de,"the serial pass over the own scripts in make sig
 hold_trials_6281d1a,6281d1a,"scripts/same_rate_sweep.sh and the bench's cut_through run on variants of the new hold before 6281d1a (cores 0 to 14): with a queued first word held for its whole allowance the egress packing step left 1,616 of 11,208 link DWs idle (limit 10%, 808 on 068bafe); with it held only for words that the fill flags show, 32 and 36 of 4,000 back-to-back TLPs with DLLP traffic ran dry at Gen5 (1 and 2 on 068bafe), also with a queue read as three cycles old instead of two; the hold of 6281d1a gives 840 idle DWs and none dry",,,,,,
 sweep_6281d1a,6281d1a,"scripts/same_rate_sweep.sh --parts 'isolated quiet dllp late' on the RTL of 6281d1a (6 jobs on cores 0 to 5, 5m42s): isolated 0 of 20,160 dry at Gen5 and 0 of 40,320 at Gen4, seeds 1 and 2, no judged beat over the bound (worst 12.445 ns against 12.4445 and 20.445/20.444 ns against 20.4445, on the bound with the testbench's 889 ps clk_core; 1,070/1,156 and 7,807/7,704 beats over it that only the testbench's rule asserts); quiet and dllp parts 0 dry; late part 630/599 and 311/312 dry with 150/164 and 79/91 judged first beats over (2,659/2,598 and 3,638/3,604 dry with 111/116 and 70/82 over on 068bafe); the default parts pass, against 101/105 and 34/36 dry on 068bafe (sweep_515ae74)",,,,,,
 bench_6281d1a,6281d1a,"signoff run --only bench -j 6 on 6281d1a (cores 6 to 11): 18 of 18 items pass, line rate 99.28%; the cut_through run's egress packing step 840 idle of 11,175 link DWs; scripts/one_slot_bench.sh passes (0 of 1,294 whole TLPs dry, fill 71.04%, UpdateFC every cycle); tests/cases/lone_first_word_case.sh with the patch regenerated for the new hold line fails at the step that stops the source after the first beat, as it must; pipe_tx_open_rem.sby passes, equiv_pipe_tx_edb_late and equiv_pipe_tx_null_no_edb fail as they must",,,,,,
+mutants_6281d1a,6281d1a,"signoff run --only mutants -j 4 on 6281d1a (signoff 1.6d, cores 0 to 3, 7 minutes), the tool row tried again: 25 of 30 caught, the same five survivors (pipe_tx.sv:264, tx_mux.sv:286, rx_fifo.sv:64, rx_check.sv:200, tx_gen.sv:768)",,,,,,
+equiv_6281d1a,6281d1a,"JOBS=3 tests/equiv/run.sh on 6281d1a (cores 4 to 6, 46 minutes, beside the layout run): 87 proofs pass, 76 cases fail as they must",,,,,,
+own_rtl_6281d1a,6281d1a,"the RTL-only own scripts of make signoff by hand on the clone of 6281d1a (cores 0 to 3): four_state passes, four_state_cases and flush_dip fail on their bad inputs as they must; check_cases needs the final database and was moved to the layout scripts",,,,,,
