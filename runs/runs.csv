@@ -212,3 +212,9 @@ bench_6281d1a,6281d1a,"signoff run --only bench -j 6 on 6281d1a (cores 6 to 11):
 mutants_6281d1a,6281d1a,"signoff run --only mutants -j 4 on 6281d1a (signoff 1.6d, cores 0 to 3, 7 minutes), the tool row tried again: 25 of 30 caught, the same five survivors (pipe_tx.sv:264, tx_mux.sv:286, rx_fifo.sv:64, rx_check.sv:200, tx_gen.sv:768)",,,,,,
 equiv_6281d1a,6281d1a,"JOBS=3 tests/equiv/run.sh on 6281d1a (cores 4 to 6, 46 minutes, beside the layout run): 87 proofs pass, 76 cases fail as they must",,,,,,
 own_rtl_6281d1a,6281d1a,"the RTL-only own scripts of make signoff by hand on the clone of 6281d1a (cores 0 to 3): four_state passes, four_state_cases and flush_dip fail on their bad inputs as they must; check_cases needs the final database and was moved to the layout scripts",,,,,,
+clean_6281d1a_grt,6281d1a,"global route in make signoff on a fresh clone of 6281d1a, after slew repair (8 threads on cores 7 to 14, 21:22 to 22:14 UTC): synthesis 66,919 cells with 1,971 buffers, floorplan start utilization 53.7% (effective), no overflow (30.96% of the routing resource used); setup at SS -6.1 ps (tns -28.1) on clone enables of u_tx_gen.g_row_dw[6].u_gate, 32 levels from u_replay; hold +13.3 ps",-6.1,-28.1,13.3,0,,
+clean_6281d1a_route,6281d1a,detailed route in make signoff of clean_6281d1a (22:14 to 23:01 UTC): 0 violations,,,,,0,
+clean_6281d1a_eco,6281d1a,"ECO of make signoff of clean_6281d1a (23:01 to 00:24 UTC): hold at FF -16.2 to +6.4 ps in gen5 (196 cells) and -0.4 to +8.0 ps in shift (10 cells), SS shift hold +22.4 ps; setup session -19.6 ps (tns -223.9) before, 22 cells inserted, 85 resized; route attempt 1 stopped on DRT-1231 at u_tx_gen.em_data[197]/SE, attempt 2 routed 3,185 open nets to 0 violations, setup +1.7 ps after; recheck 1 and 2 cells, hold +8.0 ps at FF in gen5 and shift, recheck route attempt 1 clean (5 nets); threshold-voltage session 25 cells to SLVT, +1.7 to +7.3 ps; stage 5_3_9_flop 0 cells (FF hold 8.0 ps in gen5 and shift)",1.7,0.0,8.0,,0,
+clean_6281d1a_final,6281d1a,"final database of clean_6281d1a (00:27 UTC): setup +7.3 ps at SS in gen5 (u_tx_gen.em_data[252], 22 levels), hold +22.4 ps at SS; runs/floorplan.png is drawn from it by flow/floorplan_image.tcl",7.3,0.0,22.4,,,
+own_pulse_rtl_6281d1a,6281d1a,scripts/rate_change_pulse.sh on the RTL of 6281d1a (cores 0 to 3): passes (every phase 0.5000 ns),,,,,,
+ci_1fefeed,1fefeed,".ci/run on a fresh clone of 1fefeed with an empty HOME (cores 0 to 6, beside the layout run): all steps passed in 1,242 s",,,,,,

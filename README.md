@@ -12,8 +12,8 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 
 ![floorplan of the routed layout](runs/floorplan.png)
 
-The picture is the final database (`6_final.odb`) of run `clean_068bafe`,
-the layout run of main's repairs after release 1.8, drawn by
+The picture is the final database (`6_final.odb`) of run `clean_6281d1a`,
+the layout run of the present design, drawn by
 `flow/floorplan_image.tcl` (the script of `make image-floorplan`) with
 wires and fill hidden and standard cells coloured by unit. The picture of
 the release 1.7 layout is `runs/floorplan.png` at 4669f14, and that of
@@ -59,10 +59,16 @@ The same-rate sweep's isolated and back-to-back parts then run no TLP dry
 and put no judged beat over the bound at either rate (`sweep_6281d1a`),
 where 068bafe ran 101 and 105 of 20,160 isolated TLPs dry at Gen5 and 34
 and 36 of 40,320 at Gen4, so the `same_rate_sweep` row is gone from
-`signoff/pending`. A `make signoff` on a fresh clone of 6281d1a is running
-(run `clean_6281d1a`, 8 threads on cores 7 to 14, from 21:22 UTC). Until it
-ends, the layout figures in the targets table are those of release 1.8, and
-each row names its run.
+`signoff/pending`. A `make signoff` on a fresh clone of 6281d1a (run
+`clean_6281d1a`, 8 threads on cores 7 to 14, from 21:22 UTC) reached its
+final database at 00:27 UTC: start utilization 53.7%, global route with no
+overflow and setup -6.1 ps at SS (`clean_6281d1a_grt`), 0 violations after
+the detailed route, the ECO route's second attempt (the first stopped on
+DRT-1231) and the recheck route, and setup +7.3 ps at SS with hold +8.0 ps
+at FF (`clean_6281d1a_eco`, `clean_6281d1a_final`). Its sign-off was
+running when this was written; until its record lands, the sign-off
+figures in the targets table are those of release 1.8, and each row names
+its run.
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
