@@ -218,3 +218,4 @@ clean_6281d1a_eco,6281d1a,"ECO of make signoff of clean_6281d1a (23:01 to 00:24 
 clean_6281d1a_final,6281d1a,"final database of clean_6281d1a (00:27 UTC): setup +7.3 ps at SS in gen5 (u_tx_gen.em_data[252], 22 levels), hold +22.4 ps at SS; runs/floorplan.png is drawn from it by flow/floorplan_image.tcl",7.3,0.0,22.4,,,
 own_pulse_rtl_6281d1a,6281d1a,scripts/rate_change_pulse.sh on the RTL of 6281d1a (cores 0 to 3): passes (every phase 0.5000 ns),,,,,,
 ci_1fefeed,1fefeed,".ci/run on a fresh clone of 1fefeed with an empty HOME (cores 0 to 6, beside the layout run): all steps passed in 1,242 s",,,,,,
+own_layout_clean_6281d1a,6281d1a,"the layout scripts of make signoff by hand on the final database of clean_6281d1a beside its sign-off (cores 0 to 3): check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 290.6, pclk 308.4, clk_cfg 295.5 ps, skew 53.3, 77.8, 12.6 ps), check_shares passes (SLVT 7.7%, 6,514 of 84,097; utilization 53.7% at the start, 64.0% placed), scan_shift passes (16 chains), pulse without delays 0.5000 ns passes, pulse with SDF at SS fails at 0.4979 ns (1,378 short phases; 0.4980 ns in clean_068bafe); scripts/check_floorplan.tcl passes on its global placement (53.7%)",,,,,,
