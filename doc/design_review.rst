@@ -368,7 +368,10 @@ findings follow, with what was done about each.
        that runs dry or has a beat over the bound has its first row complete
        with its first fabric beat, so none of those misses is this case.
      - planned: a pair of TLPs in ``idle_latency``
-     - no testbench run, and the same-rate sweep offers no pair: open
+     - the pair part of ``scripts/same_rate_sweep.sh`` (not run by
+       ``make signoff``) puts 114 first beats over the bound at Gen5 and 204
+       to 212 at Gen4 with the hold of Q4, up to 1.65 ns over
+       (``sweep_pair_6281d1a``): open
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four

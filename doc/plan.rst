@@ -758,6 +758,13 @@ does not leave these beats out. A hold that looks only at the words in the FIFO 
 the source's later beats will be (design review, Release window of the
 failing TLPs).
 
+The allowance assumes that a TLP on a quiet link has its first row complete
+with its STP's beat. A TLP that follows a 5-DW TLP whose STP stays in the
+open row can't take the offset start, and the sweep's pair part, which
+offers every isolated TLP 112 cycles after such a TLP, puts 114 first beats
+at Gen5 and 204 to 212 at Gen4 over the bound, up to 1.65 ns
+(``sweep_pair_6281d1a``, design review B1, open).
+
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and once
 the padded TLP has left reads out the rest of that TLP at one word a pclk

@@ -219,3 +219,7 @@ clean_6281d1a_final,6281d1a,"final database of clean_6281d1a (00:27 UTC): setup 
 own_pulse_rtl_6281d1a,6281d1a,scripts/rate_change_pulse.sh on the RTL of 6281d1a (cores 0 to 3): passes (every phase 0.5000 ns),,,,,,
 ci_1fefeed,1fefeed,".ci/run on a fresh clone of 1fefeed with an empty HOME (cores 0 to 6, beside the layout run): all steps passed in 1,242 s",,,,,,
 own_layout_clean_6281d1a,6281d1a,"the layout scripts of make signoff by hand on the final database of clean_6281d1a beside its sign-off (cores 0 to 3): check_clocks passes in gen5 and gen4 at SS, TT and FF (SS gen5 insertion clk_core 290.6, pclk 308.4, clk_cfg 295.5 ps, skew 53.3, 77.8, 12.6 ps), check_shares passes (SLVT 7.7%, 6,514 of 84,097; utilization 53.7% at the start, 64.0% placed), scan_shift passes (16 chains), pulse without delays 0.5000 ns passes, pulse with SDF at SS fails at 0.4979 ns (1,378 short phases; 0.4980 ns in clean_068bafe); scripts/check_floorplan.tcl passes on its global placement (53.7%)",,,,,,
+clean_6281d1a_signoff,6281d1a,"signoff run --record in make signoff of clean_6281d1a (01:01 to 01:41 UTC, -j 8 on cores 7 to 14): SIGNOFF OPEN chert_dll (not signed off): 26 passed; open: mutants (25 of 30, its tool row); setup +7.3 ps at SS in gen5 and gen4 (u_tx_gen.run_first[0] to u_tx_gen.em_data[252]), +89.4 ps in shift; output setup +25.5 ps at SS (pipe_tx_data[90]); hold +8.0 ps at FF (u_rx_parse.b_ordered_set to a_data[190]), +22.4 ps at SS; slew 0 pins over (worst 0.2886 ns at SS, 0.2569 ns at FF); clock slew 46.0 ps at TT; port-register skew clk_core 16.4 ps, pclk 34.4 ps at SS; IR 1.10% VDD (7.69 mV), 0.94% VSS; power 177.8 mW; 84,097 cells placed, 66,899 synthesized; lines 99.5%, branches 98.5%; line rate 99.28%; drc, lvs, rtl, equiv, gatesim, bench pass",7.3,,8.0,,0,
+own_rest_clean_6281d1a,6281d1a,"the other own scripts of make signoff by hand on the final database of clean_6281d1a beside its sign-off (cores 4 to 6): check_views passes (19 sessions), its bad views fail as they must, scan_shift_cases, rate_change_pulse_cases and check_cases fail on their bad inputs as they must",,,,,,
+pair_probe_068bafe,9af4b89,"a scratch copy of the testbench with a 5-DW TLP 112 cycles before each isolated TLP of the same-rate sweep, lengths 64 to 1,029 (8 of 35), not kept: with the pipe_tx of 9af4b89 (068bafe) 6 and 9 judged first beats over the bound at Gen5 (worst 13.193 ns) and 12 and 12 at Gen4 (21.075 ns), 120, 110, 37 and 41 TLPs dry; with 6281d1a 70 and 68 (14.107 ns) and 137 and 136 (22.863 ns), none dry",,,,,,
+sweep_pair_6281d1a,6281d1a,"scripts/same_rate_sweep.sh --parts pair (the pair part added after the layout run, tb and script only) on the RTL of 6281d1a (4 jobs on cores 0 to 5): 114 and 114 of 35,064 judged beats over the bound at Gen5 (worst 14.089/14.099 ns against 12.445), 212 and 204 of 70,128 at Gen4 (22.883/22.837 ns against 20.445), every one DW 0; no TLP dry; fails, a listed miss",,,,,,

@@ -12,13 +12,14 @@ The isolated part offers TLPs of 35 lengths from 5 to 1,029 DWs one at a time, e
 DW offsets and at every phase of the same-rate pattern against pclk (72 at Gen5, 144 at Gen4). The
 quiet and dllp parts offer TLPs of 100 to 1,029 DWs back to back with a random lateness of each
 beat (4,000 at Gen5, 2,000 at Gen4), the second with Acks and UpdateFCs falling due. The late part,
-which is not run by default, offers the isolated TLPs with the same lateness. Prints a table
+which is not run by default, offers the isolated TLPs with the same lateness. The pair part, not run
+by default either, offers each isolated TLP 112 clk_core cycles after a 5-DW TLP (design review, B1). Prints a table
 and exits 1 when a beat that the interface counts as uncontended is over the egress bound, when a
 TLP runs dry or is lost, or when a log is incomplete or holds any other failure.
 
   --seeds LIST        seeds, each a phase of the PHY clocks against clk_core (default "1 2")
   --rates LIST        gen5, gen4 or both (default "gen5 gen4")
-  --parts LIST        isolated, quiet, dllp, late or any of them (default "isolated quiet dllp")
+  --parts LIST        isolated, quiet, dllp, late, pair or any of them (default "isolated quiet dllp")
   --jobs N            runs at once (default 2)
   --work DIR          work folder (default build/same_rate_sweep)
   --lengths F:C       isolated and late parts: only C lengths from the F-th (0 is the first)
@@ -98,6 +99,7 @@ if [ -z "$LOGS" ]; then
     case "$part" in
       isolated) part_args="$ISOLATED_ARGS" ;;
       late) part_args="+sweep_late $ISOLATED_ARGS" ;;
+      pair) part_args="+sweep_pair $ISOLATED_ARGS" ;;
       quiet) part_args="+sweep_back_to_back $BACK_TO_BACK_ARGS" ;;
       dllp) part_args="+sweep_back_to_back +sweep_dllp $BACK_TO_BACK_ARGS" ;;
       *) echo "SAME RATE SWEEP FAIL: unknown part $part"; exit 1 ;;
@@ -146,6 +148,7 @@ for log in $LOGS; do
     /^SWEEP [A-Za-z0-9]+ seed / {
       headers++; rate = $2; seed = $4; lengths = $6; phases = $10; bound = $12; late_max = $14 + 0
       part = late_max > 0 ? "late" : "isolated"
+      if ($15 == "pair") part = "pair"
       next
     }
     /^SWEEP [A-Za-z0-9]+ length / {

@@ -1847,6 +1847,7 @@ module chert_dll_tb #(
     int phase_step;
     real bound;
     int total;
+    bit pair;     // each TLP 112 cycles after a 5-DW TLP, whose STP stays in the open row
 
     modulus = pclk_ns < 1.5 ? 72 : 144;
     if (!$value$plusargs("sweep_first=%d", first)) first = 0;
@@ -1855,8 +1856,9 @@ module chert_dll_tb #(
     bound = sweep_bound();
     total = 0;
     if ($test$plusargs("sweep_late")) start_lateness();
-    $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f lateness %0d", rate, seed, count,
-             (modulus + phase_step - 1) / phase_step, bound, u_crossbar.late_max);
+    pair = $test$plusargs("sweep_pair");
+    $display("SWEEP %s seed %0d lengths %0d offsets 8 phases %0d bound %0.3f lateness %0d%s", rate, seed, count,
+             (modulus + phase_step - 1) / phase_step, bound, u_crossbar.late_max, pair ? " pair" : "");
     u_crossbar.pace = PACE_SAME_RATE;
 
     for (int i = first; i < first + count && i < sweep_lengths.size(); i++) begin
@@ -1868,6 +1870,11 @@ module chert_dll_tb #(
       for (int align = 0; align < 8; align++) begin
         for (int phase = 0; phase < modulus; phase += phase_step) begin
           core_cycles($rtoi(length * pclk_ns / 7.0) + 60);
+          if (pair) begin
+            u_crossbar.filler_left = 0;
+            u_crossbar.push_tlp(5);
+            core_cycles(112);
+          end
           while (u_crossbar.cycle % modulus != phase) core_cycles(1);
           u_crossbar.filler_left = align;
           u_crossbar.push_tlp(length);

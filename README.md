@@ -60,15 +60,22 @@ and put no judged beat over the bound at either rate (`sweep_6281d1a`),
 where 068bafe ran 101 and 105 of 20,160 isolated TLPs dry at Gen5 and 34
 and 36 of 40,320 at Gen4, so the `same_rate_sweep` row is gone from
 `signoff/pending`. A `make signoff` on a fresh clone of 6281d1a (run
-`clean_6281d1a`, 8 threads on cores 7 to 14, from 21:22 UTC) reached its
-final database at 00:27 UTC: start utilization 53.7%, global route with no
-overflow and setup -6.1 ps at SS (`clean_6281d1a_grt`), 0 violations after
-the detailed route, the ECO route's second attempt (the first stopped on
-DRT-1231) and the recheck route, and setup +7.3 ps at SS with hold +8.0 ps
-at FF (`clean_6281d1a_eco`, `clean_6281d1a_final`). Its sign-off was
-running when this was written; until its record lands, the sign-off
-figures in the targets table are those of release 1.8, and each row names
-its run.
+`clean_6281d1a`, 8 threads on cores 7 to 14, from 21:22 UTC) gave `SIGNOFF OPEN
+chert_dll (not signed off): 26 passed; open: mutants` in gen5, gen4 and
+shift (`clean_6281d1a_signoff`): start utilization 53.7%, global route with
+no overflow and setup -6.1 ps at SS (`clean_6281d1a_grt`), 0 violations
+after the detailed route, the ECO route's second attempt (the first stopped
+on DRT-1231) and the recheck route, setup +7.3 ps at SS, hold +8.0 ps at FF,
+no pin over the slew limit, IR drop 1.10% on VDD and 0.94% on VSS. The
+project's own layout and RTL scripts, run by hand beside the sign-off, pass
+but the listed pulse with SDF (0.4979 ns) (`own_layout_clean_6281d1a`,
+`own_rest_clean_6281d1a`, `own_rtl_6281d1a`). The targets table gives the
+figures of this run. A new part of the same-rate sweep, run after the
+layout, found that the present hold puts first beats over the egress bound
+when a TLP follows a 5-DW TLP whose STP stays in the open row (design
+review, B1): 114 of 35,064 judged beats at Gen5 and 204 to 212 of 70,128 at
+Gen4, up to 1.65 ns over (`sweep_pair_6281d1a`), where a partial probe of
+the hold of 068bafe found 6 to 12 (open items).
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
@@ -155,35 +162,35 @@ Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+9.4 ps in gen5 and gen4 at SS, `gen_kind[14]` to a clock gate enable of `u_tx_fifo.u_wr_gate`; `fab_tx_ready` +10.6 ps) | signoff on `clean_c6c07db_final`, c6c07db |
-| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_tx_gen.d1_skip[2]` to `gen_skip[2]` in gen5 and gen4, `fab_tx_end_bad[0]` to `u_tx_gen.ent_bad[4]` in shift; +24.7 ps at SS) | as above |
-| output setup at SS | >= 0 | met (+27.7 ps, `pipe_tx_data[123]`) | as above |
-| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 20.3 ps against 44.4 ps, pclk 21.3 ps against 50 ps at SS) | as above |
-| clock slew at TT | 60 ps | 37.5 ps | as above |
-| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.3075 ns at SS, 0.2506 ns at FF) | as above |
-| clock-input buffers, tree on every clock pin | every clock input buffered | passes (12,034 clock pins) | as above |
-| global-route overflow | none | 0 | `clean_63f2ad3_grt`, 63f2ad3 |
-| detailed-route markers | none | 0 after the detailed route (10 iterations), the ECO route (third attempt, from the guides) and the recheck route (second attempt) | `clean_63f2ad3_route`, `clean_63f2ad3_eco`, `clean_63f2ad3_final`, 63f2ad3 |
-| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.45% VDD, 1.06% VSS) | signoff on `clean_c6c07db_final`, c6c07db |
+| setup at SS, extracted routed layout | WNS >= 0 | met in gen5, gen4 and shift at every corner (+7.3 ps in gen5 and gen4 at SS, `u_tx_gen.run_first[0]` to `u_tx_gen.em_data[252]`; +89.4 ps in shift) | signoff on `clean_6281d1a_final`, 6281d1a |
+| hold, extracted routed layout | >= 0 | met in every mode at SS, TT and FF (worst +8.0 ps at FF, `u_rx_parse.b_ordered_set` to `u_rx_parse.a_data[190]`; +22.4 ps at SS) | as above |
+| output setup at SS | >= 0 | met (+25.5 ps, `pipe_tx_data[90]`) | as above |
+| port-register skew | 5% of the period or 30 ps | passes at every corner (clk_core 16.4 ps against 44.4 ps, pclk 34.4 ps against 50 ps at SS) | as above |
+| clock slew at TT | 60 ps | 46.0 ps | as above |
+| slew at SS, TT, FF | 0.32 ns | met in every mode and corner (worst 0.2886 ns at SS, 0.2569 ns at FF) | as above |
+| clock-input buffers, tree on every clock pin | every clock input buffered | passes (12,060 clock pins) | as above |
+| global-route overflow | none | 0 | `clean_6281d1a_grt`, 6281d1a |
+| detailed-route markers | none | 0 after the detailed route, the ECO route (second attempt, after a DRT-1231 stop) and the recheck route | `clean_6281d1a_route`, `clean_6281d1a_eco`, 6281d1a |
+| DRC, LVS, IR drop (2.5% per rail) | pass | pass (IR 1.10% VDD, 0.94% VSS) | signoff on `clean_6281d1a_final`, 6281d1a |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass | as above |
-| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 297.1, 258.9, 289.2 ps | `scripts/check_clocks.tcl` on the final database of `clean_c6c07db`, c6c07db |
-| skew at SS, routed | 80 ps | clk_core 63.1, pclk 41.2, clk_cfg 21.6 ps in gen5 (pclk 41.2 ps in gen4), macro pins included | as above |
-| placed instances | about 48,000 planned | 84,683 standard cells routed, 69,160 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
-| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | `scripts/check_shares.tcl` on the final database of `clean_c6c07db`, c6c07db |
-| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.8% at the start (release 1.8: 54.2%, 64.1% placed) | `scripts/check_floorplan.tcl` on the placed database of `clean_068bafe`, 068bafe |
-| SLVT share | at most 35% of cells | 9.5% (8,013 of 84,683) | as above |
-| power, workload | estimate | 177.9 mW | signoff on `clean_c6c07db_final`, c6c07db |
+| insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 290.6, 308.4, 295.5 ps | `scripts/check_clocks.tcl` on the final database of `clean_6281d1a`, 6281d1a |
+| skew at SS, routed | 80 ps | clk_core 53.3, pclk 77.8, clk_cfg 12.6 ps in gen5 (pclk 77.8 ps in gen4), macro pins included | as above |
+| placed instances | about 48,000 planned | 84,097 standard cells routed, 66,899 synthesized; the plan's size is corrected | `scripts/check_shares.tcl` on the final database of `clean_6281d1a`, 6281d1a |
+| macros | 20, 6,844 um2 | 20, 6,843.65 um2 | as above |
+| outline | 53% start, 1.6:1, long edges north and south | core 218.16 x 136.62 um (1.597:1), 53.7% at the start, 64.0% placed | `scripts/check_floorplan.tcl` on the placed database and `scripts/check_shares.tcl` on the final database of `clean_6281d1a`, 6281d1a |
+| SLVT share | at most 35% of cells | 7.7% (6,514 of 84,097) | as above |
+| power, workload | estimate | 177.8 mW | signoff on `clean_6281d1a_final`, 6281d1a |
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
-| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_c6c07db_final`, c6c07db |
+| line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_6281d1a_final`, 6281d1a |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core); the late part puts 79 to 164 first beats whose second word came late over it (open items) | bench in `bench_6281d1a`; `scripts/same_rate_sweep.sh` in `sweep_6281d1a`, 6281d1a |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core); the late part puts 79 to 164 first beats whose second word came late over it, and the pair part, each TLP 112 cycles after a 5-DW TLP, puts 114 first beats at Gen5 and 204 to 212 at Gen4 over it, up to 1.65 ns and 2.44 ns (missed, open items) | bench in `bench_6281d1a`; `scripts/same_rate_sweep.sh` in `sweep_6281d1a`, 6281d1a |
 | no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_6281d1a`, 6281d1a |
-| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_c6c07db_final`, c6c07db |
-| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4965 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_c6c07db`; RTL in `own_9235ad6` |
-| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.6%, branches 98.9%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_c6c07db_final`, c6c07db |
+| rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6281d1a_final`, 6281d1a |
+| pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4979 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_6281d1a` and on the RTL of 6281d1a |
+| testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.5%, branches 98.5%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_6281d1a_final`, 6281d1a |
 | mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:768` and `tx_mux.sv:286` (`tx_mux.sv:284` in release 1.8) proved equal by miters against the mutated copies, and `pipe_tx.sv:264` (`pipe_tx.sv:256` in release 1.8) proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `equiv_a5f9151`: 87 proofs pass, 76 cases fail as they must; `mutants_6281d1a` |
-| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_9235ad6` |
-| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_c6c07db`, c6c07db |
+| four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_rtl_6281d1a` |
+| scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_6281d1a`, 6281d1a |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
 
 The macros have typical views only, with a 10% derate at every corner, so
@@ -447,7 +454,8 @@ own.
   rows. The layout run of main's repairs after release 1.8,
   `clean_068bafe`, is `SIGNOFF OPEN` on the same tool row and fails the
   pulse and the sweep as listed. The layout run of the present design,
-  `clean_6281d1a`, has not ended.
+  `clean_6281d1a`, is `SIGNOFF OPEN` on the tool row alone, and its own
+  scripts fail only on the listed pulse.
 - Setup margins of release 1.8 are thin and placement decides them: +9.4 ps
   at SS only after the last ECO stage swapped nine cells to SLVT (-0.6 ps
   before it), with `fab_tx_ready` (14 levels from fabric inputs that arrive
@@ -522,16 +530,21 @@ own.
   and 3,604 dry on 068bafe). A hold that decides from what has arrived
   can't see how late later beats will be (design review, Release window of
   the failing TLPs). Design review B3 stays open.
-- Egress latency margin (own, weakness): the hold lets the first two words
-  use the whole allowance that the bound leaves at the worst clock phase,
-  so the worst judged beat of the sweep sits on the bound. A TLP whose
-  first row is complete only with its second fabric beat (design review,
-  B1: an STP left in the open row stops the offset start) has its first
-  beat one `clk_core` cycle later than the allowance assumes, so with the
-  whole allowance used and the worst phase that beat can be up to one
-  `clk_core` cycle over the bound. This follows from the derivation and has
-  not been simulated; no testbench run offers that pair at the same-rate
-  pace.
+- Egress latency after a TLP that left its STP in the open row (own,
+  missed): `scripts/same_rate_sweep.sh --parts pair` offers each isolated
+  TLP 112 `clk_core` cycles after a 5-DW TLP. The second TLP can't take the
+  offset start, so its first row is complete only with a later fabric beat
+  and its first beat has less of the allowance than the hold assumes. With
+  the hold of 6281d1a, 114 judged first beats of 20,160 TLPs are over the
+  egress bound at Gen5 at each of seeds 1 and 2 (worst 14.099 ns against
+  12.445 ns) and 212 and 204 of 40,320 at Gen4 (worst 22.883 ns against
+  20.445 ns); no TLP runs dry (`sweep_pair_6281d1a`). A probe of 8 lengths
+  with the hold of 068bafe found 6 and 9 at Gen5 and 12 and 12 at Gen4, with
+  110 to 120 TLPs dry (`pair_probe_068bafe`). The hold needs to know whether
+  the first row was complete with the STP's beat; `pipe_tx` can't tell from
+  the FIFO marks, and no RTL change was made after the layout run. Design
+  review B1 stays open. The worst judged beat of the other parts sits on the
+  bound.
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 64 proofs in `tests/equiv`, each group with a case that weakens one
   fact and fails (testbench plan, mutant survivors). The stream rules are
