@@ -223,3 +223,4 @@ clean_6281d1a_signoff,6281d1a,"signoff run --record in make signoff of clean_628
 own_rest_clean_6281d1a,6281d1a,"the other own scripts of make signoff by hand on the final database of clean_6281d1a beside its sign-off (cores 4 to 6): check_views passes (19 sessions), its bad views fail as they must, scan_shift_cases, rate_change_pulse_cases and check_cases fail on their bad inputs as they must",,,,,,
 pair_probe_068bafe,9af4b89,"a scratch copy of the testbench with a 5-DW TLP 112 cycles before each isolated TLP of the same-rate sweep, lengths 64 to 1,029 (8 of 35), not kept: with the pipe_tx of 9af4b89 (068bafe) 6 and 9 judged first beats over the bound at Gen5 (worst 13.193 ns) and 12 and 12 at Gen4 (21.075 ns), 120, 110, 37 and 41 TLPs dry; with 6281d1a 70 and 68 (14.107 ns) and 137 and 136 (22.863 ns), none dry",,,,,,
 sweep_pair_6281d1a,6281d1a,"scripts/same_rate_sweep.sh --parts pair (the pair part added after the layout run, tb and script only) on the RTL of 6281d1a (4 jobs on cores 0 to 5): 114 and 114 of 35,064 judged beats over the bound at Gen5 (worst 14.089/14.099 ns against 12.445), 212 and 204 of 70,128 at Gen4 (22.883/22.837 ns against 20.445), every one DW 0; no TLP dry; fails, a listed miss",,,,,,
+srs_cases_a1095fe,a1095fe,"tests/cases/same_rate_sweep_cases.sh with the pair part's parse change (cores 0 to 3): the short sweep is judged, the truncated logs, the back-to-back log with no beat late, the dry TLP and the 85% bound all fail as they must",,,,,,
