@@ -1,0 +1,38 @@
+#!/bin/bash
+# Writes the report excerpts of a layout run as reStructuredText to stdout.
+# Usage: runs/make_excerpts.sh RUN BUILD_DIR OWN_DIR MAKE_LOG PAIR_SWEEP_LOG
+# BUILD_DIR is the run's build folder (holding chert_dll/ and own_checks/),
+# OWN_DIR the folder of the own scripts run by hand on its final database,
+# MAKE_LOG the output of its make signoff, PAIR_SWEEP_LOG the output of
+# scripts/same_rate_sweep.sh --parts pair.
+set -u
+[ $# -eq 5 ] || { sed -n 3,8p "$0"; exit 2; }
+run=$1 B=$2 O=$3 M=$4 P=$5
+for f in "$B/own_checks/signoff.log" "$B/chert_dll/reports/final_gen5.summary" \
+         "$B/chert_dll/reports/grt_slew_gen5.summary" "$O/clocks_gen5_SS.log" "$O/shares.log" \
+         "$O/scan_shift.log" "$O/pulse_final.log" "$O/floorplan.log" "$M" "$P"; do
+  [ -s "$f" ] || { echo "make_excerpts: $f is missing or empty" >&2; exit 1; }
+done
+block() { echo; echo "::"; echo; sed 's/^/  /'; echo; }
+title() { echo "$1"; printf '%*s\n' "${#1}" '' | tr ' ' -; }
+echo "Report excerpts of run $run"
+echo "==========================$(printf '%*s' "${#run}" '' | tr ' ' =)"
+echo
+echo "Written by runs/make_excerpts.sh: short excerpts of the reports of make"
+echo "signoff of run $run and of the project's own scripts run by hand on its"
+echo "final database. The runs table names each run."
+echo
+title "Sign-off (signoff run --record)"
+grep "^PASS\|^FAIL\|^OPEN\|^N/A\|SIGNOFF" "$B/own_checks/signoff.log" | cut -c1-110 | block
+title "Final database, setup at SS in gen5 (reports/final_gen5.summary)"
+head -12 "$B/chert_dll/reports/final_gen5.summary" | block
+title "Global route after slew repair (reports/grt_slew_gen5.summary)"
+{ sed -n 1,3p "$B/chert_dll/reports/grt_slew_gen5.summary"; sed -n 10,12p "$B/chert_dll/reports/grt_slew_gen5.summary"; } | block
+title "ECO sessions (eco: lines of the make log)"
+grep "^eco:\|^eco_flop:" "$M" | block
+title "Own scripts by hand on the final database"
+{ sed -n '/^clock /,/passed/p' "$O/clocks_gen5_SS.log" | grep -v "earliest u_\|slew check"
+  grep "shares:" "$O/shares.log"; grep "SCAN SHIFT" "$O/scan_shift.log"
+  grep "PULSE" "$O/pulse_final.log"; grep "floorplan:" "$O/floorplan.log"; } | block
+title "Same-rate sweep, pair part"
+grep -v "^real\|^user\|^sys\|^$" "$P" | block

@@ -72,7 +72,8 @@ but the listed pulse with SDF (0.4979 ns) (`own_layout_clean_6281d1a`,
 `own_rest_clean_6281d1a`, `own_rtl_6281d1a`). The serial pass of `make
 signoff` over them gave the same results up to `check_views`, the same-rate
 sweep and the 87 proofs included, and was stopped there to end the session
-(`own_make_clean_6281d1a`). The targets table gives the
+(`own_make_clean_6281d1a`). Short excerpts of its reports are in
+`runs/clean_6281d1a_excerpts.rst`, written by `runs/make_excerpts.sh`. The targets table gives the
 figures of this run. A new part of the same-rate sweep, run after the
 layout, found that the present hold puts first beats over the egress bound
 when a TLP follows a 5-DW TLP whose STP stays in the open row (design
