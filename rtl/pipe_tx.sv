@@ -59,6 +59,9 @@ module pipe_tx (
   logic [7:0]       load_last;
   logic [7:0]       load_used;
   logic [7:0]       load_stp_below;
+  logic [7:0]       load_stp_open;  // DW of the open STP
+  logic [1:0]       load_tail_kind;
+  logic [1:0]       load_age;      // cycles that the row of its open STP waited in tx_gen, 2 for two or more
 
   // The STP length of a TLP that stays open is read here, on the macro side
   // of the read register, to keep the port register path short.
@@ -71,13 +74,23 @@ module pipe_tx (
       load_wait[k] = rd_mark[19] && (load_rem > 11'(8 * k));
     end
 
-    // The DW kinds are decoded here too, ahead of the read register.
+    // The DW kinds are decoded here too, ahead of the read register. The
+    // kind of an open STP carries the cycles that its row waited in tx_gen:
+    // start for none, free for one, middle for two or more.
+    load_age = '0;
     for (int q = 0; q < 8; q++) begin
-      load_edge[q]      = rd_mark[2*q +: 2] == KIND_FREE || rd_mark[2*q +: 2] == KIND_START;
-      load_last[q]      = rd_mark[2*q +: 2] == KIND_LAST;
-      load_used[q]      = rd_mark[2*q +: 2] != KIND_FREE;
+      load_stp_open[q]  = rd_mark[19] && rd_mark[18:16] == 3'(q);
+      load_edge[q]      = rd_mark[2*q +: 2] == KIND_FREE || rd_mark[2*q +: 2] == KIND_START || load_stp_open[q];
+      load_last[q]      = rd_mark[2*q +: 2] == KIND_LAST && !load_stp_open[q];
+      load_used[q]      = rd_mark[2*q +: 2] != KIND_FREE || load_stp_open[q];
       load_stp_below[q] = 3'(q) < rd_mark[18:16];
+      if (load_stp_open[q] && rd_mark[2*q +: 2] == KIND_FREE) begin
+        load_age = 2'd1;
+      end else if (load_stp_open[q] && rd_mark[2*q +: 2] == KIND_MIDDLE) begin
+        load_age = 2'd2;
+      end
     end
+    load_tail_kind = load_stp_open[7] ? KIND_START : rd_mark[15:14];
   end
 
   assign read_load = macro_valid && (!read_valid || read_take);
@@ -93,7 +106,7 @@ module pipe_tx (
   always_ff @(posedge read_gclk) begin
     read_data      <= rd_data;
     read_open_new  <= rd_mark[19];
-    read_tail_kind <= rd_mark[15:14];
+    read_tail_kind <= load_tail_kind;
     read_rem       <= load_rem;
     read_wait      <= load_wait;
     read_edge      <= load_edge;
@@ -369,7 +382,9 @@ module pipe_tx (
         macro_queued <= head_age_now == 2'd3;
       end
       if (read_load) begin
-        read_slack  <= (macro_pair || macro_queued) ? 2'd1 : 2'd2;
+        read_slack  <= (load_age == 2'd2) ? 2'd0 :
+                       (macro_pair || macro_queued) ? ((load_age == 2'd1) ? 2'd0 : 2'd1) :
+                       ((load_age == 2'd1) ? 2'd1 : 2'd2);
         read_queued <= macro_queued && !next_gap_far;
       end else if (read_slack != 2'd0) begin
         read_slack <= read_slack - 2'd1;

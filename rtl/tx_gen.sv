@@ -34,6 +34,7 @@ module tx_gen #(
   output logic         gen_valid,
   output logic [255:0] gen_data,
   output logic [15:0]  gen_kind,       // per DW: 0 free, 1 start, 2 middle, 3 last
+  output logic [1:0]   gen_age,        // cycles that an STP of the row waited in the row stage, 2 for two or more
   output logic [7:0]   gen_lcov,       // last DW covered by an LCRC
   output logic [7:0]   gen_crc,        // LCRC DW
   output logic [7:0]   gen_bad,        // LCRC DW of a nullified TLP
@@ -585,6 +586,7 @@ module tx_gen #(
   logic             roll_pend;
   logic             roll_offset;  // roll_pos is an offset STP behind its own skip marker
   logic             run_ready;    // run_valid and no roll_pend, as a flop of its own
+  logic [1:0]       row_age;      // cycles since a TLP on a quiet link started in the row, up to 2
 
   // ROW STAGE
   logic             emit;
@@ -596,6 +598,7 @@ module tx_gen #(
   logic [7:0]       emit_skip;
   logic [3:0]       emit_dllp;
   logic [8:0]       emit_row;
+  logic [1:0]       emit_age;
 
   logic [7:0][31:0] row_fresh;    // new data for each DW of the row
   logic [7:0]       row_dw_load;
@@ -616,6 +619,7 @@ module tx_gen #(
   logic             roll_pend_next;
   logic             roll_offset_next;
   logic             row_load;
+  logic [1:0]       row_age_next;
 
   // A skip marker stands in the replay buffer at the start of a run of IDL
   // DWs and carries its length, so that the replay walk steps over the run
@@ -1016,9 +1020,47 @@ module tx_gen #(
             row_next       = roll_pos_next[11:3];
             row_start_next = 1'b1;
             roll_now       = 1'b1;
+          end else if (fifo_low && in_empty && (row_start || starts_low)) begin
+            // ROW CLOSE
+            // On a quiet link a row that holds an STP is closed with a skip
+            // marker once it has gone out, so that the next TLP starts in a
+            // new row, where it may keep its fabric DW offset and its first
+            // row never waits for a later beat.
+            for (int q = 0; q < 8; q++) begin
+              if (3'(q) == fill[2:0]) begin
+                emit_data[q] = skip_marker(4'(8 - q));
+                emit_skip[q] = 1'b1;
+              end
+            end
+            row_next       = row + 9'd1;
+            pos_next       = 4'd0;
+            sent_next      = 3'd0;
+            row_start_next = 1'b0;
+            row_kind_next  = '0;
+            row_lcov_next  = '0;
+            row_crc_next   = '0;
+            row_bad_next   = '0;
+            row_skip_next  = '0;
           end
         end
       end
+    end
+
+    // FIRST ROW AGE
+    // A TLP that starts on a quiet link and leaves its row open, where an
+    // STP in front of it keeps it from the offset start, reaches the TX FIFO
+    // only with a later beat. The cycles that its row waited go out with the
+    // row, and pipe_tx takes them off the wait that it allows the TLP's
+    // first word.
+    emit_age = row_age;
+    if (emit) begin
+      row_age_next = 2'd0;
+    end else if (row_age != 2'd0) begin
+      row_age_next = 2'd2;
+    end else if (run_take && (stp_hot & stp_low) != 8'd0 && fifo_low && !open) begin
+      row_age_next = 2'd1;
+    end else begin
+      row_age_next = 2'd0;
     end
 
     // ROLLBACK TO AN OFFSET STP
@@ -1064,6 +1106,7 @@ module tx_gen #(
       row        <= '0;
       open       <= 1'b0;
       row_start  <= 1'b0;
+      row_age    <= 2'd0;
       row_dllp   <= '0;
       row_tail   <= 1'b0;
       carry_words <= '0;
@@ -1091,6 +1134,7 @@ module tx_gen #(
       row        <= row_next;
       open       <= open_next;
       row_start  <= row_start_next;
+      row_age    <= row_age_next;
       row_dllp   <= row_dllp_next;
       row_tail   <= row_tail_next;
       carry_words <= carry_words_next;
@@ -1131,6 +1175,7 @@ module tx_gen #(
   logic [7:0]       em_skip;
   logic [3:0]       em_dllp;
   logic [8:0]       em_row;
+  logic [1:0]       em_age;
   logic             em_gclk;
   logic [7:0]       em_first;     // STP DWs, decoded for the LCRC
   logic [7:0]       emit_first;
@@ -1160,6 +1205,7 @@ module tx_gen #(
     em_skip  <= emit_skip;
     em_dllp  <= emit_dllp;
     em_row   <= emit_row;
+    em_age   <= emit_age;
   end
 
   always_ff @(posedge clk) begin
@@ -1199,6 +1245,7 @@ module tx_gen #(
   logic [7:0]       d1_skip;
   logic [3:0]       d1_dllp;
   logic [8:0]       d1_row;
+  logic [1:0]       d1_age;
   logic             d1_gclk;
   logic             d2_valid;
   logic [7:0][31:0] d2_data;
@@ -1209,6 +1256,7 @@ module tx_gen #(
   logic [7:0]       d2_skip;
   logic [3:0]       d2_dllp;
   logic [8:0]       d2_row;
+  logic [1:0]       d2_age;
   logic             d2_gclk;
 
   clk_gate u_d1_gate (
@@ -1234,6 +1282,7 @@ module tx_gen #(
     d1_skip <= em_skip;
     d1_dllp <= em_dllp;
     d1_row  <= em_row;
+    d1_age  <= em_age;
   end
 
   always_ff @(posedge d2_gclk) begin
@@ -1245,6 +1294,7 @@ module tx_gen #(
     d2_skip <= d1_skip;
     d2_dllp <= d1_dllp;
     d2_row  <= d1_row;
+    d2_age  <= d1_age;
   end
 
   always_ff @(posedge clk) begin
@@ -1260,6 +1310,7 @@ module tx_gen #(
   assign gen_valid = d2_valid && lcrc_valid;
   assign gen_data  = d2_data;
   assign gen_kind  = d2_kind;
+  assign gen_age   = d2_age;
   assign gen_lcov  = d2_lcov;
   assign gen_crc   = d2_crc;
   assign gen_bad   = d2_bad;

@@ -8,6 +8,7 @@ module tx_mux (
   input  logic         gen_valid,
   input  logic [255:0] gen_data,
   input  logic [15:0]  gen_kind,
+  input  logic [1:0]   gen_age,        // cycles that an STP of the row waited in tx_gen, 2 for two or more
   input  logic [7:0]   gen_lcov,
   input  logic [7:0]   gen_crc,
   input  logic [7:0]   gen_bad,
@@ -239,9 +240,18 @@ module tx_mux (
         open_new = 1'b0;
       end
     end
+    mx_valid       = mx_mark[15:0] != 16'd0;
     mx_mark[18:16] = open_dw;
     mx_mark[19]    = open_new;
-    mx_valid       = mx_mark[15:0] != 16'd0;
+
+    // The STP of a TLP that stays open is named by the DW field, so its kind
+    // carries instead how many cycles its row waited in tx_gen: free for
+    // one, middle for two or more. Only a tx_gen row can hold such an STP.
+    for (int q = 0; q < 8; q++) begin
+      if (open_new && open_dw == 3'(q) && gen_valid && !rp_valid && gen_age != 2'd0) begin
+        mx_mark[2*q +: 2] = (gen_age == 2'd1) ? KIND_FREE : KIND_MIDDLE;
+      end
+    end
   end
 
   // STREAM STATE

@@ -7,19 +7,19 @@ Usage: scripts/same_rate_sweep.sh [--seeds LIST] [--rates LIST] [--parts LIST] [
                                   [--lengths FIRST:COUNT] [--phase-step N] [--tlps N] [--bound-scale X] [--reuse]
        scripts/same_rate_sweep.sh --parse LOG...
 
-Builds the testbench and runs its same_rate_sweep test at each rate and seed, in up to four parts.
+Builds the testbench and runs its same_rate_sweep test at each rate and seed, in up to five parts.
 The isolated part offers TLPs of 35 lengths from 5 to 1,029 DWs one at a time, each at the 8 fabric
 DW offsets and at every phase of the same-rate pattern against pclk (72 at Gen5, 144 at Gen4). The
 quiet and dllp parts offer TLPs of 100 to 1,029 DWs back to back with a random lateness of each
 beat (4,000 at Gen5, 2,000 at Gen4), the second with Acks and UpdateFCs falling due. The late part,
-which is not run by default, offers the isolated TLPs with the same lateness. The pair part, not run
-by default either, offers each isolated TLP 112 clk_core cycles after a 5-DW TLP (design review, B1). Prints a table
+which is not run by default, offers the isolated TLPs with the same lateness. The pair part offers
+each isolated TLP 112 clk_core cycles after a 5-DW TLP (design review, B1). Prints a table
 and exits 1 when a beat that the interface counts as uncontended is over the egress bound, when a
 TLP runs dry or is lost, or when a log is incomplete or holds any other failure.
 
   --seeds LIST        seeds, each a phase of the PHY clocks against clk_core (default "1 2")
   --rates LIST        gen5, gen4 or both (default "gen5 gen4")
-  --parts LIST        isolated, quiet, dllp, late, pair or any of them (default "isolated quiet dllp")
+  --parts LIST        isolated, quiet, dllp, late, pair or any of them (default "isolated quiet dllp pair")
   --jobs N            runs at once (default 2)
   --work DIR          work folder (default build/same_rate_sweep)
   --lengths F:C       isolated and late parts: only C lengths from the F-th (0 is the first)
@@ -37,7 +37,7 @@ TEXT
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 SEEDS="1 2"
 RATES="gen5 gen4"
-PARTS="isolated quiet dllp"
+PARTS="isolated quiet dllp pair"
 JOBS=2
 WORK=$ROOT/build/same_rate_sweep
 PLUSARGS=""

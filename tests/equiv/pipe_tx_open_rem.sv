@@ -113,6 +113,9 @@ module pipe_tx_open_rem #(
     word_length     = '0;
     for (int q = 0; q < 8; q++) begin
       kind   = rd_mark[2*q +: 2];
+      // An open STP may carry the kind free or middle, the cycles that its
+      // row waited in tx_gen, since the DW field names it.
+      if (rd_mark[19] && rd_mark[18:16] == 3'(q) && kind != KIND_LAST) kind = KIND_START;
       length = length_in[11*q +: 11];
       if (walk_any) begin
         if (kind == KIND_LAST) begin

@@ -9,6 +9,7 @@ module pipe_tx_stream #(
   input logic [15:0]  kind_in,     // DW kinds of the next word
   input logic [87:0]  length_in,   // STP length of a packet starting in each DW
   input logic [2:0]   pos_in,      // STP DW field of a word with no open start
+  input logic [1:0]   age_in,      // cycles that the row of an open start waited in tx_gen, 2 for two or more
   input logic         pipe_tx_os_req
 );
 
@@ -112,6 +113,19 @@ module pipe_tx_stream #(
 
   always @* if (rd_en) assume (next_ok);
 
+  // tx_mux gives an open STP whose row waited in tx_gen the kind free (one
+  // cycle) or middle (two or more) in the mark, since the DW field names it.
+  logic [15:0] mark_kind;
+
+  always @* begin
+    mark_kind = kind_in;
+    for (int q = 0; q < 8; q++) begin
+      if (next_open_new && next_pos == 3'(q) && age_in != 2'd0) begin
+        mark_kind[2*q +: 2] = (age_in == 2'd1) ? KIND_FREE : KIND_MIDDLE;
+      end
+    end
+  end
+
   // The stream state in front of the word in the macro output.
   logic        front_open;
   logic [10:0] front_rem;
@@ -123,7 +137,7 @@ module pipe_tx_stream #(
       stream_rem  <= '0;
       stream_edb  <= 1'b0;
     end else if (rd_en) begin
-      word_mark   <= {next_open_new, next_pos, kind_in};
+      word_mark   <= {next_open_new, next_pos, mark_kind};
       word_length <= next_length;
       stream_open <= next_open;
       stream_rem  <= next_rem;
