@@ -1025,7 +1025,10 @@ module tx_gen #(
             // On a quiet link a row that holds an STP is closed with a skip
             // marker once it has gone out, so that the next TLP starts in a
             // new row, where it may keep its fabric DW offset and its first
-            // row never waits for a later beat.
+            // row need not wait for a later beat. The marker is the row's
+            // second packet start at most: behind a hole or an offset marker
+            // an STP lies at DW 3 or later, and a TLP of at least 5 DWs from
+            // there fills the row (tx_gen_row_starts).
             for (int q = 0; q < 8; q++) begin
               if (3'(q) == fill[2:0]) begin
                 emit_data[q] = skip_marker(4'(8 - q));
