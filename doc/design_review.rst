@@ -57,8 +57,8 @@ cover is a sign-off check stays open.
      - ``idle_latency`` (egress bound on the first TLP after at least 100
        idle cycles, Gen5 and Gen4)
      - passes at seeds 1 to 12 (commit 69225f2); the same-rate sweep puts
-       no judged beat over the bound (B2), and the pair of B1 is not
-       simulated: open
+       no judged beat over the bound in its isolated and pair parts (B1, B2;
+       ``sweep_XNEWX``)
    * - R3
      - A same-rate source delivers 0.875 beats per core cycle, so a 4 KB TLP
        reaches egress with about 18 valid gaps. Nullifying a TLP on any gap
@@ -358,20 +358,19 @@ findings follow, with what was done about each.
        beat, and with a gearbox gap its first DW reaches the PHY at about
        13.0 ns against 12.44 ns at Gen5.
      - high
-     - No change for this case itself. The bounded hold of B2 keeps the first
-       word at most two pclk cycles in the read register, so the extra row
-       wait costs one ``clk_core`` cycle and no more. A testbench sweep of
-       the pair (5 DWs, then 40 or 200 DWs at fabric DW 6, at full pace, 72
-       clock phases at Gen5 and 144 at Gen4) put no beat over the bound
-       before or after the change, worst 97.8% at Gen5 and 95.6% at Gen4
-       after it. In the same-rate sweep on the RTL of b10ae52, every TLP
-       that runs dry or has a beat over the bound has its first row complete
-       with its first fabric beat, so none of those misses is this case.
-     - planned: a pair of TLPs in ``idle_latency``
-     - the pair part of ``scripts/same_rate_sweep.sh`` (not run by
-       ``make signoff``) puts 114 first beats over the bound at Gen5 and 204
-       to 212 at Gen4 with the hold of Q4, up to 1.65 ns over
-       (``sweep_pair_6281d1a``): open
+     - On a quiet link ``tx_gen`` closes a row that holds an STP with a skip
+       marker once it has gone out, so the next TLP starts
+       in a new row and may keep its offset. A first row that still waits
+       sends its wait in cycles with the row, as the kind of its open STP in
+       the FIFO mark, and ``pipe_tx`` takes it off the hold allowance (plan,
+       Hold rule). An earlier answer, no change with the hold of B2, held
+       for the pair at full pace but not at the same-rate pace: the pair
+       part put 114 first beats over the bound at Gen5 and 204 to 212 at
+       Gen4 with the hold of Q4, up to 1.65 ns over (``sweep_pair_6281d1a``).
+     - the pair part of ``scripts/same_rate_sweep.sh`` (each isolated TLP
+       112 cycles after a 5-DW TLP), run by ``make signoff``
+     - passes on RTL: no judged beat over the bound and no TLP dry at either
+       rate and seed (``sweep_XNEWX``)
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four

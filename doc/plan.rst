@@ -591,8 +591,13 @@ open without filling it is held for that cycle. ``pipe_tx`` may already be
 sending such a TLP, and the row must not reach the FIFO after its last word
 is needed. A TLP with fewer words out is not yet sent, so its row may still
 wait. A row that leaves partly filled is sent again when the next TLP fills it, with
-IDL (or a DLLP) in the DWs that went out already. A TLP that starts on a quiet link keeps its fabric
-DW offset instead (see Hold rule), so its first row never waits.
+IDL (or a DLLP) in the DWs that went out already. When it leaves on a quiet
+link (the FIFO holds at most one word and no beat waits in the input
+registers) and holds an STP, the rest of the row is written as a skip marker
+instead and the next TLP starts in a new row. A TLP
+that starts on a quiet link keeps its fabric DW offset (see Hold rule), so its
+first row is complete at once. A first row that still waits carries its wait
+to ``pipe_tx`` (see Hold rule).
 
 Hold rule
 ~~~~~~~~~
@@ -759,11 +764,30 @@ the source's later beats will be (design review, Release window of the
 failing TLPs).
 
 The allowance assumes that a TLP on a quiet link has its first row complete
-with its STP's beat. A TLP that follows a 5-DW TLP whose STP stays in the
-open row can't take the offset start, and the sweep's pair part, which
-offers every isolated TLP 112 cycles after such a TLP, puts 114 first beats
-at Gen5 and 204 to 212 at Gen4 over the bound, up to 1.65 ns
-(``sweep_pair_6281d1a``, design review B1, open).
+with its STP's beat. A TLP that followed a 5-DW TLP whose STP stayed in the
+open row could not take the offset start, since a marker in front of it would
+have made three packet starts in the row. Its first row waited for the next
+fabric beat, one or two ``clk_core`` cycles, and the allowance was then spent
+on top: the sweep's pair part, which offers every isolated TLP 112 cycles
+after such a TLP, put 114 first beats at Gen5 and 204 to 212 at Gen4 over the
+bound, up to 1.65 ns (``sweep_pair_6281d1a``, design review B1), and a row
+that waited two cycles before a gearbox gap went over with no hold at all.
+Two changes mend it.
+
+- On a quiet link a row that holds an STP is closed with a
+  skip marker once it has gone out (see Egress pipeline), so the next TLP
+  starts in a new row and may keep its offset. The marker never makes a
+  third packet start in the row (see Replay buffer).
+- A row that still waits after a TLP on a quiet link started in it counts
+  the cycles (``row_age``: one, or two for two or more) and sends them with
+  the row (``gen_age``). The DW field of the mark names the open STP, so
+  ``tx_mux`` writes the count as that STP's kind, free for one and middle for
+  two, and ``pipe_tx`` reads it back at the load and takes it off the
+  allowance: one cycle less for one, none left for two.
+
+With both, the pair part puts no judged beat over the bound and runs no TLP
+dry at either rate and seed, and the isolated, quiet, dllp and late parts
+give the figures above unchanged (``sweep_XNEWX``; see the testbench note).
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and once
@@ -960,6 +984,12 @@ a packet of that length, and the low nibble tells it from an STP, which has
   TLP. ``tx_gen`` therefore writes the rest of that row as a second marker
   (``roll_offset``), and the next TLP starts in the next row. That row write
   carries no TLP DW, so nothing of it reaches the TX FIFO.
+- A row that holds an STP and leaves on a quiet link is closed with a marker
+  from the write position to DW 7, emitted with the row, so the next TLP
+  starts in a new row. The marker is the row's second start at most: behind
+  a hole or an offset marker the STP lies at DW 3 or later, and a TLP of at
+  least 5 DWs from there fills the row, which then is not closed
+  (``tx_gen_row_starts`` proves at most two starts a row with the close).
 - A TLP written again after a rollback can sit behind a one-DW marker at an odd
   DW. The slice partner from ``commit_dw`` is therefore the later of the last
   good LCRC DW and the last marker written. Otherwise the rewrite put an old

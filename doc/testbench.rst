@@ -304,7 +304,7 @@ The test ``same_rate_sweep`` is not one of the twelve runs.
 ``scripts/same_rate_sweep.sh`` builds the bench and runs it at Gen5 and, with
 ``+sweep_gen4``, at Gen4 after a Recovery to that rate, at seeds 1 and 2. The
 seed sets the phase of pclk inside a ``clk_core`` cycle. Each rate and seed
-is run in the first three of these parts (``--parts``):
+is run in the first four of these parts (``--parts``):
 
 ==========  =================================  ===========================================
 part        plusargs                           TLPs offered
@@ -313,6 +313,8 @@ isolated    none                               one at a time on a quiet link
 quiet       ``+sweep_back_to_back``            back to back with late beats, no DLLP due
 dllp        ``+sweep_back_to_back``            back to back with late beats, Acks and
             ``+sweep_dllp``                    UpdateFCs falling due
+pair        ``+sweep_pair``                    as isolated, each 112 ``clk_core`` cycles
+                                               after a 5-DW TLP
 late        ``+sweep_late``                    as isolated, with late beats
 ==========  =================================  ===========================================
 
@@ -327,6 +329,12 @@ Gen5 and 40,320 at Gen4. The beats follow the same-rate pattern exactly,
 except in the late part, which makes them late as the back-to-back parts do.
 The late part is not run by default. On its own it takes about 4 minutes on
 4 cores.
+
+The pair part offers a 5-DW TLP at fabric DW 0 before each isolated TLP and
+waits 112 cycles, so the 5-DW TLP has left when the isolated TLP arrives.
+Before the row close its STP stayed in the open link row and kept the
+isolated TLP from the offset start (design review, B1). It judges only the
+isolated TLPs. Its Gen4 runs take about 250 s each.
 
 Back-to-back TLPs
 ~~~~~~~~~~~~~~~~~
@@ -390,9 +398,9 @@ lateness from 0 to L, so a crossbar that stopped making beats late is
 caught. The late part is held to the same rule. A beat that only the bench's
 rule asserts is shown but is not a miss.
 
-With ``--jobs 4`` the script takes about 3.5 minutes: 100 s for the build,
-about 120 s for each isolated run at Gen4 and 35 s at Gen5, and 4 to 10 s for
-each back-to-back run, which fill the cores that the Gen5 isolated runs free.
+With ``--jobs 4`` the script takes about 8 minutes: 100 to 200 s for the
+build, about 130 s for each isolated run at Gen4 and 40 s at Gen5, 250 s and
+100 s for each pair run, and 4 to 10 s for each back-to-back run.
 
 ``tests/cases/same_rate_sweep_cases.sh`` runs three lengths at every ninth
 phase and 60 TLPs back to back without DLLPs, at Gen5, and judges these logs
