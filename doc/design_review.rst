@@ -58,7 +58,7 @@ cover is a sign-off check stays open.
        idle cycles, Gen5 and Gen4)
      - passes at seeds 1 to 12 (commit 69225f2); the same-rate sweep puts
        no judged beat over the bound in its isolated and pair parts (B1, B2;
-       ``sweep_XNEWX``)
+       ``sweep_0802e0e``)
    * - R3
      - A same-rate source delivers 0.875 beats per core cycle, so a 4 KB TLP
        reaches egress with about 18 valid gaps. Nullifying a TLP on any gap
@@ -370,7 +370,7 @@ findings follow, with what was done about each.
      - the pair part of ``scripts/same_rate_sweep.sh`` (each isolated TLP
        112 cycles after a 5-DW TLP), run by ``make signoff``
      - passes on RTL: no judged beat over the bound and no TLP dry at either
-       rate and seed (``sweep_XNEWX``)
+       rate and seed (``sweep_0802e0e``)
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four

@@ -787,7 +787,7 @@ Two changes mend it.
 
 With both, the pair part puts no judged beat over the bound and runs no TLP
 dry at either rate and seed, and the isolated, quiet, dllp and late parts
-give the figures above unchanged (``sweep_XNEWX``; see the testbench note).
+give the figures above unchanged (``sweep_0802e0e``; see the testbench note).
 
 If the FIFO runs dry inside a TLP, ``pipe_tx`` pads the TLP to the length in
 its STP DW with zeros, sends all ones in its last DW and then EDB, and once
