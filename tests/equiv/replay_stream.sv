@@ -9,6 +9,7 @@ module replay_stream #(
   input logic         gen_valid,
   input logic [255:0] gen_data,
   input logic [15:0]  gen_kind,
+  input logic [1:0]   gen_age,         // wait of a first row in tx_gen, any value
   input logic [7:0]   gen_lcov,
   input logic [7:0]   gen_crc,
   input logic [7:0]   gen_bad,
@@ -98,6 +99,7 @@ module replay_stream #(
     .gen_valid     (gen_valid),
     .gen_data      (gen_data),
     .gen_kind      (gen_kind),
+    .gen_age       (gen_age),
     .gen_lcov      (gen_lcov),
     .gen_crc       (gen_crc),
     .gen_bad       (gen_bad),
@@ -311,6 +313,9 @@ module replay_stream #(
     next_pos      = mx_mark[18:16];
     for (int q = 0; q < 8; q++) begin
       kind   = mx_mark[2*q +: 2];
+      // The open STP named by the DW field may carry the wait of its row in
+      // tx_gen as the kind free or middle, and is read as pipe_tx reads it.
+      if (mx_mark[19] && mx_mark[18:16] == 3'(q) && kind != KIND_LAST) kind = KIND_START;
       length = length_in[11*q +: 11];
       if (next_edb) begin
         if (kind != KIND_LAST) next_ok = 1'b0;

@@ -7,6 +7,7 @@ module replay_stream_probe (
   input  logic         gen_valid,
   input  logic [255:0] gen_data,
   input  logic [15:0]  gen_kind,
+  input  logic [1:0]   gen_age,         // wait of a first row in tx_gen, any value
   input  logic [7:0]   gen_lcov,
   input  logic [7:0]   gen_crc,
   input  logic [7:0]   gen_bad,
@@ -86,6 +87,7 @@ module replay_stream_probe (
     .gen_valid     (gen_valid),
     .gen_data      (gen_data),
     .gen_kind      (gen_kind),
+    .gen_age       (gen_age),
     .gen_lcov      (gen_lcov),
     .gen_crc       (gen_crc),
     .gen_bad       (gen_bad),

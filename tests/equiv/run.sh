@@ -12,6 +12,15 @@ jobs="${JOBS:-1}"
 mkdir -p "$work"
 status=0
 
+# The mutant miters read copies of tx_gen and tx_mux made from the present
+# RTL, so a stale copy fails the run.
+if tests/cases/mutant_copies.sh --check > "$work/mutant_copies.log" 2>&1; then
+  echo "mutant copies: up to date"
+else
+  echo "mutant copies: stale or not made (see $work/mutant_copies.log)"
+  status=1
+fi
+
 run_one() {
   local file="$1"
   local name

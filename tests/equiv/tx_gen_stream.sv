@@ -169,6 +169,9 @@ module tx_gen_stream #(
     next_length   = length_in[10:0];
     for (int q = 0; q < 8; q++) begin
       kind   = mx_mark[2*q +: 2];
+      // The open STP named by the DW field may carry the wait of its row in
+      // tx_gen as the kind free or middle, and is read as pipe_tx reads it.
+      if (mx_mark[19] && mx_mark[18:16] == 3'(q) && kind != KIND_LAST) kind = KIND_START;
       length = length_in[11*q +: 11];
       if (next_edb) begin
         if (kind != KIND_LAST) next_ok = 1'b0;

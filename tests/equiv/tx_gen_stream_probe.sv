@@ -60,6 +60,7 @@ module tx_gen_stream_probe (
   logic         gen_valid;
   logic [255:0] gen_data;
   logic [15:0]  gen_kind;
+  logic [1:0]   gen_age;
   logic [7:0]   gen_lcov;
   logic [7:0]   gen_crc;
   logic [7:0]   gen_bad;
@@ -97,6 +98,7 @@ module tx_gen_stream_probe (
     .gen_valid       (gen_valid),
     .gen_data        (gen_data),
     .gen_kind        (gen_kind),
+    .gen_age         (gen_age),
     .gen_lcov        (gen_lcov),
     .gen_crc         (gen_crc),
     .gen_bad         (gen_bad),
@@ -117,6 +119,7 @@ module tx_gen_stream_probe (
     .gen_valid     (gen_valid),
     .gen_data      (gen_data),
     .gen_kind      (gen_kind),
+    .gen_age       (gen_age),
     .gen_lcov      (gen_lcov),
     .gen_crc       (gen_crc),
     .gen_bad       (gen_bad),

@@ -54,6 +54,7 @@ module tx_gen_write_mux_probe (
   logic         gen_valid;
   logic [255:0] gen_data;
   logic [15:0]  gen_kind;
+  logic [1:0]   gen_age;
   logic [7:0]   gen_lcov;
   logic [7:0]   gen_crc;
   logic [7:0]   gen_bad;
@@ -91,6 +92,7 @@ module tx_gen_write_mux_probe (
     .gen_valid       (gen_valid),
     .gen_data        (gen_data),
     .gen_kind        (gen_kind),
+    .gen_age         (gen_age),
     .gen_lcov        (gen_lcov),
     .gen_crc         (gen_crc),
     .gen_bad         (gen_bad),
@@ -110,6 +112,7 @@ module tx_gen_write_mux_probe (
     .gen_valid     (gen_valid),
     .gen_data      (gen_data),
     .gen_kind      (gen_kind),
+    .gen_age       (gen_age),
     .gen_lcov      (gen_lcov),
     .gen_crc       (gen_crc),
     .gen_bad       (gen_bad),

@@ -10,6 +10,7 @@ module tx_mux_merge #(
   input logic         gen_valid,
   input logic [255:0] gen_data,
   input logic [15:0]  gen_kind,
+  input logic [1:0]   gen_age,         // wait of a first row in tx_gen, any value
   input logic [7:0]   gen_lcov,
   input logic [7:0]   gen_crc,
   input logic [7:0]   gen_bad,
@@ -50,6 +51,7 @@ module tx_mux_merge #(
   logic         mx_valid;
   logic [255:0] mx_data;
   logic [19:0]  mx_mark;
+  logic [15:0]  norm_kind;     // mark kinds read as pipe_tx reads them (OPEN MARKS)
 
   tx_mux u_tx_mux (
     .clk           (clk),
@@ -58,6 +60,7 @@ module tx_mux_merge #(
     .gen_valid     (gen_valid),
     .gen_data      (gen_data),
     .gen_kind      (gen_kind),
+    .gen_age       (gen_age),
     .gen_lcov      (gen_lcov),
     .gen_crc       (gen_crc),
     .gen_bad       (gen_bad),
@@ -217,7 +220,7 @@ module tx_mux_merge #(
       held_pair[p] = gen_valid && gen_dllp[p];
       held_dw[p]   = model[k[1:0]];
       if (held_pair[p]) k = k + 3'd1;
-      dllp_pair[p] = mx_mark[4*p +: 4] == {KIND_LAST, KIND_START} && src_kind[4*p +: 4] == 4'd0 && !held_pair[p];
+      dllp_pair[p] = norm_kind[4*p +: 4] == {KIND_LAST, KIND_START} && src_kind[4*p +: 4] == 4'd0 && !held_pair[p];
     end
     placed_now = dllp_pair != 4'd0;
     one_dllp   = $onehot0(dllp_pair) && (dtx_ready || !placed_now);
@@ -225,19 +228,30 @@ module tx_mux_merge #(
 
   // OPEN MARKS
   // The form that pipe_tx_stream and pipe_tx_open_rem take for bits 19:16,
-  // the last start DW of a word that does not end its last packet.
-  logic       word_open_new;
-  logic [2:0] word_open_dw;
+  // the last start DW of a word that does not end its last packet. The open
+  // STP that the DW field names carries the wait of its tx_gen row as its
+  // kind (start for none, free for one, middle for two or more), so the
+  // kinds are read here as pipe_tx reads them, and that kind is checked on
+  // its own.
+  logic        word_open_new;
+  logic [2:0]  word_open_dw;
+
+  always_comb begin
+    norm_kind = mx_mark[15:0];
+    for (int q = 0; q < 8; q++) begin
+      if (mx_mark[19] && mx_mark[18:16] == 3'(q) && mx_mark[2*q +: 2] != KIND_LAST) norm_kind[2*q +: 2] = KIND_START;
+    end
+  end
 
   always_comb begin
     word_open_new = 1'b0;
     word_open_dw  = '0;
     for (int q = 0; q < 8; q++) begin
-      if (mx_mark[2*q +: 2] == KIND_START) begin
+      if (norm_kind[2*q +: 2] == KIND_START) begin
         word_open_new = 1'b1;
         word_open_dw  = 3'(q);
       end
-      if (mx_mark[2*q +: 2] == KIND_LAST) word_open_new = 1'b0;
+      if (norm_kind[2*q +: 2] == KIND_LAST) word_open_new = 1'b0;
     end
   end
 
@@ -251,6 +265,11 @@ module tx_mux_merge #(
                                                                           held_dw[1][64], held_dw[0][64]}) != 4'd0));
     assert (mx_mark[19] == word_open_new);
     if (word_open_new) assert (mx_mark[18:16] == word_open_dw);
+    for (int q = 0; q < 8; q++) begin
+      if (mx_mark[19] && mx_mark[18:16] == 3'(q))
+        assert (mx_mark[2*q +: 2] == ((gen_valid && gen_age == 2'd1) ? KIND_FREE :
+                                      (gen_valid && gen_age >= 2'd2) ? KIND_MIDDLE : KIND_START));
+    end
 
     // Inside an open tx_gen packet only tx_gen rows are written, and a
     // DLLP beat of its own needs the replay stream closed as well.
@@ -261,14 +280,14 @@ module tx_mux_merge #(
   always @* begin
     for (int q = 0; q < 8; q++) begin
       if (armed && src_kind[2*q +: 2] != KIND_FREE) begin
-        assert (mx_mark[2*q +: 2] == src_kind[2*q +: 2]);
+        assert (norm_kind[2*q +: 2] == src_kind[2*q +: 2]);
         if (!src_crc[q]) assert (out_data[q] == src_data[q]);
-      end else if (armed && mx_mark[2*q +: 2] == KIND_FREE) begin
+      end else if (armed && norm_kind[2*q +: 2] == KIND_FREE) begin
         assert (out_data[q] == 32'd0);
         if (held_pair[q/2]) assert (!held_dw[q/2][64]);
       end else if (armed) begin
         assert (src_kind[4*(q/2) +: 4] == 4'd0);
-        assert (mx_mark[4*(q/2) +: 4] == {KIND_LAST, KIND_START});
+        assert (norm_kind[4*(q/2) +: 4] == {KIND_LAST, KIND_START});
         if (held_pair[q/2]) begin
           assert (held_dw[q/2][64]);
           assert (out_data[q] == held_dw[q/2][32*(q%2) +: 32]);
