@@ -74,12 +74,25 @@ signoff` over them gave the same results up to `check_views`, the same-rate
 sweep and the 87 proofs included, and was stopped there to end the session
 (`own_make_clean_6281d1a`). Short excerpts of its reports are in
 `runs/clean_6281d1a_excerpts.rst`, written by `runs/make_excerpts.sh`. The targets table gives the
-figures of this run. A new part of the same-rate sweep, run after the
-layout, found that the present hold puts first beats over the egress bound
-when a TLP follows a 5-DW TLP whose STP stays in the open row (design
-review, B1): 114 of 35,064 judged beats at Gen5 and 204 to 212 of 70,128 at
-Gen4, up to 1.65 ns over (`sweep_pair_6281d1a`), where a partial probe of
-the hold of 068bafe found 6 to 12 (open items).
+figures of this run where no later run is named.
+
+Main then mends the egress latency after a TLP that left its STP in the
+open row (design review, B1), which a new part of the same-rate sweep had
+found on 6281d1a: 114 of 35,064 judged first beats over the bound at Gen5
+and 204 to 212 of 70,128 at Gen4, up to 1.65 ns (`sweep_pair_6281d1a`). On a
+quiet link `tx_gen` now closes a row that holds an STP with a skip marker
+once it has gone out, so the next TLP starts in a new row at its own DW
+offset, and a first row that still waits sends its wait with the row, as
+the kind of its open STP in the FIFO mark, so that `pipe_tx` takes it off
+the hold allowance (plan, Hold rule). The pair part, now one of the parts
+that `make signoff` runs, puts no judged beat over the bound and runs no
+TLP dry at either rate and seed, and the isolated, quiet, dllp and late
+parts give the same figures as on 6281d1a (`sweep_0802e0e`); the bench
+passes with line rate 99.28% and 808 idle DWs in the packing step (840
+before), and the one-slot bench passes (`bench_0802e0e`,
+`one_slot_0802e0e`). A `make signoff` on a fresh clone of b040fcd, the
+mended RTL (run `clean_b040fcd`, 8 threads on cores 7 to 14), started at
+04:53 UTC.
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
@@ -187,8 +200,8 @@ Targets and results
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
 | line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_6281d1a_final`, 6281d1a |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core); the late part puts 79 to 164 first beats whose second word came late over it, and the pair part, each TLP 112 cycles after a 5-DW TLP, puts 114 first beats at Gen5 and 204 to 212 at Gen4 over it, up to 1.65 ns and 2.44 ns (missed, open items) | bench in `bench_6281d1a`; `scripts/same_rate_sweep.sh` in `sweep_6281d1a`, 6281d1a |
-| no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_6281d1a`, 6281d1a |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated, pair and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core; the pair part, each TLP 112 cycles after a 5-DW TLP, put 114 first beats at Gen5 and 204 to 212 at Gen4 over it on 6281d1a); the late part puts 79 to 164 first beats whose second word came late over it (open items) | bench in `bench_0802e0e`; `scripts/same_rate_sweep.sh` in `sweep_0802e0e`, 0802e0e |
+| no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry, alone or 112 cycles after a 5-DW TLP (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 isolated on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_0802e0e`, 0802e0e |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6281d1a_final`, 6281d1a |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4979 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_6281d1a` and on the RTL of 6281d1a |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.5%, branches 98.5%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_6281d1a_final`, 6281d1a |
@@ -534,21 +547,11 @@ own.
   and 3,604 dry on 068bafe). A hold that decides from what has arrived
   can't see how late later beats will be (design review, Release window of
   the failing TLPs). Design review B3 stays open.
-- Egress latency after a TLP that left its STP in the open row (own,
-  missed): `scripts/same_rate_sweep.sh --parts pair` offers each isolated
-  TLP 112 `clk_core` cycles after a 5-DW TLP. The second TLP can't take the
-  offset start, so its first row is complete only with a later fabric beat
-  and its first beat has less of the allowance than the hold assumes. With
-  the hold of 6281d1a, 114 judged first beats of 20,160 TLPs are over the
-  egress bound at Gen5 at each of seeds 1 and 2 (worst 14.099 ns against
-  12.445 ns) and 212 and 204 of 40,320 at Gen4 (worst 22.883 ns against
-  20.445 ns); no TLP runs dry (`sweep_pair_6281d1a`). A probe of 8 lengths
-  with the hold of 068bafe found 6 and 9 at Gen5 and 12 and 12 at Gen4, with
-  110 to 120 TLPs dry (`pair_probe_068bafe`). The hold needs to know whether
-  the first row was complete with the STP's beat; `pipe_tx` can't tell from
-  the FIFO marks, and no RTL change was made after the layout run. Design
-  review B1 stays open. The worst judged beat of the other parts sits on the
-  bound.
+- Egress latency margin (own, weakness): the worst judged beat of the
+  same-rate sweep's isolated and pair parts sits on the egress bound
+  (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps
+  `clk_core`, `sweep_0802e0e`), since the hold allowance uses the bound in
+  full.
 - Mutant `pipe_tx.sv:256` (`open_rem[10]` inverted): proved equivalent
   by 64 proofs in `tests/equiv`, each group with a case that weakens one
   fact and fails (testbench plan, mutant survivors). The stream rules are
