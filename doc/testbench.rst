@@ -689,6 +689,14 @@ it or stays open with its reason. On the RTL with the DLLP holding entries in
 ``tx_mux`` the check also draws ``tx_mux.sv:284`` and counts it as a
 survivor, because its own equivalence search does not decide it.
 
+The lines below are those of release 1.8. On b040fcd, where ``tx_gen``,
+``tx_mux`` and ``pipe_tx`` carry the wait of a first row, the check draws
+the same five survivors at ``pipe_tx.sv:277``, ``tx_mux.sv:296``,
+``tx_gen.sv:772``, ``rx_fifo.sv:64`` and ``rx_check.sv:200``
+(``ci_b040fcd``). The mutated copies that the miters read are written from
+the present RTL by ``tests/cases/mutant_copies.sh``, and
+``tests/equiv/run.sh`` fails when they are stale.
+
 =====================  ======================================  ===========================================
 mutant                 answer                                  result
 =====================  ======================================  ===========================================
