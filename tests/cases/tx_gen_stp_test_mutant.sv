@@ -1021,7 +1021,7 @@ module tx_gen_mutant #(
             row_next       = roll_pos_next[11:3];
             row_start_next = 1'b1;
             roll_now       = 1'b1;
-          end else if (fifo_low && in_empty && (row_start || starts_low)) begin
+          end else if (fifo_low && in_empty && (!run_valid || run_take) && (row_start || starts_low)) begin
             // ROW CLOSE
             // On a quiet link a row that holds an STP is closed with a skip
             // marker once it has gone out, so that the next TLP starts in a
@@ -1029,7 +1029,9 @@ module tx_gen_mutant #(
             // row need not wait for a later beat. The marker is the row's
             // second packet start at most: behind a hole or an offset marker
             // an STP lies at DW 3 or later, and a TLP of at least 5 DWs from
-            // there fills the row (tx_gen_row_starts).
+            // there fills the row (tx_gen_row_starts). No run may wait, since
+            // its STPs were let in against the replay buffer room of the
+            // present row, not of the next (tx_gen_start_room).
             for (int q = 0; q < 8; q++) begin
               if (3'(q) == fill[2:0]) begin
                 emit_data[q] = skip_marker(4'(8 - q));
