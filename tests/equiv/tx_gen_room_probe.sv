@@ -30,7 +30,7 @@ module tx_gen_room_probe (
   // STAGES
   output logic         run_starts,     // the run record holds an STP
   output logic [8:0]   row,
-  output logic         row_starts,     // an STP or a skip marker lies below pos
+  output logic         row_starts,     // an STP or a skip marker lies below pos, or an STP went out from the row (row_start)
   output logic         emit,
   output logic [8:0]   emit_row,
   output logic         em_valid,
@@ -134,7 +134,10 @@ module tx_gen_room_probe (
 
   always_comb begin
     run_starts = 1'b0;
-    row_starts = 1'b0;
+    // An STP that went out from the row keeps row_start set, and the row
+    // close may then still write a skip marker into that row. With a
+    // rollback pending, row_start belongs to the row of the rollback.
+    row_starts = u_tx_gen.row_start && !u_tx_gen.roll_pend;
     for (int q = 0; q < 8; q++) begin
       if (u_tx_gen.run_valid && u_tx_gen.run_mask[q] && u_tx_gen.run_flags[q][1:0] == KIND_START) begin
         run_starts = 1'b1;
