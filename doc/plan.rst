@@ -592,9 +592,11 @@ sending such a TLP, and the row must not reach the FIFO after its last word
 is needed. A TLP with fewer words out is not yet sent, so its row may still
 wait. A row that leaves partly filled is sent again when the next TLP fills it, with
 IDL (or a DLLP) in the DWs that went out already. When it leaves on a quiet
-link (the FIFO holds at most one word and no beat waits in the input
-registers) and holds an STP, the rest of the row is written as a skip marker
-instead and the next TLP starts in a new row. A TLP
+link (the FIFO holds at most one word, no beat waits in the input
+registers and no run waits beside the row) and holds an STP, the rest of the
+row is written as a skip marker instead and the next TLP starts in a new
+row. A waiting run was let in against the replay buffer room of the present
+row, so the close waits for it. A TLP
 that starts on a quiet link keeps its fabric DW offset (see Hold rule), so its
 first row is complete at once. A first row that still waits carries its wait
 to ``pipe_tx`` (see Hold rule).

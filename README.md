@@ -90,9 +90,13 @@ TLP dry at either rate and seed, and the isolated, quiet, dllp and late
 parts give the same figures as on 6281d1a (`sweep_0802e0e`); the bench
 passes with line rate 99.28% and 808 idle DWs in the packing step (840
 before), and the one-slot bench passes (`bench_0802e0e`,
-`one_slot_0802e0e`). A `make signoff` on a fresh clone of b040fcd, the
-mended RTL (run `clean_b040fcd`, 8 threads on cores 7 to 14), started at
-04:53 UTC.
+`one_slot_0802e0e`). A `make signoff` on a fresh clone of b040fcd was
+stopped in its detailed route when `tx_gen_start_room` failed on the row
+close: the close could move the row on while a run with an STP still waited
+beside it, let in against the replay buffer room of the row before, so the
+close now waits for such a run (cf7ae28; `room_proofs_cf7ae28`). A `make
+signoff` on a fresh clone of cf7ae28 (run `clean_cf7ae28`, 8 threads on
+cores 7 to 14) started at 07:04 UTC.
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
