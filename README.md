@@ -96,7 +96,8 @@ close: the close could move the row on while a run with an STP still waited
 beside it, let in against the replay buffer room of the row before, so the
 close now waits for such a run (cf7ae28; `room_proofs_cf7ae28`). A `make
 signoff` on a fresh clone of cf7ae28 (run `clean_cf7ae28`, 8 threads on
-cores 7 to 14) started at 07:04 UTC.
+cores 7 to 14) started at 07:04 UTC. On cf7ae28 the sweep and the bench
+repeat every figure above (`sweep_cf7ae28`, `bench_cf7ae28`).
 
 **Release 1.8 is not signed off. The sign-off command gives `SIGNOFF OPEN`
 in gen5, gen4 and shift: every check passes but the mutants check, whose
@@ -204,8 +205,8 @@ Targets and results
 | `SLOTS` | 1 to 2 | 2 (1 falls to about 71% of line rate) | plan, Size |
 | line rate, minimum-size TLPs both ways | at least 99% | 99.28% (`FIGURE line_rate_pct`) | bench `workload` in signoff on `clean_6281d1a_final`, 6281d1a |
 | ingress latency | 3 pclk + 8 clk_core per beat | held on every uncontended beat of every bench run | bench, 310af8c |
-| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated, pair and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core; the pair part, each TLP 112 cycles after a 5-DW TLP, put 114 first beats at Gen5 and 204 to 212 at Gen4 over it on 6281d1a); the late part puts 79 to 164 first beats whose second word came late over it (open items) | bench in `bench_0802e0e`; `scripts/same_rate_sweep.sh` in `sweep_0802e0e`, 0802e0e |
-| no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry, alone or 112 cycles after a 5-DW TLP (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 isolated on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_0802e0e`, 0802e0e |
+| egress latency | 5 clk_core + 8 pclk per beat | held in every bench run, `second_beat_gap` included, and on every judged beat of the same-rate sweep's isolated, pair and back-to-back parts, the worst on the bound (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps clk_core; the pair part, each TLP 112 cycles after a 5-DW TLP, put 114 first beats at Gen5 and 204 to 212 at Gen4 over it on 6281d1a); the late part puts 79 to 164 first beats whose second word came late over it (open items) | bench in `bench_cf7ae28`; `scripts/same_rate_sweep.sh` in `sweep_cf7ae28`, cf7ae28 |
+| no underrun from a same-rate source | none | met on the gap pattern: no isolated TLP runs dry, alone or 112 cycles after a 5-DW TLP (20,160 at Gen5, 40,320 at Gen4, seeds 1 and 2; 101, 105, 34 and 36 isolated on 068bafe) and no TLP of 100 to 1,029 DWs back to back, with and without DLLP traffic; with each beat up to two pclk cycles late, 630 and 599 isolated TLPs run dry at Gen5 and 311 and 312 at Gen4 (open items) | `scripts/same_rate_sweep.sh` (also `--parts late`) in `sweep_cf7ae28`, cf7ae28 |
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6281d1a_final`, 6281d1a |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4979 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_6281d1a` and on the RTL of 6281d1a |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.5%, branches 98.5%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_6281d1a_final`, 6281d1a |
