@@ -210,7 +210,7 @@ Targets and results
 | rate change Gen5, Gen4, Gen5 | no TLP lost, duplicated or misnumbered | bench `rate_change` passes on RTL and both netlists (gatesim) | signoff on `clean_6281d1a_final`, 6281d1a |
 | pclk phase at the mux output | none under 500 ps | missed (open): routed netlist with SDF at SS, 10 fs resolution, 1,378 phases short, shortest 0.4979 ns; RTL and routed netlist without delays 0.500 ns | `scripts/rate_change_pulse.sh` on the final database of `clean_6281d1a` and on the RTL of 6281d1a |
 | testbench, coverage and mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; lines 99.5%, branches 98.5%; mutants 25 of 30 (open on its tool row) and 20 of 20 | signoff on `clean_6281d1a_final`, 6281d1a |
-| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:772` and `tx_mux.sv:296` (`tx_gen.sv:768` and `tx_mux.sv:284` in release 1.8) proved equal by miters against mutated copies written from the present RTL by `tests/cases/mutant_copies.sh`, and `pipe_tx.sv:277` (`pipe_tx.sv:256` in release 1.8) proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `equiv_a5f9151`; the mutants check in `ci_b040fcd` |
+| mutant survivors | killed or proved equivalent | 5 of 5 answered: a bench step and proofs, `tx_gen.sv:772` and `tx_mux.sv:296` (`tx_gen.sv:768` and `tx_mux.sv:284` in release 1.8) proved equal by miters against mutated copies written from the present RTL by `tests/cases/mutant_copies.sh`, and `pipe_tx.sv:277` (`pipe_tx.sv:256` in release 1.8) proved equivalent under stated assumptions (open items) | `tests/equiv/run.sh` in `equiv_5870ca1` (87 proofs pass, 76 cases fail as they must); the mutants check in `ci_b040fcd` |
 | four-state simulation | no control output unknown after reset | 30 control outputs known | `scripts/four_state.sh` in `own_rtl_6281d1a` |
 | scan shift through every chain | every chain shifts | 16 chains shift on the routed netlist | `scripts/scan_shift.sh` on the final database of `clean_6281d1a`, 6281d1a |
 | protocol models | pass, each under five minutes | all pass, the longest run 202 s (replay pipeline 14 s, with the DLLP hole) | `make -C model THREADS=2`, a900994 |
