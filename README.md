@@ -328,8 +328,11 @@ it passed in 1,097 s on 6 cores (`ci_c6c07db`), and from a fresh clone of
 fresh clone of the release 1.8 commit ee71bec in 1,173 s on 7 cores
 (`ci_ee71bec`). From a fresh clone of a5f9151, main with the repairs after
 release 1.8, it passed in 1,508 s on 7 cores shared with the proofs and a
-layout run (`ci_a5f9151`). CI does not run
-the proofs in `tests/equiv`.
+layout run (`ci_a5f9151`). From a fresh clone of b040fcd it passed in
+1,272 s on 7 cores beside a layout run (`ci_b040fcd`), and from a fresh
+clone of 1fa6130, with the RTL of cf7ae28, in 1,505 s on 7 cores beside the
+layout run `clean_cf7ae28` (`ci_1fa6130`), over the 20 minutes that CI aims
+at. CI does not run the proofs in `tests/equiv`.
 
 Contents
 --------
