@@ -555,6 +555,11 @@ own.
   and 3,604 dry on 068bafe). A hold that decides from what has arrived
   can't see how late later beats will be (design review, Release window of
   the failing TLPs). Design review B3 stays open.
+- Replay buffer room at the row close (own, weakness): only
+  `tx_gen_start_room` covers the room bound of a run held beside a row that
+  the close would move on; the bench and the same-rate sweep passed on
+  b040fcd, where the close did not wait for that run
+  (`room_proofs_cf7ae28`).
 - Egress latency margin (own, weakness): the worst judged beat of the
   same-rate sweep's isolated and pair parts sits on the egress bound
   (12.445 ns at Gen5 and 20.445 ns at Gen4 with the testbench's 889 ps
