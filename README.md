@@ -13,7 +13,8 @@ with 20 SRAM macros, for the modes `gen5`, `gen4` and `shift`.
 ![floorplan of the routed layout](runs/floorplan.png)
 
 The picture is the final database (`6_final.odb`) of run `clean_6281d1a`,
-the layout run of the present design, drawn by
+the last layout run that reached a final database (the run of the present
+RTL, `clean_cf7ae28`, had not), drawn by
 `flow/floorplan_image.tcl` (the script of `make image-floorplan`) with
 wires and fill hidden and standard cells coloured by unit. The picture of
 the release 1.7 layout is `runs/floorplan.png` at 4669f14, and that of
