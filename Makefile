@@ -256,6 +256,8 @@ signoff: handoff timing-final
 	  > $(OWN_DIR)/pulse_zero.log 2>&1 || echo rate_change_pulse_zero >> $(OWN_DIR)/failed
 	scripts/one_slot_bench.sh --jobs 4 --work $(OWN_DIR)/one_slot_bench > $(OWN_DIR)/one_slot_bench.log 2>&1 || echo one_slot_bench >> $(OWN_DIR)/failed
 	scripts/same_rate_sweep.sh --jobs 4 --work $(OWN_DIR)/same_rate_sweep > $(OWN_DIR)/same_rate_sweep.log 2>&1 || echo same_rate_sweep >> $(OWN_DIR)/failed
+	scripts/same_rate_sweep.sh --jobs 4 --parts late --work $(OWN_DIR)/same_rate_sweep_late > $(OWN_DIR)/same_rate_sweep_late.log 2>&1 \
+	  || echo same_rate_sweep_late >> $(OWN_DIR)/failed
 	tests/cases/same_rate_sweep_cases.sh $(OWN_DIR)/same_rate_sweep_cases > $(OWN_DIR)/same_rate_sweep_cases.log 2>&1 \
 	  || echo same_rate_sweep_cases >> $(OWN_DIR)/failed
 	tests/cases/check_cases.sh > $(OWN_DIR)/check_cases.log 2>&1 || echo check_cases >> $(OWN_DIR)/failed

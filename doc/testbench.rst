@@ -257,7 +257,8 @@ run                  covers                                      finding    asse
                      ``clk_core`` against pclk, both ways, at               the first two beats of each TLP with a
                      Gen5 and Gen4; two starts in one beat                  source gap
                      after idle; a source gap after the
-                     second beat (below)
+                     second beat; a late STP after a 5-DW TLP
+                     (below)
 ``reset_core``       ``rst_core_n`` alone in mid-traffic, 32     R5         outputs held under reset, forced end,
                      cycles, twice, the second time with a PHY              ``pipe_dl_down``, restart at sequence 0,
                      that takes the link down only 60 beats                 SCRATCH and counters kept, a fabric TLP
@@ -482,8 +483,36 @@ Once the last beat has been taken and 48 pclk cycles have passed for the
 discarded rest to be read out, a 5-DW TLP follows on the quiet link. The
 partner's Nak for it brings the replay of a TLP that ran dry, so the step does
 not wait for the replay timer. The step adds about 9 us of simulated time at
-Gen5 and 14 us at Gen4, and ``idle_latency`` ends at about 50 us, within the
-60 us watchdog, in about 1.2 s of run time.
+Gen5 and 14 us at Gen4.
+
+Late STP after a short TLP
+--------------------------
+
+A 5-DW TLP leaves its STP in the open replay buffer row, and the next TLP's
+first row must not wait for a later beat because of it (design review, B1).
+After the gap step at each rate, a 5-DW TLP in one beat (STP at fabric DW 1)
+goes out alone on a quiet link, ``fab_tx_valid`` stays low for 11 cycles, and
+a 177-DW TLP follows with its STP alone at DW 7 and the rest in 22
+consecutive full beats. The pair is repeated at each of the nine phases of
+``clk_core`` against pclk, and the step fails when the long TLP is not taken
+in consecutive beats 12 cycles after the short one or when its STP is over
+the egress bound.
+
+At Gen5 the long TLP's first beat must also be asserted, since the short TLP
+has left the link by then. At Gen4 the short TLP can still be on the link 18
+cycles after its beat, so the 12-cycle pair is contended there and only its
+latency is checked, and a second pair with 19 idle cycles is asserted in full.
+On the RTL of 6281d1a the Gen5 pair puts the STP up to 13.149 ns after its
+beat against 12.444 ns, and at the other phases the short TLP is still on the
+link, so the step fails at eight of nine phases.
+
+Each step lasts a whole number of 144 cycles, the period of the same-rate
+pattern against pclk, to leave the phases of the Gen4 steps after it as they
+were. Shifted by other numbers of cycles, the Gen4 ``test_idle_latency`` step
+fails at 8 of 144 shifts on the bench's own queue rule, which drains from the
+take times, on DW 16 or DW 29 of a 40-DW TLP (up to 21.007 ns), beats that
+the interface counts as queued. ``idle_latency`` ends at about 55 us, within
+the 60 us watchdog, in about 1 s of run time.
 
 One slot
 --------

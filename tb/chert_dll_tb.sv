@@ -1751,6 +1751,80 @@ module chert_dll_tb #(
                    offered.size(), dry, egress_asserted - asserted));
   endtask
 
+  // SHORT TLP THEN A LATE STP
+  // A 5-DW TLP at fabric DW 1 goes out alone on a quiet link. A given number
+  // of cycles after its beat, a 177-DW TLP follows with its STP alone at fabric
+  // DW 7 and the rest in consecutive cycles. The STP that the short TLP left in
+  // the open row must not hold the long one back, so the long TLP's first beat
+  // must be asserted and within the egress bound at each of the nine phases.
+  // At Gen4 the short TLP can still be on the link 18 cycles after its beat,
+  // so the 12-cycle case is contended there and only its latency is checked,
+  // and a 20-cycle case is judged in full.
+  localparam int LATE_STP_LENGTH = 177;
+
+  task automatic short_then_late_stp(input string rate, input int gap, input bit judged);
+    fabric_tlp short_tlp;
+    fabric_tlp long_tlp;
+    longint start;
+    int asserted;
+    int beats;
+    real latency;
+    real spacing;
+    real bound;
+    real worst;
+    start = u_crossbar.cycle;
+    bound = egress_bound_ns(pclk_ns, core_ns);
+    beats = 1 + (LATE_STP_LENGTH - 1) / 8;
+    worst = 0.0;
+    u_crossbar.pace = PACE_FULL;
+    for (int phase = 0; phase < 9; phase++) begin
+      while (u_crossbar.cycle % 9 != phase) core_cycles(1);
+      u_crossbar.start_pause = gap - 1;
+      u_crossbar.push_tlp_at(5, 1);
+      short_tlp = u_crossbar.pending[$];
+      while (short_tlp.beat_take.size() == 0) core_cycles(1);
+
+      // The pause was loaded when the short TLP's beat was taken, so the long
+      // TLP gets no pause of its own.
+      u_crossbar.start_pause = 0;
+      u_crossbar.push_tlp_at(LATE_STP_LENGTH, 7);
+      long_tlp = u_crossbar.pending[$];
+
+      while (!short_tlp.seen_on_link) core_cycles(1);
+      asserted = egress_asserted;
+      while (!long_tlp.seen_on_link) core_cycles(1);
+
+      spacing = long_tlp.beat_take[0] - short_tlp.beat_take[0];
+      if (long_tlp.beat_take.size() != beats || spacing < gap * core_ns - 0.01 || spacing > gap * core_ns + 0.01 ||
+          long_tlp.beat_take[beats - 1] - long_tlp.beat_take[0] > (beats - 1) * core_ns + 0.01)
+        fail($sformatf("%s: phase %0d, TLP %08h was taken in %0d beats, %0.3f ns after the 5-DW TLP, not in %0d consecutive beats %0d cycles after it",
+                       rate, phase, long_tlp.tag, long_tlp.beat_take.size(), spacing, beats, gap));
+
+      // Contention in the partner's judgement holds from the first contended
+      // beat to the end of the TLP, and a first beat is never queued, so no
+      // beat asserted means that the STP beat was excused.
+      latency = long_tlp.link_times[0] - long_tlp.beat_take[0];
+      if (latency > worst) worst = latency;
+      note($sformatf("%s: phase %0d, STP of TLP %08h at fabric DW 7, %0d cycles after a 5-DW TLP, on the link %0.3f ns after its beat (bound %0.3f ns)",
+                     rate, phase, long_tlp.tag, gap, latency, bound));
+      if (judged && egress_asserted == asserted)
+        fail($sformatf("%s: phase %0d, first beat of TLP %08h not asserted, the link was busy until %0.3f ns and the beat was taken at %0.3f ns",
+                       rate, phase, long_tlp.tag, long_tlp.link_foreign, long_tlp.beat_take[0]));
+      if (latency > bound + 0.002)
+        fail($sformatf("%s: phase %0d, STP of TLP %08h on the link %0.3f ns after its beat, over the bound %0.3f ns",
+                       rate, phase, long_tlp.tag, latency, bound));
+      drain();
+    end
+    note($sformatf("%s: 9 phases of a late STP %0d cycles after a 5-DW TLP, worst %0.3f ns", rate, gap, worst));
+
+    // The case lasts a whole number of 144 cycles, one period of the same-rate
+    // pattern against pclk, to leave the phases of the Gen4 steps after it as
+    // they are. At some other phases the testbench's own queue rule, which is
+    // stricter than the interface's, asserts a beat of a 40-DW TLP there that
+    // the interface counts as queued.
+    while ((u_crossbar.cycle - start) % 144 != 0) core_cycles(1);
+  endtask
+
   // SAME-RATE SWEEP
   // Beats are judged by the interface's contention rule rather than the
   // bench's, and the figures are printed for scripts/same_rate_sweep.sh.
@@ -2419,9 +2493,12 @@ module chert_dll_tb #(
       "idle_latency": begin
         test_idle_latency("Gen5");
         second_beat_gap("Gen5");
+        short_then_late_stp("Gen5", 12, 1);
         recover(0);
         test_idle_latency("Gen4");
         second_beat_gap("Gen4");
+        short_then_late_stp("Gen4", 12, 0);
+        short_then_late_stp("Gen4", 20, 1);
         check_counters("idle latency");
       end
       "reset_core": begin
