@@ -367,10 +367,14 @@ findings follow, with what was done about each.
        for the pair at full pace but not at the same-rate pace: the pair
        part put 114 first beats over the bound at Gen5 and 204 to 212 at
        Gen4 with the hold of Q4, up to 1.65 ns over (``sweep_pair_6281d1a``).
-     - the pair part of ``scripts/same_rate_sweep.sh`` (each isolated TLP
-       112 cycles after a 5-DW TLP), run by ``make signoff``
-     - passes on RTL: no judged beat over the bound and no TLP dry at either
-       rate and seed (``sweep_0802e0e``)
+     - ``short_then_late_stp`` in ``idle_latency`` (a 5-DW TLP, 11 idle
+       cycles, then a TLP with its STP alone at fabric DW 7, at full pace),
+       which fails on 6281d1a at Gen5; the pair part of
+       ``scripts/same_rate_sweep.sh`` (each isolated TLP 112 cycles after a
+       5-DW TLP), run by ``make signoff``
+     - passes on RTL: worst 12.259 ns at Gen5 in the full-pace case
+       (``late_stp_cf7ae28``), no judged beat over the bound and no TLP dry
+       in the pair part at either rate and seed (``sweep_cf7ae28``)
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four
