@@ -107,7 +107,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(SET
 # threshold voltage of cells on paths that the routes left short, with no
 # route after it.
 ECO_INPUTS := flow/eco.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SDC_DIR)/shift.sdc $(SETTINGS)
-eco: $(BUILD_DIR)/5_3_9_flop.odb
+eco: $(BUILD_DIR)/5_3_10_slew.odb
 
 $(BUILD_DIR)/5_3_0_route.spef: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/gate_libraries.tcl $(SETTINGS)
 	$(call run,ECO_STEP=extract $(OPENROAD) -exit -no_init flow/eco.tcl,$(BUILD_DIR)/5_3_0_extract.log)
@@ -177,7 +177,19 @@ $(BUILD_DIR)/5_3_9_flop.odb: $(BUILD_DIR)/5_3_8_vt.odb flow/eco_flop.tcl flow/ga
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_9_flop.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+# Loads of nets that the routes left over the slew limit get a buffer of
+# their own, clock sinks at TT first, and only the changed nets are routed.
+SLEW_INPUTS := flow/eco_slew.tcl flow/gate_libraries.tcl flow/strips.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
+
+$(BUILD_DIR)/5_3_10_clock.odb: $(BUILD_DIR)/5_3_9_flop.odb $(SLEW_INPUTS)
+	$(call run,SLEW_STEP=clock $(OPENROAD) -exit -no_init flow/eco_slew.tcl,$(BUILD_DIR)/5_3_10_clock.log)
+	grep "^eco_slew:" $(BUILD_DIR)/5_3_10_clock.log
+
+$(BUILD_DIR)/5_3_10_slew.odb: $(BUILD_DIR)/5_3_10_clock.odb $(SLEW_INPUTS)
+	$(call run,SLEW_STEP=data $(OPENROAD) -exit -no_init flow/eco_slew.tcl,$(BUILD_DIR)/5_3_10_slew.log)
+	grep "^eco_slew:" $(BUILD_DIR)/5_3_10_slew.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_10_slew.odb flow/final.tcl flow/report.tcl $(SDC_DIR)/gen5.sdc $(SETTINGS)
 	$(call openroad_run,flow/final.tcl,$(BUILD_DIR)/6_final.log)
 	cat $(BUILD_DIR)/reports/final_gen5.summary
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # READ DESIGN
 read_libraries SS
-read_db $build_dir/5_3_9_flop.odb
+read_db $build_dir/5_3_10_slew.odb
 set_thread_count $route_threads
 
 # SUPPLY PINS

@@ -188,33 +188,52 @@ foreach inst $shown_spacers {
 
 # UNIT LABELS
 # Each label stands in the 10 um bin that holds most cells of its caption,
-# which keeps it on the unit where the unit is spread out. The position is
-# then pulled in from the die edge by half the text, estimated at 0.8 of
-# the font size per character, and half a bin.
+# which keeps it on the unit where the unit is spread out, unless its text
+# would overlap a label already placed, in which case the next bin is taken.
+# The position is pulled in from the die edge by half the text, estimated at
+# 0.8 of the font size per character, and half a bin.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set pixel_um [expr {$die_width / $image_width}]
 set labelled {}
+set label_boxes {}
 foreach {prefix group caption} $units {
   if {$caption in $labelled} {
     continue
   }
   lappend labelled $caption
-  set best 0
+  set bins {}
   foreach key [array names bin_count *:$caption] {
-    if {$bin_count($key) > $best} {
-      set best $bin_count($key)
-      lassign [lindex [split $key :] 0] bin_x bin_y
-    }
+    lappend bins [list $bin_count($key) [lindex [split $key :] 0]]
   }
-  if {$best == 0} {
+  if {[llength $bins] == 0} {
     error "floorplan image: no cells of $caption"
   }
   set half_width [expr {0.4 * [string length $caption] * $image_label_size * $pixel_um + $bin_um / 2}]
   set half_height [expr {0.5 * $image_label_size * $pixel_um + $bin_um / 2}]
-  set x [expr {min(max(($bin_x + 0.5) * $bin_um, $half_width), $die_width - $half_width)}]
-  set y [expr {min(max(($bin_y + 0.5) * $bin_um, $half_height), $die_height - $half_height)}]
+  set placed 0
+  foreach candidate [lsort -integer -decreasing -index 0 $bins] {
+    lassign [lindex $candidate 1] bin_x bin_y
+    set x [expr {min(max(($bin_x + 0.5) * $bin_um, $half_width), $die_width - $half_width)}]
+    set y [expr {min(max(($bin_y + 0.5) * $bin_um, $half_height), $die_height - $half_height)}]
+    set clear 1
+    foreach box $label_boxes {
+      lassign $box other_x other_y other_width other_height
+      if {abs($x - $other_x) < $half_width + $other_width && abs($y - $other_y) < $half_height + $other_height} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "floorplan image: no free place for the label $caption"
+  }
+  lappend label_boxes [list $x $y $half_width $half_height]
   set color [expr {$group in $dark_groups ? "white" : "black"}]
   puts [format "  group %d %-18s %6d cells, label at %.1f %.1f" $group $caption $caption_cells($caption) $x $y]
   add_label -position [list $x $y] -color $color -size $image_label_size $caption
