@@ -49,13 +49,33 @@ file mkdir $build_dir/reports
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/gen5.sdc
-if {$step eq "clock"} {
-  set_max_transition $clock_slew_limit -clock_path [all_clocks]
+
+# Pins over their slew limit, with the scan ports free. In the clock step
+# these are the clock pins of registers and macros over clock_slew_limit,
+# the pins that sign-off's clock slew check reads (clock gates' own clock
+# pins are left out there). set_max_transition -clock_path bound no pin in
+# OpenSTA here, so the slews are read pin by pin. The data step reads data
+# pins against their Liberty limits.
+proc clock_slew_violations {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical {*/CLK */*clk}] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal] || ![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]
+        || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_slew_limit} {
+      lappend pins [list $iterm $slew]
+    }
+  }
+  return $pins
 }
 
-# Pins over their slew limit, with the scan ports free. Only clock pins
-# count in the clock step, and only data pins in the data step.
 proc slew_violations {} {
+  if {$::step eq "clock"} {
+    return [clock_slew_violations]
+  }
   foreach port {scan_en scan_mode} {
     unset_case_analysis [get_ports $port]
   }
