@@ -195,10 +195,13 @@ dict for {net_name iterms} $far_loads {
   }
   insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
     -buffer_name eco_${step}_buf$index -net_name eco_${step}_net$index
+  # insert_buffer appends a number to the net name, so the net is found
+  # from a load.
+  set new_net [[lindex $iterms 0] getNet]
   if {$step eq "clock"} {
-    [$block findNet eco_${step}_net$index] setSigType CLOCK
+    $new_net setSigType CLOCK
   }
-  puts [format "eco_slew: %s, %d loads on eco_%s_buf%d at %.1f %.1f um" $net_name [llength $iterms] $step $index $x $y]
+  puts [format "eco_slew: %s, %d loads on %s at %.1f %.1f um" $net_name [llength $iterms] [$new_net getName] $x $y]
   incr index
 }
 
