@@ -1,16 +1,17 @@
 #!/bin/bash
 # Writes the report excerpts of a layout run as reStructuredText to stdout.
-# Usage: runs/make_excerpts.sh RUN BUILD_DIR OWN_DIR MAKE_LOG PAIR_SWEEP_LOG
+# Usage: runs/make_excerpts.sh RUN BUILD_DIR MAKE_LOG FLOORPLAN_LOG
 # BUILD_DIR is the run's build folder (holding chert_dll/ and own_checks/),
-# OWN_DIR the folder of the own scripts run by hand on its final database,
-# MAKE_LOG the output of its make signoff, PAIR_SWEEP_LOG the output of
-# scripts/same_rate_sweep.sh --parts pair.
+# MAKE_LOG the output of its make signoff, FLOORPLAN_LOG the output of
+# scripts/check_floorplan.tcl on its placed database.
 set -u
-[ $# -eq 5 ] || { sed -n 3,8p "$0"; exit 2; }
-run=$1 B=$2 O=$3 M=$4 P=$5
-for f in "$B/own_checks/signoff.log" "$B/chert_dll/reports/final_gen5.summary" \
+[ $# -eq 4 ] || { sed -n 3,6p "$0"; exit 2; }
+run=$1 B=$2 M=$3 F=$4
+O=$B/own_checks
+for f in "$O/signoff.log" "$B/chert_dll/reports/final_gen5.summary" \
          "$B/chert_dll/reports/grt_slew_gen5.summary" "$O/clocks_gen5_SS.log" "$O/shares.log" \
-         "$O/scan_shift.log" "$O/pulse_final.log" "$O/floorplan.log" "$M" "$P"; do
+         "$O/scan_shift.log" "$O/pulse_final.log" "$O/same_rate_sweep.log" \
+         "$O/same_rate_sweep_late.log" "$F" "$M"; do
   [ -s "$f" ] || { echo "make_excerpts: $f is missing or empty" >&2; exit 1; }
 done
 block() { echo; echo "::"; echo; sed 's/^/  /'; echo; }
@@ -19,8 +20,8 @@ echo "Report excerpts of run $run"
 echo "==========================$(printf '%*s' "${#run}" '' | tr ' ' =)"
 echo
 echo "Written by runs/make_excerpts.sh: short excerpts of the reports of make"
-echo "signoff of run $run and of the project's own scripts run by hand on its"
-echo "final database. The runs table names each run."
+echo "signoff of run $run, its own scripts included, and of the floorplan"
+echo "check on its placed database. The runs table names the run."
 echo
 title "Sign-off (signoff run --record)"
 grep "^PASS\|^FAIL\|^OPEN\|^N/A\|SIGNOFF" "$B/own_checks/signoff.log" | cut -c1-110 | block
@@ -29,10 +30,12 @@ head -12 "$B/chert_dll/reports/final_gen5.summary" | block
 title "Global route after slew repair (reports/grt_slew_gen5.summary)"
 { sed -n 1,3p "$B/chert_dll/reports/grt_slew_gen5.summary"; sed -n 10,12p "$B/chert_dll/reports/grt_slew_gen5.summary"; } | block
 title "ECO sessions (eco: lines of the make log)"
-grep "^eco:\|^eco_flop:" "$M" | block
-title "Own scripts by hand on the final database"
+grep "^eco:\|^eco_flop:\|^eco_slew:" "$M" | block
+title "Own scripts of make signoff on the final database"
 { sed -n '/^clock /,/passed/p' "$O/clocks_gen5_SS.log" | grep -v "earliest u_\|slew check"
   grep "shares:" "$O/shares.log"; grep "SCAN SHIFT" "$O/scan_shift.log"
-  grep "PULSE" "$O/pulse_final.log"; grep "floorplan:" "$O/floorplan.log"; } | block
-title "Same-rate sweep, pair part"
-grep -v "^real\|^user\|^sys\|^$" "$P" | block
+  grep "PULSE" "$O/pulse_final.log"; grep "floorplan:" "$F"; } | block
+title "Same-rate sweep (same_rate_sweep and same_rate_sweep_late)"
+for part in same_rate_sweep same_rate_sweep_late; do
+  echo "$part:"; grep -v "^real\|^user\|^sys\|^$" "$O/$part.log"
+done | block
