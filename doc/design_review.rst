@@ -372,9 +372,10 @@ findings follow, with what was done about each.
        which fails on 6281d1a at Gen5; the pair part of
        ``scripts/same_rate_sweep.sh`` (each isolated TLP 112 cycles after a
        5-DW TLP), run by ``make signoff``
-     - passes on RTL: worst 12.259 ns at Gen5 in the full-pace case
-       (``late_stp_cf7ae28``), no judged beat over the bound and no TLP dry
-       in the pair part at either rate and seed (``sweep_cf7ae28``)
+     - the full-pace case passes on RTL and on both netlists of
+       ``clean_f18cb5a`` (worst 12.259 ns at Gen5), and the pair part
+       puts no judged beat over the bound and runs no TLP dry at either
+       rate and seed in its ``make signoff``: fixed
    * - B2
      - A same-rate source delivers beats 1.0 ns apart (2.0 ns at Gen4), which
        the interface does not count as contention. The hold then waits four

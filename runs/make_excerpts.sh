@@ -11,7 +11,7 @@ O=$B/own_checks
 for f in "$O/signoff.log" "$B/chert_dll/reports/final_gen5.summary" \
          "$B/chert_dll/reports/grt_slew_gen5.summary" "$O/clocks_gen5_SS.log" "$O/shares.log" \
          "$O/scan_shift.log" "$O/pulse_final.log" "$O/same_rate_sweep.log" \
-         "$O/same_rate_sweep_late.log" "$F" "$M"; do
+         "$O/same_rate_sweep_late.log" "$O/mutant_proofs.log" "$F" "$M"; do
   [ -s "$f" ] || { echo "make_excerpts: $f is missing or empty" >&2; exit 1; }
 done
 block() { echo; echo "::"; echo; sed 's/^/  /'; echo; }
@@ -24,7 +24,8 @@ echo "signoff of run $run, its own scripts included, and of the floorplan"
 echo "check on its placed database. The runs table names the run."
 echo
 title "Sign-off (signoff run --record)"
-grep "^PASS\|^FAIL\|^OPEN\|^N/A\|SIGNOFF" "$B/own_checks/signoff.log" | cut -c1-110 | block
+# The lock check's line names a folder outside the checkout, so it is left out.
+grep "^PASS\|^FAIL\|^OPEN\|^N/A\|SIGNOFF" "$O/signoff.log" | grep -v "^N/A   lock" | cut -c1-110 | block
 title "Final database, setup at SS in gen5 (reports/final_gen5.summary)"
 head -12 "$B/chert_dll/reports/final_gen5.summary" | block
 title "Global route after slew repair (reports/grt_slew_gen5.summary)"
@@ -39,3 +40,6 @@ title "Same-rate sweep (same_rate_sweep and same_rate_sweep_late)"
 for part in same_rate_sweep same_rate_sweep_late; do
   echo "$part:"; grep -v "^real\|^user\|^sys\|^$" "$O/$part.log"
 done | block
+title "Proofs and failed own checks"
+{ echo "tests/equiv/run.sh: $(grep -c '^proof .*: pass$' "$O/mutant_proofs.log") proofs pass, $(grep -c 'fails as it must$' "$O/mutant_proofs.log") cases fail as they must"
+  echo "own checks that failed: $(if [ -s "$O/failed" ]; then tr '\n' ' ' < "$O/failed"; else echo none; fi)"; } | block
