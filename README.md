@@ -60,7 +60,7 @@ is named.
 | global-route overflow | none | 0 | `clean_f18cb5a_grt` |
 | detailed-route markers | none | 0 after the detailed route, the ECO route (first attempt), the recheck route and the slew stage's route | `clean_f18cb5a_route`, `_eco`, `_slew` |
 | DRC, LVS | pass | pass | sign-off |
-| static IR drop | 2.5% per rail, 1.25% of it in the block (plan, Power) | VDD 1.10%, VSS 0.95% | sign-off |
+| static IR drop | 2.5% per rail, 1.25% of it in the block (plan, Static drop) | VDD 1.10%, VSS 0.95% | sign-off |
 | rtl against the netlist, equivalence, gate-level simulation | pass | pass; 24 of 24 netlist runs | sign-off |
 | insertion delay at SS, routed | clk_core 350, pclk 350, clk_cfg 420 ps | 301.2, 313.5, 301.0 ps | `scripts/check_clocks.tcl` |
 | skew at SS, routed | 80 ps | clk_core 58.2, pclk 78.7, clk_cfg 18.3 ps, macro pins included | `scripts/check_clocks.tcl` |
@@ -276,8 +276,8 @@ unless another run is named.
   pointer's moves across purges are proved by `replay_start_order_placed`
   instead.
 - Setup margins are thin, and placement decides them. The threshold-voltage
-  step of the ECO took setup at SS from -14.0 to +3.4 ps with 124 cells
-  swapped to SLVT (`clean_f18cb5a_eco`). The limiting paths run inside
+  step of the ECO recovered 17.4 ps of setup at SS, from -14.0 ps, with 124
+  cells swapped to SLVT (`clean_f18cb5a_eco`). The limiting paths run inside
   `tx_gen`, from `run_first` to the emitted data (`em_data`, 18 to 25
   levels). A netlist change as small as the delay mapping of one cone moved
   global route from -7.7 to -27.6 ps (`clean_526961d_grt`). At a fixed
