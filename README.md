@@ -43,10 +43,11 @@ Later commits add records and documents only.
 Targets and results
 -------------------
 
-Figures are of run `clean_f18cb5a`: sign-off (`clean_f18cb5a_signoff`),
-the project's own scripts within its `make signoff`, and the same scripts
-run by hand on its final database (`own_layout_f18cb5a`), unless another run
-is named.
+Figures are of run `clean_f18cb5a` (commit f18cb5a): sign-off
+(`clean_f18cb5a_signoff`), the project's own scripts within its `make
+signoff`, and the same scripts run by hand on its final database
+(`own_layout_f18cb5a`), unless another run is named. Each run's name holds
+the commit whose design it ran.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -140,8 +141,8 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply, `signoff run --early` on the placed
 database in all three modes, `scripts/check_floorplan.tcl` with its bad
 cases in `tests/cases/floorplan/`, and `scripts/one_slot_bench.sh`, the
-testbench built with `SLOTS` = 1. On a fresh clone of b608945 with an empty
-HOME it passed in 822 s on 7 cores (`ci_b608945`). CI does not run the
+testbench built with `SLOTS` = 1. On a fresh clone of f47e1b8 with an empty
+HOME it passed in 837 s on 7 cores (`ci_f47e1b8`). CI does not run the
 proofs in `tests/equiv`.
 
 Flow stages, each with its own checkpoint under `build/chert_dll/`:
@@ -216,11 +217,12 @@ Open items
 
 Rows whose key has a colon are sign-off items in `signoff/pending`, and the
 rows without one are the project's own. Figures are of run `clean_f18cb5a`
-unless another run is named.
+(commit f18cb5a) unless another run is named, and each run's name holds the
+commit whose design it ran.
 
 - `chert_dll:mutants:all` (tool row): the mutants check catches 25 of 30
   against 26, with the same five survivors in every run since b040fcd
-  (`ci_b040fcd`, `ci_b608945`, `clean_f18cb5a_signoff`): `pipe_tx.sv:277`,
+  (`ci_b040fcd`, `ci_f47e1b8`, `clean_f18cb5a_signoff`): `pipe_tx.sv:277`,
   `tx_mux.sv:296`, `rx_fifo.sv:64`, `rx_check.sv:200` and `tx_gen.sv:772`.
   Each is answered in the testbench plan (Mutant survivors). Two change no
   output, and the check's own equivalence search does not decide either
